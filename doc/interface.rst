@@ -1,0 +1,227 @@
+bicske-dds interface
+====================
+
+This document gives what is seen at the ports and in the registers of
+``bicske_dds`` and of its tile ``dds_tile``. Function, arithmetic and timing
+are in the specification; cycle numbers follow its conventions.
+
+Top-level ports
+---------------
+
+===================  ====  =======  =========================================
+port                 dir   width    function
+===================  ====  =======  =========================================
+``clk``              in    1        core clock, 133.33 MHz
+``rst_n``            in    1        core reset, active low
+``pclk``             in    1        APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``          in    1        APB reset, active low
+``link_valid``       in    1        link message valid
+``link_data``        in    128      link message
+``link_ready``       out   1        registered; the message is taken at an
+                                    edge where valid and ready are both high
+``dac_data``         out   128      channel *c* in bits 32\ *c* + 31 to
+                                    32\ *c*: sample 0 in the low half, sample 1
+                                    in the high half, two's complement
+``apb_psel``         in    1        APB3 select
+``apb_penable``      in    1        APB3 enable
+``apb_pwrite``       in    1        APB3 direction
+``apb_paddr``        in    16       byte address; bits 1:0 are ignored
+``apb_pwdata``       in    32       write data
+``apb_prdata``       out   32       read data, valid with ``apb_pready``
+``apb_pready``       out   1        transfer done
+``apb_pslverr``      out   1        transfer failed, valid with ``apb_pready``
+``scan_en``          in    1        scan shift enable
+``scan_mode``        in    1        test mode: clock gates open, reset
+                                    synchronizers bypassed
+``scan_in``          in    5        scan chain inputs
+``scan_out``         out   5        scan chain outputs
+===================  ====  =======  =========================================
+
+Link port
+~~~~~~~~~
+
+``link_ready`` is low during the core reset and rises in the cycle after the
+core leaves it. It stays high in normal operation, because a link message
+never waits at the merge. It falls only if the skid buffer in ``link_rx``
+holds a message, which the link's rate of one message every seven cycles
+never causes. ``link_data`` is taken only with ``link_valid``; a message offered
+while ``link_ready`` is low is not taken and must be held by the sender.
+
+DAC port
+~~~~~~~~
+
+``dac_data`` is a register output that changes only at ``clk`` edges. It reads
+zero during and after the core reset until the first update reaches it.
+
+APB port
+~~~~~~~~
+
+APB3 with wait states. A transfer to a ``pclk`` register ends in its first
+access cycle. A transfer to a core target (any register marked *core* below,
+or an SRAM window) waits for the crossing and typically ends after four or five
+``pclk`` cycles. ``apb_pslverr`` is set for an unmapped address and for a core
+target while the core is in reset, each with no effect. ``apb_pready`` is low
+during ``presetn`` and the two cycles of its synchronizer.
+
+Register map
+------------
+
+All registers are 32 bits. *pclk* registers live in the APB domain; *core*
+registers live in the ``clk`` domain and are reached through the crossing.
+
+=========  ================  ======  ======  ================================
+address    name              domain  access  function
+=========  ================  ======  ======  ================================
+0x0000     ``ID``            pclk    RO      0xDD540001
+0x0004     ``APB_STATUS``    pclk    RO      bit 0: core in reset, as seen by
+                                             the APB side
+0x0100     ``EPOCH_LO``      core    RW      epoch bits 31:0, held
+0x0104     ``EPOCH_HI``      core    RW      epoch bits 63:32; the write sets
+                                             the epoch to the held low half
+                                             and this value, and sends it to
+                                             every tile
+0x0110     ``DELAY0``        core    RW      link delay of channel 0
+0x0114     ``DELAY1``        core    RW      link delay of channel 1
+0x0118     ``DELAY2``        core    RW      link delay of channel 2
+0x011C     ``DELAY3``        core    RW      link delay of channel 3
+0x0120     ``CH_STATUS0``    core    RW1C    tile status of channel 0
+0x0124     ``CH_STATUS1``    core    RW1C    tile status of channel 1
+0x0128     ``CH_STATUS2``    core    RW1C    tile status of channel 2
+0x012C     ``CH_STATUS3``    core    RW1C    tile status of channel 3
+0x0130     ``PLAYER_STATUS`` core    RW1C    bit *c*: player *c* discarded a
+                                             command (overrun)
+0x0134     ``UNKNOWN_COUNT`` core    RW      link messages with an unknown
+                                             opcode, saturating at 65535; any
+                                             write clears it
+0x0138     ``TIME_LO``       core    RO      time bits 31:0; the read takes a
+                                             snapshot of bits 63:32
+0x013C     ``TIME_HI``       core    RO      the snapshot of bits 63:32
+0x8000     SRAM windows      core    RW      see below
+=========  ================  ======  ======  ================================
+
+Every other address answers with ``apb_pslverr`` and no effect, and reads
+zero. A write to an RO register is ignored without an error.
+
+Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
+read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
+the held low half.
+
+Tile status bits (``CH_STATUS``), sticky until cleared by writing a one:
+
+=====  ============  ====================================================
+bit    name          set when
+=====  ============  ====================================================
+0      overrun       a link update replaced a pending event
+1      late          an update, segment or command fired after its time
+2      ramp_overflow a segment or command was discarded by a full queue
+3      realign_late  a realign was retargeted
+=====  ============  ====================================================
+
+A status clear reaches the tile over the chain a few cycles after the write
+completes. A flag that is set again in between stays set.
+
+SRAM windows
+~~~~~~~~~~~~
+
+SRAM *m* (of player *m*) is at 0x8000 + 0x800 *m*. Word *w* (0 to 255) has
+its lower half at offset 8\ *w* and its upper half at 8\ *w* + 4. Writing the
+lower half stores it in a hold register of the core side (one for all four
+SRAMs). Writing the upper half writes the whole word, the upper half with the
+held lower half, in one SRAM access. Reading either half reads the word from
+the SRAM and returns that half. Segment fields are in the specification.
+
+Tile ports
+----------
+
+===================  ====  =======  =========================================
+port                 dir   width    function
+===================  ====  =======  =========================================
+``clk``              in    1        core clock
+``rst_n``            in    1        synchronized core reset, active low
+``position``         in    2        tile number, tied by the top
+``chain_in``         in    130      chain word from the west
+``chain_out``        out   130      registered chain word to the east
+``dac_data``         out   32       registered sample pair, sample 0 low
+``status``           out   4        registered sticky flags
+``scan_en``          in    1        scan shift enable
+``scan_mode``        in    1        test mode
+``scan_in``          in    4        scan chain inputs
+``scan_out``         out   4        scan chain outputs
+===================  ====  =======  =========================================
+
+``chain_out`` is the tile's chain register: it repeats ``chain_in`` one cycle
+later, whatever the word's address. Its kind bits reset to idle.
+
+Where requests meet
+-------------------
+
+Each case names the outcome, or states that the order is free.
+
+Same-timestamp merge
+  Link updates for one channel with the same timestamp merge into one event,
+  which changes every field that they set in the same cycle. Two updates of
+  one field keep the later value. No flag is set.
+
+Replace with overrun
+  A link update with another timestamp than the pending event replaces it.
+  The old event's fields are lost, and the overrun flag is set if it had any.
+  The link receiver is expected to send at most one event per channel in
+  flight.
+
+Late fire
+  An update whose time has passed when it reaches the tile fires in the
+  second cycle after its word is in the tile's chain register, with the late
+  flag. A realign is retargeted instead (see the specification), and also
+  sets ``realign_late``.
+
+Arrival in the firing cycle
+  A link update that reaches the pending register at the edge where the
+  pending event fires is taken against an empty register: it neither merges
+  nor overruns.
+
+Ramp queue truncation
+  An arriving segment drops the queued segments stamped at or after its own
+  time, and is kept; likewise for commands. Only a full queue after that
+  discards it (ramp_overflow). A firing command clears the segment queue.
+  A command and a segment due in the same cycle: the command fires and the
+  segment is dropped.
+
+Link and ramp in one cycle
+  A link set slope wins over a ramp segment or command due in the same cycle;
+  the amplitude step is taken from the ramp. Set amplitude wins over the step
+  for that cycle only.
+
+Player commands
+  Up to two waiting commands per player; a third, after dropping those
+  stamped at or after it, is discarded and sets the player's overrun bit.
+
+SRAM read against an APB access
+  The player's read wins and the APB access waits one cycle. Two APB
+  accesses never meet, because the handshake carries one at a time.
+
+SRAM word written while a player reads it
+  The player reads the whole old word or the whole new word, because the
+  word is written in one access with both halves.
+
+APB access to a core target during core reset
+  Ends at once with ``apb_pslverr`` and no effect. An access already waiting
+  for the core when the reset arrives is aborted the same way.
+
+APB write to a register that a link message also changes
+  No register is written by both sides: link messages act on channel state,
+  APB on epoch, delays and status. A status clear and a new flag in the same
+  cycle leave the flag set.
+
+Register write and realign in flight
+  A realign uses the epoch and delay that its tile holds when the realign
+  word reaches it. A register write that reaches the tile later does not
+  change a product already started. The order of an APB write and a link
+  message is otherwise free; software writes epoch and delays at least 64
+  cycles before the realigns that need them reach the tiles.
+
+First access after each reset
+  After ``rst_n`` rises: ``link_ready`` is high from the third cycle, and a
+  message taken then is handled normally; an APB core access may end with
+  ``apb_pslverr`` for up to three ``pclk`` cycles after the core leaves reset.
+  After ``presetn`` rises: the first APB transfer is served normally.
+  Core registers hold their values across ``presetn``.
