@@ -117,8 +117,9 @@ bit    name          set when
 3      realign_late  a realign was retargeted
 =====  ============  ====================================================
 
-A status clear reaches the tile over the chain a few cycles after the write
-completes. A flag that is set again in between stays set.
+A status clear reaches the tile over the chain within eight ``clk`` cycles
+after the write completes, so the next read of ``CH_STATUS`` returns the
+cleared flags. A flag that is set again in between stays set.
 
 SRAM windows
 ~~~~~~~~~~~~

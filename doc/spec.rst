@@ -155,8 +155,8 @@ slope applies from the step into that same sample, a new amplitude or step
 applies to both samples of *E* + 1, and a realign sets sample 0 of *E* + 1.
 With no update, *f* + *s* + *s*\ :sub:`new` equals *f* + 2\ *s*.
 
-Where several updates fire in one cycle: realign sets *f* before set
-frequency does; a link update of slope wins over a ramp segment's slope; a
+Where several updates fire in one cycle: the realign's *F* wins over a set
+frequency; a link update of slope wins over a ramp segment's slope; a
 ramp command wins over a ramp segment; the amplitude step comes only from
 ramps, and set amplitude wins over the step for that cycle.
 
@@ -208,7 +208,8 @@ cycles after the realign reaches the tile. A realign whose arrival time
 register) leaves less than that, *T* < *t*\ :sub:`a` + 64, is retargeted to
 *t* = *t*\ :sub:`a` + 64, computed for *t*, fired at *t* and flagged late.
 A set time that leaves a pending realign with less than 64 cycles, or moves
-the counter past it, retargets it the same way from the counter's new value.
+the counter past it, retargets it the same way from the value that the tile's
+counter loads (*V* + *k* + 1 in tile *k*), to that value plus 64.
 The realign therefore always loads the epoch oscillator's phase for the cycle
 in which it fires.
 
@@ -277,10 +278,11 @@ Time and set time
 
 The top and every tile count time from zero after reset, one step a cycle.
 Set time with timestamp field *V*, accepted at edge *n*, makes every counter
-read *V* in cycle *n* + 2. The top's counter loads *V* from the chain head at
-edge *n* + 2. Tile *k* sees the word in its chain register in
-cycle *n* + 2 + *k* and loads *V* + *k* + 1, from its ``position`` strap, at
-the next edge. Pending updates keep their timestamps. Those whose time the
+read *V* in cycle *n* + 2, as seen from the top. The top's counter loads *V*
+from the chain head at edge *n* + 2. Tile *k* sees the word in its chain
+register in cycle *n* + 2 + *k* and loads *V* + *k* + 1, from its
+``position`` strap, at the next edge, so it keeps counting the old time until
+then and agrees with the top from cycle *n* + 3 + *k* on. Pending updates keep their timestamps. Those whose time the
 counter has passed fire at once and are flagged late; a pending realign is
 retargeted as above.
 

@@ -1,0 +1,571 @@
+"""Bit-exact, cycle-level reference model of bicske_dds at its ports."""
+
+import collections
+import dataclasses
+
+from sine_table import cos_table, sin_table
+
+# LIMITS
+COARSE_ENTRIES = 128
+REALIGN_CYCLES = 64
+MIN_DURATION = 16
+QUEUE_ENTRIES = 2
+WAITING_COMMANDS = 2
+CHANNELS = 4
+PORT_DELAY = 9                  # the pair of cycle c is at dac_data in cycle c + 9
+UNKNOWN_LIMIT = 65535
+
+PHASE_MASK = (1 << 48) - 1
+TIME_MASK = (1 << 64) - 1
+WORD_MASK = (1 << 32) - 1
+
+# LINK OPCODES
+NOP = 0
+SET_FREQUENCY = 1
+SET_SLOPE = 2
+SET_AMPLITUDE = 3
+REALIGN = 4
+START_RAMP = 5
+STOP_RAMP = 6
+SET_TIME = 7
+
+# TILE STATUS BITS
+OVERRUN = 1
+LATE = 2
+RAMP_OVERFLOW = 4
+REALIGN_LATE = 8
+
+# CHAIN WORD KINDS
+KIND_IDLE = 0
+KIND_LINK = 1
+KIND_SEGMENT = 2
+KIND_REGISTER = 3
+IDLE = (KIND_IDLE, 0)
+
+# TILE REGISTERS
+REGISTER_EPOCH = 0
+REGISTER_DELAY = 1
+REGISTER_CLEAR = 2
+
+# Transit of ramp words from a player to the merge. The specification leaves
+# these open, so no generated case may depend on them.
+COMMAND_READ_CYCLES = 3
+SEGMENT_SEND_CYCLES = 1
+
+
+# FIELD PACKING
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def extend_slope(slope):
+    return to_signed(slope, 32) & PHASE_MASK
+
+
+def link_message(timestamp, opcode, mask=0, argument=0):
+    return ((timestamp & TIME_MASK) << 64) | ((opcode & 15) << 60) | ((mask & 15) << 56) | (argument & ((1 << 56) - 1))
+
+
+def unpack_link(message):
+    return message >> 64 & TIME_MASK, message >> 60 & 15, message >> 56 & 15, message & ((1 << 56) - 1)
+
+
+def segment_word(slope, step, duration):
+    return ((slope & WORD_MASK) << 32) | ((step & 0xFFFF) << 16) | (duration & 0xFFFF)
+
+
+def unpack_segment(word):
+    return word >> 32 & WORD_MASK, to_signed(word >> 16, 16), word & 0xFFFF
+
+
+def segment_payload(timestamp, channel, command, slope, step):
+    return ((timestamp & TIME_MASK) << 64) | (channel << 62) | (int(command) << 61) | ((slope & WORD_MASK) << 16) | (step & 0xFFFF)
+
+
+def register_payload(mask, register, data):
+    return (mask << 68) | (register << 64) | (data & TIME_MASK)
+
+
+# SINE LANE
+
+class SineLane:
+    def __init__(self, entries=COARSE_ENTRIES):
+        if entries not in (64, 128, 256):
+            raise ValueError(f"COARSE_ENTRIES must be 64, 128 or 256, not {entries}")
+        self.entries = entries
+        self.bits = entries.bit_length() - 1
+        self.sines = sin_table(entries)
+        self.cosines = cos_table(entries)
+
+    def fold(self, theta):
+        quadrant = (theta >> 46) & 3
+        position = theta & ((1 << 46) - 1)
+        if quadrant & 1:
+            position ^= (1 << 46) - 1
+        index = position >> (46 - self.bits)
+        residual = (position >> (34 - self.bits)) & 0xFFF
+        return quadrant, index, residual
+
+    def magnitude(self, theta):
+        _, index, residual = self.fold(theta)
+        offset = 2 * residual - 4095
+        return max(0, self.sines[index] + ((self.cosines[index] * offset) >> 17))
+
+    def sample(self, theta, amplitude):
+        value = scale(self.magnitude(theta), amplitude)
+        if (theta >> 46) & 2:
+            value = -value
+        return min(max(value, -32768), 32767)
+
+    def pair(self, state):
+        first = self.sample(state.phase, state.amplitude)
+        second = self.sample((state.phase + state.frequency) & PHASE_MASK, state.amplitude)
+        return ((second & 0xFFFF) << 16) | (first & 0xFFFF)
+
+
+def scale(magnitude, amplitude):
+    return (magnitude * amplitude + (1 << 16)) >> 17
+
+
+def realign_phase(frequency, time, epoch, delay):
+    elapsed = ((time + 1 - epoch) & PHASE_MASK) << 16
+    return ((2 * frequency * (elapsed + delay)) >> 16) & PHASE_MASK
+
+
+# CHANNEL STATE
+
+@dataclasses.dataclass(frozen=True)
+class ChannelState:
+    phase: int = 0
+    frequency: int = 0
+    slope: int = 0                  # sign-extended to 48 bits
+    amplitude: int = 0
+    step: int = 0                   # signed
+
+
+@dataclasses.dataclass
+class Update:
+    timestamp: int
+    fire_time: int                  # the timestamp, or a realign's target
+    frequency: int | None = None
+    slope: int | None = None
+    amplitude: int | None = None
+    realign: int | None = None
+    epoch: int = 0
+    delay: int = 0
+
+    def realign_phase(self):
+        return realign_phase(self.realign, self.fire_time, self.epoch, self.delay)
+
+
+@dataclasses.dataclass(frozen=True)
+class RampEntry:
+    timestamp: int
+    slope: int                      # 32-bit field
+    step: int                       # signed
+    command: bool
+
+
+def advance(state, update=None, ramp=None):
+    """State of the next cycle from the state of this one and what fires in it."""
+    slope = state.slope
+    step = state.step
+    if ramp is not None:
+        slope = extend_slope(ramp.slope)
+        step = ramp.step
+    if update is not None and update.slope is not None:
+        slope = extend_slope(update.slope)
+
+    phase = (state.phase + 2 * state.frequency + state.slope) & PHASE_MASK
+    frequency = (state.frequency + state.slope + slope) & PHASE_MASK
+    amplitude = min(max(state.amplitude + step, 0), 65535)
+
+    if update is not None:
+        if update.frequency is not None:
+            frequency = update.frequency
+        if update.realign is not None:
+            phase = update.realign_phase()
+            frequency = update.realign
+        if update.amplitude is not None:
+            amplitude = update.amplitude
+    return ChannelState(phase, frequency, slope, amplitude, step)
+
+
+# TILE
+
+@dataclasses.dataclass(frozen=True)
+class Fire:
+    cycle: int
+    time: int
+    update: Update | None
+    ramp: RampEntry | None
+
+
+class Tile:
+    def __init__(self, position):
+        self.position = position
+        self.counter = 0
+        self.pending = None
+        self.firing_update = None
+        self.firing_ramp = None
+        self.segments = []
+        self.commands = []
+        self.status = 0
+        self.epoch = 0
+        self.delay = 0
+        self.state = ChannelState()
+        self.fires = []
+
+    def clock(self, cycle, word):
+        """Moves the tile from cycle to cycle + 1, given its chain register in cycle."""
+        raised = 0
+        clear = 0
+        next_state = advance(self.state, self.firing_update, self.firing_ramp)
+        if self.firing_update is not None or self.firing_ramp is not None:
+            self.fires.append(Fire(cycle, self.counter, self.firing_update, self.firing_ramp))
+
+        # FIRE DECISION FOR CYCLE + 1
+        due = (self.counter + 1) & TIME_MASK
+        next_update = None
+        if self.pending is not None and self.pending.fire_time <= due:
+            next_update = self.pending
+            self.pending = None
+            if next_update.fire_time < due:
+                raised |= LATE
+        next_ramp = None
+        if self.commands and self.commands[0].timestamp <= due:
+            next_ramp = self.commands.pop(0)
+            self.segments.clear()
+        elif self.segments and self.segments[0].timestamp <= due:
+            next_ramp = self.segments.pop(0)
+        if next_ramp is not None and next_ramp.timestamp < due:
+            raised |= LATE
+
+        # CHAIN WORD
+        counter = due
+        kind, payload = word
+        if kind == KIND_LINK:
+            timestamp, opcode, mask, argument = unpack_link(payload)
+            if opcode == SET_TIME:
+                counter = (timestamp + self.position + 1) & TIME_MASK
+                pending = self.pending
+                if pending is not None and pending.realign is not None and pending.fire_time < counter + REALIGN_CYCLES:
+                    pending.fire_time = counter + REALIGN_CYCLES
+                    raised |= LATE | REALIGN_LATE
+            elif SET_FREQUENCY <= opcode <= REALIGN and mask >> self.position & 1:
+                raised |= self.take_update(timestamp, opcode, argument)
+        elif kind == KIND_SEGMENT and payload >> 62 & 3 == self.position:
+            entry = RampEntry(payload >> 64 & TIME_MASK, payload >> 16 & WORD_MASK,
+                              to_signed(payload, 16), bool(payload >> 61 & 1))
+            queue = self.commands if entry.command else self.segments
+            queue[:] = [kept for kept in queue if kept.timestamp < entry.timestamp]
+            if len(queue) >= QUEUE_ENTRIES:
+                raised |= RAMP_OVERFLOW
+            else:
+                queue.append(entry)
+        elif kind == KIND_REGISTER and payload >> (68 + self.position) & 1:
+            register = payload >> 64 & 15
+            if register == REGISTER_EPOCH:
+                self.epoch = payload & TIME_MASK
+            elif register == REGISTER_DELAY:
+                self.delay = payload & WORD_MASK
+            elif register == REGISTER_CLEAR:
+                clear = payload & 15
+
+        self.status = (self.status & ~clear | raised) & 15
+        self.counter = counter
+        self.firing_update = next_update
+        self.firing_ramp = next_ramp
+        self.state = next_state
+
+    def take_update(self, timestamp, opcode, argument):
+        raised = 0
+        fire_time = timestamp
+        if opcode == REALIGN:
+            arrival = self.counter
+            if timestamp < arrival + REALIGN_CYCLES:
+                fire_time = arrival + REALIGN_CYCLES
+                raised |= LATE | REALIGN_LATE
+
+        pending = self.pending
+        if pending is None or pending.timestamp != timestamp:
+            if pending is not None:
+                raised |= OVERRUN
+            pending = Update(timestamp, fire_time)
+            self.pending = pending
+
+        if opcode == SET_FREQUENCY:
+            pending.frequency = argument & PHASE_MASK
+        elif opcode == SET_SLOPE:
+            pending.slope = argument & WORD_MASK
+        elif opcode == SET_AMPLITUDE:
+            pending.amplitude = argument & 0xFFFF
+        else:
+            pending.realign = argument & PHASE_MASK
+            pending.epoch = self.epoch
+            pending.delay = self.delay
+            pending.fire_time = fire_time
+        return raised
+
+
+# RAMP PLAYER
+
+@dataclasses.dataclass(frozen=True)
+class Command:
+    timestamp: int
+    address: int | None             # None for stop
+
+
+@dataclasses.dataclass
+class Running:
+    address: int
+    timestamp: int
+    word: int
+    done: bool = False              # the next segment was sent or is never sent
+
+
+class Player:
+    def __init__(self, channel, memory, command_cycles=COMMAND_READ_CYCLES, segment_cycles=SEGMENT_SEND_CYCLES):
+        self.channel = channel
+        self.memory = memory
+        self.command_cycles = command_cycles
+        self.segment_cycles = segment_cycles
+        self.waiting = []
+        self.running = None
+        self.overrun = False
+        self.segment_requests = collections.deque()
+        self.command_requests = collections.deque()
+
+    def take_command(self, cycle, timestamp, address):
+        self.waiting = [kept for kept in self.waiting if kept.timestamp < timestamp]
+        if len(self.waiting) >= WAITING_COMMANDS:
+            self.overrun = True
+            return
+        self.waiting.append(Command(timestamp, address))
+        slope, step = 0, 0
+        if address is not None:
+            slope, step, _ = unpack_segment(self.memory[address])
+        payload = segment_payload(timestamp, self.channel, True, slope, step)
+        self.command_requests.append((cycle + self.command_cycles, payload))
+
+    def clock(self, cycle, time):
+        while self.waiting and self.waiting[0].timestamp <= time:
+            command = self.waiting.pop(0)
+            self.running = None
+            if command.address is not None:
+                self.running = Running(command.address, command.timestamp, self.memory[command.address])
+
+        running = self.running
+        if running is None or running.done or running.timestamp > time:
+            return
+        running.done = True
+        _, _, duration = unpack_segment(running.word)
+        if duration == 0:
+            return
+        next_time = running.timestamp + max(duration, MIN_DURATION)
+        if self.waiting and next_time >= self.waiting[0].timestamp:
+            return
+        address = (running.address + 1) & 0xFF
+        word = self.memory[address]
+        slope, step, _ = unpack_segment(word)
+        payload = segment_payload(next_time, self.channel, False, slope, step)
+        self.segment_requests.append((cycle + self.segment_cycles, payload))
+        self.running = Running(address, next_time, word)
+
+
+# TOP LEVEL
+
+@dataclasses.dataclass
+class Result:
+    dac: list                       # dac_data in cycles 0 .. cycles - 1 after the anchor edge
+    states: list                    # channel states per cycle, one list per channel
+    fires: list                     # fire records per channel
+    status: list                    # CH_STATUS per channel
+    player_status: int
+    unknown_count: int
+    time: int
+
+
+class Top:
+    def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
+                 command_cycles=COMMAND_READ_CYCLES, segment_cycles=SEGMENT_SEND_CYCLES):
+        self.lane = SineLane(entries)
+        self.tiles = [Tile(position) for position in range(CHANNELS)]
+        for tile in self.tiles:
+            tile.epoch = epoch
+            tile.delay = delays[tile.position]
+        self.players = [Player(channel, memories[channel], command_cycles, segment_cycles) for channel in range(CHANNELS)]
+        self.counter = 0
+        self.head = IDLE
+        self.chain = [IDLE] * CHANNELS
+        self.unknown_count = 0
+        self.segment_pointer = 0
+        self.command_pointer = 0
+        self.register_writes = collections.deque()
+
+    def grant(self, cycle, pick, pointer):
+        for offset in range(CHANNELS):
+            channel = (pointer + offset) % CHANNELS
+            requests = pick(self.players[channel])
+            if requests and requests[0][0] <= cycle:
+                return channel, requests.popleft()[1]
+        return None, None
+
+    def merge(self, cycle, link_word):
+        if link_word is not None:
+            return (KIND_LINK, link_word)
+        channel, payload = self.grant(cycle, lambda player: player.segment_requests, self.segment_pointer)
+        if channel is not None:
+            self.segment_pointer = (channel + 1) % CHANNELS
+            return (KIND_SEGMENT, payload)
+        channel, payload = self.grant(cycle, lambda player: player.command_requests, self.command_pointer)
+        if channel is not None:
+            self.command_pointer = (channel + 1) % CHANNELS
+            return (KIND_SEGMENT, payload)
+        if self.register_writes and self.register_writes[0][0] <= cycle:
+            return (KIND_REGISTER, self.register_writes.popleft()[1])
+        return IDLE
+
+    def run(self, link, cycles):
+        """Runs cycles 0 .. cycles - 1, where link maps an acceptance edge to a message."""
+        pairs = []
+        states = [[] for _ in range(CHANNELS)]
+        for cycle in range(cycles):
+            pair_word = 0
+            for tile in self.tiles:
+                states[tile.position].append(tile.state)
+                pair_word |= self.lane.pair(tile.state) << (32 * tile.position)
+            pairs.append(pair_word)
+
+            link_word = link.get(cycle)
+            if link_word is not None and unpack_link(link_word)[1] >= 8:
+                self.unknown_count = min(self.unknown_count + 1, UNKNOWN_LIMIT)
+
+            for tile in self.tiles:
+                tile.clock(cycle, self.chain[tile.position])
+
+            kind, payload = self.head
+            if kind == KIND_LINK:
+                timestamp, opcode, mask, argument = unpack_link(payload)
+                if opcode in (START_RAMP, STOP_RAMP):
+                    address = argument & 0xFF if opcode == START_RAMP else None
+                    for player in self.players:
+                        if mask >> player.channel & 1:
+                            player.take_command(cycle, timestamp, address)
+            for player in self.players:
+                player.clock(cycle, self.counter)
+
+            self.counter = (self.counter + 1) & TIME_MASK
+            if kind == KIND_LINK and unpack_link(payload)[1] == SET_TIME:
+                self.counter = unpack_link(payload)[0]
+            self.chain = [self.head] + self.chain[:-1]
+            self.head = self.merge(cycle, link_word)
+
+        dac = [0] * PORT_DELAY + pairs[:max(0, cycles - PORT_DELAY)]
+        return Result(
+            dac=dac,
+            states=states,
+            fires=[tile.fires for tile in self.tiles],
+            status=[tile.status for tile in self.tiles],
+            player_status=sum(int(player.overrun) << player.channel for player in self.players),
+            unknown_count=self.unknown_count,
+            time=self.counter,
+        )
+
+
+# REGISTER FILE
+
+ID_VALUE = 0xDD540001
+ADDRESS_ID = 0x0000
+ADDRESS_APB_STATUS = 0x0004
+ADDRESS_EPOCH_LO = 0x0100
+ADDRESS_EPOCH_HI = 0x0104
+ADDRESS_DELAY = 0x0110
+ADDRESS_CH_STATUS = 0x0120
+ADDRESS_PLAYER_STATUS = 0x0130
+ADDRESS_UNKNOWN_COUNT = 0x0134
+ADDRESS_TIME_LO = 0x0138
+ADDRESS_TIME_HI = 0x013C
+ADDRESS_SRAM = 0x8000
+SRAM_WINDOW = 0x800
+
+
+def sram_address(memory, word, upper=False):
+    return ADDRESS_SRAM + SRAM_WINDOW * memory + 8 * word + (4 if upper else 0)
+
+
+class RegisterFile:
+    """Values behind the APB port, as seen between link traffic."""
+
+    def __init__(self):
+        self.epoch = 0
+        self.epoch_low = 0
+        self.delays = [0] * CHANNELS
+        self.hold = 0
+        self.memories = [[0] * 256 for _ in range(CHANNELS)]
+        self.status = [0] * CHANNELS
+        self.player_status = 0
+        self.unknown_count = 0
+
+    def settle(self, result):
+        self.status = list(result.status)
+        self.player_status = result.player_status
+        self.unknown_count = result.unknown_count
+
+    def write(self, address, data):
+        """Returns True where the access ends with pslverr."""
+        address &= 0xFFFC
+        data &= WORD_MASK
+        if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI):
+            return False
+        if address == ADDRESS_EPOCH_LO:
+            self.epoch_low = data
+        elif address == ADDRESS_EPOCH_HI:
+            self.epoch = (data << 32) | self.epoch_low
+        elif ADDRESS_DELAY <= address < ADDRESS_DELAY + 4 * CHANNELS:
+            self.delays[(address - ADDRESS_DELAY) >> 2] = data
+        elif ADDRESS_CH_STATUS <= address < ADDRESS_CH_STATUS + 4 * CHANNELS:
+            self.status[(address - ADDRESS_CH_STATUS) >> 2] &= ~data & 15
+        elif address == ADDRESS_PLAYER_STATUS:
+            self.player_status &= ~data & 15
+        elif address == ADDRESS_UNKNOWN_COUNT:
+            self.unknown_count = 0
+        elif ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:
+            memory = (address - ADDRESS_SRAM) // SRAM_WINDOW
+            word = (address >> 3) & 0xFF
+            if address & 4:
+                self.memories[memory][word] = (data << 32) | self.hold
+            else:
+                self.hold = data
+        else:
+            return True
+        return False
+
+    def read(self, address):
+        """Returns (data, pslverr)."""
+        address &= 0xFFFC
+        if address == ADDRESS_ID:
+            return ID_VALUE, False
+        if address == ADDRESS_APB_STATUS:
+            return 0, False
+        if address == ADDRESS_EPOCH_LO:
+            return self.epoch_low, False
+        if address == ADDRESS_EPOCH_HI:
+            return self.epoch >> 32, False
+        if ADDRESS_DELAY <= address < ADDRESS_DELAY + 4 * CHANNELS:
+            return self.delays[(address - ADDRESS_DELAY) >> 2], False
+        if ADDRESS_CH_STATUS <= address < ADDRESS_CH_STATUS + 4 * CHANNELS:
+            return self.status[(address - ADDRESS_CH_STATUS) >> 2], False
+        if address == ADDRESS_PLAYER_STATUS:
+            return self.player_status, False
+        if address == ADDRESS_UNKNOWN_COUNT:
+            return self.unknown_count, False
+        if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):
+            raise ValueError("time registers depend on the access time")
+        if ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:
+            memory = (address - ADDRESS_SRAM) // SRAM_WINDOW
+            word = self.memories[memory][(address >> 3) & 0xFF]
+            return (word >> 32 if address & 4 else word) & WORD_MASK, False
+        return 0, True

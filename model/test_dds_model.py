@@ -1,0 +1,406 @@
+import fractions
+import math
+import pathlib
+import random
+
+import pytest
+
+import gen_cases
+from dds_model import (
+    LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
+    SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_REGISTER, KIND_SEGMENT,
+    RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
+    register_payload, scale, segment_payload, segment_word,
+)
+
+ANCHOR = 0x0000_0001_0000_0000
+TURN = 1 << 48
+
+
+def blank_memories():
+    return [[0] * 256 for _ in range(4)]
+
+
+def run(messages, cycles, memories=None, **options):
+    """messages: (edge, timestamp offset from the anchor, opcode, mask, argument)."""
+    link = {0: link_message(ANCHOR, SET_TIME)}
+    for edge, offset, opcode, mask, argument in messages:
+        link[edge] = link_message(ANCHOR + offset, opcode, mask, argument)
+    top = Top(memories or blank_memories(), **options)
+    return top, top.run(link, cycles)
+
+
+def cycle_of(offset):
+    return 2 + offset
+
+
+def fire_cycles(result, channel):
+    return [fire.cycle for fire in result.fires[channel]]
+
+
+# SINE AND AMPLITUDE ARITHMETIC
+
+@pytest.mark.parametrize("entries", [64, 128, 256])
+def test_tables_fit_their_fields(entries):
+    lane = SineLane(entries)
+    assert len(lane.sines) == len(lane.cosines) == entries
+    assert max(lane.sines) <= 65535 and min(lane.sines) > 0
+    assert max(lane.cosines) < 1 << 15 and min(lane.cosines) > 0
+
+
+def test_fold_and_worked_values():
+    lane = SineLane(128)
+    assert lane.fold(0) == (0, 0, 0)
+    assert lane.fold((1 << 46) + 5) == (1, 127, 4095)
+    assert lane.fold((0x55 << 39) | (0xABC << 27) | 0x7FF_FFFF) == (0, 0x55, 0xABC)
+
+    # next to zero phase the floor reaches -1 and the clamp holds m at zero
+    assert lane.sines[0] + ((lane.cosines[0] * -4095) >> 17) == -1
+    assert lane.magnitude(0) == 0 and lane.sample(0, 65535) == 0
+
+    assert lane.magnitude((1 << 46) - 1) == 65537
+    assert lane.sample((1 << 46) - 1, 65535) == 32767
+    assert lane.sample((3 << 46) - 1, 65535) == -32768
+
+
+def test_rounding_is_to_nearest_with_ties_away_from_zero():
+    assert scale(2, 32768) == 1
+    assert scale(6, 32768) == 2
+    assert scale(1, 65535) == 0
+    assert scale(3, 65535) == 1
+    lane = SineLane(128)
+    theta = next(theta for theta in range(0, 1 << 46, 1 << 27) if lane.magnitude(theta) == 2)
+    assert lane.sample(theta, 32768) == 1
+    assert lane.sample(theta + (1 << 47), 32768) == -1
+
+
+def test_fold_mirrors_and_negates():
+    lane = SineLane(128)
+    rng = random.Random(3)
+    for _ in range(2000):
+        theta = rng.getrandbits(46)
+        amplitude = rng.randrange(65536)
+        value = lane.sample(theta, amplitude)
+        assert lane.sample((1 << 47) - 1 - theta, amplitude) == value
+        assert lane.sample(theta + (1 << 47), amplitude) == max(-value, -32768)
+
+
+def test_error_against_sine_within_specified_bounds():
+    lane = SineLane(128)
+    rng = random.Random(5)
+    thetas = [rng.getrandbits(48) for _ in range(40000)]
+    thetas += [(index << 39) | (residual << 27) for index in range(128) for residual in (0, 2047, 2048, 4095)]
+    for theta in thetas:
+        angle = 2 * math.pi * theta / TURN
+        assert abs(lane.magnitude(theta) - abs(math.sin(angle)) * 65536) <= 1.7
+        for amplitude in (65535, 40000, 777):
+            assert abs(lane.sample(theta, amplitude) - math.sin(angle) * amplitude / 2) <= 1.4
+
+
+def test_pair_word_packs_sample_zero_low():
+    lane = SineLane(128)
+    state = ChannelState(phase=1 << 46, frequency=1 << 47, amplitude=65535)
+    word = lane.pair(state)
+    assert word & 0xFFFF == 32767
+    assert word >> 16 == 0x8000
+
+
+# UPDATES OF THE CHANNEL STATE
+
+def test_free_running_state():
+    state = ChannelState(phase=5, frequency=100, slope=extend_slope(-3), amplitude=1000, step=-7)
+    after = advance(state)
+    assert after.phase == 5 + 200 - 3
+    assert after.frequency == 100 - 6
+    assert after.amplitude == 993
+
+
+def test_frequency_update_keeps_the_phase_continuous():
+    state = ChannelState(phase=0, frequency=TURN // 16, amplitude=30000)
+    after = advance(state, Update(0, 0, frequency=5 * TURN // 16))
+    assert (after.phase, (after.phase + after.frequency) % TURN) == (2 * TURN // 16, 7 * TURN // 16)
+
+
+def test_slope_update_applies_from_the_step_into_sample_one():
+    state = ChannelState(phase=0, frequency=1000, slope=extend_slope(10))
+    after = advance(state, Update(0, 0, slope=0x8000_0000))
+    assert after.phase == 2010
+    assert after.frequency == (1000 + 10 - (1 << 31)) % TURN
+    assert after.slope == TURN - (1 << 31)
+
+
+def test_amplitude_saturates_and_set_amplitude_wins():
+    assert advance(ChannelState(amplitude=65000, step=900)).amplitude == 65535
+    assert advance(ChannelState(amplitude=100, step=-900)).amplitude == 0
+    ramp = RampEntry(0, 0, -5, False)
+    after = advance(ChannelState(amplitude=100, step=3), Update(0, 0, amplitude=4000), ramp)
+    assert after.amplitude == 4000 and after.step == -5
+    assert advance(after).amplitude == 3995
+
+
+def test_link_slope_wins_over_ramp_slope():
+    after = advance(ChannelState(), Update(0, 0, slope=7), RampEntry(0, 99, 4, True))
+    assert after.slope == 7 and after.step == 4
+
+
+def test_realign_frequency_wins_and_slope_stays():
+    update = Update(0, 1000, frequency=123, realign=0x0100_0000_0000)
+    after = advance(ChannelState(phase=77, frequency=5, slope=extend_slope(-2)), update)
+    assert after.frequency == 0x0100_0000_0000
+    assert after.phase == realign_phase(0x0100_0000_0000, 1000, 0, 0)
+    assert after.slope == extend_slope(-2)
+
+
+def test_realign_phase_matches_the_epoch_oscillator():
+    rng = random.Random(11)
+    for _ in range(500):
+        frequency = rng.getrandbits(48)
+        time = rng.getrandbits(64)
+        epoch = rng.getrandbits(64)
+        delay = rng.getrandbits(32)
+        cycles = fractions.Fraction((time + 1 - epoch) % TURN) + fractions.Fraction(delay, 1 << 16)
+        assert realign_phase(frequency, time, epoch, delay) == math.floor(2 * frequency * cycles) % TURN
+
+
+def test_realigns_at_different_times_stay_coherent():
+    frequency, epoch, delay = 0x0123_4567_89AB, 0x0FFF_0000_1234, 0x0050_4000
+    state = advance(ChannelState(), Update(0, 5000, realign=frequency, epoch=epoch, delay=delay))
+    for _ in range(300):
+        state = advance(state)
+    again = advance(ChannelState(), Update(0, 5300, realign=frequency, epoch=epoch, delay=delay))
+    assert state.phase == again.phase and state.frequency == again.frequency
+
+
+# PENDING EVENT AND FIRE TIMING
+
+def test_event_fires_on_time_and_reaches_the_port_ten_cycles_later():
+    _, result = run([(100, 300, SET_AMPLITUDE, 0x8, 40000), (107, 300, SET_FREQUENCY, 0x8, 1 << 44)], 400)
+    fire = result.fires[3][0]
+    assert fire.cycle == cycle_of(300) and fire.time == ANCHOR + 300
+    assert fire.update.amplitude == 40000 and fire.update.frequency == 1 << 44
+    assert result.dac[fire.cycle + 9] == 0 and result.dac[fire.cycle + 10] >> 96 != 0
+    assert result.status == [0, 0, 0, 0]
+
+
+def test_other_timestamp_replaces_with_overrun():
+    _, result = run([(100, 300, SET_AMPLITUDE, 0x1, 40000), (107, 310, SET_FREQUENCY, 0x1, 5)], 400)
+    assert [fire.update.timestamp for fire in result.fires[0]] == [ANCHOR + 310]
+    assert result.fires[0][0].update.amplitude is None
+    assert result.status[0] == OVERRUN
+
+
+@pytest.mark.parametrize("channel", range(4))
+def test_late_update_fires_two_cycles_after_the_chain_register(channel):
+    edge = 200
+    _, result = run([(edge, 150, SET_AMPLITUDE, 1 << channel, 1000)], 300)
+    assert fire_cycles(result, channel) == [edge + 2 + channel + 2]
+    assert result.status[channel] == LATE
+
+
+def test_merge_up_to_the_decision_cycle():
+    fire = cycle_of(300)
+    _, result = run([(100, 300, SET_FREQUENCY, 0x1, 9), (fire - 4, 300, SET_AMPLITUDE, 0x1, 500)], 400)
+    assert fire_cycles(result, 0) == [fire]
+    assert result.fires[0][0].update.amplitude == 500
+    assert result.status[0] == 0
+
+
+def test_arrival_in_the_firing_cycle_is_taken_against_an_empty_register():
+    fire = cycle_of(300)
+    _, result = run([(100, 300, SET_FREQUENCY, 0x1, 9), (fire - 3, 300, SET_AMPLITUDE, 0x1, 500)], 400)
+    assert fire_cycles(result, 0) == [fire, fire + 1]
+    assert result.fires[0][0].update.amplitude is None
+    assert result.status[0] == LATE
+
+
+def test_empty_mask_and_unknown_opcodes():
+    top, result = run([(100, 300, SET_AMPLITUDE, 0, 500), (107, 300, 9, 0, 0), (114, 300, 15, 0xF, 0)], 400)
+    assert not any(result.fires) and result.unknown_count == 2
+    top.unknown_count = 65534
+    more = top.run({0: link_message(0, 8), 7: link_message(0, 8), 14: link_message(0, 12)}, 20)
+    assert more.unknown_count == 65535
+
+
+# REALIGN TIMING
+
+@pytest.mark.parametrize("channel", range(4))
+def test_realign_with_64_cycles_is_on_time(channel):
+    fire = cycle_of(500)
+    _, result = run([(fire - 66 - channel, 500, REALIGN, 1 << channel, 1 << 40)], 600)
+    assert fire_cycles(result, channel) == [fire]
+    assert result.status[channel] == 0
+
+
+@pytest.mark.parametrize("lead", [65, 30, -20])
+def test_short_realign_is_retargeted(lead):
+    edge = cycle_of(500) - lead - 1
+    _, result = run([(edge, 500, REALIGN, 0x2, 1 << 40)], 700)
+    arrival = edge + 3
+    fire = result.fires[1][0]
+    assert fire.cycle == arrival + 64 and fire.update.fire_time == fire.time
+    assert result.status[1] == LATE | REALIGN_LATE
+    assert result.states[1][fire.cycle + 1].phase == realign_phase(1 << 40, fire.time, 0, 0)
+
+
+def test_register_write_reaches_the_tile_over_the_chain():
+    top = Top(blank_memories())
+    top.register_writes.append((50, register_payload(0x4, REGISTER_EPOCH, 0x1234)))
+    top.run({0: link_message(ANCHOR, SET_TIME)}, 60)
+    assert top.tiles[2].epoch == 0x1234 and top.tiles[1].epoch == 0
+
+
+def test_status_clear_and_new_flag_in_one_cycle_leave_the_flag():
+    tile = Tile(0)
+    tile.counter = 1000
+    tile.status = LATE
+    tile.pending = Update(900, 900, amplitude=1)
+    tile.clock(0, (KIND_REGISTER, register_payload(0x1, REGISTER_CLEAR, LATE)))
+    assert tile.status == LATE
+    tile.clock(1, (KIND_REGISTER, register_payload(0x1, REGISTER_CLEAR, LATE)))
+    assert tile.status == 0
+
+
+# SET TIME
+
+def test_set_time_loads_every_counter():
+    top = Top(blank_memories())
+    top.run({0: link_message(ANCHOR, SET_TIME), 20: link_message(ANCHOR + 5000, SET_TIME)}, 30)
+    assert top.counter == ANCHOR + 5000 + 30 - 22
+    for tile in top.tiles:
+        assert tile.counter == top.counter
+
+
+def test_set_time_past_a_pending_update_fires_it_late():
+    edge = 200
+    link = {0: link_message(ANCHOR, SET_TIME), 100: link_message(ANCHOR + 400, SET_AMPLITUDE, 0x8, 7),
+            edge: link_message(ANCHOR + 1000, SET_TIME)}
+    result = Top(blank_memories()).run(link, 300)
+    assert fire_cycles(result, 3) == [edge + 2 + 3 + 2]
+    assert result.status[3] == LATE
+
+
+def test_set_time_retargets_a_pending_realign():
+    edge = 200
+    link = {0: link_message(ANCHOR, SET_TIME),
+            60: link_message(ANCHOR + 1030, REALIGN, 0x1, 1 << 40),
+            67: link_message(ANCHOR + 1200, REALIGN, 0x2, 1 << 40),
+            74: link_message(ANCHOR + 400, REALIGN, 0x8, 1 << 40),
+            edge: link_message(ANCHOR + 1000, SET_TIME)}
+    result = Top(blank_memories()).run(link, 500)
+    assert [fire.time - ANCHOR for fire in result.fires[0]] == [1000 + 1 + 64]
+    assert [fire.time - ANCHOR for fire in result.fires[1]] == [1200]
+    assert [fire.time - ANCHOR for fire in result.fires[3]] == [1000 + 4 + 64]
+    assert result.status == [LATE | REALIGN_LATE, 0, 0, LATE | REALIGN_LATE]
+
+
+# RAMPS
+
+def ramp_memories(segments, address=0, player=0):
+    memories = blank_memories()
+    for offset, segment in enumerate(segments):
+        memories[player][(address + offset) & 0xFF] = segment_word(*segment)
+    return memories
+
+
+def ramp_times(result, channel):
+    return [fire.time - ANCHOR for fire in result.fires[channel] if fire.ramp is not None]
+
+
+def test_segment_times_durations_and_last_segment():
+    segments = [(1, 1, 1), (2, 2, 15), (3, 3, 16), (4, 4, 40), (5, 5, 0), (6, 6, 16)]
+    _, result = run([(10, 300, START_RAMP, 0x1, 0)], 600, ramp_memories(segments))
+    assert ramp_times(result, 0) == [300, 316, 332, 348, 388]
+    assert result.states[0][-1].slope == 5 and result.states[0][-1].step == 5
+
+
+def test_addresses_wrap():
+    segments = [(1, 0, 16), (2, 0, 16), (3, 0, 16), (4, 0, 0)]
+    _, result = run([(10, 300, START_RAMP, 0x4, 254)], 600, ramp_memories(segments, 254, 2))
+    assert [fire.ramp.slope for fire in result.fires[2]] == [1, 2, 3, 4]
+
+
+def test_stop_inside_a_long_segment_clears_the_queued_segment():
+    segments = [(0x100, 2, 300), (0x200, 3, 0)]
+    _, result = run([(10, 200, START_RAMP, 0x1, 0), (260, 400, STOP_RAMP, 0x1, 0)], 700, ramp_memories(segments))
+    assert ramp_times(result, 0) == [200, 400]
+    assert result.states[0][-1].slope == 0 and result.states[0][-1].step == 0
+
+
+def test_command_wins_over_a_segment_due_in_the_same_cycle():
+    segments = [(0x100, 2, 300), (0x200, 3, 0)]
+    _, result = run([(10, 200, START_RAMP, 0x1, 0), (260, 500, STOP_RAMP, 0x1, 0)], 700, ramp_memories(segments))
+    assert ramp_times(result, 0) == [200, 500]
+    assert result.fires[0][1].ramp.command
+
+
+def test_player_keeps_two_waiting_commands_and_discards_a_third():
+    segments = [(0x100, 1, 16)] * 40 + [(0, 0, 0)]
+    messages = [(10, 200, START_RAMP, 0x1, 0), (20, 260, START_RAMP, 0x1, 0), (27, 240, STOP_RAMP, 0x1, 0),
+                (34, 300, START_RAMP, 0x1, 0), (41, 220, STOP_RAMP, 0x1, 0)]
+    _, result = run(messages, 500, ramp_memories(segments))
+    assert ramp_times(result, 0) == [200, 216, 220]
+    assert [fire.ramp.command for fire in result.fires[0]] == [True, False, True]
+    assert result.player_status == 0x1
+
+
+def test_tile_queue_truncates_and_overflows():
+    tile = Tile(1)
+    tile.counter = 0
+
+    def segment(timestamp, command=False):
+        return (KIND_SEGMENT, segment_payload(timestamp, 1, command, 7, 1))
+    for cycle, timestamp in enumerate((100, 120, 110, 105)):
+        tile.clock(cycle, segment(timestamp))
+    assert [entry.timestamp for entry in tile.segments] == [100, 105]
+    tile.clock(4, segment(130))
+    assert tile.status == RAMP_OVERFLOW
+    tile.clock(5, segment(90, command=True))
+    assert [entry.timestamp for entry in tile.commands] == [90]
+
+
+def test_link_slope_in_the_cycle_of_a_segment():
+    segments = [(0x100, 2, 16), (0x300, 5, 0)]
+    _, result = run([(10, 200, START_RAMP, 0x1, 0), (20, 216, SET_SLOPE, 0x1, 0x77)], 400, ramp_memories(segments))
+    fire = [fire for fire in result.fires[0] if fire.time == ANCHOR + 216][0]
+    state = result.states[0][fire.cycle + 1]
+    assert fire.ramp is not None and fire.update.slope == 0x77
+    assert state.slope == 0x77 and state.step == 5
+
+
+# GENERATED CASES
+
+def test_cases_do_not_depend_on_ramp_transit():
+    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.ramps_case, gen_cases.workload_case):
+        case = build()
+        for command_cycles, segment_cycles in ((1, 0), (12, 4)):
+            other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
+            assert other.dac == case.result.dac
+            assert (other.status, other.player_status) == (case.result.status, case.result.player_status)
+
+
+def test_committed_cases_match_the_generator(tmp_path):
+    committed = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    gen_cases.write_all(tmp_path)
+    written = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*.hex"))
+    assert written == sorted(path.relative_to(committed) for path in committed.rglob("*.hex"))
+    for path in written:
+        assert (tmp_path / path).read_text() == (committed / path).read_text(), path
+
+
+def test_case_files_follow_the_format(tmp_path):
+    gen_cases.write_all(tmp_path)
+    for folder in sorted(tmp_path.iterdir()):
+        meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+        link = (folder / "link.hex").read_text().split()
+        apb = (folder / "apb.hex").read_text().split()
+        dac = (folder / "dac.hex").read_text().split()
+        assert link[-1] == "f" * 40 and apb[-1] == "f" * 24
+        assert meta[1:4] == [len(dac), len(link) - 1, len(apb) - 1]
+        assert all(len(line) == 40 for line in link) and all(len(line) == 24 for line in apb)
+        assert all(len(line) == 32 for line in dac) and len(dac) <= 12000
+        offsets = [int(line, 16) >> 128 for line in link[:-1]]
+        assert offsets[0] == 0 and int(link[0], 16) >> 60 & 15 == SET_TIME
+        assert all(later - earlier >= 7 for earlier, later in zip(offsets, offsets[1:]))
+        events = folder / "events.hex"
+        assert meta[4] == (len(events.read_text().split()) if events.exists() else 0)
+    assert sum(path.stat().st_size for path in tmp_path.rglob("*")) < 10_000_000
