@@ -225,7 +225,9 @@ frequency, slope, amplitude and realign. A link update for the channel:
   and sets the sticky overrun flag if the replaced event had a valid field.
 
 The event fires in the cycle the counter reaches its timestamp (for a realign,
-its target). An event whose time has already passed when it reaches the tile
+its target). A set time that reaches the tile in the cycle in which an event
+is decided to fire takes effect one edge later: the event fires as decided,
+for the old time, and its realign is not retargeted. An event whose time has already passed when it reaches the tile
 fires at once: in the second cycle after its word is in the tile's chain
 register. It then sets the sticky late flag. The fire decision is made one
 cycle ahead from the pending register, so a message that reaches the tile in
@@ -271,7 +273,10 @@ then appended; if the queue is still full it is discarded and the ramp
 overflow flag is set. The head of each queue fires in the cycle the counter
 reaches its timestamp, or at once with the late flag if that has passed. A
 firing command clears the segment queue, so old segments can never override a
-started or stopped ramp.
+started or stopped ramp. A segment that is due in the same cycle is dropped
+without a flag. A word that arrives at the edge where its queue's head fires,
+or where a command clears the segment queue, is placed against the queue as
+it is after that edge.
 
 Time and set time
 ~~~~~~~~~~~~~~~~~

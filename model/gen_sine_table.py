@@ -9,13 +9,12 @@ SIZES = (64, 128, 256)
 
 
 def case_block(entries, lines):
-    bits = entries.bit_length() - 1
     sines = sin_table(entries)
     cosines = cos_table(entries)
     lines.append(f"      {entries}: begin")
     lines.append("        case (index)")
     for index in range(entries):
-        lines.append(f"          {bits}'d{index}: entry = {{16'd{sines[index]}, 15'd{cosines[index]}}};")
+        lines.append(f"          8'd{index}: entry = {{16'd{sines[index]}, 15'd{cosines[index]}}};")
     lines.append("          default: entry = 31'd0;")
     lines.append("        endcase")
     lines.append("      end")

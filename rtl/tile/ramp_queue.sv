@@ -1,0 +1,96 @@
+// Two-entry queue of ramp segments or commands in timestamp order.
+module ramp_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] next_time,      // counter value plus one
+  input  logic        arrival,
+  input  logic [63:0] arrival_time,
+  input  logic [31:0] arrival_slope,
+  input  logic [15:0] arrival_step,
+  input  logic        clear,          // empty the queue at the next edge
+  output logic        head_due,       // the head fires in the next cycle unless cleared
+  output logic [63:0] head_time,
+  output logic [31:0] head_slope,
+  output logic [15:0] head_step,
+  output logic        overflow        // the arrival is discarded at the next edge
+);
+
+  logic        head_valid;
+  logic        tail_valid;
+  logic [63:0] tail_time;
+  logic [31:0] tail_slope;
+  logic [15:0] tail_step;
+
+  // DUE AND TRUNCATION
+  // An arrival drops the entries stamped at or after its own time.
+  logic head_kept;
+  logic tail_kept;
+
+  assign head_due = head_valid && head_time <= next_time;
+  assign head_kept = head_valid && head_time < arrival_time;
+  assign tail_kept = tail_valid && tail_time < arrival_time;
+
+  // QUEUE AFTER THE FIRE
+  // The head leaves the queue at the edge where it fires, and an arrival at
+  // that edge is placed against what remains.
+  logic remain_head_valid;
+  logic remain_tail_valid;
+  logic remain_head_kept;
+  logic remain_tail_kept;
+
+  assign remain_head_valid = !clear && (head_due ? tail_valid : head_valid);
+  assign remain_tail_valid = !clear && !head_due && tail_valid;
+  assign remain_head_kept = !clear && (head_due ? tail_kept : head_kept);
+  assign remain_tail_kept = !clear && !head_due && tail_kept;
+
+  // NEXT ENTRIES
+  logic write_head_arrival;
+  logic write_tail_arrival;
+
+  assign write_head_arrival = arrival && !remain_head_kept;
+  assign write_tail_arrival = arrival && remain_head_kept && !remain_tail_kept;
+  assign overflow = arrival && remain_head_kept && remain_tail_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (write_head_arrival) begin
+      head_valid <= 1'b1;
+      tail_valid <= 1'b0;
+    end else if (write_tail_arrival) begin
+      head_valid <= 1'b1;
+      tail_valid <= 1'b1;
+    end else begin
+      head_valid <= remain_head_valid;
+      tail_valid <= remain_tail_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_head_arrival) begin
+      head_time <= arrival_time;
+      head_slope <= arrival_slope;
+      head_step <= arrival_step;
+    end else if (head_due) begin
+      head_time <= tail_time;
+      head_slope <= tail_slope;
+      head_step <= tail_step;
+    end
+
+    if (write_tail_arrival) begin
+      tail_time <= arrival_time;
+      tail_slope <= arrival_slope;
+      tail_step <= arrival_step;
+    end
+  end
+
+  // INVARIANTS
+  logic checks_off;
+
+  assign checks_off = !rst_n;
+
+  tail_behind_head : assert property (@(posedge clk) disable iff (checks_off)
+    !tail_valid || (head_valid && head_time < tail_time));
+
+endmodule
