@@ -1,0 +1,136 @@
+foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
+  source $library
+}
+source [file join [file dirname [info script]] setup.tcl]
+
+open_netlist
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width [micron [[$db findMaster sg13g2_inv_1] getWidth]]
+set row_height [micron [[$db findMaster sg13g2_inv_1] getHeight]]
+
+# OUTLINE
+# The tile row sets the width and the south band sets the rest of the height.
+set tile_master [$db findMaster [lindex $blocks 0]]
+set tile_width [micron [$tile_master getWidth]]
+set tile_height [micron [$tile_master getHeight]]
+set memory_master [$db findMaster [lindex $memories 0]]
+set memory_width [micron [$memory_master getWidth]]
+set memory_height [micron [$memory_master getHeight]]
+set tile_count [llength $tile_names]
+
+lassign $core_margin bottom top left right
+set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
+  + ($tile_count - 1) * $tile_channel + $east_strip}] $site_width]
+set core_height [snap_up [expr {$memory_bottom_gap + 2 * $memory_height \
+  + $memory_row_channel + $tile_band_gap + $tile_height}] $row_height]
+set die_width [expr {$left + $core_width + $right}]
+set die_height [expr {$bottom + $core_height + $top}]
+set memory_block_width [expr {2 * $memory_width + $memory_column_channel}]
+if {$memory_block_width > $core_width} {
+  error "the SRAM block is wider than the core"
+}
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
+make_routing_tracks
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# TILES
+# Origins on the 0.48 by 0.42 grid keep the tile pins on the top's tracks.
+set tile_y [expr {$bottom + $core_height - $tile_height}]
+set x [expr {$left + $west_strip}]
+foreach name $tile_names {
+  place_macro -macro_name $name -location [list [snap $x 0.48] [snap $tile_y 0.42]] -orientation R0
+  set x [expr {$x + $tile_width + $tile_channel}]
+}
+
+# SRAM BLOCK
+# The upper row keeps its pins on the bottom edge and the lower row is
+# mirrored, so both face the channel between them.
+set block_x [snap [expr {$left + ($core_width - $memory_block_width) / 2}] 0.48]
+set lower_y [snap [expr {$bottom + $memory_bottom_gap}] 0.42]
+set upper_y [snap [expr {$lower_y + $memory_height + $memory_row_channel}] 0.42]
+set east_x [snap [expr {$block_x + $memory_width + $memory_column_channel}] 0.48]
+set memory_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $memories} {
+    lappend memory_insts [$inst getName]
+  }
+}
+if {[llength $memory_insts] != [llength $memory_slots]} {
+  error "found [llength $memory_insts] SRAMs for [llength $memory_slots] places"
+}
+foreach name [lsort -dictionary $memory_insts] slot $memory_slots {
+  switch $slot {
+    west_upper { place_macro -macro_name $name -location [list $block_x $upper_y] -orientation R0 }
+    west_lower { place_macro -macro_name $name -location [list $block_x $lower_y] -orientation MX }
+    east_upper { place_macro -macro_name $name -location [list $east_x $upper_y] -orientation R0 }
+    east_lower { place_macro -macro_name $name -location [list $east_x $lower_y] -orientation MX }
+  }
+}
+# Rows in the channels between tiles are cut, because no strap reaches them.
+cut_rows -halo_width_x [expr {$tile_channel / 2}] -halo_width_y $memory_halo
+
+# PINS
+# clk and rst_n enter at the foot of the channel between the SRAM columns,
+# with the scan pins beside them. DAC bits of channels 0 and 1 leave west of
+# the SRAM block and those of channels 2 and 3 east of it. The link pins
+# stay below the top of the chain head and the APB pins below the tile row,
+# so that their wires do not run along the narrow strips beside the tiles.
+set tile0 [$block findInst [lindex $tile_names 0]]
+set pin_heights {}
+foreach iterm [$tile0 getITerms] {
+  if {[string match chain_in* [[$iterm getMTerm] getName]]} {
+    lappend pin_heights [micron [[$iterm getBBox] yCenter]]
+  }
+}
+set pin_heights [lsort -real $pin_heights]
+set channel_x0 [expr {$block_x + $memory_width}]
+set channel_x1 $east_x
+set foot_x [snap [expr {($channel_x0 + $channel_x1) / 2}] 0.48]
+foreach name $foot_pins {
+  place_pin -pin_name $name -layer [lindex $vertical_pin_layers 0] -location [list $foot_x 0] \
+    -pin_size {0.2 1.0} -force_to_die_boundary
+  set foot_x [expr {$foot_x + 1.92}]
+}
+set low_dac {}
+set high_dac {}
+foreach port [get_ports $dac_pins*] {
+  set name [get_full_name $port]
+  regexp {\[([0-9]+)\]} $name -> bit
+  if {$bit < 64} {
+    lappend low_dac $name
+  } else {
+    lappend high_dac $name
+  }
+}
+set chain_head_top [expr {[lindex $pin_heights end] + $chain_head_margin}]
+set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] { get_full_name $port }] \
+  -region left:$bottom-$chain_head_top
+set_io_pin_constraint -pin_names [lmap port [get_ports $east_pins] { get_full_name $port }] \
+  -region right:$bottom-$tile_y
+set_io_pin_constraint -pin_names [lmap port [get_ports $centre_pins] { get_full_name $port }] \
+  -region bottom:[expr {$channel_x0 + 2}]-[expr {$channel_x1 - 2}]
+set_io_pin_constraint -pin_names $low_dac -region bottom:$left-[expr {$block_x - 10}]
+set_io_pin_constraint -pin_names $high_dac \
+  -region bottom:[expr {$east_x + $memory_width + 10}]-[expr {$left + $core_width}]
+place_free_pins
+
+# SCAN
+replace_scan_flops $scan_twins $scan_enable
+
+# CHAIN HEAD
+# The registers that drive tile 0's chain_in pins, with any buffers on the
+# way, are held beside those pins. The region is made after the scan swap,
+# which replaces the instances.
+hold_in_region chain_head [drivers_to_registers [pin_nets $tile0 chain_in*]] $left \
+  [expr {[lindex $pin_heights 0] - $chain_head_margin}] \
+  [expr {[micron [[$tile0 getBBox] xMin]] - $tile_halo}] $chain_head_top
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn.tcl]
+
+save_stage floorplan

@@ -1,0 +1,69 @@
+# DESIGN
+set design bicske_dds
+set memories {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set blocks {dds_tile}
+set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
+set site CoreSite
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set tile_names {u_tile0 u_tile1 u_tile2 u_tile3}
+set tile_channel 20.16                     ;# between neighbouring tiles
+set west_strip 199.68                      ;# chain head and link receiver beside tile 0
+set east_strip 60.0
+set tile_halo 5.04
+set tile_band_gap 151.2                    ;# tile row to the upper SRAM row
+set memory_row_channel 83.16               ;# ramp players and arbiter between the SRAM rows
+set memory_column_channel 80.64            ;# clock trunk, reset, test and player wiring
+set memory_bottom_gap 41.58
+set memory_halo 5.04
+set memory_slots {west_upper west_lower east_upper east_lower}
+
+# PINS
+set west_pins {link_*}
+set east_pins {apb_* pclk presetn}
+set foot_pins {clk rst_n}
+set centre_pins {scan_*}
+set dac_pins dac_data
+set horizontal_pin_layers {Metal3 Metal5}
+set vertical_pin_layers {Metal2 Metal4}
+set pin_exclusions {top:*}
+set pin_corner_avoidance 45.0              ;# keeps pins beside the core, clear of the ring corners
+
+# SCAN
+set scan_enable scan_en
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# POWER GRID
+set supply_pin_layer TopMetal2
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set rail_width 0.44
+set strap_width 4.0
+set strap_spacing 4.0
+set vertical_strap_pitch 78.72
+set horizontal_strap_pitch 75.6
+set memory_stripe_width 2.0
+set memory_stripe_spacing 2.0
+set memory_stripe_pitch 20.0
+set wide_line_spacing 5.0                  ;# TopMetal2 lines over 5 um wide, TM2.bR
+
+# PLACEMENT
+set place_density 0.6
+set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
+set setup_slack_limit -0.375
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
+set clock_cluster_diameter 60.0

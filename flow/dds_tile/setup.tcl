@@ -1,0 +1,59 @@
+# DESIGN
+set design dds_tile
+set memories {}
+set blocks {}
+set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set target_utilization 0.58
+set utilization_tolerance 0.02
+set aspect_ratio 2.0                   ;# core height over width
+set growth_allowance 0.04              ;# repair buffers added during placement
+set core_margin {7.56 7.56 4.8 4.8}    ;# bottom top left right
+set site CoreSite
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# PINS
+set chain_ports {chain_in chain_out}
+set chain_layers {Metal3 Metal5}
+set chain_corridor_start 30.24         ;# first chain track above the die's south edge
+set chain_bit_pitch 0.84               ;# between neighbouring bits, on alternate layers
+set chain_pin_length 1.0
+set chain_region_width 110.0           ;# chain register strip along the west edge
+set chain_region_margin 20.0
+set horizontal_pin_layers {Metal3}
+set vertical_pin_layers {Metal2}
+set pin_exclusions {left:* right:* top:*}
+set pin_corner_avoidance 10.0
+
+# SCAN
+set scan_enable scan_en
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# POWER GRID
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 50.4
+set mesh_offset 10.08
+set strap_width 4.0
+set strap_spacing 4.0
+set strap_pitch 78.72
+
+# PLACEMENT
+set place_density 0.64
+set setup_slack_limit -0.375
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8               ;# the cells' fanout limit binds the tree too
+set clock_cluster_diameter 60.0

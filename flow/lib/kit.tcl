@@ -1,0 +1,76 @@
+proc kit_file {library kind name} {
+  file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref $library $kind $name
+}
+
+# Liberty names of the three corners, cells first and SRAM second
+proc corner_suffixes {corner} {
+  switch $corner {
+    slow { return {slow_1p08V_125C slow_1p08V_125C} }
+    typ { return {typ_1p20V_25C typ_1p20V_25C} }
+    fast { return {fast_1p32V_m40C fast_1p32V_m55C} }
+  }
+  error "unknown corner $corner"
+}
+
+# Abstract views of the hardened blocks, written by their own flow
+proc block_view {block kind {corner slow}} {
+  set folder [file join $::env(FLOW_BUILD) $block views]
+  if {$kind eq "lef"} {
+    return [file join $folder $block.lef]
+  }
+  file join $folder ${block}_$corner.lib
+}
+
+# Abstract views as the flow's platform folder holds them, the same that
+# sign-off reads, so that via rules and pitches agree at every check.
+proc platform_lef {name} {
+  file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef $name.lef
+}
+
+proc read_lefs {} {
+  read_lef [platform_lef sg13g2_tech]
+  read_lef [platform_lef sg13g2_stdcell]
+  foreach memory $::memories {
+    read_lef [platform_lef $memory]
+  }
+  foreach block $::blocks {
+    read_lef [block_view $block lef]
+  }
+}
+
+proc read_libraries {corner} {
+  lassign [corner_suffixes $corner] cell_suffix memory_suffix
+  read_liberty [kit_file sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]
+  foreach memory $::memories {
+    read_liberty [kit_file sg13g2_sram lib ${memory}_$memory_suffix.lib]
+  }
+  foreach block $::blocks {
+    read_liberty [block_view $block lib $corner]
+  }
+}
+
+# Every signal layer gets tracks on the cells' own grid of 0.48 by 0.42 um,
+# because tracks at the LEF pitches miss the cell pins and slow the router.
+proc make_routing_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1
+  make_tracks TopMetal2
+}
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc micron {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

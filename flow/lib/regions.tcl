@@ -1,0 +1,62 @@
+# Drivers of the given nets, followed back through buffers and inverters as
+# far as a register or a gate, which is included too
+proc drivers_to_registers {nets} {
+  set drivers {}
+  foreach net $nets {
+    while {$net ne "NULL"} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      lappend drivers $driver
+      set pins [lmap mterm [[$driver getMaster] getMTerms] { $mterm getName }]
+      set input [$driver getFirstInput]
+      if {"CLK" in $pins || [llength $pins] > 4 || $input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  lsort -unique $drivers
+}
+
+# Hold instances inside a box of the core, given in microns
+proc hold_in_region {name instances x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach inst $instances {
+    $region addInst $inst
+  }
+  puts [format "Region %s: %d instances in (%.1f %.1f) (%.1f %.1f) um" \
+    $name [llength $instances] $x0 $y0 $x1 $y1]
+}
+
+# Nets on the pins of an instance whose names match a pattern
+proc pin_nets {inst pattern} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Instances that repair put on the way join an existing region
+proc join_region {name instances} {
+  set region [[ord::get_db_block] findRegion $name]
+  set added 0
+  foreach inst $instances {
+    if {[$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      incr added
+    }
+  }
+  puts "Region $name: $added instances added"
+}
