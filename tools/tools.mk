@@ -1,0 +1,127 @@
+# TOOL COMMANDS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+# Make files outside tools/ refer to the tools by their role.
+SYNTHESIS := $(GATESYN)
+EQUIVALENCE := $(EQCHECK)
+SIMULATOR := $(POPPY)
+PLACE_ROUTE := $(LAYPNR)
+
+# KIT VIEWS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_NAME := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STDCELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
+SDC_HELPERS := /opt/signoff
+
+# SYNTHESIS SETTINGS
+# Scan flops are swapped in after the floorplan, and the RTL instantiates its
+# own clock gates, so neither is mapped. Latches, delay cells and three-state
+# drivers have no place in this design.
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_sighold sg13g2_ebufn* sg13g2_einvn*
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+dds_tile_LIBERTY := $(STDCELL_SLOW_LIB)
+dds_tile_LEF := $(TECH_LEF) $(STDCELL_LEF)
+dds_tile_BLACKBOXES :=
+dds_tile_RESETS := rst_n
+
+# The tile is hardened on its own, so the top sees it as a black box.
+bicske_dds_LIBERTY := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+bicske_dds_LEF := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
+bicske_dds_BLACKBOXES := dds_tile
+bicske_dds_RESETS := rst_n presetn
+
+# Sizing trials set a parameter of the top module (NAME=VALUE).
+SYNTH_PARAMETERS ?=
+
+# The RTL of each level is the file list of its design description.
+design_files = $(shell cd $(ROOT) && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
+
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+
+.PHONY: synth tools-always
+tools-always:
+
+synth: synth-dds_tile synth-bicske_dds
+
+# SYNTHESIS RULES
+# The netlist is rebuilt when the content of its inputs changes: the key file
+# is rewritten only when the hash of RTL, constraints, script and settings
+# moves, and the netlist depends on the key alone.
+define synthesis_rules
+$(1)_RTL := $$(call design_files,$(1))
+$(1)_SDC := $$(wildcard $(ROOT)/constraints/$(1)*.sdc)
+$(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)
+
+$(BUILD)/$(1)/synth/inputs.key: tools-always
+	@mkdir -p $$(@D)
+	@key=$$$$( (echo '$$($(1)_SYNTH_SETTINGS)'; cat $$($(1)_RTL) $$($(1)_SDC) $(SDC_HELPERS)/sdc.tcl $(ROOT)/tools/synth.tcl) | sha256sum | cut -d' ' -f1); \
+	    if [ "$$$$key" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$key > $$@; fi
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
+	@rm -f $$@
+	@echo "synthesis of $(1)"
+	@cd $(ROOT) && TMPDIR=/tmp \
+	    SYNTH_TOP=$(1) \
+	    SYNTH_OUT=$(BUILD)/$(1)/synth \
+	    SYNTH_THREADS=$(THREADS) \
+	    SYNTH_SOURCES="$$($(1)_RTL)" \
+	    SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	    SYNTH_RESETS="$$($(1)_RESETS)" \
+	    SYNTH_PARAMETERS="$$(SYNTH_PARAMETERS)" \
+	    SYNTH_LIBERTY="$$($(1)_LIBERTY)" \
+	    SYNTH_LEF="$$($(1)_LEF)" \
+	    SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
+	    SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+	    $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; rm -f $$@; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+endef
+
+$(eval $(call synthesis_rules,dds_tile))
+$(eval $(call synthesis_rules,bicske_dds))
+
+# EQUIVALENCE RULES
+# EQUIV_NETLIST names another netlist of the level, such as the placed one;
+# by default the synthesized netlist is proved. The proof runs in the real
+# folder behind the build link, with its inputs one folder below.
+EQUIV_NETLIST ?=
+EQUIV_BUDGET_S ?= 1800
+
+define equivalence_rules
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $$(if $$(EQUIV_NETLIST),,$(BUILD)/$(1)/synth/synth.v)
+	@mkdir -p $(BUILD)/$(1)/eqcheck
+	@cd $(ROOT) && TMPDIR=/tmp \
+	    EQUIV_TOP=$(1) \
+	    EQUIV_DIR=$$$$(realpath $(BUILD)/$(1)/eqcheck) \
+	    EQUIV_NETLIST=$$$$(realpath -m $$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth/synth.v)) \
+	    EQUIV_STAGES=$$$$(realpath -m $(BUILD)/$(1)/synth/stages) \
+	    EQUIV_SOURCES="$$($(1)_RTL)" \
+	    EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	    EQUIV_LIBERTY="$$($(1)_LIBERTY)" \
+	    EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
+	    EQUIV_BUDGET_S=$$(EQUIV_BUDGET_S) \
+	    EQUIV_THREADS=$(THREADS) \
+	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+	    bash tools/equivalence.sh
+endef
+
+dds_tile_CLOCKS := clk
+bicske_dds_CLOCKS := clk pclk
+
+$(eval $(call equivalence_rules,dds_tile))
+$(eval $(call equivalence_rules,bicske_dds))
