@@ -6,7 +6,7 @@ import dataclasses
 from sine_table import cos_table, sin_table
 
 # LIMITS
-COARSE_ENTRIES = 128
+COARSE_ENTRIES = 256
 REALIGN_CYCLES = 64
 MIN_DURATION = 16
 QUEUE_ENTRIES = 2

@@ -19,3 +19,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "chain_in*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "chain_out*"
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "dac_data*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "status*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "position*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -1,6 +1,6 @@
 // One channel of the synthesizer, hardened once and placed four times.
 module dds_tile #(
-  parameter int COARSE_ENTRIES = 128
+  parameter int COARSE_ENTRIES = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,43 @@
+# RESET INPUTS
+# rst_n and presetn are asynchronous. In functional mode they reach only the
+# first stage of their synchronizers, and in shift mode, with the
+# synchronizers bypassed, the reset pins of their domain. The bound keeps the
+# reset wiring within one core clock period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold against a clock means nothing for an asynchronous input
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# PCLK TO CLK
+# The APB request enters the core through a two-flop synchronizer, so only
+# the length of its wire is bounded.
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
+# Hold across unrelated clocks means nothing at a synchronizer
+set_false_path -hold -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
+
+# Held address, write data and direction are loaded at the APB edge that
+# raises the request and stay stable until the acknowledge falls. The core
+# reads them two core clocks after the request reaches its synchronizer at
+# the earliest, so one core period bounds their wires.
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
+# The held values do not change while the core reads them
+set_false_path -hold -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
+
+# CLK TO PCLK
+# The acknowledge enters the APB side through a two-flop synchronizer.
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
+# Hold across unrelated clocks means nothing at a synchronizer
+set_false_path -hold -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
+
+# The synchronized core reset enters the APB side through a two-flop
+# synchronizer of its own.
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
+# Hold across unrelated clocks means nothing at a synchronizer
+set_false_path -hold -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
+
+# Read data are loaded at the core edge that raises the acknowledge and stay
+# until the next request. The APB side takes them two APB clocks after the
+# acknowledge reaches its synchronizer at the earliest, so one core period
+# bounds their wires.
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core_regs.read_data*] -to [get_clocks pclk]
+# Read data do not change while the APB side takes them
+set_false_path -hold -from [get_cells u_core_regs.read_data*] -to [get_clocks pclk]

@@ -1,0 +1,56 @@
+# CLOCKS
+create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODE
+# Functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps clock gates and reset synchronizers working
+set_case_analysis 0 [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+source [file join [file dirname [info script]] bicske_dds.ports.sdc]
+
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+set pclk_arrival [at_mean_arrival pclk]
+
+# CLK: LINK
+set_input_delay {*}$clk_arrival -max 4.88 [get_ports {link_valid link_data*}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {link_valid link_data*}]
+set_output_delay {*}$clk_arrival -max 4.88 [get_ports link_ready]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports link_ready]
+
+# CLK: DAC
+set_output_delay {*}$clk_arrival -max 3.4 [get_ports dac_data*]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports dac_data*]
+
+# CLK: SCAN
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$clk_arrival -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+
+# PCLK: APB
+set_input_delay {*}$pclk_arrival -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$pclk_arrival -max 8.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# PCLK: SCAN
+set_input_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_in[4]}]
+set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[4]}]
+
+# RESETS AND CROSSINGS
+source [file join [file dirname [info script]] bicske_dds.crossings.sdc]

@@ -1,0 +1,34 @@
+# CLOCK
+create_clock -name clk -period 7.5 [get_ports clk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+# Timing views are written without the port drivers, because the model would
+# count the driver of the clock port into every arc.
+if {![info exists ::without_port_drivers] || !$::without_port_drivers} {
+    source [file join [file dirname [info script]] dds_tile.ports.sdc]
+}
+
+# BOUNDARY BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports chain_in*]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports chain_in*]
+set_output_delay {*}$clk_arrival -max 3.0 [get_ports chain_out*]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports chain_out*]
+set_output_delay {*}$clk_arrival -max 3.5 [get_ports {dac_data* status*}]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports {dac_data* status*}]
+
+# RESET, STRAPS AND SCAN
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n position* scan_en scan_mode scan_in*}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n position* scan_en scan_mode scan_in*}]
+set_output_delay {*}$clk_arrival -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$clk_arrival -min 0.0 [get_ports scan_out*]
