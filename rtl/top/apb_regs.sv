@@ -1,0 +1,172 @@
+// APB3 slave: address decode, the APB clock's own registers and the near end of the core crossing.
+module apb_regs (
+  input  logic        pclk,
+  input  logic        presetn,          // synchronized
+  input  logic        scan_mode,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [15:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        core_reset_n,     // synchronized core reset, from the core clock domain
+  output logic        request,
+  input  logic        acknowledge,      // from the core clock domain
+  output logic [15:2] held_address,
+  output logic [31:0] held_write_data,
+  output logic        held_write,
+  input  logic [31:0] core_read_data
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'hDD54_0001;
+
+  // SYNCHRONIZERS
+  logic core_in_reset;
+  logic acknowledge_seen;
+
+  // Until the core reset is seen the core is taken as running, so the first
+  // transfer after presetn is served normally.
+  sync_cell #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (!core_reset_n),
+    .q     (core_in_reset)
+  );
+
+  sync_cell #(
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  // DECODE
+  logic selected;
+  logic identifier_register;
+  logic status_register;
+  logic core_register;
+  logic sram_window;
+  logic core_target;
+  logic unmapped;
+
+  assign selected = apb_psel;
+  assign identifier_register = (apb_paddr[15:2] == 14'h0000);
+  assign status_register = (apb_paddr[15:2] == 14'h0001);
+  assign core_register = (apb_paddr[15:6] == 10'b0000_0001_00) && (apb_paddr[5:2] != 4'd2) && (apb_paddr[5:2] != 4'd3);
+  assign sram_window = (apb_paddr[15:13] == 3'b100);
+  assign core_target = core_register || sram_window;
+  assign unmapped = !identifier_register && !status_register && !core_target;
+
+  // A transfer starts on the select alone, so that one left in its access
+  // phase by presetn is still answered. Byte lanes are not decoded.
+  logic unused_inputs;
+  assign unused_inputs = ^{apb_penable, apb_paddr[1:0]};
+
+  // TRANSFER SEQUENCE
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WAIT_IDLE,
+    STATE_WAIT_ACKNOWLEDGE,
+    STATE_RESPOND
+  } state_t;
+
+  state_t state;
+  logic   start_request;
+  logic [31:0] local_value;
+
+  assign start_request = !core_in_reset && !acknowledge_seen && core_target &&
+                         (((state == STATE_IDLE) && selected) || (state == STATE_WAIT_IDLE));
+  assign local_value = identifier_register ? IDENTIFIER : (status_register ? {31'd0, core_in_reset} : 32'd0);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      state <= STATE_IDLE;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (selected) begin
+            if (!core_target) begin
+              state <= STATE_RESPOND;
+              apb_pready <= 1'b1;
+              apb_pslverr <= unmapped;
+              apb_prdata <= local_value;
+            end else if (core_in_reset) begin
+              state <= STATE_RESPOND;
+              apb_pready <= 1'b1;
+              apb_pslverr <= 1'b1;
+              apb_prdata <= 32'd0;
+            end else if (start_request) begin
+              state <= STATE_WAIT_ACKNOWLEDGE;
+              request <= 1'b1;
+            end else begin
+              state <= STATE_WAIT_IDLE;
+            end
+          end
+        end
+        STATE_WAIT_IDLE: begin
+          if (core_in_reset) begin
+            state <= STATE_RESPOND;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= 32'd0;
+          end else if (start_request) begin
+            state <= STATE_WAIT_ACKNOWLEDGE;
+            request <= 1'b1;
+          end
+        end
+        STATE_WAIT_ACKNOWLEDGE: begin
+          if (core_in_reset) begin
+            state <= STATE_RESPOND;
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata <= 32'd0;
+          end else if (acknowledge_seen) begin
+            state <= STATE_RESPOND;
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= held_write ? 32'd0 : core_read_data;
+          end
+        end
+        STATE_RESPOND: begin
+          state <= STATE_IDLE;
+          apb_pready <= 1'b0;
+          apb_pslverr <= 1'b0;
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // HELD ACCESS
+  // Address, data and direction have no reset, so that a presetn in the
+  // middle of a request cannot change what the core side is reading.
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (pclk),
+    .enable      (start_request),
+    .test_enable (scan_mode),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_address <= apb_paddr[15:2];
+    held_write_data <= apb_pwdata;
+    held_write <= apb_pwrite;
+  end
+
+endmodule

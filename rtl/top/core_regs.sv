@@ -1,0 +1,275 @@
+// Core-side register file: the clock-domain crossing's far end, chain register writes and SRAM windows.
+module core_regs (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            request,          // from the APB clock domain
+  output logic            acknowledge,
+  input  logic [15:2]     held_address,     // stable while the request is high
+  input  logic [31:0]     held_write_data,
+  input  logic            held_write,
+  output logic [31:0]     read_data,
+  output logic            register_valid,
+  output logic [71:0]     register_payload,
+  input  logic            register_taken,
+  input  logic [3:0][3:0] tile_status,
+  input  logic [3:0]      player_overrun,
+  output logic [3:0]      player_clear,
+  input  logic [15:0]     unknown_count,
+  output logic            unknown_clear,
+  input  logic [63:0]     time_count,
+  output logic [3:0]      sram_valid,
+  output logic            sram_write,
+  output logic [7:0]      sram_address,
+  output logic [63:0]     sram_data,
+  input  logic [3:0]      sram_granted,
+  input  logic [3:0][63:0] sram_read_data
+);
+
+  localparam logic [3:0] INDEX_EPOCH_LOW = 4'd0;
+  localparam logic [3:0] INDEX_EPOCH_HIGH = 4'd1;
+  localparam logic [3:0] INDEX_PLAYER_STATUS = 4'd12;
+  localparam logic [3:0] INDEX_UNKNOWN_COUNT = 4'd13;
+  localparam logic [3:0] INDEX_TIME_LOW = 4'd14;
+  localparam logic [3:0] INDEX_TIME_HIGH = 4'd15;
+
+  localparam logic [1:0] TILE_EPOCH = 2'd0;
+  localparam logic [1:0] TILE_DELAY = 2'd1;
+  localparam logic [1:0] TILE_STATUS_CLEAR = 2'd2;
+
+  // REQUEST SYNCHRONIZER
+  logic request_seen;
+
+  sync_cell #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  // DECODE
+  logic       sram_window;
+  logic [1:0] window_index;
+  logic [7:0] window_word;
+  logic       window_upper;
+  logic       register_block;
+  logic [3:0] register_index;
+  logic       delay_register;
+  logic       status_register;
+
+  assign sram_window = (held_address[15:13] == 3'b100);
+  assign window_index = held_address[12:11];
+  assign window_word = held_address[10:3];
+  assign window_upper = held_address[2];
+  assign register_block = (held_address[15:6] == 10'b0000_0001_00);
+  assign register_index = held_address[5:2];
+  assign delay_register = (register_index[3:2] == 2'b01);
+  assign status_register = (register_index[3:2] == 2'b10);
+
+  // REGISTERS
+  logic [31:0]      epoch_low;      // held until EPOCH_HI is written
+  logic [31:0]      epoch_high;
+  logic [3:0][31:0] link_delay;
+  logic [31:0]      time_snapshot;
+  logic [31:0]      lower_hold;     // lower half of an SRAM word, shared by the windows
+  logic [1:0]       tile_register;
+  logic [1:0]       tile_channel;
+  logic [3:0]       clear_bits;
+  logic [1:0]       sram_select;
+  logic             sram_upper;
+
+  // READ MULTIPLEXER
+  logic [31:0] register_value;
+
+  always_comb begin
+    register_value = 32'd0;
+    if (register_block) begin
+      if (delay_register) begin
+        register_value = link_delay[register_index[1:0]];
+      end else if (status_register) begin
+        register_value = {28'd0, tile_status[register_index[1:0]]};
+      end else begin
+        case (register_index)
+          INDEX_EPOCH_LOW: register_value = epoch_low;
+          INDEX_EPOCH_HIGH: register_value = epoch_high;
+          INDEX_PLAYER_STATUS: register_value = {28'd0, player_overrun};
+          INDEX_UNKNOWN_COUNT: register_value = {16'd0, unknown_count};
+          INDEX_TIME_LOW: register_value = time_count[31:0];
+          INDEX_TIME_HIGH: register_value = time_snapshot;
+          default: register_value = 32'd0;
+        endcase
+      end
+    end
+  end
+
+  // ACCESS SEQUENCE
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_CHAIN,
+    STATE_SRAM,
+    STATE_WAIT,
+    STATE_CAPTURE,
+    STATE_DONE
+  } state_t;
+
+  state_t state;
+  logic   read_load;
+  logic [31:0] read_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      acknowledge <= 1'b0;
+      epoch_low <= '0;
+      epoch_high <= '0;
+      link_delay <= '0;
+      time_snapshot <= '0;
+      lower_hold <= '0;
+      tile_register <= TILE_EPOCH;
+      tile_channel <= 2'd0;
+      clear_bits <= 4'd0;
+      register_valid <= 1'b0;
+      player_clear <= 4'd0;
+      unknown_clear <= 1'b0;
+      sram_valid <= 4'd0;
+      sram_write <= 1'b0;
+      sram_address <= 8'd0;
+      sram_select <= 2'd0;
+      sram_upper <= 1'b0;
+    end else begin
+      player_clear <= 4'd0;
+      unknown_clear <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (request_seen) begin
+            state <= STATE_DONE;
+            acknowledge <= 1'b1;
+            if (sram_window) begin
+              if (held_write && !window_upper) begin
+                lower_hold <= held_write_data;
+              end else begin
+                state <= STATE_SRAM;
+                acknowledge <= 1'b0;
+                sram_valid <= 4'b0001 << window_index;
+                sram_write <= held_write;
+                sram_address <= window_word;
+                sram_select <= window_index;
+                sram_upper <= window_upper;
+              end
+            end else if (!held_write) begin
+              if (register_block && (register_index == INDEX_TIME_LOW)) begin
+                time_snapshot <= time_count[63:32];
+              end
+            end else if (register_block) begin
+              if (register_index == INDEX_EPOCH_LOW) begin
+                epoch_low <= held_write_data;
+              end else if (register_index == INDEX_EPOCH_HIGH) begin
+                epoch_high <= held_write_data;
+                tile_register <= TILE_EPOCH;
+                register_valid <= 1'b1;
+                state <= STATE_CHAIN;
+                acknowledge <= 1'b0;
+              end else if (delay_register) begin
+                link_delay[register_index[1:0]] <= held_write_data;
+                tile_register <= TILE_DELAY;
+                tile_channel <= register_index[1:0];
+                register_valid <= 1'b1;
+                state <= STATE_CHAIN;
+                acknowledge <= 1'b0;
+              end else if (status_register) begin
+                clear_bits <= held_write_data[3:0];
+                tile_register <= TILE_STATUS_CLEAR;
+                tile_channel <= register_index[1:0];
+                register_valid <= 1'b1;
+                state <= STATE_CHAIN;
+                acknowledge <= 1'b0;
+              end else if (register_index == INDEX_PLAYER_STATUS) begin
+                player_clear <= held_write_data[3:0];
+              end else if (register_index == INDEX_UNKNOWN_COUNT) begin
+                unknown_clear <= 1'b1;
+              end
+            end
+          end
+        end
+        STATE_CHAIN: begin
+          if (register_taken) begin
+            register_valid <= 1'b0;
+            acknowledge <= 1'b1;
+            state <= STATE_DONE;
+          end
+        end
+        STATE_SRAM: begin
+          if ((sram_granted & sram_valid) != 4'd0) begin
+            sram_valid <= 4'd0;
+            if (sram_write) begin
+              acknowledge <= 1'b1;
+              state <= STATE_DONE;
+            end else begin
+              state <= STATE_WAIT;
+            end
+          end
+        end
+        STATE_WAIT: begin
+          state <= STATE_CAPTURE;
+        end
+        STATE_CAPTURE: begin
+          acknowledge <= 1'b1;
+          state <= STATE_DONE;
+        end
+        STATE_DONE: begin
+          if (!request_seen) begin
+            acknowledge <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          acknowledge <= 1'b0;
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // READ DATA
+  // Held for the APB side, which samples it after the acknowledge has
+  // crossed. It needs no reset because it is read only then.
+  logic [63:0] window_data;
+
+  assign window_data = sram_read_data[sram_select];
+  assign read_load = ((state == STATE_IDLE) && request_seen && !held_write && !sram_window) || (state == STATE_CAPTURE);
+  assign read_value = (state == STATE_CAPTURE) ? (sram_upper ? window_data[63:32] : window_data[31:0]) : register_value;
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_data <= read_value;
+    end
+  end
+
+  // CHAIN REGISTER WRITE
+  logic [3:0]  tile_mask;
+  logic [63:0] tile_data;
+
+  always_comb begin
+    tile_mask = 4'b0001 << tile_channel;
+    tile_data = {60'd0, clear_bits};
+    case (tile_register)
+      TILE_EPOCH: begin
+        tile_mask = 4'b1111;
+        tile_data = {epoch_high, epoch_low};
+      end
+      TILE_DELAY: begin
+        tile_data = {32'd0, link_delay[tile_channel]};
+      end
+      default: begin
+        tile_data = {60'd0, clear_bits};
+      end
+    endcase
+  end
+
+  assign register_payload = {tile_mask, 2'b00, tile_register, tile_data};
+
+  // SRAM WRITE DATA
+  assign sram_data = {held_write_data, lower_hold};
+
+endmodule
