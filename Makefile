@@ -1,0 +1,56 @@
+# bicske-dds build: RTL to placed and routed layout, hand-off views and sign-off.
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+LEVELS := dds_tile bicske_dds
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+.PHONY: all help
+all: help
+help:
+	@echo "make ci          what continuous integration runs (see README.rst)"
+	@echo "make model-test  the reference model's own tests"
+	@echo "make function    sign-off of design, bench and mutants at both levels"
+	@echo "make synth       synthesis of both levels"
+	@echo "make place       flow through placement at both levels"
+	@echo "make early       sign-off's early checks on both placed layouts"
+
+include tools/tools.mk
+include flow/flow.mk
+-include scripts/checks.mk
+
+# CHECKS ON THE SOURCES
+# Mutants join once the bench passes on the RTL.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model-test cases-current function function-dds_tile function-bicske_dds
+model-test:
+	cd $(ROOT) && python3 -m pytest -q model
+
+function: function-dds_tile function-bicske_dds
+
+function-%:
+	cd $(ROOT) && signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-$*
+
+# EARLY CHECKS ON THE PLACED LAYOUTS
+.PHONY: early early-dds_tile early-bicske_dds
+early: early-dds_tile early-bicske_dds
+
+early-%: $(BUILD)/%/placed.def
+	cd $(ROOT) && signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/early-$*
+
+# PLACED TILE AGAINST ITS RTL
+$(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_DEF=$< FLOW_VERILOG=$@ $(PNR_COMMAND) flow/write_netlist.tcl > $(BUILD)/dds_tile/logs/write_netlist.log 2>&1 \
+	    || { tail -20 $(BUILD)/dds_tile/logs/write_netlist.log; exit 1; }
+
+.PHONY: eqcheck-placed-dds_tile
+eqcheck-placed-dds_tile: $(BUILD)/dds_tile/placed.v
+	$(MAKE) eqcheck-dds_tile EQUIV_NETLIST=$<
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: model-test function ci-place-dds_tile eqcheck-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+	@echo "ci: every step passed"
