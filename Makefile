@@ -31,15 +31,24 @@ model-test:
 
 function: function-dds_tile function-bicske_dds
 
-function-%:
-	cd $(ROOT) && signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-$*
+define function_rule
+function-$(1):
+	cd $(ROOT) && signoff run signoff/$(1).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
 # EARLY CHECKS ON THE PLACED LAYOUTS
 .PHONY: early early-dds_tile early-bicske_dds
 early: early-dds_tile early-bicske_dds
 
-early-%: $(BUILD)/%/placed.def
-	cd $(ROOT) && signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/early-$*
+define early_rule
+early-$(1): place-$(1)
+	cd $(ROOT) && signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+# The top is timed with the tile's views at every corner.
+early-bicske_dds: views-dds_tile
 
 # PLACED TILE AGAINST ITS RTL
 $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
