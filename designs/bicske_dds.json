@@ -1,26 +1,80 @@
 {
   "top": "bicske_dds",
-  "files": ["rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/tile/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bicske_dds_tb",
-    "files": ["tb/*.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=updates"]
+    "plusargs": [
+      "+test=updates",
+      "+test=realign",
+      "+test=ramps",
+      "+test=workload",
+      "+test=latency",
+      "+test=apb",
+      "+test=sram_race",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/*.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "dds_tile"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "dds_tile"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bicske_dds.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bicske_dds.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -206,7 +206,13 @@ SRAM word written while a player reads it
 
 APB access to a core target during core reset
   Ends at once with ``apb_pslverr`` and no effect. An access already waiting
-  for the core when the reset arrives is aborted the same way.
+  for the core when the reset arrives is aborted with ``apb_pslverr``. If the
+  core had performed it just before the reset, a register write is cleared
+  by the reset anyway, but an SRAM write stays done, since SRAM contents
+  survive a core reset. Software rewrites the word after such an error.
+  Right after ``presetn`` the APB side waits two ``pclk`` cycles, with
+  ``apb_pready`` low, until its synchronizer shows whether the core is in
+  reset, and only then serves or refuses a core access.
 
 APB write to a register that a link message also changes
   No register is written by both sides: link messages act on channel state,

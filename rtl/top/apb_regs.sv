@@ -23,19 +23,39 @@ module apb_regs (
   localparam logic [31:0] IDENTIFIER = 32'hDD54_0001;
 
   // SYNCHRONIZERS
+  logic core_running;
   logic core_in_reset;
   logic acknowledge_seen;
 
-  // Until the core reset is seen the core is taken as running, so the first
-  // transfer after presetn is served normally.
+  // After presetn the core counts as in reset until the synchronizer has
+  // seen it running. Taken as running instead, a request raised while the
+  // core was still in reset could be answered with an error after the core
+  // had already performed it.
   sync_cell #(
     .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk   (pclk),
     .rst_n (presetn),
-    .d     (!core_reset_n),
-    .q     (core_in_reset)
+    .d     (core_reset_n),
+    .q     (core_running)
   );
+
+  assign core_in_reset = !core_running;
+
+  // The synchronizer holds a true picture of the core two cycles after
+  // presetn; until then a core transfer waits rather than being judged.
+  logic [1:0] warm_up;
+  logic       core_state_known;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      warm_up <= 2'b00;
+    end else begin
+      warm_up <= {warm_up[0], 1'b1};
+    end
+  end
+
+  assign core_state_known = warm_up[1];
 
   sync_cell #(
     .RESET_VALUE (1'b0)
@@ -80,7 +100,7 @@ module apb_regs (
   logic   start_request;
   logic [31:0] local_value;
 
-  assign start_request = !core_in_reset && !acknowledge_seen && core_target &&
+  assign start_request = core_state_known && !core_in_reset && !acknowledge_seen && core_target &&
                          (((state == STATE_IDLE) && selected) || (state == STATE_WAIT_IDLE));
   assign local_value = identifier_register ? IDENTIFIER : (status_register ? {31'd0, core_in_reset} : 32'd0);
 
@@ -100,6 +120,8 @@ module apb_regs (
               apb_pready <= 1'b1;
               apb_pslverr <= unmapped;
               apb_prdata <= local_value;
+            end else if (!core_state_known) begin
+              state <= STATE_WAIT_IDLE;
             end else if (core_in_reset) begin
               state <= STATE_RESPOND;
               apb_pready <= 1'b1;
@@ -114,7 +136,7 @@ module apb_regs (
           end
         end
         STATE_WAIT_IDLE: begin
-          if (core_in_reset) begin
+          if (core_state_known && core_in_reset) begin
             state <= STATE_RESPOND;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
