@@ -33,17 +33,19 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=updates",
-      "+test=realign",
-      "+test=ramps",
+      "+test=realign +pclk_offset_ns=4.7",
+      "+test=ramps +pclk_offset_ns=8.3",
       "+test=workload",
-      "+test=latency",
-      "+test=apb",
-      "+test=sram_race",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep"
-    ]
+      "+test=latency +pclk_offset_ns=2.1",
+      "+test=apb +pclk_offset_ns=2.9",
+      "+test=sram_race +pclk_offset_ns=6.1",
+      "+test=reset_core +pclk_offset_ns=3.7",
+      "+test=reset_apb +pclk_offset_ns=5.3",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1",
+      "+test=reset_sweep +pclk_ns=20.13 +pclk_offset_ns=0.4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/*.py",

@@ -6,6 +6,11 @@ synth = "build/dds_tile/synth/synth.v"
 def = "build/dds_tile/final/final.def"
 gds = "build/dds_tile/final/final.gds"
 
+# The tile is tested where it stands, in the top's bench, which needs the
+# top's SRAM model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dds_tile.sdc"]

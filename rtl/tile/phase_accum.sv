@@ -78,9 +78,18 @@ module phase_accum (
   assign phase_sample1 = phase_plus_frequency;
 
   // INVARIANTS
+  // The invariants hold only once a reset has acted: from power-up the state
+  // is arbitrary. The flag feeds nothing but the checks, so synthesis drops it.
   logic checks_off;
+  logic reset_seen = 1'b0;
 
-  assign checks_off = !rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || !reset_seen;
 
   high_sample_follows : assert property (@(posedge clk) disable iff (checks_off)
     phase_plus_frequency == phase + frequency);

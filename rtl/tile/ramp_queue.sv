@@ -86,9 +86,18 @@ module ramp_queue (
   end
 
   // INVARIANTS
+  // The invariants hold only once a reset has acted: from power-up the state
+  // is arbitrary. The flag feeds nothing but the checks, so synthesis drops it.
   logic checks_off;
+  logic reset_seen = 1'b0;
 
-  assign checks_off = !rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || !reset_seen;
 
   tail_behind_head : assert property (@(posedge clk) disable iff (checks_off)
     !tail_valid || (head_valid && head_time < tail_time));

@@ -307,9 +307,18 @@ module update_ctrl (
   end
 
   // INVARIANTS
+  // The invariants hold only once a reset has acted: from power-up the state
+  // is arbitrary. The flag feeds nothing but the checks, so synthesis drops it.
   logic checks_off;
+  logic reset_seen = 1'b0;
 
-  assign checks_off = !rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || !reset_seen;
 
   realign_product_ready : assert property (@(posedge clk) disable iff (checks_off)
     !fire_phase || realign_ready);

@@ -1,0 +1,112 @@
+package bicske_dds_bench_pkg;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDR_ID            = 16'h0000;
+  localparam logic [15:0] ADDR_APB_STATUS    = 16'h0004;
+  localparam logic [15:0] ADDR_EPOCH_LO      = 16'h0100;
+  localparam logic [15:0] ADDR_EPOCH_HI      = 16'h0104;
+  localparam logic [15:0] ADDR_DELAY0        = 16'h0110;
+  localparam logic [15:0] ADDR_CH_STATUS0    = 16'h0120;
+  localparam logic [15:0] ADDR_PLAYER_STATUS = 16'h0130;
+  localparam logic [15:0] ADDR_UNKNOWN_COUNT = 16'h0134;
+  localparam logic [15:0] ADDR_TIME_LO       = 16'h0138;
+  localparam logic [15:0] ADDR_TIME_HI       = 16'h013C;
+  localparam logic [15:0] ADDR_SRAM          = 16'h8000;
+
+  localparam logic [31:0] ID_VALUE = 32'hDD54_0001;
+
+  // LINK OPCODES
+  localparam logic [3:0] OP_NOP       = 4'd0;
+  localparam logic [3:0] OP_FREQUENCY = 4'd1;
+  localparam logic [3:0] OP_SLOPE     = 4'd2;
+  localparam logic [3:0] OP_AMPLITUDE = 4'd3;
+  localparam logic [3:0] OP_REALIGN   = 4'd4;
+  localparam logic [3:0] OP_START     = 4'd5;
+  localparam logic [3:0] OP_STOP      = 4'd6;
+  localparam logic [3:0] OP_SET_TIME  = 4'd7;
+
+  // UPDATE TYPES OF THE LATENCY PROBES
+  localparam int UPDATE_FREQUENCY = 1;
+  localparam int UPDATE_SLOPE     = 2;
+  localparam int UPDATE_AMPLITUDE = 3;
+  localparam int UPDATE_REALIGN   = 4;
+  localparam int UPDATE_SEGMENT   = 5;
+  localparam int UPDATE_COMMAND   = 6;
+
+  // Minimum reset lengths and event latency of the specification
+  localparam int CORE_RESET_MIN_CYCLES = 16;
+  localparam int APB_RESET_MIN_CYCLES  = 4;
+  localparam int EVENT_LATENCY         = 10;
+
+  function automatic logic [127:0] link_message(logic [63:0] stamp, logic [3:0] opcode,
+                                                logic [3:0] mask, logic [55:0] argument);
+    return {stamp, opcode, mask, argument};
+  endfunction
+
+  function automatic logic [127:0] frequency_message(logic [63:0] stamp, logic [3:0] mask,
+                                                     logic [47:0] frequency);
+    return link_message(stamp, OP_FREQUENCY, mask, {8'h00, frequency});
+  endfunction
+
+  function automatic logic [127:0] slope_message(logic [63:0] stamp, logic [3:0] mask,
+                                                 logic [31:0] slope);
+    return link_message(stamp, OP_SLOPE, mask, {24'h0, slope});
+  endfunction
+
+  function automatic logic [127:0] amplitude_message(logic [63:0] stamp, logic [3:0] mask,
+                                                     logic [15:0] amplitude);
+    return link_message(stamp, OP_AMPLITUDE, mask, {40'h0, amplitude});
+  endfunction
+
+  function automatic logic [127:0] realign_message(logic [63:0] stamp, logic [3:0] mask,
+                                                   logic [47:0] frequency);
+    return link_message(stamp, OP_REALIGN, mask, {8'h00, frequency});
+  endfunction
+
+  function automatic logic [127:0] start_message(logic [63:0] stamp, logic [3:0] mask,
+                                                 logic [7:0] address);
+    return link_message(stamp, OP_START, mask, {48'h0, address});
+  endfunction
+
+  function automatic logic [127:0] stop_message(logic [63:0] stamp, logic [3:0] mask);
+    return link_message(stamp, OP_STOP, mask, 56'h0);
+  endfunction
+
+  function automatic logic [15:0] channel_delay_address(int channel);
+    return ADDR_DELAY0 + 16'(4 * channel);
+  endfunction
+
+  function automatic logic [15:0] channel_status_address(int channel);
+    return ADDR_CH_STATUS0 + 16'(4 * channel);
+  endfunction
+
+  function automatic logic [15:0] sram_address(int memory, int word, bit upper);
+    return ADDR_SRAM + 16'(16'h0800 * memory) + 16'(8 * word) + (upper ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic logic [63:0] ramp_segment(logic [31:0] slope, logic [15:0] step,
+                                               logic [15:0] duration);
+    return {slope, step, duration};
+  endfunction
+
+  function automatic logic [31:0] channel_word(logic [127:0] dac, int channel);
+    return dac[32 * channel +: 32];
+  endfunction
+
+  function automatic logic signed [15:0] sample(logic [127:0] dac, int channel, int index);
+    return dac[32 * channel + 16 * index +: 16];
+  endfunction
+
+  function automatic string update_name(int kind);
+    case (kind)
+      UPDATE_FREQUENCY: return "frequency";
+      UPDATE_SLOPE:     return "slope";
+      UPDATE_AMPLITUDE: return "amplitude";
+      UPDATE_REALIGN:   return "realign";
+      UPDATE_SEGMENT:   return "ramp segment";
+      UPDATE_COMMAND:   return "ramp command";
+      default:          return "unknown";
+    endcase
+  endfunction
+
+endpackage

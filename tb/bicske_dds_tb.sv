@@ -1,0 +1,1923 @@
+module bicske_dds_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bicske_dds_bench_pkg::*;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         link_valid = 1'b0;
+  logic [127:0] link_data = '0;
+  logic         link_ready;
+  logic [127:0] dac_data;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [15:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [4:0]   scan_in = '0;
+  logic [4:0]   scan_out;
+
+  bicske_dds dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .link_valid  (link_valid),
+    .link_data   (link_data),
+    .link_ready  (link_ready),
+    .dac_data    (dac_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CLOCKS
+  real clk_period = 7.5;
+  real pclk_period = 20.0;
+  real pclk_offset = 1.3;     // keep off the 0.25 ns grid so that no pclk edge meets a clk edge
+  real deadline_us = 1500.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("pclk_ns=%f", pclk_period));
+    void'($value$plusargs("pclk_offset_ns=%f", pclk_offset));
+    void'($value$plusargs("watchdog_us=%f", deadline_us));
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(pclk_offset);
+        forever #(pclk_period / 2.0) pclk = ~pclk;
+      end
+    join_none
+  end
+
+  longint cycle = 0;          // cycle c follows rising edge c
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DAC HISTORY
+  localparam int HISTORY = 65536;
+  logic [127:0] dac_history [HISTORY];
+
+  always @(negedge clk) dac_history[int'(cycle % HISTORY)] = dac_data;
+
+  // ERRORS AND END OF RUN
+  int error_count = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 60)
+      $display("[%0t ps, cycle %0d] ERROR: %s", $time, cycle, text);
+    if (error_count >= 200) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $error("bench failed with %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+      $error("bench failed with %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline_us * 1000.0) begin
+        fail($sformatf("watchdog: the run did not end within %0.0f us", deadline_us));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic logic [127:0] dac_at(longint at);
+    if (at >= cycle || at <= cycle - HISTORY)
+      fail($sformatf("bench: DAC cycle %0d is not in the history", at));
+    return dac_history[int'(at % HISTORY)];
+  endfunction
+
+  // PORT RULES
+  bit core_judged = 1'b0;     // the first core reset has acted
+  bit apb_judged = 1'b0;      // the first APB reset has acted
+
+  a_link_ready_in_reset: assert property (@(posedge clk) disable iff (!core_judged)
+      (!rst_n && !$past(rst_n) && !$past(rst_n, 2)) |-> !link_ready)
+    else fail("link_ready is high while the core is in reset");
+
+  a_link_ready_release: assert property (@(posedge clk) disable iff (!core_judged)
+      (rst_n && (!$past(rst_n) || !$past(rst_n, 2) || !$past(rst_n, 3))) |-> !link_ready)
+    else fail("link_ready is high before the third cycle after rst_n rises");
+
+  a_link_ready_up: assert property (@(posedge clk) disable iff (!core_judged)
+      (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)) |-> link_ready)
+    else fail("link_ready is low outside the core reset");
+
+  a_dac_zero_in_reset: assert property (@(posedge clk) disable iff (!core_judged)
+      (!rst_n && !$past(rst_n) && !$past(rst_n, 2)) |-> (dac_data == '0))
+    else fail($sformatf("dac_data is %h while the core is in reset", dac_data));
+
+  a_core_outputs_known: assert property (@(posedge clk) disable iff (!core_judged)
+      !$isunknown({link_ready, dac_data}))
+    else fail("link_ready or dac_data is unknown");
+
+  // The bench drops a transfer as soon as presetn falls, before the APB side has seen it
+  a_pready_in_access: assert property (@(posedge pclk) disable iff (!apb_judged || !presetn)
+      apb_pready |-> (apb_psel && apb_penable))
+    else fail("apb_pready is high outside an access phase");
+
+  a_pslverr_in_access: assert property (@(posedge pclk) disable iff (!apb_judged || !presetn)
+      apb_pslverr |-> (apb_psel && apb_penable))
+    else fail("apb_pslverr is high outside an access phase");
+
+  a_pready_in_reset: assert property (@(posedge pclk) disable iff (!apb_judged)
+      (!presetn && !$past(presetn) && !$past(presetn, 2)) |-> !apb_pready)
+    else fail("apb_pready is high during presetn");
+
+  a_pready_release: assert property (@(posedge pclk) disable iff (!apb_judged)
+      (presetn && (!$past(presetn) || !$past(presetn, 2))) |-> !apb_pready)
+    else fail("apb_pready is high in the two cycles after presetn rises");
+
+  a_apb_outputs_known: assert property (@(posedge pclk) disable iff (!apb_judged)
+      !$isunknown(apb_pready) && (!apb_pready || !$isunknown({apb_pslverr, apb_prdata})))
+    else fail($sformatf("APB outputs are unknown in a transfer to %h", apb_paddr));
+
+  // LINK DRIVER
+  longint last_link_edge = -1000;
+  longint link_accepted [$];
+
+  always @(posedge clk)
+    if (link_valid === 1'b1 && link_ready === 1'b1) link_accepted.push_back(cycle + 1);
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at) @(negedge clk);
+  endtask
+
+  // Drive a message so that it is taken at the given edge
+  task automatic link_drive_at(longint target, logic [127:0] message);
+    if (cycle >= target) begin
+      fail($sformatf("bench: link message for edge %0d scheduled too late", target));
+      return;
+    end
+    wait_cycle(target - 1);
+    if (clk) @(negedge clk);
+    link_valid = 1'b1;
+    link_data = message;
+    if (link_ready !== 1'b1)
+      fail($sformatf("link_ready is low at edge %0d where a message is due", target));
+    @(negedge clk);
+    link_valid = 1'b0;
+    link_data = ~message;
+    last_link_edge = target;
+    if (link_accepted.size() == 0 || link_accepted[$] != target)
+      fail($sformatf("bench: the link message due at edge %0d was not taken", target));
+  endtask
+
+  // Next edge that keeps the rate of one message every seven cycles
+  task automatic link_send(input logic [127:0] message, output longint target);
+    target = cycle + 1;
+    if (target < last_link_edge + 7) target = last_link_edge + 7;
+    link_drive_at(target, message);
+  endtask
+
+  task automatic link_post(input logic [127:0] message);
+    longint target;
+    link_send(message, target);
+  endtask
+
+  // Hold the message until link_ready takes it
+  task automatic link_send_held(input logic [127:0] message, output longint target);
+    if (clk) @(negedge clk);
+    link_valid = 1'b1;
+    link_data = message;
+    while (link_ready !== 1'b1) @(negedge clk);
+    target = cycle + 1;
+    @(negedge clk);
+    link_valid = 1'b0;
+    link_data = ~message;
+    last_link_edge = target;
+  endtask
+
+  // TIME BASE
+  longint anchor_edge = 0;
+  logic [63:0] anchor_time = '0;
+
+  function automatic longint cycle_of(logic [63:0] stamp);
+    return anchor_edge + 2 + longint'(stamp - anchor_time);
+  endfunction
+
+  function automatic logic [63:0] time_of(longint at);
+    return anchor_time + 64'(at - anchor_edge - 2);
+  endfunction
+
+  task automatic set_time(input logic [63:0] value);
+    longint target;
+    link_send(link_message(value, OP_SET_TIME, 4'h0, 56'h0), target);
+    anchor_edge = target;
+    anchor_time = value;
+  endtask
+
+  // Current time plus a lead, on a multiple of eight
+  function automatic logic [63:0] time_ahead(longint lead);
+    logic [63:0] stamp;
+    stamp = time_of(cycle) + 64'(lead);
+    return {stamp[63:3], 3'b000};
+  endfunction
+
+  // APB MASTER
+  typedef enum int {APB_OK, APB_ERROR, APB_ABORTED, APB_STUCK} apb_outcome_t;
+
+  localparam int APB_WAIT_LIMIT = 64;
+
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle = 0;
+  realtime apb_start_time = 0.0;
+  realtime apb_end_time = 0.0;
+  int apb_waits = 0;
+  int apb_setup_count = 0;
+
+  // One process runs every transfer, so that callers stay small when the simulator inlines them
+  bit request_write = 1'b0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  bit request_aligned = 1'b0;
+  int requests = 0;
+  int replies = 0;
+  logic [31:0] reply_data = '0;
+  apb_outcome_t reply_outcome = APB_OK;
+
+  // A transfer starts at the next pclk falling edge, or at once when the caller is aligned to one
+  task automatic apb_transfer(input bit write, input logic [15:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output apb_outcome_t outcome, input bit aligned = 1'b0);
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    request_aligned = aligned;
+    requests++;
+    wait (replies == requests);
+    rdata = reply_data;
+    outcome = reply_outcome;
+  endtask
+
+  initial begin
+    forever begin
+      wait (replies != requests);
+      if (!request_aligned) @(negedge pclk);
+      while (presetn !== 1'b1) @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_data;
+      apb_start_cycle = cycle;
+      apb_start_time = $realtime;
+      apb_setup_count++;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      reply_data = '0;
+      reply_outcome = APB_STUCK;
+      apb_waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1) begin
+          reply_outcome = APB_ABORTED;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          reply_data = apb_prdata;
+          reply_outcome = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OK;
+          break;
+        end
+        apb_waits++;
+        if (apb_waits >= APB_WAIT_LIMIT) begin
+          fail($sformatf("APB transfer to %h saw no apb_pready in %0d cycles", request_address,
+                         apb_waits));
+          break;
+        end
+      end
+      apb_end_cycle = cycle;
+      apb_end_time = $realtime;
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = ~request_write;
+      apb_paddr = ~request_address;
+      apb_pwdata = ~request_data;
+      replies++;
+    end
+  end
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_outcome_t outcome;
+    apb_transfer(1'b1, address, data, unused, outcome);
+    if (outcome != APB_OK)
+      fail($sformatf("APB write of %h to %h ended %s", data, address, outcome.name()));
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    apb_outcome_t outcome;
+    apb_transfer(1'b0, address, 32'h0, data, outcome);
+    if (outcome != APB_OK)
+      fail($sformatf("APB read of %h ended %s", address, outcome.name()));
+  endtask
+
+  task automatic apb_check(input logic [15:0] address, input logic [31:0] expected,
+                           input string what, input logic [31:0] mask = 32'hFFFF_FFFF,
+                           input bit aligned = 1'b0);
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    apb_transfer(1'b0, address, 32'h0, data, outcome, aligned);
+    if (outcome != APB_OK)
+      fail($sformatf("%s: read of %h ended %s", what, address, outcome.name()));
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", what, address, data,
+                     expected, mask));
+  endtask
+
+  task automatic apb_write_error(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_outcome_t outcome;
+    apb_transfer(1'b1, address, data, unused, outcome);
+    if (outcome != APB_ERROR)
+      fail($sformatf("APB write to %h ended %s, expected apb_pslverr", address, outcome.name()));
+  endtask
+
+  task automatic apb_read_error(input logic [15:0] address, input bit reads_zero);
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    apb_transfer(1'b0, address, 32'h0, data, outcome);
+    if (outcome != APB_ERROR)
+      fail($sformatf("APB read of %h ended %s, expected apb_pslverr", address, outcome.name()));
+    else if (reads_zero && data !== 32'h0)
+      fail($sformatf("APB read of unmapped %h returned %h, expected zero", address, data));
+  endtask
+
+  task automatic sram_write(input int memory, input int word, input logic [63:0] value);
+    apb_write(sram_address(memory, word, 1'b0), value[31:0]);
+    apb_write(sram_address(memory, word, 1'b1), value[63:32]);
+  endtask
+
+  task automatic sram_read(input int memory, input int word, output logic [63:0] value);
+    apb_read(sram_address(memory, word, 1'b0), value[31:0]);
+    apb_read(sram_address(memory, word, 1'b1), value[63:32]);
+  endtask
+
+  task automatic sram_check(input int memory, input int word, input logic [63:0] expected,
+                            input string what);
+    logic [63:0] value;
+    sram_read(memory, word, value);
+    if (value !== expected)
+      fail($sformatf("%s: SRAM %0d word %0d reads %h, expected %h", what, memory, word, value,
+                     expected));
+  endtask
+
+  // RESETS
+  longint core_release_edge = 0;   // first edge that samples rst_n high again
+  realtime reset_window_start = -1.0;
+  realtime reset_window_end = -1.0;
+
+  function automatic bit core_error_allowed(realtime start, realtime finish);
+    return reset_window_start >= 0.0 && start <= reset_window_end && finish >= reset_window_start;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    reset_window_start = $realtime;
+    reset_window_end = 1.0e18;
+  endtask
+
+  // Release after the given number of edges have sampled rst_n low
+  task automatic core_reset_release(int cycles);
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_edge = cycle + 1;
+    // The APB side may answer with an error up to three pclk cycles after the core leaves reset
+    reset_window_end = $realtime + 1.5 * clk_period + 3.0 * pclk_period;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    core_reset_assert();
+    core_reset_release(cycles);
+  endtask
+
+  task automatic apb_reset_pulse(int cycles);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets from the same instant, each for its own number of cycles
+  task automatic both_reset_pulse(int core_cycles, int apb_cycles);
+    core_reset_assert();
+    fork
+      core_reset_release(core_cycles);
+      apb_reset_pulse(apb_cycles);
+    join
+  endtask
+
+  // Wait until the core is out of reset and core accesses must succeed
+  task automatic wait_core_recovered();
+    wait_cycle(core_release_edge + 3);
+    if (reset_window_end > $realtime) #(reset_window_end - $realtime);
+    @(negedge pclk);
+  endtask
+
+  task automatic power_on(int core_cycles, int apb_cycles);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        core_reset_assert();
+        core_reset_release(core_cycles);
+      end
+      begin
+        repeat (apb_cycles) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        core_judged = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        apb_judged = 1'b1;
+      end
+    join
+    wait_core_recovered();
+  endtask
+
+  // DAC HELPERS
+  function automatic int first_change(longint event_cycle, int channel);
+    for (longint at = event_cycle - 6; at <= event_cycle + 40; at++)
+      if (channel_word(dac_at(at), channel) !== channel_word(dac_at(at - 1), channel))
+        return int'(at - event_cycle);
+    return -1;
+  endfunction
+
+  task automatic check_dac_zero(input longint from, input longint last, input string what);
+    for (longint at = from; at <= last; at++)
+      if (dac_at(at) !== '0) begin
+        fail($sformatf("%s: dac_data is %h in cycle %0d, expected zero", what, dac_at(at), at));
+        return;
+      end
+  endtask
+
+  // Channel against a reference, sample by sample, equal for sign 1 and negated for sign -1
+  task automatic check_channel_relation(input longint from, input int length, input int reference,
+                                        input int channel, input int sign, input string what);
+    int nonzero;
+    nonzero = 0;
+    for (longint at = from; at < from + length; at++) begin
+      logic [127:0] word;
+      word = dac_at(at);
+      for (int index = 0; index < 2; index++) begin
+        logic signed [15:0] expected, seen;
+        expected = sample(word, reference, index);
+        if (sign < 0) expected = -expected;
+        seen = sample(word, channel, index);
+        if (expected != 0) nonzero++;
+        if (seen !== expected) begin
+          fail($sformatf("%s: cycle %0d channel %0d sample %0d is %0d, expected %0d", what, at,
+                         channel, index, seen, expected));
+          return;
+        end
+      end
+    end
+    if (nonzero == 0) fail($sformatf("%s: the reference channel stayed at zero", what));
+  endtask
+
+  // LATENCY PROBES
+  longint probe_cycle [$];
+  int probe_channel [$];
+  int probe_kind [$];
+
+  task automatic add_probe(longint event_cycle, int channel, int kind);
+    probe_cycle.push_back(event_cycle);
+    probe_channel.push_back(channel);
+    probe_kind.push_back(kind);
+  endtask
+
+  task automatic report_probes();
+    int worst, best, latency;
+    longint last;
+    last = 0;
+    foreach (probe_cycle[index])
+      if (probe_cycle[index] > last) last = probe_cycle[index];
+    wait_cycle(last + 42);
+    worst = -1;
+    best = 1000;
+    foreach (probe_cycle[index]) begin
+      latency = first_change(probe_cycle[index], probe_channel[index]);
+      if (latency < 0) begin
+        fail($sformatf("%s probe on channel %0d at cycle %0d: no change within 40 cycles, word %h",
+                       update_name(probe_kind[index]), probe_channel[index], probe_cycle[index],
+                       channel_word(dac_at(probe_cycle[index] + EVENT_LATENCY),
+                                    probe_channel[index])));
+        latency = 41;
+      end else if (latency != EVENT_LATENCY) begin
+        fail($sformatf("%s probe on channel %0d at cycle %0d: first change after %0d cycles, expected %0d",
+                       update_name(probe_kind[index]), probe_channel[index], probe_cycle[index],
+                       latency, EVENT_LATENCY));
+      end
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+    end
+    if (probe_cycle.size() == 0) begin
+      fail("bench: no latency probes");
+      return;
+    end
+    $display("%0d latency probes, %0d to %0d cycles", probe_cycle.size(), best, worst);
+    $display("FIGURE event_latency_cycles %0d", worst);
+    $display("FIGURE event_latency_spread_cycles %0d", worst - best);
+  endtask
+
+  // MODEL CASES
+  localparam int CASE_LINK_MAX = 8192;
+  localparam int CASE_APB_MAX = 8192;
+  localparam int CASE_DAC_MAX = 16384;
+  localparam int CASE_EVENT_MAX = 2048;
+  localparam logic [31:0] META_EMPTY = 32'hFFFF_FFFE;
+  localparam logic [159:0] LINK_EMPTY = {5{32'hFFFF_FFFE}};
+  localparam logic [95:0] APB_EMPTY = {3{32'hEEEE_EEEE}};
+  localparam logic [127:0] DAC_EMPTY = {4{32'hDEAD_BEEF}};
+  localparam logic [63:0] EVENT_EMPTY = {2{32'hFFFF_FFFE}};
+
+  logic [159:0] case_link [CASE_LINK_MAX + 1];
+  logic [95:0] case_apb [CASE_APB_MAX + 1];
+  logic [127:0] case_dac [CASE_DAC_MAX + 1];
+  logic [31:0] case_meta [8];
+  logic [63:0] case_events [CASE_EVENT_MAX + 1];
+  longint case_first = 0;
+  longint case_dac_lines = 0;
+  int case_link_lines = 0;
+  int case_apb_lines = 0;
+  int case_event_lines = 0;
+  longint case_n0 = 0;
+  bit case_started = 1'b0;
+
+  task automatic load_case(input string directory, output bit ok);
+    ok = 1'b1;
+    foreach (case_meta[index]) case_meta[index] = META_EMPTY;
+    foreach (case_link[index]) case_link[index] = LINK_EMPTY;
+    foreach (case_apb[index]) case_apb[index] = APB_EMPTY;
+    foreach (case_dac[index]) case_dac[index] = DAC_EMPTY;
+    foreach (case_events[index]) case_events[index] = EVENT_EMPTY;
+
+    $readmemh({directory, "/meta.hex"}, case_meta);
+    for (int index = 0; index < 5; index++)
+      if (case_meta[index] == META_EMPTY) begin
+        fail($sformatf("%s/meta.hex is missing or has fewer than five lines", directory));
+        ok = 1'b0;
+        return;
+      end
+    case_first = longint'(case_meta[0]);
+    case_dac_lines = longint'(case_meta[1]);
+    case_link_lines = int'(case_meta[2]);
+    case_apb_lines = int'(case_meta[3]);
+    case_event_lines = int'(case_meta[4]);
+    if (case_dac_lines < 1 || case_dac_lines > CASE_DAC_MAX || case_link_lines < 1
+        || case_link_lines > CASE_LINK_MAX || case_apb_lines > CASE_APB_MAX
+        || case_event_lines > CASE_EVENT_MAX) begin
+      fail($sformatf("%s: sizes in meta.hex out of range (%0d DAC, %0d link, %0d APB, %0d events)",
+                     directory, case_dac_lines, case_link_lines, case_apb_lines,
+                     case_event_lines));
+      ok = 1'b0;
+      return;
+    end
+
+    $readmemh({directory, "/link.hex"}, case_link);
+    $readmemh({directory, "/apb.hex"}, case_apb);
+    $readmemh({directory, "/dac.hex"}, case_dac);
+    if (case_event_lines > 0) $readmemh({directory, "/events.hex"}, case_events);
+
+    if (case_link[case_link_lines] !== {160{1'b1}} || case_link[case_link_lines - 1] === LINK_EMPTY) begin
+      fail($sformatf("%s/link.hex does not end with its terminator after %0d lines", directory,
+                     case_link_lines));
+      ok = 1'b0;
+    end
+    if (case_link[0][159:128] != 32'h0 || case_link[0][63:60] != OP_SET_TIME) begin
+      fail($sformatf("%s/link.hex does not begin with a set time at offset 0", directory));
+      ok = 1'b0;
+    end
+    for (int index = 1; index < case_link_lines; index++)
+      if (case_link[index][159:128] <= case_link[index - 1][159:128]) begin
+        fail($sformatf("%s/link.hex line %0d: offsets do not increase", directory, index));
+        ok = 1'b0;
+        break;
+      end
+    if (case_apb[case_apb_lines][95:92] !== 4'hF
+        || (case_apb_lines > 0 && case_apb[case_apb_lines - 1] === APB_EMPTY)) begin
+      fail($sformatf("%s/apb.hex does not end with its terminator after %0d lines", directory,
+                     case_apb_lines));
+      ok = 1'b0;
+    end
+    for (int index = 0; index < case_apb_lines; index++)
+      if (!(case_apb[index][95:92] inside {4'd1, 4'd2, 4'd3, 4'd4})
+          || case_apb[index][91:88] > 4'd1 || case_apb[index][71:64] != 8'h0) begin
+        fail($sformatf("%s/apb.hex line %0d cannot be read: %h", directory, index,
+                       case_apb[index]));
+        ok = 1'b0;
+        break;
+      end
+    if (case_dac[case_dac_lines - 1] === DAC_EMPTY || case_dac[case_dac_lines] !== DAC_EMPTY) begin
+      fail($sformatf("%s/dac.hex does not hold exactly %0d lines", directory, case_dac_lines));
+      ok = 1'b0;
+    end
+    if (case_event_lines > 0) begin
+      if (case_events[case_event_lines - 1] === EVENT_EMPTY
+          || case_events[case_event_lines] !== EVENT_EMPTY) begin
+        fail($sformatf("%s/events.hex does not hold exactly %0d lines", directory,
+                       case_event_lines));
+        ok = 1'b0;
+      end
+      for (int index = 0; index < case_event_lines; index++)
+        if (case_events[index][31:24] > 8'd3 || case_events[index][23:16] < 8'd1
+            || case_events[index][23:16] > 8'd6 || case_events[index][15:0] != 16'h0) begin
+          fail($sformatf("%s/events.hex line %0d cannot be read: %h", directory, index,
+                         case_events[index]));
+          ok = 1'b0;
+          break;
+        end
+    end
+  endtask
+
+  task automatic apply_case_apb(input int phase);
+    for (int index = 0; index < case_apb_lines; index++) begin
+      logic [95:0] entry;
+      logic [31:0] data;
+      apb_outcome_t outcome;
+      bit write;
+      entry = case_apb[index];
+      if (int'(entry[91:88]) != phase) continue;
+      write = entry[95:92] inside {4'd1, 4'd3};
+      apb_transfer(write, entry[87:72], entry[63:32], data, outcome);
+      if (entry[95:92] inside {4'd1, 4'd2} && outcome != APB_OK)
+        fail($sformatf("apb.hex line %0d: access to %h ended %s, expected no error", index,
+                       entry[87:72], outcome.name()));
+      else if (entry[95:92] inside {4'd3, 4'd4} && outcome != APB_ERROR)
+        fail($sformatf("apb.hex line %0d: access to %h ended %s, expected apb_pslverr", index,
+                       entry[87:72], outcome.name()));
+      else if (entry[95:92] == 4'd2 && (data & entry[31:0]) !== (entry[63:32] & entry[31:0]))
+        fail($sformatf("apb.hex line %0d: read of %h returned %h, expected %h under mask %h",
+                       index, entry[87:72], data, entry[63:32], entry[31:0]));
+    end
+  endtask
+
+  task automatic drive_case_link();
+    while (link_ready !== 1'b1) @(negedge clk);
+    case_n0 = cycle + 1;
+    anchor_edge = case_n0;
+    anchor_time = case_link[0][127:64];
+    case_started = 1'b1;
+    for (int index = 0; index < case_link_lines; index++)
+      link_drive_at(case_n0 + longint'(case_link[index][159:128]), case_link[index][127:0]);
+  endtask
+
+  task automatic check_case_dac();
+    int mismatches;
+    mismatches = 0;
+    wait (case_started);
+    for (longint line = 0; line < case_dac_lines; line++) begin
+      longint at;
+      at = case_n0 + case_first + line;
+      wait_cycle(at);
+      if (dac_data !== case_dac[line]) begin
+        mismatches++;
+        if (mismatches <= 8)
+          for (int channel = 0; channel < 4; channel++)
+            if (channel_word(dac_data, channel) !== channel_word(case_dac[line], channel))
+              fail($sformatf("dac.hex line %0d (cycle n0+%0d, time %h): channel %0d is %h, expected %h",
+                             line, case_first + line, time_of(at), channel,
+                             channel_word(dac_data, channel), channel_word(case_dac[line], channel)));
+      end
+    end
+    if (mismatches > 8) fail($sformatf("%0d DAC cycles differ in all", mismatches));
+    $display("%0d DAC cycles compared, %0d differ", case_dac_lines, mismatches);
+  endtask
+
+  // Spacing of accepted messages over the longest run at the densest rate of the case
+  task automatic report_link_rate();
+    longint edges [$];
+    longint gap, densest;
+    int run_start, best_start, best_length, length;
+    foreach (link_accepted[index])
+      if (link_accepted[index] >= case_n0) edges.push_back(link_accepted[index]);
+    if (edges.size() != case_link_lines) begin
+      fail($sformatf("%0d link messages taken, %0d sent", edges.size(), case_link_lines));
+      return;
+    end
+    if (edges.size() < 2) begin
+      fail("bench: too few link messages for a rate");
+      return;
+    end
+    densest = edges[1] - edges[0];
+    for (int index = 1; index < edges.size(); index++)
+      if (edges[index] - edges[index - 1] < densest) densest = edges[index] - edges[index - 1];
+    best_start = 0;
+    best_length = 1;
+    run_start = 0;
+    for (int index = 1; index < edges.size(); index++) begin
+      gap = edges[index] - edges[index - 1];
+      if (gap != densest) run_start = index;
+      length = index - run_start + 1;
+      if (length > best_length) begin
+        best_length = length;
+        best_start = run_start;
+      end
+    end
+    $display("%0d link messages at the densest spacing", best_length);
+    $display("FIGURE link_cycles_per_message %0.2f",
+             real'(edges[best_start + best_length - 1] - edges[best_start]) / real'(best_length - 1));
+  endtask
+
+  task automatic run_case(input string name);
+    string directory;
+    bit ok;
+    if (!$value$plusargs("case_dir=%s", directory)) directory = {"tests/cases/", name};
+    load_case(directory, ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    power_on(20, 6);
+    apply_case_apb(0);
+    repeat (100) @(negedge clk);
+    fork
+      drive_case_link();
+      check_case_dac();
+    join
+    apply_case_apb(1);
+    for (int index = 0; index < case_event_lines; index++)
+      add_probe(case_n0 + longint'(case_events[index][63:32]), int'(case_events[index][31:24]),
+                int'(case_events[index][23:16]));
+    if (case_event_lines > 0) report_probes();
+    else if (name == "workload") fail("the workload case lists no latency probes");
+    if (name == "workload") report_link_rate();
+    finish_run();
+  endtask
+
+  // LATENCY
+  localparam logic [31:0] MAX_SLOPE = 32'h7FFF_FFFF;
+
+  task automatic test_latency();
+    logic [63:0] round_time [10];
+    logic [63:0] stamp;
+    power_on(20, 6);
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_write(memory, 0, ramp_segment(32'h0, 16'h0, 16'd32));
+      sram_write(memory, 1, ramp_segment(32'h0, 16'd60, 16'd0));
+      sram_write(memory, 4, ramp_segment(32'h0, -16'sd90, 16'd0));
+    end
+    set_time(64'h0000_0002_0000_0000);
+    round_time[0] = time_ahead(200);
+    for (int round = 1; round < 9; round++) round_time[round] = round_time[round - 1] + 240;
+    round_time[9] = round_time[8] + 560;
+
+    // Each channel holds one pending event, so a round is sent once the last one has fired
+    for (int round = 0; round < 10; round++) begin
+      if (round > 0) wait_cycle(cycle_of(round_time[round - 1] + 72) + 2);
+      for (int channel = 0; channel < 4; channel++) begin
+        logic [3:0] mask;
+        mask = 4'(1 << channel);
+        stamp = round_time[round] + 64'(24 * channel);
+        case (round)
+          0: link_post(amplitude_message(stamp, mask, 16'hFFFF));
+          1: begin
+            link_post(slope_message(stamp, mask, MAX_SLOPE));
+            add_probe(cycle_of(stamp), channel, UPDATE_SLOPE);
+          end
+          2: begin
+            link_post(realign_message(stamp, mask, 48'h0));
+            link_post(slope_message(stamp, mask, 32'h0));
+          end
+          3: begin
+            link_post(frequency_message(stamp, mask, 48'h1000_0000_0000));
+            add_probe(cycle_of(stamp), channel, UPDATE_FREQUENCY);
+          end
+          4: link_post(realign_message(stamp, mask, 48'h0));
+          5: begin
+            link_post(realign_message(stamp, mask, 48'h1000_0000_0000));
+            add_probe(cycle_of(stamp), channel, UPDATE_REALIGN);
+          end
+          6: begin
+            // stops on an eighth of a turn, because the realign phase is 2F(t - epoch)
+            link_post(frequency_message(stamp, mask, 48'h0));
+            link_post(amplitude_message(stamp, mask, 16'h0));
+          end
+          7: begin
+            link_post(amplitude_message(stamp, mask, 16'd40000));
+            add_probe(cycle_of(stamp), channel, UPDATE_AMPLITUDE);
+          end
+          8: begin
+            link_post(start_message(stamp, mask, 8'd0));
+            add_probe(cycle_of(stamp + 32), channel, UPDATE_SEGMENT);
+          end
+          default: begin
+            link_post(start_message(stamp, mask, 8'd4));
+            add_probe(cycle_of(stamp), channel, UPDATE_COMMAND);
+          end
+        endcase
+      end
+    end
+    report_probes();
+    check_dac_zero(core_release_edge + 1, cycle_of(round_time[0]) + EVENT_LATENCY - 1,
+                   "after the core reset");
+    finish_run();
+  endtask
+
+  // APB REGISTERS
+  localparam logic [15:0] RW_ADDRESS [6] = '{ADDR_EPOCH_LO, ADDR_EPOCH_HI, 16'h0110, 16'h0114,
+                                             16'h0118, 16'h011C};
+  localparam logic [15:0] CORE_ADDRESS [12] = '{ADDR_EPOCH_LO, ADDR_EPOCH_HI, 16'h0110, 16'h0114,
+                                               16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
+                                               16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT};
+  localparam logic [15:0] UNMAPPED [18] = '{16'h0008, 16'h000C, 16'h0010, 16'h00FC, 16'h0108,
+                                           16'h010C, 16'h0140, 16'h0144, 16'h01FC, 16'h0200,
+                                           16'h1000, 16'h4000, 16'h7FFC, 16'hA000, 16'hA004,
+                                           16'hC000, 16'hF000, 16'hFFFC};
+
+  task automatic check_core_registers(input logic [31:0] expected [12], input string what);
+    for (int index = 0; index < 12; index++)
+      apb_check(CORE_ADDRESS[index], expected[index], what);
+  endtask
+
+  task automatic check_registers_reset(input string what);
+    logic [31:0] zero [12];
+    foreach (zero[index]) zero[index] = 32'h0;
+    check_core_registers(zero, what);
+  endtask
+
+  // Time counts from zero from the cycle after the core leaves reset
+  task automatic check_time_since_reset();
+    logic [31:0] low, high;
+    longint start, finish;
+    apb_read(ADDR_TIME_LO, low);
+    start = apb_start_cycle - core_release_edge;
+    finish = apb_end_cycle - core_release_edge;
+    apb_read(ADDR_TIME_HI, high);
+    if (high != 32'h0 || longint'(low) < start - 3 || longint'(low) > finish)
+      fail($sformatf("TIME reads %h_%h for a read between cycles %0d and %0d after release",
+                     high, low, start, finish));
+  endtask
+
+  // TIME_LO read against the times of the transfer, with TIME_HI from the snapshot
+  task automatic check_time_read(input string what);
+    logic [31:0] low, high;
+    logic [63:0] earliest, latest;
+    apb_read(ADDR_TIME_LO, low);
+    earliest = time_of(apb_start_cycle);
+    latest = time_of(apb_end_cycle);
+    apb_read(ADDR_TIME_HI, high);
+    if ({high, low} < earliest || {high, low} > latest)
+      fail($sformatf("%s: TIME reads %h_%h, expected between %h and %h", what, high, low,
+                     earliest, latest));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] pattern;
+    logic [31:0] expected [12];
+
+    // reset values
+    apb_check(ADDR_ID, ID_VALUE, "ID");
+    apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS");
+    check_registers_reset("reset value");
+    check_time_since_reset();
+
+    // read and write
+    apb_write(ADDR_EPOCH_LO, 32'h89AB_CDEF);
+    apb_check(ADDR_EPOCH_LO, 32'h89AB_CDEF, "EPOCH_LO held");
+    apb_check(ADDR_EPOCH_HI, 32'h0, "EPOCH_HI before its write");
+    apb_write(ADDR_EPOCH_HI, 32'h0123_4567);
+    apb_check(ADDR_EPOCH_HI, 32'h0123_4567, "EPOCH_HI");
+    apb_check(ADDR_EPOCH_LO, 32'h89AB_CDEF, "EPOCH_LO");
+    for (int round = 0; round < 4; round++) begin
+      case (round)
+        0: pattern = 32'hFFFF_FFFF;
+        1: pattern = 32'h0000_0000;
+        2: pattern = 32'hA5A5_5A5A;
+        default: pattern = 32'h5A5A_A5A5;
+      endcase
+      for (int index = 0; index < 6; index++)
+        apb_write(RW_ADDRESS[index], pattern ^ (32'h0101_0101 * index));
+      for (int index = 0; index < 6; index++)
+        apb_check(RW_ADDRESS[index], pattern ^ (32'h0101_0101 * index), "read and write");
+    end
+
+    // read only
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_APB_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_TIME_LO, 32'h0);
+    apb_write(ADDR_TIME_HI, 32'hFFFF_FFFF);
+    apb_check(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after a write");
+    check_time_since_reset();
+    apb_write(ADDR_UNKNOWN_COUNT, 32'hFFFF_FFFF);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'h0, "UNKNOWN_COUNT after a write");
+
+    // address bits 1:0 are ignored
+    apb_check(16'h0001, ID_VALUE, "ID at byte 1");
+    apb_check(16'h0003, ID_VALUE, "ID at byte 3");
+    apb_write(16'h0112, 32'h00AB_CDEF);
+    apb_check(16'h0110, 32'h00AB_CDEF, "DELAY0 written at byte 2");
+    apb_check(16'h0103, 32'h5A5A_A5A5, "EPOCH_LO at byte 3");
+
+    // unmapped addresses answer with an error and change nothing
+    for (int index = 0; index < 6; index++)
+      apb_write(RW_ADDRESS[index], 32'h1357_0000 + 32'(index));
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_write(memory, 0, {32'hC0DE_0000 + 32'(memory), 32'h0000_0001});
+      sram_write(memory, 255, {32'hC0DE_FF00 + 32'(memory), 32'hFFFF_FFFE});
+    end
+    for (int index = 0; index < 18; index++) begin
+      apb_write_error(UNMAPPED[index], 32'h0);
+      apb_write_error(UNMAPPED[index], 32'hFFFF_FFFF);
+      apb_read_error(UNMAPPED[index], 1'b1);
+    end
+    foreach (expected[index]) expected[index] = 32'h0;
+    for (int index = 0; index < 6; index++) expected[index] = 32'h1357_0000 + 32'(index);
+    check_core_registers(expected, "after unmapped writes");
+    apb_check(ADDR_ID, ID_VALUE, "ID after unmapped writes");
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_check(memory, 0, {32'hC0DE_0000 + 32'(memory), 32'h0000_0001}, "after unmapped writes");
+      sram_check(memory, 255, {32'hC0DE_FF00 + 32'(memory), 32'hFFFF_FFFE}, "after unmapped writes");
+    end
+    for (int index = 0; index < 6; index++) apb_write(RW_ADDRESS[index], 32'h0);
+  endtask
+
+  task automatic test_sram_windows();
+    int words [10] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+
+    // every address bit and every memory select, each word with its own data
+    for (int memory = 0; memory < 4; memory++)
+      foreach (words[index])
+        sram_write(memory, words[index], {8'hA0 + 8'(memory), 8'(words[index]), 16'h5A00 + 16'(index),
+                                          ~8'(words[index]), 8'(memory), 16'hC300 + 16'(index)});
+    for (int memory = 0; memory < 4; memory++)
+      foreach (words[index])
+        sram_check(memory, words[index], {8'hA0 + 8'(memory), 8'(words[index]), 16'h5A00 + 16'(index),
+                                          ~8'(words[index]), 8'(memory), 16'hC300 + 16'(index)},
+                   "address walk");
+
+    // every data bit both ways
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_write(memory, 3, 64'hFFFF_FFFF_FFFF_FFFF);
+      sram_check(memory, 3, 64'hFFFF_FFFF_FFFF_FFFF, "data ones");
+      sram_write(memory, 3, 64'h0);
+      sram_check(memory, 3, 64'h0, "data zeros");
+      sram_write(memory, 3, 64'h5555_AAAA_3333_CCCC);
+      sram_check(memory, 3, 64'h5555_AAAA_3333_CCCC, "data pattern");
+    end
+
+    // The lower half waits in one hold register for the next upper-half write
+    sram_write(0, 5, 64'h0F0F_0F0F_F0F0_F0F0);
+    sram_write(1, 9, 64'h1111_1111_2222_2222);
+    sram_write(2, 7, 64'h3333_3333_4444_4444);
+    apb_write(sram_address(0, 5, 1'b0), 32'h1357_9BDF);
+    sram_check(0, 5, 64'h0F0F_0F0F_F0F0_F0F0, "lower half held");
+    apb_write(sram_address(0, 5, 1'b0), 32'h1357_9BDF);
+    apb_write(sram_address(2, 7, 1'b1), 32'h2468_ACE0);
+    sram_check(2, 7, 64'h2468_ACE0_1357_9BDF, "upper half with the held lower half");
+    apb_write(sram_address(1, 9, 1'b1), 32'hFEDC_BA98);
+    sram_check(1, 9, 64'hFEDC_BA98_1357_9BDF, "held lower half kept");
+    sram_check(0, 5, 64'h0F0F_0F0F_F0F0_F0F0, "word of the held lower half");
+  endtask
+
+  task automatic wait_status_clear();
+    repeat (30) @(negedge clk);
+  endtask
+
+  task automatic test_status();
+    logic [63:0] stamp;
+    sram_write(2, 250, ramp_segment(32'h0, 16'h0, 16'h0));
+    set_time(64'h0000_0001_0000_0000);
+
+    // channel 0 overrun, 1 late, 2 retargeted realign, 3 overrun and late
+    stamp = time_ahead(300);
+    link_post(amplitude_message(stamp, 4'b0001, 16'd100));
+    link_post(amplitude_message(stamp + 100, 4'b0001, 16'd200));
+    link_post(frequency_message(time_of(cycle) - 40, 4'b0010, 48'h10));
+    link_post(realign_message(time_of(cycle) + 20, 4'b0100, 48'h0));
+    link_post(amplitude_message(time_of(cycle) + 300, 4'b1000, 16'd5));
+    link_post(amplitude_message(time_of(cycle) - 30, 4'b1000, 16'd6));
+    repeat (120) @(negedge clk);
+    apb_check(channel_status_address(0), 32'b0001, "CH_STATUS0 after an overrun", 32'hF);
+    apb_check(channel_status_address(1), 32'b0010, "CH_STATUS1 after a late update", 32'hF);
+    apb_check(channel_status_address(2), 32'b1000, "CH_STATUS2 after a retargeted realign", 32'hD);
+    apb_check(channel_status_address(3), 32'b0011, "CH_STATUS3 after an overrun and a late update",
+              32'hF);
+
+    // write one to clear
+    apb_write(channel_status_address(0), 32'h0);
+    wait_status_clear();
+    apb_check(channel_status_address(0), 32'b0001, "CH_STATUS0 after writing zero", 32'hF);
+    apb_write(channel_status_address(0), 32'b1110);
+    wait_status_clear();
+    apb_check(channel_status_address(0), 32'b0001, "CH_STATUS0 after clearing other bits", 32'hF);
+    apb_write(channel_status_address(3), 32'b0010);
+    wait_status_clear();
+    apb_check(channel_status_address(3), 32'b0001, "CH_STATUS3 after clearing late", 32'hF);
+    apb_check(channel_status_address(0), 32'b0001, "CH_STATUS0 after clearing channel 3", 32'hF);
+    apb_write(channel_status_address(0), 32'b0001);
+    wait_status_clear();
+    apb_check(channel_status_address(0), 32'b0000, "CH_STATUS0 after clearing overrun", 32'hF);
+    apb_check(channel_status_address(1), 32'b0010, "CH_STATUS1 after clearing channel 0", 32'hF);
+    apb_write(channel_status_address(1), 32'hFFFF_FFFF);
+    apb_write(channel_status_address(2), 32'hF);
+    apb_write(channel_status_address(3), 32'hF);
+    wait_status_clear();
+    for (int channel = 0; channel < 4; channel++)
+      apb_check(channel_status_address(channel), 32'h0, "CH_STATUS after clearing all", 32'hF);
+
+    // An earlier command first drops the later ones, and a third waiting one is discarded
+    stamp = time_ahead(600);
+    link_post(start_message(stamp, 4'b0100, 8'd250));
+    link_post(start_message(stamp + 100, 4'b0100, 8'd250));
+    link_post(start_message(stamp + 50, 4'b0100, 8'd250));
+    repeat (20) @(negedge clk);
+    apb_check(ADDR_PLAYER_STATUS, 32'h0, "PLAYER_STATUS after a command that drops a later one", 32'hF);
+    link_post(start_message(stamp + 200, 4'b0100, 8'd250));
+    repeat (20) @(negedge clk);
+    apb_check(ADDR_PLAYER_STATUS, 32'b0100, "PLAYER_STATUS after a third command", 32'hF);
+    apb_write(ADDR_PLAYER_STATUS, 32'b1011);
+    apb_check(ADDR_PLAYER_STATUS, 32'b0100, "PLAYER_STATUS after clearing other bits", 32'hF);
+    apb_write(ADDR_PLAYER_STATUS, 32'b0100);
+    apb_check(ADDR_PLAYER_STATUS, 32'h0, "PLAYER_STATUS after clearing", 32'hF);
+
+    // unknown opcodes count whatever their mask
+    apb_write(ADDR_UNKNOWN_COUNT, 32'h0);
+    link_post(link_message(time_ahead(200), 4'd8, 4'hF, 56'h0));
+    link_post(link_message(time_ahead(200), 4'd9, 4'h0, 56'hFF_FFFF_FFFF_FFFF));
+    link_post(link_message(time_ahead(200), OP_NOP, 4'hF, 56'h0));
+    link_post(link_message(time_ahead(200), 4'd12, 4'h1, 56'h0));
+    link_post(stop_message(time_ahead(200), 4'h0));
+    link_post(link_message(time_ahead(200), 4'd15, 4'hF, 56'h0));
+    link_post(link_message(time_ahead(200), 4'd11, 4'h0, 56'h0));
+    repeat (20) @(negedge clk);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'd5, "UNKNOWN_COUNT after five unknown opcodes");
+    apb_write(ADDR_UNKNOWN_COUNT, 32'h0000_1234);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'd0, "UNKNOWN_COUNT after a write");
+    wait_cycle(cycle_of(stamp + 300));
+  endtask
+
+  // The high half of TIME comes from the snapshot that the TIME_LO read took
+  task automatic test_time_snapshot();
+    longint wrap;
+    logic [31:0] low;
+    set_time(64'h0000_0005_FFFF_FE00);
+    wrap = cycle_of(64'h0000_0006_0000_0000);
+    wait_cycle(wrap - 120);
+    check_time_read("TIME before the carry");
+    wait_cycle(wrap - 80);
+    apb_read(ADDR_TIME_LO, low);
+    if (apb_end_cycle >= wrap - 4) fail("bench: the TIME_LO read ran into the carry");
+    if ({32'h5, low} < time_of(apb_start_cycle) || {32'h5, low} > time_of(apb_end_cycle))
+      fail($sformatf("TIME_LO reads %h before the carry", low));
+    wait_cycle(wrap + 20);
+    apb_check(ADDR_TIME_HI, 32'h5, "TIME_HI read after the carry, from the earlier snapshot");
+    apb_check(ADDR_TIME_HI, 32'h5, "TIME_HI read again");
+    check_time_read("TIME after the carry");
+  endtask
+
+  // Realigns with frequencies whose phase relations are exact: equal or negated samples
+  task automatic realign_now(input logic [3:0] mask, input logic [47:0] frequency,
+                             output logic [63:0] stamp);
+    stamp = time_ahead(140);
+    link_post(realign_message(stamp, mask, frequency));
+  endtask
+
+  task automatic test_epoch_and_delays();
+    logic [63:0] stamp;
+    longint window;
+    set_time(64'h0000_0001_2345_6000);
+    stamp = time_ahead(140);
+    link_post(amplitude_message(stamp, 4'hF, 16'd30000));
+    link_post(realign_message(stamp, 4'b0001, 48'h1000_0000_0000));
+    wait_cycle(cycle_of(stamp) + 2);
+
+    // a delay of four cycles turns an eighth-turn oscillator by half a turn
+    apb_write(channel_delay_address(1), 32'h0004_0000);
+    repeat (70) @(negedge clk);
+    realign_now(4'b0010, 48'h1000_0000_0000, stamp);
+    wait_cycle(cycle_of(stamp) + 2);
+
+    // so does an epoch of four, which takes effect with the EPOCH_HI write
+    apb_write(ADDR_EPOCH_LO, 32'h4);
+    apb_write(ADDR_EPOCH_HI, 32'h0);
+    repeat (70) @(negedge clk);
+    realign_now(4'b0100, 48'h1000_0000_0000, stamp);
+    wait_cycle(cycle_of(stamp) + 2);
+
+    // a held EPOCH_LO alone changes nothing
+    apb_write(ADDR_EPOCH_LO, 32'h0);
+    repeat (70) @(negedge clk);
+    realign_now(4'b1000, 48'h1000_0000_0000, stamp);
+    window = cycle_of(stamp) + 20;
+    wait_cycle(window + 41);
+    check_channel_relation(window, 40, 0, 1, -1, "DELAY1 of four cycles");
+    check_channel_relation(window, 40, 0, 2, -1, "epoch of four cycles");
+    check_channel_relation(window, 40, 0, 3, -1, "EPOCH_LO held without EPOCH_HI");
+    apb_check(ADDR_EPOCH_LO, 32'h0, "EPOCH_LO held");
+    apb_check(ADDR_EPOCH_HI, 32'h0, "EPOCH_HI");
+    apb_check(channel_delay_address(1), 32'h0004_0000, "DELAY1");
+
+    // EPOCH_HI bit 0 at a frequency of 2^14 is half a turn
+    realign_now(4'b0001, 48'h0000_0000_4000, stamp);
+    wait_cycle(cycle_of(stamp) + 2);
+    apb_write(ADDR_EPOCH_LO, 32'h4);
+    apb_write(ADDR_EPOCH_HI, 32'h1);
+    repeat (70) @(negedge clk);
+    realign_now(4'b1100, 48'h0000_0000_4000, stamp);
+    window = cycle_of(stamp) + 20;
+    wait_cycle(window + 41);
+    check_channel_relation(window, 40, 0, 2, -1, "EPOCH_HI of one");
+    check_channel_relation(window, 40, 0, 3, -1, "EPOCH_HI of one");
+    apb_check(ADDR_EPOCH_HI, 32'h1, "EPOCH_HI");
+    apb_check(ADDR_EPOCH_LO, 32'h4, "EPOCH_LO");
+
+    // At half a turn per sample the phase is the delay fraction alone
+    apb_write(channel_delay_address(0), 32'h0000_2000);
+    apb_write(channel_delay_address(1), 32'h0001_A000);
+    apb_write(channel_delay_address(2), 32'h0003_2000);
+    apb_write(channel_delay_address(3), 32'h0002_A000);
+    repeat (70) @(negedge clk);
+    realign_now(4'hF, 48'h8000_0000_0000, stamp);
+    window = cycle_of(stamp) + 20;
+    wait_cycle(window + 41);
+    check_channel_relation(window, 40, 0, 1, -1, "DELAY1 fraction");
+    check_channel_relation(window, 40, 0, 2, 1, "DELAY2 integer part");
+    check_channel_relation(window, 40, 0, 3, -1, "DELAY3 fraction");
+    for (int channel = 0; channel < 4; channel++)
+      for (longint at = window; at < window + 40; at++)
+        if (sample(dac_at(at), channel, 1) !== -sample(dac_at(at), channel, 0)) begin
+          fail($sformatf("channel %0d at half a turn per sample: samples %0d and %0d in cycle %0d",
+                         channel, sample(dac_at(at), channel, 0), sample(dac_at(at), channel, 1),
+                         at));
+          break;
+        end
+    for (int channel = 0; channel < 4; channel++)
+      apb_write(channel_delay_address(channel), 32'h0);
+    apb_write(ADDR_EPOCH_LO, 32'h0);
+    apb_write(ADDR_EPOCH_HI, 32'h0);
+  endtask
+
+  // A set time taken in every cycle around a core write and a core read
+  task automatic test_link_during_core_access();
+    sram_write(1, 9, 64'h0);
+    for (int offset = -3; offset <= 26; offset++)
+      for (int write = 0; write < 2; write++) begin
+        logic [63:0] value;
+        logic [31:0] data;
+        apb_outcome_t outcome;
+        int setups;
+        value = 64'h0000_0009_0000_0000 + 64'(256 * (offset + 3) + 128 * write);
+        setups = apb_setup_count;
+        fork
+          apb_transfer(write != 0, (write != 0) ? channel_delay_address(0) : sram_address(1, 9, 1'b1),
+                       32'(offset), data, outcome);
+          begin
+            wait (apb_setup_count != setups);
+            link_drive_at(apb_start_cycle + 4 + offset,
+                          link_message(value, OP_SET_TIME, 4'h0, 56'h0));
+            anchor_edge = apb_start_cycle + 4 + offset;
+            anchor_time = value;
+          end
+        join
+        if (outcome != APB_OK) fail($sformatf("core access beside a link message ended %s",
+                                             outcome.name()));
+        repeat (16) @(negedge clk);
+        check_time_read($sformatf("set time taken %0d cycles after the start of a core %s",
+                                  offset + 4, (write != 0) ? "write" : "read"));
+        repeat (16) @(negedge clk);
+      end
+    apb_write(channel_delay_address(0), 32'h0);
+  endtask
+
+  task automatic test_apb();
+    power_on(20, 6);
+    test_registers();
+    test_link_during_core_access();
+    test_sram_windows();
+    test_status();
+    test_time_snapshot();
+    test_epoch_and_delays();
+    finish_run();
+  endtask
+
+  // SRAM WORD REWRITTEN WHILE A PLAYER READS IT
+  localparam logic [63:0] RACE_FIRST = 64'h0000_0000_0000_0010;
+  localparam logic [63:0] RACE_OLD = 64'h0100_0000_0025_0000;
+  localparam logic [63:0] RACE_NEW = 64'hFF80_0000_FFCB_0000;
+
+  // Channel 0 plays the word under rewrite, channel 1 the old word and channel 2 the new one
+  task automatic race_round(input int delay, output int outcome);
+    logic [63:0] start, stamp;
+    logic [31:0] unused;
+    apb_outcome_t result;
+    longint start_edge, window;
+    bit same_old, same_new, distinct;
+
+    sram_write(0, 1, RACE_OLD);
+    apb_write(sram_address(0, 1, 1'b0), RACE_NEW[31:0]);
+    start = time_ahead(140);
+    link_post(stop_message(start, 4'b0111));
+    link_post(realign_message(start, 4'b0111, 48'h0100_0000_0000));
+    link_post(amplitude_message(start, 4'b0111, 16'd20000));
+    link_post(slope_message(start, 4'b0111, 32'h0));
+    stamp = start + 48;
+    start_edge = last_link_edge + 40;
+    fork
+      link_drive_at(start_edge, start_message(stamp, 4'b0111, 8'd0));
+      begin
+        wait_cycle(start_edge + delay);
+        apb_transfer(1'b1, sram_address(0, 1, 1'b1), RACE_NEW[63:32], unused, result);
+        if (result != APB_OK) fail($sformatf("race write ended %s", result.name()));
+      end
+    join
+
+    window = cycle_of(stamp + 16) + EVENT_LATENCY;
+    wait_cycle(window + 41);
+    for (longint at = cycle_of(start) + EVENT_LATENCY; at < window; at++)
+      if (channel_word(dac_at(at), 0) !== channel_word(dac_at(at), 1)
+          || channel_word(dac_at(at), 0) !== channel_word(dac_at(at), 2)) begin
+        fail($sformatf("channels 0 to 2 differ in cycle %0d before the rewritten segment", at));
+        break;
+      end
+    same_old = 1'b1;
+    same_new = 1'b1;
+    distinct = 1'b0;
+    for (longint at = window; at < window + 40; at++) begin
+      if (channel_word(dac_at(at), 0) !== channel_word(dac_at(at), 1)) same_old = 1'b0;
+      if (channel_word(dac_at(at), 0) !== channel_word(dac_at(at), 2)) same_new = 1'b0;
+      if (channel_word(dac_at(at), 1) !== channel_word(dac_at(at), 2)) distinct = 1'b1;
+    end
+    if (!distinct) fail("bench: the old and the new segment give the same output");
+    if (same_old) outcome = 0;
+    else if (same_new) outcome = 1;
+    else begin
+      outcome = -1;
+      fail($sformatf("rewrite %0d cycles after the start: channel 0 played neither the old nor the new segment",
+                     delay));
+    end
+  endtask
+
+  task automatic test_sram_race();
+    int outcome, previous, flip;
+    int counts [2];
+    power_on(20, 6);
+    for (int memory = 0; memory < 3; memory++) sram_write(memory, 0, RACE_FIRST);
+    sram_write(1, 1, RACE_OLD);
+    sram_write(2, 1, RACE_NEW);
+    set_time(64'h0000_0004_0000_0000);
+    counts = '{0, 0};
+
+    // coarse sweep to find where the player reads the word, then every cycle around it
+    flip = -1;
+    previous = 1;
+    for (int delay = -32; delay <= 192; delay += 8) begin
+      race_round(delay, outcome);
+      if (outcome >= 0) counts[outcome]++;
+      if (flip < 0 && outcome == 0 && previous == 1) flip = delay;
+      previous = outcome;
+    end
+    if (flip < 0) fail("the rewrite never changed which segment the player used");
+    else
+      for (int delay = flip - 9; delay < flip + 2; delay++) begin
+        race_round(delay, outcome);
+        if (outcome >= 0) counts[outcome]++;
+      end
+    $display("segment rewrite: the old word from %0d cycles on, %0d rounds played it, %0d the new word",
+             flip, counts[0], counts[1]);
+    if (counts[0] == 0 || counts[1] == 0) fail("the rewrite sweep did not see both outcomes");
+    finish_run();
+  endtask
+
+  // TRAFFIC FOR THE RESET RUNS
+  localparam int TRAFFIC_MAX = 512;
+  localparam int TRAFFIC_RECORD = 4096;
+  localparam longint TRAFFIC_FRAMES_AT = 180;
+  localparam longint TRAFFIC_RESET_AT = TRAFFIC_FRAMES_AT + 937;
+
+  longint traffic_offset [TRAFFIC_MAX];
+  logic [127:0] traffic_message [TRAFFIC_MAX];
+  logic [127:0] traffic_record [TRAFFIC_RECORD];
+  int traffic_count = 0;
+  int traffic_unknown = 0;
+  longint traffic_length = 0;
+  logic [63:0] traffic_anchor = '0;
+  logic [63:0] traffic_prologue = '0;
+  longint traffic_edge = 0;
+  bit traffic_running = 1'b0;
+  bit traffic_stop = 1'b0;
+
+  task automatic traffic_add(longint offset, logic [127:0] message);
+    traffic_offset[traffic_count] = offset;
+    traffic_message[traffic_count] = message;
+    traffic_count++;
+  endtask
+
+  task automatic load_traffic_ramps();
+    for (int memory = 0; memory < 4; memory++) begin
+      for (int index = 0; index < 7; index++)
+        sram_write(memory, index, ramp_segment((index % 2 == 1) ? (32'h0000_1000 << memory)
+                                                                : -(32'h0000_1000 << memory),
+                                               16'((index % 3 - 1) * (40 + 10 * memory)),
+                                               16'(16 + 5 * index)));
+      sram_write(memory, 7, ramp_segment(32'h0, 16'h0, 16'h0));
+      for (int index = 0; index < 5; index++)
+        sram_write(memory, 16 + index, ramp_segment(32'h0000_0800 * (index + 1),
+                                                    (index % 2 == 1) ? -16'sd60 : 16'sd45,
+                                                    16'(20 + 3 * index)));
+      sram_write(memory, 21, ramp_segment(32'h0, 16'h0, 16'h0));
+    end
+  endtask
+
+  // Counter value in cycle n0 + offset is the anchor time + offset - 2. Each channel holds one
+  // pending event, so the frames start once the prologue has fired.
+  task automatic build_traffic();
+    logic [63:0] now, stamp;
+    longint offset;
+    int channel, kind;
+    traffic_count = 0;
+    traffic_unknown = 0;
+    traffic_anchor = 64'h0000_0003_0000_1000;
+    traffic_prologue = traffic_anchor + 170;
+    traffic_add(0, link_message(traffic_anchor, OP_SET_TIME, 4'h0, 56'h0));
+    traffic_add(7, stop_message(traffic_prologue, 4'hF));
+    traffic_add(14, realign_message(traffic_prologue, 4'hF, 48'h1000_0000_0000));
+    traffic_add(21, amplitude_message(traffic_prologue, 4'hF, 16'd24000));
+    traffic_add(28, slope_message(traffic_prologue, 4'hF, 32'h0));
+    for (int frame = 0; frame < 10; frame++)
+      for (int slot = 0; slot < 20; slot++) begin
+        offset = TRAFFIC_FRAMES_AT + 140 * frame + 7 * slot;
+        now = traffic_anchor + 64'(offset) - 2;
+        case (slot)
+          0, 2, 4, 6: begin
+            channel = slot / 2;
+            kind = (frame + channel) % 5;
+            stamp = now + 132 + 64'((5 * frame + 3 * channel) % 8);
+            case (kind)
+              0: traffic_add(offset, frequency_message(stamp, 4'(1 << channel),
+                                                       48'h0800_0000_0000 + 48'h0123_4567 * frame
+                                                       + 48'h0300_0000_0000 * channel));
+              1: traffic_add(offset, slope_message(stamp, 4'(1 << channel),
+                                                   ((frame + channel) % 2 == 1) ? 32'h0000_2000
+                                                                                : 32'hFFFF_E800));
+              2: traffic_add(offset, amplitude_message(stamp, 4'(1 << channel),
+                                                       16'(12000 + 2500 * ((frame + channel) % 9))));
+              3: traffic_add(offset, realign_message(stamp, 4'(1 << channel),
+                                                     48'h0400_0000_0000 + (48'h1 << (40 + channel))));
+              default: traffic_add(offset, slope_message(stamp, 4'(1 << channel), 32'h0));
+            endcase
+          end
+          3: traffic_add(offset, start_message(now + 130, 4'(1 << (frame % 4)),
+                                               (frame % 2 == 1) ? 8'd16 : 8'd0));
+          9: traffic_add(offset, stop_message(now + 130, 4'(1 << ((frame + 2) % 4))));
+          7: begin
+            if (frame % 3 == 1) begin
+              traffic_add(offset, link_message(now + 150, 4'(8 + frame % 8),
+                                               (frame % 2 == 1) ? 4'hF : 4'h0, 56'h0));
+              traffic_unknown++;
+            end else begin
+              traffic_add(offset, link_message(now + 150, OP_NOP, 4'hF, 56'h12_3456));
+            end
+          end
+          11: begin
+            if (frame == 4) traffic_add(offset, amplitude_message(now - 20, 4'b0010, 16'd9000));
+            else if (frame == 6) traffic_add(offset, realign_message(now + 30, 4'b0100,
+                                                                     48'h0200_0000_0000));
+            else traffic_add(offset, frequency_message(now + 140, 4'h0, 48'hFFFF));
+          end
+          default: traffic_add(offset, link_message(now + 150, OP_NOP, 4'(slot), 56'(offset)));
+        endcase
+      end
+    traffic_length = traffic_offset[traffic_count - 1] + 450;
+  endtask
+
+  // mode 0 records, 1 compares, 2 compares after a core reset
+  task automatic traffic_pass(input int mode);
+    longint n0;
+    traffic_stop = 1'b0;
+    link_send_held(traffic_message[0], n0);
+    if (mode == 2 && n0 != core_release_edge + 3)
+      fail($sformatf("first message after the core reset taken at edge %0d, expected %0d", n0,
+                     core_release_edge + 3));
+    anchor_edge = n0;
+    anchor_time = traffic_anchor;
+    traffic_edge = n0;
+    traffic_running = 1'b1;
+    fork
+      for (int index = 1; index < traffic_count; index++) begin
+        while (cycle < n0 + traffic_offset[index] - 1 && !traffic_stop) @(negedge clk);
+        if (traffic_stop) break;
+        link_drive_at(n0 + traffic_offset[index], traffic_message[index]);
+      end
+      begin
+        longint head;
+        int mismatches;
+        head = cycle_of(traffic_prologue) + EVENT_LATENCY;
+        mismatches = 0;
+        for (longint line = 0; line < traffic_length; line++) begin
+          wait_cycle(n0 + line);
+          if (traffic_stop) break;
+          if (mode == 0) begin
+            traffic_record[line] = dac_data;
+            if (n0 + line == head + 2)
+              for (int channel = 0; channel < 4; channel++)
+                if (channel_word(dac_data, channel) == 32'h0)
+                  fail($sformatf("bench: channel %0d is silent after the traffic prologue", channel));
+          end
+          else if (n0 + line >= head && dac_data !== traffic_record[line]) begin
+            mismatches++;
+            if (mismatches <= 4)
+              fail($sformatf("traffic cycle n0+%0d: dac_data %h, the clean pass had %h", line,
+                             dac_data, traffic_record[line]));
+          end else if (mode == 2 && n0 + line < head && dac_data !== '0) begin
+            mismatches++;
+            if (mismatches <= 4)
+              fail($sformatf("traffic cycle n0+%0d: dac_data %h after a core reset, expected zero",
+                             line, dac_data));
+          end
+        end
+        if (mismatches > 4) fail($sformatf("%0d traffic cycles differ in all", mismatches));
+      end
+    join
+    traffic_running = 1'b0;
+  endtask
+
+  // BACKGROUND APB TRAFFIC
+  localparam int SCRATCH_BASE = 200;
+
+  bit background_run = 1'b0;
+  logic [63:0] scratch_value [4][4];
+  logic [31:0] expected_epoch_high = 32'h0;
+
+  task automatic judge_transfer(input apb_outcome_t outcome, input string what);
+    if (outcome == APB_ERROR && !core_error_allowed(apb_start_time, apb_end_time))
+      fail($sformatf("%s ended with apb_pslverr outside a core reset", what));
+  endtask
+
+  task automatic background_read(input logic [15:0] address, output logic [31:0] data);
+    apb_outcome_t outcome;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      apb_transfer(1'b0, address, 32'h0, data, outcome);
+      judge_transfer(outcome, $sformatf("background read of %h", address));
+      if (outcome == APB_OK) return;
+    end
+    fail($sformatf("background read of %h never succeeded", address));
+  endtask
+
+  task automatic apb_background();
+    int iteration;
+    iteration = 0;
+    while (background_run) begin
+      int memory, word;
+      logic [63:0] old_value, new_value, value;
+      logic [31:0] data;
+      apb_outcome_t lower, upper;
+      realtime first_start;
+      bit reset_overlap;
+      memory = iteration % 4;
+      word = (iteration / 4) % 4;
+      old_value = scratch_value[memory][word];
+      new_value = {32'h9E37_79B9 * iteration, 32'hA500_0000 | 32'(iteration)};
+      upper = APB_ABORTED;
+      apb_transfer(1'b1, sram_address(memory, SCRATCH_BASE + word, 1'b0), new_value[31:0], data,
+                   lower);
+      first_start = apb_start_time;
+      judge_transfer(lower, "background lower-half write");
+      if (lower == APB_OK) begin
+        apb_transfer(1'b1, sram_address(memory, SCRATCH_BASE + word, 1'b1), new_value[63:32],
+                     data, upper);
+        judge_transfer(upper, "background upper-half write");
+      end
+      reset_overlap = core_error_allowed(first_start, apb_end_time);
+      background_read(sram_address(memory, SCRATCH_BASE + word, 1'b0), value[31:0]);
+      background_read(sram_address(memory, SCRATCH_BASE + word, 1'b1), value[63:32]);
+      if (lower != APB_OK) begin
+        if (value !== old_value)
+          fail($sformatf("scratch word %0d of SRAM %0d is %h after a failed lower-half write, expected %h",
+                         SCRATCH_BASE + word, memory, value, old_value));
+      end else if (upper == APB_OK && !reset_overlap) begin
+        if (value !== new_value)
+          fail($sformatf("scratch word %0d of SRAM %0d is %h, expected %h", SCRATCH_BASE + word,
+                         memory, value, new_value));
+      end else if (!(value === new_value || (upper != APB_OK && value === old_value)
+                     || (reset_overlap && value === {new_value[63:32], 32'h0}))) begin
+        fail($sformatf("scratch word %0d of SRAM %0d is %h after an interrupted write of %h over %h",
+                       SCRATCH_BASE + word, memory, value, new_value, old_value));
+      end
+      scratch_value[memory][word] = value;
+      background_read(ADDR_EPOCH_HI, data);
+      if (data !== expected_epoch_high)
+        fail($sformatf("background read of EPOCH_HI returned %h, expected %h", data,
+                       expected_epoch_high));
+      iteration++;
+    end
+  endtask
+
+  task automatic load_scratch();
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < 4; word++) begin
+        scratch_value[memory][word] = {32'h5C00_0000 + 32'(16 * memory + word), 32'h0000_5C5C};
+        sram_write(memory, SCRATCH_BASE + word, scratch_value[memory][word]);
+      end
+  endtask
+
+  task automatic check_scratch(input string what);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < 4; word++)
+        sram_check(memory, SCRATCH_BASE + word, scratch_value[memory][word], what);
+  endtask
+
+  task automatic check_ramps_kept();
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_check(memory, 0, ramp_segment(-(32'h0000_1000 << memory), 16'(-(40 + 10 * memory)),
+                                         16'd16), "ramp word after a core reset");
+      sram_check(memory, 7, 64'h0, "ramp word after a core reset");
+      sram_check(memory, 17, ramp_segment(32'h0000_1000, -16'sd60, 16'd23),
+                 "ramp word after a core reset");
+    end
+  endtask
+
+  // RESET RUNS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  // APB accesses while the core is held in reset for a long time
+  task automatic access_during_core_reset();
+    sram_write(3, 220, 64'hA1A2_A3A4_A5A6_A7A8);
+    apb_write(sram_address(3, 220, 1'b0), 32'hB5B6_B7B8);
+    @(negedge clk);
+    core_reset_assert();
+    fork
+      core_reset_release(60);
+      begin
+        // two clk cycles into reset, then the two-flop synchronizer on the APB side
+        #(2.0 * clk_period + 3.0 * pclk_period);
+        apb_check(ADDR_APB_STATUS, 32'h1, "APB_STATUS during a core reset", 32'h1);
+        apb_write_error(sram_address(3, 220, 1'b1), 32'hB1B2_B3B4);
+        apb_read_error(channel_delay_address(0), 1'b0);
+        apb_check(ADDR_ID, ID_VALUE, "ID during a core reset");
+      end
+    join
+    wait_core_recovered();
+    apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after a core reset", 32'h1);
+    sram_check(3, 220, 64'hA1A2_A3A4_A5A6_A7A8, "SRAM write refused during a core reset");
+  endtask
+
+  // Accesses in the first cycle after rst_n rises
+  task automatic first_accesses_after_core_reset();
+    longint taken;
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    realtime release_time, started, finished;
+    logic [63:0] value;
+    value = 64'h0000_0007_7777_0000;
+    release_time = $realtime;
+    fork
+      begin
+        link_send_held(link_message(value, OP_SET_TIME, 4'h0, 56'h0), taken);
+        if (taken != core_release_edge + 3)
+          fail($sformatf("first message after the core reset taken at edge %0d, expected %0d",
+                         taken, core_release_edge + 3));
+        anchor_edge = taken;
+        anchor_time = value;
+      end
+      begin
+        @(negedge pclk);
+        apb_transfer(1'b1, channel_delay_address(2), 32'h0000_2468, data, outcome, 1'b1);
+        started = apb_start_time - release_time;
+        finished = apb_end_time - release_time;
+        if (outcome == APB_ERROR && !core_error_allowed(apb_start_time, apb_end_time))
+          fail("core write in the first pclk cycle after the core reset failed too late");
+      end
+    join
+    wait_core_recovered();
+    apb_check(channel_delay_address(2), (outcome == APB_OK) ? 32'h0000_2468 : 32'h0,
+              $sformatf("DELAY2 after a write from %0.1f to %0.1f ns after rst_n rose that ended %s",
+                        started, finished, outcome.name()));
+    check_time_read("time set by the first message after the core reset");
+    if (dac_data !== '0) fail("dac_data is not zero after the core reset");
+  endtask
+
+  task automatic set_registers_nonzero(output logic [31:0] expected [12]);
+    apb_write(ADDR_EPOCH_LO, 32'h1111_2222);
+    apb_write(ADDR_EPOCH_HI, 32'h0000_0033);
+    for (int channel = 0; channel < 4; channel++)
+      apb_write(channel_delay_address(channel), 32'h0001_0123 + 32'h0001_0000 * channel);
+    foreach (expected[index]) expected[index] = 32'h0;
+    expected[0] = 32'h1111_2222;
+    expected[1] = 32'h0000_0033;
+    for (int channel = 0; channel < 4; channel++)
+      expected[2 + channel] = 32'h0001_0123 + 32'h0001_0000 * channel;
+  endtask
+
+  task automatic mid_traffic_reset(input int kind);
+    wait (traffic_running);
+    wait_cycle(traffic_edge + TRAFFIC_RESET_AT);
+    if (kind != RESET_APB) traffic_stop = 1'b1;
+    case (kind)
+      RESET_CORE: core_reset_pulse(CORE_RESET_MIN_CYCLES);
+      RESET_APB: begin
+        @(negedge pclk);
+        apb_reset_pulse(APB_RESET_MIN_CYCLES);
+      end
+      default: both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
+    endcase
+  endtask
+
+  task automatic test_reset(input int kind);
+    logic [31:0] expected [12];
+    logic [31:0] status;
+
+    if (kind == RESET_BOTH) power_on(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
+    else power_on(20, 6);
+    check_registers_reset("reset value");
+    apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after power-on", 32'h1);
+    load_traffic_ramps();
+    load_scratch();
+    build_traffic();
+    if (kind == RESET_APB) begin
+      set_registers_nonzero(expected);
+      expected_epoch_high = expected[1];
+    end
+    apb_write(ADDR_UNKNOWN_COUNT, 32'h0);
+
+    // clean pass
+    traffic_pass(0);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'(traffic_unknown), "UNKNOWN_COUNT after the traffic");
+    apb_check(channel_status_address(0), 32'h0, "CH_STATUS0 after the traffic");
+    apb_check(channel_status_address(3), 32'h0, "CH_STATUS3 after the traffic");
+    apb_read(channel_status_address(1), status);
+    if ((status & 32'b0011) != 32'b0011)
+      fail($sformatf("CH_STATUS1 is %h after an overrun by a late update", status));
+    apb_read(channel_status_address(2), status);
+    if ((status & 32'b1001) != 32'b1001)
+      fail($sformatf("CH_STATUS2 is %h after an overrun by a retargeted realign", status));
+
+    // each reset alone
+    case (kind)
+      RESET_CORE: begin
+        set_registers_nonzero(expected);
+        access_during_core_reset();
+        check_registers_reset("after a long core reset");
+        set_registers_nonzero(expected);
+        @(negedge clk);
+        core_reset_pulse(CORE_RESET_MIN_CYCLES);
+        first_accesses_after_core_reset();
+        check_registers_reset("after a core reset of minimum length");
+        check_ramps_kept();
+        check_scratch("scratch words after a core reset");
+      end
+      RESET_APB: begin
+        @(negedge pclk);
+        apb_reset_pulse(APB_RESET_MIN_CYCLES);
+        fork
+          apb_check(ADDR_EPOCH_LO, expected[0], "first transfer after presetn", 32'hFFFF_FFFF,
+                    1'b1);
+          begin
+            link_send_held(link_message(64'h0000_0007_7777_0000, OP_SET_TIME, 4'h0, 56'h0),
+                           anchor_edge);
+            anchor_time = 64'h0000_0007_7777_0000;
+          end
+        join
+        check_time_read("time set by the first message after presetn");
+        expected[10] = 32'h0;
+        expected[11] = 32'(traffic_unknown);
+        for (int index = 6; index < 10; index++) begin
+          apb_read(CORE_ADDRESS[index], status);
+          expected[index] = status;
+        end
+        @(negedge pclk);
+        apb_reset_pulse(APB_RESET_MIN_CYCLES);
+        check_core_registers(expected, "after presetn");
+      end
+      default: begin
+        @(negedge pclk);
+        both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
+        first_accesses_after_core_reset();
+        check_registers_reset("after both resets together");
+        check_ramps_kept();
+        check_scratch("scratch words after both resets");
+        fork
+          begin
+            @(negedge pclk);
+            core_reset_assert();
+            apb_reset_pulse(APB_RESET_MIN_CYCLES);
+            apb_check(ADDR_ID, ID_VALUE, "first transfer after presetn, core still in reset",
+                      32'hFFFF_FFFF, 1'b1);
+          end
+          core_reset_release(CORE_RESET_MIN_CYCLES);
+        join
+        wait_core_recovered();
+      end
+    endcase
+
+    // reset in mid-traffic, with APB transfers in flight
+    background_run = 1'b1;
+    fork
+      apb_background();
+      begin
+        fork
+          traffic_pass(1);
+          mid_traffic_reset(kind);
+        join
+        if (kind != RESET_APB) traffic_pass(2);
+        background_run = 1'b0;
+      end
+    join
+    if (kind == RESET_APB) begin
+      expected[11] = 32'(2 * traffic_unknown);
+      check_core_registers(expected, "after presetn in mid-traffic");
+      apb_check(ADDR_UNKNOWN_COUNT, 32'(2 * traffic_unknown), "UNKNOWN_COUNT after two passes");
+    end else begin
+      apb_check(ADDR_UNKNOWN_COUNT, 32'(traffic_unknown), "UNKNOWN_COUNT after the reset");
+    end
+    check_scratch("scratch words at the end");
+    finish_run();
+  endtask
+
+  // RESET SWEEP OVER ONE CORE TRANSFER
+  localparam logic [63:0] SWEEP_OLD = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] SWEEP_NEW = 64'hF0E1_D2C3_B4A5_9687;
+  localparam int SWEEP_WORD = 2;
+
+  function automatic logic [63:0] guard_word(int memory, int word);
+    return {16'h6A00 + 16'(memory), 16'(word), 32'h9000_0000 + 32'(memory * 256 + word)};
+  endfunction
+
+  task automatic check_guards(input string what);
+    for (int word = 0; word < 4; word++)
+      if (word != SWEEP_WORD) sram_check(0, word, guard_word(0, word), what);
+    for (int memory = 1; memory < 4; memory++) begin
+      sram_check(memory, 0, guard_word(memory, 0), what);
+      sram_check(memory, SWEEP_WORD, guard_word(memory, SWEEP_WORD), what);
+    end
+  endtask
+
+  // The core reset, alone or with presetn, falls in clk cycle step of the transfer, presetn alone
+  // in pclk cycle step
+  task automatic sweep_step(input int kind, input bit write, input int step);
+    logic [31:0] data;
+    logic [63:0] value;
+    apb_outcome_t outcome, verify;
+    int setups;
+    string what;
+    what = $sformatf("%s reset at cycle %0d of a core %s", (kind == RESET_CORE) ? "core"
+                     : (kind == RESET_APB) ? "APB" : "both", step, write ? "write" : "read");
+    if (write) apb_write(sram_address(0, SWEEP_WORD, 1'b0), SWEEP_NEW[31:0]);
+    setups = apb_setup_count;
+    fork
+      apb_transfer(write, sram_address(0, SWEEP_WORD, 1'b1), SWEEP_NEW[63:32], data, outcome);
+      begin
+        wait (apb_setup_count != setups);
+        if (kind == RESET_APB) begin
+          repeat (step) @(negedge pclk);
+          apb_reset_pulse(APB_RESET_MIN_CYCLES);
+        end else begin
+          repeat (step + 1) @(negedge clk);
+          if (kind == RESET_CORE) core_reset_pulse(CORE_RESET_MIN_CYCLES);
+          else both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
+        end
+      end
+    join
+
+    // the next access is served normally
+    if (kind == RESET_APB) begin
+      if (presetn !== 1'b1) @(posedge presetn);
+      apb_transfer(1'b0, sram_address(0, SWEEP_WORD, 1'b1), 32'h0, value[63:32], verify, 1'b1);
+    end else begin
+      wait_core_recovered();
+      if (dac_data !== '0) fail($sformatf("%s: dac_data not zero after the core reset", what));
+      apb_transfer(1'b0, sram_address(0, SWEEP_WORD, 1'b1), 32'h0, value[63:32], verify);
+    end
+    if (verify != APB_OK) fail($sformatf("%s: the next access ended %s", what, verify.name()));
+    apb_read(sram_address(0, SWEEP_WORD, 1'b0), value[31:0]);
+
+    if (write) begin
+      if (value !== SWEEP_OLD && value !== SWEEP_NEW)
+        fail($sformatf("%s: the word reads %h, neither old %h nor new %h", what, value, SWEEP_OLD,
+                       SWEEP_NEW));
+      else if (outcome == APB_OK && value !== SWEEP_NEW)
+        fail($sformatf("%s: the write ended without error but the word is %h", what, value));
+    end else begin
+      if (value !== SWEEP_OLD) fail($sformatf("%s: the word changed to %h", what, value));
+      if (outcome == APB_OK && data !== SWEEP_OLD[63:32])
+        fail($sformatf("%s: the read returned %h without error, expected %h", what, data,
+                       SWEEP_OLD[63:32]));
+    end
+    if (outcome == APB_ERROR && kind == RESET_APB)
+      fail($sformatf("%s: apb_pslverr without a core reset", what));
+    if (value !== SWEEP_OLD) sram_write(0, SWEEP_WORD, SWEEP_OLD);
+    check_guards(what);
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] unused;
+    apb_outcome_t outcome;
+    int clk_length, pclk_length;
+    power_on(20, 6);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < 4; word++)
+        sram_write(memory, word, guard_word(memory, word));
+    sram_write(0, SWEEP_WORD, SWEEP_OLD);
+
+    // length of an undisturbed core write
+    apb_write(sram_address(0, SWEEP_WORD, 1'b0), SWEEP_NEW[31:0]);
+    apb_transfer(1'b1, sram_address(0, SWEEP_WORD, 1'b1), SWEEP_NEW[63:32], unused, outcome);
+    clk_length = int'(apb_end_cycle - apb_start_cycle) + 1;
+    pclk_length = apb_waits + 2;
+    if (outcome != APB_OK) fail("undisturbed core write failed");
+    sram_check(0, SWEEP_WORD, SWEEP_NEW, "undisturbed core write");
+    sram_write(0, SWEEP_WORD, SWEEP_OLD);
+    $display("core write takes %0d clk and %0d pclk cycles", clk_length, pclk_length);
+
+    for (int step = 0; step <= clk_length + 2; step++) sweep_step(RESET_CORE, 1'b1, step);
+    for (int step = 0; step <= clk_length + 2; step++) sweep_step(RESET_CORE, 1'b0, step);
+    for (int step = 0; step <= pclk_length + 1; step++) sweep_step(RESET_APB, 1'b1, step);
+    for (int step = 0; step <= pclk_length + 1; step++) sweep_step(RESET_APB, 1'b0, step);
+    for (int step = 0; step <= clk_length + 2; step++) sweep_step(RESET_BOTH, 1'b1, step);
+    finish_run();
+  endtask
+
+  // TEST SELECTION
+  // Each test runs in a process of its own, which keeps the simulator's generated functions small
+  string test = "";
+  bit test_known = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "";
+    test_known = test inside {"updates", "realign", "ramps", "workload", "latency", "apb",
+                              "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep"};
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test, clk_period, pclk_period,
+             pclk_offset);
+    if (!test_known) begin
+      fail($sformatf("unknown test '%s'", test));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (test inside {"updates", "realign", "ramps", "workload"}) run_case(test);
+  end
+
+  initial begin
+    #0;
+    if (test == "latency") test_latency();
+  end
+
+  initial begin
+    #0;
+    if (test == "apb") test_apb();
+  end
+
+  initial begin
+    #0;
+    if (test == "sram_race") test_sram_race();
+  end
+
+  initial begin
+    #0;
+    if (test inside {"reset_core", "reset_apb", "reset_both"})
+      test_reset((test == "reset_core") ? RESET_CORE : (test == "reset_apb") ? RESET_APB
+                                                                               : RESET_BOTH);
+  end
+
+  initial begin
+    #0;
+    if (test == "reset_sweep") test_reset_sweep();
+  end
+
+endmodule
