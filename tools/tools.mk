@@ -125,3 +125,9 @@ bicske_dds_CLOCKS := clk pclk
 
 $(eval $(call equivalence_rules,dds_tile))
 $(eval $(call equivalence_rules,bicske_dds))
+
+# OWN CHECKS
+# The simulator as scripts/checks.mk calls it: check_simulation FILE_LIST TOP
+# runs in four states from unknown registers, with the timing blocks of the
+# cell models left out, and exits 1 on an error or a failed assertion.
+check_simulation = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS)
