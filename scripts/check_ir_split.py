@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+
+FIGURE = re.compile(r"^ir_drop(_.+)?_pct$")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def drop_figures(report):
+    figures = {}
+    for source in (report.get("figures", {}), report.get("checks", {}).get("ir", {}).get("figures", {})):
+        for name, value in source.items():
+            if FIGURE.match(name):
+                if not isinstance(value, (int, float)):
+                    raise ValueError(f"figure {name} is not a number: {value!r}")
+                figures[name] = float(value)
+    return figures
+
+
+def check_level(root, level, limit, layouts):
+    path = os.path.join(root, "build", "signoff", level, "report.json")
+    if not os.path.exists(path):
+        return [f"{level}: no sign-off report at {path}"]
+    with open(path) as stream:
+        report = json.load(stream)
+
+    faults = []
+    if "ir" in report.get("not_run", []):
+        faults.append(f"{level}: the sign-off run left out the ir check")
+    status = report.get("checks", {}).get("ir", {}).get("status")
+    if status not in ("pass", "fail"):
+        faults.append(f"{level}: the ir check ended as {status or 'missing'}")
+
+    # The figure counts only if it was measured on the layout that is there now.
+    inputs = report.get("inputs", {})
+    named = [layout for layout in layouts if layout in inputs]
+    if not named:
+        faults.append(f"{level}: the report names none of {', '.join(layouts)} among its inputs")
+    for layout in named:
+        if not os.path.exists(os.path.join(root, layout)):
+            faults.append(f"{level}: {layout} is missing")
+        elif sha256(os.path.join(root, layout)) != inputs[layout]:
+            faults.append(f"{level}: the report was made on another {layout}")
+
+    figures = drop_figures(report)
+    if not figures:
+        faults.append(f"{level}: the report holds no IR drop figure")
+    for name, value in sorted(figures.items()):
+        verdict = "pass" if value <= limit else "FAIL"
+        print(f"{level}: {name} {value:.3f} %, limit {limit:.1f} %, {verdict}")
+        if value > limit:
+            faults.append(f"{level}: {name} is {value:.3f} %, over the {limit:.1f} % share")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "LIMIT_PCT"), required=True)
+    parser.add_argument("--layout", nargs=2, action="append", metavar=("NAME", "FILE"), default=[],
+                        help="layout file of a level, relative to the root, as the report names it")
+    arguments = parser.parse_args()
+
+    faults = []
+    for level, limit in arguments.level:
+        layouts = [path for name, path in arguments.layout if name == level]
+        try:
+            faults += check_level(arguments.root, level, float(limit), layouts)
+        except (OSError, ValueError) as error:
+            faults.append(f"{level}: {error}")
+
+    for fault in faults:
+        print(f"check-ir-split: {fault}")
+    print(f"check-ir-split: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,204 @@
+# PROJECT CHECKS
+# Tables, benches and logs of the checks go to build/checks.
+CHECKS := $(BUILD)/checks
+CHECK_TARGETS := check-clocks check-flat-timing check-tm2-spacing check-ir-split \
+    check-scan-shift check-reset-states
+OWN_CHECKS += $(CHECK_TARGETS)
+
+TIMING_COMMAND = $(PLACE_ROUTE) -no_init -no_splash -threads $(THREADS) -exit
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TIME_LIMIT = timeout --kill-after=30s $(1)
+
+.PHONY: checks $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
+
+# LAYOUT FILES
+final_file = $(BUILD)/$(1)/final/$(2)
+final_spef = $(BUILD)/$(1)/final/final_$(2).spef
+TILE_MODULE := dds_tile
+TILE_CLOCKS := clk
+TILE_VIEWS_DIR := $(BUILD)/dds_tile/views
+
+# KIT VIEWS BY CORNER
+CHECK_CORNERS := slow typ fast
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MEMORY := RM_IHPSG13_1P_256x64_c2_bm_bist
+cell_corner_slow := slow_1p08V_125C
+cell_corner_typ := typ_1p20V_25C
+cell_corner_fast := fast_1p32V_m40C
+memory_corner_slow := slow_1p08V_125C
+memory_corner_typ := typ_1p20V_25C
+memory_corner_fast := fast_1p32V_m55C
+cell_liberty = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(cell_corner_$(1)).lib
+memory_liberty = $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_MEMORY)_$(memory_corner_$(1)).lib
+tile_liberty = $(TILE_VIEWS_DIR)/$(TILE_MODULE)_$(1).lib
+CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MEMORY_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/$(CHECK_MEMORY).v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Constraints of a level in each mode
+mode_sdc_func = $(ROOT)/constraints/$(1).sdc
+mode_sdc_shift = $(ROOT)/constraints/$(1).shift.sdc
+
+# TIMING TABLES
+# One run of the timing tool for each level, view, mode and corner writes
+# clock arrivals and tile boundary slacks, which the checks below judge. The
+# layout files are no prerequisites, so that a check never rebuilds the
+# layout. A run is repeated only when the content of its inputs changed:
+# each table keeps the hash of its inputs beside it.
+TIMING_TABLES = $(CHECKS)/timing
+TIMING_SCRIPT := $(ROOT)/scripts/timing_figures.tcl
+
+# timing_table NAME INPUTS VARIABLES
+define timing_table
+.PHONY: timing-table-$(1)
+timing-table-$(1):
+	@mkdir -p $$(TIMING_TABLES)
+	@for input in $(2); do \
+	    test -f $$$$input || { echo "timing table $(1): $$$$input is missing"; exit 1; }; \
+	done
+	@key=$$$$(sha256sum $(2) | sed 's/ .*//' | sha256sum | cut -d' ' -f1); \
+	table=$$(TIMING_TABLES)/$(1).txt; \
+	if [ -f $$$$table ] && [ "$$$$(cat $$$$table.key 2>/dev/null)" = "$$$$key" ]; then \
+	    echo "timing table $(1) is current"; \
+	else \
+	    echo "timing table $(1)"; rm -f $$$$table $$$$table.key; \
+	    cd $(ROOT) && CHECK_OUTPUT=$$$$table CHECK_TILE=$(TILE_MODULE) CHECK_TILE_CLOCKS="$(TILE_CLOCKS)" $(3) \
+	        $(call TIME_LIMIT,1800) $$(TIMING_COMMAND) $(TIMING_SCRIPT) > $$(TIMING_TABLES)/$(1).log 2>&1 \
+	        || { tail -20 $$(TIMING_TABLES)/$(1).log; echo "timing table $(1): the run failed"; exit 1; }; \
+	    echo $$$$key > $$$$table.key; \
+	fi
+endef
+
+# The tile alone
+tile_inputs = $(call final_file,dds_tile,final.odb) $(call final_spef,dds_tile,$(1)) $(call cell_liberty,$(1)) \
+    $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/dds_tile*.sdc)
+tile_variables = CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cell_liberty,$(1))" \
+    CHECK_DB=$(call final_file,dds_tile,final.odb) CHECK_SPEF=". $(call final_spef,dds_tile,$(1))" \
+    CHECK_SDC=$(call mode_sdc_func,dds_tile)
+
+# The top with the tiles as their timing models
+top_liberty = $(call cell_liberty,$(1)) $(call memory_liberty,$(1))
+model_inputs = $(call final_file,bicske_dds,final.odb) $(call final_spef,bicske_dds,$(2)) \
+    $(call top_liberty,$(2)) $(call tile_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
+model_variables = CHECK_LEVEL=bicske_dds CHECK_VIEW=model \
+    CHECK_LIBERTY="$(call top_liberty,$(2)) $(call tile_liberty,$(2))" \
+    CHECK_DB=$(call final_file,bicske_dds,final.odb) CHECK_SPEF=". $(call final_spef,bicske_dds,$(2))" \
+    CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
+
+# The top flat, each tile by its netlist and parasitics
+TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3
+flat_netlists = $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds,final.v)
+flat_inputs = $(flat_netlists) $(call final_spef,dds_tile,$(2)) $(call final_spef,bicske_dds,$(2)) \
+    $(call top_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
+flat_variables = CHECK_LEVEL=bicske_dds CHECK_VIEW=flat CHECK_LIBERTY="$(call top_liberty,$(2))" \
+    CHECK_NETLISTS="$(flat_netlists)" \
+    CHECK_SPEF=". $(call final_spef,bicske_dds,$(2)) $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(2)))" \
+    CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,dds_tile.level.func.$(corner),\
+    $(call tile_inputs,$(corner)),$(call tile_variables,$(corner)))))
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.model.$(mode).$(corner),\
+    $(call model_inputs,$(mode),$(corner)),$(call model_variables,$(mode),$(corner))))))
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.flat.$(mode).$(corner),\
+    $(call flat_inputs,$(mode),$(corner)),$(call flat_variables,$(mode),$(corner))))))
+
+# CLOCK TREES
+check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func.$(corner) \
+    timing-table-bicske_dds.model.func.$(corner) timing-table-bicske_dds.flat.func.$(corner))
+	@cd $(ROOT) && python3 -B scripts/check_clocks.py \
+	    $(foreach corner,$(CHECK_CORNERS),--tile $(corner) $(TIMING_TABLES)/dds_tile.level.func.$(corner).txt \
+	        --model $(corner) $(TIMING_TABLES)/bicske_dds.model.func.$(corner).txt \
+	        --flat $(corner) $(TIMING_TABLES)/bicske_dds.flat.func.$(corner).txt \
+	        --liberty $(corner) $(call tile_liberty,$(corner))) \
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+
+# FLAT TIMING AGAINST THE TILE MODELS
+check-flat-timing: $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
+    timing-table-bicske_dds.model.$(mode).$(corner) timing-table-bicske_dds.flat.$(mode).$(corner)))
+	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py \
+	    $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),--pair $(mode)/$(corner) \
+	        $(TIMING_TABLES)/bicske_dds.model.$(mode).$(corner).txt \
+	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner).txt))
+
+# WIDE TOPMETAL2 SPACING
+# The top's supply grid lies on TopMetal2, so an empty layer there means a
+# wrong file or layer. The tile has none.
+TM2_REQUIRED_dds_tile :=
+TM2_REQUIRED_bicske_dds := --require-shapes
+
+check-tm2-spacing:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "check-tm2-spacing: no Python with KLayout (PYTHON_EXE)"; exit 1; }
+	@status=0; \
+	$(foreach level,dds_tile bicske_dds,$(call TIME_LIMIT,1200) $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_tm2_spacing.py \
+	    $(call final_file,$(level),final.gds) --top $(level) $(TM2_REQUIRED_$(level)) || status=1; ) \
+	exit $$status
+
+# IR DROP SPLIT
+# The specification's shares of the 3% limit, against sign-off's figures
+IR_SHARE_dds_tile := 2.0
+IR_SHARE_bicske_dds := 1.0
+
+check-ir-split:
+	@cd $(ROOT) && python3 scripts/check_ir_split.py --root $(ROOT) \
+	    $(foreach level,dds_tile bicske_dds,--level $(level) $(IR_SHARE_$(level)) \
+	        --layout $(level) build/$(level)/final/final.def --layout $(level) build/$(level)/final/final.gds)
+
+# SCAN SHIFT
+# Each chain of the final netlist shifts a pattern from scan_in to scan_out.
+# At the top, chain j runs through the tiles' chain j as well.
+scan_chains = $(BUILD)/$(1)/scan/chains.txt
+SCAN_CHAIN_COUNT_dds_tile := 4
+SCAN_CHAIN_COUNT_bicske_dds := 5
+SCAN_NETLISTS_dds_tile := $(call final_file,dds_tile,final.v)
+SCAN_NETLISTS_bicske_dds := $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds,final.v) $(MEMORY_MODELS)
+SCAN_DEFINES_dds_tile := +define+TILE_LEVEL
+SCAN_DEFINES_bicske_dds :=
+SCAN_TILE_CHAINS_dds_tile :=
+SCAN_TILE_CHAINS_bicske_dds := --tile-module $(TILE_MODULE) --tile-chains $(call scan_chains,dds_tile)
+
+define scan_shift
+.PHONY: check-scan-shift-$(1)
+check-scan-shift-$(1):
+	@rm -rf $(CHECKS)/scan/$(1) && mkdir -p $(CHECKS)/scan/$(1)
+	@cd $(ROOT) && python3 scripts/scan_chains.py --chains $(call scan_chains,$(1)) \
+	    --netlist $(call final_file,$(1),final.v) --module $(1) --count $(SCAN_CHAIN_COUNT_$(1)) \
+	    $(SCAN_TILE_CHAINS_$(1)) --plusargs $(CHECKS)/scan/$(1)/lengths.f
+	@printf '%s\n' $(SCAN_DEFINES_$(1)) $(SCAN_NETLISTS_$(1)) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    $(ROOT)/scripts/scan_shift_tb.sv > $(CHECKS)/scan/$(1)/files.f
+	@cd $(ROOT) && $(call TIME_LIMIT,1800) $(call check_simulation,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
+	    -f $(CHECKS)/scan/$(1)/lengths.f > $(CHECKS)/scan/$(1)/shift.log 2>&1 \
+	    || { grep -m 20 -i "error\|fatal" $(CHECKS)/scan/$(1)/shift.log; tail -5 $(CHECKS)/scan/$(1)/shift.log; \
+	         echo "check-scan-shift: $(1) FAIL"; exit 1; }
+	@grep "^chain " $(CHECKS)/scan/$(1)/shift.log
+	@grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/$(1)/shift.log \
+	    || { echo "check-scan-shift: $(1) ended without a verdict"; exit 1; }
+	@echo "check-scan-shift: $(1) PASS"
+endef
+
+$(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift,$(level))))
+
+check-scan-shift: check-scan-shift-dds_tile check-scan-shift-bicske_dds
+
+# RESET STATES
+# The RTL of the top from unknown registers, with the kit's models of the
+# clock gate and the SRAM. Another RTL can be tried with RESET_STATES_RTL.
+RESET_STATES_RTL ?= $(call design_files,bicske_dds)
+RESET_ORDERS := core_first apb_first
+
+check-reset-states:
+	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
+	@test -n "$(strip $(RESET_STATES_RTL))" || { echo "check-reset-states: no RTL files"; exit 1; }
+	@printf '%s\n' $(RESET_STATES_RTL) $(MEMORY_MODELS) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    $(ROOT)/scripts/reset_states_tb.sv > $(CHECKS)/reset/files.f
+	@cd $(ROOT) && for order in $(RESET_ORDERS); do \
+	    $(call TIME_LIMIT,600) $(call check_simulation,$(CHECKS)/reset/files.f,reset_states_tb) \
+	        +order=$$order > $(CHECKS)/reset/$$order.log 2>&1 \
+	        || { grep -m 20 -i "error\|fatal" $(CHECKS)/reset/$$order.log; \
+	             echo "check-reset-states: order $$order FAIL"; exit 1; }; \
+	    grep "^reset states:" $(CHECKS)/reset/$$order.log; \
+	    grep -q "^RESET STATES PASS" $(CHECKS)/reset/$$order.log \
+	        || { echo "check-reset-states: order $$order ended without a verdict"; exit 1; }; \
+	done
+	@echo "check-reset-states: PASS"

@@ -1,0 +1,226 @@
+// Control outputs of bicske_dds stay known from the moment each reset has acted, starting from unknown registers.
+`timescale 1ns / 1ps
+
+module reset_states_tb;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b1;
+  logic         link_valid = 1'b0;
+  logic [127:0] link_data = '0;
+  logic         link_ready;
+  logic [127:0] dac_data;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [15:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [4:0]   scan_in = '0;
+  logic [4:0]   scan_out;
+
+  bicske_dds dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .link_valid  (link_valid),
+    .link_data   (link_data),
+    .link_ready  (link_ready),
+    .dac_data    (dac_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CLOCKS
+  // pclk starts 1.3 ns late, so that its edges never meet those of clk.
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+
+  always #3.75 clk = ~clk;
+
+  initial begin
+    #1.3;
+    forever #10 pclk = ~pclk;
+  end
+
+  // MONITORS
+  // Each domain is watched from the edge at which its reset has acted, and
+  // never released again, so a later reset of either kind is covered too.
+  bit core_armed = 1'b0;
+  bit apb_armed = 1'b0;
+  int samples = 0;
+  int unknown = 0;
+
+  task automatic report_unknown(string name, logic [127:0] value);
+    unknown++;
+    if (unknown <= 20) begin
+      $error("%s is unknown at %.1f ns: %h", name, $realtime, value);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (core_armed) begin
+      samples++;
+      if ($isunknown(link_ready)) report_unknown("link_ready", 128'(link_ready));
+      if ($isunknown(dac_data)) report_unknown("dac_data", dac_data);
+    end
+    if (core_armed && apb_armed) begin
+      if ($isunknown(scan_out)) report_unknown("scan_out", 128'(scan_out));
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (apb_armed) begin
+      samples++;
+      if ($isunknown(apb_pready)) report_unknown("apb_pready", 128'(apb_pready));
+      if ($isunknown(apb_pslverr)) report_unknown("apb_pslverr", 128'(apb_pslverr));
+      if (apb_pready === 1'b1 && $isunknown(apb_prdata)) begin
+        report_unknown("apb_prdata", 128'(apb_prdata));
+      end
+    end
+  end
+
+  // RESETS
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    core_armed = 1'b1;
+  endtask
+
+  task automatic apb_reset();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    apb_armed = 1'b1;
+  endtask
+
+  task automatic release_core();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic release_apb();
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // APB TRANSFERS
+  // A transfer that finds no pready within 64 cycles is a fault of its own.
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 64);
+    if (apb_pready !== 1'b1) begin
+      $error("no apb_pready for address %h", address);
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic register_traffic();
+    transfer(1'b0, 16'h0000, '0);     // ID
+    transfer(1'b0, 16'h0004, '0);     // APB_STATUS
+    transfer(1'b1, 16'h0110, 32'h0001_8000);
+    transfer(1'b0, 16'h0110, '0);     // DELAY0
+    transfer(1'b0, 16'h0100, '0);     // EPOCH_LO
+    transfer(1'b0, 16'h0138, '0);     // TIME_LO
+    transfer(1'b0, 16'h0120, '0);     // CH_STATUS0
+    transfer(1'b0, 16'h0200, '0);     // unmapped
+  endtask
+
+  // SEQUENCE
+  // +order=core_first resets the core first and +order=apb_first the APB
+  // side first, each from unknown registers.
+  // The design's own assertions are held off until both resets have
+  // acted, because the reset synchronizers leave their disable terms
+  // unknown for the first two clock edges.
+  string order;
+
+  initial begin
+    $assertoff(0, dut);
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "core_first";
+    end
+
+    if (order == "core_first") begin
+      core_reset();
+      apb_reset();
+    end else if (order == "apb_first") begin
+      apb_reset();
+      core_reset();
+    end else begin
+      $fatal(1, "unknown order %s", order);
+    end
+    $asserton(0, dut);
+    release_core();
+    release_apb();
+    repeat (40) @(posedge clk);
+    register_traffic();
+
+    // Each reset alone, while the other domain runs
+    apb_reset();
+    release_apb();
+    register_traffic();
+    core_reset();
+    release_core();
+    repeat (40) @(posedge clk);
+    register_traffic();
+
+    // A core reset that arrives while an access waits for the core
+    fork
+      transfer(1'b0, 16'h0100, '0);
+      begin
+        repeat (2) @(posedge clk);
+        core_reset();
+        release_core();
+      end
+    join
+    repeat (40) @(posedge clk);
+    register_traffic();
+
+    if (unknown == 0 && samples > 0) begin
+      $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
+      $display("RESET STATES PASS");
+    end else begin
+      $error("reset states: order %s, %0d samples, %0d unknown", order, samples, unknown);
+    end
+    $finish;
+  end
+
+  // A run that hangs is stopped and fails
+  initial begin
+    #200us;
+    $fatal(1, "reset states: time-out");
+  end
+
+endmodule
