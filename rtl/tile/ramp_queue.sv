@@ -94,6 +94,8 @@ module ramp_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 

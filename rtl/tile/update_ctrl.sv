@@ -315,6 +315,8 @@ module update_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
