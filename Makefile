@@ -61,5 +61,5 @@ eqcheck-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function ci-place-dds_tile eqcheck-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+ci: model-test function check-reset-states ci-place-dds_tile eqcheck-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
 	@echo "ci: every step passed"
