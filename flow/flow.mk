@@ -3,10 +3,16 @@
 PNR_COMMAND = $(PLACE_ROUTE) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_COMMAND = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 IMAGE_CONVERT ?= convert
+PYTHON_EXE ?= python3
 
 FLOW_LIBRARY := $(sort $(wildcard $(ROOT)/flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_CORNERS := slow typ fast
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Pictures in pixels across; the tile is twice as tall as wide.
+IMAGE_WIDTH_dds_tile := 360
+IMAGE_WIDTH_bicske_dds := 700
 
 # INPUTS
 # Either can be overridden on the command line to try another netlist.
@@ -14,21 +20,34 @@ FLOW_NETLIST_dds_tile ?= $(BUILD)/dds_tile/synth/synth.v
 FLOW_NETLIST_bicske_dds ?= $(BUILD)/bicske_dds/synth/synth.v
 FLOW_SDC_dds_tile ?= $(ROOT)/constraints/dds_tile.sdc
 FLOW_SDC_bicske_dds ?= $(ROOT)/constraints/bicske_dds.sdc
+FLOW_SHIFT_SDC_dds_tile ?= $(ROOT)/constraints/dds_tile.shift.sdc
+FLOW_SHIFT_SDC_bicske_dds ?= $(ROOT)/constraints/bicske_dds.shift.sdc
 
-ECO ?=
-ECO_FROM ?= place
+# Patch scripts from eco/ that the ECO stage of a level applies, in order
+ECO_PATCHES_dds_tile ?=
+ECO_PATCHES_bicske_dds ?=
 
+# The top is built on the views of the routed tile.
 TILE_VIEWS := $(BUILD)/dds_tile/views
+TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/dds_tile_$(corner).lib)
 FLOORPLAN_VIEWS_dds_tile :=
 FLOORPLAN_VIEWS_bicske_dds := $(TILE_VIEWS)/dds_tile.lef
 PLACE_VIEWS_dds_tile :=
-PLACE_VIEWS_bicske_dds := $(TILE_VIEWS)/dds_tile_slow.lib
+PLACE_VIEWS_bicske_dds := $(TILE_VIEWS)/dds_tile_slow.lib $(BUILD)/dds_tile/scan/chains.txt
+SCENE_VIEWS_dds_tile :=
+SCENE_VIEWS_bicske_dds := $(TILE_LIBS)
+FINAL_VIEWS_dds_tile :=
+FINAL_VIEWS_bicske_dds := $(TILE_LIBS) $(BUILD)/dds_tile/final/final.gds
 
-.PHONY: flow-always floorplan place images
+.PHONY: flow-always floorplan place cts route eco final images
 flow-always:
 
 floorplan: floorplan-dds_tile floorplan-bicske_dds
 place: place-dds_tile place-bicske_dds
+cts: cts-dds_tile cts-bicske_dds
+route: route-dds_tile route-bicske_dds
+eco: eco-dds_tile eco-bicske_dds
+final: final-dds_tile views-dds_tile final-bicske_dds
 images: image-dds_tile image-bicske_dds
 
 # STAGE KEYS
@@ -48,10 +67,28 @@ define run_stage
 	@echo "$(1): $(2)$(4)"
 	@start=$$(date +%s); cd $(ROOT) && \
 	    FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
-	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) $(3) \
+	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
+	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) $(3) \
 	    $(PNR_COMMAND) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }; \
 	    echo "$(1): $(2)$(4) took $$(( $$(date +%s) - start )) s"
+endef
+
+# check_summary LEVEL STAGE: the stage's figures against its limits. It runs
+# after the stage is saved, so a miss leaves the database and its reports
+# for study and fails again on every call.
+define check_summary
+	@awk -v level=$(1) -v stage=$(2) \
+	    '{ value[$$1] = $$2 } \
+	     END { if (!("setup_slack_ns" in value) || !("wns_limit_ns" in value)) { print level ": " stage " summary is incomplete"; exit 1 } \
+	           fault = 0; \
+	           if (value["setup_slack_ns"] + 0 < value["wns_limit_ns"] + 0) { print level ": " stage " setup slack " value["setup_slack_ns"] " ns is below " value["wns_limit_ns"] " ns"; fault = 1 } \
+	           if ("hold_limit_ns" in value && value["worst_hold_ns"] + 0 < value["hold_limit_ns"] + 0) { print level ": " stage " hold slack " value["worst_hold_ns"] " ns is below " value["hold_limit_ns"] " ns"; fault = 1 } \
+	           if ("overflow_limit" in value && value["routing_overflow"] + 0 > value["overflow_limit"] + 0) { print level ": " stage " routing overflow " value["routing_overflow"]; fault = 1 } \
+	           if ("drc_count" in value && value["drc_count"] + 0 > 0) { print level ": " stage " " value["drc_count"] " router violations"; fault = 1 } \
+	           if (fault) exit 1; \
+	           print level ": " stage " setup slack " value["setup_slack_ns"] " ns, hold " value["worst_hold_ns"] " ns" }' \
+	    $(BUILD)/$(1)/reports/$(2).summary
 endef
 
 # STAGES OF A LEVEL
@@ -70,52 +107,92 @@ $(BUILD)/$(1)/place.key: flow-always $(BUILD)/$(1)/floorplan.odb $(FLOW_LIBRARY)
     $(PLACE_VIEWS_$(1))
 	$$(write_key)
 
-$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/placed.def &: $(BUILD)/$(1)/place.key
+$(BUILD)/$(1)/place.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan/chains.txt &: $(BUILD)/$(1)/place.key
 	$$(call run_stage,$(1),place)
-
-# The picture is cut to a few colours to keep it small enough to commit.
-$(ROOT)/doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def $(ROOT)/flow/image.tcl
-	@echo "$(1): picture"
-	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
-	    FLOW_IMAGE=$(BUILD)/$(1)/reports/placed.png \
-	    $(VIEWER_COMMAND) flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/image.log; exit 1; }
-	@$(IMAGE_CONVERT) $(BUILD)/$(1)/reports/placed.png -colors 32 -strip $$@
 
 $(BUILD)/$(1)/cts.key: flow-always $(BUILD)/$(1)/place.odb $(FLOW_LIBRARY) \
     $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/clock.tcl \
     $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
-    $(PLACE_VIEWS_$(1))
+    $(SCENE_VIEWS_$(1))
 	$$(write_key)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$$(call run_stage,$(1),clock)
 
-# ECO=eco/NAME.tcl edits the stage ECO_FROM (place by default) into eco.odb.
-eco-$(1): $(BUILD)/$(1)/$(ECO_FROM).odb
-	$$(if $$(ECO),,$$(error ECO names no patch script))
-	$$(call run_stage,$(1),eco,FLOW_ECO_FROM=$(ECO_FROM) FLOW_ECO_SCRIPT=$$(abspath $$(ECO)))
+$(BUILD)/$(1)/route.key: flow-always $(BUILD)/$(1)/cts.odb $(FLOW_LIBRARY) \
+    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/route.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(SCENE_VIEWS_$(1))
+	$$(write_key)
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) eco-$(1) check-place-$(1) check-floorplan-$(1) image-$(1)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key
+	$$(call run_stage,$(1),route)
+
+$(BUILD)/$(1)/eco.key: flow-always $(BUILD)/$(1)/route.odb $(FLOW_LIBRARY) \
+    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/eco.tcl $(ECO_PATCHES_$(1)) \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(SCENE_VIEWS_$(1)) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	$$(write_key)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key
+	$$(call run_stage,$(1),eco,FLOW_ECO_PATCHES="$(abspath $(ECO_PATCHES_$(1)))")
+
+# The final stage writes the hand-off files, and the GDS is merged from the
+# cells' own layouts.
+$(BUILD)/$(1)/final.key: flow-always $(BUILD)/$(1)/eco.odb $(FLOW_LIBRARY) \
+    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/final.tcl $(ROOT)/flow/merge_gds.py \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(FINAL_VIEWS_$(1)) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+	$$(write_key)
+
+$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.gds &: \
+    $(BUILD)/$(1)/final.key
+	$$(call run_stage,$(1),final)
+	@echo "$(1): GDS"
+	@cd $(ROOT) && $(PYTHON_EXE) flow/merge_gds.py --level $(1) --build $(BUILD) \
+	    > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
+
+# The picture is cut to a few colours to keep it small enough to commit.
+$(ROOT)/doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def $(ROOT)/flow/image.tcl
+	$$(call draw,$(1),placed.def,placed,$(IMAGE_WIDTH_$(1)))
+
+$(ROOT)/doc/images/$(1).png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tcl
+	$$(call draw,$(1),final/final.def,routed,$(IMAGE_WIDTH_$(1)))
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: check-place-$(1) check-cts-$(1) check-route-$(1) check-eco-$(1) check-floorplan-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
-cts-$(1): $(BUILD)/$(1)/cts.odb
-
 place-$(1): check-place-$(1)
+cts-$(1): check-cts-$(1)
+route-$(1): check-route-$(1)
+eco-$(1): check-eco-$(1)
+final-$(1): $(BUILD)/$(1)/final/final.gds
 
-# The slack limit is held after the stage is saved, so a miss leaves the
-# database and its reports for study and fails again on every call.
 check-place-$(1): $(BUILD)/$(1)/place.odb
-	@awk '$$$$1 == "setup_slack_ns" { slack = $$$$2 } $$$$1 == "wns_limit_ns" { limit = $$$$2 } \
-	    END { if (slack == "" || limit == "") { print "$(1): placed timing summary is incomplete"; exit 1 } \
-	          if (slack + 0 < limit + 0) { print "$(1): setup slack " slack " ns is below " limit " ns"; exit 1 } \
-	          print "$(1): setup slack " slack " ns, limit " limit " ns" }' \
-	    $(BUILD)/$(1)/reports/place.summary
+	$$(call check_summary,$(1),place)
+check-cts-$(1): $(BUILD)/$(1)/cts.odb
+	$$(call check_summary,$(1),cts)
+check-route-$(1): $(BUILD)/$(1)/route.odb
+	$$(call check_summary,$(1),route)
+check-eco-$(1): $(BUILD)/$(1)/eco.odb
+	$$(call check_summary,$(1),eco)
 
-check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan/chains.txt
 	@cd $(ROOT) && python3 scripts/check_floorplan $(1) --def $(BUILD)/$(1)/placed.def \
 	    --build $(BUILD)
 
-image-$(1): $(ROOT)/doc/images/$(1)_placed.png
+image-$(1): $(ROOT)/doc/images/$(1)_placed.png $(ROOT)/doc/images/$(1).png
+endef
+
+# draw LEVEL DEF NAME WIDTH
+define draw
+	@echo "$(1): picture of $(2)"
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	    FLOW_DEF=$(BUILD)/$(1)/$(2) FLOW_IMAGE=$(BUILD)/$(1)/reports/$(3).png FLOW_IMAGE_WIDTH=$(4) \
+	    $(VIEWER_COMMAND) flow/image.tcl > $(BUILD)/$(1)/logs/image_$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/image_$(3).log; exit 1; }
+	@$(IMAGE_CONVERT) $(BUILD)/$(1)/reports/$(3).png -colors 32 -strip $@
 endef
 
 $(eval $(call level_rules,dds_tile))
@@ -124,20 +201,53 @@ $(eval $(call level_rules,bicske_dds))
 # TILE VIEWS
 # One session for each corner, because a session with several corners gives
 # every view the slow corner's clock to output.
-$(BUILD)/dds_tile/views.key: flow-always $(BUILD)/dds_tile/place.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/dds_tile/setup.tcl $(ROOT)/flow/dds_tile/views.tcl \
+$(BUILD)/dds_tile/views.key: flow-always $(BUILD)/dds_tile/final/final.odb $(FLOW_LIBRARY) \
+    $(ROOT)/flow/dds_tile/setup.tcl $(ROOT)/flow/dds_tile/views.tcl $(ROOT)/flow/merge_views.py \
     $(FLOW_SDC_dds_tile) $(wildcard $(ROOT)/constraints/dds_tile.*.sdc) $(SIGNOFF_SDC)
 	$(write_key)
 
 $(TILE_VIEWS)/dds_tile.lef $(TILE_VIEWS)/dds_tile_slow.lib &: $(BUILD)/dds_tile/views.key
-	$(call run_stage,dds_tile,views,FLOW_CORNER=slow,_slow)
+	$(call write_view,slow)
 
 $(TILE_VIEWS)/dds_tile_typ.lib $(TILE_VIEWS)/dds_tile_fast.lib: $(TILE_VIEWS)/dds_tile_%.lib: \
     $(BUILD)/dds_tile/views.key
-	$(call run_stage,dds_tile,views,FLOW_CORNER=$*,_$*)
+	$(call write_view,$*)
+
+# A view takes its checks from a session with the tile's derates and its
+# delays from one without, and the top derates those delays once.
+define write_view
+	$(call run_stage,dds_tile,views,FLOW_CORNER=$(1) FLOW_DERATES=plain,_$(1)_plain)
+	$(call run_stage,dds_tile,views,FLOW_CORNER=$(1) FLOW_DERATES=derated,_$(1)_derated)
+	@cd $(ROOT) && python3 flow/merge_views.py --delays $(TILE_VIEWS)/dds_tile_$(1).plain.lib \
+	    --checks $(TILE_VIEWS)/dds_tile_$(1).derated.lib --output $(TILE_VIEWS)/dds_tile_$(1).lib
+endef
 
 .PHONY: views-dds_tile ci-place-dds_tile
-views-dds_tile: $(TILE_VIEWS)/dds_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/dds_tile_$(corner).lib)
+views-dds_tile: $(TILE_VIEWS)/dds_tile.lef $(TILE_LIBS)
 
 # CONTINUOUS INTEGRATION
 ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
+
+# SIGN-OFF
+# Every level is built to its GDS and views, then judged by the sign-off
+# command one level at a time, tile first, and last by the project's own
+# checks (OWN_CHECKS, make targets of their own). All of them run, and the
+# target fails if any failed. The sign-off runs stand on a line of their own,
+# apart from the sub-make of the checks, because make runs any line that
+# names $(MAKE) even under -n.
+OWN_CHECKS ?=
+SIGNOFF_LEVELS := dds_tile bicske_dds
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
+.PHONY: signoff signoff-build
+signoff-build: final-dds_tile views-dds_tile final-bicske_dds
+
+signoff: signoff-build
+	@rm -f $(SIGNOFF_FAILED)
+	@for level in $(SIGNOFF_LEVELS); do \
+	    (cd $(ROOT) && signoff run signoff/$$level.toml -j $(THREADS)) || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

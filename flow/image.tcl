@@ -4,8 +4,8 @@ foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
 source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
 
 read_lefs
-read_def [level_file placed.def]
+read_def $::env(FLOW_DEF)
 
 # The supply grid would hide the cells, and the rails make the file large
-save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $::env(FLOW_IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/Metal1 false} $::env(FLOW_IMAGE)

@@ -74,6 +74,27 @@ foreach name [lsort -dictionary $memory_insts] slot $memory_slots {
 # Rows in the channels between tiles are cut, because no strap reaches them.
 cut_rows -halo_width_x [expr {$tile_channel / 2}] -halo_width_y $memory_halo
 
+# KEEP-OUTS
+# No vertical route crosses an SRAM, so logic beside the block would reach
+# the row channel only by a detour. The placer keeps out of the column
+# channel beside the SRAMs, which carries the clock trunk, reset and test
+# wiring, and of the bands below and above the block. The logic then sits
+# in the row channel and west and east of the block. The blockages are
+# soft, so tree and repair buffers may still stand there.
+set block_x1 [expr {$east_x + $memory_width}]
+set upper_top [expr {$upper_y + $memory_height}]
+set keep_outs [list \
+  [list [expr {$block_x + $memory_width}] $lower_y $east_x [expr {$lower_y + $memory_height}]] \
+  [list [expr {$block_x + $memory_width}] $upper_y $east_x $upper_top] \
+  [list $block_x $bottom $block_x1 $lower_y] \
+  [list $block_x $upper_top $block_x1 $tile_y]]
+foreach box $keep_outs {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+  puts [format "Soft blockage (%.1f %.1f) (%.1f %.1f) um" $x0 $y0 $x1 $y1]
+}
+
 # PINS
 # clk and rst_n enter at the foot of the channel between the SRAM columns,
 # with the scan pins beside them. DAC bits of channels 0 and 1 leave west of

@@ -9,19 +9,69 @@ source $rc_settings
 set_dont_use $dont_use
 check_timing_setup
 
-# PINS
-# A first placement without the pins lets the free pins move next to
-# their registers. The clock and reset pins stay at the foot of the SRAM
-# channel, and the chain head stays in its region beside tile 0.
+# SCAN CHAINS
+# The chains are stitched by location after a first placement without the
+# pins. The core clock flops are taken in bands across the die and cut into
+# four chains, each of which goes on through the same chain of every tile.
 global_placement -skip_io -density $place_density
+set clock_flops {clk {} pclk {}}
+foreach inst [scan_flops] {
+  set clock [clock_port $inst]
+  if {![dict exists $clock_flops $clock]} {
+    error "flop [$inst getName] is clocked from '$clock'"
+  }
+  dict lappend clock_flops $clock $inst
+}
+set core_chains [cut_chains [band_order [dict get $clock_flops clk] $scan_band $synchronizer_pattern] \
+  $tile_scan_chains $synchronizer_pattern]
+set apb_chain [band_order [dict get $clock_flops pclk] $scan_band $synchronizer_pattern]
+set tile_chains [read_chains [block_view_file [lindex $blocks 0] scan chains.txt]]
+
+set block [ord::get_db_block]
+set listed {}
+set index 0
+foreach chain $core_chains {
+  set net [stitch_chain [port_net scan_in\[$index\]] $chain]
+  set names [lmap inst $chain { $inst getName }]
+  foreach tile $tile_names {
+    set inst [$block findInst $tile]
+    reconnect [$inst findITerm scan_in\[$index\]] $net
+    set net [instance_output_net $inst scan_out\[$index\]]
+    foreach name [dict get $tile_chains $index] {
+      lappend names $tile/$name
+    }
+  }
+  drive_port scan_out\[$index\] $net $scan_buffer
+  lappend listed $names
+  incr index
+}
+set net [stitch_chain [port_net scan_in\[$index\]] $apb_chain]
+drive_port scan_out\[$index\] $net $scan_buffer
+lappend listed [lmap inst $apb_chain { $inst getName }]
+global_connect
+write_chains [level_file scan chains.txt] $listed
+
+# PINS
+# The free pins move next to their registers. The clock and reset pins stay
+# at the foot of the SRAM channel, and the chain head stays in its region
+# beside tile 0.
 place_free_pins
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # REPAIR
+# Every port that switches gets a buffer of its own. The scan enable is
+# held by case analysis in functional mode, and repair builds its tree only
+# with -case_ports.
 estimate_parasitics -placement
-repair_design
+buffer_ports
+
+# The tiles' reset pins get a branch of their own from the synchronizer,
+# because a tile spends most of its reset budget on its own tree and the
+# branch would otherwise hang deep inside the top's register tree.
+branch_loads [lmap tile $tile_names { string cat $tile / rst_n }] $reset_branch_buffer tile_reset
+repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement
@@ -36,6 +86,7 @@ join_region chain_head [drivers_to_registers [pin_nets $tile0 chain_in*]]
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}
+keep_port_buffers
 
 # REPORTS
 report_placed_design place $setup_slack_limit

@@ -8,17 +8,17 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # FLOORPLAN
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
-set min_routing_layer Metal2
+set min_routing_layer Metal1
 set max_routing_layer Metal5
 set tile_names {u_tile0 u_tile1 u_tile2 u_tile3}
 set tile_channel 20.16                     ;# between neighbouring tiles
 set west_strip 199.68                      ;# chain head and link receiver beside tile 0
 set east_strip 60.0
 set tile_halo 5.04
-set tile_band_gap 151.2                    ;# tile row to the upper SRAM row
-set memory_row_channel 83.16               ;# ramp players and arbiter between the SRAM rows
+set tile_band_gap 64.26                    ;# tile row to the SRAM block: DAC buses and trunk
+set memory_row_channel 238.14              ;# players, SRAM wrappers and arbiter
 set memory_column_channel 80.64            ;# clock trunk, reset, test and player wiring
-set memory_bottom_gap 41.58
+set memory_bottom_gap 22.68
 set memory_halo 5.04
 set memory_slots {west_upper west_lower east_upper east_lower}
 
@@ -35,6 +35,10 @@ set pin_corner_avoidance 45.0              ;# keeps pins beside the core, clear 
 
 # SCAN
 set scan_enable scan_en
+set tile_scan_chains 4                     ;# core clock chains, each through every tile
+set scan_band 30.0                         ;# height of the bands that chains sweep
+set scan_buffer sg13g2_buf_2
+set synchronizer_pattern *first_stage*
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -59,11 +63,27 @@ set wide_line_spacing 5.0                  ;# TopMetal2 lines over 5 um wide, TM
 
 # PLACEMENT
 set place_density 0.6
+set reset_branch_buffer sg13g2_buf_8
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
 set setup_slack_limit -0.375
+set hold_slack_limit 0.0
+set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
+set clock_max_skew 0.4
+
+# REPAIR
+set setup_margin 0.15
+set route_setup_margin 0.08
+set hold_margin 0.03
+
+# ROUTING
+set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set eco_rounds 2
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

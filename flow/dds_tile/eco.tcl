@@ -3,20 +3,26 @@ foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
 }
 source [file join [file dirname [info script]] setup.tcl]
 
-# An ECO edits a saved stage with a patch script from eco/ and keeps the
-# result apart, so that the frozen stages are rebuilt unchanged.
-open_stage $::env(FLOW_ECO_FROM)
-read_constraints $::env(FLOW_SDC)
-source $rc_settings
-set_dont_use $dont_use
-source $::env(FLOW_ECO_SCRIPT)
+set ::clock_tree_built 1
+open_scenes route
+read_extracted_parasitics [level_file parasitics eco_start]
+report_timing_files eco_start
 
-# LEGALIZATION
-detailed_placement
-check_placed_design {VDD VSS}
+# PATCHES
+foreach patch $::env(FLOW_ECO_PATCHES) {
+  source $patch
+}
+
+# REPAIR ROUNDS
+# Each round repairs on extracted wires and routes the changed nets again.
+# A round runs only while violations are left.
+for {set round 1} {$round <= $eco_rounds && [eco_needed]} {incr round} {
+  eco_round $route_setup_margin $hold_margin $antenna_diode $fill_cells \
+    $min_routing_layer $max_routing_layer [report_file eco.drc.rpt]
+  read_extracted_parasitics [level_file parasitics eco]
+}
 
 # REPORTS
-report_placed_design eco $setup_slack_limit
-
-save_stage eco
-write_def [level_file eco.def]
+write_stage eco
+report_routed_design eco $eco_setup_slack_limit $hold_slack_limit
+commit_stage eco

@@ -9,17 +9,33 @@ source $rc_settings
 set_dont_use $dont_use
 check_timing_setup
 
-# PINS
-# A first placement without the pins lets the south pins move next to
-# their registers. The chain and clock pins stay fixed.
+# SCAN CHAINS
+# The chains are stitched by location after a first placement without the
+# pins. Each chain takes a vertical strip of the tile, up its west half and
+# down its east half, so that both ends lie by the south pins.
 global_placement -skip_io -density $place_density
+set chains [strip_chains [scan_flops] $scan_chains $scan_band $synchronizer_pattern]
+set index 0
+foreach chain $chains {
+  set last [stitch_chain [port_net scan_in\[$index\]] $chain]
+  drive_port scan_out\[$index\] $last $scan_buffer
+  incr index
+}
+global_connect
+write_chains [level_file scan chains.txt] [lmap chain $chains { lmap inst $chain { $inst getName } }]
+
+# PINS
+# The south pins move next to their registers and chain ends. The chain
+# and clock pins stay fixed.
 place_free_pins
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # REPAIR
+# Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
@@ -31,6 +47,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}
+keep_port_buffers
 
 # REPORTS
 report_placed_design place $setup_slack_limit

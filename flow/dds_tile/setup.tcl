@@ -12,7 +12,7 @@ set aspect_ratio 2.0                   ;# core height over width
 set growth_allowance 0.04              ;# repair buffers added during placement
 set core_margin {7.56 7.56 4.8 4.8}    ;# bottom top left right
 set site CoreSite
-set min_routing_layer Metal2
+set min_routing_layer Metal1
 set max_routing_layer Metal5
 
 # PINS
@@ -30,6 +30,10 @@ set pin_corner_avoidance 10.0
 
 # SCAN
 set scan_enable scan_en
+set scan_chains 4
+set scan_band 7.56                      ;# chain rows, two cell rows tall
+set scan_buffer sg13g2_buf_2
+set synchronizer_pattern *first_stage*
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -51,9 +55,25 @@ set strap_pitch 78.72
 # PLACEMENT
 set place_density 0.64
 set setup_slack_limit -0.375
+set hold_slack_limit 0.0
+set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8               ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
+set clock_max_skew 0.3
+
+# REPAIR
+set setup_margin 0.15                  ;# routing costs about this much at the slow corner
+set route_setup_margin 0.08
+set hold_margin 0.03
+
+# ROUTING
+# Metal2 carries the pin access, so it gets the largest share held back.
+set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set eco_rounds 2
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -3,16 +3,31 @@ foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
 }
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(FLOW_CORNER)
+set derates $::env(FLOW_DERATES)
 
-open_stage place $corner
+read_libraries $corner
+read_db [level_file final final.odb]
+source $rc_settings
+read_spef [level_file final final_$corner.spef]
+set ::clock_tree_built 1
 set ::without_port_drivers 1
 read_constraints $::env(FLOW_SDC)
-source $rc_settings
-estimate_parasitics -placement
+
+# DERATES
+# The top derates a view's delay arcs as those of any cell, but not its
+# checks. The checks therefore come from a session with the tile's derates,
+# which holds the early capture clock of a setup check and the late one of a
+# hold check, and the delays from a session without.
+if {$derates eq "plain"} {
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay 1.0
+    set_timing_derate $side -net_delay 1.0
+  }
+}
 
 file mkdir [level_file views]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [level_file views ${design}_$corner.lib]
-if {$corner eq "slow"} {
+  [level_file views ${design}_$corner.$derates.lib]
+if {$corner eq "slow" && $derates eq "plain"} {
   write_abstract_lef -bloat_occupied_layers [level_file views $design.lef]
 }

@@ -78,7 +78,7 @@ proc check_placed_design {supply_nets} {
   check_supplies $supply_nets
 }
 
-# Standard cells over the core that macros leave free
+# Standard cells over the core that macros leave free, fill aside
 proc cell_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -90,7 +90,7 @@ proc cell_utilization {} {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
       set free [expr {$free - $area}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + $area}]
     }
   }
@@ -119,37 +119,214 @@ proc routing_overflow {} {
   return $overflow
 }
 
-# Timing, area and congestion of a placed stage, with its summary figures
-proc report_placed_design {stage slack_limit} {
-  estimate_parasitics -placement
+# Worst slacks over every scene, in ns
+proc timing_figures {} {
+  set unit [sta::time_ui_sta 1.0]
+  set worst [expr {[sta::worst_slack_cmd max] / $unit}]
+  dict create setup_slack_ns [format %.3f $worst] wns_ns [format %.3f [expr {min(0.0, $worst)}]] \
+    tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] / $unit}]] \
+    worst_hold_ns [format %.3f [expr {[sta::worst_slack_cmd min] / $unit}]]
+}
+
+proc report_timing_files {stage} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout input_pins} -digits 3 > [report_file $stage.setup.rpt]
   report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
     -digits 3 > [report_file $stage.endpoints.rpt]
-  report_checks -path_delay min -group_path_count 10 -digits 3 > [report_file $stage.hold.rpt]
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > [report_file $stage.hold.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [report_file $stage.limits.rpt]
+}
+
+# The summary that make holds to the stage's limits, one figure a line
+proc write_summary {stage figures} {
+  set summary [open [report_file $stage.summary] w]
+  dict for {name value} $figures {
+    puts $summary "$name $value"
+  }
+  close $summary
+}
+
+# Timing, area and congestion of a placed stage, with its summary figures
+proc report_placed_design {stage slack_limit {hold_limit ""}} {
+  estimate_parasitics -placement
+  report_timing_files $stage
   report_design_area
 
   global_route -verbose -allow_congestion -congestion_report_file [report_file $stage.congestion.rpt]
   set overflow [routing_overflow]
 
   lassign [cell_utilization] cell_area utilization
-  set unit [sta::time_ui_sta 1.0]
-  set worst [expr {[sta::worst_slack_cmd max] / $unit}]
-  set wns [expr {min(0.0, $worst)}]
-  set tns [expr {[sta::total_negative_slack_cmd max] / $unit}]
-  set hold [expr {[sta::worst_slack_cmd min] / $unit}]
-  set summary [open [report_file $stage.summary] w]
-  puts $summary [format "setup_slack_ns %.3f" $worst]
-  puts $summary [format "wns_ns %.3f" $wns]
-  puts $summary [format "wns_limit_ns %.3f" $slack_limit]
-  puts $summary [format "tns_ns %.3f" $tns]
-  puts $summary [format "worst_hold_ns %.3f" $hold]
-  puts $summary [format "cell_area_um2 %.0f" $cell_area]
-  puts $summary [format "utilization %.4f" $utilization]
-  puts $summary [format "routing_overflow %.0f" $overflow]
-  close $summary
-  puts [format "Placed: WNS %.3f ns, TNS %.3f ns, utilization %.1f%%, overflow %.0f" \
-    $wns $tns [expr {100 * $utilization}] $overflow]
+  set figures [timing_figures]
+  dict set figures wns_limit_ns [format %.3f $slack_limit]
+  if {$hold_limit ne ""} {
+    dict set figures hold_limit_ns [format %.3f $hold_limit]
+  }
+  dict set figures cell_area_um2 [format %.0f $cell_area]
+  dict set figures utilization [format %.4f $utilization]
+  dict set figures routing_overflow [format %.0f $overflow]
+  write_summary $stage $figures
+  puts [format "%s: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, utilization %.1f%%, overflow %.0f" \
+    $stage [dict get $figures wns_ns] [dict get $figures tns_ns] [dict get $figures worst_hold_ns] \
+    [expr {100 * $utilization}] $overflow]
+}
+
+# Insertion and skew of every clock at each scene
+proc report_clock_tree {stage} {
+  estimate_parasitics -placement
+  set out [open [report_file $stage.clock.rpt] w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $out "SCENE $name"
+    puts $out [capture report_clock_latency -scenes $name -include_internal_latency -digits 3]
+    puts $out [capture report_clock_skew -scenes $name -include_internal_latency -digits 3]
+  }
+  close $out
+}
+
+proc capture {args} {
+  with_output_to_variable text $args
+  return $text
+}
+
+# Markers in a router report
+proc count_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
+# Timing on extracted wires, router markers and antennas of a routed stage
+proc report_routed_design {stage slack_limit hold_limit} {
+  read_extracted_parasitics [level_file parasitics $stage]
+  report_timing_files $stage
+  report_design_area
+
+  lassign [cell_utilization] cell_area utilization
+  set figures [timing_figures]
+  dict set figures wns_limit_ns [format %.3f $slack_limit]
+  dict set figures hold_limit_ns [format %.3f $hold_limit]
+  dict set figures cell_area_um2 [format %.0f $cell_area]
+  dict set figures utilization [format %.4f $utilization]
+  dict set figures routing_overflow 0
+  dict set figures overflow_limit 0
+  dict set figures drc_count [count_violations [report_file $stage.drc.rpt]]
+  dict set figures antenna_violations [check_antennas]
+  write_summary $stage $figures
+  puts [format "%s: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d router violations" $stage \
+    [dict get $figures wns_ns] [dict get $figures tns_ns] [dict get $figures worst_hold_ns] \
+    [dict get $figures drc_count]]
+}
+
+# The clock tree delay inside a block, as its timing view gives it, at the
+# slew of its clock pin: {rise fall} of the min or max clock tree path
+proc view_insertion {file type slew} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set start [string first "timing_type : $type;" $text]
+  if {$start < 0} {
+    error "$file has no $type"
+  }
+  set result {}
+  foreach edge {cell_rise cell_fall} {
+    if {![regexp -start $start "$edge\\((\\w+)\\) \\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> template values]} {
+      error "$file: no $edge table for $type"
+    }
+    if {![regexp "lu_table_template\\($template\\) \\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+      error "$file: no template $template"
+    }
+    lappend result [interpolate [split $index ,] [split $values ,] $slew]
+  }
+  return $result
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Early and late arrival of a clock's rising edge at a pin
+proc rise_arrival {pin clock scene} {
+  set text [capture report_arrival $pin -scene $scene -digits 6]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin] in $scene"
+  }
+  list $early $late
+}
+
+# Clock balance at the top: the tiles' pins, their flops by the views'
+# inner delay, and the top's own registers, at each corner of the
+# functional mode. The tiles' flops are to meet the top's registers.
+proc report_block_clocks {stage clock blocks} {
+  set out [open [report_file $stage.blocks.rpt] w]
+  set figures {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {![string match func_* $name]} {
+      continue
+    }
+    set corner [lindex [split $name _] end]
+    set own {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {![get_property [$pin instance] is_macro]} {
+        lassign [rise_arrival $pin $clock $name] early late
+        lappend own [expr {($early + $late) / 2}]
+      }
+    }
+    set own [lsort -real $own]
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    puts $out [format "%s: %d registers of the top, latency %.3f to %.3f ns, mean %.3f ns" \
+      $name [llength $own] [lindex $own 0] [lindex $own end] $mean]
+    set pins {}
+    set inside {}
+    set deepest 0.0
+    foreach inst [get_cells -quiet *] {
+      set master [get_property [get_property $inst liberty_cell] name]
+      if {$master ni $blocks} {
+        continue
+      }
+      set pin [get_pins [get_full_name $inst]/$clock]
+      lassign [rise_arrival $pin $clock $name] early late
+      set slew [get_property $pin slew_max_rise]
+      set file [block_view $master lib $corner]
+      set shortest [lindex [view_insertion $file min_clock_tree_path $slew] 0]
+      set longest [lindex [view_insertion $file max_clock_tree_path $slew] 0]
+      set first [expr {$early + $shortest}]
+      set last [expr {$late + $longest}]
+      lappend pins [expr {($early + $late) / 2}]
+      lappend inside $first $last
+      set deepest [expr {max($deepest, $last)}]
+      puts $out [format "  %s: pin %.3f to %.3f ns, inside %.3f to %.3f ns, flops %.3f to %.3f ns, mean %.3f ns off the top's" \
+        [get_full_name $inst] $early $late $shortest $longest $first $last [expr {($first + $last) / 2 - $mean}]]
+    }
+    set pins [lsort -real $pins]
+    set all [lsort -real [concat $own $inside]]
+    set balance 0.0
+    foreach {first last} $inside {
+      set balance [expr {max($balance, abs(($first + $last) / 2 - $mean))}]
+    }
+    dict set figures ${name}_tile_pin_spread_ns [format %.3f [expr {[lindex $pins end] - [lindex $pins 0]}]]
+    dict set figures ${name}_tile_balance_ns [format %.3f $balance]
+    dict set figures ${name}_insertion_ns [format %.3f [expr {max($deepest, [lindex $own end])}]]
+    dict set figures ${name}_block_skew_ns [format %.3f [expr {[lindex $all end] - [lindex $all 0]}]]
+  }
+  dict for {key value} $figures {
+    puts $out "$key $value"
+  }
+  close $out
+  return $figures
 }

@@ -38,14 +38,22 @@ proc read_lefs {} {
   }
 }
 
-proc read_libraries {corner} {
+# Liberty files of one corner: cells, SRAMs and hardened blocks
+proc library_files {corner} {
   lassign [corner_suffixes $corner] cell_suffix memory_suffix
-  read_liberty [kit_file sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]
+  set files [list [kit_file sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]]
   foreach memory $::memories {
-    read_liberty [kit_file sg13g2_sram lib ${memory}_$memory_suffix.lib]
+    lappend files [kit_file sg13g2_sram lib ${memory}_$memory_suffix.lib]
   }
   foreach block $::blocks {
-    read_liberty [block_view $block lib $corner]
+    lappend files [block_view $block lib $corner]
+  }
+  return $files
+}
+
+proc read_libraries {corner} {
+  foreach file [library_files $corner] {
+    read_liberty $file
   }
 }
 
@@ -73,4 +81,9 @@ proc micron {value} {
 
 proc dbu {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# A file that a hardened block's own flow wrote under its build folder
+proc block_view_file {block args} {
+  file join $::env(FLOW_BUILD) $block {*}$args
 }

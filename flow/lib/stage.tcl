@@ -19,15 +19,54 @@ proc open_stage {stage {corner slow}} {
   read_db [level_file $stage.odb]
 }
 
+# The functional and the shift mode, each at the slow and the fast corner.
+# Repairs then see hold on the scan paths too, which functional mode hides
+# behind its case analysis.
+set scene_corners {slow fast}
+
+proc open_scenes {stage} {
+  foreach corner $::scene_corners {
+    read_libraries $corner
+  }
+  read_db [level_file $stage.odb]
+  source $::rc_settings
+  foreach mode {func shift} {
+    set_mode $mode
+  }
+  foreach mode {func shift} {
+    foreach corner $::scene_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [library_files $corner]
+    }
+  }
+  read_modes
+  set_dont_use $::dont_use
+}
+
+proc read_modes {} {
+  read_constraints $::env(FLOW_SDC) func
+  read_constraints $::env(FLOW_SHIFT_SDC) shift
+  set_mode func
+}
+
 # Write beside the target first, so that a broken run leaves no stage behind
 proc save_stage {stage} {
+  write_stage $stage
+  commit_stage $stage
+}
+
+# A routed stage is written ahead of its extraction, which may drop the
+# router's patches, and is put in place once its reports are done.
+proc write_stage {stage} {
+  write_db [level_file $stage.odb].new
+}
+
+proc commit_stage {stage} {
   set target [level_file $stage.odb]
-  write_db $target.new
   file rename -force $target.new $target
 }
 
 # Read an SDC and fail on any pattern in it that matches nothing
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   set ::unmatched_patterns {}
   foreach query $queries {
@@ -44,7 +83,11 @@ proc read_constraints {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set options {}
+  if {$mode ne ""} {
+    set options [list -mode $mode]
+  }
+  set failed [catch {read_sdc {*}$options $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::flow_plain_$query ::$query
@@ -71,4 +114,88 @@ proc constraint_patterns {arguments} {
     return {}
   }
   return $last
+}
+
+# The kit's extraction rules are nominal. The slow and the fast corner take
+# the capacitance spread of its other rule sets, as sign-off does.
+set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
+
+proc extraction_rules {} {
+  file join $::env(FLOW_HOME) platforms ihp-sg13g2 IHP_rcx_patterns.rules
+}
+
+# Extract the routed wires and write one SPEF for each corner, as FOLDER/CORNER.spef
+proc write_corner_parasitics {folder corners} {
+  file mkdir $folder
+  extract_parasitics -ext_model_file [extraction_rules]
+  set nominal [file join $folder nominal.spef]
+  write_spef $nominal
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  file delete $nominal
+  set files {}
+  foreach corner $corners {
+    set scale [dict get $::capacitance_spread $corner]
+    set file [file join $folder $corner.spef]
+    set out [open $file w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $out
+    dict set files $corner $file
+  }
+  return $files
+}
+
+# Extracted parasitics for every scene of the session
+proc read_extracted_parasitics {folder} {
+  set files [write_corner_parasitics $folder $::scene_corners]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    read_spef -corner $name [dict get $files [lindex [split $name _] end]]
+  }
+}
+
+# Setup, hold, slew, capacitance or fanout violations left in the design
+proc eco_needed {} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $violations > 0}
+}
+
+# One round of repair on a routed design: the fill is taken out, cells are
+# repaired and legalized, and the nets they touched are routed again
+proc eco_round {setup_margin hold_margin diode fill_cells bottom top drc_report} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas $diode
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top
+}
+
+# Hand-off files of a routed level: database, DEF, netlist, constraints of
+# the functional mode, SPEF for each corner and a timing summary
+proc write_final_views {} {
+  set folder [level_file final]
+  file mkdir $folder
+  write_db [file join $folder final.odb]
+  write_def [file join $folder final.def]
+  write_verilog [file join $folder final.v]
+  write_sdc -mode func [file join $folder final.sdc]
+  set files [write_corner_parasitics $folder {slow typ fast}]
+  dict for {corner file} $files {
+    file rename -force $file [file join $folder final_$corner.spef]
+  }
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    read_spef -corner $name [file join $folder final_[lindex [split $name _] end].spef]
+  }
+  report_timing_files final
+  write_summary final [timing_figures]
 }
