@@ -22,8 +22,8 @@ include flow/flow.mk
 -include scripts/checks.mk
 
 # CHECKS ON THE SOURCES
-# Mutants join once the bench passes on the RTL.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants joined once the bench passed on the RTL, coverage at RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test cases-current function function-dds_tile function-bicske_dds
 model-test:
