@@ -1,16 +1,3 @@
-# RESET INPUTS
-# rst_n and presetn are asynchronous. In functional mode they reach only the
-# first stage of their synchronizers, and in shift mode, with the
-# synchronizers bypassed, the reset pins of their domain. The bound keeps the
-# reset wiring within one core clock period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# A zero arrival on each reset's own clock gives the bound a start point, so
-# the timer reports the reset paths instead of leaving them unconstrained.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock pclk [get_ports presetn]
-# Hold against a clock means nothing for an asynchronous input
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
 # PCLK TO CLK
 # The APB request enters the core through a two-flop synchronizer, so only
 # the length of its wire is bounded.

@@ -52,5 +52,16 @@ set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[4]}]
 
-# RESETS AND CROSSINGS
+# RESET INPUTS
+# rst_n and presetn are asynchronous and reach only the first stage of their
+# synchronizers. The bound keeps that wiring within one core clock period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# A zero arrival on each reset's own clock gives the bound a start point, so
+# the timer reports the reset paths instead of leaving them unconstrained.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
+# Hold against a clock means nothing for an asynchronous input
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CROSSINGS
 source [file join [file dirname [info script]] bicske_dds.crossings.sdc]

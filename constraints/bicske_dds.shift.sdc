@@ -51,5 +51,16 @@ set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[4]}]
 
-# RESETS AND CROSSINGS
+# RESETS
+# With the synchronizers bypassed the tester drives every reset pin of a
+# domain from the port, in step with that domain's clock, so both resets are
+# timed as inputs of their clocks. As asynchronous inputs their bound would
+# leave out the clock latency inside the tiles, which the tiles' views cannot
+# separate from their recovery arcs.
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports rst_n]
+set_input_delay {*}$pclk_arrival -max 3.0 [get_ports presetn]
+set_input_delay {*}$pclk_arrival -min 0.0 [get_ports presetn]
+
+# CROSSINGS
 source [file join [file dirname [info script]] bicske_dds.crossings.sdc]
