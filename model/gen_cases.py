@@ -5,10 +5,12 @@ import pathlib
 import random
 
 from dds_model import (
+    IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
+    REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
     ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
-    REALIGN_LATE, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP,
-    Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
+    REALIGN_CYCLES, REALIGN_LATE, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP,
+    STOP_RAMP, SineLane, Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
 )
 
 LEAD = 130
@@ -18,6 +20,9 @@ SEARCH_CYCLES = 40
 PROBE_QUIET = 16
 EVENT_LATENCY = 10
 FIRST_CYCLE = 0
+
+# Status bits cleared one after the other, starting with a write of zero
+CLEAR_ORDER = (0x0, 0x2, 0x8, 0x1, 0x4)
 
 # APB access codes of apb.hex
 WRITE, READ, WRITE_ERROR, READ_ERROR = 1, 2, 3, 4
@@ -174,10 +179,15 @@ class Case:
         self.read(ADDRESS_ID)
         self.read(ADDRESS_APB_STATUS)
 
-        # Clears of registers that live at the top; a channel status clear travels
-        # over the chain and is left out, because its arrival time is not specified.
-        self.write(ADDRESS_PLAYER_STATUS, 0xF, phase=1)
-        self.read(ADDRESS_PLAYER_STATUS)
+        # write one to clear, a bit at a time, each followed by a read
+        for bits in CLEAR_ORDER:
+            self.write(ADDRESS_PLAYER_STATUS, bits, phase=1)
+            self.read(ADDRESS_PLAYER_STATUS)
+        for channel in range(CHANNELS):
+            if self.registers.status[channel]:
+                for bits in CLEAR_ORDER:
+                    self.write(ADDRESS_CH_STATUS + 4 * channel, bits, phase=1)
+                    self.read(ADDRESS_CH_STATUS + 4 * channel)
         self.write(ADDRESS_UNKNOWN_COUNT, 0, phase=1)
         self.read(ADDRESS_UNKNOWN_COUNT)
         self.write(ADDRESS_ID, 0x12345678, phase=1)
@@ -545,6 +555,184 @@ def ramps_case():
     return case.finish()
 
 
+# PLAYER COMMANDS
+# The interface cases player commands and ramp queue truncation, on every
+# player and tile at once. Starts are sent at each offset from a segment
+# boundary of a running ramp, so that on every player the segment read of a
+# start meets the next command in each stage of the read pipeline: first a
+# start that the next command drops, then a stop that waits behind the start.
+# Then two waiting commands and a third after the first has started, a stop
+# that drops the later waiting command, an overrun and a replace, a stop whose
+# ignored argument names a segment, and every tile flag but ramp overflow.
+
+LOOP = 0
+LOOP_LENGTH = 20
+DECOY = 40
+RAMP_A, RAMP_B, RAMP_C = 60, 80, 100
+STOP_ARGUMENT = 0xA7
+SWEEP_OFFSETS = range(-2, 10)
+SWEEP_LEAD = 140
+COMMAND_LEAD = 300
+
+
+def commands_case():
+    case = Case("commands", anchor=0x0000_0000_3000_0000)
+    base = case.anchor
+
+    def at(offset):
+        return base + offset
+
+    for player in range(CHANNELS):
+        sign = 1 if player % 2 else -1
+        case.ramp(player, LOOP, [(sign * (-1) ** index * 0x0008_0000 * (player + 1) * (index + 1),
+                                  (-1) ** index * (3 + player + index % 4), 16)
+                                 for index in range(LOOP_LENGTH)] + [(0, 0, 0)])
+        case.ramp(player, DECOY, [(0x0100_0000 + 0x0010_0000 * player, 25, 40), (-0x0100_0000, -25, 0)])
+        case.ramp(player, RAMP_A, [(0x0030_0000, 4, 48), (-0x0060_0000, -4, 48), (0x0030_0000, 0, 0)])
+        case.ramp(player, RAMP_B, [(-0x0050_0000, -6, 32), (0x0050_0000, 6, 0)])
+        case.ramp(player, RAMP_C, [(0x0070_0000, 9, 40), (-0x0070_0000, -9, 16), (0, 0, 0)])
+        case.ramp(player, STOP_ARGUMENT + 1, [(0x0200_0000, -50, 16), (0, 0, 0)])
+
+    case.post(at(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(at(150), SET_FREQUENCY, 0xF, 0x0080_0000_0000)
+
+    # dropped command against the segment boundaries of a running ramp
+    running = at(300)
+    case.post(running, START_RAMP, 0xF, LOOP)
+    trials = []
+    for index, offset in enumerate(SWEEP_OFFSETS):
+        edge = case.cycle_of(running + 3 * 16) + offset
+        dropped = case.time_of(edge) + SWEEP_LEAD
+        kept = dropped - 3 * (index % 2)
+        case.exact(edge, dropped, START_RAMP, 0xF, DECOY)
+        case.exact(edge + LINK_SPACING, kept, START_RAMP, 0xF, LOOP)
+        trials.append((dropped, kept))
+        running = kept
+
+    # a stop that waits behind a start whose segment read is held up
+    restarts = []
+    for offset in SWEEP_OFFSETS:
+        edge = case.cycle_of(running + 3 * 16) + offset
+        started = case.time_of(edge) + SWEEP_LEAD
+        case.exact(edge, started, START_RAMP, 0xF, LOOP)
+        case.exact(edge + LINK_SPACING, started + 200, STOP_RAMP, 0xF)
+        restarts.append(started)
+        running = started
+
+    # two waiting commands, and a third after the first has started
+    waiting = running + 600
+    edge = case.cycle_of(waiting) - COMMAND_LEAD
+    case.exact(edge, waiting, START_RAMP, 0xF, RAMP_A)
+    case.exact(edge + LINK_SPACING, waiting + 200, START_RAMP, 0xF, RAMP_B)
+    case.exact(case.cycle_of(waiting + 60), waiting + 400, START_RAMP, 0xF, RAMP_C)
+
+    # a stop that drops the later waiting command and keeps the earlier one
+    dropping = waiting + 700
+    edge = case.cycle_of(dropping) - COMMAND_LEAD
+    case.exact(edge, dropping, START_RAMP, 0xF, RAMP_A)
+    case.exact(edge + LINK_SPACING, dropping + 200, START_RAMP, 0xF, RAMP_B)
+    case.exact(edge + 2 * LINK_SPACING, dropping + 100, STOP_RAMP, 0xF, STOP_ARGUMENT)
+
+    # overrun, then a replace that drops both waiting commands
+    overrun = dropping + 400
+    edge = case.cycle_of(overrun) - COMMAND_LEAD
+    case.exact(edge, overrun, START_RAMP, 0xF, RAMP_C)
+    case.exact(edge + LINK_SPACING, overrun + 100, START_RAMP, 0xF, RAMP_B)
+    case.exact(edge + 2 * LINK_SPACING, overrun + 200, START_RAMP, 0xF, RAMP_A)
+    case.exact(edge + 3 * LINK_SPACING, overrun - 50, START_RAMP, 0xF, RAMP_A)
+
+    # a stop alone after a start, with an argument that names a segment
+    case.post(overrun + 150, STOP_RAMP, 0xF, STOP_ARGUMENT)
+
+    # overrun, late and retargeted realign on every tile
+    flags = overrun + 600
+    edge = case.post(flags, SET_AMPLITUDE, 0xF, 20000)
+    case.exact(edge + LINK_SPACING, flags + 10, SET_AMPLITUDE, 0xF, 25000)
+    case.exact(edge + 2 * LINK_SPACING, case.time_of(edge) - 20, SET_FREQUENCY, 0xF, 0x0123_0000_0000, late=True)
+    case.exact(edge + 3 * LINK_SPACING, case.time_of(edge) + 60, REALIGN, 0xF, 0x0200_0000_0000, late=True)
+
+    case.run(case.cycle_of(flags + 300))
+    case.expect_status([OVERRUN | LATE | REALIGN_LATE] * CHANNELS, players=0xF)
+
+    for channel in range(CHANNELS):
+        for dropped, kept in trials:
+            fire = case.fired(channel, kept)
+            case.expect(fire.ramp.command and fire.ramp.step == (3 + channel), "the kept command starts the loop")
+            if dropped != kept:
+                case.expect(not case.fires(channel, time=dropped), "a dropped command must never fire")
+        for started in restarts:
+            fire = case.fired(channel, started)
+            case.expect(fire.ramp.command and fire.ramp.step == (3 + channel), "each start restarts the loop")
+            case.expect(not case.fires(channel, time=started + 200) or started == restarts[-1],
+                        "a stop dropped by the next start must never fire")
+        case.fired(channel, restarts[-1] + 200)
+        for time in (waiting, waiting + 48, waiting + 200, waiting + 400, waiting + 440, dropping, dropping + 48,
+                     dropping + 100, overrun - 50, overrun - 2, overrun + 46, overrun + 150):
+            case.fired(channel, time)
+        case.expect(not case.fires(channel, time=dropping + 200), "the dropped command must never fire")
+        for time in (overrun, overrun + 100, overrun + 200):
+            case.expect(not case.fires(channel, time=time), "replaced and discarded commands must never fire")
+        ramps_after = [fire for fire in case.result.fires[channel]
+                       if fire.ramp is not None and overrun + 150 < fire.time]
+        case.expect(not ramps_after, "nothing of a ramp after the last stop")
+    return case.finish()
+
+
+# BOUNDARY
+# Sample 1 of every channel sits one LSB below a residual step of the sine
+# lane for hundreds of cycles after a set frequency, so that a frequency one
+# LSB off shows at the port. A realign with F = 2^15 loads the phase
+# (t + 1 - epoch) 2^16 + delay, which the delay places exactly. Then a set
+# time retargets a pending realign on every tile.
+
+BOUNDARY_BITS = (1 << 26) - 1
+BOUNDARY_FREQUENCY = 1 << 15
+
+
+def boundary_case():
+    case = Case("boundary", anchor=0x0000_0003_0000_0000)
+    base = case.anchor
+
+    def at(offset):
+        return base + offset
+
+    epoch = 0x0000_0002_FFFF_F123
+    realigned = at(400)
+    loaded = at(600)
+    delay = (BOUNDARY_BITS - ((loaded + 1 - epoch) << 16)) & BOUNDARY_BITS
+    case.epoch(epoch)
+    for channel in range(CHANNELS):
+        case.delay(channel, delay + (channel << 26))
+
+    case.post(at(200), SET_AMPLITUDE, 0xF, 65535)
+    case.post(realigned, REALIGN, 0xF, BOUNDARY_FREQUENCY)
+    for channel in range(CHANNELS):
+        case.post(loaded, SET_FREQUENCY, 1 << channel, (0x0155 + 0x00AB * channel) << 26)
+
+    # set time with a realign pending on every tile
+    pending = at(1300)
+    case.post(pending, REALIGN, 0xF, 0x0000_0345_6789_0ABC, lead=150)
+    set_cycle = case.cycle_of(pending - 60)
+    new_time = pending - 40
+    case.set_time(set_cycle, new_time)
+
+    result = case.run(set_cycle + 2 + 300)
+    case.expect_status([LATE | REALIGN_LATE] * CHANNELS)
+
+    lane = SineLane()
+    for channel in range(CHANNELS):
+        fire = case.fired(channel, loaded)
+        window = result.states[channel][fire.cycle + 1:set_cycle]
+        case.expect(all((state.phase + state.frequency) & BOUNDARY_BITS == BOUNDARY_BITS for state in window),
+                    "sample 1 must stay one LSB below a residual step")
+        shifted = [lane.sample((state.phase + state.frequency + 1) & PHASE_MASK, state.amplitude) for state in window]
+        exact = [lane.sample((state.phase + state.frequency) & PHASE_MASK, state.amplitude) for state in window]
+        case.expect(sum(value != other for value, other in zip(shifted, exact)) >= 8,
+                    "a phase one LSB higher must show at the port")
+        case.fired(channel, new_time + channel + 1 + REALIGN_CYCLES)
+    return case.finish()
+
+
 # WORKLOAD
 # Review rows R1 (full link rate, every update applied) and R5 (a latency
 # probe per update type and channel).
@@ -639,9 +827,266 @@ def workload_case():
     return case.finish()
 
 
+# TILE CASES
+# Chain words straight into one tile, for queue states that the ramp players
+# never reach: the second entry of each queue, arrivals at the edge where the
+# head fires or a command clears the segments, and truncation, overflow and
+# late entries. A cycle counts from the release of the reset, and a chain word
+# is in the tile's chain register in the cycle that its line names.
+
+TILE_PORT_DELAY = 8             # the pair of cycle c is at the tile's dac_data in cycle c + 8
+TILE_RESET_CYCLES = 16
+TILE_NOISE_EVERY = 5
+
+
+class TileCase:
+    def __init__(self, name, position, seed):
+        self.name = name
+        self.position = position
+        self.rng = random.Random(seed)
+        self.words = {}
+        self.resets = []
+        self.origin_cycle = 0
+        self.origin_time = 0
+        self.outputs = None
+        self.fires = None
+
+    def cycle_of(self, time):
+        return self.origin_cycle + time - self.origin_time
+
+    def time_of(self, cycle):
+        return self.origin_time + cycle - self.origin_cycle
+
+    def put(self, cycle, kind, payload):
+        if cycle in self.words:
+            raise CaseError(f"{self.name}: two chain words in cycle {cycle}")
+        self.words[cycle] = (kind, payload)
+
+    def link(self, cycle, time, opcode, mask=None, argument=0):
+        mask = 1 << self.position if mask is None else mask
+        self.put(cycle, KIND_LINK, link_message(time, opcode, mask, argument))
+
+    def segment(self, cycle, time, slope, step, command=False, channel=None):
+        channel = self.position if channel is None else channel
+        self.put(cycle, KIND_SEGMENT, segment_payload(time, channel, command, slope, step))
+
+    def register(self, cycle, register, data, mask=None):
+        mask = 1 << self.position if mask is None else mask
+        self.put(cycle, KIND_REGISTER, register_payload(mask, register, data))
+
+    def set_time(self, cycle, value):
+        self.link(cycle, value, SET_TIME, 0)
+        self.origin_cycle = cycle + 1
+        self.origin_time = value + self.position + 1
+
+    def reset(self, cycle, length=TILE_RESET_CYCLES):
+        self.resets.append((cycle, length))
+        self.origin_cycle = cycle + length
+        self.origin_time = 0
+
+    def noise(self, first, last):
+        """Words for other tiles, or that no tile takes, in free cycles."""
+        others = [channel for channel in range(CHANNELS) if channel != self.position]
+        for cycle in range(first, last, TILE_NOISE_EVERY):
+            if cycle in self.words:
+                continue
+            bits = self.rng.getrandbits(128)
+            choice = cycle // TILE_NOISE_EVERY % 4
+            if choice == 0:
+                self.put(cycle, KIND_LINK, link_message(bits >> 64, NOP, 0xF, bits))
+            elif choice == 1:
+                self.segment(cycle, bits >> 64, bits >> 16, bits, bool(bits & 1), self.rng.choice(others))
+            elif choice == 2:
+                self.register(cycle, bits >> 64 & 3, bits, 0xF & ~(1 << self.position))
+            else:
+                self.put(cycle, KIND_IDLE, bits)
+
+    def run(self, cycles):
+        lane = SineLane()
+        starts = [0] + [cycle + length for cycle, length in self.resets]
+        ends = [cycle for cycle, _ in self.resets] + [cycles - 1]
+        for (cycle, length) in self.resets:
+            if any(cycle <= busy <= cycle + length and self.words[busy][0] != KIND_IDLE for busy in self.words):
+                raise CaseError(f"{self.name}: a chain word meets the reset at cycle {cycle}")
+        self.outputs = [0] * cycles
+        self.fires = []
+        for start, end in zip(starts, ends):
+            tile = Tile(self.position)
+            pairs = []
+            for cycle in range(start, end + 1):
+                pairs.append(lane.pair(tile.state))
+                dac = pairs[cycle - start - TILE_PORT_DELAY] if cycle - start >= TILE_PORT_DELAY else 0
+                self.outputs[cycle] = (tile.status << 32) | dac
+                tile.clock(cycle, self.words.get(cycle, IDLE))
+            self.fires += tile.fires
+        return self
+
+    def expect(self, condition, message):
+        if not condition:
+            raise CaseError(f"{self.name}: {message}")
+
+    def fired(self, time, kind):
+        found = [fire for fire in self.fires if fire.time == time]
+        self.expect(len(found) == 1, f"{len(found)} fires at time {time:#x}")
+        fire = found[0]
+        what = {"update": fire.update is not None and fire.ramp is None,
+                "segment": fire.ramp is not None and not fire.ramp.command,
+                "command": fire.ramp is not None and fire.ramp.command}
+        self.expect(what[kind], f"the fire at time {time:#x} is not a {kind}")
+        return fire
+
+    def status_in(self, cycle):
+        return self.outputs[cycle] >> 32
+
+    def write_files(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        chain_lines = [f"{cycle:08x}{kind:01x}{payload:032x}" for cycle, (kind, payload) in sorted(self.words.items())]
+        reset_lines = [f"{cycle:08x}{length:08x}" for cycle, length in self.resets]
+        output_lines = [f"{value:09x}" for value in self.outputs]
+        meta_lines = [f"{value:08x}" for value in (self.position, len(output_lines), len(chain_lines), len(reset_lines))]
+        (folder / "chain.hex").write_text("\n".join(chain_lines) + "\n")
+        (folder / "reset.hex").write_text("\n".join(reset_lines) + "\n")
+        (folder / "out.hex").write_text("\n".join(output_lines) + "\n")
+        (folder / "meta.hex").write_text("\n".join(meta_lines) + "\n")
+        return (f"{self.name}: {len(chain_lines)} chain words, {len(output_lines)} cycles, "
+                f"{len(reset_lines)} resets, {len(self.fires)} fires")
+
+
+def tile_case(position):
+    case = TileCase(f"tile{position}", position, seed=0x7111E + position)
+    case.set_time(3, 0x0000_0000_5000_0000 + 0x100 * position)
+    base = case.origin_time + 40
+
+    def at(offset):
+        return base + offset
+
+    def slope(index):
+        return (0x0013_0000 + 0x0007_1000 * index) * (-1) ** index & WORD_MASK
+
+    def step(index):
+        return (3 + index % 5) * (-1) ** (index // 2) & 0xFFFF
+
+    def here(time, cycle=case.origin_cycle, origin=case.origin_time):
+        return cycle + time - origin
+
+    case.register(here(at(0)), REGISTER_EPOCH, 0x0000_0000_4FFF_F000)
+    case.register(here(at(1)), REGISTER_DELAY, 0x0003_4000 + 0x1000 * position)
+    case.link(here(at(5)), at(30), SET_AMPLITUDE, argument=30000)
+    case.link(here(at(6)), at(30), SET_FREQUENCY, 0xF, 0x0040_0000_0000)
+
+    # two segments, with other words on the chain while they wait
+    case.segment(here(at(100)), at(300), slope(1), step(1))
+    case.segment(here(at(101)), at(400), slope(2), step(2))
+
+    # truncation: a third segment drops the later one, a fourth drops both
+    case.segment(here(at(450)), at(700), slope(3), step(3))
+    case.segment(here(at(451)), at(800), slope(4), step(4))
+    case.segment(here(at(452)), at(750), slope(5), step(5))
+    case.segment(here(at(470)), at(800), slope(6), step(6))
+    case.segment(here(at(500)), at(650), slope(7), step(7))
+
+    # overflow, then its flag cleared alone
+    case.segment(here(at(900)), at(1100), slope(8), step(8))
+    case.segment(here(at(901)), at(1200), slope(9), step(9))
+    case.segment(here(at(902)), at(1300), slope(10), step(10))
+    case.register(here(at(1000)), REGISTER_CLEAR, RAMP_OVERFLOW)
+
+    # arrivals at the edge where the head fires
+    case.segment(here(at(1400)), at(1500), slope(11), step(11))
+    case.segment(here(at(1401)), at(1600), slope(12), step(12))
+    case.segment(here(at(1499)), at(1700), slope(13), step(13))
+    case.segment(here(at(1599)), at(1650), slope(14), step(14))
+
+    # a command clears two segments, and a segment arrives at that edge
+    case.segment(here(at(1800)), at(1900), slope(15), step(15))
+    case.segment(here(at(1801)), at(2000), slope(16), step(16))
+    case.segment(here(at(1802)), at(1950), slope(17), step(17), command=True)
+    case.segment(here(at(1803)), at(1980), slope(18), step(18))
+    case.segment(here(at(1949)), at(2050), slope(19), step(19))
+
+    # a segment and a command due in one cycle, then late ones
+    case.segment(here(at(2100)), at(2200), slope(20), step(20))
+    case.segment(here(at(2101)), at(2200), slope(21), step(21), command=True)
+    case.segment(here(at(2300)), at(2290), slope(22), step(22))
+    case.segment(here(at(2320)), at(2300), slope(23), step(23), command=True)
+
+    # the command queue: truncation, overflow and an arrival where the head fires
+    case.segment(here(at(2400)), at(2500), slope(24), step(24), command=True)
+    case.segment(here(at(2401)), at(2600), slope(25), step(25), command=True)
+    case.segment(here(at(2402)), at(2550), slope(26), step(26), command=True)
+    case.segment(here(at(2403)), at(2700), slope(27), step(27), command=True)
+    case.segment(here(at(2505)), at(2520), slope(28), step(28))
+    case.segment(here(at(2506)), at(2580), slope(29), step(29))
+    case.segment(here(at(2499)), at(2650), slope(30), step(30), command=True)
+    case.segment(here(at(2610)), at(2750), slope(31), step(31), command=True)
+
+    # link updates: merge, overrun, late, and a realign on time
+    case.link(here(at(2800)), at(2900), SET_SLOPE, argument=0x0001_0000)
+    case.link(here(at(2801)), at(2900), SET_AMPLITUDE, 0xF, 41000)
+    case.link(here(at(2802)), at(2905), SET_FREQUENCY, argument=0x0050_0000_0000)
+    case.link(here(at(2820)), at(2700), SET_AMPLITUDE, argument=35000)
+    case.link(here(at(2830)), at(3000), REALIGN, argument=0x0000_1234_5678_9ABC)
+
+    # every flag cleared one bit at a time, and a clear for the other tiles
+    for index, bits in enumerate((OVERRUN, LATE, RAMP_OVERFLOW, REALIGN_LATE)):
+        case.register(here(at(2840 + 4 * index)), REGISTER_CLEAR, bits, 0xF & ~(1 << position))
+    case.segment(here(at(2860)), at(3100), slope(32), step(32))
+    case.segment(here(at(2861)), at(3200), slope(33), step(33))
+    case.segment(here(at(2862)), at(3300), slope(34), step(34))
+    case.link(here(at(2863)), at(2863 + 40), REALIGN, argument=0x0000_0800_0000_0000)
+    for index, bits in enumerate((0, OVERRUN, LATE, RAMP_OVERFLOW, REALIGN_LATE)):
+        case.register(here(at(3020 + 4 * index)), REGISTER_CLEAR, bits)
+
+    # set time with a realign pending: retargeted from the loaded counter
+    case.link(here(at(3050)), at(3400), REALIGN, argument=0x0000_0099_8877_6655)
+    set_cycle = here(at(3150))
+    loaded = at(3150) + 190
+    case.set_time(set_cycle, loaded - position - 1)
+    case.noise(here(at(0)), set_cycle)
+
+    # core reset in mid-traffic, then updates without a set time
+    case.segment(case.cycle_of(loaded + 100), loaded + 180, slope(35), step(35))
+    reset_cycle = case.cycle_of(loaded + 150)
+    case.reset(reset_cycle)
+    case.link(case.cycle_of(20), 200, SET_AMPLITUDE, argument=27000)
+    case.link(case.cycle_of(21), 200, SET_FREQUENCY, argument=0x0111_0000_0000)
+    case.segment(case.cycle_of(60), 260, slope(36), step(36))
+    case.segment(case.cycle_of(61), 300, slope(37), step(37), command=True)
+    case.segment(case.cycle_of(62), 340, slope(38), step(38))
+    case.segment(case.cycle_of(305), 330, slope(39), step(39))
+    case.noise(case.cycle_of(30), case.cycle_of(380))
+    case.run(case.cycle_of(420))
+
+    # intent
+    for time in (300, 400, 650, 1100, 1200, 1500, 1600, 1650, 1900):
+        case.fired(at(time), "segment")
+    for time in (700, 750, 800, 1300, 1700, 2000, 1980):
+        case.expect(not [fire for fire in case.fires if fire.time == at(time)], f"nothing fires at base + {time}")
+    case.fired(at(1950), "command")
+    case.fired(at(2050), "segment")
+    case.fired(at(2200), "command")
+    for time in (2500, 2550, 2650):
+        case.fired(at(time), "command")
+    case.fired(at(2520), "segment")
+    case.expect(not [fire for fire in case.fires if fire.time in (at(2580), at(2600), at(2700))],
+                "the command queue truncates and overflows, and a command clears the segments")
+    case.expect(case.status_in(here(at(905))) & RAMP_OVERFLOW, "the third segment overflows")
+    case.expect(not case.status_in(here(at(1010))) & RAMP_OVERFLOW, "the overflow flag is cleared")
+    case.expect(case.status_in(here(at(3010))) == OVERRUN | LATE | RAMP_OVERFLOW | REALIGN_LATE, "every flag set")
+    case.expect(case.status_in(here(at(3040))) == 0, "every flag cleared")
+    case.expect(case.status_in(reset_cycle) & LATE and case.status_in(reset_cycle + 1) == 0, "the reset clears status")
+    case.fired(200, "update")
+    case.fired(300, "command")
+    case.fired(330, "segment")
+    case.fired(260, "segment")
+    case.expect(not [fire for fire in case.fires if fire.time == 340], "the command clears a later segment")
+    return case
+
+
 def write_all(output):
-    return [build().write_files(output / build.__name__.removesuffix("_case"))
-            for build in (updates_case, realign_case, ramps_case, workload_case)]
+    cases = [build() for build in (updates_case, realign_case, boundary_case, ramps_case, commands_case, workload_case)]
+    cases += [tile_case(position) for position in range(CHANNELS)]
+    return [case.write_files(output / case.name) for case in cases]
 
 
 def main():

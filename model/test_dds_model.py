@@ -370,7 +370,8 @@ def test_link_slope_in_the_cycle_of_a_segment():
 # GENERATED CASES
 
 def test_cases_do_not_depend_on_ramp_transit():
-    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.ramps_case, gen_cases.workload_case):
+    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.ramps_case,
+                  gen_cases.commands_case, gen_cases.workload_case):
         case = build()
         for command_cycles, segment_cycles in ((1, 0), (12, 4)):
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
@@ -389,7 +390,7 @@ def test_committed_cases_match_the_generator(tmp_path):
 
 def test_case_files_follow_the_format(tmp_path):
     gen_cases.write_all(tmp_path)
-    for folder in sorted(tmp_path.iterdir()):
+    for folder in sorted(path for path in tmp_path.iterdir() if not path.name.startswith("tile")):
         meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
         link = (folder / "link.hex").read_text().split()
         apb = (folder / "apb.hex").read_text().split()
@@ -404,3 +405,59 @@ def test_case_files_follow_the_format(tmp_path):
         events = folder / "events.hex"
         assert meta[4] == (len(events.read_text().split()) if events.exists() else 0)
     assert sum(path.stat().st_size for path in tmp_path.rglob("*")) < 10_000_000
+
+
+def test_tile_case_files_follow_the_format(tmp_path):
+    gen_cases.write_all(tmp_path)
+    folders = sorted(path for path in tmp_path.iterdir() if path.name.startswith("tile"))
+    assert [folder.name for folder in folders] == ["tile0", "tile1", "tile2", "tile3"]
+    for position, folder in enumerate(folders):
+        meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+        chain = (folder / "chain.hex").read_text().split()
+        resets = (folder / "reset.hex").read_text().split()
+        outputs = (folder / "out.hex").read_text().split()
+        assert meta == [position, len(outputs), len(chain), len(resets)] and len(outputs) <= 8192
+        assert all(len(line) == 41 and int(line[8], 16) < 4 for line in chain)
+        assert all(len(line) == 16 for line in resets) and all(len(line) == 9 for line in outputs)
+        cycles = [int(line[:8], 16) for line in chain]
+        assert cycles == sorted(set(cycles)) and cycles[0] > 0 and cycles[-1] < len(outputs)
+        for line in resets:
+            start, length = int(line[:8], 16), int(line[8:], 16)
+            assert length >= 16
+            assert all(int(line, 16) == 0 for line in outputs[start + 1:start + length + 1])
+
+
+# TILE CASES
+
+def tile_run(words, cycles, resets=()):
+    case = gen_cases.TileCase("probe", 2, seed=1)
+    for cycle, (kind, payload) in words.items():
+        case.put(cycle, kind, payload)
+    for cycle, length in resets:
+        case.resets.append((cycle, length))
+    return case.run(cycles)
+
+
+def test_tile_case_outputs_follow_the_pair_eight_cycles_later():
+    words = {3: (gen_cases.KIND_LINK, link_message(20, SET_AMPLITUDE, 0x4, 30000)),
+             4: (gen_cases.KIND_LINK, link_message(20, SET_FREQUENCY, 0x4, 1 << 44))}
+    case = tile_run(words, 60)
+    fire = [fire for fire in case.fires if fire.time == 20][0]
+    assert fire.cycle == 20
+    assert all(value == 0 for value in case.outputs[:fire.cycle + 9])
+    assert case.outputs[fire.cycle + 9] & 0xFFFF_FFFF != 0
+
+
+def test_tile_case_restarts_the_counter_after_a_reset():
+    late = {10: (gen_cases.KIND_LINK, link_message(5, SET_AMPLITUDE, 0x4, 100))}
+    case = tile_run(late, 40)
+    assert case.outputs[13] >> 32 == LATE
+    words = {40: (gen_cases.KIND_LINK, link_message(30, SET_AMPLITUDE, 0x4, 100))}
+    case = tile_run(words, 80, resets=[(4, 16)])
+    assert [fire.cycle for fire in case.fires] == [20 + 30]
+    assert all(value >> 32 == 0 for value in case.outputs)
+
+
+def test_tile_case_refuses_a_word_in_the_reset():
+    with pytest.raises(gen_cases.CaseError):
+        tile_run({10: (KIND_SEGMENT, segment_payload(50, 2, False, 1, 1))}, 40, resets=[(4, 16)])

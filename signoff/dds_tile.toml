@@ -58,3 +58,11 @@ input_ns = [0.0, 3.0]
 name = "scan_*"
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Chain words straight into the tile reach the second entry of each ramp
+# queue, which the ramp players never fill.
+[[extra_bench]]
+top = "dds_tile_tb"
+files = ["tb/tile/dds_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=queues", "+test=queues +verilator+rand+reset+2 +verilator+seed+3"]

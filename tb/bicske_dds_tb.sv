@@ -760,23 +760,45 @@ module bicske_dds_tb;
              real'(edges[best_start + best_length - 1] - edges[best_start]) / real'(best_length - 1));
   endtask
 
-  task automatic run_case(input string name);
-    string directory;
-    bit ok;
-    if (!$value$plusargs("case_dir=%s", directory)) directory = {"tests/cases/", name};
+  // Cases after the first start from a core reset, which keeps only the SRAM contents
+  task automatic play_case(input string directory, input bit first, output bit ok);
     load_case(directory, ok);
-    if (!ok) begin
-      finish_run();
-      return;
+    if (!ok) return;
+    if (first) begin
+      power_on(20, 6);
+    end else begin
+      @(negedge clk);
+      core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
+      wait_core_recovered();
     end
-    power_on(20, 6);
     apply_case_apb(0);
     repeat (100) @(negedge clk);
+    case_started = 1'b0;
     fork
       drive_case_link();
       check_case_dac();
     join
     apply_case_apb(1);
+    $display("%s: done", directory);
+  endtask
+
+  task automatic run_case(input string name);
+    string directory;
+    string names [$];
+    bit ok;
+    if ($value$plusargs("case_dir=%s", directory)) names.push_back(directory);
+    else begin
+      names.push_back({"tests/cases/", name});
+      if (name == "realign") names.push_back("tests/cases/boundary");
+      if (name == "ramps") names.push_back("tests/cases/commands");
+    end
+    foreach (names[index]) begin
+      play_case(names[index], index == 0, ok);
+      if (!ok) begin
+        finish_run();
+        return;
+      end
+    end
     for (int index = 0; index < case_event_lines; index++)
       add_probe(case_n0 + longint'(case_events[index][63:32]), int'(case_events[index][31:24]),
                 int'(case_events[index][23:16]));
@@ -1631,6 +1653,65 @@ module bicske_dds_tb;
     if (dac_data !== '0) fail("dac_data is not zero after the core reset");
   endtask
 
+  // TIME AFTER A CORE RESET
+  // pclk falling edges take the same place against clk every three pclk cycles,
+  // and a TIME_LO read started on such an edge takes its snapshot a fixed number
+  // of cycles after the start. A read after a set time gives that number.
+  task automatic aligned_time_read(output logic [63:0] value, output longint start);
+    logic [31:0] low, high;
+    apb_outcome_t outcome;
+    if (3.0 * pclk_period != 8.0 * clk_period)
+      fail($sformatf("bench: aligned TIME reads need three pclk cycles to span eight clk cycles, not %0.3f and %0.3f ns",
+                     pclk_period, clk_period));
+    do @(negedge pclk);
+    while ($rtoi(($realtime - pclk_offset) / pclk_period + 0.5) % 3 != 0);
+    apb_transfer(1'b0, ADDR_TIME_LO, 32'h0, low, outcome, 1'b1);
+    start = apb_start_cycle;
+    if (outcome != APB_OK) fail($sformatf("aligned TIME_LO read ended %s", outcome.name()));
+    apb_read(ADDR_TIME_HI, high);
+    value = {high, low};
+  endtask
+
+  // The counters restart from zero in the cycle in which the core leaves reset,
+  // the second edge that samples rst_n high
+  task automatic time_after_core_reset(input int cycles);
+    logic [63:0] value, stamp, expected;
+    longint start, snapshot_delay, event_cycle;
+    int latency;
+
+    // the reset starts at the same time value for each length, so that the
+    // lengths give both parities of the count through the reset
+    set_time(64'h0000_0006_0000_0100);
+    repeat (20) @(negedge clk);
+    aligned_time_read(value, start);
+    snapshot_delay = longint'(value - time_of(start));
+
+    wait_cycle(cycle_of(64'h0000_0006_0000_0100 + 300));
+    core_reset_pulse(cycles);
+    wait_core_recovered();
+    aligned_time_read(value, start);
+    expected = 64'(start + snapshot_delay - (core_release_edge + 1));
+    if (value !== expected)
+      fail($sformatf("TIME reads %0d after a core reset of %0d cycles, expected %0d", value, cycles,
+                     expected));
+
+    // tile counters, seen through the fire time of a link update
+    anchor_edge = core_release_edge - 1;
+    anchor_time = 64'h0;
+    stamp = time_ahead(140);
+    link_post(amplitude_message(stamp, 4'hF, 16'd28000));
+    link_post(frequency_message(stamp, 4'hF, 48'h0123_4000_0000));
+    event_cycle = cycle_of(stamp);
+    wait_cycle(event_cycle + 42);
+    for (int channel = 0; channel < 4; channel++) begin
+      latency = first_change(event_cycle, channel);
+      if (latency != EVENT_LATENCY)
+        fail($sformatf("channel %0d after a core reset of %0d cycles: update at time %0d first seen after %0d cycles",
+                       channel, cycles, stamp, latency));
+      apb_check(channel_status_address(channel), 32'h0, "CH_STATUS after updates that follow a core reset");
+    end
+  endtask
+
   task automatic set_registers_nonzero(output logic [31:0] expected [12]);
     apb_write(ADDR_EPOCH_LO, 32'h1111_2222);
     apb_write(ADDR_EPOCH_HI, 32'h0000_0033);
@@ -1689,6 +1770,8 @@ module bicske_dds_tb;
     // each reset alone
     case (kind)
       RESET_CORE: begin
+        time_after_core_reset(CORE_RESET_MIN_CYCLES + 1);
+        time_after_core_reset(CORE_RESET_MIN_CYCLES);
         set_registers_nonzero(expected);
         access_during_core_reset();
         check_registers_reset("after a long core reset");
