@@ -91,7 +91,8 @@ proc branch_loads {pins master name} {
       error "[$iterm getName] is driven from another net than [lindex $pins 0]"
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  # Cells and nets share one name space in a Verilog netlist
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer getFirstInput] connect $root
   [$buffer findITerm X] connect $net
