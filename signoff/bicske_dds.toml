@@ -30,11 +30,42 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, synchronized in both edges to their own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between pclk and clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset, which the APB side samples through a two-flop synchronizer to refuse core accesses during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_address", "u_apb_regs.held_write", "u_apb_regs.held_write_data"]
+reason = "held address, direction and write data, loaded before the request rises and stable until the acknowledge falls; the core reads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "read data, loaded before the acknowledge rises and stable until the next request; the APB side takes them only after its acknowledge synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte address bits carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decodes a transfer in its setup phase and answers no earlier than the first access cycle, so the enable carries nothing the select does not"
+
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties the tiles' scan inputs low, and stitching joins them to the top's chains"
 
 [[timing.port]]
 name = "*"
