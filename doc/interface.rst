@@ -56,8 +56,11 @@ zero during and after the core reset until the first update reaches it.
 APB port
 ~~~~~~~~
 
-APB3 with wait states. A transfer to a ``pclk`` register ends in its first
-access cycle. A transfer to a core target (any register marked *core* below,
+APB3 with wait states. The slave decodes a transfer in its setup phase and
+answers no earlier than the first access cycle, so ``apb_penable`` and the
+byte address bits 1:0 are not read. ``apb_pready`` is a register output.
+``apb_prdata`` reads zero on a write. A transfer to a ``pclk`` register ends
+in its first access cycle. A transfer to a core target (any register marked *core* below,
 or an SRAM window) waits for the crossing and typically ends after four or five
 ``pclk`` cycles. ``apb_pslverr`` is set for an unmapped address and for a core
 target while the core is in reset, each with no effect. ``apb_pready`` is low

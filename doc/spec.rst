@@ -448,6 +448,22 @@ tile, which leaves up to 2.8 ns for the top's trunk to the tile pins.
 
 Static IR drop is shared out as 2.0% in the tile and 1.0% in the top.
 
+As built, the tile's die is 504.96 by 1,005.48 um. Chain bit *i* enters and
+leaves at y = 30.24 + 0.84 *i* um, even bits on Metal3 and odd bits on
+Metal5, and the chain register sits in a 110 um strip along the west edge.
+Its grid has Metal4 and Metal5 lines 1.6 um wide at a 50.4 um pitch and
+TopMetal1 straps 4 um wide at a 78.72 um pitch. The tile's clock tree came
+out at about 1.1 ns of insertion at the slow corner, well inside the plan,
+so the top's trunk needs only about 0.6 ns to the tile pins.
+
+The top's die is 2,420.64 by 1,651.86 um. The tiles sit 20.16 um apart. The
+channel between the two SRAM rows is 238 um wide, because the ramp players
+and SRAM wrappers hold about 300,000 um2 of cells and no vertical route can
+cross an SRAM; soft placement blockages keep logic out of the column channel
+beside the SRAMs. The four tile reset pins have their own buffered branch
+from the core reset synchronizer, since each tile spends most of its reset
+budget on its own tree.
+
 Tile boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,3 +5,8 @@ sizing-64,ca26bd0,dds_tile,synthesis,-0.667,-48.93,,,,232880,64 coarse entries
 sizing-256,ca26bd0,dds_tile,synthesis,-0.561,-29.17,,,,242837,256 coarse entries; chosen
 place-trial,90a28f2,dds_tile,placement,0.530,0.000,0.159,0,,286229,58.3% utilization; slow corner; estimated parasitics; ideal clocks (runs/place-trial.rst)
 place-trial,90a28f2,bicske_dds,placement,0.327,0.000,0.019,1270,,456928,39.7% of free rows; tiles by their placed slow view; overflow is the global route estimate
+route-first,c5646cf,dds_tile,ECO and final,0.273,0.000,0.042,0,0,297518,flow's own timing after routing (runs/route-first.rst)
+route-first,c5646cf,bicske_dds,ECO and final,0.068,0.000,0.043,0,0,453736,one ECO round from -0.195 ns after detailed routing
+signoff-first,c079691,dds_tile,sign-off,0.554,0.000,0.048,0,0,297518,SIGNOFF PASS (runs/signoff-first.rst)
+signoff-first,c079691,bicske_dds,sign-off,,,,0,0,,FAIL on structure crossings equiv and rtl; configuration only
+signoff-first,5b2f2f0,bicske_dds,sign-off,0.248,0.000,0.058,0,0,450849,SIGNOFF PASS (runs/signoff-first.rst)

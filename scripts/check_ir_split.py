@@ -23,7 +23,10 @@ def drop_figures(report):
     for source in (report.get("figures", {}), report.get("checks", {}).get("ir", {}).get("figures", {})):
         for name, value in source.items():
             if FIGURE.match(name):
-                if not isinstance(value, (int, float)):
+                # A report gives each figure as a table with its value
+                if isinstance(value, dict):
+                    value = value.get("value")
+                if isinstance(value, bool) or not isinstance(value, (int, float)):
                     raise ValueError(f"figure {name} is not a number: {value!r}")
                 figures[name] = float(value)
     return figures
