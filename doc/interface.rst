@@ -72,35 +72,35 @@ Register map
 All registers are 32 bits. *pclk* registers live in the APB domain; *core*
 registers live in the ``clk`` domain and are reached through the crossing.
 
-=========  ================  ======  ======  ================================
-address    name              domain  access  function
-=========  ================  ======  ======  ================================
-0x0000     ``ID``            pclk    RO      0xDD540001
-0x0004     ``APB_STATUS``    pclk    RO      bit 0: core in reset, as seen by
-                                             the APB side
-0x0100     ``EPOCH_LO``      core    RW      epoch bits 31:0, held
-0x0104     ``EPOCH_HI``      core    RW      epoch bits 63:32; the write sets
-                                             the epoch to the held low half
-                                             and this value, and sends it to
-                                             every tile
-0x0110     ``DELAY0``        core    RW      link delay of channel 0
-0x0114     ``DELAY1``        core    RW      link delay of channel 1
-0x0118     ``DELAY2``        core    RW      link delay of channel 2
-0x011C     ``DELAY3``        core    RW      link delay of channel 3
-0x0120     ``CH_STATUS0``    core    RW1C    tile status of channel 0
-0x0124     ``CH_STATUS1``    core    RW1C    tile status of channel 1
-0x0128     ``CH_STATUS2``    core    RW1C    tile status of channel 2
-0x012C     ``CH_STATUS3``    core    RW1C    tile status of channel 3
-0x0130     ``PLAYER_STATUS`` core    RW1C    bit *c*: player *c* discarded a
-                                             command (overrun)
-0x0134     ``UNKNOWN_COUNT`` core    RW      link messages with an unknown
-                                             opcode, saturating at 65535; any
-                                             write clears it
-0x0138     ``TIME_LO``       core    RO      time bits 31:0; the read takes a
-                                             snapshot of bits 63:32
-0x013C     ``TIME_HI``       core    RO      the snapshot of bits 63:32
-0x8000     SRAM windows      core    RW      see below
-=========  ================  ======  ======  ================================
+=========  ==================  ======  ======  ================================
+address    name                domain  access  function
+=========  ==================  ======  ======  ================================
+0x0000     ``ID``              pclk    RO      0xDD540001
+0x0004     ``APB_STATUS``      pclk    RO      bit 0: core in reset, as seen by
+                                               the APB side
+0x0100     ``EPOCH_LO``        core    RW      epoch bits 31:0, held
+0x0104     ``EPOCH_HI``        core    RW      epoch bits 63:32; the write sets
+                                               the epoch to the held low half
+                                               and this value, and sends it to
+                                               every tile
+0x0110     ``DELAY0``          core    RW      link delay of channel 0
+0x0114     ``DELAY1``          core    RW      link delay of channel 1
+0x0118     ``DELAY2``          core    RW      link delay of channel 2
+0x011C     ``DELAY3``          core    RW      link delay of channel 3
+0x0120     ``CH_STATUS0``      core    RW1C    tile status of channel 0
+0x0124     ``CH_STATUS1``      core    RW1C    tile status of channel 1
+0x0128     ``CH_STATUS2``      core    RW1C    tile status of channel 2
+0x012C     ``CH_STATUS3``      core    RW1C    tile status of channel 3
+0x0130     ``PLAYER_STATUS``   core    RW1C    bit *c*: player *c* discarded a
+                                               command (overrun)
+0x0134     ``UNKNOWN_COUNT``   core    RW      link messages with an unknown
+                                               opcode, saturating at 65535; any
+                                               write clears it
+0x0138     ``TIME_LO``         core    RO      time bits 31:0; the read takes a
+                                               snapshot of bits 63:32
+0x013C     ``TIME_HI``         core    RO      the snapshot of bits 63:32
+0x8000     SRAM windows        core    RW      see below
+=========  ==================  ======  ======  ================================
 
 Every other address answers with ``apb_pslverr`` and no effect, and reads
 zero. A write to an RO register is ignored without an error.
@@ -111,14 +111,14 @@ the held low half.
 
 Tile status bits (``CH_STATUS``), sticky until cleared by writing a one:
 
-=====  ============  ====================================================
-bit    name          set when
-=====  ============  ====================================================
-0      overrun       a link update replaced a pending event
-1      late          an update, segment or command fired after its time
-2      ramp_overflow a segment or command was discarded by a full queue
-3      realign_late  a realign was retargeted
-=====  ============  ====================================================
+=====  =============  ====================================================
+bit    name           set when
+=====  =============  ====================================================
+0      overrun        a link update replaced a pending event
+1      late           an update, segment or command fired after its time
+2      ramp_overflow  a segment or command was discarded by a full queue
+3      realign_late   a realign was retargeted
+=====  =============  ====================================================
 
 A status clear reaches the tile over the chain within eight ``clk`` cycles
 after the write completes, so the next read of ``CH_STATUS`` returns the
