@@ -20,3 +20,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at 58% utilization, twice as tall as wide (504.96 x 1,005.48 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 508000
