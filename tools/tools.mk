@@ -102,8 +102,8 @@ EQUIV_NETLIST ?=
 EQUIV_BUDGET_S ?= 1800
 
 define equivalence_rules
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $$(if $$(EQUIV_NETLIST),,$(BUILD)/$(1)/synth/synth.v)
+.PHONY: equivalence-$(1)
+equivalence-$(1): $$(if $$(EQUIV_NETLIST),,$(BUILD)/$(1)/synth/synth.v)
 	@mkdir -p $(BUILD)/$(1)/eqcheck
 	@cd $(ROOT) && TMPDIR=/tmp \
 	    EQUIV_TOP=$(1) \
