@@ -55,11 +55,11 @@ $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_DEF=$< FLOW_VERILOG=$@ $(PNR_COMMAND) flow/write_netlist.tcl > $(BUILD)/dds_tile/logs/write_netlist.log 2>&1 \
 	    || { tail -20 $(BUILD)/dds_tile/logs/write_netlist.log; exit 1; }
 
-.PHONY: eqcheck-placed-dds_tile
-eqcheck-placed-dds_tile: $(BUILD)/dds_tile/placed.v
-	$(MAKE) eqcheck-dds_tile EQUIV_NETLIST=$<
+.PHONY: equivalence-placed-dds_tile
+equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
+	$(MAKE) equivalence-dds_tile EQUIV_NETLIST=$<
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function check-reset-states ci-place-dds_tile eqcheck-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
 	@echo "ci: every step passed"
