@@ -83,3 +83,79 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# OWN CHECKS SEEN TO FAIL
+# A fault that edits the tile's slow model reruns the timing tables that read
+# it; the other tables are current in the copy.
+[[fault]]
+name = "tile_clock_model_late"
+build = "python3 tests/faults/delay_tile_arcs.py --pin clk --timing-type min_clock_tree_path --timing-type max_clock_tree_path --add 1.0"
+command = "make THREADS=4 check-clocks"
+says = "bicske_dds slow: top register"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef",
+         "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
+         "build/checks/timing/bicske_dds.flat.func.fast.txt"]
+
+[[fault]]
+name = "tile_view_slow_output"
+build = "python3 tests/faults/delay_tile_arcs.py --pin 'chain_out[5]' --timing-type rising_edge --add 0.3"
+command = "make THREADS=4 check-flat-timing"
+says = "boundary slacks differ by more than 0.1 ns"
+needs = ["build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef",
+         "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
+         "build/checks/timing/bicske_dds.flat.func.fast.txt", "build/checks/timing/bicske_dds.flat.shift.slow.txt",
+         "build/checks/timing/bicske_dds.flat.shift.typ.txt", "build/checks/timing/bicske_dds.flat.shift.fast.txt"]
+
+[[fault]]
+name = "tm2_strap_too_close"
+build = "/opt/eda/bin/python3 tests/faults/narrow_tm2_gap.py"
+command = "make THREADS=4 check-tm2-spacing"
+says = "bicske_dds: 1 TM2.bR spacing faults"
+needs = ["build/dds_tile/final/final.gds", "build/bicske_dds/final/final.gds"]
+
+[[fault]]
+name = "top_ir_over_share"
+build = "python3 tests/faults/raise_ir_figure.py"
+command = "make THREADS=4 check-ir-split"
+says = "bicske_dds: ir_drop_pct is 1.500 %, over the 1.0 % share"
+needs = ["build/dds_tile/final/final.def", "build/dds_tile/final/final.gds",
+         "build/bicske_dds/final/final.def", "build/bicske_dds/final/final.gds"]
+
+[[fault]]
+name = "top_scan_link_cut"
+build = "python3 tests/faults/break_scan_link.py bicske_dds 2 300"
+command = "make THREADS=4 check-scan-shift-bicske_dds"
+says = "chain 2: scan_out is 0 after"
+needs = ["build/dds_tile/final/final.v", "build/bicske_dds/final/final.v"]
+
+[[fault]]
+name = "pslverr_not_reset"
+patch = "tests/faults/unreset_pslverr.patch"
+command = "make THREADS=4 check-reset-states"
+says = "apb_pslverr is unknown"
+
+[[fault]]
+name = "tile_out_of_row"
+build = "python3 tests/faults/lower_tile_macro.py"
+command = "make THREADS=4 check-floorplan-bicske_dds"
+says = "FAIL tile row: 4 tiles west to east"
+needs = ["build/bicske_dds/synth/synth.v", "build/bicske_dds/floorplan.odb", "build/bicske_dds/place.odb",
+         "build/bicske_dds/placed.def",
+         "build/dds_tile/synth/synth.v", "build/dds_tile/floorplan.odb", "build/dds_tile/place.odb",
+         "build/dds_tile/placed.def", "build/dds_tile/cts.odb", "build/dds_tile/route.odb",
+         "build/dds_tile/eco.odb", "build/dds_tile/final/final.odb", "build/dds_tile/final/final.def",
+         "build/dds_tile/final/final.gds", "build/dds_tile/views/dds_tile_slow.lib"]

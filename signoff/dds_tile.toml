@@ -66,3 +66,19 @@ top = "dds_tile_tb"
 files = ["tb/tile/dds_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=queues", "+test=queues +verilator+rand+reset+2 +verilator+seed+3"]
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "tile_scan_link_cut"
+build = "python3 tests/faults/break_scan_link.py dds_tile 1 200"
+command = "make THREADS=4 check-scan-shift-dds_tile"
+says = "chain 1: scan_out is 0 after"
+needs = ["build/dds_tile/final/final.v"]
+
+[[fault]]
+name = "tile_pin_off_edge"
+build = "python3 tests/faults/lift_tile_pin.py"
+command = "make THREADS=4 check-floorplan-dds_tile"
+says = "FAIL pin sides: status[0] on no edge"
+needs = ["build/dds_tile/synth/synth.v", "build/dds_tile/floorplan.odb", "build/dds_tile/place.odb",
+         "build/dds_tile/placed.def"]
