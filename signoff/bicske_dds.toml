@@ -122,7 +122,7 @@ needs = ["build/dds_tile/final/final.v",
 
 [[fault]]
 name = "tm2_strap_too_close"
-build = "/opt/eda/bin/python3 tests/faults/narrow_tm2_gap.py"
+build = "${PYTHON_EXE:-python3} tests/faults/narrow_tm2_gap.py"
 command = "make THREADS=4 check-tm2-spacing"
 says = "bicske_dds: 1 TM2.bR spacing faults"
 needs = ["build/dds_tile/final/final.gds", "build/bicske_dds/final/final.gds"]
