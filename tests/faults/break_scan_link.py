@@ -18,10 +18,12 @@ text = open(netlist).read()
 start = text.find(f" \\{flop} ")
 if start < 0:
     start = text.find(f" {flop} (")
+if start < 0:
+    print(f"{netlist}: no instance {flop}")
+    sys.exit(1)
 end = text.find(";", start)
-instance = text[start:end]
-cut, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", instance)
-if start < 0 or count != 1:
+cut, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", text[start:end])
+if count != 1:
     print(f"{netlist}: no scan input found on {flop}")
     sys.exit(1)
 with open(netlist, "w") as stream:
