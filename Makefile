@@ -16,9 +16,11 @@ help:
 	@echo "make synth       synthesis of both levels"
 	@echo "make place       flow through placement at both levels"
 	@echo "make early       sign-off's early checks on both placed layouts"
+	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 
 # CHECKS ON THE SOURCES

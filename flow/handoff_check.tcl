@@ -1,0 +1,188 @@
+source [file join $::env(FLOW_ROOT) flow lib kit.tcl]
+source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
+set folder $::env(FLOW_HANDOFF)
+set check $::env(FLOW_CHECK)
+set corners {slow typ fast}
+
+proc view {level name} {
+  set file [file join $::folder $level $name]
+  if {![file exists $file] || [file size $file] == 0} {
+    error "$file is missing or empty"
+  }
+  return $file
+}
+
+proc pvt_name {corner} {
+  lindex [corner_suffixes $corner] 0
+}
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# ABSTRACTS
+read_lef [platform_lef sg13g2_tech]
+read_lef [platform_lef sg13g2_stdcell]
+foreach memory $memories {
+  read_lef [platform_lef $memory]
+}
+foreach block $blocks {
+  read_lef [view $block $block.lef]
+}
+
+# LIBRARIES OF EACH CORNER
+# Cells and SRAMs from the kit, hardened blocks from their hand-off views
+proc corner_libraries {corner} {
+  lassign [corner_suffixes $corner] cell_suffix memory_suffix
+  set files [list [kit_file sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]]
+  foreach memory $::memories {
+    lappend files [kit_file sg13g2_sram lib ${memory}_$memory_suffix.lib]
+  }
+  foreach block $::blocks {
+    lappend files [view $block ${block}_[pvt_name $corner].lib]
+  }
+  return $files
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_libraries $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# NETLIST
+if {$check eq "supply"} {
+  set netlist_file [view $design $design.pg.v]
+} else {
+  set netlist_file [view $design $design.v]
+}
+# The timer's netlist reader knows no supply pins, so it drops those
+# connections with a warning for each, and they are counted from the text
+# below instead.
+suppress_message STA 201
+read_verilog $netlist_file
+link_design $design
+set block [ord::get_db_block]
+set instances [llength [$block getInsts]]
+if {$instances == 0} {
+  fail "$design: [file tail $netlist_file] has no instances"
+}
+puts "$design: [file tail $netlist_file] links, $instances instances, [llength [$block getBTerms]] ports"
+
+# SUPPLIES
+# Every supply pin of every instance is named in the netlist with supplies
+if {$check eq "supply"} {
+  set in [open $netlist_file]
+  set text [read $in]
+  close $in
+  set named {}
+  foreach statement [split $text ";"] {
+    if {![regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\(} $statement -> master name]} {
+      continue
+    }
+    set pins [lmap {- pin} [regexp -all -inline {\.(\\\S+|\w+)\s*\(} $statement] { string trimleft $pin \\ }]
+    dict set named [string map {\\ {}} $name] $pins
+  }
+  set open 0
+  set tied 0
+  foreach inst [$block getInsts] {
+    set pins {}
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $named $name]} {
+      set pins [dict get $named $name]
+    }
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getName] in $pins} {
+        incr tied
+      } else {
+        incr open
+        if {$open <= 5} {
+          puts "[$inst getName]/[$mterm getName] is not connected"
+        }
+      }
+    }
+  }
+  if {$open || !$tied} {
+    fail "$design: $open supply pins are unconnected in [file tail $netlist_file]"
+  }
+  puts "$design: all $tied supply pins connected"
+  exit 0
+}
+
+# CONSTRAINTS AND PARASITICS
+read_sdc [view $design $design.$check.sdc]
+if {![llength [all_clocks]]} {
+  fail "$design: the $check constraints define no clock"
+}
+foreach corner $corners {
+  read_spef -corner $corner [view $design ${design}_$corner.spef]
+}
+set unit [sta::time_ui_sta 1.0]
+foreach delay {max min} {
+  set worst [sta::worst_slack_cmd $delay]
+  if {abs($worst) > 1e-6} {
+    fail "$design: no timed $delay path in the $check mode"
+  }
+  puts [format "%s: %s mode, worst %s slack over the corners %.3f ns" $design $check $delay [expr {$worst / $unit}]]
+}
+if {$check ne "func"} {
+  exit 0
+}
+
+# OWN ABSTRACT
+# Read after linking, so that the netlist is not bound to it
+read_lef [view $design $design.lef]
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL" || ![$master isBlock]} {
+  fail "$design.lef holds no block $design"
+}
+set signals 0
+set supplies {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$mterm getName]
+  } else {
+    incr signals
+  }
+}
+foreach bterm [$block getBTerms] {
+  set mterm [$master findMTerm [$bterm getName]]
+  if {$mterm eq "NULL"} {
+    fail "$design.lef lacks the pin [$bterm getName]"
+  }
+  if {[$mterm getIoType] ne [$bterm getIoType]} {
+    fail "$design.lef gives [$bterm getName] as [$mterm getIoType], the netlist as [$bterm getIoType]"
+  }
+}
+if {[llength $supplies] < 2} {
+  fail "$design.lef has [llength $supplies] supply pins"
+}
+if {$signals != [llength [$block getBTerms]]} {
+  fail "$design.lef has $signals signal pins, the netlist [llength [$block getBTerms]] ports"
+}
+puts [format "%s: abstract %.2f by %.2f um, %d signal pins, supplies %s" $design \
+  [micron [$master getWidth]] [micron [$master getHeight]] $signals $supplies]
+
+# OWN TIMING VIEWS
+foreach corner $::env(FLOW_TIMING_VIEWS) {
+  set name [view $design ${design}_[pvt_name $corner].lib]
+  read_liberty -corner $corner $name
+  set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
+  if {$cell eq ""} {
+    fail "[file tail $name] holds no cell $design in a library ${design}_$corner"
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![llength [get_lib_pins -quiet ${design}_$corner/$design/[$bterm getName]]]} {
+      fail "[file tail $name] lacks the pin [$bterm getName]"
+    }
+  }
+  puts "$design: [file tail $name] has every signal port of the netlist"
+}
