@@ -55,7 +55,7 @@ HANDOFF_FILES_$(1) := $$(HANDOFF_WRITTEN_$(1)) $(call handoff_file,$(1),$(1).gds
 
 # Netlists, constraints and the top's abstract from one session on the
 # final database
-$$(HANDOFF_WRITTEN_$(1)) &: $(call handoff_final,$(1),final.odb) \
+$$(HANDOFF_WRITTEN_$(1)) $(BUILD)/$(1)/reports/handoff.boundary.txt &: $(call handoff_final,$(1),final.odb) \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_final,$(1),final_$(corner).spef)) \
     $(FLOW_LIBRARY) $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/handoff.tcl \
     $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) $(FINAL_VIEWS_$(1))
@@ -108,3 +108,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_liberty_rule,$(corner))))
 handoff: final-dds_tile views-dds_tile final-bicske_dds handoff-check-dds_tile handoff-check-bicske_dds
 	@cd $(ROOT) && $(PYTHON_EXE) flow/handoff_manifest.py --folder $(HANDOFF) --root $(ROOT) \
 	    $(foreach level,$(LEVELS),$(call handoff_rows_common,$(level)) $(handoff_rows_$(level)))
+
+# INTEGRATION NOTES
+# The generated tables of the integration notes are written from the top's
+# hand-off views and reports. INTEGRATION_RUN names the commits that made
+# the build, because the build does not record them.
+INTEGRATION_RUN ?=
+
+.PHONY: integration-tables
+integration-tables: handoff
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-tables: INTEGRATION_RUN must name the commits of the build"; exit 1; }
+	@cd $(ROOT) && python3 scripts/integration_tables.py --build $(BUILD) --document doc/integration.rst \
+	    --run "$(INTEGRATION_RUN)"

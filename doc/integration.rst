@@ -1,0 +1,379 @@
+bicske-dds integration notes
+============================
+
+``bicske_dds`` is delivered as one hard block for the chip: four ``dds_tile``
+macros, four RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs and the top logic, routed on
+Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2. These notes
+give what the chip needs to place, supply, clock, reset, time and test it.
+Function, registers and cycle timing are in the specification and the
+interface description.
+
+Every table marked as generated in the source of these notes was written from the build at commits
+c079691 (tile) and 5b2f2f0 (top), the layouts of the first full sign-off, by
+``scripts/integration_tables.py`` (``make integration-tables
+INTEGRATION_RUN=...``). The tables will be written again from the final
+build; figures in the text name their run where they do not come from a
+table.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner.
+
+.. generated: outline
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+==============  ==========  ===========
+block           width (um)  height (um)
+==============  ==========  ===========
+``bicske_dds``  2,420.64    1,651.86
+==============  ==========  ===========
+
+.. end generated: outline
+
+The link port is on the west edge, the APB port and ``pclk`` on the east
+edge, and the DAC bus, ``clk``, the resets and the scan ports on the south
+edge, where ``clk`` and ``rst_n`` sit at the foot of the channel between the
+SRAM columns. The north edge has no pins. Every pin is a 0.2 um wide shape
+that reaches 0.72 um into the outline, on the layer given below, so the chip
+must reach it on that layer from outside the outline.
+
+.. generated: pins
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+===============  ======  =====  =====  ==============  ===========================
+port             dir     width  side   layers          centres along the edge (um)
+===============  ======  =====  =====  ==============  ===========================
+``apb_paddr``    input   16     east   Metal3, Metal5  45.78 to 289.38
+``apb_penable``  input   1      east   Metal3          602.28 to 602.28
+``apb_prdata``   output  32     east   Metal3, Metal5  301.98 to 362.88
+``apb_pready``   output  1      east   Metal3          308.28 to 308.28
+``apb_psel``     input   1      east   Metal5          310.38 to 310.38
+``apb_pslverr``  output  1      east   Metal5          306.18 to 306.18
+``apb_pwdata``   input   32     east   Metal3, Metal5  222.18 to 398.58
+``apb_pwrite``   input   1      east   Metal5          289.38 to 289.38
+``pclk``         input   1      east   Metal3          329.28 to 329.28
+``presetn``      input   1      east   Metal3          360.78 to 360.78
+``clk``          input   1      south  Metal2          1,210.08 to 1,210.08
+``dac_data``     output  128    south  Metal2, Metal4  283.2 to 2,167.2
+``rst_n``        input   1      south  Metal2          1,212 to 1,212
+``scan_en``      input   1      south  Metal2          1,176 to 1,176
+``scan_in``      input   5      south  Metal2, Metal4  1,173.6 to 1,243.2
+``scan_mode``    input   1      south  Metal2          1,240.8 to 1,240.8
+``scan_out``     output  5      south  Metal2, Metal4  1,243.2 to 1,248
+``link_data``    input   128    west   Metal3, Metal5  192.78 to 411.18
+``link_ready``   output  1      west   Metal5          228.48 to 228.48
+``link_valid``   input   1      west   Metal5          224.28 to 224.28
+===============  ======  =====  =====  ==============  ===========================
+
+.. end generated: pins
+
+The ports themselves are described in the interface description, section
+Top-level ports.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage of the
+kit's cells (1.2 V typical). Both are pins on TopMetal2 only: horizontal
+straps across the whole block and the horizontal sides of the block's own
+ring, whose vertical sides lie on TopMetal1 and are not pins.
+
+.. generated: supplies
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+===  =========  ==========  ======  ==========  ==========  =======================  =================
+net  layer      direction   shapes  width (um)  pitch (um)  first to last edge (um)  span (um)
+===  =========  ==========  ======  ==========  ==========  =======================  =================
+VDD  TopMetal2  horizontal  21      4           75.6        57.58 to 1,569.58        10.32 to 2,410.32
+VDD  TopMetal2  horizontal  2       10          none        11.58 to 1,630.28        10.32 to 2,410.32
+VSS  TopMetal2  horizontal  21      4           75.6        49.58 to 1,561.58        10.32 to 2,410.32
+VSS  TopMetal2  horizontal  2       10          none        26.58 to 1,615.28        25.32 to 2,395.32
+===  =========  ==========  ======  ==========  ==========  =======================  =================
+
+.. end generated: supplies
+
+TopMetal2 is the kit's top layer, so the chip cannot reach these pins with
+vias from above. The chip's grid must join them on TopMetal2 itself, with
+straps at the same heights brought in from the west or east edge. The straps
+and the ring stop 10.32 um inside the outline (25.32 um for the inner ``VSS``
+ring side), and the abstract obstructs TopMetal2 over the whole outline, so a
+router that honours the obstruction cannot close that gap. The chip's supply
+connection therefore has to be drawn by its grid script, which ignores the
+obstruction, and then checked by DRC and LVS of the merged chip.
+
+The block's static IR-drop shares are 2.0% of the supply inside the tiles and
+1.0% in the top (the specification, section Floorplan), counted from the
+block's supply pins. At the first full sign-off the drops were 0.107% and
+0.110% (the record of the first full sign-off, section Own checks). The drop
+in the chip's grid up to the block's pins comes on top of these.
+
+Keep-outs and halos
+-------------------
+
+- The abstract obstructs Metal1 to TopMetal2 over the whole outline. No chip
+  wire may cross the block.
+- We recommend a placement halo of at least 5.04 um around the outline, the
+  halo that the block keeps around its own tiles and SRAMs, so that chip
+  cells leave the pins' access free. This is a recommendation, not a figure
+  that a check of ours has tested.
+- Chip TopMetal2 shapes wider than 5 um must keep 5.0 um from the block's
+  10 um ring sides (rule TM2.bR of the kit). Outside the outline this holds by
+  itself, because the ring lies more than 10 um inside it.
+- The north edge has no pins and needs no routing channel.
+
+Clocks
+------
+
+``clk`` (133.33 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. The
+block builds its own clock trees from the two ports, and the chip must not
+balance anything inside it. The table gives the propagated arrival of the
+rising edge at the block's registers, seen from the port, early to late with
+the derates of the constraints, and for ``clk`` also at the tiles' flops
+through the tiles' timing views.
+
+.. generated: clocks
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+========  ================  =================  ======  =============  ====================  ==========================
+clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
+========  ================  =================  ======  =============  ====================  ==========================
+``clk``   7.5               40                 slow    3540           1.335 to 1.753        1.318 to 1.632
+``clk``   7.5               40                 fast    3540           0.499 to 0.702        0.543 to 0.699
+``pclk``  20                40                 slow    92             0.676 to 0.794        none
+``pclk``  20                40                 fast    92             0.277 to 0.337        none
+========  ================  =================  ======  =============  ====================  ==========================
+
+.. end generated: clocks
+
+A chip register that talks to the block on ``clk`` should see its clock about
+as late as the block's registers do: 1.3 to 1.8 ns after the ``clk`` port at
+the slow corner and 0.5 to 0.7 ns at the fast corner. The specification's
+limit on the insertion from the port is 4.6 ns (the specification, section
+Floorplan). The constraints give the clock ports no input slew limit beyond
+the kit's cell limits; the tree was built with the port driven by a
+``sg13g2_buf_4``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer on their own clock inside the block, so the chip need
+not release them on a clock edge. A reset needs its clock running for its
+whole length. The minimum lengths below are derived in the specification,
+section Resets.
+
+===========  ======  =======================  ===============================
+port         clock   minimum length           clears alone
+===========  ======  =======================  ===============================
+``rst_n``    clk     16 ``clk`` cycles        the whole ``clk`` domain (time
+                     (120 ns)                 counters, channel state and
+                                              pipelines, pending events and
+                                              queues, ramp players, chain,
+                                              ``clk``-side registers and the
+                                              DAC register), but not the
+                                              SRAM contents
+``presetn``  pclk    4 ``pclk`` cycles        the APB state machine and its
+                     (80 ns)                  request flag only, while the
+                                              ``clk``-side registers keep
+                                              their values
+===========  ======  =======================  ===============================
+
+The core leaves reset at the second ``clk`` edge after ``rst_n`` rises, and
+``link_ready`` rises one cycle later. In the functional
+mode each reset port only has to reach the first stage of its synchronizer
+within 7.5 ns, and hold is not timed. In the shift mode the synchronizers are
+bypassed and both resets are timed as inputs of their clocks (see the port
+budgets below).
+
+Port budgets
+------------
+
+Every input and output is timed against its clock with the budgets below.
+The written constraints give each delay relative to the clock's arrival at a
+register of the block (``-reference_pin``), so a budget counts from the clock
+edge as the block's registers see it, not from the clock port. A max input
+delay is the time the chip may take after that edge to bring the signal to
+the pin; a max output delay is the time the chip needs after the pin before
+its own capturing edge. Every min delay is 0 ns: the block needs its inputs
+held until its registers' clock edge and holds its outputs until after it.
+
+.. generated: budgets
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+===============  ======  =========  =============  =============  ==============  ==============
+port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
+===============  ======  =========  =============  =============  ==============  ==============
+``apb_paddr``    input   pclk       8              0              8               0
+``apb_penable``  input   pclk       8              0              8               0
+``apb_prdata``   output  pclk       8              0              8               0
+``apb_pready``   output  pclk       8              0              8               0
+``apb_psel``     input   pclk       8              0              8               0
+``apb_pslverr``  output  pclk       8              0              8               0
+``apb_pwdata``   input   pclk       8              0              8               0
+``apb_pwrite``   input   pclk       8              0              8               0
+``dac_data``     output  clk        3.4            0              3.4             0
+``link_data``    input   clk        4.88           0              4.88            0
+``link_ready``   output  clk        4.88           0              4.88            0
+``link_valid``   input   clk        4.88           0              4.88            0
+``presetn``      input   pclk       0              0              3               0
+``rst_n``        input   clk        0              0              3               0
+``scan_in``      input   clk, pclk  3              0              3               0
+``scan_out``     output  clk, pclk  3              0              3               0
+===============  ======  =========  =============  =============  ==============  ==============
+
+.. end generated: budgets
+
+In the functional mode ``rst_n`` and ``presetn`` carry a zero input delay only
+to give their 7.5 ns bound a start point. ``scan_en`` and ``scan_mode`` have
+no budget: they are held at 0 in the functional mode and at 1 in the shift
+mode by case analysis, so the chip must keep them static in each mode.
+Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded by
+20 fF.
+
+Link and DAC timing at the boundary
+-----------------------------------
+
+The link and DAC ports are registered next to their pins. The table gives
+the worst setup and hold slack of each port group in the functional mode
+with the budgets above, on the extracted wires of the block.
+
+.. generated: boundary
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+==============  ======  ====================  ===================  ====================  ===================
+port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
+==============  ======  ====================  ===================  ====================  ===================
+``link_valid``  input   1.360                 0.408                2.002                 0.118
+``link_data``   input   0.402                 0.248                1.713                 0.062
+``link_ready``  output  0.672                 1.097                1.791                 0.333
+``dac_data``    output  1.327                 0.349                2.967                 0.128
+==============  ======  ====================  ===================  ====================  ===================
+
+.. end generated: boundary
+
+The setup slack is what the chip may add to the budget on that port without
+breaking the block's side. ``link_data`` has the least, so the link receiver
+should place its output registers close to the west edge. The DAC bus is
+spread over 1.9 mm of the south edge; its 3.4 ns output budget is what the
+chip has from the pins to its DAC registers or pads. The DAC port's
+function and sample order are in the interface description, section DAC
+port.
+
+Scan
+----
+
+The block has mux-D scan flops in five chains. Chains 0 to 3 run on ``clk``
+through the top's own flops and then through chain *j* of tiles 0 to 3 in
+turn; chain 4 holds the ``pclk`` domain (the specification, section Clocks
+and test). ``scan_mode`` holds every clock gate open and bypasses both reset
+synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
+run at 40 ns.
+
+.. generated: chains
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+=====  ==============  ===============  =====  =========  =========================  ======
+chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
+=====  ==============  ===============  =====  =========  =========================  ======
+0      ``scan_in[0]``  ``scan_out[0]``  clk    884        512 + 512 + 512 + 512      2932
+1      ``scan_in[1]``  ``scan_out[1]``  clk    884        512 + 512 + 512 + 512      2932
+2      ``scan_in[2]``  ``scan_out[2]``  clk    884        512 + 512 + 512 + 512      2932
+3      ``scan_in[3]``  ``scan_out[3]``  clk    884        512 + 512 + 512 + 512      2932
+4      ``scan_in[4]``  ``scan_out[4]``  pclk   92         none                       92
+=====  ==============  ===============  =====  =========  =========================  ======
+
+.. end generated: chains
+
+Every chain shifted a pattern from input to output in the project's own scan
+check on this build (the record of the first full sign-off, section Own
+checks). The slack of the scan and reset ports in the shift
+mode:
+
+.. generated: scan_boundary
+.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+
+============  ======  =====================  ====================  =====================  ====================
+port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
+============  ======  =====================  ====================  =====================  ====================
+``scan_in``   input   34.518                 0.350                 35.310                 0.097
+``scan_out``  output  33.290                 1.532                 34.870                 0.539
+``rst_n``     input   0.701                  0.653                 2.960                  0.218
+``presetn``   input   34.305                 0.340                 35.213                 0.110
+============  ======  =====================  ====================  =====================  ====================
+
+.. end generated: scan_boundary
+
+The small setup slack of ``rst_n`` in the shift mode is not on a register of
+``clk``. It is the 7.5 ns bound on the wire into the APB side's synchronizer
+of the core reset, which in the shift mode ``rst_n`` reaches through the
+bypass. The capture cycle with ``scan_mode`` high
+and ``scan_en`` low is not timed by either mode.
+
+Corners and derates
+-------------------
+
+The views were made at three corners. The flow repaired and timed the block
+at the slow and fast corners in both modes, and the typical views come from
+the same database.
+
+======  ========================  ========================  =====================
+corner  cells                     SRAM                      extracted capacitance
+======  ========================  ========================  =====================
+slow    slow, 1.08 V, 125 °C      slow, 1.08 V, 125 °C      nominal × 1.12
+typ     typical, 1.20 V, 25 °C    typical, 1.20 V, 25 °C    nominal
+fast    fast, 1.32 V, −40 °C      fast, 1.32 V, −55 °C      nominal × 0.88
+======  ========================  ========================  =====================
+
+- Wires are extracted with the kit's nominal rules. The slow and fast SPEF
+  scale the capacitance of the nominal extraction by its unit line, and the
+  resistance is the nominal one at every corner.
+- Both modes derate cell and net delays by 0.95 early and 1.05 late.
+- Clock uncertainty for setup is 0.225 ns on ``clk`` and 0.6 ns on ``pclk``
+  in the functional mode and 1.2 ns in the shift mode; for hold it is
+  0.05 ns everywhere.
+- The tile's timing views carry delays without the tile's derates, so the
+  top derates them once like any cell, and checks with them, because the
+  top cannot derate a check inside a model. A chip that reads the tile's
+  views must derate their delays by the same 0.95 and 1.05 and leave their
+  checks as they are.
+
+What rests on the SRAM's abstract and models
+--------------------------------------------
+
+The SRAM is the kit's macro. We used its abstract, its Liberty at all three
+corners, its layout and its behavioural model as the kit gives them, and did
+not characterize it ourselves. The following therefore rest on those views
+and are estimates to that degree:
+
+- Read and write timing of the SRAMs, including the registered read data
+  with 5.22 ns of read access at the slow corner (the specification, section
+  Memories), rests on the kit's Liberty. No SRAM timing rests on a
+  typical-only view. At the fast corner the SRAM's view is at −55 °C and
+  the cells' at −40 °C, so the fast corner mixes two temperatures.
+- Routing over and around the SRAMs, their pin access and their supply
+  connections rest on the kit's abstract. The DRC of the merged layout saw
+  the SRAM's own layout.
+- The power (95.8 mW on the sign-off bench's workload, the record of the
+  first full sign-off) and the static IR drop rest on the SRAM's Liberty power tables
+  and on its abstract's supply pins. Both are estimates for the SRAM's share.
+- Functional simulation of the block, including the scan check, used the
+  kit's behavioural model of the SRAM, which ignores its delay inputs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the signed-off databases and checks that each one reads back. The list of
+views, with the corner and mode that each comes from, is in the project's
+README. The block's constraints name internal register pins as reference
+points, so they apply to the block's own netlist only.
+
+Not covered
+-----------
+
+- The chip-level supply connection across the obstructed 10.32 um at the
+  block's edges has not been tried.
+- No timing was run with the block in a chip context: the budgets above are
+  the block's assumptions, not measured chip paths.
+- The halo recommendation is not tested by any check of ours.
