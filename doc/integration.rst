@@ -8,12 +8,12 @@ give what the chip needs to place, supply, clock, reset, time and test it.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
-Every table marked as generated in the source of these notes was written from the build at commits
-c079691 (tile) and 5b2f2f0 (top), the layouts of the first full sign-off, by
-``scripts/integration_tables.py`` (``make integration-tables
-INTEGRATION_RUN=...``). The tables will be written again from the final
-build; figures in the text name their run where they do not come from a
-table.
+Every table marked as generated in the source of these notes was written
+from the build at commits c079691 (tile) and 5b2f2f0 (top), the layouts of
+the first full sign-off, by ``scripts/integration_tables.py`` (``make
+integration-tables INTEGRATION_RUN=...``). The tables will be written again
+from the final build. Figures in the text name their run where they do not
+come from a table.
 
 Outline and pins
 ----------------
@@ -99,8 +99,8 @@ straps at the same heights brought in from the west or east edge. The straps
 and the ring stop 10.32 um inside the outline (25.32 um for the inner ``VSS``
 ring side), and the abstract obstructs TopMetal2 over the whole outline, so a
 router that honours the obstruction cannot close that gap. The chip's supply
-connection therefore has to be drawn by its grid script, which ignores the
-obstruction, and then checked by DRC and LVS of the merged chip.
+connection therefore has to be made by its grid script rather than by the
+signal router, and checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Floorplan), counted from the
@@ -151,7 +151,7 @@ as late as the block's registers do: 1.3 to 1.8 ns after the ``clk`` port at
 the slow corner and 0.5 to 0.7 ns at the fast corner. The specification's
 limit on the insertion from the port is 4.6 ns (the specification, section
 Floorplan). The constraints give the clock ports no input slew limit beyond
-the kit's cell limits; the tree was built with the port driven by a
+the kit's cell limits, and the tree was built with the port driven by a
 ``sg13g2_buf_4``.
 
 Resets
