@@ -234,9 +234,11 @@ Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded by
 Link and DAC timing at the boundary
 -----------------------------------
 
-The link and DAC ports are registered next to their pins. The table gives
-the worst setup and hold slack of each port group in the functional mode
-with the budgets above, on the extracted wires of the block.
+The link inputs are captured by registers of the link receiver in the
+block's west region, and ``link_ready`` and the DAC bus come straight from
+registers (the interface description, sections Link port and DAC port). The
+table gives the worst setup and hold slack of each port group in the
+functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
 .. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
@@ -253,10 +255,10 @@ port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast set
 .. end generated: boundary
 
 The setup slack is what the chip may add to the budget on that port without
-breaking the block's side. ``link_data`` has the least, so the link receiver
-should place its output registers close to the west edge. The DAC bus is
-spread over 1.9 mm of the south edge; its 3.4 ns output budget is what the
-chip has from the pins to its DAC registers or pads. The DAC port's
+breaking the block's side. ``link_data`` has the least, so the chip's link
+receiver should place its output registers close to the west edge. The DAC
+bus is spread over 1.9 mm of the south edge, and its 3.4 ns output budget is
+what the chip has from the pins to its DAC registers or pads. The DAC port's
 function and sample order are in the interface description, section DAC
 port.
 
