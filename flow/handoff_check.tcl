@@ -122,6 +122,47 @@ if {![llength [all_clocks]]} {
 foreach corner $corners {
   read_spef -corner $corner [view $design ${design}_$corner.spef]
 }
+
+# Every driver with a load has its wire in the parasitics of each corner.
+# The chain outputs of the last tile drive nothing at the top, so they have
+# no wire to extract.
+proc unannotated_loaded_drivers {} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set section ""
+  set missing {}
+  foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ (partially )?unannotated drivers} $line]} {
+      set section found
+    } elseif {[string trim $line] ne ""} {
+      if {$section eq ""} {
+        fail "unreadable parasitic annotation report: $line"
+      }
+      set name [string trim $line]
+      set driver [get_pins -quiet $name]
+      if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+      }
+      set net [get_nets -quiet -of_objects $driver]
+      if {![llength $driver] || ([llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+        lappend missing $name
+      }
+    }
+  }
+  if {$section eq ""} {
+    fail "unreadable parasitic annotation report"
+  }
+  return $missing
+}
+
+foreach corner $corners {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  set missing [unannotated_loaded_drivers]
+  if {[llength $missing]} {
+    fail "$design: [llength $missing] loaded drivers have no parasitics at the $corner corner, such as [lindex $missing 0]"
+  }
+}
+puts "$design: every loaded driver has parasitics at every corner"
+
 set unit [sta::time_ui_sta 1.0]
 foreach delay {max min} {
   set worst [sta::worst_slack_cmd $delay]
