@@ -131,3 +131,17 @@ $(eval $(call equivalence_rules,bicske_dds))
 # runs in four states from unknown registers, with the timing blocks of the
 # cell models left out, and exits 1 on an error or a failed assertion.
 check_simulation = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS)
+
+# check_timed_simulation FILE_LIST TOP SCOPE SDF REPORT runs the same with the
+# timing blocks of the cell models on, the SDF annotated at SCOPE by its
+# minimum values, and every timing check violation written to REPORT. The
+# netlists carry no time unit and the cell models count in 10 ps, so every
+# file is read at 1 ps to keep the SDF's resolution. Negative limits act,
+# and a violation also sets its flop to X.
+check_timed_simulation = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) \
+    --timescale-override 1ns/1ps +neg_tchk -tchk_xgen -sdf_port_wires \
+    -sdf_mtm min -sdf $(3)=$(4) -tchk_report $(5)
+
+# timed_simulation_summary LOG REPORT SDF OPTIONS judges the annotation and
+# the timing checks of such a run from the simulator's own log and report.
+timed_simulation_summary = python3 -B $(ROOT)/tools/timed_summary.py --log $(1) --report $(2) --sdf $(3) $(4)
