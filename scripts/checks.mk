@@ -2,7 +2,7 @@
 # Tables, benches and logs of the checks go to build/checks.
 CHECKS := $(BUILD)/checks
 CHECK_TARGETS := check-clocks check-flat-timing check-tm2-spacing check-ir-split \
-    check-scan-shift check-reset-states
+    check-scan-shift check-scan-shift-timed check-reset-states
 OWN_CHECKS += $(CHECK_TARGETS)
 
 TIMING_COMMAND = $(PLACE_ROUTE) -no_init -no_splash -threads $(THREADS) -exit
@@ -180,6 +180,71 @@ endef
 $(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift,$(level))))
 
 check-scan-shift: check-scan-shift-dds_tile check-scan-shift-bicske_dds
+
+# TIMED SCAN SHIFT
+# The same shift on the routed netlists with the fast corner's delays, where
+# hold is tightest. The SDF is written from the netlists and fast parasitics
+# of the level. The top is linked flat, so each tile inside it is timed by
+# its own netlist and parasitics. SCAN_TIMED_SDF runs a prepared SDF instead.
+SCAN_TIMED_CORNER := fast
+SCAN_TIMED_SCOPE := scan_shift_tb.dut
+SCAN_TIMED_SDF ?=
+SDF_SCRIPT := $(ROOT)/flow/write_sdf.tcl
+SDF_LIBERTY_dds_tile = $(call cell_liberty,$(SCAN_TIMED_CORNER))
+SDF_LIBERTY_bicske_dds = $(call top_liberty,$(SCAN_TIMED_CORNER))
+SDF_NETLISTS_dds_tile = $(call final_file,dds_tile,final.v)
+SDF_NETLISTS_bicske_dds = $(flat_netlists)
+SDF_SPEF_dds_tile = . $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER))
+SDF_SPEF_bicske_dds = . $(call final_spef,bicske_dds,$(SCAN_TIMED_CORNER)) \
+    $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
+
+# The SRAMs lie on no chain, and what they store during a shift is never
+# read, so their violations are listed without failing the check.
+SCAN_TIMED_OFF_CHAIN := --off-chain-cell $(CHECK_MEMORY)
+
+define scan_shift_timed
+.PHONY: check-scan-shift-timed-$(1)
+check-scan-shift-timed-$(1):
+	@rm -rf $(CHECKS)/scan-timed/$(1) && mkdir -p $(CHECKS)/scan-timed/$(1)
+	@cd $(ROOT) && python3 scripts/scan_chains.py --chains $(call scan_chains,$(1)) \
+	    --netlist $(call final_file,$(1),final.v) --module $(1) --count $(SCAN_CHAIN_COUNT_$(1)) \
+	    $(SCAN_TILE_CHAINS_$(1)) --plusargs $(CHECKS)/scan-timed/$(1)/lengths.f > /dev/null \
+	    || { echo "check-scan-shift-timed: $(1) chains FAIL"; exit 1; }
+	@if [ -n "$(SCAN_TIMED_SDF)" ]; then \
+	    test -f "$(SCAN_TIMED_SDF)" || { echo "check-scan-shift-timed: no file $(SCAN_TIMED_SDF)"; exit 1; }; \
+	    echo "check-scan-shift-timed: $(1) with the prepared SDF $(SCAN_TIMED_SDF)"; \
+	    cp $(SCAN_TIMED_SDF) $(CHECKS)/scan-timed/$(1)/$(SCAN_TIMED_CORNER).sdf; \
+	else \
+	    cd $(ROOT) && SDF_LEVEL=$(1) SDF_LIBERTY="$(SDF_LIBERTY_$(1))" SDF_NETLISTS="$(SDF_NETLISTS_$(1))" \
+	        SDF_SPEF="$(SDF_SPEF_$(1))" SDF_SDC=$(ROOT)/constraints/$(1).ports.sdc \
+	        SDF_OUTPUT=$(CHECKS)/scan-timed/$(1)/$(SCAN_TIMED_CORNER).sdf \
+	        $(call TIME_LIMIT,1200) $(TIMING_COMMAND) $(SDF_SCRIPT) > $(CHECKS)/scan-timed/$(1)/sdf.log 2>&1 \
+	        || { tail -20 $(CHECKS)/scan-timed/$(1)/sdf.log; echo "check-scan-shift-timed: $(1) SDF FAIL"; exit 1; }; \
+	fi
+	@cd $(ROOT) && python3 scripts/shift_sdf.py $(CHECKS)/scan-timed/$(1)/$(SCAN_TIMED_CORNER).sdf \
+	    $(CHECKS)/scan-timed/$(1)/shift.sdf || { echo "check-scan-shift-timed: $(1) SDF FAIL"; exit 1; }
+	@printf '%s\n' $(SCAN_DEFINES_$(1)) $(SCAN_NETLISTS_$(1)) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    $(ROOT)/scripts/scan_shift_tb.sv > $(CHECKS)/scan-timed/$(1)/files.f
+	@cd $(ROOT) && start=$$$$(date +%s); \
+	    $(call TIME_LIMIT,3600) $(call check_timed_simulation,$(CHECKS)/scan-timed/$(1)/files.f,scan_shift_tb,$(SCAN_TIMED_SCOPE),$(CHECKS)/scan-timed/$(1)/shift.sdf,$(CHECKS)/scan-timed/$(1)/violations.tsv) \
+	        -f $(CHECKS)/scan-timed/$(1)/lengths.f > $(CHECKS)/scan-timed/$(1)/shift.log 2>&1; \
+	    status=$$$$?; echo "run time $$$$(( $$$$(date +%s) - start )) s" > $(CHECKS)/scan-timed/$(1)/time.txt; \
+	    cat $(CHECKS)/scan-timed/$(1)/time.txt; \
+	    [ $$$$status -eq 0 ] || { grep -m 20 -i "error\|fatal" $(CHECKS)/scan-timed/$(1)/shift.log; \
+	        tail -5 $(CHECKS)/scan-timed/$(1)/shift.log; echo "check-scan-shift-timed: $(1) FAIL"; exit 1; }
+	@grep "^chain " $(CHECKS)/scan-timed/$(1)/shift.log
+	@grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan-timed/$(1)/shift.log \
+	    || { echo "check-scan-shift-timed: $(1) ended without a verdict"; exit 1; }
+	@$(call timed_simulation_summary,$(CHECKS)/scan-timed/$(1)/shift.log,$(CHECKS)/scan-timed/$(1)/violations.tsv,$(CHECKS)/scan-timed/$(1)/shift.sdf,$(SCAN_TIMED_OFF_CHAIN)) \
+	    > $(CHECKS)/scan-timed/$(1)/summary.txt; status=$$$$?; \
+	    grep -v "^violation:" $(CHECKS)/scan-timed/$(1)/summary.txt; \
+	    [ $$$$status -eq 0 ] || { echo "check-scan-shift-timed: $(1) FAIL"; exit 1; }
+	@echo "check-scan-shift-timed: $(1) PASS"
+endef
+
+$(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift_timed,$(level))))
+
+check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-bicske_dds
 
 # RESET STATES
 # The RTL of the top from unknown registers, with the kit's models of the
