@@ -94,6 +94,38 @@ endef
 $(eval $(call synthesis_rules,dds_tile))
 $(eval $(call synthesis_rules,bicske_dds))
 
+# SIZE BY UNIT
+# A second and third build of a level keep every module, for counts by unit
+# only: one keeps every register as the build above does, the other lets
+# constant, equal and unread registers go. Their netlists are never used.
+SYNTH_UNIT_POLICIES := keep free
+
+define unit_rules
+.PHONY: synth-units-$(1)
+synth-units-$(1):
+	@$$(foreach policy,$(SYNTH_UNIT_POLICIES),rm -rf $(BUILD)/$(1)/units/$$(policy) && mkdir -p $(BUILD)/$(1)/units/$$(policy) && \
+	cd $(ROOT) && echo "synthesis of $(1) by module, registers $$(policy)" && TMPDIR=/tmp \
+	    SYNTH_TOP=$(1) \
+	    SYNTH_OUT=$(BUILD)/$(1)/units/$$(policy) \
+	    SYNTH_THREADS=$(THREADS) \
+	    SYNTH_SOURCES="$$($(1)_RTL)" \
+	    SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	    SYNTH_RESETS="$$($(1)_RESETS)" \
+	    SYNTH_LIBERTY="$$($(1)_LIBERTY)" \
+	    SYNTH_LEF="$$($(1)_LEF)" \
+	    SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
+	    SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+	    SYNTH_BY_MODULE=1 \
+	    SYNTH_REGISTER_POLICY=$$(policy) \
+	    $(GATESYN) tools/synth_units.tcl > $(BUILD)/$(1)/units/$$(policy)/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/units/$$(policy)/synth.log; exit 1; } && ) true
+endef
+
+$(eval $(call unit_rules,dds_tile))
+$(eval $(call unit_rules,bicske_dds))
+
 # EQUIVALENCE RULES
 # EQUIV_NETLIST names another netlist of the level, such as the placed one;
 # by default the synthesized netlist is proved. The proof runs in the real
