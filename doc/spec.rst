@@ -401,6 +401,63 @@ and the APB access waits a cycle. APB writes a word in two halves: the lower
 half is held in the core and the word is written once, whole, with the upper
 half. A player therefore reads either the old or the new word, never a mix.
 
+Size
+----
+
+The plan gave about 18,000 standard cells for the tile and about 10,000 for
+the top's own logic. The tile came out at 17,479 cells after synthesis, with
+256 coarse entries. The top's own logic came out at 20,384 cells, of which
+3,628 are registers, so its planned size is corrected to about 20,400 cells.
+The block then holds about 90,300 standard cells before scan, clock trees and
+repair. The tables below count each unit in a build that keeps the module
+borders.
+
+.. include:: size_bicske_dds.rst
+
+The ramp players make two thirds of the top. Each holds 540 register bits:
+two waiting commands of 156 bits (a 64-bit stamp, a 64-bit segment word, a
+16-bit duration, an 8-bit address and flags), 203 bits for the running ramp
+(send time, next stamp and next segment, 64 bits each) and the read pipeline.
+The kit has no flip-flop with an enable, so every bit that holds its value
+takes a select gate and an inverter before its flop, about 1,300 cells in a
+player. Five 64-bit comparisons (the two waiting stamps against an arriving
+message, the due time, the send time and the blocking check), two 64-bit
+stamp additions and the 112-bit request word make up most of the rest.
+
+The other large units are built of wide words too:
+
+* ``core_regs`` holds four 32-bit link delays, the 64-bit epoch, the time
+  snapshot, the read data and the lower half of an SRAM write (324 bits), and
+  the read multiplexer over the registers and the four SRAM windows.
+* ``chain_merge`` holds the 130-bit chain head and its three-way choice. The
+  builds place the segment arbiter's choice among the four 112-bit ramp
+  requests in this unit, so the arbiter itself shows only 16 cells.
+* ``link_rx`` holds the 128-bit pin register and a two-entry skid buffer of
+  256 bits.
+* ``time_base`` holds the 64-bit time counter and the counter one ahead, each
+  with its load from a set-time message.
+
+The skid buffer in ``link_rx`` serves no function. The chain merge takes a
+link message in the cycle it is offered, so the buffer is never written and
+its 258 bits stay at their reset value, and ``link_ready`` stays high after
+reset. A build that lets constant registers go drops exactly these bits and
+about 1,150 cells with them (819 in the flat build). No other register of the
+top is constant, equal to another or unread. The twenty 64-bit comparisons of
+the players each take a stamp of their own player, so none repeats another.
+The counter one ahead in ``time_base`` is kept on purpose,
+because it takes the adder out of the counter's path. The RTL is frozen, so
+the buffer stays in this revision.
+
+.. include:: size_dds_tile.rst
+
+The two sine lanes and the update control with its two ramp queues make two
+thirds of the tile. Of
+the tile's registers, 12 bits are constant or copies at 256 coarse entries:
+bits 14 and 13 of ``coarse_slope`` and bits 20 and 19 of ``correction_low``
+are zero in each lane, and bits 21 and 20 of ``correction_high`` repeat its
+bit 19. These widths are what the smaller tables need. Synthesis already
+drops the 14 low product and correction bits of each lane that nothing reads.
+
 Clocks and test
 ---------------
 

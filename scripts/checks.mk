@@ -267,3 +267,29 @@ check-reset-states:
 	        || { echo "check-reset-states: order $$order ended without a verdict"; exit 1; }; \
 	done
 	@echo "check-reset-states: PASS"
+
+# SIZE BY UNIT
+# Tables of registers and logic by unit for the specification, from the
+# builds by module and the register record of the flat build. The flat
+# count leaves out the macros (SRAMs, and the tiles at the top).
+UNIT_TITLE_dds_tile := The tile (``dds_tile``) by unit:
+UNIT_TITLE_bicske_dds := The own logic of the top (``bicske_dds``) by unit, without the tiles and SRAMs:
+UNIT_SOURCE = the synthesis of the RTL at $$(git log -1 --format=%h -- rtl designs constraints) by module (make unit-sizes)
+
+define unit_sizes
+	@cd $(ROOT) && flat=$$(awk '$$1 == "cells" {print $$2}' $(BUILD)/$(1)/synth/results.txt); \
+	macros=$$(awk '/^=== / {top = ($$2 == "$(1)")} top && $$3 ~ /^(RM_|dds_tile)/ {sum += $$1} END {print sum + 0}' \
+	    $(BUILD)/$(1)/synth/cells.txt); \
+	test -n "$$flat" || { echo "unit-sizes: no cell count in $(BUILD)/$(1)/synth/results.txt"; exit 1; }; \
+	python3 scripts/unit_sizes.py --top $(1) \
+	    --report $(BUILD)/$(1)/units/keep/cells.txt --netlist $(BUILD)/$(1)/units/keep/synth.v \
+	    --free-report $(BUILD)/$(1)/units/free/cells.txt \
+	    --flat-registers $(BUILD)/$(1)/synth/registers.tsv --flat-cells $$((flat - macros)) \
+	    --source "$(UNIT_SOURCE)" --title '$(UNIT_TITLE_$(1))' --output doc/size_$(1).rst \
+	    && echo "unit-sizes: doc/size_$(1).rst"
+
+endef
+
+.PHONY: unit-sizes
+unit-sizes: synth-units-dds_tile synth-units-bicske_dds
+	$(foreach level,dds_tile bicske_dds,$(call unit_sizes,$(level)))
