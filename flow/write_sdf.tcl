@@ -32,6 +32,15 @@ foreach {path spef} [setting SDF_SPEF] {
 # Only the drivers and loads of the ports are read. Case analysis would
 # leave the functional arcs of the scan multiplexers out of the file.
 read_sdc [setting SDF_SDC]
+
+# ANNOTATION
+sta::redirect_string_begin
 report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found 0 unannotated drivers} $annotation] ||
+    ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "the parasitics do not cover every driver"
+}
 
 write_sdf -divider / -digits 4 -compute_unused_arcs [setting SDF_OUTPUT]
