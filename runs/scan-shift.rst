@@ -8,7 +8,7 @@ checks below shift a pseudo-random pattern into every chain at the 40 ns
 shift period, with ``scan_en`` and ``scan_mode`` high, and compare 256 bits at
 ``scan_out`` after each chain's length (``scripts/scan_shift_tb.sv``). The
 layouts are those of the first full sign-off (tile at c079691, top at
-5b2f2f0), and the checks ran at commit b7c9711.
+5b2f2f0), and the checks ran at commit d031a98.
 
 Zero-delay check
 ----------------
@@ -30,7 +30,8 @@ Timed check at the fast corner
 the fast corner's delays, where hold is tightest. ``flow/write_sdf.tcl``
 writes the SDF with OpenROAD's ``write_sdf`` from the fast libraries
 (1.32 V, -40 C, the SRAM's -55 C view), the final netlists and the fast
-SPEF. The port drivers and loads come from ``LEVEL.ports.sdc``. The top is
+SPEF, and stops unless the parasitics cover every driver. The port drivers
+and loads come from ``LEVEL.ports.sdc``. The top is
 linked flat, each tile by its own netlist and its own fast SPEF, so one file
 times the tiles' flops and wires inside the top as well as the top's own;
 the tile's timing model is not used. Arcs that the timer leaves out, such as
@@ -56,10 +57,10 @@ D rows left out             8,192             47,280
 chains, bits compared each  4, 256            5, 256
 violations on chain flops   0                 0
 violations on SRAMs         none              893
-SDF written, simulation     0.4 s, 3 s        2.3 s, 51 s
+SDF written, simulation     0.4 s, 3 s        2.3 s, 51 to 64 s
 ==========================  ================  ==================
 
-Both levels pass::
+Both levels pass, in 75 s for the whole target::
 
     check-scan-shift-timed: dds_tile PASS
     timing checks: 893 violations, 893 of them on cells off the chains
@@ -87,7 +88,8 @@ registers.
 Seen to fail
 ------------
 
-We ran the tile check on prepared SDF files (``SCAN_TIMED_SDF=FILE``):
+We ran the tile check on prepared SDF files (``SCAN_TIMED_SDF=FILE``), and
+the SDF script on the wrong parasitics:
 
 ====================================================  ===============================================
 input                                                 result
@@ -96,6 +98,7 @@ clock wire of ``u_update.next_time[52]`` at 0.3 ns    174 setup violations on th
 same wire at 1.5 ns                                   no violation, 138 mismatches (hold race)
 same wire at 0.2 ns                                   pass
 that flop renamed in the file                         1 cell not found, 13 checks not applied
+the top's SPEF given for the tile                     4,704 drivers without parasitics, no SDF
 ====================================================  ===============================================
 
 A large clock delay shows as a shifted bit rather than as a violation,
