@@ -427,8 +427,9 @@ stamp additions and the 112-bit request word make up most of the rest.
 The other large units are built of wide words too:
 
 * ``core_regs`` holds four 32-bit link delays, the 64-bit epoch, the time
-  snapshot, the read data and the lower half of an SRAM write (324 bits), and
-  the read multiplexer over the registers and the four SRAM windows.
+  snapshot, the read data and the lower half of an SRAM write (288 of its 324
+  bits), and the read multiplexer over the registers and the four SRAM
+  windows.
 * ``chain_merge`` holds the 130-bit chain head and its three-way choice. The
   builds place the segment arbiter's choice among the four 112-bit ramp
   requests in this unit, so the arbiter itself shows only 16 cells.
@@ -440,8 +441,9 @@ The other large units are built of wide words too:
 The skid buffer in ``link_rx`` serves no function. The chain merge takes a
 link message in the cycle it is offered, so the buffer is never written and
 its 258 bits stay at their reset value, and ``link_ready`` stays high after
-reset. A build that lets constant registers go drops exactly these bits and
-about 1,150 cells with them (819 in the flat build). No other register of the
+reset. A build that lets constant registers go drops exactly these bits, and
+has about 1,000 cells fewer in ``link_rx`` and 160 fewer in ``chain_merge``
+(819 fewer in a flat build). No other register of the
 top is constant, equal to another or unread. The twenty 64-bit comparisons of
 the players each take a stamp of their own player, so none repeats another.
 The counter one ahead in ``time_base`` is kept on purpose,

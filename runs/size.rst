@@ -40,9 +40,9 @@ and all constant from reset:
 
 The chain merge grants a link message in the cycle it is offered
 (``link_taken = link_valid``), so ``message_taken`` follows
-``message_valid`` and ``skid_push`` is never true. The skid buffer costs
-about 1,000 cells in ``link_rx`` and 160 in ``chain_merge``, where its output
-multiplexer lands, 819 in the flat build. The RTL is frozen, so it stays.
+``message_valid`` and ``skid_push`` is never true. Without the buffer the
+build has about 1,000 cells fewer in ``link_rx`` and 160 fewer in
+``chain_merge``, and a flat build 819 fewer. The RTL is frozen, so it stays.
 
 In the tile the same build drops 12 bits, six in each sine lane:
 

@@ -199,7 +199,9 @@ SDF_SPEF_bicske_dds = . $(call final_spef,bicske_dds,$(SCAN_TIMED_CORNER)) \
     $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
 
 # The SRAMs lie on no chain, and what they store during a shift is never
-# read, so their violations are listed without failing the check.
+# read, so their violations are listed without failing the check. They come
+# from the held APB registers at the SRAM data inputs, a crossing whose hold
+# is false by constraint, which races in shift mode with both clocks in phase.
 SCAN_TIMED_OFF_CHAIN := --off-chain-cell $(CHECK_MEMORY)
 
 define scan_shift_timed
