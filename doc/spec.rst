@@ -443,22 +443,21 @@ link message in the cycle it is offered, so the buffer is never written and
 its 258 bits stay at their reset value, and ``link_ready`` stays high after
 reset. A build that lets constant registers go drops exactly these bits, and
 has about 1,000 cells fewer in ``link_rx`` and 160 fewer in ``chain_merge``
-(819 fewer in a flat build). No other register of the
-top is constant, equal to another or unread. The twenty 64-bit comparisons of
-the players each take a stamp of their own player, so none repeats another.
-The counter one ahead in ``time_base`` is kept on purpose,
-because it takes the adder out of the counter's path. The RTL is frozen, so
-the buffer stays in this revision.
+(819 fewer in a flat build). No other register of the top is constant, equal
+to another or unread. The twenty 64-bit comparisons of the players each take a
+stamp of their own player, so none repeats another. The counter one ahead in
+``time_base`` is kept on purpose, because it takes the adder out of the
+counter's path. The RTL is frozen, so the buffer stays in this revision.
 
 .. include:: size_dds_tile.rst
 
 The two sine lanes and the update control with its two ramp queues make two
-thirds of the tile. Of
-the tile's registers, 12 bits are constant or copies at 256 coarse entries:
-bits 14 and 13 of ``coarse_slope`` and bits 20 and 19 of ``correction_low``
-are zero in each lane, and bits 21 and 20 of ``correction_high`` repeat its
-bit 19. These widths are what the smaller tables need. Synthesis already
-drops the 14 low product and correction bits of each lane that nothing reads.
+thirds of the tile. Of the tile's registers, 12 bits are constant or copies at
+256 coarse entries: bits 14 and 13 of ``coarse_slope`` and bits 20 and 19 of
+``correction_low`` are zero in each lane, and bits 21 and 20 of
+``correction_high`` repeat its bit 19. These widths are what the smaller
+tables need. Synthesis already drops the 14 low product and correction bits of
+each lane that nothing reads.
 
 Clocks and test
 ---------------
