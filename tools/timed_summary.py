@@ -65,8 +65,10 @@ def judge_annotation(entry, port_wires):
     for applied, total, name in pairs:
         if entry[applied] != entry[total]:
             faults.append(f"{entry[total] - entry[applied]} of {entry[total]} {name} not applied")
-    # A wire from a driver to an output port of the scope is applied only
-    # where the testbench loads that port, so those alone may be left over.
+    # Some wires that end at an output port of the scope stay unapplied
+    # even with -sdf_port_wires (in the tile those of chain_out and status,
+    # both left open by the testbench, while the open dac_data is applied).
+    # Only such wires may be left over.
     if entry["wires"] - entry["wires_applied"] > port_wires:
         faults.append(f"{entry['wires'] - entry['wires_applied']} of {entry['wires']} wires not applied, "
                       f"of which at most {port_wires} may end at ports of the level")
