@@ -66,8 +66,11 @@ Both levels pass, in 75 s for the whole target::
     timing checks: 893 violations, 893 of them on cells off the chains
     check-scan-shift-timed: bicske_dds PASS
 
-In the tile, the 134 wires not applied all end at output ports that the
-testbench leaves open (``chain_out`` and ``status``). At the top, the four
+In the tile, the 134 wires not applied are those to the output ports
+``chain_out`` and ``status``, which the testbench leaves open. The wires to
+``scan_out`` are applied, and so are those to ``dac_data``, also left open;
+we did not find why the simulator treats these ports apart. None of the
+unapplied wires lies on a chain. At the top, the four
 SRAM instances are annotated in part: their models' BIST clock path keeps its
 default, and that clock is tied off. Delays of reset to Q have no rising
 value, so 2,048 and 11,820 empty values are reported.
