@@ -84,7 +84,9 @@ the SRAM inside the SRAM's hold window, which lies after the clock edge. With th
 exception taken out, the fast-corner timer agrees (slack -0.48 ns at
 ``u_sram2.u_memory/A_DIN[53]``). The SRAMs are on no chain and what they
 store during a shift is never read, so these rows are listed and do not fail
-the check. With the D rows kept, 26 further setup violations appear on the D
+the check. The SRAM models check their inputs only while the memory is
+enabled, so which SRAMs report depends on the shifted pattern (here
+``u_sram2`` and ``u_sram3``). With the D rows kept, 26 further setup violations appear on the D
 pins of ``u_core_regs.sram_address[7:5]``, which are fed from the same held
 registers.
 
