@@ -28,14 +28,13 @@ Timed check at the fast corner
 
 ``make check-scan-shift-timed`` repeats the shift on the same netlists with
 the fast corner's delays, where hold is tightest. ``flow/write_sdf.tcl``
-writes the SDF with OpenROAD's ``write_sdf`` from the fast libraries
-(1.32 V, -40 C, the SRAM's -55 C view), the final netlists and the fast
-SPEF, and stops unless the parasitics cover every driver. The port drivers
-and loads come from ``LEVEL.ports.sdc``. The top is
-linked flat, each tile by its own netlist and its own fast SPEF, so one file
-times the tiles' flops and wires inside the top as well as the top's own;
-the tile's timing model is not used. Arcs that the timer leaves out, such as
-reset to Q, get values as well.
+writes the SDF with OpenROAD's ``write_sdf`` from the fast libraries (1.32 V,
+-40 C, the SRAM's -55 C view), the final netlists and the fast SPEF, and stops
+unless the parasitics cover every driver. The port drivers and loads come from
+``LEVEL.ports.sdc``. The top is linked flat, each tile by its own netlist and
+its own fast SPEF, so one file times the tiles' flops and wires inside the top
+as well as the top's own; the tile's timing model is not used. Arcs that the
+timer leaves out, such as reset to Q, get values as well.
 
 The simulator annotates the minimum values with the models' specify blocks
 on, negative limits acting, and a flop set to X on any violation. The D
@@ -68,26 +67,26 @@ Both levels pass, in 75 s for the whole target::
 
 In the tile, the 134 wires not applied are those to the output ports
 ``chain_out`` and ``status``, which the testbench leaves open. The wires to
-``scan_out`` are applied, and so are those to ``dac_data``, also left open;
-we did not find why the simulator treats these ports apart. None of the
-unapplied wires lies on a chain. At the top, the four
-SRAM instances are annotated in part: their models' BIST clock path keeps its
-default, and that clock is tied off. Delays of reset to Q have no rising
-value, so 2,048 and 11,820 empty values are reported.
+``scan_out`` are applied, and so are those to ``dac_data``, also left open; we
+did not find why the simulator treats these ports apart. None of the unapplied
+wires lies on a chain. At the top, the four SRAM instances are annotated in
+part: their models' BIST clock path keeps its default, and that clock is tied
+off. Delays of reset to Q have no rising value, so 2,048 and 11,820 empty
+values are reported.
 
 The SRAM violations (464 on ``u_sram2``, 429 on ``u_sram3``) come from
 ``u_apb_regs.held_write_data``, a ``pclk`` register that drives the upper half
 of ``A_DIN`` through ``core_regs``. In function it is held while the request
 crosses, and the constraints declare that crossing false for hold. In shift
 mode both clocks run in phase and the register shifts, so its change reaches
-the SRAM inside the SRAM's hold window, which lies after the clock edge. With that
-exception taken out, the fast-corner timer agrees (slack -0.48 ns at
-``u_sram2.u_memory/A_DIN[53]``). The SRAMs are on no chain and what they
-store during a shift is never read, so these rows are listed and do not fail
-the check. The SRAM models check their inputs only while the memory is
-enabled, so which SRAMs report depends on the shifted pattern (here
-``u_sram2`` and ``u_sram3``). With the D rows kept, 26 further setup violations appear on the D
-pins of ``u_core_regs.sram_address[7:5]``, which are fed from the same held
+the SRAM inside the SRAM's hold window, which lies after the clock edge. With
+that exception taken out, the fast-corner timer agrees (slack -0.48 ns at
+``u_sram2.u_memory/A_DIN[53]``). The SRAMs are on no chain and what they store
+during a shift is never read, so these rows are listed and do not fail the
+check. The SRAM models check their inputs only while the memory is enabled, so
+which SRAMs report depends on the shifted pattern (here ``u_sram2`` and
+``u_sram3``). With the D rows kept, 26 further setup violations appear on the
+D pins of ``u_core_regs.sram_address[7:5]``, which are fed from the same held
 registers.
 
 Seen to fail
