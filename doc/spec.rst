@@ -452,12 +452,17 @@ counter's path. The RTL is frozen, so the buffer stays in this revision.
 .. include:: size_dds_tile.rst
 
 The two sine lanes and the update control with its two ramp queues make two
-thirds of the tile. Of the tile's registers, 12 bits are constant or copies at
-256 coarse entries: bits 14 and 13 of ``coarse_slope`` and bits 20 and 19 of
-``correction_low`` are zero in each lane, and bits 21 and 20 of
-``correction_high`` repeat its bit 19. These widths are what the smaller
-tables need. Synthesis already drops the 14 low product and correction bits of
-each lane that nothing reads.
+thirds of the tile. A sine lane is mostly its four multiplications (the slope
+times the residual, and the 17-bit magnitude times the amplitude, each split
+in two halves) and its coarse table. The update control holds 944 register
+bits: two queues of two entries, each with a 64-bit time, a 32-bit slope and a
+16-bit step, the pending event with its 64-bit times and values, and the
+tile's 64-bit time counter, with the comparisons of those times. Of the tile's
+registers, 12 bits are constant or copies at 256 coarse entries: bits 14 and
+13 of ``coarse_slope`` and bits 20 and 19 of ``correction_low`` are zero in
+each lane, and bits 21 and 20 of ``correction_high`` repeat its bit 19. These
+widths are what the smaller tables need. Synthesis already drops the 14 low
+product and correction bits of each lane that nothing reads.
 
 Clocks and test
 ---------------
