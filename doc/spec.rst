@@ -549,491 +549,4 @@ port           budget      reason
 
 The other tile inputs (``rst_n``, ``position`` and the scan ports) are timed
 as ordinary inputs with a 3.0 ns budget, and ``scan_out`` with a 3.0 ns
-output budget, in both modes, so that the tile's views keep their arcs.========  =============  ===========================
-
-bicske-dds is a four-channel phase-coherent direct digital synthesizer for the
-timing receiver of an accelerator RF reference network. It runs at 133.33 MHz
-(7.5 ns) on IHP SG13G2. Timestamped messages from the link receiver change the
-frequency, slope, amplitude and phase of each channel in an exact cycle, and
-four ramp players replay frequency and amplitude ramps from SRAM. Every channel
-delivers two 16-bit samples per cycle (266.67 MS/s) to the DAC port.
-
-The block is built as four copies of one tile macro (``dds_tile``, one channel
-each) under a top level (``bicske_dds``) that holds the link interface, the time
-base, the ramp players with their SRAMs, the APB register file and the DAC
-output stage. Ports and registers are listed in the interface document; this
-document gives the function, the arithmetic, the timing and the physical plan.
-
-Conventions
------------
-
-- A cycle is one period of ``clk``. Cycle *c* is the period that follows
-  rising edge *c*. A register "holds X in cycle *c*" when X was clocked in at
-  edge *c*.
-- Time is the value of the 64-bit time counter. The top and every tile keep
-  their own copy, and all five read the same value in every cycle. A timestamp
-  *T* names the cycle in which the counters read *T*.
-- Phase is a 48-bit fraction of a turn. Frequency is phase per sample, also
-  48 bits. Slope is the change of frequency per sample, a 32-bit two's
-  complement value sign-extended to 48 bits. All phase and frequency
-  arithmetic is modulo 2^48.
-- The two samples of cycle *c* are called the pair of *c*: sample 0 (earlier)
-  and sample 1 (later).
-
-Data flow
----------
-
-Link messages enter at the west edge (``link_rx``) and pass the merge into the
-chain head register. The chain is a 130-bit register pipeline that runs west
-to east through the tiles, one register per tile. Each tile takes the words
-addressed to its channel, holds updates until their timestamp, and drives its
-sample pair south to the DAC output register at the top.
-
-Ramp players and the APB register file also feed the merge. The merge grants
-one word per cycle with fixed priority:
-
-1. link message (at most one every seven cycles),
-2. ramp segment (round robin among the four players),
-3. ramp command (round robin among the four players),
-4. register write from the APB register file.
-
-Link messages never wait, so a message accepted at edge *n* is always in the
-chain head register in cycle *n* + 1 and in the chain register of tile *k* in
-cycle *n* + 2 + *k*. Ramp segments come second because they carry the shortest
-deadline (one segment duration, at least 16 cycles). Ramp commands and register
-writes have no short deadline.
-
-Link message
-------------
-
-A link message is 128 bits:
-
-============  ===========================================================
-bits          field
-============  ===========================================================
-127:64        timestamp *T*
-63:60         opcode
-59:56         channel mask, bit *c* selects channel *c*
-55:0          argument
-============  ===========================================================
-
-============  ==============  ===============================================
-opcode        operation       argument
-============  ==============  ===============================================
-0             no operation    ignored
-1             set frequency   47:0 frequency word *F*
-2             set slope       31:0 slope *S* (two's complement)
-3             set amplitude   15:0 amplitude *A* (unsigned)
-4             realign         47:0 frequency word *F*
-5             start ramp      7:0 start address in the channel's SRAM
-6             stop ramp       ignored
-7             set time        ignored; the timestamp field is the new time
-8 to 15       unknown         ignored; counted in ``UNKNOWN_COUNT``
-============  ==============  ===============================================
-
-A message with an empty channel mask does nothing (set time and unknown
-opcodes aside, which ignore the mask). The link receiver sends each message at
-least 128 cycles before its timestamp and at most one message every seven
-cycles.
-
-Chain word
-----------
-
-The chain word is ``kind[1:0]`` in bits 129:128 above a 128-bit payload.
-
-======  ==============  ===================================================
-kind    meaning         payload
-======  ==============  ===================================================
-0       idle            ignored
-1       link message    the message as received
-2       ramp segment    see below
-3       register write  71:68 channel mask, 67:64 register, 63:0 data
-======  ==============  ===================================================
-
-Ramp segment payload: bits 127:64 timestamp, 63:62 channel, 61 command flag
-(1 for the first segment of a started ramp and for the closing segment of a
-stop), 60:48 zero, 47:16 slope, 15:0 amplitude step.
-
-Tile registers written over the chain:
-
-========  =============  ===================================================
-register  name           data
-========  =============  ===================================================
-0         epoch          63:0, the epoch time
-1         link delay     31:0, unsigned, 16 integer and 16 fraction bits of
-                         a cycle
-2         status clear   3:0, each set bit clears that tile status flag
-========  =============  ===================================================
-
-A register write takes effect in the cycle after it reaches the tile's chain
-register. Other register numbers are ignored.
-
-Channel state and sample generation
------------------------------------
-
-Each channel holds phase *p*, frequency *f*, slope *s*, amplitude *a* (16-bit
-unsigned, 65535 is about full scale) and amplitude step *g* (16-bit two's
-complement). All are zero after reset.
-
-Per sample, frequency follows slope and phase follows frequency:
-*f*\ :sub:`n+1` = *f*\ :sub:`n` + *s*, *p*\ :sub:`n+1` = *p*\ :sub:`n` +
-*f*\ :sub:`n`. With (*p*, *f*) the state for the pair of cycle *c*, the pair
-is (*p*, *p* + *f*), and without an update the state of *c* + 1 is
-
-- *p'* = *p* + 2\ *f* + *s* (a three-operand 48-bit add),
-- *f'* = *f* + 2\ *s*,
-- *a'* = sat(*a* + *g*), saturated to 0 and 65535.
-
-Updates
-~~~~~~~
-
-An update fires in its event cycle *E*, normally the cycle in which the
-counter reads its timestamp. Every update first changes the pair of *E* + 1.
-Frequency and ramp updates never touch the phase, so the output stays phase
-continuous. Let *s*\ :sub:`new` and *g*\ :sub:`new` be the slope and step in
-force after the updates of *E*. The state of *E* + 1 is:
-
-- *p'* = *p* + 2\ *f* + *s* with the old *f* and *s*, or the realign phase;
-- *f'* = *F* for set frequency or realign, otherwise *f* + *s* +
-  *s*\ :sub:`new`;
-- *s'* = *s*\ :sub:`new`;
-- *a'* = *A* for set amplitude, otherwise sat(*a* + *g*\ :sub:`new`);
-- *g'* = *g*\ :sub:`new`.
-
-So a new frequency is first seen in sample 1 of the pair of *E* + 1, a new
-slope applies from the step into that same sample, a new amplitude or step
-applies to both samples of *E* + 1, and a realign sets sample 0 of *E* + 1.
-With no update, *f* + *s* + *s*\ :sub:`new` equals *f* + 2\ *s*.
-
-Where several updates fire in one cycle: the realign's *F* wins over a set
-frequency; a link update of slope wins over a ramp segment's slope; a
-ramp command wins over a ramp segment; the amplitude step comes only from
-ramps, and set amplitude wins over the step for that cycle.
-
-Sine and amplitude arithmetic
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sample of phase θ with amplitude *a* is computed bit-exactly as follows,
-with *N* = ``COARSE_ENTRIES`` (64, 128 or 256) and *k* = log2 *N*:
-
-1. Quadrant *q* = θ[47:46]. In-quadrant position *u* = θ[45:0], replaced by
-   its bitwise complement ~\ *u* where *q*\ [0] is 1.
-2. Coarse index *i* = *u*\ [45:46−\ *k*], residual *r* = *u*\ [45−\ *k*:34−\ *k*]
-   (12 bits). The lower bits of *u* are dropped.
-3. Offset from the middle of the coarse interval *d* = 2\ *r* − 4095, an odd
-   number from −4095 to 4095.
-4. Coarse table, *N* entries each: SIN_T[*i*] = min(round(sin((*i* + 0.5)
-   π/(2\ *N*)) 2^16), 65535) and COS_T[*i*] = round(cos((*i* + 0.5) π/(2\ *N*))
-   π/(2\ *N*) 2^20), where round() goes to nearest with ties away from zero.
-5. First-order correction: *m* = max(0, SIN_T[*i*] + floor(COS_T[*i*] *d* /
-   2^17)), the division an arithmetic shift. *m* lies in 0 to 65540, so it
-   takes 17 bits. The floor can reach −1 next to zero phase, hence the clamp.
-6. Amplitude and rounding: *v* = floor((*m* *a* + 2^16) / 2^17), which is the
-   magnitude rounded to nearest with ties away from zero.
-7. Sign and saturation: the sample is −\ *v* where *q*\ [1] is 1, else *v*,
-   saturated to −32768 and 32767.
-
-The tables are generated by the reference model's generator and committed
-as ``rtl/tile/sine_table.sv``. The tile is built with *N* = 256, the size
-that came nearest the planned 18,000 cells per tile at the first synthesis
-(runs/synthesis.rst). At *N* = 256 the corrected magnitude *m* is within 1.7
-LSB of sin(θ) 2^16, so the sample is within about 1.4 LSB of sin(θ) *a*/2.
-
-Realign
-~~~~~~~
-
-A realign message carries a frequency word *F*. It loads the phase that an
-oscillator of frequency *F* started at the epoch would have, so that channels
-realigned at any time stay coherent with each other and with the epoch. For
-the reference oscillator, sample 0 of cycle *t* has phase 2\ *F* (*t* −
-epoch + *D*), where *D* is the link delay in cycles.
-
-A realign that fires at time *t* sets *f'* = *F* and *p'* = floor(2\ *F* Δ /
-2^16) mod 2^48, with Δ = ((*t* + 1 − epoch) mod 2^48) × 2^16 + delay, the
-link delay register holding *D* × 2^16. Because the delay is a time, one
-setting holds at every frequency. Epoch and link delay are taken as they are
-when the realign reaches the tile.
-
-The tile computes the product serially. It is ready ``REALIGN_CYCLES`` = 64
-cycles after the realign reaches the tile. A realign whose arrival time
-*t*\ :sub:`a` (the counter value in the cycle its word is in the tile's chain
-register) leaves less than that, *T* < *t*\ :sub:`a` + 64, is retargeted to
-*t* = *t*\ :sub:`a` + 64, computed for *t*, fired at *t* and flagged late.
-A set time that leaves a pending realign with less than 64 cycles, or moves
-the counter past it, retargets it the same way from the value that the tile's
-counter loads (*V* + *k* + 1 in tile *k*), to that value plus 64.
-The realign therefore always loads the epoch oscillator's phase for the cycle
-in which it fires.
-
-Pending updates
-~~~~~~~~~~~~~~~
-
-Each tile holds one pending event, with a valid bit for each field:
-frequency, slope, amplitude and realign. A link update for the channel:
-
-- merges into the pending event when the event is valid and has the same
-  timestamp (a field that is already valid takes the newer value);
-- otherwise replaces the pending event (all fields cleared, the new one set)
-  and sets the sticky overrun flag if the replaced event had a valid field.
-
-The event fires in the cycle the counter reaches its timestamp (for a realign,
-its target). A set time that reaches the tile in the cycle in which an event
-is decided to fire takes effect one edge later: the event fires as decided,
-for the old time, and its realign is not retargeted. An event whose time has already passed when it reaches the tile
-fires at once: in the second cycle after its word is in the tile's chain
-register. It then sets the sticky late flag. The fire decision is made one
-cycle ahead from the pending register, so a message that reaches the tile in
-the cycle in which the pending event is decided to fire is taken against an
-empty register after the firing one.
-
-Ramps
-~~~~~
-
-A ramp is a list of segments in a channel's SRAM, one 64-bit word each:
-
-========  ==========================================
-bits      field
-========  ==========================================
-63:32     slope (two's complement)
-31:16     amplitude step (two's complement)
-15:0      duration in cycles
-========  ==========================================
-
-Start ramp at time *T* with address *A*: segment 0 takes effect at *T*
-(*T*\ :sub:`0` = *T*), and segment *j* + 1 at *T*\ :sub:`j+1` =
-*T*\ :sub:`j` + max(duration\ :sub:`j`, 16). Addresses wrap at 256. A segment
-of duration zero is the last one and stays in force. Each segment sets the
-slope and amplitude step; frequency, phase and amplitude carry on from where
-they are. Stop ramp at time *T* sets slope and step to zero at *T*, so the
-frequency and amplitude stay as they are.
-
-Ramp player. Each player keeps up to two waiting commands (start or stop) in
-timestamp order. An arriving command first drops every waiting command stamped
-at or after its own time, and is then kept. If both places are still taken, the
-command is discarded and the player's sticky overrun flag is set. A kept start
-command reads its segment 0 at once, and every kept command is sent to the tile
-at once as a command segment (the closing segment of a stop has zero slope and
-step). A running ramp sends segment *j* + 1 when the time reaches
-*T*\ :sub:`j`, unless segment *j* is the last or *T*\ :sub:`j+1` is at or after
-the earliest waiting command. When the time reaches a waiting command, it
-becomes the running ramp.
-
-Tile ramp queues. Each tile has a segment queue and a command queue, two
-entries each, in timestamp order. An arriving segment (or command) first
-drops every entry of its own queue stamped at or after its timestamp and is
-then appended; if the queue is still full it is discarded and the ramp
-overflow flag is set. The head of each queue fires in the cycle the counter
-reaches its timestamp, or at once with the late flag if that has passed. A
-firing command clears the segment queue, so old segments can never override a
-started or stopped ramp. A segment that is due in the same cycle is dropped
-without a flag. A word that arrives at the edge where its queue's head fires,
-or where a command clears the segment queue, is placed against the queue as
-it is after that edge.
-
-Time and set time
-~~~~~~~~~~~~~~~~~
-
-The top and every tile count time from zero after reset, one step a cycle.
-Set time with timestamp field *V*, accepted at edge *n*, makes every counter
-read *V* in cycle *n* + 2, as seen from the top. The top's counter loads *V*
-from the chain head at edge *n* + 2. Tile *k* sees the word in its chain
-register in cycle *n* + 2 + *k* and loads *V* + *k* + 1, from its
-``position`` strap, at the next edge, so it keeps counting the old time until
-then and agrees with the top from cycle *n* + 3 + *k* on. Pending updates keep their timestamps. Those whose time the
-counter has passed fire at once and are flagged late; a pending realign is
-retargeted as above.
-
-Latency
--------
-
-Each row is the cycle in which a stage's register holds the result for an
-event in cycle *E*.
-
-========  ===========================================================
-cycle     stage
-========  ===========================================================
-*E* − 1   fire decision registered
-*E*       new values feed the accumulator adders
-*E* + 1   accumulator holds the new state, phase pair (*p*, *p* + *f*)
-*E* + 2   quadrant fold, coarse index and residual
-*E* + 3   coarse table read
-*E* + 4   correction product
-*E* + 5   corrected magnitude *m*
-*E* + 6   amplitude product, low part
-*E* + 7   amplitude product, summed
-*E* + 8   round, sign and saturate
-*E* + 9   tile ``dac_data`` register
-*E* + 10  top ``dac_out`` register, at the port
-========  ===========================================================
-
-Every update type first changes the DAC port in cycle *E* + 10, on every
-channel. In general the port shows the pair of cycle *c* in cycle *c* + 9.
-The requirement allows 12 cycles, so two register stages are spare.
-
-The longest time from a link message to its tile is 6 cycles (tile 3: chain
-register in cycle *n* + 5, fire decision in *n* + 6), so a message that
-arrives 128 cycles ahead leaves 121 cycles, of which a realign needs 64.
-
-A ramp segment is sent when the time reaches *T*\ :sub:`j` and must fire at
-*T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16. The player has it read ahead, and the
-merge can delay it behind one link message and three other segments, so it is
-in the chain head by *T*\ :sub:`j` + 6, in tile 3's chain register by
-*T*\ :sub:`j` + 10 and in its queue by *T*\ :sub:`j` + 11, four cycles before
-the last decision.
-
-Resets
-------
-
-Both resets are synchronized in both edges to their own clock, so every
-register of a domain enters and leaves reset on a clock edge and no macro sees
-an enable or address change between edges. A reset needs its clock running.
-
-``rst_n`` (core) clears the whole ``clk`` domain: the time counters, the
-channel state and pipelines, the pending events and queues, the ramp players,
-the chain, the ``clk``-domain register file (epoch, link delays, status) and
-the DAC register (the port reads zero). SRAM contents survive a core reset.
-``link_ready`` is low while the core is in reset. A message accepted in the two
-cycles after ``rst_n`` falls is lost with the rest of the state. The APB side
-sees the core reset after its own synchronizer, answers every access to a core
-target with ``apb_pslverr`` and no effect while it lasts, and aborts an access
-that is waiting for the core.
-
-``presetn`` (APB) clears the ``pclk`` domain only: the APB state machine and
-the request flag. The held address, data and direction have no reset, so a
-request that the core has already taken completes there unchanged, and one
-that it has not taken is never seen. Values that act in the ``clk`` domain are
-not touched by ``presetn``.
-
-Minimum lengths, each with its clock running:
-
-- ``rst_n``: 16 ``clk`` cycles (120 ns). Two cycles of synchronizer bring the
-  core into reset. Then the APB side needs two ``pclk`` cycles (up to 40 ns,
-  six ``clk`` cycles) to see it and one more to drop its request, which takes
-  three ``clk`` cycles to cross back. That is 2 + 6 + 3 + 3 = 14 cycles; 16
-  leaves margin, and also flushes the nine-stage sample pipeline so that the
-  DAC port reads zero at release.
-- ``presetn``: 4 ``pclk`` cycles (80 ns). Two cycles bring the APB side into
-  reset and drop the request. The core sees the drop within three ``clk``
-  cycles (22.5 ns) and drops its acknowledge, which the APB side then samples
-  as low at release.
-
-After ``rst_n`` rises the core leaves reset at the second ``clk`` edge, and
-``link_ready`` rises one cycle later. The APB side lifts its error answer up to
-three ``pclk`` cycles after that; an access in that window may still end with
-``apb_pslverr`` and no effect, and is retried by software.
-
-Clock-domain crossing
----------------------
-
-APB accesses to core targets (the ``clk``-domain registers and the SRAM
-windows) cross through a four-phase handshake. The APB side holds address,
-write data and direction in registers without reset and raises a request. The
-core side synchronizes the request in two flops, performs the access once,
-holds read data and raises an acknowledge. The APB side synchronizes the
-acknowledge, completes the transfer and drops the request, and the core side
-drops the acknowledge. A new request starts only when the acknowledge is seen
-low. The held values are stable from before the request rises until after the
-acknowledge falls, so they are taken without synchronizers. The core reset
-reaches the APB side through a two-flop synchronizer.
-
-A core access takes about 2 + 2 + 2 ``clk`` cycles and 2 + 1 ``pclk`` cycles,
-about 100 ns, so the APB side runs below one access per five ``pclk`` cycles.
-
-Memories
---------
-
-Each ramp player owns one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 by
-118.78 um, all pins on the bottom edge). The wrapper registers ``A_DOUT``
-beside the macro, because the read access takes 5.22 ns at the slow corner.
-BIST inputs are tied off, ``A_BM`` is all ones and ``A_DLY`` is tied to 1. In
-one cycle the port serves either the player or the APB side; the player wins
-and the APB access waits a cycle. APB writes a word in two halves: the lower
-half is held in the core and the word is written once, whole, with the upper
-half. A player therefore reads either the old or the new word, never a mix.
-
-Clocks and test
----------------
-
-``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous. In the shift mode both
-run at 40 ns with ``scan_en`` high. ``scan_mode`` holds every clock gate open
-and bypasses both reset synchronizers, so the reset ports drive the registers'
-reset pins directly. Clock gates (the kit's integrated gate with test enable)
-stop the realign unit's datapath between realigns and the held APB registers
-between requests.
-
-Scan uses mux-D flops in chains per clock domain, stitched after placement, and
-no chain ends on a synchronizer's first stage. A tile has four chains. At the
-top, chain *j* (0 to 3) runs through the top's ``clk`` flops and then through
-chain *j* of tiles 0 to 3, and chain 4 holds the ``pclk`` domain. The RTL
-declares the scan ports at both levels with ``scan_out`` tied low until
-stitching.
-
-Floorplan
----------
-
-The tile is logic only, at 58% utilization and about twice as tall as wide.
-The chain enters on the west edge and leaves on the east edge at the same
-heights, on Metal3 and Metal5 tracks in a corridor near the south end, with
-the chain register along the west edge. Update control and the accumulator sit
-beside it, the two sine lanes above them, and the output registers by the
-south edge, which holds every other pin. Signals route on Metal1 to Metal5;
-the supply pins are TopMetal1 straps.
-
-The top places the four tiles in a row along the north edge with channels of
-at most 30 um. The four SRAMs form a block of two by two in the middle of the
-south band, the rows facing their shared channel where the ramp players and
-the arbiter sit, with a vertical channel of at least 40 um between the two
-columns for the clock trunk, reset and test wiring. ``clk`` and ``rst_n``
-enter at the foot of that channel. The link pins are on the west edge, the DAC
-pins on the south edge and the APB pins on the east edge. The west region
-holds ``link_rx``, ``time_base``, the merge and the chain head, which is
-placed next to tile 0's ``chain_in`` pins.
-
-Clock tree targets: insertion at most 2.7 ns inside a tile and 4.6 ns from the
-block's clock port, arrivals at the four tile clock pins within 0.3 ns, skew
-within 0.6 ns in a tile and 0.8 ns across the block. The top's own registers
-are balanced to the tile pin arrival plus the tile's internal insertion, read
-from the tile's timing model, within 0.4 ns. We plan about 1.8 ns inside the
-tile, which leaves up to 2.8 ns for the top's trunk to the tile pins.
-
-Static IR drop is shared out as 2.0% in the tile and 1.0% in the top.
-
-As built, the tile's die is 504.96 by 1,005.48 um. Chain bit *i* enters and
-leaves at y = 30.24 + 0.84 *i* um, even bits on Metal3 and odd bits on
-Metal5, and the chain register sits in a 110 um strip along the west edge.
-Its grid has Metal4 and Metal5 lines 1.6 um wide at a 50.4 um pitch and
-TopMetal1 straps 4 um wide at a 78.72 um pitch. The tile's clock tree came
-out at about 1.1 ns of insertion at the slow corner, well inside the plan,
-so the top's trunk needs only about 0.6 ns to the tile pins.
-
-The top's die is 2,420.64 by 1,651.86 um. The tiles sit 20.16 um apart. The
-channel between the two SRAM rows is 238 um wide, because the ramp players
-and SRAM wrappers hold about 300,000 um2 of cells and no vertical route can
-cross an SRAM; soft placement blockages keep logic out of the column channel
-beside the SRAMs. The four tile reset pins have their own buffered branch
-from the core reset synchronizer, since each tile spends most of its reset
-budget on its own tree.
-
-Tile boundary budgets
-~~~~~~~~~~~~~~~~~~~~~
-
-Every tile input and output is registered inside the tile, and the top's
-drivers and receivers of tile pins are registers too. A boundary path is
-therefore a register, some wire and buffers on one side, and a register on
-the other. We split the 7.5 ns period (less 3% uncertainty, 7.275 ns) so
-that either side has over half the cycle:
-
-=============  ==========  =====================================================
-port           budget      reason
-=============  ==========  =====================================================
-``chain_in``   3.0 ns in   the previous tile's (or the chain head's) clock to
-                           output and the 30 um channel
-``chain_out``  3.0 ns out  the next tile's wire to its chain register
-``dac_data``   3.5 ns out  the route to the DAC registers, up to 1.2 mm at the
-                           top
-``status``     3.5 ns out  the route to the register file in the east region
-=============  ==========  =====================================================
-
-The other tile inputs (``rst_n``, ``position`` and the scan ports) are timed
-as ordinary inputs with a 3.0 ns budget, and ``scan_out`` with a 3.0 ns
 output budget, in both modes, so that the tile's views keep their arcs.
