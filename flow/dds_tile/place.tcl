@@ -32,10 +32,18 @@ place_free_pins
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
-# REPAIR
+# PORT BUFFERS
 # Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports
+
+# RESET TREE
+# The flops' reset pins hang on a planned tree from the rst_n pin, whose
+# root buffer is the port's own.
+set reset_root [port_net rst_n]
+build_reset_tree $reset_root [lindex [reset_loads $reset_root] 0] $reset_fanout $reset_buffers reset_tree
+
+# REPAIR
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

@@ -58,6 +58,10 @@ set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
 
+# RESET TREE
+set reset_fanout 8                     ;# the cells' fanout limit binds this tree too
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
