@@ -161,7 +161,8 @@ $(ROOT)/doc/images/$(1).png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tc
 	$$(call draw,$(1),final/final.def,routed,$(IMAGE_WIDTH_$(1)))
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
-.PHONY: check-place-$(1) check-cts-$(1) check-route-$(1) check-eco-$(1) check-floorplan-$(1) image-$(1)
+.PHONY: check-place-$(1) check-cts-$(1) check-route-$(1) check-eco-$(1) check-floorplan-$(1)
+.PHONY: check-floorplan-final-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): check-place-$(1)
 cts-$(1): check-cts-$(1)
@@ -178,9 +179,15 @@ check-route-$(1): $(BUILD)/$(1)/route.odb
 check-eco-$(1): $(BUILD)/$(1)/eco.odb
 	$$(call check_summary,$(1),eco)
 
+# The plain check takes the final DEF where one was built, and CI, which
+# stops at placement, runs it without. The final check requires it.
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan/chains.txt
 	@cd $(ROOT) && python3 scripts/check_floorplan $(1) --def $(BUILD)/$(1)/placed.def \
-	    --build $(BUILD)
+	    --build $(BUILD) --final-def $(BUILD)/$(1)/final/final.def --final-optional
+
+check-floorplan-final-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan/chains.txt
+	@cd $(ROOT) && python3 scripts/check_floorplan $(1) --def $(BUILD)/$(1)/placed.def \
+	    --build $(BUILD) --final-def $(BUILD)/$(1)/final/final.def
 
 image-$(1): $(ROOT)/doc/images/$(1)_placed.png $(ROOT)/doc/images/$(1).png
 endef
