@@ -60,17 +60,40 @@ place_free_pins
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
-# REPAIR
-# Every port that switches gets a buffer of its own. The scan enable is
-# held by case analysis in functional mode, and repair builds its tree only
-# with -case_ports.
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports
 
-# The tiles' reset pins get a branch of their own from the synchronizer,
-# because a tile spends most of its reset budget on its own tree and the
-# branch would otherwise hang deep inside the top's register tree.
-branch_loads [lmap tile $tile_names { string cat $tile / rst_n }] $reset_branch_buffer tile_reset
+# RESET TREE
+# The core reset synchronizer moves to the centre of its loads. Its output
+# feeds a planned tree to the top's registers and a balanced branch of its
+# own to the four tile reset pins, because each tile's tree follows that
+# pin within the same cycle. Data loads, such as the APB side's
+# synchronizer, stay on the synchronizer's output.
+set synchronizer [reset_synchronizer $reset_synchronizer]
+set reset_root [[[lindex $synchronizer end] findITerm X] getNet]
+set reset_pins [lindex [reset_loads $reset_root] 0]
+set tile_reset_pins {}
+set other_pins {}
+foreach iterm $reset_pins {
+  if {[[$iterm getInst] getName] in $tile_names} {
+    lappend tile_reset_pins $iterm
+  } else {
+    lappend other_pins $iterm
+  }
+}
+lassign [reset_pins_apart $other_pins] register_reset_pins data_pins
+move_to $synchronizer [centroid $reset_pins]
+foreach iterm $data_pins {
+  reconnect $iterm $reset_root
+}
+build_reset_tree $reset_root $tile_reset_pins $tile_reset_fanout $tile_reset_buffers tile_reset
+build_reset_tree $reset_root $register_reset_pins $reset_fanout $reset_buffers core_reset
+
+# REPAIR
+# The scan enable is held by case analysis in functional mode, and repair
+# builds its tree only with -case_ports.
 repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

@@ -63,11 +63,17 @@ set wide_line_spacing 5.0                  ;# TopMetal2 lines over 5 um wide, TM
 
 # PLACEMENT
 set place_density 0.6
-set reset_branch_buffer sg13g2_buf_8
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
 set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
+
+# RESET TREE
+set reset_synchronizer u_core_reset
+set reset_fanout 8                         ;# the cells' fanout limit binds this tree too
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
+set tile_reset_fanout 2                    ;# an H of two pairs over the tile row
+set tile_reset_buffers {sg13g2_buf_8 sg13g2_buf_16}
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

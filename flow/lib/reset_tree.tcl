@@ -108,11 +108,13 @@ proc grow_reset_branch {net iterms height fanout masters name} {
 # A reset tree from a net to the given load pins, which leave whatever
 # buffers fed them. Masters are listed from the leaf level up, and the last
 # also serves the root buffer, which sits at the centroid of all the loads.
-# Later repair leaves the tree's nets and buffers alone.
+# Later repair leaves the tree's nets and buffers alone, and the net that
+# feeds it too, which a second tree may share.
 proc build_reset_tree {net iterms fanout masters name} {
   set block [ord::get_db_block]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters end]] ${name}_buffer]
   set trunk [odb::dbNet_create $block $name]
+  $net setDoNotTouch 0
   [$root getFirstInput] connect $net
   [$root findITerm X] connect $trunk
   $root setLocation {*}[centroid $iterms]
@@ -146,13 +148,27 @@ proc reset_synchronizer {prefix} {
     }
     lappend stages [lindex $found 0]
   }
-  foreach iterm [[[lindex $stages 1] findITerm Q] getNet] getITerms] {
+  foreach iterm [[[[lindex $stages 1] findITerm Q] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match *mux* [[$inst getMaster] getName]]} {
       return [concat $stages [list $inst]]
     }
   }
   error "no scan mux behind [[lindex $stages 1] getName]"
+}
+
+# Load pins split into the flops' asynchronous resets and the rest
+proc reset_pins_apart {iterms} {
+  set resets {}
+  set others {}
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend resets $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  list $resets $others
 }
 
 # Instances moved to a point, for the legalizer to settle
