@@ -66,49 +66,6 @@ proc is_buffer {master} {
   expr {$cell ne "" && [get_property $cell is_buffer]}
 }
 
-# The net behind a pin, followed back through buffers to the first cell
-# that is no buffer
-proc source_net {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getMaster]]} {
-      return $net
-    }
-    set net [[$driver getFirstInput] getNet]
-  }
-  return $net
-}
-
-# Load pins taken off their nets and driven through a buffer of their own
-# from the net behind them
-proc branch_loads {pins master name} {
-  set block [ord::get_db_block]
-  set iterms [lmap pin $pins { $block findITerm $pin }]
-  set root [source_net [lindex $iterms 0]]
-  foreach iterm $iterms {
-    if {[source_net $iterm] ne $root} {
-      error "[$iterm getName] is driven from another net than [lindex $pins 0]"
-    }
-  }
-  # Cells and nets share one name space in a Verilog netlist
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  [$buffer getFirstInput] connect $root
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
-    reconnect $iterm $net
-  }
-  set driver [net_driver $root]
-  if {$driver ne "NULL"} {
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  global_connect
-  puts "Branch $name drives [llength $iterms] pins from [$root getName]"
-}
-
 # The buffer that each port meets is kept through the later repairs, which
 # would otherwise take out some that do not pay for themselves in time.
 proc keep_port_buffers {} {

@@ -148,9 +148,9 @@ proc reset_synchronizer {prefix} {
     }
     lappend stages [lindex $found 0]
   }
-  foreach iterm [[[[lindex $stages 1] findITerm Q] getNet] getITerms] {
+  foreach iterm [lindex [reset_loads [[[lindex $stages 1] findITerm Q] getNet]] 0] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *mux* [[$inst getMaster] getName]]} {
+    if {[string match *mux* [[$inst getMaster] getName]]} {
       return [concat $stages [list $inst]]
     }
   }
@@ -213,14 +213,15 @@ proc reset_tree_figures {net {pattern *}} {
 
 # Worst recovery and removal slack of every scene, in ns
 proc reset_check_slacks {} {
-  set unit [sta::time_ui_sta 1.0]
   set slacks {}
   foreach scene [sta::scenes] {
     set name [$scene name]
     foreach {check delay} {recovery max removal min} {
       set paths [find_timing_paths -path_group asynchronous -path_delay $delay -scenes $name]
-      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-      dict set slacks ${name}_$check $slack
+      if {![llength $paths]} {
+        error "no $check check in $name"
+      }
+      dict set slacks ${name}_$check [format %.3f [get_property [lindex $paths 0] slack]]
     }
   }
   return $slacks
