@@ -484,7 +484,8 @@ stitching.
 Floorplan
 ---------
 
-The tile is logic only, at 58% utilization and about twice as tall as wide.
+The tile is logic only, at 58% utilization at placement and about twice as
+tall as wide.
 The chain enters on the west edge and leaves on the east edge at the same
 heights, on Metal3 and Metal5 tracks in a corridor near the south end, with
 the chain register along the west edge. Update control and the accumulator sit
@@ -523,9 +524,62 @@ The top's die is 2,420.64 by 1,651.86 um. The tiles sit 20.16 um apart. The
 channel between the two SRAM rows is 238 um wide, because the ramp players
 and SRAM wrappers hold about 300,000 um2 of cells and no vertical route can
 cross an SRAM; soft placement blockages keep logic out of the column channel
-beside the SRAMs. The four tile reset pins have their own buffered branch
-from the core reset synchronizer, since each tile spends most of its reset
-budget on its own tree.
+beside the SRAMs.
+
+Tile utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 58% is the tile's utilization at placement: standard-cell area over the
+area of the core rows, with fill and taps left out, after the scan swap, the
+port buffers, the reset tree and the repair of placement. The floorplan check
+holds the placed tile to 58% within 2 points, and reports the final
+database's utilization beside it without a limit of its own, because the
+outline is fixed by then and what grows later is judged by routing and
+sign-off.
+
+The outline is derived from the synthesized cell area with every flop
+counted as its scan twin (272,643 um2). We add 4% for the buffers that
+placement repair adds and divide by 0.58, which gives a core of
+488,877 um2. At a height of twice the width, the width is rounded up to
+whole inverter widths (0.96 um) and the height to whole rows (3.78 um), so
+the core is 495.36 by 990.36 um. Margins of 4.8 um east and west and
+7.56 um north and south make the die 504.96 by 1,005.48 um (507,725 um2),
+which stays inside the locked die area of 508,000 um2.
+
+After placement the tile grows by its clock tree, by hold buffers and by the
+repair that follows the clock tree and routing. The clock tree is the
+largest share. The growth by class is listed in the run record Planned
+reset trees (runs/reset-tree.rst), section Tile utilization.
+
+Reset trees
+~~~~~~~~~~~
+
+Both reset trees are planned at placement, right after global placement
+and the port buffers, and later repair leaves their buffers and nets alone.
+A tree is grown by recursive geometric clustering: the loads are halved
+along their wider spread until each group fits under one buffer, every
+buffer is placed at the centroid of the loads it drives, and every load sees
+the same number of buffers. The cells' fanout limit of 8 binds each buffer,
+as it binds the clock tree.
+
+- In the tile the tree starts at the ``rst_n`` pin, whose own buffer
+  (sg13g2_buf_16) is the root, at the centroid of the 409 reset flops. Two
+  levels follow (sg13g2_buf_4, then sg13g2_buf_2), so every flop is three
+  buffers from the pin.
+- At the top the core reset synchronizer's two stages and its scan mux are
+  placed at the centroid of the loads of the core reset. The mux drives two
+  roots. The top's tree reaches the reset pins of its 3,502 registers
+  through a root sg13g2_buf_16 and three levels (sg13g2_buf_8, _4, _2).
+  The tiles' branch is an H of fanout 2: an sg13g2_buf_16 at the centre of
+  the tile row and an sg13g2_buf_8 between each pair of tiles, two buffers
+  to every tile pin. Data loads of the core reset, such as the APB side's
+  synchronizer, stay on the mux output.
+
+Recovery and removal are checked at the slow and the fast corner in both
+modes, and both must keep a slack of at least zero. Removal needs no hold
+buffer, because the reset leaves a register (top) or a port timed from the
+mean clock arrival (tile) and then passes the tree's buffers, whose delay
+exceeds the clock skew at the loads.
 
 Tile boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~
