@@ -83,15 +83,15 @@ Sign-off, ``--only slack,electrical,clocks``, passes at both levels:
 
 ::
 
-    PASS  electrical   19 of 19 items passed, 43 s
-    PASS  slack        42 of 42 items passed, 43 s
-    PASS  clocks       10 of 10 items passed, 88 s
+    PASS  slack        42 of 42 items passed, 49 s
+    PASS  electrical   19 of 19 items passed, 49 s
+    PASS  clocks       10 of 10 items passed, 75 s
     figures: period_ns=7.5 setup_slack_ns=0.34007 hold_slack_ns=0.044101
     SIGNOFF PARTIAL dds_tile (not signed off): 3 passed; ...
 
-    PASS  slack        48 of 48 items passed, 90 s
-    PASS  electrical   19 of 19 items passed, 90 s
-    PASS  clocks       16 of 16 items passed, 151 s
+    PASS  electrical   19 of 19 items passed, 84 s
+    PASS  slack        48 of 48 items passed, 84 s
+    PASS  clocks       16 of 16 items passed, 150 s
     figures: period_ns=7.5 setup_slack_ns=0.17189 hold_slack_ns=0.054092
     SIGNOFF PARTIAL bicske_dds (not signed off): 3 passed; ...
 
@@ -153,7 +153,9 @@ a copy of the final DEF with its die widened to 600 um (FAIL final
 utilization, exit 1), and a required final DEF that was missing (ERROR,
 not checked, exit 2). With ``--final-optional``, as CI's target runs it, the
 missing DEF is noted and the check passes. ``make
-check-floorplan-final-LEVEL`` runs it without that option.
+check-floorplan-final-LEVEL`` runs it without that option. Both targets
+were also run on a build folder that held only the placed DEF and the chain
+list, as CI's does: the first passed and the second failed with exit 2.
 
 Not run
 -------
