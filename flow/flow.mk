@@ -241,8 +241,10 @@ ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 # checks (OWN_CHECKS, make targets of their own). All of them run, and the
 # target fails if any failed. The sign-off runs stand on a line of their own,
 # apart from the sub-make of the checks, because make runs any line that
-# names $(MAKE) even under -n.
-OWN_CHECKS ?=
+# names $(MAKE) even under -n. SIGNOFF_OPTIONS passes --record or --release
+# to every sign-off run.
+OWN_CHECKS ?= check-floorplan-final-dds_tile check-floorplan-final-bicske_dds
+SIGNOFF_OPTIONS ?=
 SIGNOFF_LEVELS := dds_tile bicske_dds
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
@@ -252,7 +254,7 @@ signoff-build: final-dds_tile views-dds_tile final-bicske_dds
 signoff: signoff-build
 	@rm -f $(SIGNOFF_FAILED)
 	@for level in $(SIGNOFF_LEVELS); do \
-	    (cd $(ROOT) && signoff run signoff/$$level.toml -j $(THREADS)) || echo $$level >> $(SIGNOFF_FAILED); \
+	    (cd $(ROOT) && signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_OPTIONS)) || echo $$level >> $(SIGNOFF_FAILED); \
 	done
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
