@@ -87,3 +87,48 @@ proc dbu {value} {
 proc block_view_file {block args} {
   file join $::env(FLOW_BUILD) $block {*}$args
 }
+
+# WIRE VALUES
+# Resistance (ohm/um) and nominal capacitance (fF/um) of each routing layer,
+# fitted to the kit's extraction of both routed levels at commit 4014090.
+# The platform's values give Metal5 half its extracted capacitance and every
+# layer three to five times its resistance.
+set layer_wires {
+  Metal1 {0.69 0.136}
+  Metal2 {0.44 0.173}
+  Metal3 {0.44 0.208}
+  Metal4 {0.44 0.166}
+  Metal5 {0.44 0.161}
+}
+set via_resistance {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
+
+# Wire per um of a placement estimate, which has no layers, so the values
+# also carry each level's detours, vias and layer mix. The top's long nets
+# run on Metal5 and around the SRAMs, and cost more per um than the tile's.
+set estimate_wires {
+  dds_tile {signal {0.81 0.168} clock {0.83 0.131}}
+  bicske_dds {signal {0.66 0.197} clock {0.79 0.150}}
+}
+
+# Estimates of every scene at its corner, with the same capacitance spread
+# as the extracted wires
+proc set_extracted_rc {} {
+  set wires [dict get $::estimate_wires $::design]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set spread [dict get $::capacitance_spread [lindex [split $name _] end]]
+    dict for {layer values} $::layer_wires {
+      lassign $values resistance capacitance
+      set_layer_rc -corner $name -layer $layer -resistance [expr {$resistance * 1e-3}] \
+        -capacitance [expr {$capacitance * 1e-3 * $spread}]
+    }
+    dict for {via resistance} $::via_resistance {
+      set_layer_rc -corner $name -via $via -resistance [expr {$resistance * 1e-3}]
+    }
+    foreach kind {signal clock} {
+      lassign [dict get $wires $kind] resistance capacitance
+      set_wire_rc -corner $name -$kind -resistance [expr {$resistance * 1e-3}] \
+        -capacitance [expr {$capacitance * 1e-3 * $spread}]
+    }
+  }
+}

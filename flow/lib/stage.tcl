@@ -29,7 +29,6 @@ proc open_scenes {stage} {
     read_libraries $corner
   }
   read_db [level_file $stage.odb]
-  source $::rc_settings
   foreach mode {func shift} {
     set_mode $mode
   }
@@ -39,6 +38,7 @@ proc open_scenes {stage} {
     }
   }
   read_modes
+  set_extracted_rc
   set_dont_use $::dont_use
 }
 
