@@ -79,21 +79,13 @@ cut_rows -halo_width_x [expr {$tile_channel / 2}] -halo_width_y $memory_halo
 # the row channel only by a detour. The placer keeps out of the column
 # channel beside the SRAMs, which carries the clock trunk, reset and test
 # wiring, and of the bands below and above the block. The logic then sits
-# in the row channel and west and east of the block. The blockages are
-# soft, so tree and repair buffers may still stand there.
+# in the row channel and west and east of the block.
 set block_x1 [expr {$east_x + $memory_width}]
 set upper_top [expr {$upper_y + $memory_height}]
-set keep_outs [list \
-  [list [expr {$block_x + $memory_width}] $lower_y $east_x [expr {$lower_y + $memory_height}]] \
-  [list [expr {$block_x + $memory_width}] $upper_y $east_x $upper_top] \
-  [list $block_x $bottom $block_x1 $lower_y] \
-  [list $block_x $upper_top $block_x1 $tile_y]]
-foreach box $keep_outs {
-  lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-  $blockage setSoft
-  puts [format "Soft blockage (%.1f %.1f) (%.1f %.1f) um" $x0 $y0 $x1 $y1]
-}
+soft_blockage [expr {$block_x + $memory_width}] $lower_y $east_x [expr {$lower_y + $memory_height}]
+soft_blockage [expr {$block_x + $memory_width}] $upper_y $east_x $upper_top
+soft_blockage $block_x $bottom $block_x1 $lower_y
+soft_blockage $block_x $upper_top $block_x1 $tile_y
 
 # PINS
 # clk and rst_n enter at the foot of the channel between the SRAM columns,
@@ -150,6 +142,16 @@ replace_scan_flops $scan_twins $scan_enable
 hold_in_region chain_head [drivers_to_registers [pin_nets $tile0 chain_in*]] $left \
   [expr {[lindex $pin_heights 0] - $chain_head_margin}] \
   [expr {[micron [[$tile0 getBBox] xMin]] - $tile_halo}] $chain_head_top
+
+# STRIPS BESIDE THE TILE ROW
+# The strip beside tile 0 above its chain head, and the strip beside tile 3,
+# are kept free of logic. Logic there reaches the south band only through
+# the foot of the strip, past tile 0's chain pins, where it crowded the
+# vertical layers.
+set core_top [expr {$bottom + $core_height}]
+set tile_row_x1 [micron [[[$block findInst [lindex $tile_names end]] getBBox] xMax]]
+soft_blockage $left $chain_head_top [micron [[$tile0 getBBox] xMin]] $core_top
+soft_blockage $tile_row_x1 $tile_y [expr {$left + $core_width}] $core_top
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

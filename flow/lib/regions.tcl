@@ -87,3 +87,11 @@ proc keep_port_buffers {} {
   }
   puts "Port buffers kept: $kept"
 }
+
+# A box of the core, in microns, that the placer keeps free, while tree and
+# repair buffers may still stand there
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+  puts [format "Soft blockage (%.1f %.1f) (%.1f %.1f) um" $x0 $y0 $x1 $y1]
+}
