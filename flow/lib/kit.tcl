@@ -90,15 +90,15 @@ proc block_view_file {block args} {
 
 # WIRE VALUES
 # Resistance (ohm/um) and nominal capacitance (fF/um) of each routing layer,
-# fitted to the kit's extraction of both routed levels at commit 4014090.
-# The platform's values give Metal5 half its extracted capacitance and every
-# layer three to five times its resistance.
+# fitted to the kit's extraction of both routed levels. The platform's
+# values give Metal5 half its extracted capacitance and every layer three to
+# five times its resistance.
 set layer_wires {
-  Metal1 {0.69 0.136}
-  Metal2 {0.44 0.173}
-  Metal3 {0.44 0.208}
-  Metal4 {0.44 0.166}
-  Metal5 {0.44 0.161}
+  Metal1 {0.69 0.122}
+  Metal2 {0.44 0.157}
+  Metal3 {0.44 0.207}
+  Metal4 {0.44 0.151}
+  Metal5 {0.44 0.158}
 }
 set via_resistance {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
 
@@ -107,7 +107,7 @@ set via_resistance {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22
 # run on Metal5 and around the SRAMs, and cost more per um than the tile's.
 set estimate_wires {
   dds_tile {signal {0.81 0.168} clock {0.83 0.131}}
-  bicske_dds {signal {0.66 0.197} clock {0.79 0.150}}
+  bicske_dds {signal {0.62 0.186} clock {0.79 0.150}}
 }
 
 # Estimates of every scene at its corner, with the same capacitance spread
