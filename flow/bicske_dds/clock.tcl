@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_scenes place
 
+# Every level of the top's tree above the registers gets a non-default
+# spacing, and those nets extract at about four fifths of the layer values.
+# Estimates at this stage price the tree by layer, so the layers take the
+# tree's share here. Global routing keeps the full values.
+set_extracted_rc $tree_layer_share
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \

@@ -111,8 +111,8 @@ set estimate_wires {
 }
 
 # Estimates of every scene at its corner, with the same capacitance spread
-# as the extracted wires
-proc set_extracted_rc {} {
+# as the extracted wires. A share below 1 scales the layers' capacitance.
+proc set_extracted_rc {{layer_share 1.0}} {
   set wires [dict get $::estimate_wires $::design]
   foreach scene [sta::scenes] {
     set name [$scene name]
@@ -120,7 +120,7 @@ proc set_extracted_rc {} {
     dict for {layer values} $::layer_wires {
       lassign $values resistance capacitance
       set_layer_rc -corner $name -layer $layer -resistance [expr {$resistance * 1e-3}] \
-        -capacitance [expr {$capacitance * 1e-3 * $spread}]
+        -capacitance [expr {$capacitance * 1e-3 * $spread * $layer_share}]
     }
     dict for {via resistance} $::via_resistance {
       set_layer_rc -corner $name -via $via -resistance [expr {$resistance * 1e-3}]
