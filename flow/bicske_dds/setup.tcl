@@ -81,7 +81,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.4
-set tree_layer_share 0.79                   ;# extracted over estimated tree capacitance
+set tree_layer_share 0.79                  ;# extracted over estimated tree capacitance
 
 # REPAIR
 set setup_margin 0.15
