@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # One TopMetal1 strap pair runs down the middle of the channel between the
 # SRAM columns, to feed the rows there. The first TopMetal2 strap stays a
-# wide line's spacing inside the ring.
+# wide line's spacing inside the ring. The TopMetal2 straps, the block's
+# supply pins, run out to the east and west edges, because the chip can only
+# join them on that layer, from the side.
 set channel_centre [expr {($channel_x0 + $channel_x1) / 2 - $left}]
 set vertical_strap_offset [expr {fmod($channel_centre - $strap_width - $strap_spacing / 2, \
   $vertical_strap_pitch)}]
@@ -22,7 +24,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
   -pitch $vertical_strap_pitch -offset $vertical_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $horizontal_strap_pitch -offset [expr {$wide_line_spacing + $ring_offset}] \
-  -extend_to_core_ring
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -69,8 +69,7 @@ buffer_ports
 # The core reset synchronizer moves to the centre of its loads. Its output
 # feeds a planned tree to the top's registers and a balanced branch of its
 # own to the four tile reset pins, because each tile's tree follows that
-# pin within the same cycle. Data loads, such as the APB side's
-# synchronizer, stay on the synchronizer's output.
+# pin within the same cycle.
 set synchronizer [reset_synchronizer $reset_synchronizer]
 set reset_root [[[lindex $synchronizer end] findITerm X] getNet]
 set reset_pins [lindex [reset_loads $reset_root] 0]
@@ -85,11 +84,26 @@ foreach iterm $reset_pins {
 }
 lassign [reset_pins_apart $other_pins] register_reset_pins data_pins
 move_to $synchronizer [centroid $reset_pins]
+# Data loads, such as the APB side's synchronizer 1.1 mm away, hang on a
+# buffer of their own beside the mux, so that repair can drive their wire
+# while the tree's root net stays as planned.
+set data_buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $reset_data_buffer] \
+  core_reset_data_buffer]
+[$data_buffer getFirstInput] connect $reset_root
+[$data_buffer findITerm X] connect [odb::dbNet_create [ord::get_db_block] core_reset_data]
+move_to $data_buffer [centroid $reset_pins]
+$data_buffer setDoNotTouch 1
 foreach iterm $data_pins {
-  reconnect $iterm $reset_root
+  reconnect $iterm [[$data_buffer findITerm X] getNet]
 }
+
 build_reset_tree $reset_root $tile_reset_pins $tile_reset_fanout $tile_reset_buffers tile_reset
 build_reset_tree $reset_root $register_reset_pins $reset_fanout $reset_buffers core_reset
+
+# The port's wire to the synchronizer is held as well. Left to repair, it
+# became a chain of 17 buffers that ran 1 mm east along the bottom rows and
+# back, and the scan-mode path from rst_n missed its bound by 0.58 ns.
+[[[lindex $synchronizer 0] findITerm D] getNet] setDoNotTouch 1
 
 # REPAIR
 # The scan enable is held by case analysis in functional mode, and repair

@@ -74,6 +74,7 @@ set reset_fanout 8                         ;# the cells' fanout limit binds this
 set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
 set tile_reset_fanout 2                    ;# an H of two pairs over the tile row
 set tile_reset_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set reset_data_buffer sg13g2_buf_8
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
