@@ -573,7 +573,9 @@ as it binds the clock tree.
   The tiles' branch is an H of fanout 2: an sg13g2_buf_16 at the centre of
   the tile row and an sg13g2_buf_8 between each pair of tiles, two buffers
   to every tile pin. Data loads of the core reset, such as the APB side's
-  synchronizer, stay on the mux output.
+  synchronizer, hang on one sg13g2_buf_8 beside the mux, whose wire repair
+  may buffer. The wire from the ``rst_n`` port's buffer to the synchronizer
+  is held as well.
 
 Recovery and removal are checked at the slow and the fast corner in both
 modes, and both must keep a slack of at least zero. Removal needs no hold
