@@ -295,3 +295,24 @@ endef
 .PHONY: unit-sizes
 unit-sizes: synth-units-dds_tile synth-units-bicske_dds
 	$(foreach level,dds_tile bicske_dds,$(call unit_sizes,$(level)))
+
+# CELL AREA GROWTH
+# Cell area and utilization of a level at placement and in the final
+# database, with the growth by class of instance. A table without a limit,
+# so it is not among the checks. The top leaves its tiles and SRAMs out.
+AREA_LEFS_dds_tile :=
+AREA_LEFS_bicske_dds = $(TILE_VIEWS_DIR)/$(TILE_MODULE).lef $(PLATFORM_DIR)/lef/$(CHECK_MEMORY).lef
+AREA_INPUTS := rtl designs constraints flow tools Makefile
+
+define area_growth
+.PHONY: area-growth-$(1)
+area-growth-$(1):
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/area_growth_$(1).txt
+	@cd $(ROOT) && commit=$$$$(git log -1 --format=%h -- $(AREA_INPUTS)); \
+	    git diff --quiet HEAD -- $(AREA_INPUTS) || commit="$$$$commit with local changes"; \
+	    python3 scripts/area_growth.py $(1) --placed build/$(1)/placed.def --final build/$(1)/final/final.def \
+	        $(foreach lef,$(AREA_LEFS_$(1)),--lef $(lef)) --output $(CHECKS)/area_growth_$(1).txt \
+	        --source "make area-growth-$(1) (scripts/area_growth.py) on the layout inputs of commit $$$$commit"
+endef
+
+$(foreach level,dds_tile bicske_dds,$(eval $(call area_growth,$(level))))
