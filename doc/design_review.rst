@@ -147,3 +147,86 @@ that covers it. Bench runs are named as in ``designs/bicske_dds.json``.
      - Recovery and removal timing of the synchronized reset at sign-off;
        bench ``reset_core`` (ramps replayed from SRAM after a core reset in
        mid-traffic).
+
+Review of the implementation
+----------------------------
+
+After the first full sign-off the landed scripts, constraints, run records
+and layout pictures were read for structures that only repair had built,
+for gaps between the flow's estimates and its routed results, and for
+leftovers of the trial stages. Rows C1 to C7 list what was found. The last
+column names the run or test, and the closure record (runs/closure.rst)
+gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 33 30
+
+   * - Row
+     - Finding
+     - Fix
+     - Covered by
+   * - C1
+     - Both reset nets were buffered by timing repair: the tile pins hung
+       7 to 21 buffers deep in the top's reset net of about 3,500 loads,
+       and each tile spent about 2.6 ns of its 4.5 ns on chains of 2 to 12
+       repair buffers.
+     - A planned tree at both levels (flow/lib/reset_tree.tcl): the top's
+       synchronizer at the centre of its loads, a balanced tree of fanout 8
+       with buffers at the centroids, a separate two-level branch to the
+       four tile pins, and a tree from the tile's pin. Repair leaves them
+       alone. Every register is now 3 (tile) or 4 (top) buffers from the
+       root, every tile pin 2.
+     - runs/reset-tree.rst; recovery and removal at sign-off, slow and fast
+       corners, both modes.
+   * - C2
+     - The top's setup slack fell from +0.602 ns after the clock tree to
+       -0.195 ns after detailed routing, and an ECO round closed it. The
+       platform's wire values gave Metal5 half its extracted capacitance,
+       every layer 1.5 to 12 times its resistance, and no slow-corner
+       spread; the long player nets detoured round the SRAMs.
+     - Wire values fitted to the kit's extraction with its corner spread
+       after the tree, the top's tree priced at its spaced nets' share, and
+       the strips beside the tile row kept free of logic. Routed setup is
+       within 0.08 ns of the post-tree figure at both levels, and the ECO
+       stage has nothing to repair.
+     - runs/correlation.rst; the stage reports of the closure run.
+   * - C3
+     - Global routing was crowded beside tile 0's chain pins: 3,579 cells
+       in the strip west of tile 0 sent 552 nets to the south band past
+       those pins (usage up to 200% of the adjusted capacity there).
+     - Soft blockages keep logic out of the strips beside the tile row
+       above the chain head and beside tile 3. The worst usage within 40 um
+       of the chain pins is 105%.
+     - runs/correlation.rst, runs/closure.rst.
+   * - C4
+     - The tile grew from 58.3% placed to 60.6% final (11,355 um2), and the
+       specification did not say which utilization the 58% was.
+     - The specification defines the 58% as placed utilization and derives
+       the outline from it. The growth is listed by class; the reset's own
+       share (about 150 um2 of repair buffers) is gone, and the clock tree
+       shrank by about 2,100 um2, but repair on the global-route estimate
+       grew by about as much, so the final figure is 60.9%.
+     - make area-growth-LEVEL; the floorplan check reports both figures
+       (make check-floorplan-final-LEVEL).
+   * - C5
+     - A Makefile target outside the tool layer carried a tool's name.
+     - Equivalence targets are named for their step; a search of the tree
+       found no other tool name, option or message outside the tool layer.
+     - git grep at the closure commit.
+   * - C6
+     - The top's own logic synthesized at 20,384 cells against a plan of
+       10,000.
+     - The planned size is corrected to 20,400 cells with a breakdown by
+       unit (generated tables in the specification). The ramp players take
+       two thirds. The link receiver's skid buffer (258 bits, about
+       1,000 cells) is never written; the RTL is frozen, so it stays and is
+       listed.
+     - make unit-sizes; the specification, section Size.
+   * - C7
+     - The scan shift simulation ran in zero delay, and its record did not
+       say what that leaves out.
+     - The record states it. A second check shifts every chain of the
+       routed netlists with fast-corner SDF and the cells' timing checks
+       on; no chain flop reports a violation.
+     - make check-scan-shift-timed; runs/scan-shift.rst.

@@ -140,10 +140,17 @@ check-tm2-spacing:
 IR_SHARE_dds_tile := 2.0
 IR_SHARE_bicske_dds := 1.0
 
-check-ir-split:
-	@cd $(ROOT) && python3 scripts/check_ir_split.py --root $(ROOT) \
-	    $(foreach level,dds_tile bicske_dds,--level $(level) $(IR_SHARE_$(level)) \
-	        --layout $(level) build/$(level)/final/final.def --layout $(level) build/$(level)/final/final.gds)
+# Each level's figure comes from that level's last whole sign-off run.
+check-ir-split: check-ir-split-dds_tile check-ir-split-bicske_dds
+
+define ir_split
+.PHONY: check-ir-split-$(1)
+check-ir-split-$(1):
+	@cd $(ROOT) && python3 scripts/check_ir_split.py --root $(ROOT) --level $(1) $(IR_SHARE_$(1)) \
+	    --layout $(1) build/$(1)/final/final.def --layout $(1) build/$(1)/final/final.gds
+endef
+
+$(foreach level,dds_tile bicske_dds,$(eval $(call ir_split,$(level))))
 
 # SCAN SHIFT
 # Each chain of the final netlist shifts a pattern from scan_in to scan_out.

@@ -127,13 +127,15 @@ command = "make THREADS=4 check-tm2-spacing"
 says = "bicske_dds: 1 TM2.bR spacing faults"
 needs = ["build/dds_tile/final/final.gds", "build/bicske_dds/final/final.gds"]
 
+# The IR split judges each level from its own last whole run. The top's
+# report is not written until its run ends, so the fault damages the tile's
+# figure, whose run comes first.
 [[fault]]
-name = "top_ir_over_share"
+name = "tile_ir_over_share"
 build = "python3 tests/faults/raise_ir_figure.py"
-command = "make THREADS=4 check-ir-split"
-says = "bicske_dds: ir_drop_pct is 1.500 %, over the 1.0 % share"
-needs = ["build/dds_tile/final/final.def", "build/dds_tile/final/final.gds",
-         "build/bicske_dds/final/final.def", "build/bicske_dds/final/final.gds"]
+command = "make THREADS=4 check-ir-split-dds_tile"
+says = "dds_tile: ir_drop_pct is 2.500 %, over the 2.0 % share"
+needs = ["build/dds_tile/final/final.def", "build/dds_tile/final/final.gds"]
 
 [[fault]]
 name = "top_scan_link_cut"

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# Deliberate test bug: raises the top's IR drop in its sign-off report to 1.5%, over the top's share.
+# Deliberate test bug: raises the tile's IR drop in its sign-off report to 2.5%, over the tile's share.
 
 import json
 
-REPORT = "build/signoff/bicske_dds/report.json"
-DROP_PCT = 1.5
+REPORT = "build/signoff/dds_tile/report.json"
+DROP_PCT = 2.5
 
 with open(REPORT) as stream:
     report = json.load(stream)
