@@ -115,7 +115,9 @@ Tile utilization
 
 The tile's utilization rose from 58.3% placed to 60.6% in the final database
 before this change (11,355 um2), and from 58.6% to 60.2% after it
-(8,070 um2). The placed figure is higher by the larger buffers of the
+(8,070 um2), on the build of a783a64. The fitted wire values that followed
+(runs/correlation.rst) moved the repair on global routes, and the closure
+run ends at 60.9% (runs/closure.rst, section Utilization). The placed figure is higher by the larger buffers of the
 planned tree. The growth by class, from instance names and masters in the
 placed and the final DEF (a scratch script; the reset tree's share is traced
 from ``rst_n``):
