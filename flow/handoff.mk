@@ -95,9 +95,16 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 $(call handoff_file,dds_tile,dds_tile.lef): $(TILE_VIEWS)/dds_tile.lef
 	$(call copy_view,$<,$@)
 
+# The library takes the corner's name by process, voltage and temperature,
+# as its file does.
 define tile_liberty_rule
 $(call handoff_file,dds_tile,dds_tile_$(HANDOFF_PVT_$(1)).lib): $(TILE_VIEWS)/dds_tile_$(1).lib
-	$$(call copy_view,$$<,$$@)
+	@test -s $$< || { echo "handoff: $$< is missing or empty"; exit 1; }
+	@mkdir -p $$(dir $$@)
+	@sed '0,/^library (dds_tile_$(1))/s//library (dds_tile_$(HANDOFF_PVT_$(1)))/' $$< > $$@.new
+	@grep -q '^library (dds_tile_$(HANDOFF_PVT_$(1)))' $$@.new \
+	    || { rm -f $$@.new; echo "handoff: $$< holds no library dds_tile_$(1)"; exit 1; }
+	@mv $$@.new $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_liberty_rule,$(corner))))

@@ -211,17 +211,18 @@ puts [format "%s: abstract %.2f by %.2f um, %d signal pins, supplies %s" $design
 
 # OWN TIMING VIEWS
 foreach corner $::env(FLOW_TIMING_VIEWS) {
-  set name [view $design ${design}_[pvt_name $corner].lib]
+  set library ${design}_[pvt_name $corner]
+  set name [view $design $library.lib]
   read_liberty -corner $corner $name
-  set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
+  set cell [lindex [get_lib_cells -quiet $library/$design] 0]
   if {$cell eq ""} {
-    fail "[file tail $name] holds no cell $design in a library ${design}_$corner"
+    fail "[file tail $name] holds no cell $design in a library $library"
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {![llength [get_lib_pins -quiet ${design}_$corner/$design/[$bterm getName]]]} {
+    if {![llength [get_lib_pins -quiet $library/$design/[$bterm getName]]]} {
       fail "[file tail $name] lacks the pin [$bterm getName]"
     }
   }
