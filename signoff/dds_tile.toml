@@ -82,3 +82,10 @@ command = "make THREADS=4 check-floorplan-dds_tile"
 says = "FAIL pin sides: status[0] on no edge"
 needs = ["build/dds_tile/synth/synth.v", "build/dds_tile/floorplan.odb", "build/dds_tile/place.odb",
          "build/dds_tile/placed.def"]
+
+[[fault]]
+name = "tile_chain_clock_late"
+build = "python3 tests/faults/slow_chain_clock.py dds_tile 1 200"
+command = "make THREADS=4 check-scan-shift-timed-dds_tile"
+says = "chain 1: scan_out is 1 after 552 edges, expected 0"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef"]
