@@ -10,3 +10,10 @@ route-first,c5646cf,bicske_dds,ECO and final,0.068,0.000,0.043,0,0,453736,one EC
 signoff-first,c079691,dds_tile,sign-off,0.554,0.000,0.048,0,0,297518,SIGNOFF PASS (runs/signoff-first.rst)
 signoff-first,c079691,bicske_dds,sign-off,,,,0,0,,FAIL on structure crossings equiv and rtl; configuration only
 signoff-first,5b2f2f0,bicske_dds,sign-off,0.248,0.000,0.058,0,0,450849,SIGNOFF PASS (runs/signoff-first.rst)
+correlation,72eea12,dds_tile,ECO and final,0.482,0.000,,0,0,,flow's own timing; fitted wire values (runs/correlation.rst)
+correlation,72eea12,bicske_dds,ECO and final,0.454,0.000,,0,0,,flow's own timing; no ECO repair (runs/correlation.rst)
+reset-tree,a783a64,dds_tile,ECO and final,0.100,0.000,0.028,0,0,295553,planned reset tree (runs/reset-tree.rst)
+reset-tree,a783a64,bicske_dds,ECO and final,0.093,0.000,0.047,0,0,448843,planned reset tree (runs/reset-tree.rst)
+closure-combined,90ef600,bicske_dds,ECO and final,-0.581,-0.581,0.043,0,0,450124,shift-mode path from rst_n to the APB side's synchronizer (runs/closure.rst)
+closure,1218d62,dds_tile,sign-off,0.569,0.000,0.033,0,0,298863,SIGNOFF PASS with --record (runs/closure.rst)
+closure,1218d62,bicske_dds,sign-off,0.325,0.000,0.056,0,0,448329,FAIL on the IR-split fault entry alone; figures recorded (runs/closure.rst)
