@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it by reading and arithmetic. A second
+The plan was reviewed before design work, with concrete cases worked
+through it by reading and arithmetic. A second
 review of the plan and the requirements followed later and added rows S1 to
 S4. Every row below is a fault that was shown with a failing case. The
 specification carries each fix, and the last column names the test or run
@@ -154,7 +154,7 @@ Review of the implementation
 After the first full sign-off the landed scripts, constraints, run records
 and layout pictures were read for structures that only repair had built,
 for gaps between the flow's estimates and its routed results, and for
-leftovers of the trial stages. Rows C1 to C7 list what was found. The last
+leftovers of the early stages. Rows C1 to C7 list what was found. The last
 column names the run or test, and the closure record (runs/closure.rst)
 gives the figures before and after.
 

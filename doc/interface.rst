@@ -1,9 +1,9 @@
 bicske-dds interface
 ====================
 
-This document gives what is seen at the ports and in the registers of
-``bicske_dds`` and of its tile ``dds_tile``. Function, arithmetic and timing
-are in the specification; cycle numbers follow its conventions.
+``bicske_dds`` and its tile ``dds_tile`` are seen by their users through
+the ports and registers below. Function, arithmetic and timing are in the
+specification, and cycle numbers follow its conventions.
 
 Top-level ports
 ---------------

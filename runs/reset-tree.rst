@@ -1,11 +1,11 @@
 Planned reset trees
 ===================
 
-Until now both reset nets were buffered by timing repair. In the tile the
+Before this change both reset nets were buffered by timing repair. In the tile the
 ``rst_n`` pin reached its 409 reset flops through 2 to 12 repair buffers,
 about 2.6 ns of the 4.5 ns that the input budget leaves. At the top the core
 reset reached its 3,502 registers through 3 to 35 buffers, and the four tile
-pins hung 7 to 21 buffers deep behind the branch buffer of the first pass.
+pins hung 7 to 21 buffers deep behind the branch buffer of the earlier flow.
 
 Both trees are now built at placement by flow/lib/reset_tree.tcl, right
 after global placement and the port buffers. The loads are halved along
