@@ -7,7 +7,7 @@ import sys
 
 from timing_tables import TableError, read_table
 
-# Clock tree targets of the specification, in ns
+# Clock tree targets, in ns
 CLOCK = "clk"
 TILE_INSERTION = 2.7
 TILE_SKEW = 0.6

@@ -136,7 +136,7 @@ check-tm2-spacing:
 	exit $$status
 
 # IR DROP SPLIT
-# The specification's shares of the 3% limit, against sign-off's figures
+# Shares of the 3% limit, against sign-off's figures
 IR_SHARE_dds_tile := 2.0
 IR_SHARE_bicske_dds := 1.0
 
@@ -278,7 +278,7 @@ check-reset-states:
 	@echo "check-reset-states: PASS"
 
 # SIZE BY UNIT
-# Tables of registers and logic by unit for the specification, from the
+# Tables of registers and logic by unit, from the
 # builds by module and the register record of the flat build. The flat
 # count leaves out the macros (SRAMs, and the tiles at the top).
 UNIT_TITLE_dds_tile := The tile (``dds_tile``) by unit:
