@@ -474,57 +474,133 @@ reset pins directly. Clock gates (the kit's integrated gate with test enable)
 stop the realign unit's datapath between realigns and the held APB registers
 between requests.
 
-Scan uses mux-D flops in chains per clock domain, stitched after placement, and
-no chain ends on a synchronizer's first stage. A tile has four chains. At the
-top, chain *j* (0 to 3) runs through the top's ``clk`` flops and then through
-chain *j* of tiles 0 to 3, and chain 4 holds the ``pclk`` domain. The RTL
-declares the scan ports at both levels with ``scan_out`` tied low until
-stitching.
+Scan uses mux-D flops in chains per clock domain, stitched after placement,
+and no chain ends on a synchronizer's first stage. The RTL declares the scan
+ports at both levels with ``scan_out`` tied low, and the flow connects them.
+A tile has four chains. At the top, chain *j* (0 to 3) runs through the top's
+``clk`` flops and then through chain *j* of tiles 0 to 3, and chain 4 holds
+the ``pclk`` domain. Chains are ordered by position in horizontal bands,
+7.56 um high in the tile and 30 um at the top.
+
+=====  ======  =====  =========  ==========  ======
+level  chains  clock  top flops  tile flops  length
+=====  ======  =====  =========  ==========  ======
+tile   4       clk               512         512
+top    4       clk    884        4 × 512     2,932
+top    1       pclk   92                     92
+=====  ======  =====  =========  ==========  ======
 
 Floorplan
 ---------
 
-The tile is logic only, at 58% utilization at placement and about twice as
-tall as wide.
-The chain enters on the west edge and leaves on the east edge at the same
-heights, on Metal3 and Metal5 tracks in a corridor near the south end, with
-the chain register along the west edge. Update control and the accumulator sit
-beside it, the two sine lanes above them, and the output registers by the
-south edge, which holds every other pin. Signals route on Metal1 to Metal5;
-the supply pins are TopMetal1 straps.
+Sizes and results in this section come from the release run, commit
+1c0c79d, unless another run is named.
 
-The top places the four tiles in a row along the north edge with channels of
-at most 30 um. The four SRAMs form a block of two by two in the middle of the
-south band, the rows facing their shared channel where the ramp players and
-the arbiter sit, with a vertical channel of at least 40 um between the two
-columns for the clock trunk, reset and test wiring. ``clk`` and ``rst_n``
-enter at the foot of that channel. The link pins are on the west edge, the DAC
-pins on the south edge and the APB pins on the east edge. The west region
-holds ``link_rx``, ``time_base``, the merge and the chain head, which is
-placed next to tile 0's ``chain_in`` pins.
+Tile
+~~~~
 
-Clock tree targets: insertion at most 2.7 ns inside a tile and 4.6 ns from the
-block's clock port, arrivals at the four tile clock pins within 0.3 ns, skew
-within 0.6 ns in a tile and 0.8 ns across the block. The top's own registers
-are balanced to the tile pin arrival plus the tile's internal insertion, read
-from the tile's timing model, within 0.4 ns. We plan about 1.8 ns inside the
-tile, which leaves up to 2.8 ns for the top's trunk to the tile pins.
+The tile is logic only, about twice as tall as wide, and its outline is
+derived from the placed utilization below. The chain enters on the west
+edge and leaves on the east edge at the same heights, in a corridor near the
+south end, with the chain register in a 110 um strip along the west edge.
+Update control and the accumulator sit beside it, the two sine lanes above
+them, and the output registers by the south edge, which holds every other
+pin. Signals route on Metal1 to Metal5.
 
-Static IR drop is shared out as 2.0% in the tile and 1.0% in the top.
+=============================  ===================================================
+pins                           place
+=============================  ===================================================
+``chain_in``, ``chain_out``    west and east edge, bit *i* at y = 30.24 + 0.84 *i*
+                               um (30.24 to 138.60 um), even bits on Metal3, odd
+                               bits on Metal5 except bits 45 to 51 and 105 to
+                               111, which lie under a Metal5 supply line and
+                               take Metal3
+``clk``, ``rst_n``,            south edge, Metal2, x = 10.56 to 416.16 um
+``dac_data``, ``status``,
+``position``, scan ports
+``VDD``, ``VSS``               TopMetal1 straps, six of each
+=============================  ===================================================
 
-As built, the tile's die is 504.96 by 1,005.48 um. Chain bit *i* enters and
-leaves at y = 30.24 + 0.84 *i* um, even bits on Metal3 and odd bits on
-Metal5, and the chain register sits in a 110 um strip along the west edge.
-Its grid has Metal4 and Metal5 lines 1.6 um wide at a 50.4 um pitch and
-TopMetal1 straps 4 um wide at a 78.72 um pitch. The tile's clock tree came
-out at about 1.1 ns of insertion at the slow corner, well inside the plan,
-so the top's trunk needs only about 0.6 ns to the tile pins.
+Top
+~~~
 
-The top's die is 2,420.64 by 1,651.86 um. The tiles sit 20.16 um apart. The
-channel between the two SRAM rows is 238 um wide, because the ramp players
-and SRAM wrappers hold about 300,000 um2 of cells and no vertical route can
-cross an SRAM; soft placement blockages keep logic out of the column channel
-beside the SRAMs.
+The top places the four tiles in a row along the north edge of the core.
+The four SRAMs form a block of two by two, centred in the south band, with
+the upper row's pins on its bottom edge and the lower row mirrored, so that
+both rows face the channel between them. The ramp players, the SRAM wrappers
+and the arbiter sit in that channel. The west strip holds ``link_rx``,
+``time_base``, the merge and the chain head, which is held in a region
+beside tile 0's ``chain_in`` pins (30 um above and below them).
+
+The core is as wide as the tile row with its strips and as tall as the
+south band and the tile row. Both are rounded up, the width to whole
+inverter widths (0.48 um) and the height to whole rows (3.78 um):
+
+=======================  ===========  ======================================================
+size                     um           why
+=======================  ===========  ======================================================
+tile                     504.96 ×     the tile's outline
+                         1,005.48
+tile channel             20.16        between neighbouring tiles, for the chain's wires
+                                      from ``chain_out`` to the next ``chain_in``
+tile and SRAM halo       5.04         around every tile and SRAM
+west strip               199.68       the chain head and the link receiver beside tile 0
+east strip               60           east of tile 3, wiring only
+tile band gap            64.26        tile row to the SRAM block, the DAC buses and the
+                                      clock trunk to the tiles
+SRAM                     784.48 ×     RM_IHPSG13_1P_256x64_c2_bm_bist
+                         118.78
+SRAM row channel         238.14       ramp players, SRAM wrappers and arbiter, about
+                                      300,000 um2 of cells that no vertical route can
+                                      reach across an SRAM
+SRAM column channel      80.64        clock trunk, reset, test and player wiring
+SRAM block               1,649.60     two SRAMs and the column channel
+                         × 475.70
+bottom gap               22.68        core's south edge to the lower SRAM row
+margin, east and west    40.32        room for the supply ring
+margin, north and south  41.58        room for the supply ring
+core                     2,340.00 ×
+                         1,568.70
+die                      2,420.64 ×
+                         1,651.86
+=======================  ===========  ======================================================
+
+The row channel was widened from 83.16 um, and the tile band gap and bottom
+gap narrowed from 151.2 and 41.58 um, when the placer spread the players'
+logic over the south band (run record First pass to GDS, runs/route-first.rst,
+section Top congestion). Soft placement blockages keep logic out of these
+places, so that only wiring uses them:
+
+- the column channel beside the SRAMs, and the bands below and above the
+  SRAM block;
+- the strip west of the tile row above tile 0's chain head, and the strip
+  east of tile 3. Logic there reached the south band only through the foot
+  of the strip, past tile 0's chain pins, where it crowded the vertical
+  layers (run record Closure, runs/closure.rst, section Routing crowd).
+
+Pins
+~~~~
+
+=========================  =====  ===============  ============================================
+pins                       edge   layers           place
+=========================  =====  ===============  ============================================
+``link_*``                 west   Metal3, Metal5   below the top of the chain head
+``apb_*``, ``pclk``,       east   Metal3, Metal5   below the tile row
+``presetn``
+``clk``, ``rst_n``         south  Metal2           at the foot of the SRAM column channel
+scan ports                 south  Metal2, Metal4   beside ``clk`` and ``rst_n``, within the
+                                                   column channel
+``dac_data``               south  Metal2, Metal4   bits 0 to 63 west of the SRAM block, bits
+                                                   64 to 127 east of it
+``VDD``, ``VSS``           east   TopMetal2        the horizontal straps and ring sides,
+                                                   which reach the west edge too
+=========================  =====  ===============  ============================================
+
+The link and APB pins stay below the top of the chain head and below the
+tile row, so that their wires do not run along the narrow strips beside the
+tiles. The north edge has no pins, and pins keep 45 um from the corners. The
+exact pin places of the block are listed in the integration notes, section
+Outline and pins.
 
 Tile utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,8 +624,79 @@ which stays inside the locked die area of 508,000 um2.
 
 After placement the tile grows by its clock tree, by hold buffers and by the
 repair that follows the clock tree and routing. The clock tree is the
-largest share. The growth by class is listed in the run record Planned
-reset trees (runs/reset-tree.rst), section Tile utilization.
+largest share. The tile is at 58.6% placed and 60.9% in the final database
+(release run, commit 1c0c79d). The growth by class is listed in the run
+record Closure (runs/closure.rst), section Utilization.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own trees of sg13g2_buf_2 to _8 under an
+sg13g2_buf_16 root, with clusters of at most eight loads and 60 um across,
+because the cells' fanout limit binds the tree too. The tile's clock pin
+drives the tile's tree. At the top, ``clk`` drives one tree to the top's
+registers and the four tile clock pins, and the top's registers are
+balanced to the tile pin arrival plus the tile's internal insertion, read
+from the tile's timing view. We planned about 1.8 ns inside the tile, which
+left up to 2.8 ns for the top's trunk to the tile pins.
+
+Targets and results at the slow corner (release run, commit 1c0c79d,
+``make check-clocks``):
+
+=================================================  ========  ========
+figure                                             target    result
+=================================================  ========  ========
+tile insertion from its clock pin                  ≤ 2.7 ns  1.092 ns
+tile skew                                          ≤ 0.6 ns  0.175 ns
+top insertion from the ``clk`` port                ≤ 4.6 ns  1.835 ns
+spread of the four tile clock pins                 ≤ 0.3 ns  0.034 ns
+top registers against the tile flops               ≤ 0.4 ns  0.232 ns
+skew across the block, tile flops included         ≤ 0.8 ns  0.330 ns
+=================================================  ========  ========
+
+The tile's tree came out well inside its plan, so the top's trunk needs far
+less than it was given.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has one supply pair, ``VDD`` and ``VSS``. Static IR drop is
+shared out as 2.0% of the supply inside the tile and 1.0% in the top,
+counted from the block's supply pins. Each level is judged against its own
+share from its own sign-off report.
+
+================  ==========  ==========  ==========  ===================================
+level and layer   direction   width (um)  pitch (um)  use
+================  ==========  ==========  ==========  ===================================
+tile Metal1       rows        0.44                    cell rails
+tile Metal4       vertical    1.6         50.4        mesh, first line at 10.08 um
+tile Metal5       horizontal  1.6         50.4        mesh, first line at 10.08 um
+tile TopMetal1    vertical    4           78.72       the tile's supply pins
+top Metal1        rows        0.44                    cell rails, out to the ring
+top Metal5        horizontal  2           20          over each SRAM, across its Metal4
+                                                      supply pins up to TopMetal1
+top TopMetal1     vertical    4           78.72       straps, one pair centred in the
+                                                      SRAM column channel
+top TopMetal2     horizontal  4           75.6        straps, out to the east and west
+                                                      edges, the block's supply pins
+top ring          both        10                      TopMetal1 vertical sides and
+                                                      TopMetal2 horizontal sides, 5 um
+                                                      apart and 5 um outside the core
+================  ==========  ==========  ==========  ===================================
+
+Both nets of a strap pair are 4 um apart. The first TopMetal2 strap keeps
+5 um from the ring, the spacing of TopMetal2 lines over 5 um wide (rule
+TM2.bR). The top's TopMetal2 straps cross each tile's TopMetal1 straps and
+join them by vias. The tiles' channels get no strap, so their rows are cut.
+
+=====  ======  ========  =======================================
+level  share   result    run
+=====  ======  ========  =======================================
+tile   2.0%    0.081%    release run, commit 1c0c79d
+top    1.0%    0.092%    release run, commit 1c0c79d
+=====  ======  ========  =======================================
+
+The closure run (commit 1218d62) gave 0.081% and 0.092%.
 
 Reset trees
 ~~~~~~~~~~~
@@ -596,7 +743,7 @@ that either side has over half the cycle:
 port           budget      reason
 =============  ==========  =====================================================
 ``chain_in``   3.0 ns in   the previous tile's (or the chain head's) clock to
-                           output and the 30 um channel
+                           output and the 20.16 um channel
 ``chain_out``  3.0 ns out  the next tile's wire to its chain register
 ``dac_data``   3.5 ns out  the route to the DAC registers, up to 1.2 mm at the
                            top
