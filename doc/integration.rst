@@ -3,17 +3,15 @@ bicske-dds integration notes
 
 ``bicske_dds`` is delivered as one hard block for the chip: four ``dds_tile``
 macros, four RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs and the top logic, routed on
-Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2. These notes
-give what the chip needs to place, supply, clock, reset, time and test it.
+Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2. The chip
+places, supplies, clocks, resets, times and tests it as described below.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
-Every table marked as generated in the source of these notes was written
-from the build at commits c079691 (tile) and 5b2f2f0 (top), the layouts of
-the first full sign-off, by ``scripts/integration_tables.py`` (``make
-integration-tables INTEGRATION_RUN=...``). The tables will be written again
-from the final build. Figures in the text name their run where they do not
-come from a table.
+Every table marked as generated in the source was written from the build of
+the release run, commit 1c0c79d, by ``scripts/integration_tables.py``
+(``make integration-tables INTEGRATION_RUN=...``). Figures in the text name
+their run where they do not come from a table.
 
 Outline and pins
 ----------------
@@ -21,7 +19,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -39,31 +37,31 @@ that reaches 0.72 um into the outline, on the layer given below, so the chip
 must reach it on that layer from outside the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
 ===============  ======  =====  =====  ==============  ===========================
-``apb_paddr``    input   16     east   Metal3, Metal5  45.78 to 289.38
+``apb_paddr``    input   16     east   Metal3, Metal5  45.78 to 417.48
 ``apb_penable``  input   1      east   Metal3          602.28 to 602.28
-``apb_prdata``   output  32     east   Metal3, Metal5  301.98 to 362.88
-``apb_pready``   output  1      east   Metal3          308.28 to 308.28
-``apb_psel``     input   1      east   Metal5          310.38 to 310.38
-``apb_pslverr``  output  1      east   Metal5          306.18 to 306.18
-``apb_pwdata``   input   32     east   Metal3, Metal5  222.18 to 398.58
-``apb_pwrite``   input   1      east   Metal5          289.38 to 289.38
-``pclk``         input   1      east   Metal3          329.28 to 329.28
-``presetn``      input   1      east   Metal3          360.78 to 360.78
+``apb_prdata``   output  32     east   Metal3, Metal5  339.78 to 402.78
+``apb_pready``   output  1      east   Metal5          430.08 to 430.08
+``apb_psel``     input   1      east   Metal5          427.98 to 427.98
+``apb_pslverr``  output  1      east   Metal3          430.08 to 430.08
+``apb_pwdata``   input   32     east   Metal3, Metal5  226.38 to 438.48
+``apb_pwrite``   input   1      east   Metal5          411.18 to 411.18
+``pclk``         input   1      east   Metal3          388.08 to 388.08
+``presetn``      input   1      east   Metal3          442.68 to 442.68
 ``clk``          input   1      south  Metal2          1,210.08 to 1,210.08
-``dac_data``     output  128    south  Metal2, Metal4  283.2 to 2,167.2
+``dac_data``     output  128    south  Metal2, Metal4  283.2 to 2,164.8
 ``rst_n``        input   1      south  Metal2          1,212 to 1,212
-``scan_en``      input   1      south  Metal2          1,176 to 1,176
+``scan_en``      input   1      south  Metal2          1,185.6 to 1,185.6
 ``scan_in``      input   5      south  Metal2, Metal4  1,173.6 to 1,243.2
 ``scan_mode``    input   1      south  Metal2          1,240.8 to 1,240.8
 ``scan_out``     output  5      south  Metal2, Metal4  1,243.2 to 1,248
-``link_data``    input   128    west   Metal3, Metal5  192.78 to 411.18
-``link_ready``   output  1      west   Metal5          228.48 to 228.48
-``link_valid``   input   1      west   Metal5          224.28 to 224.28
+``link_data``    input   128    west   Metal3, Metal5  249.48 to 589.68
+``link_ready``   output  1      west   Metal3          427.98 to 427.98
+``link_valid``   input   1      west   Metal5          427.98 to 427.98
 ===============  ======  =====  =====  ==============  ===========================
 
 .. end generated: pins
@@ -76,37 +74,41 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage of the
 kit's cells (1.2 V typical). Both are pins on TopMetal2 only: horizontal
-straps across the whole block and the horizontal sides of the block's own
-ring, whose vertical sides lie on TopMetal1 and are not pins.
+straps that run across the whole block from the west to the east edge, and
+the horizontal sides of the block's own ring, whose vertical sides lie on
+TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
+on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
-===  =========  ==========  ======  ==========  ==========  =======================  =================
-net  layer      direction   shapes  width (um)  pitch (um)  first to last edge (um)  span (um)
-===  =========  ==========  ======  ==========  ==========  =======================  =================
-VDD  TopMetal2  horizontal  21      4           75.6        57.58 to 1,569.58        10.32 to 2,410.32
-VDD  TopMetal2  horizontal  2       10          none        11.58 to 1,630.28        10.32 to 2,410.32
-VSS  TopMetal2  horizontal  21      4           75.6        49.58 to 1,561.58        10.32 to 2,410.32
-VSS  TopMetal2  horizontal  2       10          none        26.58 to 1,615.28        25.32 to 2,395.32
-===  =========  ==========  ======  ==========  ==========  =======================  =================
+===  =========  ==========  ======  ==========  ===========  =======================  =================
+net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
+===  =========  ==========  ======  ==========  ===========  =======================  =================
+VDD  TopMetal2  horizontal  21      4           75.6         57.58 to 1,569.58        0 to 2,420.64
+VDD  TopMetal2  horizontal  2       10          none         11.58 to 1,630.28        10.32 to 2,410.32
+VDD  TopMetal2  vertical    42      2           0, 2,418.64  0 to 2,418.64            57.58 to 1,573.58
+VSS  TopMetal2  horizontal  21      4           75.6         49.58 to 1,561.58        0 to 2,420.64
+VSS  TopMetal2  horizontal  2       10          none         26.58 to 1,615.28        25.32 to 2,395.32
+VSS  TopMetal2  vertical    42      2           0, 2,418.64  0 to 2,418.64            49.58 to 1,565.58
+===  =========  ==========  ======  ==========  ===========  =======================  =================
 
 .. end generated: supplies
 
 TopMetal2 is the kit's top layer, so the chip cannot reach these pins with
-vias from above. The chip's grid must join them on TopMetal2 itself, with
-straps at the same heights brought in from the west or east edge. The straps
-and the ring stop 10.32 um inside the outline (25.32 um for the inner ``VSS``
-ring side), and the abstract obstructs TopMetal2 over the whole outline, so a
-router that honours the obstruction cannot close that gap. The chip's supply
-connection therefore has to be made by its grid script rather than by the
-signal router, and checked by DRC and LVS of the merged chip.
+vias from above. The chip's grid joins them on TopMetal2 itself, with straps
+at the same heights and of the same width that meet the block's straps at
+its west or east edge. The abstract still obstructs TopMetal2 over the whole
+outline, but the straps reach the edge, so the join lies outside the
+obstruction. The ring sides stop 10.32 um inside the outline (25.32 um for
+the inner ``VSS`` ring side) and are reached through the straps. The join
+must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
-1.0% in the top (the specification, section Floorplan), counted from the
-block's supply pins. At the first full sign-off the drops were 0.107% and
-0.110% (the record of the first full sign-off, section Own checks). The drop
-in the chip's grid up to the block's pins comes on top of these.
+1.0% in the top (the specification, section Power grid and IR drop),
+counted from the block's supply pins. In the release run (commit 1c0c79d)
+the drops were 0.081% in the tile and 0.092% in the top (0.97 and 1.10 mV).
+The drop in the chip's grid up to the block's pins comes on top of these.
 
 Keep-outs and halos
 -------------------
@@ -118,8 +120,11 @@ Keep-outs and halos
   cells leave the pins' access free. This is a recommendation, not a figure
   that a check of ours has tested.
 - Chip TopMetal2 shapes wider than 5 um must keep 5.0 um from the block's
-  10 um ring sides (rule TM2.bR of the kit). Outside the outline this holds by
-  itself, because the ring lies more than 10 um inside it.
+  TopMetal2 (rule TM2.bR of the kit). For the ring sides this holds by
+  itself outside the outline, because the ring lies more than 10 um inside
+  it. The straps end on the west and east edges, so a wide chip shape beside
+  those edges must keep 5.0 um from the strap ends, except for the straps
+  that join them.
 - The north edge has no pins and needs no routing channel.
 
 Clocks
@@ -133,24 +138,24 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3540           1.335 to 1.753        1.318 to 1.632
-``clk``   7.5               40                 fast    3540           0.499 to 0.702        0.543 to 0.699
-``pclk``  20                40                 slow    92             0.676 to 0.794        none
-``pclk``  20                40                 fast    92             0.277 to 0.337        none
+``clk``   7.5               40                 slow    3540           1.391 to 1.927        1.449 to 1.755
+``clk``   7.5               40                 fast    3540           0.543 to 0.757        0.603 to 0.746
+``pclk``  20                40                 slow    92             0.618 to 0.727        none
+``pclk``  20                40                 fast    92             0.251 to 0.308        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
 
 A chip register that talks to the block on ``clk`` should see its clock about
-as late as the block's registers do: 1.3 to 1.8 ns after the ``clk`` port at
-the slow corner and 0.5 to 0.7 ns at the fast corner. The specification's
-limit on the insertion from the port is 4.6 ns (the specification, section
-Floorplan). The constraints give the clock ports no input slew limit beyond
+as late as the block's registers do: 1.4 to 1.9 ns after the ``clk`` port at
+the slow corner and 0.5 to 0.8 ns at the fast corner. The limit on the
+insertion from the port is 4.6 ns (the specification, section Clock
+trees). The constraints give the clock ports no input slew limit beyond
 the kit's cell limits, and the tree was built with the port driven by a
 ``sg13g2_buf_4``.
 
@@ -199,7 +204,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -241,15 +246,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   1.360                 0.408                2.002                 0.118
-``link_data``   input   0.402                 0.248                1.713                 0.062
-``link_ready``  output  0.672                 1.097                1.791                 0.333
-``dac_data``    output  1.327                 0.349                2.967                 0.128
+``link_valid``  input   1.281                 0.427                1.944                 0.147
+``link_data``   input   0.527                 0.234                1.655                 0.066
+``link_ready``  output  0.541                 1.266                1.730                 0.406
+``dac_data``    output  1.331                 0.301                2.987                 0.082
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -273,7 +278,7 @@ synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
 run at 40 ns.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -288,20 +293,19 @@ chain  input           output           clock  top flops  tile flops (tiles 0 to
 .. end generated: chains
 
 Every chain shifted a pattern from input to output in the project's own scan
-check on this build (the record of the first full sign-off, section Own
-checks). The slack of the scan and reset ports in the shift
-mode:
+checks on this build, in zero delay and with the fast corner's delays. The
+slack of the scan and reset ports in the shift mode:
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at c079691/5b2f2f0; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   34.518                 0.350                 35.310                 0.097
-``scan_out``  output  33.290                 1.532                 34.870                 0.539
-``rst_n``     input   0.701                  0.653                 2.960                  0.218
-``presetn``   input   34.305                 0.340                 35.213                 0.110
+``scan_in``   input   33.995                 0.254                 35.164                 0.067
+``scan_out``  output  32.845                 1.286                 34.739                 0.472
+``rst_n``     input   0.904                  0.536                 3.028                  0.209
+``presetn``   input   34.280                 0.239                 35.195                 0.070
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary
@@ -356,9 +360,10 @@ and are estimates to that degree:
 - Routing over and around the SRAMs, their pin access and their supply
   connections rest on the kit's abstract. The DRC of the merged layout saw
   the SRAM's own layout.
-- The power (95.8 mW on the sign-off bench's workload, the record of the
-  first full sign-off) and the static IR drop rest on the SRAM's Liberty power tables
-  and on its abstract's supply pins. Both are estimates for the SRAM's share.
+- The power (92.8 mW on the sign-off bench's workload in the release run,
+  64.1 mW of it in the SRAMs) and the static IR drop rest on the SRAM's
+  Liberty power tables and on its abstract's supply pins. Both are estimates
+  for the SRAM's share.
 - Functional simulation of the block, including the scan check, used the
   kit's behavioural model of the SRAM, which ignores its delay inputs.
 
@@ -374,8 +379,8 @@ points, so they apply to the block's own netlist only.
 Not covered
 -----------
 
-- The chip-level supply connection across the obstructed 10.32 um at the
-  block's edges has not been tried.
+- The chip-level supply join at the block's west and east edges has not
+  been tried.
 - No timing was run with the block in a chip context: the budgets above are
   the block's assumptions, not measured chip paths.
 - The halo recommendation is not tested by any check of ours.
