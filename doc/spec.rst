@@ -654,8 +654,8 @@ top registers against the tile flops               ≤ 0.4 ns  0.232 ns
 skew across the block, tile flops included         ≤ 0.8 ns  0.330 ns
 =================================================  ========  ========
 
-The tile's tree came out well inside its plan, so the top's trunk needs far
-less than it was given.
+The tile's tree takes 1.09 ns of its planned 1.8 ns, and the top's trunk
+reaches the tile pins in 0.61 to 0.65 ns of the 2.8 ns it was given.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -696,7 +696,7 @@ tile   2.0%    0.081%    release run, commit 1c0c79d
 top    1.0%    0.092%    release run, commit 1c0c79d
 =====  ======  ========  =======================================
 
-The closure run (commit 1218d62) gave 0.081% and 0.092%.
+The closure run (commit 1218d62) gave the same figures.
 
 Reset trees
 ~~~~~~~~~~~
