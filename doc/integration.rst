@@ -3,8 +3,7 @@ bicske-dds integration notes
 
 ``bicske_dds`` is delivered as one hard block for the chip: four ``dds_tile``
 macros, four RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs and the top logic, routed on
-Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2. The chip
-places, supplies, clocks, resets, times and tests it as described below.
+Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
