@@ -32,8 +32,9 @@ The link port is on the west edge, the APB port and ``pclk`` on the east
 edge, and the DAC bus, ``clk``, the resets and the scan ports on the south
 edge, where ``clk`` and ``rst_n`` sit at the foot of the channel between the
 SRAM columns. The north edge has no pins. Every pin is a 0.2 um wide shape
-that reaches 0.72 um into the outline, on the layer given below, so the chip
-must reach it on that layer from outside the outline.
+that reaches 0.72 um into the outline (1.0 um for ``clk`` and ``rst_n``), on
+the layer given below, so the chip must reach it on that layer from outside
+the outline.
 
 .. generated: pins
 .. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
