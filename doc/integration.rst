@@ -8,7 +8,7 @@ Function, registers and cycle timing are in the specification and the
 interface description.
 
 Every table marked as generated in the source was written from the build of
-the release run, commit 1c0c79d, by ``scripts/integration_tables.py``
+the release run, commit 0273bd0, by ``scripts/integration_tables.py``
 (``make integration-tables INTEGRATION_RUN=...``). Figures in the text name
 their run where they do not come from a table.
 
@@ -18,7 +18,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -37,7 +37,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -80,7 +80,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -106,7 +106,7 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release run (commit 1c0c79d)
+counted from the block's supply pins. In the release run (commit 0273bd0)
 the drops were 0.081% in the tile and 0.092% in the top (0.97 and 1.10 mV).
 The drop in the chip's grid up to the block's pins comes on top of these.
 
@@ -138,7 +138,7 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
@@ -204,7 +204,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -246,7 +246,7 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
@@ -278,7 +278,7 @@ synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
 run at 40 ns.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -297,7 +297,7 @@ checks on this build, in zero delay and with the fast corner's delays. The
 slack of the scan and reset ports in the shift mode:
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at 1c0c79d, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)

@@ -494,7 +494,7 @@ Floorplan
 ---------
 
 Sizes and results in this section come from the release run, commit
-1c0c79d, unless another run is named.
+0273bd0, unless another run is named.
 
 Tile
 ~~~~
@@ -625,7 +625,7 @@ which stays inside the locked die area of 508,000 um2.
 After placement the tile grows by its clock tree, by hold buffers and by the
 repair that follows the clock tree and routing. The clock tree is the
 largest share. The tile is at 58.6% placed and 60.9% in the final database
-(release run, commit 1c0c79d). The growth by class is listed in the run
+(release run, commit 0273bd0). The growth by class is listed in the run
 record Closure (runs/closure.rst), section Utilization.
 
 Clock trees
@@ -640,7 +640,7 @@ balanced to the tile pin arrival plus the tile's internal insertion, read
 from the tile's timing view. We planned about 1.8 ns inside the tile, which
 left up to 2.8 ns for the top's trunk to the tile pins.
 
-Targets and results at the slow corner (release run, commit 1c0c79d,
+Targets and results at the slow corner (release run, commit 0273bd0,
 ``make check-clocks``):
 
 =================================================  ========  ========
@@ -692,8 +692,8 @@ join them by vias. The tiles' channels get no strap, so their rows are cut.
 =====  ======  ========  =======================================
 level  share   result    run
 =====  ======  ========  =======================================
-tile   2.0%    0.081%    release run, commit 1c0c79d
-top    1.0%    0.092%    release run, commit 1c0c79d
+tile   2.0%    0.081%    release run, commit 0273bd0
+top    1.0%    0.092%    release run, commit 0273bd0
 =====  ======  ========  =======================================
 
 The closure run (commit 1218d62) gave the same figures.

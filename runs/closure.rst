@@ -18,9 +18,10 @@ Runs
   the two sign-off runs 24 minutes, the own checks 2 minutes. The tile gave
   SIGNOFF PASS. The top failed one check, ``faults``, and passed the other
   30 (see below); its figures went to runs/signoff.csv.
-- Commit 1c0c79d mends that fault entry and changes no layout input. The
-  release run (runs/release-1.0.rst) rebuilt that commit from a clean clone
-  and gave the same stage figures and SIGNOFF PASS at both levels.
+- Commit 1c0c79d mends that fault entry and changes no layout input. A
+  rehearsal of the release at that commit, and the release run at 0273bd0
+  (runs/release-1.0.rst), each rebuilt from a clean clone, gave the same
+  stage figures and SIGNOFF PASS at both levels.
 
 Before and after
 ----------------
@@ -55,8 +56,8 @@ top registers against the tile flops (ns)                                       
 =============================================  ===============  ===============  ===============  ===============
 
 The top's utilization is over its free rows, outside the tiles and SRAMs.
-Its power includes 64.1 mW for the four SRAMs from their typical-only
-model, which is an estimate. Reset figures come from
+Its power, at the typical corner, includes 64.1 mW for the four SRAMs
+from their Liberty model, which is an estimate. Reset figures come from
 ``scripts/reset_figures.tcl`` on the final databases, utilization and
 growth from ``make area-growth-LEVEL`` (the "before" growth from the same
 script on the signed-off build), and congestion from the top's global-route

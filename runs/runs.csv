@@ -17,3 +17,7 @@ reset-tree,a783a64,bicske_dds,ECO and final,0.093,0.000,0.047,0,0,448843,planned
 closure-combined,90ef600,bicske_dds,ECO and final,-0.581,-0.581,0.043,0,0,450124,shift-mode path from rst_n to the APB side's synchronizer (runs/closure.rst)
 closure,1218d62,dds_tile,sign-off,0.569,0.000,0.033,0,0,298863,SIGNOFF PASS with --record (runs/closure.rst)
 closure,1218d62,bicske_dds,sign-off,0.325,0.000,0.056,0,0,448329,FAIL on the IR-split fault entry alone; figures recorded (runs/closure.rst)
+release-rehearsal,1c0c79d,dds_tile,sign-off,0.569,0.000,0.033,0,0,298863,SIGNOFF PASS with --release
+release-rehearsal,1c0c79d,bicske_dds,sign-off,0.325,0.000,0.056,0,0,448329,SIGNOFF PASS with --release
+release-1.0,0273bd0,dds_tile,sign-off,0.569,0.000,0.033,0,0,298863,SIGNOFF PASS with --release (runs/release-1.0.rst)
+release-1.0,0273bd0,bicske_dds,sign-off,0.325,0.000,0.056,0,0,448329,SIGNOFF PASS with --release (runs/release-1.0.rst)
