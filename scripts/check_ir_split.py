@@ -32,8 +32,7 @@ def drop_figures(report):
     return figures
 
 
-def check_level(root, level, limit, layouts):
-    path = os.path.join(root, "build", "signoff", level, "report.json")
+def check_level(root, level, limit, layouts, path):
     if not os.path.exists(path):
         return [f"{level}: no sign-off report at {path}"]
     with open(path) as stream:
@@ -48,14 +47,14 @@ def check_level(root, level, limit, layouts):
 
     # The figure counts only if it was measured on the layout that is there now.
     inputs = report.get("inputs", {})
-    named = [layout for layout in layouts if layout in inputs]
+    named = [(name, file, label) for name, file, label in layouts if name in inputs]
     if not named:
-        faults.append(f"{level}: the report names none of {', '.join(layouts)} among its inputs")
-    for layout in named:
-        if not os.path.exists(os.path.join(root, layout)):
-            faults.append(f"{level}: {layout} is missing")
-        elif sha256(os.path.join(root, layout)) != inputs[layout]:
-            faults.append(f"{level}: the report was made on another {layout}")
+        faults.append(f"{level}: the report names none of {', '.join(name for name, _, _ in layouts)} among its inputs")
+    for name, file, label in named:
+        if not os.path.exists(file):
+            faults.append(f"{level}: {label} is missing")
+        elif sha256(file) != inputs[name]:
+            faults.append(f"{level}: the report was made on another {label}")
 
     figures = drop_figures(report)
     if not figures:
@@ -74,13 +73,20 @@ def main():
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "LIMIT_PCT"), required=True)
     parser.add_argument("--layout", nargs=2, action="append", metavar=("NAME", "FILE"), default=[],
                         help="layout file of a level, relative to the root, as the report names it")
+    parser.add_argument("--input", nargs=3, action="append", metavar=("NAME", "KEY", "FILE"), default=[],
+                        help="layout file of a level that the report names KEY, read from FILE")
+    parser.add_argument("--report", nargs=2, action="append", metavar=("NAME", "FILE"), default=[],
+                        help="sign-off report of a level (default: build/signoff/NAME/report.json under the root)")
     arguments = parser.parse_args()
 
     faults = []
     for level, limit in arguments.level:
-        layouts = [path for name, path in arguments.layout if name == level]
+        layouts = [(path, os.path.join(arguments.root, path), path) for name, path in arguments.layout if name == level]
+        layouts += [(key, file, f"{key} (read from {file})") for name, key, file in arguments.input if name == level]
+        reports = [file for name, file in arguments.report if name == level]
+        report = reports[-1] if reports else os.path.join(arguments.root, "build", "signoff", level, "report.json")
         try:
-            faults += check_level(arguments.root, level, float(limit), layouts)
+            faults += check_level(arguments.root, level, float(limit), layouts, report)
         except (OSError, ValueError) as error:
             faults.append(f"{level}: {error}")
 
