@@ -97,10 +97,17 @@ module reset_states_tb;
     end
   end
 
+  // DAC ENABLE STATE
+  bit          dac_enable_mapped = 1'b0;
+  logic [31:0] dac_enable_value = 32'h0000_000F;
+  int          dac_enable_reads = 0;
+  int          dac_enable_faults = 0;
+
   // RESETS
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
+    dac_enable_value = 32'h0000_000F;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     core_armed = 1'b1;
   endtask
@@ -124,6 +131,9 @@ module reset_states_tb;
 
   // APB TRANSFERS
   // A transfer that finds no pready within 64 cycles is a fault of its own.
+  logic [31:0] read_data;
+  logic        read_error;
+
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data);
     int waited;
     @(negedge pclk);
@@ -141,6 +151,8 @@ module reset_states_tb;
     if (apb_pready !== 1'b1) begin
       $error("no apb_pready for address %h", address);
     end
+    read_data = apb_prdata;
+    read_error = apb_pslverr;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -156,6 +168,25 @@ module reset_states_tb;
     transfer(1'b0, 16'h0138, '0);     // TIME_LO
     transfer(1'b0, 16'h0120, '0);     // CH_STATUS0
     transfer(1'b0, 16'h0200, '0);     // unmapped
+    if (dac_enable_mapped) begin
+      dac_enable_traffic();
+    end
+  endtask
+
+  // DAC ENABLE
+  // With +dac_enable the design must map DAC_ENABLE at 0x0140: each round
+  // reads it without an error, expecting 0xF after a core reset and the last
+  // written value after an APB reset alone, and then writes a new value with
+  // the ignored upper bits set.
+  task automatic dac_enable_traffic();
+    transfer(1'b0, 16'h0140, '0);
+    dac_enable_reads++;
+    if (read_error !== 1'b0 || read_data !== dac_enable_value) begin
+      dac_enable_faults++;
+      $error("DAC_ENABLE reads %h with apb_pslverr %b, expected %h", read_data, read_error, dac_enable_value);
+    end
+    dac_enable_value = (dac_enable_value + 32'd5) & 32'h0000_000F;
+    transfer(1'b1, 16'h0140, dac_enable_value | 32'hFFFF_FFF0);
   endtask
 
   // SEQUENCE
@@ -171,6 +202,7 @@ module reset_states_tb;
     if (!$value$plusargs("order=%s", order)) begin
       order = "core_first";
     end
+    dac_enable_mapped = $test$plusargs("dac_enable");
 
     if (order == "core_first") begin
       core_reset();
@@ -208,7 +240,10 @@ module reset_states_tb;
     repeat (40) @(posedge clk);
     register_traffic();
 
-    if (unknown == 0 && samples > 0) begin
+    if (dac_enable_mapped) begin
+      $display("reset states: order %s, %0d DAC_ENABLE reads, %0d wrong", order, dac_enable_reads, dac_enable_faults);
+    end
+    if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
       $display("RESET STATES PASS");
     end else begin
