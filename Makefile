@@ -17,11 +17,14 @@ help:
 	@echo "make place       flow through placement at both levels"
 	@echo "make early       sign-off's early checks on both placed layouts"
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
+	@echo "make final-bicske_dds_eco  the DAC enable ECO on the routed top, to GDS"
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+include tools/eco.mk
+include flow/eco.mk
 
 # CHECKS ON THE SOURCES
 # Mutants joined once the bench passed on the RTL, coverage at RTL freeze.

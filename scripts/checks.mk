@@ -332,11 +332,10 @@ check-reset-states-eco:
 	@test -f $(ECO_TREE)/designs/bicske_dds.json || { echo "check-reset-states-eco: no $(ECO_TREE)/designs/bicske_dds.json"; exit 1; }
 	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) check-reset-states RESET_STATES_RTL="$(ECO_RESET_STATES_RTL)" RESET_STATES_PLUSARGS=+dac_enable
 
-# The placed DEF is the release's, and the ECO stitches its four new flops
-# into one clk chain of the final layout. Its chains are therefore judged on
-# the final DEF, and the core chains may differ by four flops more than the
-# placement's target of two.
-ECO_CHAIN_SPREAD := 6
+# The placed DEF is the release's, and the ECO stitches one new flop into
+# each clk chain of the final layout, so the chains are judged on the final
+# DEF, against the placement's target spread of two.
+ECO_CHAIN_SPREAD := 2
 
 check-floorplan-final-bicske_dds-eco:
 	@mkdir -p $(ECO_CHECKS)
