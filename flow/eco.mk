@@ -4,7 +4,10 @@
 # synthesized again; the ECO stage then changes the routed database towards
 # that netlist. Its files lie under build/eco, which holds the ECO's top and
 # a link to the release tile, so that the level's scripts and checks run
-# there unchanged.
+# there unchanged. The sign-off configuration's design description,
+# designs/bicske_dds_eco.json, is the patched tree's, written by
+# flow/bicske_dds_eco/design_description.py, and the tree is refused if the
+# two differ.
 ECO_PATCH := $(ROOT)/eco/dac_enable.patch
 ECO_ROOT := $(BUILD)/eco
 ECO_TREE_FOLDERS := rtl tb model tests designs
@@ -25,6 +28,8 @@ $(ECO_ROOT)/tree/tree.stamp: $(ECO_ROOT)/tree/tree.key
 	@cd $(ROOT) && git ls-files $(ECO_TREE_FOLDERS) | tar -cf - -T - | tar -xf - -C $(ECO_ROOT)/tree
 	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_ROOT)/tree -i $(ECO_PATCH) \
 	    > $(ECO_ROOT)/tree/patch.log 2>&1 || { cat $(ECO_ROOT)/tree/patch.log; exit 1; }
+	@cd $(ROOT) && python3 flow/bicske_dds_eco/design_description.py --check \
+	    --tree build/eco/tree --output designs/bicske_dds_eco.json
 	@touch $@
 
 # The tile of the ECO root is the release tile.

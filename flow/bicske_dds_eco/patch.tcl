@@ -35,8 +35,14 @@ proc find_net {name} {
   return $net
 }
 
+# The database keeps the brackets of flattened names escaped, as its
+# netlist reader does, so a name from the netlists is escaped to match.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\ {}} $name]
+}
+
 proc find_instance {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [database_name $name]]
   if {$inst eq "NULL"} {
     error "no instance $name"
   }
@@ -64,6 +70,7 @@ proc new_instance {name master_name} {
   if {$master eq "NULL"} {
     error "no cell $master_name"
   }
+  set name [database_name $name]
   if {[[ord::get_db_block] findInst $name] ne "NULL"} {
     error "instance $name exists already"
   }
