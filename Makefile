@@ -42,6 +42,11 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
+# The ECO's configuration judges the patched copy of the tree.
+.PHONY: function-bicske_dds_eco
+function-bicske_dds_eco: eco-tree
+	cd $(ROOT) && signoff run signoff/bicske_dds_eco.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-bicske_dds_eco
+
 # EARLY CHECKS ON THE PLACED LAYOUTS
 .PHONY: early early-dds_tile early-bicske_dds
 early: early-dds_tile early-bicske_dds
@@ -66,5 +71,5 @@ equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+ci: model-test function function-bicske_dds_eco check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
 	@echo "ci: every step passed"

@@ -43,18 +43,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=dac_enable +pclk_offset_ns=6.7",
-      "+test=realign +pclk_offset_ns=4.7",
-      "+test=ramps +pclk_offset_ns=8.3",
-      "+test=workload",
-      "+test=latency +pclk_offset_ns=2.1",
-      "+test=apb +pclk_offset_ns=2.9",
-      "+test=sram_race +pclk_offset_ns=6.1",
-      "+test=reset_core +pclk_offset_ns=3.7",
-      "+test=reset_apb +pclk_offset_ns=5.3",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1",
-      "+test=reset_sweep +pclk_ns=20.13 +pclk_offset_ns=0.4"
+      "+test=dac_enable +pclk_offset_ns=6.7 +case_root=build/eco/tree/tests/cases/",
+      "+test=realign +pclk_offset_ns=4.7 +case_root=build/eco/tree/tests/cases/",
+      "+test=ramps +pclk_offset_ns=8.3 +case_root=build/eco/tree/tests/cases/",
+      "+test=workload +case_root=build/eco/tree/tests/cases/",
+      "+test=latency +pclk_offset_ns=2.1 +case_root=build/eco/tree/tests/cases/",
+      "+test=apb +pclk_offset_ns=2.9 +case_root=build/eco/tree/tests/cases/",
+      "+test=sram_race +pclk_offset_ns=6.1 +case_root=build/eco/tree/tests/cases/",
+      "+test=reset_core +pclk_offset_ns=3.7 +case_root=build/eco/tree/tests/cases/",
+      "+test=reset_apb +pclk_offset_ns=5.3 +case_root=build/eco/tree/tests/cases/",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +case_root=build/eco/tree/tests/cases/",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1 +case_root=build/eco/tree/tests/cases/",
+      "+test=reset_sweep +pclk_ns=20.13 +pclk_offset_ns=0.4 +case_root=build/eco/tree/tests/cases/"
     ],
     "timescale": "1ns/1ps"
   },

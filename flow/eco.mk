@@ -147,3 +147,22 @@ check-frozen-except-eco: $(ECO_TOP_BUILD)/patch.tsv
 	@cd $(ROOT) && python3 flow/bicske_dds_eco/frozen_except.py --check \
 	    --report $(ECO_TOP_BUILD)/patch_report.txt --config signoff/bicske_dds_eco.toml
 OWN_CHECKS += check-frozen-except-eco
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The release's hand-off rules, run in the ECO root: its top's views come
+# from the ECO database and the tile's are the release tile's. The layout
+# files are taken as they are, so that the root's make never rebuilds them.
+ECO_HANDOFF_INPUTS := $(foreach file,final.odb final.gds final_slow.spef final_typ.spef final_fast.spef, \
+        $(ECO_ROOT)/bicske_dds/final/$(file) $(ECO_ROOT)/dds_tile/final/$(file)) \
+    $(ECO_ROOT)/dds_tile/views/dds_tile.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_ROOT)/dds_tile/views/dds_tile_$(corner).lib)
+
+.PHONY: handoff-eco handoff-manifest-eco
+handoff-eco: final-bicske_dds_eco views-dds_tile
+	@$(MAKE) --no-print-directory BUILD=$(ECO_ROOT) $(foreach file,$(ECO_HANDOFF_INPUTS),-o $(file)) \
+	    handoff-check-dds_tile handoff-check-bicske_dds handoff-manifest-eco
+
+handoff-manifest-eco:
+	@cd $(ROOT) && $(PYTHON_EXE) flow/handoff_manifest.py --folder $(HANDOFF) --root $(ROOT) \
+	    $(foreach level,$(LEVELS),$(call handoff_rows_common,$(level)) $(handoff_rows_$(level)))
+
+handoff: handoff-eco

@@ -4,6 +4,7 @@ import argparse
 import json
 import sys
 
+# Paths of the description, and the bench's case folder, move into the tree
 PATH_KEYS = ("files", "inc")
 BENCH_PATH_KEYS = ("files", "inc", "data")
 
@@ -15,6 +16,8 @@ def prefixed(description, prefix):
     for key in BENCH_PATH_KEYS:
         result["bench"][key] = [prefix + path for path in result["bench"].get(key, [])]
     result["model"] = prefix + result["model"]
+    result["bench"]["plusargs"] = [f"{plusargs} +case_root={prefix}tests/cases/"
+                                   for plusargs in result["bench"]["plusargs"]]
     return result
 
 
