@@ -230,3 +230,184 @@ gives the figures before and after.
        routed netlists with fast-corner SDF and the cells' timing checks
        on; no chain flop reports a violation.
      - make check-scan-shift-timed; runs/scan-shift.rst.
+
+Release 1.1: DAC output enable
+------------------------------
+
+The interface text for ``DAC_ENABLE`` and the ECO plan were reviewed before
+the patch was written, by a reader who had not written either, with the
+cases below worked through them. Rows E1 to E17 are the faults shown; every
+fix is in the interface, the specification or the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Random signatures see the new decode (``apb_paddr[15:2]`` = 0x50)
+       in about one pattern of 16,384, so the APB state, request, ready,
+       error and held-register clock gate enable, and ``read_data[3:0]``,
+       would not be found changed, and a write enable of all-zero signature
+       could be matched to a tie or a scan enable net. A first run of the
+       patch found only the DAC points.
+     - Serious
+     - Every point that simulation leaves equal is proved by SAT unless both
+       cones have the same structure, and every match of a copied cone is
+       proved; counterexamples join the simulation. Equivalence of the ECO
+       netlist with the resynthesized RTL is a sign-off check.
+     - Patch report (174 changed points: 128 DAC bits, 4 new flops, 32 read
+       data bits of the APB side, its state, request, ready and error, the
+       clock gate enable, ``read_data[3:0]``); sign-off ``equiv`` of
+       ``bicske_dds_eco``; the same patch run between the release netlists
+       finds no change.
+   * - E2
+     - The tiles' ``scan_in`` pins are tied low in the RTL and driven by the
+       chains in the layout, so they would become changed points and be
+       tied, cutting every chain through the tiles.
+     - Serious
+     - Scan connections that the RTL lacks are left out of the comparison:
+       the flops' scan inputs and enables, the tiles' ``scan_in`` and the
+       ``scan_out`` ports, with ``scan_en`` held low.
+     - make check-scan-shift-eco and check-scan-shift-timed-eco.
+   * - E3
+     - Removing the gates that lose their loads removes start cells, which
+       the frozen placement forbids; equal nets along a long route could be
+       replaced by the tile pin's net, leaving its buffers dead.
+     - Serious
+     - The ECO requires the removal; the configuration excepts exactly the
+       removed cells, and make checks the list against the patch. Of equal
+       nets, the one closest to the changed point in its old cone is taken.
+     - Sign-off ``frozen`` (placement with the exceptions);
+       make check-frozen-except-eco.
+   * - E4
+     - The release's repair round takes out all fill, may resize or remove
+       start cells and legalizes every cell; the plan did not state the
+       frozen keep list.
+     - Serious
+     - During the ECO's rounds every start cell is locked and held from
+       repair, so repair can only add buffers and size new cells. Fill is not
+       counted by the frozen placement check (seen in a run), so it is taken
+       out and put back. The keep list is ports, pins, pin order, outline and
+       placement, with TopMetal1 and TopMetal2 unchanged.
+     - Sign-off ``frozen`` and the ``cells_moved`` goal.
+   * - E5
+     - Most leaves of the core reset tree already carry eight loads, the
+       cells' fanout limit, and the tree is held from repair.
+     - Serious
+     - The new flops take the nearest leaf with fewer than eight loads; the
+       same rule holds for clock leaves and scan enable nets.
+     - Sign-off ``electrical``; recovery and removal in ``slack``.
+   * - E6
+     - A new flop stitched between a synchronizer's first and second stage
+       would make the first stage feed another flop, which the crossing
+       check fails.
+     - Serious
+     - No new flop follows a synchronizer's first stage; the specification
+       states the full rule.
+     - Sign-off ``crossings``.
+   * - E7
+     - The plan did not say how the reset value 0xF is built with the kit's
+       reset-to-zero scan flops.
+     - Moderate
+     - The new flops come from synthesis, which stores the complement of a
+       register that resets to one; the patch copies them with their
+       inverters.
+     - check-reset-states-eco (0xF after a core reset); bench
+       ``dac_enable``.
+   * - E8
+     - A write at *W* = *E* + 10 was called enabled at the event's first
+       sample by one sentence and not by the other.
+     - Moderate
+     - The sample at edge *E* + 10 follows the value held from edge *E* + 9.
+     - Bench ``dac_enable`` (writes swept around an event's first sample).
+   * - E9
+     - Tree leaves and chains were chosen before the new cells were placed.
+     - Moderate
+     - New cells are placed first, at the centre of their loads; leaves and
+       chain positions are then chosen from there.
+     - ECO log (distances printed for each pin).
+   * - E10
+     - Nothing held the ECO's slacks to the allowance of 0.05 ns.
+     - Moderate
+     - The repair rounds run until the slacks are within 0.05 ns of the
+       release's by the layout's own timing; sign-off goals hold the
+       sign-off figures to +0.275 and +0.006 ns.
+     - Sign-off ``goals`` of ``bicske_dds_eco``.
+   * - E11
+     - All four flops could go into one chain (888 against 884).
+     - Moderate
+     - One flop in each ``clk`` chain, 885 top flops each.
+     - check-floorplan-final-bicske_dds-eco (spread of two).
+   * - E12
+     - The four-state reset bench never read 0x0140.
+     - Moderate
+     - The ECO's run reads and writes ``DAC_ENABLE`` in every register round
+       and requires 0xF after a core reset.
+     - check-reset-states-eco.
+   * - E13
+     - A write already taken by the core when ``presetn`` falls is still
+       performed, which the text denied.
+     - Low
+     - The interface says so.
+     - Bench ``dac_enable`` (presetn case).
+   * - E14
+     - The entry on writes around a core reset mixed refused and performed
+       writes and left out a write performed just before the reset.
+     - Low
+     - Entry rewritten with both cases.
+     - Bench ``dac_enable`` (reset cases).
+   * - E15
+     - Back-to-back writes were said to reach the core five cycles apart.
+     - Low
+     - More than ten ``clk`` cycles, since each access waits for the last
+       acknowledge to fall on the APB side.
+     - Bench ``dac_enable`` (writes in quick succession).
+   * - E16
+     - The latency, reset and scan sections of the specification did not
+       mention the new register.
+     - Low
+     - Updated, with the chain table at 885 top flops and 3,506 reset loads.
+     - Reading.
+   * - E17
+     - The decode of 0x0140 was not stated; widening the register block would
+       alias 0x0144 to 0x017C.
+     - Low
+     - One word only; 0x0144 and up stay unmapped.
+     - Bench ``apb`` (0x0144 answers ``apb_pslverr``).
+
+Two findings come from reading the release run's timing reports and final
+DEF. Nothing in the frozen layout changes for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Finding
+     - Severity
+     - Next full rebuild
+     - Record
+   * - D1
+     - The top's worst setup path (+0.325 ns at sign-off) is a read of
+       SRAM 0: ``A_DOUT[23]`` arrives 5.45 ns after the clock at the slow
+       corner, and ``u_sram0.read_data[23]`` was placed at x = 2,072 um,
+       about 1,400 um east of the pin (x = 655 um) beside the register file.
+       A sg13g2_buf_2 drives 0.351 pF at a 1.11 ns slew, and the flop's
+       setup time grows to 0.58 ns.
+     - Moderate
+     - Read data registers go into a region beside their SRAM's pin edge, so
+       that the long wire lies after the register.
+     - runs/eco-dac-enable.rst
+   * - D2
+     - Neither level has spare cells, so a change after masks can only be a
+       base-layer ECO.
+     - Moderate
+     - Spare cells placed after global placement, in the register file, the
+       APB side and along the DAC registers. The integration notes say so.
+     - runs/eco-dac-enable.rst (the cells a metal-only version of this
+       change would have needed)

@@ -53,6 +53,31 @@ DAC port
 ``dac_data`` is a register output that changes only at ``clk`` edges. It reads
 zero during and after the core reset until the first update reaches it.
 
+Each channel's two samples pass the DAC register only while the channel's bit
+of ``DAC_ENABLE`` is set; otherwise the register takes zero for both. The
+enable acts at the top's DAC register alone. The tile goes on running while
+its channel is disabled: phase, frequency, ramps, realigns, events, status and
+the chain behave exactly as with the channel enabled, so a channel that is
+enabled again shows the samples of its coherent phase at once.
+
+Let *W* be the ``clk`` edge at which the core side performs the write of
+``DAC_ENABLE`` (the edge at which it raises its acknowledge for that access).
+The register holds the new value from *W* on, and the DAC register takes the
+gated samples at the next edge, so:
+
+- a channel whose bit is cleared shows its samples up to edge *W* and reads
+  zero from edge *W* + 1 on;
+- a channel whose bit is set reads zero up to edge *W* and, from edge
+  *W* + 1 on, shows exactly what the port would show had the channel never
+  been disabled (the pair of cycle *W* − 8 in the latency terms of the
+  specification);
+- every bit that a write changes takes effect at the same edge *W* + 1, and a
+  bit that the write leaves as it was makes no change on the port.
+
+The delay from the APB transfer to *W* depends on the phase of ``pclk``
+against ``clk`` (see the crossing in the specification); the delay from *W*
+to the port is always one cycle, on every channel.
+
 APB port
 ~~~~~~~~
 
@@ -99,11 +124,23 @@ address    name                domain  access  function
 0x0138     ``TIME_LO``         core    RO      time bits 31:0; the read takes a
                                                snapshot of bits 63:32
 0x013C     ``TIME_HI``         core    RO      the snapshot of bits 63:32
+0x0140     ``DAC_ENABLE``      core    RW      bit *c*: channel *c* drives
+                                               ``dac_data``; bits 31:4 read
+                                               zero and ignore writes; reset
+                                               value 0x0000000F; this word
+                                               only, 0x0144 to 0x01FC stay
+                                               unmapped
 0x8000     SRAM windows        core    RW      see below
 =========  ==================  ======  ======  ================================
 
 Every other address answers with ``apb_pslverr`` and no effect, and reads
 zero. A write to an RO register is ignored without an error.
+
+``DAC_ENABLE`` is set to 0xF by the core reset only, like the other *core*
+registers, so every channel is enabled after any core reset and ``presetn``
+leaves it as it was. A read returns the value in force at the
+core-side edge of the read, through the same crossing as every *core*
+register.
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
@@ -228,6 +265,37 @@ Register write and realign in flight
   change a product already started. The order of an APB write and a link
   message is otherwise free; software writes epoch and delays at least 64
   cycles before the realigns that need them reach the tiles.
+
+DAC enable write and channel activity in one cycle
+  ``DAC_ENABLE`` changes only what the DAC register takes. An event, realign,
+  ramp segment or command that fires in any cycle around the write acts on
+  the tile exactly as with the channel enabled. Its first sample reaches the
+  port at edge *E* + 10 if the channel's bit is set in the value that
+  ``DAC_ENABLE`` holds from edge *E* + 9 (the last write at or before edge
+  *E* + 9), and reads zero there otherwise. A write during a ramp neither
+  stops nor delays it.
+
+Back-to-back writes of ``DAC_ENABLE``
+  The crossing carries one access at a time, and the next one starts only
+  after the APB side has seen the acknowledge of the last one fall, so two
+  writes reach the core more than ten ``clk`` cycles apart, each at its own
+  edge *W*, and the port follows each in turn. A write of the value in force
+  changes nothing on the port.
+
+``DAC_ENABLE`` write around a core reset
+  A write issued while the APB side sees the core in reset is refused with
+  ``apb_pslverr`` and has no effect, and the reset leaves 0xF. A write issued
+  in the window given under *First access after each reset* may still be
+  refused in the same way. Every other write is performed at its edge *W*,
+  whole. A write that the core performed at *W* just before ``rst_n`` falls
+  shows on the port from *W* + 1 until the reset clears the DAC register,
+  while the APB side may answer it with ``apb_pslverr``; the reset then
+  leaves 0xF.
+
+``DAC_ENABLE`` write around ``presetn``
+  ``presetn`` never changes ``DAC_ENABLE``. A write whose request the core has
+  already taken when ``presetn`` falls is still performed, although the APB
+  transfer ends without an answer; one that the core has not taken is lost.
 
 First access after each reset
   After ``rst_n`` rises: ``link_ready`` is high from the third cycle, and a

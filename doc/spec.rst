@@ -317,7 +317,8 @@ cycle     stage
 ========  ===========================================================
 
 Every update type first changes the DAC port in cycle *E* + 10, on every
-channel. In general the port shows the pair of cycle *c* in cycle *c* + 9.
+channel whose bit of ``DAC_ENABLE`` is set then (a disabled channel reads
+zero, see the interface). In general the port shows the pair of cycle *c* in cycle *c* + 9.
 The requirement allows 12 cycles, so two register stages are spare.
 
 The longest time from a link message to its tile is 6 cycles (tile 3: chain
@@ -340,7 +341,8 @@ an enable or address change between edges. A reset needs its clock running.
 
 ``rst_n`` (core) clears the whole ``clk`` domain: the time counters, the
 channel state and pipelines, the pending events and queues, the ramp players,
-the chain, the ``clk``-domain register file (epoch, link delays, status) and
+the chain, the ``clk``-domain register file (epoch, link delays, status,
+and ``DAC_ENABLE``, which is set to 0xF so that every channel is enabled) and
 the DAC register (the port reads zero). SRAM contents survive a core reset.
 ``link_ready`` is low while the core is in reset. A message accepted in the two
 cycles after ``rst_n`` falls is lost with the rest of the state. The APB side
@@ -475,8 +477,10 @@ stop the realign unit's datapath between realigns and the held APB registers
 between requests.
 
 Scan uses mux-D flops in chains per clock domain, stitched after placement,
-and no chain ends on a synchronizer's first stage. The RTL declares the scan
-ports at both levels with ``scan_out`` tied low, and the flow connects them.
+and a synchronizer's first stage is followed in its chain by its own
+second stage, so that it feeds nothing else and no chain ends on it. The
+RTL declares the scan ports at both levels with ``scan_out`` tied low, and
+the flow connects them.
 A tile has four chains. At the top, chain *j* (0 to 3) runs through the top's
 ``clk`` flops and then through chain *j* of tiles 0 to 3, and chain 4 holds
 the ``pclk`` domain. Chains are ordered by position in horizontal bands,
@@ -486,9 +490,12 @@ the ``pclk`` domain. Chains are ordered by position in horizontal bands,
 level  chains  clock  top flops  tile flops  length
 =====  ======  =====  =========  ==========  ======
 tile   4       clk               512         512
-top    4       clk    884        4 × 512     2,932
+top    4       clk    885        4 × 512     2,933
 top    1       pclk   92                     92
 =====  ======  =====  =========  ==========  ======
+
+Release 1.1 adds one ``DAC_ENABLE`` flop to each top ``clk`` chain, which had
+884 top flops in release 1.0.
 
 Floorplan
 ---------
@@ -715,7 +722,7 @@ as it binds the clock tree.
   buffers from the pin.
 - At the top the core reset synchronizer's two stages and its scan mux are
   placed at the centroid of the loads of the core reset. The mux drives two
-  roots. The top's tree reaches the reset pins of its 3,502 registers
+  roots. The top's tree reaches the reset pins of its 3,506 registers
   through a root sg13g2_buf_16 and three levels (sg13g2_buf_8, _4, _2).
   The tiles' branch is an H of fanout 2: an sg13g2_buf_16 at the centre of
   the tile row and an sg13g2_buf_8 between each pair of tiles, two buffers
@@ -753,3 +760,69 @@ port           budget      reason
 The other tile inputs (``rst_n``, ``position`` and the scan ports) are timed
 as ordinary inputs with a 3.0 ns budget, and ``scan_out`` with a 3.0 ns
 output budget, in both modes, so that the tile's views keep their arcs.
+
+DAC output enable (release 1.1)
+-------------------------------
+
+Release 1.1 adds ``DAC_ENABLE`` (0x0140, see the interface) as a functional
+ECO on the signed-off top. The release 1.0 RTL, testbench, model, cases,
+constraints and flow scripts are kept as they are, so make still rebuilds
+both release 1.0 layouts. The change to RTL, testbench, model and cases is
+one patch in ``eco/``, which make applies to a copy of the tree.
+
+RTL change
+~~~~~~~~~~
+
+- ``core_regs`` holds ``dac_enable`` (4 bits, reset 0xF). A core write to
+  0x0140 loads it from write data bits 3:0 at the edge where the other core
+  registers are written, and a read of 0x0140 returns it in bits 3:0 through
+  the read-data register.
+- ``apb_regs`` counts 0x0140 as a core register, so the access crosses
+  instead of ending with ``apb_pslverr``.
+- ``dac_out`` takes ``dac_enable`` and loads zero into a channel's 32 bits
+  while its bit is clear. The tiles are untouched.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the routed release 1.0 top database, with the same
+tile views, and writes its results in a build root of its own beside the
+release's.
+
+1. The patched RTL is synthesized with the release settings. The four new
+   flops come out as the kit's reset-to-zero flop holding the complement,
+   as synthesis builds every register with a reset value of one, so they
+   reset ``DAC_ENABLE`` to 0xF.
+2. Both netlists are simulated with the same random values on their shared
+   free inputs: input ports, register outputs and macro outputs, matched by
+   name, with ``scan_en`` held low. Scan connections that the RTL lacks
+   (the flops' scan inputs and enables, the tiles' ``scan_in`` and the
+   ``scan_out`` ports) are left out, as in the equivalence checks. A
+   register input, clock gate enable or macro input is a changed point if
+   simulation tells it apart, or if a SAT proof does; random values alone
+   would miss a change behind a 14-bit address compare.
+3. The fan-in cone of each changed point is copied from the new netlist back
+   to the first nets that are proved equal to a net of the database. Each
+   failed proof adds its counterexample to the simulation and the copy
+   starts again. Of several equal nets, the one closest to the changed point
+   in its old cone is taken, else one that feeds no macro and has the
+   fewest loads.
+4. The changed points move to the copied cones, and the gates of the
+   database that are left without loads are removed. The sign-off
+   configuration excepts exactly those cells from the placement check.
+5. Every new cell starts at the centre of its loads. The new flops take
+   their clock from the nearest leaf of the ``clk`` tree, their reset from
+   the nearest leaf of the planned core reset tree, and their scan enable
+   from the nearest scan enable net, each with fewer than eight loads. Each
+   goes into a ``clk`` chain of its own, between two top flops and never
+   after a synchronizer's first stage, in the assignment that adds the
+   least wire.
+6. Fill is taken out, only the new cells are legalized while every start
+   cell is locked, and fill is put back.
+7. The nets whose pins changed lose their wires and are routed again,
+   globally and then in detail, on Metal1 to Metal5, so TopMetal1 and
+   TopMetal2 stay as they are.
+8. The release's ECO repair rounds run on extracted wires with every start
+   cell held (no move, resize or removal), until no violation is left and
+   the worst setup and hold slacks are within 0.05 ns of the release's.
+9. The release's final stage writes the views, and the GDS is merged.

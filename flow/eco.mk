@@ -143,7 +143,8 @@ signoff-build: final-bicske_dds_eco
 
 # The removed cells that the configuration excepts are those of the patch.
 .PHONY: check-frozen-except-eco
-check-frozen-except-eco: $(ECO_TOP_BUILD)/patch.tsv
+check-frozen-except-eco:
+	@test -f $(ECO_TOP_BUILD)/patch_report.txt || { echo "check-frozen-except-eco: no patch report"; exit 1; }
 	@cd $(ROOT) && python3 flow/bicske_dds_eco/frozen_except.py --check \
 	    --report $(ECO_TOP_BUILD)/patch_report.txt --config signoff/bicske_dds_eco.toml
 OWN_CHECKS += check-frozen-except-eco
@@ -166,3 +167,12 @@ handoff-manifest-eco:
 	    $(foreach level,$(LEVELS),$(call handoff_rows_common,$(level)) $(handoff_rows_$(level)))
 
 handoff: handoff-eco
+
+# INTEGRATION NOTES OF RELEASE 1.1
+# The generated tables, written from the ECO root's hand-off views and
+# reports.
+.PHONY: integration-tables-eco
+integration-tables-eco: handoff-eco
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-tables-eco: INTEGRATION_RUN must name the commits of the build"; exit 1; }
+	@cd $(ROOT) && python3 scripts/integration_tables.py --build $(ECO_ROOT) --document doc/integration.rst \
+	    --run "$(INTEGRATION_RUN)"

@@ -226,3 +226,19 @@ min = 0.275
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# OWN CHECKS ON THE ECO DATABASE SEEN TO FAIL
+[[fault]]
+name = "eco_scan_link_cut"
+build = "python3 tests/faults/break_scan_link.py eco/bicske_dds 1 300"
+command = "make THREADS=4 check-scan-shift-eco"
+says = "chain 1: scan_out is 0 after"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/scan/chains.txt",
+         "build/eco/bicske_dds/final/final.v", "build/eco/bicske_dds/scan/chains.txt"]
+
+[[fault]]
+name = "eco_removed_cell_not_excepted"
+build = "python3 tests/faults/drop_frozen_exception.py signoff/bicske_dds_eco.toml"
+command = "make THREADS=4 check-frozen-except-eco"
+says = "1 removed cells not listed"
+needs = ["build/eco/bicske_dds/patch_report.txt"]
