@@ -7,6 +7,12 @@ Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
+Release 1.1 is release 1.0 with the ``DAC_ENABLE`` register (0x0140) added
+as an ECO on the routed top. Outline, pins, pin order, the place of every
+release cell that the change kept, and the supply grid on TopMetal1 and
+TopMetal2 are those of release 1.0, and the tile is unchanged, so a chip floorplan made for 1.0
+takes 1.1 as it is. The top's netlist, parasitics and GDS are new.
+
 Every table marked as generated in the source was written from the build of
 the release run, commit 0273bd0, by ``scripts/integration_tables.py``
 (``make integration-tables INTEGRATION_RUN=...``). Figures in the text name
@@ -176,8 +182,9 @@ port         clock   minimum length           clears alone
                                               pipelines, pending events and
                                               queues, ramp players, chain,
                                               ``clk``-side registers and the
-                                              DAC register), but not the
-                                              SRAM contents
+                                              DAC register; ``DAC_ENABLE`` is
+                                              set to 0xF), but not the SRAM
+                                              contents
 ``presetn``  pclk    4 ``pclk`` cycles        the APB state machine and its
                      (80 ns)                  request flag only, while the
                                               ``clk``-side registers keep
@@ -370,11 +377,21 @@ and are estimates to that degree:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` from
-the signed-off databases and checks that each one reads back. The list of
+``make handoff`` writes the release 1.1 views into ``build/eco/handoff``, the
+top's from the ECO database and the tile's as in release 1.0, and the
+release 1.0 views into ``build/handoff``, and checks that each one reads
+back. The list of
 views, with the corner and mode that each comes from, is in the project's
 README. The block's constraints name internal register pins as reference
 points, so they apply to the block's own netlist only.
+
+Changes after masks
+-------------------
+
+Neither level holds spare cells, so a change of function after masks can
+only be made on the base layers, as release 1.1 itself was. The cells that
+a metal-only version of the ``DAC_ENABLE`` change would have needed are
+listed in runs/eco-dac-enable.rst.
 
 Not covered
 -----------

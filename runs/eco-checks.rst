@@ -51,9 +51,9 @@ Three checks needed more than a new build folder:
   tile sample and hence ``dac_data`` stays zero whatever the enable holds.
 - The floorplan check judges the scan chains on the final DEF
   (``--chains-on-final``), because the placed DEF is the release's and the
-  ECO stitches its four new flops into one ``clk`` chain of the final layout
-  only. The core chains may differ by 6 flops (``--chain-spread``) instead
-  of the placement's 2, since the ECO adds four to one chain.
+  ECO stitches its four new flops into the ``clk`` chains of the final
+  layout only. The ECO puts one flop in each chain, so the chains are held
+  to the placement's spread of 2 (``--chain-spread``).
 
 Run
 ---
@@ -135,10 +135,9 @@ release's output, line for line, on the release files.
 Not checked
 -----------
 
-- The real ECO database. The stand-in holds the release's top, so no run
-  has seen the four new flops, the 888-flop chain or the ECO's report.
-- The name under which ``bicske_dds_eco.toml`` lists the ECO's layout. The
-  default is a guess, and a wrong one fails with "the report names none of".
+- On the stand-in, the real ECO database. The checks have since run on the
+  ECO's build (runs/eco-dac-enable.rst and runs/release-1.1.rst): chains of
+  885 top flops each, and every check passed.
 - The floorplan check's placement items (pins, tile row, keep-outs, chain
   head, plain flops) on the ECO's final layout: they read the placed DEF,
   which is the release's.
