@@ -7,7 +7,7 @@ flow scripts are unchanged, and make still rebuilds both release layouts. The
 change to RTL, bench, model and cases is ``eco/dac_enable.patch``, which make
 applies to a copy of the tree in ``build/eco/tree``; the ECO's layout is built
 in ``build/eco`` by ``make final-bicske_dds_eco`` and judged as
-``bicske_dds_eco``. Figures below are from the ECO build of commit 7f2e1c5 and
+``bicske_dds_eco``. Figures below are from the ECO build of commit 092f4bf and
 its sign-off run, unless a line names another run.
 
 The change
