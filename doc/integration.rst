@@ -14,8 +14,8 @@ TopMetal2 are those of release 1.0, and the tile is unchanged, so a chip floorpl
 takes 1.1 as it is. The top's netlist, parasitics and GDS are new.
 
 Every table marked as generated in the source was written from the build of
-the release run, commit 0273bd0, by ``scripts/integration_tables.py``
-(``make integration-tables INTEGRATION_RUN=...``). Figures in the text name
+the release 1.1 run, commit 1002366, by ``scripts/integration_tables.py``
+(``make integration-tables-eco INTEGRATION_RUN=...``). Figures in the text name
 their run where they do not come from a table.
 
 Outline and pins
@@ -24,7 +24,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -43,7 +43,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -86,7 +86,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -112,8 +112,9 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release run (commit 0273bd0)
-the drops were 0.081% in the tile and 0.092% in the top (0.97 and 1.10 mV).
+counted from the block's supply pins. In the release 1.1 run (commit
+1002366) the drops were 0.081% in the tile and 0.092% in the top (0.97 and
+1.10 mV), as in release 1.0.
 The drop in the chip's grid up to the block's pins comes on top of these.
 
 Keep-outs and halos
@@ -144,15 +145,15 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3540           1.391 to 1.927        1.449 to 1.755
-``clk``   7.5               40                 fast    3540           0.543 to 0.757        0.603 to 0.746
-``pclk``  20                40                 slow    92             0.618 to 0.727        none
-``pclk``  20                40                 fast    92             0.251 to 0.308        none
+``clk``   7.5               40                 slow    3544           1.391 to 1.925        1.447 to 1.755
+``clk``   7.5               40                 fast    3544           0.543 to 0.756        0.602 to 0.746
+``pclk``  20                40                 slow    92             0.633 to 0.733        none
+``pclk``  20                40                 fast    92             0.256 to 0.310        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
@@ -211,7 +212,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -253,15 +254,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   1.281                 0.427                1.944                 0.147
-``link_data``   input   0.527                 0.234                1.655                 0.066
-``link_ready``  output  0.541                 1.266                1.730                 0.406
-``dac_data``    output  1.331                 0.301                2.987                 0.082
+``link_valid``  input   1.279                 0.428                1.943                 0.148
+``link_data``   input   0.531                 0.236                1.661                 0.067
+``link_ready``  output  0.542                 1.265                1.731                 0.406
+``dac_data``    output  1.302                 0.301                2.977                 0.082
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -285,15 +286,15 @@ synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
 run at 40 ns.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
 =====  ==============  ===============  =====  =========  =========================  ======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    884        512 + 512 + 512 + 512      2932
-1      ``scan_in[1]``  ``scan_out[1]``  clk    884        512 + 512 + 512 + 512      2932
-2      ``scan_in[2]``  ``scan_out[2]``  clk    884        512 + 512 + 512 + 512      2932
-3      ``scan_in[3]``  ``scan_out[3]``  clk    884        512 + 512 + 512 + 512      2932
+0      ``scan_in[0]``  ``scan_out[0]``  clk    885        512 + 512 + 512 + 512      2933
+1      ``scan_in[1]``  ``scan_out[1]``  clk    885        512 + 512 + 512 + 512      2933
+2      ``scan_in[2]``  ``scan_out[2]``  clk    885        512 + 512 + 512 + 512      2933
+3      ``scan_in[3]``  ``scan_out[3]``  clk    885        512 + 512 + 512 + 512      2933
 4      ``scan_in[4]``  ``scan_out[4]``  pclk   92         none                       92
 =====  ==============  ===============  =====  =========  =========================  ======
 
@@ -304,15 +305,15 @@ checks on this build, in zero delay and with the fast corner's delays. The
 slack of the scan and reset ports in the shift mode:
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at 0273bd0, the release run; do not edit.
+.. Written by scripts/integration_tables.py from the build at 1002366, the release 1.1 run; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   33.995                 0.254                 35.164                 0.067
-``scan_out``  output  32.845                 1.286                 34.739                 0.472
-``rst_n``     input   0.904                  0.536                 3.028                  0.209
-``presetn``   input   34.280                 0.239                 35.195                 0.070
+``scan_in``   input   33.984                 0.256                 35.160                 0.067
+``scan_out``  output  32.875                 1.280                 34.749                 0.470
+``rst_n``     input   0.903                  0.538                 3.027                  0.210
+``presetn``   input   34.251                 0.223                 35.187                 0.065
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary

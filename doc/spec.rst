@@ -410,6 +410,8 @@ The plan gave about 18,000 standard cells for the tile and about 10,000 for
 the top's own logic. The tile came out at 17,479 cells after synthesis, with
 256 coarse entries. The top's own logic came out at 20,384 cells, of which
 3,628 are registers, so its planned size is corrected to about 20,400 cells.
+With ``DAC_ENABLE`` (release 1.1) the top's own logic synthesizes to 20,491
+cells and 3,632 registers.
 The block then holds about 90,300 standard cells before scan, clock trees and
 repair. The tables below count each unit in a build that keeps the module
 borders.
@@ -500,8 +502,9 @@ Release 1.1 adds one ``DAC_ENABLE`` flop to each top ``clk`` chain, which had
 Floorplan
 ---------
 
-Sizes and results in this section come from the release run, commit
-0273bd0, unless another run is named.
+Sizes and results in this section come from the release 1.0 run, commit
+0273bd0, unless another run is named. Release 1.1 keeps the floorplan, and
+its own figures are named where they differ.
 
 Tile
 ~~~~
@@ -660,6 +663,13 @@ spread of the four tile clock pins                 ≤ 0.3 ns  0.034 ns
 top registers against the tile flops               ≤ 0.4 ns  0.232 ns
 skew across the block, tile flops included         ≤ 0.8 ns  0.330 ns
 =================================================  ========  ========
+
+In release 1.1 (release 1.1 run, commit 1002366) the top's figures are
+1.833 ns of insertion, a tile pin spread of 0.035 ns, top registers within
+0.231 ns of the tile flops and 0.330 ns of skew across the block. The new
+``DAC_ENABLE`` flops hang on existing leaves up to 116 um away, so one of
+them sees the block's slowest clock edge, 102.6 ps at the typical corner
+against about 60 ps elsewhere (limit 150 ps).
 
 The tile's tree takes 1.09 ns of its planned 1.8 ns, and the top's trunk
 reaches the tile pins in 0.61 to 0.65 ns of the 2.8 ns it was given.

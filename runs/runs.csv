@@ -25,3 +25,7 @@ eco-trial-1,before c34d638,bicske_dds_eco,eco,0.098,0.000,0.044,0,0,450532,layou
 eco-trial-2,before c34d638,bicske_dds_eco,eco,0.366,0.000,0.044,0,0,450664,all fill taken out; repair rounds ran three times because the round test read slack in seconds; 45 hold buffers padded release paths
 eco-stage,c34d638,bicske_dds_eco,eco,0.377,0.000,0.041,0,0,450412,layout's own timing; one repair round; 315 cells added by sign-off's count
 eco-signoff-first,f687b26,bicske_dds_eco,sign-off,0.331,0.000,0.055,0,0,450412,layout checks and DRC with the extra rules passed (2490 s); bench runs read the release's cases until +case_root
+eco-record,d086584,bicske_dds_eco,sign-off,0.331,0.000,0.055,0,0,450412,SIGNOFF PASS with --record; DRC with the extra rules 1116 s
+release-1.1,1002366,dds_tile,sign-off,0.569,0.000,0.033,0,0,298863,SIGNOFF PASS with --release (runs/release-1.1.rst)
+release-1.1,1002366,bicske_dds,sign-off,0.325,0.000,0.056,0,0,448329,SIGNOFF PASS with --release (runs/release-1.1.rst)
+release-1.1,1002366,bicske_dds_eco,sign-off,0.331,0.000,0.055,0,0,450412,SIGNOFF PASS with --release; 315 cells added, 113 removed, 0 moved (runs/release-1.1.rst)
