@@ -354,7 +354,9 @@ fix is in the interface, the specification or the ECO stage.
        performed, which the text denied.
      - Low
      - The interface says so.
-     - Bench ``dac_enable`` (presetn case).
+     - Bench ``dac_enable`` checks that ``presetn`` leaves the register; a
+       write in flight at ``presetn`` rests on reading the held-register
+       rule and is not simulated.
    * - E14
      - The entry on writes around a core reset mixed refused and performed
        writes and left out a write performed just before the reset.

@@ -8,7 +8,8 @@ change to RTL, bench, model and cases is ``eco/dac_enable.patch``, which make
 applies to a copy of the tree in ``build/eco/tree``; the ECO's layout is built
 in ``build/eco`` by ``make final-bicske_dds_eco`` and judged as
 ``bicske_dds_eco``. Figures below are from the ECO build of commit 092f4bf and
-its sign-off run, unless a line names another run.
+its sign-off record run, unless a line names another run; the release 1.1
+run at 1002366 (runs/release-1.1.rst) gave the same figures.
 
 The change
 ----------
