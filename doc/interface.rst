@@ -80,6 +80,16 @@ The delay from the APB transfer to *W* depends on the phase of ``pclk``
 against ``clk`` (see the crossing in the specification); the delay from *W*
 to the port is always one cycle, on every channel.
 
+Samples are 16-bit two's complement by default. With ``OFFSET_BINARY`` of
+``DAC_FORMAT`` set, bit 15 of every sample is inverted on its way into the DAC
+register, which gives offset binary (+32767 reads 0xFFFF, 0 reads 0x8000 and
+−32768 reads 0x0000). The inversion acts after the channel enable, so a
+disabled channel drives the DAC's zero code of the format in force: 0x0000 in
+two's complement and 0x8000 in offset binary. A write of ``DAC_FORMAT``
+performed at edge *W* changes every channel from edge *W* + 1 on, exactly as a
+write of ``DAC_ENABLE`` does, and a write that leaves the bit as it was makes
+no change on the port.
+
 APB port
 ~~~~~~~~
 
@@ -102,7 +112,7 @@ registers live in the ``clk`` domain and are reached through the crossing.
 =========  ==================  ======  ======  ================================
 address    name                domain  access  function
 =========  ==================  ======  ======  ================================
-0x0000     ``ID``              pclk    RO      0xDD540001
+0x0000     ``ID``              pclk    RO      0xDD540002 (see below)
 0x0004     ``APB_STATUS``      pclk    RO      bit 0: core in reset, as seen by
                                                the APB side
 0x0100     ``EPOCH_LO``        core    RW      epoch bits 31:0, held
@@ -129,20 +139,37 @@ address    name                domain  access  function
 0x0140     ``DAC_ENABLE``      core    RW      bit *c*: channel *c* drives
                                                ``dac_data``; bits 31:4 read
                                                zero and ignore writes; reset
-                                               value 0x0000000F; this word
-                                               only, 0x0144 to 0x01FC stay
-                                               unmapped
+                                               value 0x0000000F
+0x0144     ``DAC_FORMAT``      core    RW      bit 0 ``OFFSET_BINARY``: 0 gives
+                                               16-bit two's complement on
+                                               ``dac_data``, 1 inverts bit 15
+                                               of every sample (offset
+                                               binary); bits 31:1 read zero
+                                               and ignore writes; reset value
+                                               0x00000000; 0x0148 to 0x01FC
+                                               stay unmapped
 0x8000     SRAM windows        core    RW      see below
 =========  ==================  ======  ======  ================================
 
 Every other address answers with ``apb_pslverr`` and no effect, and reads
 zero. A write to an RO register is ignored without an error.
 
-``DAC_ENABLE`` is set to 0xF by the core reset only, like the other *core*
-registers, so every channel is enabled after any core reset and ``presetn``
-leaves it as it was. A read returns the value in force at the
-core-side edge of the read, through the same crossing as every *core*
-register.
+``DAC_ENABLE`` is set to 0xF and ``DAC_FORMAT`` to 0 by the core reset only,
+like the other *core* registers, so every channel is enabled in two's
+complement after any core reset, and ``presetn`` leaves both as they were. A
+read of either returns the value in force at the core-side edge of the read,
+through the same crossing as every *core* register.
+
+``ID`` tells software which release it talks to:
+
+=======  ==============  =====================================
+release  ``ID``          registers added
+=======  ==============  =====================================
+1.0      0xDD540001
+1.1      0xDD540001      ``DAC_ENABLE``
+1.2      0xDD540001      ``DAC_ENABLE``
+1.3      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+=======  ==============  =====================================
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
@@ -301,6 +328,13 @@ Back-to-back writes of ``DAC_ENABLE``
   answer. The reset reaches the APB side through its synchronizer two
   ``pclk`` edges late, and the request it leaves behind is long enough for
   the core to take.
+
+``DAC_FORMAT`` writes
+  Back-to-back writes, writes around a core reset and writes around
+  ``presetn`` behave exactly as those of ``DAC_ENABLE`` above, with 0 as the
+  value that the core reset leaves. The format and the enable are written by
+  separate accesses, so a change of both reaches the port at two edges, each
+  one cycle after its own write.
 
 First access after each reset
   After ``rst_n`` rises: ``link_ready`` is high from the third cycle, and a

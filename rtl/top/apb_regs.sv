@@ -20,7 +20,7 @@ module apb_regs (
   input  logic [31:0] core_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'hDD54_0001;
+  localparam logic [31:0] IDENTIFIER = 32'hDD54_0002;
 
   // SYNCHRONIZERS
   logic core_running;
@@ -72,6 +72,7 @@ module apb_regs (
   logic status_register;
   logic core_register;
   logic dac_enable_register;
+  logic dac_format_register;
   logic sram_window;
   logic core_target;
   logic unmapped;
@@ -80,8 +81,9 @@ module apb_regs (
   assign identifier_register = (apb_paddr[15:2] == 14'h0000);
   assign status_register = (apb_paddr[15:2] == 14'h0001);
   assign dac_enable_register = (apb_paddr[15:2] == 14'h0050);
+  assign dac_format_register = (apb_paddr[15:2] == 14'h0051);
   assign core_register = ((apb_paddr[15:6] == 10'b0000_0001_00) && (apb_paddr[5:2] != 4'd2) && (apb_paddr[5:2] != 4'd3)) ||
-                         dac_enable_register;
+                         dac_enable_register || dac_format_register;
   assign sram_window = (apb_paddr[15:13] == 3'b100);
   assign core_target = core_register || sram_window;
   assign unmapped = !identifier_register && !status_register && !core_target;

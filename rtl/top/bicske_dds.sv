@@ -287,6 +287,7 @@ module bicske_dds (
   logic        held_write;
   logic [31:0] core_read_data;
   logic [3:0]  dac_enable;
+  logic        offset_binary;
   logic [3:0][3:0] tile_status;
 
   apb_regs u_apb_regs (
@@ -334,7 +335,8 @@ module bicske_dds (
     .sram_data        (sram_data),
     .sram_granted     (sram_granted),
     .sram_read_data   (sram_read_data),
-    .dac_enable       (dac_enable)
+    .dac_enable       (dac_enable),
+    .offset_binary    (offset_binary)
   );
 
   // TILE ROW
@@ -403,8 +405,9 @@ module bicske_dds (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .tile_samples (tile_samples),
-    .dac_enable   (dac_enable),
-    .dac_data     (dac_data)
+    .dac_enable    (dac_enable),
+    .offset_binary (offset_binary),
+    .dac_data      (dac_data)
   );
 
   // SCAN

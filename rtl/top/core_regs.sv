@@ -23,7 +23,8 @@ module core_regs (
   output logic [63:0]     sram_data,
   input  logic [3:0]      sram_granted,
   input  logic [3:0][63:0] sram_read_data,
-  output logic [3:0]      dac_enable
+  output logic [3:0]      dac_enable,
+  output logic            offset_binary     // DAC_FORMAT bit 0
 );
 
   localparam logic [3:0] INDEX_EPOCH_LOW = 4'd0;
@@ -34,6 +35,7 @@ module core_regs (
   localparam logic [3:0] INDEX_TIME_HIGH = 4'd15;
 
   localparam logic [15:2] ADDRESS_DAC_ENABLE = 14'h0050;
+  localparam logic [15:2] ADDRESS_DAC_FORMAT = 14'h0051;
 
   localparam logic [1:0] TILE_EPOCH = 2'd0;
   localparam logic [1:0] TILE_DELAY = 2'd1;
@@ -61,6 +63,7 @@ module core_regs (
   logic       delay_register;
   logic       status_register;
   logic       dac_enable_register;
+  logic       dac_format_register;
 
   assign sram_window = (held_address[15:13] == 3'b100);
   assign window_index = held_address[12:11];
@@ -71,6 +74,7 @@ module core_regs (
   assign delay_register = (register_index[3:2] == 2'b01);
   assign status_register = (register_index[3:2] == 2'b10);
   assign dac_enable_register = (held_address == ADDRESS_DAC_ENABLE);
+  assign dac_format_register = (held_address == ADDRESS_DAC_FORMAT);
 
   // REGISTERS
   logic [31:0]      epoch_low;      // held until EPOCH_HI is written
@@ -91,6 +95,8 @@ module core_regs (
     register_value = 32'd0;
     if (dac_enable_register) begin
       register_value = {28'd0, dac_enable};
+    end else if (dac_format_register) begin
+      register_value = {31'd0, offset_binary};
     end else if (register_block) begin
       if (delay_register) begin
         register_value = link_delay[register_index[1:0]];
@@ -145,6 +151,7 @@ module core_regs (
       sram_select <= 2'd0;
       sram_upper <= 1'b0;
       dac_enable <= 4'hF;
+      offset_binary <= 1'b0;
     end else begin
       player_clear <= 4'd0;
       unknown_clear <= 1'b0;
@@ -171,6 +178,8 @@ module core_regs (
               end
             end else if (dac_enable_register) begin
               dac_enable <= held_write_data[3:0];
+            end else if (dac_format_register) begin
+              offset_binary <= held_write_data[0];
             end else if (register_block) begin
               if (register_index == INDEX_EPOCH_LOW) begin
                 epoch_low <= held_write_data;
