@@ -1,0 +1,139 @@
+foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
+  source $library
+}
+source [file join $::env(FLOW_ROOT) flow bicske_dds setup.tcl]
+
+set ::clock_tree_built 1
+open_scenes start
+set block [ord::get_db_block]
+
+# START CENSUS
+# Every cell keeps its master and place, so the change stays in the metal.
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# SPARE CONNECTIONS
+# Each line moves one pin to a net, as the plan's script wrote it. Holds on
+# the cells and nets met are cleared for the move and set again after it.
+# The database keeps the brackets of bus bits escaped in some names
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_by_name {block kind name} {
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [escaped $name]]
+  }
+  return $found
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc find_net_or_make {block name} {
+  set net [find_by_name $block Net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set changed_nets {}
+set held_cells {}
+set held_nets {}
+set moves 0
+set in [open $::env(FLOW_ECO_CONNECTIONS)]
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] cell pin old new
+  set inst [find_by_name $block Inst $cell]
+  if {$inst eq "NULL"} {
+    error "ECO: no cell $cell"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: $cell has no pin $pin"
+  }
+  set present [$iterm getNet]
+  set present_name [expr {$present eq "NULL" ? "-" : [plain [$present getName]]}]
+  if {$present_name ne $old} {
+    error "ECO: $cell/$pin is on $present_name, the plan expects $old"
+  }
+  if {[$inst isDoNotTouch]} {
+    dict set held_cells $cell 1
+    $inst setDoNotTouch 0
+  }
+  set target [find_net_or_make $block $new]
+  foreach net [list $present $target] {
+    if {$net ne "NULL"} {
+      if {[$net isDoNotTouch]} {
+        dict set held_nets [$net getName] 1
+        $net setDoNotTouch 0
+      }
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $target
+  incr moves
+}
+close $in
+puts "ECO: $moves pin moves on [dict size $changed_nets] nets"
+
+# ROUTE OF THE CHANGED NETS
+# Only the changed nets lose their wires. The router stays on Metal1 to
+# Metal5, so TopMetal1 and TopMetal2 keep the release's shapes.
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [report_file eco.drc.rpt] -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer
+check_antennas -report_file [report_file eco.antenna.rpt]
+
+dict for {name value} $held_cells {
+  [find_by_name $block Inst $name] setDoNotTouch 1
+}
+dict for {name value} $held_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+
+# BASE LAYERS
+set faults 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    puts "ECO: $name is new"
+    incr faults
+    continue
+  }
+  if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "ECO: $name changed master or place"
+    incr faults
+  }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+  puts "ECO: [expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells are gone"
+  incr faults
+}
+if {$faults} {
+  error "ECO: $faults cells differ from the start"
+}
+puts "ECO: every one of [dict size $start_cells] cells has its master and place"
+
+# REPORTS
+write_stage eco
+report_routed_design eco $eco_setup_slack_limit $hold_slack_limit
+commit_stage eco
+write_def [level_file eco.def]
