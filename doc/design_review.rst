@@ -500,3 +500,59 @@ them, together with D1 and D2.
      - The excerpt gives the path relative to the project.
      - Reading.
 
+
+Release 1.3: DAC format on the spare cells
+------------------------------------------
+
+A review of release 1.2, made by reading its records, specification,
+interface and pictures, added rows M1 to M4. The plan of the change
+(specification, section DAC format change after masks) was then read against
+the interface by a reviewer who had no part in it, with the trial ECO
+database at hand, and rows E1 onwards are its findings. Both sets were
+written down before the release's layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix (release 1.3)
+     - Covered by
+   * - M1
+     - The method of the integration notes for using the spares (cut the
+       ties, clear the holds, join clock and reset leaves, join a chain) had
+       never been tried, and the eight DAC clusters hold 48 ``and2`` against
+       128 DAC bits.
+     - Moderate
+     - Release 1.3 is such a change. It needs 8 ``mux2`` and 8 ``inv`` along
+       the DAC registers, not a gate on every bit, so the DAC clusters carry
+       it, and their one ``mux2`` each is all used. The integration notes
+       follow what the change found and list what each cluster has left.
+     - ``make final-bicske_dds_eco``; make eco-spare-table (specification,
+       section DAC format change after masks).
+   * - M2
+     - The chain and timed-shift checks accept a flop outside the chains as
+       a spare by its name and tied clock. A spare that carries function
+       must be in a chain.
+     - Moderate
+     - A fault entry of the ECO configuration leaves the used spare flop out
+       of the chains with its clock live, and both checks fail on it.
+     - Sign-off ``faults`` of ``bicske_dds_eco``.
+   * - M3
+     - The tile's sign-off hold is +0.025 ns on ``chain_in`` at the fast
+       corner (release 1.1: +0.033 ns), since repair after global routing no
+       longer adds its hold buffers.
+     - Low
+     - Open: the tile does not change in this release. The next tile build
+       repairs hold after global routing with a margin on the chain inputs
+       and is judged against +0.033 ns.
+     - Release 1.2 sign-off of ``dds_tile`` (unchanged at 1.3).
+   * - M4
+     - flow/flow.mk named the sign-off command's install folder for its SDC
+       procedures.
+     - Low
+     - The folder is found from the installed command, and make stops with
+       a message naming it when it is missing.
+     - ``make`` on a machine without the command (runs/eco-flow.rst).

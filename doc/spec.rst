@@ -755,6 +755,61 @@ same change again. The 8 DAC clusters hold 48 AND gates, where a gate on
 every one of the 128 DAC outputs would need more than the clusters along
 the DAC registers hold.
 
+DAC format change after masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``DAC_FORMAT`` and the ``ID`` value 0xDD540002 (see the
+interface, section Register map) to the routed release 1.2 top on its spare
+cells, with every base layer as it was. The tile does not change. The plan is
+eco/dac_format.plan. It names each new gate by its function, the kind of
+spare it needs and the clusters it may take it from, and
+scripts/eco_plan.py takes the nearest free spare of that kind to the cells
+the gate meets. No location is given by hand.
+
+The change touches four places:
+
+- APB decode. The ``DAC_ENABLE`` term of the core-target decode
+  (``_17822_``, a nand4) reads ``paddr[2]`` through its input ``C``. That
+  input moves to the net without ``paddr[2]`` (``_01614_``), so 0x0144 is
+  forwarded to the core like 0x0140, and 0x0148 stays unmapped. No spare is
+  needed.
+- ``ID``. The load of ``apb_prdata`` with the ``ID`` value is IDLE, select
+  and address 0 (``id_read``, a nor2b of existing nets). Bit 0 loses that
+  term (a nor2b ahead of input ``B1`` of its a21o), and bit 1 gains it (a
+  nor2 and an inverter ahead of its flop). Two cells of ``spare_apb_*``
+  would do for each bit, and four are used.
+- Register file. Address 0x0144 is decoded from ``held_address`` with a nor2,
+  a nor2b and three and2, from the nets that decode 0x0140. The write
+  strobe is the nor2b of the existing write-without-SRAM net and that
+  decode. A mux2 in front of a spare flop holds ``OFFSET_BINARY``. The read
+  term, ``offset_binary`` at 0x0144 outside the SRAM capture state, joins
+  the read multiplexer of bit 0 through a nand2 and an and2 at input ``A2``
+  of its o21ai. The capture state is excluded because a ``presetn`` in the
+  middle of an SRAM read can leave 0x0144 in the held address while the
+  core finishes that read.
+- DAC register. Bit 15 of each of the eight samples is inverted on its way
+  into the DAC register by a mux2 between the enabled bit and its inverse,
+  selected by ``OFFSET_BINARY``. The format reaches the eight muxes through
+  three buffers: one in the eastern DAC clusters (channels 2 and 3), one in
+  ``spare_dac_2`` or ``_3`` (channel 1) and one in ``spare_dac_0`` or ``_1``
+  (channel 0).
+
+The spare flop joins the ``clk`` tree at the nearest leaf net with fewer than
+8 loads, the core reset tree at the nearest ``core_reset_*`` leaf with fewer
+than 8 loads and the ``scan_en`` tree at the nearest leaf that drives only
+``SCE`` pins. It goes into the ``clk`` chain at the link between two top
+flops that it lengthens least, so that chain grows by one flop. Every
+input of a used spare is driven, and the spares left unused keep their ties.
+
+Spare use by cluster, the cells that carry the change and what each cluster
+has left are generated from the databases (make eco-spare-table):
+
+.. include:: eco_spares.rst
+
+The eight DAC clusters held one mux2 each, so the eight samples took every
+one. A later change that needs a mux2 along the DAC registers has none left
+there. The other kinds in those clusters are mostly unused.
+
 Clock trees
 ~~~~~~~~~~~
 
