@@ -3,8 +3,10 @@
 # gate NAME KIND CLUSTER... PIN=NET...   a spare of KIND from the clusters, nearest
 #                                        to the cells it meets; its output is eco_NAME
 # flop NAME CLUSTER... PIN=NET...        a spare flop; leaf:PATTERN takes the nearest
-#                                        leaf net with fewer than 8 loads, chain=PATTERN
-#                                        joins the nearest chain link of that clock
+#                                        leaf net with fewer than 8 loads, leaf:PATTERN@PORT
+#                                        one that an even number of inverters joins to
+#                                        PORT, chain=PATTERN the nearest chain link of
+#                                        that clock, never after a synchronizer's first stage
 # move INSTANCE/PIN NET                  the pin leaves its net for NET
 # pin:INSTANCE/PIN names the net on a pin of the release netlist.
 
@@ -31,7 +33,7 @@ gate format_select  and2   spare_regs_*  A=format_high6 B=format_low5
 # REGISTER
 gate format_write   nor2b  spare_regs_*  A=_03448_ B_N=format_select
 gate format_next    mux2   spare_regs_*  A0=offset_binary A1=net2158 S=format_write
-flop offset_binary  spare_regs_*  D=format_next CLK=leaf:clknet_leaf_*_clk RESET_B=leaf:core_reset_* SCE=leaf:net* chain=clknet_leaf_*_clk
+flop offset_binary  spare_regs_*  D=format_next CLK=leaf:clknet_leaf_*_clk RESET_B=leaf:core_reset_* SCE=leaf:net*@scan_en chain=clknet_leaf_*_clk
 
 # READ
 # The read term is held off in the SRAM capture state, which a presetn in the

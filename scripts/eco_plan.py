@@ -221,12 +221,14 @@ class Editor:
         self.connect(spare, GATE_OUTPUTS[entry.master], net)
         return spare
 
-    def nearest_leaf(self, point, pattern, pin):
+    def nearest_leaf(self, point, pattern, pin, source=None):
         best = None
         for net, loads in self.netlist.loads.items():
             if not fnmatch.fnmatchcase(net, pattern):
                 continue
-            if len(loads) >= 8 or not all(p == pin for _, p in loads):
+            if len(loads) > self.leaf_loads or not all(p == pin for _, p in loads):
+                continue
+            if source and self.inversions_to(net, source) % 2:
                 continue
             driver = self.netlist.driver.get(net)
             if not driver or driver[0] not in self.locations or \
@@ -238,6 +240,21 @@ class Editor:
         if best is None:
             raise PlanError(f"no leaf {pattern} with fewer than 8 loads on {pin}")
         return best[1]
+
+    # Inverters between a net and a port, through buffers and inverters alone
+    def inversions_to(self, net, port):
+        count = 0
+        while net != port:
+            driver = self.netlist.driver.get(net)
+            if not driver:
+                return 1
+            master = self.netlist.instances[driver[0]]["master"]
+            if re.match(r"sg13g2_inv_", master):
+                count += 1
+            elif not re.match(r"sg13g2_buf_", master):
+                return 1
+            net = self.netlist.instances[driver[0]]["pins"]["A"]
+        return count
 
     def flop(self, entry, moves):
         inputs = {pin: token for pin, token in entry.pins.items() if pin != "chain"}
@@ -254,7 +271,8 @@ class Editor:
         for pin in ("CLK", "RESET_B", "SCE"):
             token = inputs.pop(pin)
             if token.startswith("leaf:"):
-                chosen = self.nearest_leaf(point, token[5:], pin)
+                pattern, _, source = token[5:].partition("@")
+                chosen = self.nearest_leaf(point, pattern, pin, source or None)
                 self.notes.append(f"{spare}/{pin} joins {chosen}")
                 self.connect(spare, pin, chosen)
             else:
@@ -269,7 +287,7 @@ class Editor:
         best = None
         for index, members in self.chains.items():
             for first, second in zip(members, members[1:]):
-                if "/" in first or "/" in second:
+                if "/" in first or "/" in second or fnmatch.fnmatchcase(first, "*first_stage*"):
                     continue
                 clock = self.netlist.instances[second]["pins"].get("CLK", "")
                 if clock_net_pattern and not fnmatch.fnmatchcase(clock, clock_net_pattern):
@@ -316,6 +334,9 @@ class Editor:
         over = sorted(net for net in touched if loads[net] > limit)
         if over:
             raise PlanError(f"nets over {limit} loads: {' '.join(over)}")
+        unread = sorted(net for net in self.new_nets if not loads[net])
+        if unread:
+            raise PlanError(f"new nets that nothing reads: {' '.join(unread)}")
         return {net: loads[net] for net in touched}
 
     def write_netlist(self, path):
@@ -373,6 +394,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--leaf-loads", type=int, default=7,
+                        help="most loads of a clock, reset or scan enable leaf that a flop may join")
     parser.add_argument("--edited", required=True, help="netlist with the spares rewired")
     parser.add_argument("--connections", required=True, help="instance, pin, old and new net of each change")
     parser.add_argument("--chains-out", required=True)
@@ -382,6 +405,7 @@ def main():
     try:
         netlist = Netlist(arguments.netlist)
         editor = Editor(netlist, read_locations(arguments.def_file), read_chains(arguments.chains), arguments.prefix)
+        editor.leaf_loads = arguments.leaf_loads
         editor.apply(read_plan(arguments.plan))
         fanout = editor.check_fanout(arguments.max_fanout)
     except PlanError as error:
@@ -406,11 +430,6 @@ def main():
             sink.write(f"loads {net} {count}\n")
         for pin in tied_pins(editor):
             sink.write(f"tied {pin}\n")
-        remaining = collections.Counter()
-        for (cluster, kind), names in editor.free.items():
-            remaining[cluster] += 0
-            for name in names:
-                remaining[(cluster, kind)] += 1
         for (cluster, kind), names in sorted(editor.free.items()):
             sink.write(f"free {cluster} {kind} {len(names)}\n")
     print(f"eco plan: {len(editor.used)} spare cells, {len(editor.connections)} pin changes, "

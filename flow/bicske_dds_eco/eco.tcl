@@ -89,8 +89,46 @@ while {[gets $in line] >= 0} {
 close $in
 puts "ECO: $moves pin moves on [dict size $changed_nets] nets"
 
+# TIES LEFT WITHOUT LOADS
+# A tie whose pins all went to the change keeps its cell but loses its net,
+# so that no net is left with a driver alone. Any other such net is a fault
+# of the plan.
+set emptied {}
+dict for {name net} $changed_nets {
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "NULL"} {
+    continue
+  }
+  if {[[[$driver getInst] getMaster] getName] ne $spare_tie} {
+    error "ECO: $name has a driver and no load"
+  }
+  lappend emptied $name
+}
+foreach name $emptied {
+  set net [dict get $changed_nets $name]
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+  }
+  odb::dbNet_destroy $net
+  dict unset changed_nets $name
+  puts "ECO: tie net $name has no load left and is removed"
+}
+
 # ROUTE OF THE CHANGED NETS
-# Only the changed nets lose their wires. The router stays on Metal1 to
+# Only the changed nets lose their wires. Global routing may still move a
+# few neighbours out of congested edges, and the detailed route follows
+# their new guides. The router stays on Metal1 to
 # Metal5, so TopMetal1 and TopMetal2 keep the release's shapes.
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
@@ -106,7 +144,10 @@ dict for {name value} $held_cells {
   [find_by_name $block Inst $name] setDoNotTouch 1
 }
 dict for {name value} $held_nets {
-  [$block findNet $name] setDoNotTouch 1
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
 
 # BASE LAYERS
