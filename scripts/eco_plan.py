@@ -228,6 +228,8 @@ class Editor:
                 continue
             if len(loads) > self.leaf_loads or not all(p == pin for _, p in loads):
                 continue
+            if not all(FLOP_KIND in self.netlist.instances[name]["master"] for name, _ in loads):
+                continue
             if source and self.inversions_to(net, source) % 2:
                 continue
             driver = self.netlist.driver.get(net)
