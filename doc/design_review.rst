@@ -556,3 +556,97 @@ written down before the release's layout runs.
      - The folder is found from the installed command, and make stops with
        a message naming it when it is missing.
      - ``make`` on a machine without the command (runs/eco-flow.rst).
+   * - E1
+     - Bench, model and cases still described release 1.2 (``ID``
+       0xDD540001, 0x0144 unmapped), and nothing tested ``DAC_FORMAT``. The
+       trial netlist failed the bench on ``ID`` alone.
+     - High
+     - Model, cases and bench follow the new RTL: register, reset value,
+       the edge at which it acts, every combination with ``DAC_ENABLE``,
+       full-scale samples, 0x0148 still an error, and the reset sweep with a
+       ``DAC_FORMAT`` write under each reset.
+     - Sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` of
+       ``bicske_dds_eco``; runs/mutants.rst.
+   * - E2
+     - The tie that held only the used spare flop's five inputs was left
+       driving a net with no load, and the timed scan shift stopped on a
+       driver without parasitics.
+     - Moderate
+     - The ECO stage takes the net off a tie that has no load left, and
+       stops on any other changed net with a driver and no load. The plan
+       script stops on a new net that nothing reads (seen failing on a plan
+       with an unread buffer).
+     - ``make check-scan-shift-timed-eco``; the ECO stage's log.
+   * - E3
+     - The ECO was run by hand: no make rule carried the plan through the
+       router stage to the final views, and the new chain file did not
+       reach the scan checks.
+     - Moderate
+     - ``make final-bicske_dds_eco`` runs the plan, the stage, the final
+       views and the GDS in ``build/eco``, and writes the chain file there.
+       The ECO's sign-off configuration is committed.
+     - ``make signoff``; ``make checks-eco``.
+   * - E4
+     - The chain link was chosen by wire alone and could fall between a
+       synchronizer's two stages.
+     - Low
+     - The plan never takes a link after a ``*first_stage*`` flop. A split
+       pair would also fail sign-off's ``crossings``, since the first stage
+       would feed a second flop.
+     - Reading; sign-off ``crossings``.
+   * - E5
+     - The scan enable leaf was any net whose loads were all ``SCE`` pins,
+       whatever its polarity, and one such net feeds a clock gate's test
+       enable from ``scan_mode``.
+     - Low
+     - A leaf must load flops alone and reach its named port through
+       buffers and an even number of inverters. The plan fails when the
+       port is ``scan_mode`` or ``link_valid``.
+     - The plan script (runs/eco-dac-format.rst).
+   * - E6
+     - The format nets are long: ``eco_format_east`` 1,370 um with a slew
+       of 0.95 ns and ``eco_format_middle`` 908 um with 0.77 ns at the slow
+       corner. No spare cluster lies between x = 1,010 and 2,059 um.
+     - Low
+     - Accepted. The library limit is 2.507 ns and the worst slew of
+       release 1.2 is 1.604 ns. The nets switch only on a write of the
+       register. No crosstalk analysis is made in this project, so noise on
+       them is not judged.
+     - Sign-off ``electrical`` and ``slack``.
+   * - E7
+     - Existing nets were stretched to reach the spares (``_02819_`` 10.9 to
+       164 um, ``_03448_`` 31 to 184 um), and the DAC bit 15 paths lost 0.26
+       to 0.35 ns of their 3 ns of slack.
+     - Note
+     - Accepted, every path keeps more than 2.8 ns.
+     - Sign-off ``slack``.
+   * - E8
+     - The clock, reset and scan enable leaves that the flop joined now
+       carry 8 loads, the fanout limit.
+     - Low
+     - Accepted. Every leaf of the planned reset tree carries 7 or 8 loads,
+       so any new reset sink brings one to the limit, which sign-off allows.
+     - Sign-off ``electrical``.
+   * - E9
+     - What the clusters can still carry was not stated.
+     - Note
+     - The integration notes list the spares left per cluster and what a
+       further change along the DAC registers can use.
+     - make eco-spare-table.
+   * - E10
+     - The specification still said that no spare flop is in a chain or on
+       a clock, with release 1.2's chain lengths, and the plan script held
+       dead code.
+     - Low
+     - Sections Clocks and test and Spare cells follow release 1.3; the
+       dead code is removed.
+     - Reading.
+   * - E11
+     - The stage's comment said that only the changed nets are routed
+       again, while 17 other nets moved too, and its log showed a trial
+       that had lowered the top routing layer.
+     - Low
+     - The comment says that global routing may move neighbours, and the
+       record lists them. The trial with Metal4 as top layer routed 3,717
+       nets again and was dropped.
+     - runs/eco-dac-format.rst.

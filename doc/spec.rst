@@ -504,10 +504,12 @@ top    4       clk    820, 821   4 × 509     2,856, 2,857
 top    1       pclk   92                     92
 =====  ======  =====  =========  ==========  ======
 
-The figures are those of release 1.2. Release 1.0 had 512 flops in a tile
-chain and 884 top flops in a top ``clk`` chain, before the registers that
-served no function were removed. The spare flops stay out of every chain,
-with their clock pins tied.
+The figures are those of release 1.2. Release 1.3 adds the ``DAC_FORMAT``
+flop to top chain 2, which then holds 821 top flops and is 2,857 long (section
+DAC format change after masks). Release 1.0 had 512 flops in a tile chain and
+884 top flops in a top ``clk`` chain, before the registers that served no
+function were removed. Unused spare flops stay out of every chain, with their
+clock pins tied, and a spare flop that carries function joins a chain.
 
 Floorplan
 ---------
@@ -712,9 +714,9 @@ lie within 35 by 30 um, and none spreads over more than 52 by 49 um.
 Every input is tied low through the cluster's own tie cells, never to a
 rail directly. A tie cell drives at most 8 pins, the cells'
 fanout limit, and the pins of one cell share a tie. No output is connected.
-A spare flop has ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` low, so it
-is held in reset with ``Q`` low, is no sink of any clock tree and never
-switches.
+An unused spare flop has ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B``
+low, so it is held in reset with ``Q`` low, is no sink of any clock tree and
+never switches.
 
 Names start with ``spare_``, so ``get_cells spare_*`` finds every one. A
 cluster is named ``spare_COLUMN_ROW`` in the tile (``spare_0_0`` at the
