@@ -18,6 +18,20 @@ help:
 	@echo "make early       sign-off's early checks on both placed layouts"
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
 
+# SIGN-OFF HELPERS
+# The constraints source sdc.tcl of the sign-off command's install, found
+# beside the command on the path or one folder up. Without it, every rule
+# that reads it stops at the rule below.
+SIGNOFF_HOME := $(shell command=$$(command -v signoff) && folder=$$(dirname "$$(realpath "$$command")") && \
+    for candidate in "$$folder" "$$(dirname "$$folder")"; do \
+        if [ -f "$$candidate/sdc.tcl" ]; then echo "$$candidate"; break; fi; \
+    done)
+ifeq ($(SIGNOFF_HOME),)
+SIGNOFF_HOME := $(BUILD)/no-signoff-install
+$(SIGNOFF_HOME)/sdc.tcl:
+	@echo "no sdc.tcl beside the sign-off command: $$(command -v signoff || echo 'signoff is not on the path')"; exit 1
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk

@@ -9,7 +9,7 @@ IMAGE_CONVERT ?= convert
 PYTHON_EXE ?= python3
 
 FLOW_LIBRARY := $(sort $(wildcard $(ROOT)/flow/lib/*.tcl))
-SIGNOFF_SDC := /opt/signoff/sdc.tcl
+SIGNOFF_SDC := $(SIGNOFF_HOME)/sdc.tcl
 VIEW_CORNERS := slow typ fast
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
