@@ -19,7 +19,7 @@ SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STDCELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
-SDC_HELPERS := /opt/signoff
+SDC_HELPERS := $(SIGNOFF_HOME)
 
 # SYNTHESIS SETTINGS
 # Scan flops are swapped in after the floorplan, and the RTL instantiates its
@@ -55,15 +55,20 @@ synth: synth-dds_tile synth-bicske_dds
 # SYNTHESIS RULES
 # The netlist is rebuilt when the content of its inputs changes: the key file
 # is rewritten only when the hash of RTL, constraints, script and settings
-# moves, and the netlist depends on the key alone.
+# moves, and the netlist depends on the key alone. A level whose layout is
+# built from other sources than the tree's names them in LEVEL_SYNTH_RTL,
+# with the target that writes them in LEVEL_SYNTH_SOURCES.
 define synthesis_rules
 $(1)_RTL := $$(call design_files,$(1))
+ifeq ($$(origin $(1)_SYNTH_RTL),undefined)
+$(1)_SYNTH_RTL := $$($(1)_RTL)
+endif
 $(1)_SDC := $$(wildcard $(ROOT)/constraints/$(1)*.sdc)
-$(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)
+$(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_SYNTH_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)
 
-$(BUILD)/$(1)/synth/inputs.key: tools-always
+$(BUILD)/$(1)/synth/inputs.key: tools-always $$($(1)_SYNTH_SOURCES) $(SDC_HELPERS)/sdc.tcl
 	@mkdir -p $$(@D)
-	@key=$$$$( (echo '$$($(1)_SYNTH_SETTINGS)'; cat $$($(1)_RTL) $$($(1)_SDC) $(SDC_HELPERS)/sdc.tcl $(ROOT)/tools/synth.tcl) | sha256sum | cut -d' ' -f1); \
+	@key=$$$$( (echo '$$($(1)_SYNTH_SETTINGS)'; cat $$($(1)_SYNTH_RTL) $$($(1)_SDC) $(SDC_HELPERS)/sdc.tcl $(ROOT)/tools/synth.tcl) | sha256sum | cut -d' ' -f1); \
 	    if [ "$$$$key" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$key > $$@; fi
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
@@ -73,7 +78,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
 	    SYNTH_TOP=$(1) \
 	    SYNTH_OUT=$(BUILD)/$(1)/synth \
 	    SYNTH_THREADS=$(THREADS) \
-	    SYNTH_SOURCES="$$($(1)_RTL)" \
+	    SYNTH_SOURCES="$$($(1)_SYNTH_RTL)" \
 	    SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	    SYNTH_RESETS="$$($(1)_RESETS)" \
 	    SYNTH_PARAMETERS="$$(SYNTH_PARAMETERS)" \
@@ -142,7 +147,7 @@ equivalence-$(1): $$(if $$(EQUIV_NETLIST),,$(BUILD)/$(1)/synth/synth.v)
 	    EQUIV_DIR=$$$$(realpath $(BUILD)/$(1)/eqcheck) \
 	    EQUIV_NETLIST=$$$$(realpath -m $$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth/synth.v)) \
 	    EQUIV_STAGES=$$$$(realpath -m $(BUILD)/$(1)/synth/stages) \
-	    EQUIV_SOURCES="$$($(1)_RTL)" \
+	    EQUIV_SOURCES="$$($(1)_SYNTH_RTL)" \
 	    EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	    EQUIV_LIBERTY="$$($(1)_LIBERTY)" \
 	    EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
