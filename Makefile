@@ -32,6 +32,7 @@ $(SIGNOFF_HOME)/sdc.tcl:
 	@echo "no sdc.tcl beside the sign-off command: $$(command -v signoff || echo 'signoff is not on the path')"; exit 1
 endif
 
+include flow/base.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk

@@ -148,8 +148,8 @@ $(BUILD)/$(1)/final.key: flow-always $(BUILD)/$(1)/eco.odb $(FLOW_LIBRARY) \
     $(FINAL_VIEWS_$(1)) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 	$$(write_key)
 
-$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.gds &: \
-    $(BUILD)/$(1)/final.key
+$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v \
+    $(BUILD)/$(1)/final/final.gds &: $(BUILD)/$(1)/final.key
 	$$(call run_stage,$(1),final)
 	@echo "$(1): GDS"
 	@cd $(ROOT) && $(PYTHON_EXE) flow/merge_gds.py --level $(1) --build $(BUILD) \
