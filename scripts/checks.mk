@@ -217,8 +217,9 @@ check-scan-shift-timed-$(1):
 	@rm -rf $(CHECKS)/scan-timed/$(1) && mkdir -p $(CHECKS)/scan-timed/$(1)
 	@cd $(ROOT) && python3 scripts/scan_chains.py --chains $(call scan_chains,$(1)) \
 	    --netlist $(call final_file,$(1),final.v) --module $(1) --count $(SCAN_CHAIN_COUNT_$(1)) \
-	    $(SCAN_TILE_CHAINS_$(1)) --plusargs $(CHECKS)/scan-timed/$(1)/lengths.f > /dev/null \
-	    || { echo "check-scan-shift-timed: $(1) chains FAIL"; exit 1; }
+	    $(SCAN_TILE_CHAINS_$(1)) --plusargs $(CHECKS)/scan-timed/$(1)/lengths.f > $(CHECKS)/scan-timed/$(1)/chains.log \
+	    || { sed -n 's/^check-scan-shift: /check-scan-shift-timed: /p' $(CHECKS)/scan-timed/$(1)/chains.log; \
+	         echo "check-scan-shift-timed: $(1) chains FAIL"; exit 1; }
 	@if [ -n "$(SCAN_TIMED_SDF)" ]; then \
 	    test -f "$(SCAN_TIMED_SDF)" || { echo "check-scan-shift-timed: no file $(SCAN_TIMED_SDF)"; exit 1; }; \
 	    echo "check-scan-shift-timed: $(1) with the prepared SDF $(SCAN_TIMED_SDF)"; \

@@ -48,9 +48,10 @@ def read_instances(path, module):
     return instances
 
 
-def tied_clocks(path, module):
-    """Instances of one module whose CLK pin is on a net that a tie cell drives."""
-    clock_nets = {}
+def clock_nets(path, module):
+    """The net on the CLK pin of each instance of one module, and the nets
+    that tie cells drive."""
+    clocks = {}
     tie_nets = set()
     current = None
     statement = None
@@ -74,13 +75,18 @@ def tied_clocks(path, module):
             statement = None
             pins = dict(CONNECTION.findall(text))
             if "CLK" in pins:
-                clock_nets[name] = pins["CLK"].strip()
+                clocks[name] = pins["CLK"].strip()
             if TIE_CELL.match(cell):
                 tie_nets.update(net.strip() for net in pins.values())
-    return {name for name, net in clock_nets.items() if net in tie_nets}
+    return clocks, tie_nets
 
 
-def chain_lengths(chains, instances, scan_cell, tile_module, tile_chains, spares=frozenset()):
+def tied_clocks(clocks, tie_nets):
+    """Instances whose CLK pin is on a net that a tie cell drives."""
+    return {name for name, net in clocks.items() if net in tie_nets}
+
+
+def chain_lengths(chains, instances, scan_cell, tile_module, tile_chains, spares=frozenset(), clocks=None):
     """Length of each chain in flops. A flop inside a tile is named
     TILE/FLOP, and the flops of one tile in chain j must be the tile's own
     chain j, in its order."""
@@ -114,8 +120,14 @@ def chain_lengths(chains, instances, scan_cell, tile_module, tile_chains, spares
     # Spare flops stay out of the chains while their clock pin is tied
     left_out = sorted(name for name, cell in instances.items() if scan_cell.match(cell) and name not in seen
                       and not (name.startswith("spare_") and name in spares))
-    if left_out:
-        faults.append(f"{len(left_out)} scan flops are on no chain, such as {left_out[0]}")
+    live_spares = [name for name in left_out if name.startswith("spare_")]
+    if live_spares:
+        net = (clocks or {}).get(live_spares[0], "an unknown net")
+        faults.append(f"{len(live_spares)} spare flops with a live clock are on no chain, "
+                      f"such as {live_spares[0]} on {net}")
+    others = [name for name in left_out if not name.startswith("spare_")]
+    if others:
+        faults.append(f"{len(others)} scan flops are on no chain, such as {others[0]}")
     return lengths, faults
 
 
@@ -135,9 +147,10 @@ def main():
         chains = read_chains(arguments.chains)
         instances = read_instances(arguments.netlist, arguments.module)
         tile_chains = read_chains(arguments.tile_chains) if arguments.tile_chains else {}
-        spares = tied_clocks(arguments.netlist, arguments.module)
+        clocks, tie_nets = clock_nets(arguments.netlist, arguments.module)
+        spares = tied_clocks(clocks, tie_nets)
         lengths, faults = chain_lengths(chains, instances, re.compile(arguments.scan_cell),
-                                        arguments.tile_module, tile_chains, spares)
+                                        arguments.tile_module, tile_chains, spares, clocks)
     except (OSError, ValueError) as error:
         print(f"check-scan-shift: {error}")
         return 1
