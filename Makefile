@@ -3,6 +3,7 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 LEVELS := dds_tile bicske_dds
+ECO_ROOT := $(BUILD)/eco
 THREADS ?= 4
 
 export TMPDIR := /tmp
@@ -38,6 +39,11 @@ include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 include formal/formal.mk
+# The ECO root's own make, which the ECO checks call, has no ECO of its own.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_ROOT)))
+include tools/eco.mk
+include flow/eco.mk
+endif
 
 # CHECKS ON THE SOURCES
 # Mutants joined once the bench passed on the RTL, coverage at RTL freeze.

@@ -368,3 +368,77 @@ compare-lef:
 	    python3 $(ROOT)/scripts/compare_lef.py $(LEF_REFERENCE)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef \
 	        || status=1; \
 	done; exit $$status
+
+# ECO CHECKS
+# The checks above on the ECO root, which holds the ECO's top and a link to
+# the release tile. Most run as the release targets in a make of their own
+# with BUILD set to that root, so they read its files and write their tables
+# and logs to its checks folder. The tile's own checks run on the release
+# build, so the root's shift checks take the top alone. Two name the root's
+# files directly: the IR split reads the ECO's own sign-off report, and the
+# final floorplan check would otherwise pull in the layout stages of the root.
+ECO_CHECKS := $(ECO_ROOT)/checks
+ECO_CHECK_TARGETS := check-clocks-eco check-flat-timing-eco check-tm2-spacing-eco check-ir-split-eco \
+    check-scan-shift-eco check-scan-shift-timed-eco check-floorplan-final-bicske_dds-eco \
+    check-registers-eco check-reset-states-eco
+
+.PHONY: checks-eco $(ECO_CHECK_TARGETS)
+
+# Every check runs, and the target fails if any failed.
+checks-eco:
+	@mkdir -p $(ECO_CHECKS) && rm -f $(ECO_CHECKS)/failed
+	@for check in $(ECO_CHECK_TARGETS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> $(ECO_CHECKS)/failed; \
+	    echo "checks-eco: $$check took $$(( $$(date +%s) - start )) s"; \
+	done
+	@if [ -e $(ECO_CHECKS)/failed ]; then echo "checks-eco: failed: $$(tr '\n' ' ' < $(ECO_CHECKS)/failed)"; exit 1; fi
+	@echo "checks-eco: PASS"
+
+check-clocks-eco check-flat-timing-eco check-tm2-spacing-eco:
+	@$(MAKE) --no-print-directory BUILD=$(ECO_ROOT) $(@:-eco=)
+
+check-scan-shift-eco check-scan-shift-timed-eco:
+	@$(MAKE) --no-print-directory BUILD=$(ECO_ROOT) $(@:-eco=-bicske_dds)
+
+# ECO_IR_DEF and ECO_IR_GDS are the names under which the ECO's sign-off
+# configuration lists the top's layout. The figure counts only if the files
+# of the root hash as the report's inputs do.
+ECO_SIGNOFF := bicske_dds_eco
+ECO_IR_REPORT ?= $(BUILD)/signoff/$(ECO_SIGNOFF)/report.json
+ECO_IR_DEF ?= build/eco/bicske_dds/final/final.def
+ECO_IR_GDS ?= build/eco/bicske_dds/final/final.gds
+
+check-ir-split-eco:
+	@mkdir -p $(ECO_CHECKS)
+	@cd $(ROOT) && python3 scripts/check_ir_split.py --root $(ROOT) --level $(ECO_SIGNOFF) $(IR_SHARE_bicske_dds) \
+	    --report $(ECO_SIGNOFF) $(ECO_IR_REPORT) \
+	    --input $(ECO_SIGNOFF) $(ECO_IR_DEF) $(ECO_ROOT)/bicske_dds/final/final.def \
+	    --input $(ECO_SIGNOFF) $(ECO_IR_GDS) $(ECO_ROOT)/bicske_dds/final/final.gds \
+	    > $(ECO_CHECKS)/ir_split.txt; status=$$?; cat $(ECO_CHECKS)/ir_split.txt; exit $$status
+
+# The register check and the reset check judge the RTL of the tree, which is
+# the ECO's. The root takes the register record of its build by module.
+check-registers-eco:
+	@$(MAKE) --no-print-directory BUILD=$(ECO_ROOT) check-registers-bicske_dds
+
+check-reset-states-eco:
+	@$(MAKE) --no-print-directory BUILD=$(ECO_ROOT) check-reset-states
+
+# The placed DEF is the release's, and the ECO stitches its new flop into
+# one clk chain of the final layout, so the chains are judged on the final
+# DEF and against the release's chains, with the placement's spread of two.
+ECO_CHAIN_SPREAD := 2
+ECO_CHAIN_FLOPS_ADDED ?= 1
+
+check-floorplan-final-bicske_dds-eco:
+	@mkdir -p $(ECO_CHECKS)
+	@for input in $(ECO_ROOT)/bicske_dds/placed.def $(ECO_ROOT)/bicske_dds/scan/chains.txt $(BUILD)/bicske_dds/scan/chains.txt; do \
+	    test -f $$input || { echo "check-floorplan-final-bicske_dds-eco: $$input is missing"; exit 1; }; \
+	done
+	@cd $(ROOT) && python3 scripts/check_floorplan bicske_dds --def $(ECO_ROOT)/bicske_dds/placed.def \
+	    --build $(ECO_ROOT) --final-def $(ECO_ROOT)/bicske_dds/final/final.def \
+	    --chains-on-final --chain-spread $(ECO_CHAIN_SPREAD) \
+	    --base-chains $(BUILD)/bicske_dds/scan/chains.txt --chain-flops-added $(ECO_CHAIN_FLOPS_ADDED) \
+	    > $(ECO_CHECKS)/floorplan_bicske_dds.txt; \
+	    status=$$?; cat $(ECO_CHECKS)/floorplan_bicske_dds.txt; exit $$status
