@@ -85,5 +85,8 @@ equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+# The top is placed from the release 1.2 RTL; the tree's RTL is only
+# synthesized, since the ECO stage needs the routed top.
+ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early \
+    synth-eco
 	@echo "ci: every step passed"
