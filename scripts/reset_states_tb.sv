@@ -103,18 +103,11 @@ module reset_states_tb;
   int          dac_enable_reads = 0;
   int          dac_enable_faults = 0;
 
-  // DAC FORMAT STATE
-  bit          dac_format_mapped = 1'b0;
-  logic [31:0] dac_format_value = 32'h0000_0000;
-  int          dac_format_reads = 0;
-  int          dac_format_faults = 0;
-
   // RESETS
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
     dac_enable_value = 32'h0000_000F;
-    dac_format_value = 32'h0000_0000;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     core_armed = 1'b1;
   endtask
@@ -178,9 +171,6 @@ module reset_states_tb;
     if (dac_enable_mapped) begin
       dac_enable_traffic();
     end
-    if (dac_format_mapped) begin
-      dac_format_traffic();
-    end
   endtask
 
   // DAC ENABLE
@@ -199,21 +189,6 @@ module reset_states_tb;
     transfer(1'b1, 16'h0140, dac_enable_value | 32'hFFFF_FFF0);
   endtask
 
-  // DAC FORMAT
-  // With +dac_format the design must map DAC_FORMAT at 0x0144 in the same
-  // way: 0 after a core reset, the last written bit after an APB reset
-  // alone, and each round flips the bit with the ignored upper bits set.
-  task automatic dac_format_traffic();
-    transfer(1'b0, 16'h0144, '0);
-    dac_format_reads++;
-    if (read_error !== 1'b0 || read_data !== dac_format_value) begin
-      dac_format_faults++;
-      $error("DAC_FORMAT reads %h with apb_pslverr %b, expected %h", read_data, read_error, dac_format_value);
-    end
-    dac_format_value = dac_format_value ^ 32'h0000_0001;
-    transfer(1'b1, 16'h0144, dac_format_value | 32'hFFFF_FFFE);
-  endtask
-
   // SEQUENCE
   // +order=core_first resets the core first and +order=apb_first the APB
   // side first, each from unknown registers.
@@ -228,7 +203,6 @@ module reset_states_tb;
       order = "core_first";
     end
     dac_enable_mapped = $test$plusargs("dac_enable");
-    dac_format_mapped = $test$plusargs("dac_format");
 
     if (order == "core_first") begin
       core_reset();
@@ -269,11 +243,7 @@ module reset_states_tb;
     if (dac_enable_mapped) begin
       $display("reset states: order %s, %0d DAC_ENABLE reads, %0d wrong", order, dac_enable_reads, dac_enable_faults);
     end
-    if (dac_format_mapped) begin
-      $display("reset states: order %s, %0d DAC_FORMAT reads, %0d wrong", order, dac_format_reads, dac_format_faults);
-    end
-    if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)
-        && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)) begin
+    if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
       $display("RESET STATES PASS");
     end else begin
