@@ -18,6 +18,8 @@ help:
 	@echo "make place       flow through placement at both levels"
 	@echo "make early       sign-off's early checks on both placed layouts"
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
+	@echo "make final-bicske_dds_eco  release 1.3's top: the ECO on the routed release 1.2 top, to GDS"
+	@echo "make checks-eco  the project's own checks on the ECO root, build/eco"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
