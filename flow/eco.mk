@@ -10,7 +10,11 @@ ECO_RELEASE := $(BUILD)/bicske_dds
 $(ECO_ROOT)/dds_tile:
 	@mkdir -p $(ECO_ROOT) && ln -sfn ../dds_tile $@
 
-# The floorplan check reads the release's placed DEF beside the ECO's top.
+# The stage opens a copy of the routed release top in the ECO root, and the
+# floorplan check reads the release's placed DEF beside the ECO's top.
+$(ECO_TOP)/start.odb: $(ECO_RELEASE)/final/final.odb
+	@mkdir -p $(@D) && cp $< $@
+
 $(ECO_TOP)/placed.def: $(ECO_RELEASE)/placed.def
 	@mkdir -p $(@D) && cp $< $@
 
@@ -34,7 +38,7 @@ endef
 # by content as they come), besides the level's settings and views.
 ECO_STAGE_FILES = $(sort $(wildcard $(ROOT)/eco/*.plan $(ROOT)/flow/bicske_dds_eco/*.tcl $(ROOT)/scripts/eco_*.py))
 ECO_STAGE_INPUTS = $(ECO_RELEASE)/final/final.odb $(ECO_RELEASE)/final/final.def $(ECO_RELEASE)/final/final.v \
-    $(ECO_RELEASE)/scan/chains.txt $(ECO_SYNTH)/synth.v $(ECO_STAGE_FILES) \
+    $(ECO_RELEASE)/scan/chains.txt $(ECO_TOP)/start.odb $(ECO_SYNTH)/synth.v $(ECO_STAGE_FILES) \
     $(FLOW_LIBRARY) $(ROOT)/flow/bicske_dds/setup.tcl \
     $(FLOW_SDC_bicske_dds) $(wildcard $(ROOT)/constraints/bicske_dds.*.sdc) $(SIGNOFF_SDC) \
     $(SCENE_VIEWS_bicske_dds) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -67,9 +71,9 @@ $(ECO_STAGE_OUTPUTS) &: $(ECO_TOP)/eco.key
 
 # FINAL VIEWS AND GDS
 # The level's final script and GDS merge, run in the ECO root. The script
-# opens the level's eco.odb, a link to the stage's database. It writes the
-# database, DEF, netlist, constraints and SPEFs and changes no cell, place or
-# wire.
+# opens the level's eco.odb, which must be the stage's database: a link to
+# it unless a copy already stands there. It writes the database, DEF,
+# netlist, constraints and SPEFs and changes no cell, place or wire.
 ECO_FINAL := $(foreach file,final.odb final.def final.v final.sdc final_slow.spef final_typ.spef final_fast.spef \
     final.gds,$(ECO_TOP)/final/$(file))
 
@@ -81,7 +85,7 @@ $(ECO_TOP)/final.key: flow-always $(ECO_TOP)/eco/eco.odb $(FLOW_LIBRARY) \
 
 $(ECO_FINAL) &: $(ECO_TOP)/final.key
 	@rm -f $(ECO_FINAL)
-	@ln -sfn eco/eco.odb $(ECO_TOP)/eco.odb
+	@cmp -s $(ECO_TOP)/eco/eco.odb $(ECO_TOP)/eco.odb || ln -sfn eco/eco.odb $(ECO_TOP)/eco.odb
 	$(call eco_stage,flow/bicske_dds/final.tcl,final)
 	@echo "bicske_dds_eco: GDS"
 	@cd $(ROOT) && $(PYTHON_EXE) flow/merge_gds.py --level bicske_dds --build $(ECO_ROOT) \
