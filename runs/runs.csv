@@ -45,3 +45,6 @@ record-1.2,9956bbf,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,"SIGNOFF FAIL 
 record-1.2,9956bbf,bicske_dds,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF FAIL with --record: levels only (the tile's run said FAIL); DRC with the extra rules 1096 s; 16 figures recorded; every own check passed"
 release-1.2,e56303e,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --release (runs/release-1.2.rst)
 release-1.2,e56303e,bicske_dds,sign-off,0.405,0.000,0.044,0,0,424662,SIGNOFF PASS with --release (runs/release-1.2.rst)
+base-1.3,1b9db63,dds_tile,eco,0.394,0.000,0.008,0,0,295352,release 1.2 tile rebuilt from an empty build; final DEF equal to the record run's (runs/eco-flow.rst)
+base-1.3,1b9db63,bicske_dds,eco,0.526,0.000,0.039,0,0,424662,release 1.2 top rebuilt from the RTL of e56303e; final DEF equal to the record run's
+eco-stand-in,66449e8,bicske_dds_eco,eco,0.526,0.000,0.039,0,0,424662,stand-in ECO stage that copies the release top; the ECO root's final views equal the release's (runs/eco-flow.rst)
