@@ -92,9 +92,10 @@ $(ECO_FINAL) &: $(ECO_TOP)/final.key
 	    > $(ECO_TOP)/logs/merge_gds.log 2>&1 \
 	    || { tail -20 $(ECO_TOP)/logs/merge_gds.log; exit 1; }
 
-.PHONY: eco-bicske_dds_eco final-bicske_dds_eco
+.PHONY: eco-bicske_dds_eco final-bicske_dds_eco image-bicske_dds_eco
 eco-bicske_dds_eco: $(ECO_TOP)/eco/eco.odb
 final-bicske_dds_eco: $(ECO_FINAL) $(ECO_TOP)/placed.def
+image-bicske_dds_eco: $(ROOT)/doc/images/bicske_dds_eco.png
 
 $(ROOT)/doc/images/bicske_dds_eco.png: $(ECO_TOP)/final/final.def $(ROOT)/flow/image.tcl
 	@echo "bicske_dds_eco: picture of the final DEF"
