@@ -269,7 +269,12 @@ f63ad4a                               ``function`` FAIL at both levels, the rest
 f63ad4a, ``make -k ci``               ``function`` FAIL, every other step PASS                   316 s
 2a8ace7 with the bench's change       ``ci: every step passed``                                  678 s
 (38afbf2) merged
+a47c3fb, ``make -k ci``               ``function`` FAIL, every other step PASS                   352 s
+a47c3fb with the bench's change       ``ci: every step passed``                                  648 s
+merged
 ====================================  =========================================================  ======
+
+The two runs of a47c3fb ran side by side, four threads each.
 
 The function checks fail on the tree as it stands, before any change made
 here: the RTL reads ID 0xDD540002, and the bench and cases still expect
