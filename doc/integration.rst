@@ -7,17 +7,22 @@ Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
-Release 1.2 rebuilds both levels from RTL with ``DAC_ENABLE`` (0x0140) in
+Release 1.3 is release 1.2 with ``DAC_FORMAT`` (0x0144) and the ``ID``
+value 0xDD540002, made in metal only on the top's spare cells. Every cell of
+the block keeps its master, place and fill, and the tile is release 1.2's,
+unchanged. Outline, pins and pin order are those of releases 1.0 to 1.2, and
+``make compare-lef`` finds both LEF files equal to those of release 1.2. The
+masks that changed are Metal1 to Metal5 and Via1 to Via4 of the top. A chip
+built for 1.2 takes 1.3 with new masks for those layers alone. Netlists,
+parasitics, the top's timing views and GDS are new.
+
+Release 1.2 rebuilt both levels from RTL with ``DAC_ENABLE`` (0x0140) in
 it, the registers that served no function removed, the SRAM read data
-registers beside their SRAMs and spare cells at both levels. Outline, pins
-and pin order of the block and of the tile are those of releases 1.0 and
-1.1: both levels read them from tables written from the release 1.1 layout,
-and ``make compare-lef`` finds both LEF files equal in size, class and every
-pin's shapes to those of release 1.1. A chip floorplan made for 1.1 takes 1.2
-as it is. Netlists, parasitics, timing views and GDS are new.
+registers beside their SRAMs and spare cells at both levels, with the
+outline and pins of release 1.1.
 
 Every table marked as generated in the source was written from the build of
-the release 1.2 run by ``scripts/integration_tables.py`` (``make
+the release 1.3 run by ``scripts/integration_tables.py`` (``make
 integration-tables INTEGRATION_RUN=...``). Figures in the text name their
 run where they do not come from a table.
 
@@ -402,27 +407,54 @@ DAC registers with their places, and the kind of each cell is in its name
 (``spare_dac_3_and2_5``). The netlist hand-off lists them like every other
 cell.
 
-A metal-only change uses them as follows:
+A metal-only change uses them as follows. Release 1.3 made its change this
+way (specification, section DAC format change after masks), and the list
+follows what it found:
 
 - Every input of a spare is tied low on a net ``CLUSTER_low_N`` from a tie
   cell ``CLUSTER_tie_N``. An input that the change uses must be cut from
   that net and joined to its new net. Inputs that the change leaves unused
-  stay tied. Outputs are open and are joined to their loads.
+  stay tied. Outputs are open and are joined to their loads. A tie whose
+  pins all go to the change must lose its net too, since a net with a driver
+  alone stops the timed scan check (no parasitics for its driver).
 - Gates, ties and tie nets are held by dont_touch, and the database refuses
   to connect a pin to a held net. Clear the hold on each cell and net that
-  the change rewires first.
+  the change rewires first, and set it again after. The leaves of the reset
+  tree are held the same way.
 - A spare flop's ``CLK`` and ``RESET_B`` are tied low, so the flop is no
   clock sink and stays in reset. Both must be cut from the tie and joined to
   the nearest leaf of the clock tree and of the reset tree of the register's
-  domain. Choose leaves with fewer than 8 loads, the cells' fanout limit.
-- To keep the new register in scan, join ``SCE`` to the scan enable and put
-  the flop into a chain of its own clock by its ``SCD`` and ``Q``, and list
-  it in the chain file. Both the floorplan check and the scan shift check
-  accept a ``spare_*`` flop outside the chains only while its clock pin is
-  on a tie net.
+  domain with fewer than 8 loads, the cells' fanout limit. Every leaf of the
+  planned reset tree carries 7 or 8 loads, so the new flop brings its reset
+  leaf to 8.
+- To keep the new register in scan, join ``SCE`` to a scan enable leaf that
+  loads flops alone and reaches ``scan_en`` through an even number of
+  inverters (one leaf of only ``SCE`` pins is a clock gate's test enable from
+  ``scan_mode``). Put the flop into a chain of its own clock by its ``SCD``
+  and ``Q``, never after a synchronizer's first stage, and list it in the
+  chain file. The floorplan and scan shift checks then fail on a spare flop
+  with a live clock that is on no chain.
 - No cell moves or changes, so the base layers stay as they are. Only the
-  rewired nets are routed again, although the router may also move
-  neighbouring wires on the metal layers that those nets cross.
+  rewired nets are routed again, although global routing also moved 17
+  neighbouring nets in release 1.3. Keep the router's top layer: lowering it
+  routes again every net with wire above it.
+- The router's own commands for a new netlist re-derive the change and
+  place new cells rather than using the spares (tools/README.rst), so the
+  pins are moved with the database's own calls.
+
+After release 1.3 the top's clusters hold (generated, specification section
+DAC format change after masks):
+
+.. include:: eco_spares.rst
+   :end-before: Cells of each cluster in use
+
+The eight clusters along the DAC registers have no ``mux2`` left. A further
+change of one bit on each of the eight samples still fits, with an
+``a22oi`` as exclusive-or and an inverter or ``nand2`` of the same cluster
+(``spare_dac_4`` has no inverter left). A change on more than about 16 DAC
+bits does not. The register file's clusters can carry one or two more
+register bits, ``spare_regs_1`` and ``_3`` first, since ``spare_regs_2`` has
+no ``mux2``, ``nand2`` or ``nor2b`` left.
 
 Not covered
 -----------

@@ -45,18 +45,22 @@ ECO_STAGE_INPUTS = $(ECO_RELEASE)/final/final.odb $(ECO_RELEASE)/final/final.def
 ECO_STAGE_OUTPUTS := $(ECO_TOP)/eco/eco.odb $(ECO_TOP)/eco/eco.def $(ECO_TOP)/scan/chains.txt \
     $(ECO_TOP)/reports/eco.summary
 
-# STAND-IN for the stage: it copies the routed release top, its chains and
-# the summary of its own last routed stage, and changes nothing. It is
-# replaced by the real stage, typically $(call eco_stage,SCRIPT,eco,...).
-define ECO_STAGE_STAND_IN
-	@echo "bicske_dds_eco: eco STAND-IN, the release top copied unchanged"
-	@mkdir -p $(ECO_TOP)/eco $(ECO_TOP)/scan $(ECO_TOP)/reports
-	@cp $(ECO_RELEASE)/final/final.odb $(ECO_TOP)/eco/eco.odb
-	@cp $(ECO_RELEASE)/final/final.def $(ECO_TOP)/eco/eco.def
-	@cp $(ECO_RELEASE)/scan/chains.txt $(ECO_TOP)/scan/chains.txt
-	@cp $(ECO_RELEASE)/reports/eco.summary $(ECO_TOP)/reports/eco.summary
+# The plan's script picks the spares and writes the pin moves and the new
+# chains; the router stage applies the moves and routes the changed nets.
+ECO_PLAN := $(ROOT)/eco/dac_format.plan
+
+define ECO_STAGE_COMMAND
+	@mkdir -p $(ECO_TOP)/eco $(ECO_TOP)/scan $(ECO_TOP)/logs
+	@cd $(ROOT) && python3 scripts/eco_plan.py --plan $(ECO_PLAN) \
+	    --netlist $(ECO_RELEASE)/final/final.v --def $(ECO_RELEASE)/final/final.def \
+	    --chains $(ECO_RELEASE)/scan/chains.txt --edited $(ECO_TOP)/eco/edited.v \
+	    --connections $(ECO_TOP)/eco/connections.tsv --chains-out $(ECO_TOP)/scan/chains.txt \
+	    --report $(ECO_TOP)/eco/plan.txt > $(ECO_TOP)/logs/plan.log 2>&1 \
+	    || { cat $(ECO_TOP)/logs/plan.log; exit 1; }
+	@cat $(ECO_TOP)/logs/plan.log
+	$(call eco_stage,flow/bicske_dds_eco/eco.tcl,eco,FLOW_ECO_CONNECTIONS=$(ECO_TOP)/eco/connections.tsv)
+	@grep "^ECO:" $(ECO_TOP)/logs/eco.log
 endef
-ECO_STAGE_COMMAND ?= $(ECO_STAGE_STAND_IN)
 
 $(ECO_TOP)/eco.key: flow-always $(ECO_STAGE_INPUTS) | $(ECO_ROOT)/dds_tile
 	$(write_key)
@@ -143,3 +147,12 @@ integration-tables-eco: handoff-eco
 	@test -n "$(INTEGRATION_RUN)" || { echo "integration-tables-eco: INTEGRATION_RUN must name the commits of the build"; exit 1; }
 	@cd $(ROOT) && python3 scripts/integration_tables.py --build $(ECO_ROOT) --document doc/integration.rst \
 	    --run "$(INTEGRATION_RUN)"
+
+# SPARE TABLES
+# The clusters that the change used, before and after, from the netlists
+# that the router wrote from the release's and the ECO's databases.
+.PHONY: eco-spare-table
+eco-spare-table: $(ECO_TOP)/final/final.v
+	@test -n "$(ECO_SPARE_RUN)" || { echo "eco-spare-table: ECO_SPARE_RUN must name the build's commit"; exit 1; }
+	@cd $(ROOT) && python3 scripts/spare_table.py --start $(ECO_RELEASE)/final/final.v --eco $< \
+	    --run "$(ECO_SPARE_RUN)" --output doc/eco_spares.rst

@@ -174,7 +174,8 @@ if {$faults} {
 puts "ECO: every one of [dict size $start_cells] cells has its master and place"
 
 # REPORTS
-write_stage eco
+file mkdir [level_file eco]
+write_db [level_file eco eco.odb.new]
 report_routed_design eco $eco_setup_slack_limit $hold_slack_limit
-commit_stage eco
-write_def [level_file eco.def]
+write_def [level_file eco eco.def]
+file rename -force [level_file eco eco.odb.new] [level_file eco eco.odb]
