@@ -33,3 +33,22 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.key
 
 .PHONY: synth-eco
 synth-eco: $(ECO_SYNTH)/synth.v
+
+# NETLIST UPDATE TRIALS
+# The router's own commands for a new netlist, tried on a copy of the routed
+# release top with the edited netlist of the ECO's plan. They re-derive the
+# change and place new cells instead of the spares, so the ECO stage does
+# not use them; this target shows what they do (tools/README.rst).
+ECO_TRIAL := $(ECO_ROOT)/bicske_dds/trial
+ECO_TRIAL_COMMANDS := update_netlist update_layout
+
+.PHONY: eco-netlist-trial
+eco-netlist-trial: $(ECO_ROOT)/bicske_dds/eco/eco.odb
+	@mkdir -p $(ECO_TRIAL)
+	@cd $(ROOT) && for command in $(ECO_TRIAL_COMMANDS); do \
+	    TRIAL_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(TILE_VIEWS)/dds_tile_slow.lib" TRIAL_START=$(BUILD)/bicske_dds/final/final.odb \
+	    TRIAL_NETLIST=$(ECO_ROOT)/bicske_dds/eco/edited.v TRIAL_COMMAND=$$command \
+	    $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit tools/eco_trial.tcl \
+	        > $(ECO_TRIAL)/$$command.log 2>&1 || { tail -20 $(ECO_TRIAL)/$$command.log; exit 1; }; \
+	    grep -h "ECO-00\|^trial" $(ECO_TRIAL)/$$command.log; \
+	done
