@@ -15,10 +15,13 @@ CHANNELS = 4
 PORT_DELAY = 9                  # the pair of cycle c is at dac_data in cycle c + 9
 UNKNOWN_LIMIT = 65535
 DAC_ENABLE_RESET = 0xF
+DAC_FORMAT_RESET = 0
+OFFSET_BINARY = 1               # DAC_FORMAT bit 0
 
 PHASE_MASK = (1 << 48) - 1
 TIME_MASK = (1 << 64) - 1
 WORD_MASK = (1 << 32) - 1
+SIGN_BITS = sum(1 << (16 * sample + 15) for sample in range(2 * CHANNELS))
 
 # LINK OPCODES
 NOP = 0
@@ -382,22 +385,29 @@ class Player:
 
 # TOP LEVEL
 
-def gate(dac, enables):
-    """dac_data behind DAC_ENABLE, where enables maps a write's edge W to its data; W acts from cycle W + 1."""
-    if any(edge < 0 for edge in enables):
-        raise ValueError("a DAC_ENABLE write before the anchor edge")
-    value = DAC_ENABLE_RESET
+def gate(dac, enables, formats=None):
+    """dac_data behind DAC_ENABLE and DAC_FORMAT, where enables and formats map a write's edge W to its data; W acts
+    from cycle W + 1. The format acts after the enable, so a disabled channel shows the zero code of the format."""
+    formats = formats or {}
+    if any(edge < 0 for edge in [*enables, *formats]):
+        raise ValueError("a DAC_ENABLE or DAC_FORMAT write before the anchor edge")
+    if set(enables) & set(formats):
+        raise ValueError("DAC_ENABLE and DAC_FORMAT written at one edge")
+    enable = DAC_ENABLE_RESET
+    offset_binary = DAC_FORMAT_RESET
     gated = []
     for cycle, word in enumerate(dac):
-        value = enables.get(cycle - 1, value) & 15
-        gated.append(word & sum(WORD_MASK << (32 * channel) for channel in range(CHANNELS) if value >> channel & 1))
+        enable = enables.get(cycle - 1, enable) & 15
+        offset_binary = formats.get(cycle - 1, offset_binary) & OFFSET_BINARY
+        word &= sum(WORD_MASK << (32 * channel) for channel in range(CHANNELS) if enable >> channel & 1)
+        gated.append(word ^ SIGN_BITS if offset_binary else word)
     return gated
 
 
 @dataclasses.dataclass
 class Result:
     dac: list                       # dac_data in cycles 0 .. cycles - 1 after the anchor edge
-    ungated: list                   # dac_data as it would be with every channel enabled
+    ungated: list                   # dac_data with every channel enabled, in two's complement
     states: list                    # channel states per cycle, one list per channel
     fires: list                     # fire records per channel
     status: list                    # CH_STATUS per channel
@@ -449,9 +459,9 @@ class Top:
             return (KIND_REGISTER, self.register_writes.popleft()[1])
         return IDLE
 
-    def run(self, link, cycles, enables=None):
-        """Runs cycles 0 .. cycles - 1, where link maps an acceptance edge to a message and enables a
-        DAC_ENABLE write edge to the data written."""
+    def run(self, link, cycles, enables=None, formats=None):
+        """Runs cycles 0 .. cycles - 1, where link maps an acceptance edge to a message, and enables and
+        formats map the edge of a DAC_ENABLE or DAC_FORMAT write to the data written."""
         pairs = []
         states = [[] for _ in range(CHANNELS)]
         for cycle in range(cycles):
@@ -487,7 +497,7 @@ class Top:
 
         dac = [0] * PORT_DELAY + pairs[:max(0, cycles - PORT_DELAY)]
         return Result(
-            dac=gate(dac, enables or {}),
+            dac=gate(dac, enables or {}, formats),
             ungated=dac,
             states=states,
             fires=[tile.fires for tile in self.tiles],
@@ -500,7 +510,7 @@ class Top:
 
 # REGISTER FILE
 
-ID_VALUE = 0xDD540001
+ID_VALUE = 0xDD540002
 ADDRESS_ID = 0x0000
 ADDRESS_APB_STATUS = 0x0004
 ADDRESS_EPOCH_LO = 0x0100
@@ -512,6 +522,7 @@ ADDRESS_UNKNOWN_COUNT = 0x0134
 ADDRESS_TIME_LO = 0x0138
 ADDRESS_TIME_HI = 0x013C
 ADDRESS_DAC_ENABLE = 0x0140
+ADDRESS_DAC_FORMAT = 0x0144
 ADDRESS_SRAM = 0x8000
 SRAM_WINDOW = 0x800
 
@@ -533,6 +544,7 @@ class RegisterFile:
         self.player_status = 0
         self.unknown_count = 0
         self.dac_enable = DAC_ENABLE_RESET
+        self.dac_format = DAC_FORMAT_RESET
 
     def settle(self, result):
         self.status = list(result.status)
@@ -559,6 +571,8 @@ class RegisterFile:
             self.unknown_count = 0
         elif address == ADDRESS_DAC_ENABLE:
             self.dac_enable = data & 15
+        elif address == ADDRESS_DAC_FORMAT:
+            self.dac_format = data & OFFSET_BINARY
         elif ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:
             memory = (address - ADDRESS_SRAM) // SRAM_WINDOW
             word = (address >> 3) & 0xFF
@@ -591,6 +605,8 @@ class RegisterFile:
             return self.unknown_count, False
         if address == ADDRESS_DAC_ENABLE:
             return self.dac_enable, False
+        if address == ADDRESS_DAC_FORMAT:
+            return self.dac_format, False
         if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):
             raise ValueError("time registers depend on the access time")
         if ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:

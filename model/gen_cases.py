@@ -7,7 +7,7 @@ import random
 from dds_model import (
     IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
-    ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
+    ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
     ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
     REALIGN_CYCLES, REALIGN_LATE, ChannelState, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP,
     STOP_RAMP, SineLane, Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
@@ -27,8 +27,9 @@ CLEAR_ORDER = (0x0, 0x2, 0x8, 0x1, 0x4)
 # APB access codes of apb.hex
 WRITE, READ, WRITE_ERROR, READ_ERROR = 1, 2, 3, 4
 
-# DAC_ENABLE writes of enable.hex. The testbench can place the edge of every write of a case only on one grid
-# of eight cycles, because pclk falling edges take the same place against clk every eight cycles.
+# DAC_ENABLE and DAC_FORMAT writes of enable.hex and format.hex. The testbench can place the edge of every
+# write of a case only on one grid of eight cycles, because pclk falling edges take the same place against clk
+# every eight cycles. Writes of both registers share the crossing, so the spacing holds across the two files.
 WRITE_GRID = 8
 WRITE_SPACING = 16              # six pclk cycles, one core transfer
 READ_SPACING = 48               # a write, its read-back and the wait for the next grid edge
@@ -53,6 +54,7 @@ class Case:
         self.apb = []
         self.probes = []
         self.enables = {}
+        self.formats = {}
         self.reads = {}
         self.loaded = set()
         self.cycles = None
@@ -114,16 +116,25 @@ class Case:
     def delay(self, channel, value):
         self.write(ADDRESS_DELAY + 4 * channel, value)
 
+    def port_write(self, address, edge, data, read):
+        name = "DAC_ENABLE" if address == ADDRESS_DAC_ENABLE else "DAC_FORMAT"
+        last = max(self.reads, default=None)
+        if edge % WRITE_GRID or edge <= 0:
+            raise CaseError(f"{self.name}: {name} write at edge {edge} is off the grid of {WRITE_GRID}")
+        if last is not None and edge - last < (READ_SPACING if self.reads[last] != NO_READ else WRITE_SPACING):
+            raise CaseError(f"{self.name}: {name} write at edge {edge} is too close to the write at {last}")
+        self.registers.write(address, data)
+        writes = self.enables if address == ADDRESS_DAC_ENABLE else self.formats
+        writes[edge] = data & WORD_MASK
+        self.reads[edge] = self.registers.read(address)[0] if read else NO_READ
+
     def enable(self, edge, data, read=False):
         """DAC_ENABLE write that the core performs at edge n0 + edge, with a read-back after it."""
-        last = max(self.enables, default=None)
-        if edge % WRITE_GRID or edge <= 0:
-            raise CaseError(f"{self.name}: DAC_ENABLE write at edge {edge} is off the grid of {WRITE_GRID}")
-        if last is not None and edge - last < (READ_SPACING if self.reads[last] != NO_READ else WRITE_SPACING):
-            raise CaseError(f"{self.name}: DAC_ENABLE write at edge {edge} is too close to the one at {last}")
-        self.registers.write(ADDRESS_DAC_ENABLE, data)
-        self.enables[edge] = data & WORD_MASK
-        self.reads[edge] = self.registers.read(ADDRESS_DAC_ENABLE)[0] if read else NO_READ
+        self.port_write(ADDRESS_DAC_ENABLE, edge, data, read)
+
+    def format(self, edge, data, read=False):
+        """DAC_FORMAT write that the core performs at edge n0 + edge, with a read-back after it."""
+        self.port_write(ADDRESS_DAC_FORMAT, edge, data, read)
 
     def ramp(self, player, address, segments):
         for offset, (slope, step, duration) in enumerate(segments):
@@ -140,13 +151,13 @@ class Case:
     def run(self, cycles):
         self.cycles = cycles
         top = Top(self.registers.memories, self.registers.epoch, self.registers.delays)
-        self.result = top.run(self.link, cycles, self.enables)
-        self.expect(max(self.enables, default=0) + READ_SPACING < cycles, "a DAC_ENABLE write after the compared cycles")
+        self.result = top.run(self.link, cycles, self.enables, self.formats)
+        self.expect(max(self.reads, default=0) + READ_SPACING < cycles, "a DAC_ENABLE or DAC_FORMAT write after the compared cycles")
         return self.result
 
     def rerun(self, **transit):
         top = Top(self.registers.memories, self.registers.epoch, self.registers.delays, **transit)
-        return top.run(self.link, self.cycles, self.enables)
+        return top.run(self.link, self.cycles, self.enables, self.formats)
 
     def expect(self, condition, message):
         if not condition:
@@ -231,14 +242,15 @@ class Case:
         dac_lines = [f"{word:032x}" for word in self.result.dac[self.first:]]
         event_lines = [f"{cycle:08x}{channel:02x}{kind:02x}0000" for cycle, channel, kind in sorted(self.probes)]
         enable_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.enables.items())]
+        format_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.formats.items())]
         meta_lines = [f"{value:08x}" for value in (self.first, len(dac_lines), len(link_lines), len(apb_lines), len(event_lines),
-                                                   len(enable_lines))]
+                                                   len(enable_lines), len(format_lines))]
 
         (folder / "link.hex").write_text("\n".join(link_lines + ["f" * 40]) + "\n")
         (folder / "apb.hex").write_text("\n".join(apb_lines + ["f" * 24]) + "\n")
         (folder / "dac.hex").write_text("\n".join(dac_lines) + "\n")
         (folder / "meta.hex").write_text("\n".join(meta_lines) + "\n")
-        for name, lines in (("events.hex", event_lines), ("enable.hex", enable_lines)):
+        for name, lines in (("events.hex", event_lines), ("enable.hex", enable_lines), ("format.hex", format_lines)):
             optional = folder / name
             if lines:
                 optional.write_text("\n".join(lines) + "\n")
@@ -247,6 +259,7 @@ class Case:
         status = " ".join(f"{value:x}" for value in self.result.status)
         return (f"{self.name}: {len(link_lines)} link messages, {len(dac_lines)} DAC cycles, "
                 f"{len(apb_lines)} APB accesses, {len(event_lines)} probes, {len(enable_lines)} DAC_ENABLE writes, "
+                f"{len(format_lines)} DAC_FORMAT writes, "
                 f"CH_STATUS {status}, "
                 f"PLAYER_STATUS {self.result.player_status:x}, UNKNOWN_COUNT {self.result.unknown_count}")
 
@@ -1046,6 +1059,132 @@ def dac_enable_case():
     return case.finish()
 
 
+# DAC FORMAT
+# The interface's DAC port and DAC_FORMAT writes. Channels 0 and 3 reach full
+# scale, +32767 and -32767, which the lane gives at a quarter and three
+# quarters of a turn; -32768 is out of its reach at 256 coarse entries. A walk
+# in Gray code over DAC_FORMAT and the four DAC_ENABLE bits holds each of the
+# 32 pairs of values for one write spacing, with one bit changed by each write,
+# so every format change meets a different set of disabled channels. Then come
+# writes of the value in force, writes with ones in the ignored bits, a format
+# change in the cycle in which a realign fires, and one where an update's first
+# pair reaches the port.
+
+FORMAT_WALK = 240
+FORMAT_LATER = FORMAT_WALK + 32 * WRITE_SPACING
+FULL_SCALE = 32767
+
+
+def dac_format_case():
+    case = Case("dac_format", anchor=0x0000_0002_8000_0000)
+    case.read(ADDRESS_DAC_FORMAT, phase=0)
+    case.read(ADDRESS_DAC_ENABLE, phase=0)
+
+    def time(cycle):
+        return case.time_of(cycle)
+
+    def word(dac, cycle, channel):
+        return dac[cycle] >> (32 * channel) & WORD_MASK
+
+    # every channel running, 0 and 3 to full scale
+    case.post(time(200), SET_AMPLITUDE, 0x9, 65535)
+    case.post(time(200), SET_AMPLITUDE, 0x6, 40000)
+    for channel, frequency in enumerate((0x4000_0000_0000, 0x0123_4567_89AB, 0x0345_6789_ABCD, 0x0040_0000_0000)):
+        case.post(time(200), SET_FREQUENCY, 1 << channel, frequency)
+
+    # Gray code walk: bit 0 is the format, bits 4:1 the disabled channels
+    states = []
+    for index in range(32):
+        code = index ^ index >> 1
+        states.append((0xF ^ code >> 1, code & 1))
+    for index in range(1, 32):
+        edge = FORMAT_WALK + (index - 1) * WRITE_SPACING
+        (enable, offset_binary), (earlier_enable, earlier_format) = states[index], states[index - 1]
+        if offset_binary != earlier_format:
+            case.format(edge, offset_binary | (0xFFFF_FFFE if index % 4 == 1 else 0))
+        else:
+            case.enable(edge, enable | (0xFFFF_FFF0 if index % 3 == 0 else 0))
+
+    # values in force, ignored bits and read-backs
+    later = FORMAT_LATER
+    case.format(later, 0xFFFF_FFFE, read=True)
+    case.enable(later + 48, 0x0000_0007)
+    case.format(later + 64, 0x0000_0000, read=True)
+    case.format(later + 112, 0x8000_0001, read=True)
+    case.enable(later + 160, 0x0000_0000, read=True)
+    case.format(later + 208, 0x7FFF_FFFE, read=True)
+    case.enable(later + 256, 0x0000_000F, read=True)
+
+    # a realign fires at a format write, an update's first pair meets another
+    case.post(time(later + 320), REALIGN, 0x2, 0x0080_0000_0000)
+    case.format(later + 320, 0x0000_0001)
+    case.post(time(later + 327), SET_FREQUENCY, 0x4, 0x0100_0000_0000)
+    case.format(later + 336, 0x0000_0000)
+    case.format(later + 352, 0xFFFF_FFFF, read=True)
+
+    result = case.run(later + 480)
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in range(CHANNELS):
+        case.expect(case.fired(channel, time(200)).cycle == 200, f"channel {channel} starts in cycle 200")
+    case.expect(case.fired(1, time(later + 320)).update.realign is not None, "a realign fires at a format write")
+    case.expect(case.fired(2, time(later + 327)).cycle == later + 327, "an update's first pair at a format write")
+
+    # each write that changes a bit shows on every channel it changes from the next edge on, and no write shows
+    # earlier; dropping it changes nothing where it leaves its register as it was
+    writes = sorted([(edge, "enable") for edge in case.enables] + [(edge, "format") for edge in case.formats])
+    for edge, kind in writes:
+        enables = {key: value for key, value in case.enables.items() if (key, kind) != (edge, "enable")}
+        formats = {key: value for key, value in case.formats.items() if (key, kind) != (edge, "format")}
+        without = Top(case.registers.memories).run(case.link, case.cycles, enables, formats).dac
+        changed = [channel for channel in range(CHANNELS)
+                   if any(word(result.dac, cycle, channel) != word(without, cycle, channel) for cycle in range(case.cycles))]
+        case.expect(all(result.dac[cycle] == without[cycle] for cycle in range(edge + 1)),
+                    f"the {kind} write at edge {edge} shows before edge {edge + 1}")
+        for channel in changed:
+            case.expect(word(result.dac, edge + 1, channel) != word(without, edge + 1, channel),
+                        f"the {kind} write at edge {edge} shows late on channel {channel}")
+        if kind == "format" and changed:
+            case.expect(changed == list(range(CHANNELS)), f"the format write at edge {edge} misses a channel")
+
+    # every pair of values in force, and full scale in both formats
+    held = {}
+    enable, offset_binary = 0xF, 0
+    for cycle in range(210, case.cycles):
+        enable = case.enables.get(cycle - 1, enable) & 15
+        offset_binary = case.formats.get(cycle - 1, offset_binary) & 1
+        held.setdefault((enable, offset_binary), []).append(cycle)
+    case.expect(len(held) == 32, f"{len(held)} of the 32 pairs of DAC_ENABLE and DAC_FORMAT are held")
+    for enable, offset_binary in held:
+        shown = {word(result.dac, cycle, channel) for cycle in held[enable, offset_binary] for channel in range(CHANNELS)
+                 if not enable >> channel & 1}
+        case.expect(not shown or shown == {0x8000_8000 if offset_binary else 0},
+                    f"disabled channels show {shown} with DAC_ENABLE {enable:x} and DAC_FORMAT {offset_binary}")
+    for offset_binary in (0, 1):
+        samples = {word(result.dac, cycle, channel) >> shift & 0xFFFF for (enable, bit), cycles in held.items()
+                   if bit == offset_binary for cycle in cycles for channel in (0, 3) if enable >> channel & 1
+                   for shift in (0, 16)}
+        flip = 0x8000 if offset_binary else 0
+        case.expect({FULL_SCALE ^ flip, -FULL_SCALE & 0xFFFF ^ flip} <= samples, f"full scale with DAC_FORMAT {offset_binary}")
+
+    # read-back through the crossing, bits 31:1 ignored and read zero, byte address bits ignored, and the
+    # addresses after DAC_FORMAT unmapped
+    case.read(ADDRESS_DAC_FORMAT)
+    case.write(ADDRESS_DAC_FORMAT, 0xFFFF_FFFE, phase=1)
+    case.read(ADDRESS_DAC_FORMAT)
+    case.write(ADDRESS_DAC_FORMAT + 3, 0x8000_0001, phase=1)
+    case.read(ADDRESS_DAC_FORMAT + 1)
+    case.write(ADDRESS_DAC_FORMAT + 4, 0x0000_0000, phase=1)
+    case.read(ADDRESS_DAC_FORMAT + 4)
+    case.write(0x01FC, 0x0000_0000, phase=1)
+    case.read(ADDRESS_DAC_FORMAT + 2)
+    case.read(ADDRESS_DAC_ENABLE)
+    case.write(ADDRESS_DAC_FORMAT, 0x0000_0000, phase=1)
+    case.read(ADDRESS_DAC_FORMAT)
+    return case.finish()
+
+
 # RESET SWEEP
 # A realign on every channel, with its own amplitude and frequency, gives the
 # samples of each cycle after it from the time alone, whatever state the
@@ -1343,7 +1482,7 @@ def tile_case(position):
 
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, ramps_case, commands_case, late_case,
-                                   workload_case, dac_enable_case, sweep_case)]
+                                   workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]
 

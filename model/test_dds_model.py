@@ -7,7 +7,7 @@ import pytest
 
 import gen_cases
 from dds_model import (
-    ADDRESS_DAC_ENABLE, DAC_ENABLE_RESET, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
+    ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_ID, DAC_ENABLE_RESET, DAC_FORMAT_RESET, ID_VALUE, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
     SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_REGISTER, KIND_SEGMENT,
     RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
     register_payload, scale, segment_payload, segment_word,
@@ -439,16 +439,76 @@ def test_dac_enable_register():
     assert registers.read(ADDRESS_DAC_ENABLE) == (0, False)
     assert not registers.write(ADDRESS_DAC_ENABLE + 3, 0x8000_0005)
     assert registers.read(ADDRESS_DAC_ENABLE + 2) == (5, False)
-    assert registers.write(ADDRESS_DAC_ENABLE + 4, 0xF) and registers.read(ADDRESS_DAC_ENABLE + 4) == (0, True)
+    assert registers.write(ADDRESS_DAC_ENABLE + 8, 0xF) and registers.read(ADDRESS_DAC_ENABLE + 8) == (0, True)
     assert registers.read(ADDRESS_DAC_ENABLE) == (5, False)
+
+
+# DAC FORMAT
+
+def offset_binary(word):
+    return [(word >> (16 * sample) & 0xFFFF) ^ 0x8000 for sample in range(8)]
+
+
+def test_dac_format_inverts_bit_15_of_every_sample_from_the_edge_after_the_write():
+    plain = Top(blank_memories()).run(running_link(), 400)
+    formatted = Top(blank_memories()).run(running_link(), 400, formats={200: 0xFFFF_FFFF, 260: 0xFFFF_FFFE})
+    assert formatted.ungated == plain.dac and formatted.states == plain.states
+    for cycle in range(400):
+        if 200 < cycle <= 260:
+            assert [formatted.dac[cycle] >> (16 * sample) & 0xFFFF for sample in range(8)] == offset_binary(plain.dac[cycle])
+        else:
+            assert formatted.dac[cycle] == plain.dac[cycle]
+
+
+def test_dac_format_codes_of_full_scale_and_zero():
+    samples = (32767, 0, -32767, -32768, 1, -1, 0x1234, 0)
+    word = sum((value & 0xFFFF) << (16 * index) for index, value in enumerate(samples))
+    assert offset_binary(word) == [0xFFFF, 0x8000, 0x0001, 0x0000, 0x8001, 0x7FFF, 0x9234, 0x8000]
+    formatted = gate([word, word], {}, {0: 1})
+    assert formatted[0] == word
+    assert [formatted[1] >> (16 * sample) & 0xFFFF for sample in range(8)] == offset_binary(word)
+
+
+def test_disabled_channel_drives_the_zero_code_of_the_format():
+    dac = [(1 << 128) - 1] * 12
+    gated = gate(dac, {2: 0x5, 6: 0xF}, {4: 0x1, 8: 0x0})
+    assert gated[:3] == dac[:3]
+    assert [channel_word(gated[3], channel) for channel in range(4)] == [0xFFFF_FFFF, 0, 0xFFFF_FFFF, 0]
+    assert [channel_word(gated[5], channel) for channel in range(4)] == [0x7FFF_7FFF, 0x8000_8000] * 2
+    assert all(channel_word(gated[7], channel) == 0x7FFF_7FFF for channel in range(4))
+    assert gated[9:] == dac[9:]
+    with pytest.raises(ValueError):
+        gate(dac, {3: 0x1}, {3: 0x1})
+    with pytest.raises(ValueError):
+        gate(dac, {}, {-2: 0x1})
+
+
+def test_dac_format_write_that_leaves_the_bit_changes_nothing():
+    dac = [0x1111_2222_3333_4444_5555_6666_7777_8888 + cycle for cycle in range(40)]
+    assert gate(dac, {}, {5: 0xFFFF_FFFE, 9: 0x8000_0000}) == dac
+    assert gate(dac, {}, {3: 0x1, 10: 0x3, 20: 0x1}) == gate(dac, {}, {3: 0x1})
+
+
+def test_dac_format_register_and_id():
+    registers = RegisterFile()
+    assert registers.read(ADDRESS_ID) == (ID_VALUE, False) == (0xDD54_0002, False)
+    assert registers.read(ADDRESS_DAC_FORMAT) == (DAC_FORMAT_RESET, False) == (0, False)
+    assert not registers.write(ADDRESS_DAC_FORMAT, 0xFFFF_FFFF)
+    assert registers.read(ADDRESS_DAC_FORMAT) == (1, False)
+    assert not registers.write(ADDRESS_DAC_FORMAT + 2, 0xFFFF_FFFE)
+    assert registers.read(ADDRESS_DAC_FORMAT + 3) == (0, False)
+    assert not registers.write(ADDRESS_DAC_FORMAT, 0x8000_0001)
+    for address in (0x0148, 0x014C, 0x01FC):
+        assert registers.write(address, 0) and registers.read(address) == (0, True)
+    assert registers.read(ADDRESS_DAC_FORMAT) == (1, False) and registers.read(ADDRESS_DAC_ENABLE) == (0xF, False)
 
 
 # GENERATED CASES
 
 def test_cases_do_not_depend_on_ramp_transit():
     for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.ramps_case,
-                  gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case, gen_cases.sweep_case,
-                  gen_cases.late_case):
+                  gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case, gen_cases.dac_format_case,
+                  gen_cases.sweep_case, gen_cases.late_case):
         case = build()
         for command_cycles, segment_cycles in ((1, 0), (12, 4)):
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
@@ -481,14 +541,22 @@ def test_case_files_follow_the_format(tmp_path):
         assert all(later - earlier >= 7 for earlier, later in zip(offsets, offsets[1:]))
         events = folder / "events.hex"
         assert meta[4] == (len(events.read_text().split()) if events.exists() else 0)
-        enables = (folder / "enable.hex").read_text().split() if (folder / "enable.hex").exists() else []
-        assert len(meta) == 6 and meta[5] == len(enables)
-        assert all(len(line) == 24 for line in enables)
-        edges = [int(line[:8], 16) for line in enables]
-        assert all(edge % 8 == 0 for edge in edges) and all(later - earlier >= 16 for earlier, later in zip(edges, edges[1:]))
-        assert all(int(line[16:], 16) in (0xFFFF_FFFF, int(line[8:16], 16) & 15) for line in enables)
-        assert not edges or edges[-1] + 48 < len(dac)
+        writes = []
+        for name in ("enable.hex", "format.hex"):
+            lines = (folder / name).read_text().split() if (folder / name).exists() else []
+            assert all(len(line) == 24 for line in lines)
+            assert all(int(line[16:], 16) in (0xFFFF_FFFF, int(line[8:16], 16) & (15 if name == "enable.hex" else 1))
+                       for line in lines)
+            writes += [(int(line[:8], 16), int(line[16:], 16)) for line in lines]
+        assert len(meta) == 7 and meta[5:] == [
+            len((folder / name).read_text().split()) if (folder / name).exists() else 0 for name in ("enable.hex", "format.hex")]
+        writes.sort()
+        assert all(edge % 8 == 0 for edge, _ in writes)
+        assert all(later - earlier >= (16 if read == 0xFFFF_FFFF else 48)
+                   for (earlier, read), (later, _) in zip(writes, writes[1:]))
+        assert not writes or writes[-1][0] + 48 < len(dac)
     assert (tmp_path / "dac_enable" / "enable.hex").exists()
+    assert (tmp_path / "dac_format" / "format.hex").exists() and (tmp_path / "dac_format" / "enable.hex").exists()
     assert sum(path.stat().st_size for path in tmp_path.rglob("*")) < 10_000_000
 
 
