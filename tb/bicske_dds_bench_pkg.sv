@@ -12,10 +12,12 @@ package bicske_dds_bench_pkg;
   localparam logic [15:0] ADDR_TIME_LO       = 16'h0138;
   localparam logic [15:0] ADDR_TIME_HI       = 16'h013C;
   localparam logic [15:0] ADDR_DAC_ENABLE    = 16'h0140;
+  localparam logic [15:0] ADDR_DAC_FORMAT    = 16'h0144;
   localparam logic [15:0] ADDR_SRAM          = 16'h8000;
 
-  localparam logic [31:0] ID_VALUE = 32'hDD54_0001;
+  localparam logic [31:0] ID_VALUE = 32'hDD54_0002;
   localparam logic [3:0]  DAC_ENABLE_RESET = 4'hF;
+  localparam logic        DAC_FORMAT_RESET = 1'b0;   // two's complement
 
   // LINK OPCODES
   localparam logic [3:0] OP_NOP       = 4'd0;

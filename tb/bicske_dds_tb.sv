@@ -643,13 +643,13 @@ module bicske_dds_tb;
   localparam int CASE_APB_MAX = 8192;
   localparam int CASE_DAC_MAX = 16384;
   localparam int CASE_EVENT_MAX = 2048;
-  localparam int CASE_ENABLE_MAX = 64;
+  localparam int CASE_WRITE_MAX = 64;
   localparam logic [31:0] META_EMPTY = 32'hFFFF_FFFE;
   localparam logic [159:0] LINK_EMPTY = {5{32'hFFFF_FFFE}};
   localparam logic [95:0] APB_EMPTY = {3{32'hEEEE_EEEE}};
   localparam logic [127:0] DAC_EMPTY = {4{32'hDEAD_BEEF}};
   localparam logic [63:0] EVENT_EMPTY = {2{32'hFFFF_FFFE}};
-  localparam logic [95:0] ENABLE_EMPTY = {3{32'hEEEE_EEEE}};
+  localparam logic [95:0] WRITE_EMPTY = {3{32'hEEEE_EEEE}};
   localparam logic [31:0] NO_READ = 32'hFFFF_FFFF;
 
   logic [159:0] case_link [CASE_LINK_MAX + 1];
@@ -657,13 +657,15 @@ module bicske_dds_tb;
   logic [127:0] case_dac [CASE_DAC_MAX + 1];
   logic [31:0] case_meta [8];
   logic [63:0] case_events [CASE_EVENT_MAX + 1];
-  logic [95:0] case_enables [CASE_ENABLE_MAX + 1];
+  logic [95:0] case_enables [CASE_WRITE_MAX + 1];
+  logic [95:0] case_formats [CASE_WRITE_MAX + 1];
   longint case_first = 0;
   longint case_dac_lines = 0;
   int case_link_lines = 0;
   int case_apb_lines = 0;
   int case_event_lines = 0;
   int case_enable_lines = 0;
+  int case_format_lines = 0;
   longint case_n0 = 0;
   bit case_started = 1'b0;
 
@@ -674,12 +676,13 @@ module bicske_dds_tb;
     foreach (case_apb[index]) case_apb[index] = APB_EMPTY;
     foreach (case_dac[index]) case_dac[index] = DAC_EMPTY;
     foreach (case_events[index]) case_events[index] = EVENT_EMPTY;
-    foreach (case_enables[index]) case_enables[index] = ENABLE_EMPTY;
+    foreach (case_enables[index]) case_enables[index] = WRITE_EMPTY;
+    foreach (case_formats[index]) case_formats[index] = WRITE_EMPTY;
 
     $readmemh({directory, "/meta.hex"}, case_meta);
-    for (int index = 0; index < 6; index++)
+    for (int index = 0; index < 7; index++)
       if (case_meta[index] == META_EMPTY) begin
-        fail($sformatf("%s/meta.hex is missing or has fewer than six lines", directory));
+        fail($sformatf("%s/meta.hex is missing or has fewer than seven lines", directory));
         ok = 1'b0;
         return;
       end
@@ -689,12 +692,14 @@ module bicske_dds_tb;
     case_apb_lines = int'(case_meta[3]);
     case_event_lines = int'(case_meta[4]);
     case_enable_lines = int'(case_meta[5]);
+    case_format_lines = int'(case_meta[6]);
     if (case_dac_lines < 1 || case_dac_lines > CASE_DAC_MAX || case_link_lines < 1
         || case_link_lines > CASE_LINK_MAX || case_apb_lines > CASE_APB_MAX
-        || case_event_lines > CASE_EVENT_MAX || case_enable_lines > CASE_ENABLE_MAX) begin
-      fail($sformatf("%s: sizes in meta.hex out of range (%0d DAC, %0d link, %0d APB, %0d events, %0d writes)",
+        || case_event_lines > CASE_EVENT_MAX || case_enable_lines > CASE_WRITE_MAX
+        || case_format_lines > CASE_WRITE_MAX) begin
+      fail($sformatf("%s: sizes in meta.hex out of range (%0d DAC, %0d link, %0d APB, %0d events, %0d and %0d writes)",
                      directory, case_dac_lines, case_link_lines, case_apb_lines,
-                     case_event_lines, case_enable_lines));
+                     case_event_lines, case_enable_lines, case_format_lines));
       ok = 1'b0;
       return;
     end
@@ -704,6 +709,7 @@ module bicske_dds_tb;
     $readmemh({directory, "/dac.hex"}, case_dac);
     if (case_event_lines > 0) $readmemh({directory, "/events.hex"}, case_events);
     if (case_enable_lines > 0) $readmemh({directory, "/enable.hex"}, case_enables);
+    if (case_format_lines > 0) $readmemh({directory, "/format.hex"}, case_formats);
 
     if (case_link[case_link_lines] !== {160{1'b1}} || case_link[case_link_lines - 1] === LINK_EMPTY) begin
       fail($sformatf("%s/link.hex does not end with its terminator after %0d lines", directory,
@@ -754,23 +760,43 @@ module bicske_dds_tb;
           break;
         end
     end
-    if (case_enable_lines > 0) begin
-      if (case_enables[case_enable_lines - 1] === ENABLE_EMPTY
-          || case_enables[case_enable_lines] !== ENABLE_EMPTY) begin
-        fail($sformatf("%s/enable.hex does not hold exactly %0d lines", directory,
-                       case_enable_lines));
+    for (int register = 0; register < 2; register++) begin
+      string name;
+      int lines;
+      name = (register == 0) ? "enable.hex" : "format.hex";
+      lines = (register == 0) ? case_enable_lines : case_format_lines;
+      if (lines > 0 && (case_write(register, lines - 1) === WRITE_EMPTY
+                        || case_write(register, lines) !== WRITE_EMPTY)) begin
+        fail($sformatf("%s/%s does not hold exactly %0d lines", directory, name, lines));
         ok = 1'b0;
       end
-      for (int index = 0; index < case_enable_lines; index++)
-        if (case_enables[index][66:64] != 3'b0 || case_enables[index][95:64] == 32'h0
-            || (index > 0 && case_enables[index][95:64] < case_enables[index - 1][95:64] + 16)) begin
-          fail($sformatf("%s/enable.hex line %0d cannot be read: %h", directory, index,
-                         case_enables[index]));
+      for (int index = 0; index < lines; index++) begin
+        logic [95:0] entry, previous;
+        entry = case_write(register, index);
+        previous = (index > 0) ? case_write(register, index - 1) : '0;
+        if (entry[66:64] != 3'b0 || entry[95:64] == 32'h0
+            || (index > 0 && entry[95:64] < previous[95:64] + 16)) begin
+          fail($sformatf("%s/%s line %0d cannot be read: %h", directory, name, index, entry));
           ok = 1'b0;
           break;
         end
+      end
     end
+
+    // Writes of both registers share the crossing
+    for (int index = 0; index < case_enable_lines; index++)
+      for (int other = 0; other < case_format_lines; other++)
+        if (case_enables[index][95:64] < case_formats[other][95:64] + 16
+            && case_formats[other][95:64] < case_enables[index][95:64] + 16) begin
+          fail($sformatf("%s: enable.hex line %0d and format.hex line %0d are less than 16 cycles apart",
+                         directory, index, other));
+          ok = 1'b0;
+        end
   endtask
+
+  function automatic logic [95:0] case_write(int register, int index);
+    return (register == 0) ? case_enables[index] : case_formats[index];
+  endfunction
 
   task automatic apply_case_apb(input int phase);
     for (int index = 0; index < case_apb_lines; index++) begin
@@ -797,7 +823,7 @@ module bicske_dds_tb;
   task automatic drive_case_link();
     while (link_ready !== 1'b1) @(negedge clk);
     case_n0 = cycle + 1;
-    if (case_enable_lines > 0 && crossing_key >= 0)
+    if (case_enable_lines + case_format_lines > 0 && crossing_key >= 0)
       while ((case_n0 - crossing_key - crossing_delay[crossing_key]) % 8 != 0) case_n0++;
     anchor_edge = case_n0;
     anchor_time = case_link[0][127:64];
@@ -829,36 +855,49 @@ module bicske_dds_tb;
   endtask
 
   // Each write starts on the falling edge whose transfer the core performs at the write's edge
-  task automatic drive_case_enables();
-    if (case_enable_lines == 0 || crossing_key < 0) return;
+  task automatic drive_case_writes();
+    int next [2];
+    if (case_enable_lines + case_format_lines == 0 || crossing_key < 0) return;
     wait (case_started);
     @(negedge pclk);
-    for (int index = 0; index < case_enable_lines; index++) begin
+    next = '{0, 0};
+    while (next[0] < case_enable_lines || next[1] < case_format_lines) begin
+      int register, index;
       longint target, start;
+      logic [95:0] entry;
+      logic [15:0] address;
       logic [31:0] data, expected, value;
       apb_outcome_t outcome;
-      target = case_n0 + longint'(case_enables[index][95:64]);
-      data = case_enables[index][63:32];
-      expected = case_enables[index][31:0];
+      string what;
+      register = (next[1] >= case_format_lines
+                  || (next[0] < case_enable_lines && case_enables[next[0]][95:64] < case_formats[next[1]][95:64]))
+                 ? 0 : 1;
+      index = next[register];
+      next[register]++;
+      entry = case_write(register, index);
+      address = (register == 0) ? ADDR_DAC_ENABLE : ADDR_DAC_FORMAT;
+      what = $sformatf("%s line %0d", (register == 0) ? "enable.hex" : "format.hex", index);
+      target = case_n0 + longint'(entry[95:64]);
+      data = entry[63:32];
+      expected = entry[31:0];
       start = target - crossing_delay[crossing_key];
       while (cycle < start) @(negedge pclk);
       if (cycle != start) begin
-        fail($sformatf("bench: enable.hex line %0d, the write for edge %0d cannot start in cycle %0d",
-                       index, target, start));
+        fail($sformatf("bench: %s, the write for edge %0d cannot start in cycle %0d", what, target, start));
         continue;
       end
-      apb_transfer(1'b1, ADDR_DAC_ENABLE, data, value, outcome, 1'b1);
+      apb_transfer(1'b1, address, data, value, outcome, 1'b1);
       if (outcome != APB_OK)
-        fail($sformatf("enable.hex line %0d: DAC_ENABLE write of %h ended %s", index, data, outcome.name()));
+        fail($sformatf("%s: write of %h to %h ended %s", what, data, address, outcome.name()));
       if (expected != NO_READ) begin
-        apb_transfer(1'b0, ADDR_DAC_ENABLE, 32'h0, value, outcome);
+        apb_transfer(1'b0, address, 32'h0, value, outcome);
         if (outcome != APB_OK || value !== expected)
-          fail($sformatf("enable.hex line %0d: DAC_ENABLE reads %h and ends %s after the write of %h, expected %h",
-                         index, value, outcome.name(), data, expected));
+          fail($sformatf("%s: %h reads %h and ends %s after the write of %h, expected %h", what, address,
+                         value, outcome.name(), data, expected));
       end
     end
-    $display("%0d DAC_ENABLE writes, each started %0d cycles before its edge", case_enable_lines,
-             crossing_delay[crossing_key]);
+    $display("%0d DAC_ENABLE and %0d DAC_FORMAT writes, each started %0d cycles before its edge",
+             case_enable_lines, case_format_lines, crossing_delay[crossing_key]);
   endtask
 
   // Spacing of accepted messages over the longest run at the densest rate of the case
@@ -908,13 +947,13 @@ module bicske_dds_tb;
       wait_core_recovered();
     end
     apply_case_apb(0);
-    if (case_enable_lines > 0) calibrate_crossing();
+    if (case_enable_lines + case_format_lines > 0) calibrate_crossing();
     repeat (100) @(negedge clk);
     case_started = 1'b0;
     fork
       drive_case_link();
       check_case_dac();
-      drive_case_enables();
+      drive_case_writes();
     join
     apply_case_apb(1);
     $display("%s: done", directory);
@@ -1025,7 +1064,7 @@ module bicske_dds_tb;
                                                16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
                                                16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT};
   localparam logic [15:0] UNMAPPED [18] = '{16'h0008, 16'h000C, 16'h0010, 16'h00FC, 16'h0108,
-                                           16'h010C, 16'h0144, 16'h0148, 16'h01FC, 16'h0200,
+                                           16'h010C, 16'h0148, 16'h014C, 16'h01FC, 16'h0200,
                                            16'h1000, 16'h4000, 16'h7FFC, 16'hA000, 16'hA004,
                                            16'hC000, 16'hF000, 16'hFFFC};
 
@@ -1038,6 +1077,8 @@ module bicske_dds_tb;
     logic [31:0] zero [12];
     foreach (zero[index]) zero[index] = 32'h0;
     check_core_registers(zero, what);
+    apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), {what, ", DAC_ENABLE"});
+    apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), {what, ", DAC_FORMAT"});
   endtask
 
   // Time counts from zero from the cycle after the core leaves reset
@@ -1075,6 +1116,7 @@ module bicske_dds_tb;
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS");
     check_registers_reset("reset value");
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), "DAC_ENABLE reset value");
+    apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), "DAC_FORMAT reset value");
     check_time_since_reset();
 
     // read and write
@@ -1094,9 +1136,11 @@ module bicske_dds_tb;
       for (int index = 0; index < 6; index++)
         apb_write(RW_ADDRESS[index], pattern ^ (32'h0101_0101 * index));
       apb_write(ADDR_DAC_ENABLE, pattern ^ 32'h6);
+      apb_write(ADDR_DAC_FORMAT, ~pattern);
       for (int index = 0; index < 6; index++)
         apb_check(RW_ADDRESS[index], pattern ^ (32'h0101_0101 * index), "read and write");
       apb_check(ADDR_DAC_ENABLE, (pattern ^ 32'h6) & 32'hF, "DAC_ENABLE read and write");
+      apb_check(ADDR_DAC_FORMAT, ~pattern & 32'h1, "DAC_FORMAT read and write");
     end
 
     // read only
@@ -1118,11 +1162,15 @@ module bicske_dds_tb;
     apb_check(16'h0103, 32'h5A5A_A5A5, "EPOCH_LO at byte 3");
     apb_write(16'h0143, 32'h0000_000A);
     apb_check(16'h0141, 32'hA, "DAC_ENABLE written at byte 3");
+    apb_write(16'h0146, 32'hFFFF_FFFF);
+    apb_check(16'h0147, 32'h1, "DAC_FORMAT written at byte 2");
+    apb_check(ADDR_DAC_ENABLE, 32'hA, "DAC_ENABLE after a DAC_FORMAT write");
 
     // unmapped addresses answer with an error and change nothing
     for (int index = 0; index < 6; index++)
       apb_write(RW_ADDRESS[index], 32'h1357_0000 + 32'(index));
     apb_write(ADDR_DAC_ENABLE, 32'h6);
+    apb_write(ADDR_DAC_FORMAT, 32'h1);
     for (int memory = 0; memory < 4; memory++) begin
       sram_write(memory, 0, {32'hC0DE_0000 + 32'(memory), 32'h0000_0001});
       sram_write(memory, 255, {32'hC0DE_FF00 + 32'(memory), 32'hFFFF_FFFE});
@@ -1136,6 +1184,7 @@ module bicske_dds_tb;
     for (int index = 0; index < 6; index++) expected[index] = 32'h1357_0000 + 32'(index);
     check_core_registers(expected, "after unmapped writes");
     apb_check(ADDR_DAC_ENABLE, 32'h6, "DAC_ENABLE after unmapped writes");
+    apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT after unmapped writes");
     apb_check(ADDR_ID, ID_VALUE, "ID after unmapped writes");
     for (int memory = 0; memory < 4; memory++) begin
       sram_check(memory, 0, {32'hC0DE_0000 + 32'(memory), 32'h0000_0001}, "after unmapped writes");
@@ -1143,6 +1192,7 @@ module bicske_dds_tb;
     end
     for (int index = 0; index < 6; index++) apb_write(RW_ADDRESS[index], 32'h0);
     apb_write(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET));
+    apb_write(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET));
   endtask
 
   task automatic test_sram_windows();
@@ -1861,7 +1911,9 @@ module bicske_dds_tb;
     end
   endtask
 
+  // DAC_FORMAT too, whose offset binary the clean traffic pass then records
   task automatic set_registers_nonzero(output logic [31:0] expected [12]);
+    apb_write(ADDR_DAC_FORMAT, 32'h0000_0001);
     apb_write(ADDR_EPOCH_LO, 32'h1111_2222);
     apb_write(ADDR_EPOCH_HI, 32'h0000_0033);
     for (int channel = 0; channel < 4; channel++)
@@ -1954,8 +2006,11 @@ module bicske_dds_tb;
         @(negedge pclk);
         apb_reset_pulse(APB_RESET_MIN_CYCLES);
         check_core_registers(expected, "after presetn");
+        apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT after presetn");
       end
       default: begin
+        apb_write(ADDR_DAC_ENABLE, 32'h0000_0006);
+        apb_write(ADDR_DAC_FORMAT, 32'h0000_0001);
         @(negedge pclk);
         both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
         first_accesses_after_core_reset();
@@ -1992,6 +2047,7 @@ module bicske_dds_tb;
     if (kind == RESET_APB) begin
       expected[11] = 32'(2 * traffic_unknown);
       check_core_registers(expected, "after presetn in mid-traffic");
+      apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT after presetn in mid-traffic");
       apb_check(ADDR_UNKNOWN_COUNT, 32'(2 * traffic_unknown), "UNKNOWN_COUNT after two passes");
     end else begin
       apb_check(ADDR_UNKNOWN_COUNT, 32'(traffic_unknown), "UNKNOWN_COUNT after the reset");
@@ -2075,27 +2131,35 @@ module bicske_dds_tb;
     check_guards(what);
   endtask
 
-  // DAC_ENABLE WRITE UNDER A RESET
+  // DAC_ENABLE OR DAC_FORMAT WRITE UNDER A RESET
   // The sweep case realigns every channel, so the port shows the same samples from its first
-  // compared cycle on, whatever the channels did before. Bits 0 and 3 keep their value.
+  // compared cycle on, whatever the channels did before. Bits 0 and 3 of DAC_ENABLE keep their
+  // value. The DAC_FORMAT write meets channels 0 and 3 disabled, so that it turns their zero code
+  // as well as the samples of the others.
   localparam logic [3:0] ENABLE_OLD = 4'h5;
   localparam logic [3:0] ENABLE_NEW = 4'h3;
+  localparam logic [3:0] FORMAT_ENABLE = 4'h6;
 
   longint presetn_limit = 0;
-  int enable_performed [3];
-  int enable_lost [3];
+  int write_performed [2][3];
+  int write_lost [2][3];
+  int write_hidden [2][3];
 
-  function automatic logic [127:0] enabled_word(logic [127:0] word, logic [3:0] enable);
+  // Port word from the model's samples under the values in force
+  function automatic logic [127:0] port_word(logic [127:0] word, logic [3:0] enable, logic offset_binary);
     for (int channel = 0; channel < 4; channel++)
       if (!enable[channel]) word[32 * channel +: 32] = 32'h0;
+    if (offset_binary)
+      for (int index = 0; index < 8; index++) word[16 * index + 15] = ~word[16 * index + 15];
     return word;
   endfunction
 
-  // Port against the case up to cycle last: the old value in force up to the write's edge, the
-  // new one after it. The edge is -1 where the stream never switched.
-  task automatic check_enable_stream(input longint last, input logic [3:0] earlier,
-                                     input logic [3:0] later, input string what,
-                                     output longint write_edge);
+  // Port against the case up to cycle last: the earlier values in force up to the write's edge, the
+  // later ones after it. The edge is -1 where the stream never switched.
+  task automatic check_port_stream(input longint last, input logic [3:0] earlier_enable,
+                                   input logic earlier_format, input logic [3:0] later_enable,
+                                   input logic later_format, input string what,
+                                   output longint write_edge);
     longint from;
     write_edge = -1;
     from = case_n0 + case_first;
@@ -2104,40 +2168,52 @@ module bicske_dds_tb;
       return;
     end
     for (longint at = from; at <= last; at++) begin
-      logic [127:0] seen, modelled;
+      logic [127:0] seen, earlier, later;
       seen = dac_at(at);
-      modelled = case_dac[at - from];
-      if (write_edge < 0 && seen !== enabled_word(modelled, earlier)
-          && seen === enabled_word(modelled, later))
-        write_edge = at - 1;
-      if (seen !== enabled_word(modelled, (write_edge < 0) ? earlier : later)) begin
-        fail($sformatf("%s: cycle %0d (sweep line %0d) shows %h, expected %h with DAC_ENABLE %h",
-                       what, at, at - from, seen, enabled_word(modelled, (write_edge < 0) ? earlier : later),
-                       (write_edge < 0) ? earlier : later));
+      earlier = port_word(case_dac[at - from], earlier_enable, earlier_format);
+      later = port_word(case_dac[at - from], later_enable, later_format);
+      if (write_edge < 0 && seen !== earlier && seen === later) write_edge = at - 1;
+      if (seen !== ((write_edge < 0) ? earlier : later)) begin
+        fail($sformatf("%s: cycle %0d (sweep line %0d) shows %h, expected %h with DAC_ENABLE %h and DAC_FORMAT %b",
+                       what, at, at - from, seen, (write_edge < 0) ? earlier : later,
+                       (write_edge < 0) ? earlier_enable : later_enable,
+                       (write_edge < 0) ? earlier_format : later_format));
         return;
       end
     end
   endtask
 
   // Plays the sweep case and compares every cycle of it
-  task automatic sweep_replay(input logic [3:0] enable, input string what);
+  task automatic sweep_replay(input logic [3:0] enable, input logic offset_binary, input string what);
     longint write_edge;
     case_started = 1'b0;
     drive_case_link();
     wait_cycle(case_n0 + case_first + case_dac_lines);
-    check_enable_stream(case_n0 + case_first + case_dac_lines - 1, enable, enable, what, write_edge);
+    check_port_stream(case_n0 + case_first + case_dac_lines - 1, enable, offset_binary, enable,
+                      offset_binary, what, write_edge);
   endtask
 
   // The reset falls in clk cycle step of the write, or presetn alone in pclk cycle step
-  task automatic enable_sweep_step(input int kind, input int step);
+  task automatic dac_sweep_step(input int kind, input bit format_write, input int step);
     logic [31:0] unused, value;
+    logic [15:0] address;
+    logic [3:0] earlier_enable, later_enable;
+    logic earlier_format, later_format;
     apb_outcome_t outcome;
     longint write_edge, start, reset_cycle, last;
     int setups;
-    string what;
-    what = $sformatf("%s reset at cycle %0d of a DAC_ENABLE write", (kind == RESET_CORE) ? "core"
-                     : (kind == RESET_APB) ? "APB" : "both", step);
-    apb_write(ADDR_DAC_ENABLE, 32'(ENABLE_OLD));
+    bit hidden;
+    string name, what;
+    hidden = 1'b0;
+    name = format_write ? "DAC_FORMAT" : "DAC_ENABLE";
+    what = $sformatf("%s reset at cycle %0d of a %s write", (kind == RESET_CORE) ? "core"
+                     : (kind == RESET_APB) ? "APB" : "both", step, name);
+    address = format_write ? ADDR_DAC_FORMAT : ADDR_DAC_ENABLE;
+    earlier_enable = format_write ? FORMAT_ENABLE : ENABLE_OLD;
+    later_enable = format_write ? FORMAT_ENABLE : ENABLE_NEW;
+    earlier_format = 1'b0;
+    later_format = format_write;
+    apb_write(ADDR_DAC_ENABLE, 32'(earlier_enable));
     case_started = 1'b0;
     drive_case_link();
     wait_cycle(case_n0 + case_first + 8);
@@ -2145,7 +2221,8 @@ module bicske_dds_tb;
 
     setups = apb_setup_count;
     fork
-      apb_transfer(1'b1, ADDR_DAC_ENABLE, {28'hFFFF_FFF, ENABLE_NEW}, unused, outcome);
+      apb_transfer(1'b1, address, format_write ? 32'hFFFF_FFFF : {28'hFFFF_FFF, ENABLE_NEW}, unused,
+                   outcome);
       begin
         wait (apb_setup_count != setups);
         start = apb_start_cycle;
@@ -2170,12 +2247,13 @@ module bicske_dds_tb;
     join
 
     if (kind == RESET_APB) begin
-      // presetn leaves DAC_ENABLE alone: the write is performed whole or lost
+      // presetn leaves both registers alone: the write is performed whole or lost
       wait_cycle(last + 1);
-      check_enable_stream(last, ENABLE_OLD, ENABLE_NEW, what, write_edge);
-      apb_read(ADDR_DAC_ENABLE, value);
-      if (value !== 32'((write_edge >= 0) ? ENABLE_NEW : ENABLE_OLD))
-        fail($sformatf("%s: DAC_ENABLE reads %h, but the port %s", what, value,
+      check_port_stream(last, earlier_enable, earlier_format, later_enable, later_format, what,
+                        write_edge);
+      apb_read(address, value);
+      if (value !== (format_write ? 32'(write_edge >= 0) : 32'((write_edge >= 0) ? ENABLE_NEW : ENABLE_OLD)))
+        fail($sformatf("%s: %s reads %h, but the port %s", what, name, value,
                        (write_edge >= 0) ? $sformatf("took the new value at edge %0d", write_edge) : "kept the old value"));
       if (outcome == APB_ERROR) fail($sformatf("%s: apb_pslverr without a core reset", what));
       if (outcome == APB_OK && write_edge < 0)
@@ -2183,24 +2261,36 @@ module bicske_dds_tb;
       if (write_edge > presetn_limit)
         fail($sformatf("%s: performed at edge %0d, after the core must have seen the request drop (edge %0d)",
                        what, write_edge, presetn_limit));
+      if (write_edge >= 0) begin
+        earlier_enable = later_enable;
+        earlier_format = later_format;
+      end
     end else begin
       // the DAC register holds its value through the two synchronizer edges of rst_n
-      check_enable_stream(reset_cycle + 1, ENABLE_OLD, ENABLE_NEW, what, write_edge);
-      if (outcome == APB_OK && write_edge < 0)
+      // The core may still perform the write at the first edge after rst_n falls. The DAC register
+      // would show it from the next edge, where the reset clears it, so nothing shows.
+      check_port_stream(reset_cycle + 1, earlier_enable, earlier_format, later_enable, later_format,
+                        what, write_edge);
+      hidden = outcome == APB_OK && write_edge < 0;
+      if (hidden && reset_cycle + 1 < start + 2)
         fail($sformatf("%s: the write ended without error but did not reach the port", what));
       if (kind == RESET_CORE && outcome == APB_ABORTED)
         fail($sformatf("%s: the write ended without an answer", what));
       wait_core_recovered();
       if (dac_data !== '0) fail($sformatf("%s: dac_data not zero after the core reset", what));
       apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), what);
-      value = 32'(DAC_ENABLE_RESET);
+      apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), what);
+      earlier_enable = DAC_ENABLE_RESET;
+      earlier_format = DAC_FORMAT_RESET;
     end
-    if (write_edge >= 0) enable_performed[kind]++;
-    else enable_lost[kind]++;
+    if (write_edge >= 0) write_performed[format_write][kind]++;
+    else if (hidden) write_hidden[format_write][kind]++;
+    else write_lost[format_write][kind]++;
     if (write_edge >= 0 && write_edge < start + 2)
       fail($sformatf("%s: performed at edge %0d, before its request could cross (transfer from cycle %0d)",
                      what, write_edge, start));
-    sweep_replay(value[3:0], $sformatf("%s, the case played again", what));
+    sweep_replay(earlier_enable, earlier_format, $sformatf("%s, the case played again", what));
+    if (earlier_format != DAC_FORMAT_RESET) apb_write(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET));
   endtask
 
   task automatic test_reset_sweep();
@@ -2235,42 +2325,70 @@ module bicske_dds_tb;
     for (int step = 0; step <= pclk_length + 1; step++) sweep_step(RESET_APB, 1'b0, step);
     for (int step = 0; step <= clk_length + 2; step++) sweep_step(RESET_BOTH, 1'b1, step);
 
-    // DAC_ENABLE write
-    sweep_replay(DAC_ENABLE_RESET, "sweep case before the DAC_ENABLE writes");
-    apb_transfer(1'b1, ADDR_DAC_ENABLE, 32'(ENABLE_NEW), unused, outcome);
-    clk_length = int'(apb_end_cycle - apb_start_cycle) + 1;
-    pclk_length = apb_waits + 2;
-    if (outcome != APB_OK) fail("undisturbed DAC_ENABLE write failed");
-    $display("DAC_ENABLE write takes %0d clk and %0d pclk cycles", clk_length, pclk_length);
-    for (int step = 0; step <= clk_length + 2; step++) enable_sweep_step(RESET_CORE, step);
-    for (int step = 0; step <= pclk_length + 1; step++) enable_sweep_step(RESET_APB, step);
-    for (int step = 0; step <= clk_length + 2; step++) enable_sweep_step(RESET_BOTH, step);
-    $display("DAC_ENABLE writes performed and lost: %0d and %0d under rst_n, %0d and %0d under presetn, %0d and %0d under both",
-             enable_performed[RESET_CORE], enable_lost[RESET_CORE], enable_performed[RESET_APB],
-             enable_lost[RESET_APB], enable_performed[RESET_BOTH], enable_lost[RESET_BOTH]);
+    // DAC_ENABLE and DAC_FORMAT writes, each swept over the longer of the two undisturbed writes
+    sweep_replay(DAC_ENABLE_RESET, DAC_FORMAT_RESET, "sweep case before the DAC_ENABLE writes");
+    clk_length = 0;
+    pclk_length = 0;
+    for (int register = 0; register < 2; register++) begin
+      apb_transfer(1'b1, (register == 0) ? ADDR_DAC_ENABLE : ADDR_DAC_FORMAT,
+                   (register == 0) ? 32'(ENABLE_NEW) : 32'h0, unused, outcome);
+      if (outcome != APB_OK) fail("undisturbed DAC_ENABLE or DAC_FORMAT write failed");
+      if (int'(apb_end_cycle - apb_start_cycle) + 1 > clk_length) clk_length = int'(apb_end_cycle - apb_start_cycle) + 1;
+      if (apb_waits + 2 > pclk_length) pclk_length = apb_waits + 2;
+    end
+    $display("DAC_ENABLE and DAC_FORMAT writes take up to %0d clk and %0d pclk cycles", clk_length, pclk_length);
+    for (int register = 0; register < 2; register++) begin
+      for (int step = 0; step <= clk_length + 2; step++) dac_sweep_step(RESET_CORE, register != 0, step);
+      for (int step = 0; step <= pclk_length + 1; step++) dac_sweep_step(RESET_APB, register != 0, step);
+      for (int step = 0; step <= clk_length + 2; step++) dac_sweep_step(RESET_BOTH, register != 0, step);
+      $display("%s writes performed and lost: %0d and %0d under rst_n, %0d and %0d under presetn, %0d and %0d under both; %0d more ended without error as the core entered reset and were cleared unseen",
+               (register == 0) ? "DAC_ENABLE" : "DAC_FORMAT",
+               write_performed[register][RESET_CORE], write_lost[register][RESET_CORE],
+               write_performed[register][RESET_APB], write_lost[register][RESET_APB],
+               write_performed[register][RESET_BOTH], write_lost[register][RESET_BOTH],
+               write_hidden[register][RESET_CORE] + write_hidden[register][RESET_BOTH]);
+    end
     finish_run();
   endtask
 
-  // DAC ENABLE
-  // Channels whose bit is set show the samples of the first of them, which must move, the others zero
+  // DAC ENABLE AND FORMAT
+  // Format of a channel's pair where each sample lies within +-16383, as after realign_all: bits 15
+  // and 14 agree in two's complement and differ in offset binary. X where the samples disagree.
+  function automatic logic pair_format(logic [31:0] pair);
+    logic first, second;
+    first = pair[15] ^ pair[14];
+    second = pair[31] ^ pair[30];
+    return (first == second) ? first : 1'bx;
+  endfunction
+
+  // Channels whose bit is set show the samples of the first of them, which must move, the others the
+  // zero code of the format, and every channel shows the format
   task automatic check_channels_enabled(input longint from, input int length, input logic [3:0] enable,
-                                        input string what);
+                                        input logic offset_binary, input string what);
     int reference;
     reference = -1;
     for (int channel = 3; channel >= 0; channel--)
       if (enable[channel]) reference = channel;
-    for (int channel = 0; channel < 4; channel++)
+    for (int channel = 0; channel < 4; channel++) begin
       if (enable[channel]) begin
         check_channel_relation(from, length, reference, channel, 1,
                                $sformatf("%s, channel %0d enabled", what, channel));
       end else begin
         for (longint at = from; at < from + length; at++)
-          if (channel_word(dac_at(at), channel) !== 32'h0) begin
+          if (channel_word(dac_at(at), channel) !== (offset_binary ? 32'h8000_8000 : 32'h0)) begin
             fail($sformatf("%s: channel %0d is disabled but shows %h in cycle %0d", what, channel,
                            channel_word(dac_at(at), channel), at));
             break;
           end
       end
+      for (longint at = from; at < from + length; at++)
+        if (pair_format(channel_word(dac_at(at), channel)) !== offset_binary) begin
+          fail($sformatf("%s: channel %0d shows %h in cycle %0d, not in %s", what, channel,
+                         channel_word(dac_at(at), channel), at,
+                         offset_binary ? "offset binary" : "two's complement"));
+          break;
+        end
+    end
   endtask
 
   // After a core reset epoch and delays are zero, so a realign makes every channel the same
@@ -2302,7 +2420,7 @@ module bicske_dds_tb;
     wait_core_recovered();
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), "DAC_ENABLE after writes refused during a core reset");
     realign_all(window);
-    check_channels_enabled(window, 40, DAC_ENABLE_RESET, "after a core reset");
+    check_channels_enabled(window, 40, DAC_ENABLE_RESET, DAC_FORMAT_RESET, "after a core reset");
   endtask
 
   task automatic dac_enable_across_apb_reset();
@@ -2314,7 +2432,7 @@ module bicske_dds_tb;
     apb_reset_pulse(APB_RESET_MIN_CYCLES);
     apb_check(ADDR_DAC_ENABLE, 32'h9, "DAC_ENABLE after presetn alone");
     repeat (2) @(negedge clk);
-    check_channels_enabled(from, int'(cycle - from), 4'h9, "across presetn");
+    check_channels_enabled(from, int'(cycle - from), 4'h9, DAC_FORMAT_RESET, "across presetn");
   endtask
 
   // Channels that show a sample, where every channel that shows one must show the same
@@ -2407,13 +2525,179 @@ module bicske_dds_tb;
         expected = (outcome == APB_OK) ? 4'h5 : DAC_ENABLE_RESET;
         apb_check(ADDR_DAC_ENABLE, 32'(expected), what);
         realign_all(window);
-        check_channels_enabled(window, 40, expected, what);
+        check_channels_enabled(window, 40, expected, DAC_FORMAT_RESET, what);
       end
     $display("DAC_ENABLE writes as the core leaves reset: %0d refused, %0d performed", refused, performed);
     if (performed == 0) fail("no DAC_ENABLE write after a core reset was performed");
   endtask
 
-  // The updates case, then the dac_enable case, whose core reset must enable every channel again
+  // Format and enabled channels at the port, X where they are not read alone: channels in one
+  // format, each showing the zero code or the one pair that every other showing channel shows
+  function automatic logic [4:0] port_state(longint at);
+    logic [127:0] word;
+    logic [31:0] shown;
+    logic [3:0] mask;
+    logic offset_binary;
+    word = dac_at(at);
+    offset_binary = pair_format(channel_word(word, 0));
+    if ($isunknown(offset_binary)) return 5'bx;
+    shown = 32'h0;
+    mask = 4'h0;
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [31:0] pair;
+      pair = channel_word(word, channel);
+      if (pair_format(pair) !== offset_binary) return 5'bx;
+      if (pair != (offset_binary ? 32'h8000_8000 : 32'h0)) begin
+        if (mask != 4'h0 && pair != shown) return 5'bx;
+        shown = pair;
+        mask[channel] = 1'b1;
+      end
+    end
+    return {offset_binary, mask};
+  endfunction
+
+  task automatic dac_format_during_core_reset();
+    longint window;
+    apb_write(ADDR_DAC_ENABLE, 32'h6);
+    apb_write(ADDR_DAC_FORMAT, 32'h1);
+    @(negedge clk);
+    core_reset_assert();
+    fork
+      core_reset_release(60);
+      begin
+        // two clk cycles into reset, then the two-flop synchronizer on the APB side
+        #(2.0 * clk_period + 3.0 * pclk_period);
+        apb_write_error(ADDR_DAC_FORMAT, 32'h0000_0001);
+        apb_read_error(ADDR_DAC_FORMAT, 1'b0);
+      end
+    join
+    wait_core_recovered();
+    apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), "DAC_FORMAT after writes refused during a core reset");
+    apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), "DAC_ENABLE after a core reset in offset binary");
+    check_dac_zero(core_release_edge + 1, cycle - 1, "after a core reset in offset binary");
+    realign_all(window);
+    check_channels_enabled(window, 40, DAC_ENABLE_RESET, DAC_FORMAT_RESET,
+                           "after a core reset in offset binary");
+  endtask
+
+  task automatic dac_format_across_apb_reset();
+    longint from;
+    apb_write(ADDR_DAC_ENABLE, 32'h0000_0009);
+    apb_write(ADDR_DAC_FORMAT, 32'h0000_0001);
+    from = cycle + 1;
+    apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT before presetn");
+    @(negedge pclk);
+    apb_reset_pulse(APB_RESET_MIN_CYCLES);
+    apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT after presetn alone");
+    apb_check(ADDR_DAC_ENABLE, 32'h9, "DAC_ENABLE after presetn alone in offset binary");
+    repeat (2) @(negedge clk);
+    check_channels_enabled(from, int'(cycle - from), 4'h9, 1'b1, "offset binary across presetn");
+  endtask
+
+  // Writes of both registers back to back, each started on the pclk falling edge that ends the one
+  // before. Every write that changes a value shows at one edge inside its transfer on every channel
+  // at once, and a write of the value in force shows nothing.
+  task automatic dac_format_back_to_back();
+    localparam int WRITES = 8;
+    bit format_write [WRITES] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    logic [31:0] values [WRITES] = '{32'hFFFF_FFFF, 32'h0000_000A, 32'h0000_0000, 32'h0000_000F,
+                                     32'h0000_0003, 32'h0000_0001, 32'h8000_0005, 32'hFFFF_FFFE};
+    logic [4:0] states [WRITES + 1];
+    longint first [WRITES], last [WRITES], edges [WRITES];
+    longint previous;
+    logic [4:0] expected;
+    apb_write(ADDR_DAC_ENABLE, 32'h5);
+    apb_write(ADDR_DAC_FORMAT, 32'h0);
+    states[0] = 5'h05;
+    for (int index = 0; index < WRITES; index++)
+      states[index + 1] = format_write[index] ? {values[index][0], states[index][3:0]}
+                                              : {states[index][4], values[index][3:0]};
+    @(negedge pclk);
+    for (int index = 0; index < WRITES; index++) begin
+      logic [31:0] unused;
+      apb_outcome_t outcome;
+      apb_transfer(1'b1, format_write[index] ? ADDR_DAC_FORMAT : ADDR_DAC_ENABLE, values[index], unused,
+                   outcome, 1'b1);
+      if (outcome != APB_OK)
+        fail($sformatf("%s write of %h back to back ended %s", format_write[index] ? "DAC_FORMAT" : "DAC_ENABLE",
+                       values[index], outcome.name()));
+      first[index] = apb_start_cycle;
+      last[index] = apb_end_cycle;
+    end
+    repeat (4) @(negedge clk);
+    previous = -1;
+    for (int index = 0; index < WRITES; index++) begin
+      edges[index] = -1;
+      if (states[index + 1] == states[index]) continue;
+      for (longint at = first[index] + 1; at <= last[index] + 1 && edges[index] < 0; at++)
+        if (port_state(at) === states[index + 1]) edges[index] = at - 1;
+      if (edges[index] < 0) begin
+        fail($sformatf("write %0d of %h back to back does not show during its transfer, cycles %0d to %0d",
+                       index, values[index], first[index], last[index]));
+      end else begin
+        if (previous >= 0 && edges[index] < previous + 5)
+          fail($sformatf("DAC_FORMAT and DAC_ENABLE writes back to back reach the core %0d cycles apart",
+                         edges[index] - previous));
+        previous = edges[index];
+      end
+    end
+    for (longint at = first[0]; at <= last[WRITES - 1] + 4; at++) begin
+      expected = states[0];
+      for (int index = 0; index < WRITES; index++)
+        if (edges[index] >= 0 && at > edges[index]) expected = states[index + 1];
+      if (port_state(at) !== expected) begin
+        fail($sformatf("DAC_FORMAT and DAC_ENABLE writes back to back: cycle %0d shows %h, expected format %b and channels %b",
+                       at, dac_at(at), expected[4], expected[3:0]));
+        break;
+      end
+    end
+    apb_check(ADDR_DAC_FORMAT, 32'h0, "DAC_FORMAT after writes back to back");
+    apb_check(ADDR_DAC_ENABLE, 32'h5, "DAC_ENABLE after writes back to back with DAC_FORMAT");
+  endtask
+
+  // A write that starts as the core leaves reset is performed whole or refused with no effect. The
+  // tiles are silent after the reset, so the port shows the zero code of the format in force.
+  task automatic dac_format_after_core_reset();
+    int refused, performed;
+    refused = 0;
+    performed = 0;
+    for (int shift = 0; shift < 3; shift++)
+      for (int step = 0; step < 6; step++) begin
+        logic [31:0] unused;
+        apb_outcome_t outcome;
+        logic expected;
+        longint from;
+        realtime release_time;
+        string what;
+        repeat (shift + 1) @(negedge clk);
+        core_reset_pulse(CORE_RESET_MIN_CYCLES);
+        release_time = $realtime;
+        repeat (step + 1) @(negedge pclk);
+        apb_transfer(1'b1, ADDR_DAC_FORMAT, 32'hFFFF_FFFF, unused, outcome, 1'b1);
+        what = $sformatf("DAC_FORMAT write from %0.1f to %0.1f ns after rst_n rose that ended %s",
+                         apb_start_time - release_time, apb_end_time - release_time, outcome.name());
+        if (outcome == APB_OK) performed++;
+        else if (outcome == APB_ERROR) refused++;
+        else fail(what);
+        if (outcome == APB_ERROR && !core_error_allowed(apb_start_time, apb_end_time))
+          fail($sformatf("%s, too late for an error", what));
+        wait_core_recovered();
+        expected = outcome == APB_OK;
+        apb_check(ADDR_DAC_FORMAT, 32'(expected), what);
+        from = cycle;
+        repeat (4) @(negedge clk);
+        for (longint at = from; at < cycle; at++)
+          if (dac_at(at) !== (expected ? {8{16'h8000}} : 128'h0)) begin
+            fail($sformatf("%s: dac_data is %h in cycle %0d", what, dac_at(at), at));
+            break;
+          end
+      end
+    $display("DAC_FORMAT writes as the core leaves reset: %0d refused, %0d performed", refused, performed);
+    if (performed == 0) fail("no DAC_FORMAT write after a core reset was performed");
+  endtask
+
+  // The updates case, then the dac_enable and dac_format cases, whose core resets must enable every
+  // channel again in two's complement
   task automatic test_dac_enable();
     bit ok;
     play_case({case_root, "updates"}, 1'b1, ok);
@@ -2423,10 +2707,20 @@ module bicske_dds_tb;
       play_case({case_root, "dac_enable"}, 1'b0, ok);
     end
     if (ok) begin
+      apb_write(ADDR_DAC_ENABLE, 32'h0);
+      apb_write(ADDR_DAC_FORMAT, 32'h1);
+      apb_check(ADDR_DAC_FORMAT, 32'h1, "DAC_FORMAT before a core reset");
+      play_case({case_root, "dac_format"}, 1'b0, ok);
+    end
+    if (ok) begin
       dac_enable_during_core_reset();
       dac_enable_across_apb_reset();
       dac_enable_back_to_back();
       dac_enable_after_core_reset();
+      dac_format_during_core_reset();
+      dac_format_across_apb_reset();
+      dac_format_back_to_back();
+      dac_format_after_core_reset();
     end
     finish_run();
   endtask
