@@ -259,7 +259,7 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 # The RTL of the top from unknown registers, with the kit's models of the
 # clock gate and the SRAM. Another RTL can be tried with RESET_STATES_RTL.
 RESET_STATES_RTL ?= $(call design_files,bicske_dds)
-RESET_STATES_PLUSARGS ?= +dac_enable
+RESET_STATES_PLUSARGS ?= +dac_enable +dac_format
 RESET_ORDERS := core_first apb_first
 
 check-reset-states:

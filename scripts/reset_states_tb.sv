@@ -97,17 +97,22 @@ module reset_states_tb;
     end
   end
 
-  // DAC ENABLE STATE
+  // DAC ENABLE AND FORMAT STATE
   bit          dac_enable_mapped = 1'b0;
   logic [31:0] dac_enable_value = 32'h0000_000F;
   int          dac_enable_reads = 0;
   int          dac_enable_faults = 0;
+  bit          dac_format_mapped = 1'b0;
+  logic [31:0] dac_format_value = 32'h0000_0000;
+  int          dac_format_reads = 0;
+  int          dac_format_faults = 0;
 
   // RESETS
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
     dac_enable_value = 32'h0000_000F;
+    dac_format_value = 32'h0000_0000;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     core_armed = 1'b1;
   endtask
@@ -171,6 +176,9 @@ module reset_states_tb;
     if (dac_enable_mapped) begin
       dac_enable_traffic();
     end
+    if (dac_format_mapped) begin
+      dac_format_traffic();
+    end
   endtask
 
   // DAC ENABLE
@@ -189,6 +197,21 @@ module reset_states_tb;
     transfer(1'b1, 16'h0140, dac_enable_value | 32'hFFFF_FFF0);
   endtask
 
+  // DAC FORMAT
+  // With +dac_format the design must map DAC_FORMAT at 0x0144 in the same
+  // way: 0 after a core reset, the last written value after an APB reset
+  // alone, and each round writes the other value with bits 31:1 set.
+  task automatic dac_format_traffic();
+    transfer(1'b0, 16'h0144, '0);
+    dac_format_reads++;
+    if (read_error !== 1'b0 || read_data !== dac_format_value) begin
+      dac_format_faults++;
+      $error("DAC_FORMAT reads %h with apb_pslverr %b, expected %h", read_data, read_error, dac_format_value);
+    end
+    dac_format_value = dac_format_value ^ 32'h0000_0001;
+    transfer(1'b1, 16'h0144, dac_format_value | 32'hFFFF_FFFE);
+  endtask
+
   // SEQUENCE
   // +order=core_first resets the core first and +order=apb_first the APB
   // side first, each from unknown registers.
@@ -203,6 +226,7 @@ module reset_states_tb;
       order = "core_first";
     end
     dac_enable_mapped = $test$plusargs("dac_enable");
+    dac_format_mapped = $test$plusargs("dac_format");
 
     if (order == "core_first") begin
       core_reset();
@@ -243,7 +267,11 @@ module reset_states_tb;
     if (dac_enable_mapped) begin
       $display("reset states: order %s, %0d DAC_ENABLE reads, %0d wrong", order, dac_enable_reads, dac_enable_faults);
     end
-    if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)) begin
+    if (dac_format_mapped) begin
+      $display("reset states: order %s, %0d DAC_FORMAT reads, %0d wrong", order, dac_format_reads, dac_format_faults);
+    end
+    if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)
+        && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
       $display("RESET STATES PASS");
     end else begin
