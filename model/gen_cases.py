@@ -1068,17 +1068,27 @@ def dac_enable_case():
 # so every format change meets a different set of disabled channels. Then come
 # writes of the value in force, writes with ones in the ignored bits, a format
 # change in the cycle in which a realign fires, and one where an update's first
-# pair reaches the port.
+# pair reaches the port. Last, a ramp on every channel has segments stamped
+# on both sides of a carry through time bits 10 to 20, which the anchor puts
+# in this case, since the times of every other case hold zeros there.
 
 FORMAT_WALK = 240
 FORMAT_LATER = FORMAT_WALK + 32 * WRITE_SPACING
 FULL_SCALE = 32767
+FORMAT_RAMP = 940
+FORMAT_RAMP_ADDRESS = 64
+FORMAT_RAMP_SEGMENT = 40
+FORMAT_RAMP_LENGTH = 6
 
 
 def dac_format_case():
-    case = Case("dac_format", anchor=0x0000_0002_8000_0000)
+    case = Case("dac_format", anchor=0x0000_0002_9A5F_FC00)
     case.read(ADDRESS_DAC_FORMAT, phase=0)
     case.read(ADDRESS_DAC_ENABLE, phase=0)
+    for player in range(CHANNELS):
+        case.ramp(player, FORMAT_RAMP_ADDRESS,
+                  [((-1) ** index * 0x0020_0000 * (index + 1 + player), (-1) ** (index // 2) * (8 + player),
+                    FORMAT_RAMP_SEGMENT) for index in range(FORMAT_RAMP_LENGTH)] + [(0, 0, 0)])
 
     def time(cycle):
         return case.time_of(cycle)
@@ -1122,6 +1132,9 @@ def dac_format_case():
     case.format(later + 336, 0x0000_0000)
     case.format(later + 352, 0xFFFF_FFFF, read=True)
 
+    # ramps across the carry
+    case.post(time(FORMAT_RAMP), START_RAMP, 0xF, FORMAT_RAMP_ADDRESS)
+
     result = case.run(later + 480)
     case.expect_status([0, 0, 0, 0])
 
@@ -1130,6 +1143,13 @@ def dac_format_case():
         case.expect(case.fired(channel, time(200)).cycle == 200, f"channel {channel} starts in cycle 200")
     case.expect(case.fired(1, time(later + 320)).update.realign is not None, "a realign fires at a format write")
     case.expect(case.fired(2, time(later + 327)).cycle == later + 327, "an update's first pair at a format write")
+    segments = [time(FORMAT_RAMP + index * FORMAT_RAMP_SEGMENT) for index in range(FORMAT_RAMP_LENGTH + 1)]
+    for channel in range(CHANNELS):
+        for stamp in segments:
+            case.expect(case.fired(channel, stamp).ramp is not None, f"channel {channel} plays its ramp")
+    before = [stamp for stamp in segments[1:] if stamp >> 10 & 0x7FF == 0x7FF]
+    after = [stamp for stamp in segments[1:] if stamp >> 10 & 0x7FF == 0]
+    case.expect(before and after, "segments on both sides of the carry through time bits 10 to 20")
 
     # each write that changes a bit shows on every channel it changes from the next edge on, and no write shows
     # earlier; dropping it changes nothing where it leaves its register as it was
