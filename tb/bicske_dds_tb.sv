@@ -1911,7 +1911,7 @@ module bicske_dds_tb;
     end
   endtask
 
-  // DAC_FORMAT too, whose offset binary the clean traffic pass then records
+  // DAC_FORMAT as well, which the core reset must clear and presetn must keep
   task automatic set_registers_nonzero(output logic [31:0] expected [12]);
     apb_write(ADDR_DAC_FORMAT, 32'h0000_0001);
     apb_write(ADDR_EPOCH_LO, 32'h1111_2222);
