@@ -1070,7 +1070,7 @@ def dac_enable_case():
 # change in the cycle in which a realign fires, and one where an update's first
 # pair reaches the port. Last, a ramp on every channel has segments stamped
 # on both sides of a carry through time bits 10 to 20, which the anchor puts
-# in this case, since the times of every other case hold zeros there.
+# in this case, since no timestamp of another case changes bits 14 to 27.
 
 FORMAT_WALK = 240
 FORMAT_LATER = FORMAT_WALK + 32 * WRITE_SPACING

@@ -196,3 +196,140 @@ Not run
 
 Gate-level runs of the new cases, and the other draws on the RTL of the
 second freeze.
+
+DAC_FORMAT and ID of release 1.3
+--------------------------------
+
+Release 1.3 adds ``DAC_FORMAT`` (0x0144, offset binary by inverting bit 15
+of every sample after the channel enable) and reads 0xDD540002 at ``ID``
+(RTL at commit c9592e1). The bench, model and cases follow it:
+
+- The model formats the port after the enable, and a new case
+  ``dac_format`` walks all 32 pairs of ``OFFSET_BINARY`` and the four enable
+  bits in Gray code, one bit changed by each write, with channels 0 and 3 at
+  full scale (+32767 and −32767). The generator checks that every write that
+  changes a value shows on every channel it changes from edge *W* + 1 and
+  not before (commit 6551c57).
+- ``+test=dac_enable`` plays ``dac_format`` after ``dac_enable``, then checks
+  ``DAC_FORMAT`` writes refused during a core reset, kept across
+  ``presetn``, back to back with ``DAC_ENABLE`` writes and at every start
+  from one to six ``pclk`` cycles after ``rst_n`` rises. The reset sweep
+  asserts ``rst_n``, ``presetn`` and both in every cycle of a ``DAC_FORMAT``
+  write and compares the port in every cycle with the sweep case, formatted
+  and masked by the values in force. The register test and the reset runs
+  read it back after each reset, and 0x0148 and 0x014C stay unmapped
+  (commit 4a28dc1).
+- The sweep now accepts a write under ``rst_n`` that ends without error but
+  never shows at the port, where its transfer could have crossed by the
+  first edge after ``rst_n`` falls. The core can still perform it at that
+  edge, the last before it enters reset, and the DAC register would show it
+  at the next edge, where the reset clears it. With the extra accesses of
+  this round the sweep met that timing for the first time, on a
+  ``DAC_ENABLE`` write at step 2 of the ``rst_n`` sweep.
+- The case ``dac_format`` also runs a ramp on every channel across a carry
+  through time bits 10 to 20 (commit 2b07233), because no timestamp of
+  another case changes bits 14 to 27.
+
+Where no case gives the expected port, the bench reads the format from the
+port itself. After ``realign_all`` every sample lies within ±16383, so bits
+15 and 14 agree in two's complement and differ in offset binary, and a
+disabled channel shows 0x00000000 or 0x80008000.
+
+Results of ``make function THREADS=4`` on commit 405b184:
+
+=====  ====================  =======================  ==========================
+level  bench                 all (bar 26 of 30)       control (bar 14 of 20)
+=====  ====================  =======================  ==========================
+top    top bench             26 of 30 (2 equivalent)  19 of 20
+tile   with its own bench    29 of 30                 20 of 20
+tile   top bench alone       27 of 30                 16 of 20
+=====  ====================  =======================  ==========================
+
+Coverage in the same run: the top's lines 99.9% and branches 99.5%, the
+tile's 100% and 99.7%. These are the figures of 5ae9127, with the same draw and the same
+survivors. No expression of the ``DAC_FORMAT`` logic was drawn, so we
+planted twelve faults in copies of the RTL by hand and ran the twelve top
+runs on each in the simulator, with the bench of commit 4a28dc1:
+
+=======================================================  ==========================================
+fault                                                    runs that fail
+=======================================================  ==========================================
+``OFFSET_BINARY`` set by the core reset                  all but ``sram_race``
+``OFFSET_BINARY`` left out of the core reset             all twelve
+format applied before the enable                         ``dac_enable``, ``reset_sweep``
+bit 14 inverted instead of bit 15                        ``dac_enable``, ``reset_sweep``
+seven of the eight samples inverted                      ``dac_enable``, ``reset_sweep``
+``DAC_FORMAT`` reads zero                                ``dac_enable``, ``apb``, ``reset_apb``,
+                                                         ``reset_sweep``
+0x0144 unmapped on the APB side                          ``dac_enable``, ``apb``, the four reset runs,
+                                                         ``reset_sweep``
+written from bit 1                                       ``dac_enable``, ``apb``, ``reset_apb``
+a write toggles the bit                                  ``dac_enable``, ``apb``, ``reset_sweep``
+format taken one cycle late                              ``dac_enable``
+``ID`` left at 0xDD540001                                eight runs
+=======================================================  ==========================================
+
+A twelfth fault, the core's decode of ``DAC_FORMAT`` widened over
+``DAC_ENABLE``, passed every run. It changes nothing, because the
+``DAC_ENABLE`` decode comes first in both the read and the write path.
+
+The top still meets its bar of all mutants with no margin, and 28 of 30 is
+still out of reach in this draw: its four survivors are the ones above that
+cannot be seen at the ports. The tile reaches 29 of 30 and 20 of 20 only with
+its own bench, which does not count at a release. By the top bench alone it
+keeps 27 of 30 and 16 of 20, one above its bar of all mutants:
+
+- Tile 1 is the positive saturation of the sine lane (above).
+- Tile 15 (``tail_kept`` of the segment queue stuck at 1) and 22 (the
+  segment queue's ``!clear`` inverted in ``remain_head_kept``) act only when
+  a segment arrives while an earlier one waits in the queue, not yet due.
+  A player sends segment *j* + 1 when its time reaches *T*\ :sub:`j`, the
+  cycle in which the tile fires segment *j*, so that never happens. A set
+  time does not change that: the tiles load it in chain order, ahead of any
+  segment the player sends at the new time, and the queue's head is due at
+  the first decision after the load.
+- Tile control 92, 105 and 107 act only on the queue's second entry in the
+  same way. Tile control 95 (``tail_valid`` inverted in
+  ``remain_head_valid``) keeps a fired head with the tail's time, which the
+  top never writes. It shows only if that register powers up at a time that
+  comes due, as it does in the tile's own bench, which fills the tail.
+
+Other draws
+~~~~~~~~~~~
+
+We ran the mutant check alone with ``--seed 2`` and ``--seed 3`` at the top
+and ``--seed 2`` at the tile on commit 38afbf2, and ``--seed 2`` at the top
+again on commit 405b184:
+
+======  =====  ========  ======================================  ======================
+level   draw   commit    all (bar 26)                            control (bar 14)
+======  =====  ========  ======================================  ======================
+top     2      38afbf2   29 of 30                                15 of 20 (1 set aside)
+top     2      405b184   30 of 30                                15 of 20 (1 set aside)
+top     3      38afbf2   29 of 30 (1 equivalent, 1 set aside)    17 of 20 (1 set aside)
+tile    2      38afbf2   29 of 30                                19 of 20
+======  =====  ========  ======================================  ======================
+
+The top's survivor 2 of seed 2, ``head_time[16]`` of tile 1's segment queue
+stuck at 0, showed the gap in the time bits that commit 2b07233 closed for
+bits 14 to 21. Bits 22 to 27 of a timestamp still change in no case.
+The control draw of the top stays the weak side. Its other survivors:
+
+- Seed 2 control 100 and seed 3 control 109, the register file's state
+  match stuck at 1 for ``link_delay`` and for ``dac_enable``: the register
+  is written again in the other states while the request is seen, always
+  with the held data of the write that it has just performed. The APB side
+  changes the held data only after the core has seen its request fall, so
+  the value never differs.
+- Seed 2 control 90, 97 and 101, seed 3 control 106 and 107, all in the
+  ramp players, and seed 3 survivor 28, a constant bit of tile 3's sine
+  correction. Not analysed.
+- Seed 2 control 102 (``write_tail_arrival`` of tile 0's segment queue) and
+  the tile's seed 2 survivors 18 and 108, whose reasons are given above.
+
+Not run
+~~~~~~~
+
+Gate-level runs of the new case and tests (sign-off's ``gatesim``), and the
+whole sign-off. The hand-planted faults ran in the four-state simulator
+only, not in the sign-off simulator.
