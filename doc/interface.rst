@@ -21,7 +21,8 @@ port                 dir   width    function
                                     edge where valid and ready are both high
 ``dac_data``         out   128      channel *c* in bits 32\ *c* + 31 to
                                     32\ *c*: sample 0 in the low half, sample 1
-                                    in the high half, two's complement
+                                    in the high half, two's complement or
+                                    offset binary (``DAC_FORMAT``)
 ``apb_psel``         in    1        APB3 select
 ``apb_penable``      in    1        APB3 enable
 ``apb_pwrite``       in    1        APB3 direction
@@ -332,7 +333,10 @@ Back-to-back writes of ``DAC_ENABLE``
 ``DAC_FORMAT`` writes
   Back-to-back writes, writes around a core reset and writes around
   ``presetn`` behave exactly as those of ``DAC_ENABLE`` above, with 0 as the
-  value that the core reset leaves. The format and the enable are written by
+  value that the core reset leaves. For both registers, a write that the
+  core performs at the last edge before its reset reaches the DAC register
+  may never show at the port, because the reset clears the DAC register at
+  the next edge, and the APB side may still answer it without an error. The format and the enable are written by
   separate accesses, so a change of both reaches the port at two edges, each
   one cycle after its own write.
 

@@ -321,7 +321,7 @@ cycle     stage
 
 Every update type first changes the DAC port in cycle *E* + 10, on every
 channel whose bit of ``DAC_ENABLE`` is set then (a disabled channel reads
-zero, see the interface). In general the port shows the pair of cycle *c* in cycle *c* + 9.
+the DAC's zero code of the format in force, see the interface). In general the port shows the pair of cycle *c* in cycle *c* + 9.
 The requirement allows 12 cycles, so two register stages are spare.
 
 The longest time from a link message to its tile is 6 cycles (tile 3: chain
@@ -345,8 +345,9 @@ an enable or address change between edges. A reset needs its clock running.
 ``rst_n`` (core) clears the whole ``clk`` domain: the time counters, the
 channel state and pipelines, the pending events and queues, the ramp players,
 the chain, the ``clk``-domain register file (epoch, link delays, status,
-and ``DAC_ENABLE``, which is set to 0xF so that every channel is enabled) and
-the DAC register (the port reads zero). SRAM contents survive a core reset.
+``DAC_ENABLE``, which is set to 0xF so that every channel is enabled, and
+``DAC_FORMAT``, which is cleared to two's complement) and the DAC register
+(the port reads zero). SRAM contents survive a core reset.
 ``link_ready`` is low while the core is in reset. A message accepted in the two
 cycles after ``rst_n`` falls is lost with the rest of the state. The APB side
 sees the core reset after its own synchronizer, answers every access to a core
@@ -961,4 +962,21 @@ Release 1.1 added the register as a functional ECO on the routed release
 cones into the frozen database (runs/eco-dac-enable.rst). Release 1.2 has it
 in the RTL and builds both levels again, so its four flops are placed, clocked
 and stitched like every other register. The ECO stage and its configuration
-are kept at tag ``release-1.1``.
+are kept at commit 1002366 (tag ``release-1.1``).
+
+DAC format
+----------
+
+``DAC_FORMAT`` (0x0144, see the interface) selects two's complement (0, the
+reset value) or offset binary (1) at the DAC register.
+
+- ``core_regs`` holds ``offset_binary`` (1 bit, reset 0), written from write
+  data bit 0 at 0x0144 at the same edge as the other core registers, and
+  read back in bit 0.
+- ``apb_regs`` counts 0x0144 as a core register, and ``ID`` reads
+  0xDD540002.
+- ``dac_out`` inverts bit 15 of each of the eight samples after the channel
+  enable, so a disabled channel takes 0x8000 in offset binary.
+
+Release 1.3 makes the change in metal only on the release 1.2 top (section
+DAC format change after masks).
