@@ -572,9 +572,11 @@ written down before the release's layout runs.
        driving a net with no load, and the timed scan shift stopped on a
        driver without parasitics.
      - Moderate
-     - The ECO stage takes the net off a tie that has no load left, and
-       stops on any other changed net with a driver and no load. The plan
-       script stops on a new net that nothing reads (seen failing on a plan
+     - A tie that has no load left takes over one tied pin of another tie
+       of its cluster. Taking its net away instead was tried first and
+       counted as a removed cell in sign-off's frozen comparison. The stage
+       stops on any other changed net with a driver and no load, and the
+       plan script on a new net that nothing reads (seen failing on a plan
        with an unread buffer).
      - ``make check-scan-shift-timed-eco``; the ECO stage's log.
    * - E3

@@ -415,8 +415,10 @@ follows what it found:
   cell ``CLUSTER_tie_N``. An input that the change uses must be cut from
   that net and joined to its new net. Inputs that the change leaves unused
   stay tied. Outputs are open and are joined to their loads. A tie whose
-  pins all go to the change must lose its net too, since a net with a driver
-  alone stops the timed scan check (no parasitics for its driver).
+  pins all go to the change must take over one tied pin of another tie of
+  its cluster: a net with a driver alone stops the timed scan check (no
+  parasitics for its driver), and a tie on no net counts as a removed cell in
+  sign-off's frozen comparison.
 - Gates, ties and tie nets are held by dont_touch, and the database refuses
   to connect a pin to a held net. Clear the hold on each cell and net that
   the change rewires first, and set it again after. The leaves of the reset

@@ -803,6 +803,8 @@ than 8 loads and the ``scan_en`` tree at the nearest leaf that drives only
 ``SCE`` pins. It goes into the ``clk`` chain at the link between two top
 flops that it lengthens least, so that chain grows by one flop. Every
 input of a used spare is driven, and the spares left unused keep their ties.
+The tie that held only the flop's five inputs takes over one tied pin of
+another tie of its cluster, so that it keeps a load.
 
 Spare use by cluster, the cells that carry the change and what each cluster
 has left are generated from the databases (make eco-spare-table):

@@ -153,7 +153,8 @@ build = "python3 tests/faults/clock_spare_flop.py eco/bicske_dds"
 command = "make THREADS=4 check-scan-shift-timed-eco"
 says = "1 spare flops with a live clock are on no chain, such as spare_regs_0_sdfrbpq_0"
 needs = ["build/eco/bicske_dds/final/final.def", "build/eco/bicske_dds/final/final.v",
-         "build/eco/bicske_dds/scan/chains.txt", "build/dds_tile/final/final.v", "build/dds_tile/scan/chains.txt"]
+         "build/eco/bicske_dds/scan/chains.txt", "build/dds_tile/final/final.v", "build/dds_tile/scan/chains.txt",
+         "build/eco/bicske_dds/final/final_fast.spef", "build/dds_tile/final/final_fast.spef"]
 
 [[fault]]
 name = "eco_pslverr_not_reset"

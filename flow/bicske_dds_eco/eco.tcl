@@ -90,39 +90,63 @@ close $in
 puts "ECO: $moves pin moves on [dict size $changed_nets] nets"
 
 # TIES LEFT WITHOUT LOADS
-# A tie whose pins all went to the change keeps its cell but loses its net,
-# so that no net is left with a driver alone. Any other such net is a fault
-# of the plan.
-set emptied {}
-dict for {name net} $changed_nets {
-  set driver "NULL"
-  set loads 0
+# A tie whose pins all went to the change takes over one tied pin of
+# another tie of its cluster. A net with a driver alone has no parasitics for
+# the timed scan check, and a tie on no net would count as a removed cell in
+# sign-off's frozen comparison. Any other changed net left without a load is
+# a fault of the plan.
+proc net_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr loads
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {$loads || $driver eq "NULL"} {
+  return $loads
+}
+
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [dict get $changed_nets $name]
+  if {[llength [net_loads $net]]} {
     continue
   }
-  if {[[[$driver getInst] getMaster] getName] ne $spare_tie} {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare_tie} {
     error "ECO: $name has a driver and no load"
   }
-  lappend emptied $name
-}
-foreach name $emptied {
-  set net [dict get $changed_nets $name]
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
+  regsub {_low_[0-9]+$} [plain $name] {} cluster
+  set donor "NULL"
+  foreach candidate [lsort [lmap other [$block getNets] { $other getName }]] {
+    if {[string match ${cluster}_low_* $candidate] && $candidate ne $name} {
+      set other [$block findNet $candidate]
+      if {[llength [net_loads $other]] > 1} {
+        set donor $other
+        break
+      }
+    }
   }
-  odb::dbNet_destroy $net
-  dict unset changed_nets $name
-  puts "ECO: tie net $name has no load left and is removed"
+  if {$donor eq "NULL"} {
+    error "ECO: no tie of $cluster can give $name a load"
+  }
+  set pin [lindex [net_loads $donor] 0]
+  set cell [$pin getInst]
+  foreach held [list $donor $net] {
+    if {[$held isDoNotTouch]} {
+      dict set held_nets [$held getName] 1
+      $held setDoNotTouch 0
+    }
+  }
+  if {[$cell isDoNotTouch]} {
+    dict set held_cells [$cell getName] 1
+    $cell setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $net
+  dict set changed_nets [$donor getName] $donor
+  puts "ECO: [$cell getName]/[[$pin getMTerm] getName] moves from [$donor getName] to $name, whose tie had no load left"
 }
 
 # ROUTE OF THE CHANGED NETS
