@@ -18,19 +18,19 @@ bicske_dds,wire_length_um,2.80073e+06
 bicske_dds_eco,bench_event_latency_cycles,10
 bicske_dds_eco,bench_event_latency_spread_cycles,0
 bicske_dds_eco,bench_link_cycles_per_message,7
-bicske_dds_eco,cell_area_um2,450412
+bicske_dds_eco,cell_area_um2,424662
 bicske_dds_eco,core_area_um2,3.67076e+06
 bicske_dds_eco,die_area_um2,3.99856e+06
-bicske_dds_eco,excepted_endpoints,1964
+bicske_dds_eco,excepted_endpoints,1968
 bicske_dds_eco,exceptions,16
-bicske_dds_eco,hold_slack_ns,0.05543
+bicske_dds_eco,hold_slack_ns,0.044341
 bicske_dds_eco,max_delays_ns,7.5
 bicske_dds_eco,period_ns,7.5
-bicske_dds_eco,power_mw,92.8882
-bicske_dds_eco,setup_slack_ns,0.331378
-bicske_dds_eco,synth_cells,20491
-bicske_dds_eco,timed_endpoints,23644
-bicske_dds_eco,wire_length_um,2.92816e+06
+bicske_dds_eco,power_mw,89.921
+bicske_dds_eco,setup_slack_ns,0.405213
+bicske_dds_eco,synth_cells,19312
+bicske_dds_eco,timed_endpoints,22100
+bicske_dds_eco,wire_length_um,2.80586e+06
 dds_tile,bench_event_latency_cycles,10
 dds_tile,bench_event_latency_spread_cycles,0
 dds_tile,bench_link_cycles_per_message,7
