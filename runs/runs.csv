@@ -48,3 +48,9 @@ release-1.2,e56303e,bicske_dds,sign-off,0.405,0.000,0.044,0,0,424662,SIGNOFF PAS
 base-1.3,1b9db63,dds_tile,eco,0.394,0.000,0.008,0,0,295352,release 1.2 tile rebuilt from an empty build; final DEF equal to the record run's (runs/eco-flow.rst)
 base-1.3,1b9db63,bicske_dds,eco,0.526,0.000,0.039,0,0,424662,release 1.2 top rebuilt from the RTL of e56303e; final DEF equal to the record run's
 eco-stand-in,66449e8,bicske_dds_eco,eco,0.526,0.000,0.039,0,0,424662,stand-in ECO stage that copies the release top; the ECO root's final views equal the release's (runs/eco-flow.rst)
+eco-trial-1.3,7f5f2da,bicske_dds_eco,eco,0.526,0.000,0.039,0,0,424662,"first ECO on a copy of the release 1.2 top, by hand; sign-off --only frozen, equiv, rtl, slack, electrical passed (runs/eco-dac-format.rst)"
+eco-layer-trial-1.3,7f5f2da,bicske_dds_eco,eco,,,,,49424,424662,top routing layer lowered to Metal4: 3717 nets routed again and not closed; dropped
+eco-1.3,caf45d7,bicske_dds_eco,eco,0.526,0.000,0.039,0,0,424662,"ECO in make: 34 spares, 115 pin moves, no cell added, removed, resized or moved (runs/eco-dac-format.rst)"
+record-1.3,332eadb,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --record
+record-1.3,332eadb,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF FAIL with --record: goals (cells_removed 1, a tie left on no net) and one fault entry (a SPEF missing in the project copy)"
+record-1.3,8adde84,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF PASS with --record after the tie fix; 16 figures recorded; every ECO own check passed"
