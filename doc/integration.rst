@@ -32,7 +32,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -51,7 +51,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -94,7 +94,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -120,7 +120,7 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release 1.2 run the drops were
+counted from the block's supply pins. In the release 1.3 run the drops were
 0.077% in the tile and 0.081% in the top.
 The drop in the chip's grid up to the block's pins comes on top of these.
 
@@ -152,14 +152,14 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3286           1.338 to 1.835        1.388 to 1.721
-``clk``   7.5               40                 fast    3286           0.528 to 0.733        0.570 to 0.745
-``pclk``  20                40                 slow    92             0.641 to 0.748        none
+``clk``   7.5               40                 slow    3287           1.338 to 1.835        1.388 to 1.721
+``clk``   7.5               40                 fast    3287           0.528 to 0.734        0.570 to 0.745
+``pclk``  20                40                 slow    92             0.642 to 0.749        none
 ``pclk``  20                40                 fast    92             0.263 to 0.315        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
@@ -219,7 +219,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -261,15 +261,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
 ``link_valid``  input   1.504                 0.297                2.033                 0.089
-``link_data``   input   0.529                 0.261                1.676                 0.064
-``link_ready``  output  1.691                 0.336                2.103                 0.107
-``dac_data``    output  1.734                 0.265                3.132                 0.078
+``link_data``   input   0.529                 0.261                1.677                 0.064
+``link_ready``  output  1.692                 0.336                2.103                 0.107
+``dac_data``    output  1.732                 0.265                3.131                 0.078
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -293,14 +293,14 @@ synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
 run at 40 ns.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
 =====  ==============  ===============  =====  =========  =========================  ======
 0      ``scan_in[0]``  ``scan_out[0]``  clk    820        509 + 509 + 509 + 509      2856
 1      ``scan_in[1]``  ``scan_out[1]``  clk    821        509 + 509 + 509 + 509      2857
-2      ``scan_in[2]``  ``scan_out[2]``  clk    820        509 + 509 + 509 + 509      2856
+2      ``scan_in[2]``  ``scan_out[2]``  clk    821        509 + 509 + 509 + 509      2857
 3      ``scan_in[3]``  ``scan_out[3]``  clk    821        509 + 509 + 509 + 509      2857
 4      ``scan_in[4]``  ``scan_out[4]``  pclk   92         none                       92
 =====  ==============  ===============  =====  =========  =========================  ======
@@ -312,15 +312,15 @@ checks on this build, in zero delay and with the fast corner's delays. The
 slack of the scan and reset ports in the shift mode:
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at e56303e, the release 1.2 run; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
 ``scan_in``   input   33.569                 0.290                 35.008                 0.074
-``scan_out``  output  33.325                 1.228                 34.915                 0.409
-``rst_n``     input   0.970                  0.320                 3.083                  0.105
-``presetn``   input   34.302                 0.231                 35.214                 0.067
+``scan_out``  output  33.325                 1.233                 34.915                 0.411
+``rst_n``     input   0.967                  0.320                 3.081                  0.105
+``presetn``   input   34.300                 0.231                 35.213                 0.067
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary
