@@ -54,3 +54,5 @@ eco-1.3,caf45d7,bicske_dds_eco,eco,0.526,0.000,0.039,0,0,424662,"ECO in make: 34
 record-1.3,332eadb,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --record
 record-1.3,332eadb,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF FAIL with --record: goals (cells_removed 1, a tie left on no net) and one fault entry (a SPEF missing in the project copy)"
 record-1.3,8adde84,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF PASS with --record after the tie fix; 16 figures recorded; every ECO own check passed"
+release-1.3,76d0b72,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --release (runs/release-1.3.rst)
+release-1.3,76d0b72,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,SIGNOFF PASS with --release; final DEF equal to the record build's (runs/release-1.3.rst)
