@@ -13,9 +13,10 @@ build therefore has three parts:
   link ``dds_tile`` to the release tile, so that the level's scripts and the
   own checks run there unchanged. The tree's RTL is synthesized into it with
   the levels' script and settings.
-- The ECO stage between them, which rewires spare cells of the routed top.
-  It is a stand-in for now (``ECO_STAGE_COMMAND`` in flow/eco.mk) that copies
-  the release top unchanged.
+- The ECO stage between them, which rewires spare cells of the routed top
+  (``ECO_STAGE_COMMAND`` in flow/eco.mk; runs/eco-dac-format.rst). While the
+  plumbing was built it was a stand-in that copied the release top
+  unchanged, and the runs below that name the stand-in used it.
 
 Make targets
 ------------
