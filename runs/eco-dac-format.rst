@@ -34,6 +34,11 @@ format to the DACs     3      buf in ``spare_dac_5``, ``_3`` and ``_1``
 bit 15 of 8 samples    16     8 mux2 and 8 inv, one mux2 per DAC cluster
 =====================  =====  ==========================================
 
+No input is left without a driver. Every input of the 34 used spares carries
+a signal of the change (the plan's report lists no used pin on a tie), the
+246 unused gates and 27 unused flops keep their ties, and every moved pin of
+an existing cell lands on a driven net. One tied pin changes tie, below.
+
 The spare flop joined clock leaf ``clknet_leaf_510_clk``, reset leaf
 ``core_reset_6_5_2`` and scan enable leaf ``net10302`` (7 loads each before,
 8 after), and chain 2 between ``u_core_regs.link_delay[79]`` and
