@@ -36,7 +36,7 @@ bit 15 of 8 samples    16     8 mux2 and 8 inv, one mux2 per DAC cluster
 
 No input is left without a driver. Every input of the 34 used spares carries
 a signal of the change (the plan's report lists no used pin on a tie), the
-246 unused gates and 27 unused flops keep their ties, and every moved pin of
+247 unused gates and 27 unused flops keep their ties, and every moved pin of
 an existing cell lands on a driven net. One tied pin changes tie, below.
 
 The spare flop joined clock leaf ``clknet_leaf_510_clk``, reset leaf
