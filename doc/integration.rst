@@ -375,10 +375,12 @@ and are estimates to that degree:
 - Routing over and around the SRAMs, their pin access and their supply
   connections rest on the kit's abstract. The DRC of the merged layout saw
   the SRAM's own layout.
-- The power (92.8 mW on the sign-off bench's workload in the release run,
-  64.1 mW of it in the SRAMs) and the static IR drop rest on the SRAM's
-  Liberty power tables and on its abstract's supply pins. Both are estimates
-  for the SRAM's share.
+- The power on the sign-off bench's workload (89.9 mW in the release 1.3
+  run: the four tiles 63.0 mW, the SRAMs 0.095 mW and the top's own logic
+  26.8 mW) and the static IR drop rest, for the SRAMs' share, on the SRAM's
+  Liberty power tables and on its abstract's supply pins, and are estimates
+  there. Notes of earlier releases gave the macro power (64.1 mW) as the
+  SRAMs' share; it is mostly the tiles.
 - Functional simulation of the block, including the scan check, used the
   kit's behavioural model of the SRAM, which ignores its delay inputs.
 

@@ -64,6 +64,14 @@ script on the signed-off build), and congestion from the top's global-route
 congestion report: gcells within 40 um west of tile 0 between y = 600 and
 780 um, usage over the adjusted capacity.
 
+Correction, 2026-12-26: the 64.1 mW above is the run's macro power, which
+counts each of the four tiles with its own run's power (4 x 16.0 = 64.0 mW)
+together with the SRAMs. The SRAMs' share is about 0.1 mW (0.095 mW in the
+instance tables of the release 1.2 and 1.3 runs, whose SRAM activity is the
+same workload's). The top's own logic was therefore about 28.7 mW of the
+92.8 mW. This run's instance table is no longer at hand, so its SRAM share
+was not read.
+
 Reset trees
 -----------
 

@@ -173,3 +173,10 @@ Not run
   the capture cycle in scan mode is timed by neither mode.
 - The SRAMs' power (64.1 mW of the top's 92.8 mW at the typical corner)
   comes from their Liberty model and is an estimate.
+
+Correction, 2026-12-26: the 64.1 mW named above as the SRAMs' power is the
+run's macro power, which counts each tile with its own run's power
+(4 x 16.0 = 64.0 mW) together with the SRAMs. The SRAMs' share is about
+0.1 mW, as the instance tables of the release 1.2 and 1.3 runs show, and
+the top's own logic was about 28.7 mW. This run's instance table is no
+longer at hand, so its SRAM share was not read.

@@ -49,6 +49,11 @@ coverage, lines and branches        100% / 99.7%        99.9% / 99.4%
 mutants, all and control            27/30, 16/20        26/30, 19/20
 ==================================  ==================  ==================
 
+Note, 2026-12-26: the top's 89.91 mW holds 63.10 mW of macro power, which
+is the four tiles at their own run's 15.75 mW each (63.00 mW) and the four
+SRAMs at 0.095 mW together (power/instances.tsv of this run). The top's own
+logic is 26.81 mW (power_mw - macro_power_mw).
+
 The tile's mutants count with the top's bench alone, as a release run counts
 them. Its own bench catches 29 of 30 and 20 of 20 (record run). The three
 all-draw survivors at release are in the tile's ramp queues, whose second

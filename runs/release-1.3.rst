@@ -59,6 +59,11 @@ coverage, lines and branches        100% / 99.7%        99.9% / 99.5%
 mutants, all and control            27/30, 16/20        26/30, 19/20
 ==================================  ==================  ==================
 
+Note, 2026-12-26: the top's 89.92 mW holds 63.10 mW of macro power, which
+is the four tiles at their own run's 15.75 mW each (63.00 mW) and the four
+SRAMs at 0.095 mW together (power/instances.tsv of this run). The top's own
+logic is 26.82 mW (power_mw - macro_power_mw).
+
 The tile's mutants count with the top's bench alone, as a release run counts
 them. The top's synthesized cells are those of the new RTL, which sign-off
 synthesizes for its size check; the layout holds release 1.2's cells.
