@@ -84,6 +84,30 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# RELEASE 1.4 GOALS
+# The top's own power, power_mw - macro_power_mw, 25% below release 1.3's
+# 26.82 mW (89.92 - 63.10 mW in the sign-off run of release 1.3 at 76d0b72,
+# where the macro power is the four tiles at 15.75 mW and the SRAMs at
+# 0.095 mW).
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.11
+
+# Outline with the smaller tiles and south band (release 1.3: 3,998,560 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 3800000
+
+# Margins at every corner and mode as sign-off measures them.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.300
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.040
+
 # OWN CHECKS SEEN TO FAIL
 # A fault that edits the tile's slow model reruns the timing tables that read
 # it; the other tables are current in the copy.
