@@ -3,7 +3,6 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 LEVELS := dds_tile bicske_dds
-ECO_ROOT := $(BUILD)/eco
 THREADS ?= 4
 
 export TMPDIR := /tmp
@@ -18,8 +17,6 @@ help:
 	@echo "make place       flow through placement at both levels"
 	@echo "make early       sign-off's early checks on both placed layouts"
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
-	@echo "make final-bicske_dds_eco  release 1.3's top: the ECO on the routed release 1.2 top, to GDS"
-	@echo "make checks-eco  the project's own checks on the ECO root, build/eco"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
@@ -35,17 +32,11 @@ $(SIGNOFF_HOME)/sdc.tcl:
 	@echo "no sdc.tcl beside the sign-off command: $$(command -v signoff || echo 'signoff is not on the path')"; exit 1
 endif
 
-include flow/base.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 include formal/formal.mk
-# The ECO root's own make, which the ECO checks call, has no ECO of its own.
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_ROOT)))
-include tools/eco.mk
-include flow/eco.mk
-endif
 
 # CHECKS ON THE SOURCES
 # Mutants joined once the bench passed on the RTL, coverage at RTL freeze.
@@ -87,8 +78,5 @@ equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-# The top is placed from the release 1.2 RTL; the tree's RTL is only
-# synthesized, since the ECO stage needs the routed top.
-ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early \
-    synth-eco
+ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
 	@echo "ci: every step passed"
