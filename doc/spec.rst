@@ -512,6 +512,105 @@ DAC format change after masks). Release 1.0 had 512 flops in a tile chain and
 function were removed. Unused spare flops stay out of every chain, with their
 clock pins tied, and a spare flop that carries function joins a chain.
 
+Clock gating
+------------
+
+Release 1.4 stops the clock of registers that hold a value for many cycles.
+Up to release 1.3 most of them took every clock edge and kept their value
+through a select gate in front of the flop, because the kit has no
+flip-flop with an enable. Only the realign datapath and the held APB
+registers had clock gates. The rest of the design, the register map, the
+ports and ``ID`` stay as they are.
+
+Which registers hold
+~~~~~~~~~~~~~~~~~~~~
+
+The registers were found by a query of the release 1.3 netlists, not by
+reading the RTL (``make held-register-table``, scripts/held_registers.py).
+For every flop it looks for a net in the fan-in of the D pin at which the
+next state equals the flop's own output, and groups the flops into banks by
+register and enable. The fraction of cycles in which each enable is on comes
+from the workload run of the release 1.3 sign-off (the activity of the
+enable net in the gate-level run), and each bank's power from that run's
+instance table. The table of banks is generated from the release 1.3 build
+into doc/held_registers.rst.
+
+Gating rule
+~~~~~~~~~~~
+
+- Every bank of 8 or more bits whose enable is off in most cycles of the
+  workload is gated. A bank is the flops that share one load condition.
+- The enable is the bank's existing load condition, taken from the RTL as it
+  stands. The gated flop loads whenever its clock runs, so its hold select
+  goes away and only the choice between several load sources stays.
+- Banks that are loaded every cycle, banks of fewer than 8 bits and banks
+  whose enable is on in most cycles stay on the free clock. The table above
+  gives each one with its reason.
+- Each gate is the ``clock_gate`` wrapper around the kit's sg13g2_slgcp_1,
+  one per enable, with at most 64 flops on one gate. A wider bank takes
+  several gates on the same enable, so that each gate's subtree stays
+  local and one gate's fanout does not span a player.
+- The gate's test enable is ``scan_mode``, as for the two gates of earlier
+  releases. In both test modes every gate is open, so every gated flop
+  shifts and captures like any other, and the chains are unchanged in
+  length.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is placed with its flops, which the placer does by connectivity, and
+the clock tree builder builds a subtree below each gate with the same
+cluster size (8) and diameter (60 um) as the rest of the tree. The tree is
+balanced through the gates, so the specification's insertion, skew, tile
+pin matching and slew targets (section Clock trees) hold for gated and free
+flops alike. The tree builder balances gated against free branches
+coarsely, so the skew figures are checked on the built tree by ``make
+check-clocks`` and sign-off.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's latch takes the enable while the clock is low and must see it
+settled before the rising edge at the gate's own clock pin. That pin sits
+at the root of its subtree, so it sees the edge earlier than the flops by
+the subtree's insertion delay, about 0.2 to 0.4 ns at the slow corner
+with up to 64 flops below it. The enable path therefore has the period less
+the uncertainty (0.225 ns), the gate's setup and that subtree insertion.
+Before gating, the same load condition drove the select of a gate in front
+of every flop and had the period less the uncertainty, the select's delay
+and the flop's setup. The two budgets differ by about the subtree insertion
+less the select's delay, so the enable paths are expected to lose 0.1 to
+0.3 ns against release 1.3 at the slow corner. The worst load conditions
+are the ramp players' fire and takeover decisions, which compare 64-bit
+stamps, and the tile's queue and pending-event writes. Release 1.3 had
++0.405 ns at the top and +0.568 ns in the tile at sign-off, and the release
+1.4 goal is +0.300 ns at both levels.
+
+Outlines
+~~~~~~~~
+
+Both outlines are derived again from the gated logic. The tile stays at
+58% utilization at placement, about twice as tall as wide, with the chain
+pins matched bit for bit on the west and east edges. Its other pins are
+placed by query from the data flow on the south edge, as in release 1.1.
+The gated tile loses one select gate per held bit in its update control and
+queues, about 750 bits of 10 to 12 um2, which is about 9,000 um2 of its
+289,000 um2 placed cell area (release 1.2). At 58% with the tile's margins
+this gives a die of about 484,000 um2, close to the 482,000 um2 goal, so the
+outline is decided on the first placement of the gated RTL.
+
+The top keeps the tiles in a row along the north edge with channels of at
+most 30 um. Its width follows from the tile row with its west and east
+strips. The south band's height is derived from the SRAM arrangement (two
+rows of two SRAMs facing a channel) and from the cell area of the logic that
+sits in that channel at the placement density, which falls with the
+players' select gates (about 2,000 held bits). Release 1.3's 3,998,560 um2
+would fall by about 130,000 um2 from the narrower tiles alone, and the goal
+of 3,800,000 um2 needs the row channel to narrow with the players' logic.
+The pins of both levels are placed by query again, so the LEF and pins
+change in this release. After the release build, the frozen pin tables for
+later changes are written from the new layout by scripts/freeze_pins.py.
+
 Floorplan
 ---------
 
