@@ -4,6 +4,7 @@ module amplitude_ramp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        load_amplitude,
   input  logic [15:0] amplitude_value,
   input  logic        load_step,
@@ -37,10 +38,26 @@ module amplitude_ramp #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude <= 16'd0;
-      step <= 16'd0;
     end else begin
       amplitude <= amplitude_next;
-      step <= step_next;
+    end
+  end
+
+  // STEP CLOCK
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (load_step),
+    .test_enable (scan_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 16'd0;
+    end else begin
+      step <= step_value;
     end
   end
 

@@ -71,6 +71,7 @@ module dds_tile #(
   update_ctrl u_update (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .position           (position),
     .timestamp          (timestamp),
     .data               (data),
@@ -125,6 +126,7 @@ module dds_tile #(
   phase_accum u_phase (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
     .load_phase      (fire_phase),
     .realign_phase   (realign_phase),
     .load_frequency  (fire_frequency),
@@ -138,6 +140,7 @@ module dds_tile #(
   amplitude_ramp u_amplitude (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .load_amplitude    (fire_amplitude),
     .amplitude_value   (amplitude_value),
     .load_step         (fire_step),

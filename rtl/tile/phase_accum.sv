@@ -2,6 +2,7 @@
 module phase_accum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        load_phase,       // realign in the event cycle
   input  logic [47:0] realign_phase,
   input  logic        load_frequency,   // set frequency or realign
@@ -65,12 +66,28 @@ module phase_accum (
       phase <= 48'd0;
       phase_plus_frequency <= 48'd0;
       frequency <= 48'd0;
-      slope <= 32'd0;
     end else begin
       phase <= phase_next;
       phase_plus_frequency <= phase_plus_frequency_next;
       frequency <= frequency_next;
-      slope <= slope_next;
+    end
+  end
+
+  // SLOPE CLOCK
+  logic slope_clk;
+
+  clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      (load_slope),
+    .test_enable (scan_mode),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope <= 32'd0;
+    end else begin
+      slope <= slope_value;
     end
   end
 

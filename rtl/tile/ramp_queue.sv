@@ -2,6 +2,7 @@
 module ramp_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic [63:0] next_time,      // counter value plus one
   input  logic        arrival,
   input  logic [63:0] arrival_time,
@@ -67,22 +68,72 @@ module ramp_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // HEAD ENTRY CLOCK
+  // A gate drives at most 64 flops, so the time and the ramp fields of the
+  // entry take one gate each on the same enable.
+  logic head_enable;
+  logic head_time_clk;
+  logic head_ramp_clk;
+
+  assign head_enable = write_head_arrival || head_due;
+
+  clock_gate u_head_time_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (head_time_clk)
+  );
+
+  clock_gate u_head_ramp_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (head_ramp_clk)
+  );
+
+  always_ff @(posedge head_time_clk) begin
     if (write_head_arrival) begin
       head_time <= arrival_time;
+    end else begin
+      head_time <= tail_time;
+    end
+  end
+
+  always_ff @(posedge head_ramp_clk) begin
+    if (write_head_arrival) begin
       head_slope <= arrival_slope;
       head_step <= arrival_step;
-    end else if (head_due) begin
-      head_time <= tail_time;
+    end else begin
       head_slope <= tail_slope;
       head_step <= tail_step;
     end
+  end
 
-    if (write_tail_arrival) begin
-      tail_time <= arrival_time;
-      tail_slope <= arrival_slope;
-      tail_step <= arrival_step;
-    end
+  // TAIL ENTRY CLOCK
+  logic tail_time_clk;
+  logic tail_ramp_clk;
+
+  clock_gate u_tail_time_gate (
+    .clk         (clk),
+    .enable      (write_tail_arrival),
+    .test_enable (scan_mode),
+    .gated_clk   (tail_time_clk)
+  );
+
+  clock_gate u_tail_ramp_gate (
+    .clk         (clk),
+    .enable      (write_tail_arrival),
+    .test_enable (scan_mode),
+    .gated_clk   (tail_ramp_clk)
+  );
+
+  always_ff @(posedge tail_time_clk) begin
+    tail_time <= arrival_time;
+  end
+
+  always_ff @(posedge tail_ramp_clk) begin
+    tail_slope <= arrival_slope;
+    tail_step <= arrival_step;
   end
 
   // INVARIANTS

@@ -2,6 +2,7 @@
 module update_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic [1:0]  position,
 
   // Decoded chain word
@@ -140,30 +141,83 @@ module update_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replace) begin
-      pending_time <= timestamp;
-    end
+  // PENDING TIME CLOCK
+  logic pending_time_clk;
 
+  clock_gate u_pending_time_gate (
+    .clk         (clk),
+    .enable      (replace),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_time_clk)
+  );
+
+  always_ff @(posedge pending_time_clk) begin
+    pending_time <= timestamp;
+  end
+
+  // PENDING FIRE TIME CLOCK
+  logic pending_fire_time_enable;
+  logic pending_fire_time_clk;
+
+  assign pending_fire_time_enable = realign || replace || realign_restart;
+
+  clock_gate u_pending_fire_time_gate (
+    .clk         (clk),
+    .enable      (pending_fire_time_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_fire_time_clk)
+  );
+
+  always_ff @(posedge pending_fire_time_clk) begin
     if (realign) begin
       pending_fire_time <= arrival_fire_time;
     end else if (replace) begin
       pending_fire_time <= timestamp;
-    end else if (realign_restart) begin
+    end else begin
       pending_fire_time <= retarget_time;
     end
+  end
 
-    if (frequency_written) begin
-      pending_frequency <= data[47:0];
-    end
+  // PENDING FREQUENCY CLOCK
+  logic pending_frequency_clk;
 
-    if (set_slope) begin
-      pending_slope <= data[31:0];
-    end
+  clock_gate u_pending_frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_written),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_frequency_clk)
+  );
 
-    if (set_amplitude) begin
-      pending_amplitude <= data[15:0];
-    end
+  always_ff @(posedge pending_frequency_clk) begin
+    pending_frequency <= data[47:0];
+  end
+
+  // PENDING SLOPE CLOCK
+  logic pending_slope_clk;
+
+  clock_gate u_pending_slope_gate (
+    .clk         (clk),
+    .enable      (set_slope),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_slope_clk)
+  );
+
+  always_ff @(posedge pending_slope_clk) begin
+    pending_slope <= data[31:0];
+  end
+
+  // PENDING AMPLITUDE CLOCK
+  logic pending_amplitude_clk;
+
+  clock_gate u_pending_amplitude_gate (
+    .clk         (clk),
+    .enable      (set_amplitude),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_amplitude_clk)
+  );
+
+  always_ff @(posedge pending_amplitude_clk) begin
+    pending_amplitude <= data[15:0];
   end
 
   // RAMP QUEUES
@@ -181,6 +235,7 @@ module update_ctrl (
   ramp_queue u_segment_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .next_time     (next_time),
     .arrival       (segment),
     .arrival_time  (timestamp),
@@ -197,6 +252,7 @@ module update_ctrl (
   ramp_queue u_command_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .next_time     (next_time),
     .arrival       (command),
     .arrival_time  (timestamp),
@@ -266,17 +322,39 @@ module update_ctrl (
 
   assign data_unused = ^data[63:48];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // EPOCH CLOCK
+  logic epoch_clk;
+
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (write_epoch),
+    .test_enable (scan_mode),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 47'd0;
+    end else begin
+      epoch <= data[46:0];
+    end
+  end
+
+  // DELAY CLOCK
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (write_delay),
+    .test_enable (scan_mode),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay <= 32'd0;
     end else begin
-      if (write_epoch) begin
-        epoch <= data[46:0];
-      end
-      if (write_delay) begin
-        delay <= data[31:0];
-      end
+      delay <= data[31:0];
     end
   end
 
