@@ -45,6 +45,11 @@ quoted_list() {
     for item in "$@"; do out+="${out:+, }'$item'"; done
     echo "[$out]"
 }
+held_low() {
+    local out="" item
+    for item in "$@"; do out+="${out:+, }$item: 0"; done
+    echo "$out"
+}
 clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
 
 # JOB
@@ -62,7 +67,7 @@ clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
     echo "coarse_cells: true"
     echo "clock: $(quoted_list $EQUIV_CLOCKS)"
     if [ "$clock_count" -gt 1 ]; then echo "control_rule: off"; fi
-    echo "constants: {scan_en: 0}"
+    echo "constants: {$(held_low ${EQUIV_HELD_LOW:-scan_en})}"
     if [ -n "$hints" ]; then echo "$hints"; fi
     echo "budget_wall_s: ${EQUIV_BUDGET_S:-1800}"
     echo "threads: ${EQUIV_THREADS:-4}"

@@ -160,6 +160,43 @@ endef
 dds_tile_CLOCKS := clk
 bicske_dds_CLOCKS := clk pclk
 
+# equivalence_job LEVEL FOLDER NETLIST SOURCES HELD_LOW proves NETLIST against
+# the reference written from SOURCES, with the inputs HELD_LOW held at 0
+# (scan_en by default), in FOLDER. It exits with the checker's status: 0 for
+# equal, 1 for a difference, 2 for no answer.
+equivalence_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
+    EQUIV_TOP=$(1) \
+    EQUIV_DIR=$$(realpath $(2)) \
+    EQUIV_NETLIST=$$(realpath -m $(3)) \
+    EQUIV_SOURCES="$(4)" \
+    EQUIV_HELD_LOW="$(5)" \
+    EQUIV_BLACKBOXES="$($(1)_BLACKBOXES)" \
+    EQUIV_LIBERTY="$($(1)_LIBERTY)" \
+    EQUIV_CLOCKS="$($(1)_CLOCKS)" \
+    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+    EQUIV_THREADS=$(THREADS) \
+    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+    bash tools/equivalence.sh
+
+# synthesis_job LEVEL FOLDER SOURCES builds SOURCES as the level is built,
+# with the same script and settings, into FOLDER/synth.v. It serves copies
+# of the RTL with a planted fault, so it keeps no key.
+synthesis_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
+    SYNTH_TOP=$(1) \
+    SYNTH_OUT=$(2) \
+    SYNTH_THREADS=$(THREADS) \
+    SYNTH_SOURCES="$(3)" \
+    SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+    SYNTH_RESETS="$($(1)_RESETS)" \
+    SYNTH_LIBERTY="$($(1)_LIBERTY)" \
+    SYNTH_LEF="$($(1)_LEF)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+    SYNTH_SDC=constraints/$(1).sdc \
+    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+    $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+    || { tail -20 $(2)/synth.log; exit 1; }
+
 $(eval $(call equivalence_rules,dds_tile))
 $(eval $(call equivalence_rules,bicske_dds))
 
