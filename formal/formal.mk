@@ -64,3 +64,63 @@ $(foreach fault,$(FORMAL_FAULTS),$(eval $(call formal_fault,$(fault))))
 
 # The proofs and their faults run with the project's checks at sign-off.
 OWN_CHECKS += formal formal-faults
+
+# GATED TILE AGAINST RELEASE 1.3
+# The synthesized tile of the tree, with its clock gates, is proved equal to
+# the RTL of release 1.3, in which the same registers hold through selects.
+# scan_mode is held low, because in scan mode every gate stays open.
+GATING := $(FORMAL)/gating
+GATING_COMMIT := 76d0b72
+GATING_HELD_LOW := scan_en scan_mode
+
+# The tile's sources in a folder, listed by the shell when the line runs.
+gating_sources = $$(find $(1)/rtl/common $(1)/rtl/tile -name '*.sv' | sort | tr '\n' ' ')
+
+# gating_proof NETLIST FOLDER exits 0 for equal, 1 for a difference, 2 for no answer.
+gating_proof = $(call equivalence_job,dds_tile,$(2),$(1),$(call gating_sources,$(GATING)/release),$(GATING_HELD_LOW))
+
+.PHONY: formal-gating-release formal-gating formal-gating-faults
+formal-gating-release:
+	@cd $(ROOT) && bash formal/sources.sh $(GATING_COMMIT) $(GATING)/release $(FORMAL_KIT)
+
+formal-gating: formal-gating-release $(BUILD)/dds_tile/synth/synth.v
+	@start=$$(date +%s); \
+	( $(call gating_proof,$(BUILD)/dds_tile/synth/synth.v,$(GATING)/proof) ) \
+	    || { echo "formal-gating: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "formal-gating: PASS in $$(( $$(date +%s) - start )) s"
+
+# FAULTS OF THE GATING PROOF
+# Each copy of the tree's tile RTL carries one fault in a gate's enable, is
+# synthesized as the tile is, and must be found different from release 1.3.
+# No answer fails the target as a pass does.
+GATING_FAULTS := restart_unclocked head_shift_unclocked
+
+gating_fault_file_restart_unclocked := rtl/tile/update_ctrl.sv
+gating_fault_edit_restart_unclocked := s/assign pending_fire_time_enable = realign || replace || realign_restart;/assign pending_fire_time_enable = realign || replace;/
+
+gating_fault_file_head_shift_unclocked := rtl/tile/ramp_queue.sv
+gating_fault_edit_head_shift_unclocked := s/assign head_enable = write_head_arrival || head_due;/assign head_enable = write_head_arrival;/
+
+define gating_fault
+.PHONY: formal-gating-fault-$(1)
+formal-gating-fault-$(1): formal-gating-release
+	@rm -rf $(GATING)/faults/$(1) && mkdir -p $(GATING)/faults/$(1)/rtl
+	@cd $(ROOT) && cp -r rtl/common rtl/tile $(GATING)/faults/$(1)/rtl/
+	@cd $(GATING)/faults/$(1) && cp $(gating_fault_file_$(1)) original.sv && sed -i "$(gating_fault_edit_$(1))" $(gating_fault_file_$(1)) \
+	    && ! cmp -s original.sv $(gating_fault_file_$(1)) && rm original.sv \
+	    || { echo "formal-gating-faults: the edit of $(1) did not apply"; exit 1; }
+	@$$(call synthesis_job,dds_tile,$(GATING)/faults/$(1)/synth,$$(call gating_sources,$(GATING)/faults/$(1)))
+	@start=$$$$(date +%s); status=0; \
+	( $$(call gating_proof,$(GATING)/faults/$(1)/synth/synth.v,$(GATING)/faults/$(1)/proof) ) || status=$$$$?; \
+	case $$$$status in \
+	    1) echo "formal-gating-faults: $(1) differs from release 1.3 as it must, in $$$$(( $$$$(date +%s) - start )) s" ;; \
+	    0) echo "formal-gating-faults: $(1) passed the proof"; exit 1 ;; \
+	    *) echo "formal-gating-faults: $(1) ended without a difference (status $$$$status)"; exit 1 ;; \
+	esac
+
+formal-gating-faults: formal-gating-fault-$(1)
+endef
+
+$(foreach fault,$(GATING_FAULTS),$(eval $(call gating_fault,$(fault))))
+
+OWN_CHECKS += formal-gating formal-gating-faults
