@@ -40,51 +40,83 @@ module realign (
     end
   end
 
-  // DATAPATH CLOCK
-  // A restart loads nothing at its own edge, so it stays off the enable and
-  // its compare of the set time stays off the clock gate.
-  logic datapath_enable;
-  logic datapath_clk;
-
-  assign datapath_enable = arrive || preparing || running;
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
-    .test_enable (scan_mode),
-    .gated_clk   (datapath_clk)
-  );
-
   // SNAPSHOT AT ARRIVAL
   // The epoch and delay of the arrival are kept as 1 - epoch + delay[31:16],
   // so that a restart after a later register write still uses them. Only
   // product bits below 63 reach the phase, so 47 bits of time suffice.
+  logic        offset_clk;
   logic [46:0] offset_high;
   logic [15:0] offset_low;
 
-  always_ff @(posedge datapath_clk) begin
-    if (arrive) begin
-      offset_high <= 47'(delay[31:16]) + ~epoch + 47'd2;
-      offset_low <= delay[15:0];
-    end
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    offset_high <= 47'(delay[31:16]) + ~epoch + 47'd2;
+    offset_low <= delay[15:0];
   end
 
-  // MULTIPLICAND AND MULTIPLIER
+  // MULTIPLICAND
   // Delta = (t + 1 - epoch) * 2^16 + delay, modulo 2^63.
+  logic        delta_clk;
   logic [62:0] delta;
+
+  clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (preparing),
+    .test_enable (scan_mode),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta <= {target + offset_high, offset_low};
+  end
+
+  // MULTIPLIER AND PRODUCT
+  // A restart loads nothing at its own edge, so it stays off the enable and
+  // its compare of the set time stays off the clock gates. The two registers
+  // hold 111 flops, more than one gate may drive, and take one gate each on
+  // the same enable.
+  logic        product_enable;
+  logic        multiplier_clk;
+  logic        product_clk;
   logic [47:0] multiplier;
   logic [62:0] product;
   logic [62:0] product_next;
 
+  assign product_enable = preparing || running;
   assign product_next = {product[61:0], 1'b0} + (multiplier[47] ? delta : 63'd0);
 
-  always_ff @(posedge datapath_clk) begin
+  clock_gate u_multiplier_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (multiplier_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge multiplier_clk) begin
     if (preparing) begin
-      delta <= {target + offset_high, offset_low};
       multiplier <= frequency;
-      product <= 63'd0;
-    end else if (running) begin
+    end else begin
       multiplier <= {multiplier[46:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    if (preparing) begin
+      product <= 63'd0;
+    end else begin
       product <= product_next;
     end
   end
