@@ -93,13 +93,16 @@ formal-gating: formal-gating-release $(BUILD)/dds_tile/synth/synth.v
 # Each copy of the tree's tile RTL carries one fault in a gate's enable, is
 # synthesized as the tile is, and must be found different from release 1.3.
 # No answer fails the target as a pass does.
-GATING_FAULTS := restart_unclocked head_shift_unclocked
+GATING_FAULTS := restart_unclocked head_shift_unclocked multiplier_shift_unclocked
 
 gating_fault_file_restart_unclocked := rtl/tile/update_ctrl.sv
 gating_fault_edit_restart_unclocked := s/assign pending_fire_time_enable = realign || replace || realign_restart;/assign pending_fire_time_enable = realign || replace;/
 
 gating_fault_file_head_shift_unclocked := rtl/tile/ramp_queue.sv
 gating_fault_edit_head_shift_unclocked := s/assign head_enable = write_head_arrival || head_due;/assign head_enable = write_head_arrival;/
+
+gating_fault_file_multiplier_shift_unclocked := rtl/tile/realign.sv
+gating_fault_edit_multiplier_shift_unclocked := /u_multiplier_gate/,/);/s/\.enable      (product_enable)/.enable      (preparing)/
 
 define gating_fault
 .PHONY: formal-gating-fault-$(1)
