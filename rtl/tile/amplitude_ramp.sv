@@ -44,11 +44,15 @@ module amplitude_ramp #(
   end
 
   // STEP CLOCK
+  // Open while the reset is asserted, as the slope's gate in phase_accum.
+  logic step_enable;
   logic step_clk;
+
+  assign step_enable = load_step || !rst_n;
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (load_step),
+    .enable      (step_enable),
     .test_enable (scan_mode),
     .gated_clk   (step_clk)
   );

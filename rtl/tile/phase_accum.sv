@@ -74,11 +74,17 @@ module phase_accum (
   end
 
   // SLOPE CLOCK
+  // The gate stays open while the reset is asserted, so that a simulation
+  // that starts in reset, with no falling reset edge, still resets the slope
+  // at a clock edge. In silicon the reset needs no clock.
+  logic slope_enable;
   logic slope_clk;
+
+  assign slope_enable = load_slope || !rst_n;
 
   clock_gate u_slope_gate (
     .clk         (clk),
-    .enable      (load_slope),
+    .enable      (slope_enable),
     .test_enable (scan_mode),
     .gated_clk   (slope_clk)
   );

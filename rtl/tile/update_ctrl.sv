@@ -323,11 +323,18 @@ module update_ctrl (
   assign data_unused = ^data[63:48];
 
   // EPOCH CLOCK
+  // The gates of registers with a reset stay open while the reset is
+  // asserted. In silicon the reset needs no clock, but a simulation that
+  // starts in reset sees no falling reset edge and resets these registers
+  // only at a clock edge, as it did before they were gated.
+  logic epoch_enable;
   logic epoch_clk;
+
+  assign epoch_enable = write_epoch || !rst_n;
 
   clock_gate u_epoch_gate (
     .clk         (clk),
-    .enable      (write_epoch),
+    .enable      (epoch_enable),
     .test_enable (scan_mode),
     .gated_clk   (epoch_clk)
   );
@@ -341,11 +348,14 @@ module update_ctrl (
   end
 
   // DELAY CLOCK
+  logic delay_enable;
   logic delay_clk;
+
+  assign delay_enable = write_delay || !rst_n;
 
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (write_delay),
+    .enable      (delay_enable),
     .test_enable (scan_mode),
     .gated_clk   (delay_clk)
   );
