@@ -67,6 +67,7 @@ clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
     echo "coarse_cells: true"
     echo "clock: $(quoted_list $EQUIV_CLOCKS)"
     if [ "$clock_count" -gt 1 ]; then echo "control_rule: off"; fi
+    if [ -n "${EQUIV_RACE:-}" ]; then echo "race: $EQUIV_RACE"; fi
     echo "constants: {$(held_low ${EQUIV_HELD_LOW:-scan_en})}"
     if [ -n "$hints" ]; then echo "$hints"; fi
     echo "budget_wall_s: ${EQUIV_BUDGET_S:-1800}"

@@ -160,16 +160,19 @@ endef
 dds_tile_CLOCKS := clk
 bicske_dds_CLOCKS := clk pclk
 
-# equivalence_job LEVEL FOLDER NETLIST SOURCES HELD_LOW proves NETLIST against
-# the reference written from SOURCES, with the inputs HELD_LOW held at 0
-# (scan_en by default), in FOLDER. It exits with the checker's status: 0 for
-# equal, 1 for a difference, 2 for no answer.
+# equivalence_job LEVEL FOLDER NETLIST SOURCES HELD_LOW [RACE] proves NETLIST
+# against the reference written from SOURCES, with the inputs HELD_LOW held at
+# 0 (scan_en by default), in FOLDER. RACE, if given, is the checker's race
+# setting: hold takes a clock edge at which a clear ends as still cleared. It
+# exits with the checker's status: 0 for equal, 1 for a difference, 2 for no
+# answer.
 equivalence_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
     EQUIV_TOP=$(1) \
     EQUIV_DIR=$$(realpath $(2)) \
     EQUIV_NETLIST=$$(realpath -m $(3)) \
     EQUIV_SOURCES="$(4)" \
     EQUIV_HELD_LOW="$(5)" \
+    EQUIV_RACE="$(6)" \
     EQUIV_BLACKBOXES="$($(1)_BLACKBOXES)" \
     EQUIV_LIBERTY="$($(1)_LIBERTY)" \
     EQUIV_CLOCKS="$($(1)_CLOCKS)" \
