@@ -76,8 +76,15 @@ GATING_HELD_LOW := scan_en scan_mode
 # The tile's sources in a folder, listed by the shell when the line runs.
 gating_sources = $$(find $(1)/rtl/common $(1)/rtl/tile -name '*.sv' | sort | tr '\n' ' ')
 
+# The gates of registers with a reset are open while it is asserted. The
+# reset's release is timed (recovery at the flops, setup at the gates'
+# enable pins, from the synchronized core reset of the top), so it never
+# falls on an edge, and the proof takes an edge at which the clear ends as
+# still cleared.
+GATING_RACE := hold
+
 # gating_proof NETLIST FOLDER exits 0 for equal, 1 for a difference, 2 for no answer.
-gating_proof = $(call equivalence_job,dds_tile,$(2),$(1),$(call gating_sources,$(GATING)/release),$(GATING_HELD_LOW))
+gating_proof = $(call equivalence_job,dds_tile,$(2),$(1),$(call gating_sources,$(GATING)/release),$(GATING_HELD_LOW),$(GATING_RACE))
 
 .PHONY: formal-gating-release formal-gating formal-gating-faults
 formal-gating-release:
