@@ -652,3 +652,177 @@ written down before the release's layout runs.
        record lists them. The trial with Metal4 as top layer routed 3,717
        nets again and was dropped.
      - runs/eco-dac-format.rst.
+
+Release 1.4: clock gating
+-------------------------
+
+A review of the release 1.3 records gave rows P1 to P5. The plan of release
+1.4 (specification, section Clock gating) was then reviewed from the
+requirements, the specification and the release 1.3 build by a reviewer who
+had no part in it, before the layout runs of the gated RTL. Its findings
+are rows G1 to G10. Row T1 was found by a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The README and integration notes gave the SRAMs 63.1 mW of the top's
+       89.9 mW (64.1 of 92.8 mW in release 1.0). Sign-off's macro power
+       counts each tile with its own run's power (4 x 15.75 = 63.0 mW), and
+       the instance table of the release 1.3 run gives the four SRAMs
+       0.095 mW.
+     - Medium
+     - The README, integration notes and records give tiles, SRAMs and the
+       top's own logic apart (release 1.3: 63.00, 0.095 and 26.82 mW). The
+       release 1.0 and closure records carry a dated correction, the 1.2
+       and 1.3 records a dated note.
+     - Sign-off ``power`` (report.json and power/instances.tsv) of the
+       release 1.3 and 1.4 runs.
+   * - P2
+     - About 2,160 bits of the ramp players, 944 of the tile's update
+       control, the queues and the register file's configuration took every
+       clock edge and held their value through a select.
+     - Medium
+     - Clock gating by the rule of the specification, section Clock gating.
+     - Sign-off ``power`` and the ``own_power_mw`` goals; runs/clock-gating.rst.
+   * - P3
+     - The tile's sign-off hold was +0.025 ns on ``chain_in`` at the fast
+       corner (review row M3).
+     - Low
+     - Fixed at its cause in the tile's rebuild, with at least +0.040 ns at
+       both levels (runs/tile-hold.rst).
+     - Sign-off ``hold_slack_ns`` goals at both levels.
+   * - P4
+     - The clusters along the DAC registers had no ``mux2``, and
+       ``spare_regs_2`` no ``mux2``, ``nand2`` or ``nor2b``, after release
+       1.3's change.
+     - Low
+     - The spare mix near the DAC registers and the register file carries
+       more of those cells (specification, section Spare cells).
+     - The spare table of the release build.
+   * - P5
+     - Release 1.3's format net ran 1.4 mm and 0.9 mm between buffers.
+     - Low
+     - ``DAC_FORMAT`` is synthesized and placed as ordinary logic in release
+       1.4, so the net is gone.
+     - Sign-off ``electrical`` of the release run.
+   * - G1
+     - The plan's 484,000 um2 for the tile was a core area. With 280,000
+       um2 of placed cells at 58% and the tile's margins the die is about
+       502,000 um2, and 482,000 um2 needs about 19,600 um2 less cell area,
+       where the held bits' selects give about 9,700 um2.
+     - High
+     - The specification derives the die as core plus margins. The goal
+       stays. Realign's datapath was put on four gates by the rule, which
+       took its offset and delta selects away (3,900 um2 of synthesized
+       area). Further attempts are recorded in runs/clock-gating.rst, and a
+       miss after three stays in tb/pending with its best figure.
+     - Sign-off ``die_area_um2`` goal and the floorplan check (58% at
+       placement).
+   * - G2
+     - With a tile die of about 502,000 um2 the top falls by about 30,000
+       um2, not 130,000, and 3,800,000 um2 needs the SRAM row channel at
+       about 167 um (89,000 um2 less logic), against 25,000 to 27,000 um2
+       of player selects.
+     - High
+     - The strips, gaps and channels of the south band are derived from
+       what each holds rather than carried over, and the goal stays. A miss
+       after three attempts stays in tb/pending.
+     - Sign-off ``die_area_um2`` goal of ``bicske_dds``; the south band's
+       congestion at global route.
+   * - G3
+     - Hold at +0.040 ns was already missed in release 1.3's tile
+       (``scan_in[0]`` and ``chain_in[5]`` into the chain register,
+       +0.025 ns), and the top's worst hold (+0.044 ns,
+       ``u_player3.read_address`` into the SRAM) starts from a bank that the
+       rule gates.
+     - High
+     - The tile's hold is fixed at its cause (row P3). The top repairs hold
+       into the SRAM address pins with the goal's margin.
+     - Sign-off ``hold_slack_ns`` goals at both levels, fast corner, both
+       modes.
+   * - G4
+     - Gated branches arrive late: release 1.3's realign gate had its clock
+       pin 0.741 ns ahead of its last register, and its flops arrived 0.11
+       ns (slow) and 0.058 ns (fast) after the free ones. In shift mode at
+       the fast corner, free-to-gated scan links had +0.070 ns of hold
+       against +0.144 ns for free-to-free links.
+     - Medium
+     - The clock stage reports each gate's flops, its distance from them
+       and the delay from its clock pin to theirs. Hold is repaired in both
+       modes with the goal's margin, scan inputs included.
+     - ``reports/cts.gates.rpt`` of each level; sign-off hold in the shift
+       mode at the fast corner; the timed scan shift with fast-corner
+       delays.
+   * - G5
+     - The enable path loses 0.2 to 0.45 ns, not 0.1 to 0.3 ns: a 64-flop
+       subtree below a gate takes at least 0.56 ns at the slow corner. The
+       tile's ``pending_fire_time`` enable would land at +0.23 to +0.48 ns.
+     - Medium
+     - The specification's enable budget is given from the built trees,
+       and the clock stage reports every gate's enable slack at the slow
+       corner.
+     - ``reports/cts.gates.rpt``; sign-off ``setup_slack_ns`` goals.
+   * - G6
+     - With ``scan_mode`` high the gates are open and the gated registers
+       load in every cycle, where release 1.3 held, so the units are not
+       equal to their release 1.3 form in test mode.
+     - Medium
+     - The proofs against release 1.3 hold ``scan_mode`` and ``scan_en`` at
+       0 and say so. In scan mode every gated flop shifts and captures like
+       a free one, which the scan checks judge.
+     - ``make formal-gating`` (and its faults); ``make check-scan-shift``.
+   * - G7
+     - The table of held registers and its generator were not yet in the
+       repository when the plan was read.
+     - Medium
+     - ``scripts/held_registers.py`` writes doc/held_registers.rst from the
+       release 1.3 build, and the specification refers to it.
+     - ``make held-register-table``, seen to fail on a bad input.
+   * - G8
+     - With the test enable on ``scan_mode``, every gate is open in scan
+       capture, so a gate enable stuck at 1 cannot be seen by scan.
+     - Low
+     - Not changed. The specification keeps ``scan_mode`` as every gate's
+       test enable, as for the gates of earlier releases, so that every
+       gated flop shifts and captures in scan mode. Enable faults stay
+       outside scan's reach and are listed as open.
+     - None (open).
+   * - G9
+     - An unknown gate enable makes the kit model's gated clock go 0 to X,
+       which the RTL takes as an edge, so an unknown enable loads like a
+       known one and the four-state reset check cannot see it.
+     - Low
+     - The four-state reset check also fails on an unknown ``enable`` of
+       any ``clock_gate`` after the core reset has acted.
+     - ``make check-reset-states``, seen to fail on an RTL copy whose gate
+       enable reads a register without reset.
+   * - G10
+     - The realign gate of earlier releases drove 237 flops, over the new
+       limit of 64, and a spare flop of a later metal-only change could be
+       joined to a gated clock leaf.
+     - Low
+     - Realign runs on four gates of at most 63 flops (offset, delta,
+       multiplier, product), each from ``clk``. The specification's spare
+       cell rules refuse a leaf below a clock gate for a spare flop.
+     - ``reports/cts.gates.rpt``; reading.
+   * - T1
+     - The tile's own bench with a random start (``+test=queues``,
+       random reset values) failed in half of the seeds on the gated tile:
+       the run begins in reset with no falling reset edge, and a gated
+       register with a reset (the amplitude step) was only reset at an edge
+       of its gated clock, which never came, so it kept its start value.
+       Sign-off's mutant check stopped on it.
+     - High
+     - Gates of registers with a reset stay open while the reset is
+       asserted. In silicon the reset needs no clock, so nothing changes
+       there. The proof against release 1.3 takes an edge at which the
+       clear ends as cleared, since the release is timed.
+     - Sign-off ``bench`` and ``mutants`` (every run passes with no mutant
+       on); the tile bench with 20 seeds; ``make formal-gating``.
