@@ -550,6 +550,11 @@ Gating rule
   one per enable, with at most 64 flops on one gate. A wider bank takes
   several gates on the same enable, so that each gate's subtree stays
   local and one gate's fanout does not span a player.
+- A gate whose bank has a reset is also open while that reset is asserted.
+  In silicon the reset needs no clock. In simulation a register's reset is
+  modelled at a falling reset or a clock edge, and a run that starts in
+  reset has no falling edge, so a bank on a closed gate would keep its
+  start value (review row T1).
 - The gate's test enable is ``scan_mode``, as for the two gates of earlier
   releases. In both test modes every gate is open, so every gated flop
   shifts and captures like any other, and the chains are unchanged in
@@ -573,14 +578,17 @@ Enable timing
 The gate's latch takes the enable while the clock is low and must see it
 settled before the rising edge at the gate's own clock pin. That pin sits
 at the root of its subtree, so it sees the edge earlier than the flops by
-the subtree's insertion delay, about 0.2 to 0.4 ns at the slow corner
-with up to 64 flops below it. The enable path therefore has the period less
-the uncertainty (0.225 ns), the gate's setup and that subtree insertion.
-Before gating, the same load condition drove the select of a gate in front
-of every flop and had the period less the uncertainty, the select's delay
-and the flop's setup. The two budgets differ by about the subtree insertion
-less the select's delay, so the enable paths are expected to lose 0.1 to
-0.3 ns against release 1.3 at the slow corner. The worst load conditions
+the subtree's insertion delay. Release 1.3's realign gate had its clock pin
+0.741 ns ahead of its last register, and from the kit's timing a subtree
+of 64 flops takes at least 0.56 ns at the slow corner (the gate 0.26 to
+0.44 ns, a root buffer and one leaf level). The enable path therefore has
+the period less the uncertainty (0.225 ns), the gate's setup and that
+subtree insertion. Before gating, the same load condition drove the select
+of a gate in front of every flop and had the period less the uncertainty,
+the select's delay and the flop's setup. The enable paths are therefore
+expected to lose 0.2 to 0.45 ns against release 1.3 at the slow corner
+(review row G5), and the clock stage reports every gate's enable slack
+(``reports/cts.gates.rpt``). The worst load conditions
 are the ramp players' fire and takeover decisions, which compare 64-bit
 stamps, and the tile's queue and pending-event writes. Release 1.3 had
 +0.405 ns at the top and +0.568 ns in the tile at sign-off, and the release
@@ -593,20 +601,25 @@ Both outlines are derived again from the gated logic. The tile stays at
 58% utilization at placement, about twice as tall as wide, with the chain
 pins matched bit for bit on the west and east edges. Its other pins are
 placed by query from the data flow on the south edge, as in release 1.1.
-The gated tile loses one select gate per held bit in its update control and
-queues, about 750 bits of 10 to 12 um2, which is about 9,000 um2 of its
-289,000 um2 placed cell area (release 1.2). At 58% with the tile's margins
-this gives a die of about 484,000 um2, close to the 482,000 um2 goal, so the
-outline is decided on the first placement of the gated RTL.
+The gated tile loses one select gate per held bit in its update control,
+queues and realign datapath, about 880 bits of 10 to 16 um2, which is
+about 10,000 to 14,000 um2 of its 289,000 um2 placed cell area (release
+1.2). The die is the core at 58% plus the margins (4.8 um east and west,
+7.56 um north and south), about 17,000 um2 at this size, so 275,000 um2 of
+placed cells give a die of about 491,000 um2 and the 482,000 um2 goal
+needs about 270,000 um2 (review row G1). The outline is decided on the
+first placement of the gated RTL.
 
 The top keeps the tiles in a row along the north edge with channels of at
 most 30 um. Its width follows from the tile row with its west and east
 strips. The south band's height is derived from the SRAM arrangement (two
 rows of two SRAMs facing a channel) and from the cell area of the logic that
 sits in that channel at the placement density, which falls with the
-players' select gates (about 2,000 held bits). Release 1.3's 3,998,560 um2
-would fall by about 130,000 um2 from the narrower tiles alone, and the goal
-of 3,800,000 um2 needs the row channel to narrow with the players' logic.
+players' select gates (about 2,000 held bits, 25,000 to 27,000 um2). A
+tile narrower by 10 um takes about 65,000 um2 from release 1.3's 3,998,560
+um2, so the goal of 3,800,000 um2 needs the strips, gaps and the row
+channel derived from what each holds rather than carried over (review row
+G2).
 The pins of both levels are placed by query again, so the LEF and pins
 change in this release. After the release build, the frozen pin tables for
 later changes are written from the new layout by scripts/freeze_pins.py.
@@ -897,7 +910,9 @@ The change touches four places:
   (channel 0).
 
 The spare flop joins the ``clk`` tree at the nearest leaf net with fewer than
-8 loads, the core reset tree at the nearest ``core_reset_*`` leaf with fewer
+8 loads (from release 1.4 on, a leaf of the free tree only, never one below
+a clock gate, whose flops are clocked only when their bank loads), the core
+reset tree at the nearest ``core_reset_*`` leaf with fewer
 than 8 loads and the ``scan_en`` tree at the nearest leaf that drives only
 ``SCE`` pins. It goes into the ``clk`` chain at the link between two top
 flops that it lengthens least, so that chain grows by one flop. Every
