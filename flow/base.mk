@@ -10,9 +10,13 @@ base_sources = cd $(ROOT) && python3 flow/base_sources.py --commit $(BASE_COMMIT
 
 # The file names are known before the files are written, so that the
 # synthesis key can list them. Writing leaves a file untouched unless its
-# content moved.
+# content moved. From release 1.4 on the top is built again from the tree's
+# RTL, and TOP_RTL=base builds the release 1.2 top that the ECO starts from.
+TOP_RTL ?= tree
+ifeq ($(TOP_RTL),base)
 bicske_dds_SYNTH_RTL := $(shell $(base_sources) --list)
 bicske_dds_SYNTH_SOURCES := base-sources
+endif
 
 .PHONY: base-sources
 base-sources:
