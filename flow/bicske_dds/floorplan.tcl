@@ -10,7 +10,8 @@ set site_width [micron [[$db findMaster sg13g2_inv_1] getWidth]]
 set row_height [micron [[$db findMaster sg13g2_inv_1] getHeight]]
 
 # OUTLINE
-# The tile row sets the width and the south band sets the rest of the height.
+# The tile row sets the width. The south band below it holds the SRAM block
+# and the top's own cells, and its height is derived from them.
 set tile_master [$db findMaster [lindex $blocks 0]]
 set tile_width [micron [$tile_master getWidth]]
 set tile_height [micron [$tile_master getHeight]]
@@ -22,17 +23,79 @@ set tile_count [llength $tile_names]
 lassign $core_margin bottom top left right
 set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
   + ($tile_count - 1) * $tile_channel + $east_strip}] $site_width]
-set core_height [snap_up [expr {$memory_bottom_gap + 2 * $memory_height \
-  + $memory_row_channel + $tile_band_gap + $tile_height}] $row_height]
-set die_width [expr {$left + $core_width + $right}]
-set die_height [expr {$bottom + $core_height + $top}]
 set memory_block_width [expr {2 * $memory_width + $memory_column_channel}]
 if {$memory_block_width > $core_width} {
   error "the SRAM block is wider than the core"
 }
-puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
-  error "the die is not the frozen one ($frozen_die um)"
+set block_x [snap [expr {$left + ($core_width - $memory_block_width) / 2}] 0.48]
+set block_x1 [expr {$block_x + $memory_block_width}]
+
+# Cell area of the top, every flop as its scan twin
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $scan_twins $name]} {
+    set master [$db findMaster [dict get $scan_twins $name]]
+  }
+  set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+set needed_area [expr {$cell_area * (1 + $placement_growth) / $place_density}]
+
+# Band gap: tile pins above the SRAM block reach the logic only by running
+# west or east above it, so the band holds one free track for each of them.
+set tracks_per_um 0.0
+foreach {layer adjustment} $routing_adjustments {
+  if {$layer in $bus_layers} {
+    set pitch [micron [[[$db getTech] findLayer $layer] getPitchY]]
+    set tracks_per_um [expr {$tracks_per_um + (1 - $adjustment) / $pitch}]
+  }
+}
+set buses 0
+set x [expr {$left + $west_strip}]
+foreach name $tile_names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_x [expr {$x + [micron [$box xCenter]]}]
+        if {[micron [$box yMin]] < 1.0 && $pin_x > $block_x - $memory_halo && $pin_x < $block_x1 + $memory_halo} {
+          incr buses
+        }
+      }
+    }
+  }
+  set x [expr {$x + $tile_width + $tile_channel}]
+}
+set tile_band_gap [snap_up [expr {$tile_halo + $memory_halo + $buses / $tracks_per_um}] $row_height]
+
+# Row channel: the strips west and east of the SRAM block take cells over
+# the whole band, the channel between the SRAM rows over the block's width.
+# Halos and the soft blockages above and below the block are left out.
+set side_width [expr {$core_width - $memory_block_width - 2 * $memory_halo}]
+set fixed_height [expr {$memory_bottom_gap + 2 * $memory_height + $tile_band_gap}]
+set memory_row_channel [snap_up [expr {($needed_area - $side_width * $fixed_height \
+  + 2 * $memory_halo * $memory_block_width) / ($side_width + $memory_block_width)}] $row_height]
+set south_band [expr {$fixed_height + $memory_row_channel}]
+
+set core_height [snap_up [expr {$south_band + $tile_height}] $row_height]
+set die_width [expr {$left + $core_width + $right}]
+set die_height [expr {$bottom + $core_height + $top}]
+puts [format "Cells %.0f um2, %.0f um2 needed at placement; %d tile pins over the SRAM block on %.2f tracks/um" \
+  $cell_area $needed_area $buses $tracks_per_um]
+puts [format "South band %.2f um: bottom gap %.2f, SRAMs 2 x %.2f, row channel %.2f, band gap %.2f" \
+  $south_band $memory_bottom_gap $memory_height $memory_row_channel $tile_band_gap]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" $core_width $core_height \
+  $die_width $die_height [expr {$die_width * $die_height}]]
+if {$pin_placement eq "frozen"} {
+  if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+    error "the die is not the frozen one ($frozen_die um)"
+  }
 }
 
 initialize_floorplan -site $site \
@@ -53,7 +116,6 @@ foreach name $tile_names {
 # SRAM BLOCK
 # The upper row keeps its pins on the bottom edge and the lower row is
 # mirrored, so both face the channel between them.
-set block_x [snap [expr {$left + ($core_width - $memory_block_width) / 2}] 0.48]
 set lower_y [snap [expr {$bottom + $memory_bottom_gap}] 0.42]
 set upper_y [snap [expr {$lower_y + $memory_height + $memory_row_channel}] 0.42]
 set east_x [snap [expr {$block_x + $memory_width + $memory_column_channel}] 0.48]
@@ -91,11 +153,11 @@ soft_blockage $block_x $bottom $block_x1 $lower_y
 soft_blockage $block_x $upper_top $block_x1 $tile_y
 
 # PINS
-# Pins stay where release 1.1 had them. There, clk and rst_n enter at the
-# foot of the channel between the SRAM columns with the scan pins beside
-# them, DAC bits of channels 0 and 1 leave west of the SRAM block and those
-# of channels 2 and 3 east of it, the link pins stay below the top of the
-# chain head and the APB pins below the tile row.
+# clk and rst_n enter at the foot of the channel between the SRAM columns,
+# with the scan pins beside them. DAC bits of channels 0 and 1 leave west of
+# the SRAM block and those of channels 2 and 3 east of it. The link pins
+# stay below the top of the chain head and the APB pins below the tile row,
+# so that their wires do not run along the narrow strips beside the tiles.
 set tile0 [$block findInst [lindex $tile_names 0]]
 set pin_heights {}
 foreach iterm [$tile0 getITerms] {
@@ -107,7 +169,39 @@ set pin_heights [lsort -real $pin_heights]
 set chain_head_top [expr {[lindex $pin_heights end] + $chain_head_margin}]
 set channel_x0 [expr {$block_x + $memory_width}]
 set channel_x1 $east_x
-place_frozen_pins
+if {$pin_placement eq "frozen"} {
+  place_frozen_pins
+} else {
+  set foot_x [snap [expr {($channel_x0 + $channel_x1) / 2}] 0.48]
+  foreach name $foot_pins {
+    place_pin -pin_name $name -layer [lindex $vertical_pin_layers 0] -location [list $foot_x 0] \
+      -pin_size {0.2 1.0} -force_to_die_boundary
+    set foot_x [expr {$foot_x + 1.92}]
+  }
+  set low_dac {}
+  set high_dac {}
+  foreach port [get_ports $dac_pins*] {
+    set name [get_full_name $port]
+    regexp {\[([0-9]+)\]} $name -> bit
+    if {$bit < 64} {
+      lappend low_dac $name
+    } else {
+      lappend high_dac $name
+    }
+  }
+  set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] { get_full_name $port }] \
+    -region left:$bottom-$chain_head_top
+  set_io_pin_constraint -pin_names [lmap port [get_ports $east_pins] { get_full_name $port }] \
+    -region right:$bottom-$tile_y
+  set_io_pin_constraint -pin_names [lmap port [get_ports $centre_pins] { get_full_name $port }] \
+    -region bottom:[expr {$channel_x0 + 2}]-[expr {$channel_x1 - 2}]
+  set_io_pin_constraint -pin_names $low_dac -region bottom:$left-[expr {$block_x - 10}]
+  set_io_pin_constraint -pin_names $high_dac \
+    -region bottom:[expr {$east_x + $memory_width + 10}]-[expr {$left + $core_width}]
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+    {*}[concat {*}[lmap edge $pin_exclusions { list -exclude $edge }]] \
+    -corner_avoidance $pin_corner_avoidance -min_distance 2
+}
 
 # SCAN
 replace_scan_flops $scan_twins $scan_enable

@@ -6,9 +6,13 @@ set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# Outline and signal pins are those of release 1.1, so that the chip takes
-# this release in its place.
-source [file join [file dirname [info script]] frozen_pins.tcl]
+# Pins are placed by query from the data flow. The frozen pins and die of a
+# released layout (frozen_pins.tcl, written by scripts/freeze_pins.py) bind
+# only where pin_placement is frozen.
+set pin_placement query
+if {$pin_placement eq "frozen"} {
+  source [file join [file dirname [info script]] frozen_pins.tcl]
+}
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
 set min_routing_layer Metal1
@@ -18,12 +22,17 @@ set tile_channel 20.16                     ;# between neighbouring tiles
 set west_strip 199.68                      ;# chain head and link receiver beside tile 0
 set east_strip 60.0
 set tile_halo 5.04
-set tile_band_gap 64.26                    ;# tile row to the SRAM block: DAC buses and trunk
-set memory_row_channel 238.14              ;# players, SRAM wrappers and arbiter
 set memory_column_channel 80.64            ;# clock trunk, reset, test and player wiring
 set memory_bottom_gap 22.68
 set memory_halo 5.04
 set memory_slots {west_upper west_lower east_upper east_lower}
+
+# SOUTH BAND
+# The row channel makes room for the top's own cells at the placement
+# density, and the band gap for the tile buses on the horizontal layers'
+# free tracks.
+set placement_growth 0.18                  ;# cell area added from the scan netlist to the placed stage
+set bus_layers {Metal3 Metal5}
 
 # PINS
 set west_pins {link_*}
@@ -33,6 +42,8 @@ set centre_pins {scan_*}
 set dac_pins dac_data
 set horizontal_pin_layers {Metal3 Metal5}
 set vertical_pin_layers {Metal2 Metal4}
+set pin_exclusions {top:*}
+set pin_corner_avoidance 45.0              ;# keeps pins beside the core, clear of the ring corners
 
 # SCAN
 set scan_enable scan_en
