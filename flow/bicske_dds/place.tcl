@@ -59,12 +59,11 @@ global_placement -timing_driven -density $place_density
 # each at the centre of a group of that unit's flops. They come after the
 # stitch, so that no spare flop joins a chain, and are legalized with the
 # rest.
-set spare_units {u_core_regs regs 4 u_apb_regs apb 2 u_dac_out dac 8}
 set spare_clusters {}
-foreach {module label count} $spare_units {
+foreach {module label count mix} $spare_units {
   set index 0
   foreach centre [group_centres [module_flops $module] $count] {
-    lappend spare_clusters [list spare_${label}_$index {*}$centre]
+    lappend spare_clusters [list spare_${label}_$index {*}$centre $mix]
     incr index
   }
 }

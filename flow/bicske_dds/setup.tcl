@@ -80,6 +80,14 @@ set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
 
+# SPARE CELLS
+# Clusters in the register file and along the DAC registers hold more of the
+# kinds that release 1.3's change used up there (mux2, nand2, nor2b). The
+# APB side keeps the level's mix.
+set spare_change_mix [dict merge $spare_cells {sg13g2_nor2b_1 4 sg13g2_nand2_1 3 sg13g2_mux2_1 4}]
+set spare_units [list u_core_regs regs 4 $spare_change_mix u_apb_regs apb 2 $spare_cells \
+  u_dac_out dac 8 $spare_change_mix]
+
 # RESET TREE
 set reset_synchronizer u_core_reset
 set reset_fanout 8                         ;# the cells' fanout limit binds this tree too

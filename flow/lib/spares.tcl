@@ -33,15 +33,15 @@ proc input_pins {inst} {
   return $pins
 }
 
-# One cluster of spare cells around a point given in microns. Every input
-# is tied low, by tie cells of their own near the cluster, and no output is
-# connected. The flops are held in reset with their clock low, so they are no
-# clock sinks and never switch.
-proc add_spare_cluster {name x y} {
+# One cluster of spare cells around a point given in microns, with the
+# given mix of cells. Every input is tied low, by tie cells of their own near
+# the cluster, and no output is connected. The flops are held in reset with
+# their clock low, so they are no clock sinks and never switch.
+proc add_spare_cluster {name x y mix} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set cells {}
-  dict for {master count} $::spare_cells {
+  dict for {master count} $mix {
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_[spare_kind $master]_$index]
       if {$inst eq "NULL"} {
@@ -113,12 +113,17 @@ proc add_spare_cluster {name x y} {
   return $placed
 }
 
-# Clusters given as {NAME X Y}, in microns
+# Clusters given as {NAME X Y ?MIX?}, in microns, each with the level's
+# mix unless it names its own
 proc add_spares {clusters} {
   set total 0
   foreach cluster $clusters {
-    lassign $cluster name x y
-    set cells [add_spare_cluster $name $x $y]
+    lassign $cluster name x y mix
+    if {$mix eq ""} {
+      set mix $::spare_cells
+    }
+    dict set ::spare_mixes $name $mix
+    set cells [add_spare_cluster $name $x $y $mix]
     incr total [llength $cells]
     puts [format "Spare cluster %s at (%.1f %.1f) um: %d cells" $name $x $y [llength $cells]]
   }
@@ -190,7 +195,11 @@ proc check_spares {clusters} {
   set faults {}
   set cells 0
   foreach name $clusters {
-    dict for {master count} $::spare_cells {
+    set mix $::spare_cells
+    if {[info exists ::spare_mixes] && [dict exists $::spare_mixes $name]} {
+      set mix [dict get $::spare_mixes $name]
+    }
+    dict for {master count} $mix {
       for {set index 0} {$index < $count} {incr index} {
         set inst [$block findInst ${name}_[spare_kind $master]_$index]
         if {$inst eq "NULL"} {
