@@ -35,6 +35,7 @@ check_placed_design {VDD VSS}
 # REPORTS
 report_clock_tree cts
 report_block_clocks cts clk $blocks
+report_clock_gates cts func_slow
 report_placed_design cts $setup_slack_limit $hold_slack_limit
 
 save_stage cts

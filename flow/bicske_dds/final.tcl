@@ -7,3 +7,4 @@ set ::clock_tree_built 1
 open_scenes eco
 write_final_views
 report_block_clocks final clk $blocks
+report_clock_gates final func_slow

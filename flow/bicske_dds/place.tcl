@@ -53,6 +53,7 @@ write_chains [level_file scan chains.txt] $listed
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+place_clock_gates
 
 # SPARE CELLS
 # Clusters in the register file, the APB side and along the DAC registers,
