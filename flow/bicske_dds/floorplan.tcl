@@ -156,8 +156,8 @@ soft_blockage $block_x $upper_top $block_x1 $tile_y
 # clk and rst_n enter at the foot of the channel between the SRAM columns,
 # with the scan pins beside them. DAC bits of channels 0 and 1 leave west of
 # the SRAM block and those of channels 2 and 3 east of it. The link pins
-# stay below the top of the chain head and the APB pins below the tile row,
-# so that their wires do not run along the narrow strips beside the tiles.
+# stay below the chain head and the APB pins below the tile row, so that
+# their wires do not run along the narrow strips beside the tiles.
 set tile0 [$block findInst [lindex $tile_names 0]]
 set pin_heights {}
 foreach iterm [$tile0 getITerms] {
@@ -167,6 +167,7 @@ foreach iterm [$tile0 getITerms] {
 }
 set pin_heights [lsort -real $pin_heights]
 set chain_head_top [expr {[lindex $pin_heights end] + $chain_head_margin}]
+set chain_head_bottom [expr {[lindex $pin_heights 0] - $chain_head_margin}]
 set channel_x0 [expr {$block_x + $memory_width}]
 set channel_x1 $east_x
 if {$pin_placement eq "frozen"} {
@@ -190,7 +191,7 @@ if {$pin_placement eq "frozen"} {
     }
   }
   set_io_pin_constraint -pin_names [lmap port [get_ports $west_pins] { get_full_name $port }] \
-    -region left:$bottom-$chain_head_top
+    -region left:$bottom-$chain_head_bottom
   set_io_pin_constraint -pin_names [lmap port [get_ports $east_pins] { get_full_name $port }] \
     -region right:$bottom-$tile_y
   set_io_pin_constraint -pin_names [lmap port [get_ports $centre_pins] { get_full_name $port }] \
@@ -239,12 +240,39 @@ foreach name [lsort -dictionary $memory_insts] {
   hold_in_region [lindex [split $name .] 0]_read_data $registers $x0 $region_y0 $x1 $region_y1
 }
 
+# LINK PIN REGISTERS
+# The link receiver's pin registers are held in a strip along the link pins,
+# as deep as they need at the placement density. Left to the placer they
+# moved towards their loads, up to 1.8 mm east, and the port paths came
+# within 0.31 ns of the 4.88 ns budget.
+set link_registers {}
+foreach port [get_ports $west_pins] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {[get_property $port direction] eq "input"} {
+    foreach iterm [lindex [reset_loads $net] 0] {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend link_registers [$iterm getInst]
+      }
+    }
+  } else {
+    lappend link_registers {*}[drivers_to_registers [list $net]]
+  }
+}
+set link_registers [lsort -unique $link_registers]
+set area 0.0
+foreach inst $link_registers {
+  set area [expr {$area + [micron [[$inst getMaster] getWidth]] * $row_height}]
+}
+set depth [snap_up [expr {$area * (1 + $placement_growth) / $place_density \
+  / ($chain_head_bottom - $bottom)}] $site_width]
+hold_in_region link_pins $link_registers $left $bottom [expr {$left + $depth}] $chain_head_bottom
+
 # CHAIN HEAD
 # The registers that drive tile 0's chain_in pins, with any buffers on the
 # way, are held beside those pins. The region is made after the scan swap,
 # which replaces the instances.
 hold_in_region chain_head [drivers_to_registers [pin_nets $tile0 chain_in*]] $left \
-  [expr {[lindex $pin_heights 0] - $chain_head_margin}] \
+  $chain_head_bottom \
   [expr {[micron [[$tile0 getBBox] xMin]] - $tile_halo}] $chain_head_top
 
 # STRIPS BESIDE THE TILE ROW
