@@ -60,6 +60,8 @@ place_clock_gates
 # each at the centre of a group of that unit's flops. They come after the
 # stitch, so that no spare flop joins a chain, and are legalized with the
 # rest.
+set spare_units [list u_core_regs regs 4 $spare_change_mix u_apb_regs apb 2 $spare_cells \
+  u_dac_out dac 8 $spare_change_mix]
 set spare_clusters {}
 foreach {module label count mix} $spare_units {
   set index 0

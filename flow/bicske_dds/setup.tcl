@@ -82,11 +82,22 @@ set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
 
 # SPARE CELLS
 # Clusters in the register file and along the DAC registers hold more of the
-# kinds that release 1.3's change used up there (mux2, nand2, nor2b). The
-# APB side keeps the level's mix.
-set spare_change_mix [dict merge $spare_cells {sg13g2_nor2b_1 4 sg13g2_nand2_1 3 sg13g2_mux2_1 4}]
-set spare_units [list u_core_regs regs 4 $spare_change_mix u_apb_regs apb 2 $spare_cells \
-  u_dac_out dac 8 $spare_change_mix]
+# kinds that release 1.3's change used up there (mux2, nand2, nor2b) than
+# the level's mix. The APB side keeps that one.
+set spare_change_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_and2_1 6
+  sg13g2_a22oi_1 2
+  sg13g2_nor2b_1 4
+  sg13g2_inv_2 2
+  sg13g2_buf_2 2
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_a221oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 4
+}
 
 # RESET TREE
 set reset_synchronizer u_core_reset
