@@ -240,6 +240,15 @@ endef
 .PHONY: views-dds_tile ci-place-dds_tile
 views-dds_tile: $(TILE_VIEWS)/dds_tile.lef $(TILE_LIBS)
 
+# SPARE TABLE
+# The top's spare clusters as the final database holds them, each with its
+# place and cells by kind. SPARE_RUN names the build's commit.
+.PHONY: spare-table-bicske_dds
+spare-table-bicske_dds: $(BUILD)/bicske_dds/final/final.v $(BUILD)/bicske_dds/final/final.def
+	@test -n "$(SPARE_RUN)" || { echo "spare-table-bicske_dds: SPARE_RUN must name the build's commit"; exit 1; }
+	@cd $(ROOT) && python3 scripts/spare_table.py --start $(BUILD)/bicske_dds/final/final.v \
+	    --def $(BUILD)/bicske_dds/final/final.def --run "$(SPARE_RUN)" --output doc/spares_bicske_dds.rst
+
 # CONTINUOUS INTEGRATION
 ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 
