@@ -124,5 +124,6 @@ set hold_margin 0.03
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set diode_distance 100.0                   ;# tile inputs driven from farther get a diode
 set eco_rounds 2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
