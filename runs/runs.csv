@@ -56,3 +56,7 @@ record-1.3,332eadb,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF
 record-1.3,8adde84,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF PASS with --record after the tie fix; 16 figures recorded; every ECO own check passed"
 release-1.3,76d0b72,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --release (runs/release-1.3.rst)
 release-1.3,76d0b72,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,SIGNOFF PASS with --release; final DEF equal to the record build's (runs/release-1.3.rst)
+top-outline-1.4,d7a1de0,bicske_dds,sign-off slack,0.310,0.000,0.043,,,,"--only slack,electrical; derived south band, ungated RTL, release 1.2 tile; die 3934508 um2; link_data input worst (runs/top-outline-1.4.rst)"
+top-outline-1.4,efea089,bicske_dds,sign-off,0.377,0.000,0.050,0,0,437067,"--only timing and --only layout; link pin registers by their pins; antenna failed on two tile scan inputs; own power 27.14 mW"
+top-outline-1.4-strips,efea089,bicske_dds,global route,,,,,,,"trial: west and east strips and bottom gap derived, die 3763069 um2; global route overflowed beside the SRAM edges, not kept"
+top-outline-1.4,6be5e19,bicske_dds,sign-off,0.343,0.000,0.052,0,0,433547,"--only antenna,slack,electrical; diodes at 85 tile inputs; own checks passed (runs/top-outline-1.4.rst)"
