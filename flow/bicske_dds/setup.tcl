@@ -6,9 +6,13 @@ set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# Outline and signal pins are those of release 1.1, so that the chip takes
-# this release in its place.
-source [file join [file dirname [info script]] frozen_pins.tcl]
+# Pins are placed by query from the data flow. The frozen pins and die of a
+# released layout (frozen_pins.tcl, written by scripts/freeze_pins.py) bind
+# only where pin_placement is frozen.
+set pin_placement query
+if {$pin_placement eq "frozen"} {
+  source [file join [file dirname [info script]] frozen_pins.tcl]
+}
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
 set min_routing_layer Metal1
@@ -18,12 +22,17 @@ set tile_channel 20.16                     ;# between neighbouring tiles
 set west_strip 199.68                      ;# chain head and link receiver beside tile 0
 set east_strip 60.0
 set tile_halo 5.04
-set tile_band_gap 64.26                    ;# tile row to the SRAM block: DAC buses and trunk
-set memory_row_channel 238.14              ;# players, SRAM wrappers and arbiter
 set memory_column_channel 80.64            ;# clock trunk, reset, test and player wiring
 set memory_bottom_gap 22.68
 set memory_halo 5.04
 set memory_slots {west_upper west_lower east_upper east_lower}
+
+# SOUTH BAND
+# The row channel makes room for the top's own cells at the placement
+# density, and the band gap for the tile buses on the horizontal layers'
+# free tracks.
+set placement_growth 0.18                  ;# cell area added from the scan netlist to the placed stage
+set bus_layers {Metal3 Metal5}
 
 # PINS
 set west_pins {link_*}
@@ -33,6 +42,8 @@ set centre_pins {scan_*}
 set dac_pins dac_data
 set horizontal_pin_layers {Metal3 Metal5}
 set vertical_pin_layers {Metal2 Metal4}
+set pin_exclusions {top:*}
+set pin_corner_avoidance 45.0              ;# keeps pins beside the core, clear of the ring corners
 
 # SCAN
 set scan_enable scan_en
@@ -69,6 +80,25 @@ set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
 
+# SPARE CELLS
+# Clusters in the register file and along the DAC registers hold more of the
+# kinds that release 1.3's change used up there (mux2, nand2, nor2b) than
+# the level's mix. The APB side keeps that one.
+set spare_change_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_and2_1 6
+  sg13g2_a22oi_1 2
+  sg13g2_nor2b_1 4
+  sg13g2_inv_2 2
+  sg13g2_buf_2 2
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_a221oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 4
+}
+
 # RESET TREE
 set reset_synchronizer u_core_reset
 set reset_fanout 8                         ;# the cells' fanout limit binds this tree too
@@ -94,5 +124,6 @@ set hold_margin 0.03
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set diode_distance 100.0                   ;# tile inputs driven from farther get a diode
 set eco_rounds 2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
