@@ -26,11 +26,17 @@ set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 lassign $core_margin bottom top left right
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "Cell area %.0f um2 would need a core of %.2f x %.2f um" $cell_area $core_width $core_height]
-lassign $frozen_die die_width die_height
-set core_width [expr {$die_width - $left - $right}]
-set core_height [expr {$die_height - $bottom - $top}]
-puts [format "Frozen die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "Cell area %.0f um2 needs a core of %.2f x %.2f um" $cell_area $core_width $core_height]
+if {$pin_source eq "frozen"} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - $left - $right}]
+  set core_height [expr {$die_height - $bottom - $top}]
+  puts [format "Frozen die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+} else {
+  set die_width [expr {$left + $core_width + $right}]
+  set die_height [expr {$bottom + $core_height + $top}]
+  puts [format "Die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -62,10 +68,25 @@ set chain_corridor_end [expr {$y - $chain_bit_pitch}]
 puts [format "Chain corridor %.2f to %.2f um" $chain_corridor_start $chain_corridor_end]
 
 # SOUTH PINS
-# They stay where release 1.1 placed them next to their registers, with clk
-# at the middle of the south edge. The chain pins above land on their own
-# places again.
-place_frozen_pins
+# A first guess on the south edge with clk at its middle. Placement moves
+# them next to their registers. A frozen table puts every pin, the chain
+# pins too, back where the release it was written from had them.
+if {$pin_source eq "frozen"} {
+  place_frozen_pins
+} else {
+  place_pin -pin_name clk -layer [lindex $vertical_pin_layers 0] \
+    -location [list [snap [expr {$die_width / 2}] $site_width] 0] -pin_size {0.2 1.0} \
+    -force_to_die_boundary
+  set south_ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[lindex [split $name \[] 0] ni $chain_ports && $name ne "clk"} {
+      lappend south_ports $name
+    }
+  }
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_free_pins
+}
 
 # SCAN
 replace_scan_flops $scan_twins $scan_enable

@@ -24,6 +24,13 @@ foreach chain $chains {
 global_connect
 write_chains [level_file scan chains.txt] [lmap chain $chains { lmap inst $chain { $inst getName } }]
 
+# PINS
+# The south pins move next to their registers and chain ends. The chain
+# and clock pins stay fixed, and frozen pins stay where their table puts them.
+if {$pin_source eq "query"} {
+  place_free_pins
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

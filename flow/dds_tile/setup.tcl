@@ -6,9 +6,14 @@ set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-# Outline and signal pins are those of release 1.1, so that the chip takes
-# this release in its place.
-source [file join [file dirname [info script]] frozen_pins.tcl]
+# The die follows the synthesized area and the pins are placed by query.
+# With frozen, die and signal pins come from frozen_pins.tcl, written by
+# scripts/freeze_pins.py from a released layout, so that a later change
+# keeps them.
+set pin_source query                   ;# query or frozen
+if {$pin_source eq "frozen"} {
+  source [file join [file dirname [info script]] frozen_pins.tcl]
+}
 set target_utilization 0.58
 set utilization_tolerance 0.02
 set aspect_ratio 2.0                   ;# core height over width
@@ -28,6 +33,8 @@ set chain_region_width 110.0           ;# chain register strip along the west ed
 set chain_region_margin 20.0
 set horizontal_pin_layers {Metal3}
 set vertical_pin_layers {Metal2}
+set pin_exclusions {left:* right:* top:*}
+set pin_corner_avoidance 10.0
 
 # SCAN
 set scan_enable scan_en
