@@ -25,10 +25,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}
+check_clock_gates
 
 # REPORTS
 report_clock_tree cts
 report_placed_design cts $setup_slack_limit $hold_slack_limit
+report_clock_gates cts clk
 
 save_stage cts
 write_def [level_file cts.def]

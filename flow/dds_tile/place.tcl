@@ -71,6 +71,7 @@ optimize_mirroring
 check_placed_design {VDD VSS}
 keep_port_buffers
 check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
+check_clock_gates
 
 # REPORTS
 report_placed_design place $setup_slack_limit

@@ -3,7 +3,9 @@ set design dds_tile
 set memories {}
 set blocks {}
 set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+# The clock gates are the RTL's own. Repair neither adds nor sizes one.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # FLOORPLAN
 # The die follows the synthesized area and the pins are placed by query.
