@@ -67,6 +67,7 @@ set place_density 0.64
 set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
+set eco_hold_slack_limit 0.040           ;# nor hold below the release's target, on extracted wires
 
 # RESET TREE
 set reset_fanout 8                     ;# the cells' fanout limit binds this tree too
@@ -82,7 +83,12 @@ set clock_max_skew 0.3
 # REPAIR
 set setup_margin 0.15                  ;# routing costs about this much at the slow corner
 set route_setup_margin 0.08
-set hold_margin 0.03
+# Repair after the tree and after global routing prices wires from the
+# placement. The chain and scan inputs have only their port buffer and end
+# where that repair leaves them, so the margin is the release's hold target
+# of 0.04 ns with as much again for what they lose to extraction (0.004 to
+# 0.02 ns seen).
+set hold_margin 0.08
 
 # ROUTING
 # Metal2 carries the pin access, so it gets the largest share held back.

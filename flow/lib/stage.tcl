@@ -155,11 +155,13 @@ proc read_extracted_parasitics {folder} {
   }
 }
 
-# Setup, hold, slew, capacitance or fanout violations left in the design
-proc eco_needed {} {
+# Setup, slew, capacitance or fanout violations left in the design, or
+# hold below a limit in ns
+proc eco_needed {{hold_limit 0.0}} {
   set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $violations > 0}
+  set hold [expr {[sta::worst_slack_cmd min] / [sta::time_ui_sta 1.0]}]
+  expr {[sta::worst_slack_cmd max] < 0 || $hold < $hold_limit || $violations > 0}
 }
 
 # One round of repair on a routed design: the fill is taken out, cells are
