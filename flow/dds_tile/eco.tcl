@@ -23,6 +23,8 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed $eco_hold_slack_limit]} 
 }
 
 # REPORTS
+check_clock_gates
 write_stage eco
 report_routed_design eco $eco_setup_slack_limit $eco_hold_slack_limit
+report_clock_gates eco clk
 commit_stage eco

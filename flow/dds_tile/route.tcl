@@ -30,6 +30,7 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement
+check_clock_gates
 
 # FILL
 # Plain fill cells only, placed ahead of the detailed route, because the

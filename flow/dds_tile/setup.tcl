@@ -6,6 +6,7 @@ set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 # The clock gates are the RTL's own. Repair neither adds nor sizes one.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_register_limit 64             ;# registers on one gate, reported above it
 
 # FLOORPLAN
 # The die follows the synthesized area and the pins are placed by query.

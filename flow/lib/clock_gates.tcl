@@ -108,6 +108,9 @@ proc report_clock_gates {stage clock} {
     puts $out [format "%s: %d registers, %.1f um from their centre, clock pin %.3f ns, registers %.3f to %.3f ns (%.3f ns below the gate), enable slack %.3f ns" \
       $name [llength $sinks] [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] $gate_late \
       [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - $gate_late}] $slack]
+    if {[llength $sinks] > $::gate_register_limit} {
+      puts $out "$name: more than $::gate_register_limit registers on one gate"
+    }
     puts $out [capture report_checks -to [get_pins $name/GATE] -path_delay max -scenes $scene \
       -fields {slew cap fanout} -digits 3]
   }
