@@ -56,3 +56,10 @@ record-1.3,332eadb,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF
 record-1.3,8adde84,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,"SIGNOFF PASS with --record after the tie fix; 16 figures recorded; every ECO own check passed"
 release-1.3,76d0b72,dds_tile,sign-off,0.568,0.000,0.025,0,0,295352,SIGNOFF PASS with --release (runs/release-1.3.rst)
 release-1.3,76d0b72,bicske_dds_eco,sign-off,0.405,0.000,0.044,0,0,424662,SIGNOFF PASS with --release; final DEF equal to the record build's (runs/release-1.3.rst)
+tile-outline-1.3rtl,85c0a02,dds_tile,placement,0.461,0.000,0.287,0,,289687,"RTL of 536f6f1 in an outline from its own area: die 502.08 x 997.92 um (501,036 um2), 59.9% placed (runs/tile-layout-1.4.rst)"
+tile-hold,3d8f5b4,dds_tile,ECO and final,0.277,0.000,0.068,0,0,297554,"hold margin 0.08 ns; 89 hold buffers after the tree, 1 after global routing; flow's own timing (runs/tile-hold.rst)"
+tile-hold,3d8f5b4,dds_tile,sign-off,0.462,0.000,0.074,0,0,297554,"--only timing,layout; worst hold chain_in[1]; 15.86 mW (runs/tile-hold.rst)"
+tile-gated,56858ca,dds_tile,placement,0.536,0.000,0.281,0,,270933,"gated RTL, 21 gates; die 487.68 x 967.68 um (471,918 um2), 59.5% placed (runs/tile-layout-1.4.rst)"
+tile-gated,56858ca,dds_tile,clock tree,0.433,0.000,0.080,0,,281560,"714 tree buffers, 444 below gates; worst enable +0.519 ns on estimates"
+tile-gated,56858ca,dds_tile,ECO and final,0.431,0.000,0.077,0,0,281925,flow's own timing; no ECO round
+tile-gated,56858ca,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"--only timing,layout, every item passed; 9.93 mW, clock 2.52 mW; skew 0.168 ns; enable +0.704 ns (runs/tile-layout-1.4.rst)"
