@@ -63,3 +63,4 @@ tile-gated,56858ca,dds_tile,placement,0.536,0.000,0.281,0,,270933,"gated RTL, 21
 tile-gated,56858ca,dds_tile,clock tree,0.433,0.000,0.080,0,,281560,"714 tree buffers, 444 below gates; worst enable +0.519 ns on estimates"
 tile-gated,56858ca,dds_tile,ECO and final,0.431,0.000,0.077,0,0,281925,flow's own timing; no ECO round
 tile-gated,56858ca,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"--only timing,layout, every item passed; 9.93 mW, clock 2.52 mW; skew 0.168 ns; enable +0.704 ns (runs/tile-layout-1.4.rst)"
+tile-gated,56858ca,dds_tile,sign-off,,,,,0,,"--only drc,lvs: both passed, density not checked"

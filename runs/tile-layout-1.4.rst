@@ -20,7 +20,10 @@ edge at the floorplan, with ``clk`` at its middle, and move next to their
 registers after the first placement, as in release 1.1. ``pin_source
 frozen`` in flow/dds_tile/setup.tcl brings back the die and pins of
 flow/dds_tile/frozen_pins.tcl, which scripts/freeze_pins.py writes from a
-released layout.
+released layout. In a scratch copy we wrote that file from the final DEF of
+56858ca and built floorplan and placement with ``pin_source frozen``. The
+placed DEF had the same die and all 312 pin shapes of the final DEF. The
+committed frozen_pins.tcl is still that of release 1.1.
 
 =========================  ====================  ====================
 figure                     RTL of 536f6f1        gated RTL (56858ca)
@@ -143,7 +146,9 @@ Not run or open
 ---------------
 
 - ``make check-clocks`` and ``make check-flat-timing`` need the top's layout
-  and were not run. Sign-off's DRC and LVS are in a separate subset run.
+  and were not run. Sign-off's ``drc`` and ``lvs`` passed in a run of their
+  own (build/so-tile-decks), without the density rules. The other sign-off
+  checks (function, equivalence, goals, faults) were not run.
 - The enable paths lose 0.5 to 0.8 ns below their gates, about twice the
   specification's estimate. They keep +0.56 ns at least, and the tile's
   setup goal holds.
