@@ -64,7 +64,9 @@ buffers, and setup repair most of the new inverters. Placement adds 4.9%
 and the spares 1.8%, so the tile lands at 59.5%, inside the floorplan
 check's 58% within 2 points. A core sized for exactly 58% at placement
 (6.7% allowance) would give a die of 493.44 x 982.80 um (484,954 um2),
-2,954 um2 over the goal. We kept the 4% of the specification's
+2,954 um2 over the goal. An allowance of 5%, the repair alone, gave a die
+of 489.12 x 975.24 um (477,009 um2) but only 59.3% placed, because repair
+grew with the longer wires. We kept the 4% of the specification's
 derivation.
 
 Clock gates and tree
@@ -91,7 +93,9 @@ ones with buffers below the gate, so the registers see their edge 0.51 to
 expected. 444 of the tree's 714 buffers stand below a gate and run only
 while it is open. Building the gated subtrees first and the trunk after
 them (two tree builder calls) gave subtrees just as deep, a later and wider
-tree (1.17 to 1.42 ns, 257 ps) and less setup slack, and was dropped.
+tree (1.17 to 1.42 ns, 257 ps) and less setup slack (+0.345 against +0.433
+ns after the tree), and was dropped. Subtrees built without skew on purpose
+were as deep again (0.40 to 0.87 ns).
 
 Enable slack at the slow corner, extracted wires, from reports/eco.gates.rpt:
 
