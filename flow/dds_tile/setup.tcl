@@ -88,7 +88,7 @@ set route_setup_margin 0.08
 # placement. The chain and scan inputs have only their port buffer and end
 # where that repair leaves them, so the margin is the release's hold target
 # of 0.04 ns with as much again for what they lose to extraction (0.004 to
-# 0.02 ns seen).
+# 0.03 ns seen).
 set hold_margin 0.08
 
 # ROUTING
