@@ -46,9 +46,8 @@ proc instance_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Every gate of the netlist is still there, of its own cell, with its clock,
-# enable and test enable connected and registers behind it. Repair may not
-# size, buffer through or remove a gate.
+# Every gate of the netlist is still there, with its clock, enable and test
+# enable connected and registers behind it
 proc check_clock_gates {} {
   set in [open $::env(FLOW_NETLIST)]
   set text [read $in]
@@ -83,11 +82,10 @@ proc check_clock_gates {} {
 
 # For each gate at the slow corner of the functional mode: its registers,
 # how far it stands from them, the delay from its clock pin to theirs and
-# the slack of its enable. Returns the worst enable slack in ns.
+# the slack of its enable
 proc report_clock_gates {stage clock} {
   set scene func_slow
   set out [open [report_file $stage.gates.rpt] w]
-  set worst ""
   foreach gate [clock_gates] {
     set name [$gate getName]
     set sinks [gate_sinks $gate]
@@ -102,9 +100,6 @@ proc report_clock_gates {stage clock} {
     set arrivals [lsort -real $arrivals]
     set path [find_timing_paths -to [get_pins $name/GATE] -path_delay max -scenes $scene]
     set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
     puts $out [format "%s: %d registers, %.1f um from their centre, clock pin %.3f ns, registers %.3f to %.3f ns (%.3f ns below the gate), enable slack %.3f ns" \
       $name [llength $sinks] [micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] $gate_late \
       [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - $gate_late}] $slack]
@@ -115,5 +110,4 @@ proc report_clock_gates {stage clock} {
       -fields {slew cap fanout} -digits 3]
   }
   close $out
-  return $worst
 }
