@@ -145,6 +145,8 @@ The tile's own checks passed on the gated layout: ``make
 check-floorplan-final-dds_tile`` (18 checks), ``make
 check-scan-shift-dds_tile`` and ``make check-scan-shift-timed-dds_tile``
 (four chains of 509, every gated flop shifts with ``scan_mode`` high).
+``make equivalence-placed-dds_tile`` found the placed netlist equivalent to
+the gated RTL.
 
 Not run or open
 ---------------
