@@ -4,6 +4,8 @@ set memories {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set blocks {dds_tile}
 set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_register_limit 64             ;# registers on one gate, reported above it
 
 # FLOORPLAN
 # Pins are placed by query from the data flow. The frozen pins and die of a
