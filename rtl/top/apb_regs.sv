@@ -115,7 +115,6 @@ module apb_regs (
       request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -124,14 +123,12 @@ module apb_regs (
               state <= STATE_RESPOND;
               apb_pready <= 1'b1;
               apb_pslverr <= unmapped;
-              apb_prdata <= local_value;
             end else if (!core_state_known) begin
               state <= STATE_WAIT_IDLE;
             end else if (core_in_reset) begin
               state <= STATE_RESPOND;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
-              apb_prdata <= 32'd0;
             end else if (start_request) begin
               state <= STATE_WAIT_ACKNOWLEDGE;
               request <= 1'b1;
@@ -145,7 +142,6 @@ module apb_regs (
             state <= STATE_RESPOND;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
           end else if (start_request) begin
             state <= STATE_WAIT_ACKNOWLEDGE;
             request <= 1'b1;
@@ -157,13 +153,11 @@ module apb_regs (
             request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
           end else if (acknowledge_seen) begin
             state <= STATE_RESPOND;
             request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
-            apb_prdata <= held_write ? 32'd0 : core_read_data;
           end
         end
         STATE_RESPOND: begin
@@ -175,6 +169,56 @@ module apb_regs (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // READ DATA CLOCK
+  // Read data are loaded with every response and zero on an error.
+  logic        respond_load;
+  logic [31:0] respond_value;
+  logic        prdata_clk;
+
+  always_comb begin
+    respond_load = 1'b0;
+    respond_value = 32'd0;
+    case (state)
+      STATE_IDLE: begin
+        if (selected && !core_target) begin
+          respond_load = 1'b1;
+          respond_value = local_value;
+        end else if (selected && core_state_known && core_in_reset) begin
+          respond_load = 1'b1;
+        end
+      end
+      STATE_WAIT_IDLE: begin
+        respond_load = core_state_known && core_in_reset;
+      end
+      STATE_WAIT_ACKNOWLEDGE: begin
+        if (core_in_reset) begin
+          respond_load = 1'b1;
+        end else if (acknowledge_seen) begin
+          respond_load = 1'b1;
+          respond_value = held_write ? 32'd0 : core_read_data;
+        end
+      end
+      default: begin
+        respond_load = 1'b0;
+      end
+    endcase
+  end
+
+  clock_gate u_apb_prdata_gate (
+    .clk         (pclk),
+    .enable      (respond_load),
+    .test_enable (scan_mode),
+    .gated_clk   (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge presetn) begin
+    if (!presetn) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= respond_value;
     end
   end
 

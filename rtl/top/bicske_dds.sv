@@ -98,6 +98,7 @@ module bicske_dds (
   time_base u_time_base (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .chain_kind    (chain_head[129:128]),
     .chain_stamp   (message_stamp),
     .chain_opcode  (message_opcode),
@@ -128,6 +129,7 @@ module bicske_dds (
   ) u_player0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -151,6 +153,7 @@ module bicske_dds (
   ) u_player1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -174,6 +177,7 @@ module bicske_dds (
   ) u_player2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -197,6 +201,7 @@ module bicske_dds (
   ) u_player3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -314,6 +319,7 @@ module bicske_dds (
   core_regs u_core_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .request          (request),
     .acknowledge      (acknowledge),
     .held_address     (held_address),

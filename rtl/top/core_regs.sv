@@ -2,6 +2,7 @@
 module core_regs (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
   input  logic            request,          // from the APB clock domain
   output logic            acknowledge,
   input  logic [15:2]     held_address,     // stable while the request is high
@@ -79,7 +80,11 @@ module core_regs (
   // REGISTERS
   logic [31:0]      epoch_low;      // held until EPOCH_HI is written
   logic [31:0]      epoch_high;
+  // Each channel's delay runs on a clock gate of its own, which lint takes
+  // for one signal on four clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][31:0] link_delay;
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0]      time_snapshot;
   logic [31:0]      lower_hold;     // lower half of an SRAM word, shared by the windows
   logic [1:0]       tile_register;
@@ -116,6 +121,24 @@ module core_regs (
     end
   end
 
+  // ACCESS KINDS
+  // The lower half of an SRAM write is only held, so it takes no SRAM cycle.
+  logic lower_write;
+  logic sram_access;
+  logic register_write;
+  logic dac_enable_write;
+  logic dac_format_write;
+  logic block_write;
+  logic time_read;
+
+  assign lower_write = sram_window && held_write && !window_upper;
+  assign sram_access = sram_window && !lower_write;
+  assign register_write = !sram_window && held_write;
+  assign dac_enable_write = register_write && dac_enable_register;
+  assign dac_format_write = register_write && dac_format_register;
+  assign block_write = register_write && register_block;
+  assign time_read = !sram_window && !held_write && register_block && (register_index == INDEX_TIME_LOW);
+
   // ACCESS SEQUENCE
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -134,11 +157,6 @@ module core_regs (
     if (!rst_n) begin
       state <= STATE_IDLE;
       acknowledge <= 1'b0;
-      epoch_low <= '0;
-      epoch_high <= '0;
-      link_delay <= '0;
-      time_snapshot <= '0;
-      lower_hold <= '0;
       tile_register <= TILE_EPOCH;
       tile_channel <= 2'd0;
       clear_bits <= 4'd0;
@@ -146,10 +164,6 @@ module core_regs (
       player_clear <= 4'd0;
       unknown_clear <= 1'b0;
       sram_valid <= 4'd0;
-      sram_write <= 1'b0;
-      sram_address <= 8'd0;
-      sram_select <= 2'd0;
-      sram_upper <= 1'b0;
       dac_enable <= 4'hF;
       offset_binary <= 1'b0;
     end else begin
@@ -160,37 +174,21 @@ module core_regs (
           if (request_seen) begin
             state <= STATE_DONE;
             acknowledge <= 1'b1;
-            if (sram_window) begin
-              if (held_write && !window_upper) begin
-                lower_hold <= held_write_data;
-              end else begin
-                state <= STATE_SRAM;
-                acknowledge <= 1'b0;
-                sram_valid <= 4'b0001 << window_index;
-                sram_write <= held_write;
-                sram_address <= window_word;
-                sram_select <= window_index;
-                sram_upper <= window_upper;
-              end
-            end else if (!held_write) begin
-              if (register_block && (register_index == INDEX_TIME_LOW)) begin
-                time_snapshot <= time_count[63:32];
-              end
-            end else if (dac_enable_register) begin
+            if (sram_access) begin
+              state <= STATE_SRAM;
+              acknowledge <= 1'b0;
+              sram_valid <= 4'b0001 << window_index;
+            end else if (dac_enable_write) begin
               dac_enable <= held_write_data[3:0];
-            end else if (dac_format_register) begin
+            end else if (dac_format_write) begin
               offset_binary <= held_write_data[0];
-            end else if (register_block) begin
-              if (register_index == INDEX_EPOCH_LOW) begin
-                epoch_low <= held_write_data;
-              end else if (register_index == INDEX_EPOCH_HIGH) begin
-                epoch_high <= held_write_data;
+            end else if (block_write) begin
+              if (register_index == INDEX_EPOCH_HIGH) begin
                 tile_register <= TILE_EPOCH;
                 register_valid <= 1'b1;
                 state <= STATE_CHAIN;
                 acknowledge <= 1'b0;
               end else if (delay_register) begin
-                link_delay[register_index[1:0]] <= held_write_data;
                 tile_register <= TILE_DELAY;
                 tile_channel <= register_index[1:0];
                 register_valid <= 1'b1;
@@ -259,9 +257,153 @@ module core_regs (
   assign read_load = ((state == STATE_IDLE) && request_seen && !held_write && !sram_window) || (state == STATE_CAPTURE);
   assign read_value = (state == STATE_CAPTURE) ? (sram_upper ? window_data[63:32] : window_data[31:0]) : register_value;
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_data <= read_value;
+  // READ DATA CLOCK
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_mode),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= read_value;
+  end
+
+  // REGISTER LOADS
+  logic       idle_request;
+  logic       lower_load;
+  logic       sram_load;
+  logic       snapshot_load;
+  logic       epoch_low_load;
+  logic       epoch_high_load;
+  logic [3:0] delay_load;
+
+  assign idle_request = (state == STATE_IDLE) && request_seen;
+  assign lower_load = idle_request && lower_write;
+  assign sram_load = idle_request && sram_access;
+  assign snapshot_load = idle_request && time_read;
+  assign epoch_low_load = idle_request && block_write && (register_index == INDEX_EPOCH_LOW);
+  assign epoch_high_load = idle_request && block_write && (register_index == INDEX_EPOCH_HIGH);
+
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      delay_load[channel] = idle_request && block_write && delay_register && (register_index[1:0] == 2'(channel));
+    end
+  end
+
+  // EPOCH CLOCK
+  logic epoch_low_clk;
+  logic epoch_high_clk;
+
+  clock_gate u_epoch_low_gate (
+    .clk         (clk),
+    .enable      (epoch_low_load),
+    .test_enable (scan_mode),
+    .gated_clk   (epoch_low_clk)
+  );
+
+  clock_gate u_epoch_high_gate (
+    .clk         (clk),
+    .enable      (epoch_high_load),
+    .test_enable (scan_mode),
+    .gated_clk   (epoch_high_clk)
+  );
+
+  always_ff @(posedge epoch_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_low <= '0;
+    end else begin
+      epoch_low <= held_write_data;
+    end
+  end
+
+  always_ff @(posedge epoch_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_high <= '0;
+    end else begin
+      epoch_high <= held_write_data;
+    end
+  end
+
+  // LINK DELAY CLOCK
+  for (genvar channel = 0; channel < 4; channel++) begin : g_delay
+    logic delay_clk;
+
+    clock_gate u_link_delay_gate (
+      .clk         (clk),
+      .enable      (delay_load[channel]),
+      .test_enable (scan_mode),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link_delay[channel] <= '0;
+      end else begin
+        link_delay[channel] <= held_write_data;
+      end
+    end
+  end
+
+  // TIME SNAPSHOT CLOCK
+  logic snapshot_clk;
+
+  clock_gate u_time_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_snapshot <= '0;
+    end else begin
+      time_snapshot <= time_count[63:32];
+    end
+  end
+
+  // LOWER HALF CLOCK
+  logic lower_clk;
+
+  clock_gate u_lower_hold_gate (
+    .clk         (clk),
+    .enable      (lower_load),
+    .test_enable (scan_mode),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge lower_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_hold <= '0;
+    end else begin
+      lower_hold <= held_write_data;
+    end
+  end
+
+  // SRAM ACCESS CLOCK
+  logic sram_clk;
+
+  clock_gate u_sram_address_gate (
+    .clk         (clk),
+    .enable      (sram_load),
+    .test_enable (scan_mode),
+    .gated_clk   (sram_clk)
+  );
+
+  always_ff @(posedge sram_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_write <= 1'b0;
+      sram_address <= 8'd0;
+      sram_select <= 2'd0;
+      sram_upper <= 1'b0;
+    end else begin
+      sram_write <= held_write;
+      sram_address <= window_word;
+      sram_select <= window_index;
+      sram_upper <= window_upper;
     end
   end
 

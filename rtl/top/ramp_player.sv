@@ -4,6 +4,7 @@ module ramp_player #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic [63:0]  time_count,
   input  logic [63:0]  time_ahead,        // time_count + 1
   input  logic         link_word,         // the chain head holds a link message
@@ -35,13 +36,18 @@ module ramp_player #(
   // A start slot's segment register holds segment 0 until its command
   // segment has left, then segment 1.
   logic        slot_valid [2];
+  logic        slot_queued [2];          // command segment handed to the request
+  logic        slot_filled [2];          // segment 1 is in the segment register
+
+  // Each slot's half of these arrays runs on a clock gate of its own, which
+  // lint takes for one signal on two clocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic        slot_start [2];
   logic [63:0] slot_stamp [2];
   logic [7:0]  slot_address [2];
-  logic        slot_queued [2];          // command segment handed to the request
   logic [15:0] slot_duration [2];        // of segment 0
   logic [63:0] slot_segment [2];
-  logic        slot_filled [2];          // segment 1 is in the segment register
+  /* verilator lint_on MULTIDRIVEN */
   logic        first_slot;               // the earlier of two waiting commands
 
   logic        run_active;
@@ -205,9 +211,6 @@ module ramp_player #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_address <= 8'd0;
-      read_target <= TARGET_RUN;
-      read_slot <= 1'b0;
       flight_valid <= 1'b0;
       flight_target <= TARGET_RUN;
       flight_slot <= 1'b0;
@@ -216,11 +219,6 @@ module ramp_player #(
       return_slot <= 1'b0;
     end else begin
       read_valid <= issue;
-      if (issue) begin
-        read_address <= issue_address;
-        read_target <= issue_target;
-        read_slot <= issue_slot;
-      end
       flight_valid <= read_valid && !read_cancel;
       flight_target <= read_target;
       flight_slot <= read_slot;
@@ -230,27 +228,40 @@ module ramp_player #(
     end
   end
 
+  // READ ADDRESS CLOCK
+  logic read_clk;
+
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= 8'd0;
+      read_target <= TARGET_RUN;
+      read_slot <= 1'b0;
+    end else begin
+      read_address <= issue_address;
+      read_target <= issue_target;
+      read_slot <= issue_slot;
+    end
+  end
+
   // SLOTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 2; slot++) begin
         slot_valid[slot] <= 1'b0;
-        slot_start[slot] <= 1'b0;
-        slot_stamp[slot] <= '0;
-        slot_address[slot] <= '0;
         slot_queued[slot] <= 1'b0;
-        slot_duration[slot] <= '0;
-        slot_segment[slot] <= '0;
         slot_filled[slot] <= 1'b0;
       end
       first_slot <= 1'b0;
     end else begin
-      if (return_use && (return_target != TARGET_RUN)) begin
-        slot_segment[return_slot] <= read_data;
-      end
       if (return_use && (return_target == TARGET_FIRST)) begin
         slot_queued[return_slot] <= 1'b1;
-        slot_duration[return_slot] <= read_data[15:0];
       end
       if (return_use && (return_target == TARGET_SECOND)) begin
         slot_filled[return_slot] <= 1'b1;
@@ -269,9 +280,6 @@ module ramp_player #(
           end
         end
         slot_valid[arrival_slot] <= 1'b1;
-        slot_start[arrival_slot] <= (message_opcode == OPCODE_START);
-        slot_stamp[arrival_slot] <= message_stamp;
-        slot_address[arrival_slot] <= message_address;
         slot_queued[arrival_slot] <= 1'b0;
         slot_filled[arrival_slot] <= 1'b0;
         first_slot <= keep[!arrival_slot] ? !arrival_slot : arrival_slot;
@@ -279,37 +287,196 @@ module ramp_player #(
     end
   end
 
+  // SLOT LOADS
+  logic [1:0] arrival_load;
+  logic [1:0] duration_load;
+  logic [1:0] segment_load;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      arrival_load[slot] = arrival && !arrival_discard && (arrival_slot == 1'(slot));
+      duration_load[slot] = return_use && (return_target == TARGET_FIRST) && (return_slot == 1'(slot));
+      segment_load[slot] = return_use && (return_target != TARGET_RUN) && (return_slot == 1'(slot));
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    // STAMP CLOCK
+    logic stamp_clk;
+
+    clock_gate u_slot_stamp_gate (
+      .clk         (clk),
+      .enable      (arrival_load[slot]),
+      .test_enable (scan_mode),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_stamp[slot] <= '0;
+      end else begin
+        slot_stamp[slot] <= message_stamp;
+      end
+    end
+
+    // ADDRESS AND KIND CLOCK
+    logic address_clk;
+
+    clock_gate u_slot_address_gate (
+      .clk         (clk),
+      .enable      (arrival_load[slot]),
+      .test_enable (scan_mode),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_start[slot] <= 1'b0;
+        slot_address[slot] <= '0;
+      end else begin
+        slot_start[slot] <= (message_opcode == OPCODE_START);
+        slot_address[slot] <= message_address;
+      end
+    end
+
+    // DURATION CLOCK
+    logic duration_clk;
+
+    clock_gate u_slot_duration_gate (
+      .clk         (clk),
+      .enable      (duration_load[slot]),
+      .test_enable (scan_mode),
+      .gated_clk   (duration_clk)
+    );
+
+    always_ff @(posedge duration_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_duration[slot] <= '0;
+      end else begin
+        slot_duration[slot] <= read_data[15:0];
+      end
+    end
+
+    // SEGMENT REGISTER CLOCK
+    logic segment_clk;
+
+    clock_gate u_slot_segment_gate (
+      .clk         (clk),
+      .enable      (segment_load[slot]),
+      .test_enable (scan_mode),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_segment[slot] <= '0;
+      end else begin
+        slot_segment[slot] <= read_data;
+      end
+    end
+  end
+
   // RUNNING RAMP
+  logic run_return;
+  logic run_step;
+
+  assign run_return = return_use && (return_target == TARGET_RUN);
+  assign run_step = fire || takeover;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
-      run_send_time <= '0;
-      run_next_stamp <= '0;
-      run_last <= 1'b0;
       run_next_valid <= 1'b0;
-      run_next_segment <= '0;
-      run_next_address <= '0;
     end else begin
-      if (return_use && (return_target == TARGET_RUN)) begin
-        run_next_segment <= read_data;
+      if (run_return) begin
         run_next_valid <= 1'b1;
       end
       if (fire) begin
-        run_send_time <= run_next_stamp;
-        run_next_stamp <= run_next_stamp + 64'(next_increment);
-        run_last <= (run_next_segment[15:0] == 16'd0);
         run_next_valid <= 1'b0;
-        run_next_address <= run_next_address + 8'd1;
       end
       if (takeover) begin
         run_active <= slot_start[first_slot];
-        run_send_time <= first_stamp;
-        run_next_stamp <= first_stamp + 64'(first_increment);
-        run_last <= (slot_duration[first_slot] == 16'd0);
         run_next_valid <= slot_filled[first_slot];
-        run_next_segment <= slot_segment[first_slot];
-        run_next_address <= slot_address[first_slot] + 8'd1;
       end
+    end
+  end
+
+  // SEND TIME CLOCK
+  logic send_time_clk;
+
+  clock_gate u_run_send_time_gate (
+    .clk         (clk),
+    .enable      (run_step),
+    .test_enable (scan_mode),
+    .gated_clk   (send_time_clk)
+  );
+
+  always_ff @(posedge send_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_send_time <= '0;
+    end else begin
+      run_send_time <= takeover ? first_stamp : run_next_stamp;
+    end
+  end
+
+  // NEXT STAMP CLOCK
+  logic next_stamp_clk;
+
+  clock_gate u_run_next_stamp_gate (
+    .clk         (clk),
+    .enable      (run_step),
+    .test_enable (scan_mode),
+    .gated_clk   (next_stamp_clk)
+  );
+
+  always_ff @(posedge next_stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_next_stamp <= '0;
+    end else if (takeover) begin
+      run_next_stamp <= first_stamp + 64'(first_increment);
+    end else begin
+      run_next_stamp <= run_next_stamp + 64'(next_increment);
+    end
+  end
+
+  // NEXT ADDRESS CLOCK
+  logic next_address_clk;
+
+  clock_gate u_run_next_address_gate (
+    .clk         (clk),
+    .enable      (run_step),
+    .test_enable (scan_mode),
+    .gated_clk   (next_address_clk)
+  );
+
+  always_ff @(posedge next_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_last <= 1'b0;
+      run_next_address <= '0;
+    end else if (takeover) begin
+      run_last <= (slot_duration[first_slot] == 16'd0);
+      run_next_address <= slot_address[first_slot] + 8'd1;
+    end else begin
+      run_last <= (run_next_segment[15:0] == 16'd0);
+      run_next_address <= run_next_address + 8'd1;
+    end
+  end
+
+  // NEXT SEGMENT CLOCK
+  logic next_segment_clk;
+
+  clock_gate u_run_next_segment_gate (
+    .clk         (clk),
+    .enable      (run_return || takeover),
+    .test_enable (scan_mode),
+    .gated_clk   (next_segment_clk)
+  );
+
+  always_ff @(posedge next_segment_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_next_segment <= '0;
+    end else begin
+      run_next_segment <= takeover ? slot_segment[first_slot] : read_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module time_base (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic [1:0]   chain_kind,
   input  logic [63:0]  chain_stamp,
   input  logic [3:0]   chain_opcode,
@@ -40,14 +41,26 @@ module time_base (
     end
   end
 
-  // UNKNOWN OPCODES
+  // UNKNOWN OPCODE CLOCK
   // A clear in the same cycle as an unknown opcode leaves a count of one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = unknown_clear || (unknown_opcode && (unknown_count != 16'hFFFF));
+
+  clock_gate u_unknown_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       unknown_count <= '0;
     end else if (unknown_clear) begin
       unknown_count <= {15'd0, unknown_opcode};
-    end else if (unknown_opcode && (unknown_count != 16'hFFFF)) begin
+    end else begin
       unknown_count <= unknown_count + 16'd1;
     end
   end
