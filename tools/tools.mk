@@ -182,3 +182,102 @@ check_timed_simulation = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(TH
 # timed_simulation_summary LOG REPORT SDF OPTIONS judges the annotation and
 # the timing checks of such a run from the simulator's own log and report.
 timed_simulation_summary = python3 -B $(ROOT)/tools/timed_summary.py --log $(1) --report $(2) --sdf $(3) $(4)
+
+# CLOCK GATING AGAINST RELEASE 1.3
+# The top of the tree is synthesized apart and proved twice: against the RTL
+# of release 1.3, which its clock gates must not change, and against its own
+# RTL. In the first proof each library clock gate stands for the enable that
+# it replaces, and scan_mode is held low, because in test mode every gate is
+# open and the gated registers load in every cycle.
+GATING := $(BUILD)/gating
+GATING_RELEASE := 76d0b72
+GATING_LEVEL := bicske_dds
+GATING_CONSTANTS := scan_en: 0, scan_mode: 0
+
+# gating_synthesis SOURCES OUT builds a netlist of the top as make synth-eco
+# does, without its key.
+gating_synthesis = mkdir -p $(2) && cd $(ROOT) && TMPDIR=/tmp \
+    SYNTH_TOP=$(GATING_LEVEL) \
+    SYNTH_OUT=$(2) \
+    SYNTH_THREADS=$(THREADS) \
+    SYNTH_SOURCES="$(1)" \
+    SYNTH_BLACKBOXES="$($(GATING_LEVEL)_BLACKBOXES)" \
+    SYNTH_RESETS="$($(GATING_LEVEL)_RESETS)" \
+    SYNTH_LIBERTY="$($(GATING_LEVEL)_LIBERTY)" \
+    SYNTH_LEF="$($(GATING_LEVEL)_LEF)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+    SYNTH_SDC=constraints/$(GATING_LEVEL).sdc \
+    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+    $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+    || { tail -20 $(2)/synth.log; echo "gating: synthesis in $(2) failed"; exit 1; }
+
+# gating_proof FOLDER NETLIST SOURCES CONSTANTS CLOCK_GATES proves the netlist
+# against the sources and exits as the checker does.
+gating_proof = mkdir -p $(1) && cd $(ROOT) && TMPDIR=/tmp \
+    EQUIV_TOP=$(GATING_LEVEL) \
+    EQUIV_DIR=$$(realpath $(1)) \
+    EQUIV_NETLIST=$$(realpath -m $(2)) \
+    EQUIV_SOURCES="$(3)" \
+    EQUIV_BLACKBOXES="$($(GATING_LEVEL)_BLACKBOXES)" \
+    EQUIV_LIBERTY="$($(GATING_LEVEL)_LIBERTY)" \
+    EQUIV_CLOCKS="$($(GATING_LEVEL)_CLOCKS)" \
+    EQUIV_CONSTANTS="$(4)" \
+    EQUIV_CLOCK_GATES=$(5) \
+    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+    EQUIV_THREADS=$(THREADS) \
+    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+    bash tools/equivalence.sh
+
+gating_sources = $$(find $(1) -name '*.sv' | sort | tr '\n' ' ')
+
+.PHONY: equivalence-gating equivalence-gating-faults gating-release-sources
+gating-release-sources:
+	@cd $(ROOT) && bash formal/sources.sh $(GATING_RELEASE) $(GATING)/release $(KIT_REF)
+
+# Only exit 0 passes each proof; no answer (2) fails as a difference does.
+equivalence-gating: gating-release-sources
+	@rm -rf $(GATING)/tree && $(call gating_synthesis,$($(GATING_LEVEL)_RTL),$(GATING)/tree)
+	@grep -h "FLOW-040" $(GATING)/tree/synth.log
+	@start=$$(date +%s); \
+	    ( $(call gating_proof,$(GATING)/tree/release,$(GATING)/tree/synth.v,$(call gating_sources,$(GATING)/release/rtl),$(GATING_CONSTANTS),as_enables) ) \
+	    || { echo "equivalence-gating: the tree's netlist against release $(GATING_RELEASE) FAIL"; exit 1; }; \
+	    echo "equivalence-gating: the tree's netlist against release $(GATING_RELEASE) PASS in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	    ( $(call gating_proof,$(GATING)/tree/own,$(GATING)/tree/synth.v,$($(GATING_LEVEL)_RTL),scan_en: 0,) ) \
+	    || { echo "equivalence-gating: the tree's netlist against its RTL FAIL"; exit 1; }; \
+	    echo "equivalence-gating: the tree's netlist against its RTL PASS in $$(( $$(date +%s) - start )) s"
+
+# FAULTS
+# Each copy of the tree's RTL has one clock gate whose enable misses a load
+# condition. Its netlist must differ from release 1.3 (exit 1); an edit that
+# did not apply, a failed build or no answer stops the target.
+GATING_FAULTS := segment_takeover prdata_wait_error
+
+gating_fault_file_segment_takeover := rtl/top/ramp_player.sv
+gating_fault_edit_segment_takeover := s/\.enable      (run_return || takeover),/.enable      (run_return),/
+
+gating_fault_file_prdata_wait_error := rtl/top/apb_regs.sv
+gating_fault_edit_prdata_wait_error := s/respond_load = core_state_known \&\& core_in_reset;/respond_load = 1'b0;/
+
+define gating_fault
+.PHONY: equivalence-gating-fault-$(1)
+equivalence-gating-fault-$(1): gating-release-sources
+	@rm -rf $(GATING)/faults/$(1) && mkdir -p $(GATING)/faults/$(1)
+	@cd $(ROOT) && cp -r rtl $(GATING)/faults/$(1)/rtl
+	@cd $(GATING)/faults/$(1) && sed -i "$(gating_fault_edit_$(1))" $(gating_fault_file_$(1)) \
+	    && ! cmp -s $(ROOT)/$(gating_fault_file_$(1)) $(gating_fault_file_$(1)) \
+	    || { echo "equivalence-gating-faults: the edit of $(1) did not apply"; exit 1; }
+	@$$(call gating_synthesis,$$(addprefix $(GATING)/faults/$(1)/,$$(subst $(ROOT)/,,$$($(GATING_LEVEL)_RTL))),$(GATING)/faults/$(1)/synth)
+	@start=$$$$(date +%s); status=0; \
+	    ( $$(call gating_proof,$(GATING)/faults/$(1)/proof,$(GATING)/faults/$(1)/synth/synth.v,$$(call gating_sources,$(GATING)/release/rtl),$$(GATING_CONSTANTS),as_enables) ) || status=$$$$?; \
+	    case $$$$status in \
+	        1) echo "equivalence-gating-faults: $(1) differs from release $(GATING_RELEASE) as it must, in $$$$(( $$$$(date +%s) - start )) s";; \
+	        0) echo "equivalence-gating-faults: $(1) passed the proof"; exit 1;; \
+	        *) echo "equivalence-gating-faults: $(1) ended with exit $$$$status, not with a difference"; exit 1;; \
+	    esac
+
+equivalence-gating-faults: equivalence-gating-fault-$(1)
+endef
+
+$(foreach fault,$(GATING_FAULTS),$(eval $(call gating_fault,$(fault))))
