@@ -207,9 +207,12 @@ module apb_regs (
     endcase
   end
 
+  // The gate is open in reset, because the reset synchronizer can power up
+  // low and the read data would then keep their power-up value in
+  // simulation.
   clock_gate u_apb_prdata_gate (
     .clk         (pclk),
-    .enable      (respond_load),
+    .enable      (respond_load || !presetn),
     .test_enable (scan_mode),
     .gated_clk   (prdata_clk)
   );

@@ -293,20 +293,29 @@ module core_regs (
     end
   end
 
+  // GATES IN RESET
+  // Every gate of a bank with a reset is open while the reset is asserted.
+  // The reset synchronizer can power up low, and a gated flop would then see
+  // neither a reset edge nor a clock edge and keep its power-up value in
+  // simulation.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // EPOCH CLOCK
   logic epoch_low_clk;
   logic epoch_high_clk;
 
   clock_gate u_epoch_low_gate (
     .clk         (clk),
-    .enable      (epoch_low_load),
+    .enable      (epoch_low_load || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (epoch_low_clk)
   );
 
   clock_gate u_epoch_high_gate (
     .clk         (clk),
-    .enable      (epoch_high_load),
+    .enable      (epoch_high_load || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (epoch_high_clk)
   );
@@ -333,7 +342,7 @@ module core_regs (
 
     clock_gate u_link_delay_gate (
       .clk         (clk),
-      .enable      (delay_load[channel]),
+      .enable      (delay_load[channel] || in_reset),
       .test_enable (scan_mode),
       .gated_clk   (delay_clk)
     );
@@ -352,7 +361,7 @@ module core_regs (
 
   clock_gate u_time_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot_load),
+    .enable      (snapshot_load || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (snapshot_clk)
   );
@@ -370,7 +379,7 @@ module core_regs (
 
   clock_gate u_lower_hold_gate (
     .clk         (clk),
-    .enable      (lower_load),
+    .enable      (lower_load || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (lower_clk)
   );
@@ -388,7 +397,7 @@ module core_regs (
 
   clock_gate u_sram_address_gate (
     .clk         (clk),
-    .enable      (sram_load),
+    .enable      (sram_load || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (sram_clk)
   );

@@ -228,12 +228,21 @@ module ramp_player #(
     end
   end
 
+  // GATES IN RESET
+  // Every gate of a bank with a reset is open while the reset is asserted.
+  // The reset synchronizer can power up low, and a gated flop would then see
+  // neither a reset edge nor a clock edge and keep its power-up value in
+  // simulation.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // READ ADDRESS CLOCK
   logic read_clk;
 
   clock_gate u_read_address_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (read_clk)
   );
@@ -306,7 +315,7 @@ module ramp_player #(
 
     clock_gate u_slot_stamp_gate (
       .clk         (clk),
-      .enable      (arrival_load[slot]),
+      .enable      (arrival_load[slot] || in_reset),
       .test_enable (scan_mode),
       .gated_clk   (stamp_clk)
     );
@@ -324,7 +333,7 @@ module ramp_player #(
 
     clock_gate u_slot_address_gate (
       .clk         (clk),
-      .enable      (arrival_load[slot]),
+      .enable      (arrival_load[slot] || in_reset),
       .test_enable (scan_mode),
       .gated_clk   (address_clk)
     );
@@ -344,7 +353,7 @@ module ramp_player #(
 
     clock_gate u_slot_duration_gate (
       .clk         (clk),
-      .enable      (duration_load[slot]),
+      .enable      (duration_load[slot] || in_reset),
       .test_enable (scan_mode),
       .gated_clk   (duration_clk)
     );
@@ -362,7 +371,7 @@ module ramp_player #(
 
     clock_gate u_slot_segment_gate (
       .clk         (clk),
-      .enable      (segment_load[slot]),
+      .enable      (segment_load[slot] || in_reset),
       .test_enable (scan_mode),
       .gated_clk   (segment_clk)
     );
@@ -406,7 +415,7 @@ module ramp_player #(
 
   clock_gate u_run_send_time_gate (
     .clk         (clk),
-    .enable      (run_step),
+    .enable      (run_step || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (send_time_clk)
   );
@@ -424,7 +433,7 @@ module ramp_player #(
 
   clock_gate u_run_next_stamp_gate (
     .clk         (clk),
-    .enable      (run_step),
+    .enable      (run_step || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (next_stamp_clk)
   );
@@ -444,7 +453,7 @@ module ramp_player #(
 
   clock_gate u_run_next_address_gate (
     .clk         (clk),
-    .enable      (run_step),
+    .enable      (run_step || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (next_address_clk)
   );
@@ -467,7 +476,7 @@ module ramp_player #(
 
   clock_gate u_run_next_segment_gate (
     .clk         (clk),
-    .enable      (run_return || takeover),
+    .enable      (run_return || takeover || in_reset),
     .test_enable (scan_mode),
     .gated_clk   (next_segment_clk)
   );

@@ -48,9 +48,11 @@ module time_base (
 
   assign count_load = unknown_clear || (unknown_opcode && (unknown_count != 16'hFFFF));
 
+  // The gate is open in reset, because the reset synchronizer can power up
+  // low and the count would then keep its power-up value in simulation.
   clock_gate u_unknown_count_gate (
     .clk         (clk),
-    .enable      (count_load),
+    .enable      (count_load || !rst_n),
     .test_enable (scan_mode),
     .gated_clk   (count_clk)
   );
