@@ -64,6 +64,7 @@ clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
     if [ "$clock_count" -gt 1 ]; then echo "control_rule: off"; fi
     echo "constants: {${EQUIV_CONSTANTS:-scan_en: 0}}"
     if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then echo "clock_gates: $EQUIV_CLOCK_GATES"; fi
+    if [ -n "${EQUIV_RACE:-}" ]; then echo "race: $EQUIV_RACE"; fi
     if [ -n "$hints" ]; then echo "$hints"; fi
     echo "budget_wall_s: ${EQUIV_BUDGET_S:-1800}"
     echo "threads: ${EQUIV_THREADS:-4}"

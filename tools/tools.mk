@@ -188,7 +188,10 @@ timed_simulation_summary = python3 -B $(ROOT)/tools/timed_summary.py --log $(1) 
 # of release 1.3, which its clock gates must not change, and against its own
 # RTL. In the first proof each library clock gate stands for the enable that
 # it replaces, and scan_mode is held low, because in test mode every gate is
-# open and the gated registers load in every cycle.
+# open and the gated registers load in every cycle. The gates are also open
+# in reset, so the clock edge at which the synchronized reset ends reaches
+# the gated flops. The reset ends after that edge, as the removal check
+# times it, so the proof takes the edge as settled in reset (race hold).
 GATING := $(BUILD)/gating
 GATING_RELEASE := 76d0b72
 GATING_LEVEL := bicske_dds
@@ -212,8 +215,8 @@ gating_synthesis = mkdir -p $(2) && cd $(ROOT) && TMPDIR=/tmp \
     $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
     || { tail -20 $(2)/synth.log; echo "gating: synthesis in $(2) failed"; exit 1; }
 
-# gating_proof FOLDER NETLIST SOURCES CONSTANTS CLOCK_GATES proves the netlist
-# against the sources and exits as the checker does.
+# gating_proof FOLDER NETLIST SOURCES CONSTANTS CLOCK_GATES RACE proves the
+# netlist against the sources and exits as the checker does.
 gating_proof = mkdir -p $(1) && cd $(ROOT) && TMPDIR=/tmp \
     EQUIV_TOP=$(GATING_LEVEL) \
     EQUIV_DIR=$$(realpath $(1)) \
@@ -224,6 +227,7 @@ gating_proof = mkdir -p $(1) && cd $(ROOT) && TMPDIR=/tmp \
     EQUIV_CLOCKS="$($(GATING_LEVEL)_CLOCKS)" \
     EQUIV_CONSTANTS="$(4)" \
     EQUIV_CLOCK_GATES=$(5) \
+    EQUIV_RACE=$(6) \
     EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
     EQUIV_THREADS=$(THREADS) \
     GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
@@ -240,11 +244,11 @@ equivalence-gating: gating-release-sources
 	@rm -rf $(GATING)/tree && $(call gating_synthesis,$($(GATING_LEVEL)_RTL),$(GATING)/tree)
 	@grep -h "FLOW-040" $(GATING)/tree/synth.log
 	@start=$$(date +%s); \
-	    ( $(call gating_proof,$(GATING)/tree/release,$(GATING)/tree/synth.v,$(call gating_sources,$(GATING)/release/rtl),$(GATING_CONSTANTS),as_enables) ) \
+	    ( $(call gating_proof,$(GATING)/tree/release,$(GATING)/tree/synth.v,$(call gating_sources,$(GATING)/release/rtl),$(GATING_CONSTANTS),as_enables,hold) ) \
 	    || { echo "equivalence-gating: the tree's netlist against release $(GATING_RELEASE) FAIL"; exit 1; }; \
 	    echo "equivalence-gating: the tree's netlist against release $(GATING_RELEASE) PASS in $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); \
-	    ( $(call gating_proof,$(GATING)/tree/own,$(GATING)/tree/synth.v,$($(GATING_LEVEL)_RTL),scan_en: 0,) ) \
+	    ( $(call gating_proof,$(GATING)/tree/own,$(GATING)/tree/synth.v,$($(GATING_LEVEL)_RTL),scan_en: 0,,) ) \
 	    || { echo "equivalence-gating: the tree's netlist against its RTL FAIL"; exit 1; }; \
 	    echo "equivalence-gating: the tree's netlist against its RTL PASS in $$(( $$(date +%s) - start )) s"
 
@@ -255,7 +259,7 @@ equivalence-gating: gating-release-sources
 GATING_FAULTS := segment_takeover prdata_wait_error
 
 gating_fault_file_segment_takeover := rtl/top/ramp_player.sv
-gating_fault_edit_segment_takeover := s/\.enable      (run_return || takeover),/.enable      (run_return),/
+gating_fault_edit_segment_takeover := s/\.enable      (run_return || takeover || in_reset),/.enable      (run_return || in_reset),/
 
 gating_fault_file_prdata_wait_error := rtl/top/apb_regs.sv
 gating_fault_edit_prdata_wait_error := s/respond_load = core_state_known \&\& core_in_reset;/respond_load = 1'b0;/
@@ -270,7 +274,7 @@ equivalence-gating-fault-$(1): gating-release-sources
 	    || { echo "equivalence-gating-faults: the edit of $(1) did not apply"; exit 1; }
 	@$$(call gating_synthesis,$$(addprefix $(GATING)/faults/$(1)/,$$(subst $(ROOT)/,,$$($(GATING_LEVEL)_RTL))),$(GATING)/faults/$(1)/synth)
 	@start=$$$$(date +%s); status=0; \
-	    ( $$(call gating_proof,$(GATING)/faults/$(1)/proof,$(GATING)/faults/$(1)/synth/synth.v,$$(call gating_sources,$(GATING)/release/rtl),$$(GATING_CONSTANTS),as_enables) ) || status=$$$$?; \
+	    ( $$(call gating_proof,$(GATING)/faults/$(1)/proof,$(GATING)/faults/$(1)/synth/synth.v,$$(call gating_sources,$(GATING)/release/rtl),$$(GATING_CONSTANTS),as_enables,hold) ) || status=$$$$?; \
 	    case $$$$status in \
 	        1) echo "equivalence-gating-faults: $(1) differs from release $(GATING_RELEASE) as it must, in $$$$(( $$$$(date +%s) - start )) s";; \
 	        0) echo "equivalence-gating-faults: $(1) passed the proof"; exit 1;; \
