@@ -134,3 +134,7 @@ endef
 $(foreach fault,$(GATING_FAULTS),$(eval $(call gating_fault,$(fault))))
 
 OWN_CHECKS += formal-gating formal-gating-faults
+
+# The top's proof against release 1.3 and its faults (make
+# equivalence-gating, tools/tools.mk) run with the checks too.
+OWN_CHECKS += equivalence-gating equivalence-gating-faults
