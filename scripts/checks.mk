@@ -442,3 +442,43 @@ check-floorplan-final-bicske_dds-eco:
 	    --base-chains $(BUILD)/bicske_dds/scan/chains.txt --chain-flops-added $(ECO_CHAIN_FLOPS_ADDED) \
 	    > $(ECO_CHECKS)/floorplan_bicske_dds.txt; \
 	    status=$$?; cat $(ECO_CHECKS)/floorplan_bicske_dds.txt; exit $$status
+
+# HELD REGISTERS
+# Registers that hold their value through a select, found in the netlists of
+# a release build, with the share of cycles in which each enable is on in
+# that build's sign-off run. The ECO built the DAC_FORMAT register from a
+# spare flop, so the final netlist names it by the spare.
+HELD_RUN ?= /var/cache/bicske-release13
+HELD_COMMIT ?= 76d0b72
+HELD_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HELD_ACTIVITY_dds_tile ?= $(HELD_RUN)/signoff/dds_tile/activity/activity.tcl
+HELD_OPTIONS = --liberty $(HELD_LIBERTY) --macro $(TILE_MODULE) --macro $(CHECK_MEMORY) --commit $(HELD_COMMIT) \
+    --level dds_tile synth=$(HELD_RUN)/dds_tile/synth/synth.v final=$(HELD_RUN)/dds_tile/final/final.v \
+        activity=$(HELD_ACTIVITY_dds_tile) power=$(HELD_RUN)/signoff/dds_tile/power/instances.tsv \
+        rtl=rtl/tile/dds_tile.sv "title=Tile (dds_tile)" \
+    --level bicske_dds synth=$(HELD_RUN)/eco/bicske_dds/synth/synth.v final=$(HELD_RUN)/eco/bicske_dds/final/final.v \
+        activity=$(HELD_RUN)/signoff/bicske_dds_eco/activity/activity.tcl \
+        power=$(HELD_RUN)/signoff/bicske_dds_eco/power/instances.tsv \
+        rtl=rtl/top/bicske_dds.sv "title=Top (bicske_dds, ECO)" \
+    --renamed 'u_core_regs.offset_binary$$_DFFE_PP0P_=spare_regs_2_sdfrbpq_0'
+
+HELD_OUTPUT ?= doc/held_registers.rst
+HELD_BANKS ?= $(CHECKS)/held/banks.tsv
+
+.PHONY: held-register-table held-register-table-bad-input
+held-register-table:
+	@mkdir -p $(CHECKS)/held
+	@cd $(ROOT) && python3 -B scripts/held_registers.py $(HELD_OPTIONS) --output $(HELD_OUTPUT) --banks $(HELD_BANKS)
+
+# The tile's activity without the lines of the first enable to gate must
+# stop the table.
+held-register-table-bad-input: held-register-table
+	@pins=$$(awk -F'\t' '$$1 == "dds_tile" && $$10 == "GATE" {print $$8; exit}' $(HELD_BANKS)); \
+	test -n "$$pins" || { echo "held-register-table-bad-input: no enable to remove"; exit 1; }; \
+	for pin in $$pins; do printf '::so::activity(%s)"\n' "$$pin" | sed 's/[][$$]/\\&/g'; done > $(CHECKS)/held/cut.txt; \
+	grep -F -v -f $(CHECKS)/held/cut.txt $(HELD_ACTIVITY_dds_tile) > $(CHECKS)/held/activity_cut.tcl; \
+	echo "held-register-table-bad-input: removed the lines of $$pins"; \
+	if $(MAKE) --no-print-directory held-register-table HELD_ACTIVITY_dds_tile=$(CHECKS)/held/activity_cut.tcl \
+	    HELD_OUTPUT=$(CHECKS)/held/bad_input.rst HELD_BANKS=$(CHECKS)/held/bad_input.tsv; then \
+	    echo "held-register-table-bad-input: the table was written, FAIL"; exit 1; \
+	else echo "held-register-table-bad-input: the table stopped, PASS"; fi
