@@ -418,9 +418,17 @@ corrected to about 20,400 cells. At the second freeze (release 1.2), with
 ``DAC_ENABLE`` in the RTL and the registers that served no function removed,
 the tile synthesizes to 17,282 cells with 2,036 registers and the top's own
 logic to 19,421 cells with 3,374 registers.
-The block then holds about 90,300 standard cells before scan, clock trees and
-repair. The tables below count each unit in a build that keeps the module
-borders.
+At the third freeze (release 1.4), with the held registers on clock gates
+and their hold selects gone, the tile synthesizes to 15,435 cells and the
+top's own logic to 15,355, with the same registers. The tile is now 14%
+under the plan's 18,000 cells with 256 coarse entries, because about 880
+held bits lost a select and an inverter each. The top's own logic is 25%
+under the corrected 20,400 cells and still 54% over the plan's first
+10,000: the ramp players' 2,160 register bits, their 64-bit comparisons and
+adders and the 112-bit request word were not in that first estimate, and
+gating takes only the selects away. The block then holds about 77,100
+standard cells before scan, clock trees and repair (90,300 in release 1.2).
+The tables below count each unit in a build that keeps the module borders.
 
 .. include:: size_bicske_dds.rst
 
@@ -428,9 +436,11 @@ The ramp players make two thirds of the top. Each holds 540 register bits:
 two waiting commands of 156 bits (a 64-bit stamp, a 64-bit segment word, a
 16-bit duration, an 8-bit address and flags), 203 bits for the running ramp
 (send time, next stamp and next segment, 64 bits each) and the read pipeline.
-The kit has no flip-flop with an enable, so every bit that holds its value
-takes a select gate and an inverter before its flop, about 1,300 cells in a
-player. Five 64-bit comparisons (the two waiting stamps against an arriving
+The kit has no flip-flop with an enable, so up to release 1.3 every bit that
+held its value took a select gate and an inverter before its flop, about
+1,300 cells in a player. From release 1.4 those bits are on clock gates
+(section Clock gating) and a player has about 2,740 cells. Five 64-bit
+comparisons (the two waiting stamps against an arriving
 message, the due time, the send time and the blocking check), two 64-bit
 stamp additions and the 112-bit request word make up most of the rest.
 
@@ -533,7 +543,40 @@ register and enable. The fraction of cycles in which each enable is on comes
 from the workload run of the release 1.3 sign-off (the activity of the
 enable net in the gate-level run), and each bank's power from that run's
 instance table. The table of banks is generated from the release 1.3 build
-into doc/held_registers.rst.
+into doc/held_registers.rst. It finds 936 held bits in the tile, 786 of them
+in banks that the rule gates, and 2,571 at the top, 1,956 of them to gate.
+Most enables are on in under 2% of the workload's cycles (the segment
+queue's head at 2.6%, ``lower_hold`` and ``sram_address`` at 2.1%). The
+query cannot name a single enable where a register loads from two sources
+under two conditions (a player's ``run_next_segment``, a queue head) or for
+counters, so the RTL applies the rule to those banks by their load
+conditions. The banks gated in release 1.4:
+
+=================  ==========================================  =====  =====
+unit               banks                                       bits   gates
+=================  ==========================================  =====  =====
+``update_ctrl``    pending time, fire time, frequency, slope,  303    7
+                   amplitude; epoch; delay
+``ramp_queue`` x2  head and tail entries (time, slope, step)   448    8
+``phase_accum``    slope                                       32     1
+``amplitude_ramp`` step                                        16     1
+``realign``        offset, delta, multiplier, product          237    4
+``ramp_player`` x4 waiting stamps, addresses, durations and    2,072  52
+                   segments; send time, next stamp, next
+                   address and segment; read address
+``core_regs``      epoch, link delays, time snapshot, lower    300    10
+                   half, SRAM address, read data
+``time_base``      unknown opcode count                        16     1
+``apb_regs``       read data, held request (before 1.4)        79     2
+=================  ==========================================  =====  =====
+
+The tile has 21 gates on 1,036 of its 2,036 flops and the top 65 gates on
+2,467 of its 3,375. Banks left on the free clock are those loaded in every
+cycle (the chain register, the pin register, the time counters, the sine
+lanes, the DAC register, the SRAM read data, the accumulators), the banks of
+fewer than 8 bits (valid flags, states, counters of the read pipeline,
+``DAC_ENABLE`` and ``DAC_FORMAT``) and none for its enable's share of
+cycles.
 
 Gating rule
 ~~~~~~~~~~~
