@@ -258,7 +258,10 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 
 # RESET STATES
 # The RTL of the top from unknown registers, with the kit's models of the
-# clock gate and the SRAM. Another RTL can be tried with RESET_STATES_RTL.
+# clock gate and the SRAM. Besides the control outputs, the testbench watches
+# the enable of every clock_gate at each rising edge, because an unknown
+# enable loads the gated bank without showing at any output. Another RTL can
+# be tried with RESET_STATES_RTL.
 RESET_STATES_RTL ?= $(call design_files,bicske_dds)
 RESET_STATES_PLUSARGS ?= +dac_enable +dac_format
 RESET_ORDERS := core_first apb_first

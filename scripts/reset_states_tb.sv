@@ -1,4 +1,4 @@
-// Control outputs of bicske_dds stay known from the moment each reset has acted, starting from unknown registers.
+// Control outputs and clock gate enables of bicske_dds stay known from the moment each reset has acted, starting from unknown registers.
 `timescale 1ns / 1ps
 
 module reset_states_tb;
@@ -96,6 +96,22 @@ module reset_states_tb;
       end
     end
   end
+
+  // CLOCK GATE ENABLES
+  // The kit's gate turns an unknown enable into a 0 to X step of its clock,
+  // which the RTL takes as a rising edge, so the bank loads as if enabled and
+  // the outputs above need not show it. Every clock_gate carries a monitor
+  // that fails on an unknown enable at a rising edge once the reset of its
+  // clock's domain has acted. A second bind counts the kit's gate cells, so
+  // that a gate placed without the wrapper is noticed.
+  int gate_monitors = 0;
+  int gate_monitors_armed = 0;
+  int gate_cells = 0;
+  int gate_samples = 0;
+  int gate_unknown = 0;
+
+  bind clock_gate reset_states_gate_monitor u_reset_states_monitor (.clk(clk), .enable(enable));
+  bind sg13g2_slgcp_1 reset_states_gate_count u_reset_states_count ();
 
   // DAC ENABLE AND FORMAT STATE
   bit          dac_enable_mapped = 1'b0;
@@ -270,12 +286,22 @@ module reset_states_tb;
     if (dac_format_mapped) begin
       $display("reset states: order %s, %0d DAC_FORMAT reads, %0d wrong", order, dac_format_reads, dac_format_faults);
     end
+    $display("reset states: order %s, %0d of %0d clock gates watched, %0d enable samples, %0d unknown",
+             order, gate_monitors_armed, gate_monitors, gate_samples, gate_unknown);
+    if (gate_monitors != gate_cells) begin
+      $error("reset states: %0d clock_gate instances, but %0d sg13g2_slgcp_1 cells", gate_monitors, gate_cells);
+    end
+    if (gate_monitors == 0 || gate_monitors_armed != gate_monitors) begin
+      $error("reset states: %0d of %0d clock gates were watched", gate_monitors_armed, gate_monitors);
+    end
     if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)
-        && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)) begin
+        && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)
+        && gate_unknown == 0 && gate_monitors > 0 && gate_monitors_armed == gate_monitors
+        && gate_monitors == gate_cells) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
       $display("RESET STATES PASS");
     end else begin
-      $error("reset states: order %s, %0d samples, %0d unknown", order, samples, unknown);
+      $error("reset states: order %s, %0d samples, %0d unknown", order, samples, unknown + gate_unknown);
     end
     $finish;
   end
@@ -284,6 +310,77 @@ module reset_states_tb;
   initial begin
     #200us;
     $fatal(1, "reset states: time-out");
+  end
+
+endmodule
+
+// Fails on an unknown clock gate enable at a rising clock edge once the gate's domain has been reset.
+module reset_states_gate_monitor (
+  input logic clk,
+  input logic enable
+);
+
+  // DOMAIN
+  // The gate belongs to the testbench clock that is high at its rising edge
+  // while the other one is low. The two clocks never have an edge together.
+  string gate;
+  bit    core_domain = 1'b0;
+  bit    apb_domain = 1'b0;
+  bit    armed = 1'b0;
+  int    unknown = 0;
+
+  initial begin
+    gate = $sformatf("%m");
+    for (int index = gate.len() - 1; index > 0; index--) begin
+      if (gate[index] == ".") begin
+        gate = gate.substr(0, index - 1);
+        break;
+      end
+    end
+    reset_states_tb.gate_monitors++;
+  end
+
+  // ARMING
+  // Taken in the low phase, so that it never races the edge at which the
+  // testbench raises its flag.
+  always @(negedge clk) begin
+    if (!armed && ((core_domain && reset_states_tb.core_armed) || (apb_domain && reset_states_tb.apb_armed))) begin
+      armed = 1'b1;
+      reset_states_tb.gate_monitors_armed++;
+    end
+  end
+
+  // ENABLE AT THE RISING EDGE
+  // The flops behind the enable update after this block, so it sees the
+  // value that the gate's latch holds.
+  always @(posedge clk) begin
+    if (reset_states_tb.pclk === 1'b0) begin
+      core_domain = 1'b1;
+    end else if (reset_states_tb.clk === 1'b0) begin
+      apb_domain = 1'b1;
+    end
+    if (core_domain && apb_domain) begin
+      $fatal(1, "clock gate %s: its clock follows neither clk nor pclk", gate);
+    end
+    if (armed) begin
+      reset_states_tb.gate_samples++;
+      if ($isunknown(enable)) begin
+        reset_states_tb.gate_unknown++;
+        unknown++;
+        if (unknown == 1) begin
+          $error("clock gate %s: enable is unknown at the rising edge at %.1f ns", gate, $realtime);
+        end
+      end
+    end
+  end
+
+endmodule
+
+// Counts the kit's gate cells, with or without the wrapper.
+module reset_states_gate_count;
+
+  initial begin
+    reset_states_tb.gate_cells++;
   end
 
 endmodule

@@ -174,6 +174,14 @@ patch = "tests/faults/unreset_pslverr.patch"
 command = "make THREADS=4 check-reset-states"
 says = "apb_pslverr is unknown"
 
+# The unreset flag leaves every output known, so only the enable monitor of
+# the reset check can see it.
+[[fault]]
+name = "gate_enable_not_reset"
+patch = "tests/faults/unreset_gate_enable.patch"
+command = "make THREADS=4 check-reset-states"
+says = "enable is unknown at the rising edge"
+
 [[fault]]
 name = "tile_out_of_row"
 build = "python3 tests/faults/lower_tile_macro.py"
