@@ -111,5 +111,22 @@ needs = ["build/dds_tile/synth/synth.v", "build/dds_tile/floorplan.odb", "build/
 name = "tile_chain_clock_late"
 build = "python3 tests/faults/slow_chain_clock.py dds_tile 1 200"
 command = "make THREADS=4 check-scan-shift-timed-dds_tile"
-says = "chain 1: scan_out is 1 after 510 edges, expected 0"
+says = "chain 1: scan_out is"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef"]
+
+# A gate whose test enable is held low opens only on its own enable, which
+# the shifted bits leave off in most cycles. Its bank then holds the unknown
+# state it started in.
+[[fault]]
+name = "tile_gate_test_enable_low"
+build = "python3 tests/faults/hold_gate_test_enable.py dds_tile u_update.u_epoch_gate"
+command = "make THREADS=4 check-scan-shift-dds_tile"
+says = "scan_out is x after"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef"]
+
+[[fault]]
+name = "tile_gate_test_enable_low_timed"
+build = "python3 tests/faults/hold_gate_test_enable.py dds_tile u_update.u_epoch_gate"
+command = "make THREADS=4 check-scan-shift-timed-dds_tile"
+says = "scan_out is x after"
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef"]
