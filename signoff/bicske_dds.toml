@@ -168,6 +168,24 @@ command = "make THREADS=4 check-scan-shift-bicske_dds"
 says = "chain 2: scan_out is 0 after"
 needs = ["build/dds_tile/final/final.v", "build/bicske_dds/final/final.v"]
 
+# The held APB registers stay on their own clock in shift mode, because the
+# APB select is low throughout the shift.
+[[fault]]
+name = "top_gate_test_enable_low"
+build = "python3 tests/faults/hold_gate_test_enable.py bicske_dds u_apb_regs.u_held_gate"
+command = "make THREADS=4 check-scan-shift-bicske_dds"
+says = "chain 4: scan_out is x after"
+needs = ["build/dds_tile/final/final.v", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_fast.spef"]
+
+[[fault]]
+name = "top_gate_test_enable_low_timed"
+build = "python3 tests/faults/hold_gate_test_enable.py bicske_dds u_apb_regs.u_held_gate"
+command = "make THREADS=4 check-scan-shift-timed-bicske_dds"
+says = "chain 4: scan_out is x after"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef",
+         "build/bicske_dds/final/final.v", "build/bicske_dds/final/final_fast.spef"]
+
 [[fault]]
 name = "pslverr_not_reset"
 patch = "tests/faults/unreset_pslverr.patch"

@@ -60,7 +60,7 @@ if held == statement:
 with open(NETLIST, "w") as stream:
     stream.write(text[:found.start()] + held + text[found.end():])
 print(f"{NETLIST}: {CELL} takes its test enable from 1'b0 instead of {pins['SCE']}; "
-      f"{len(bank)} flops below it, on chains {', '.join(map(str, chains))}")
+      f"{len(bank)} flops below it, on chain{'s' if len(chains) > 1 else ''} {', '.join(map(str, chains))}")
 
 # The pin leaves its net in the parasitics that the timed shift reads too
 lines = open(SPEF).read().split("\n")
