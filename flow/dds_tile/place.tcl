@@ -24,6 +24,13 @@ foreach chain $chains {
 global_connect
 write_chains [level_file scan chains.txt] [lmap chain $chains { lmap inst $chain { $inst getName } }]
 
+# PINS
+# The south pins move next to their registers and chain ends. The chain
+# and clock pins stay fixed, and frozen pins stay where their table puts them.
+if {$pin_source eq "query"} {
+  place_free_pins
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -64,6 +71,7 @@ optimize_mirroring
 check_placed_design {VDD VSS}
 keep_port_buffers
 check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
+check_clock_gates
 
 # REPORTS
 report_placed_design place $setup_slack_limit

@@ -3,12 +3,20 @@ set design dds_tile
 set memories {}
 set blocks {}
 set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+# The clock gates are the RTL's own. Repair neither adds nor sizes one.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_register_limit 64             ;# registers on one gate, reported above it
 
 # FLOORPLAN
-# Outline and signal pins are those of release 1.1, so that the chip takes
-# this release in its place.
-source [file join [file dirname [info script]] frozen_pins.tcl]
+# The die follows the synthesized area and the pins are placed by query.
+# With frozen, die and signal pins come from frozen_pins.tcl, written by
+# scripts/freeze_pins.py from a released layout, so that a later change
+# keeps them.
+set pin_source query                   ;# query or frozen
+if {$pin_source eq "frozen"} {
+  source [file join [file dirname [info script]] frozen_pins.tcl]
+}
 set target_utilization 0.58
 set utilization_tolerance 0.02
 set aspect_ratio 2.0                   ;# core height over width
@@ -28,6 +36,8 @@ set chain_region_width 110.0           ;# chain register strip along the west ed
 set chain_region_margin 20.0
 set horizontal_pin_layers {Metal3}
 set vertical_pin_layers {Metal2}
+set pin_exclusions {left:* right:* top:*}
+set pin_corner_avoidance 10.0
 
 # SCAN
 set scan_enable scan_en
@@ -58,6 +68,7 @@ set place_density 0.64
 set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
+set eco_hold_slack_limit 0.040           ;# nor hold below the release's target, on extracted wires
 
 # RESET TREE
 set reset_fanout 8                     ;# the cells' fanout limit binds this tree too
@@ -73,7 +84,12 @@ set clock_max_skew 0.3
 # REPAIR
 set setup_margin 0.15                  ;# routing costs about this much at the slow corner
 set route_setup_margin 0.08
-set hold_margin 0.03
+# Repair after the tree and after global routing prices wires from the
+# placement. The chain and scan inputs have only their port buffer and end
+# where that repair leaves them, so the margin is the release's hold target
+# of 0.04 ns with as much again for what they lose to extraction (0.004 to
+# 0.03 ns seen).
+set hold_margin 0.08
 
 # ROUTING
 # Metal2 carries the pin access, so it gets the largest share held back.
