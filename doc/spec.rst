@@ -670,9 +670,11 @@ later changes are written from the new layout by scripts/freeze_pins.py.
 Floorplan
 ---------
 
-Sizes and results in this section come from the release 1.2 run (commit
-e56303e) unless another run is named. Release 1.2 keeps the outline and pins of releases 1.0
-and 1.1.
+Release 1.4 derives both outlines again from the gated logic and places
+the pins by query, so its LEF and pins differ from those of releases 1.0 to
+1.3, which kept the outline and pins of release 1.1. Tile figures in this
+section come from the release 1.4 build; the top's table still gives release
+1.2's sizes where the text says so.
 
 Tile
 ~~~~
@@ -693,7 +695,8 @@ pins                           place
                                bits on Metal5 except bits 45 to 51 and 105 to
                                111, which lie under a Metal5 supply line and
                                take Metal3
-``clk``, ``rst_n``,            south edge, Metal2, x = 10.56 to 416.16 um
+``clk``, ``rst_n``,            south edge, Metal2, x = 10.56 to 411.36 um,
+                               ``clk`` at the middle (243.36 um)
 ``dac_data``, ``status``,
 ``position``, scan ports
 ``VDD``, ``VSS``               TopMetal1 straps, six of each
@@ -791,26 +794,34 @@ database's utilization beside it without a limit of its own, because the
 outline is fixed by then and what grows later is judged by routing and
 sign-off.
 
-The outline was derived at the first RTL freeze from the synthesized cell
-area with every flop counted as its scan twin (272,643 um2). We added 4% for
-the buffers that placement repair adds and divided by 0.58, which gave a
-core of 488,877 um2. At a height of twice the width, the width was rounded
-up to whole inverter widths (0.96 um) and the height to whole rows
-(3.78 um), so the core is 495.36 by 990.36 um. Margins of 4.8 um east and
-west and 7.56 um north and south make the die 504.96 by 1,005.48 um
-(507,725 um2), which stays inside the locked die area of 508,000 um2. From
-release 1.2 on, the die and every signal pin of both levels are read from
-tables written from the release 1.1 layout (``flow/LEVEL/frozen_pins.tcl``),
-so the chip takes a new release in place of the last one.
+Release 1.4 derives the outline from the gated logic in the floorplan
+stage. The synthesized cell area with every flop counted as its scan twin
+is 253,909 um2. We add 4% for the buffers that placement repair adds and
+divide by 0.58, which gives a core of 455,300 um2. At a height of twice the
+width, rounded up to whole inverter widths (0.96 um) and whole rows
+(3.78 um), the core is 478.08 by 952.56 um. Margins of 4.8 um east and west
+and 7.56 um north and south make the die 487.68 by 967.68 um (471,918 um2),
+under the release's goal of 482,000 um2 and the locked limit of 508,000
+um2. Placement adds 6.7% rather than 4% (4.9% repair, 1.8% spare cells), so
+the placed tile is at 59.5%, inside the floorplan check's 58% within 2
+points. An outline sized for exactly 58% would be about 485,000 um2, so the
+goal holds only with that tolerance. Releases 1.0 to 1.3 kept release 1.1's
+die of 504.96 by 1,005.48 um, derived the same way from 272,643 um2.
+
+With ``pin_source`` set to ``frozen`` in the level's settings, the die and
+every signal pin are read from ``flow/LEVEL/frozen_pins.tcl`` instead, which
+``scripts/freeze_pins.py`` writes from a released layout, so that a later
+change keeps the LEF.
 
 After placement the tile grows by its clock tree, by hold buffers and by the
 repair that follows the clock tree and routing. The clock tree is the
 largest share. Repair after global routing prices wires from the placement,
 because the global routes price the tile's short nets at about twice their
 extracted capacitance (run record Tile estimate, runs/tile-estimate.rst).
-In release 1.2 the tile is at 58.9% placed and 60.2% in the final database,
-with its spare cells (about 0.9 points). Release 1.0 had 58.6% and 60.9%
-without them.
+In release 1.4 the tile is at 59.5% placed and 61.9% in the final database,
+with its spare cells and 21 clock gates, whose subtrees hold 444 of the
+tile's 714 clock buffers. Release 1.2 had 58.9% and 60.2%, release 1.0
+58.6% and 60.9% without spare cells.
 
 Spare cells
 ~~~~~~~~~~~
