@@ -170,7 +170,11 @@ release  ``ID``          registers added
 1.1      0xDD540001      ``DAC_ENABLE``
 1.2      0xDD540001      ``DAC_ENABLE``
 1.3      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+1.4      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
 =======  ==============  =====================================
+
+Release 1.4 changes the clocking of held registers, the outline and the
+pins, but no register, port or function, so it keeps release 1.3's ``ID``.
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
