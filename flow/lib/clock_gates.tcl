@@ -123,8 +123,12 @@ proc report_clock_gates {stage {scene func_slow}} {
     }
     set arrivals [lsort -real $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set path [find_timing_paths -to [get_pins $name/GATE] -path_delay max -scenes $scene]
-    set slack [get_property $path slack]
+    # An enable fed from both clocks has one path for each
+    set paths [find_timing_paths -to [get_pins $name/GATE] -path_delay max -scenes $scene]
+    if {![llength $paths]} {
+      error "no timed path to the enable of $name"
+    }
+    set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
