@@ -19,8 +19,43 @@ set memory_master [$db findMaster [lindex $memories 0]]
 set memory_width [micron [$memory_master getWidth]]
 set memory_height [micron [$memory_master getHeight]]
 set tile_count [llength $tile_names]
-
 lassign $core_margin bottom top left right
+
+# Scan twin area of instances, the form they take after the scan swap
+proc scan_area {instances} {
+  set area 0.0
+  foreach inst $instances {
+    set master [$inst getMaster]
+    if {[dict exists $::scan_twins [$master getName]]} {
+      set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+    }
+    set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  }
+  return $area
+}
+
+# West strip: tile 0's chain head at the placement density, over the height
+# of its region beside the chain pins. The east strip and the bottom gap hold
+# no cells and shrink to the halos.
+set tile0 [$block findInst [lindex $tile_names 0]]
+set pin_heights {}
+foreach mterm [$tile_master getMTerms] {
+  if {[string match chain_in* [$mterm getName]]} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_heights [micron [$box yCenter]]
+      }
+    }
+  }
+}
+set chain_head_height [expr {[tcl::mathfunc::max {*}$pin_heights] - [tcl::mathfunc::min {*}$pin_heights] \
+  + 2 * $chain_head_margin}]
+set chain_head_area [scan_area [drivers_to_registers [pin_nets $tile0 chain_in*]]]
+set west_strip [snap_up [expr {$chain_head_area * (1 + $placement_growth) / $place_density \
+  / $chain_head_height + $tile_halo}] $site_width]
+set east_strip $tile_halo
+set memory_bottom_gap $memory_halo
+
 set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
   + ($tile_count - 1) * $tile_channel + $east_strip}] $site_width]
 set memory_block_width [expr {2 * $memory_width + $memory_column_channel}]
@@ -30,19 +65,10 @@ if {$memory_block_width > $core_width} {
 set block_x [snap [expr {$left + ($core_width - $memory_block_width) / 2}] 0.48]
 set block_x1 [expr {$block_x + $memory_block_width}]
 
-# Cell area of the top, every flop as its scan twin
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set name [$master getName]
-  if {[dict exists $scan_twins $name]} {
-    set master [$db findMaster [dict get $scan_twins $name]]
-  }
-  set cell_area [expr {$cell_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
-}
+set cell_area [scan_area [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set inst
+}]]
 set needed_area [expr {$cell_area * (1 + $placement_growth) / $place_density}]
 
 # Band gap: tile pins above the SRAM block reach the logic only by running
@@ -86,6 +112,7 @@ set south_band [expr {$fixed_height + $memory_row_channel}]
 set core_height [snap_up [expr {$south_band + $tile_height}] $row_height]
 set die_width [expr {$left + $core_width + $right}]
 set die_height [expr {$bottom + $core_height + $top}]
+puts [format "Chain head %.0f um2 over %.2f um, west strip %.2f um" $chain_head_area $chain_head_height $west_strip]
 puts [format "Cells %.0f um2, %.0f um2 needed at placement; %d tile pins over the SRAM block on %.2f tracks/um" \
   $cell_area $needed_area $buses $tracks_per_um]
 puts [format "South band %.2f um: bottom gap %.2f, SRAMs 2 x %.2f, row channel %.2f, band gap %.2f" \
@@ -158,16 +185,8 @@ soft_blockage $block_x $upper_top $block_x1 $tile_y
 # the SRAM block and those of channels 2 and 3 east of it. The link pins
 # stay below the chain head and the APB pins below the tile row, so that
 # their wires do not run along the narrow strips beside the tiles.
-set tile0 [$block findInst [lindex $tile_names 0]]
-set pin_heights {}
-foreach iterm [$tile0 getITerms] {
-  if {[string match chain_in* [[$iterm getMTerm] getName]]} {
-    lappend pin_heights [micron [[$iterm getBBox] yCenter]]
-  }
-}
-set pin_heights [lsort -real $pin_heights]
-set chain_head_top [expr {[lindex $pin_heights end] + $chain_head_margin}]
-set chain_head_bottom [expr {[lindex $pin_heights 0] - $chain_head_margin}]
+set chain_head_bottom [expr {$tile_y + [tcl::mathfunc::min {*}$pin_heights] - $chain_head_margin}]
+set chain_head_top [expr {$chain_head_bottom + $chain_head_height}]
 set channel_x0 [expr {$block_x + $memory_width}]
 set channel_x1 $east_x
 if {$pin_placement eq "frozen"} {

@@ -21,11 +21,8 @@ set min_routing_layer Metal1
 set max_routing_layer Metal5
 set tile_names {u_tile0 u_tile1 u_tile2 u_tile3}
 set tile_channel 20.16                     ;# between neighbouring tiles
-set west_strip 199.68                      ;# chain head and link receiver beside tile 0
-set east_strip 60.0
 set tile_halo 5.04
 set memory_column_channel 80.64            ;# clock trunk, reset, test and player wiring
-set memory_bottom_gap 22.68
 set memory_halo 5.04
 set memory_slots {west_upper west_lower east_upper east_lower}
 
@@ -33,7 +30,7 @@ set memory_slots {west_upper west_lower east_upper east_lower}
 # The row channel makes room for the top's own cells at the placement
 # density, and the band gap for the tile buses on the horizontal layers'
 # free tracks.
-set placement_growth 0.18                  ;# cell area added from the scan netlist to the placed stage
+set placement_growth 0.22                  ;# cell area added from the scan netlist to the placed stage
 set bus_layers {Metal3 Metal5}
 
 # PINS
