@@ -117,7 +117,7 @@ set tree_layer_share 0.79                  ;# extracted over estimated tree capa
 # REPAIR
 set setup_margin 0.15
 set route_setup_margin 0.08
-set hold_margin 0.03
+set hold_margin 0.08
 
 # ROUTING
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
