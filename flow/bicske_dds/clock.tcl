@@ -24,10 +24,13 @@ set ::clock_tree_built 1
 read_modes
 
 # REPAIR
+# scan_mode and scan_en are constant in both modes, so only -case_ports
+# repairs their slew. Without it the 65 gates' test enables ended on nets
+# of up to 1.6 mm, with 3.0 ns of slew at the slow corner.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_synchronizer $reset_synchronizer $hold_margin
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}

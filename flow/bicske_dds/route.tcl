@@ -65,9 +65,9 @@ global_route -congestion_report_file [report_file route.congestion.rpt]
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_synchronizer $reset_synchronizer $hold_margin
 detailed_placement
 global_route -end_incremental
 
