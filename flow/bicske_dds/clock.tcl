@@ -25,8 +25,8 @@ read_modes
 
 # REPAIR
 # scan_mode and scan_en are constant in both modes, so only -case_ports
-# repairs their slew. Without it the 65 gates' test enables ended on nets
-# of up to 1.6 mm, with 3.0 ns of slew at the slow corner.
+# lets repair see their slew, which sign-off checks. The gates' test enables
+# had 3.0 ns at the slow corner in the first layout of the gated RTL.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
