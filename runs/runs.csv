@@ -68,3 +68,11 @@ tile-gated,56858ca,dds_tile,clock tree,0.433,0.000,0.080,0,,281560,"714 tree buf
 tile-gated,56858ca,dds_tile,ECO and final,0.431,0.000,0.077,0,0,281925,flow's own timing; no ECO round
 tile-gated,56858ca,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"--only timing,layout, every item passed; 9.93 mW, clock 2.52 mW; skew 0.168 ns; enable +0.704 ns (runs/tile-layout-1.4.rst)"
 tile-gated,56858ca,dds_tile,sign-off,,,,,0,,"--only drc,lvs: both passed, density not checked"
+top-layout-1.4-first,76adfe2,bicske_dds,route,0.571,0.000,0.019,0,0,427177,"gated RTL and tile, strips and gap of release 1.3; die 3715496 um2; hold margin 0.03 ns (runs/top-layout-1.4.rst)"
+top-layout-1.4-first,76adfe2,bicske_dds,sign-off slack,0.521,0.000,0.052,,,,"--only slack,electrical; electrical failed, slew 3.007 ns on 11 clock gate SCE pins; --only power: own power 9.84 mW"
+top-layout-1.4-regions,76adfe2,bicske_dds,placement,,,,,,,"attempt 1, uncommitted: derived strips and gap, each player held in its quarter of the south band; GPL-0303, the placer closes regions to other cells; dropped"
+top-layout-1.4-derived,526d7ec,bicske_dds,route,0.463,0.000,0.081,0,0,415146,"attempt 2: west strip 109.44 um from the chain head, east strip and bottom gap at the halos, growth 22%; die 3571414 um2; hold margin 0.08 ns"
+top-layout-1.4-derived,526d7ec,bicske_dds,sign-off slack,0.247,0.000,0.098,,,,"--only slack,electrical; worst setup rst_n to the APB side's core reset synchronizer in shift mode, behind two hold delay cells"
+top-layout-1.4,c0d9adc,bicske_dds,route,0.716,0.000,0.081,0,0,415140,hold repair with the synchronizer's port wire released; kept layout
+top-layout-1.4,c0d9adc,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"--only timing,layout, every item passed; own power 9.76 mW (--only power); enable +0.711 ns at the clock stage; own checks passed (runs/top-layout-1.4.rst)"
+top-layout-1.4,c0d9adc,bicske_dds,sign-off,,,,,0,,"--only drc,lvs: drc passed (1894 s, density not checked); lvs passed all but inside/dds_tile, which needs the tile's whole sign-off run"
