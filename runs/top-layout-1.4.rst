@@ -171,23 +171,23 @@ Results
 
 Figures are sign-off's unless the flow is named.
 
-==========================================  ================  ================
-figure                                      first layout      kept layout
-==========================================  ================  ================
-die (um2)                                   3,715,496         3,571,414
-west strip, east strip, bottom gap (um)     199.68, 60, 22.68 109.44, 5.04, 5.04
-row channel (um)                            204.12            253.26
-edges over adjusted capacity, route stage   12,778            6,867
-cell area, routed (um2)                     427,177           415,140
-setup slack (ns)                            +0.521            +0.581
-hold slack (ns)                             +0.052            +0.096
-electrical                                  11 slew faults    passed
-own power (mW)                              9.836             9.762
-worst enable, clock stage, flow (ns)        +0.439            +0.711
-insertion, slow, flow (ns)                  2.163             1.954
-tile clock pin spread, slow, flow (ns)      0.233             0.229
-skew across the block, slow, flow (ns)      0.561             0.519
-==========================================  ================  ================
+==========================================  ====================  ====================
+figure                                      first layout          kept layout
+==========================================  ====================  ====================
+die (um2)                                   3,715,496             3,571,414
+west strip, east strip, bottom gap (um)     199.68, 60, 22.68     109.44, 5.04, 5.04
+row channel (um)                            204.12                253.26
+edges over adjusted capacity, route stage   12,778                6,867
+cell area, routed (um2)                     427,177               415,140
+setup slack (ns)                            +0.521                +0.581
+hold slack (ns)                             +0.052                +0.096
+electrical                                  11 slew faults        passed
+own power (mW)                              9.836                 9.762
+worst enable, clock stage, flow (ns)        +0.439                +0.711
+insertion, slow, flow (ns)                  2.163                 1.954
+tile clock pin spread, slow, flow (ns)      0.233                 0.229
+skew across the block, slow, flow (ns)      0.561                 0.519
+==========================================  ====================  ====================
 
 Between the two, commit 526d7ec (the derived outline with the 0.08 ns
 hold margin) had +0.247 ns of setup and +0.098 ns of hold at sign-off, as
