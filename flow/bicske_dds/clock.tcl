@@ -24,10 +24,13 @@ set ::clock_tree_built 1
 read_modes
 
 # REPAIR
+# scan_mode and scan_en are constant in both modes, so only -case_ports
+# lets repair see their slew, which sign-off checks. The gates' test enables
+# had 3.0 ns at the slow corner in the first layout of the gated RTL.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_synchronizer $reset_synchronizer $hold_margin
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}
