@@ -715,42 +715,49 @@ beside tile 0's ``chain_in`` pins (30 um above and below them).
 
 The core is as wide as the tile row with its strips and as tall as the
 south band and the tile row. Both are rounded up, the width to whole
-inverter widths (0.48 um) and the height to whole rows (3.78 um):
+inverter widths (0.48 um) and the height to whole rows (3.78 um). From
+release 1.4 the floorplan stage derives each strip and gap from what it
+holds and logs the derivation (run record Top layout of release 1.4,
+runs/top-layout-1.4.rst):
 
 =======================  ===========  ======================================================
 size                     um           why
 =======================  ===========  ======================================================
-tile                     504.96 ×     the tile's outline
-                         1,005.48
+tile                     487.68 ×     the tile's outline
+                         967.68
 tile channel             20.16        between neighbouring tiles, for the chain's wires
                                       from ``chain_out`` to the next ``chain_in``
 tile and SRAM halo       5.04         around every tile and SRAM
-west strip               199.68       the chain head and the link receiver beside tile 0
-east strip               60           east of tile 3, wiring only
-tile band gap            64.26        tile row to the SRAM block, the DAC buses and the
-                                      clock trunk to the tiles
+west strip               109.44       the chain head (8,526 um2 as scan twins) at the
+                                      placement density and growth over its region's
+                                      168.36 um, with the tile halo
+east strip               6.24         the tile halo, rounded to the inverter width; it
+                                      holds no cells
+tile band gap            68.04        both halos and one free track of Metal3 or Metal5
+                                      for each of the 175 tile pins over the SRAM block
+                                      (3.21 tracks/um), rounded up to whole rows
 SRAM                     784.48 ×     RM_IHPSG13_1P_256x64_c2_bm_bist
                          118.78
-SRAM row channel         238.14       ramp players, SRAM wrappers and arbiter, about
-                                      300,000 um2 of cells that no vertical route can
-                                      reach across an SRAM
+SRAM row channel         253.26       the top's own cells (324,578 um2 after the scan
+                                      swap, 22% growth to placement) at the placement
+                                      density 0.6, less what the side strips take
 SRAM column channel      80.64        clock trunk, reset, test and player wiring
-SRAM block               1,649.60     two SRAMs and the column channel
-                         × 475.70
-bottom gap               22.68        core's south edge to the lower SRAM row
+bottom gap               5.04         the SRAM halo; a soft blockage keeps cells out
+                                      from under the lower row
 margin, east and west    40.32        room for the supply ring
 margin, north and south  41.58        room for the supply ring
-core                     2,340.00 ×
-                         1,568.70
-die                      2,420.64 ×
-                         1,651.86
+core                     2,126.88 ×
+                         1,534.68
+die                      2,207.52 ×   3,571,414 um2 (release 1.3: 2,420.64 × 1,651.86 um,
+                         1,617.84     3,998,560 um2)
 =======================  ===========  ======================================================
 
-The row channel was widened from 83.16 um, and the tile band gap and bottom
-gap narrowed from 151.2 and 41.58 um, when the placer spread the players'
-logic over the south band (run record First pass to GDS, runs/route-first.rst,
-section Top congestion). Soft placement blockages keep logic out of these
-places, so that only wiring uses them:
+Up to release 1.3 the west strip was 199.68 um, the east strip 60 um, the
+band gap 64.26 um, the row channel 238.14 um and the bottom gap 22.68 um.
+The row channel had been widened from 83.16 um when the placer spread the
+players' logic over the south band (run record First pass to GDS,
+runs/route-first.rst, section Top congestion). Soft placement blockages
+keep logic out of these places, so that only wiring uses them:
 
 - the column channel beside the SRAMs, and the bands below and above the
   SRAM block;
@@ -758,6 +765,11 @@ places, so that only wiring uses them:
   east of tile 3. Logic there reached the south band only through the foot
   of the strip, past tile 0's chain pins, where it crowded the vertical
   layers (run record Closure, runs/closure.rst, section Routing crowd).
+
+The link pins stay below the chain head, and their 130 pin registers are
+held in a 30 um strip beside them, because in the first release 1.4 layout
+they had drifted up to 1.8 mm east (run record Top outline of release 1.4,
+runs/top-outline-1.4.rst).
 
 Pins
 ~~~~
