@@ -867,6 +867,13 @@ cluster            30     377.40
 Gates have a drive strength of 1, except the inverters and buffers, which
 have 2 because a change often needs them to reach a load further away.
 
+Release 1.3's change used up the ``mux2`` of the clusters along the DAC
+registers and the ``mux2``, ``nand2`` and ``nor2b`` of one register file
+cluster (review row P4). From release 1.4 the clusters of the register file
+and along the DAC registers hold 4 ``mux2``, 3 ``nand2`` and 4 ``nor2b`` in
+place of 1, 1 and 2, 29 cells with the flops. The APB clusters and the tile
+keep the mix above.
+
 The spare flop is the scan flop that the scan swap puts everywhere else. The
 ``DAC_ENABLE`` change joined each of its four new registers to a ``clk``
 chain, and with a scan flop a metal-only change can do the same by wiring
@@ -938,6 +945,11 @@ the DAC registers hold.
 
 DAC format change after masks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section records how release 1.3 was made. Release 1.4 synthesizes
+``DAC_FORMAT`` as ordinary logic, placed with the register file and the DAC
+register, so its long format net is gone (review row P5), and the plan
+and scripts named here stay at commit 76d0b72.
 
 Release 1.3 adds ``DAC_FORMAT`` and the ``ID`` value 0xDD540002 (see the
 interface, section Register map) to the routed release 1.2 top on its spare
