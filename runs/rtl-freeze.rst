@@ -127,3 +127,27 @@ Not run
   A proof that the two lanes give the same samples (k-induction and PDR on a
   miter of both lanes) was still undecided after seven minutes and is not
   kept.
+
+Third freeze
+------------
+
+The RTL is frozen again as it stands after commit 6c93570, the last to
+change a file under ``rtl/``, after the first full pass of release 1.4 (the
+record run, runs/clock-gating.rst). Release 1.4 put the held registers of
+both levels on clock gates (specification, section Clock gating). Ports,
+registers, the register map, latency and function are unchanged, and the
+locked bench passes unchanged at both levels, gate-level runs included.
+
+- Every gated unit is proved against its release 1.3 form (``make
+  formal-gating`` for the tile, ``make equivalence-gating`` for the top),
+  with ``scan_mode`` held low, and each proof finds its planted faults.
+- Gates of banks with a reset stay open while the reset is asserted. The
+  first gated RTL failed the tile bench's random-start run (review row T1),
+  and the top's first version failed a random-start ``reset_both`` run in
+  the simulator for the same reason.
+- Synthesis gives 15,435 cells for the tile and 15,355 for the top's own
+  logic, with the same 2,036 and 3,375 registers, and ``make
+  check-registers`` passes at both levels with the same exception list.
+
+From here an RTL change again needs a reason from a report, a review or a
+failing test.
