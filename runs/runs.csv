@@ -76,3 +76,5 @@ top-layout-1.4-derived,526d7ec,bicske_dds,sign-off slack,0.247,0.000,0.098,,,,"-
 top-layout-1.4,c0d9adc,bicske_dds,route,0.716,0.000,0.081,0,0,415140,hold repair with the synchronizer's port wire released; kept layout
 top-layout-1.4,c0d9adc,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"--only timing,layout, every item passed; own power 9.76 mW (--only power); enable +0.711 ns at the clock stage; own checks passed (runs/top-layout-1.4.rst)"
 top-layout-1.4,c0d9adc,bicske_dds,sign-off,,,,,0,,"--only drc,lvs: drc passed (1894 s, density not checked); lvs passed all but inside/dds_tile, which needs the tile's whole sign-off run"
+record-1.4,839fdfe,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"make signoff --record: SIGNOFF PASS (29 passed); 9.93 mW; die 471918 um2 at 59.5% placed; every own check passed (runs/clock-gating.rst)"
+record-1.4,839fdfe,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"first run failed faults (the APB reset fault's patch no longer applied, fixed at 839fdfe); signoff run --record again: SIGNOFF PASS (31 passed); own power 9.76 mW; die 3571414 um2"
