@@ -60,7 +60,7 @@ def unit_of(instance, cell):
         return "clock gates"
     if instance.startswith("clkbuf") or instance.startswith("clkload"):
         return "clock tree buffers"
-    if instance.startswith("u_"):
+    if instance.startswith("u_") and "." in instance:
         return "``" + instance.split(".", 1)[0] + "`` registers"
     if instance.startswith("spare_"):
         return "spare cells"
