@@ -54,8 +54,10 @@ def read_run(spec):
 
 
 def unit_of(instance, cell):
-    if cell.startswith("RM_IHP") or cell == "dds_tile":
-        return "macros (own runs)"
+    if cell.startswith("RM_IHP"):
+        return "SRAMs"
+    if cell == "dds_tile":
+        return "tiles (counted in the macro group)"
     if cell in GATE_CELLS:
         return "clock gates"
     if instance.startswith("clkbuf") or instance.startswith("clkload"):
