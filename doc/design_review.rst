@@ -695,8 +695,11 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
      - The tile's sign-off hold was +0.025 ns on ``chain_in`` at the fast
        corner (review row M3).
      - Low
-     - Fixed at its cause in the tile's rebuild, with at least +0.040 ns at
-       both levels (runs/tile-hold.rst).
+     - The chain register's clock arrives after the mean arrival that the
+       port budget counts from, and repair aimed at 0.03 ns on placement
+       estimates. Repair now aims at 0.08 ns and the ECO stage repairs on
+       extracted wires below 0.040 ns: +0.087 ns at sign-off
+       (runs/tile-hold.rst).
      - Sign-off ``hold_slack_ns`` goals at both levels.
    * - P4
      - The clusters along the DAC registers had no ``mux2``, and
@@ -721,8 +724,9 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
      - The specification derives the die as core plus margins. The goal
        stays. Realign's datapath was put on four gates by the rule, which
        took its offset and delta selects away (3,900 um2 of synthesized
-       area). Further attempts are recorded in runs/clock-gating.rst, and a
-       miss after three stays in tb/pending with its best figure.
+       area). The gated tile came to 487.68 x 967.68 um (471,918 um2) at
+       59.5% placed, inside the floorplan check's 58% within 2 points; an
+       outline sized for exactly 58% would be about 485,000 um2.
      - Sign-off ``die_area_um2`` goal and the floorplan check (58% at
        placement).
    * - G2
@@ -732,8 +736,10 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
        of player selects.
      - High
      - The strips, gaps and channels of the south band are derived from
-       what each holds rather than carried over, and the goal stays. A miss
-       after three attempts stays in tb/pending.
+       what each holds rather than carried over, and the goal stays. The
+       second attempt routed clean at 2,207.52 x 1,617.84 um (3,571,414 um2)
+       after a fence of each player by its SRAM failed at placement
+       (runs/top-layout-1.4.rst).
      - Sign-off ``die_area_um2`` goal of ``bicske_dds``; the south band's
        congestion at global route.
    * - G3
@@ -743,8 +749,9 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
        ``u_player3.read_address`` into the SRAM) starts from a bank that the
        rule gates.
      - High
-     - The tile's hold is fixed at its cause (row P3). The top repairs hold
-       into the SRAM address pins with the goal's margin.
+     - The tile's hold is fixed at its cause (row P3). Both levels repair
+       hold with a margin of 0.08 ns, which survives extraction: sign-off
+       hold is +0.087 ns in the tile and +0.096 ns at the top.
      - Sign-off ``hold_slack_ns`` goals at both levels, fast corner, both
        modes.
    * - G4
