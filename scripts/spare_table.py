@@ -7,12 +7,71 @@ tables follow the layout, not the plan.
 """
 import argparse
 import collections
-import os
 import re
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_plan import Netlist, OUTPUT_PINS, SPARE_PATTERN, PlanError, centroid, read_locations  # noqa: E402
+SPARE_PATTERN = re.compile(r"^(spare_[a-z0-9]+(?:_[0-9]+)+?)_([a-z0-9]+)_([0-9]+)$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+
+
+class PlanError(Exception):
+    pass
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path):
+        self.text = open(path).read()
+        start = self.text.index(";", self.text.index("module ")) + 1
+        self.instances = {}
+        self.order = []
+        pattern = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
+        for match in pattern.finditer(self.text, start):
+            master, raw_name, body = match.group(1), match.group(2), match.group(3)
+            if master in ("input", "output", "wire", "inout", "assign", "endmodule"):
+                continue
+            name = raw_name.strip().lstrip("\\")
+            pins = collections.OrderedDict()
+            for pin in re.finditer(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?=,|$)", body, re.S):
+                pins[pin.group(1)] = pin.group(2).strip().lstrip("\\").strip()
+            self.instances[name] = {"master": master, "pins": pins, "span": match.span()}
+            self.order.append(name)
+        self.loads = collections.defaultdict(list)
+        self.driver = {}
+        for name in self.order:
+            for pin, net in self.instances[name]["pins"].items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+
+# PLACEMENT
+def read_locations(path):
+    locations = {}
+    units = 1000.0
+    section = False
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section:
+                match = pattern.match(line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    locations[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    if not locations:
+        raise PlanError(f"{path}: no placed components")
+    return locations
+
+
+def centroid(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
 def cluster_cells(netlist):
