@@ -33,12 +33,12 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
 ==============  ==========  ===========
-``bicske_dds``  2,420.64    1,651.86
+``bicske_dds``  2,207.52    1,617.84
 ==============  ==========  ===========
 
 .. end generated: outline
@@ -52,31 +52,31 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
 ===============  ======  =====  =====  ==============  ===========================
-``apb_paddr``    input   16     east   Metal3, Metal5  45.78 to 417.48
-``apb_penable``  input   1      east   Metal3          602.28 to 602.28
-``apb_prdata``   output  32     east   Metal3, Metal5  339.78 to 402.78
-``apb_pready``   output  1      east   Metal5          430.08 to 430.08
-``apb_psel``     input   1      east   Metal5          427.98 to 427.98
-``apb_pslverr``  output  1      east   Metal3          430.08 to 430.08
-``apb_pwdata``   input   32     east   Metal3, Metal5  226.38 to 438.48
-``apb_pwrite``   input   1      east   Metal5          411.18 to 411.18
-``pclk``         input   1      east   Metal3          388.08 to 388.08
-``presetn``      input   1      east   Metal3          442.68 to 442.68
-``clk``          input   1      south  Metal2          1,210.08 to 1,210.08
-``dac_data``     output  128    south  Metal2, Metal4  283.2 to 2,164.8
-``rst_n``        input   1      south  Metal2          1,212 to 1,212
-``scan_en``      input   1      south  Metal2          1,185.6 to 1,185.6
-``scan_in``      input   5      south  Metal2, Metal4  1,173.6 to 1,243.2
-``scan_mode``    input   1      south  Metal2          1,240.8 to 1,240.8
-``scan_out``     output  5      south  Metal2, Metal4  1,243.2 to 1,248
-``link_data``    input   128    west   Metal3, Metal5  249.48 to 589.68
-``link_ready``   output  1      west   Metal3          427.98 to 427.98
-``link_valid``   input   1      west   Metal5          427.98 to 427.98
+``apb_paddr``    input   16     east   Metal3, Metal5  45.78 to 364.98
+``apb_penable``  input   1      east   Metal3          47.88 to 47.88
+``apb_prdata``   output  32     east   Metal3, Metal5  308.28 to 348.18
+``apb_pready``   output  1      east   Metal5          348.18 to 348.18
+``apb_psel``     input   1      east   Metal5          350.28 to 350.28
+``apb_pslverr``  output  1      east   Metal5          327.18 to 327.18
+``apb_pwdata``   input   32     east   Metal3, Metal5  299.88 to 383.88
+``apb_pwrite``   input   1      east   Metal5          352.38 to 352.38
+``pclk``         input   1      east   Metal3          385.98 to 385.98
+``presetn``      input   1      east   Metal5          385.98 to 385.98
+``clk``          input   1      south  Metal2          1,103.52 to 1,103.52
+``dac_data``     output  128    south  Metal2, Metal4  194.4 to 2,013.6
+``rst_n``        input   1      south  Metal2          1,105.44 to 1,105.44
+``scan_en``      input   1      south  Metal4          1,135.2 to 1,135.2
+``scan_in``      input   5      south  Metal2, Metal4  1,065.6 to 1,070.4
+``scan_mode``    input   1      south  Metal2          1,132.8 to 1,132.8
+``scan_out``     output  5      south  Metal2, Metal4  1,135.2 to 1,140
+``link_data``    input   128    west   Metal3, Metal5  285.18 to 549.78
+``link_ready``   output  1      west   Metal3          417.48 to 417.48
+``link_valid``   input   1      west   Metal5          417.48 to 417.48
 ===============  ======  =====  =====  ==============  ===========================
 
 .. end generated: pins
@@ -95,17 +95,17 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
-VDD  TopMetal2  horizontal  21      4           75.6         57.58 to 1,569.58        0 to 2,420.64
-VDD  TopMetal2  horizontal  2       10          none         11.58 to 1,630.28        10.32 to 2,410.32
-VDD  TopMetal2  vertical    42      2           0, 2,418.64  0 to 2,418.64            57.58 to 1,573.58
-VSS  TopMetal2  horizontal  21      4           75.6         49.58 to 1,561.58        0 to 2,420.64
-VSS  TopMetal2  horizontal  2       10          none         26.58 to 1,615.28        25.32 to 2,395.32
-VSS  TopMetal2  vertical    42      2           0, 2,418.64  0 to 2,418.64            49.58 to 1,565.58
+VDD  TopMetal2  horizontal  21      4           75.6         57.58 to 1,569.58        0 to 2,207.52
+VDD  TopMetal2  horizontal  2       10          none         11.58 to 1,596.26        10.32 to 2,197.2
+VDD  TopMetal2  vertical    42      2           0, 2,205.52  0 to 2,205.52            57.58 to 1,573.58
+VSS  TopMetal2  horizontal  21      4           75.6         49.58 to 1,561.58        0 to 2,207.52
+VSS  TopMetal2  horizontal  2       10          none         26.58 to 1,581.26        25.32 to 2,182.2
+VSS  TopMetal2  vertical    42      2           0, 2,205.52  0 to 2,205.52            49.58 to 1,565.58
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 
 .. end generated: supplies
@@ -121,8 +121,8 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release 1.3 run the drops were
-0.077% in the tile and 0.081% in the top.
+counted from the block's supply pins. In the release 1.4 run the drops were
+0.061% in the tile and 0.096% in the top.
 The drop in the chip's grid up to the block's pins comes on top of these.
 
 Keep-outs and halos
@@ -153,22 +153,22 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3287           1.338 to 1.835        1.388 to 1.721
-``clk``   7.5               40                 fast    3287           0.528 to 0.734        0.570 to 0.745
-``pclk``  20                40                 slow    92             0.642 to 0.749        none
-``pclk``  20                40                 fast    92             0.263 to 0.315        none
+``clk``   7.5               40                 slow    3287           1.578 to 2.075        1.435 to 1.941
+``clk``   7.5               40                 fast    3287           0.601 to 0.884        0.595 to 0.836
+``pclk``  20                40                 slow    92             0.660 to 0.773        none
+``pclk``  20                40                 fast    92             0.271 to 0.331        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
 
 A chip register that talks to the block on ``clk`` should see its clock about
-as late as the block's registers do: 1.3 to 1.8 ns after the ``clk`` port at
-the slow corner and 0.5 to 0.8 ns at the fast corner. The limit on the
+as late as the block's registers do: 1.6 to 2.1 ns after the ``clk`` port at
+the slow corner and 0.6 to 0.9 ns at the fast corner. The limit on the
 insertion from the port is 4.6 ns (the specification, section Clock
 trees). The constraints give the clock ports no input slew limit beyond
 the kit's cell limits, and the tree was built with the port driven by a
@@ -220,7 +220,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -262,15 +262,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   1.504                 0.297                2.033                 0.089
-``link_data``   input   0.529                 0.261                1.677                 0.064
-``link_ready``  output  1.692                 0.336                2.103                 0.107
-``dac_data``    output  1.732                 0.265                3.131                 0.078
+``link_valid``  input   0.948                 0.724                1.848                 0.226
+``link_data``   input   0.716                 0.632                1.784                 0.185
+``link_ready``  output  0.854                 0.941                1.770                 0.350
+``dac_data``    output  1.349                 0.398                2.923                 0.163
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -294,7 +294,7 @@ synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
 run at 40 ns.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -313,15 +313,15 @@ checks on this build, in zero delay and with the fast corner's delays. The
 slack of the scan and reset ports in the shift mode:
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.3 run at commit 76d0b72 (build/eco); do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   33.569                 0.290                 35.008                 0.074
-``scan_out``  output  33.325                 1.233                 34.915                 0.411
-``rst_n``     input   0.967                  0.320                 3.081                  0.105
-``presetn``   input   34.300                 0.231                 35.213                 0.067
+``scan_in``   input   34.089                 0.628                 35.180                 0.189
+``scan_out``  output  33.097                 1.435                 34.796                 0.491
+``rst_n``     input   1.045                  0.795                 3.135                  0.243
+``presetn``   input   34.175                 0.321                 35.150                 0.106
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary
@@ -376,12 +376,13 @@ and are estimates to that degree:
 - Routing over and around the SRAMs, their pin access and their supply
   connections rest on the kit's abstract. The DRC of the merged layout saw
   the SRAM's own layout.
-- The power on the sign-off bench's workload (89.9 mW in the release 1.3
-  run: the four tiles 63.0 mW, the SRAMs 0.095 mW and the top's own logic
-  26.8 mW) and the static IR drop rest, for the SRAMs' share, on the SRAM's
-  Liberty power tables and on its abstract's supply pins, and are estimates
-  there. Notes of earlier releases gave the macro power (64.1 mW) as the
-  SRAMs' share; it is mostly the tiles.
+- The power on the sign-off bench's workload (49.6 mW in the release 1.4
+  run: the four tiles 39.7 mW, the SRAMs 0.095 mW and the top's own logic
+  9.8 mW; release 1.3: 89.9 mW, with 63.0, 0.095 and 26.8 mW) and the static
+  IR drop rest, for the SRAMs' share, on the SRAM's Liberty power tables and
+  on its abstract's supply pins, and are estimates there. Notes of earlier
+  releases gave the macro power (64.1 mW) as the SRAMs' share; it is mostly
+  the tiles.
 - Functional simulation of the block, including the scan check, used the
   kit's behavioural model of the SRAM, which ignores its delay inputs.
 
