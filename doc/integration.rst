@@ -22,6 +22,13 @@ from RTL with ``DAC_ENABLE`` (0x0140) in it, the registers that served no
 function removed, the SRAM read data registers beside their SRAMs and spare
 cells at both levels, with the outline and pins of release 1.1.
 
+Each release is rebuilt from its commit with ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.4 from
+ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from 1002366 and 1.0 from
+0273bd0. The views of releases 1.3 and 1.1, which were ECOs on the routed
+top, land in ``build/eco/handoff``; those of the others in
+``build/handoff``.
+
 Every table marked as generated in the source was written from the build of
 the release 1.4 run by ``scripts/integration_tables.py`` (``make
 integration-tables INTEGRATION_RUN=...``). Figures in the text name their

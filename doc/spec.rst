@@ -672,7 +672,8 @@ Floorplan
 
 Release 1.4 derives both outlines again from the gated logic and places
 the pins by query, so its LEF and pins differ from those of releases 1.0 to
-1.3, which kept the outline and pins of release 1.1. Tile figures in this
+1.3, which kept the outline and pins of release 1.1. Each release is rebuilt
+from its commit (the integration notes list them). Tile figures in this
 section come from the release 1.4 build; the top's table still gives release
 1.2's sizes where the text says so.
 

@@ -49,8 +49,11 @@ level                   units                           gates  flops  largest ga
 
 The specification lists the banks by unit and those left on the free
 clock. Every gate's test enable is ``scan_mode``, so every gated flop is in
-its chain (tile chains of 509, top chains as before), and the scan shift
-checks pass in zero delay and with fast-corner delays.
+its chain (four tile chains of 509; at the top four chains of 820 or 821
+top flops and the tiles' 2,036, and one of 92 on ``pclk``), and the scan
+shift checks pass in zero delay and with fast-corner delays. Two fault
+entries at each level tie one gate's test enable low in the final netlist,
+and both scan shift checks then fail (tests/faults/README.rst).
 
 One fault came up on the way. The tile's own bench with random start
 values begins in reset without a falling reset edge, and the amplitude

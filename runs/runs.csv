@@ -78,3 +78,5 @@ top-layout-1.4,c0d9adc,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"--only 
 top-layout-1.4,c0d9adc,bicske_dds,sign-off,,,,,0,,"--only drc,lvs: drc passed (1894 s, density not checked); lvs passed all but inside/dds_tile, which needs the tile's whole sign-off run"
 record-1.4,839fdfe,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"make signoff --record: SIGNOFF PASS (29 passed); 9.93 mW; die 471918 um2 at 59.5% placed; every own check passed (runs/clock-gating.rst)"
 record-1.4,839fdfe,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"first run failed faults (the APB reset fault's patch no longer applied, fixed at 839fdfe); signoff run --record again: SIGNOFF PASS (31 passed); own power 9.76 mW; die 3571414 um2"
+release-1.4,ac6a91f,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"clean clone, make signoff --release: SIGNOFF PASS (30 passed); final DEF equal to the record build's (runs/release-1.4.rst)"
+release-1.4,ac6a91f,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed, make handoff 21 views; final DEF equal to the record build's"
