@@ -494,8 +494,10 @@ Clocks and test
 run at 40 ns with ``scan_en`` high. ``scan_mode`` holds every clock gate open
 and bypasses both reset synchronizers, so the reset ports drive the registers'
 reset pins directly. Clock gates (the kit's integrated gate with test enable)
-stop the realign unit's datapath between realigns and the held APB registers
-between requests.
+stop the clocks of registers that hold a value for many cycles: the realign
+unit's datapath and the held APB registers up to release 1.3, and from
+release 1.4 every held bank of 8 or more bits (section Clock gating). Their
+flops stay in the chains.
 
 Scan uses mux-D flops in chains per clock domain, stitched after placement,
 and a synchronizer's first stage is followed in its chain by its own
@@ -515,9 +517,10 @@ top    4       clk    820, 821   4 × 509     2,856, 2,857
 top    1       pclk   92                     92
 =====  ======  =====  =========  ==========  ======
 
-The figures are those of release 1.2. Release 1.3 adds the ``DAC_FORMAT``
-flop to top chain 2, which then holds 821 top flops and is 2,857 long (section
-DAC format change after masks). Release 1.0 had 512 flops in a tile chain and
+The figures are those of release 1.4, whose top chains hold 820, 821, 821
+and 821 top flops, ``DAC_FORMAT`` included. Release 1.2 had 820 in every top
+``clk`` chain, and release 1.3 added its ``DAC_FORMAT`` flop to chain 2
+(section DAC format change after masks). Release 1.0 had 512 flops in a tile chain and
 884 top flops in a top ``clk`` chain, before the registers that served no
 function were removed. Unused spare flops stay out of every chain, with their
 clock pins tied, and a spare flop that carries function joins a chain.
@@ -1020,19 +1023,24 @@ balanced to the tile pin arrival plus the tile's internal insertion, read
 from the tile's timing view. We planned about 1.8 ns inside the tile, which
 left up to 2.8 ns for the top's trunk to the tile pins.
 
-Targets and results at the slow corner (release 1.2 run, ``make
-check-clocks``):
+Targets and results at the slow corner (``make check-clocks``), in the
+release 1.4 run with the clock gates and in the release 1.2 run without:
 
-=================================================  ========  ========
-figure                                             target    result
-=================================================  ========  ========
-tile insertion from its clock pin                  ≤ 2.7 ns  1.116 ns
-tile skew                                          ≤ 0.6 ns  0.189 ns
-top insertion from the ``clk`` port                ≤ 4.6 ns  1.748 ns
-spread of the four tile clock pins                 ≤ 0.3 ns  0.050 ns
-top registers against the tile flops               ≤ 0.4 ns  0.186 ns
-skew across the block, tile flops included         ≤ 0.8 ns  0.304 ns
-=================================================  ========  ========
+=================================================  ========  ========  ========
+figure                                             target    1.4       1.2
+=================================================  ========  ========  ========
+tile insertion from its clock pin                  ≤ 2.7 ns  1.125 ns  1.116 ns
+tile skew                                          ≤ 0.6 ns  0.173 ns  0.189 ns
+top insertion from the ``clk`` port                ≤ 4.6 ns  1.977 ns  1.748 ns
+spread of the four tile clock pins                 ≤ 0.3 ns  0.231 ns  0.050 ns
+top registers against the tile flops               ≤ 0.4 ns  0.276 ns  0.186 ns
+skew across the block, tile flops included         ≤ 0.8 ns  0.481 ns  0.304 ns
+=================================================  ========  ========  ========
+
+In release 1.4 the gated flops see their clock 0.37 to 0.91 ns after their
+gate, and the tile clock pins spread further with the gated tree at the
+top; the slowest clock edge at a register pin is 60 ps in the tile and 55
+ps at the top at the typical corner.
 
 The ``DAC_ENABLE`` flops are clocked from the tree like every other register.
 The slowest clock edge at a register pin is 59 ps at the typical corner
@@ -1077,8 +1085,8 @@ join them by vias. The tiles' channels get no strap, so their rows are cut.
 =====  ======  ========  =======================================
 level  share   result    run
 =====  ======  ========  =======================================
-tile   2.0%    0.077%    release 1.2 run
-top    1.0%    0.081%    release 1.2 run
+tile   2.0%    0.061%    release 1.4 run
+top    1.0%    0.096%    release 1.4 run
 =====  ======  ========  =======================================
 
 Reset trees
