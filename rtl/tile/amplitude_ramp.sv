@@ -4,7 +4,7 @@ module amplitude_ramp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        load_amplitude,
   input  logic [15:0] amplitude_value,
   input  logic        load_step,
@@ -53,7 +53,7 @@ module amplitude_ramp #(
   clock_gate u_step_gate (
     .clk         (clk),
     .enable      (step_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 

@@ -71,7 +71,7 @@ module dds_tile #(
   update_ctrl u_update (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .position           (position),
     .timestamp          (timestamp),
     .data               (data),
@@ -107,7 +107,7 @@ module dds_tile #(
   realign u_realign (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .arrive    (realign_arrive),
     .restart   (realign_restart),
     .epoch     (epoch),
@@ -126,7 +126,7 @@ module dds_tile #(
   phase_accum u_phase (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .load_phase      (fire_phase),
     .realign_phase   (realign_phase),
     .load_frequency  (fire_frequency),
@@ -140,7 +140,7 @@ module dds_tile #(
   amplitude_ramp u_amplitude (
     .clk               (clk),
     .rst_n             (rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .load_amplitude    (fire_amplitude),
     .amplitude_value   (amplitude_value),
     .load_step         (fire_step),
@@ -180,10 +180,12 @@ module dds_tile #(
   end
 
   // SCAN
-  // The ports stay unconnected until the chains are stitched.
+  // scan_en opens every clock gate in shift (the gates' test enable). The
+  // chain ports stay unconnected until the chains are stitched, and
+  // scan_mode has no load in the tile, which holds no reset synchronizer.
   logic scan_unused;
 
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = scan_mode ^ (^scan_in);
   assign scan_out = 4'd0;
 
 endmodule

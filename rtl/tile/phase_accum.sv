@@ -2,7 +2,7 @@
 module phase_accum (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        load_phase,       // realign in the event cycle
   input  logic [47:0] realign_phase,
   input  logic        load_frequency,   // set frequency or realign
@@ -85,7 +85,7 @@ module phase_accum (
   clock_gate u_slope_gate (
     .clk         (clk),
     .enable      (slope_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (slope_clk)
   );
 

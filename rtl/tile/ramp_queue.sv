@@ -2,7 +2,7 @@
 module ramp_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic [63:0] next_time,      // counter value plus one
   input  logic        arrival,
   input  logic [63:0] arrival_time,
@@ -80,14 +80,14 @@ module ramp_queue (
   clock_gate u_head_time_gate (
     .clk         (clk),
     .enable      (head_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_time_clk)
   );
 
   clock_gate u_head_ramp_gate (
     .clk         (clk),
     .enable      (head_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_ramp_clk)
   );
 
@@ -116,14 +116,14 @@ module ramp_queue (
   clock_gate u_tail_time_gate (
     .clk         (clk),
     .enable      (write_tail_arrival),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (tail_time_clk)
   );
 
   clock_gate u_tail_ramp_gate (
     .clk         (clk),
     .enable      (write_tail_arrival),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (tail_ramp_clk)
   );
 

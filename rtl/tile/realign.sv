@@ -2,7 +2,7 @@
 module realign (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        arrive,        // realign word in the chain register
   input  logic        restart,       // set time moves the target
   input  logic [46:0] epoch,
@@ -51,7 +51,7 @@ module realign (
   clock_gate u_offset_gate (
     .clk         (clk),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
 
@@ -68,7 +68,7 @@ module realign (
   clock_gate u_delta_gate (
     .clk         (clk),
     .enable      (preparing),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (delta_clk)
   );
 
@@ -94,14 +94,14 @@ module realign (
   clock_gate u_multiplier_gate (
     .clk         (clk),
     .enable      (product_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (multiplier_clk)
   );
 
   clock_gate u_product_gate (
     .clk         (clk),
     .enable      (product_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 

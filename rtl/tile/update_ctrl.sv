@@ -2,7 +2,7 @@
 module update_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic [1:0]  position,
 
   // Decoded chain word
@@ -147,7 +147,7 @@ module update_ctrl (
   clock_gate u_pending_time_gate (
     .clk         (clk),
     .enable      (replace),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (pending_time_clk)
   );
 
@@ -164,7 +164,7 @@ module update_ctrl (
   clock_gate u_pending_fire_time_gate (
     .clk         (clk),
     .enable      (pending_fire_time_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (pending_fire_time_clk)
   );
 
@@ -184,7 +184,7 @@ module update_ctrl (
   clock_gate u_pending_frequency_gate (
     .clk         (clk),
     .enable      (frequency_written),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (pending_frequency_clk)
   );
 
@@ -198,7 +198,7 @@ module update_ctrl (
   clock_gate u_pending_slope_gate (
     .clk         (clk),
     .enable      (set_slope),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (pending_slope_clk)
   );
 
@@ -212,7 +212,7 @@ module update_ctrl (
   clock_gate u_pending_amplitude_gate (
     .clk         (clk),
     .enable      (set_amplitude),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (pending_amplitude_clk)
   );
 
@@ -235,7 +235,7 @@ module update_ctrl (
   ramp_queue u_segment_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .next_time     (next_time),
     .arrival       (segment),
     .arrival_time  (timestamp),
@@ -252,7 +252,7 @@ module update_ctrl (
   ramp_queue u_command_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .next_time     (next_time),
     .arrival       (command),
     .arrival_time  (timestamp),
@@ -335,7 +335,7 @@ module update_ctrl (
   clock_gate u_epoch_gate (
     .clk         (clk),
     .enable      (epoch_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (epoch_clk)
   );
 
@@ -356,7 +356,7 @@ module update_ctrl (
   clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (delay_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 

@@ -2,7 +2,7 @@
 module apb_regs (
   input  logic        pclk,
   input  logic        presetn,          // synchronized
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -213,7 +213,7 @@ module apb_regs (
   clock_gate u_apb_prdata_gate (
     .clk         (pclk),
     .enable      (respond_load || !presetn),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (prdata_clk)
   );
 
@@ -233,7 +233,7 @@ module apb_regs (
   clock_gate u_held_gate (
     .clk         (pclk),
     .enable      (start_request),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
 

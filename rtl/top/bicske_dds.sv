@@ -98,7 +98,7 @@ module bicske_dds (
   time_base u_time_base (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .chain_kind    (chain_head[129:128]),
     .chain_stamp   (message_stamp),
     .chain_opcode  (message_opcode),
@@ -129,7 +129,7 @@ module bicske_dds (
   ) u_player0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -153,7 +153,7 @@ module bicske_dds (
   ) u_player1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -177,7 +177,7 @@ module bicske_dds (
   ) u_player2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -201,7 +201,7 @@ module bicske_dds (
   ) u_player3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .time_count      (time_count),
     .time_ahead      (time_ahead),
     .link_word       (link_word),
@@ -298,7 +298,7 @@ module bicske_dds (
   apb_regs u_apb_regs (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -319,7 +319,7 @@ module bicske_dds (
   core_regs u_core_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .request          (request),
     .acknowledge      (acknowledge),
     .held_address     (held_address),

@@ -2,7 +2,7 @@
 module core_regs (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_mode,
+  input  logic            scan_en,
   input  logic            request,          // from the APB clock domain
   output logic            acknowledge,
   input  logic [15:2]     held_address,     // stable while the request is high
@@ -263,7 +263,7 @@ module core_regs (
   clock_gate u_read_data_gate (
     .clk         (clk),
     .enable      (read_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
@@ -309,14 +309,14 @@ module core_regs (
   clock_gate u_epoch_low_gate (
     .clk         (clk),
     .enable      (epoch_low_load || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (epoch_low_clk)
   );
 
   clock_gate u_epoch_high_gate (
     .clk         (clk),
     .enable      (epoch_high_load || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (epoch_high_clk)
   );
 
@@ -343,7 +343,7 @@ module core_regs (
     clock_gate u_link_delay_gate (
       .clk         (clk),
       .enable      (delay_load[channel] || in_reset),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (delay_clk)
     );
 
@@ -362,7 +362,7 @@ module core_regs (
   clock_gate u_time_snapshot_gate (
     .clk         (clk),
     .enable      (snapshot_load || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
@@ -380,7 +380,7 @@ module core_regs (
   clock_gate u_lower_hold_gate (
     .clk         (clk),
     .enable      (lower_load || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (lower_clk)
   );
 
@@ -398,7 +398,7 @@ module core_regs (
   clock_gate u_sram_address_gate (
     .clk         (clk),
     .enable      (sram_load || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (sram_clk)
   );
 

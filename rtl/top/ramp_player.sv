@@ -4,7 +4,7 @@ module ramp_player #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic [63:0]  time_count,
   input  logic [63:0]  time_ahead,        // time_count + 1
   input  logic         link_word,         // the chain head holds a link message
@@ -243,7 +243,7 @@ module ramp_player #(
   clock_gate u_read_address_gate (
     .clk         (clk),
     .enable      (issue || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
@@ -316,7 +316,7 @@ module ramp_player #(
     clock_gate u_slot_stamp_gate (
       .clk         (clk),
       .enable      (arrival_load[slot] || in_reset),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (stamp_clk)
     );
 
@@ -334,7 +334,7 @@ module ramp_player #(
     clock_gate u_slot_address_gate (
       .clk         (clk),
       .enable      (arrival_load[slot] || in_reset),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (address_clk)
     );
 
@@ -354,7 +354,7 @@ module ramp_player #(
     clock_gate u_slot_duration_gate (
       .clk         (clk),
       .enable      (duration_load[slot] || in_reset),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (duration_clk)
     );
 
@@ -372,7 +372,7 @@ module ramp_player #(
     clock_gate u_slot_segment_gate (
       .clk         (clk),
       .enable      (segment_load[slot] || in_reset),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (segment_clk)
     );
 
@@ -416,7 +416,7 @@ module ramp_player #(
   clock_gate u_run_send_time_gate (
     .clk         (clk),
     .enable      (run_step || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (send_time_clk)
   );
 
@@ -434,7 +434,7 @@ module ramp_player #(
   clock_gate u_run_next_stamp_gate (
     .clk         (clk),
     .enable      (run_step || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (next_stamp_clk)
   );
 
@@ -454,7 +454,7 @@ module ramp_player #(
   clock_gate u_run_next_address_gate (
     .clk         (clk),
     .enable      (run_step || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (next_address_clk)
   );
 
@@ -477,7 +477,7 @@ module ramp_player #(
   clock_gate u_run_next_segment_gate (
     .clk         (clk),
     .enable      (run_return || takeover || in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (next_segment_clk)
   );
 

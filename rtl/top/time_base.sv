@@ -2,7 +2,7 @@
 module time_base (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic [1:0]   chain_kind,
   input  logic [63:0]  chain_stamp,
   input  logic [3:0]   chain_opcode,
@@ -53,7 +53,7 @@ module time_base (
   clock_gate u_unknown_count_gate (
     .clk         (clk),
     .enable      (count_load || !rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
