@@ -67,6 +67,19 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 # The top is timed with the tile's views at every corner.
 early-bicske_dds: views-dds_tile
 
+# THE KIT'S EXTRA DRC RULES
+# A release run of more than 10,000 cells leaves the kit's extra rules out of
+# its DRC. This runs the whole deck on the final GDS of both levels, outside
+# the release run and with its own folders.
+.PHONY: drc-extra drc-extra-dds_tile drc-extra-bicske_dds
+drc-extra: drc-extra-dds_tile drc-extra-bicske_dds
+
+define drc_extra_rule
+drc-extra-$(1):
+	cd $(ROOT) && signoff run signoff/$(1).toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc-extra-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call drc_extra_rule,$(level))))
+
 # PLACED TILE AGAINST ITS RTL
 $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_DEF=$< FLOW_VERILOG=$@ $(PNR_COMMAND) flow/write_netlist.tcl > $(BUILD)/dds_tile/logs/write_netlist.log 2>&1 \

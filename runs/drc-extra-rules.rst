@@ -1,0 +1,33 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off's DRC runs the kit's main rules and its extra rules, but a release
+run of more than 10,000 cells leaves the extra rules out, so the release runs
+of both levels ran 590 rules where a run without ``--release`` runs 862.
+``make drc-extra`` runs sign-off's DRC alone, without ``--release`` and with
+its own folders (``build/signoff/drc-extra-LEVEL``), on the final GDS of both
+levels. A release is not complete until it has passed.
+
+Release 1.4
+-----------
+
+We ran it on the release 1.4 build (commit ac6a91f, the GDS of the clean-clone
+release run), 4 threads for each level with both levels side by side. Both
+passed with no marker of any rule:
+
+=============  =====  ===================  =========================
+level          rules  markers              time
+=============  =====  ===================  =========================
+``dds_tile``   862    0                    6 min 20 s
+``bicske_dds`` 862    0                    15 min 46 s
+=============  =====  ===================  =========================
+
+The extra rules run as six decks on one core each. At the top the slowest
+took 627 s, and the main rules' front-end deck 135 s. The top holds the tile
+and the SRAMs as black boxes, so the tile's GDS is judged by its own run.
+
+The record run of release 1.4 (``make signoff SIGNOFF_OPTIONS=--record`` on
+the layout of commit d0d5781, whose final DEFs equal the release run's byte
+for byte) had already run all 862 rules at both levels with no marker (339 s
+and 847 s). It was not the release's run, and the release records gave no
+result for the extra rules.
