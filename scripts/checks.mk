@@ -2,7 +2,7 @@
 # Tables, benches and logs of the checks go to build/checks.
 CHECKS := $(BUILD)/checks
 CHECK_TARGETS := check-clocks check-flat-timing check-tm2-spacing check-ir-split check-registers \
-    check-scan-shift check-scan-shift-timed check-reset-states
+    check-scan-shift check-scan-shift-timed check-scan-capture check-reset-states
 OWN_CHECKS += $(CHECK_TARGETS)
 
 TIMING_COMMAND = $(PLACE_ROUTE) -no_init -no_splash -threads $(THREADS) -exit
@@ -255,6 +255,56 @@ endef
 $(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift_timed,$(level))))
 
 check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-bicske_dds
+
+# SCAN CAPTURE
+# Patterns go in with scan_en high, take one capture edge of both clocks with
+# scan_en low and come out while the next goes in, all with scan_mode high.
+# A gated flop must keep its bit where its gate's enable was off and load D
+# where it was on. The enable is read on the net that the final DEF joins to
+# the gate's pin, never on the pin in the netlist, so a pin tied to a
+# constant in the netlist is caught. The top judges the tiles' gates too.
+# An enable that decodes a link opcode or a register number from the chain
+# word comes up on in one random pattern of a few hundred, so the tile runs
+# 1,000 patterns. At the top the register file's and the players' writes
+# need an exact address or opcode, and 100 patterns see no more of them
+# than 64 do.
+SCAN_CAPTURE_PATTERNS_dds_tile ?= 1000
+SCAN_CAPTURE_PATTERNS_bicske_dds ?= 64
+SCAN_CAPTURE_TILE_dds_tile :=
+SCAN_CAPTURE_TILE_bicske_dds = --tile-module $(TILE_MODULE) --tile-def $(call final_file,dds_tile,final.def) \
+    --tile-netlist $(call final_file,dds_tile,final.v)
+
+define scan_capture
+.PHONY: check-scan-capture-$(1)
+check-scan-capture-$(1):
+	@rm -rf $(CHECKS)/scan-capture/$(1) && mkdir -p $(CHECKS)/scan-capture/$(1)
+	@cd $(ROOT) && python3 scripts/scan_capture.py prepare --chains $(call scan_chains,$(1)) \
+	    --def $(call final_file,$(1),final.def) --netlist $(call final_file,$(1),final.v) --module $(1) \
+	    --count $(SCAN_CHAIN_COUNT_$(1)) $(SCAN_CAPTURE_TILE_$(1)) --design $(CHECKS)/scan-capture/$(1)/design.sv \
+	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
+	@printf '%s\n' $(SCAN_DEFINES_$(1)) $(SCAN_NETLISTS_$(1)) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    $(CHECKS)/scan-capture/$(1)/design.sv $(ROOT)/scripts/scan_capture_tb.sv > $(CHECKS)/scan-capture/$(1)/files.f
+	@cd $(ROOT) && start=$$$$(date +%s); \
+	    $(call TIME_LIMIT,3600) $(call check_simulation,$(CHECKS)/scan-capture/$(1)/files.f,scan_capture_tb) \
+	        +patterns=$(SCAN_CAPTURE_PATTERNS_$(1)) +results=$(CHECKS)/scan-capture/$(1)/results.txt \
+	        > $(CHECKS)/scan-capture/$(1)/capture.log 2>&1; \
+	    status=$$$$?; echo "check-scan-capture: $(1) simulated in $$$$(( $$$$(date +%s) - start )) s"; \
+	    [ $$$$status -eq 0 ] || { grep -m 20 -i "error\|fatal" $(CHECKS)/scan-capture/$(1)/capture.log; \
+	        tail -5 $(CHECKS)/scan-capture/$(1)/capture.log; echo "check-scan-capture: $(1) FAIL"; exit 1; }
+	@grep -q "^SCAN CAPTURE DONE" $(CHECKS)/scan-capture/$(1)/capture.log \
+	    || { echo "check-scan-capture: $(1) ended without a verdict"; exit 1; }
+	@cd $(ROOT) && python3 scripts/scan_capture.py verdict --level $(1) \
+	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --results $(CHECKS)/scan-capture/$(1)/results.txt --patterns $(SCAN_CAPTURE_PATTERNS_$(1)) \
+	    --table $(CHECKS)/scan-capture/$(1)/seen.tsv \
+	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
+	@echo "check-scan-capture: $(1) PASS"
+endef
+
+$(foreach level,dds_tile bicske_dds,$(eval $(call scan_capture,$(level))))
+
+check-scan-capture: check-scan-capture-dds_tile check-scan-capture-bicske_dds
 
 # RESET STATES
 # The RTL of the top from unknown registers, with the kit's models of the
