@@ -186,6 +186,17 @@ says = "chain 4: scan_out is x after"
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef",
          "build/bicske_dds/final/final.v", "build/bicske_dds/final/final_fast.spef"]
 
+# The register file's epoch gate, whose enable needs an APB write, with its
+# pin tied high in the netlist. Eight patterns keep both runs of the fault
+# under a minute, and the enable is off in every one.
+[[fault]]
+name = "top_gate_enable_stuck_high"
+build = "python3 tests/faults/stick_gate_enable.py bicske_dds u_core_regs.u_epoch_low_gate"
+command = "make THREADS=3 check-scan-capture-bicske_dds SCAN_CAPTURE_PATTERNS_bicske_dds=8"
+says = "check-scan-capture: bicske_dds: u_core_regs.u_epoch_low_gate loaded with its enable off"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def",
+         "build/bicske_dds/final/final.v", "build/bicske_dds/final/final.def"]
+
 [[fault]]
 name = "pslverr_not_reset"
 patch = "tests/faults/unreset_pslverr.patch"

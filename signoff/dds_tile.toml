@@ -130,3 +130,12 @@ build = "python3 tests/faults/hold_gate_test_enable.py dds_tile u_update.u_epoch
 command = "make THREADS=4 check-scan-shift-timed-dds_tile"
 says = "scan_out is x after"
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef"]
+
+# The epoch gate's enable pin tied high in the netlist: its net still shows
+# the enable off, and the bank loads at every capture edge.
+[[fault]]
+name = "tile_gate_enable_stuck_high"
+build = "python3 tests/faults/stick_gate_enable.py dds_tile u_update.u_epoch_gate"
+command = "make THREADS=3 check-scan-capture-dds_tile"
+says = "check-scan-capture: dds_tile: u_update.u_epoch_gate loaded with its enable off"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def"]
