@@ -31,9 +31,10 @@ port                 dir   width    function
 ``apb_prdata``       out   32       read data, valid with ``apb_pready``
 ``apb_pready``       out   1        transfer done
 ``apb_pslverr``      out   1        transfer failed, valid with ``apb_pready``
-``scan_en``          in    1        scan shift enable
-``scan_mode``        in    1        test mode: clock gates open, reset
-                                    synchronizers bypassed
+``scan_en``          in    1        scan shift enable and test enable of
+                                    every clock gate
+``scan_mode``        in    1        test mode: reset synchronizers
+                                    bypassed
 ``scan_in``          in    5        scan chain inputs
 ``scan_out``         out   5        scan chain outputs
 ===================  ====  =======  =========================================
@@ -218,8 +219,9 @@ port                 dir   width    function
 ``chain_out``        out   130      registered chain word to the east
 ``dac_data``         out   32       registered sample pair, sample 0 low
 ``status``           out   4        registered sticky flags
-``scan_en``          in    1        scan shift enable
-``scan_mode``        in    1        test mode
+``scan_en``          in    1        scan shift enable and test enable of
+                                    every clock gate
+``scan_mode``        in    1        test mode, no load in the tile
 ``scan_in``          in    4        scan chain inputs
 ``scan_out``         out   4        scan chain outputs
 ===================  ====  =======  =========================================

@@ -491,13 +491,25 @@ Clocks and test
 ---------------
 
 ``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous. In the shift mode both
-run at 40 ns with ``scan_en`` high. ``scan_mode`` holds every clock gate open
-and bypasses both reset synchronizers, so the reset ports drive the registers'
-reset pins directly. Clock gates (the kit's integrated gate with test enable)
-stop the clocks of registers that hold a value for many cycles: the realign
-unit's datapath and the held APB registers up to release 1.3, and from
-release 1.4 every held bank of 8 or more bits (section Clock gating). Their
-flops stay in the chains.
+run at 40 ns with ``scan_en`` high. ``scan_mode`` bypasses both reset
+synchronizers, so the reset ports drive the registers' reset pins directly,
+and has no other load. The tile holds no synchronizer, so its ``scan_mode``
+pin has no load at all. Clock gates (the kit's integrated gate with test
+enable) stop the clocks of registers that hold a value for many cycles: the
+realign unit's datapath and the held APB registers up to release 1.3, and
+from release 1.4 every held bank of 8 or more bits (section Clock gating).
+Their flops stay in the chains.
+
+From release 1.5 every gate's test enable is ``scan_en``, at both levels.
+In shift every gate is open, so every gated flop shifts like a free one. In
+capture (``scan_en`` low, ``scan_mode`` high) each gate follows its own
+enable: a gated bank whose enable is off keeps the bits shifted into it,
+and one whose enable is on loads its ``D`` like a free flop. A gate whose
+bank has a reset is also open while that reset is asserted, in test as in
+function (review row T1). With ``scan_mode`` high the reset ports reach the
+reset pins directly, so a reset held low in test clears its registers and
+opens their gates. Release 1.4 took ``scan_mode`` as the test enable, which
+kept every gate open in capture.
 
 Scan uses mux-D flops in chains per clock domain, stitched after placement,
 and a synchronizer's first stage is followed in its chain by its own
@@ -601,10 +613,11 @@ Gating rule
   modelled at a falling reset or a clock edge, and a run that starts in
   reset has no falling edge, so a bank on a closed gate would keep its
   start value (review row T1).
-- The gate's test enable is ``scan_mode``, as for the two gates of earlier
-  releases. In both test modes every gate is open, so every gated flop
-  shifts and captures like any other, and the chains are unchanged in
-  length.
+- The gate's test enable is ``scan_en`` (``scan_mode`` up to release 1.4).
+  Every gate is open in shift, so every gated flop shifts like any other
+  and the chains are unchanged in length. In capture the gate follows its
+  enable, so a scan pattern can see an enable stuck at 1 or at 0, which the
+  open gates of release 1.4 hid (review row G8).
 
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
