@@ -290,15 +290,17 @@ what the chip has from the pins to its DAC registers or pads. The DAC port's
 function and sample order are in the interface description, section DAC
 port.
 
-Scan
+Test
 ----
 
-The block has mux-D scan flops in five chains. Chains 0 to 3 run on ``clk``
-through the top's own flops and then through chain *j* of tiles 0 to 3 in
-turn; chain 4 holds the ``pclk`` domain (the specification, section Clocks
-and test). ``scan_mode`` holds every clock gate open and bypasses both reset
-synchronizers; ``scan_en`` selects shifting. In the shift mode both clocks
-run at 40 ns.
+The block is tested by scan alone. Every register is a mux-D scan flop on
+one of five chains, gated flops included: 11,519 flops, of which 3,375 are
+the top's own and 2,036 lie in each tile. Only the unused spare flops (28
+in the top, 24 in each tile) stay off the chains, with their clocks tied.
+Chains 0 to 3 run on ``clk`` through the top's own flops and then through
+chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
+(the specification, section Clocks and test). The block has no test
+compression, no test points and no access to the SRAMs' BIST port.
 
 .. generated: chains
 .. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
@@ -315,9 +317,97 @@ chain  input           output           clock  top flops  tile flops (tiles 0 to
 
 .. end generated: chains
 
-Every chain shifted a pattern from input to output in the project's own scan
-checks on this build, in zero delay and with the fast corner's delays. The
-slack of the scan and reset ports in the shift mode:
+Test ports
+~~~~~~~~~~
+
+=======================  ====  =====  ===============================  ==========================
+port                     dir   width  shift                            capture
+=======================  ====  =====  ===============================  ==========================
+``scan_mode``            in    1      high                             high
+``scan_en``              in    1      high                             low
+``scan_in``              in    5      chain inputs, 0 to 3 on ``clk``  any value
+                                      and 4 on ``pclk``
+``scan_out``             out   5      chain outputs                    not observed
+``clk``, ``pclk``        in    1      40 ns each                       one pulse of one clock
+``rst_n``, ``presetn``   in    1      high                             high
+=======================  ====  =====  ===============================  ==========================
+
+In function ``scan_mode`` and ``scan_en`` are low. The other inputs and
+outputs are free in test: the link and APB inputs are driven by the tester
+in capture, and ``dac_data``, ``link_ready`` and the APB outputs can be
+observed.
+
+What the test inputs control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ===================================  ==================================
+element                        ``scan_mode`` high                   ``scan_en`` high (low)
+=============================  ===================================  ==================================
+scan flops                     nothing                              shift from ``SCD`` (load ``D``)
+clock gates, 65 in the top     nothing                              every gate open (each gate
+and 21 in each tile                                                 follows its own enable)
+reset synchronizers of         bypassed, so ``rst_n`` and           nothing
+``rst_n`` and ``presetn``      ``presetn`` drive the reset pins
+                               directly
+the tile's ``scan_mode`` pin   no load                              nothing
+SRAMs                          nothing                              nothing
+=============================  ===================================  ==================================
+
+``scan_en`` is the test enable of every clock gate at both levels, so in
+shift every gated flop shifts like a free one. In capture each gate follows
+the enable of its bank: a bank whose enable is off keeps the bits shifted
+into it, and one whose enable is on loads ``D``. ATPG must therefore model
+the kit's gate (sg13g2_slgcp_1, whose latch takes the enable or the test
+enable while the clock is low) and the logic of each enable as the netlist
+holds it. The gate of a bank with a reset is also open while that reset is
+asserted.
+
+The SRAMs have no test mode. Their BIST inputs are tied off (``A_BIST_EN``
+low), ``A_BM`` is all ones and ``A_DLY`` is high, so the functional port is
+live in test, with its enables, address and data driven by chain flops
+(``u_playerN.read_valid`` and the player's read address,
+``u_core_regs.sram_valid``, ``sram_write``, ``sram_address`` and
+``lower_hold``, and the upper data half from ``u_apb_regs.held_write_data``
+on ``pclk``). While the chains shift, every ``clk`` edge may read or write
+any word, so a scan test destroys the ramp tables, which must be loaded
+again afterwards. The read data registers (``u_sramN.read_data``, 4 by 64
+flops, ungated and on the chains) load ``A_DOUT`` at every capture edge,
+and the macro holds there the word of its last read in the shift.
+
+What ATPG must hold
+~~~~~~~~~~~~~~~~~~~
+
+- ``scan_mode`` high from before the first shift edge to after the last
+  unload, through every capture.
+- ``scan_en`` high for every shift edge and low for the capture pulse.
+  Change it while both clocks are low. The constraints hold it constant in
+  each mode, so its delay to the flops and gates is not timed. Our checks
+  change it at the falling edge, 20 ns before the next rising edge.
+- ``rst_n`` and ``presetn`` high. With ``scan_mode`` high each reaches its
+  registers' reset pins without a synchronizer, so a low level clears them
+  at once, in shift too, and opens the gates of the banks with that reset.
+- Both clocks at the 40 ns shift period in shift. In capture pulse one
+  clock at a time. The paths between the domains (the held APB address,
+  data and direction into the ``clk`` side, the request and acknowledge
+  synchronizers, and the core reset's synchronizer on the APB side) are
+  false in the functional constraints and are not timed for a common
+  capture edge. Our checks pulse both clocks in phase in zero delay, which
+  shows the logic of those paths but not their timing.
+- The SRAMs as black boxes with unknown outputs. The 256 read data flops
+  load an unknown value at every capture edge and must be masked. A
+  pattern that loads ``u_playerN.read_valid`` and ``u_core_regs.sram_valid``
+  low keeps the SRAMs idle at the capture edge, but their contents and
+  outputs stay unknown.
+
+Test timing
+~~~~~~~~~~~
+
+The shift mode times every chain path at 40 ns with ``scan_en`` and
+``scan_mode`` high, and the ports below. The capture cycle (``scan_mode``
+high, ``scan_en`` low) is not a mode of its own in the constraints. Its
+paths between registers are the functional ones, which the functional mode
+times at 7.5 ns and 20 ns, apart from the reset ports' paths through the
+bypass, which the shift mode times, and the crossings between the clocks.
 
 .. generated: scan_boundary
 .. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
@@ -336,8 +426,55 @@ port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast se
 The small setup slack of ``rst_n`` in the shift mode is not on a register of
 ``clk``. It is the 7.5 ns bound on the wire into the APB side's synchronizer
 of the core reset, which in the shift mode ``rst_n`` reaches through the
-bypass. The capture cycle with ``scan_mode`` high
-and ``scan_en`` low is not timed by either mode.
+bypass.
+
+What was run
+~~~~~~~~~~~~
+
+We ran the project's scan checks on the final netlists of both levels, each
+at 40 ns with both clocks in phase:
+
+- Shift (``make check-scan-shift``): a pattern from every ``scan_in`` to its
+  ``scan_out``, in zero delay and with the fast corner's delays
+  (``make check-scan-shift-timed``). Every chain shifted, on the release
+  1.4 build and on the build at commit 28c1987.
+- Capture (``make check-scan-capture``): random patterns in zero delay, each
+  shifted in, captured in one cycle with ``scan_en`` low and shifted out,
+  with the link and APB inputs random in the capture cycle. Each gated bank
+  must keep its bits when its enable was off and load ``D`` when it was on,
+  and every free flop must load ``D``. The enable is read on the net that
+  drives the gate, so a gate whose enable pin is stuck at 1 fails the check.
+
+The capture check at commit 28c1987 (runs/scan-capture.rst):
+
+=======================================  ===============  ===================
+figure                                   ``dds_tile``     ``bicske_dds``
+=======================================  ===============  ===================
+patterns                                 1,000            64
+gates, gated flops                       21, 1,036        149, 6,611
+banks seen holding with the enable off   21               149
+banks seen loading with the enable on    20               83 (39 of the
+                                                          top's 65)
+free flops that missed ``D``             0                0
+unknown bits from the SRAMs              no SRAM          68
+=======================================  ===============  ===================
+
+Random patterns rarely turn on an enable that needs an exact register
+number, address or opcode. In the tile's own run only the pending
+amplitude was never seen loading. At the top, 26 of the top's own banks
+were never seen loading: the register file's epoch, link delays, time
+snapshot, lower half and SRAM address, the held APB request, and the
+players' waiting stamps and addresses. Inside the tiles the top's run saw
+44 of 84 loading, and the rest were seen in the tile's own run. ATPG needs
+deterministic patterns for those enables.
+
+Not run:
+
+- ATPG, so there is no pattern count and no fault coverage.
+- Capture with delays or at speed.
+- Capture with one clock pulsed alone, or with a reset asserted.
+- The SRAMs beyond the kit's behavioural model, which the capture check
+  simulated.
 
 Corners and derates
 -------------------
@@ -445,10 +582,10 @@ follows what it found:
   whose flops are clocked only when their bank loads. Every leaf of the
   planned reset tree carries 7 or 8 loads, so the new flop brings its reset
   leaf to 8.
-- To keep the new register in scan, join ``SCE`` to a scan enable leaf that
-  loads flops alone and reaches ``scan_en`` through an even number of
-  inverters (one leaf of only ``SCE`` pins is a clock gate's test enable from
-  ``scan_mode``). Put the flop into a chain of its own clock by its ``SCD``
+- To keep the new register in scan, join ``SCE`` to a leaf of the
+  ``scan_en`` tree that reaches ``scan_en`` through an even number of
+  inverters. From release 1.5 the clock gates' test enables hang on the
+  same tree. Put the flop into a chain of its own clock by its ``SCD``
   and ``Q``, never after a synchronizer's first stage, and list it in the
   chain file. The floorplan and scan shift checks then fail on a spare flop
   with a live clock that is on no chain.
