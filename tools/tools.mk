@@ -227,8 +227,9 @@ timed_simulation_summary = python3 -B $(ROOT)/tools/timed_summary.py --log $(1) 
 # The top of the tree is synthesized apart and proved twice: against the RTL
 # of release 1.3, which its clock gates must not change, and against its own
 # RTL. In the first proof each library clock gate stands for the enable that
-# it replaces, and scan_mode is held low, because in test mode every gate is
-# open and the gated registers load in every cycle. The gates are also open
+# it replaces, and scan_en is held low, because in shift every gate is open
+# and the gated registers load in every cycle (scan_mode with it, for the
+# reset synchronizers). The gates are also open
 # in reset, so the clock edge at which the synchronized reset ends reaches
 # the gated flops. The reset ends after that edge, as the removal check
 # times it, so the proof takes the edge as settled in reset (race hold).
