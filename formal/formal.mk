@@ -68,7 +68,8 @@ OWN_CHECKS += formal formal-faults
 # GATED TILE AGAINST RELEASE 1.3
 # The synthesized tile of the tree, with its clock gates, is proved equal to
 # the RTL of release 1.3, in which the same registers hold through selects.
-# scan_mode is held low, because in scan mode every gate stays open.
+# scan_en is held low, because in shift every gate stays open, and scan_mode
+# with it.
 GATING := $(FORMAL)/gating
 GATING_COMMIT := 76d0b72
 GATING_HELD_LOW := scan_en scan_mode
