@@ -138,3 +138,67 @@ OWN_CHECKS += formal-gating formal-gating-faults
 # The top's proof against release 1.3 and its faults (make
 # equivalence-gating, tools/tools.mk) run with the checks too.
 OWN_CHECKS += equivalence-gating equivalence-gating-faults
+
+# PROOFS ON THE TREE
+# Logic that no input reaches. The saturation proof shows that the rounded
+# magnitude of either lane never passes 32767 at 256 entries, for any phase
+# and amplitude, so neither clip of the sign stage ever acts.
+UNREACHABLE := $(FORMAL)/unreachable
+UNREACHABLE_PROOFS := lane_saturation
+
+unreachable_passed_lane_saturation := Induction step proven: SUCCESS
+unreachable_failed_lane_saturation := Called with -verify and proof did fail
+
+# unreachable_run FOLDER PROOF LOG runs one proof on the sources in FOLDER.
+unreachable_run = cd $(ROOT) && FORMAL_SOURCES="$$(find $(1)/rtl -name '*.sv' | sort | tr '\n' ' ')" \
+    FORMAL_LIBRARY=$(call formal_library,$(1)) \
+    timeout 900 yosys -q -l $(3) -c formal/$(2).tcl
+
+.PHONY: formal-unreachable formal-unreachable-faults
+formal-unreachable:
+	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/tree $(FORMAL_KIT)
+	@for proof in $(UNREACHABLE_PROOFS); do \
+	    start=$$(date +%s%N); \
+	    ( $(call unreachable_run,$(UNREACHABLE)/tree,$$proof,$(UNREACHABLE)/$$proof.log) ) \
+	        || { grep -h "ERROR" $(UNREACHABLE)/$$proof.log | head -5; echo "formal-unreachable: $$proof FAIL"; exit 1; }; \
+	    case $$proof in \
+	        lane_saturation) passed="$(unreachable_passed_lane_saturation)" ;; \
+	        *) echo "formal-unreachable: $$proof has no verdict line"; exit 1 ;; \
+	    esac; \
+	    grep -q "$$passed" $(UNREACHABLE)/$$proof.log \
+	        || { echo "formal-unreachable: $$proof ended without a proof"; exit 1; }; \
+	    echo "formal-unreachable: $$proof PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	done
+
+# FAULTS
+# Each copy of the tree carries one fault, and its proof must fail. The
+# table's last slope raised from 20 to 200 lets the corrected magnitude pass
+# 65535 and the rounded one 32767.
+UNREACHABLE_FAULTS := table_peak
+
+unreachable_fault_proof_table_peak := lane_saturation
+unreachable_fault_file_table_peak := rtl/tile/sine_table.sv
+unreachable_fault_edit_table_peak := /256: begin/,/endcase/s/8'd255: entry = {16'd65535, 15'd20};/8'd255: entry = {16'd65535, 15'd200};/
+
+define unreachable_fault
+.PHONY: formal-unreachable-fault-$(1)
+formal-unreachable-fault-$(1):
+	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/faults/$(1) $(FORMAL_KIT)
+	@cd $(UNREACHABLE)/faults/$(1) && cp $(unreachable_fault_file_$(1)) original.sv \
+	    && sed -i "$(unreachable_fault_edit_$(1))" $(unreachable_fault_file_$(1)) \
+	    && ! cmp -s original.sv $(unreachable_fault_file_$(1)) && rm original.sv \
+	    || { echo "formal-unreachable-faults: the edit of $(1) did not apply"; exit 1; }
+	@start=$$$$(date +%s%N); \
+	if ( $$(call unreachable_run,$(UNREACHABLE)/faults/$(1),$(unreachable_fault_proof_$(1)),$(UNREACHABLE)/faults/$(1).log) ); then \
+	    echo "formal-unreachable-faults: $(1) passed $(unreachable_fault_proof_$(1))"; exit 1; \
+	fi; \
+	grep -q "$(unreachable_failed_$(unreachable_fault_proof_$(1)))" $(UNREACHABLE)/faults/$(1).log \
+	    || { tail -5 $(UNREACHABLE)/faults/$(1).log; echo "formal-unreachable-faults: $(1) stopped without a failed proof"; exit 1; }; \
+	echo "formal-unreachable-faults: $(1) fails $(unreachable_fault_proof_$(1)) as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-unreachable-faults: formal-unreachable-fault-$(1)
+endef
+
+$(foreach fault,$(UNREACHABLE_FAULTS),$(eval $(call unreachable_fault,$(fault))))
+
+OWN_CHECKS += formal-unreachable formal-unreachable-faults
