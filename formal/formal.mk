@@ -87,8 +87,12 @@ GATING_RACE := hold
 gating_proof = $(call equivalence_job,dds_tile,$(2),$(1),$(call gating_sources,$(GATING)/release),$(GATING_HELD_LOW),$(GATING_RACE))
 
 .PHONY: formal-gating-release formal-gating formal-gating-faults
+# The lane of release 1.3 clips the rounded magnitude, which the tree's lane
+# at 256 entries does not. The reference takes the clip's conditions as the
+# 0 that make formal-unreachable proves them to be.
 formal-gating-release:
 	@cd $(ROOT) && bash formal/sources.sh $(GATING_COMMIT) $(GATING)/release $(FORMAL_KIT)
+	@cd $(ROOT) && bash formal/lane_invariant.sh $(GATING)/release/rtl/tile/sine_lane.sv
 
 formal-gating: formal-gating-release $(BUILD)/dds_tile/synth/synth.v
 	@start=$$(date +%s); \
@@ -142,27 +146,34 @@ OWN_CHECKS += equivalence-gating equivalence-gating-faults
 # PROOFS ON THE TREE
 # Logic that no input reaches. The saturation proof shows that the rounded
 # magnitude of either lane never passes 32767 at 256 entries, for any phase
-# and amplitude, so neither clip of the sign stage ever acts.
+# and amplitude. The equivalence proof shows that the tree's lane, built
+# without the clip, gives the samples of the release 1.4 lane once the clip's
+# conditions are taken as that 0.
 UNREACHABLE := $(FORMAL)/unreachable
-UNREACHABLE_PROOFS := lane_saturation
+UNREACHABLE_REFERENCE := ac6a91f
+UNREACHABLE_PROOFS := lane_saturation lane_equivalence
 
 unreachable_passed_lane_saturation := Induction step proven: SUCCESS
+unreachable_passed_lane_equivalence := Equivalence successfully proven
 unreachable_failed_lane_saturation := Called with -verify and proof did fail
+unreachable_failed_lane_equivalence := ERROR: Found [0-9]* unproven
 
 # unreachable_run FOLDER PROOF LOG runs one proof on the sources in FOLDER.
 unreachable_run = cd $(ROOT) && FORMAL_SOURCES="$$(find $(1)/rtl -name '*.sv' | sort | tr '\n' ' ')" \
+    FORMAL_REFERENCE=$(1)/reference/sine_lane_reference.sv \
     FORMAL_LIBRARY=$(call formal_library,$(1)) \
     timeout 900 yosys -q -l $(3) -c formal/$(2).tcl
 
 .PHONY: formal-unreachable formal-unreachable-faults
 formal-unreachable:
-	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/tree $(FORMAL_KIT)
+	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/tree $(FORMAL_KIT) $(UNREACHABLE_REFERENCE)
 	@for proof in $(UNREACHABLE_PROOFS); do \
 	    start=$$(date +%s%N); \
 	    ( $(call unreachable_run,$(UNREACHABLE)/tree,$$proof,$(UNREACHABLE)/$$proof.log) ) \
 	        || { grep -h "ERROR" $(UNREACHABLE)/$$proof.log | head -5; echo "formal-unreachable: $$proof FAIL"; exit 1; }; \
 	    case $$proof in \
 	        lane_saturation) passed="$(unreachable_passed_lane_saturation)" ;; \
+	        lane_equivalence) passed="$(unreachable_passed_lane_equivalence)" ;; \
 	        *) echo "formal-unreachable: $$proof has no verdict line"; exit 1 ;; \
 	    esac; \
 	    grep -q "$$passed" $(UNREACHABLE)/$$proof.log \
@@ -173,17 +184,22 @@ formal-unreachable:
 # FAULTS
 # Each copy of the tree carries one fault, and its proof must fail. The
 # table's last slope raised from 20 to 200 lets the corrected magnitude pass
-# 65535 and the rounded one 32767.
-UNREACHABLE_FAULTS := table_peak
+# 65535 and the rounded one 32767. A sign stage that takes the complement
+# for the negation is one LSB off on every negative sample.
+UNREACHABLE_FAULTS := table_peak sign_slip
 
 unreachable_fault_proof_table_peak := lane_saturation
 unreachable_fault_file_table_peak := rtl/tile/sine_table.sv
 unreachable_fault_edit_table_peak := /256: begin/,/endcase/s/8'd255: entry = {16'd65535, 15'd20};/8'd255: entry = {16'd65535, 15'd200};/
 
+unreachable_fault_proof_sign_slip := lane_equivalence
+unreachable_fault_file_sign_slip := rtl/tile/sine_lane.sv
+unreachable_fault_edit_sign_slip := s/assign signed_sample = rounded_negative ? -rounded : rounded;/assign signed_sample = rounded_negative ? ~rounded : rounded;/
+
 define unreachable_fault
 .PHONY: formal-unreachable-fault-$(1)
 formal-unreachable-fault-$(1):
-	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/faults/$(1) $(FORMAL_KIT)
+	@cd $(ROOT) && bash formal/tree_sources.sh $(UNREACHABLE)/faults/$(1) $(FORMAL_KIT) $(UNREACHABLE_REFERENCE)
 	@cd $(UNREACHABLE)/faults/$(1) && cp $(unreachable_fault_file_$(1)) original.sv \
 	    && sed -i "$(unreachable_fault_edit_$(1))" $(unreachable_fault_file_$(1)) \
 	    && ! cmp -s original.sv $(unreachable_fault_file_$(1)) && rm original.sv \

@@ -141,15 +141,24 @@ module sine_lane #(
   end
 
   // SIGN AND SATURATION
-  // The rounded magnitude reaches 32770, so bit 15 marks the values to clip.
+  // With 64 or 128 entries the rounded magnitude passes 32767, so bit 15
+  // marks the values to clip. The table of 256 entries peaks at a corrected
+  // magnitude of 65535 and the rounded one at 32767, so that lane is built
+  // without the clip.
+  localparam bit SATURATE = COARSE_ENTRIES < 256;
+
   logic [15:0] signed_sample;
 
-  always_comb begin
-    if (rounded_negative) begin
-      signed_sample = rounded[15] ? 16'h8000 : -rounded;
-    end else begin
-      signed_sample = rounded[15] ? 16'h7fff : rounded;
+  if (SATURATE) begin : g_saturate
+    always_comb begin
+      if (rounded_negative) begin
+        signed_sample = rounded[15] ? 16'h8000 : -rounded;
+      end else begin
+        signed_sample = rounded[15] ? 16'h7fff : rounded;
+      end
     end
+  end else begin : g_sign
+    assign signed_sample = rounded_negative ? -rounded : rounded;
   end
 
   always_ff @(posedge clk) begin
