@@ -189,6 +189,14 @@ that came nearest the planned 18,000 cells per tile at the first synthesis
 (runs/synthesis.rst). At *N* = 256 the corrected magnitude *m* is within 1.7
 LSB of sin(θ) 2^16, so the sample is within about 1.4 LSB of sin(θ) *a*/2.
 
+At *N* = 256 the largest corrected magnitude is 65535 (entry 255 with *d* above
+zero), so *v* never exceeds 32767 and the saturation of step 7 never acts.
+From release 1.5 the tile's lanes are built without it. At 64 and 128
+entries *m* reaches 65540 and 65537, *v* passes 32767, and the lane keeps
+the saturation. ``make formal-unreachable`` proves the bound for every phase
+and amplitude, and that the lane without the saturation gives the samples of
+the lane with it.
+
 Realign
 ~~~~~~~
 
