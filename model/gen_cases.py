@@ -36,7 +36,7 @@ READ_SPACING = 48               # a write, its read-back and the wait for the ne
 NO_READ = WORD_MASK
 
 # update types of events.hex
-PROBE_FREQUENCY, PROBE_SLOPE, PROBE_AMPLITUDE, PROBE_REALIGN, PROBE_SEGMENT = 1, 2, 3, 4, 5
+PROBE_FREQUENCY, PROBE_SLOPE, PROBE_AMPLITUDE, PROBE_REALIGN, PROBE_SEGMENT, PROBE_COMMAND = 1, 2, 3, 4, 5, 6
 
 
 class CaseError(Exception):
@@ -183,11 +183,12 @@ class Case:
 
     def probe(self, time, channels, kind):
         for channel in channels:
-            self.probes.append((self.cycle_of(time), channel, kind))
+            self.probes.append((self.cycle_of(time), channel, kind, time))
 
     def check_probes(self):
-        for cycle, channel, kind in self.probes:
-            self.fired(channel, self.time_of(cycle))
+        for cycle, channel, kind, time in self.probes:
+            found = self.fires(channel, time=time, cycle=cycle)
+            self.expect(len(found) == 1, f"probe type {kind} on channel {channel} at cycle {cycle}: {len(found)} fires at {time:#x}")
 
             def word(at):
                 return self.result.dac[at] >> (32 * channel) & WORD_MASK
@@ -240,7 +241,7 @@ class Case:
         link_lines = [f"{(cycle << 128) | message:040x}" for cycle, message in sorted(self.link.items())]
         apb_lines = [f"{op:x}{phase:x}{address:04x}00{data:08x}{mask:08x}" for op, phase, address, data, mask in self.apb]
         dac_lines = [f"{word:032x}" for word in self.result.dac[self.first:]]
-        event_lines = [f"{cycle:08x}{channel:02x}{kind:02x}0000" for cycle, channel, kind in sorted(self.probes)]
+        event_lines = [f"{cycle:08x}{channel:02x}{kind:02x}0000" for cycle, channel, kind, _ in sorted(self.probes)]
         enable_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.enables.items())]
         format_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.formats.items())]
         meta_lines = [f"{value:08x}" for value in (self.first, len(dac_lines), len(link_lines), len(apb_lines), len(event_lines),
@@ -851,6 +852,118 @@ def boundary_case():
     return case.finish()
 
 
+# CARRY
+# No other case stamps a message across a carry out of time bit 27, so time
+# bits 22 to 27 change here only. The time base crosses 0x4_1000_0000 twice:
+# first with a latency probe of slope, amplitude and frequency before the
+# carry and a realign on every channel stamped from two cycles before it to
+# one after, then, after a set time back, with ramps whose command or segment
+# 3 is probed at the carry and probes of the other update types after it.
+# The epoch's low 28 bits are zero, so the realign's elapsed time carries at
+# the same instant. Last, the counters pass 2^64 - 1 with every channel
+# running and nothing pending, and updates sent after the wrap fire on time.
+
+CARRY = 0x0000_0004_1000_0000
+CARRY_EPOCH = 0x0000_0003_E000_0000
+CARRY_DELAYS = (0x0000_8000, 0x0001_4000, 0x0002_C000, 0x0003_0001)
+CARRY_REALIGNS = (0x0123_4567_89AB, 0x0765_4321_0FED, 0x00FE_DCBA_9876, 0x0800_0000_0001)
+CARRY_SPACING = 200
+CARRY_WRAP_LEAD = 400
+TIME_WRAP = 1 << 64
+
+
+def carry_case():
+    case = Case("carry", anchor=CARRY - 1200)
+    case.epoch(CARRY_EPOCH)
+    for channel, value in enumerate(CARRY_DELAYS):
+        case.delay(channel, value)
+    every = range(CHANNELS)
+
+    def carried(offset):
+        return CARRY + offset
+
+    def staggered(around, opcode, argument, kind=None):
+        """One update per channel, channel c stamped c - 2 cycles from the given time."""
+        for channel in every:
+            time = around + channel - 2
+            case.post(time, opcode, 1 << channel, argument(channel) if callable(argument) else argument)
+            if kind is not None:
+                case.probe(time, [channel], kind)
+
+    # ramps of the second pass: channels 0 and 1 start at the carry, 2 and 3
+    # reach their first sloped segment there
+    for player in range(CHANNELS):
+        scale = 0x0040_0000 * (player + 1)
+        if player < 2:
+            case.ramp(player, 0, [(scale, -300, 16), (-scale, 250, 16), (scale // 2, -5, 10), (0, 0, 0)])
+        else:
+            case.ramp(player, 0, [(0, 0, 16), (0, 0, 16), (0, 0, 16), (scale, -300, 16), (-scale, 250, 16), (0, 0, 0)])
+
+    # first pass: probes before the carry, realigns around it
+    case.post(carried(-1000), SET_AMPLITUDE, 0xF, 65535)
+    case.post(carried(-1000), SET_FREQUENCY, 0xF, 1 << 31)
+    case.post(carried(-800), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(-600), SET_SLOPE, 0x7FFF_FFFF, PROBE_SLOPE)
+    case.post(carried(-400), SET_SLOPE, 0xF, 0)
+    case.post(carried(-400), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(-200), SET_AMPLITUDE, 40000, PROBE_AMPLITUDE)
+    staggered(carried(0), REALIGN, lambda channel: CARRY_REALIGNS[channel], PROBE_REALIGN)
+    case.post(carried(200), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(400), SET_FREQUENCY, 1 << 38, PROBE_FREQUENCY)
+    case.post(carried(600), SET_FREQUENCY, 0xF, 0)
+
+    # second pass: a frequency probe before the carry, ramps at it, slope and
+    # amplitude probes after it
+    case.set_time(case.cycle_of(carried(700)), carried(-700))
+    staggered(carried(-400), SET_FREQUENCY, 1 << 37, PROBE_FREQUENCY)
+    case.post(carried(-200), SET_FREQUENCY, 0xF, 0)
+    for channel in every:
+        if channel < 2:
+            start = carried(channel - 1)
+            case.probe(start, [channel], PROBE_COMMAND)
+        else:
+            start = carried(channel - 2 - 3 * 16)
+            case.probe(start + 3 * 16, [channel], PROBE_SEGMENT)
+        case.post(start, START_RAMP, 1 << channel, 0)
+    case.post(carried(200), REALIGN, 0xF, 0)
+    case.post(carried(400), SET_AMPLITUDE, 0xF, 65535)
+    staggered(carried(600), SET_SLOPE, 0x7FFF_FFFF, PROBE_SLOPE)
+    case.post(carried(800), SET_SLOPE, 0xF, 0)
+    case.post(carried(800), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(1000), SET_AMPLITUDE, 20000, PROBE_AMPLITUDE)
+    case.post(carried(1200), SET_AMPLITUDE, 0xF, 30000)
+    for channel in every:
+        case.post(carried(1200), SET_FREQUENCY, 1 << channel, 0x0100_0000_0000 * (channel + 1))
+
+    # the wrap: every channel running and nothing pending, then updates timed
+    # from zero, sent once the counters have wrapped
+    set_cycle = case.cycle_of(carried(1400))
+    case.set_time(set_cycle, TIME_WRAP - CARRY_WRAP_LEAD)
+    wrap_cycle = case.cycle_of(TIME_WRAP)
+    case.origin_cycle, case.origin_time = wrap_cycle, 0
+    case.post(0x100, SET_FREQUENCY, 0xF, 0)
+    staggered(0x300, SET_FREQUENCY, 1 << 36, PROBE_FREQUENCY)
+    case.post(0x500, REALIGN, 0xF, 0x0000_0321_0000)
+
+    result = case.run(case.cycle_of(0x700))
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in every:
+        fire = case.fires(channel, time=carried(channel - 2))[0]
+        case.expect(fire.update.realign is not None, f"channel {channel} realigns at the carry")
+    stamps = {fire.time for channel in every for fire in result.fires[channel] if fire.ramp is not None}
+    case.expect(any(stamp >> 22 & 0x3F == 0x3F for stamp in stamps) and any(stamp >> 22 & 0x3F == 0 for stamp in stamps),
+                "ramp stamps on both sides of the carry through time bits 22 to 27")
+    quiet = [fire for channel in every for fire in result.fires[channel] if set_cycle < fire.cycle < wrap_cycle + 0x100]
+    case.expect(not quiet, "nothing fires around the wrap")
+    case.expect(all(result.states[channel][wrap_cycle].frequency and result.states[channel][wrap_cycle].amplitude
+                    for channel in every), "every channel runs through the wrap")
+    for channel in every:
+        case.expect(case.fires(channel, cycle=case.cycle_of(0x500)), f"channel {channel} realigns after the wrap")
+    return case.finish()
+
+
 # WORKLOAD
 # Review rows R1 (full link rate, every update applied) and R5 (a latency
 # probe per update type and channel).
@@ -1070,7 +1183,7 @@ def dac_enable_case():
 # change in the cycle in which a realign fires, and one where an update's first
 # pair reaches the port. Last, a ramp on every channel has segments stamped
 # on both sides of a carry through time bits 10 to 20, which the anchor puts
-# in this case, since no timestamp of another case changes bits 14 to 27.
+# in this case.
 
 FORMAT_WALK = 240
 FORMAT_LATER = FORMAT_WALK + 32 * WRITE_SPACING
@@ -1501,7 +1614,7 @@ def tile_case(position):
 
 
 def write_all(output):
-    cases = [build() for build in (updates_case, realign_case, boundary_case, ramps_case, commands_case, late_case,
+    cases = [build() for build in (updates_case, realign_case, boundary_case, carry_case, ramps_case, commands_case, late_case,
                                    workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]

@@ -966,7 +966,10 @@ module bicske_dds_tb;
     if ($value$plusargs("case_dir=%s", directory)) names.push_back(directory);
     else begin
       names.push_back({case_root, name});
-      if (name == "realign") names.push_back({case_root, "boundary"});
+      if (name == "realign") begin
+        names.push_back({case_root, "boundary"});
+        names.push_back({case_root, "carry"});
+      end
       if (name == "ramps") begin
         names.push_back({case_root, "commands"});
         names.push_back({case_root, "late"});
