@@ -797,6 +797,79 @@ def late_case():
     return case.finish()
 
 
+# CROWDED MERGE
+# Near commands on player 0 while every player catches up over passed
+# segments, so that the merge is busy for many cycles and a command segment
+# waits there. A start X near its time takes the first waiting place, a start
+# Y eight cycles later the second, and a stop Z arrives seven cycles after Y.
+# In some trials Z arrives while X takes over and Y's command has not left the
+# player yet. Every passed segment, X and Y's segment 0 have neither slope nor
+# step and meet a channel with neither, so what the port shows does not rest
+# on the transit: Y's segment 1, due long after the merge has emptied, is the
+# only segment that acts, and Z comes after Y's last segment. Whether Z finds
+# a free place depends on the transit too, so an overrun at the end sets the
+# player's flag in any case. Y's segment 0 lasts two cycles longer in each
+# trial than in the one before.
+
+CROWD_RAMP = 0
+CROWD_LENGTH = 40
+NEAR_FIRST = 48
+NEAR_SECOND = 64
+NEAR_DURATION = 200
+CROWD_SPACING = 560
+CROWD_TRIALS = [(late, offset, lead) for late in (360, 380, 400) for offset in (20, 22, 24, 26) for lead in (15, 17)][:20]
+
+
+def crowded_case():
+    case = Case("crowded", anchor=0x0000_0000_7000_0000)
+    for player in range(CHANNELS):
+        case.ramp(player, CROWD_RAMP, [(0, 0, 16)] * CROWD_LENGTH + [(0, 0, 0)])
+    case.ramp(0, NEAR_FIRST, [(0, 0, 0)])
+    for index in range(len(CROWD_TRIALS)):
+        case.ramp(0, NEAR_SECOND + 3 * index, [(0, 0, NEAR_DURATION + 2 * index),
+                                               ((-1) ** index * 0x0100_0000 * (index % 5 + 1), 40 - 8 * (index % 3), 16),
+                                               (0, 0, 0)])
+    case.post(case.time_of(200), SET_AMPLITUDE, 0xF, 30000)
+    for channel in range(CHANNELS):
+        case.post(case.time_of(200), SET_FREQUENCY, 1 << channel, 0x0080_0000_0000 * (channel + 1))
+
+    trials = []
+    cycle = 300
+    for index, (late, offset, lead) in enumerate(CROWD_TRIALS):
+        case.exact(cycle, case.time_of(cycle) - late, START_RAMP, 0x1, CROWD_RAMP, late=True)
+        case.exact(cycle + LINK_SPACING, case.time_of(cycle) - late, START_RAMP, 0xE, CROWD_RAMP, late=True)
+        first = cycle + LINK_SPACING + offset
+        first_time = case.time_of(first) + lead
+        second_time = first_time + 8
+        case.exact(first, first_time, START_RAMP, 0x1, NEAR_FIRST, late=True)
+        case.exact(first + LINK_SPACING, second_time, START_RAMP, 0x1, NEAR_SECOND + 3 * index, late=True)
+        stop_time = second_time + NEAR_DURATION + 2 * index + 100
+        case.exact(first + 2 * LINK_SPACING, stop_time, STOP_RAMP, 0x1)
+        trials.append((second_time + NEAR_DURATION + 2 * index, stop_time))
+        cycle += CROWD_SPACING
+
+    # two waiting commands and a third
+    far = case.time_of(cycle) + 300
+    case.exact(cycle, far, STOP_RAMP, 0x1)
+    case.exact(cycle + LINK_SPACING, far + 10, STOP_RAMP, 0x1)
+    case.exact(cycle + 2 * LINK_SPACING, far + 20, STOP_RAMP, 0x1)
+
+    case.run(case.cycle_of(far) + 100)
+    case.expect_status([LATE] * CHANNELS, players=0x1)
+
+    # intent
+    for segment, stop in trials:
+        fire = case.fired(0, segment)
+        case.expect(fire.ramp is not None and fire.ramp.slope and fire.cycle == case.cycle_of(segment),
+                    f"Y's segment 1 fires on time at {segment:#x}")
+        case.expect(case.fired(0, segment + 16).ramp.slope == 0, "Y's last segment follows")
+    sloped = [fire for channel in range(CHANNELS) for fire in case.result.fires[channel]
+              if fire.ramp is not None and (fire.ramp.slope or fire.ramp.step)]
+    case.expect(len(sloped) == len(trials) and all(fire.time in {segment for segment, _ in trials} for fire in sloped),
+                "only Y's segment 1 acts")
+    return case.finish()
+
+
 # BOUNDARY
 # Sample 1 of every channel sits one LSB below a residual step of the sine
 # lane for hundreds of cycles after a set frequency, so that a frequency one
@@ -1615,7 +1688,7 @@ def tile_case(position):
 
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, carry_case, ramps_case, commands_case, late_case,
-                                   workload_case, dac_enable_case, dac_format_case, sweep_case)]
+                                   crowded_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]
 

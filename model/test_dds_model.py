@@ -508,7 +508,7 @@ def test_dac_format_register_and_id():
 def test_cases_do_not_depend_on_ramp_transit():
     for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.carry_case,
                   gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
-                  gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case):
+                  gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case):
         case = build()
         for command_cycles, segment_cycles in ((1, 0), (12, 4)):
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)

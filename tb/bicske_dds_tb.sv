@@ -973,6 +973,7 @@ module bicske_dds_tb;
       if (name == "ramps") begin
         names.push_back({case_root, "commands"});
         names.push_back({case_root, "late"});
+        names.push_back({case_root, "crowded"});
       end
     end
     foreach (names[index]) begin
