@@ -24,8 +24,9 @@ FIRST_CYCLE = 0
 # Status bits cleared one after the other, starting with a write of zero
 CLEAR_ORDER = (0x0, 0x2, 0x8, 0x1, 0x4)
 
-# APB access codes of apb.hex
+# APB access codes of apb.hex, and its phase for accesses made while the link messages run
 WRITE, READ, WRITE_ERROR, READ_ERROR = 1, 2, 3, 4
+TRAFFIC_PHASE = 2
 
 # DAC_ENABLE and DAC_FORMAT writes of enable.hex and format.hex. The testbench can place the edge of every
 # write of a case only on one grid of eight cycles, because pclk falling edges take the same place against clk
@@ -60,6 +61,7 @@ class Case:
         self.cycles = None
         self.result = None
         self.first = FIRST_CYCLE
+        self.window = None
 
     # TIME AND LINK SCHEDULE
 
@@ -245,7 +247,7 @@ class Case:
         enable_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.enables.items())]
         format_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.formats.items())]
         meta_lines = [f"{value:08x}" for value in (self.first, len(dac_lines), len(link_lines), len(apb_lines), len(event_lines),
-                                                   len(enable_lines), len(format_lines))]
+                                                   len(enable_lines), len(format_lines), *(self.window or ()))]
 
         (folder / "link.hex").write_text("\n".join(link_lines + ["f" * 40]) + "\n")
         (folder / "apb.hex").write_text("\n".join(apb_lines + ["f" * 24]) + "\n")
@@ -1131,6 +1133,103 @@ def workload_case():
     return case.finish()
 
 
+# PEAK ACTIVITY
+# Everything at once for the power run: every player streams segments of at
+# most 16 cycles, so each lasts exactly 16, and restarts its ramp every 400
+# cycles; a link message fills every slot, each channel's event takes about
+# nine of them and begins with a realign; and the APB side loads SRAM 1 word
+# after word, above the words that player 1 plays, until after the sustained
+# phase has ended. Phase 1 reads every loaded word back. The power window runs
+# from the second round of events to the end of the sustained phase.
+
+PEAK_WORDS = 64
+PEAK_LOADED = 1
+PEAK_LOAD_BASE = 64
+PEAK_RESTART = 400
+PEAK_LOOP = 16
+PEAK_START = 300
+PEAK_END = 4_500
+PEAK_LOAD_CYCLES = 24           # at most this many cycles for an SRAM word written over APB
+
+
+def peak_case():
+    rng = random.Random(0x9EA4)
+    case = Case("peak", anchor=0x0000_0006_2000_0000)
+    case.epoch(0x0000_0006_1FF0_0000)
+    for channel, value in enumerate((0x0001_2000, 0x0004_8000, 0x0000_C001, 0x0010_0000)):
+        case.delay(channel, value)
+    for player in range(CHANNELS):
+        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(PEAK_WORDS - 1)]
+        case.ramp(player, 0, words + [(0, 0, 0)])
+
+    every = range(CHANNELS)
+    case.post(case.time_of(PEAK_START - 100), SET_AMPLITUDE, 0xF, 40000)
+    for channel in every:
+        case.post(case.time_of(PEAK_START - 100), REALIGN, 1 << channel, rng.getrandbits(48))
+    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, 0)
+
+    # sustained phase, as in the workload, with a realign first in every event
+    start = PEAK_START - 60
+    events = {channel: [start + 150 + EVENT_STAGGER * channel + EVENT_SPACING * index for index in range(40)]
+              for channel in every}
+    restarts = {channel: start + 100 * (channel + 1) for channel in every}
+    opened = set()
+    pointer = 0
+    for slot in range(start, PEAK_END, LINK_SPACING):
+        choice = None
+        for offset in range(CHANNELS):
+            channel = (pointer + offset) % CHANNELS
+            earlier = [fire for fire in events[channel] if fire < slot + LEAD]
+            if not earlier or earlier[-1] <= slot + 2 + channel - WINDOW_MARGIN:
+                choice = channel, min(fire for fire in events[channel] if fire >= slot + LEAD)
+                break
+        case.expect(choice is not None, f"no channel can take the link message at cycle {slot}")
+        channel, fire = choice
+        pointer = channel + 1
+        if slot >= restarts[channel]:
+            restarts[channel] = slot + PEAK_RESTART
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(PEAK_LOOP))
+        elif (channel, fire) not in opened:
+            opened.add((channel, fire))
+            case.exact(slot, case.time_of(fire), REALIGN, 1 << channel, rng.getrandbits(48))
+        else:
+            opcode = rng.choice((SET_FREQUENCY, SET_SLOPE, SET_AMPLITUDE, REALIGN))
+            argument = rng.getrandbits(16 if opcode == SET_AMPLITUDE else 32 if opcode == SET_SLOPE else 48)
+            case.exact(slot, case.time_of(fire), opcode, 1 << channel, argument)
+
+    # SRAM 1 loaded over APB while the messages run
+    loads = (PEAK_END + PEAK_LOAD_CYCLES - 1) // PEAK_LOAD_CYCLES
+    case.expect(PEAK_LOAD_BASE + loads <= 256 and PEAK_WORDS <= PEAK_LOAD_BASE, "the loaded words lie above the played ones")
+    loaded = []
+    for index in range(loads):
+        word = PEAK_LOAD_BASE + index
+        value = rng.getrandbits(64)
+        case.write(sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
+        case.write(sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
+        loaded.append(word)
+
+    case.window = (start + LEAD + EVENT_SPACING, PEAK_END)
+    result = case.run(PEAK_END + LEAD + EVENT_SPACING + 40)
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in every:
+        realigns = [fire for fire in result.fires[channel] if fire.update is not None and fire.update.realign is not None]
+        case.expect(len(realigns) >= 15, f"channel {channel} realigns in every event")
+        first, last = case.window
+        streamed = sorted(fire.cycle for fire in result.fires[channel] if fire.ramp is not None and first <= fire.cycle <= last)
+        case.expect(streamed and all(later - earlier <= 16 for earlier, later in zip(streamed, streamed[1:]))
+                    and streamed[0] - first < 16 and last - streamed[-1] <= 16,
+                    f"player {channel} streams a segment or command at least every 16 cycles through the window")
+    slots = sorted(cycle for cycle in case.link if start <= cycle < PEAK_END)
+    case.expect(all(later - earlier == LINK_SPACING for earlier, later in zip(slots, slots[1:])), "a link message in every slot")
+
+    for word in loaded:
+        case.read(sram_address(PEAK_LOADED, word))
+        case.read(sram_address(PEAK_LOADED, word, True))
+    return case.finish()
+
+
 # DAC ENABLE
 # The interface cases DAC enable write and channel activity in one cycle, and
 # back-to-back writes of DAC_ENABLE. A write performed at edge W acts on the
@@ -1688,7 +1787,7 @@ def tile_case(position):
 
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, carry_case, ramps_case, commands_case, late_case,
-                                   crowded_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
+                                   crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]
 

@@ -508,7 +508,8 @@ def test_dac_format_register_and_id():
 def test_cases_do_not_depend_on_ramp_transit():
     for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.carry_case,
                   gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
-                  gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case):
+                  gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
+                  gen_cases.peak_case):
         case = build()
         for command_cycles, segment_cycles in ((1, 0), (12, 4)):
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
@@ -548,14 +549,18 @@ def test_case_files_follow_the_format(tmp_path):
             assert all(int(line[16:], 16) in (0xFFFF_FFFF, int(line[8:16], 16) & (15 if name == "enable.hex" else 1))
                        for line in lines)
             writes += [(int(line[:8], 16), int(line[16:], 16)) for line in lines]
-        assert len(meta) == 7 and meta[5:] == [
+        assert len(meta) in (7, 9) and meta[5:7] == [
             len((folder / name).read_text().split()) if (folder / name).exists() else 0 for name in ("enable.hex", "format.hex")]
+        assert len(meta) == 7 or meta[7] < meta[8] <= len(dac)
+        phases = {int(line[1], 16) for line in apb[:-1]}
+        assert phases <= {0, 1, 2} and (2 not in phases or not writes)
         writes.sort()
         assert all(edge % 8 == 0 for edge, _ in writes)
         assert all(later - earlier >= (16 if read == 0xFFFF_FFFF else 48)
                    for (earlier, read), (later, _) in zip(writes, writes[1:]))
         assert not writes or writes[-1][0] + 48 < len(dac)
     assert (tmp_path / "dac_enable" / "enable.hex").exists()
+    assert len((tmp_path / "peak" / "meta.hex").read_text().split()) == 9
     assert (tmp_path / "dac_format" / "format.hex").exists() and (tmp_path / "dac_format" / "enable.hex").exists()
     assert sum(path.stat().st_size for path in tmp_path.rglob("*")) < 10_000_000
 

@@ -655,7 +655,7 @@ module bicske_dds_tb;
   logic [159:0] case_link [CASE_LINK_MAX + 1];
   logic [95:0] case_apb [CASE_APB_MAX + 1];
   logic [127:0] case_dac [CASE_DAC_MAX + 1];
-  logic [31:0] case_meta [8];
+  logic [31:0] case_meta [10];
   logic [63:0] case_events [CASE_EVENT_MAX + 1];
   logic [95:0] case_enables [CASE_WRITE_MAX + 1];
   logic [95:0] case_formats [CASE_WRITE_MAX + 1];
@@ -668,6 +668,8 @@ module bicske_dds_tb;
   int case_format_lines = 0;
   longint case_n0 = 0;
   bit case_started = 1'b0;
+  longint case_window_from = -1;   // power window, cycles after n0, or -1 for none
+  longint case_window_to = -1;
 
   task automatic load_case(input string directory, output bit ok);
     ok = 1'b1;
@@ -693,6 +695,18 @@ module bicske_dds_tb;
     case_event_lines = int'(case_meta[4]);
     case_enable_lines = int'(case_meta[5]);
     case_format_lines = int'(case_meta[6]);
+    case_window_from = -1;
+    case_window_to = -1;
+    if (case_meta[7] != META_EMPTY || case_meta[8] != META_EMPTY) begin
+      case_window_from = longint'(case_meta[7]);
+      case_window_to = longint'(case_meta[8]);
+      if (case_meta[7] == META_EMPTY || case_meta[8] == META_EMPTY || case_window_to <= case_window_from
+          || case_meta[9] != META_EMPTY) begin
+        fail($sformatf("%s/meta.hex holds no power window in its lines 8 and 9", directory));
+        ok = 1'b0;
+        return;
+      end
+    end
     if (case_dac_lines < 1 || case_dac_lines > CASE_DAC_MAX || case_link_lines < 1
         || case_link_lines > CASE_LINK_MAX || case_apb_lines > CASE_APB_MAX
         || case_event_lines > CASE_EVENT_MAX || case_enable_lines > CASE_WRITE_MAX
@@ -734,7 +748,7 @@ module bicske_dds_tb;
     end
     for (int index = 0; index < case_apb_lines; index++)
       if (!(case_apb[index][95:92] inside {4'd1, 4'd2, 4'd3, 4'd4})
-          || case_apb[index][91:88] > 4'd1 || case_apb[index][71:64] != 8'h0) begin
+          || case_apb[index][91:88] > 4'd2 || case_apb[index][71:64] != 8'h0) begin
         fail($sformatf("%s/apb.hex line %0d cannot be read: %h", directory, index,
                        case_apb[index]));
         ok = 1'b0;
@@ -782,6 +796,16 @@ module bicske_dds_tb;
         end
       end
     end
+
+    // Accesses during the traffic share the one APB master with the DAC_ENABLE and DAC_FORMAT writes
+    if (case_enable_lines + case_format_lines > 0)
+      for (int index = 0; index < case_apb_lines; index++)
+        if (case_apb[index][91:88] == 4'd2) begin
+          fail($sformatf("%s: apb.hex line %0d runs during the traffic of a case with DAC_ENABLE or DAC_FORMAT writes",
+                         directory, index));
+          ok = 1'b0;
+          break;
+        end
 
     // Writes of both registers share the crossing
     for (int index = 0; index < case_enable_lines; index++)
@@ -900,6 +924,31 @@ module bicske_dds_tb;
              case_enable_lines, case_format_lines, crossing_delay[crossing_key]);
   endtask
 
+  // APB accesses of phase 2, in order from the anchor edge while the link messages run
+  task automatic drive_case_traffic_apb();
+    bit any;
+    any = 1'b0;
+    for (int index = 0; index < case_apb_lines; index++)
+      if (case_apb[index][91:88] == 4'd2) any = 1'b1;
+    if (!any) return;
+    wait (case_started);
+    wait_cycle(case_n0);
+    apply_case_apb(2);
+    if (case_window_to >= 0 && cycle < case_n0 + case_window_to)
+      fail($sformatf("the APB accesses during the traffic ended in cycle n0+%0d, before the power window ends at n0+%0d",
+                     cycle - case_n0, case_window_to));
+  endtask
+
+  // The power run takes its window from these two lines
+  task automatic report_case_window();
+    if (case_window_from < 0) return;
+    wait (case_started);
+    wait_cycle(case_n0 + case_window_from);
+    $display("FIGURE peak_from_ns %0.1f", $realtime);
+    wait_cycle(case_n0 + case_window_to);
+    $display("FIGURE peak_to_ns %0.1f", $realtime);
+  endtask
+
   // Spacing of accepted messages over the longest run at the densest rate of the case
   task automatic report_link_rate();
     longint edges [$];
@@ -954,6 +1003,8 @@ module bicske_dds_tb;
       drive_case_link();
       check_case_dac();
       drive_case_writes();
+      drive_case_traffic_apb();
+      report_case_window();
     join
     apply_case_apb(1);
     $display("%s: done", directory);
@@ -974,6 +1025,7 @@ module bicske_dds_tb;
         names.push_back({case_root, "commands"});
         names.push_back({case_root, "late"});
         names.push_back({case_root, "crowded"});
+        names.push_back({case_root, "peak"});
       end
     end
     foreach (names[index]) begin
@@ -988,7 +1040,7 @@ module bicske_dds_tb;
                 int'(case_events[index][23:16]));
     if (case_event_lines > 0) report_probes();
     else if (name == "workload") fail("the workload case lists no latency probes");
-    if (name == "workload") report_link_rate();
+    if (name == "workload" || case_window_from >= 0) report_link_rate();
     finish_run();
   endtask
 
