@@ -1499,6 +1499,51 @@ module bicske_dds_tb;
     apb_write(channel_delay_address(0), 32'h0);
   endtask
 
+  // UNKNOWN_COUNT SATURATION
+  // Reaching 65535 takes 65,535 unknown opcodes, 3.4 ms at the full link rate, so a run that has
+  // already failed skips it.
+  localparam int UNKNOWN_LIMIT = 65535;
+  localparam int UNKNOWN_READS [6] = '{1, 255, 256, 4096, UNKNOWN_LIMIT - 1, UNKNOWN_LIMIT};
+
+  task automatic test_unknown_saturation();
+    int sent, next_read;
+    if (error_count > 0) begin
+      $display("UNKNOWN_COUNT saturation skipped after %0d errors", error_count);
+      return;
+    end
+    deadline_us += 4000.0;
+    apb_write(ADDR_UNKNOWN_COUNT, 32'h0);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'h0, "UNKNOWN_COUNT before the opcode flood");
+    sent = 0;
+    next_read = 0;
+    while (sent < UNKNOWN_LIMIT + 3) begin
+      logic [3:0] opcode;
+      opcode = 4'd8 + 4'(sent % 8);
+      link_post(link_message({$urandom, $urandom}, opcode, 4'(sent % 13), {$urandom, $urandom}));
+      sent++;
+
+      // known opcodes with an empty mask count nothing
+      if (sent % 4096 == 100) begin
+        link_post(link_message(time_ahead(200), OP_NOP, 4'hF, 56'h0));
+        link_post(frequency_message(time_ahead(200), 4'h0, 48'h0123_4567_89AB));
+      end
+
+      if (next_read < 6 && sent == UNKNOWN_READS[next_read]) begin
+        repeat (8) @(negedge clk);
+        apb_check(ADDR_UNKNOWN_COUNT, 32'(sent), $sformatf("UNKNOWN_COUNT after %0d unknown opcodes", sent));
+        next_read++;
+      end
+    end
+    repeat (8) @(negedge clk);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'(UNKNOWN_LIMIT), $sformatf("UNKNOWN_COUNT after %0d unknown opcodes", sent));
+    apb_write(ADDR_UNKNOWN_COUNT, 32'h0000_FFFF);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'h0, "UNKNOWN_COUNT cleared after saturation");
+    link_post(link_message(time_ahead(200), 4'd15, 4'hF, 56'h0));
+    repeat (8) @(negedge clk);
+    apb_check(ADDR_UNKNOWN_COUNT, 32'd1, "UNKNOWN_COUNT counting again after saturation");
+    $display("UNKNOWN_COUNT held at %0d over %0d unknown opcodes", UNKNOWN_LIMIT, sent);
+  endtask
+
   task automatic test_apb();
     power_on(20, 6);
     test_registers();
@@ -1507,6 +1552,7 @@ module bicske_dds_tb;
     test_status();
     test_time_snapshot();
     test_epoch_and_delays();
+    test_unknown_saturation();
     finish_run();
   endtask
 
