@@ -333,3 +333,147 @@ Not run
 Gate-level runs of the new case and tests (sign-off's ``gatesim``), and the
 whole sign-off. The hand-planted faults ran in the four-state simulator
 only, not in the sign-off simulator.
+
+Release 1.5
+-----------
+
+The bench was open again for this release. On the gated RTL of commit
+28c1987, with the bench of release 1.4, the mutant check gave the top 25 of
+30, under its bar of 26: mutant 30 (``run_send_time`` of player 0 without
+its reset), set aside in the release 1.4 run, survived in this one. The
+tile kept 28 of 30 and 16 of 20 with the top bench alone.
+
+We added four tests, each inside an existing run, so the bench keeps its
+twelve runs:
+
+- ``+test=apb`` ends with 65,538 unknown opcodes at the full link rate, with
+  ``UNKNOWN_COUNT`` read after 1, 255, 256, 4096, 65534 and 65535 of them
+  and again after three more, then cleared and counted from one (commit
+  1ef218c). It catches top 16.
+- The case ``crowded`` in ``+test=ramps`` (commit 2533eb4). Every player
+  catches up over passed segments without slope or step, which keeps the
+  merge busy, while player 0 takes a near start, a second one eight cycles
+  later and a stop seven cycles after that. In two of its 20 trials the stop
+  arrives while the first start takes over and the second start's command
+  has not left the player. Top 22 then marks the second start's command as
+  queued, so it never reaches the tile and its segment 1 leaves with the stale
+  duration of the slot.
+- The case ``carry`` in ``+test=realign`` (commit 0526e51) takes every time
+  counter through 2^64 − 1 after ramps have run on every channel. Tile 93
+  keeps the segment queue's fired head valid with the tail's time, and the
+  mutant runs start every register at all ones, so that stale head becomes
+  due at 2^64 − 1 and fires a slope and step of −1.
+- The case ``peak`` in ``+test=ramps`` (commit dcf27b0) is the power run's
+  phase of peak activity. It catches none of the survivors.
+
+The earlier search for top 22 (section DAC_FORMAT and ID of release 1.3)
+missed it because it never crowded the merge with every player catching up
+while the near commands arrived. The case's port does not rest on the
+transit: the only segment that acts is stamped long after the merge has
+emptied under any transit, and an overrun at the end sets the player's flag
+whether or not the stop found a free place. The mutant is caught through
+the RTL's own timing, so a change of the players' or the merge's timing can
+lose it again.
+
+Results of ``signoff run signoff/LEVEL.toml --only mutants -j 4`` on commit
+1ef218c. Sign-off refuses ``--release`` together with ``--only``, so the
+tile was counted as a release counts it with a copy of its configuration
+without the ``[[extra_bench]]`` entry, in the build folder and not
+committed. The top has no extra bench.
+
+=====  ========  ========  =======================  ==========================
+level  commit    bench     all (bar 26 of 30)       control (bar 14 of 20)
+=====  ========  ========  =======================  ==========================
+top    28c1987   of 1.4    25 of 30 (1 equivalent)  19 of 20
+top    1ef218c   new       28 of 30 (2 equivalent)  19 of 20
+tile   28c1987   of 1.4    28 of 30 (1 equivalent)  16 of 20
+tile   1ef218c   new       28 of 30 (1 equivalent)  17 of 20
+=====  ========  ========  =======================  ==========================
+
+Top 30 was proved equivalent in the second run and survived the first, on
+the same RTL, so its proof is decided near sign-off's time limit. At the
+top, 16 is caught by the run ``apb`` and 22 by ``ramps``; the tile's 93 by
+``realign``.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Top 25, the sine lane's positive saturation of tile 1 with its condition
+  stuck at 0. No input reaches it. At 256 coarse entries the corrected
+  magnitude is at most 65535 (all 256 × 4096 points of the table and
+  residual, computed with the model; the lane drops only product bits below
+  the floor, so its magnitude register takes the same values), so the
+  rounded magnitude is at most 32767 and bit 15 never rises. The tile's
+  mutant 1, a bit of the constant on the same line, was proved equivalent
+  in the same run.
+- Top 26, ``return_slot`` of player 3 without its reset. It is read only
+  together with ``return_valid``, which is reset and loaded at every edge
+  from ``flight_valid``, as ``return_slot`` is from ``flight_slot``, so the
+  two are never read apart from a common load. The reset runs already
+  reset the core in the middle of running ramps and compare what follows.
+  Left for a proof.
+- Top control 90, ``idle_request`` inverted in the register file's SRAM
+  load. The mutant loads the SRAM access registers at every edge at which
+  the held address names an SRAM window, except the one where the original
+  loads them, from the held address, data and direction, which are stable from before the request until after the
+  acknowledge falls. The access registers therefore hold the same values in
+  every cycle in which the SRAM takes them, and otherwise change only the
+  SRAM's address and write pins while it is not enabled. A new held value
+  during an access needs the APB side to start another transfer after a
+  ``presetn`` of at least 80 ns and its two cycles of warm-up, long after
+  the core has finished. Left for a proof.
+- Tile 16 and 24 and control 90, 102 and 104, all in the segment queue of
+  ``ramp_queue.sv``. Each needs a segment that arrives while an earlier one
+  waits in the queue, or one that arrives at the edge where the head fires.
+  A player sends segment *j* + 1 when its time reaches *T*\ :sub:`j`, when
+  the tile fires segment *j*, and a command of a new ramp clears the queue
+  before that ramp's segment 1 arrives. After a set time forward the top's
+  counter leads tile *k* by 1 + *k* cycles, but a segment sent at the new
+  time reaches tile *k* two cycles after the tile has fired the queued one.
+  The cases ``ramps`` (starts and stops inside 200-cycle segments, at and
+  up to 8 cycles after the queued segment's stamp), ``commands``, ``late``,
+  ``crowded`` and ``peak`` all leave them alive. Left for a proof.
+
+Tile 93 is caught only because the mutant runs start every register at all
+ones. From zeros the stale head would fire at once after every segment, and
+any ramp case catches it; from another value it fires only where the time
+reaches that value.
+
+Realign near the wrap of time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While writing ``carry`` we found by reading ``update_ctrl.sv``, and saw in
+a probe run that is not part of the bench, that a realign which reaches its
+tile less than 64 cycles before the counter wraps through 2^64, stamped
+before the wrap, is taken as in time: its deadline ``next_time + 63`` wraps
+to a small value. It then fires at its stamp before its product is ready,
+and the tile's assertion ``realign_product_ready`` fails. The specification
+says nothing of time arithmetic across 2^64, so no test claims an outcome
+there, and ``carry`` sends no realign near the wrap.
+
+Bench time
+~~~~~~~~~~
+
+In the bench check on commit 1ef218c (``--only design,bench,coverage``)
+the twelve top runs took 8.7 s together, against 4.2 s before, and the
+wall times move by about a tenth from one check to the next:
+
+==========================  ======  ==========================  ======
+run                         s       run                         s
+==========================  ======  ==========================  ======
+``apb``                     4.57    ``sram_race``               0.18
+``reset_sweep``             1.32    ``reset_both`` (seed 5)     0.17
+``ramps``                   0.83    ``reset_core``              0.16
+``workload``                0.80    ``realign``                 0.14
+``dac_enable``              0.28    ``reset_both`` (seed 7)     0.12
+``latency``                 0.05    ``reset_apb``               0.12
+==========================  ======  ==========================  ======
+
+Coverage stayed at 99.9% of lines and 99.7% of branches at the top, and
+100% and 99.7% in the tile.
+
+Not run
+~~~~~~~
+
+Sign-off's ``gatesim`` on the new tests, which needs the synthesized and
+final netlists that this build folder does not hold, and other draws.
