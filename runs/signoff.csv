@@ -2,6 +2,8 @@ name,figure,value
 bicske_dds,bench_event_latency_cycles,10
 bicske_dds,bench_event_latency_spread_cycles,0
 bicske_dds,bench_link_cycles_per_message,7
+bicske_dds,bench_peak_from_ns,504630
+bicske_dds,bench_peak_to_ns,533715
 bicske_dds,cell_area_um2,415140
 bicske_dds,core_area_um2,3.26408e+06
 bicske_dds,die_area_um2,3.57141e+06
@@ -35,6 +37,8 @@ bicske_dds_eco,wire_length_um,2.80586e+06
 dds_tile,bench_event_latency_cycles,10
 dds_tile,bench_event_latency_spread_cycles,0
 dds_tile,bench_link_cycles_per_message,7
+dds_tile,bench_peak_from_ns,504630
+dds_tile,bench_peak_to_ns,533715
 dds_tile,cell_area_um2,281925
 dds_tile,core_area_um2,455400
 dds_tile,die_area_um2,471918
