@@ -24,8 +24,9 @@ FIRST_CYCLE = 0
 # Status bits cleared one after the other, starting with a write of zero
 CLEAR_ORDER = (0x0, 0x2, 0x8, 0x1, 0x4)
 
-# APB access codes of apb.hex
+# APB access codes of apb.hex, and its phase for accesses made while the link messages run
 WRITE, READ, WRITE_ERROR, READ_ERROR = 1, 2, 3, 4
+TRAFFIC_PHASE = 2
 
 # DAC_ENABLE and DAC_FORMAT writes of enable.hex and format.hex. The testbench can place the edge of every
 # write of a case only on one grid of eight cycles, because pclk falling edges take the same place against clk
@@ -36,7 +37,7 @@ READ_SPACING = 48               # a write, its read-back and the wait for the ne
 NO_READ = WORD_MASK
 
 # update types of events.hex
-PROBE_FREQUENCY, PROBE_SLOPE, PROBE_AMPLITUDE, PROBE_REALIGN, PROBE_SEGMENT = 1, 2, 3, 4, 5
+PROBE_FREQUENCY, PROBE_SLOPE, PROBE_AMPLITUDE, PROBE_REALIGN, PROBE_SEGMENT, PROBE_COMMAND = 1, 2, 3, 4, 5, 6
 
 
 class CaseError(Exception):
@@ -60,6 +61,7 @@ class Case:
         self.cycles = None
         self.result = None
         self.first = FIRST_CYCLE
+        self.window = None
 
     # TIME AND LINK SCHEDULE
 
@@ -183,11 +185,12 @@ class Case:
 
     def probe(self, time, channels, kind):
         for channel in channels:
-            self.probes.append((self.cycle_of(time), channel, kind))
+            self.probes.append((self.cycle_of(time), channel, kind, time))
 
     def check_probes(self):
-        for cycle, channel, kind in self.probes:
-            self.fired(channel, self.time_of(cycle))
+        for cycle, channel, kind, time in self.probes:
+            found = self.fires(channel, time=time, cycle=cycle)
+            self.expect(len(found) == 1, f"probe type {kind} on channel {channel} at cycle {cycle}: {len(found)} fires at {time:#x}")
 
             def word(at):
                 return self.result.dac[at] >> (32 * channel) & WORD_MASK
@@ -240,11 +243,11 @@ class Case:
         link_lines = [f"{(cycle << 128) | message:040x}" for cycle, message in sorted(self.link.items())]
         apb_lines = [f"{op:x}{phase:x}{address:04x}00{data:08x}{mask:08x}" for op, phase, address, data, mask in self.apb]
         dac_lines = [f"{word:032x}" for word in self.result.dac[self.first:]]
-        event_lines = [f"{cycle:08x}{channel:02x}{kind:02x}0000" for cycle, channel, kind in sorted(self.probes)]
+        event_lines = [f"{cycle:08x}{channel:02x}{kind:02x}0000" for cycle, channel, kind, _ in sorted(self.probes)]
         enable_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.enables.items())]
         format_lines = [f"{edge:08x}{data:08x}{self.reads[edge]:08x}" for edge, data in sorted(self.formats.items())]
         meta_lines = [f"{value:08x}" for value in (self.first, len(dac_lines), len(link_lines), len(apb_lines), len(event_lines),
-                                                   len(enable_lines), len(format_lines))]
+                                                   len(enable_lines), len(format_lines), *(self.window or ()))]
 
         (folder / "link.hex").write_text("\n".join(link_lines + ["f" * 40]) + "\n")
         (folder / "apb.hex").write_text("\n".join(apb_lines + ["f" * 24]) + "\n")
@@ -796,6 +799,79 @@ def late_case():
     return case.finish()
 
 
+# CROWDED MERGE
+# Near commands on player 0 while every player catches up over passed
+# segments, so that the merge is busy for many cycles and a command segment
+# waits there. A start X near its time takes the first waiting place, a start
+# Y eight cycles later the second, and a stop Z arrives seven cycles after Y.
+# In some trials Z arrives while X takes over and Y's command has not left the
+# player yet. Every passed segment, X and Y's segment 0 have neither slope nor
+# step and meet a channel with neither, so what the port shows does not rest
+# on the transit: Y's segment 1, due long after the merge has emptied, is the
+# only segment that acts, and Z comes after Y's last segment. Whether Z finds
+# a free place depends on the transit too, so an overrun at the end sets the
+# player's flag in any case. Y's segment 0 lasts two cycles longer in each
+# trial than in the one before.
+
+CROWD_RAMP = 0
+CROWD_LENGTH = 40
+NEAR_FIRST = 48
+NEAR_SECOND = 64
+NEAR_DURATION = 200
+CROWD_SPACING = 560
+CROWD_TRIALS = [(late, offset, lead) for late in (360, 380, 400) for offset in (20, 22, 24, 26) for lead in (15, 17)][:20]
+
+
+def crowded_case():
+    case = Case("crowded", anchor=0x0000_0000_7000_0000)
+    for player in range(CHANNELS):
+        case.ramp(player, CROWD_RAMP, [(0, 0, 16)] * CROWD_LENGTH + [(0, 0, 0)])
+    case.ramp(0, NEAR_FIRST, [(0, 0, 0)])
+    for index in range(len(CROWD_TRIALS)):
+        case.ramp(0, NEAR_SECOND + 3 * index, [(0, 0, NEAR_DURATION + 2 * index),
+                                               ((-1) ** index * 0x0100_0000 * (index % 5 + 1), 40 - 8 * (index % 3), 16),
+                                               (0, 0, 0)])
+    case.post(case.time_of(200), SET_AMPLITUDE, 0xF, 30000)
+    for channel in range(CHANNELS):
+        case.post(case.time_of(200), SET_FREQUENCY, 1 << channel, 0x0080_0000_0000 * (channel + 1))
+
+    trials = []
+    cycle = 300
+    for index, (late, offset, lead) in enumerate(CROWD_TRIALS):
+        case.exact(cycle, case.time_of(cycle) - late, START_RAMP, 0x1, CROWD_RAMP, late=True)
+        case.exact(cycle + LINK_SPACING, case.time_of(cycle) - late, START_RAMP, 0xE, CROWD_RAMP, late=True)
+        first = cycle + LINK_SPACING + offset
+        first_time = case.time_of(first) + lead
+        second_time = first_time + 8
+        case.exact(first, first_time, START_RAMP, 0x1, NEAR_FIRST, late=True)
+        case.exact(first + LINK_SPACING, second_time, START_RAMP, 0x1, NEAR_SECOND + 3 * index, late=True)
+        stop_time = second_time + NEAR_DURATION + 2 * index + 100
+        case.exact(first + 2 * LINK_SPACING, stop_time, STOP_RAMP, 0x1)
+        trials.append((second_time + NEAR_DURATION + 2 * index, stop_time))
+        cycle += CROWD_SPACING
+
+    # two waiting commands and a third
+    far = case.time_of(cycle) + 300
+    case.exact(cycle, far, STOP_RAMP, 0x1)
+    case.exact(cycle + LINK_SPACING, far + 10, STOP_RAMP, 0x1)
+    case.exact(cycle + 2 * LINK_SPACING, far + 20, STOP_RAMP, 0x1)
+
+    case.run(case.cycle_of(far) + 100)
+    case.expect_status([LATE] * CHANNELS, players=0x1)
+
+    # intent
+    for segment, stop in trials:
+        fire = case.fired(0, segment)
+        case.expect(fire.ramp is not None and fire.ramp.slope and fire.cycle == case.cycle_of(segment),
+                    f"Y's segment 1 fires on time at {segment:#x}")
+        case.expect(case.fired(0, segment + 16).ramp.slope == 0, "Y's last segment follows")
+    sloped = [fire for channel in range(CHANNELS) for fire in case.result.fires[channel]
+              if fire.ramp is not None and (fire.ramp.slope or fire.ramp.step)]
+    case.expect(len(sloped) == len(trials) and all(fire.time in {segment for segment, _ in trials} for fire in sloped),
+                "only Y's segment 1 acts")
+    return case.finish()
+
+
 # BOUNDARY
 # Sample 1 of every channel sits one LSB below a residual step of the sine
 # lane for hundreds of cycles after a set frequency, so that a frequency one
@@ -848,6 +924,118 @@ def boundary_case():
         case.expect(sum(value != other for value, other in zip(shifted, exact)) >= 8,
                     "a phase one LSB higher must show at the port")
         case.fired(channel, new_time + channel + 1 + REALIGN_CYCLES)
+    return case.finish()
+
+
+# CARRY
+# No other case stamps a message across a carry out of time bit 27, so time
+# bits 22 to 27 change here only. The time base crosses 0x4_1000_0000 twice:
+# first with a latency probe of slope, amplitude and frequency before the
+# carry and a realign on every channel stamped from two cycles before it to
+# one after, then, after a set time back, with ramps whose command or segment
+# 3 is probed at the carry and probes of the other update types after it.
+# The epoch's low 28 bits are zero, so the realign's elapsed time carries at
+# the same instant. Last, the counters pass 2^64 - 1 with every channel
+# running and nothing pending, and updates sent after the wrap fire on time.
+
+CARRY = 0x0000_0004_1000_0000
+CARRY_EPOCH = 0x0000_0003_E000_0000
+CARRY_DELAYS = (0x0000_8000, 0x0001_4000, 0x0002_C000, 0x0003_0001)
+CARRY_REALIGNS = (0x0123_4567_89AB, 0x0765_4321_0FED, 0x00FE_DCBA_9876, 0x0800_0000_0001)
+CARRY_SPACING = 200
+CARRY_WRAP_LEAD = 400
+TIME_WRAP = 1 << 64
+
+
+def carry_case():
+    case = Case("carry", anchor=CARRY - 1200)
+    case.epoch(CARRY_EPOCH)
+    for channel, value in enumerate(CARRY_DELAYS):
+        case.delay(channel, value)
+    every = range(CHANNELS)
+
+    def carried(offset):
+        return CARRY + offset
+
+    def staggered(around, opcode, argument, kind=None):
+        """One update per channel, channel c stamped c - 2 cycles from the given time."""
+        for channel in every:
+            time = around + channel - 2
+            case.post(time, opcode, 1 << channel, argument(channel) if callable(argument) else argument)
+            if kind is not None:
+                case.probe(time, [channel], kind)
+
+    # ramps of the second pass: channels 0 and 1 start at the carry, 2 and 3
+    # reach their first sloped segment there
+    for player in range(CHANNELS):
+        scale = 0x0040_0000 * (player + 1)
+        if player < 2:
+            case.ramp(player, 0, [(scale, -300, 16), (-scale, 250, 16), (scale // 2, -5, 10), (0, 0, 0)])
+        else:
+            case.ramp(player, 0, [(0, 0, 16), (0, 0, 16), (0, 0, 16), (scale, -300, 16), (-scale, 250, 16), (0, 0, 0)])
+
+    # first pass: probes before the carry, realigns around it
+    case.post(carried(-1000), SET_AMPLITUDE, 0xF, 65535)
+    case.post(carried(-1000), SET_FREQUENCY, 0xF, 1 << 31)
+    case.post(carried(-800), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(-600), SET_SLOPE, 0x7FFF_FFFF, PROBE_SLOPE)
+    case.post(carried(-400), SET_SLOPE, 0xF, 0)
+    case.post(carried(-400), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(-200), SET_AMPLITUDE, 40000, PROBE_AMPLITUDE)
+    staggered(carried(0), REALIGN, lambda channel: CARRY_REALIGNS[channel], PROBE_REALIGN)
+    case.post(carried(200), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(400), SET_FREQUENCY, 1 << 38, PROBE_FREQUENCY)
+    case.post(carried(600), SET_FREQUENCY, 0xF, 0)
+
+    # second pass: a frequency probe before the carry, ramps at it, slope and
+    # amplitude probes after it
+    case.set_time(case.cycle_of(carried(700)), carried(-700))
+    staggered(carried(-400), SET_FREQUENCY, 1 << 37, PROBE_FREQUENCY)
+    case.post(carried(-200), SET_FREQUENCY, 0xF, 0)
+    for channel in every:
+        if channel < 2:
+            start = carried(channel - 1)
+            case.probe(start, [channel], PROBE_COMMAND)
+        else:
+            start = carried(channel - 2 - 3 * 16)
+            case.probe(start + 3 * 16, [channel], PROBE_SEGMENT)
+        case.post(start, START_RAMP, 1 << channel, 0)
+    case.post(carried(200), REALIGN, 0xF, 0)
+    case.post(carried(400), SET_AMPLITUDE, 0xF, 65535)
+    staggered(carried(600), SET_SLOPE, 0x7FFF_FFFF, PROBE_SLOPE)
+    case.post(carried(800), SET_SLOPE, 0xF, 0)
+    case.post(carried(800), SET_FREQUENCY, 0xF, 0)
+    staggered(carried(1000), SET_AMPLITUDE, 20000, PROBE_AMPLITUDE)
+    case.post(carried(1200), SET_AMPLITUDE, 0xF, 30000)
+    for channel in every:
+        case.post(carried(1200), SET_FREQUENCY, 1 << channel, 0x0100_0000_0000 * (channel + 1))
+
+    # the wrap: every channel running and nothing pending, then updates timed
+    # from zero, sent once the counters have wrapped
+    set_cycle = case.cycle_of(carried(1400))
+    case.set_time(set_cycle, TIME_WRAP - CARRY_WRAP_LEAD)
+    wrap_cycle = case.cycle_of(TIME_WRAP)
+    case.origin_cycle, case.origin_time = wrap_cycle, 0
+    case.post(0x100, SET_FREQUENCY, 0xF, 0)
+    staggered(0x300, SET_FREQUENCY, 1 << 36, PROBE_FREQUENCY)
+    case.post(0x500, REALIGN, 0xF, 0x0000_0321_0000)
+
+    result = case.run(case.cycle_of(0x700))
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in every:
+        fire = case.fires(channel, time=carried(channel - 2))[0]
+        case.expect(fire.update.realign is not None, f"channel {channel} realigns at the carry")
+    stamps = {fire.time for channel in every for fire in result.fires[channel] if fire.ramp is not None}
+    case.expect(any(stamp >> 22 & 0x3F == 0x3F for stamp in stamps) and any(stamp >> 22 & 0x3F == 0 for stamp in stamps),
+                "ramp stamps on both sides of the carry through time bits 22 to 27")
+    quiet = [fire for channel in every for fire in result.fires[channel] if set_cycle < fire.cycle < wrap_cycle + 0x100]
+    case.expect(not quiet, "nothing fires around the wrap")
+    case.expect(all(result.states[channel][wrap_cycle].frequency and result.states[channel][wrap_cycle].amplitude
+                    for channel in every), "every channel runs through the wrap")
+    for channel in every:
+        case.expect(case.fires(channel, cycle=case.cycle_of(0x500)), f"channel {channel} realigns after the wrap")
     return case.finish()
 
 
@@ -942,6 +1130,103 @@ def workload_case():
     case.expect_status([0, 0, 0, 0], unknown=unknown)
     last = max(fire.cycle for channel in every for fire in case.result.fires[channel] if fire.update is not None)
     case.expect(last + EVENT_LATENCY < len(case.result.dac), "every link event must reach the port")
+    return case.finish()
+
+
+# PEAK ACTIVITY
+# Everything at once for the power run: every player streams segments of at
+# most 16 cycles, so each lasts exactly 16, and restarts its ramp every 400
+# cycles; a link message fills every slot, each channel's event takes about
+# nine of them and begins with a realign; and the APB side loads SRAM 1 word
+# after word, above the words that player 1 plays, until after the sustained
+# phase has ended. Phase 1 reads every loaded word back. The power window runs
+# from the second round of events to the end of the sustained phase.
+
+PEAK_WORDS = 64
+PEAK_LOADED = 1
+PEAK_LOAD_BASE = 64
+PEAK_RESTART = 400
+PEAK_LOOP = 16
+PEAK_START = 300
+PEAK_END = 4_500
+PEAK_LOAD_CYCLES = 24           # at most this many cycles for an SRAM word written over APB
+
+
+def peak_case():
+    rng = random.Random(0x9EA4)
+    case = Case("peak", anchor=0x0000_0006_2000_0000)
+    case.epoch(0x0000_0006_1FF0_0000)
+    for channel, value in enumerate((0x0001_2000, 0x0004_8000, 0x0000_C001, 0x0010_0000)):
+        case.delay(channel, value)
+    for player in range(CHANNELS):
+        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(PEAK_WORDS - 1)]
+        case.ramp(player, 0, words + [(0, 0, 0)])
+
+    every = range(CHANNELS)
+    case.post(case.time_of(PEAK_START - 100), SET_AMPLITUDE, 0xF, 40000)
+    for channel in every:
+        case.post(case.time_of(PEAK_START - 100), REALIGN, 1 << channel, rng.getrandbits(48))
+    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, 0)
+
+    # sustained phase, as in the workload, with a realign first in every event
+    start = PEAK_START - 60
+    events = {channel: [start + 150 + EVENT_STAGGER * channel + EVENT_SPACING * index for index in range(40)]
+              for channel in every}
+    restarts = {channel: start + 100 * (channel + 1) for channel in every}
+    opened = set()
+    pointer = 0
+    for slot in range(start, PEAK_END, LINK_SPACING):
+        choice = None
+        for offset in range(CHANNELS):
+            channel = (pointer + offset) % CHANNELS
+            earlier = [fire for fire in events[channel] if fire < slot + LEAD]
+            if not earlier or earlier[-1] <= slot + 2 + channel - WINDOW_MARGIN:
+                choice = channel, min(fire for fire in events[channel] if fire >= slot + LEAD)
+                break
+        case.expect(choice is not None, f"no channel can take the link message at cycle {slot}")
+        channel, fire = choice
+        pointer = channel + 1
+        if slot >= restarts[channel]:
+            restarts[channel] = slot + PEAK_RESTART
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(PEAK_LOOP))
+        elif (channel, fire) not in opened:
+            opened.add((channel, fire))
+            case.exact(slot, case.time_of(fire), REALIGN, 1 << channel, rng.getrandbits(48))
+        else:
+            opcode = rng.choice((SET_FREQUENCY, SET_SLOPE, SET_AMPLITUDE, REALIGN))
+            argument = rng.getrandbits(16 if opcode == SET_AMPLITUDE else 32 if opcode == SET_SLOPE else 48)
+            case.exact(slot, case.time_of(fire), opcode, 1 << channel, argument)
+
+    # SRAM 1 loaded over APB while the messages run
+    loads = (PEAK_END + PEAK_LOAD_CYCLES - 1) // PEAK_LOAD_CYCLES
+    case.expect(PEAK_LOAD_BASE + loads <= 256 and PEAK_WORDS <= PEAK_LOAD_BASE, "the loaded words lie above the played ones")
+    loaded = []
+    for index in range(loads):
+        word = PEAK_LOAD_BASE + index
+        value = rng.getrandbits(64)
+        case.write(sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
+        case.write(sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
+        loaded.append(word)
+
+    case.window = (start + LEAD + EVENT_SPACING, PEAK_END)
+    result = case.run(PEAK_END + LEAD + EVENT_SPACING + 40)
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in every:
+        realigns = [fire for fire in result.fires[channel] if fire.update is not None and fire.update.realign is not None]
+        case.expect(len(realigns) >= 15, f"channel {channel} realigns in every event")
+        first, last = case.window
+        streamed = sorted(fire.cycle for fire in result.fires[channel] if fire.ramp is not None and first <= fire.cycle <= last)
+        case.expect(streamed and all(later - earlier <= 16 for earlier, later in zip(streamed, streamed[1:]))
+                    and streamed[0] - first < 16 and last - streamed[-1] <= 16,
+                    f"player {channel} streams a segment or command at least every 16 cycles through the window")
+    slots = sorted(cycle for cycle in case.link if start <= cycle < PEAK_END)
+    case.expect(all(later - earlier == LINK_SPACING for earlier, later in zip(slots, slots[1:])), "a link message in every slot")
+
+    for word in loaded:
+        case.read(sram_address(PEAK_LOADED, word))
+        case.read(sram_address(PEAK_LOADED, word, True))
     return case.finish()
 
 
@@ -1070,7 +1355,7 @@ def dac_enable_case():
 # change in the cycle in which a realign fires, and one where an update's first
 # pair reaches the port. Last, a ramp on every channel has segments stamped
 # on both sides of a carry through time bits 10 to 20, which the anchor puts
-# in this case, since no timestamp of another case changes bits 14 to 27.
+# in this case.
 
 FORMAT_WALK = 240
 FORMAT_LATER = FORMAT_WALK + 32 * WRITE_SPACING
@@ -1501,8 +1786,8 @@ def tile_case(position):
 
 
 def write_all(output):
-    cases = [build() for build in (updates_case, realign_case, boundary_case, ramps_case, commands_case, late_case,
-                                   workload_case, dac_enable_case, dac_format_case, sweep_case)]
+    cases = [build() for build in (updates_case, realign_case, boundary_case, carry_case, ramps_case, commands_case, late_case,
+                                   crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]
 
