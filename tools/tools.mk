@@ -219,6 +219,13 @@ check_timed_simulation = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(TH
     --timescale-override 1ns/1ps +neg_tchk -tchk_xgen -sdf_port_wires \
     -sdf_mtm min -sdf $(3)=$(4) -tchk_report $(5)
 
+# activity_simulation FILE_LIST TOP SAIF SCOPE runs a bench as
+# check_simulation does and writes the toggle count and high time of every
+# net under SCOPE to SAIF. The netlists carry no time unit, so they are read
+# at the bench's 1 ns / 1 ps.
+activity_simulation = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS) \
+    --timescale 1ns/1ps --activity $(3) --activity-scope $(4)
+
 # timed_simulation_summary LOG REPORT SDF OPTIONS judges the annotation and
 # the timing checks of such a run from the simulator's own log and report.
 timed_simulation_summary = python3 -B $(ROOT)/tools/timed_summary.py --log $(1) --report $(2) --sdf $(3) $(4)
