@@ -249,6 +249,94 @@ spare-table-bicske_dds: $(BUILD)/bicske_dds/final/final.v $(BUILD)/bicske_dds/fi
 	@cd $(ROOT) && python3 scripts/spare_table.py --start $(BUILD)/bicske_dds/final/final.v \
 	    --def $(BUILD)/bicske_dds/final/final.def --run "$(SPARE_RUN)" --output doc/spares_bicske_dds.rst
 
+# POWER ESTIMATE
+# The bench runs the workload with the placed netlist of a level in place of
+# its RTL, and the simulator counts each net's toggles. Each stage's layout
+# is then priced at the typical corner with those toggles and placement wire
+# estimates (flow/power.tcl). The clock stage's tree and repair buffers,
+# which the placed netlist lacks, take their toggles from their inputs. The
+# power engine of the open timer stands in for the router's, which counts a
+# flop's internal power otherwise than sign-off (runs/power-peak.rst).
+# POWER_RUN gives the bench's plusargs without their plus signs.
+POWER_RUN ?= test=workload
+POWER_STAGES := place cts
+POWER_COMMAND = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+POWER_BENCH_TOP := bicske_dds_tb
+POWER_PERIOD_NS := 7.5
+POWER_SCOPE_dds_tile := $(POWER_BENCH_TOP).dut.u_tile0
+POWER_SCOPE_bicske_dds := $(POWER_BENCH_TOP).dut
+POWER_RTL_dds_tile := $(filter-out $(ROOT)/rtl/tile/%,$(call design_files,bicske_dds))
+POWER_RTL_bicske_dds := $(filter-out $(ROOT)/rtl/top/%,$(call design_files,bicske_dds))
+POWER_BENCH := $(sort $(wildcard $(ROOT)/tb/*.sv))
+POWER_CASES := $(shell cd $(ROOT) && find tests/cases -type f | sort)
+
+# power_stage LEVEL STAGE
+define power_stage
+$(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/$(2)/$(2).v &: $(BUILD)/$(1)/$(2).odb $(ROOT)/flow/write_stage.tcl
+	@mkdir -p $(BUILD)/$(1)/logs
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+	    $(PNR_COMMAND) flow/write_stage.tcl > $(BUILD)/$(1)/logs/power_$(2)_views.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/power_$(2)_views.log; exit 1; }
+
+.PHONY: power-$(2)-$(1)
+power-$(2)-$(1): $(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/activity.tcl
+	@echo "$(1): power at $(2)"
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_ACTIVITY=$(BUILD)/$(1)/power/activity.tcl \
+	    $(POWER_COMMAND) flow/power.tcl > $(BUILD)/$(1)/logs/power_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/power_$(2).log; exit 1; }
+	@grep "^$(1) $(2):" $(BUILD)/$(1)/logs/power_$(2).log
+	@cd $(ROOT) && python3 scripts/power_split.py --run $(2)=$(BUILD)/$(1)/power/$(2)
+endef
+
+# power_level LEVEL: the simulation of the placed netlist. Its key holds the
+# run and the hash of netlist, RTL, bench and cases, so the simulation is
+# repeated exactly when one of them changed.
+define power_level
+$(BUILD)/$(1)/power/activity.key: flow-always $(BUILD)/$(1)/power/place/place.v $(POWER_RTL_$(1)) $(POWER_BENCH) \
+    $(addprefix $(ROOT)/,$(POWER_CASES))
+	@mkdir -p $$(@D)
+	@(echo '$$(POWER_RUN) $(POWER_PERIOD_NS)'; sha256sum $$(filter-out flow-always,$$^) | sed 's|  $(ROOT)/|  |; s|  $(BUILD)/|  build/|') \
+	    | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/power/activity.tcl: $(BUILD)/$(1)/power/activity.key $(ROOT)/flow/saif_activity.py
+	@rm -f $$@
+	@printf '%s\n' $(POWER_RTL_$(1)) $(BUILD)/$(1)/power/place/place.v $$(MEMORY_MODELS) \
+	    $$(foreach model,$$(CELL_MODELS),-v $$(model)) +incdir+$(ROOT)/tb $(POWER_BENCH) > $(BUILD)/$(1)/power/files.f
+	@echo "$(1): $$(POWER_RUN) on the placed netlist"
+	@cd $(ROOT) && start=$$$$(date +%s); \
+	    $$(call activity_simulation,$(BUILD)/$(1)/power/files.f,$(POWER_BENCH_TOP),$(BUILD)/$(1)/power/activity.saif,$(POWER_SCOPE_$(1))) \
+	        $$(addprefix +,$$(POWER_RUN)) +period_ns=$(POWER_PERIOD_NS) > $(BUILD)/$(1)/logs/power_simulation.log 2>&1 \
+	    || { grep -m 20 -i "error\|fatal" $(BUILD)/$(1)/logs/power_simulation.log; tail -5 $(BUILD)/$(1)/logs/power_simulation.log; \
+	         echo "$(1): the bench failed on the placed netlist"; exit 1; }; \
+	    echo "$(1): simulation took $$$$(( $$$$(date +%s) - start )) s"
+	@grep -q "^BENCH PASS" $(BUILD)/$(1)/logs/power_simulation.log \
+	    || { echo "$(1): the bench ended without BENCH PASS on the placed netlist"; exit 1; }
+	@cd $(ROOT) && python3 flow/saif_activity.py $(BUILD)/$(1)/power/activity.saif $$@.new --scope $(POWER_SCOPE_$(1))
+	@mv $$@.new $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call power_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(POWER_STAGES),$(eval $(call power_stage,$(level),$(stage)))))
+
+.PHONY: power-place power-cts
+power-place: $(foreach level,$(LEVELS),power-place-$(level))
+power-cts: $(foreach level,$(LEVELS),power-cts-$(level))
+
+# The estimate stops where the simulated nets miss most of the layout's
+# names. Here the tile's clock stage gets one simulated net in ten.
+.PHONY: power-cts-bad-input
+power-cts-bad-input: $(BUILD)/dds_tile/power/cts/cts.def $(BUILD)/dds_tile/power/activity.tcl
+	@awk 'NR % 10 == 0' $(BUILD)/dds_tile/power/activity.tcl > $(BUILD)/dds_tile/power/activity_cut.tcl
+	@cd $(ROOT) && if FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=dds_tile FLOW_STAGE=cts \
+	    FLOW_SDC=$(FLOW_SDC_dds_tile) FLOW_ACTIVITY=$(BUILD)/dds_tile/power/activity_cut.tcl \
+	    $(POWER_COMMAND) flow/power.tcl > $(BUILD)/dds_tile/logs/power_bad_input.log 2>&1; then \
+	    echo "power-cts-bad-input: the estimate ran on a tenth of the activity"; exit 1; fi
+	@grep -q "of the pins, under 80" $(BUILD)/dds_tile/logs/power_bad_input.log \
+	    || { tail -5 $(BUILD)/dds_tile/logs/power_bad_input.log; echo "power-cts-bad-input: the estimate stopped for another reason"; exit 1; }
+	@echo "power-cts-bad-input: the estimate stopped on a tenth of the activity"
+
 # CONTINUOUS INTEGRATION
 ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of sign-off runs by group and by unit, as reStructuredText tables."""
+"""Power of sign-off runs and of the flow's estimates by group and by unit, as reStructuredText tables."""
 
 import argparse
 import csv
@@ -28,12 +28,18 @@ def read_run(spec):
         fail(f"a run is LABEL=FOLDER, not {spec}")
     label, folder = spec.split("=", 1)
     folder = Path(folder)
-    report = folder / "report.json"
-    table = folder / "power" / "instances.tsv"
-    for path in (report, table):
-        if not path.is_file():
-            fail(f"{path} is missing")
-    figures = json.loads(report.read_text())["figures"]
+    if (folder / "report.json").is_file():
+        report = folder / "report.json"
+        table = folder / "power" / "instances.tsv"
+        figures = json.loads(report.read_text())["figures"]
+    else:
+        report = folder / "power.json"
+        table = folder / "instances.tsv"
+        if not report.is_file():
+            fail(f"{folder} holds neither a sign-off report.json nor an estimate's power.json")
+        figures = estimate_figures(report)
+    if not table.is_file():
+        fail(f"{table} is missing")
     for _, key in GROUPS:
         if key not in figures:
             fail(f"{report} has no figure {key}")
@@ -51,6 +57,21 @@ def read_run(spec):
             units.setdefault(unit_of(row["instance"], row["cell"]), 0.0)
             units[unit_of(row["instance"], row["cell"])] += watts * 1000.0
     return label, figures, units
+
+
+# The timer's own groups; pads count with the macros.
+def estimate_figures(report):
+    groups = json.loads(report.read_text())
+    for name in ("Clock", "Sequential", "Combinational", "Macro", "Pad", "Total"):
+        if name not in groups or "total" not in groups[name]:
+            fail(f"{report} has no group {name}")
+    return {
+        "clock_power_mw": groups["Clock"]["total"] * 1000.0,
+        "sequential_power_mw": groups["Sequential"]["total"] * 1000.0,
+        "combinational_power_mw": groups["Combinational"]["total"] * 1000.0,
+        "macro_power_mw": (groups["Macro"]["total"] + groups["Pad"]["total"]) * 1000.0,
+        "power_mw": groups["Total"]["total"] * 1000.0,
+    }
 
 
 def unit_of(instance, cell):

@@ -119,6 +119,9 @@ set setup_margin 0.15
 set route_setup_margin 0.08
 set hold_margin 0.08
 
+# POWER ESTIMATE
+set estimate_clock_slew 0.055             ;# register clock pins before the tree, typical corner
+
 # ROUTING
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp

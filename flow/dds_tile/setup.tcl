@@ -91,6 +91,9 @@ set route_setup_margin 0.08
 # 0.03 ns seen).
 set hold_margin 0.08
 
+# POWER ESTIMATE
+set estimate_clock_slew 0.060             ;# register clock pins before the tree, typical corner
+
 # ROUTING
 # Metal2 carries the pin access, so it gets the largest share held back.
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
