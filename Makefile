@@ -67,6 +67,29 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 # The top is timed with the tile's views at every corner.
 early-bicske_dds: views-dds_tile
 
+# POWER ON ANOTHER RUN
+# Sign-off's power on the bench's run that signoff/power/$(POWER_PEAK).toml
+# names, at both levels, each in a folder of its own. A run of one check is
+# no tile's own run, so the top counts its tiles with the tile's power on the
+# same run, handed over as macro_mw. The release goals stay on the workload.
+# POWER_BESIDE names another such run to list beside it.
+POWER_PEAK ?= peak
+POWER_BESIDE ?=
+power_out = build/signoff/power-$(1)-$(2)
+
+.PHONY: power-peak
+power-peak:
+	cd $(ROOT) && signoff run signoff/dds_tile.toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	    --out $(call power_out,$(POWER_PEAK),dds_tile)
+	cd $(ROOT) && python3 scripts/block_power.py --run $(call power_out,$(POWER_PEAK),dds_tile) --macro dds_tile \
+	    --output $(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml
+	cd $(ROOT) && signoff run signoff/bicske_dds.toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	    -D tile_power=$(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml --out $(call power_out,$(POWER_PEAK),bicske_dds)
+	@cd $(ROOT) && for level in $(LEVELS); do \
+	    python3 scripts/power_split.py --run $(POWER_PEAK)=$(call power_out,$(POWER_PEAK),$$level) \
+	        $(foreach run,$(POWER_BESIDE),--run $(run)=$(call power_out,$(run),$$level)) || exit 1; \
+	done
+
 # PLACED TILE AGAINST ITS RTL
 $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_DEF=$< FLOW_VERILOG=$@ $(PNR_COMMAND) flow/write_netlist.tcl > $(BUILD)/dds_tile/logs/write_netlist.log 2>&1 \

@@ -1,6 +1,13 @@
-include = "signoff/bicske_dds.limits.toml"
+include = ["signoff/bicske_dds.limits.toml", "signoff/power/$power_run.toml", "$tile_power"]
 design = "designs/bicske_dds.json"
 patience = 4
+
+# The bench's run whose activity gives power, as signoff/power/NAME.toml
+# states it (-D power_run=NAME). On another run than the workload, the
+# tiles' power on that run comes in a file of its own (-D tile_power=FILE).
+[vars]
+power_run = "workload"
+tile_power = "signoff/power/tiles_own_run.toml"
 
 [files]
 synth = "build/bicske_dds/synth/synth.v"

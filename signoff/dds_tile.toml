@@ -1,5 +1,10 @@
-include = "signoff/dds_tile.limits.toml"
+include = ["signoff/dds_tile.limits.toml", "signoff/power/$power_run.toml"]
 design = "designs/dds_tile.json"
+
+# The bench's run whose activity gives power, as signoff/power/NAME.toml
+# states it (-D power_run=NAME)
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/dds_tile/synth/synth.v"

@@ -1,0 +1,3 @@
+# The bench's workload run, on which the release goals hold
+[power]
+workload = "test=workload"
