@@ -80,3 +80,5 @@ record-1.4,839fdfe,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"make signoff 
 record-1.4,839fdfe,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"first run failed faults (the APB reset fault's patch no longer applied, fixed at 839fdfe); signoff run --record again: SIGNOFF PASS (31 passed); own power 9.76 mW; die 3571414 um2"
 release-1.4,ac6a91f,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"clean clone, make signoff --release: SIGNOFF PASS (30 passed); final DEF equal to the record build's (runs/release-1.4.rst)"
 release-1.4,ac6a91f,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed, make handoff 21 views; final DEF equal to the record build's"
+power-1.5,28c1987,dds_tile,sign-off power,,,,,,,"signoff run --only power on the workload: 9.965 mW; flow estimate 10.205 mW after the clock stage, 7.480 mW at placement without the tree (runs/power-peak.rst)"
+power-1.5,28c1987,bicske_dds,sign-off power,,,,,,,"signoff run --only power on the workload: own 9.948 mW; flow estimate 10.177 mW after the clock stage, 6.327 mW at placement; make power-peak POWER_PEAK=workload: 49.905 mW with the tiles at 9.965 mW"
