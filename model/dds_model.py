@@ -221,6 +221,7 @@ class Tile:
         self.delay = 0
         self.state = ChannelState()
         self.fires = []
+        self.arrivals = []              # (cycle, entry, stamps of its queue before, stamps after)
 
     def clock(self, cycle, word):
         """Moves the tile from cycle to cycle + 1, given its chain register in cycle."""
@@ -264,11 +265,13 @@ class Tile:
             entry = RampEntry(payload >> 64 & TIME_MASK, payload >> 16 & WORD_MASK,
                               to_signed(payload, 16), bool(payload >> 61 & 1))
             queue = self.commands if entry.command else self.segments
+            before = [queued.timestamp for queued in queue]
             queue[:] = [kept for kept in queue if kept.timestamp < entry.timestamp]
             if len(queue) >= QUEUE_ENTRIES:
                 raised |= RAMP_OVERFLOW
             else:
                 queue.append(entry)
+            self.arrivals.append((cycle, entry, before, [queued.timestamp for queued in queue]))
         elif kind == KIND_REGISTER and payload >> (68 + self.position) & 1:
             register = payload >> 64 & 15
             if register == REGISTER_EPOCH:
@@ -372,7 +375,7 @@ class Player:
         _, _, duration = unpack_segment(running.word)
         if duration == 0:
             return
-        next_time = running.timestamp + max(duration, MIN_DURATION)
+        next_time = (running.timestamp + max(duration, MIN_DURATION)) & TIME_MASK
         if self.waiting and next_time >= self.waiting[0].timestamp:
             return
         address = (running.address + 1) & 0xFF

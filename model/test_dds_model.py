@@ -364,6 +364,32 @@ def test_late_start_catches_up_with_late_segments(transit):
     assert result.status[1] == LATE
 
 
+WRAP = 1 << 64
+
+
+def test_set_time_into_the_wrap_queues_the_next_segment_behind_the_head():
+    segments = [(1, 1, 16), (2, 2, 300), (3, 3, 100), (4, 4, 0)]
+    link = {0: link_message(0x100, SET_TIME), 10: link_message(0x1C8, START_RAMP, 0x1, 0),
+            240: link_message(WRAP - 2, SET_TIME)}
+    top = Top(ramp_memories(segments))
+    result = top.run(link, 1200)
+    assert [fire.time for fire in result.fires[0]] == [0x1C8, 0x1D8, 0x304, 0x368]
+    assert [fire.cycle for fire in result.fires[0]][2:] == [244 + 0x304, 244 + 0x368]
+    assert ([0x304], [0x304, 0x368]) in [(before, after) for _, entry, before, after in top.tiles[0].arrivals]
+    assert result.status[0] == 0
+
+
+def test_segment_stamps_wrap_through_2_64():
+    segments = [(1, 1, 200), (2, 2, 1000), (3, 3, 100), (4, 4, 0)]
+    link = {0: link_message(WRAP - 1000, SET_TIME), 10: link_message(WRAP - 800, START_RAMP, 0x1, 0),
+            300: link_message(WRAP - 2, SET_TIME)}
+    top = Top(ramp_memories(segments))
+    result = top.run(link, 1000)
+    assert [fire.time for fire in result.fires[0]] == [WRAP - 800, 400, 500]
+    assert ([WRAP - 600], [400]) in [(before, after) for _, entry, before, after in top.tiles[0].arrivals]
+    assert result.status[0] == 0
+
+
 def test_tile_queue_truncates_and_overflows():
     tile = Tile(1)
     tile.counter = 0
