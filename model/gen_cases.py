@@ -60,6 +60,7 @@ class Case:
         self.loaded = set()
         self.cycles = None
         self.result = None
+        self.top = None
         self.first = FIRST_CYCLE
         self.window = None
 
@@ -152,8 +153,8 @@ class Case:
 
     def run(self, cycles):
         self.cycles = cycles
-        top = Top(self.registers.memories, self.registers.epoch, self.registers.delays)
-        self.result = top.run(self.link, cycles, self.enables, self.formats)
+        self.top = Top(self.registers.memories, self.registers.epoch, self.registers.delays)
+        self.result = self.top.run(self.link, cycles, self.enables, self.formats)
         self.expect(max(self.reads, default=0) + READ_SPACING < cycles, "a DAC_ENABLE or DAC_FORMAT write after the compared cycles")
         return self.result
 
@@ -1039,6 +1040,96 @@ def carry_case():
     return case.finish()
 
 
+# WRAP
+# A set time to 2^64 - 2 makes every tile's one-ahead counter wrap as it
+# loads, while the players' compare sees 2^64 - 2 and takes the queued
+# segment as passed. Each player then sends its next segment at once, and the
+# tile holds both. First, R1's last segment is queued behind the kept head,
+# and both fire once the counter reaches them again. Then R4 does the same
+# after a set time back, a start of R2 stamped between its two queued
+# segments waits at the player, and a further wrap sends R2's segment 1 into
+# the full queue, where it drops the tail; R2's command clears it again when
+# it fires. Last, R3 runs across the wrap: its segment 2, stamped past 2^64
+# and so near zero, drops the head stamped just below 2^64, and segment 3
+# follows from the wrapped stamp. All four players run the same traffic, each
+# with its own slopes and steps.
+
+WRAP_SET = TIME_WRAP - 2
+WRAP_ANCHOR = 0x200
+WRAP_BACK = 0x100
+WRAP_R1, WRAP_R2, WRAP_R3, WRAP_R4 = 0, 10, 20, 30
+WRAP_LATE_START = TIME_WRAP - 800
+
+
+def wrap_case():
+    case = Case("wrap", anchor=WRAP_ANCHOR)
+    every = range(CHANNELS)
+    for player in every:
+        scale = player + 1
+        sign = (-1) ** player
+        case.ramp(player, WRAP_R1, [(0x0004_0000 * scale, 8 * sign, 16), (-0x0002_0000 * scale, -2 * sign, 500),
+                                    (0x0006_0000 * scale, 12 * sign, 100), (-0x0005_0000 * scale, -9 * sign, 0)])
+        case.ramp(player, WRAP_R2, [(0x0003_0000 * scale, 5 * sign, 16), (0x0008_0000 * scale, -20 * sign, 0)])
+        case.ramp(player, WRAP_R3, [(-0x0003_0000 * scale, -4 * sign, 200), (0x0007_0000 * scale, 30 * sign, 1000),
+                                    (0x0002_0000 * scale, 10 * sign, 100), (-0x0001_0000 * scale, -3 * sign, 0)])
+        case.ramp(player, WRAP_R4, [(-0x0005_0000 * scale, 6 * sign, 16), (0x0003_0000 * scale, 3 * sign, 300),
+                                    (-0x0004_0000 * scale, -10 * sign, 100), (0x0006_0000 * scale, 7 * sign, 0)])
+
+    def wrap(time):
+        """Set time to 2^64 - 2 when the counter reads the given time, then count from the wrap."""
+        case.set_time(case.cycle_of(time), WRAP_SET)
+        case.origin_cycle, case.origin_time = case.cycle_of(TIME_WRAP), 0
+
+    case.post(WRAP_ANCHOR + 250, SET_AMPLITUDE, 0xF, 30000)
+    for channel in every:
+        case.post(WRAP_ANCHOR + 250, SET_FREQUENCY, 1 << channel, 0x0040_0000_0000 + 0x0013_0000_0000 * channel)
+
+    # R1's segment 2 is queued when the first wrap sends segment 3, and both fire
+    start = WRAP_ANCHOR + 400
+    head = start + 16 + 500
+    tail = head + 100
+    case.post(start, START_RAMP, 0xF, WRAP_R1)
+    wrap(start + 40)
+
+    # R4 queued the same way, then R2's segment 1 drops its tail
+    case.set_time(case.cycle_of(tail + 50), WRAP_BACK)
+    again = WRAP_BACK + 200
+    kept = again + 16 + 300
+    truncated = kept + 100
+    case.post(again, START_RAMP, 0xF, WRAP_R4)
+    wrap(again + 40)
+    second = kept + 34
+    case.exact(case.cycle_of(30), second, START_RAMP, 0xF, WRAP_R2)
+    wrap(100)
+
+    # R3 across the wrap, from below 2^64
+    case.set_time(case.cycle_of(second + 100), TIME_WRAP - 1000)
+    case.post(WRAP_LATE_START, START_RAMP, 0xF, WRAP_R3)
+    dropped = WRAP_LATE_START + 200
+    wrapped = (dropped + 1000) % TIME_WRAP
+    wrap(TIME_WRAP - 700)
+
+    case.run(case.cycle_of(wrapped + 300))
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    for channel in every:
+        arrivals = [(entry.timestamp, before, after) for _, entry, before, after in case.top.tiles[channel].arrivals
+                    if not entry.command]
+        case.expect((tail, [head], [head, tail]) in arrivals, f"channel {channel}: R1's last segment is queued behind its head")
+        case.expect((truncated, [kept], [kept, truncated]) in arrivals,
+                    f"channel {channel}: R4's last segment is queued behind its head")
+        case.expect((second + 16, [kept, truncated], [kept, second + 16]) in arrivals,
+                    f"channel {channel}: R2's segment 1 drops the tail and is queued behind the head")
+        case.expect((wrapped, [dropped], [wrapped]) in arrivals, f"channel {channel}: the wrapped stamp drops the head")
+        for time in (start, start + 16, head, tail, again, again + 16, kept, second, WRAP_LATE_START, wrapped, wrapped + 100):
+            case.fired(channel, time)
+        for time in (truncated, second + 16, dropped):
+            case.expect(not case.fires(channel, time=time), f"channel {channel}: nothing fires at {time:#x}")
+        case.expect(case.fired(channel, second).ramp.command, f"channel {channel}: R2's command fires")
+    return case.finish()
+
+
 # WORKLOAD
 # Review rows R1 (full link rate, every update applied) and R5 (a latency
 # probe per update type and channel).
@@ -1531,9 +1622,9 @@ def sweep_case():
 
 # TILE CASES
 # Chain words straight into one tile, for queue states that the ramp players
-# never reach: the second entry of each queue, arrivals at the edge where the
-# head fires or a command clears the segments, and truncation, overflow and
-# late entries. A cycle counts from the release of the reset, and a chain word
+# reach seldom or never: the second entry of each queue, arrivals at the edge
+# where the head fires or a command clears the segments, and truncation,
+# overflow and late entries. A cycle counts from the release of the reset, and a chain word
 # is in the tile's chain register in the cycle that its line names.
 
 TILE_PORT_DELAY = 8             # the pair of cycle c is at the tile's dac_data in cycle c + 8
@@ -1786,7 +1877,7 @@ def tile_case(position):
 
 
 def write_all(output):
-    cases = [build() for build in (updates_case, realign_case, boundary_case, carry_case, ramps_case, commands_case, late_case,
+    cases = [build() for build in (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
                                    crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     return [case.write_files(output / case.name) for case in cases]

@@ -532,7 +532,7 @@ def test_dac_format_register_and_id():
 # GENERATED CASES
 
 def test_cases_do_not_depend_on_ramp_transit():
-    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.carry_case,
+    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.wrap_case, gen_cases.carry_case,
                   gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
                   gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
                   gen_cases.peak_case):

@@ -59,8 +59,9 @@ name = "scan_*"
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Chain words straight into the tile reach the second entry of each ramp
-# queue, which the ramp players never fill.
+# Chain words straight into the tile reach queue states that the ramp
+# players reach seldom or never, such as an arrival at the edge where the
+# head fires and the overflow of the segment queue.
 [[extra_bench]]
 top = "dds_tile_tb"
 files = ["tb/tile/dds_tile_tb.sv"]

@@ -1019,6 +1019,7 @@ module bicske_dds_tb;
       names.push_back({case_root, name});
       if (name == "realign") begin
         names.push_back({case_root, "boundary"});
+        names.push_back({case_root, "wrap"});
         names.push_back({case_root, "carry"});
       end
       if (name == "ramps") begin
