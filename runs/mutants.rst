@@ -395,8 +395,8 @@ the same RTL, so its proof is decided near sign-off's time limit. At the
 top, 16 is caught by the run ``apb`` and 22 by ``ramps``; the tile's 93 by
 ``realign``.
 
-Survivors left
-~~~~~~~~~~~~~~
+Survivors of that run
+~~~~~~~~~~~~~~~~~~~~~
 
 - Top 25, the sine lane's positive saturation of tile 1 with its condition
   stuck at 0. No input reaches it. At 256 coarse entries the corrected
@@ -405,7 +405,8 @@ Survivors left
   the floor, so its magnitude register takes the same values), so the
   rounded magnitude is at most 32767 and bit 15 never rises. The tile's
   mutant 1, a bit of the constant on the same line, was proved equivalent
-  in the same run.
+  in the same run. Commit c64f7b2 has since removed the clip at 256
+  entries.
 - Top 26, ``return_slot`` of player 3 without its reset. It is read only
   together with ``return_valid``, which is reset and loaded at every edge
   from ``flight_valid``, as ``return_slot`` is from ``flight_slot``, so the
@@ -415,29 +416,27 @@ Survivors left
 - Top control 90, ``idle_request`` inverted in the register file's SRAM
   load. The mutant loads the SRAM access registers at every edge at which
   the held address names an SRAM window, except the one where the original
-  loads them, from the held address, data and direction, which are stable from before the request until after the
-  acknowledge falls. The access registers therefore hold the same values in
-  every cycle in which the SRAM takes them, and otherwise change only the
-  SRAM's address and write pins while it is not enabled. A new held value
-  during an access needs the APB side to start another transfer after a
-  ``presetn`` of at least 80 ns and its two cycles of warm-up, long after
-  the core has finished. Left for a proof.
+  loads them, from the held address, data and direction, which are stable
+  from before the request until after the acknowledge falls. The access
+  registers therefore hold the same values in every cycle in which the SRAM
+  takes them, and otherwise change only the SRAM's address and write pins
+  while it is not enabled. A new held value during an access needs the APB
+  side to start another transfer after a ``presetn`` of at least 80 ns and
+  its two cycles of warm-up, long after the core has finished. Left for a
+  proof.
 - Tile 16 and 24 and control 90, 102 and 104, all in the segment queue of
-  ``ramp_queue.sv``. Each needs a segment that arrives while an earlier one
-  waits in the queue, or one that arrives at the edge where the head fires.
-  A player sends segment *j* + 1 when its time reaches *T*\ :sub:`j`, when
-  the tile fires segment *j*, and a command of a new ramp clears the queue
-  before that ramp's segment 1 arrives. After a set time forward the top's
-  counter leads tile *k* by 1 + *k* cycles, but a segment sent at the new
-  time reaches tile *k* two cycles after the tile has fired the queued one.
-  The cases ``ramps`` (starts and stops inside 200-cycle segments, at and
-  up to 8 cycles after the queued segment's stamp), ``commands``, ``late``,
-  ``crowded`` and ``peak`` all leave them alive. Left for a proof.
+  ``ramp_queue.sv``. We took them for unreachable at the ports, on the
+  argument that a segment sent after a set time reaches tile *k* two cycles
+  after the tile has fired the queued one. That holds only while the tile's
+  one-ahead counter does not wrap as it loads. A set time to 2^64 − 2 wraps
+  it in every tile, and the study of the logic thought unreachable (record
+  "Logic that no port traffic was thought to reach", section Segment queue)
+  saw each of them at the ports. The case ``wrap`` below catches them.
 
-Tile 93 is caught only because the mutant runs start every register at all
-ones. From zeros the stale head would fire at once after every segment, and
-any ramp case catches it; from another value it fires only where the time
-reaches that value.
+Tile 93 was caught in that run only because the mutant runs start every
+register at all ones. From zeros the stale head would fire at once after
+every segment, and any ramp case catches it; from another value it fires
+only where the time reaches that value.
 
 Realign near the wrap of time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +447,10 @@ tile less than 64 cycles before the counter wraps through 2^64, stamped
 before the wrap, is taken as in time: its deadline ``next_time + 63`` wraps
 to a small value. It then fires at its stamp before its product is ready,
 and the tile's assertion ``realign_product_ready`` fails. The specification
-says nothing of time arithmetic across 2^64, so no test claims an outcome
-there, and ``carry`` sends no realign near the wrap.
+said nothing of time arithmetic across 2^64 then, so no test claims an
+outcome there, and ``carry`` sends no realign near the wrap. The interface
+now forbids such a realign (section Where requests meet, entry Wrap of the
+time base), and ``wrap`` sends none.
 
 Bench time
 ~~~~~~~~~~
@@ -472,8 +473,192 @@ run                         s       run                         s
 Coverage stayed at 99.9% of lines and 99.7% of branches at the top, and
 100% and 99.7% in the tile.
 
+Wrap of the time base
+~~~~~~~~~~~~~~~~~~~~~
+
+Commit c64f7b2 builds the tile's sine lanes without the clip at 256
+entries, which moves the draw at both levels. On commit 13b6f81 (main with
+that change and the interface's entry on the wrap), with the bench above,
+the top kept 28 of 30 and 19 of 20, and the tile with the top bench alone
+had 28 of 30 and 17 of 20. All five of the tile's survivors lie in
+``u_update.u_segment_queue``:
+
+======  ===================================================================
+mutant  change
+======  ===================================================================
+15      ``tail_time < arrival_time`` stuck at 1 in ``tail_kept``
+23      ``clear`` inverted in ``remain_head_kept``
+90      ``!head_due`` stuck at 1 in ``remain_tail_valid`` (control)
+102     ``remain_head_kept`` stuck at 0 (control)
+104     ``head_time < arrival_time`` stuck at 0 in ``head_kept`` (control)
+======  ===================================================================
+
+We added the case ``wrap`` to ``+test=realign`` (commit dc26607). It plays
+after ``boundary`` and before ``carry``, so the run still checks the latency
+probes of ``carry``, and the bench keeps its twelve runs. All four players
+run the same traffic, each with its own slopes and steps, so the queue of
+every tile is driven. The case is generated from the model like every other
+and has 4,286 compared cycles:
+
+==================  ============================================  ==============================================
+part                traffic                                       segment queue of every tile
+==================  ============================================  ==============================================
+R1                  start at 0x390; set time 2^64 − 2 when the    head 0x594 kept, 0x5F8 queued behind it; both
+                    counter reads 0x3B8                           fire at their stamps after the wrap
+R4, then R2         set time 0x100; start R4 at 0x1C8; set time   R4's 0x304 and 0x368 as R1's; R2's segment 1,
+                    2^64 − 2 at 0x1F0; start R2 at 0x326 at       0x336, drops the tail 0x368, and R2's command
+                    counter 30; set time 2^64 − 2 at counter 100  at 0x326 clears it before its time
+R3                  set time 2^64 − 1000; start R3 at             segment 2, stamped 0x190 past 2^64, drops the
+                    2^64 − 800; set time 2^64 − 2 at 2^64 − 700   head 2^64 − 600; segment 3 follows at 0x1F4
+==================  ============================================  ==============================================
+
+The traffic follows the study's, with three changes. Stamps lie near zero,
+so the counter reaches the kept heads a few hundred cycles after each wrap.
+The tail truncation uses a second ramp, because R2's command would
+otherwise clear R1's tail before its time, and mutant 90 shows only when a
+tail fires after its head. R3 has a segment after the wrapped one, so the
+players' sum through 2^64 reaches the port.
+
+The R2 part rests on the players' own timing. The player takes R2 over at
+counter 2^64 − 2 and sends segment 1 at 2^64 − 1, the last value before the
+wrap, at which its compare still sees R2's time as passed. The model
+decides at 2^64 − 2, so if the RTL sent it a cycle later, segment 1 would
+fire at 0x336 and the case would fail rather than pass without the
+truncation.
+
+The model and the RTL first disagreed. The model did not take a ramp
+player's next stamp modulo 2^64, so its R3 stopped after segment 2 (190
+compared cycles differed from cycle 4,096 on), while the RTL's 64-bit sum
+wrapped and sent segment 3 at 0x1F4. The interface's wrap entry treats
+stamps as 64-bit numbers, which the RTL follows, so we corrected the model
+(commit abce046). Its new test of a ramp across 2^64 fails on the model
+before the change. The RTL matches the corrected model in every cycle of
+the case.
+
+Each survivor changes a checked value, on every channel:
+
+======  ===================================================================
+mutant  seen at the ports
+======  ===================================================================
+15      R2's segment 1 is discarded with ``ramp_overflow`` instead of
+        dropping the tail: ``CH_STATUS`` reads 0x4 in phase 1. The port
+        does not change, because R2's command clears the queue either way.
+23      R1's 0x5F8 overwrites the head 0x594: ``dac_data`` differs from
+        the pair of 0x594's cycle on.
+90      after 0x594 fires, 0x5F8 stays as the tail as well as the head,
+        and once it has fired it fires again in every cycle:
+        ``CH_STATUS`` reads 0x2 (late).
+102     as 23
+104     as 23
+======  ===================================================================
+
+The control mutant 93 (``tail_valid`` inverted in ``remain_head_valid``)
+is now also caught by ``wrap``, at the pair of 0x5F8's cycle. The case
+plays after a core reset, so this no longer rests on the all-ones start.
+
+Results of ``signoff run ... --only mutants -j 4`` on commit dc26607, the
+tile again with the uncommitted copy of its configuration without
+``[[extra_bench]]`` in the build folder:
+
+=====  ========  ========  =======================  ==========================
+level  commit    bench     all (bar 26 of 30)       control (bar 14 of 20)
+=====  ========  ========  =======================  ==========================
+top    13b6f81   before    28 of 30 (1 equivalent)  19 of 20
+top    dc26607   ``wrap``  28 of 30 (1 equivalent)  19 of 20
+tile   13b6f81   before    28 of 30                 17 of 20
+tile   dc26607   ``wrap``  30 of 30                 20 of 20
+=====  ========  ========  =======================  ==========================
+
+The top's equivalent mutant is 18, ``first_stage`` of the APB side's
+acknowledge synchronizer without its reset. Both top runs left the same
+three survivors, none of them in the tiles.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+- Top 25, ``return_slot`` of player 3 without its reset (26 of the earlier
+  draw). The reason is given above, and the proof is being written
+  separately.
+- Top control 90, ``idle_request`` inverted in the SRAM load, as above, and
+  also left for that proof.
+- Top 29, ``run_send_time`` of player 0 without its reset (30 of the
+  earlier draw, set aside in the release 1.4 run, a survivor on 28c1987
+  and proved equivalent on 1ef218c). No port traffic reaches it, for two
+  separate reasons, and a proof can use either:
+
+  - The register sits behind the gate ``u_run_send_time_gate``, whose
+    enable holds ``in_reset`` high during a core reset. At every edge in
+    reset the mutant loads ``takeover ? first_stamp : run_next_stamp``.
+    ``takeover`` is 0 there because ``slot_valid`` is reset, and
+    ``run_next_stamp`` is reset to zero, so from the first edge in reset
+    the mutant holds zero as the original does. A core reset holds
+    ``rst_n`` low for at least 16 ``clk`` cycles with the clock running.
+  - Neither design reads the register before loading it. It is read by
+    ``run_due``, which acts only through ``fire`` with ``run_active``, and
+    by ``request_payload`` while ``regular_valid`` is set. Both bits are
+    reset. ``run_active`` is set only at a ``takeover``, where both
+    designs load ``first_stamp``, and ``regular_valid`` only by ``fire``,
+    which needs ``run_active``. ``takeover`` needs ``first_due`` and
+    ``fire`` needs its negation, so they never meet, and ``takeover`` also
+    needs ``regular_valid`` low. The invariant "``run_active`` or
+    ``regular_valid`` implies equal ``run_send_time``" therefore holds
+    after any reset and is inductive, and every later load takes the same
+    inputs in both.
+
+  Sign-off's own proof of it ends near its time limit, since it passed and
+  failed on the same RTL. It needs a proof with the invariant above.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+- At the wrap, the segment 1 of a start that the player takes over reaches
+  the tile before the start's own command fires, and the command clears it.
+  R2 therefore stays in its segment 0. The specification's Ramps section
+  says that a start sends its command segment first and segment 1 after
+  it, so that the tile's command never clears segment 1. That does not
+  hold after a set time into the wrap, and the interface's wrap entry does
+  not mention it. The case checks the RTL's outcome.
+- The specification gives *T*\ :sub:`j+1` = *T*\ :sub:`j` +
+  max(duration\ :sub:`j`, 16) without saying that it is taken modulo
+  2^64. The RTL and now the model take it so.
+- A ramp that runs through 2^64 by counting alone, with no set time, sends
+  every segment stamped past the wrap at once, and the tile, whose compares
+  make no allowance for the wrap, fires each at once with the late flag.
+  The interface allows this and no case plays it.
+- Mutants 15 and 90 are caught only by the sticky flags that phase 1
+  reads at the end of the case, so nothing checks the cycle in which the
+  flag rose.
+
+Bench time with ``wrap``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the bench check on commit dc26607 (``--only design,bench,coverage``)
+the twelve top runs took 10.95 s together, against 8.7 s on 1ef218c. The
+run ``realign`` took 0.20 s for its four cases against 0.14 s, and the rest
+of the change is the machine's load, which moves ``apb`` most:
+
+==========================  ======  ==========================  ======
+run                         s       run                         s
+==========================  ======  ==========================  ======
+``apb``                     6.78    ``sram_race``               0.19
+``ramps``                   1.17    ``reset_core``              0.19
+``reset_sweep``             1.14    ``reset_both`` (seed 7)     0.16
+``workload``                0.58    ``reset_apb``               0.12
+``dac_enable``              0.29    ``reset_both`` (seed 5)     0.09
+``realign``                 0.20    ``latency``                 0.05
+==========================  ======  ==========================  ======
+
+Coverage at the top was 99.9% of lines (1,016 of 1,017) and 99.6% of
+branches (566 of 568, the reset synchronizer's scan bypass and the register
+file's default read), and in the tile 100% and 99.7% from the top bench
+alone. The bench figures that sign-off's record check compares (event
+latency 10 cycles, spread 0, 7.00 cycles per message and the power window
+of ``peak``) did not change at either level, so runs/signoff.csv is
+unchanged.
+
 Not run
 ~~~~~~~
 
 Sign-off's ``gatesim`` on the new tests, which needs the synthesized and
-final netlists that this build folder does not hold, and other draws.
+final netlists that this build folder does not hold, other draws, and the
+tile's mutant check with its own bench included.
