@@ -264,17 +264,26 @@ Ramp queue truncation
   segment is dropped.
 
 Wrap of the time base
-  The time counters wrap from 2^64 − 1 to 0, and stamps are compared as
-  unsigned 64-bit numbers with no allowance for the wrap. A set time within
-  a few cycles of 2^64 makes a tile's counter, which runs a cycle ahead of
-  the players' compare, wrap as it loads. A segment that the player then
-  takes as passed is still in the future for the tile, and waits until the
-  counter reaches its stamp again, with no flag. The player sends the next
-  segment at once, and it is queued behind the kept head or drops it, as for
-  any arrival. A realign stamped less than 64 cycles before a wrap fires
-  before its product is ready, so the link must send none. From a set time
-  of zero the counter wraps after 2^64 cycles (about 4,387 years at 133.33
-  MHz), so only a set time near 2^64 brings a wrap.
+  The time counters wrap from 2^64 − 1 to 0. Stamps are compared as
+  unsigned 64-bit numbers with no allowance for the wrap, and a player's
+  next stamp is its 64-bit sum, so it wraps too. From a set time of zero
+  the counter wraps after 2^64 cycles (about 4,387 years at 133.33 MHz), so
+  only a set time near 2^64 brings a wrap. Near one, ramps do not play as
+  elsewhere:
+
+  - A set time within a few cycles of 2^64 makes a tile's counter, which
+    runs a cycle ahead of the players' compare, wrap as it loads. A segment
+    that the player then takes as passed is still in the future for the
+    tile and waits until the counter reaches its stamp again, with no flag.
+    The player sends the next segment at once, and it is queued behind the
+    kept head or drops it, as for any arrival.
+  - After such a wrap, a start's segment 1 can reach the tile before the
+    start's own command fires, which then clears it, so the ramp stays in
+    its segment 0.
+  - A ramp whose stamps cross 2^64 while the counter runs below them plays
+    every remaining segment at once, each with the late flag.
+  - A realign stamped less than 64 cycles before a wrap fires before its
+    product is ready, so the link must send none.
 
 Link and ramp in one cycle
   A link set slope wins over a ramp segment or command due in the same cycle;
