@@ -277,7 +277,8 @@ the earliest waiting command. When the time reaches a waiting command, it
 becomes the running ramp, but never before its command segment has left the
 player. A start that arrives after its time therefore sends its command
 segment first and its segment 1 after it, so the tile's firing command does
-not clear segment 1.
+not clear segment 1. Near a wrap of the time base through 2^64 that order
+does not hold (doc/interface.rst, Wrap of the time base).
 
 Tile ramp queues. Each tile has a segment queue and a command queue, two
 entries each, in timestamp order. An arriving segment (or command) first
