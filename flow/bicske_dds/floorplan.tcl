@@ -58,6 +58,20 @@ set memory_bottom_gap $memory_halo
 
 set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
   + ($tile_count - 1) * $tile_channel + $east_strip}] $site_width]
+
+# With frozen pins the die is the released one. The west strip gives way to
+# its width and the row channel below to its height, so that the tiles and
+# SRAMs stand where the release had them when the logic has changed a little.
+if {$pin_placement eq "frozen"} {
+  lassign $frozen_die frozen_width frozen_height
+  set frozen_core_width [expr {$frozen_width - $left - $right}]
+  puts [format "Derived core width %.2f um, west strip %.2f um" $core_width $west_strip]
+  set west_strip [expr {$west_strip + $frozen_core_width - $core_width}]
+  set core_width $frozen_core_width
+  if {$west_strip < $tile_halo} {
+    error "the frozen die leaves no west strip"
+  }
+}
 set memory_block_width [expr {2 * $memory_width + $memory_column_channel}]
 if {$memory_block_width > $core_width} {
   error "the SRAM block is wider than the core"
@@ -110,6 +124,13 @@ set memory_row_channel [snap_up [expr {($needed_area - $side_width * $fixed_heig
 set south_band [expr {$fixed_height + $memory_row_channel}]
 
 set core_height [snap_up [expr {$south_band + $tile_height}] $row_height]
+if {$pin_placement eq "frozen"} {
+  set frozen_core_height [expr {$frozen_height - $bottom - $top}]
+  puts [format "Derived core height %.2f um, row channel %.2f um" $core_height $memory_row_channel]
+  set memory_row_channel [expr {$memory_row_channel + $frozen_core_height - $core_height}]
+  set south_band [expr {$fixed_height + $memory_row_channel}]
+  set core_height $frozen_core_height
+}
 set die_width [expr {$left + $core_width + $right}]
 set die_height [expr {$bottom + $core_height + $top}]
 puts [format "Chain head %.0f um2 over %.2f um, west strip %.2f um" $chain_head_area $chain_head_height $west_strip]
@@ -119,11 +140,6 @@ puts [format "South band %.2f um: bottom gap %.2f, SRAMs 2 x %.2f, row channel %
   $south_band $memory_bottom_gap $memory_height $memory_row_channel $tile_band_gap]
 puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" $core_width $core_height \
   $die_width $die_height [expr {$die_width * $die_height}]]
-if {$pin_placement eq "frozen"} {
-  if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
-    error "the die is not the frozen one ($frozen_die um)"
-  }
-}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -11,7 +11,7 @@ set gate_register_limit 64             ;# registers on one gate, reported above 
 # Pins are placed by query from the data flow. The frozen pins and die of a
 # released layout (frozen_pins.tcl, written by scripts/freeze_pins.py) bind
 # only where pin_placement is frozen.
-set pin_placement query
+set pin_placement frozen
 if {$pin_placement eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }

@@ -13,7 +13,7 @@ set gate_register_limit 64             ;# registers on one gate, reported above 
 # With frozen, die and signal pins come from frozen_pins.tcl, written by
 # scripts/freeze_pins.py from a released layout, so that a later change
 # keeps them.
-set pin_source query                   ;# query or frozen
+set pin_source frozen                  ;# query or frozen
 if {$pin_source eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
