@@ -14,7 +14,7 @@ set_timing_derate -late 1.05 -net_delay
 # TEST MODE
 # Functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode keeps clock gates and reset synchronizers working
+# Functional mode keeps both reset synchronizers working
 set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

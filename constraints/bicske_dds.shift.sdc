@@ -11,9 +11,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Shift mode holds the scan enable high
+# Shift mode holds the scan enable high, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode opens every clock gate and bypasses both reset synchronizers
+# Shift mode bypasses both reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

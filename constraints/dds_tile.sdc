@@ -9,6 +9,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TEST MODE
+# Functional mode holds the scan enable low, as the top drives it
+set_case_analysis 0 [get_ports scan_en]
+# scan_mode has no load in the tile and is held low, as the top drives it
+set_case_analysis 0 [get_ports scan_mode]
+
 # DRIVERS AND LOADS
 # Timing views are written without the port drivers, because the model would
 # count the driver of the clock port into every arc.
@@ -28,7 +34,7 @@ set_output_delay {*}$clk_arrival -max 3.5 [get_ports {dac_data* status*}]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports {dac_data* status*}]
 
 # RESET, STRAPS AND SCAN
-set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n position* scan_en scan_mode scan_in*}]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n position* scan_en scan_mode scan_in*}]
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n position* scan_in*}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n position* scan_in*}]
 set_output_delay {*}$clk_arrival -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports scan_out*]

@@ -10,9 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Shift mode holds the scan enable high
+# Shift mode holds the scan enable high, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode opens every clock gate
+# scan_mode has no load in the tile and is held high, as the top drives it
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
