@@ -38,6 +38,19 @@ def compare(model, flat, name):
 
     if not compared:
         return faults + [f"{name}: no boundary path is timed in both views"]
+    for table, view in ((model, "with tile models"), (flat, "flat")):
+        below = sorted((slack, key) for key, (slack, _) in table["boundary"].items()
+                       if slack is not None and slack < 0)
+        for slack, key in below[:10]:
+            print(f"  {name} {view}: {key[0]} {key[1]} {slack:.3f} ns")
+        if below:
+            faults.append(f"{name} {view}: {len(below)} boundary slacks below zero, the worst "
+                          f"{below[0][0]:.3f} ns at {below[0][1][0]} ({below[0][1][1]})")
+    references = {clock: (model["reference"].get(clock), flat["reference"].get(clock))
+                  for clock in set(model["reference"]) | set(flat["reference"])}
+    for clock, (model_pin, flat_pin) in sorted(references.items()):
+        if model_pin != flat_pin:
+            print(f"{name}: port budgets of {clock} count from {model_pin} with tile models and {flat_pin} flat")
     by_size = sorted(compared, key=lambda entry: -abs(entry[0]))
     beyond = [entry for entry in by_size if abs(entry[0]) > AGREEMENT]
     for check in ("setup", "hold"):
@@ -57,16 +70,61 @@ def compare(model, flat, name):
     return faults
 
 
+def compare_constants(mode, tile, models):
+    """Every tile input that the top holds at one value at all its tiles is
+    held at that value by the tile's constraints of the mode, and the tile's
+    constraints hold no input that the top drives."""
+    at_top = {}
+    for model in models:
+        for pin, value in model["constant"].items():
+            instance, _, port = pin.partition("/")
+            at_top.setdefault(port, {}).setdefault(instance, set()).add(value)
+    if not at_top:
+        return [f"{mode}: the top's table holds no tile input"]
+    faults = []
+    for port in sorted(at_top):
+        values = set().union(*at_top[port].values())
+        held = values.pop() if len(values) == 1 else None
+        own = tile["constant"].get(port)
+        if own is None:
+            faults.append(f"{mode}: {port} of the tile is not in the tile's table")
+        elif held in ("0", "1") and own != held:
+            state = "leave it free" if own == "X" else f"hold it at {own}"
+            faults.append(f"{mode}: the top holds {port} of every tile at {held}, the tile's constraints {state}")
+        elif held in (None, "X") and own != "X":
+            driven = "drives it" if held == "X" else "gives its tiles " + " and ".join(sorted(set().union(
+                *at_top[port].values())))
+            faults.append(f"{mode}: the tile's constraints hold {port} at {own}, where the top {driven}")
+    held = sorted(f"{port}={next(iter(set().union(*at_top[port].values())))}" for port in at_top
+                  if set().union(*at_top[port].values()) in ({"0"}, {"1"}))
+    print(f"{mode} constants: {len(at_top)} tile inputs, held by the top at every tile: {' '.join(held) or 'none'}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "FLAT"),
-                        help="tables of one mode and corner, timed with tile models and flat")
+                        help="tables of one mode and corner (NAME is MODE/CORNER), timed with tile models and flat")
+    parser.add_argument("--tile", nargs=2, action="append", required=True, metavar=("MODE", "TABLE"),
+                        help="the tile's own table in a mode, for the constants of its constraints")
     arguments = parser.parse_args()
 
     faults = []
+    models = {}
     for name, model_path, flat_path in arguments.pair:
         try:
-            faults += compare(read_table(model_path), read_table(flat_path), name)
+            model = read_table(model_path)
+            faults += compare(model, read_table(flat_path), name)
+            models.setdefault(name.split("/")[0], []).append(model)
+        except (OSError, TableError) as error:
+            faults.append(str(error))
+    tiles = dict(arguments.tile)
+    for mode in sorted(set(models) | set(tiles)):
+        if mode not in tiles or mode not in models:
+            faults.append(f"{mode}: the tile's table or the top's is missing")
+            continue
+        try:
+            faults += compare_constants(mode, read_table(tiles[mode]), models[mode])
         except (OSError, TableError) as error:
             faults.append(str(error))
 

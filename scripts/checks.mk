@@ -72,11 +72,11 @@ timing-table-$(1):
 endef
 
 # The tile alone
-tile_inputs = $(call final_file,dds_tile,final.odb) $(call final_spef,dds_tile,$(1)) $(call cell_liberty,$(1)) \
+tile_inputs = $(call final_file,dds_tile,final.odb) $(call final_spef,dds_tile,$(2)) $(call cell_liberty,$(2)) \
     $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/dds_tile*.sdc)
-tile_variables = CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cell_liberty,$(1))" \
-    CHECK_DB=$(call final_file,dds_tile,final.odb) CHECK_SPEF=". $(call final_spef,dds_tile,$(1))" \
-    CHECK_SDC=$(call mode_sdc_func,dds_tile)
+tile_variables = CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cell_liberty,$(2))" \
+    CHECK_DB=$(call final_file,dds_tile,final.odb) CHECK_SPEF=". $(call final_spef,dds_tile,$(2))" \
+    CHECK_SDC=$(call mode_sdc_$(1),dds_tile)
 
 # The top with the tiles as their timing models
 top_liberty = $(call cell_liberty,$(1)) $(call memory_liberty,$(1))
@@ -98,7 +98,8 @@ flat_variables = CHECK_LEVEL=bicske_dds CHECK_VIEW=flat CHECK_LIBERTY="$(call to
     CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
 
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,dds_tile.level.func.$(corner),\
-    $(call tile_inputs,$(corner)),$(call tile_variables,$(corner)))))
+    $(call tile_inputs,func,$(corner)),$(call tile_variables,func,$(corner)))))
+$(eval $(call timing_table,dds_tile.level.shift.slow,$(call tile_inputs,shift,slow),$(call tile_variables,shift,slow)))
 $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.model.$(mode).$(corner),\
     $(call model_inputs,$(mode),$(corner)),$(call model_variables,$(mode),$(corner))))))
 $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.flat.$(mode).$(corner),\
@@ -115,12 +116,16 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
 
 # FLAT TIMING AGAINST THE TILE MODELS
+# The views agree, no boundary slack is below zero in either, and the tile's
+# constraints hold its inputs as the top drives them in each mode.
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
-    timing-table-bicske_dds.model.$(mode).$(corner) timing-table-bicske_dds.flat.$(mode).$(corner)))
+    timing-table-bicske_dds.model.$(mode).$(corner) timing-table-bicske_dds.flat.$(mode).$(corner))) \
+    timing-table-dds_tile.level.func.slow timing-table-dds_tile.level.shift.slow
 	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py \
 	    $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),--pair $(mode)/$(corner) \
 	        $(TIMING_TABLES)/bicske_dds.model.$(mode).$(corner).txt \
-	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner).txt))
+	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner).txt) \
+	        --tile $(mode) $(TIMING_TABLES)/dds_tile.level.$(mode).slow.txt)
 
 # WIDE TOPMETAL2 SPACING
 # The top's supply grid lies on TopMetal2, so an empty layer there means a

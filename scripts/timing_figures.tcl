@@ -54,11 +54,64 @@ proc ::set_max_transition {args} {
   }
   uplevel 1 [list ::checks_plain_set_max_transition {*}$args]
 }
-# Port budgets count from the ideal clock edge, not from the mean arrival
-# of the built tree, because that mean takes in the tiles' own flops in the
-# flat view and would move the ports' reference between the two views.
-set ::clock_tree_built 0
+# Port budgets count from the register nearest the mean clock arrival of
+# the level's own registers, as sign-off counts them with the tiles and SRAMs
+# as macros. The helper that the constraints source would take the tiles'
+# flops into that mean in the flat view, so once it is read, at_mean_arrival
+# gives way to one that leaves out every register inside a tile, the same in
+# both views. Counted from the ideal edge instead, port paths read about one
+# clock insertion worse than sign-off's (-0.095 ns at scan_out[0] in release
+# 1.4, where sign-off read +1.885 ns).
+proc own_registers {clock} {
+  set tiles [lmap tile [get_cells -quiet -filter "ref_name == [setting CHECK_TILE]"] { get_full_name $tile }]
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set name [get_full_name $pin]
+    if {[get_property $cell is_macro] || [lsearch -exact $tiles [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc reference_register {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [own_registers $clock] {
+    lappend arrivals [list [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}] \
+      [get_full_name $pin]]
+  }
+  if {![llength $arrivals]} {
+    error "no register of the level is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals { list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  lappend ::reference_registers [list [get_name [get_clocks $clock]] $nearest]
+  return $nearest
+}
+
+set ::reference_registers {}
+proc own_at_mean_arrival {command args} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} {
+      list -clock $clock -reference_pin [get_pins [reference_register $clock]]
+    }
+  }
+}
+trace add execution source leave own_at_mean_arrival
 set failed [catch {read_sdc [setting CHECK_SDC]} message]
+trace remove execution source leave own_at_mean_arrival
 rename ::set_max_transition {}
 rename ::checks_plain_set_max_transition ::set_max_transition
 if {$failed} {
@@ -68,6 +121,9 @@ set_propagated_clock [all_clocks]
 
 set table [open $output_file.new w]
 puts $table "view $level $view"
+foreach entry $::reference_registers {
+  puts $table [list reference {*}$entry]
+}
 
 # ANNOTATION
 # A driver whose net reaches no load (the chain outputs of the last tile)
@@ -151,6 +207,34 @@ foreach tile $tiles {
     foreach {check min_max} {setup max hold min} {
       lassign [worst_slack $pin $min_max] slack endpoint
       puts $table [list boundary [get_full_name $pin] $check $slack $endpoint]
+    }
+  }
+}
+
+# CONSTANTS
+# The logic value that case analysis and ties give each input of the level,
+# or each tile input at the top, so that the tile's constraints can be held
+# to what the top drives
+proc constant_value {object} {
+  with_output_to_variable text [list report_constant $object]
+  if {![regexp {^\s*(\S+)\s+([01X])\M} $text -> name value]} {
+    error "unreadable constant of [get_full_name $object]: $text"
+  }
+  return $value
+}
+
+if {$view eq "level"} {
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $tile_clocks} {
+      puts $table [list constant [get_full_name $port] [constant_value $port]]
+    }
+  }
+} elseif {$view eq "model"} {
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+      if {[get_property $pin name] ni $tile_clocks} {
+        puts $table [list constant [get_full_name $pin] [constant_value $pin]]
+      }
     }
   }
 }

@@ -144,6 +144,23 @@ needs = ["build/dds_tile/final/final.v",
          "build/checks/timing/bicske_dds.flat.func.fast.txt", "build/checks/timing/bicske_dds.flat.shift.slow.txt",
          "build/checks/timing/bicske_dds.flat.shift.typ.txt", "build/checks/timing/bicske_dds.flat.shift.fast.txt"]
 
+# The tile's views are written from its functional constraints, so an input
+# that they leave free where the top holds it would bring arcs that the top
+# never meets.
+[[fault]]
+name = "tile_scan_case_dropped"
+patch = "tests/faults/drop_tile_scan_case.patch"
+command = "make THREADS=4 check-flat-timing"
+says = "the top holds scan_en of every tile at 0, the tile's constraints leave it free"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
+
 [[fault]]
 name = "tm2_strap_too_close"
 build = "${PYTHON_EXE:-python3} tests/faults/narrow_tm2_gap.py"
