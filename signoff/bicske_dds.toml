@@ -132,7 +132,7 @@ name = "tile_view_slow_output"
 build = "python3 tests/faults/delay_tile_arcs.py --pin 'chain_out[5]' --timing-type rising_edge --add 0.3"
 command = "make THREADS=4 check-flat-timing"
 says = "boundary slacks differ by more than 0.1 ns"
-needs = ["build/dds_tile/final/final.v",
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
          "build/dds_tile/final/final_fast.spef",
          "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
@@ -143,6 +143,20 @@ needs = ["build/dds_tile/final/final.v",
          "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
          "build/checks/timing/bicske_dds.flat.func.fast.txt", "build/checks/timing/bicske_dds.flat.shift.slow.txt",
          "build/checks/timing/bicske_dds.flat.shift.typ.txt", "build/checks/timing/bicske_dds.flat.shift.fast.txt"]
+
+[[fault]]
+name = "tile_view_output_below_zero"
+build = "python3 tests/faults/delay_tile_arcs.py --pin 'scan_out[0]' --timing-type rising_edge --add 3.0"
+command = "make THREADS=4 check-flat-timing"
+says = "boundary slacks below zero"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
 
 # The tile's views are written from its functional constraints, so an input
 # that they leave free where the top holds it would bring arcs that the top
