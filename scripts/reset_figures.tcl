@@ -33,10 +33,10 @@ if {[info exists reset_synchronizer]} {
   set root [port_net rst_n]
   set groups {registers */RESET_B}
 }
-lassign [reset_tree_figures $root] loads shallowest deepest buffers area
+lassign [buffer_tree_figures $root] loads shallowest deepest buffers area
 puts [format "%s: %d loads, %d buffers of %.0f um2" $design $loads $buffers $area]
 foreach {group pattern} $groups {
-  lassign [reset_tree_figures $root $pattern] loads shallowest deepest
+  lassign [buffer_tree_figures $root $pattern] loads shallowest deepest
   puts [format "%s: %d %s, %d to %d buffers deep" $design $loads $group $shallowest $deepest]
 }
 

@@ -18,15 +18,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 repair_clock_nets
 detailed_placement
 
+# The tree builder moved the clock gates next to their registers, away from
+# the scan enable's leaves planned at placement.
+rehome_tree_loads [port_net $scan_enable] [lmap gate [clock_gates] { $gate findITerm SCE }] \
+  $scan_enable_fanout
+
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again before timing is judged.
 set ::clock_tree_built 1
 read_modes
 
 # REPAIR
-# scan_mode and scan_en are constant in both modes, so only -case_ports
-# lets repair see their slew, which sign-off checks. The gates' test enables
-# had 3.0 ns at the slow corner in the first layout of the gated RTL.
+# scan_mode is constant in both modes, so only -case_ports lets repair see
+# its slew, which sign-off checks. scan_en has a planned tree of its own.
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
@@ -40,5 +44,6 @@ report_clock_tree cts
 report_block_clocks cts clk $blocks
 report_clock_gates cts func_slow
 report_placed_design cts $setup_slack_limit $hold_slack_limit
+report_scan_enable cts $scan_enable
 
 save_stage cts

@@ -8,3 +8,4 @@ open_scenes eco
 write_final_views
 report_block_clocks final clk $blocks
 report_clock_gates final func_slow
+report_scan_enable final $scan_enable

@@ -284,7 +284,7 @@ set link_registers {}
 foreach port [get_ports $west_pins] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   if {[get_property $port direction] eq "input"} {
-    foreach iterm [lindex [reset_loads $net] 0] {
+    foreach iterm [lindex [net_loads $net] 0] {
       if {[[$iterm getMTerm] getName] eq "D"} {
         lappend link_registers [$iterm getInst]
       }

@@ -51,6 +51,10 @@ lappend listed [lmap inst $apb_chain { $inst getName }]
 global_connect
 write_chains [level_file scan chains.txt] $listed
 
+# The placer's own repair would buffer the scan enable by slew alone. Its
+# net is held until the planned tree below takes it over.
+[port_net $scan_enable] setDoNotTouch 1
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 place_clock_gates
@@ -84,7 +88,7 @@ buffer_ports
 # pin within the same cycle.
 set synchronizer [reset_synchronizer $reset_synchronizer]
 set reset_root [[[lindex $synchronizer end] findITerm X] getNet]
-set reset_pins [lindex [reset_loads $reset_root] 0]
+set reset_pins [lindex [net_loads $reset_root] 0]
 set tile_reset_pins {}
 set other_pins {}
 foreach iterm $reset_pins {
@@ -102,7 +106,7 @@ set port_buffers {}
 foreach buffer [drivers_to_registers [list [[[lindex $synchronizer 0] findITerm D] getNet]]] {
   set net [[$buffer getFirstInput] getNet]
   if {[llength [$net getBTerms]]} {
-    set port_buffers [lindex [reset_loads $net] 1]
+    set port_buffers [lindex [net_loads $net] 1]
   }
 }
 move_to [concat $synchronizer $port_buffers] [centroid $reset_pins]
@@ -119,17 +123,25 @@ foreach iterm $data_pins {
   reconnect $iterm [[$data_buffer findITerm X] getNet]
 }
 
-build_reset_tree $reset_root $tile_reset_pins $tile_reset_fanout $tile_reset_buffers tile_reset
-build_reset_tree $reset_root $register_reset_pins $reset_fanout $reset_buffers core_reset
+build_buffer_tree $reset_root $tile_reset_pins $tile_reset_fanout $tile_reset_buffers tile_reset
+build_buffer_tree $reset_root $register_reset_pins $reset_fanout $reset_buffers core_reset
 
 # The port's wire to the synchronizer is held as well. Left to repair, it
 # became a chain of 17 buffers that ran 1 mm east along the bottom rows and
 # back, and the scan-mode path from rst_n missed its bound by 0.58 ns.
 [[[lindex $synchronizer 0] findITerm D] getNet] setDoNotTouch 1
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop, every clock gate's test enable and the
+# four tiles. Both modes hold it constant, so timing repair never looks at
+# it, and it gets a planned tree like the resets'.
+set scan_enable_root [port_net $scan_enable]
+build_buffer_tree $scan_enable_root [lindex [net_loads $scan_enable_root] 0] $scan_enable_fanout \
+  $scan_enable_buffers scan_enable
+
 # REPAIR
-# The scan enable is held by case analysis in functional mode, and repair
-# builds its tree only with -case_ports.
+# scan_mode is held by case analysis in both modes, and repair buffers it
+# only with -case_ports.
 repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
@@ -150,6 +162,7 @@ check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
 
 # REPORTS
 report_placed_design place $setup_slack_limit
+report_scan_enable place $scan_enable {}
 
 save_stage place
 write_def [level_file placed.def]

@@ -98,6 +98,12 @@ set spare_change_mix {
   sg13g2_mux2_1 4
 }
 
+# SCAN ENABLE TREE
+set scan_enable_fanout 8                   ;# the cells' fanout limit
+# Leaves next to an SRAM may route around it, so they are one size up from
+# the tile's.
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
+
 # RESET TREE
 set reset_synchronizer u_core_reset
 set reset_fanout 8                         ;# the cells' fanout limit binds this tree too

@@ -12,6 +12,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 repair_clock_nets
 detailed_placement
 
+# The tree builder moved the clock gates next to their registers, away from
+# the scan enable's leaves planned at placement.
+rehome_tree_loads [port_net $scan_enable] [lmap gate [clock_gates] { $gate findITerm SCE }] \
+  $scan_enable_fanout
+
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again before timing is judged.
 set ::clock_tree_built 1
@@ -31,6 +36,7 @@ check_clock_gates
 report_clock_tree cts
 report_placed_design cts $setup_slack_limit $hold_slack_limit
 report_clock_gates cts
+report_scan_enable cts $scan_enable
 
 save_stage cts
 write_def [level_file cts.def]

@@ -24,6 +24,10 @@ foreach chain $chains {
 global_connect
 write_chains [level_file scan chains.txt] [lmap chain $chains { lmap inst $chain { $inst getName } }]
 
+# The placer's own repair would buffer the scan enable by slew alone. Its
+# net is held until the planned tree below takes it over.
+[port_net $scan_enable] setDoNotTouch 1
+
 # PINS
 # The south pins move next to their registers and chain ends. The chain
 # and clock pins stay fixed, and frozen pins stay where their table puts them.
@@ -55,7 +59,15 @@ buffer_ports
 # The flops' reset pins hang on a planned tree from the rst_n pin, whose
 # root buffer is the port's own.
 set reset_root [port_net rst_n]
-build_reset_tree $reset_root [lindex [reset_loads $reset_root] 0] $reset_fanout $reset_buffers reset_tree
+build_buffer_tree $reset_root [lindex [net_loads $reset_root] 0] $reset_fanout $reset_buffers reset_tree
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and every clock gate's test enable. Both
+# modes hold it constant, so timing repair never looks at it, and it gets a
+# planned tree like the reset's.
+set scan_enable_root [port_net $scan_enable]
+build_buffer_tree $scan_enable_root [lindex [net_loads $scan_enable_root] 0] $scan_enable_fanout \
+  $scan_enable_buffers scan_enable
 
 # REPAIR
 repair_design
@@ -75,6 +87,7 @@ check_clock_gates
 
 # REPORTS
 report_placed_design place $setup_slack_limit
+report_scan_enable place $scan_enable {}
 
 save_stage place
 write_def [level_file placed.def]

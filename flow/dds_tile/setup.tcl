@@ -70,6 +70,10 @@ set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
 set eco_hold_slack_limit 0.040           ;# nor hold below the release's target, on extracted wires
 
+# SCAN ENABLE TREE
+set scan_enable_fanout 8               ;# the cells' fanout limit
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# leaf level first
+
 # RESET TREE
 set reset_fanout 8                     ;# the cells' fanout limit binds this tree too
 set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
