@@ -7,15 +7,17 @@ import sys
 from collections import Counter
 
 # CLASSES BY INSTANCE NAME
-# Names as the flow's stages give them. The reset trees are named by the
-# calls of build_reset_tree in the place scripts, and drive_port names the
-# buffers of the scan outputs. Both the design repair of timing-driven
+# Names as the flow's stages give them. The reset and scan enable trees and
+# the top's tile clock branch are named by the calls of build_buffer_tree in
+# the place and clock scripts, and drive_port names the buffers of the scan
+# outputs. Both the design repair of timing-driven
 # placement and the setup repair name their buffers rebuffer, so the stage
 # logs tell them apart. Tie cells go by their master.
 RESET_TREES = ("reset_tree", "core_reset", "tile_reset")
 CLASSES = [
-    ("clock tree", re.compile(r"^(clkbuf_.+|clkload\d+)$")),
+    ("clock tree", re.compile(r"^(clkbuf_.+|clkload\d+|tile_clock(_\d+)*_buffer(_delay_\d+)?)$")),
     ("reset tree", re.compile(r"^(%s)(_\d+)*_buffer$|^core_reset_data_buffer$" % "|".join(RESET_TREES))),
+    ("scan enable tree", re.compile(r"^scan_enable(_\d+)*_buffer$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input\d+|output\d+|scan_out_\d+_buffer)$")),
     ("repair of slew, load and fanout", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire)\d+$")),

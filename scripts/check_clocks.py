@@ -13,6 +13,7 @@ TILE_INSERTION = 2.7
 TILE_SKEW = 0.6
 TOP_INSERTION = 4.6
 TILE_PIN_MATCH = 0.3
+TILE_PIN_GOAL = 0.10  # release 1.5, at every corner
 BLOCK_SKEW = 0.8
 TOP_BALANCE = 0.4
 
@@ -177,9 +178,11 @@ def check_top(model, flat, tree_paths, corner):
     # Tile clock pins
     match, early, late = spread(tile_pins)
     print(f"{name}: tile clock pins from {early['time']:.3f} to {late['time']:.3f} ns, "
-          f"spread {match:.3f} ns (limit {TILE_PIN_MATCH})")
+          f"spread {match:.3f} ns (limit {TILE_PIN_MATCH}, goal {TILE_PIN_GOAL:.2f})")
     if match > TILE_PIN_MATCH:
         faults.append(f"{name}: tile clock pins spread {match:.3f} ns, over {TILE_PIN_MATCH} ns")
+    elif match > TILE_PIN_GOAL:
+        faults.append(f"{name}: tile clock pins spread {match:.3f} ns, over the {TILE_PIN_GOAL:.2f} ns goal")
 
     # Top registers against the tiles' flops, by the tile model
     targets = []

@@ -127,6 +127,23 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
          "build/checks/timing/bicske_dds.flat.func.fast.txt"]
 
+# The tile pins share one branch in pairs, so a load on one pair's wire
+# leaves the pins 0.16 ns apart at the slow corner, inside the specification's
+# 0.3 ns and over the release's goal of 0.10 ns.
+[[fault]]
+name = "tile_clock_pins_apart"
+build = "python3 tests/faults/load_tile_clock_pin.py u_tile2 0.3"
+command = "make THREADS=4 check-clocks"
+says = "over the 0.10 ns goal"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
+
 [[fault]]
 name = "tile_view_slow_output"
 build = "python3 tests/faults/delay_tile_arcs.py --pin 'chain_out[5]' --timing-type rising_edge --add 0.3"

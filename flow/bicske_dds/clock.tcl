@@ -11,6 +11,12 @@ open_scenes place
 # tree's share here. Global routing keeps the full values.
 set_extracted_rc $tree_layer_share
 
+# TILE CLOCK BRANCH
+# Left to the tree builder, each tile clock pin hung on whichever branch its
+# clustering reached, one buffer level apart in release 1.4, and the pins
+# spread by 0.23 ns at the slow corner.
+set tile_clock_root [build_block_clock_branch clk $blocks $tile_clock_buffers tile_clock]
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -27,6 +33,13 @@ rehome_tree_loads [port_net $scan_enable] [lmap gate [clock_gates] { $gate findI
 # constraints are read again before timing is judged.
 set ::clock_tree_built 1
 read_modes
+
+# The tree builder hangs the branch as early as it can, so the tile flops
+# would see their edge before the top's registers. Buffers ahead of the
+# branch close that gap at the slow corner.
+estimate_parasitics -placement
+delay_block_clock_branch $tile_clock_root clk $blocks func_slow $tile_clock_delay_buffer \
+  $tile_clock_delay_limit
 
 # REPAIR
 # scan_mode is constant in both modes, so only -case_ports lets repair see

@@ -118,6 +118,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.4
+set tile_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}  ;# the branch to the tile pins, pair level first
+set tile_clock_delay_buffer sg13g2_buf_8
+set tile_clock_delay_limit 8
 set tree_layer_share 0.79                  ;# extracted over estimated tree capacitance
 
 # REPAIR

@@ -268,6 +268,49 @@ proc rise_arrival {pin clock scene} {
   list $early $late
 }
 
+# Clock arrivals at the top at one scene: the mean of the top's own
+# registers, with the list of their arrivals, and for each block its clock
+# pin's early and late arrival and the insertion inside it by its view:
+# {mean arrivals {instance {early late shortest longest} ...}}
+proc block_clock_arrivals {clock blocks scene} {
+  set corner [lindex [split $scene _] end]
+  set own {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lassign [rise_arrival $pin $clock $scene] early late
+      lappend own [expr {($early + $late) / 2}]
+    }
+  }
+  set own [lsort -real $own]
+  set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  set found {}
+  foreach inst [get_cells -quiet *] {
+    set master [get_property [get_property $inst liberty_cell] name]
+    if {$master ni $blocks} {
+      continue
+    }
+    set pin [get_pins [get_full_name $inst]/$clock]
+    lassign [rise_arrival $pin $clock $scene] early late
+    set slew [get_property $pin slew_max_rise]
+    set file [block_view $master lib $corner]
+    set shortest [lindex [view_insertion $file min_clock_tree_path $slew] 0]
+    set longest [lindex [view_insertion $file max_clock_tree_path $slew] 0]
+    dict set found [get_full_name $inst] [list $early $late $shortest $longest]
+  }
+  list $mean $own $found
+}
+
+# How far the blocks' flops, on average, come after the top's registers
+proc block_clock_offset {clock blocks scene} {
+  lassign [block_clock_arrivals $clock $blocks $scene] mean own found
+  set sum 0.0
+  dict for {inst figures} $found {
+    lassign $figures early late shortest longest
+    set sum [expr {$sum + ($early + $shortest + $late + $longest) / 2}]
+  }
+  expr {$sum / [dict size $found] - $mean}
+}
+
 # Clock balance at the top: the tiles' pins, their flops by the views'
 # inner delay, and the top's own registers, at each corner of the
 # functional mode. The tiles' flops are to meet the top's registers.
@@ -279,39 +322,21 @@ proc report_block_clocks {stage clock blocks} {
     if {![string match func_* $name]} {
       continue
     }
-    set corner [lindex [split $name _] end]
-    set own {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      if {![get_property [$pin instance] is_macro]} {
-        lassign [rise_arrival $pin $clock $name] early late
-        lappend own [expr {($early + $late) / 2}]
-      }
-    }
-    set own [lsort -real $own]
-    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    lassign [block_clock_arrivals $clock $blocks $name] mean own found
     puts $out [format "%s: %d registers of the top, latency %.3f to %.3f ns, mean %.3f ns" \
       $name [llength $own] [lindex $own 0] [lindex $own end] $mean]
     set pins {}
     set inside {}
     set deepest 0.0
-    foreach inst [get_cells -quiet *] {
-      set master [get_property [get_property $inst liberty_cell] name]
-      if {$master ni $blocks} {
-        continue
-      }
-      set pin [get_pins [get_full_name $inst]/$clock]
-      lassign [rise_arrival $pin $clock $name] early late
-      set slew [get_property $pin slew_max_rise]
-      set file [block_view $master lib $corner]
-      set shortest [lindex [view_insertion $file min_clock_tree_path $slew] 0]
-      set longest [lindex [view_insertion $file max_clock_tree_path $slew] 0]
+    dict for {inst arrivals} $found {
+      lassign $arrivals early late shortest longest
       set first [expr {$early + $shortest}]
       set last [expr {$late + $longest}]
       lappend pins [expr {($early + $late) / 2}]
       lappend inside $first $last
       set deepest [expr {max($deepest, $last)}]
       puts $out [format "  %s: pin %.3f to %.3f ns, inside %.3f to %.3f ns, flops %.3f to %.3f ns, mean %.3f ns off the top's" \
-        [get_full_name $inst] $early $late $shortest $longest $first $last [expr {($first + $last) / 2 - $mean}]]
+        $inst $early $late $shortest $longest $first $last [expr {($first + $last) / 2 - $mean}]]
     }
     set pins [lsort -real $pins]
     set all [lsort -real [concat $own $inside]]
