@@ -84,20 +84,20 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 1.4 GOALS
-# The top's own power, power_mw - macro_power_mw, 25% below release 1.3's
-# 26.82 mW (89.92 - 63.10 mW in the sign-off run of release 1.3 at 76d0b72,
-# where the macro power is the four tiles at 15.75 mW and the SRAMs at
-# 0.095 mW).
+# RELEASE 1.5 GOALS
+# The top's own power, power_mw - macro_power_mw: release 1.4's 9.76 mW (its
+# sign-off run at ac6a91f, 49.59 mW less 39.83 mW of tiles and SRAMs) with
+# 5% more.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 20.11
+max = 10.25
 
-# Outline with the smaller tiles and south band (release 1.3: 3,998,560 um2).
+# Release 1.4's outline, 2,207.52 x 1,617.84 um, kept with its pins and LEF.
 [[goal]]
 figure = "die_area_um2"
-max = 3800000
+min = 3571414
+max = 3571415
 
 # Margins at every corner and mode as sign-off measures them.
 [[goal]]

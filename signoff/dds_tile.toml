@@ -67,19 +67,20 @@ files = ["tb/tile/dds_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=queues", "+test=queues +verilator+rand+reset+2 +verilator+seed+3"]
 
-# RELEASE 1.4 GOALS
-# Power on the workload run: 15% below release 1.3's 15.75 mW (its sign-off
-# run at 76d0b72). The tile has no macros, so its own power is power_mw.
+# RELEASE 1.5 GOALS
+# Power on the workload run: release 1.4's 9.93 mW (its sign-off run at
+# ac6a91f) with 5% more. The tile has no macros, so its own power is
+# power_mw.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 13.38
+max = 10.43
 
-# Outline recovered from the gated logic at 58% utilization at placement
-# (release 1.3: 507,727 um2).
+# Release 1.4's outline, 487.68 x 967.68 um, kept with its pins and LEF.
 [[goal]]
 figure = "die_area_um2"
-max = 482000
+min = 471918
+max = 471919
 
 # Margins at every corner and mode as sign-off measures them. Hold leaves
 # the top room for the tile's views (review row P3).
