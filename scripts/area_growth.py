@@ -15,7 +15,7 @@ from collections import Counter
 # logs tell them apart. Tie cells go by their master.
 RESET_TREES = ("reset_tree", "core_reset", "tile_reset")
 CLASSES = [
-    ("clock tree", re.compile(r"^(clkbuf_.+|clkload\d+|tile_clock(_\d+)*_buffer(_delay_\d+)?)$")),
+    ("clock tree", re.compile(r"^(clkbuf_.+|clkload\d+|tile_clock(_delay)?(_\d+)*_buffer)$")),
     ("reset tree", re.compile(r"^(%s)(_\d+)*_buffer$|^core_reset_data_buffer$" % "|".join(RESET_TREES))),
     ("scan enable tree", re.compile(r"^scan_enable(_\d+)*_buffer$")),
     ("hold buffers", re.compile(r"^hold\d+$")),

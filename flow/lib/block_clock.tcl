@@ -26,12 +26,13 @@ proc delay_block_clock_branch {root clock blocks scene master limit} {
   set offset [block_clock_offset $clock $blocks $scene]
   puts [format "Block clock branch %s: flops %+.3f ns off the top's registers at %s" \
     [$root getName] $offset $scene]
+  set base [regsub {_buffer$} [$root getName] {}]
   set added 0
   $root setDoNotTouch 0
   while {$offset < 0 && $added < $limit} {
     set feed [$input getNet]
-    set label [$root getName]_delay_$added
-    set buffer [odb::dbInst_create $block $buffer_master $label]
+    set label ${base}_delay_$added
+    set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
     set net [odb::dbNet_create $block $label]
     [$buffer getFirstInput] connect $feed
     [$buffer findITerm X] connect $net
