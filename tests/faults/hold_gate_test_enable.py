@@ -62,16 +62,43 @@ with open(NETLIST, "w") as stream:
 print(f"{NETLIST}: {CELL} takes its test enable from 1'b0 instead of {pins['SCE']}; "
       f"{len(bank)} flops below it, on chain{'s' if len(chains) > 1 else ''} {', '.join(map(str, chains))}")
 
-# The pin leaves its net in the parasitics that the timed shift reads too
+# The pin leaves its net in the parasitics that the timed shift reads too.
+# The router may have run the net through the pin on its way to other loads,
+# so the pin's node stays in the net's own network as an inner node, and
+# only the pin itself and the coupling of other nets to it go.
 lines = open(SPEF).read().split("\n")
 index = next((line.split()[0] for line in lines
               if re.fullmatch(r"\*\d+ \S+", line) and line.split()[1].replace("\\", "") == CELL), None)
 if index is None:
     sys.exit(f"{SPEF}: {CELL} is not in the name map")
-node = re.compile(re.escape(index) + r":SCE\b")
-kept = [line for line in lines if not node.search(line)]
-if len(kept) == len(lines):
-    sys.exit(f"{SPEF}: no parasitics on {index}:SCE")
+pin_node = f"{index}:SCE"
+node = re.compile(re.escape(pin_node) + r"(?=\s|$)")
+owner = None
+net = None
+for line in lines:
+    if line.startswith("*D_NET "):
+        net = line.split()[1]
+    elif line.startswith("*I ") and line.split()[1] == pin_node:
+        owner = net
+if owner is None:
+    sys.exit(f"{SPEF}: {pin_node} is on no net")
+inner = [int(found) for found in re.findall(re.escape(owner) + r":(\d+)\b", "\n".join(lines))]
+inner_node = f"{owner}:{max(inner, default=0) + 1}"
+edited = []
+removed = renamed = 0
+net = None
+for line in lines:
+    if line.startswith("*D_NET "):
+        net = line.split()[1]
+    if not node.search(line):
+        edited.append(line)
+    elif net == owner and not line.startswith("*I "):
+        edited.append(node.sub(inner_node, line))
+        renamed += 1
+    else:
+        removed += 1
+if not removed:
+    sys.exit(f"{SPEF}: no parasitics on {pin_node}")
 with open(SPEF, "w") as stream:
-    stream.write("\n".join(kept))
-print(f"{SPEF}: {len(lines) - len(kept)} lines on {CELL}/SCE removed")
+    stream.write("\n".join(edited))
+print(f"{SPEF}: {CELL}/SCE taken off its net, {removed} lines removed and {renamed} kept as inner node {inner_node}")
