@@ -1023,6 +1023,14 @@ balanced to the tile pin arrival plus the tile's internal insertion, read
 from the tile's timing view. We planned about 1.8 ns inside the tile, which
 left up to 2.8 ns for the top's trunk to the tile pins.
 
+From release 1.5 the four tile clock pins hang on a branch of their own,
+planned before the tree: an sg13g2_buf_16 below the middle of the tile row
+and an sg13g2_buf_8 between each pair of tiles, so that every pin sees the
+same cells and wire. Buffers ahead of the branch bring the tile flops to the
+top registers' mean arrival at the slow corner. Left to the tree builder,
+the pins had hung on branches one buffer level apart in release 1.4 (run
+record Layout of release 1.5, runs/layout-1.5.rst).
+
 Targets and results at the slow corner (``make check-clocks``), in the
 release 1.4 run with the clock gates and in the release 1.2 run without:
 

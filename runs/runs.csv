@@ -80,3 +80,10 @@ record-1.4,839fdfe,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"make signoff 
 record-1.4,839fdfe,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"first run failed faults (the APB reset fault's patch no longer applied, fixed at 839fdfe); signoff run --record again: SIGNOFF PASS (31 passed); own power 9.76 mW; die 3571414 um2"
 release-1.4,ac6a91f,dds_tile,sign-off,0.626,0.000,0.087,0,0,281925,"clean clone, make signoff --release: SIGNOFF PASS (30 passed); final DEF equal to the record build's (runs/release-1.4.rst)"
 release-1.4,ac6a91f,bicske_dds,sign-off,0.581,0.000,0.096,0,0,415140,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed, make handoff 21 views; final DEF equal to the record build's"
+layout-1.5-base,28c1987,bicske_dds,final,0.693,0.000,0.068,0,0,411500,"trial with frozen pins and release 1.4's flow on the new RTL, not committed: tile clock pins 0.014 ns apart at the slow corner (flow), each under a different buffer of the second level; scan_en hung by the placer's repair 2 to 16 cells deep"
+layout-1.5-scan-buf2,28c1987,dds_tile,place,0.564,0.000,0.286,0,,273341,"trial of the tree not committed, scan_en tree with sg13g2_buf_2 leaves: 60.02% placed, outside the floorplan check's 58% within 2 points; buf_1 leaves kept (59.80%)"
+layout-1.5-top-buf1,28c1987,bicske_dds,final,0.686,0.000,0.068,0,0,,"trial of the tree not committed, scan_en leaves of sg13g2_buf_1 at the top: a leaf across the upper SRAM row read 1.75 ns at a gate's test enable (limit 2.51); buf_2 leaves kept (0.83 ns)"
+layout-1.5,01f113e,dds_tile,sign-off,0.536,0.000,0.082,,,281974,"--only slack,electrical (tile-se-1) and slack,placement,power,clocks,sdc,constrained,exceptions,goals (tile-final-1): every item passed; 9.98 mW; die 471918 um2; scan_en 4 buffers deep, worst SCE slew 0.55 ns (runs/layout-1.5.rst)"
+layout-1.5,01f113e,bicske_dds,sign-off,0.641,0.000,0.055,,,407072,"--only slack,electrical,placement,power,clocks,sdc,constrained,exceptions,bench,goals (top-final-2): every item passed; own power 9.86 mW; tile clock pins 0.009/0.006/0.004 ns (check-clocks); scan_en worst SCE slew 0.83 ns"
+layout-1.5-names,3d23029,bicske_dds,sign-off,,,,,,,"top-final-1: power failed, the tile branch's delay buffer and its net shared a name and the gate-level reader stopped; renamed at 01f113e, same layout"
+layout-1.5-faults,01f113e,dds_tile,sign-off,,,,,,,"tile-faults-1: tile_gate_test_enable_low_timed failed, its script cut the scan_en leaf's parasitics at the gate's pin; with the script's fix tile-faults-2 passed 5 of 5"
