@@ -290,6 +290,8 @@ top-faults-1        faults                                                      
 tile-faults-1       faults                                                         4 of 5
 tile-faults-2       faults, after the fault script's fix below                     5 of 5
 top-faults-2        faults, after the same fix                                     12 of 13
+early-dds_tile      ``make early``: constrained, exceptions, sdc on the placed     passed
+early-bicske_dds    DEFs                                                           passed
 ==================  =============================================================  ==========
 
 ``top-final-1`` failed power: the delay buffer of the tile branch and its
@@ -307,7 +309,8 @@ with ``make images`` once the runs above were done.
 The own checks passed on the kept layout: check-floorplan-final at both
 levels, check-clocks, check-flat-timing, check-tm2-spacing, both scan
 shifts of both levels in zero delay and with fast-corner delays, and the
-LEF comparison.
+LEF comparison. ``make equivalence-placed-dds_tile`` found the placed tile,
+with its ``scan_en`` tree, equivalent to the RTL with ``scan_en`` held low.
 
 Not run or open
 ---------------
@@ -322,8 +325,7 @@ Not run or open
   release 1.4's layout runs.
 - The top's power counts the tiles at nothing, since no whole tile run lies
   in this build, so only the top's own power was judged.
-- check-reset-states, the proofs and ``make equivalence-placed-dds_tile``
-  were not run; the RTL is 28c1987's.
+- check-reset-states and the proofs were not run; the RTL is 28c1987's.
 - Neither level times ``scan_en`` changing, as it does for capture: both
   modes hold it at both levels now.
 - The top's hold keeps 15 ps over its goal, on an SRAM data input.
