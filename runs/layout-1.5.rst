@@ -49,7 +49,7 @@ timing repair looks at them, and the router's timer gives a net under case
 analysis no slew at all. The placer's own repair buffered ``scan_en`` by
 fanout alone, with ``sg13g2_buf_1`` and pairs of inverters, 3 to 12 cells
 deep in the tile and 2 to 13 at the top. Sign-off's timer keeps the slew of
-a constant net: that is how the first top layout of release 1.4 failed on
+a constant net, which is how the first top layout of release 1.4 failed on
 3.0 ns at the gates' test enables.
 
 The flow now holds the net from the placer's repair once the chains are
@@ -57,7 +57,7 @@ stitched, and plans its tree after the port buffers with
 ``build_buffer_tree``, the reset tree's builder made level-neutral in
 flow/lib/buffer_tree.tcl:
 
-- The loads are found by query: every pin on the net, followed through
+- The loads are found by query, as every pin on the net followed through
   buffers. They are the ``SCE`` pins of every scan flop and clock gate, and
   at the top also the four tiles' ``scan_en`` pins (2,057 and 3,444 loads).
 - The loads are halved along their wider spread until eight fit under one
@@ -108,14 +108,14 @@ corner (check-clocks), against 0.049 ns in the release 1.2 top that release
 1.3 kept. We traced each pin back to the ``clk`` port in the final
 databases:
 
-=======  ===========================  =================================================
-tile     release 1.4, from the root    release 1.2
-=======  ===========================  =================================================
-0        buf_16, buf_16, buf_8, buf_8  buf_16, buf_16, buf_8 (leaf wire 184 um)
-1        buf_16, buf_16, buf_2, buf_8  buf_16, buf_16, buf_8 (76 um)
-2        buf_16, buf_16, buf_8          buf_16, buf_16, buf_8 (10 um)
-3        buf_16, buf_16, buf_2, buf_8  buf_16, buf_16, buf_8 (225 um)
-=======  ===========================  =================================================
+====  ==============================  ==========================================
+tile  release 1.4, from the root        release 1.2
+====  ==============================  ==========================================
+0     buf_16, buf_16, buf_8, buf_8    buf_16, buf_16, buf_8 (leaf wire 184 um)
+1     buf_16, buf_16, buf_2, buf_8    buf_16, buf_16, buf_8 (76 um)
+2     buf_16, buf_16, buf_8           buf_16, buf_16, buf_8 (10 um)
+3     buf_16, buf_16, buf_2, buf_8    buf_16, buf_16, buf_8 (225 um)
+====  ==============================  ==========================================
 
 The tree builder takes each tile pin as one more sink of its clustering and
 gives it a leaf buffer of its own. In release 1.2 all four leaves hung on
@@ -124,7 +124,8 @@ tree of release 1.4 they hang below one ``sg13g2_buf_16`` whose net runs
 1.8 mm to seven loads: tile 2's leaf directly, tiles 1 and 3 behind an
 ``sg13g2_buf_2`` each, and tile 0 behind an ``sg13g2_buf_8`` that also
 drives a branch of 949 registers. Tile 2 sees one buffer less and arrives
-first, and tile 0 comes last behind the loaded buffer:
+first, and tile 0 comes last behind the loaded buffer. Tile 3 arrives at
+0.806, 0.513 and 0.348 ns.
 
 ======  ================  ================  ================  ======
 corner  tile 0            tile 1            tile 2            spread
@@ -134,7 +135,7 @@ typ     0.550 ns          0.460 ns          0.392 ns          0.158
 fast    0.376 ns          0.307 ns          0.263 ns          0.113
 ======  ================  ================  ================  ======
 
-(tile 3: 0.806, 0.513 and 0.348 ns). Where a pin lands follows the
+Where a pin lands follows the
 clustering, so the spread moves with every layout: our first build on
 28c1987, with the same flow, hung the four leaves under four different
 buffers of the second level and came out 0.014 ns apart.
@@ -177,7 +178,7 @@ The tables of the flat timing check read ``u_tile3/scan_out[0]`` at -0.095
 ns in the functional mode at the slow corner and the tiles' ``rst_n`` hold
 at down to -0.074 ns in the shift mode at the fast corner, where sign-off
 read +1.885 and +0.712 ns. The cause was the check's own reading of the
-constraints: it counted port budgets from the ideal clock edge, so that the
+constraints. It counted port budgets from the ideal clock edge, so that the
 flat view, whose mean arrival would take in the tiles' 8,144 flops, kept the
 same reference as the view with tile models. Sign-off counts them from the
 register nearest the mean arrival of the top's own registers, 1.97 ns at the
@@ -192,22 +193,22 @@ nearest the mean arrival of the level's own registers, leaving out macros,
 clock gates and every register inside a tile. Both views take the same
 register. The tables record it, and the check prints a difference.
 
-==================================  ===========  ===========  ==========
-boundary slack, model view          release 1.4  release 1.5  sign-off
-==================================  ===========  ===========  ==========
-``scan_out[0]`` setup, func, slow   -0.095 ns    +2.515 ns    +2.713 ns
-``u_tile0/rst_n`` hold, shift, fast -0.074 ns    +0.694 ns    +0.775 ns
-worst of all twelve tables          -0.095 ns    +0.258 ns
-==================================  ===========  ===========  ==========
+=====================================  ===========  ===========  ==========
+boundary slack, model view             release 1.4  release 1.5  sign-off
+=====================================  ===========  ===========  ==========
+``scan_out[0]`` setup, func, slow      -0.095 ns    +2.515 ns    +2.713 ns
+``u_tile0/rst_n`` hold, shift, fast    -0.074 ns    +0.694 ns    +0.775 ns
+worst of all twelve tables             -0.095 ns    +0.258 ns
+=====================================  ===========  ===========  ==========
 
 The release 1.5 tables still read these two paths 0.08 to 0.20 ns below
-sign-off, on the side of caution. We did not trace the difference; sign-off
-extracts its own parasitics. The check now also fails on a boundary slack
+sign-off, on the side of caution. We did not trace the difference, and note
+that sign-off extracts its own parasitics. The check now also fails on a boundary slack
 below zero in either view (fault ``tile_view_output_below_zero``, the tile's
 slow ``scan_out[0]`` 3 ns later).
 
 The tile's functional constraints set no case analysis on ``scan_en`` and
-``scan_mode``, where the top's hold both low. No record gives a reason: the
+``scan_mode``, where the top's hold both low. No record gives a reason. The
 constraints were written with every scan port as a timed input, and the
 tile's views are written from the functional constraints alone and serve
 the top's shift mode as well. We wrote the slow view with and without the
@@ -217,7 +218,7 @@ modes. The clock-to-output arcs conditioned on ``SCE`` give way to those on
 ``!SCE``, whose tables in the kit are equal within 1 ps. ``scan_mode`` has
 no load in the tile since 28c1987. The tile's functional constraints
 therefore hold both low, as the top drives them, and set no input delay on
-them. check-flat-timing now also compares the constants: every tile input
+them. check-flat-timing now also compares the constants. Every tile input
 that the top holds at one value at all four tiles must be held at that value
 by the tile's constraints of the same mode, and none that the top drives.
 In both modes the top holds ``scan_en`` and ``scan_mode`` alike at every
@@ -240,8 +241,8 @@ tile setup, all corners and modes      +0.626 ns      +0.536 ns (tile-se-1)
 tile hold                              +0.087 ns      +0.082 ns (tile-se-1)
 top setup                              +0.581 ns      +0.641 ns (top-final-2)
 top hold                               +0.096 ns      +0.055 ns (top-final-2)
-tile power, workload                   9.93 mW        9.98 mW (tile-final-1; goal 10.43)
-top's own power                        9.76 mW        9.86 mW (top-final-2; goal 10.25)
+tile power, workload                   9.93 mW        9.98 mW (tile-final-1, goal 10.43)
+top's own power                        9.76 mW        9.86 mW (top-final-2, goal 10.25)
 tile die                               471,918 um2    471,918 um2 (tile-final-1)
 top die                                3,571,414 um2  3,571,414 um2 (top-final-2)
 tile clock pins, slow, typ, fast       0.231, 0.158,  0.009, 0.006, 0.004 ns
@@ -294,11 +295,11 @@ early-dds_tile      ``make early``: constrained, exceptions, sdc on the placed  
 early-bicske_dds    DEFs                                                           passed
 ==================  =============================================================  ==========
 
-``top-final-1`` failed power: the delay buffer of the tile branch and its
-net had the same name, and sign-off's reader of the gate-level netlist
+``top-final-1`` failed power, because the delay buffer of the tile branch
+and its net had the same name, and sign-off's reader of the gate-level netlist
 stops on that. They were renamed at 01f113e, and the layout came out the
-same. ``tile-faults-1`` failed ``tile_gate_test_enable_low_timed``: the
-fault's script took the gate's pin node out of the fast SPEF, and the router
+same. ``tile-faults-1`` failed ``tile_gate_test_enable_low_timed``, because
+the fault's script took the gate's pin node out of the fast SPEF, and the router
 now runs a ``scan_en`` leaf through that pin to other loads, so the net's
 parasitics broke and the SDF step stopped. The script now keeps the node as
 an inner node of the net.
@@ -325,7 +326,8 @@ Not run or open
   release 1.4's layout runs.
 - The top's power counts the tiles at nothing, since no whole tile run lies
   in this build, so only the top's own power was judged.
-- check-reset-states and the proofs were not run; the RTL is 28c1987's.
-- Neither level times ``scan_en`` changing, as it does for capture: both
-  modes hold it at both levels now.
+- check-reset-states and the proofs were not run, since the RTL is
+  28c1987's.
+- Neither level times ``scan_en`` changing, as it does for capture, because
+  both modes hold it at both levels now.
 - The top's hold keeps 15 ps over its goal, on an SRAM data input.
