@@ -205,7 +205,7 @@ The release 1.5 tables still read these two paths 0.08 to 0.20 ns below
 sign-off, on the side of caution. We did not trace the difference, and note
 that sign-off extracts its own parasitics. The check now also fails on a boundary slack
 below zero in either view (fault ``tile_view_output_below_zero``, the tile's
-slow ``scan_out[0]`` 3 ns later).
+slow ``scan_out[0]`` 5 ns later).
 
 The tile's functional constraints set no case analysis on ``scan_en`` and
 ``scan_mode``, where the top's hold both low. No record gives a reason. The

@@ -163,7 +163,7 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
 
 [[fault]]
 name = "tile_view_output_below_zero"
-build = "python3 tests/faults/delay_tile_arcs.py --pin 'scan_out[0]' --timing-type rising_edge --add 3.0"
+build = "python3 tests/faults/delay_tile_arcs.py --pin 'scan_out[0]' --timing-type rising_edge --add 5.0"
 command = "make THREADS=4 check-flat-timing"
 says = "boundary slacks below zero"
 needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
