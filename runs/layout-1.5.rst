@@ -291,6 +291,7 @@ top-faults-1        faults                                                      
 tile-faults-1       faults                                                         4 of 5
 tile-faults-2       faults, after the fault script's fix below                     5 of 5
 top-faults-2        faults, after the same fix                                     12 of 13
+top-faults-3        faults, with ``tile_view_output_below_zero`` at 5 ns           12 of 13
 early-dds_tile      ``make early``: constrained, exceptions, sdc on the placed     passed
 early-bicske_dds    DEFs                                                           passed
 ==================  =============================================================  ==========
