@@ -91,20 +91,20 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 1.4 GOALS
-# The top's own power, power_mw - macro_power_mw, 25% below release 1.3's
-# 26.82 mW (89.92 - 63.10 mW in the sign-off run of release 1.3 at 76d0b72,
-# where the macro power is the four tiles at 15.75 mW and the SRAMs at
-# 0.095 mW).
+# RELEASE 1.5 GOALS
+# The top's own power, power_mw - macro_power_mw: release 1.4's 9.76 mW (its
+# sign-off run at ac6a91f, 49.59 mW less 39.83 mW of tiles and SRAMs) with
+# 5% more.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 20.11
+max = 10.25
 
-# Outline with the smaller tiles and south band (release 1.3: 3,998,560 um2).
+# Release 1.4's outline, 2,207.52 x 1,617.84 um, kept with its pins and LEF.
 [[goal]]
 figure = "die_area_um2"
-max = 3800000
+min = 3571414
+max = 3571415
 
 # Margins at every corner and mode as sign-off measures them.
 [[goal]]
@@ -134,12 +134,29 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
          "build/checks/timing/bicske_dds.flat.func.fast.txt"]
 
+# The tile pins share one branch in pairs, so a load on one pair's wire
+# leaves the pins 0.16 ns apart at the slow corner, inside the specification's
+# 0.3 ns and over the release's goal of 0.10 ns.
+[[fault]]
+name = "tile_clock_pins_apart"
+build = "python3 tests/faults/load_tile_clock_pin.py u_tile2 0.3"
+command = "make THREADS=4 check-clocks"
+says = "over the 0.10 ns goal"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
+
 [[fault]]
 name = "tile_view_slow_output"
 build = "python3 tests/faults/delay_tile_arcs.py --pin 'chain_out[5]' --timing-type rising_edge --add 0.3"
 command = "make THREADS=4 check-flat-timing"
 says = "boundary slacks differ by more than 0.1 ns"
-needs = ["build/dds_tile/final/final.v",
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
          "build/dds_tile/final/final_fast.spef",
          "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
@@ -150,6 +167,37 @@ needs = ["build/dds_tile/final/final.v",
          "build/checks/timing/bicske_dds.flat.func.slow.txt", "build/checks/timing/bicske_dds.flat.func.typ.txt",
          "build/checks/timing/bicske_dds.flat.func.fast.txt", "build/checks/timing/bicske_dds.flat.shift.slow.txt",
          "build/checks/timing/bicske_dds.flat.shift.typ.txt", "build/checks/timing/bicske_dds.flat.shift.fast.txt"]
+
+[[fault]]
+name = "tile_view_output_below_zero"
+build = "python3 tests/faults/delay_tile_arcs.py --pin 'scan_out[0]' --timing-type rising_edge --add 5.0"
+command = "make THREADS=4 check-flat-timing"
+says = "boundary slacks below zero"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
+
+# The tile's views are written from its functional constraints, so an input
+# that they leave free where the top holds it would bring arcs that the top
+# never meets.
+[[fault]]
+name = "tile_scan_case_dropped"
+patch = "tests/faults/drop_tile_scan_case.patch"
+command = "make THREADS=4 check-flat-timing"
+says = "the top holds scan_en of every tile at 0, the tile's constraints leave it free"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
+         "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
+         "build/bicske_dds/final/final_fast.spef"]
 
 [[fault]]
 name = "tm2_strap_too_close"

@@ -11,7 +11,7 @@ set gate_register_limit 64             ;# registers on one gate, reported above 
 # Pins are placed by query from the data flow. The frozen pins and die of a
 # released layout (frozen_pins.tcl, written by scripts/freeze_pins.py) bind
 # only where pin_placement is frozen.
-set pin_placement query
+set pin_placement frozen
 if {$pin_placement eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
@@ -98,6 +98,12 @@ set spare_change_mix {
   sg13g2_mux2_1 4
 }
 
+# SCAN ENABLE TREE
+set scan_enable_fanout 8                   ;# the cells' fanout limit
+# Leaves next to an SRAM may route around it, so they are one size up from
+# the tile's.
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# leaf level first
+
 # RESET TREE
 set reset_synchronizer u_core_reset
 set reset_fanout 8                         ;# the cells' fanout limit binds this tree too
@@ -112,6 +118,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.4
+set tile_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}  ;# the branch to the tile pins, pair level first
+set tile_clock_delay_buffer sg13g2_buf_8
+set tile_clock_delay_limit 8
 set tree_layer_share 0.79                  ;# extracted over estimated tree capacitance
 
 # REPAIR

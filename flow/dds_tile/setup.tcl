@@ -13,7 +13,7 @@ set gate_register_limit 64             ;# registers on one gate, reported above 
 # With frozen, die and signal pins come from frozen_pins.tcl, written by
 # scripts/freeze_pins.py from a released layout, so that a later change
 # keeps them.
-set pin_source query                   ;# query or frozen
+set pin_source frozen                  ;# query or frozen
 if {$pin_source eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
@@ -69,6 +69,10 @@ set setup_slack_limit -0.375
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
 set eco_hold_slack_limit 0.040           ;# nor hold below the release's target, on extracted wires
+
+# SCAN ENABLE TREE
+set scan_enable_fanout 8               ;# the cells' fanout limit
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# leaf level first
 
 # RESET TREE
 set reset_fanout 8                     ;# the cells' fanout limit binds this tree too
