@@ -24,6 +24,11 @@ sdc = ["constraints/dds_tile.sdc"]
 name = "shift"
 sdc = ["constraints/dds_tile.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode only bypasses the top's reset synchronizers, and the tile holds none; the pin stays so that the tile's LEF and pins are unchanged"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
