@@ -437,6 +437,10 @@ under the corrected 20,400 cells and still 54% over the plan's first
 adders and the 112-bit request word were not in that first estimate, and
 gating takes only the selects away. The block then holds about 77,100
 standard cells before scan, clock trees and repair (90,300 in release 1.2).
+At the fourth freeze (release 1.5), with the gates' test enables on
+``scan_en`` and the sine lanes built without their clip at 256 entries, the
+tile synthesizes to 15,359 cells and the top's own logic to 15,378, with the
+same registers.
 The tables below count each unit in a build that keeps the module borders.
 
 .. include:: size_bicske_dds.rst
