@@ -151,3 +151,32 @@ locked bench passes unchanged at both levels, gate-level runs included.
 
 From here an RTL change again needs a reason from a report, a review or a
 failing test.
+
+Fourth freeze
+-------------
+
+The RTL is frozen again as it stands after commit c64f7b2, the last to
+change a file under ``rtl/``, after the first full pass of release 1.5 (the
+record run at commit fc91495: SIGNOFF PASS at both levels and every own
+check passed). Ports, registers, the register map, latency and function are
+those of release 1.4. Two changes were made, each with its proof or check:
+
+- Every clock gate's test enable is ``scan_en`` instead of ``scan_mode``
+  (commit 28c1987), so a gate follows its enable in scan capture. The
+  proofs against release 1.3 hold ``scan_en`` and ``scan_mode`` low and
+  pass unchanged, and ``make check-scan-capture`` judges every gated bank
+  in capture on the final netlists (runs/scan-capture.rst). The tile's
+  ``scan_mode`` pin stays, with no load, and sign-off lists it as an
+  unread input.
+- At 256 coarse entries the sine lanes are built without their clip, which
+  ``make formal-unreachable`` proves never acts there, with a proof that
+  the lane's outputs are unchanged (commit c64f7b2,
+  runs/unreachable-logic.rst).
+
+Synthesis gives 15,359 cells for the tile and 15,378 for the top's own
+logic, with the same 2,036 and 3,375 registers, and ``make check-registers``
+passes at both levels. The bench was extended in this release and passes at
+both levels, gate-level runs included.
+
+From here an RTL change again needs a reason from a report, a review or a
+failing test.
