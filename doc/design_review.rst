@@ -796,11 +796,9 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
      - With the test enable on ``scan_mode``, every gate is open in scan
        capture, so a gate enable stuck at 1 cannot be seen by scan.
      - Low
-     - Not changed. The specification keeps ``scan_mode`` as every gate's
-       test enable, as for the gates of earlier releases, so that every
-       gated flop shifts and captures in scan mode. Enable faults stay
-       outside scan's reach and are listed as open.
-     - None (open).
+     - Not changed in release 1.4, which kept ``scan_mode`` as every
+       gate's test enable. Release 1.5 takes ``scan_en`` (row Q1).
+     - Row Q1.
    * - G9
      - An unknown gate enable makes the kit model's gated clock go 0 to X,
        which the RTL takes as an edge, so an unknown enable loads like a
@@ -833,3 +831,111 @@ are rows G1 to G10. Row T1 was found by a sign-off run.
        clear ends as cleared, since the release is timed.
      - Sign-off ``bench`` and ``mutants`` (every run passes with no mutant
        on); the tile bench with 20 seeds; ``make formal-gating``.
+
+Release 1.5: test enables, tests and checks
+-------------------------------------------
+
+A review of release 1.4, made by reading its release and clock gating
+records, rows P1 to T1, the constraints, the README and both layout
+pictures, without a flow run, gave rows Q1 to Q8. Release 1.5 fixes them
+with release 1.4's outline, pins and LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - With ``scan_mode`` as every gate's test enable (row G8), every gate
+       is open in scan capture: a gate enable stuck at 1 cannot be seen, the
+       gated banks' hold is never tested, and capture clocks all 6,611
+       gated flops of the block at once.
+     - Medium
+     - Every gate's test enable is ``scan_en``: open in shift, the
+       functional enable in capture. Gates of banks with a reset stay open
+       while it is asserted (row T1). ``scan_en`` now drives every gate's
+       test pin and gets a planned buffer tree at both levels.
+     - ``make check-scan-capture`` at both levels (runs/scan-capture.rst),
+       with a gate enable tied high as a sign-off fault at each level;
+       sign-off ``electrical`` in the shift mode.
+   * - Q2
+     - Release 1.4's mutant survivors: at the top the unknown opcode count's
+       saturation, a ``slot_queued`` bit, the sine lane's saturation bit,
+       ``return_slot`` without its reset and ``idle_request`` inverted in the
+       SRAM load; in the tile, with the top's bench, six in the segment
+       queue's truncation and second entry.
+     - Medium
+     - Tests in the top's bench for the reachable ones: the count's
+       saturation (``apb``), crowded near commands (``ramps``, case
+       ``crowded``), and set times at 2^64 − 2 that queue a second segment,
+       drop a tail and drop a head (``realign``, case ``wrap``). The sine
+       lanes' clip never acts at 256 entries, so it is built only below
+       256, with a proof of both. The others change no output, by proof.
+     - Sign-off ``mutants`` at both levels with the top's bench alone
+       (runs/mutants.rst); ``make formal-unreachable`` and ``make
+       formal-mutants`` with their faults (runs/unreachable-logic.rst).
+   * - Q3
+     - Timestamp bits 22 to 27 changed in no run.
+     - Low
+     - The case ``carry`` crosses 0x4_1000_0000 twice, with latency probes
+       of every update type and realigns on every channel around the
+       carry, and takes every counter through 2^64.
+     - Bench ``realign``.
+   * - Q4
+     - The four tile clock pins arrived within 0.231 ns (0.050 ns in
+       release 1.3). The tree builder had hung each pin wherever its
+       clustering reached, at different depths and behind different
+       buffers.
+     - Medium
+     - The clock stage plans an H of equal buffers to the four pins ahead
+       of the tree, with delay buffers ahead of its root that bring the
+       tile flops to the top registers' mean.
+     - ``make check-clocks`` with a goal of 0.10 ns at every corner beside
+       the 0.3 ns limit, and the fault ``tile_clock_pins_apart``.
+   * - Q5
+     - The flat timing check read the tiles' ``scan_out`` at −0.095 ns in
+       the functional mode at the slow corner, where sign-off read none.
+       The check counted port budgets from the ideal clock edge, one clock
+       insertion before sign-off's reference. The tile's functional
+       constraints also left ``scan_en`` and ``scan_mode`` free where the
+       top holds them low.
+     - Low
+     - The check counts budgets from the register nearest the mean arrival
+       of the level's own registers, as sign-off does, and fails on any
+       negative boundary slack and on a tile input that the top holds at
+       another value than the tile's constraints. The tile's functional
+       constraints hold both scan ports low.
+     - ``make check-flat-timing`` and the faults ``tile_scan_case_dropped``
+       and ``tile_view_output_below_zero``.
+   * - Q6
+     - A release run of over 10,000 cells leaves out the kit's extra DRC
+       rules, so no release had run them.
+     - Medium
+     - ``make drc-extra`` runs sign-off's DRC alone without ``--release``,
+       all 862 rules, on both final GDS of the release commit.
+     - runs/drc-extra-rules.rst (release 1.4 and 1.5).
+   * - Q7
+     - Power came from one workload that leaves many gated enables off in
+       every cycle.
+     - Low
+     - The run ``ramps`` ends with a peak window (every player on 16-cycle
+       segments, a link message in every slot, a realign with every event,
+       an SRAM loaded over APB), and ``make power-peak`` gives sign-off's
+       power on it at both levels. The goals stay on the workload.
+     - runs/power-peak.rst.
+   * - Q8
+     - The router's power read 7.55 mW where sign-off read 9.93 mW on the
+       same routed tile, and no power was measured at placement.
+     - Low
+     - The difference is the flops' internal power. Sign-off's timer adds a
+       pin's internal power group without a condition to its conditional
+       ones, where the router takes it for the states that no condition
+       covers. The flow's estimate runs the workload on the placed netlist
+       and prices it as sign-off does.
+     - ``make power-cts-LEVEL`` (within 2.5% of sign-off at both levels);
+       ``make power-place-LEVEL`` lacks the clock tree and reads 25 to 36%
+       low (runs/power-peak.rst).
