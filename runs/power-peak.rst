@@ -192,8 +192,8 @@ in the main configuration could not keep today's figure.
 The least surprising way is sign-off's own for variants: each level
 includes ``signoff/power/$power_run.toml``, a small file that holds the
 run's [power] settings, numbers and all. ``workload.toml`` names
-``test=workload`` and is the default. ``peak.toml`` names ``+test=peak``
-and takes ``from_ns`` and ``to_ns`` if the peak run needs a window. A
+``test=workload`` and is the default. ``peak.toml`` names the ``ramps``
+run and its peak window by the FIGURE names that the run prints. A
 window in such a file worked (``from_ns = 185000`` in a trial file: the
 second half of the workload read 11.76 mW in the tile).
 
@@ -225,69 +225,101 @@ with the configurations of 28c1987 and with those of a56be66 wrote equal
 figures at both levels (tile 9.965481538115741 mW, top 10.04277667447788
 mW with no tile run at hand), with the same bench command.
 
-The bench has no peak run yet. ``make power-peak THREADS=3`` stops in the
-tile's run: ``the workload +test=peak fails on the final netlist: BENCH
-FAIL ... unknown test 'peak'``. Until it lands we ran the target on the
-workload (``POWER_PEAK=workload``, folders ``build/signoff/power-workload-
-dds_tile`` and ``-bicske_dds`` of 1.5). The top then read 49.905 mW:
-9.948 mW of its own, 0.095 mW of SRAMs and four tiles at 9.965 mW.
+Peak window
+-----------
 
-=======================  ========  ====  ========  ====
-group (mW)               tile                top
------------------------  --------------  --------------
-run                      workload  peak  workload  peak
-=======================  ========  ====  ========  ====
-clock network            2.56            3.70
-sequential               6.22            5.37
-combinational            1.19            0.88
-macros                   0.00            39.96
-total                    9.97            49.90
-own (total less macros)  9.97            9.95
-=======================  ========  ====  ========  ====
+The bench's run ``ramps`` ends with a peak window (case ``peak``): every
+player streams 16-cycle segments and restarts every 400 cycles, a link
+message fills every seven-cycle slot, every event begins with a realign,
+and APB writes SRAM 1 above the words that player 1 plays and reads them
+back. The run prints the window's bounds (``FIGURE peak_from_ns`` 504,630
+and ``peak_to_ns`` 533,715), and ``signoff/power/peak.toml`` names the run
+and the window. ``make power-peak THREADS=6`` ran on the build of the
+release 1.5 record run (commit fc91495) in 4 min 18 s, with the tiles
+counted on the same window. The workload column is the record run's own.
 
-==============================  ========  ====
-instances (mW), tile            workload  peak
-==============================  ========  ====
-clock tree buffers              2.515
-other logic and buffers         1.411
-``u_lane0`` registers           1.292
-``u_lane1`` registers           1.287
-``u_update`` registers          1.190
-``u_phase`` registers           0.885
-``u_chain`` registers           0.783
-``u_amplitude`` registers       0.452
-``u_realign`` registers         0.105
-clock gates                     0.044
-==============================  ========  ====
+Tile (mW):
 
-==================================  ========  ====
-instances (mW), top                 workload  peak
-==================================  ========  ====
-clock tree buffers                  3.569
-other logic and buffers             0.879
-``u_dac_out`` registers             0.816
-``u_chain_merge`` registers         0.782
-``u_link_rx`` registers             0.714
-``u_time_base`` registers           0.713
-``u_sram0`` to ``u_sram3``          1.380
-registers (sum)
-``u_core_regs`` registers           0.198
-``u_player0`` to ``u_player3``      0.659
-registers (sum)
-clock gates                         0.133
-SRAMs                               0.095
-``u_apb_regs`` registers            0.068
-other units                         0.037
-==================================  ========  ====
+=======================  ========  =====
+group (mW)               workload  peak
+=======================  ========  =====
+clock network            2.41      2.56
+sequential               6.22      9.20
+combinational            1.18      5.47
+macros                   0.00      0.00
+total                    9.81      17.24
+own (total less macros)  9.81      17.24
+=======================  ========  =====
 
-Once the bench has its peak run, ``make power-peak THREADS=3
-POWER_BESIDE=workload`` fills the peak columns. If the run is not named
-``+test=peak``, or needs a window, ``signoff/power/peak.toml`` says so.
+=========================  ========  =====
+instances (mW)             workload  peak
+=========================  ========  =====
+other logic and buffers    1.407     5.881
+clock tree buffers         2.366     2.511
+``u_lane1`` registers      1.288     1.925
+``u_lane0`` registers      1.286     1.915
+``u_update`` registers     1.187     1.664
+``u_phase`` registers      0.890     1.318
+``u_chain`` registers      0.785     0.968
+``u_amplitude`` registers  0.453     0.560
+``u_realign`` registers    0.105     0.441
+clock gates                0.044     0.053
+spare cells                0.000     0.000
+=========================  ========  =====
+
+Top (mW), with the four tiles in the macro group at their peak figure:
+
+=======================  ========  =====
+group (mW)               workload  peak
+=======================  ========  =====
+clock network            3.65      3.83
+sequential               5.36      6.89
+combinational            0.78      3.43
+macros                   39.34     69.24
+total                    49.13     83.38
+own (total less macros)  9.79      14.15
+=======================  ========  =====
+
+==================================  ========  =====
+instances (mW)                      workload  peak
+==================================  ========  =====
+other logic and buffers             0.922     3.575
+clock tree buffers                  3.376     3.538
+``u_dac_out`` registers             0.798     1.207
+``u_link_rx`` registers             0.726     1.063
+``u_chain_merge`` registers         0.783     0.952
+``u_time_base`` registers           0.711     0.722
+``u_sram1`` registers               0.347     0.330
+``u_sram2`` registers               0.344     0.323
+``u_sram3`` registers               0.343     0.321
+``u_sram0`` registers               0.343     0.315
+``u_player1`` registers             0.165     0.337
+``u_player3`` registers             0.167     0.334
+``u_player0`` registers             0.163     0.326
+``u_player2`` registers             0.163     0.324
+SRAMs                               0.095     0.293
+``u_core_regs`` registers           0.198     0.214
+clock gates                         0.133     0.148
+``u_apb_regs`` registers            0.068     0.082
+``u_segment_arbiter`` registers     0.021     0.021
+``u_core_reset`` registers          0.012     0.012
+``u_apb_reset`` registers           0.004     0.004
+spare cells                         0.000     0.000
+tiles (counted in the macro group)  0.000     0.000
+==================================  ========  =====
+
+In the peak window the tile takes 17.24 mW, 1.76 times its workload power,
+and the top's own logic 14.15 mW, 1.45 times. Most of the rise is logic
+outside the registers (the lanes' multipliers and the realign product,
+which the workload holds still for long stretches) and the flops of the
+units whose gates the workload seldom opens. The clock network rises by
+6% in the tile and 5% at the top, so the gated branches open little more
+than in the workload. The block then draws 83.38 mW against 49.13 mW. The
+release goals stay on the workload run.
 
 Not measured or open
 --------------------
 
-- The peak run itself: the bench has none yet.
 - Glitch power. Sign-off and the estimate both count toggles of a run
   without cell delays.
 - The estimate at placement leaves out the clock tree (25% of the tile,
