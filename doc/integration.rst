@@ -7,13 +7,20 @@ Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
-Release 1.4 is a respin of both levels with the held registers on clock
-gates. Function, registers, ports and the ``ID`` value 0xDD540002 are those
-of release 1.3, but both outlines are derived again from the smaller logic
-and the pins are placed again, so the block is smaller, its LEF and pins
-differ from release 1.3's and every mask changes. ``make compare-lef``
-against the views of release 1.3 lists the differences. A chip built for
-release 1.3 takes 1.4 only with a new floorplan around the block.
+Release 1.5 keeps release 1.4's outline, pins and LEF at both levels, so a
+chip floorplanned for release 1.4 takes it unchanged at the boundary
+(``make compare-lef`` against release 1.4's views finds no difference). The
+inside changes: every clock gate's test enable is ``scan_en``, so scan
+capture clocks a gated bank only when its enable is on (section Test), the
+tile clock pins hang on a branch of their own, ``scan_en`` has a planned
+buffer tree, and the sine lanes lose a clip that never acts. Function,
+registers, ports and ``ID`` are those of release 1.4, and every mask
+changes.
+
+Release 1.4 was a respin of both levels with the held registers on clock
+gates. Its outlines were derived again from the smaller logic and its pins
+placed again, so its LEF and pins differ from release 1.3's. A chip built
+for release 1.3 takes 1.4 or 1.5 only with a new floorplan around the block.
 
 Release 1.3 was release 1.2 with ``DAC_FORMAT`` (0x0144) and the ``ID``
 value 0xDD540002, made in metal only on the top's spare cells, with the
@@ -23,14 +30,14 @@ function removed, the SRAM read data registers beside their SRAMs and spare
 cells at both levels, with the outline and pins of release 1.1.
 
 Each release is rebuilt from its commit with ``make signoff THREADS=8
-SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.4 from
-ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from 1002366 and 1.0 from
+SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.5 from
+@RELEASE@, 1.4 from ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from 1002366 and 1.0 from
 0273bd0. The views of releases 1.3 and 1.1, which were ECOs on the routed
 top, land in ``build/eco/handoff``; those of the others in
 ``build/handoff``.
 
 Every table marked as generated in the source was written from the build of
-the release 1.4 run by ``scripts/integration_tables.py`` (``make
+the release 1.5 run by ``scripts/integration_tables.py`` (``make
 integration-tables INTEGRATION_RUN=...``). Figures in the text name their
 run where they do not come from a table.
 
@@ -128,8 +135,8 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release 1.4 run the drops were
-0.061% in the tile and 0.096% in the top.
+counted from the block's supply pins. In the release 1.5 run the drops were
+0.063% in the tile and 0.141% in the top.
 The drop in the chip's grid up to the block's pins comes on top of these.
 
 Keep-outs and halos
@@ -520,9 +527,10 @@ and are estimates to that degree:
 - Routing over and around the SRAMs, their pin access and their supply
   connections rest on the kit's abstract. The DRC of the merged layout saw
   the SRAM's own layout.
-- The power on the sign-off bench's workload (49.6 mW in the release 1.4
-  run: the four tiles 39.7 mW, the SRAMs 0.095 mW and the top's own logic
-  9.8 mW; release 1.3: 89.9 mW, with 63.0, 0.095 and 26.8 mW) and the static
+- The power on the sign-off bench's workload (49.1 mW in the release 1.5
+  run: the four tiles 39.2 mW, the SRAMs 0.095 mW and the top's own logic
+  9.8 mW; 83.4 mW in the ``ramps`` run's peak window, runs/power-peak.rst;
+  release 1.3: 89.9 mW, with 63.0, 0.095 and 26.8 mW) and the static
   IR drop rest, for the SRAMs' share, on the SRAM's Liberty power tables and
   on its abstract's supply pins, and are estimates there. Notes of earlier
   releases gave the macro power (64.1 mW) as the SRAMs' share; it is mostly
