@@ -89,3 +89,7 @@ layout-1.5,01f113e,dds_tile,sign-off,0.536,0.000,0.082,,,281974,"--only slack,el
 layout-1.5,01f113e,bicske_dds,sign-off,0.641,0.000,0.055,,,407072,"--only slack,electrical,placement,power,clocks,sdc,constrained,exceptions,bench,goals (top-final-2): every item passed; own power 9.86 mW; tile clock pins 0.009/0.006/0.004 ns (check-clocks); scan_en worst SCE slew 0.83 ns"
 layout-1.5-names,3d23029,bicske_dds,sign-off,,,,,,,"top-final-1: power failed, the tile branch's delay buffer and its net shared a name and the gate-level reader stopped; renamed at 01f113e, same layout"
 layout-1.5-faults,01f113e,dds_tile,sign-off,,,,,,,"tile-faults-1: tile_gate_test_enable_low_timed failed, its script cut the scan_en leaf's parasitics at the gate's pin; with the script's fix tile-faults-2 passed 5 of 5"
+record-1.5,7143d4d,dds_tile,sign-off,0.617,0.000,0.081,0,0,279926,"make signoff --record (33 min 46 s with the own checks): SIGNOFF PASS (29 passed); 9.81 mW; die 471918 um2 at 59.4% placed; a first start failed structure on the tile's unread scan_mode, listed at 7143d4d"
+record-1.5,7143d4d,bicske_dds,sign-off,0.740,0.000,0.080,0,0,407456,"SIGNOFF PASS (31 passed); own power 9.79 mW; tile clock pins 0.007/0.004/0.002 ns; every own check passed, scan capture 149 banks held and 94 loaded"
+power-peak-1.5,fc91495,dds_tile,sign-off power,,,,,,,"make power-peak on the record build: ramps run's peak window 17.24 mW (workload 9.81 mW)"
+power-peak-1.5,fc91495,bicske_dds,sign-off power,,,,,,,"make power-peak: 83.38 mW, own 14.15 mW, tiles at their peak 17.24 mW (workload 49.13, own 9.79 mW)"
