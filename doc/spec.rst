@@ -1058,23 +1058,25 @@ the pins had hung on branches one buffer level apart in release 1.4 (run
 record Layout of release 1.5, runs/layout-1.5.rst).
 
 Targets and results at the slow corner (``make check-clocks``), in the
-release 1.4 run with the clock gates and in the release 1.2 run without:
+release 1.5 record run with the tile pins' own branch, the release 1.4 run
+with the clock gates and the release 1.2 run without:
 
-=================================================  ========  ========  ========
-figure                                             target    1.4       1.2
-=================================================  ========  ========  ========
-tile insertion from its clock pin                  ≤ 2.7 ns  1.125 ns  1.116 ns
-tile skew                                          ≤ 0.6 ns  0.173 ns  0.189 ns
-top insertion from the ``clk`` port                ≤ 4.6 ns  1.977 ns  1.748 ns
-spread of the four tile clock pins                 ≤ 0.3 ns  0.231 ns  0.050 ns
-top registers against the tile flops               ≤ 0.4 ns  0.276 ns  0.186 ns
-skew across the block, tile flops included         ≤ 0.8 ns  0.481 ns  0.304 ns
-=================================================  ========  ========  ========
+=================================================  ========  ========  ========  ========
+figure                                             target    1.5       1.4       1.2
+=================================================  ========  ========  ========  ========
+tile insertion from its clock pin                  ≤ 2.7 ns  1.190 ns  1.125 ns  1.116 ns
+tile skew                                          ≤ 0.6 ns  0.225 ns  0.173 ns  0.189 ns
+top insertion from the ``clk`` port                ≤ 4.6 ns  2.077 ns  1.977 ns  1.748 ns
+spread of the four tile clock pins                 ≤ 0.3 ns  0.007 ns  0.231 ns  0.050 ns
+top registers against the tile flops               ≤ 0.4 ns  0.146 ns  0.276 ns  0.186 ns
+skew across the block, tile flops included         ≤ 0.8 ns  0.259 ns  0.481 ns  0.304 ns
+=================================================  ========  ========  ========  ========
 
-In release 1.4 the gated flops see their clock 0.37 to 0.91 ns after their
-gate, and the tile clock pins spread further with the gated tree at the
-top; the slowest clock edge at a register pin is 60 ps in the tile and 55
-ps at the top at the typical corner.
+From release 1.5 the check also holds the spread of the four tile clock pins
+to a goal of 0.10 ns at every corner (0.007, 0.004 and 0.002 ns at the slow,
+typical and fast corners in the record run). The gated flops see their clock
+0.37 to 0.91 ns after their gate. The slowest clock edge at a register pin
+is 60 ps in the tile and 62 ps at the top at the typical corner.
 
 The ``DAC_ENABLE`` flops are clocked from the tree like every other register.
 The slowest clock edge at a register pin is 59 ps at the typical corner
