@@ -1074,7 +1074,7 @@ skew across the block, tile flops included         ≤ 0.8 ns  0.259 ns  0.481 n
 
 From release 1.5 the check also holds the spread of the four tile clock pins
 to a goal of 0.10 ns at every corner (0.007, 0.004 and 0.002 ns at the slow,
-typical and fast corners in the record run). The gated flops see their clock
+typical and fast corners in the record run). In release 1.4 the gated flops saw their clock
 0.37 to 0.91 ns after their gate. The slowest clock edge at a register pin
 is 60 ps in the tile and 62 ps at the top at the typical corner.
 
