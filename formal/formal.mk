@@ -219,3 +219,91 @@ endef
 $(foreach fault,$(UNREACHABLE_FAULTS),$(eval $(call unreachable_fault,$(fault))))
 
 OWN_CHECKS += formal-unreachable formal-unreachable-faults
+
+# MUTANTS OF THE TOP THAT CHANGE NO OUTPUT
+# Two proofs give the rules that a proof of the register file takes for its
+# inputs: the players never read in two cycles in a row, and the crossing
+# keeps the held values while the core can use them.
+MUTANTS := $(FORMAL)/mutants
+MUTANT_PROOFS := player_reads crossing_hold
+
+# Outside a core reset the held values change only after the request has
+# been low for 6 core cycles. The crossing proves it for register writes
+# that wait at most 6 cycles in the merge.
+MUTANT_QUIET_CYCLES := 6
+MUTANT_TAKEN_CYCLES := 6
+MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
+    MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
+
+mutant_kind_player_reads := player_reads
+mutant_kind_crossing_hold := crossing_hold
+
+# mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
+# MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
+# counterexample, anything else for no answer.
+mutant_run = cd $(ROOT)/formal && env $(MUTANT_DEFAULTS) $(4) MUTANT_RTL=$(MUTANTS)/$(1)/rtl MUTANT_PROOFS=$(ROOT)/formal \
+    timeout 1500 sby -f -j 1 -d $(MUTANTS)/$(1)/$(3) $(2).sby $(3) > $(MUTANTS)/$(1).log 2>&1
+
+.PHONY: formal-mutants formal-mutants-faults
+
+define mutant_proof
+.PHONY: formal-mutant-$(1)
+formal-mutant-$(1):
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(MUTANTS)/$(1) "$(mutant_file_$(1))" "$(mutant_copy_$(1))" \
+	    "$(mutant_edit_$(1))"
+	@start=$$$$(date +%s%N); status=0; \
+	( $$(call mutant_run,$(1),$(mutant_kind_$(1)),proof,$(mutant_env_$(1))) ) || status=$$$$?; \
+	grep -h "DONE\|failed assertion" $(MUTANTS)/$(1).log | tail -3; \
+	if [ $$$$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(MUTANTS)/$(1).log; then \
+	    echo "formal-mutants: $(1) FAIL (status $$$$status)"; exit 1; \
+	fi; \
+	echo "formal-mutants: $(1) PASS in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-mutants: formal-mutant-$(1)
+endef
+
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
+
+# FAULTS
+# Each fault must end in a counterexample at the rule's assertion. The
+# crossing fails when the held values load on the select alone, and when a
+# register write may wait one cycle longer in the merge.
+MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write
+
+mutant_fault_kind_reads_back_to_back := player_reads
+mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
+mutant_fault_edit_reads_back_to_back := s/assign read_busy = read_valid || flight_valid || return_valid;/assign read_busy = flight_valid || return_valid;/
+mutant_fault_expect_reads_back_to_back := reads_apart
+
+mutant_fault_kind_held_on_select := crossing_hold
+mutant_fault_file_held_on_select := rtl/top/apb_regs.sv
+mutant_fault_edit_held_on_select := s/\.enable      (start_request),/.enable      (apb_psel),/
+mutant_fault_expect_held_on_select := held_kept_at_core
+
+mutant_fault_kind_slow_register_write := crossing_hold
+mutant_fault_env_slow_register_write := MUTANT_TAKEN_CYCLES=$(shell echo $$(( $(MUTANT_TAKEN_CYCLES) + 1 )))
+mutant_fault_expect_slow_register_write := held_kept_at_core
+
+define mutant_fault
+.PHONY: formal-mutant-fault-$(1)
+formal-mutant-fault-$(1):
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(MUTANTS)/faults/$(1) "$(mutant_fault_file_$(1))" "$(mutant_fault_copy_$(1))" \
+	    "$(mutant_fault_edit_$(1))"
+	@start=$$$$(date +%s%N); status=0; \
+	( $$(call mutant_run,faults/$(1),$(mutant_fault_kind_$(1)),fault,$(mutant_fault_env_$(1))) ) || status=$$$$?; \
+	case $$$$status in \
+	    2) ;; \
+	    0) echo "formal-mutants-faults: $(1) passed $(mutant_fault_kind_$(1))"; exit 1 ;; \
+	    *) tail -5 $(MUTANTS)/faults/$(1).log; echo "formal-mutants-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	esac; \
+	grep -E -q "failed assertion [^ ]*\.$(mutant_fault_expect_$(1))" $(MUTANTS)/faults/$(1).log \
+	    || { grep -h "failed assertion" $(MUTANTS)/faults/$(1).log; echo "formal-mutants-faults: $(1) failed elsewhere than $(mutant_fault_expect_$(1))"; exit 1; }; \
+	grep -h "failed assertion" $(MUTANTS)/faults/$(1).log | head -1; \
+	echo "formal-mutants-faults: $(1) fails $(mutant_fault_kind_$(1)) as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-mutants-faults: formal-mutant-fault-$(1)
+endef
+
+$(foreach fault,$(MUTANT_FAULTS),$(eval $(call mutant_fault,$(fault))))
+
+OWN_CHECKS += formal-mutants formal-mutants-faults

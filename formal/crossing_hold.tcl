@@ -1,0 +1,24 @@
+# SOURCES
+set rtl $::env(MUTANT_RTL)
+set proofs $::env(MUTANT_PROOFS)
+yosys read_slang --top crossing_hold -G QUIET_CYCLES=$::env(MUTANT_QUIET_CYCLES) -G TAKEN_CYCLES=$::env(MUTANT_TAKEN_CYCLES) \
+    $proofs/clock_gate_cell.sv $rtl/common/clock_gate.sv $rtl/common/sync_cell.sv $rtl/common/reset_sync.sv \
+    $rtl/top/apb_regs.sv $rtl/top/core_regs.sv $rtl/top/sram_wrapper.sv $proofs/sram_pins.sv $proofs/rules.sv \
+    $proofs/crossing_hold.sv
+yosys hierarchy -top crossing_hold
+yosys proc
+yosys opt_clean
+
+# MODEL
+# The monitors of clocks and resets run on the proof's own time step. Each
+# clock gate becomes the enable of the registers behind it, with scan_en
+# low, before both clocks are modelled on that step. The units' own
+# assertions are left out.
+yosys select -set steps w:formal_step %co1 t:\$dff %i
+yosys select -assert-count 9 @steps
+yosys formalff -clk2ff @steps
+yosys formalff -declockgate
+yosys opt_clean
+yosys select -assert-none t:\$dlatch
+yosys delete t:\$check c:u_apb_regs.* c:u_core_regs.* %u %i
+yosys select -assert-count 1 t:\$check c:held_kept_at_core %i

@@ -1,0 +1,55 @@
+// Rules that one proof shows of a unit's outputs and another takes for its inputs.
+
+// HELD VALUES
+// The held address, data and direction keep their value at a clk edge
+// unless the request was sampled low at the last QUIET_CYCLES edges, or the
+// core is in reset or was at the last edge.
+module held_rule #(
+  parameter int QUIET_CYCLES = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,
+  input  logic [46:0] held,
+  output logic        kept
+);
+
+  logic [46:0] held_last;
+  logic        rst_n_last;
+  logic [3:0]  quiet = 4'd0;
+  logic [1:0]  samples = 2'd0;
+
+  always_ff @(posedge clk) begin
+    held_last <= held;
+    rst_n_last <= rst_n;
+    if (request) begin
+      quiet <= 4'd0;
+    end else if (quiet < 4'(QUIET_CYCLES)) begin
+      quiet <= quiet + 4'd1;
+    end
+    if (samples == 2'd0) begin
+      samples <= 2'd1;
+    end
+  end
+
+  assign kept = (samples == 2'd0) || (held == held_last) || (quiet >= 4'(QUIET_CYCLES)) || !rst_n || !rst_n_last;
+
+endmodule
+
+// PLAYER READS
+// A player never reads its SRAM in two cycles in a row.
+module read_rule (
+  input  logic clk,
+  input  logic read,
+  output logic kept
+);
+
+  logic read_last = 1'b0;
+
+  always_ff @(posedge clk) begin
+    read_last <= read;
+  end
+
+  assign kept = !(read && read_last);
+
+endmodule
