@@ -221,15 +221,19 @@ $(foreach fault,$(UNREACHABLE_FAULTS),$(eval $(call unreachable_fault,$(fault)))
 OWN_CHECKS += formal-unreachable formal-unreachable-faults
 
 # MUTANTS OF THE TOP THAT CHANGE NO OUTPUT
-# Two proofs give the rules that a proof of the register file takes for its
-# inputs: the players never read in two cycles in a row, and the crossing
-# keeps the held values while the core can use them.
+# Each unit is proved against a copy of itself that carries the mutant, from
+# reset, on the tree's RTL. Two proofs give the rules that the register
+# file's proof takes for its inputs: the players never read in two cycles in
+# a row, and the crossing keeps the held values while the core can use them.
+# 26 and 30 lose a register's reset by an edit of the design as read, 90 by
+# an edit of a renamed copy of core_regs.
 MUTANTS := $(FORMAL)/mutants
-MUTANT_PROOFS := player_reads crossing_hold
+MUTANT_PROOFS := player_reads crossing_hold top_26 top_30 control_90
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
-# that wait at most 6 cycles in the merge.
+# that wait at most 6 cycles in the merge, and the register file's proof
+# needs 5.
 MUTANT_QUIET_CYCLES := 6
 MUTANT_TAKEN_CYCLES := 6
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
@@ -237,6 +241,17 @@ MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLE
 
 mutant_kind_player_reads := player_reads
 mutant_kind_crossing_hold := crossing_hold
+
+mutant_kind_top_26 := player_mutant
+mutant_env_top_26 := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot
+
+mutant_kind_top_30 := player_mutant
+mutant_env_top_30 := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS=run_send_time
+
+mutant_kind_control_90 := register_file_mutant
+mutant_file_control_90 := rtl/top/core_regs.sv
+mutant_copy_control_90 := rtl/top/core_regs_mutant.sv
+mutant_edit_control_90 := s/assign sram_load = idle_request \&\& sram_access;/assign sram_load = !idle_request \&\& sram_access;/
 
 # mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
 # MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
@@ -265,10 +280,17 @@ endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 
 # FAULTS
-# Each fault must end in a counterexample at the rule's assertion. The
-# crossing fails when the held values load on the select alone, and when a
-# register write may wait one cycle longer in the merge.
-MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write
+# Each fault must end in a counterexample at the assertion named by its
+# pattern, so that it shows the proof reaching what it guards: a port of the
+# unit for a mutant, the rule for the rule's proofs. 26 and 30 keep their
+# mutant and add a change that reaches a port. 90's sibling inverts only the
+# state half of idle_request, so the access registers load only outside
+# IDLE and keep the previous access's values, and 90 itself fails with a
+# held rule of 4 cycles, one short of what it needs. The crossing fails when
+# the held values load on the select alone, and when a register write may
+# wait one cycle longer in the merge.
+MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write wrong_return_slot unreset_run_active \
+    state_only_load short_quiet
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -283,6 +305,29 @@ mutant_fault_expect_held_on_select := held_kept_at_core
 mutant_fault_kind_slow_register_write := crossing_hold
 mutant_fault_env_slow_register_write := MUTANT_TAKEN_CYCLES=$(shell echo $$(( $(MUTANT_TAKEN_CYCLES) + 1 )))
 mutant_fault_expect_slow_register_write := held_kept_at_core
+
+mutant_fault_kind_wrong_return_slot := player_mutant
+mutant_fault_env_wrong_return_slot := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot MUTANT_REWIRED=return_slot:first_slot \
+    MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_wrong_return_slot := output_
+
+mutant_fault_kind_unreset_run_active := player_mutant
+mutant_fault_env_unreset_run_active := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS="run_send_time run_active" MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_unreset_run_active := output_
+
+mutant_fault_kind_state_only_load := register_file_mutant
+mutant_fault_file_state_only_load := rtl/top/core_regs.sv
+mutant_fault_copy_state_only_load := rtl/top/core_regs_mutant.sv
+mutant_fault_edit_state_only_load := s/assign sram_load = idle_request \&\& sram_access;/assign sram_load = (state != STATE_IDLE) \&\& sram_access;/
+mutant_fault_env_state_only_load := MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_state_only_load := (output_|sram_)
+
+mutant_fault_kind_short_quiet := register_file_mutant
+mutant_fault_file_short_quiet := $(mutant_file_control_90)
+mutant_fault_copy_short_quiet := $(mutant_copy_control_90)
+mutant_fault_edit_short_quiet := $(mutant_edit_control_90)
+mutant_fault_env_short_quiet := MUTANT_QUIET_CYCLES=4 MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_short_quiet := (output_|sram_)
 
 define mutant_fault
 .PHONY: formal-mutant-fault-$(1)
