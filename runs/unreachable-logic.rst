@@ -268,3 +268,173 @@ Not settled
   counter next reads its stamp, which for a stamp near 2^64 is about 2^64
   cycles later, and no late flag is set. Segment 2^64 − 1500 of R3 would
   have waited so had segment 1500 not dropped it.
+
+Mutants that change no output
+-----------------------------
+
+Three mutants of the top survive the bench of release 1.5 (section Release
+1.5 of the mutant record) and were thought, by reading, to change no
+output. Sign-off's own analysis left 26 and control 90 undecided in the
+runs recorded so far, and 30 in one run of two, near its time limit. We
+proved each at the smallest unit that holds it, against a copy of that unit
+that carries the mutant, from reset, on the tree's RTL of commit 13b6f81:
+
+=============  ====================================  ===========================================
+mutant         change                                unit of the proof
+=============  ====================================  ===========================================
+26             ``return_slot`` of ``u_player3``      ``ramp_player`` (channel 3)
+               loses its reset
+30             ``run_send_time`` of ``u_player0``    ``ramp_player`` (channel 0)
+               loses its reset
+control 90     ``idle_request`` inverted in          ``core_regs`` with the four
+               ``idle_request && sram_access``       ``sram_wrapper`` it drives
+=============  ====================================  ===========================================
+
+A lost reset is an edit of the design as Yosys reads it: the register's
+reset input is tied inactive, so it takes its data at every edge of its
+clock, in reset as well, and starts from any value. 90 is a renamed copy of
+``core_regs`` with the one expression edited. Both edits are made in the
+build folder, and a target stops if its edit does not apply.
+
+How the proofs work
+~~~~~~~~~~~~~~~~~~~
+
+``make formal-mutants`` runs five proofs with SymbiYosys and Yosys's
+SystemVerilog frontend. The unit and its mutant copy sit side by side on
+the same inputs, and assertions compare them in every cycle. The kit's clock
+gate is read through a model of its function (the enable is latched while
+the clock is low), and each gate then becomes the enable of the registers
+behind it, with ``scan_en`` low. The SRAM is a stand-in with the macro's
+pins, whose read data the proof drives, the same for both copies.
+
+- For 26 and 30 every output of the player is equal in every cycle. The
+  induction also holds every register pair equal, except the mutated one,
+  which is equal whenever it is read: ``return_slot`` while
+  ``return_valid`` is set, ``run_send_time`` while ``run_active`` or
+  ``regular_valid`` is set. All inputs are free, ``time_ahead`` included.
+- For 90 every output of ``core_regs`` is equal in every cycle, except
+  ``sram_address`` and ``sram_write``, which are equal whenever an SRAM is
+  asked for. At the four macros, ``A_MEN`` is equal in every cycle, and
+  ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` are equal whenever
+  ``A_MEN`` is high. By the macro's operation table nothing happens while
+  ``A_MEN`` is low (the BIST inputs are tied off and ``A_BM`` is all ones),
+  so both copies write the same words and read the same data. The wrappers'
+  read data registers and grants are compared as well.
+
+Unlike the players', the register file's proof needs rules on its inputs.
+The mutant loads the access registers from the held values at every edge
+but the one where the original loads them, so a held value that changes
+while an access runs reaches the SRAM and the read data. Two more proofs
+give the rules that it takes for its inputs:
+
+- ``player_reads``: none of the four players raises ``read_valid`` in two
+  cycles in a row, for any input, so the register file waits at most one
+  cycle for its SRAM.
+- ``crossing_hold``: ``apb_regs``, ``core_regs``, both reset synchronizers
+  and the four wrappers on free clocks. Outside a core reset, the held
+  address, data and direction as the core samples them change only after
+  the request has been low for 6 core cycles. The register file's proof
+  also passes with 5 (in a run outside the targets) and fails with 4 (fault
+  ``short_quiet``).
+
+=================  ===========  ==============  ======
+proof              engine       result          time
+=================  ===========  ==============  ======
+``player_reads``   k-induction  PASS, depth 2   2.2 s
+``crossing_hold``  PDR          PASS            49.5 s
+``top_26``         k-induction  PASS, depth 1   8.1 s
+``top_30``         k-induction  PASS, depth 1   6.4 s
+``control_90``     k-induction  PASS, depth 12  19.2 s
+=================  ===========  ==============  ======
+
+The times here and under Faults are from one run of both targets on commit
+acec381, one process at a time (``sby -j 1``). Lines from the logs:
+
+.. code-block:: text
+
+   summary: engine_0 (abc pdr) returned PASS
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+Assumptions
+~~~~~~~~~~~
+
+Every proof holds ``scan_en`` and ``scan_mode`` low and starts with the
+core in reset. Power-up values are free, except that ``read_data`` of
+``core_regs``, which has no reset, starts equal in both copies.
+
+The register file's proof takes the two rules above, which the other two
+proofs show. The crossing proof takes these:
+
+- Two or three ``clk`` edges fall between two ``pclk`` edges, from the
+  periods in the port table of the interface (7.5 and 20 ns, in any phase).
+- ``rst_n`` stays low for at least 16 ``clk`` edges and ``presetn`` for at
+  least 4 ``pclk`` edges, the minimum lengths of the specification (section
+  Resets), which are not rules of the interface. Both resets are asserted at
+  the start. Without either length the proof fails (seen in runs outside the
+  targets).
+- A register write waits at most 6 cycles in the chain merge. Nothing
+  proves this: the merge serves register writes after link messages,
+  segments and commands, and the specification gives them no deadline.
+  With 7 cycles the proof fails (fault ``slow_register_write``), for the
+  reason in the next section.
+
+So 26 and 30 are proved for any input, and 90 is proved under a bound on
+the merge that is neither a rule of the interface nor proved.
+
+Faults
+~~~~~~
+
+``make formal-mutants-faults`` runs each proof once more with one change and
+passes only on a counterexample at the named assertion. A proof that passes,
+stops without an answer or fails elsewhere fails the target.
+
+=======================  ==============================================  ==============================  =======
+fault                    change                                          counterexample                  time
+=======================  ==============================================  ==============================  =======
+``reads_back_to_back``   ``read_busy`` without ``read_valid``            ``reads_apart`` of player 3,    2.2 s
+                                                                         step 4
+``held_on_select``       the held registers load on ``apb_psel``         ``held_kept_at_core``, step 47  3.3 s
+``slow_register_write``  a register write may wait 7 cycles              ``held_kept_at_core``, step 84  35.3 s
+``wrong_return_slot``    26, and ``return_slot`` loads ``first_slot``    ``output_request_valid``,       30.9 s
+                                                                         step 8
+``unreset_run_active``   30, and ``run_active`` loses its reset too      ``output_read_valid``, step 2   1.0 s
+``state_only_load``      90's sibling: the load is                       ``output_sram_write``, step 4   2.3 s
+                         ``(state != STATE_IDLE) && sram_access``
+``short_quiet``          90 with a held rule of 4 cycles                 ``output_read_data``, step 8    10.5 s
+=======================  ==============================================  ==============================  =======
+
+The mutant faults run without the register pairs, so that each
+counterexample ends at a port of the unit. The steps are proof steps: core
+cycles in the player and register file proofs, and half periods or less of
+either clock in the crossing proof, where the length of a counterexample
+moves from one run to the next (50 and 87 steps in an earlier run).
+
+Acknowledge after presetn
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counterexample of ``slow_register_write`` is a fault of the crossing, not
+of the proof. A register write (a chain access) waits in the merge when
+``presetn`` drops the request. The core finishes the write after the APB
+side has left reset, and, with the request already low, raises its
+acknowledge for one cycle only. The APB side's synchronizer samples that
+pulse in its first stage at the last edge of the warm-up, so the next
+transfer starts while the second stage is still low, and one edge later
+takes the old pulse as its answer. An SRAM read is then answered with
+the read data of an earlier access, and the core performs the access after
+the APB side has finished it. In the trace the write waited 7 cycles with
+``pclk`` at two ``clk`` edges per period. At the real ratio it needs a few
+more, and we did not look for merge traffic at the ports that holds a
+register write that long.
+
+Not settled
+~~~~~~~~~~~
+
+- The bound of 6 cycles on register writes in the merge, on which the proof
+  of 90 rests, and whether the acknowledge after ``presetn`` can be reached
+  from the ports.
+- The mutant check was not run again, so sign-off still counts 26 and 90 as
+  survivors, and 30 as it decides it.
+- A lost reset is taken as a reset that never acts. A register that instead
+  keeps its value while the reset is asserted was not proved, although the
+  same reasoning holds for it.
