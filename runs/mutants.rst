@@ -577,10 +577,13 @@ Survivors left
 ~~~~~~~~~~~~~~
 
 - Top 25, ``return_slot`` of player 3 without its reset (26 of the earlier
-  draw). The reason is given above, and the proof is being written
-  separately.
-- Top control 90, ``idle_request`` inverted in the SRAM load, as above, and
-  also left for that proof.
+  draw). ``make formal-mutants`` proves that the player's outputs are equal
+  in every cycle for any input (runs/unreachable-logic.rst, section Mutants
+  that change no output).
+- Top control 90, ``idle_request`` inverted in the SRAM load. ``make
+  formal-mutants`` proves that it changes the SRAM pins only while the SRAM
+  is not enabled, so contents and read data stay equal, under a bound of 6
+  cycles on a register write in the chain merge that is not proved.
 - Top 29, ``run_send_time`` of player 0 without its reset (30 of the
   earlier draw, set aside in the release 1.4 run, a survivor on 28c1987
   and proved equivalent on 1ef218c). No port traffic reaches it, for two
@@ -606,7 +609,8 @@ Survivors left
     inputs in both.
 
   Sign-off's own proof of it ends near its time limit, since it passed and
-  failed on the same RTL. It needs a proof with the invariant above.
+  failed on the same RTL. ``make formal-mutants`` proves the player's
+  outputs equal in every cycle for any input.
 
 Weaknesses found
 ~~~~~~~~~~~~~~~~
