@@ -47,7 +47,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -66,7 +66,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -109,7 +109,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -167,15 +167,15 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3287           1.578 to 2.075        1.435 to 1.941
-``clk``   7.5               40                 fast    3287           0.601 to 0.884        0.595 to 0.836
-``pclk``  20                40                 slow    92             0.660 to 0.773        none
-``pclk``  20                40                 fast    92             0.271 to 0.331        none
+``clk``   7.5               40                 slow    3287           1.554 to 2.181        1.745 to 2.104
+``clk``   7.5               40                 fast    3287           0.625 to 0.895        0.716 to 0.875
+``pclk``  20                40                 slow    92             0.673 to 0.784        none
+``pclk``  20                40                 fast    92             0.284 to 0.334        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
@@ -234,7 +234,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -276,15 +276,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   0.948                 0.724                1.848                 0.226
-``link_data``   input   0.716                 0.632                1.784                 0.185
-``link_ready``  output  0.854                 0.941                1.770                 0.350
-``dac_data``    output  1.349                 0.398                2.923                 0.163
+``link_valid``  input   1.393                 0.347                1.985                 0.111
+``link_data``   input   1.113                 0.317                1.899                 0.098
+``link_ready``  output  1.186                 0.615                1.951                 0.175
+``dac_data``    output  1.679                 0.364                3.112                 0.108
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -310,7 +310,7 @@ chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
 compression, no test points and no access to the SRAMs' BIST port.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -417,15 +417,15 @@ times at 7.5 ns and 20 ns, apart from the reset ports' paths through the
 bypass, which the shift mode times, and the crossings between the clocks.
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.4 run at commit ac6a91f; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   34.089                 0.628                 35.180                 0.189
-``scan_out``  output  33.097                 1.435                 34.796                 0.491
-``rst_n``     input   1.045                  0.795                 3.135                  0.243
-``presetn``   input   34.175                 0.321                 35.150                 0.106
+``scan_in``   input   34.476                 0.308                 35.309                 0.092
+``scan_out``  output  31.878                 1.007                 34.446                 0.308
+``rst_n``     input   0.778                  0.359                 3.011                  0.132
+``presetn``   input   33.937                 0.341                 35.067                 0.103
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary
