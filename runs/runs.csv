@@ -93,3 +93,5 @@ record-1.5,7143d4d,dds_tile,sign-off,0.617,0.000,0.081,0,0,279926,"make signoff 
 record-1.5,7143d4d,bicske_dds,sign-off,0.740,0.000,0.080,0,0,407456,"SIGNOFF PASS (31 passed); own power 9.79 mW; tile clock pins 0.007/0.004/0.002 ns; every own check passed, scan capture 149 banks held and 94 loaded"
 power-peak-1.5,fc91495,dds_tile,sign-off power,,,,,,,"make power-peak on the record build: ramps run's peak window 17.24 mW (workload 9.81 mW)"
 power-peak-1.5,fc91495,bicske_dds,sign-off power,,,,,,,"make power-peak: 83.38 mW, own 14.15 mW, tiles at their peak 17.24 mW (workload 49.13, own 9.79 mW)"
+release-1.5,e4f2b58,dds_tile,sign-off,0.617,0.000,0.081,0,0,279926,"clean clone, make signoff --release: SIGNOFF PASS (30 passed), mutants 30/30 and 20/20 with the top's bench alone; final DEF equal to the record build's (runs/release-1.5.rst)"
+release-1.5,e4f2b58,bicske_dds,sign-off,0.740,0.000,0.080,0,0,407456,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed (31 min 9 s), make handoff 21 views, compare-lef equal to release 1.4; final DEF equal to the record build's"
