@@ -31,9 +31,9 @@ cells at both levels, with the outline and pins of release 1.1.
 
 Each release is rebuilt from its commit with ``make signoff THREADS=8
 SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.5 from
-e4f2b58, 1.4 from ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from 1002366 and 1.0 from
-0273bd0. The views of releases 1.3 and 1.1, which were ECOs on the routed
-top, land in ``build/eco/handoff``; those of the others in
+e4f2b58, 1.4 from ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from
+1002366 and 1.0 from 0273bd0. The views of releases 1.3 and 1.1, which were
+ECOs on the routed top, land in ``build/eco/handoff``; those of the others in
 ``build/handoff``.
 
 Every table marked as generated in the source was written from the build of
