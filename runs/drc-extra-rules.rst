@@ -31,3 +31,28 @@ the layout of commit d0d5781, whose final DEFs equal the release run's byte
 for byte) had already run all 862 rules at both levels with no marker (339 s
 and 847 s). It was not the release's run, and the release records gave no
 result for the extra rules.
+
+Release 1.5
+-----------
+
+``make drc-extra THREADS=3`` ran in the clean clone of the release commit
+e4f2b58, after its release run and hand-off, both levels side by side with
+the stricter antenna deck running beside them. Both passed with no marker
+of any rule:
+
+=============  =====  ===================  =========================
+level          rules  markers              time
+=============  =====  ===================  =========================
+``dds_tile``   862    0                    6 min 29 s
+``bicske_dds`` 862    0                    15 min 2 s
+=============  =====  ===================  =========================
+
+::
+
+    PASS  drc          3 of 3 items passed, 899 s
+            note: black boxes, not checked inside: dds_tile (passed in .../signoff/dds_tile/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The record run of release 1.5, which was not run with ``--release``, had
+also run all 862 rules at both levels with no marker, on the same layouts.
