@@ -580,23 +580,23 @@ under two conditions (a player's ``run_next_segment``, a queue head) or for
 counters, so the RTL applies the rule to those banks by their load
 conditions. The banks gated in release 1.4:
 
-=================  ==========================================  =====  =====
-unit               banks                                       bits   gates
-=================  ==========================================  =====  =====
-``update_ctrl``    pending time, fire time, frequency, slope,  303    7
-                   amplitude; epoch; delay
-``ramp_queue`` x2  head and tail entries (time, slope, step)   448    8
-``phase_accum``    slope                                       32     1
-``amplitude_ramp`` step                                        16     1
-``realign``        offset, delta, multiplier, product          237    4
-``ramp_player`` x4 waiting stamps, addresses, durations and    2,072  52
-                   segments; send time, next stamp, next
-                   address and segment; read address
-``core_regs``      epoch, link delays, time snapshot, lower    300    10
-                   half, SRAM address, read data
-``time_base``      unknown opcode count                        16     1
-``apb_regs``       read data, held request (before 1.4)        79     2
-=================  ==========================================  =====  =====
+==================  ==========================================  =====  =====
+unit                banks                                       bits   gates
+==================  ==========================================  =====  =====
+``update_ctrl``     pending time, fire time, frequency, slope,  303    7
+                    amplitude; epoch; delay
+``ramp_queue`` x2   head and tail entries (time, slope, step)   448    8
+``phase_accum``     slope                                       32     1
+``amplitude_ramp``  step                                        16     1
+``realign``         offset, delta, multiplier, product          237    4
+``ramp_player`` x4  waiting stamps, addresses, durations and    2,072  52
+                    segments; send time, next stamp, next
+                    address and segment; read address
+``core_regs``       epoch, link delays, time snapshot, lower    300    10
+                    half, SRAM address, read data
+``time_base``       unknown opcode count                        16     1
+``apb_regs``        read data, held request (before 1.4)        79     2
+==================  ==========================================  =====  =====
 
 The tile has 21 gates on 1,036 of its 2,036 flops and the top 65 gates on
 2,467 of its 3,375. Banks left on the free clock are those loaded in every

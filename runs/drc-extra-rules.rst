@@ -15,12 +15,12 @@ We ran it on the release 1.4 build (commit ac6a91f, the GDS of the clean-clone
 release run), 4 threads for each level with both levels side by side. Both
 passed with no marker of any rule:
 
-=============  =====  ===================  =========================
-level          rules  markers              time
-=============  =====  ===================  =========================
-``dds_tile``   862    0                    6 min 20 s
-``bicske_dds`` 862    0                    15 min 46 s
-=============  =====  ===================  =========================
+===============  =====  ===================  =========================
+level            rules  markers              time
+===============  =====  ===================  =========================
+``dds_tile``     862    0                    6 min 20 s
+``bicske_dds``   862    0                    15 min 46 s
+===============  =====  ===================  =========================
 
 The extra rules run as six decks on one core each. At the top the slowest
 took 627 s, and the main rules' front-end deck 135 s. The top holds the tile
@@ -40,12 +40,12 @@ e4f2b58, after its release run and hand-off, both levels side by side with
 the stricter antenna deck running beside them. Both passed with no marker
 of any rule:
 
-=============  =====  ===================  =========================
-level          rules  markers              time
-=============  =====  ===================  =========================
-``dds_tile``   862    0                    6 min 29 s
-``bicske_dds`` 862    0                    15 min 2 s
-=============  =====  ===================  =========================
+===============  =====  ===================  =========================
+level            rules  markers              time
+===============  =====  ===================  =========================
+``dds_tile``     862    0                    6 min 29 s
+``bicske_dds``   862    0                    15 min 2 s
+===============  =====  ===================  =========================
 
 ::
 

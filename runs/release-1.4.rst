@@ -141,8 +141,7 @@ Views
 ``dds_tile_fast.spef``        24,980,744   ``bicske_dds_fast.spef``        47,480,667
 ``dds_tile.func.sdc``         140,507      ``bicske_dds.func.sdc``         169,088
 ``dds_tile.shift.sdc``        139,930      ``bicske_dds.shift.sdc``        169,334
-three Liberty views           1,028,062 to
-                              1,036,908
+three Liberty views, largest  1,036,908
 ============================  ===========  ==============================  ===========
 
 After the release run, the integration notes' tables (``make

@@ -144,8 +144,7 @@ Views
 ``dds_tile_fast.spef``        24,825,950   ``bicske_dds_fast.spef``        46,644,424
 ``dds_tile.func.sdc``         128,263      ``bicske_dds.func.sdc``         169,794
 ``dds_tile.shift.sdc``        128,264      ``bicske_dds.shift.sdc``        170,044
-three Liberty views           1,021,352 to
-                              1,029,998
+three Liberty views, largest  1,029,998
 ============================  ===========  ==============================  ===========
 
 After the release run, the integration notes' tables (``make
