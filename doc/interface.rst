@@ -356,7 +356,19 @@ Back-to-back writes of ``DAC_ENABLE``
   ``clk`` cycles of the fall, although the APB transfer ends without an
   answer. The reset reaches the APB side through its synchronizer two
   ``pclk`` edges late, and the request it leaves behind is long enough for
-  the core to take.
+  the core to take. ``DAC_ENABLE`` is written by the core itself, so the
+  write takes no place in the chain merge.
+
+Chain register write around ``presetn``
+  A write to ``EPOCH_HI``, a ``LINK_DELAY`` or a ``STATUS`` register whose
+  transfer has begun when ``presetn`` falls is taken up by the core within
+  two ``pclk`` and three ``clk`` cycles of the fall, as above, and then goes
+  through the chain merge, where it waits up to eight cycles. It reaches tile
+  *k* after that wait and *k* + 2 more cycles, and takes effect in the next
+  cycle. The APB transfer ends without an answer, and the acknowledge that
+  the core raises when the merge takes the write answers no later transfer
+  (see *First access after each reset*). Release 1.5 and earlier did not
+  hold this, see the erratum in the integration notes.
 
 ``DAC_FORMAT`` writes
   Back-to-back writes, writes around a core reset and writes around
@@ -372,5 +384,10 @@ First access after each reset
   After ``rst_n`` rises: ``link_ready`` is high from the third cycle, and a
   message taken then is handled normally; an APB core access may end with
   ``apb_pslverr`` for up to three ``pclk`` cycles after the core leaves reset.
-  After ``presetn`` rises: the first APB transfer is served normally.
-  Core registers hold their values across ``presetn``.
+  After ``presetn`` rises: the first APB transfer is served normally. A
+  transfer to a core target starts when the APB side sees the core idle.
+  If the core is still finishing an access taken up before ``presetn``, the
+  transfer waits for it, with ``apb_pready`` low, for at most ten ``clk``
+  cycles after the core took that access up and two ``pclk`` cycles for the
+  APB side to see it finish. It then returns its own data, never the
+  earlier access's. Core registers hold their values across ``presetn``.

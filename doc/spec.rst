@@ -40,7 +40,7 @@ addressed to its channel, holds updates until their timestamp, and drives its
 sample pair south to the DAC output register at the top.
 
 Ramp players and the APB register file also feed the merge. The merge grants
-one word per cycle with fixed priority:
+one word per cycle with this priority:
 
 1. link message (at most one every seven cycles),
 2. ramp segment (round robin among the four players),
@@ -51,7 +51,12 @@ Link messages never wait, so a message accepted at edge *n* is always in the
 chain head register in cycle *n* + 1 and in the chain register of tile *k* in
 cycle *n* + 2 + *k*. Ramp segments come second because they carry the shortest
 deadline (one segment duration, at least 16 cycles). Ramp commands and register
-writes have no short deadline.
+writes have no short deadline, but a register write must not wait without
+bound, because the APB crossing waits for it. A register write that has waited
+seven cycles therefore goes ahead of ramp segments and commands. Only a link
+message can then delay it, and only by one cycle, so a register write waits at
+most eight cycles in the merge (``make formal-merge`` proves the bound and
+shows that it is reached).
 
 Link message
 ------------
@@ -339,10 +344,12 @@ arrives 128 cycles ahead leaves 121 cycles, of which a realign needs 64.
 
 A ramp segment is sent when the time reaches *T*\ :sub:`j` and must fire at
 *T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16. The player has it read ahead, and the
-merge can delay it behind one link message and three other segments, so it is
-in the chain head by *T*\ :sub:`j` + 6, in tile 3's chain register by
-*T*\ :sub:`j` + 10 and in its queue by *T*\ :sub:`j` + 11, four cycles before
-the last decision.
+merge can delay it behind one link message, three other segments and one
+register write that has waited seven cycles, so it is in the chain head by
+*T*\ :sub:`j` + 7, in tile 3's chain register by *T*\ :sub:`j` + 11 and in
+its queue by *T*\ :sub:`j` + 12, three cycles before the last decision. A
+second register write cannot come within one segment, because each one needs
+a whole APB handshake.
 
 Resets
 ------
@@ -367,7 +374,12 @@ that is waiting for the core.
 the request flag. The held address, data and direction have no reset, so a
 request that the core has already taken completes there unchanged, and one
 that it has not taken is never seen. Values that act in the ``clk`` domain are
-not touched by ``presetn``.
+not touched by ``presetn``. The core may finish an access after the APB side
+has left reset (a register write waits up to eight cycles in the merge), and
+the acknowledge it then raises must not answer a later transfer. The core
+therefore holds a busy flag from the edge at which it takes up a request to
+the edge at which it drops the acknowledge, and the APB side starts a request
+only while it sees that flag low (see Clock-domain crossing).
 
 Minimum lengths, each with its clock running:
 
@@ -396,10 +408,20 @@ write data and direction in registers without reset and raises a request. The
 core side synchronizes the request in two flops, performs the access once,
 holds read data and raises an acknowledge. The APB side synchronizes the
 acknowledge, completes the transfer and drops the request, and the core side
-drops the acknowledge. A new request starts only when the acknowledge is seen
-low. The held values are stable from before the request rises until after the
-acknowledge falls, so they are taken without synchronizers. The core reset
-reaches the APB side through a two-flop synchronizer.
+drops the acknowledge. The core also raises a busy flag when it takes up the
+request and drops it with the acknowledge, and the APB side synchronizes it in
+two more flops. A new request starts only when both the acknowledge and the
+busy flag are seen low. In normal operation both fall at the same edge, so the
+flag adds no cycle. After ``presetn`` it keeps the APB side waiting while the
+core finishes an access that the APB side no longer knows about. The core
+takes up such a request within three ``clk`` cycles of its fall, long before
+the APB side has left reset and warmed up its synchronizers (at least eight
+``pclk`` cycles), so the APB side sees the flag from its first look. The core
+stays busy with the access for at most ten ``clk`` cycles (a register write
+that waits eight cycles in the merge). The held values are loaded only when a request
+starts, so they are stable while the core can read them and are taken without
+synchronizers. The core reset reaches the APB side through a two-flop
+synchronizer.
 
 A core access takes about 2 + 2 + 2 ``clk`` cycles and 2 + 1 ``pclk`` cycles,
 about 100 ns, so the APB side runs below one access per five ``pclk`` cycles.

@@ -44,6 +44,7 @@ module crossing_hold #(
   // REGISTER FILE
   logic        request;
   logic        acknowledge;
+  logic        core_busy;
   logic [15:2] held_address;
   logic [31:0] held_write_data;
   logic        held_write;
@@ -80,6 +81,7 @@ module crossing_hold #(
     .core_reset_n    (core_rst_n),
     .request         (request),
     .acknowledge     (acknowledge),
+    .core_busy       (core_busy),
     .held_address    (held_address),
     .held_write_data (held_write_data),
     .held_write      (held_write),
@@ -92,6 +94,7 @@ module crossing_hold #(
     .scan_en          (1'b0),
     .request          (request),
     .acknowledge      (acknowledge),
+    .busy             (core_busy),
     .held_address     (held_address),
     .held_write_data  (held_write_data),
     .held_write       (held_write),
@@ -146,8 +149,8 @@ module crossing_hold #(
   end
 
   // REGISTER WRITES
-  // A register write waits at most TAKEN_CYCLES cycles in the chain merge.
-  // Nothing proves this: the merge serves register writes last.
+  // With TAKEN_CYCLES above zero a register write waits at most that many
+  // cycles in the chain merge. At zero the wait is free.
   logic [3:0] register_wait = 4'd0;
 
   always_ff @(posedge clk) begin
@@ -159,7 +162,7 @@ module crossing_hold #(
   end
 
   always_comb begin
-    if (register_wait >= 4'(TAKEN_CYCLES)) begin
+    if ((TAKEN_CYCLES > 0) && (register_wait >= 4'(TAKEN_CYCLES))) begin
       assume (register_taken || !register_valid);
     end
   end
@@ -243,6 +246,29 @@ module crossing_hold #(
 
   always_comb begin
     held_kept_at_core: assert (held_kept);
+  end
+
+  // ANSWERS
+  // An answer without error is given only to a request that the core has
+  // taken up since it rose, so that no access begun before presetn answers
+  // one begun after it.
+  logic request_before = 1'b0;
+  logic request_taken_up = 1'b0;
+
+  always_ff @(posedge formal_step) begin
+    request_before <= request;
+    if (request && !request_before) begin
+      request_taken_up <= 1'b0;
+    end else if (clk_rise && core_rst_n && request && u_core_regs.request_seen && (u_core_regs.state == 3'd0)) begin
+      request_taken_up <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (pclk_rise && apb_rst_n && (u_apb_regs.state == 2'd2) && !u_apb_regs.core_in_reset &&
+        u_apb_regs.acknowledge_seen) begin
+      answer_after_take_up: assert (request_taken_up);
+    end
   end
 
 endmodule

@@ -15,10 +15,11 @@ yosys opt_clean
 # low, before both clocks are modelled on that step. The units' own
 # assertions are left out.
 yosys select -set steps w:formal_step %co1 t:\$dff %i
-yosys select -assert-count 9 @steps
+yosys select -assert-count 11 @steps
 yosys formalff -clk2ff @steps
 yosys formalff -declockgate
 yosys opt_clean
 yosys select -assert-none t:\$dlatch
 yosys delete t:\$check c:u_apb_regs.* c:u_core_regs.* %u %i
 yosys select -assert-count 1 t:\$check c:held_kept_at_core %i
+yosys select -assert-count 1 t:\$check c:answer_after_take_up %i

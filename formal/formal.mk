@@ -232,10 +232,10 @@ MUTANT_PROOFS := player_reads crossing_hold top_26 top_30 control_90
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
-# that wait at most 6 cycles in the merge, and the register file's proof
-# needs 5.
+# that wait any number of cycles in the merge (a limit of 0), and the
+# register file's proof needs 5.
 MUTANT_QUIET_CYCLES := 6
-MUTANT_TAKEN_CYCLES := 6
+MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
     MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
 
@@ -256,7 +256,9 @@ mutant_edit_control_90 := s/assign sram_load = idle_request \&\& sram_access;/as
 # mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
 # MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
 # counterexample, anything else for no answer.
-mutant_run = cd $(ROOT)/formal && env $(MUTANT_DEFAULTS) $(4) MUTANT_RTL=$(MUTANTS)/$(1)/rtl MUTANT_PROOFS=$(ROOT)/formal \
+# A fault on an earlier commit brings its own proofs, in PROOFS.
+mutant_run = cd $(or $(5),$(ROOT)/formal) && env $(MUTANT_DEFAULTS) MUTANT_RTL=$(MUTANTS)/$(1)/rtl \
+    MUTANT_PROOFS=$(or $(5),$(ROOT)/formal) $(4) \
     timeout 1500 sby -f -j 1 -d $(MUTANTS)/$(1)/$(3) $(2).sby $(3) > $(MUTANTS)/$(1).log 2>&1
 
 .PHONY: formal-mutants formal-mutants-faults
@@ -287,10 +289,12 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # state half of idle_request, so the access registers load only outside
 # IDLE and keep the previous access's values, and 90 itself fails with a
 # held rule of 4 cycles, one short of what it needs. The crossing fails when
-# the held values load on the select alone, and when a register write may
-# wait one cycle longer in the merge.
-MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write wrong_return_slot unreset_run_active \
-    state_only_load short_quiet
+# the held values load on the select alone, and when the APB side no longer
+# waits for the core's busy flag. Release 1.5's RTL and proofs fail it too
+# once a register write may wait 7 cycles in the merge, one more than the
+# bound on which its proof rested.
+MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_handshake wrong_return_slot \
+    unreset_run_active state_only_load short_quiet
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -303,8 +307,14 @@ mutant_fault_edit_held_on_select := s/\.enable      (start_request),/.enable    
 mutant_fault_expect_held_on_select := held_kept_at_core
 
 mutant_fault_kind_slow_register_write := crossing_hold
-mutant_fault_env_slow_register_write := MUTANT_TAKEN_CYCLES=$(shell echo $$(( $(MUTANT_TAKEN_CYCLES) + 1 )))
+mutant_fault_commit_slow_register_write := e4f2b58
+mutant_fault_env_slow_register_write := MUTANT_TAKEN_CYCLES=7
 mutant_fault_expect_slow_register_write := held_kept_at_core
+
+mutant_fault_kind_old_handshake := crossing_hold
+mutant_fault_file_old_handshake := rtl/top/apb_regs.sv
+mutant_fault_edit_old_handshake := s/ \&\& !core_busy_seen \&\& core_target/ \&\& core_target/
+mutant_fault_expect_old_handshake := (answer_after_take_up|held_kept_at_core)
 
 mutant_fault_kind_wrong_return_slot := player_mutant
 mutant_fault_env_wrong_return_slot := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot MUTANT_REWIRED=return_slot:first_slot \
@@ -332,10 +342,11 @@ mutant_fault_expect_short_quiet := (output_|sram_)
 define mutant_fault
 .PHONY: formal-mutant-fault-$(1)
 formal-mutant-fault-$(1):
-	@cd $(ROOT) && bash formal/mutant_sources.sh $(MUTANTS)/faults/$(1) "$(mutant_fault_file_$(1))" "$(mutant_fault_copy_$(1))" \
-	    "$(mutant_fault_edit_$(1))"
+	@cd $(ROOT) && $(if $(mutant_fault_commit_$(1)),bash formal/release_sources.sh $(mutant_fault_commit_$(1)) $(MUTANTS)/faults/$(1), \
+	    bash formal/mutant_sources.sh $(MUTANTS)/faults/$(1) "$(mutant_fault_file_$(1))" "$(mutant_fault_copy_$(1))" \
+	    "$(mutant_fault_edit_$(1))")
 	@start=$$$$(date +%s%N); status=0; \
-	( $$(call mutant_run,faults/$(1),$(mutant_fault_kind_$(1)),fault,$(mutant_fault_env_$(1))) ) || status=$$$$?; \
+	( $$(call mutant_run,faults/$(1),$(mutant_fault_kind_$(1)),fault,$(mutant_fault_env_$(1)),$(if $(mutant_fault_commit_$(1)),$(MUTANTS)/faults/$(1)/formal)) ) || status=$$$$?; \
 	case $$$$status in \
 	    2) ;; \
 	    0) echo "formal-mutants-faults: $(1) passed $(mutant_fault_kind_$(1))"; exit 1 ;; \
@@ -352,3 +363,40 @@ endef
 $(foreach fault,$(MUTANT_FAULTS),$(eval $(call mutant_fault,$(fault))))
 
 OWN_CHECKS += formal-mutants formal-mutants-faults
+
+# LONGEST WAIT IN THE MERGE
+# A register write waits at most MERGE_WAIT_LIMIT cycles in the chain merge,
+# with link messages at their closest spacing and ramp words at any rate.
+# The cover shows that the bound is reached, and the fault, a merge without
+# the register write's age, must fail the proof.
+MERGE := $(FORMAL)/merge
+MERGE_WAIT_LIMIT := 8
+
+# merge_run FOLDER TASK runs one task of the proof on the sources in FOLDER.
+merge_run = cd $(ROOT)/formal && env MERGE_WAIT_LIMIT=$(MERGE_WAIT_LIMIT) MUTANT_RTL=$(1)/rtl MUTANT_PROOFS=$(ROOT)/formal \
+    timeout 900 sby -f -j 1 -d $(1)/$(2) merge_bound.sby $(2) > $(1)/$(2).log 2>&1
+
+.PHONY: formal-merge formal-merge-faults
+formal-merge:
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(MERGE)/tree
+	@start=$$(date +%s%N); \
+	( $(call merge_run,$(MERGE)/tree,proof) ) && grep -q "DONE (PASS, rc=0)" $(MERGE)/tree/proof.log \
+	    || { grep -h "failed assertion\|ERROR" $(MERGE)/tree/proof.log | head -3; echo "formal-merge: the bound of $(MERGE_WAIT_LIMIT) cycles FAIL"; exit 1; }; \
+	( $(call merge_run,$(MERGE)/tree,reach) ) && grep -q "Reached cover statement.*register_wait_reached" $(MERGE)/tree/reach.log \
+	    || { echo "formal-merge: a wait of $(MERGE_WAIT_LIMIT) cycles was not reached"; exit 1; }; \
+	echo "formal-merge: a register write waits at most $(MERGE_WAIT_LIMIT) cycles, and $(MERGE_WAIT_LIMIT) is reached, PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-merge-faults:
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(MERGE)/faults/unaged rtl/top/chain_merge.sv "" \
+	    "s/assign register_first = register_valid \&\& register_due;/assign register_first = 1'b0;/"
+	@status=0; ( $(call merge_run,$(MERGE)/faults/unaged,fault) ) || status=$$?; \
+	case $$status in \
+	    2) ;; \
+	    0) echo "formal-merge-faults: unaged passed the proof"; exit 1 ;; \
+	    *) tail -5 $(MERGE)/faults/unaged/fault.log; echo "formal-merge-faults: unaged ended without a counterexample (status $$status)"; exit 1 ;; \
+	esac; \
+	grep -q "failed assertion merge_bound.register_wait_bounded" $(MERGE)/faults/unaged/fault.log \
+	    || { echo "formal-merge-faults: unaged failed elsewhere"; exit 1; }; \
+	echo "formal-merge-faults: unaged fails the bound as it must"
+
+OWN_CHECKS += formal-merge formal-merge-faults

@@ -21,6 +21,7 @@ module register_file_miter #(
 
   // UNITS
   logic             original_acknowledge;
+  logic             original_busy;
   logic [31:0]      original_read_data;
   logic             original_register_valid;
   logic [71:0]      original_register_payload;
@@ -36,6 +37,7 @@ module register_file_miter #(
   logic             original_offset_binary;
 
   logic             mutant_acknowledge;
+  logic             mutant_busy;
   logic [31:0]      mutant_read_data;
   logic             mutant_register_valid;
   logic [71:0]      mutant_register_payload;
@@ -56,6 +58,7 @@ module register_file_miter #(
     .scan_en          (1'b0),
     .request          (request),
     .acknowledge      (original_acknowledge),
+    .busy             (original_busy),
     .held_address     (held_address),
     .held_write_data  (held_write_data),
     .held_write       (held_write),
@@ -85,6 +88,7 @@ module register_file_miter #(
     .scan_en          (1'b0),
     .request          (request),
     .acknowledge      (mutant_acknowledge),
+    .busy             (mutant_busy),
     .held_address     (held_address),
     .held_write_data  (held_write_data),
     .held_write       (held_write),
@@ -195,6 +199,7 @@ module register_file_miter #(
   // for, and the pin checks above show that no enabled SRAM sees them.
   always_comb begin
     output_acknowledge: assert (mutant_acknowledge == original_acknowledge);
+    output_busy: assert (mutant_busy == original_busy);
     output_read_data: assert (mutant_read_data == original_read_data);
     output_register_valid: assert (mutant_register_valid == original_register_valid);
     output_register_payload: assert (mutant_register_payload == original_register_payload);
@@ -229,6 +234,7 @@ module register_file_miter #(
       assert (mutant.u_request_sync.first_stage == original.u_request_sync.first_stage);
       assert (mutant.state == original.state);
       assert (mutant.acknowledge == original.acknowledge);
+      assert (mutant.busy == original.busy);
       assert (mutant.tile_register == original.tile_register);
       assert (mutant.tile_channel == original.tile_channel);
       assert (mutant.clear_bits == original.clear_bits);

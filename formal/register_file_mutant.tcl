@@ -18,5 +18,5 @@ yosys formalff -declockgate
 yosys opt_clean
 yosys select -assert-none t:\$dlatch
 yosys delete t:\$check c:original.* c:mutant.* %u %i
-yosys select -assert-count 14 t:\$check c:output_* %i
+yosys select -assert-count 15 t:\$check c:output_* %i
 yosys select -assert-count 20 t:\$check c:g_sram*.sram_* %i

@@ -13,6 +13,7 @@ QUEUE_ENTRIES = 2
 WAITING_COMMANDS = 2
 CHANNELS = 4
 PORT_DELAY = 9                  # the pair of cycle c is at dac_data in cycle c + 9
+REGISTER_WAIT_LIMIT = 7         # a register write this old goes ahead of ramp words
 UNKNOWN_LIMIT = 65535
 DAC_ENABLE_RESET = 0xF
 DAC_FORMAT_RESET = 0
@@ -435,6 +436,7 @@ class Top:
         self.segment_pointer = 0
         self.command_pointer = 0
         self.register_writes = collections.deque()
+        self.register_age = 0
 
     def grant(self, cycle, pick, pointer):
         for offset in range(CHANNELS):
@@ -448,8 +450,17 @@ class Top:
         return None, None
 
     def merge(self, cycle, link_word):
+        waiting = bool(self.register_writes) and self.register_writes[0][0] <= cycle
+        due = waiting and self.register_age >= REGISTER_WAIT_LIMIT
+        head = self.choose(cycle, link_word, due)
+        self.register_age = min(self.register_age + 1, REGISTER_WAIT_LIMIT) if waiting and head[0] != KIND_REGISTER else 0
+        return head
+
+    def choose(self, cycle, link_word, due):
         if link_word is not None:
             return (KIND_LINK, link_word)
+        if due:
+            return (KIND_REGISTER, self.register_writes.popleft()[1])
         channel, payload = self.grant(cycle, lambda player: player.segment_requests, self.segment_pointer)
         if channel is not None:
             self.segment_pointer = (channel + 1) % CHANNELS

@@ -8,7 +8,7 @@ import pytest
 import gen_cases
 from dds_model import (
     ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_ID, DAC_ENABLE_RESET, DAC_FORMAT_RESET, ID_VALUE, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
-    SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_REGISTER, KIND_SEGMENT,
+    SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_LINK, KIND_REGISTER, KIND_SEGMENT,
     RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
     register_payload, scale, segment_payload, segment_word,
 )
@@ -247,6 +247,17 @@ def test_register_write_reaches_the_tile_over_the_chain():
     top.register_writes.append((50, register_payload(0x4, REGISTER_EPOCH, 0x1234)))
     top.run({0: link_message(ANCHOR, SET_TIME)}, 60)
     assert top.tiles[2].epoch == 0x1234 and top.tiles[1].epoch == 0
+
+
+@pytest.mark.parametrize("link_cycle", [None, 3, 7])
+def test_register_write_waits_at_most_eight_cycles(link_cycle):
+    top = Top(blank_memories())
+    top.grant = lambda cycle, pick, pointer: (0, 0)
+    top.register_writes.append((0, register_payload(0x1, REGISTER_CLEAR, 0)))
+    kinds = [top.merge(cycle, 1 if cycle == link_cycle else None)[0] for cycle in range(12)]
+    taken = kinds.index(KIND_REGISTER)
+    assert taken == (8 if link_cycle == 7 else 7)
+    assert all(kind == (KIND_LINK if cycle == link_cycle else KIND_SEGMENT) for cycle, kind in enumerate(kinds[:taken]))
 
 
 def test_status_clear_and_new_flag_in_one_cycle_leave_the_flag():

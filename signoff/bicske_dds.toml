@@ -39,8 +39,8 @@ reason = "outside reset pins, synchronized in both edges to their own clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_core_regs.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake between pclk and clk, each into a two-flop synchronizer"
+from = ["u_apb_regs.request", "u_core_regs.acknowledge", "u_core_regs.busy"]
+reason = "request, acknowledge and the core's busy flag of the four-phase handshake between pclk and clk, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -50,7 +50,7 @@ reason = "the synchronized core reset, which the APB side samples through a two-
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.held_address", "u_apb_regs.held_write", "u_apb_regs.held_write_data"]
-reason = "held address, direction and write data, loaded before the request rises and stable until the acknowledge falls; the core reads them only after its request synchronizer"
+reason = "held address, direction and write data, loaded before the request rises and only while the core is seen idle, so stable while the core can read them; the core reads them only after its request synchronizer"
 
 [[crossing]]
 scheme = "qualified"

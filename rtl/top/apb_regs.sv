@@ -14,6 +14,7 @@ module apb_regs (
   input  logic        core_reset_n,     // synchronized core reset, from the core clock domain
   output logic        request,
   input  logic        acknowledge,      // from the core clock domain
+  input  logic        core_busy,        // from the core clock domain
   output logic [15:2] held_address,
   output logic [31:0] held_write_data,
   output logic        held_write,
@@ -26,6 +27,7 @@ module apb_regs (
   logic core_running;
   logic core_in_reset;
   logic acknowledge_seen;
+  logic core_busy_seen;
 
   // After presetn the core counts as in reset until the synchronizer has
   // seen it running. Taken as running instead, a request raised while the
@@ -64,6 +66,19 @@ module apb_regs (
     .rst_n (presetn),
     .d     (acknowledge),
     .q     (acknowledge_seen)
+  );
+
+  // A presetn can leave the core finishing an access that the APB side has
+  // forgotten, whose acknowledge would then answer the next transfer. The
+  // next request therefore waits until the core is seen idle. The core's busy
+  // flag covers its acknowledge, so in normal operation both fall together.
+  sync_cell #(
+    .RESET_VALUE (1'b0)
+  ) u_busy_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_busy),
+    .q     (core_busy_seen)
   );
 
   // DECODE
@@ -105,7 +120,7 @@ module apb_regs (
   logic   start_request;
   logic [31:0] local_value;
 
-  assign start_request = core_state_known && !core_in_reset && !acknowledge_seen && core_target &&
+  assign start_request = core_state_known && !core_in_reset && !acknowledge_seen && !core_busy_seen && core_target &&
                          (((state == STATE_IDLE) && selected) || (state == STATE_WAIT_IDLE));
   assign local_value = identifier_register ? IDENTIFIER : (status_register ? {31'd0, core_in_reset} : 32'd0);
 

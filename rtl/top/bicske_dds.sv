@@ -287,6 +287,7 @@ module bicske_dds (
   // REGISTER FILE
   logic        request;
   logic        acknowledge;
+  logic        core_busy;
   logic [15:2] held_address;
   logic [31:0] held_write_data;
   logic        held_write;
@@ -310,6 +311,7 @@ module bicske_dds (
     .core_reset_n    (core_rst_n),
     .request         (request),
     .acknowledge     (acknowledge),
+    .core_busy       (core_busy),
     .held_address    (held_address),
     .held_write_data (held_write_data),
     .held_write      (held_write),
@@ -322,6 +324,7 @@ module bicske_dds (
     .scan_en          (scan_en),
     .request          (request),
     .acknowledge      (acknowledge),
+    .busy             (core_busy),
     .held_address     (held_address),
     .held_write_data  (held_write_data),
     .held_write       (held_write),

@@ -5,6 +5,7 @@ module core_regs (
   input  logic            scan_en,
   input  logic            request,          // from the APB clock domain
   output logic            acknowledge,
+  output logic            busy,             // an access is under way, to the APB clock domain
   input  logic [15:2]     held_address,     // stable while the request is high
   input  logic [31:0]     held_write_data,
   input  logic            held_write,
@@ -157,6 +158,7 @@ module core_regs (
     if (!rst_n) begin
       state <= STATE_IDLE;
       acknowledge <= 1'b0;
+      busy <= 1'b0;
       tile_register <= TILE_EPOCH;
       tile_channel <= 2'd0;
       clear_bits <= 4'd0;
@@ -174,6 +176,7 @@ module core_regs (
           if (request_seen) begin
             state <= STATE_DONE;
             acknowledge <= 1'b1;
+            busy <= 1'b1;
             if (sram_access) begin
               state <= STATE_SRAM;
               acknowledge <= 1'b0;
@@ -237,11 +240,13 @@ module core_regs (
         STATE_DONE: begin
           if (!request_seen) begin
             acknowledge <= 1'b0;
+            busy <= 1'b0;
             state <= STATE_IDLE;
           end
         end
         default: begin
           acknowledge <= 1'b0;
+          busy <= 1'b0;
           state <= STATE_IDLE;
         end
       endcase
