@@ -244,6 +244,9 @@ TOP_GATING := $(BUILD)/gating
 TOP_GATING_RELEASE := 76d0b72
 TOP_GATING_LEVEL := bicske_dds
 TOP_GATING_CONSTANTS := scan_en: 0, scan_mode: 0
+# The crossing's busy flag and the merge's register write age, which came
+# after release 1.3, are added to its RTL.
+TOP_GATING_PATCH := formal/release13_handshake.patch
 
 # top_gating_synthesis SOURCES OUT builds a netlist of the top as make synth
 # does, without its key.
@@ -286,6 +289,8 @@ top_gating_sources = $$(find $(1) -name '*.sv' | sort | tr '\n' ' ')
 .PHONY: equivalence-gating equivalence-gating-faults top-gating-release-sources
 top-gating-release-sources:
 	@cd $(ROOT) && bash formal/sources.sh $(TOP_GATING_RELEASE) $(TOP_GATING)/release $(KIT_REF)
+	@cd $(TOP_GATING)/release && patch -p1 --quiet --no-backup-if-mismatch < $(ROOT)/$(TOP_GATING_PATCH) \
+	    || { echo "equivalence-gating: $(TOP_GATING_PATCH) did not apply"; exit 1; }
 
 # Only exit 0 passes each proof; no answer (2) fails as a difference does.
 equivalence-gating: top-gating-release-sources
