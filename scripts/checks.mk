@@ -431,8 +431,10 @@ compare-lef:
 # Registers that hold their value through a select, found in the netlists of
 # a release build, with the share of cycles in which each enable is on in
 # that build's sign-off run. The ECO built the DAC_FORMAT register from a
-# spare flop, so the final netlist names it by the spare.
-HELD_RUN ?= /var/cache/bicske-release13
+# spare flop, so the final netlist names it by the spare. HELD_RUN names the
+# build folder of a release 1.3 run (make signoff on a checkout of
+# HELD_COMMIT) and has no default.
+HELD_RUN ?=
 HELD_COMMIT ?= 76d0b72
 HELD_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HELD_ACTIVITY_dds_tile ?= $(HELD_RUN)/signoff/dds_tile/activity/activity.tcl
@@ -451,6 +453,7 @@ HELD_BANKS ?= $(CHECKS)/held/banks.tsv
 
 .PHONY: held-register-table held-register-table-bad-input
 held-register-table:
+	@test -n "$(HELD_RUN)" || { echo "held-register-table: HELD_RUN must name the build folder of a release 1.3 run at $(HELD_COMMIT)"; exit 1; }
 	@mkdir -p $(CHECKS)/held
 	@cd $(ROOT) && python3 -B scripts/held_registers.py $(HELD_OPTIONS) --output $(HELD_OUTPUT) --banks $(HELD_BANKS)
 
