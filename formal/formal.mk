@@ -225,10 +225,22 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 # reset, on the tree's RTL. Two proofs give the rules that the register
 # file's proof takes for its inputs: the players never read in two cycles in
 # a row, and the crossing keeps the held values while the core can use them.
-# 26 and 30 lose a register's reset by an edit of the design as read, 90 by
-# an edit of a renamed copy of core_regs.
+# Each mutant is named by its unit, register and change. Sign-off's draw
+# numbers move with the RTL; at b74b263 they are:
+#
+#   player3_return_slot_unreset    ramp_player (u_player3): return_slot loses
+#                                  its reset; draw all, 25 (26 at e4f2b58)
+#   player0_run_send_time_unreset  ramp_player (u_player0): run_send_time
+#                                  loses its reset; draw all, 29 (30 at
+#                                  e4f2b58), now set aside by sign-off's rule
+#   sram_load_outside_idle         core_regs: idle_request inverted in
+#                                  sram_load; draw control, 90 (90 at e4f2b58)
+#
+# The two player mutants are edits of the design as read, the register
+# file's an edit of a renamed copy of core_regs.
 MUTANTS := $(FORMAL)/mutants
-MUTANT_PROOFS := player_reads crossing_hold top_26 top_30 control_90
+MUTANT_PROOFS := player_reads crossing_hold player3_return_slot_unreset player0_run_send_time_unreset \
+    sram_load_outside_idle
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
@@ -242,16 +254,16 @@ MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLE
 mutant_kind_player_reads := player_reads
 mutant_kind_crossing_hold := crossing_hold
 
-mutant_kind_top_26 := player_mutant
-mutant_env_top_26 := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot
+mutant_kind_player3_return_slot_unreset := player_mutant
+mutant_env_player3_return_slot_unreset := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot
 
-mutant_kind_top_30 := player_mutant
-mutant_env_top_30 := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS=run_send_time
+mutant_kind_player0_run_send_time_unreset := player_mutant
+mutant_env_player0_run_send_time_unreset := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS=run_send_time
 
-mutant_kind_control_90 := register_file_mutant
-mutant_file_control_90 := rtl/top/core_regs.sv
-mutant_copy_control_90 := rtl/top/core_regs_mutant.sv
-mutant_edit_control_90 := s/assign sram_load = idle_request \&\& sram_access;/assign sram_load = !idle_request \&\& sram_access;/
+mutant_kind_sram_load_outside_idle := register_file_mutant
+mutant_file_sram_load_outside_idle := rtl/top/core_regs.sv
+mutant_copy_sram_load_outside_idle := rtl/top/core_regs_mutant.sv
+mutant_edit_sram_load_outside_idle := s/assign sram_load = idle_request \&\& sram_access;/assign sram_load = !idle_request \&\& sram_access;/
 
 # mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
 # MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
@@ -284,10 +296,11 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # FAULTS
 # Each fault must end in a counterexample at the assertion named by its
 # pattern, so that it shows the proof reaching what it guards: a port of the
-# unit for a mutant, the rule for the rule's proofs. 26 and 30 keep their
-# mutant and add a change that reaches a port. 90's sibling inverts only the
-# state half of idle_request, so the access registers load only outside
-# IDLE and keep the previous access's values, and 90 itself fails with a
+# unit for a mutant, the rule for the rule's proofs. The player faults keep
+# their mutant and add a change that reaches a port. state_only_load, a
+# sibling of sram_load_outside_idle, inverts only the state half of
+# idle_request, so the access registers load only outside IDLE and keep the
+# previous access's values, and sram_load_outside_idle itself fails with a
 # held rule of 4 cycles, one short of what it needs. The crossing fails when
 # the held values load on the select alone, and when the APB side no longer
 # waits for the core's busy flag. Release 1.5's RTL and proofs fail it too
@@ -333,9 +346,9 @@ mutant_fault_env_state_only_load := MUTANT_REGISTER_CHECKS=0
 mutant_fault_expect_state_only_load := (output_|sram_)
 
 mutant_fault_kind_short_quiet := register_file_mutant
-mutant_fault_file_short_quiet := $(mutant_file_control_90)
-mutant_fault_copy_short_quiet := $(mutant_copy_control_90)
-mutant_fault_edit_short_quiet := $(mutant_edit_control_90)
+mutant_fault_file_short_quiet := $(mutant_file_sram_load_outside_idle)
+mutant_fault_copy_short_quiet := $(mutant_copy_sram_load_outside_idle)
+mutant_fault_edit_short_quiet := $(mutant_edit_sram_load_outside_idle)
 mutant_fault_env_short_quiet := MUTANT_QUIET_CYCLES=4 MUTANT_REGISTER_CHECKS=0
 mutant_fault_expect_short_quiet := (output_|sram_)
 
