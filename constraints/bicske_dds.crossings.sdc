@@ -6,9 +6,10 @@ set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_core_regs.u_request_sync
 set_false_path -hold -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
 
 # Held address, write data and direction are loaded at the APB edge that
-# raises the request and stay stable until the acknowledge falls. The core
-# reads them two core clocks after the request reaches its synchronizer at
-# the earliest, so one core period bounds their wires.
+# raises the request, only while the core is seen idle, and stay stable
+# until the core is idle again. The core reads them two core clocks after
+# the request reaches its synchronizer at the earliest, so one core period
+# bounds their wires.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
 # The held values do not change while the core reads them
 set_false_path -hold -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
@@ -18,6 +19,11 @@ set_false_path -hold -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
 # Hold across unrelated clocks means nothing at a synchronizer
 set_false_path -hold -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
+
+# The core's busy flag enters the APB side through a two-flop synchronizer.
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_busy_sync.first_stage*/D]
+# Hold across unrelated clocks means nothing at a synchronizer
+set_false_path -hold -to [get_pins u_apb_regs.u_busy_sync.first_stage*/D]
 
 # The synchronized core reset enters the APB side through a two-flop
 # synchronizer of its own.
