@@ -2156,6 +2156,14 @@ module bicske_dds_tb;
       apb_check(ADDR_UNKNOWN_COUNT, 32'(traffic_unknown), "UNKNOWN_COUNT after the reset");
     end
     check_scratch("scratch words at the end");
+
+    // presetn while a register write waits in the merge, from a core reset
+    if (kind == RESET_APB) begin
+      @(negedge clk);
+      core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
+      wait_core_recovered();
+      presetn_merge_trials();
+    end
     finish_run();
   endtask
 
@@ -2828,6 +2836,275 @@ module bicske_dds_tb;
     finish_run();
   endtask
 
+  // PRESETN WHILE A REGISTER WRITE WAITS IN THE MERGE
+  // Register writes take the merge's last place. Every link message is a stop for all four
+  // channels, stamped below the last one and above an earlier waiting stop, so each player keeps
+  // two waiting commands and sends a command segment for every message. Every player plays
+  // 16-cycle segments from all 256 words of its SRAM, so its ramp never ends. Link messages every
+  // seven cycles and segments every 16 repeat every 112 cycles, which is 42 pclk cycles.
+  localparam int MERGE_PERIOD = 42;
+  localparam int MERGE_ROUNDS = 3;                   // a pclk period is 2.67 clk cycles
+  localparam int MERGE_CHANNEL = 1;                  // its DELAY is rewritten with its own value
+  localparam int MERGE_TRAFFIC_START = 24;           // cycles after the ramps start
+  localparam int MERGE_SETTLE_CYCLES = 200;
+  localparam logic [31:0] MERGE_LOWER = {16'h0, 16'd16};   // no step, 16 cycles
+  localparam logic [63:0] MERGE_FIRST_STOP = 64'h0000_0001_0000_0000;
+  localparam logic [63:0] MERGE_LAST_STOP = 64'h0000_0002_0000_0000;
+
+  // Offset of each player's segments against the link messages, channel 0 in the low digit. No set
+  // of about 750 tried kept the merge busy longer.
+  logic [15:0] merge_offsets = 16'hCC27;
+  int merge_traffic_cycles = 0;         // the traffic alone, without trials
+
+  initial begin
+    void'($value$plusargs("merge_offsets=%h", merge_offsets));
+    void'($value$plusargs("merge_traffic_cycles=%d", merge_traffic_cycles));
+  end
+
+  bit merge_traffic = 1'b0;
+  int merge_messages = 0;
+  int merge_reference = 0;
+  int merge_trials = 0;
+  int merge_failed = 0;
+  int merge_wrong = 0;
+  int merge_refused = 0;
+  int merge_unanswered = 0;
+  int merge_step_failed [int];
+  logic [31:0] merge_earlier [$];
+
+  function automatic logic [31:0] merge_upper(int memory, int word);
+    return {8'hB0 + 8'(memory), 8'(word), 8'h5A ^ 8'(word), 8'h30 + 8'(memory)};
+  endfunction
+
+  function automatic logic [31:0] merge_delay(int channel);
+    return 32'h0003_2000 + 32'h0101_0000 * channel;
+  endfunction
+
+  function automatic int pclk_index();
+    return $rtoi(($realtime - pclk_offset) / pclk_period + 0.5);
+  endfunction
+
+  function automatic int merge_position();
+    return (pclk_index() - merge_reference) % MERGE_PERIOD;
+  endfunction
+
+  task automatic merge_align(input int position);
+    do @(negedge pclk);
+    while (merge_position() != position);
+  endtask
+
+  // The first stop waits until the trials end and each later one drops the one before
+  task automatic merge_link_traffic(input logic [63:0] start);
+    longint target;
+    target = cycle_of(start) + MERGE_TRAFFIC_START;
+    link_drive_at(target, stop_message(start + MERGE_FIRST_STOP, 4'hF));
+    while (merge_traffic) begin
+      target += 7;
+      link_drive_at(target, stop_message(start + MERGE_LAST_STOP - 64'(merge_messages), 4'hF));
+      merge_messages++;
+    end
+  endtask
+
+  // Names the earlier read whose value a wrong read returned, if there is one
+  function automatic string merge_source(logic [31:0] data);
+    for (int back = 1; back <= merge_earlier.size(); back++)
+      if (merge_earlier[merge_earlier.size() - back] === data)
+        return $sformatf(", the value of the read %0d before it", back);
+    return "";
+  endfunction
+
+  task automatic merge_write(input int position, output apb_outcome_t outcome, output int length);
+    logic [31:0] unused;
+    merge_align(position);
+    apb_transfer(1'b1, channel_delay_address(MERGE_CHANNEL), merge_delay(MERGE_CHANNEL), unused,
+                 outcome, 1'b1);
+    length = apb_waits + 2;
+  endtask
+
+  // One presetn pulse from the setup of the DELAY write plus step pclk cycles, then an SRAM read and
+  // an EPOCH_LO read, the first of them in the first cycle after presetn
+  task automatic merge_trial(input int shift, input int position, input int step, input bit sram_first);
+    logic [31:0] epoch_value, unused;
+    logic [31:0] data [2];
+    logic [31:0] expected [2];
+    logic [15:0] address [2];
+    string name [2];
+    string result [2];
+    int length [2];
+    apb_outcome_t outcome [2];
+    apb_outcome_t write_outcome;
+    int memory, word, write_length, setups;
+    longint write_start, write_end, released;
+    bit failed;
+    memory = merge_trials % 4;
+    word = (merge_trials / 4) % 256;
+    epoch_value = 32'h7E00_0000 + 32'(merge_trials);
+    apb_write(ADDR_EPOCH_LO, epoch_value);
+    address[sram_first ? 0 : 1] = sram_address(memory, word, 1'b1);
+    expected[sram_first ? 0 : 1] = merge_upper(memory, word);
+    name[sram_first ? 0 : 1] = $sformatf("SRAM %0d word %0d", memory, word);
+    address[sram_first ? 1 : 0] = ADDR_EPOCH_LO;
+    expected[sram_first ? 1 : 0] = epoch_value;
+    name[sram_first ? 1 : 0] = "EPOCH_LO";
+
+    merge_align(position);
+    setups = apb_setup_count;
+    fork
+      apb_transfer(1'b1, channel_delay_address(MERGE_CHANNEL), merge_delay(MERGE_CHANNEL), unused,
+                   write_outcome, 1'b1);
+      begin
+        wait (apb_setup_count != setups);
+        repeat (step) @(negedge pclk);
+        apb_reset_pulse(APB_RESET_MIN_CYCLES);
+      end
+    join
+    write_length = apb_waits + 2;
+    write_start = apb_start_cycle;
+    write_end = apb_end_cycle;
+    released = cycle;
+
+    for (int index = 0; index < 2; index++) begin
+      apb_transfer(1'b0, address[index], 32'h0, data[index], outcome[index], index == 0);
+      length[index] = apb_waits + 2;
+    end
+
+    failed = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      result[index] = "right";
+      if (outcome[index] == APB_ERROR) begin
+        result[index] = "apb_pslverr";
+        merge_refused++;
+      end else if (outcome[index] != APB_OK) begin
+        result[index] = outcome[index].name();
+        merge_unanswered++;
+      end else if (data[index] !== expected[index]) begin
+        result[index] = $sformatf("%h", data[index]);
+        merge_wrong++;
+      end
+      if (result[index] != "right") begin
+        string which;
+        if (index == 0) which = $sformatf("first read, of %s in the first cycle after presetn,", name[index]);
+        else which = $sformatf("second read, of %s,", name[index]);
+        failed = 1'b1;
+        fail($sformatf("presetn %0d pclk cycles into a DELAY%0d write (shift %0d, position %0d): the %s ended %s with %h, expected %h%s",
+                       step, MERGE_CHANNEL, shift, position, which, outcome[index].name(), data[index],
+                       expected[index], merge_source(data[index])));
+      end
+      merge_earlier.push_back(expected[index]);
+    end
+
+    // A core access left over from the trial must not reach the next one
+    repeat (MERGE_SETTLE_CYCLES) @(negedge clk);
+    apb_check(ADDR_EPOCH_LO, epoch_value, $sformatf("EPOCH_LO after presetn %0d pclk cycles into the write",
+                                                    step));
+    merge_earlier.push_back(epoch_value);
+    $display("presetn merge: shift %0d position %0d step %0d: write %s after %0d pclk cycles (clk %0d to %0d, presetn released at %0d); %s %s in %0d pclk cycles, %s %s in %0d",
+             shift, position, step, write_outcome.name(), write_length, write_start, write_end, released,
+             name[0], result[0], length[0], name[1], result[1], length[1]);
+    while (merge_earlier.size() > 6) void'(merge_earlier.pop_front());
+    merge_trials++;
+    if (failed) begin
+      merge_failed++;
+      merge_step_failed[step]++;
+    end
+  endtask
+
+  // Each round plays the traffic one clk cycle later against the pclk edges, so that over three
+  // rounds the DELAY write can reach the merge in any cycle of the pattern
+  task automatic merge_round(input int shift, inout int longest);
+    logic [63:0] start;
+    int length [2][MERGE_PERIOD];
+    int chosen;
+    apb_outcome_t outcome;
+
+    start = time_of(cycle + 200);
+    start += 64'((shift - cycle_of(start) % 112 + 224) % 112);
+    for (int channel = 0; channel < 4; channel++)
+      link_post(start_message(start + 64'(merge_offsets[4 * channel +: 4]), 4'(1 << channel), 8'd0));
+    merge_traffic = 1'b1;
+    fork
+      merge_link_traffic(start);
+      begin
+        wait_cycle(cycle_of(start) + MERGE_TRAFFIC_START + 20);
+        merge_reference = pclk_index();
+        if (merge_traffic_cycles > 0) begin
+          repeat (merge_traffic_cycles) @(negedge clk);
+          merge_traffic = 1'b0;
+        end else begin
+
+          // the write's length from each pclk falling edge of the period, twice
+          for (int pass = 0; pass < 2; pass++)
+            for (int position = 0; position < MERGE_PERIOD; position++) begin
+              merge_write(position, outcome, length[pass][position]);
+              if (outcome != APB_OK)
+                fail($sformatf("DELAY%0d write from position %0d in the crowded merge ended %s", MERGE_CHANNEL,
+                               position, outcome.name()));
+            end
+          chosen = 0;
+          for (int position = 0; position < MERGE_PERIOD; position++) begin
+            if (length[1][position] != length[0][position])
+              $display("presetn merge: shift %0d, the write from position %0d took %0d and then %0d pclk cycles",
+                       shift, position, length[0][position], length[1][position]);
+            if (length[0][position] > length[0][chosen]) chosen = position;
+          end
+          if (length[0][chosen] > longest) longest = length[0][chosen];
+          $display("presetn merge: shift %0d, the longest write starts at position %0d and takes %0d pclk cycles",
+                   shift, chosen, length[0][chosen]);
+
+          // presetn from the write's setup to past its longest transfer
+          for (int step = 0; step <= length[0][chosen] + 4; step++)
+            for (int order = 0; order < 2; order++) merge_trial(shift, chosen, step, order == 0);
+          merge_traffic = 1'b0;
+        end
+      end
+    join
+  endtask
+
+  task automatic presetn_merge_trials();
+    int longest;
+    string steps;
+    if (3.0 * pclk_period != 8.0 * clk_period) begin
+      fail($sformatf("bench: the merge trials need three pclk cycles to span eight clk cycles, not %0.3f and %0.3f ns",
+                     pclk_period, clk_period));
+      return;
+    end
+
+    // every word of every SRAM a 16-cycle segment, the lower half held once for all
+    apb_write(sram_address(0, 0, 1'b0), MERGE_LOWER);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < 256; word++)
+        apb_write(sram_address(memory, word, 1'b1), merge_upper(memory, word));
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_check(memory, 0, {merge_upper(memory, 0), MERGE_LOWER}, "ramp word of the merge trials");
+      sram_check(memory, 255, {merge_upper(memory, 255), MERGE_LOWER}, "ramp word of the merge trials");
+    end
+    merge_earlier = '{MERGE_LOWER, merge_upper(3, 255)};
+    for (int channel = 0; channel < 4; channel++)
+      apb_write(channel_delay_address(channel), merge_delay(channel));
+    set_time(64'h0000_000A_0000_0000);
+
+    longest = 0;
+    for (int shift = 0; shift < MERGE_ROUNDS; shift++) merge_round(shift, longest);
+
+    repeat (MERGE_SETTLE_CYCLES) @(negedge clk);
+    for (int channel = 0; channel < 4; channel++) begin
+      apb_check(channel_delay_address(channel), merge_delay(channel), "DELAY after the merge trials");
+      apb_check(channel_status_address(channel), 32'h0, "CH_STATUS after the merge trials");
+    end
+    apb_check(ADDR_PLAYER_STATUS, 32'h0, "PLAYER_STATUS after the merge trials");
+    steps = "";
+    foreach (merge_step_failed[step]) steps = {steps, $sformatf(" %0d (%0d)", step, merge_step_failed[step])};
+    $display("presetn merge: %0d trials over %0d link messages, longest write %0d pclk cycles; %0d failed: %0d wrong data, %0d apb_pslverr, %0d without an answer; failing steps%s",
+             merge_trials, merge_messages, longest, merge_failed, merge_wrong, merge_refused,
+             merge_unanswered, (steps == "") ? " none" : steps);
+  endtask
+
+  task automatic test_presetn_merge();
+    power_on(20, 6);
+    presetn_merge_trials();
+    finish_run();
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
   string test = "";
@@ -2837,7 +3114,7 @@ module bicske_dds_tb;
     if (!$value$plusargs("test=%s", test)) test = "";
     test_known = test inside {"updates", "realign", "ramps", "workload", "latency", "apb",
                               "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep",
-                              "dac_enable"};
+                              "dac_enable", "presetn_merge"};
     $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test, clk_period, pclk_period,
              pclk_offset);
     if (!test_known) begin
@@ -2881,6 +3158,11 @@ module bicske_dds_tb;
   initial begin
     #0;
     if (test == "dac_enable") test_dac_enable();
+  end
+
+  initial begin
+    #0;
+    if (test == "presetn_merge") test_presetn_merge();
   end
 
 endmodule
