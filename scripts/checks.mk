@@ -337,6 +337,54 @@ check-reset-states:
 	done
 	@echo "check-reset-states: PASS"
 
+# REGISTER WRITES IN THE CHAIN MERGE
+# Every run of the bench's list in the design description, and the merge
+# trials alone, on the RTL with a monitor bound into the chain merge. The
+# monitor prints how many register writes it saw, the longest wait of one
+# and the longest stretch of cycles in which a write would have waited. The
+# target fails where a run could not be measured: no monitor line, no bench
+# verdict, or no register write in a test that writes chain registers. A
+# BENCH FAIL is listed and left to the sign-off's bench check.
+MERGE_WAIT := $(CHECKS)/merge-wait
+MERGE_WAIT_MONITOR := $(ROOT)/tb/monitor/merge_wait.sv
+MERGE_WAIT_EXTRA := +test=presetn_merge +pclk_offset_ns=5.3
+# Tests that write no epoch, link delay or status
+MERGE_WAIT_QUIET := latency sram_race reset_both reset_sweep
+MERGE_WAIT_PERIOD = $(shell cd $(ROOT) && python3 -c 'import json; print(json.load(open("designs/bicske_dds.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: merge-wait merge-wait-faults
+merge-wait:
+	@rm -rf $(MERGE_WAIT) && mkdir -p $(MERGE_WAIT)
+	@test -f $(MERGE_WAIT_MONITOR) || { echo "merge-wait: no monitor $(MERGE_WAIT_MONITOR)"; exit 1; }
+	@printf '%s\n' $(call design_files,bicske_dds) $(MEMORY_MODELS) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    +incdir+$(ROOT)/tb $(sort $(wildcard $(ROOT)/tb/*.sv)) $(MERGE_WAIT_MONITOR) > $(MERGE_WAIT)/files.f
+	@cd $(ROOT) && python3 -c 'import json; print("\n".join(json.load(open("designs/bicske_dds.json"))["bench"]["plusargs"]))' \
+	    > $(MERGE_WAIT)/runs.txt && echo '$(MERGE_WAIT_EXTRA)' >> $(MERGE_WAIT)/runs.txt
+	@cd $(ROOT) && runs=""; while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	    $(call TIME_LIMIT,600) $(call check_simulation,$(MERGE_WAIT)/files.f,bicske_dds_tb) $$plusargs \
+	        +period_ns=$(MERGE_WAIT_PERIOD) > "$(MERGE_WAIT)/run.$$name.log" 2>&1 < /dev/null; \
+	    runs="$$runs --run $$name $(MERGE_WAIT)/run.$$name.log"; \
+	done < $(MERGE_WAIT)/runs.txt; \
+	python3 -B scripts/merge_wait.py $$runs $(foreach test,$(MERGE_WAIT_QUIET),--quiet $(test)) > $(MERGE_WAIT)/summary.txt; \
+	status=$$?; cat $(MERGE_WAIT)/summary.txt; exit $$status
+
+# The judge must fail on a run without the monitor's line and on a test that
+# writes chain registers but saw none, here the latency run taken as such.
+merge-wait-faults:
+	@test -f "$(MERGE_WAIT)/run.test=latency,pclk_offset_ns=2.1.log" || { echo "merge-wait-faults: run make merge-wait first"; exit 1; }
+	@mkdir -p $(MERGE_WAIT)/faults && grep -v '^merge wait:' "$(MERGE_WAIT)/run.test=apb,pclk_offset_ns=2.9.log" \
+	    > $(MERGE_WAIT)/faults/no_monitor.log
+	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=apb $(MERGE_WAIT)/faults/no_monitor.log \
+	    > $(MERGE_WAIT)/faults/no_monitor.txt; then echo "merge-wait-faults: a run without the monitor passed"; exit 1; fi
+	@grep "merge-wait: test=apb: no line of the monitor" $(MERGE_WAIT)/faults/no_monitor.txt
+	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=latency "$(MERGE_WAIT)/run.test=latency,pclk_offset_ns=2.1.log" \
+	    > $(MERGE_WAIT)/faults/no_write.txt; then echo "merge-wait-faults: a run without register writes passed"; exit 1; fi
+	@grep "merge-wait: test=latency: no register write reached the merge" $(MERGE_WAIT)/faults/no_write.txt
+	@echo "merge-wait-faults: both faults fail the judge as they must"
+
+OWN_CHECKS += merge-wait merge-wait-faults
+
 # SIZE BY UNIT
 # Tables of registers and logic by unit, from the
 # builds by module and the register record of the flat build. The flat
