@@ -95,3 +95,4 @@ power-peak-1.5,fc91495,dds_tile,sign-off power,,,,,,,"make power-peak on the rec
 power-peak-1.5,fc91495,bicske_dds,sign-off power,,,,,,,"make power-peak: 83.38 mW, own 14.15 mW, tiles at their peak 17.24 mW (workload 49.13, own 9.79 mW)"
 release-1.5,e4f2b58,dds_tile,sign-off,0.617,0.000,0.081,0,0,279926,"clean clone, make signoff --release: SIGNOFF PASS (30 passed), mutants 30/30 and 20/20 with the top's bench alone; final DEF equal to the record build's (runs/release-1.5.rst)"
 release-1.5,e4f2b58,bicske_dds,sign-off,0.740,0.000,0.080,0,0,407456,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed (31 min 9 s), make handoff 21 views, compare-lef equal to release 1.4; final DEF equal to the record build's"
+presetn-merge,046da39,bicske_dds,bench,,,,,,,"signoff --only lock,design,bench on the release 1.5 RTL: reset_apb fails 5 of 108 presetn merge trials, each a first read after presetn that returns the read before; make merge-wait: a register write waits up to 20 cycles in the merge, busy stretch 27 (runs/presetn-merge.rst)"
