@@ -5,8 +5,8 @@ The chain merge grants one word per cycle, and register writes from the APB
 register file come last, after link messages, ramp segments and ramp
 commands. A write of ``EPOCH_HI``, a link delay or a tile status clear goes
 through it, and the core side raises the crossing's acknowledge only when
-the merge has taken the write. The proof of the register file's mutant 90
-assumes that such a write waits at most 6 cycles, and its fault
+the merge has taken the write. The proof of the register file's mutant
+``sram_load_outside_idle`` (control 90) assumed that such a write waits at most 6 cycles, and its fault
 ``slow_register_write`` found that a write which still waits when
 ``presetn`` falls is acknowledged after the APB side has left reset (run
 record Logic that no port traffic was thought to reach, section
@@ -132,7 +132,7 @@ failure.
    BENCH FAIL
 
 So traffic at the ports reaches the acknowledge after ``presetn``. The
-``reset_apb`` run is listed in signoff/pending until the fix.
+``reset_apb`` run was listed in signoff/pending until the fix.
 
 To see that the trials can pass, we ran them on a local copy of the RTL in
 which the core drops the acknowledge of a chain write whose request fell
@@ -171,9 +171,66 @@ Not checked
 Fix
 ---
 
-Written with the fix.
+Two changes, at commit b74b263, with the crossing constraints of 3e01b9d:
+
+- The core holds a busy flag (``u_core_regs.busy``) from the edge at which
+  it takes up a request to the edge at which it drops the acknowledge. The
+  APB side synchronizes it in two flops (``u_apb_regs.u_busy_sync``) and
+  starts a request only while it sees both the acknowledge and the flag
+  low. In normal operation the flag falls with the acknowledge at the same
+  edge, so no transfer is longer. After ``presetn`` the APB side waits while
+  the core finishes the access that it took up before, so that access's
+  acknowledge never answers a later one, whatever its wait in the merge.
+  The held address, data and direction load only when a request starts, so
+  they also stay put while the core can read them.
+- The merge ages a waiting register write. After seven cycles it goes ahead
+  of ramp segments and commands, and only a link message can delay it by
+  one more cycle, so no register write waits more than eight cycles. A ramp
+  segment can be delayed by one such write, which leaves it three cycles
+  before its last decision at tile 3 instead of four (the specification,
+  section Latency).
+
+Both are stated in the specification (Data flow, Resets and Clock-domain
+crossing) and the interface (Chain register write around ``presetn``, First
+access after each reset). The model's merge ages register writes as the
+RTL does, with a test of the eight-cycle wait.
+
+With the fix all 108 trials pass, in the ``reset_apb`` run and alone
+(``signoff run ... --only lock,design,bench`` at 467aa93), and ``make
+merge-wait`` now judges each run against the merge's bound:
+
+===========================  ======  ======  ============  ==============  ============
+run                          bench   writes  longest wait  over 8 cycles   busy stretch
+===========================  ======  ======  ============  ==============  ============
+``apb``                      PASS    82      1             0               2
+``ramps``                    PASS    65      0             0               13
+``reset_apb``                PASS    345     8             0               27
+``presetn_merge`` alone      PASS    340     8             0               27
+===========================  ======  ======  ============  ==============  ============
+
+The other runs saw no wait. The monitor's line of a run now fails the
+check when a write waited more than eight cycles, and ``make
+merge-wait-faults`` shows it with a third bad input.
 
 Proofs
 ------
 
-Written with the fix.
+- ``make formal-merge`` proves on ``chain_merge`` alone that a register
+  write waits at most eight cycles, for link messages at their closest
+  spacing and ramp words at any rate, and a cover reaches eight. ``make
+  formal-merge-faults`` removes the age, and the proof fails.
+- The crossing proof (``crossing_hold`` in ``make formal-mutants``) now
+  leaves the merge's wait free (``MUTANT_TAKEN_CYCLES`` of 0) and adds an
+  assertion that an answer without error goes only to a request that the
+  core took up after it rose. It passes in 46 s. The proof of
+  ``sram_load_outside_idle``, which takes the held values' rule from it, no
+  longer rests on any bound in the merge.
+- Faults of ``make formal-mutants-faults``: ``old_handshake`` (the tree
+  without the busy flag in the start condition) fails the new assertion,
+  and ``slow_register_write`` runs release 1.5's RTL and proofs (commit
+  e4f2b58) with a 7-cycle wait and fails them, as before.
+- ``make equivalence-gating`` proves the top's netlist against release
+  1.3's RTL with formal/release13_handshake.patch applied, which adds the
+  busy flag and the merge's age to it.
+
+Figures of the first full pass are in runs/release-1.6.rst.

@@ -381,7 +381,12 @@ merge-wait-faults:
 	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=latency "$(MERGE_WAIT)/run.test=latency,pclk_offset_ns=2.1.log" \
 	    > $(MERGE_WAIT)/faults/no_write.txt; then echo "merge-wait-faults: a run without register writes passed"; exit 1; fi
 	@grep "merge-wait: test=latency: no register write reached the merge" $(MERGE_WAIT)/faults/no_write.txt
-	@echo "merge-wait-faults: both faults fail the judge as they must"
+	@sed -E 's/, 0 waited more than ([0-9]+) cycles,/, 1 waited more than \1 cycles,/' "$(MERGE_WAIT)/run.test=apb,pclk_offset_ns=2.9.log" \
+	    > $(MERGE_WAIT)/faults/over_bound.log
+	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=apb $(MERGE_WAIT)/faults/over_bound.log \
+	    > $(MERGE_WAIT)/faults/over_bound.txt; then echo "merge-wait-faults: a write over the bound passed"; exit 1; fi
+	@grep "merge-wait: test=apb: 1 register writes waited more than" $(MERGE_WAIT)/faults/over_bound.txt
+	@echo "merge-wait-faults: the three faults fail the judge as they must"
 
 OWN_CHECKS += merge-wait merge-wait-faults
 

@@ -72,6 +72,8 @@ def main():
             continue
         if figures["writes"] == 0 and test_name(name) not in args.quiet:
             problems.append(f"{name}: no register write reached the merge")
+        if figures["beyond"]:
+            problems.append(f"{name}: {figures['beyond']} register writes waited more than {figures['bound']} cycles")
         rows.append((name, verdict or "-", str(figures["writes"]), str(figures["longest"]),
                      str(figures["beyond"]), str(figures["busy"])))
         if figures["writes"] and (longest is None or figures["longest"] > longest[1]):
@@ -84,7 +86,7 @@ def main():
                         for column, text in enumerate(row)).rstrip())
     if longest is not None:
         print(f"merge-wait: longest wait {longest[1]} cycles, in {longest[0]} (taken at {longest[2]:.1f} ns), "
-              f"against the {longest[3]}-cycle bound of the register file proof")
+              f"against the merge's bound of {longest[3]} cycles")
     for problem in problems:
         print(f"merge-wait: {problem}")
     print(f"merge-wait: {'FAIL' if problems else 'PASS'}")
