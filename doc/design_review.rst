@@ -939,3 +939,71 @@ with release 1.4's outline, pins and LEF.
      - ``make power-cts-LEVEL`` (within 2.5% of sign-off at both levels);
        ``make power-place-LEVEL`` lacks the clock tree and reads 25 to 36%
        low (runs/power-peak.rst).
+
+Release 1.6: a register write across presetn, scan_en timed
+-----------------------------------------------------------
+
+A review of release 1.5, made by reading its release, mutant,
+unreachable-logic, scan-capture, layout and power records, rows Q1 to Q8,
+the interface's reset and crossing sections, the constraints of both modes,
+the README and both layout pictures, without a flow run, gave rows W1 to
+W5. Release 1.6 fixes them with release 1.5's outline, pins and LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A register write still waiting in the chain merge when ``presetn``
+       falls is performed after the APB side has left reset, and its
+       one-cycle acknowledge answers the next transfer: an SRAM read returns
+       an earlier access's data. The merge served register writes last with
+       no longest wait, and the proof of the register file's mutant rested
+       on an unproved bound of 6 cycles. Port traffic holds a write 20
+       cycles, and 5 of 108 trials failed on release 1.5's RTL.
+     - High
+     - The core holds a busy flag from taking up a request until it drops
+       its acknowledge, and the APB side starts a request only while it
+       sees the flag low. A register write that has waited seven cycles
+       goes ahead of ramp words, so it waits at most eight. The interface's
+       two sentences on ``presetn`` are corrected.
+     - The bench's presetn merge trials (end of ``reset_apb``), ``make
+       merge-wait`` over every run, ``make formal-merge`` with its cover and
+       fault, the crossing proof for any wait with the faults
+       ``old_handshake`` and ``slow_register_write`` (runs/presetn-merge.rst).
+   * - W2
+     - ``scan_en`` is held constant in both modes, so its paths to the scan
+       flops and gate test pins, and the capture cycle its fall opens, are
+       never timed.
+     - Medium
+     - The shift mode holds ``scan_mode`` only and times ``scan_en`` as an
+       input of both shift clocks, from the tester's timing.
+     - Sign-off's timing in the shift mode at both levels, with a slow
+       ``scan_en`` tree as a fault (runs/scan-en-timing.rst).
+   * - W3
+     - The scan capture check saw 55 of the top's 149 gated banks never
+       loading.
+     - Low
+     - Directed shift-in states set each bank's enable.
+     - ``make check-scan-capture`` (runs/scan-capture.rst).
+   * - W4
+     - Survivors were named by draw numbers, which move with the RTL, and
+       the README and records disagreed.
+     - Low
+     - Each survivor is named by unit, register and change, with the draw
+       number and commit beside it, in the README, the mutant record and
+       the proof targets.
+     - runs/mutants.rst, ``make formal-mutants``.
+   * - W5
+     - ``HELD_RUN`` defaulted to a machine's cache folder.
+     - Low
+     - It has no default, and the held register table stops without it. No
+       other default names a path outside the checkout; the rest are the
+       sign-off command's own SDC helper and CI's fallback home folder.
+     - ``make held-register-table`` without ``HELD_RUN`` stops with its
+       reason.

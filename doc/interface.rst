@@ -172,10 +172,17 @@ release  ``ID``          registers added
 1.2      0xDD540001      ``DAC_ENABLE``
 1.3      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
 1.4      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+1.5      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+1.6      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
 =======  ==============  =====================================
 
 Release 1.4 changes the clocking of held registers, the outline and the
-pins, but no register, port or function, so it keeps release 1.3's ``ID``.
+pins, but no register, port or function, so it keeps release 1.3's ``ID``,
+and so do releases 1.5 and 1.6. Release 1.6 corrects what a ``presetn``
+during a waiting register write did (the integration notes, section
+Errata) and adds no register, so software cannot tell it from 1.4 or 1.5
+by ``ID``. The workaround given there for the earlier releases does no harm
+on 1.6.
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
