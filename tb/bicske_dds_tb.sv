@@ -2163,6 +2163,12 @@ module bicske_dds_tb;
       core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
       wait_core_recovered();
       presetn_merge_trials();
+
+      // register writes against realigns in a crowded merge, after a core reset that ends the ramps
+      @(negedge clk);
+      core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
+      wait_core_recovered();
+      register_age_trials();
     end
     finish_run();
   endtask
@@ -3105,6 +3111,184 @@ module bicske_dds_tb;
     finish_run();
   endtask
 
+  // REGISTER WRITE AGE
+  // A DELAY1 write that meets ramp words in the merge waits seven cycles before it goes ahead of
+  // them, and a realign takes the delay that its tile holds when it arrives. Channels 0 and 1 are
+  // realigned together at a sixteenth of a turn per sample, where the four cycles of AGE_DELAY
+  // turn channel 1 by half a turn, so the port shows which delay the realign took. Each trial
+  // moves the realign against the start of the write, first in an idle merge and then in one that
+  // every player fills, catching up over passed segments while a stop for all channels takes
+  // every link slot.
+  localparam logic [31:0] AGE_DELAY = 32'h0004_0000;
+  localparam logic [47:0] AGE_FREQUENCY = 48'h1000_0000_0000;
+  localparam logic [31:0] AGE_LOWER = {16'h0, 16'd16};     // no step, 16 cycles
+  localparam int AGE_WORDS = 64;                // the last one has no duration and ends the ramp
+  localparam int AGE_LATE = 480;                // 30 segments passed when the start arrives
+  localparam int AGE_SLOTS = 8;                 // link slots of the crowd before the realign
+  localparam int AGE_LEAD = 140;
+  localparam int AGE_WAIT = 7;
+  localparam int AGE_IDLE_FIRST = 0;            // realign edges against the write's start
+  localparam int AGE_IDLE_LAST = 10;
+  localparam int AGE_WINDOW = 24;
+  localparam logic [63:0] AGE_STOP_AHEAD = 64'h0000_0001_0000_0000;
+
+  logic [31:0] age_delay = '0;                  // DELAY1 in force
+
+  // 1 where channel 1 repeats channel 0, -1 where it is negated, 0 otherwise
+  function automatic int age_relation(longint from);
+    bit equal, negated, nonzero;
+    equal = 1'b1;
+    negated = 1'b1;
+    nonzero = 1'b0;
+    for (longint at = from; at < from + AGE_WINDOW; at++)
+      for (int index = 0; index < 2; index++) begin
+        logic signed [15:0] reference, seen;
+        reference = sample(dac_at(at), 0, index);
+        seen = sample(dac_at(at), 1, index);
+        if (reference != 0) nonzero = 1'b1;
+        if (seen !== reference) equal = 1'b0;
+        if (seen !== -reference) negated = 1'b0;
+      end
+    if (!nonzero) return 0;
+    return equal ? 1 : (negated ? -1 : 0);
+  endfunction
+
+  // The write starts on the pclk falling edge in cycle 8k + key and the realign is taken at the
+  // edge offset cycles later. A crowded trial first sends a late start to every player, then a
+  // stop in each slot up to the realign, each stamped below the one before.
+  task automatic age_trial(input int key, input bit crowded, input int offset, output bit took_new);
+    longint earliest, start, realign_edge, window;
+    logic [63:0] stamp;
+    logic [31:0] written, unused;
+    apb_outcome_t outcome;
+    int relation;
+
+    earliest = cycle + 4;
+    if (earliest < last_link_edge + 7) earliest = last_link_edge + 7;
+    start = earliest - offset + (crowded ? 7 * AGE_SLOTS : 0);
+    if (start < cycle + 4) start = cycle + 4;
+    while (start % 8 != key) start++;
+    realign_edge = start + offset;
+    stamp = time_of(realign_edge) + AGE_LEAD;
+    written = (age_delay == 32'h0) ? AGE_DELAY : 32'h0;
+
+    fork
+      begin
+        if (crowded) begin
+          longint first_edge;
+          first_edge = realign_edge - 7 * AGE_SLOTS;
+          link_drive_at(first_edge, start_message(time_of(first_edge) - AGE_LATE, 4'hF, 8'd0));
+          for (int slot = 1; slot < AGE_SLOTS; slot++)
+            link_drive_at(first_edge + 7 * slot, stop_message(stamp + AGE_STOP_AHEAD - 64'(slot), 4'hF));
+        end
+        link_drive_at(realign_edge, realign_message(stamp, 4'b0011, AGE_FREQUENCY));
+      end
+      begin
+        while (cycle < start) @(negedge pclk);
+        if (cycle != start)
+          fail($sformatf("bench: the DELAY1 write for cycle %0d started in cycle %0d", start, cycle));
+        apb_transfer(1'b1, channel_delay_address(1), written, unused, outcome, 1'b1);
+        if (outcome != APB_OK)
+          fail($sformatf("DELAY1 write of %h for the register age ended %s", written, outcome.name()));
+      end
+    join
+
+    window = cycle_of(stamp) + 2 * EVENT_LATENCY;
+    wait_cycle(window + AGE_WINDOW + 1);
+    relation = age_relation(window);
+    took_new = relation == ((written == 32'h0) ? 1 : -1);
+    if (relation == 0)
+      fail($sformatf("register age: after the realign at start + %0d channel 1 neither repeats nor negates channel 0",
+                     offset));
+    age_delay = written;
+  endtask
+
+  task automatic register_age_trials();
+    int keys [3];
+    int idle_first [3];
+    bit idle_found [3];
+    int crowded_trials, crowded_failed;
+    bit took_new;
+    logic [63:0] stamp;
+
+    // zero slope and step on every player
+    apb_write(sram_address(0, 0, 1'b0), AGE_LOWER);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < AGE_WORDS - 1; word++)
+        apb_write(sram_address(memory, word, 1'b1), 32'h0);
+    apb_write(sram_address(0, 0, 1'b0), 32'h0);
+    for (int memory = 0; memory < 4; memory++)
+      apb_write(sram_address(memory, AGE_WORDS - 1, 1'b1), 32'h0);
+    for (int memory = 0; memory < 4; memory++) begin
+      sram_check(memory, 0, {32'h0, AGE_LOWER}, "ramp word of the register age");
+      sram_check(memory, AGE_WORDS - 1, 64'h0, "last ramp word of the register age");
+    end
+    apb_check(channel_delay_address(0), 32'h0, "DELAY0 before the register age");
+    apb_check(channel_delay_address(1), 32'h0, "DELAY1 before the register age");
+    age_delay = 32'h0;
+
+    set_time(64'h0000_000C_0000_0000);
+    stamp = time_ahead(AGE_LEAD);
+    link_post(amplitude_message(stamp, 4'b0011, 16'd30000));
+    wait_cycle(cycle_of(stamp) + 2);
+
+    // idle merge, each pclk phase
+    foreach (keys[index]) begin
+      @(negedge pclk);
+      keys[index] = int'(cycle % 8);
+    end
+    foreach (keys[index]) begin
+      idle_found[index] = 1'b0;
+      for (int offset = AGE_IDLE_FIRST; offset <= AGE_IDLE_LAST; offset++) begin
+        age_trial(keys[index], 1'b0, offset, took_new);
+        if (took_new && !idle_found[index]) begin
+          idle_found[index] = 1'b1;
+          idle_first[index] = offset;
+        end else if (!took_new && idle_found[index]) begin
+          fail($sformatf("register age, idle merge: the realign at start + %0d took the old DELAY1 after the one at start + %0d took the new",
+                         offset, idle_first[index]));
+        end
+      end
+      if (!idle_found[index] || idle_first[index] == AGE_IDLE_FIRST) begin
+        fail($sformatf("register age: in an idle merge the write from the pclk falling edge in cycle 8k + %0d shows no change from the old to the new DELAY1 between start + %0d and start + %0d",
+                       keys[index], AGE_IDLE_FIRST, AGE_IDLE_LAST));
+        idle_found[index] = 1'b0;
+      end
+    end
+
+    // crowded merge
+    crowded_trials = 0;
+    crowded_failed = 0;
+    foreach (keys[index]) begin
+      int crowded_first;
+      if (!idle_found[index]) continue;
+      crowded_first = -1;
+      for (int offset = idle_first[index] - 1; offset <= idle_first[index] + AGE_WAIT + 1; offset++) begin
+        bit expected_new;
+        age_trial(keys[index], 1'b1, offset, took_new);
+        crowded_trials++;
+        expected_new = offset >= idle_first[index] + AGE_WAIT;
+        if (took_new && crowded_first < 0) crowded_first = offset;
+        if (took_new != expected_new) begin
+          crowded_failed++;
+          fail($sformatf("register age, crowded merge, pclk falling edge in cycle 8k + %0d: the realign at start + %0d took the %s DELAY1, expected the %s, since an idle merge passes the write from start + %0d",
+                         keys[index], offset, took_new ? "new" : "old", expected_new ? "new" : "old",
+                         idle_first[index]));
+        end
+      end
+      $display("register age: pclk falling edge in cycle 8k + %0d, a realign takes the new DELAY1 from start + %0d in an idle merge and from start + %0d in a crowded one",
+               keys[index], idle_first[index], crowded_first);
+    end
+    $display("register age: %0d of %0d crowded trials disagree with the merge's order", crowded_failed,
+             crowded_trials);
+  endtask
+
+  task automatic test_register_age();
+    power_on(20, 6);
+    register_age_trials();
+    finish_run();
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
   string test = "";
@@ -3114,7 +3298,7 @@ module bicske_dds_tb;
     if (!$value$plusargs("test=%s", test)) test = "";
     test_known = test inside {"updates", "realign", "ramps", "workload", "latency", "apb",
                               "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep",
-                              "dac_enable", "presetn_merge"};
+                              "dac_enable", "presetn_merge", "register_age"};
     $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test, clk_period, pclk_period,
              pclk_offset);
     if (!test_known) begin
@@ -3163,6 +3347,11 @@ module bicske_dds_tb;
   initial begin
     #0;
     if (test == "presetn_merge") test_presetn_merge();
+  end
+
+  initial begin
+    #0;
+    if (test == "register_age") test_register_age();
   end
 
 endmodule
