@@ -3210,6 +3210,11 @@ module bicske_dds_tb;
     int crowded_trials, crowded_failed;
     bit took_new;
     logic [63:0] stamp;
+    if (3.0 * pclk_period != 8.0 * clk_period) begin
+      fail($sformatf("bench: the register age trials need three pclk cycles to span eight clk cycles, not %0.3f and %0.3f ns",
+                     pclk_period, clk_period));
+      return;
+    end
 
     // zero slope and step on every player
     apb_write(sram_address(0, 0, 1'b0), AGE_LOWER);
