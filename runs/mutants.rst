@@ -666,3 +666,157 @@ Not run
 Sign-off's ``gatesim`` on the new tests, which needs the synthesized and
 final netlists that this build folder does not hold, other draws, and the
 tile's mutant check with its own bench included.
+
+Register write age
+------------------
+
+From commit b74b263 the chain merge ages a waiting register write. A write
+that has waited seven cycles behind ramp segments and commands goes ahead of
+them, so no write waits more than eight cycles (specification, Data flow).
+The mutant check left one survivor in that logic. The RTL has not changed
+since then, so the draw and the number are the same on commit f2dc49c:
+
+======  ======  ==================  ================  ==========================================  ===========
+mutant  draw    unit                signal            change                                      commit
+======  ======  ==================  ================  ==========================================  ===========
+11      all     ``u_chain_merge``   ``register_age``  ``!register_valid`` stuck at 0 in the       b74b263
+                                                      clear of the age
+======  ======  ==================  ================  ==========================================  ===========
+
+With the mutant the age is cleared only when a write is taken. It counts up
+to seven while no write waits and stays there, so the next write goes ahead
+of the ramp words at once instead of waiting up to seven cycles behind
+them. No run looked at when a register write reaches the tiles relative to
+ramp words and link messages. Outside the presetn merge trials the bench's
+writes waited at most one cycle, and those trials judge only the APB
+answers.
+
+Test
+~~~~
+
+The interface (Where requests meet, Register write and realign in flight)
+says that a realign uses the epoch and delay that its tile holds when the
+realign word reaches it. Chain words keep their order, so a realign shows
+whether a write passed the merge ahead of it. The trials run at the end of
+``reset_apb``, after the presetn merge trials and a core reset that ends
+their ramps, and alone with ``+test=register_age`` (commit 9dd2c48). The
+plusargs list keeps its twelve runs.
+
+- Channels 0 and 1 get the same amplitude and are realigned together at
+  2^44, a sixteenth of a turn per sample. ``DELAY0`` stays zero, and each
+  trial writes ``DELAY1`` from zero to four cycles or back. Four cycles turn
+  channel 1 by half a turn, so after the realign channel 1 repeats channel
+  0 sample by sample if the realign took zero, and is its negation if it
+  took four cycles. Any other result fails the trial.
+- The write starts on a ``pclk`` falling edge in a fixed cycle modulo
+  eight. At the bench's clock ratio (three ``pclk`` cycles are eight ``clk``
+  cycles) its crossing then takes the same time in every trial. The
+  realign is taken *d* cycles after the start of the write. All three
+  ``pclk`` phases are tried.
+- In an idle merge, *d* runs from 0 to 10. The first *d* whose realign takes
+  the new delay is the idle boundary *b*. Every earlier realign must take
+  the old delay and every later one the new.
+- In a crowded merge, *d* runs from *b* − 1 to *b* + 8. Each trial first
+  sends every player a start stamped 480 cycles before it arrives. The
+  ramps are 63 segments of 16 cycles and a last one of no duration, all
+  without slope or step, so each player catches up over 30 passed
+  segments. Then a stop for all channels goes into each of the seven link
+  slots up to the realign. Each stop is stamped below the one before and
+  drops it, so every player keeps it and sends a command segment.
+
+By the specification the write waits behind the ramp words for seven
+cycles and then goes ahead of them. A link message in that cycle delays it
+by one more. So in the crowded merge a realign must take the new delay
+exactly from *b* + 7 on. The mutant lets the write go at once, from *b* on.
+
+Result
+~~~~~~
+
+Applied by hand to ``rtl/top/chain_merge.sv`` in the worktree (restored
+with ``git checkout`` and never committed), the mutant failed ``reset_apb``
+with 21 errors. For each phase, the realigns at *b* to *b* + 6 took the new
+delay. The run without it passes:
+
+.. code-block:: text
+
+   register age: pclk falling edge in cycle 8k + 1, a realign takes the new DELAY1 from start + 5 in an idle merge and from start + 12 in a crowded one
+   register age: pclk falling edge in cycle 8k + 3, a realign takes the new DELAY1 from start + 6 in an idle merge and from start + 13 in a crowded one
+   register age: pclk falling edge in cycle 8k + 6, a realign takes the new DELAY1 from start + 5 in an idle merge and from start + 12 in a crowded one
+   register age: 0 of 30 crowded trials disagree with the merge's order
+
+``signoff run signoff/bicske_dds.toml --only lock,design,bench,mutants -j
+4``, on the bench before the test and on commit 8997dc7, gave:
+
+=========  =======================  ==========================  ================================
+bench      all (bar 26 of 30)       control (bar 14 of 20)      survivors
+=========  =======================  ==========================  ================================
+f2dc49c    27 of 30                 19 of 20                    11, 25, 29, control 90
+8997dc7    28 of 30                 19 of 20                    25, 29, control 90
+=========  =======================  ==========================  ================================
+
+Mutant 11 is caught by the run ``test=reset_apb,pclk_offset_ns=5.3``:
+
+.. code-block:: text
+
+   [706793000 ps, cycle 94239] ERROR: register age, crowded merge, pclk falling edge in cycle 8k + 1: the realign at start + 5 took the new DELAY1, expected the old, since an idle merge passes the write from start + 5
+   register age: 21 of 30 crowded trials disagree with the merge's order
+
+Neither run proved any mutant equivalent. Survivors 25, 29 and control 90
+are those of section Wrap of the time base, and ``make formal-mutants``
+proves that they change no output (record Logic that no port traffic was
+thought to reach, section Mutants that change no output).
+
+``make merge-wait`` (the team's simulator, with the monitor bound into the
+merge) passes every run. ``reset_apb`` now has 408 chain register writes
+instead of 345, and its longest wait is still 8 cycles, the merge's bound.
+Its busy stretch grows from 27 to 62 cycles, which is the crowded merge of
+these trials.
+
+Bench time
+~~~~~~~~~~
+
+The trials add 148 us of simulated time to ``reset_apb`` (657 to 805 us),
+about 2% of the 7.1 ms that the twelve runs simulate. At about 500 us/s
+that is 0.3 s. We ran the bench binaries of the checks before and after,
+one run after the other, three times each, in two sets. The machine's load
+moved the wall times by more than the change:
+
+=================================================  ========  ================
+figure                                             before    after
+=================================================  ========  ================
+``reset_apb``, simulated                           657 us    805 us
+``reset_apb``, median of three, first set          1.05 s    1.44 s
+``reset_apb``, median of three, second set         1.18 s    1.59 s
+twelve runs, median of three, first set            10.08 s   11.24 s
+twelve runs, median of three, second set           11.82 s   11.22 s
+``rtl_simulation_s`` of the bench check            11.52 s   10.11, 14.08 s
+bench check with its build                         38.4 s    42.0, 42.9 s
+=================================================  ========  ================
+
+Before is the bench of f2dc49c. After is commit 9dd2c48 in the first set
+and the first bench check, and 8997dc7 in the second set and the second
+check. The two differ only in the clock ratio check of the trials.
+
+Weaknesses
+~~~~~~~~~~
+
+- The crowded merge stays full only because the players' catch-up and the
+  stops' command segments together offer more than one word a cycle. The
+  specification gives no rate for a player catching up. A design with
+  slower players could leave a free cycle. The write would then pass early,
+  and the trials would fail on a design that meets the specification.
+  They would not pass a wrong one.
+- *b* is measured in the idle merge, not derived. The test rests on the
+  crossing taking the same time from the same ``pclk`` phase, so it needs
+  the bench's fixed clock ratio. The trials fail with a ``bench:`` error at
+  any other ratio (seen at ``pclk`` of 20.13 ns).
+- Only ``DELAY1`` writes and only tile 1 are tried. ``EPOCH_HI`` and status
+  clears take the same path through the merge but were not tried, and
+  ``pclk`` ran at one offset (5.3 ns).
+
+Not run
+~~~~~~~
+
+Sign-off's ``gatesim`` needs the synthesized and final netlists, which
+this build folder does not hold. Coverage, other draws and the tile's mutant
+check were not run either. The tile's RTL and its bench did not change.
