@@ -268,31 +268,41 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 # where it was on. The enable is read on the net that the final DEF joins to
 # the gate's pin, never on the pin in the netlist, so a pin tied to a
 # constant in the netlist is caught. The top judges the tiles' gates too.
-# An enable that decodes a link opcode or a register number from the chain
-# word comes up on in one random pattern of a few hundred, so the tile runs
-# 1,000 patterns. At the top the register file's and the players' writes
-# need an exact address or opcode, and 100 patterns see no more of them
-# than 64 do.
+# Random patterns rarely give the exact address or opcode that many enables
+# decode, so directed patterns follow them. The preparation step solves each
+# enable's cone on the final DEF, across the tile boundary, for a chain state
+# and capture inputs that turn it on (and off) with a D of its bank that
+# differs from the shifted bit, and packs the states into few patterns.
+# Every bank must be seen both holding and loading, unless it is listed in
+# scripts/scan_capture_exceptions.txt with its reason.
 SCAN_CAPTURE_PATTERNS_dds_tile ?= 1000
 SCAN_CAPTURE_PATTERNS_bicske_dds ?= 64
 SCAN_CAPTURE_TILE_dds_tile :=
 SCAN_CAPTURE_TILE_bicske_dds = --tile-module $(TILE_MODULE) --tile-def $(call final_file,dds_tile,final.def) \
     --tile-netlist $(call final_file,dds_tile,final.v)
+SCAN_CAPTURE_FIXED_dds_tile := rst_n=1 scan_en=0 scan_mode=1
+SCAN_CAPTURE_FIXED_bicske_dds := rst_n=1 presetn=1 scan_en=0 scan_mode=1
+SCAN_CAPTURE_DRIVEN_dds_tile := position chain_in
+SCAN_CAPTURE_DRIVEN_bicske_dds := link_valid link_data apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+SCAN_CAPTURE_EXCEPTIONS := $(ROOT)/scripts/scan_capture_exceptions.txt
 
 define scan_capture
 .PHONY: check-scan-capture-$(1)
 check-scan-capture-$(1):
 	@rm -rf $(CHECKS)/scan-capture/$(1) && mkdir -p $(CHECKS)/scan-capture/$(1)
-	@cd $(ROOT) && python3 scripts/scan_capture.py prepare --chains $(call scan_chains,$(1)) \
+	@cd $(ROOT) && $(call TIME_LIMIT,1200) python3 scripts/scan_capture.py prepare --chains $(call scan_chains,$(1)) \
 	    --def $(call final_file,$(1),final.def) --netlist $(call final_file,$(1),final.v) --module $(1) \
 	    --count $(SCAN_CHAIN_COUNT_$(1)) $(SCAN_CAPTURE_TILE_$(1)) --design $(CHECKS)/scan-capture/$(1)/design.sv \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --liberty $(call cell_liberty,typ) --fixed $(SCAN_CAPTURE_FIXED_$(1)) --driven $(SCAN_CAPTURE_DRIVEN_$(1)) \
+	    --states $(CHECKS)/scan-capture/$(1)/states.txt --targets $(CHECKS)/scan-capture/$(1)/targets.tsv \
 	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
 	@printf '%s\n' $(SCAN_DEFINES_$(1)) $(SCAN_NETLISTS_$(1)) $(foreach model,$(CELL_MODELS),-v $(model)) \
 	    $(CHECKS)/scan-capture/$(1)/design.sv $(ROOT)/scripts/scan_capture_tb.sv > $(CHECKS)/scan-capture/$(1)/files.f
 	@cd $(ROOT) && start=$$$$(date +%s); \
 	    $(call TIME_LIMIT,3600) $(call check_simulation,$(CHECKS)/scan-capture/$(1)/files.f,scan_capture_tb) \
-	        +patterns=$(SCAN_CAPTURE_PATTERNS_$(1)) +results=$(CHECKS)/scan-capture/$(1)/results.txt \
+	        +patterns=$(SCAN_CAPTURE_PATTERNS_$(1)) +states=$(CHECKS)/scan-capture/$(1)/states.txt \
+	        +results=$(CHECKS)/scan-capture/$(1)/results.txt \
 	        > $(CHECKS)/scan-capture/$(1)/capture.log 2>&1; \
 	    status=$$$$?; echo "check-scan-capture: $(1) simulated in $$$$(( $$$$(date +%s) - start )) s"; \
 	    [ $$$$status -eq 0 ] || { grep -m 20 -i "error\|fatal" $(CHECKS)/scan-capture/$(1)/capture.log; \
@@ -302,6 +312,7 @@ check-scan-capture-$(1):
 	@cd $(ROOT) && python3 scripts/scan_capture.py verdict --level $(1) \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
 	    --results $(CHECKS)/scan-capture/$(1)/results.txt --patterns $(SCAN_CAPTURE_PATTERNS_$(1)) \
+	    --targets $(CHECKS)/scan-capture/$(1)/targets.tsv --exceptions $(SCAN_CAPTURE_EXCEPTIONS) \
 	    --table $(CHECKS)/scan-capture/$(1)/seen.tsv \
 	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
 	@echo "check-scan-capture: $(1) PASS"

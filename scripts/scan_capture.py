@@ -3,7 +3,9 @@
 import argparse
 import re
 import sys
+import time
 
+from capture_states import Library, directed_states
 from scan_chains import read_chains, read_instances
 
 GATE_CELL = "sg13g2_slgcp_1"
@@ -17,6 +19,7 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
 PORT_BIT = re.compile(r"([A-Za-z_]\w*)\[(\d+)\]$")
 TESTBENCH_DESIGN = "scan_capture_tb.dut"
+REPORTED_MISSES = 20
 
 
 class Layout:
@@ -26,6 +29,7 @@ class Layout:
         self.path = path
         self.masters = {}
         self.ports = set()
+        self.port_direction = {}
         self.nets = {}
         self.pin_net = {}
         self.read(path)
@@ -51,6 +55,9 @@ class Layout:
                     self.masters[unescape(words[1])] = words[2]
                 elif section == "PINS" and words[0] == "-":
                     self.ports.add(unescape(words[1]))
+                    direction = re.search(r"\+ DIRECTION (\w+)", line)
+                    if direction:
+                        self.port_direction[unescape(words[1])] = direction.group(1)
                 elif section == "NETS":
                     if words[0] == "-":
                         net = unescape(words[1])
@@ -144,7 +151,8 @@ def collect_level(layout, netlist, module, prefix, scope):
             raise ValueError(f"{layout.path}: no flop below {gate}")
         enable = layout.net_of(gate, "GATE")
         name = prefix + gate.removesuffix(".u_cell")
-        records.append({"name": name, "enable": enable, "flops": [prefix + flop for flop in bank],
+        records.append({"name": name, "enable": enable, "prefix": prefix,
+                        "flops": [prefix + flop for flop in bank],
                         "probe": reference(scope, enable, layout.ports)})
         for flop in bank:
             owner[prefix + flop] = name
@@ -200,16 +208,56 @@ def prepare(arguments):
     if len(chains) != arguments.count:
         raise ValueError(f"{len(chains)} chains, where the level has {arguments.count}")
 
-    write_design(arguments.design, chains, flops, gates)
     write_tables(arguments.banks, arguments.flops, flops, gates)
     gated = sum(len(gate["flops"]) for gate in gates)
     memory = sum(flop["memory"] for flop in flops)
     print(f"{arguments.module}: {len(chains)} chains ({', '.join(str(len(chains[c])) for c in sorted(chains))}), "
           f"{len(flops)} flops, {len(gates)} gates on {gated} of them, {memory} loaded from an SRAM")
+
+    # Directed states
+    fixed = {}
+    for setting in arguments.fixed:
+        port, _, bit = setting.partition("=")
+        if bit not in ("0", "1"):
+            raise ValueError(f"--fixed {setting}: expected PORT=0 or PORT=1")
+        fixed[port] = bit == "1"
+    scopes = {"": (top, None, None)}
+    for layout, _, _, prefix, _ in levels[1:]:
+        scopes[prefix] = (layout, "", prefix.removesuffix("/"))
+    started = time.monotonic()
+    patterns, missing = directed_states(Library(arguments.liberty), scopes, flops, gates, fixed,
+                                        arguments.driven, arguments.seed,
+                                        lambda text: print(f"{arguments.module}: {text}"))
+    write_states(arguments.states, arguments.targets, patterns, missing, gates)
+    write_design(arguments.design, chains, flops, gates, len(patterns))
+    placed = sum(len(pattern["targets"]) for pattern in patterns)
+    print(f"{arguments.module}: {len(patterns)} directed patterns for {placed} of {placed + len(missing)} "
+          f"targets, in {time.monotonic() - started:.0f} s")
+    for target, reason in missing:
+        print(f"{arguments.module}: no directed state for {gates[target['gate']]['name']} "
+              f"{target['kind']}: {reason}")
     return 0
 
 
-def write_design(path, chains, flops, gates):
+def write_states(states_path, targets_path, patterns, missing, gates):
+    """The directed patterns for the testbench, and what each one aims at."""
+    with open(states_path, "w") as stream:
+        for number, pattern in enumerate(patterns):
+            stream.write(f"pattern {number}\n")
+            stream.write("state " + "".join("1" if bit else "0" for bit in reversed(pattern["state"])) + "\n")
+            for port, word in pattern["inputs"].items():
+                stream.write(f"input {port} " + "".join("1" if bit else "0" for bit in reversed(word)) + "\n")
+            stream.write("end\n")
+    with open(targets_path, "w") as stream:
+        stream.write("pattern\tgate\tname\tkind\treason\n")
+        for number, pattern in enumerate(patterns):
+            for target in pattern["targets"]:
+                stream.write(f"{number}\t{target['gate']}\t{gates[target['gate']]['name']}\t{target['kind']}\t-\n")
+        for target, reason in missing:
+            stream.write(f"-\t{target['gate']}\t{gates[target['gate']]['name']}\t{target['kind']}\t{reason}\n")
+
+
+def write_design(path, chains, flops, gates, directed):
     index = {gate["name"]: number for number, gate in enumerate(gates)}
     lengths = [len(chains[c]) for c in sorted(chains)]
     owners = [index[flop["gate"]] if flop["gate"] else -1 for flop in flops]
@@ -218,6 +266,7 @@ def write_design(path, chains, flops, gates):
         stream.write(f"  localparam int CHAINS = {len(lengths)};\n")
         stream.write(f"  localparam int FLOPS = {len(flops)};\n")
         stream.write(f"  localparam int GATES = {len(gates)};\n")
+        stream.write(f"  localparam int DIRECTED = {directed};\n")
         stream.write(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         stream.write(array("FLOP_GATE", "FLOPS", owners))
         stream.write(array("FLOP_FROM_MEMORY", "FLOPS", [int(flop["memory"]) for flop in flops]))
@@ -258,7 +307,7 @@ RECORDS = {
     "free": re.compile(r"free (\d+) (\d+) (\d+) (\d+) (\d+)$"),
     "unknown": re.compile(r"unknown (\d+) (\d+)$"),
     "mismatch": re.compile(r"mismatch (\d+) (\d+) ([01xz]) ([01xz])$"),
-    "patterns": re.compile(r"patterns (\d+)$"),
+    "patterns": re.compile(r"patterns (\d+) (\d+)$"),
 }
 
 
@@ -274,12 +323,52 @@ def read_table(path, columns):
     return rows
 
 
+def read_exceptions(path, level, names):
+    """Banks of the level that capture cannot show holding or loading, with the reason."""
+    listed = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 3)
+            if len(fields) < 4 or fields[2] not in ("holding", "loading"):
+                raise ValueError(f"{path}:{number}: expected LEVEL BANK holding|loading REASON: {line.rstrip()}")
+            if fields[0] != level:
+                continue
+            if fields[1] not in names:
+                raise ValueError(f"{path}:{number}: {level} has no bank {fields[1]}")
+            listed[(fields[1], fields[2])] = fields[3].strip()
+    return listed
+
+
 def verdict(arguments):
     level = arguments.level
     gates = read_table(arguments.banks, ["gate", "name", "enable", "flops"])
     flops = read_table(arguments.flops, ["flop", "chain", "position", "name", "gate", "memory"])
     sizes = [int(row[3]) for row in gates]
+    names = [row[1] for row in gates]
     free_flops = sum(row[4] == "-" for row in flops)
+    listed = read_exceptions(arguments.exceptions, level, set(names))
+
+    # Directed targets
+    aims = []
+    unreached = {}
+    with open(arguments.targets) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != ["pattern", "gate", "name", "kind", "reason"]:
+            raise ValueError(f"{arguments.targets}: header {header}")
+        for number, line in enumerate(stream, 2):
+            row = line.rstrip("\n").split("\t")
+            if len(row) != 5 or not row[1].isdigit() or int(row[1]) >= len(gates) \
+                    or names[int(row[1])] != row[2] or row[3] not in ("holding", "loading"):
+                raise ValueError(f"{arguments.targets}:{number}: unreadable row: {line.rstrip()}")
+            if row[0] == "-":
+                unreached[(int(row[1]), row[3])] = row[4]
+            elif row[0].isdigit():
+                aims.append((int(row[0]), int(row[1]), row[3]))
+            else:
+                raise ValueError(f"{arguments.targets}:{number}: unreadable row: {line.rstrip()}")
+    directed = max((pattern for pattern, _, _ in aims), default=-1) + 1
 
     banks = {}
     free = {}
@@ -313,11 +402,14 @@ def verdict(arguments):
                 raise ValueError(f"{arguments.results}:{number}: no flop {fields[1]}: {line}")
             mismatches.append(fields)
         else:
-            patterns = int(fields[0])
+            patterns = (int(fields[0]), int(fields[1]))
     if patterns is None:
         raise ValueError(f"{arguments.results}: no closing line, so the run did not end")
-    if patterns != arguments.patterns:
-        raise ValueError(f"{arguments.results}: {patterns} patterns, where {arguments.patterns} were asked for")
+    if patterns != (arguments.patterns, directed):
+        raise ValueError(f"{arguments.results}: {patterns[0]} random and {patterns[1]} directed patterns, "
+                         f"where {arguments.patterns} and {directed} were asked for")
+    random_patterns = arguments.patterns
+    patterns = random_patterns + directed
     if sorted(free) != list(range(patterns)) \
             or len(banks) != patterns * len(gates):
         raise ValueError(f"{arguments.results}: records of {len(free)} patterns and {len(banks)} banks, "
@@ -326,6 +418,7 @@ def verdict(arguments):
     # Each fault is one fixed line, with its figures on the next
     faults = []
     seen = {"0": set(), "1": set()}
+    seen_random = {"0": set(), "1": set()}
     for gate, row in enumerate(gates):
         records = [banks[(pattern, gate)] for pattern in range(patterns)]
         for enable, wrong_text in (("0", "loaded with its enable off"), ("1", "held with its enable on")):
@@ -340,9 +433,11 @@ def verdict(arguments):
             faults.append((f"{row[1]} has an unknown enable at capture",
                            f"net {row[2]}, first in pattern {unknown_enable[0]}, "
                            f"in {len(unknown_enable)} of {patterns} patterns"))
-        for enable, differing, wrong in records:
+        for pattern, (enable, differing, wrong) in enumerate(records):
             if enable in seen and differing and not wrong:
                 seen[enable].add(gate)
+                if pattern < random_patterns:
+                    seen_random[enable].add(gate)
     free_wrong = [(pattern, free[pattern][1]) for pattern in range(patterns) if free[pattern][1]]
     if free_wrong:
         faults.append(("free flops missed their D",
@@ -351,19 +446,45 @@ def verdict(arguments):
     if unknown:
         faults.append(("flops that no SRAM drives loaded an unknown D",
                        f"{len(unknown)} times, first {flops[unknown[0][1]][3]} in pattern {unknown[0][0]}"))
-    if not seen["0"]:
-        faults.append(("no bank was seen holding with its enable off", f"{patterns} patterns"))
-    if not seen["1"]:
-        faults.append(("no bank was seen loading with its enable on", f"{patterns} patterns"))
+
+    # Every bank seen both ways, or listed with its reason
+    words = {"0": ("holding", "holding with its enable off"), "1": ("loading", "loading with its enable on")}
+    for enable, (kind, text) in words.items():
+        for gate, name in enumerate(names):
+            reason = listed.get((name, kind))
+            if gate in seen[enable] and reason is not None:
+                faults.append((f"{name} is listed as never seen {kind}, but was seen {text}",
+                               f"listed as: {reason}"))
+            elif gate not in seen[enable] and reason is None:
+                why = unreached.get((gate, kind), "the directed pattern aimed at it missed")
+                faults.append((f"{name} was never seen {text}", f"directed states: {why}"))
+
+    # Directed patterns that missed their aim are the model's errors, and
+    # show only where no other pattern saw the bank
+    missed = []
+    for pattern, gate, kind in aims:
+        enable, differing, wrong = banks[(random_patterns + pattern, gate)]
+        if enable != ("1" if kind == "loading" else "0") or not differing or wrong:
+            missed.append((pattern, gate, kind))
 
     # Report
     prefix = f"check-scan-capture: {level}:"
     memory_unknown = sum(free[pattern][2] for pattern in range(patterns))
-    print(f"{prefix} {patterns} patterns, {len(gates)} gates on {sum(sizes)} flops, {free_flops} free flops")
-    print(f"{prefix} banks seen holding with the enable off {len(seen['0'])} of {len(gates)}, "
-          f"loading with it on {len(seen['1'])} of {len(gates)}")
+    print(f"{prefix} {random_patterns} random and {directed} directed patterns, {len(gates)} gates on "
+          f"{sum(sizes)} flops, {free_flops} free flops")
+    print(f"{prefix} banks seen holding with the enable off {len(seen['0'])} of {len(gates)} "
+          f"({len(seen_random['0'])} in the random patterns), loading with it on {len(seen['1'])} of "
+          f"{len(gates)} ({len(seen_random['1'])})")
+    print(f"{prefix} directed patterns met {len(aims) - len(missed)} of {len(aims)} aims, "
+          f"{len(unreached)} banks and ways had no directed state")
+    for pattern, gate, kind in missed[:REPORTED_MISSES]:
+        print(f"{prefix} directed pattern {pattern} missed {names[gate]} {kind}")
+    if len(missed) > REPORTED_MISSES:
+        print(f"{prefix} and {len(missed) - REPORTED_MISSES} more misses")
     if not free_wrong:
         print(f"{prefix} free flops loaded D in every pattern, {memory_unknown} unknown bits from the SRAMs")
+    for (name, kind), reason in sorted(listed.items()):
+        print(f"{prefix} listed as never seen {kind}: {name} ({reason})")
     for enable, word in (("1", "on"), ("0", "off")):
         never = [row[1] for gate, row in enumerate(gates) if gate not in seen[enable]]
         if never:
@@ -401,13 +522,21 @@ def main():
     setup.add_argument("--design", required=True, help="package and probes for the testbench")
     setup.add_argument("--banks", required=True)
     setup.add_argument("--flops", required=True)
+    setup.add_argument("--liberty", required=True, help="the standard cells' functions")
+    setup.add_argument("--fixed", nargs="*", default=[], help="ports held in capture, as PORT=BIT")
+    setup.add_argument("--driven", nargs="*", default=[], help="ports that each pattern sets")
+    setup.add_argument("--seed", type=int, default=1)
+    setup.add_argument("--states", required=True, help="directed patterns for the testbench")
+    setup.add_argument("--targets", required=True, help="the banks each directed pattern aims at")
 
     judge = commands.add_parser("verdict")
     judge.add_argument("--level", required=True)
     judge.add_argument("--banks", required=True)
     judge.add_argument("--flops", required=True)
     judge.add_argument("--results", required=True)
-    judge.add_argument("--patterns", type=int, required=True)
+    judge.add_argument("--patterns", type=int, required=True, help="random patterns")
+    judge.add_argument("--targets", required=True, help="the directed patterns' aims")
+    judge.add_argument("--exceptions", required=True, help="banks that capture cannot show, with reasons")
     judge.add_argument("--table", required=True, help="patterns on and off by bank")
 
     arguments = parser.parse_args()

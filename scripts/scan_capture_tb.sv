@@ -108,6 +108,27 @@ module scan_capture_tb;
     return word;
   endfunction
 
+  task automatic set_input(string name, logic [255:0] value);
+`ifdef TILE_LEVEL
+    case (name)
+      "position": position = value[1:0];
+      "chain_in": chain_in = value[129:0];
+      default:    $fatal(1, "scan capture: the directed states set %s, which is no input here", name);
+    endcase
+`else
+    case (name)
+      "link_valid":  link_valid = value[0];
+      "link_data":   link_data = value[127:0];
+      "apb_psel":    apb_psel = value[0];
+      "apb_penable": apb_penable = value[0];
+      "apb_pwrite":  apb_pwrite = value[0];
+      "apb_paddr":   apb_paddr = value[15:0];
+      "apb_pwdata":  apb_pwdata = value[31:0];
+      default:       $fatal(1, "scan capture: the directed states set %s, which is no input here", name);
+    endcase
+`endif
+  endtask
+
   task automatic drive_inputs(int pattern);
 `ifdef TILE_LEVEL
     position = pattern_word(pattern);
@@ -123,10 +144,65 @@ module scan_capture_tb;
 `endif
   endtask
 
+  // DIRECTED STATES
+  // Chain states and capture inputs that turn chosen enables on or off,
+  // from the preparation step. They follow the random patterns, when the
+  // SRAMs hold words that the shift wrote.
+  logic [FLOPS-1:0] directed_state [];
+  int               directed_pattern [$];
+  string            directed_name [$];
+  logic [255:0]     directed_value [$];
+
+  task automatic read_states(string path);
+    int    stream;
+    int    number;
+    string word;
+    string name;
+    logic [255:0] value;
+    stream = $fopen(path, "r");
+    if (stream == 0) begin
+      $fatal(1, "scan capture: cannot read %s", path);
+    end
+    directed_state = new[DIRECTED];
+    for (int pattern = 0; pattern < DIRECTED; pattern++) begin
+      if ($fscanf(stream, " %s %d", word, number) != 2 || word != "pattern" || number != pattern) begin
+        $fatal(1, "scan capture: %s: pattern %0d missing", path, pattern);
+      end
+      if ($fscanf(stream, " %s %b", word, directed_state[pattern]) != 2 || word != "state") begin
+        $fatal(1, "scan capture: %s: no state in pattern %0d", path, pattern);
+      end
+      forever begin
+        if ($fscanf(stream, " %s", word) != 1) begin
+          $fatal(1, "scan capture: %s: pattern %0d cut short", path, pattern);
+        end
+        if (word == "end") break;
+        if (word != "input" || $fscanf(stream, " %s %b", name, value) != 2) begin
+          $fatal(1, "scan capture: %s: unreadable line in pattern %0d", path, pattern);
+        end
+        directed_pattern.push_back(pattern);
+        directed_name.push_back(name);
+        directed_value.push_back(value);
+      end
+    end
+    if ($fscanf(stream, " %s", word) == 1) begin
+      $fatal(1, "scan capture: %s holds more than %0d patterns", path, DIRECTED);
+    end
+    $fclose(stream);
+  endtask
+
+  task automatic drive_directed(int pattern);
+    foreach (directed_pattern[entry]) begin
+      if (directed_pattern[entry] == pattern) begin
+        set_input(directed_name[entry], directed_value[entry]);
+      end
+    end
+  endtask
+
   // STATE
   int offset [CHAINS];
   int longest = 0;
   int patterns;
+  int total;
   int results;
   int reported = 0;
 
@@ -218,6 +294,11 @@ module scan_capture_tb;
     if (!$value$plusargs("patterns=%d", patterns) || patterns < 1) begin
       $fatal(1, "scan capture: no pattern count (+patterns=N)");
     end
+    if (!$value$plusargs("states=%s", path)) begin
+      $fatal(1, "scan capture: no directed states (+states=PATH)");
+    end
+    read_states(path);
+    total = patterns + DIRECTED;
     if (!$value$plusargs("results=%s", path)) begin
       $fatal(1, "scan capture: no results file (+results=PATH)");
     end
@@ -235,28 +316,33 @@ module scan_capture_tb;
     end
 
     @(negedge clk);
-    for (int pattern = 0; pattern <= patterns; pattern++) begin
+    for (int pattern = 0; pattern <= total; pattern++) begin
       if (pattern < patterns) begin
         for (int flop = 0; flop < FLOPS; flop++) begin
           loaded[flop] = pattern_bit(pattern);
         end
+      end else if (pattern < total) begin
+        loaded = directed_state[pattern - patterns];
       end
 
       // Unload the last capture while the next pattern goes in
       for (int edge_index = 0; edge_index < longest; edge_index++) begin
-        shift_step(edge_index, pattern, pattern > 0, pattern < patterns);
+        shift_step(edge_index, pattern, pattern > 0, pattern < total);
         @(negedge clk);
       end
       if (pattern > 0) begin
         write_records(pattern - 1);
       end
-      if (pattern == patterns) begin
+      if (pattern == total) begin
         break;
       end
 
       // One capture edge with scan_en low
       scan_en = 1'b0;
       drive_inputs(pattern);
+      if (pattern >= patterns) begin
+        drive_directed(pattern - patterns);
+      end
       #(PERIOD / 4);
       data_before = probes.data;
       enable_before = probes.enable;
@@ -265,7 +351,7 @@ module scan_capture_tb;
       scan_en = 1'b1;
     end
 
-    $fdisplay(results, "patterns %0d", patterns);
+    $fdisplay(results, "patterns %0d %0d", patterns, DIRECTED);
     $fclose(results);
     $display("SCAN CAPTURE DONE");
     $finish;
