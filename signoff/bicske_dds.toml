@@ -242,13 +242,26 @@ needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef",
          "build/bicske_dds/final/final.v", "build/bicske_dds/final/final_fast.spef"]
 
 # The register file's epoch gate, whose enable needs an APB write, with its
-# pin tied high in the netlist. Eight patterns keep both runs of the fault
-# under a minute, and the enable is off in every one.
+# pin tied high in the netlist. Eight random patterns keep both runs of the
+# fault near two minutes, and the directed patterns still show every bank
+# both ways on the clean copy. The enable is off in all but one pattern.
 [[fault]]
 name = "top_gate_enable_stuck_high"
 build = "python3 tests/faults/stick_gate_enable.py bicske_dds u_core_regs.u_epoch_low_gate"
 command = "make THREADS=3 check-scan-capture-bicske_dds SCAN_CAPTURE_PATTERNS_bicske_dds=8"
 says = "check-scan-capture: bicske_dds: u_core_regs.u_epoch_low_gate loaded with its enable off"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def",
+         "build/bicske_dds/final/final.v", "build/bicske_dds/final/final.def"]
+
+# The held APB request's gate, whose enable needs a core address and the
+# crossing's state, with its enable net tied low in the netlist. The DEF is
+# unchanged, so the directed pattern aimed at its loading misses and no
+# pattern sees the bank load.
+[[fault]]
+name = "top_gate_enable_cut"
+build = "python3 tests/faults/cut_gate_enable.py bicske_dds u_apb_regs.u_held_gate"
+command = "make THREADS=3 check-scan-capture-bicske_dds SCAN_CAPTURE_PATTERNS_bicske_dds=8"
+says = "check-scan-capture: bicske_dds: u_apb_regs.u_held_gate was never seen loading with its enable on"
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def",
          "build/bicske_dds/final/final.v", "build/bicske_dds/final/final.def"]
 

@@ -151,3 +151,13 @@ build = "python3 tests/faults/stick_gate_enable.py dds_tile u_update.u_epoch_gat
 command = "make THREADS=3 check-scan-capture-dds_tile"
 says = "check-scan-capture: dds_tile: u_update.u_epoch_gate loaded with its enable off"
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def"]
+
+# The pending amplitude gate, whose enable needs link opcode 3 and the
+# channel's mask bit, with its enable net tied low in the netlist: the
+# directed pattern aimed at its loading misses, and so do the random ones.
+[[fault]]
+name = "tile_gate_enable_cut"
+build = "python3 tests/faults/cut_gate_enable.py dds_tile u_update.u_pending_amplitude_gate"
+command = "make THREADS=3 check-scan-capture-dds_tile"
+says = "check-scan-capture: dds_tile: u_update.u_pending_amplitude_gate was never seen loading with its enable on"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def"]
