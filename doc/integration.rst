@@ -445,35 +445,36 @@ at 40 ns with both clocks in phase:
   ``scan_out``, in zero delay and with the fast corner's delays
   (``make check-scan-shift-timed``). Every chain shifted, on the release
   1.4 build and on the build at commit 28c1987.
-- Capture (``make check-scan-capture``): random patterns in zero delay, each
-  shifted in, captured in one cycle with ``scan_en`` low and shifted out,
-  with the link and APB inputs random in the capture cycle. Each gated bank
-  must keep its bits when its enable was off and load ``D`` when it was on,
-  and every free flop must load ``D``. The enable is read on the net that
+- Capture (``make check-scan-capture``): random patterns in zero delay,
+  then directed ones, each shifted in, captured in one cycle with
+  ``scan_en`` low and shifted out, with the link and APB inputs set in the
+  capture cycle. Each gated bank must keep its bits when its enable was off
+  and load ``D`` when it was on, every bank must be seen both ways, and
+  every free flop must load ``D``. The enable is read on the net that
   drives the gate, so a gate whose enable pin is stuck at 1 fails the check.
 
-The capture check at commit 28c1987 (runs/scan-capture.rst):
+The capture check at commit 820c7e5 on a build of 58cdf6d, whose design is
+that of release 1.5 (runs/scan-capture.rst):
 
 =======================================  ===============  ===================
 figure                                   ``dds_tile``     ``bicske_dds``
 =======================================  ===============  ===================
-patterns                                 1,000            64
+random patterns                          1,000            64
+directed patterns                        9                11
 gates, gated flops                       21, 1,036        149, 6,611
 banks seen holding with the enable off   21               149
-banks seen loading with the enable on    20               83 (39 of the
-                                                          top's 65)
+banks seen loading with the enable on    21               149 (94 in the
+                                                          random patterns)
 free flops that missed ``D``             0                0
-unknown bits from the SRAMs              no SRAM          68
+unknown bits from the SRAMs              no SRAM          64
 =======================================  ===============  ===================
 
 Random patterns rarely turn on an enable that needs an exact register
-number, address or opcode. In the tile's own run only the pending
-amplitude was never seen loading. At the top, 26 of the top's own banks
-were never seen loading: the register file's epoch, link delays, time
-snapshot, lower half and SRAM address, the held APB request, and the
-players' waiting stamps and addresses. Inside the tiles the top's run saw
-44 of 84 loading, and the rest were seen in the tile's own run. ATPG needs
-deterministic patterns for those enables.
+number, address or opcode, and at the top 55 banks were never seen loading
+in 64 of them. The check therefore solves each enable's cone on the final
+DEF for a chain state and capture inputs that turn it on, and off, and
+shifts those states in after the random patterns. No bank is listed as one
+that capture cannot show.
 
 Not run:
 
