@@ -10,8 +10,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Functional mode holds the scan enable low, as the top drives it
-set_case_analysis 0 [get_ports scan_en]
+# One session of the timing views leaves scan_en free, for its setup and
+# hold arcs in the top's shift mode. The top holds it low in its functional
+# mode, which turns those arcs off there.
+if {![info exists ::scan_enable_arcs] || !$::scan_enable_arcs} {
+    # Functional mode holds the scan enable low, as the top drives it
+    set_case_analysis 0 [get_ports scan_en]
+}
 # scan_mode has no load in the tile and is held low, as the top drives it
 set_case_analysis 0 [get_ports scan_mode]
 

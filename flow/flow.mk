@@ -229,12 +229,16 @@ $(TILE_VIEWS)/dds_tile_typ.lib $(TILE_VIEWS)/dds_tile_fast.lib: $(TILE_VIEWS)/dd
 	$(call write_view,$*)
 
 # A view takes its checks from a session with the tile's derates and its
-# delays from one without, and the top derates those delays once.
+# delays from one without, and the top derates those delays once. The checks
+# of scan_en come from a third session, which leaves it free for the top's
+# shift mode.
 define write_view
 	$(call run_stage,dds_tile,views,FLOW_CORNER=$(1) FLOW_DERATES=plain,_$(1)_plain)
 	$(call run_stage,dds_tile,views,FLOW_CORNER=$(1) FLOW_DERATES=derated,_$(1)_derated)
+	$(call run_stage,dds_tile,views,FLOW_CORNER=$(1) FLOW_DERATES=derated FLOW_SCAN_ENABLE_ARCS=1,_$(1)_scan_enable)
 	@cd $(ROOT) && python3 flow/merge_views.py --delays $(TILE_VIEWS)/dds_tile_$(1).plain.lib \
-	    --checks $(TILE_VIEWS)/dds_tile_$(1).derated.lib --output $(TILE_VIEWS)/dds_tile_$(1).lib
+	    --checks $(TILE_VIEWS)/dds_tile_$(1).derated.lib \
+	    --pin-checks scan_en $(TILE_VIEWS)/dds_tile_$(1).scan_enable.lib --output $(TILE_VIEWS)/dds_tile_$(1).lib
 endef
 
 .PHONY: views-dds_tile ci-place-dds_tile

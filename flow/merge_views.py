@@ -72,8 +72,8 @@ def templates(lines):
     return found
 
 
-def rename(text):
-    return TEMPLATE_USE.sub(lambda match: f"(derated_{match.group(1)})", text)
+def rename(text, prefix="derated_"):
+    return TEMPLATE_USE.sub(lambda match: f"({prefix}{match.group(1)})", text)
 
 
 def merge(delays, checks, delays_path, checks_path):
@@ -120,23 +120,70 @@ def merge(delays, checks, delays_path, checks_path):
     return output, len(wanted)
 
 
+def pin_group(lines, pin, path):
+    for index, line in enumerate(lines):
+        if re.match(rf"\s*pin\s*\(\s*\"?{re.escape(pin)}\"?\s*\)\s*\{{", line):
+            return index, group_end(lines, index)
+    raise ViewError(f"{path}: no pin {pin}")
+
+
+# The check groups of one pin, taken from another view into the merged one,
+# where that pin has none
+def add_pin_checks(merged, pin, source, source_path):
+    groups = sorted((span, key) for key, span in timing_groups(source, source_path).items() if key[0] == pin)
+    if not groups:
+        raise ViewError(f"{source_path}: pin {pin} has no timing groups")
+    for _, key in groups:
+        if not CHECKS.match(key[2]):
+            raise ViewError(f"{source_path}: pin {pin} has a delay arc, {key}")
+    start, end = pin_group(merged, pin, "the merged view")
+    if any(re.match(r"\s*timing\s*\(", line) for line in merged[start:end]):
+        raise ViewError(f"pin {pin} has timing groups in the merged view already")
+
+    prefix = re.sub(r"\W", "_", pin) + "_"
+    used = set()
+    body = []
+    for (first, last), _ in groups:
+        lines = source[first:last + 1]
+        used.update(TEMPLATE_USE.findall("\n".join(lines)))
+        body.extend(rename(line, prefix) for line in lines)
+    known = templates(source)
+    extra = []
+    for name in sorted(used):
+        if name not in known:
+            raise ViewError(f"{source_path}: template {name} is not defined")
+        first, last = known[name]
+        extra.extend(rename(line, prefix) for line in source[first:last + 1])
+
+    cells = [index for index, line in enumerate(merged) if re.match(r"\s*cell\s*\(", line)]
+    merged[end:end] = body
+    merged[cells[0]:cells[0]] = extra
+    return len(groups)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Join the delays of one timing view with the checks of another.")
     parser.add_argument("--delays", required=True, help="view whose delay arcs are kept")
     parser.add_argument("--checks", required=True, help="view whose check arcs are taken")
+    parser.add_argument("--pin-checks", nargs=2, action="append", default=[], metavar=("PIN", "VIEW"),
+                        help="a pin without arcs in the other views, whose checks are taken from VIEW")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    added = []
     try:
         delays = read_lines(arguments.delays)
         checks = read_lines(arguments.checks)
         output, count = merge(delays, checks, arguments.delays, arguments.checks)
+        for pin, path in arguments.pin_checks:
+            added.append(f"{add_pin_checks(output, pin, read_lines(path), path)} of {pin} from {path}")
     except ViewError as error:
         print(f"ERROR {error}")
         return 1
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(output))
-    print(f"{arguments.output}: {count} check groups from {arguments.checks}")
+    print(f"{arguments.output}: {count} check groups from {arguments.checks}"
+          + "".join(f", {entry}" for entry in added))
     return 0
 
 

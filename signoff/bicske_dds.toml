@@ -182,9 +182,10 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
          "build/bicske_dds/final/final_fast.spef"]
 
-# The tile's views are written from its functional constraints, so an input
-# that they leave free where the top holds it would bring arcs that the top
-# never meets.
+# The tile's views and its own functional timing take its functional
+# constraints, so an input that they leave free where the top holds it would
+# bring arcs and paths that the top never meets. Only scan_en's checks come
+# from a view session that frees it, for the top's shift mode.
 [[fault]]
 name = "tile_scan_case_dropped"
 patch = "tests/faults/drop_tile_scan_case.patch"

@@ -4,6 +4,16 @@ foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(FLOW_CORNER)
 set derates $::env(FLOW_DERATES)
+set session $derates
+
+# The scan enable's checks come from a session of their own that leaves
+# scan_en free. The other sessions hold it low as the functional mode does,
+# because with scan_en free the scan flops' clock-to-output arcs with SCE
+# high would count too.
+if {[info exists ::env(FLOW_SCAN_ENABLE_ARCS)] && $::env(FLOW_SCAN_ENABLE_ARCS)} {
+  set ::scan_enable_arcs 1
+  set session scan_enable
+}
 
 read_libraries $corner
 read_db [level_file final final.odb]
@@ -27,7 +37,7 @@ if {$derates eq "plain"} {
 
 file mkdir [level_file views]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [level_file views ${design}_$corner.$derates.lib]
-if {$corner eq "slow" && $derates eq "plain"} {
+  [level_file views ${design}_$corner.$session.lib]
+if {$corner eq "slow" && $session eq "plain"} {
   write_abstract_lef -bloat_occupied_layers [level_file views $design.lef]
 }
