@@ -11,8 +11,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode bypasses both reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -50,6 +48,21 @@ set_input_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_in[4]}]
 set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$pclk_arrival -max 3.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[4]}]
+
+# CLK AND PCLK: SCAN ENABLE
+# scan_en reaches the scan flops and clock gates of both clocks, and the
+# tiles' through their scan_en pins. The tester changes it at the falling
+# clock edge, 20 ns after the rising one, so setup into the next rising edge
+# has the other half period. Hold is checked as if scan_en changed at the
+# rising edge itself, because the port limits of the shift mode allow no
+# later minimum. Each scan flop's SCE and each clock gate's test enable is
+# timed against its own clock pin by the cell's setup and hold arcs. The
+# gate's latch closes at the rising edge, so those arcs are its whole gating
+# check.
+set_input_delay {*}$clk_arrival -max 20.0 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]
+set_input_delay {*}$pclk_arrival -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_arrival -min 0.0 -add_delay [get_ports scan_en]
 
 # RESETS
 # With the synchronizers bypassed the tester drives every reset pin of a

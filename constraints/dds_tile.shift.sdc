@@ -10,8 +10,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Shift mode holds the scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
 # scan_mode has no load in the tile and is held high, as the top drives it
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -36,3 +34,14 @@ set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n position* scan_in*}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n position* scan_in*}]
 set_output_delay {*}$clk_arrival -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports scan_out*]
+
+# SCAN ENABLE
+# The tester changes scan_en at the falling clock edge, 20 ns after the
+# rising one, so setup into the next rising edge has the other half period.
+# Hold is checked as if scan_en changed at the rising edge itself, because
+# the port limits of the shift mode allow no later minimum. Each scan flop's
+# SCE and each clock gate's test enable is timed against its own clock pin
+# by the cell's setup and hold arcs. The gate's latch closes at the rising
+# edge, so those arcs are its whole gating check.
+set_input_delay {*}$clk_arrival -max 20.0 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]

@@ -43,11 +43,15 @@ delay_block_clock_branch $tile_clock_root clk $blocks func_slow $tile_clock_dela
 
 # REPAIR
 # scan_mode is constant in both modes, so only -case_ports lets repair see
-# its slew, which sign-off checks. scan_en has a planned tree of its own.
+# its slew, which sign-off checks. scan_en has a planned tree of its own,
+# and hold repair may delay only the port's wire into it. The shift mode
+# times scan_en against both clocks, and counted from the mean pclk arrival
+# it reaches the registers of clk, on the longer tree, too early (0.17 ns
+# short at this stage with the wire held).
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_beside_synchronizer $reset_synchronizer $hold_margin
+repair_hold_beside_synchronizer $reset_synchronizer $hold_margin [port_net $scan_enable]
 detailed_placement
 optimize_mirroring
 check_placed_design {VDD VSS}

@@ -133,8 +133,9 @@ build_buffer_tree $reset_root $register_reset_pins $reset_fanout $reset_buffers 
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop, every clock gate's test enable and the
-# four tiles. Both modes hold it constant, so timing repair never looks at
-# it, and it gets a planned tree like the resets'.
+# four tiles. The functional mode, the only one read here, holds it low, and
+# the shift mode times it only once the clock tree is built, so it gets a
+# planned tree like the resets', which later repair leaves alone.
 set scan_enable_root [port_net $scan_enable]
 build_buffer_tree $scan_enable_root [lindex [net_loads $scan_enable_root] 0] $scan_enable_fanout \
   $scan_enable_buffers scan_enable

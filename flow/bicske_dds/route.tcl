@@ -67,7 +67,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold_beside_synchronizer $reset_synchronizer $hold_margin
+repair_hold_beside_synchronizer $reset_synchronizer $hold_margin [port_net $scan_enable]
 detailed_placement
 global_route -end_incremental
 

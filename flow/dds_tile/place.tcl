@@ -62,9 +62,10 @@ set reset_root [port_net rst_n]
 build_buffer_tree $reset_root [lindex [net_loads $reset_root] 0] $reset_fanout $reset_buffers reset_tree
 
 # SCAN ENABLE TREE
-# scan_en reaches every scan flop and every clock gate's test enable. Both
-# modes hold it constant, so timing repair never looks at it, and it gets a
-# planned tree like the reset's.
+# scan_en reaches every scan flop and every clock gate's test enable. The
+# functional mode, the only one read here, holds it low, and the shift mode
+# times it only once the clock tree is built, so it gets a planned tree like
+# the reset's, which later repair leaves alone.
 set scan_enable_root [port_net $scan_enable]
 build_buffer_tree $scan_enable_root [lindex [net_loads $scan_enable_root] 0] $scan_enable_fanout \
   $scan_enable_buffers scan_enable

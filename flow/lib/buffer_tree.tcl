@@ -244,11 +244,11 @@ proc buffer_tree_figures {net {pattern *}} {
     [llength $buffers] $area
 }
 
-# The scan enable's tree at a stage: its loads, buffers and depth, and with
+# The scan enable's tree at a stage: its loads, buffers and depth, the
+# worst setup and hold from the port in each scene that times it, and with
 # the case analysis lifted for the moment the slews on it and every slew,
-# capacitance and fanout violation of the design. Both modes hold the port
-# constant, and the timer then leaves its nets without slew, where sign-off
-# measures them.
+# capacitance and fanout violation of the design. A mode that holds the
+# port constant leaves its nets without slew, where sign-off measures them.
 proc report_scan_enable {stage port {modes {func shift}}} {
   set out [open [report_file $stage.scan_enable.rpt] w]
   set root [port_net $port]
@@ -276,16 +276,34 @@ proc report_scan_enable {stage port {modes {func shift}}} {
   }
   puts $out "$port: at most $fanout loads on one net of the tree"
 
+  # PATHS FROM THE PORT
+  set slacks {}
+  foreach scene [expr {[llength $modes] ? [sta::scenes] : {}}] {
+    set name [$scene name]
+    foreach {check min_max} {setup max hold min} {
+      set path_ends [find_timing_paths -from [get_ports $port] -path_delay $min_max -scenes $name \
+        -group_path_count 1]
+      if {![llength $path_ends]} {
+        continue
+      }
+      set path_end [lindex $path_ends 0]
+      set slack [get_property $path_end slack]
+      puts $out [format "%s: %s %s slack %.3f ns at %s" $port $name $check $slack \
+        [get_full_name [get_property $path_end endpoint]]]
+      dict set slacks $name $check $slack
+    }
+  }
+
+  # SLEWS
   set cases {}
   foreach mode [expr {[llength $modes] ? $modes : {{}}}] {
     if {$mode ne ""} {
       set_mode $mode
     }
-    if {![regexp {\m([01])\s+case=} [capture report_constant [get_ports $port]] -> value]} {
-      error "$port is not held by case analysis in mode '$mode'"
+    if {[regexp {\m([01])\s+case=} [capture report_constant [get_ports $port]] -> value]} {
+      dict set cases $mode $value
+      unset_case_analysis [get_ports $port]
     }
-    dict set cases $mode $value
-    unset_case_analysis [get_ports $port]
   }
   set worst 0.0
   set worst_pin ""
@@ -312,6 +330,15 @@ proc report_scan_enable {stage port {modes {func shift}}} {
     set_mode [lindex $modes 0]
   }
   close $out
-  puts [format "%s: %s: worst slew %.3f ns, %d to %d buffers deep, fanout %d" \
+  set line [format "%s: %s: worst slew %.3f ns, %d to %d buffers deep, fanout %d" \
     $stage $port $worst $shallowest $deepest $fanout]
+  foreach check {setup hold} {
+    set values [lmap name [dict keys $slacks] {
+      expr {[dict exists $slacks $name $check] ? [dict get $slacks $name $check] : [continue]}
+    }]
+    if {[llength $values]} {
+      append line [format ", %s %.3f ns" $check [tcl::mathfunc::min {*}$values]]
+    }
+  }
+  puts $line
 }

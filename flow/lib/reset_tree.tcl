@@ -62,14 +62,18 @@ proc reset_check_slacks {} {
   return $slacks
 }
 
-# Hold repair with the port's wire to the reset synchronizer released. That
-# wire also feeds the scan-mode bypass, so held it took the synchronizer's
-# hold delay ahead of the split, and in shift mode the bypass into the APB
-# side's synchronizer lost 0.62 ns of its 7.5 ns bound. Released, the delay
-# goes on the synchronizer's own pin.
-proc repair_hold_beside_synchronizer {prefix margin} {
-  set net [[[lindex [reset_synchronizer $prefix] 0] findITerm D] getNet]
-  $net setDoNotTouch 0
+# Hold repair with the port's wire to the reset synchronizer released, and
+# any other held nets given. That wire also feeds the scan-mode bypass, so
+# held it took the synchronizer's hold delay ahead of the split, and in shift
+# mode the bypass into the APB side's synchronizer lost 0.62 ns of its
+# 7.5 ns bound. Released, the delay goes on the synchronizer's own pin.
+proc repair_hold_beside_synchronizer {prefix margin {others {}}} {
+  set nets [concat [list [[[lindex [reset_synchronizer $prefix] 0] findITerm D] getNet]] $others]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
   repair_timing -hold -hold_margin $margin
-  $net setDoNotTouch 1
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
 }
