@@ -103,6 +103,24 @@ power-peak:
 	        $(foreach run,$(POWER_BESIDE),--run $(run)=$(call power_out,$(run),$$level)) || exit 1; \
 	done
 
+# SLOW SCAN ENABLE TREE
+# Plants the sign-off fault of a slow scan_en tree at a level: a chain of
+# delay cells between the port and the tree, placed and routed in the final
+# database and written to the final DEF (tests/faults/scan_enable_detour.tcl).
+# Sign-off plants its faults in a copy of the project, so the build folder is
+# named relative to the copy's root.
+SCAN_ENABLE_DETOUR_CELLS ?= 32
+
+define scan_enable_detour_rule
+.PHONY: fault-scan-enable-detour-$(1)
+fault-scan-enable-detour-$(1):
+	@cd $(ROOT) && mkdir -p build/$(1)/logs && FLOW_ROOT=$(ROOT) FLOW_BUILD=build FLOW_LEVEL=$(1) \
+	    FAULT_DELAY_CELLS=$(SCAN_ENABLE_DETOUR_CELLS) $(PNR_COMMAND) tests/faults/scan_enable_detour.tcl \
+	    > build/$(1)/logs/fault_scan_enable_detour.log 2>&1 || { tail -20 build/$(1)/logs/fault_scan_enable_detour.log; exit 1; }
+	@cd $(ROOT) && grep "cells of" build/$(1)/logs/fault_scan_enable_detour.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_enable_detour_rule,$(level))))
+
 # PLACED TILE AGAINST ITS RTL
 $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_DEF=$< FLOW_VERILOG=$@ $(PNR_COMMAND) flow/write_netlist.tcl > $(BUILD)/dds_tile/logs/write_netlist.log 2>&1 \

@@ -200,6 +200,17 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
          "build/bicske_dds/final/final_fast.spef"]
 
+# Thirty-two delay cells between the scan_en port and its tree, placed and
+# routed in the final database, make scan_en about 20 ns later at the slow
+# corner, so that a change at the falling edge misses the next rising edge.
+[[fault]]
+name = "top_scan_enable_detour"
+build = "make THREADS=4 fault-scan-enable-detour-bicske_dds"
+fails = "slack:setup/shift/slow_1p08V_125C"
+needs = ["build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.def",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib"]
+
 [[fault]]
 name = "tm2_strap_too_close"
 build = "${PYTHON_EXE:-python3} tests/faults/narrow_tm2_gap.py"

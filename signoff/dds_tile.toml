@@ -111,6 +111,15 @@ command = "make THREADS=4 check-scan-shift-dds_tile"
 says = "chain 1: scan_out is 0 after"
 needs = ["build/dds_tile/final/final.v"]
 
+# Thirty-two delay cells between the scan_en pin and its tree, placed and
+# routed in the final database, make scan_en about 20 ns later at the slow
+# corner, so that a change at the falling edge misses the next rising edge.
+[[fault]]
+name = "tile_scan_enable_detour"
+build = "make THREADS=4 fault-scan-enable-detour-dds_tile"
+fails = "slack:setup/shift/slow_1p08V_125C"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.def"]
+
 [[fault]]
 name = "tile_pin_off_edge"
 build = "python3 tests/faults/lift_tile_pin.py"
