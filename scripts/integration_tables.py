@@ -311,7 +311,7 @@ def main():
             "budgets": budget_table(modes),
             "boundary": boundary_table(ports, ["link_valid", "link_data", "link_ready", "dac_data"],
                                        ["func_slow", "func_fast"]),
-            "scan_boundary": boundary_table(ports, ["scan_in", "scan_out", "rst_n", "presetn"],
+            "scan_boundary": boundary_table(ports, ["scan_in", "scan_out", "scan_en", "rst_n", "presetn"],
                                             ["shift_slow", "shift_fast"]),
             "chains": chain_table(os.path.join(arguments.build, LEVEL, "scan", "chains.txt"), clocks),
         }
