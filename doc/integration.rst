@@ -260,9 +260,13 @@ port             delay   clock      func max (ns)  func min (ns)  shift max (ns)
 .. end generated: budgets
 
 In the functional mode ``rst_n`` and ``presetn`` carry a zero input delay only
-to give their 7.5 ns bound a start point. ``scan_en`` and ``scan_mode`` have
-no budget: they are held at 0 in the functional mode and at 1 in the shift
-mode by case analysis, so the chip must keep them static in each mode.
+to give their 7.5 ns bound a start point. ``scan_mode`` has no budget: it is
+held at 0 in the functional mode and at 1 in the shift mode by case
+analysis, so the chip must keep it static in each mode. ``scan_en`` is held
+at 0 in the functional mode. In the shift mode it is an input of both
+clocks, with a max delay of 20 ns and a min delay of 0 ns (section Test
+timing). The table comes from the release 1.5 run, in which both modes
+still held ``scan_en``, so it has no row for it.
 Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded by
 20 fF.
 
@@ -387,9 +391,10 @@ What ATPG must hold
 - ``scan_mode`` high from before the first shift edge to after the last
   unload, through every capture.
 - ``scan_en`` high for every shift edge and low for the capture pulse.
-  Change it while both clocks are low. The constraints hold it constant in
-  each mode, so its delay to the flops and gates is not timed. Our checks
-  change it at the falling edge, 20 ns before the next rising edge.
+  Change it while both clocks are low. Our checks change it at the falling
+  edge, 20 ns before the next rising edge. The shift mode times it from
+  there to every scan flop and clock gate, so a change at the falling edge
+  reaches them all before the next rising edge (section Test timing).
 - ``rst_n`` and ``presetn`` high. With ``scan_mode`` high each reaches its
   registers' reset pins without a synchronizer, so a low level clears them
   at once, in shift too, and opens the gates of the banks with that reset.
@@ -409,12 +414,14 @@ What ATPG must hold
 Test timing
 ~~~~~~~~~~~
 
-The shift mode times every chain path at 40 ns with ``scan_en`` and
-``scan_mode`` high, and the ports below. The capture cycle (``scan_mode``
+The shift mode times every chain path at 40 ns with ``scan_mode`` high, and
+the ports below, ``scan_en`` among them. The capture cycle (``scan_mode``
 high, ``scan_en`` low) is not a mode of its own in the constraints. Its
 paths between registers are the functional ones, which the functional mode
 times at 7.5 ns and 20 ns, apart from the reset ports' paths through the
 bypass, which the shift mode times, and the crossings between the clocks.
+The fall of ``scan_en`` that opens the capture cycle, and its rise after
+it, are timed in the shift mode.
 
 .. generated: scan_boundary
 .. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
@@ -434,6 +441,45 @@ The small setup slack of ``rst_n`` in the shift mode is not on a register of
 ``clk``. It is the 7.5 ns bound on the wire into the APB side's synchronizer
 of the core reset, which in the shift mode ``rst_n`` reaches through the
 bypass.
+
+In the shift mode ``scan_en`` is an input of both ``clk`` and ``pclk``, and
+like every budget its delays count from each clock's mean arrival at the
+block's registers:
+
+- Max delay 20 ns. The tester changes it at the falling edge, so it has the
+  other half period to reach every load before the next rising edge.
+- Min delay 0 ns, the latest minimum that the shift mode's port limits
+  allow. Hold is checked as if ``scan_en`` changed at the rising edge
+  itself.
+
+Its loads are the ``SCE`` pin of every scan flop and the test enable
+(``SCE``) of every clock gate, each timed by the cell's own setup and hold
+arcs against its clock pin, and the ``scan_en`` pin of each tile, timed by
+the setup and hold arcs of the tile's timing views. The gate's latch takes
+its enables while the clock is low and closes at the rising edge, so these
+arcs are the whole check of the gate. In the functional mode ``scan_en``
+stays held at 0, and the tile views' ``scan_en`` arcs are then off.
+
+The worst ``scan_en`` paths in sign-off's timing (``signoff run --only
+timing``) of the build of commit c11156a:
+
+==============  ======  ==========  ==================================  =========  ==========================
+level           corner  setup (ns)  setup endpoint                      hold (ns)  hold endpoint
+==============  ======  ==========  ==================================  =========  ==========================
+``dds_tile``    slow    16.177      ``u_update.u_pending_time_gate``    1.102      ``u_realign.product[59]``
+``dds_tile``    typ     17.208      ``u_update.u_pending_time_gate``    0.631      ``u_realign.product[59]``
+``dds_tile``    fast    17.805      ``u_update.u_pending_time_gate``    0.370      ``u_realign.product[59]``
+``bicske_dds``  slow    12.340      ``u_tile0/scan_en``                 1.405      ``u_player0.slot_start[1]``
+``bicske_dds``  typ     14.765      ``u_tile0/scan_en``                 0.836      ``u_player0.slot_start[1]``
+``bicske_dds``  fast    16.163      ``u_tile0/scan_en``                 0.526      ``u_player0.slot_start[1]``
+==============  ======  ==========  ==================================  =========  ==========================
+
+The tile's setup endpoint is a clock gate's test enable, and its hold
+endpoint a flop's ``SCE``. At the top the latest path ends at a tile pin, and
+the earliest starts from the mean ``pclk`` arrival and ends at a register of
+``clk``, whose tree is longer (0.61 ns at the fast corner on that path). The
+flow puts delay cells between the ``scan_en`` port and its tree for such
+paths (run record Timing of scan_en).
 
 What was run
 ~~~~~~~~~~~~

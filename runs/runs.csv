@@ -95,3 +95,6 @@ power-peak-1.5,fc91495,dds_tile,sign-off power,,,,,,,"make power-peak on the rec
 power-peak-1.5,fc91495,bicske_dds,sign-off power,,,,,,,"make power-peak: 83.38 mW, own 14.15 mW, tiles at their peak 17.24 mW (workload 49.13, own 9.79 mW)"
 release-1.5,e4f2b58,dds_tile,sign-off,0.617,0.000,0.081,0,0,279926,"clean clone, make signoff --release: SIGNOFF PASS (30 passed), mutants 30/30 and 20/20 with the top's bench alone; final DEF equal to the record build's (runs/release-1.5.rst)"
 release-1.5,e4f2b58,bicske_dds,sign-off,0.740,0.000,0.080,0,0,407456,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed (31 min 9 s), make handoff 21 views, compare-lef equal to release 1.4; final DEF equal to the record build's"
+scan-en-start,58cdf6d,bicske_dds,sign-off slack,0.740,0.000,-0.195,,,,"layout of 58cdf6d timed with the constraints and views of c11156a: shift hold fails at every corner, from the mean pclk arrival into clk registers (runs/scan-en-timing.rst)"
+scan-en-timing,c11156a,dds_tile,sign-off slack,0.503,0.000,0.080,,,,"signoff --only timing, all 8 checks passed; scan_en in the shift mode +16.177 ns setup (slow), +0.370 ns hold (fast) (runs/scan-en-timing.rst)"
+scan-en-timing,c11156a,bicske_dds,sign-off slack,0.647,0.000,0.075,,,,"signoff --only timing, all 8 checks passed; scan_en +12.340 ns setup (slow), +0.526 ns hold (fast) behind 3 hold cells at the port"
