@@ -182,9 +182,10 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
          "build/bicske_dds/final/final_fast.spef"]
 
-# The tile's views are written from its functional constraints, so an input
-# that they leave free where the top holds it would bring arcs that the top
-# never meets.
+# The tile's views and its own functional timing take its functional
+# constraints, so an input that they leave free where the top holds it would
+# bring arcs and paths that the top never meets. Only scan_en's checks come
+# from a view session that frees it, for the top's shift mode.
 [[fault]]
 name = "tile_scan_case_dropped"
 patch = "tests/faults/drop_tile_scan_case.patch"
@@ -198,6 +199,17 @@ needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
          "build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.v",
          "build/bicske_dds/final/final_slow.spef", "build/bicske_dds/final/final_typ.spef",
          "build/bicske_dds/final/final_fast.spef"]
+
+# Thirty-two delay cells between the scan_en port and its tree, placed and
+# routed in the final database, make scan_en about 20 ns later at the slow
+# corner, so that a change at the falling edge misses the next rising edge.
+[[fault]]
+name = "top_scan_enable_detour"
+build = "make THREADS=4 fault-scan-enable-detour-bicske_dds"
+fails = "slack:setup/shift/slow_1p08V_125C"
+needs = ["build/bicske_dds/final/final.odb", "build/bicske_dds/final/final.def",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib"]
 
 [[fault]]
 name = "tm2_strap_too_close"
