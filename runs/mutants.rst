@@ -820,3 +820,39 @@ Not run
 Sign-off's ``gatesim`` needs the synthesized and final netlists, which
 this build folder does not hold. Coverage, other draws and the tile's mutant
 check were not run either. The tile's RTL and its bench did not change.
+
+Survivors by name
+-----------------
+
+Sign-off draws its mutants from each expression's text, so a change of the
+RTL can move their numbers: release 1.5's README named the top's survivors
+25 and 29 while this record and ``make formal-mutants`` named them 26 and 30
+of an earlier draw. From release 1.6 each survivor is named by its unit,
+register and change, with the draw's number and the commit beside it, and
+the proof targets carry the same names (``make
+formal-mutant-NAME``).
+
+=================================  ======================================  ==============  ==============  ======================
+name                               change                                  b74b263         e4f2b58         settled by
+=================================  ======================================  ==============  ==============  ======================
+``player3_return_slot_unreset``    ``ramp_player`` (``u_player3``):        all 25          all 25 (26 in   proof, no output
+                                   ``return_slot`` loses its reset                         an earlier      changes
+                                                                                           draw)
+``player0_run_send_time_unreset``  ``ramp_player`` (``u_player0``):        all 29          all 29 (30 in   proof, no output
+                                   ``run_send_time`` loses its reset                       an earlier      changes
+                                                                                           draw)
+``sram_load_outside_idle``         ``core_regs``: ``idle_request``         control 90      control 90      proof, no output
+                                   inverted in ``sram_load``                                               changes
+``merge_age_kept_idle``            ``chain_merge``: ``!register_valid``    all 11          not drawn       caught by
+                                   stuck at 0 in the age's clear                                           ``reset_apb`` from
+                                                                                                           8997dc7
+=================================  ======================================  ==============  ==============  ======================
+
+``player0_run_send_time_unreset`` is set aside by sign-off's rule in some
+runs and a survivor in others, because its own proof ends near its time
+limit. The first full pass of release 1.6 (``make signoff`` at f2dc49c)
+counted it as a survivor: the top caught 27 of 30 and 19 of 20, with
+``merge_age_kept_idle`` alive. The proof of ``sram_load_outside_idle``
+takes its input rule from the crossing proof, which from release 1.6
+leaves the merge's wait free (runs/presetn-merge.rst), so no survivor's
+proof rests on an unproved bound any more.

@@ -180,3 +180,33 @@ both levels, gate-level runs included.
 
 From here an RTL change again needs a reason from a report, a review or a
 failing test.
+
+Fifth freeze
+------------
+
+The RTL is frozen again as it stands after commit b74b263, the last to
+change a file under ``rtl/``, after the first full pass of release 1.6
+(``make signoff THREADS=8`` at commit f2dc49c: SIGNOFF PASS at ``dds_tile``,
+and at ``bicske_dds`` every check but ``record`` passed, which compares
+with release 1.5's recorded figures and is renewed by the record run; every
+own check passed). Ports, registers, the register map, ``ID`` and latency
+are those of release 1.5. The changes are review row W1's, each with its
+proof or test (runs/presetn-merge.rst):
+
+- The core holds a busy flag from taking up a request until it drops its
+  acknowledge, and the APB side starts a request only while it sees the flag
+  low through a two-flop synchronizer. An access that the core finishes
+  after ``presetn`` no longer answers a later one. The crossing proof holds
+  for any wait in the merge, and the bench's presetn merge trials pass.
+- The chain merge lets a register write that has waited seven cycles go
+  ahead of ramp words, so it waits at most eight cycles (``make
+  formal-merge``). The merge's assertions are written in the form that the
+  proofs' frontend reads.
+
+Synthesis gives 15,359 cells for the tile, unchanged, and 15,283 for the
+top's own logic with 3,381 registers (six more: the busy flag, its two
+synchronizer stages and the three bits of the write's age). ``make
+check-registers`` passes at both levels.
+
+From here an RTL change again needs a reason from a report, a review or a
+failing test.

@@ -44,6 +44,13 @@ reason = "request, acknowledge and the core's busy flag of the four-phase handsh
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "in the shift mode scan_mode bypasses the core reset's synchronizer, so the rst_n port, timed as an input of clk, reaches the APB side's two-flop synchronizer of the core reset directly; with scan_en timed rather than held high, the flop's functional input is live there; the tester holds rst_n high in shift and capture"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_reset.second_stage"]
 reason = "the synchronized core reset, which the APB side samples through a two-flop synchronizer to refuse core accesses during a core reset"
 
