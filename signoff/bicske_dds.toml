@@ -98,16 +98,16 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 1.5 GOALS
-# The top's own power, power_mw - macro_power_mw: release 1.4's 9.76 mW (its
-# sign-off run at ac6a91f, 49.59 mW less 39.83 mW of tiles and SRAMs) with
+# RELEASE 1.6 GOALS
+# The top's own power, power_mw - macro_power_mw: release 1.5's 9.79 mW (its
+# sign-off run at e4f2b58, 49.13 mW less 39.34 mW of tiles and SRAMs) with
 # 5% more.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.25
+max = 10.28
 
-# Release 1.4's outline, 2,207.52 x 1,617.84 um, kept with its pins and LEF.
+# Release 1.5's outline, 2,207.52 x 1,617.84 um, kept with its pins and LEF.
 [[goal]]
 figure = "die_area_um2"
 min = 3571414

@@ -78,16 +78,16 @@ files = ["tb/tile/dds_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=queues", "+test=queues +verilator+rand+reset+2 +verilator+seed+3"]
 
-# RELEASE 1.5 GOALS
-# Power on the workload run: release 1.4's 9.93 mW (its sign-off run at
-# ac6a91f) with 5% more. The tile has no macros, so its own power is
+# RELEASE 1.6 GOALS
+# Power on the workload run: release 1.5's 9.81 mW (its sign-off run at
+# e4f2b58) with 5% more. The tile has no macros, so its own power is
 # power_mw.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.43
+max = 10.30
 
-# Release 1.4's outline, 487.68 x 967.68 um, kept with its pins and LEF.
+# Release 1.5's outline, 487.68 x 967.68 um, kept with its pins and LEF.
 [[goal]]
 figure = "die_area_um2"
 min = 471918
