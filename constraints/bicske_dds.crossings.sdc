@@ -1,7 +1,9 @@
+# The including file sets core_period.
+
 # PCLK TO CLK
 # The APB request enters the core through a two-flop synchronizer, so only
 # the length of its wire is bounded.
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
 # Hold across unrelated clocks means nothing at a synchronizer
 set_false_path -hold -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
 
@@ -10,24 +12,24 @@ set_false_path -hold -to [get_pins u_core_regs.u_request_sync.first_stage*/D]
 # until the core is idle again. The core reads them two core clocks after
 # the request reaches its synchronizer at the earliest, so one core period
 # bounds their wires.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
 # The held values do not change while the core reads them
 set_false_path -hold -from [get_cells u_apb_regs.held_*] -to [get_clocks clk]
 
 # CLK TO PCLK
 # The acknowledge enters the APB side through a two-flop synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
 # Hold across unrelated clocks means nothing at a synchronizer
 set_false_path -hold -to [get_pins u_apb_regs.u_acknowledge_sync.first_stage*/D]
 
 # The core's busy flag enters the APB side through a two-flop synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_busy_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_apb_regs.u_busy_sync.first_stage*/D]
 # Hold across unrelated clocks means nothing at a synchronizer
 set_false_path -hold -to [get_pins u_apb_regs.u_busy_sync.first_stage*/D]
 
 # The synchronized core reset enters the APB side through a two-flop
 # synchronizer of its own.
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
 # Hold across unrelated clocks means nothing at a synchronizer
 set_false_path -hold -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
 
@@ -35,6 +37,6 @@ set_false_path -hold -to [get_pins u_apb_regs.u_core_reset_sync.first_stage*/D]
 # until the next request. The APB side takes them two APB clocks after the
 # acknowledge reaches its synchronizer at the earliest, so one core period
 # bounds their wires.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core_regs.read_data*] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_core_regs.read_data*] -to [get_clocks pclk]
 # Read data do not change while the APB side takes them
 set_false_path -hold -from [get_cells u_core_regs.read_data*] -to [get_clocks pclk]

@@ -1,7 +1,17 @@
+# CORE PERIOD
+# A trial at another clock sets ::core_period before reading the
+# constraints. Without it they give the release's 7.5 ns.
+if {[info exists ::core_period]} {
+    set core_period $::core_period
+} else {
+    set core_period 7.5
+}
+set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+
 # CLOCKS
-create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
-set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
@@ -25,9 +35,11 @@ set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
 # CLK: LINK
-set_input_delay {*}$clk_arrival -max 4.88 [get_ports {link_valid link_data*}]
+# The link budgets are 65% of the core period, rounded up to 10 ps.
+set link_budget [format %.2f [expr {ceil(65.0 * $core_period - 1e-6) / 100.0}]]
+set_input_delay {*}$clk_arrival -max $link_budget [get_ports {link_valid link_data*}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {link_valid link_data*}]
-set_output_delay {*}$clk_arrival -max 4.88 [get_ports link_ready]
+set_output_delay {*}$clk_arrival -max $link_budget [get_ports link_ready]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports link_ready]
 
 # CLK: DAC
@@ -55,7 +67,7 @@ set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[4]}]
 # RESET INPUTS
 # rst_n and presetn are asynchronous and reach only the first stage of their
 # synchronizers. The bound keeps that wiring within one core clock period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A zero arrival on each reset's own clock gives the bound a start point, so
 # the timer reports the reset paths instead of leaving them unconstrained.
 set_input_delay 0 -clock clk [get_ports rst_n]

@@ -1,3 +1,12 @@
+# CORE PERIOD
+# The shift clocks stay at 40 ns. The core period of the functional mode
+# sets the link budgets and the crossing bounds, as there.
+if {[info exists ::core_period]} {
+    set core_period $::core_period
+} else {
+    set core_period 7.5
+}
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
@@ -22,9 +31,11 @@ set clk_arrival [at_mean_arrival clk]
 set pclk_arrival [at_mean_arrival pclk]
 
 # CLK: LINK
-set_input_delay {*}$clk_arrival -max 4.88 [get_ports {link_valid link_data*}]
+# The link budgets are 65% of the core period, rounded up to 10 ps.
+set link_budget [format %.2f [expr {ceil(65.0 * $core_period - 1e-6) / 100.0}]]
+set_input_delay {*}$clk_arrival -max $link_budget [get_ports {link_valid link_data*}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {link_valid link_data*}]
-set_output_delay {*}$clk_arrival -max 4.88 [get_ports link_ready]
+set_output_delay {*}$clk_arrival -max $link_budget [get_ports link_ready]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports link_ready]
 
 # CLK: DAC

@@ -1,6 +1,16 @@
+# CORE PERIOD
+# A trial at another clock sets ::core_period before reading the
+# constraints. Without it they give the release's 7.5 ns.
+if {[info exists ::core_period]} {
+    set core_period $::core_period
+} else {
+    set core_period 7.5
+}
+set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+
 # CLOCK
-create_clock -name clk -period 7.5 [get_ports clk]
-set_clock_uncertainty -setup 0.225 [get_clocks clk]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # ON-CHIP VARIATION
