@@ -17,6 +17,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 IMAGE_WIDTH_dds_tile := 360
 IMAGE_WIDTH_bicske_dds := 700
 
+# CORE CLOCK
+# CORE_PERIOD in ns times the core clock at another period in every stage,
+# for trials. Left empty, the constraints keep the release's 7.5 ns, which
+# sign-off reads. A stage's key holds the period only where one is given.
+CORE_PERIOD ?=
+
 # INPUTS
 # Either can be overridden on the command line to try another netlist.
 FLOW_NETLIST_dds_tile ?= $(BUILD)/dds_tile/synth/synth.v
@@ -59,8 +65,8 @@ images: image-dds_tile image-bicske_dds
 # changed, whatever their dates.
 define write_key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-always,$^) | sed 's|  $(ROOT)/|  |; s|  $(BUILD)/|  build/|' \
-	    | sha256sum | cut -d' ' -f1 > $@.new
+	@{ sha256sum $(filter-out flow-always,$^) | sed 's|  $(ROOT)/|  |; s|  $(BUILD)/|  build/|'; \
+	    $(if $(CORE_PERIOD),echo "core period $(CORE_PERIOD)";) } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -71,7 +77,7 @@ define run_stage
 	@start=$$(date +%s); cd $(ROOT) && \
 	    FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
 	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) $(3) \
+	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) $(3) \
 	    $(PNR_COMMAND) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }; \
 	    echo "$(1): $(2)$(4) took $$(( $$(date +%s) - start )) s"
@@ -266,7 +272,8 @@ POWER_RUN ?= test=workload
 POWER_STAGES := place cts
 POWER_COMMAND = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 POWER_BENCH_TOP := bicske_dds_tb
-POWER_PERIOD_NS := 7.5
+# The bench's clock follows CORE_PERIOD, or else the constraints' 7.5 ns.
+POWER_PERIOD_NS := $(or $(CORE_PERIOD),7.5)
 POWER_SCOPE_dds_tile := $(POWER_BENCH_TOP).dut.u_tile0
 POWER_SCOPE_bicske_dds := $(POWER_BENCH_TOP).dut
 POWER_RTL_dds_tile := $(filter-out $(ROOT)/rtl/tile/%,$(call design_files,bicske_dds))
@@ -286,7 +293,7 @@ $(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/$(2)/$(2).v &: $(BUILD)/$(
 power-$(2)-$(1): $(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/activity.tcl
 	@echo "$(1): power at $(2)"
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
-	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_ACTIVITY=$(BUILD)/$(1)/power/activity.tcl \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) FLOW_ACTIVITY=$(BUILD)/$(1)/power/activity.tcl \
 	    $(POWER_COMMAND) flow/power.tcl > $(BUILD)/$(1)/logs/power_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/power_$(2).log; exit 1; }
 	@grep "^$(1) $(2):" $(BUILD)/$(1)/logs/power_$(2).log

@@ -63,7 +63,7 @@ $$(HANDOFF_WRITTEN_$(1)) $(BUILD)/$(1)/reports/handoff.boundary.txt &: $(call ha
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
 	@echo "$(1): hand-off views"
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
-	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
 	    FLOW_HANDOFF=$(HANDOFF)/$(1) FLOW_ABSTRACT=$(HANDOFF_ABSTRACT_$(1)) \
 	    $(PNR_COMMAND) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/handoff.log; exit 1; }

@@ -60,7 +60,7 @@ check_placed_design {VDD VSS}
 report_clock_tree cts
 report_block_clocks cts clk $blocks
 report_clock_gates cts func_slow
-report_placed_design cts $setup_slack_limit $hold_slack_limit
+report_placed_design cts [setup_slack_limit] $hold_slack_limit
 report_scan_enable cts $scan_enable
 
 save_stage cts

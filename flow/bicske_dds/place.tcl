@@ -162,7 +162,7 @@ keep_port_buffers
 check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
 
 # REPORTS
-report_placed_design place $setup_slack_limit
+report_placed_design place [setup_slack_limit]
 report_scan_enable place $scan_enable {}
 
 save_stage place

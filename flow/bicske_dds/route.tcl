@@ -89,5 +89,5 @@ check_antennas -report_file [report_file route.antenna.rpt]
 
 # REPORTS
 write_stage route
-report_routed_design route $setup_slack_limit $hold_slack_limit
+report_routed_design route [setup_slack_limit] $hold_slack_limit
 commit_stage route

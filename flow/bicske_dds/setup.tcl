@@ -75,7 +75,7 @@ set wide_line_spacing 5.0                  ;# TopMetal2 lines over 5 um wide, TM
 # PLACEMENT
 set place_density 0.6
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
-set setup_slack_limit -0.375
+set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
 

@@ -34,7 +34,7 @@ check_clock_gates
 
 # REPORTS
 report_clock_tree cts
-report_placed_design cts $setup_slack_limit $hold_slack_limit
+report_placed_design cts [setup_slack_limit] $hold_slack_limit
 report_clock_gates cts
 report_scan_enable cts $scan_enable
 

@@ -87,7 +87,7 @@ check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
 check_clock_gates
 
 # REPORTS
-report_placed_design place $setup_slack_limit
+report_placed_design place [setup_slack_limit]
 report_scan_enable place $scan_enable {}
 
 save_stage place

@@ -46,5 +46,5 @@ check_antennas -report_file [report_file route.antenna.rpt]
 # REPORTS
 write_stage route
 write_def [level_file routed.def]
-report_routed_design route $setup_slack_limit $hold_slack_limit
+report_routed_design route [setup_slack_limit] $hold_slack_limit
 commit_stage route

@@ -65,7 +65,7 @@ set strap_pitch 78.72
 
 # PLACEMENT
 set place_density 0.64
-set setup_slack_limit -0.375
+set setup_slack_share 0.05               ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0            ;# the ECO leaves no setup violation
 set eco_hold_slack_limit 0.040           ;# nor hold below the release's target, on extracted wires

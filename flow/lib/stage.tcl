@@ -1,3 +1,9 @@
+# A trial at another core clock passes its period in FLOW_CORE_PERIOD, and
+# the constraints read it as ::core_period.
+if {[info exists ::env(FLOW_CORE_PERIOD)] && $::env(FLOW_CORE_PERIOD) ne ""} {
+  set ::core_period $::env(FLOW_CORE_PERIOD)
+}
+
 proc level_file {args} {
   file join $::env(FLOW_BUILD) $::design {*}$args
 }
@@ -46,6 +52,12 @@ proc read_modes {} {
   read_constraints $::env(FLOW_SDC) func
   read_constraints $::env(FLOW_SHIFT_SDC) shift
   set_mode func
+}
+
+# The worst setup slack that a stage may end with, a share of the core
+# clock's period as the constraints set it
+proc setup_slack_limit {} {
+  format %.3f [expr {-$::setup_slack_share * [get_property [get_clocks clk] period]}]
 }
 
 # Write beside the target first, so that a broken run leaves no stage behind
