@@ -28,6 +28,9 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
+# A trial at another core clock gives its period, which the constraints read
+# as ::core_period.
+if {[setting SYNTH_CORE_PERIOD] ne ""} { set ::core_period [setting SYNTH_CORE_PERIOD] }
 read_sdc -read_dir [setting SYNTH_SDC_HELPERS] [setting SYNTH_SDC]
 
 # Clock gates that the RTL instantiates stay as placed, also where an enable

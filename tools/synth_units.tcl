@@ -36,6 +36,9 @@ if {[setting SYNTH_REGISTER_POLICY keep] eq "keep"} {
 }
 
 # CONSTRAINTS
+# A trial at another core clock gives its period, which the constraints read
+# as ::core_period.
+if {[setting SYNTH_CORE_PERIOD] ne ""} { set ::core_period [setting SYNTH_CORE_PERIOD] }
 read_sdc -read_dir [setting SYNTH_SDC_HELPERS] [setting SYNTH_SDC]
 
 set gates {}

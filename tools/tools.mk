@@ -64,7 +64,7 @@ ifeq ($$(origin $(1)_SYNTH_RTL),undefined)
 $(1)_SYNTH_RTL := $$($(1)_RTL)
 endif
 $(1)_SDC := $$(wildcard $(ROOT)/constraints/$(1)*.sdc)
-$(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_SYNTH_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)
+$(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_SYNTH_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)$$(if $$(CORE_PERIOD), | core period $$(CORE_PERIOD))
 
 $(BUILD)/$(1)/synth/inputs.key: tools-always $$($(1)_SYNTH_SOURCES) $(SDC_HELPERS)/sdc.tcl
 	@mkdir -p $$(@D)
@@ -88,6 +88,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
 	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
 	    SYNTH_SDC=constraints/$(1).sdc \
 	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+	    SYNTH_CORE_PERIOD=$(CORE_PERIOD) \
 	    $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/synth/synth.log; rm -f $$@; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
@@ -122,6 +123,7 @@ synth-units-$(1):
 	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
 	    SYNTH_SDC=constraints/$(1).sdc \
 	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+	    SYNTH_CORE_PERIOD=$(CORE_PERIOD) \
 	    SYNTH_BY_MODULE=1 \
 	    SYNTH_REGISTER_POLICY=$$(policy) \
 	    $(GATESYN) tools/synth_units.tcl > $(BUILD)/$(1)/units/$$(policy)/synth.log 2>&1 \
@@ -197,6 +199,7 @@ synthesis_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
     SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
     SYNTH_SDC=constraints/$(1).sdc \
     SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
+    SYNTH_CORE_PERIOD=$(CORE_PERIOD) \
     $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
     || { tail -20 $(2)/synth.log; exit 1; }
 
