@@ -27,7 +27,7 @@ foreach scene [sta::scenes] {
 
 # TREE
 if {[info exists reset_synchronizer]} {
-  set root [[[lindex [reset_synchronizer $reset_synchronizer] end] findITerm X] getNet]
+  set root [[[lindex [reset_synchronizer $reset_synchronizer] end] getFirstOutput] getNet]
   set groups {registers */RESET_B tiles u_tile*/rst_n}
 } else {
   set root [port_net rst_n]

@@ -87,7 +87,7 @@ buffer_ports
 # own to the four tile reset pins, because each tile's tree follows that
 # pin within the same cycle.
 set synchronizer [reset_synchronizer $reset_synchronizer]
-set reset_root [[[lindex $synchronizer end] findITerm X] getNet]
+set reset_root [[[lindex $synchronizer end] getFirstOutput] getNet]
 set reset_pins [lindex [net_loads $reset_root] 0]
 set tile_reset_pins {}
 set other_pins {}

@@ -30,7 +30,11 @@ proc delay_block_clock_branch {root clock blocks scene master limit} {
   set added 0
   $root setDoNotTouch 0
   while {$offset < 0 && $added < $limit} {
+    # From the second buffer on, the feed is the last buffer's held net,
+    # which must be freed to take the new buffer and held again after.
     set feed [$input getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     set label ${base}_delay_$added
     set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
     set net [odb::dbNet_create $block $label]
@@ -47,9 +51,11 @@ proc delay_block_clock_branch {root clock blocks scene master limit} {
       $input connect $feed
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
+      $feed setDoNotTouch $held
       estimate_parasitics -placement
       break
     }
+    $feed setDoNotTouch $held
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
     set offset $next

@@ -1,5 +1,5 @@
 # The stages of a reset synchronizer and the scan mux on its output:
-# {first second mux}
+# {first second mux}. The last cell drives the reset.
 proc reset_synchronizer {prefix} {
   set stages {}
   foreach stage {first_stage second_stage} {
@@ -20,7 +20,30 @@ proc reset_synchronizer {prefix} {
       return [concat $stages [list $inst]]
     }
   }
+  # Synthesis at 6.4 ns inverted the mux's inputs and put an inverter after
+  # it. Then the list is {first second inverter mux inverter}.
+  foreach iterm [lindex [net_loads [[[lindex $stages 1] findITerm Q] getNet]] 0] {
+    set inverter [$iterm getInst]
+    if {![is_inverter $inverter]} {
+      continue
+    }
+    foreach load [lindex [net_loads [[$inverter findITerm Y] getNet]] 0] {
+      set mux [$load getInst]
+      if {![string match *mux* [[$mux getMaster] getName]]} {
+        continue
+      }
+      foreach output [lindex [net_loads [[$mux findITerm X] getNet]] 0] {
+        if {[is_inverter [$output getInst]]} {
+          return [concat $stages [list $inverter $mux [$output getInst]]]
+        }
+      }
+    }
+  }
   error "no scan mux behind [[lindex $stages 1] getName]"
+}
+
+proc is_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
 }
 
 # Load pins split into the flops' asynchronous resets and the rest
