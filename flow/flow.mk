@@ -16,6 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # Pictures in pixels across; the tile is twice as tall as wide.
 IMAGE_WIDTH_dds_tile := 360
 IMAGE_WIDTH_bicske_dds := 700
+CTS_IMAGE_PREFIX ?= cts_
 
 # CORE CLOCK
 # CORE_PERIOD in ns times the core clock at another period in every stage,
@@ -172,6 +173,14 @@ $(ROOT)/doc/images/$(1).png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tc
 $(ROOT)/doc/images/$(1)_floorplan.png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tcl
 	$$(call draw,$(1),final/final.def,floorplan,$(IMAGE_WIDTH_$(1)),floorplan,$(WINDOW_VIEWER_COMMAND))
 
+# A trial's clock stage, drawn from the DEF that the power estimate writes.
+# CTS_IMAGE_PREFIX names the picture under doc/images.
+$(ROOT)/doc/images/$(CTS_IMAGE_PREFIX)$(1).png: $(BUILD)/$(1)/power/cts/cts.def $(ROOT)/flow/image.tcl
+	$$(call draw,$(1),power/cts/cts.def,cts,$(IMAGE_WIDTH_$(1)),layout,$(VIEWER_COMMAND))
+
+.PHONY: image-cts-$(1)
+image-cts-$(1): $(ROOT)/doc/images/$(CTS_IMAGE_PREFIX)$(1).png
+
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 .PHONY: check-place-$(1) check-cts-$(1) check-route-$(1) check-eco-$(1) check-floorplan-$(1)
 .PHONY: check-floorplan-final-$(1) image-$(1)
@@ -218,6 +227,27 @@ endef
 
 $(eval $(call level_rules,dds_tile))
 $(eval $(call level_rules,bicske_dds))
+
+# PATHS OF A STAGE
+# Every endpoint of a placed or clock stage at or below PATHS_SLACK ns, with
+# its start, logic depth and wire, in reports/STAGE.paths.tsv, and those
+# endpoints grouped by class (scripts/path_classes.py).
+PATHS_STAGE ?= cts
+PATHS_SLACK ?= 0.3
+
+define paths_rule
+.PHONY: stage-paths-$(1)
+stage-paths-$(1): $(BUILD)/$(1)/$(PATHS_STAGE).odb
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(PATHS_STAGE) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
+	    FLOW_SLACK_LIMIT=$(PATHS_SLACK) FLOW_PATHS=$(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv \
+	    $(PNR_COMMAND) flow/stage_paths.tcl > $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep "^$(1) $(PATHS_STAGE) " $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log
+	@cd $(ROOT) && python3 scripts/path_classes.py $(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call paths_rule,$(level))))
 
 # TILE VIEWS
 # One session for each corner, because a session with several corners gives
