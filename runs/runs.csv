@@ -99,3 +99,8 @@ presetn-merge,046da39,bicske_dds,bench,,,,,,,"signoff --only lock,design,bench o
 scan-en-start,58cdf6d,bicske_dds,sign-off slack,0.740,0.000,-0.195,,,,"layout of 58cdf6d timed with the constraints and views of c11156a: shift hold fails at every corner, from the mean pclk arrival into clk registers (runs/scan-en-timing.rst)"
 scan-en-timing,c11156a,dds_tile,sign-off slack,0.503,0.000,0.080,,,,"signoff --only timing, all 8 checks passed; scan_en in the shift mode +16.177 ns setup (slow), +0.370 ns hold (fast) (runs/scan-en-timing.rst)"
 scan-en-timing,c11156a,bicske_dds,sign-off slack,0.647,0.000,0.075,,,,"signoff --only timing, all 8 checks passed; scan_en +12.340 ns setup (slow), +0.526 ns hold (fast) behind 3 hold cells at the port"
+speed-156,52f59e7,dds_tile,placement,0.079,0.000,0.281,0,,275751,"make CORE_PERIOD=6.4 (156.25 MHz) on the RTL of bb9cc06; 60.6% placed, over the floorplan check's 58% within 2 points; straps worst (runs/speed-trial-156.rst)"
+speed-156,52f59e7,dds_tile,clock tree,-0.043,-0.064,0.080,0,,287013,"3 endpoints below zero, all from the position straps into the update and realign logic (depth 20 to 24); sine pipeline +0.190 ns"
+speed-156,52f59e7,dds_tile,route,0.022,0.000,0.055,0,0,288299,"routed only for the views that the top is built on; not signed off"
+speed-156,52f59e7,bicske_dds,placement,0.241,0.000,-0.506,0,,396561,"SRAM read data worst, then the merge into the chain head (+0.272 ns); hold before the tree"
+speed-156,52f59e7,bicske_dds,clock tree,-0.375,-0.375,0.077,0,,412517,"1 endpoint below zero: shift-mode rst_n into the APB side's core reset synchronizer, bounded by one core period; functional mode +0.432 ns (SRAM read data)"
