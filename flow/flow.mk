@@ -16,6 +16,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # Pictures in pixels across; the tile is twice as tall as wide.
 IMAGE_WIDTH_dds_tile := 360
 IMAGE_WIDTH_bicske_dds := 700
+CTS_IMAGE_PREFIX ?= cts_
+
+# CORE CLOCK
+# CORE_PERIOD in ns times the core clock at another period in every stage,
+# for trials. Left empty, the constraints keep the release's 7.5 ns, which
+# sign-off reads. A stage's key holds the period only where one is given.
+CORE_PERIOD ?=
 
 # INPUTS
 # Either can be overridden on the command line to try another netlist.
@@ -59,8 +66,8 @@ images: image-dds_tile image-bicske_dds
 # changed, whatever their dates.
 define write_key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-always,$^) | sed 's|  $(ROOT)/|  |; s|  $(BUILD)/|  build/|' \
-	    | sha256sum | cut -d' ' -f1 > $@.new
+	@{ sha256sum $(filter-out flow-always,$^) | sed 's|  $(ROOT)/|  |; s|  $(BUILD)/|  build/|'; \
+	    $(if $(CORE_PERIOD),echo "core period $(CORE_PERIOD)";) } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -71,7 +78,7 @@ define run_stage
 	@start=$$(date +%s); cd $(ROOT) && \
 	    FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
 	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) $(3) \
+	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) $(3) \
 	    $(PNR_COMMAND) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }; \
 	    echo "$(1): $(2)$(4) took $$(( $$(date +%s) - start )) s"
@@ -166,6 +173,14 @@ $(ROOT)/doc/images/$(1).png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tc
 $(ROOT)/doc/images/$(1)_floorplan.png: $(BUILD)/$(1)/final/final.def $(ROOT)/flow/image.tcl
 	$$(call draw,$(1),final/final.def,floorplan,$(IMAGE_WIDTH_$(1)),floorplan,$(WINDOW_VIEWER_COMMAND))
 
+# A trial's clock stage, drawn from the DEF that the power estimate writes.
+# CTS_IMAGE_PREFIX names the picture under doc/images.
+$(ROOT)/doc/images/$(CTS_IMAGE_PREFIX)$(1).png: $(BUILD)/$(1)/power/cts/cts.def $(ROOT)/flow/image.tcl
+	$$(call draw,$(1),power/cts/cts.def,cts,$(IMAGE_WIDTH_$(1)),layout,$(VIEWER_COMMAND))
+
+.PHONY: image-cts-$(1)
+image-cts-$(1): $(ROOT)/doc/images/$(CTS_IMAGE_PREFIX)$(1).png
+
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 .PHONY: check-place-$(1) check-cts-$(1) check-route-$(1) check-eco-$(1) check-floorplan-$(1)
 .PHONY: check-floorplan-final-$(1) image-$(1)
@@ -212,6 +227,27 @@ endef
 
 $(eval $(call level_rules,dds_tile))
 $(eval $(call level_rules,bicske_dds))
+
+# PATHS OF A STAGE
+# Every endpoint of a placed or clock stage at or below PATHS_SLACK ns, with
+# its start, logic depth and wire, in reports/STAGE.paths.tsv, and those
+# endpoints grouped by class (scripts/path_classes.py).
+PATHS_STAGE ?= cts
+PATHS_SLACK ?= 0.3
+
+define paths_rule
+.PHONY: stage-paths-$(1)
+stage-paths-$(1): $(BUILD)/$(1)/$(PATHS_STAGE).odb
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(PATHS_STAGE) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
+	    FLOW_SLACK_LIMIT=$(PATHS_SLACK) FLOW_PATHS=$(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv \
+	    $(PNR_COMMAND) flow/stage_paths.tcl > $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep "^$(1) $(PATHS_STAGE) " $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log
+	@cd $(ROOT) && python3 scripts/path_classes.py $(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call paths_rule,$(level))))
 
 # TILE VIEWS
 # One session for each corner, because a session with several corners gives
@@ -266,7 +302,8 @@ POWER_RUN ?= test=workload
 POWER_STAGES := place cts
 POWER_COMMAND = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 POWER_BENCH_TOP := bicske_dds_tb
-POWER_PERIOD_NS := 7.5
+# The bench's clock follows CORE_PERIOD, or else the constraints' 7.5 ns.
+POWER_PERIOD_NS := $(or $(CORE_PERIOD),7.5)
 POWER_SCOPE_dds_tile := $(POWER_BENCH_TOP).dut.u_tile0
 POWER_SCOPE_bicske_dds := $(POWER_BENCH_TOP).dut
 POWER_RTL_dds_tile := $(filter-out $(ROOT)/rtl/tile/%,$(call design_files,bicske_dds))
@@ -286,7 +323,7 @@ $(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/$(2)/$(2).v &: $(BUILD)/$(
 power-$(2)-$(1): $(BUILD)/$(1)/power/$(2)/$(2).def $(BUILD)/$(1)/power/activity.tcl
 	@echo "$(1): power at $(2)"
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
-	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_ACTIVITY=$(BUILD)/$(1)/power/activity.tcl \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) FLOW_ACTIVITY=$(BUILD)/$(1)/power/activity.tcl \
 	    $(POWER_COMMAND) flow/power.tcl > $(BUILD)/$(1)/logs/power_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/power_$(2).log; exit 1; }
 	@grep "^$(1) $(2):" $(BUILD)/$(1)/logs/power_$(2).log

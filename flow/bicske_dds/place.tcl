@@ -87,7 +87,7 @@ buffer_ports
 # own to the four tile reset pins, because each tile's tree follows that
 # pin within the same cycle.
 set synchronizer [reset_synchronizer $reset_synchronizer]
-set reset_root [[[lindex $synchronizer end] findITerm X] getNet]
+set reset_root [[[lindex $synchronizer end] getFirstOutput] getNet]
 set reset_pins [lindex [net_loads $reset_root] 0]
 set tile_reset_pins {}
 set other_pins {}
@@ -162,7 +162,7 @@ keep_port_buffers
 check_spares [lmap cluster $spare_clusters { lindex $cluster 0 }]
 
 # REPORTS
-report_placed_design place $setup_slack_limit
+report_placed_design place [setup_slack_limit]
 report_scan_enable place $scan_enable {}
 
 save_stage place
