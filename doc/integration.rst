@@ -47,7 +47,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -66,7 +66,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -109,7 +109,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -167,15 +167,15 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3287           1.554 to 2.181        1.745 to 2.104
-``clk``   7.5               40                 fast    3287           0.625 to 0.895        0.716 to 0.875
-``pclk``  20                40                 slow    92             0.673 to 0.784        none
-``pclk``  20                40                 fast    92             0.284 to 0.334        none
+``clk``   7.5               40                 slow    3291           1.466 to 2.078        1.661 to 2.001
+``clk``   7.5               40                 fast    3291           0.556 to 0.828        0.680 to 0.830
+``pclk``  20                40                 slow    94             0.680 to 0.796        none
+``pclk``  20                40                 fast    94             0.286 to 0.338        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
@@ -234,7 +234,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -253,6 +253,7 @@ port             delay   clock      func max (ns)  func min (ns)  shift max (ns)
 ``link_valid``   input   clk        4.88           0              4.88            0
 ``presetn``      input   pclk       0              0              3               0
 ``rst_n``        input   clk        0              0              3               0
+``scan_en``      input   clk, pclk  none           none           20              0
 ``scan_in``      input   clk, pclk  3              0              3               0
 ``scan_out``     output  clk, pclk  3              0              3               0
 ===============  ======  =========  =============  =============  ==============  ==============
@@ -280,15 +281,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   1.393                 0.347                1.985                 0.111
-``link_data``   input   1.113                 0.317                1.899                 0.098
-``link_ready``  output  1.186                 0.615                1.951                 0.175
-``dac_data``    output  1.679                 0.364                3.112                 0.108
+``link_valid``  input   1.322                 0.400                1.958                 0.132
+``link_data``   input   1.072                 0.294                1.848                 0.088
+``link_ready``  output  1.325                 0.639                1.991                 0.195
+``dac_data``    output  1.263                 0.295                2.939                 0.076
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -305,7 +306,7 @@ Test
 ----
 
 The block is tested by scan alone. Every register is a mux-D scan flop on
-one of five chains, gated flops included: 11,519 flops, of which 3,375 are
+one of five chains, gated flops included: 11,525 flops, of which 3,381 are
 the top's own and 2,036 lie in each tile. Only the unused spare flops (28
 in the top, 24 in each tile) stay off the chains, with their clocks tied.
 Chains 0 to 3 run on ``clk`` through the top's own flops and then through
@@ -314,16 +315,16 @@ chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
 compression, no test points and no access to the SRAMs' BIST port.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
 =====  ==============  ===============  =====  =========  =========================  ======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    820        509 + 509 + 509 + 509      2856
-1      ``scan_in[1]``  ``scan_out[1]``  clk    821        509 + 509 + 509 + 509      2857
-2      ``scan_in[2]``  ``scan_out[2]``  clk    821        509 + 509 + 509 + 509      2857
-3      ``scan_in[3]``  ``scan_out[3]``  clk    821        509 + 509 + 509 + 509      2857
-4      ``scan_in[4]``  ``scan_out[4]``  pclk   92         none                       92
+0      ``scan_in[0]``  ``scan_out[0]``  clk    821        509 + 509 + 509 + 509      2857
+1      ``scan_in[1]``  ``scan_out[1]``  clk    822        509 + 509 + 509 + 509      2858
+2      ``scan_in[2]``  ``scan_out[2]``  clk    822        509 + 509 + 509 + 509      2858
+3      ``scan_in[3]``  ``scan_out[3]``  clk    822        509 + 509 + 509 + 509      2858
+4      ``scan_in[4]``  ``scan_out[4]``  pclk   94         none                       94
 =====  ==============  ===============  =====  =========  =========================  ======
 
 .. end generated: chains
@@ -424,15 +425,16 @@ The fall of ``scan_en`` that opens the capture cycle, and its rise after
 it, are timed in the shift mode.
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.5 run at commit e4f2b58; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   34.476                 0.308                 35.309                 0.092
-``scan_out``  output  31.878                 1.007                 34.446                 0.308
-``rst_n``     input   0.778                  0.359                 3.011                  0.132
-``presetn``   input   33.937                 0.341                 35.067                 0.103
+``scan_in``   input   34.561                 0.244                 35.339                 0.080
+``scan_out``  output  32.779                 1.376                 34.752                 0.452
+``scan_en``   input   12.662                 1.242                 16.396                 0.481
+``rst_n``     input   0.904                  0.316                 3.083                  0.121
+``presetn``   input   33.999                 0.411                 35.085                 0.138
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary
