@@ -104,3 +104,9 @@ speed-156,52f59e7,dds_tile,clock tree,-0.043,-0.064,0.080,0,,287013,"3 endpoints
 speed-156,52f59e7,dds_tile,route,0.022,0.000,0.055,0,0,288299,"routed only for the views that the top is built on; not signed off"
 speed-156,52f59e7,bicske_dds,placement,0.241,0.000,-0.506,0,,396561,"SRAM read data worst, then the merge into the chain head (+0.272 ns); hold before the tree"
 speed-156,52f59e7,bicske_dds,clock tree,-0.375,-0.375,0.077,0,,412517,"1 endpoint below zero: shift-mode rst_n into the APB side's core reset synchronizer, bounded by one core period; functional mode +0.432 ns (SRAM read data)"
+first-pass-1.6,f2dc49c,dds_tile,sign-off,0.617,0.000,0.081,0,0,279930,"make signoff (48 min 38 s with the own checks, beside other runs): SIGNOFF PASS (30 passed)"
+first-pass-1.6,f2dc49c,bicske_dds,sign-off,0.384,0.000,0.086,0,0,401450,"SIGNOFF FAIL on record alone against release 1.5's figures (exceptions 18 for 16, setup 0.384 for 0.740); every own check passed; RTL frozen (runs/rtl-freeze.rst)"
+record-1.6,ad0d975,dds_tile,sign-off,0.503,0.000,0.080,0,0,280325,"make signoff --record (41 min 24 s with the own checks): SIGNOFF PASS (29 passed); 9.81 mW; scan_en timed in the shift mode"
+record-1.6,ad0d975,bicske_dds,sign-off,0.663,0.000,0.067,0,0,407376,"SIGNOFF PASS (31 passed); own power 9.87 mW; tile clock pins within 0.001 ns; every own check passed, scan capture 149 banks held and 149 loaded"
+release-1.6,5de3ce6,dds_tile,sign-off,0.503,0.000,0.080,0,0,280325,"clean clone, make signoff --release: SIGNOFF PASS (30 passed), mutants 30/30 and 20/20 with the top's bench alone; final DEF equal to the record build's (runs/release-1.6.rst)"
+release-1.6,5de3ce6,bicske_dds,sign-off,0.663,0.000,0.067,0,0,407376,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed (39 min 20 s), make handoff 21 views, compare-lef equal to release 1.5; final DEF equal to the record build's"
