@@ -338,3 +338,22 @@ Not measured or open
   every run. They go into the run's file under ``signoff/power``.
 - Sign-off's count of a flop pin's unconditional internal power group is
   reported above and not worked round.
+
+Release 1.6
+-----------
+
+``make power-peak THREADS=4`` on the release 1.6 build (the clean clone of
+5de3ce6, after its release run) took 5 minutes 28 seconds:
+
+==================================  ==============  ==============
+figure, peak window of ``ramps``    release 1.5     release 1.6
+==================================  ==============  ==============
+tile                                17.24 mW        17.24 mW
+top, total                          83.38 mW        83.81 mW
+top's own (total less macros)       14.15 mW        14.57 mW
+==================================  ==============  ==============
+
+The window is unchanged (504,630 to 533,715 ns). The top's layout changed
+with this release's RTL and the timed ``scan_en``, and its own power rose
+by 0.42 mW; we did not break the difference down by unit. The tile's power
+did not change.
