@@ -56,3 +56,25 @@ level            rules  markers              time
 
 The record run of release 1.5, which was not run with ``--release``, had
 also run all 862 rules at both levels with no marker, on the same layouts.
+
+Release 1.6
+-----------
+
+``make drc-extra THREADS=3`` ran in the clean clone of the release commit
+5de3ce6 after its release run and hand-off, the two levels one after the
+other, with the stricter antenna deck and ``make power-peak`` running
+beside them. Both passed with no marker of any rule:
+
+===============  =====  ===================  =========================
+level            rules  markers              time
+===============  =====  ===================  =========================
+``dds_tile``     862    0                    9 min 3 s
+``bicske_dds``   862    0                    17 min 30 s
+===============  =====  ===================  =========================
+
+::
+
+    PASS  drc          3 of 3 items passed, 1050 s
+            note: black boxes, not checked inside: dds_tile (passed in .../signoff/dds_tile/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked

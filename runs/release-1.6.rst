@@ -180,7 +180,14 @@ The tile's Liberty views now carry the setup and hold groups of its
 integration notes' tables (``make integration-tables``) and the pictures
 (``make images``) were written from this build.
 
-EXTRA_RULES
+The kit's extra DRC rules, which ``--release`` leaves out above 10,000
+cells, ran in the release clone with ``make drc-extra THREADS=3``: all 862
+rules, no marker at either level, 9 min 3 s for the tile and 17 min 30 s
+for the top, beside other runs (runs/drc-extra-rules.rst). The kit's
+stricter antenna deck (``make antenna-strict``) found no violation on
+either GDS: 31 rules each, 21 minutes 58 seconds for both. ``make
+power-peak`` on the release build gave 17.24 mW for the tile and 83.81 mW
+for the top, 14.57 mW of it the top's own (runs/power-peak.rst).
 
 Not run
 -------
