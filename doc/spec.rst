@@ -462,7 +462,10 @@ standard cells before scan, clock trees and repair (90,300 in release 1.2).
 At the fourth freeze (release 1.5), with the gates' test enables on
 ``scan_en`` and the sine lanes built without their clip at 256 entries, the
 tile synthesizes to 15,359 cells and the top's own logic to 15,378, with the
-same registers.
+same registers. At the fifth (release 1.6) the crossing's busy flag with its
+synchronizer and the merge's register write age add six registers to the
+top, which synthesizes to 15,283 cells with 3,381 registers; the tile is
+unchanged.
 The tables below count each unit in a build that keeps the module borders.
 
 .. include:: size_bicske_dds.rst
@@ -621,7 +624,7 @@ unit                banks                                       bits   gates
 ==================  ==========================================  =====  =====
 
 The tile has 21 gates on 1,036 of its 2,036 flops and the top 65 gates on
-2,467 of its 3,375. Banks left on the free clock are those loaded in every
+2,467 of its 3,381. Banks left on the free clock are those loaded in every
 cycle (the chain register, the pin register, the time counters, the sine
 lanes, the DAC register, the SRAM read data, the accumulators), the banks of
 fewer than 8 bits (valid flags, states, counters of the read pipeline,
