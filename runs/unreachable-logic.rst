@@ -438,3 +438,18 @@ Not settled
 - A lost reset is taken as a reset that never acts. A register that instead
   keeps its value while the reset is asserted was not proved, although the
   same reasoning holds for it.
+
+Settled in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of 6 cycles did not hold for port traffic: the bench's presetn
+merge trials held a register write 20 cycles in the merge, and the
+acknowledge after ``presetn`` answered the next transfer in 5 of 108 starts
+on release 1.5's RTL. Release 1.6 fixes the crossing at its cause (a busy
+flag that the APB side waits for) and bounds the merge's wait at eight
+cycles by design. The crossing proof now holds for any wait, so the proof
+of control 90 (``sram_load_outside_idle``) rests on no bound, and the fault
+``slow_register_write`` runs release 1.5's RTL and proofs
+(runs/presetn-merge.rst). The mutants of this record are named by unit,
+register and change from release 1.6 (runs/mutants.rst, section Survivors
+by name).
