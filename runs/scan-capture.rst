@@ -253,16 +253,35 @@ the tile's epoch gate still failed the shift check (``scan_out is x
 after``) and, with 50 random patterns, the capture check as well, where the
 unknown bits of the unshifted bank left 20 of 21 banks unseen each way.
 
+Release 1.6
+-----------
+
+On the release 1.6 build (the clean clone of 5de3ce6, in ``make signoff``)
+the check saw every bank both ways at both levels:
+
+==========  =======  ========  ==================  ==================
+level       random   directed  held                loaded
+==========  =======  ========  ==================  ==================
+tile        1,000    12        21 of 21            21 of 21
+top         64       10        149 of 149          149 of 149 (85 in
+                                                   the random ones)
+==========  =======  ========  ==================  ==================
+
+The directed patterns met 42 of 42 aims in the tile and 298 of 298 at the
+top, solved in 1 s and 54 s. The top's new flops (the busy flag, its
+synchronizer and the merge's age) are on the free clock.
+
 Not covered
 -----------
 
 - A bank whose enable cannot be set in capture, or whose ``D`` never
   differs from its bit when it can, would be listed in
   ``scripts/scan_capture_exceptions.txt``. None is, on this build.
-- Delays. The capture runs in zero delay, so the fall and rise of
-  ``scan_en`` through its tree and the gates' latches are not timed, and
-  neither is a common capture edge of ``clk`` and ``pclk``, which the
-  testbench gives.
+- Delays. The capture runs in zero delay, and a common capture edge of
+  ``clk`` and ``pclk``, which the testbench gives, is not timed. From
+  release 1.6 the fall and rise of ``scan_en`` through its tree to every
+  flop and gate are timed in the shift mode instead, as an input of both
+  shift clocks (runs/scan-en-timing.rst).
 - A reset asserted in capture, and so the gates' reset term (review row
   T1) in test.
 - Capture of one clock alone, and the observation of the outputs in
