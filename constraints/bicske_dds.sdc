@@ -1,10 +1,11 @@
 # CORE PERIOD
-# A trial at another clock sets ::core_period before reading the
-# constraints. Without it they give the release's 7.5 ns.
+# The layout is built at the 156.25 MHz grade's 6.4 ns. Sign-off and the
+# checks judge it at either grade by setting ::core_period (6.4 or 7.5)
+# before reading the constraints.
 if {[info exists ::core_period]} {
     set core_period $::core_period
 } else {
-    set core_period 7.5
+    set core_period 6.4
 }
 set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
 
@@ -76,4 +77,5 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CROSSINGS
+set crossing_bound $core_period
 source [file join [file dirname [info script]] bicske_dds.crossings.sdc]

@@ -1,10 +1,11 @@
 # CORE PERIOD
 # The shift clocks stay at 40 ns. The core period of the functional mode
-# sets the link budgets and the crossing bounds, as there.
+# sets the link budgets, as there. The crossings are bounded by the shift
+# period, the clock that times both sides in this mode.
 if {[info exists ::core_period]} {
     set core_period $::core_period
 } else {
-    set core_period 7.5
+    set core_period 6.4
 }
 
 # CLOCKS
@@ -87,4 +88,5 @@ set_input_delay {*}$pclk_arrival -max 3.0 [get_ports presetn]
 set_input_delay {*}$pclk_arrival -min 0.0 [get_ports presetn]
 
 # CROSSINGS
+set crossing_bound 40.0
 source [file join [file dirname [info script]] bicske_dds.crossings.sdc]

@@ -1,10 +1,11 @@
 # CORE PERIOD
-# A trial at another clock sets ::core_period before reading the
-# constraints. Without it they give the release's 7.5 ns.
+# The layout is built at the 156.25 MHz grade's 6.4 ns. Sign-off and the
+# checks judge it at either grade by setting ::core_period (6.4 or 7.5)
+# before reading the constraints.
 if {[info exists ::core_period]} {
     set core_period $::core_period
 } else {
-    set core_period 7.5
+    set core_period 6.4
 }
 set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
 
@@ -48,8 +49,15 @@ set_output_delay {*}$clk_arrival -min 0.0 [get_ports chain_out*]
 set_output_delay {*}$clk_arrival -max 3.5 [get_ports {dac_data* status*}]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports {dac_data* status*}]
 
-# RESET, STRAPS AND SCAN
-set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n position* scan_in*}]
-set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n position* scan_in*}]
+# RESET AND SCAN
+set_input_delay {*}$clk_arrival -max 3.0 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports {rst_n scan_in*}]
+
+# STRAPS
+# position is static: the top ties each bit to a tie cell beside the pin, so
+# it never changes while the clock runs. The budget covers the tie cell and a
+# short wire, and keeps the straps' arcs in the views.
+set_input_delay {*}$clk_arrival -max 1.0 [get_ports position*]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports position*]
 set_output_delay {*}$clk_arrival -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports scan_out*]

@@ -62,7 +62,7 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "position*"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_*"
