@@ -26,10 +26,12 @@ lib = { slow = "build/dds_tile/views/dds_tile_slow.lib", typical = "build/dds_ti
 [[mode]]
 name = "func"
 sdc = ["constraints/bicske_dds.sdc"]
+vars = { core_period = "7.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bicske_dds.shift.sdc"]
+vars = { core_period = "7.5" }
 
 [[crossing]]
 scheme = "reset"

@@ -19,10 +19,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/dds_tile.sdc"]
+vars = { core_period = "7.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dds_tile.shift.sdc"]
+vars = { core_period = "7.5" }
 
 [[allow]]
 what = "unread_input"
