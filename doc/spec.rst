@@ -575,6 +575,118 @@ and 821 top flops, ``DAC_FORMAT`` included. Release 1.2 had 820 in every top
 function were removed. Unused spare flops stay out of every chain, with their
 clock pins tied, and a spare flop that carries function joins a chain.
 
+Speed grades
+------------
+
+From release 2.0 one layout of each level serves two grades. It is built
+and closed at the 156.25 MHz grade, whose 6.4 ns core period carries the
+timing link's 3.125 Gb/s over its 20-bit word, and signed off at both. At
+6.4 ns the DAC port carries 312.5 MS/s per channel. Every figure of this
+document that is given in cycles holds at both grades: the event latency of
+10 cycles on every channel, one link message every seven cycles at most,
+the 128 cycles of lead, the 64 cycles of a realign, the merge's bound of
+eight cycles, the reset lengths in cycles, and every port's behaviour cycle
+for cycle. Only the times in ns change with the period.
+
+=================================  ==============  ==============  =====================================
+figure                             156.25 MHz      133.33 MHz      rule
+=================================  ==============  ==============  =====================================
+``clk`` period                     6.4 ns          7.5 ns          the grade
+``clk`` setup uncertainty          0.192 ns        0.225 ns        3% of the period
+hold uncertainty                   0.05 ns         0.05 ns
+``pclk`` period                    20 ns           20 ns           unchanged
+shift clocks                       40 ns           40 ns           unchanged
+``link_*`` in and out              4.16 ns         4.88 ns         65% of the period, up to 10 ps
+``dac_*`` out                      3.4 ns          3.4 ns          unchanged
+``apb_*`` in and out               8.0 ns          8.0 ns          unchanged
+crossings and reset inputs, func   6.4 ns          7.5 ns          one core period
+crossings, shift mode              40 ns           40 ns           one shift period
+DAC samples per channel            312.5 MS/s      266.67 MS/s     two a cycle
+=================================  ==============  ==============  =====================================
+
+The limits of each grade are locked as its own sign-off configuration
+(``dds_tile`` and ``bicske_dds`` at 133.33 MHz, ``dds_tile_156`` and
+``bicske_dds_156`` at 156.25 MHz); both read the same constraints with the
+grade's core period. The faster grade binds every setup path, since its
+budgets are the smaller ones, and both grades share hold, which does not
+follow the period.
+
+Crossings. In the functional mode each of the six crossings and the two
+reset inputs is bounded by one core period of the grade, which keeps a
+wire's delay well inside the cycle that a synchronizer gives it. In the
+shift mode both clocks run at 40 ns, and ``scan_mode`` takes the core
+reset's synchronizer out of the path, so ``rst_n`` reaches the APB side's
+synchronizer of the core reset straight from the port. That path is timed
+by the shift clocks, and its bound follows them: one shift period. The
+crossing proof (``make formal-mutant-crossing_hold``) lets the two clocks
+keep any phase; it bounds only how many core edges fall between two APB
+edges, and it is run with the bounds of both grades (two or three edges at
+7.5 ns, three or four at 6.4 ns) and with no bound.
+
+Clock ratio. Against the 20 ns ``pclk``, 6.4 ns gives 25 core cycles to
+eight APB cycles, where 7.5 ns gives eight to three. The reset lengths of
+section Resets keep their counts: a core reset takes 2 core cycles, up to
+60 ns of the APB side (three ``pclk`` cycles) and 3 core cycles back, 92 ns
+or 15 core cycles at 6.4 ns, inside the 16 required. A core access still
+takes about 2 + 2 + 2 ``clk`` and 2 + 1 ``pclk`` cycles, 98 ns at 6.4 ns.
+Tests whose expected cycles come from the 8:3 ratio run at 7.5 ns in both
+grades' benches, and their counterparts at 25:8 run at 6.4 ns
+(designs/README.rst lists both).
+
+Straps. ``position`` is static: the top ties each bit to a tie cell beside
+the tile's pin, and it never changes while the clock runs. The tile times
+it with an input budget of 1.0 ns, which covers that tie cell and a short
+wire, and keeps the straps' arcs in the views. With the 3.0 ns budget of
+the other inputs the straps' way through the 64-bit time arithmetic of the
+update control (``timestamp + position + 1``) was the tile's worst path at
+6.4 ns.
+
+Tile boundary budgets. The budgets of section Tile boundary budgets stay at
+6.4 ns: a chain word between two tiles has 3.0 + 3.0 ns of the 6.208 ns
+that the period leaves after uncertainty, and ``dac_data`` and ``status``
+leave the tile 2.7 ns for its clock-to-output and port buffer.
+
+Path classes. At 6.4 ns the trial build of release 1.6 left these classes
+nearest the period (runs/speed-trial-156.rst). Each is closed without a
+change to any cycle count:
+
+=========================  ===========================================================
+class                      change
+=========================  ===========================================================
+tile straps                the static budget above; no logic changes
+top reset bypass, shift    the shift-period bound above; no logic changes
+sine and scaling pipeline  the multiplier stages of the lanes are spread over the
+                           registers from *E* + 2 to *E* + 8, which stay seven, so
+                           that no stage holds a whole 17 by 8 product behind a
+                           delay-line read; the amplitude enters the lane when its
+                           product stage needs it. Proved equal to release 1.6's
+                           lanes (``make formal-sine-pipeline``)
+time compares and realign  values that follow from a pending event's time are
+                           precomputed in the cycles that its 128-cycle lead
+                           leaves, and taken only where release 1.6 took the
+                           values they stand for, so a late event and a retarget
+                           fire as before. Proved equal to release 1.6's units
+                           (``make formal-time-compare``)
+phase accumulator          *p'* = *p* + 2\ *f* + *s* stays one add in one cycle;
+                           the three operands are reduced by a carry-save stage
+                           before one carry-propagate adder, and the cells are
+                           placed together. Proved equal (``make
+                           formal-phase-accum``)
+SRAM read data             unchanged: ``A_DOUT`` goes straight into the read
+                           register, placed beside the macro's pins. The 5.5 ns
+                           access at the slow corner leaves about 0.4 ns
+players, merge, fan-out    the top's floorplan puts the players, the merge and the
+                           chain head nearer one another and the tile row; no
+                           register is added
+=========================  ===========================================================
+
+Outline. The tile keeps release 1.6's outline and pins if its placed
+utilization at 6.4 ns stays within 58% and 2 points (section Tile
+utilization and outline). Otherwise it grows by the least area that
+restores that, twice as tall as wide, with the chain pins matched, the
+channels between tiles at most 30 um and the die within the locked
+508,000 um2, and the top with it.
+
 Clock gating
 ------------
 
