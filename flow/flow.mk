@@ -383,24 +383,34 @@ ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 
 # SIGN-OFF
 # Every level is built to its GDS and views, then judged by the sign-off
-# command one level at a time, tile first, and last by the project's own
-# checks (OWN_CHECKS, make targets of their own). All of them run, and the
-# target fails if any failed. The sign-off runs stand on a line of their own,
-# apart from the sub-make of the checks, because make runs any line that
-# names $(MAKE) even under -n. SIGNOFF_OPTIONS passes --record or --release
-# to every sign-off run.
+# command under both grades' configurations, tile first: the two grades of
+# a level run side by side with half the threads each, each into a log of
+# its own. Last come the project's own checks (OWN_CHECKS, make targets of
+# their own). All of them run, and the target fails if any failed. The
+# sign-off runs stand on lines of their own, apart from the sub-make of the
+# checks, because make runs any line that names $(MAKE) even under -n.
+# SIGNOFF_OPTIONS passes --record or --release to every sign-off run.
 OWN_CHECKS ?= check-floorplan-final-dds_tile check-floorplan-final-bicske_dds
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LEVELS := dds_tile bicske_dds
+SIGNOFF_STEPS := dds_tile,dds_tile_156 bicske_dds,bicske_dds_156
+SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-build
 signoff-build: final-dds_tile views-dds_tile final-bicske_dds
 
 signoff: signoff-build
-	@rm -f $(SIGNOFF_FAILED)
-	@for level in $(SIGNOFF_LEVELS); do \
-	    (cd $(ROOT) && signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_OPTIONS)) || echo $$level >> $(SIGNOFF_FAILED); \
+	@rm -f $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_STEPS); do \
+	    for configuration in $$(echo $$step | tr ',' ' '); do \
+	        (cd $(ROOT) && signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) \
+	            > $(SIGNOFF_LOGS)/$$configuration.log 2>&1 || echo $$configuration >> $(SIGNOFF_FAILED)) & \
+	    done; \
+	    wait; \
+	    for configuration in $$(echo $$step | tr ',' ' '); do \
+	        echo "== signoff/$$configuration.toml"; tail -3 $(SIGNOFF_LOGS)/$$configuration.log; \
+	    done; \
 	done
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \

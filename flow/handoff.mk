@@ -13,6 +13,12 @@ HANDOFF_PVT_fast := fast_1p32V_m40C
 handoff_final = $(BUILD)/$(1)/final/$(2)
 handoff_file = $(HANDOFF)/$(1)/$(2)
 
+# The constraints of the layout's own grade (156.25 MHz) are LEVEL.MODE.sdc;
+# those of the 133.33 MHz grade, written in a session with its period,
+# LEVEL.133.MODE.sdc.
+HANDOFF_GRADE := 133
+HANDOFF_GRADE_PERIOD := 7.5
+
 # The tile hands off the abstract and timing views that the top was built
 # and signed off with. The top's abstract is written from its database.
 HANDOFF_ABSTRACT_dds_tile :=
@@ -38,6 +44,8 @@ handoff_rows_common = \
     --view $(1) $(1).pg.v all all $(call handoff_final,$(1),final.odb) \
     --view $(1) $(1).func.sdc all func $(call handoff_final,$(1),final.odb) \
     --view $(1) $(1).shift.sdc all shift $(call handoff_final,$(1),final.odb) \
+    --view $(1) $(1).$(HANDOFF_GRADE).func.sdc all func $(call handoff_final,$(1),final.odb) \
+    --view $(1) $(1).$(HANDOFF_GRADE).shift.sdc all shift $(call handoff_final,$(1),final.odb) \
     $(foreach corner,$(HANDOFF_CORNERS),--view $(1) $(1)_$(corner).spef $(corner) all $(call handoff_final,$(1),final_$(corner).spef))
 handoff_rows_dds_tile = $(foreach corner,$(HANDOFF_CORNERS),\
     --view dds_tile dds_tile_$(HANDOFF_PVT_$(corner)).lib $(HANDOFF_PVT_$(corner)) func $(TILE_VIEWS)/dds_tile_$(corner).lib)
@@ -50,7 +58,9 @@ HANDOFF_BLOCK_VIEWS_bicske_dds = $(call handoff_file,dds_tile,dds_tile.lef) $(HA
 define handoff_rules
 HANDOFF_WRITTEN_$(1) := $(call handoff_file,$(1),$(1).v) $(call handoff_file,$(1),$(1).pg.v) \
     $(call handoff_file,$(1),$(1).func.sdc) $(call handoff_file,$(1),$(1).shift.sdc) $(HANDOFF_ABSTRACT_$(1))
-HANDOFF_FILES_$(1) := $$(HANDOFF_WRITTEN_$(1)) $(call handoff_file,$(1),$(1).gds) $(call handoff_file,$(1),$(1).lef) \
+HANDOFF_GRADE_SDC_$(1) := $(call handoff_file,$(1),$(1).$(HANDOFF_GRADE).func.sdc) \
+    $(call handoff_file,$(1),$(1).$(HANDOFF_GRADE).shift.sdc)
+HANDOFF_FILES_$(1) := $$(HANDOFF_WRITTEN_$(1)) $$(HANDOFF_GRADE_SDC_$(1)) $(call handoff_file,$(1),$(1).gds) $(call handoff_file,$(1),$(1).lef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),$(1)_$(corner).spef)) $(HANDOFF_LIBERTY_$(1))
 
 # Netlists, constraints and the top's abstract from one session on the
@@ -68,6 +78,19 @@ $$(HANDOFF_WRITTEN_$(1)) $(BUILD)/$(1)/reports/handoff.boundary.txt &: $(call ha
 	    $(PNR_COMMAND) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/handoff.log; exit 1; }
 
+# Constraints of the other grade, from a session with its core period
+$$(HANDOFF_GRADE_SDC_$(1)) &: $(call handoff_final,$(1),final.odb) \
+    $(FLOW_LIBRARY) $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/handoff.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC)
+	@rm -f $$(HANDOFF_GRADE_SDC_$(1))
+	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
+	@echo "$(1): hand-off constraints of the $(HANDOFF_GRADE) grade"
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(HANDOFF_GRADE_PERIOD) \
+	    FLOW_HANDOFF=$(HANDOFF)/$(1) FLOW_HANDOFF_GRADE=$(HANDOFF_GRADE) \
+	    $(PNR_COMMAND) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$(HANDOFF_GRADE).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/handoff_$(HANDOFF_GRADE).log; exit 1; }
+
 $(call handoff_file,$(1),$(1).gds): $(call handoff_final,$(1),final.gds)
 	$$(call copy_view,$$<,$$@)
 
@@ -80,7 +103,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),$(1)_$(corner).spef
 .PHONY: handoff-check-$(1)
 handoff-check-$(1): $$(HANDOFF_FILES_$(1)) $$(HANDOFF_BLOCK_VIEWS_$(1))
 	@rm -f $(HANDOFF)/manifest.csv
-	@for check in func shift supply; do \
+	@for check in func shift $(HANDOFF_GRADE).func $(HANDOFF_GRADE).shift supply; do \
 	    cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_HANDOFF=$(HANDOFF) FLOW_CHECK=$$$$check \
 	        FLOW_TIMING_VIEWS="$(HANDOFF_TIMING_VIEWS_$(1))" \
 	        $(HANDOFF_CHECK_COMMAND) flow/handoff_check.tcl > $(BUILD)/$(1)/logs/handoff_check_$$$$check.log 2>&1 \

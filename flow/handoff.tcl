@@ -14,6 +14,16 @@ foreach scene [sta::scenes] {
   read_spef -corner $name [level_file final final_[lindex [split $name _] end].spef]
 }
 
+# CONSTRAINTS OF ANOTHER GRADE
+# A session of its own, with that grade's core period, writes only its
+# constraints, as LEVEL.GRADE.MODE.sdc.
+if {[info exists ::env(FLOW_HANDOFF_GRADE)] && $::env(FLOW_HANDOFF_GRADE) ne ""} {
+  foreach mode {func shift} {
+    write_sdc -mode $mode [file join $folder $design.$::env(FLOW_HANDOFF_GRADE).$mode.sdc]
+  }
+  exit 0
+}
+
 # NETLISTS
 write_verilog [file join $folder $design.v]
 write_verilog -include_pwr_gnd [file join $folder $design.pg.v]

@@ -101,24 +101,47 @@ def compare_constants(mode, tile, models):
     return faults
 
 
+def grade_faults(name, period, tables):
+    """A functional table must have been timed with the grade's core period."""
+    faults = []
+    for path, table in tables:
+        found = table["period"].get("clk")
+        if found is None:
+            faults.append(f"{name}: {path} has no period record of clk")
+        elif abs(found - period) > 1e-6:
+            faults.append(f"{name}: {path} was timed with clk at {found:g} ns, not the grade's {period:g} ns")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "FLAT"),
                         help="tables of one mode and corner (NAME is MODE/CORNER), timed with tile models and flat")
     parser.add_argument("--tile", nargs=2, action="append", required=True, metavar=("MODE", "TABLE"),
                         help="the tile's own table in a mode, for the constants of its constraints")
+    parser.add_argument("--grade", type=float, required=True, metavar="PERIOD",
+                        help="the core period of the grade whose constraints every functional table must hold")
     arguments = parser.parse_args()
+    print(f"check-flat-timing: grade of {arguments.grade:g} ns")
 
     faults = []
     models = {}
     for name, model_path, flat_path in arguments.pair:
         try:
             model = read_table(model_path)
-            faults += compare(model, read_table(flat_path), name)
+            flat = read_table(flat_path)
+            faults += compare(model, flat, name)
             models.setdefault(name.split("/")[0], []).append(model)
+            if name.split("/")[0] == "func":
+                faults += grade_faults(name, arguments.grade, ((model_path, model), (flat_path, flat)))
         except (OSError, TableError) as error:
             faults.append(str(error))
     tiles = dict(arguments.tile)
+    if "func" in tiles:
+        try:
+            faults += grade_faults("func", arguments.grade, ((tiles["func"], read_table(tiles["func"])),))
+        except (OSError, TableError) as error:
+            faults.append(str(error))
     for mode in sorted(set(models) | set(tiles)):
         if mode not in tiles or mode not in models:
             faults.append(f"{mode}: the tile's table or the top's is missing")

@@ -41,6 +41,18 @@ MEMORY_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/$(CHECK_MEMORY).v \
 mode_sdc_func = $(ROOT)/constraints/$(1).sdc
 mode_sdc_shift = $(ROOT)/constraints/$(1).shift.sdc
 
+# SPEED GRADES
+# The one layout is judged under the constraints of both grades, which read
+# the core period as ::core_period. Tables of the 156.25 MHz grade, which
+# the layout is built at, keep plain names; those of the 133.33 MHz grade end
+# in .133. Clock arrivals do not follow the period, so the clock checks read
+# the first grade's tables.
+CHECK_GRADES := 156 133
+grade_period_156 := 6.4
+grade_period_133 := 7.5
+grade_suffix_156 :=
+grade_suffix_133 := .133
+
 # TIMING TABLES
 # One run of the timing tool for each level, view, mode and corner writes
 # clock arrivals and tile boundary slacks, which the checks below judge. The
@@ -58,7 +70,7 @@ timing-table-$(1):
 	@for input in $(2); do \
 	    test -f $$$$input || { echo "timing table $(1): $$$$input is missing"; exit 1; }; \
 	done
-	@key=$$$$(sha256sum $(2) | sed 's/ .*//' | sha256sum | cut -d' ' -f1); \
+	@key=$$$$({ sha256sum $(2) | sed 's/ .*//'; echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
 	table=$$(TIMING_TABLES)/$(1).txt; \
 	if [ -f $$$$table ] && [ "$$$$(cat $$$$table.key 2>/dev/null)" = "$$$$key" ]; then \
 	    echo "timing table $(1) is current"; \
@@ -74,7 +86,7 @@ endef
 # The tile alone
 tile_inputs = $(call final_file,dds_tile,final.odb) $(call final_spef,dds_tile,$(2)) $(call cell_liberty,$(2)) \
     $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/dds_tile*.sdc)
-tile_variables = CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cell_liberty,$(2))" \
+tile_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cell_liberty,$(2))" \
     CHECK_DB=$(call final_file,dds_tile,final.odb) CHECK_SPEF=". $(call final_spef,dds_tile,$(2))" \
     CHECK_SDC=$(call mode_sdc_$(1),dds_tile)
 
@@ -82,7 +94,7 @@ tile_variables = CHECK_LEVEL=dds_tile CHECK_VIEW=level CHECK_LIBERTY="$(call cel
 top_liberty = $(call cell_liberty,$(1)) $(call memory_liberty,$(1))
 model_inputs = $(call final_file,bicske_dds,final.odb) $(call final_spef,bicske_dds,$(2)) \
     $(call top_liberty,$(2)) $(call tile_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
-model_variables = CHECK_LEVEL=bicske_dds CHECK_VIEW=model \
+model_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=bicske_dds CHECK_VIEW=model \
     CHECK_LIBERTY="$(call top_liberty,$(2)) $(call tile_liberty,$(2))" \
     CHECK_DB=$(call final_file,bicske_dds,final.odb) CHECK_SPEF=". $(call final_spef,bicske_dds,$(2))" \
     CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
@@ -92,18 +104,18 @@ TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3
 flat_netlists = $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds,final.v)
 flat_inputs = $(flat_netlists) $(call final_spef,dds_tile,$(2)) $(call final_spef,bicske_dds,$(2)) \
     $(call top_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
-flat_variables = CHECK_LEVEL=bicske_dds CHECK_VIEW=flat CHECK_LIBERTY="$(call top_liberty,$(2))" \
+flat_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=bicske_dds CHECK_VIEW=flat CHECK_LIBERTY="$(call top_liberty,$(2))" \
     CHECK_NETLISTS="$(flat_netlists)" \
     CHECK_SPEF=". $(call final_spef,bicske_dds,$(2)) $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(2)))" \
     CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
 
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,dds_tile.level.func.$(corner),\
-    $(call tile_inputs,func,$(corner)),$(call tile_variables,func,$(corner)))))
-$(eval $(call timing_table,dds_tile.level.shift.slow,$(call tile_inputs,shift,slow),$(call tile_variables,shift,slow)))
-$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.model.$(mode).$(corner),\
-    $(call model_inputs,$(mode),$(corner)),$(call model_variables,$(mode),$(corner))))))
-$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.flat.$(mode).$(corner),\
-    $(call flat_inputs,$(mode),$(corner)),$(call flat_variables,$(mode),$(corner))))))
+define grade_tables
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,dds_tile.level.func.$(corner)$(grade_suffix_$(1)),$(call tile_inputs,func,$(corner)),$(call tile_variables,func,$(corner),$(1)))))
+$(eval $(call timing_table,dds_tile.level.shift.slow$(grade_suffix_$(1)),$(call tile_inputs,shift,slow),$(call tile_variables,shift,slow,$(1))))
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)),$(call model_inputs,$(mode),$(corner)),$(call model_variables,$(mode),$(corner),$(1))))))
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)),$(call flat_inputs,$(mode),$(corner)),$(call flat_variables,$(mode),$(corner),$(1))))))
+endef
+$(foreach grade,$(CHECK_GRADES),$(eval $(call grade_tables,$(grade))))
 
 # CLOCK TREES
 check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func.$(corner) \
@@ -116,16 +128,25 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
 
 # FLAT TIMING AGAINST THE TILE MODELS
-# The views agree, no boundary slack is below zero in either, and the tile's
-# constraints hold its inputs as the top drives them in each mode.
-check-flat-timing: $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
-    timing-table-bicske_dds.model.$(mode).$(corner) timing-table-bicske_dds.flat.$(mode).$(corner))) \
-    timing-table-dds_tile.level.func.slow timing-table-dds_tile.level.shift.slow
-	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py \
+# At each grade the views agree, no boundary slack is below zero in either,
+# and the tile's constraints hold its inputs as the top drives them in each
+# mode. Both grades are judged, and the check fails if either fails.
+check-flat-timing: $(foreach grade,$(CHECK_GRADES),check-flat-timing-$(grade))
+	@echo "check-flat-timing: both grades passed"
+
+define flat_timing_rule
+.PHONY: check-flat-timing-$(1)
+check-flat-timing-$(1): $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
+    timing-table-bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)) \
+    timing-table-bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)))) \
+    timing-table-dds_tile.level.func.slow$(grade_suffix_$(1)) timing-table-dds_tile.level.shift.slow$(grade_suffix_$(1))
+	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py --grade $(grade_period_$(1)) \
 	    $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),--pair $(mode)/$(corner) \
-	        $(TIMING_TABLES)/bicske_dds.model.$(mode).$(corner).txt \
-	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner).txt) \
-	        --tile $(mode) $(TIMING_TABLES)/dds_tile.level.$(mode).slow.txt)
+	        $(TIMING_TABLES)/bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)).txt \
+	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)).txt) \
+	        --tile $(mode) $(TIMING_TABLES)/dds_tile.level.$(mode).slow$(grade_suffix_$(1)).txt)
+endef
+$(foreach grade,$(CHECK_GRADES),$(eval $(call flat_timing_rule,$(grade))))
 
 # WIDE TOPMETAL2 SPACING
 # The top's supply grid lies on TopMetal2, so an empty layer there means a

@@ -109,6 +109,10 @@ proc own_at_mean_arrival {command args} {
     }
   }
 }
+# The grade's core period, which the constraints read as ::core_period
+if {[info exists ::env(CHECK_CORE_PERIOD)] && $::env(CHECK_CORE_PERIOD) ne ""} {
+  set ::core_period $::env(CHECK_CORE_PERIOD)
+}
 trace add execution source leave own_at_mean_arrival
 set failed [catch {read_sdc [setting CHECK_SDC]} message]
 trace remove execution source leave own_at_mean_arrival
@@ -123,6 +127,9 @@ set table [open $output_file.new w]
 puts $table "view $level $view"
 foreach entry $::reference_registers {
   puts $table [list reference {*}$entry]
+}
+foreach clock [all_clocks] {
+  puts $table [list period [get_name $clock] [format %.4f [get_property $clock period]]]
 }
 
 # ANNOTATION

@@ -9,7 +9,7 @@ def read_table(path):
     """The records of a table written by timing_figures.tcl, which must be
     complete and every line readable."""
     table = {"view": None, "annotation": None, "dangling": 0, "boundary": {}, "arrival": [], "slew_limit": {},
-             "clock_pin": [], "reference": {}, "constant": {}}
+             "clock_pin": [], "reference": {}, "constant": {}, "period": {}}
     ended = False
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -29,6 +29,8 @@ def read_table(path):
                 elif kind == "arrival" and len(words) == 6:
                     table["arrival"].append({"clock": words[1], "kind": words[2], "pin": words[3],
                                              "time": float(words[4]), "slew": float(words[5])})
+                elif kind == "period" and len(words) == 3:
+                    table["period"][words[1]] = float(words[2])
                 elif kind == "reference" and len(words) == 3:
                     table["reference"][words[1]] = words[2]
                 elif kind == "constant" and len(words) == 3 and words[2] in ("0", "1", "X"):

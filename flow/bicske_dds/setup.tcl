@@ -78,6 +78,7 @@ set chain_head_margin 30.0                 ;# region around tile 0's chain corri
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
+set eco_hold_slack_limit 0.050             ;# nor hold below the goal of 0.040 with 10 ps for sign-off's extraction
 
 # SPARE CELLS
 # Clusters in the register file and along the DAC registers hold more of the
