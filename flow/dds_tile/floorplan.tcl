@@ -29,6 +29,7 @@ set core_height [expr {$rows * $row_height}]
 puts [format "Cell area %.0f um2 needs a core of %.2f x %.2f um" $cell_area $core_width $core_height]
 if {$pin_source eq "frozen"} {
   lassign $frozen_die die_width die_height
+  set die_height [expr {$die_height + $frozen_die_added_rows * $row_height}]
   set core_width [expr {$die_width - $left - $right}]
   set core_height [expr {$die_height - $bottom - $top}]
   puts [format "Frozen die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]

@@ -17,6 +17,9 @@ set pin_source frozen                  ;# query or frozen
 if {$pin_source eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
+# Whole rows added to the north of the frozen die, which keeps every pin
+# where it was, for logic that outgrows the utilization rule.
+set frozen_die_added_rows 0
 set target_utilization 0.58
 set utilization_tolerance 0.02
 set aspect_ratio 2.0                   ;# core height over width
