@@ -36,6 +36,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/grade.mk
 include formal/formal.mk
 
 # CHECKS ON THE SOURCES

@@ -121,3 +121,18 @@ min = 0.100
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.040
+
+# CLOCK RATIO OF THE GRADE
+# The bench's dac_enable, reset_core and reset_apb runs keep release 1.6's
+# ratio of three pclk cycles to eight clk cycles (designs/README.rst). This
+# bench checks the same properties at 6.4 ns against 20 ns, where pclk
+# returns to its phase against clk every 25 cycles (make bench-grade runs it
+# alone).
+[[extra_bench]]
+top = "bicske_dds_grade_tb"
+files = ["tb/bicske_dds_bench_pkg.sv", "tb/grade/bicske_dds_grade_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=crossing +pclk_offset_ns=6.7", "+test=crossing +pclk_offset_ns=2.9",
+            "+test=time_reset +pclk_offset_ns=3.7", "+test=presetn_merge +pclk_offset_ns=5.3"]
+
