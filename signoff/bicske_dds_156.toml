@@ -136,3 +136,13 @@ timescale = "1ns/1ps"
 plusargs = ["+test=crossing +pclk_offset_ns=6.7", "+test=crossing +pclk_offset_ns=2.9",
             "+test=time_reset +pclk_offset_ns=3.7", "+test=presetn_merge +pclk_offset_ns=5.3"]
 
+
+# A third flop on the request moves every core access one edge later than
+# the interface document gives. The main bench calibrates its writes against
+# TIME_LO reads and so can follow such a shift; the grade bench expects the
+# documented edge.
+[[fault]]
+name = "late_request_sync"
+patch = "tests/faults/late_request_sync.patch"
+command = "make THREADS=4 bench-grade"
+says = "performed at edge"

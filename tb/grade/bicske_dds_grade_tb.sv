@@ -430,8 +430,8 @@ module bicske_dds_grade_tb;
     apb_transfer(1'b1, format_write ? ADDR_DAC_FORMAT : ADDR_DAC_ENABLE, data, unused, outcome, 1'b1);
     if (outcome != APB_OK) fail($sformatf("%s ended %s", what, outcome.name()));
     if (expected_edge() - apb_start_cycle != phase_delay[phase])
-      fail($sformatf("%s: its request rose %0d cycles from the start, the TIME_LO read's %0d", what,
-                     expected_edge() - apb_start_cycle, phase_delay[phase]));
+      fail($sformatf("%s: its edge W lies %0d cycles after the start, where the TIME_LO read from this phase was performed %0d cycles after it",
+                     what, expected_edge() - apb_start_cycle, phase_delay[phase]));
     check_switch(earlier, later, apb_start_cycle - 2, expected_edge(), what);
     repeat (PHASE_GAP) @(negedge pclk);
   endtask
@@ -497,7 +497,7 @@ module bicske_dds_grade_tb;
     apb_transfer(1'b0, ADDR_TIME_LO, 32'h0, low, outcome, 1'b1);
     if (outcome != APB_OK) fail($sformatf("TIME_LO read after a core reset ended %s", outcome.name()));
     if (expected_edge() - apb_start_cycle != phase_delay[phase])
-      fail($sformatf("TIME_LO read from pclk phase %0d after a core reset: request %0d cycles from the start, %0d before",
+      fail($sformatf("TIME_LO read from pclk phase %0d after a core reset: its edge W lies %0d cycles after the start, %0d before the reset",
                      phase, expected_edge() - apb_start_cycle, phase_delay[phase]));
     expected = 64'(expected_edge() - 1 - (core_release_edge + 1));
     apb_read(ADDR_TIME_HI, high);
