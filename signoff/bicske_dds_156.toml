@@ -138,9 +138,8 @@ plusargs = ["+test=crossing +pclk_offset_ns=6.7", "+test=crossing +pclk_offset_n
 
 
 # A third flop on the request moves every core access one edge later than
-# the interface document gives. The main bench calibrates its writes against
-# TIME_LO reads and so can follow such a shift; the grade bench expects the
-# documented edge.
+# the interface document gives, which the grade bench's crossing and
+# time_reset runs see.
 [[fault]]
 name = "late_request_sync"
 patch = "tests/faults/late_request_sync.patch"
