@@ -413,3 +413,49 @@ formal-merge-faults:
 	echo "formal-merge-faults: unaged fails the bound as it must"
 
 OWN_CHECKS += formal-merge formal-merge-faults
+
+# PHASE ACCUMULATOR AGAINST RELEASE 1.6
+# The accumulator of the tree must give release 1.6's next state and slope
+# gate enable from the same registers and inputs. The proof is combinational,
+# because both keep the same registers, enables and gate. A bit the solver
+# leaves open fails as a difference does. The fault adds a carry into bit 0
+# of the phase sum and must be found.
+PHASE_ACCUM := $(FORMAL)/phase_accum
+PHASE_ACCUM_COMMIT := 5de3ce6
+PHASE_ACCUM_FILE := rtl/tile/phase_accum.sv
+PHASE_ACCUM_FAULT_EDIT := s/phase + {frequency\[46:0\], 1'b0} + slope_wide;/phase + {frequency[46:0], 1'b1} + slope_wide;/
+
+# phase_accum_run FOLDER DESIGN proves DESIGN against the reference, log in FOLDER.
+phase_accum_run = cd $(ROOT) && FORMAL_OUT=$(1) FORMAL_DESIGN=$(2) FORMAL_REFERENCE=$(PHASE_ACCUM)/reference.sv \
+    FORMAL_CLOCK_GATE="rtl/common/clock_gate.sv formal/clock_gate_cell.sv" \
+    timeout 600 yosys -q -l $(1)/proof.log -c formal/phase_accum.tcl > /dev/null 2>&1
+
+.PHONY: formal-phase-accum-reference formal-phase-accum formal-phase-accum-fault
+formal-phase-accum-reference:
+	@rm -rf $(PHASE_ACCUM) && mkdir -p $(PHASE_ACCUM)/tree $(PHASE_ACCUM)/fault
+	@cd $(ROOT) && git show $(PHASE_ACCUM_COMMIT):$(PHASE_ACCUM_FILE) \
+	    | sed 's/^module phase_accum (/module phase_accum_reference (/' > $(PHASE_ACCUM)/reference.sv
+	@grep -q '^module phase_accum_reference (' $(PHASE_ACCUM)/reference.sv \
+	    || { echo "formal-phase-accum: no reference module from $(PHASE_ACCUM_COMMIT)"; exit 1; }
+
+formal-phase-accum: formal-phase-accum-reference
+	@start=$$(date +%s%N); \
+	( $(call phase_accum_run,$(PHASE_ACCUM)/tree,$(ROOT)/$(PHASE_ACCUM_FILE)) ) \
+	    || { grep -h "ERROR\|Unproven" $(PHASE_ACCUM)/tree/proof.log | head -5; echo "formal-phase-accum: FAIL"; exit 1; }; \
+	grep -q "Equivalence successfully proven" $(PHASE_ACCUM)/tree/proof.log \
+	    || { echo "formal-phase-accum: ended without a proof"; exit 1; }; \
+	echo "formal-phase-accum: $$(awk '/Of those cells/ {print $$4}' $(PHASE_ACCUM)/tree/proof.log) paired bits equal to release 1.6, PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-phase-accum-fault: formal-phase-accum-reference
+	@cd $(ROOT) && sed "$(PHASE_ACCUM_FAULT_EDIT)" $(PHASE_ACCUM_FILE) > $(PHASE_ACCUM)/fault/phase_accum.sv \
+	    && ! cmp -s $(PHASE_ACCUM_FILE) $(PHASE_ACCUM)/fault/phase_accum.sv \
+	    || { echo "formal-phase-accum-fault: the edit did not apply"; exit 1; }
+	@if ( $(call phase_accum_run,$(PHASE_ACCUM)/fault,$(PHASE_ACCUM)/fault/phase_accum.sv) ); then \
+	    echo "formal-phase-accum-fault: the fault passed the proof"; exit 1; \
+	fi
+	@grep -q "^ failed\.$$" $(PHASE_ACCUM)/fault/proof.log \
+	    && grep -q "ERROR: Found [0-9]* unproven" $(PHASE_ACCUM)/fault/proof.log \
+	    || { tail -5 $(PHASE_ACCUM)/fault/proof.log; echo "formal-phase-accum-fault: stopped without a difference"; exit 1; }
+	@echo "formal-phase-accum-fault: the carry into bit 0 leaves $$(awk '/Of those cells/ {print $$8}' $(PHASE_ACCUM)/fault/proof.log) bits unproven, as it must"
+
+OWN_CHECKS += formal-phase-accum formal-phase-accum-fault
