@@ -24,3 +24,4 @@ bench-grade:
 	    runs="$$runs --run $$name $(GRADE)/run.$$name.log"; \
 	done < $(GRADE)/runs.txt; \
 	python3 -B scripts/grade_runs.py $$runs
+OWN_CHECKS += bench-grade
