@@ -100,7 +100,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 1.6 GOALS
+# RELEASE 2.0 GOALS AT 7.5 NS, RELEASE 1.6'S
 # The top's own power, power_mw - macro_power_mw: release 1.5's 9.79 mW (its
 # sign-off run at e4f2b58, 49.13 mW less 39.34 mW of tiles and SRAMs) with
 # 5% more.

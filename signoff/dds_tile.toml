@@ -80,7 +80,7 @@ files = ["tb/tile/dds_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=queues", "+test=queues +verilator+rand+reset+2 +verilator+seed+3"]
 
-# RELEASE 1.6 GOALS
+# RELEASE 2.0 GOALS AT 7.5 NS, RELEASE 1.6'S
 # Power on the workload run: release 1.5's 9.81 mW (its sign-off run at
 # e4f2b58) with 5% more. The tile has no macros, so its own power is
 # power_mw.
@@ -89,11 +89,12 @@ figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
 max = 10.30
 
-# Release 1.5's outline, 487.68 x 967.68 um, kept with its pins and LEF.
+# Release 1.6's outline, 487.68 x 967.68 um, grown north by one row of
+# 3.78 um to 487.68 x 971.46 um, which keeps every pin (runs/speed-grade-156.rst).
 [[goal]]
 figure = "die_area_um2"
-min = 471918
-max = 471919
+min = 473761
+max = 473762
 
 # Margins at every corner and mode as sign-off measures them. Hold leaves
 # the top room for the tile's views (review row P3).

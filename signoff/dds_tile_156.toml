@@ -92,10 +92,12 @@ figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
 max = 12.07
 
-# Within the locked die goal; runs/speed-grade-156.rst gives the outline.
+# Release 1.6's outline, 487.68 x 967.68 um, grown north by one row of
+# 3.78 um to 487.68 x 971.46 um, which keeps every pin (runs/speed-grade-156.rst).
 [[goal]]
 figure = "die_area_um2"
-max = 508000
+min = 473761
+max = 473762
 
 # Margins at every corner and mode as sign-off measures them.
 [[goal]]

@@ -18,8 +18,10 @@ if {$pin_source eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
 # Whole rows added to the north of the frozen die, which keeps every pin
-# where it was, for logic that outgrows the utilization rule.
-set frozen_die_added_rows 0
+# where it was, for logic that outgrows the utilization rule. Release 2.0
+# adds one: at 6.4 ns placement repair takes the tile to 60.01% in release
+# 1.6's die, and one row more gives 59.5%.
+set frozen_die_added_rows 1
 set target_utilization 0.58
 set utilization_tolerance 0.02
 set aspect_ratio 2.0                   ;# core height over width
