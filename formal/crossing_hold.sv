@@ -1,7 +1,9 @@
 // Both ends of the register file's crossing, on free clocks, from both resets.
 module crossing_hold #(
   parameter int QUIET_CYCLES = 6,
-  parameter int TAKEN_CYCLES = 6
+  parameter int TAKEN_CYCLES = 6,
+  parameter int CLK_EDGES_MIN = 2,    // clk edges per pclk period, 0 for no bound
+  parameter int CLK_EDGES_MAX = 3     // 0 for no bound
 ) (
   input  logic             clk,
   input  logic             pclk,
@@ -168,17 +170,20 @@ module crossing_hold #(
   end
 
   // CLOCKS AND RESETS
-  // At 133.33 and 50 MHz two or three clk edges fall between two pclk
-  // edges, whatever their phase. Each reset at the ports lasts its minimum
-  // length, counted in edges of its own clock, and both are asserted at the
-  // start with both domains in reset.
+  // Between two pclk edges fall at least CLK_EDGES_MIN and at most
+  // CLK_EDGES_MAX clk edges, whatever their phase, an edge together with
+  // the later pclk edge counted in. A bound of 0 leaves that side free, and
+  // with both at 0 the clocks are unrelated. Each reset at the ports lasts
+  // its minimum length, counted in edges of its own clock, and both are
+  // asserted at the start with both domains in reset.
+  localparam int EDGE_LIMIT = (CLK_EDGES_MAX > CLK_EDGES_MIN) ? CLK_EDGES_MAX : CLK_EDGES_MIN;
+  localparam int EDGE_BITS = (EDGE_LIMIT > 1) ? $clog2(EDGE_LIMIT + 1) : 1;
+
   logic       first_step = 1'b1;
   logic       clk_before = 1'b0;
   logic       pclk_before = 1'b0;
   logic       rst_n_before = 1'b0;
   logic       presetn_before = 1'b0;
-  logic       pclk_seen = 1'b0;
-  logic [1:0] clk_edges = 2'd0;          // since the last pclk edge, up to 3
   logic [4:0] core_reset_edges = 5'd0;   // while rst_n is low, up to 16
   logic [2:0] apb_reset_edges = 3'd0;    // while presetn is low, up to 4
   logic       clk_rise;
@@ -193,12 +198,6 @@ module crossing_hold #(
     pclk_before <= pclk;
     rst_n_before <= rst_n;
     presetn_before <= presetn;
-    if (pclk_rise) begin
-      pclk_seen <= 1'b1;
-      clk_edges <= 2'd0;
-    end else if (clk_rise && (clk_edges < 2'd3)) begin
-      clk_edges <= clk_edges + 2'd1;
-    end
     if (rst_n) begin
       core_reset_edges <= 5'd0;
     end else if (clk_rise && (core_reset_edges < 5'd16)) begin
@@ -217,17 +216,35 @@ module crossing_hold #(
       assume (!u_core_reset.first_stage && !u_core_reset.second_stage);
       assume (!u_apb_reset.first_stage && !u_apb_reset.second_stage);
     end
-    if (pclk_rise && pclk_seen) begin
-      assume ((3'(clk_edges) + 3'(clk_rise)) >= 3'd2);
-    end
-    if (clk_rise && !pclk_rise && pclk_seen) begin
-      assume (clk_edges < 2'd3);
-    end
     if (rst_n && !rst_n_before) begin
       assume ((core_reset_edges + 5'(clk_rise)) >= 5'd16);
     end
     if (presetn && !presetn_before) begin
       assume ((apb_reset_edges + 3'(pclk_rise)) >= 3'd4);
+    end
+  end
+
+  // CLOCK RATIO
+  if (EDGE_LIMIT > 0) begin : g_ratio
+    logic                 pclk_seen = 1'b0;
+    logic [EDGE_BITS-1:0] clk_edges = '0;   // since the last pclk edge, up to EDGE_LIMIT
+
+    always_ff @(posedge formal_step) begin
+      if (pclk_rise) begin
+        pclk_seen <= 1'b1;
+        clk_edges <= '0;
+      end else if (clk_rise && (clk_edges < EDGE_BITS'(EDGE_LIMIT))) begin
+        clk_edges <= clk_edges + 1'b1;
+      end
+    end
+
+    always_comb begin
+      if ((CLK_EDGES_MIN > 0) && pclk_rise && pclk_seen) begin
+        assume (((EDGE_BITS + 1)'(clk_edges) + (EDGE_BITS + 1)'(clk_rise)) >= (EDGE_BITS + 1)'(CLK_EDGES_MIN));
+      end
+      if ((CLK_EDGES_MAX > 0) && clk_rise && !pclk_rise && pclk_seen) begin
+        assume (clk_edges < EDGE_BITS'(CLK_EDGES_MAX));
+      end
     end
   end
 

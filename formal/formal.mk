@@ -245,11 +245,12 @@ MUTANT_PROOFS := player_reads crossing_hold player3_return_slot_unreset player0_
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
 # that wait any number of cycles in the merge (a limit of 0), and the
-# register file's proof needs 5.
+# register file's proof needs 5. The crossing's clocks keep 2 to 3 clk edges
+# between two pclk edges unless a proof sets its own ratio.
 MUTANT_QUIET_CYCLES := 6
 MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
-    MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
+    MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
 
 mutant_kind_player_reads := player_reads
 mutant_kind_crossing_hold := crossing_hold
