@@ -239,8 +239,8 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 # The two player mutants are edits of the design as read, the register
 # file's an edit of a renamed copy of core_regs.
 MUTANTS := $(FORMAL)/mutants
-MUTANT_PROOFS := player_reads crossing_hold player3_return_slot_unreset player0_run_send_time_unreset \
-    sram_load_outside_idle
+MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide player3_return_slot_unreset \
+    player0_run_send_time_unreset sram_load_outside_idle
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
@@ -252,8 +252,21 @@ MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
     MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
 
+# CLOCK RATIOS OF THE CROSSING
+# 6.4 ns against 20 ns gives 3 to 4 clk edges between two pclk edges. From 2
+# to 4 the crossing holds, which takes in both grades. One edge fewer or
+# more, or no bound, and it fails (faults ratio_* below).
+CROSSING_RATIO_156 := MUTANT_CLK_EDGES_MIN=3 MUTANT_CLK_EDGES_MAX=4
+CROSSING_RATIO_WIDE := MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=4
+
 mutant_kind_player_reads := player_reads
 mutant_kind_crossing_hold := crossing_hold
+
+mutant_kind_crossing_hold_156 := crossing_hold
+mutant_env_crossing_hold_156 := $(CROSSING_RATIO_156)
+
+mutant_kind_crossing_hold_wide := crossing_hold
+mutant_env_crossing_hold_wide := $(CROSSING_RATIO_WIDE)
 
 mutant_kind_player3_return_slot_unreset := player_mutant
 mutant_env_player3_return_slot_unreset := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot
@@ -306,9 +319,15 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # the held values load on the select alone, and when the APB side no longer
 # waits for the core's busy flag. Release 1.5's RTL and proofs fail it too
 # once a register write may wait 7 cycles in the merge, one more than the
-# bound on which its proof rested.
+# bound on which its proof rested. The crossing's faults fail it again at
+# the clock ratios of the other proofs, release 1.5's proof taking the
+# ratio from a patch. At 3 to 4 clk edges per pclk period release 1.5 keeps
+# its held values for any wait, so slow_register_write has no run there.
+# The tree's crossing fails with one clk edge too few or too many between
+# two pclk edges, and on unrelated clocks.
 MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_handshake wrong_return_slot \
-    unreset_run_active state_only_load short_quiet
+    unreset_run_active state_only_load short_quiet held_on_select_156 old_handshake_156 held_on_select_wide \
+    slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -329,6 +348,37 @@ mutant_fault_kind_old_handshake := crossing_hold
 mutant_fault_file_old_handshake := rtl/top/apb_regs.sv
 mutant_fault_edit_old_handshake := s/ \&\& !core_busy_seen \&\& core_target/ \&\& core_target/
 mutant_fault_expect_old_handshake := (answer_after_take_up|held_kept_at_core)
+
+define crossing_fault_at_ratio
+mutant_fault_kind_$(1)_$(2) := crossing_hold
+mutant_fault_file_$(1)_$(2) := $$(mutant_fault_file_$(1))
+mutant_fault_edit_$(1)_$(2) := $$(mutant_fault_edit_$(1))
+mutant_fault_env_$(1)_$(2) := $(3)
+mutant_fault_expect_$(1)_$(2) := $$(mutant_fault_expect_$(1))
+endef
+
+$(eval $(call crossing_fault_at_ratio,held_on_select,156,$(CROSSING_RATIO_156)))
+$(eval $(call crossing_fault_at_ratio,old_handshake,156,$(CROSSING_RATIO_156)))
+$(eval $(call crossing_fault_at_ratio,held_on_select,wide,$(CROSSING_RATIO_WIDE)))
+$(eval $(call crossing_fault_at_ratio,old_handshake,wide,$(CROSSING_RATIO_WIDE)))
+
+mutant_fault_kind_slow_register_write_wide := crossing_hold
+mutant_fault_commit_slow_register_write_wide := $(mutant_fault_commit_slow_register_write)
+mutant_fault_patch_slow_register_write_wide := formal/crossing_hold_release15.patch
+mutant_fault_env_slow_register_write_wide := $(mutant_fault_env_slow_register_write) $(CROSSING_RATIO_WIDE)
+mutant_fault_expect_slow_register_write_wide := held_kept_at_core
+
+mutant_fault_kind_ratio_one_edge := crossing_hold
+mutant_fault_env_ratio_one_edge := MUTANT_CLK_EDGES_MIN=1 MUTANT_CLK_EDGES_MAX=4
+mutant_fault_expect_ratio_one_edge := (answer_after_take_up|held_kept_at_core)
+
+mutant_fault_kind_ratio_five_edges := crossing_hold
+mutant_fault_env_ratio_five_edges := MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=5
+mutant_fault_expect_ratio_five_edges := (answer_after_take_up|held_kept_at_core)
+
+mutant_fault_kind_ratio_free := crossing_hold
+mutant_fault_env_ratio_free := MUTANT_CLK_EDGES_MIN=0 MUTANT_CLK_EDGES_MAX=0
+mutant_fault_expect_ratio_free := (answer_after_take_up|held_kept_at_core)
 
 mutant_fault_kind_wrong_return_slot := player_mutant
 mutant_fault_env_wrong_return_slot := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=return_slot MUTANT_REWIRED=return_slot:first_slot \
@@ -359,6 +409,8 @@ formal-mutant-fault-$(1):
 	@cd $(ROOT) && $(if $(mutant_fault_commit_$(1)),bash formal/release_sources.sh $(mutant_fault_commit_$(1)) $(MUTANTS)/faults/$(1), \
 	    bash formal/mutant_sources.sh $(MUTANTS)/faults/$(1) "$(mutant_fault_file_$(1))" "$(mutant_fault_copy_$(1))" \
 	    "$(mutant_fault_edit_$(1))")
+	$(if $(mutant_fault_patch_$(1)),@cd $(ROOT) && patch -s -d $(MUTANTS)/faults/$(1) -p1 < $(mutant_fault_patch_$(1)) \
+	    || { echo "formal-mutants-faults: $(mutant_fault_patch_$(1)) did not apply to $(1)"; exit 1; })
 	@start=$$$$(date +%s%N); status=0; \
 	( $$(call mutant_run,faults/$(1),$(mutant_fault_kind_$(1)),fault,$(mutant_fault_env_$(1)),$(if $(mutant_fault_commit_$(1)),$(MUTANTS)/faults/$(1)/formal)) ) || status=$$$$?; \
 	case $$$$status in \
