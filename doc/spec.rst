@@ -2,11 +2,12 @@ bicske-dds specification
 ========================
 
 bicske-dds is a four-channel phase-coherent direct digital synthesizer for the
-timing receiver of an accelerator RF reference network. It runs at 133.33 MHz
-(7.5 ns) on IHP SG13G2. Timestamped messages from the link receiver change the
+timing receiver of an accelerator RF reference network. It runs at 156.25 MHz
+(6.4 ns) or 133.33 MHz (7.5 ns), the two speed grades of one layout, on IHP
+SG13G2. Timestamped messages from the link receiver change the
 frequency, slope, amplitude and phase of each channel in an exact cycle, and
 four ramp players replay frequency and amplitude ramps from SRAM. Every channel
-delivers two 16-bit samples per cycle (266.67 MS/s) to the DAC port.
+delivers two 16-bit samples per cycle (312.5 or 266.67 MS/s) to the DAC port.
 
 The block is built as four copies of one tile macro (``dds_tile``, one channel
 each) under a top level (``bicske_dds``) that holds the link interface, the time
@@ -383,7 +384,9 @@ only while it sees that flag low (see Clock-domain crossing).
 
 Minimum lengths, each with its clock running:
 
-- ``rst_n``: 16 ``clk`` cycles (120 ns). Two cycles of synchronizer bring the
+- ``rst_n``: 16 ``clk`` cycles (102.4 ns at 6.4 ns, 120 ns at 7.5 ns; the
+  count below is at 7.5 ns, section Speed grades gives it at 6.4 ns). Two
+  cycles of synchronizer bring the
   core into reset. Then the APB side needs two ``pclk`` cycles (up to 40 ns,
   six ``clk`` cycles) to see it and one more to drop its request, which takes
   three ``clk`` cycles to cross back. That is 2 + 6 + 3 + 3 = 14 cycles; 16
@@ -391,7 +394,7 @@ Minimum lengths, each with its clock running:
   DAC port reads zero at release.
 - ``presetn``: 4 ``pclk`` cycles (80 ns). Two cycles bring the APB side into
   reset and drop the request. The core sees the drop within three ``clk``
-  cycles (22.5 ns) and drops its acknowledge, which the APB side then samples
+  cycles (19.2 or 22.5 ns) and drops its acknowledge, which the APB side then samples
   as low at release.
 
 After ``rst_n`` rises the core leaves reset at the second ``clk`` edge, and
@@ -465,7 +468,10 @@ tile synthesizes to 15,359 cells and the top's own logic to 15,378, with the
 same registers. At the fifth (release 1.6) the crossing's busy flag with its
 synchronizer and the merge's register write age add six registers to the
 top, which synthesizes to 15,283 cells with 3,381 registers; the tile is
-unchanged.
+unchanged. Release 2.0 keeps that RTL (the sixth freeze changes
+nothing) and synthesizes it for 6.4 ns: the tile to 15,523 cells and the
+top's own logic to 15,430, 1.1% and 1.0% more than for 7.5 ns, with the
+same registers.
 The tables below count each unit in a build that keeps the module borders.
 
 .. include:: size_bicske_dds.rst
@@ -528,7 +534,8 @@ tile's assertions off until a reset has acted, are the only registers that
 Clocks and test
 ---------------
 
-``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous. In the shift mode both
+``clk`` (6.4 or 7.5 ns, section Speed grades) and ``pclk`` (20 ns) are
+asynchronous. In the shift mode both
 run at 40 ns with ``scan_en`` high. ``scan_mode`` bypasses both reset
 synchronizers, so the reset ports drive the registers' reset pins directly,
 and has no other load. The tile holds no synchronizer, so its ``scan_mode``
@@ -618,16 +625,31 @@ shift mode both clocks run at 40 ns, and ``scan_mode`` takes the core
 reset's synchronizer out of the path, so ``rst_n`` reaches the APB side's
 synchronizer of the core reset straight from the port. That path is timed
 by the shift clocks, and its bound follows them: one shift period. The
-crossing proof (``make formal-mutant-crossing_hold``) lets the two clocks
-keep any phase; it bounds only how many core edges fall between two APB
-edges, and it is run with the bounds of both grades (two or three edges at
-7.5 ns, three or four at 6.4 ns) and with no bound.
+crossing proof (``make formal-mutants``) lets the two clocks keep any phase
+and drift, and bounds only how many core edges fall within one APB period:
+two or three at 7.5 ns (``crossing_hold``), three or four at 6.4 ns
+(``crossing_hold_156``), and two to four (``crossing_hold_wide``), that is
+``clk`` between two and four times the ``pclk`` frequency, which covers both
+grades. It takes each reset at its minimum length in edges of its own clock
+and lets a register write wait any number of cycles in the merge. It does
+not hold for every ratio: with one edge in some APB period, or five, or the
+clocks unrelated, it ends in a counterexample, and three runs that must end
+so show where it stops (``ratio_one_edge``, ``ratio_five_edges``,
+``ratio_free``). With ``pclk`` slower than a quarter of ``clk`` a 16-cycle
+``rst_n`` can end before the APB side has answered the access it aborts, and
+the core then takes that access up; with under two core edges in an APB
+period the held values can change after fewer than six core cycles of low
+request. Neither ratio is one of this block's.
 
 Clock ratio. Against the 20 ns ``pclk``, 6.4 ns gives 25 core cycles to
 eight APB cycles, where 7.5 ns gives eight to three. The reset lengths of
-section Resets keep their counts: a core reset takes 2 core cycles, up to
-60 ns of the APB side (three ``pclk`` cycles) and 3 core cycles back, 92 ns
-or 15 core cycles at 6.4 ns, inside the 16 required. A core access still
+section Resets keep their counts. Counted as there, stage by stage, a core
+reset takes 2 core cycles, two APB cycles to be seen (40 ns, 7 core cycles),
+one more to drop the request (4 core cycles) and 3 core cycles back: 16 at
+6.4 ns, the minimum itself, where 7.5 ns gives 14. Counted as one time, 2
+core cycles, 60 ns and 3 core cycles are 92 ns, which 15 core cycles cover.
+The crossing proof takes ``rst_n`` at exactly 16 core edges with three or
+four core edges in each APB period, and holds. A core access still
 takes about 2 + 2 + 2 ``clk`` and 2 + 1 ``pclk`` cycles, 98 ns at 6.4 ns.
 Tests whose expected cycles come from the 8:3 ratio run at 7.5 ns in both
 grades' benches, and their counterparts at 25:8 run at 6.4 ns
@@ -647,45 +669,50 @@ that the period leaves after uncertainty, and ``dac_data`` and ``status``
 leave the tile 2.7 ns for its clock-to-output and port buffer.
 
 Path classes. At 6.4 ns the trial build of release 1.6 left these classes
-nearest the period (runs/speed-trial-156.rst). Each is closed without a
-change to any cycle count:
+nearest the period (runs/speed-trial-156.rst). No class needed a change of
+logic, so every cycle count stays by construction and the RTL is release
+1.6's. The straps had held the trial's repair at the tile: with their
+budget set, each of the tile's classes gained 0.4 to 0.6 ns at the clock
+stage, before the one row that the outline gained (below). The figures
+are worst setup slack at the slow corner of the release 2.0 build in ns,
+at placement and after the clock tree (runs/speed-grade-156.rst gives them
+after routing and at sign-off):
 
-=========================  ===========================================================
-class                      change
-=========================  ===========================================================
-tile straps                the static budget above; no logic changes
-top reset bypass, shift    the shift-period bound above; no logic changes
-sine and scaling pipeline  the multiplier stages of the lanes are spread over the
-                           registers from *E* + 2 to *E* + 8, which stay seven, so
-                           that no stage holds a whole 17 by 8 product behind a
-                           delay-line read; the amplitude enters the lane when its
-                           product stage needs it. Proved equal to release 1.6's
-                           lanes (``make formal-sine-pipeline``)
-time compares and realign  values that follow from a pending event's time are
-                           precomputed in the cycles that its 128-cycle lead
-                           leaves, and taken only where release 1.6 took the
-                           values they stand for, so a late event and a retarget
-                           fire as before. Proved equal to release 1.6's units
-                           (``make formal-time-compare``)
-phase accumulator          *p'* = *p* + 2\ *f* + *s* stays one add in one cycle;
-                           the three operands are reduced by a carry-save stage
-                           before one carry-propagate adder, and the cells are
-                           placed together. Proved equal (``make
-                           formal-phase-accum``)
-SRAM read data             unchanged: ``A_DOUT`` goes straight into the read
-                           register, placed beside the macro's pins. The 5.5 ns
-                           access at the slow corner leaves about 0.4 ns
-players, merge, fan-out    the top's floorplan puts the players, the merge and the
-                           chain head nearer one another and the tile row; no
-                           register is added
-=========================  ===========================================================
+=========================  ========  ===========  ==================================================
+class                      trial     2.0, place   change
+                           (clock)   / clock
+=========================  ========  ===========  ==================================================
+tile straps                −0.043    +0.543 /     the static budget above; no logic changes
+                                     +0.359
+top reset bypass, shift    −0.375    timed at     the shift-period bound above; no logic changes
+                                     40 ns
+sine and scaling pipeline  +0.190    +0.550 /     none. A split of the lanes' products over more
+                                     +0.337       stages gained 0.25 ns at placement for 1.5
+                                                  points of tile utilization
+time compares and realign  +0.317    +0.597 /     none. Precomputed compares cost 0.8 points of
+                                     +0.377       utilization
+phase accumulator          +0.373    +0.581 /     none. *p'* = *p* + 2\ *f* + *s* stays one add in
+                                     +0.425       one cycle; five written structures, each proved
+                                                  equal (``make formal-phase-accum`` holds the unit
+                                                  to release 1.6's), gained nothing, because
+                                                  synthesis rebuilds the adder by its timing and
+                                                  the path's wire costs under 20 ps
+SRAM read data             +0.432    +0.361 /     none: ``A_DOUT`` goes straight into the read
+                                     +0.416       register; the 5.5 ns access at the slow corner
+                                                  leaves about 0.4 ns
+players, merge, fan-out    +0.445,   +0.282 /     none. A repeater on every wire over 800 um took
+                           +0.516,   +0.442       the merge to +0.150 ns after routing, from
+                           +0.572    (merge)      +0.337, and was dropped
+=========================  ========  ===========  ==================================================
 
-Outline. The tile keeps release 1.6's outline and pins if its placed
-utilization at 6.4 ns stays within 58% and 2 points (section Tile
-utilization and outline). Otherwise it grows by the least area that
-restores that, twice as tall as wide, with the chain pins matched, the
-channels between tiles at most 30 um and the die within the locked
-508,000 um2, and the top with it.
+Outline. At 6.4 ns placement repair takes the tile to 60.01% in release
+1.6's die, just over the rule of 58% within 2 points (section Tile
+utilization and outline). The tile therefore grows by the least area that
+restores it: one row of 3.78 um at the north edge, to 487.68 by 971.46 um
+(473,762 um2, under the locked 508,000 um2), which places it at 59.5%. Its
+core stays twice as tall as wide (478.08 by 956.34 um), every pin keeps its
+place, and the chain pins stay matched. The top keeps its die and pins: its
+row channel between the SRAM rows gives the tiles the row.
 
 Clock gating
 ------------
@@ -997,7 +1024,8 @@ repair that follows the clock tree and routing. The clock tree is the
 largest share. Repair after global routing prices wires from the placement,
 because the global routes price the tile's short nets at about twice their
 extracted capacitance (run record Tile estimate, runs/tile-estimate.rst).
-In release 1.4 the tile is at 59.5% placed and 61.9% in the final database,
+In release 2.0, built for 6.4 ns in a die one row taller, the tile is at
+59.5% placed and 61.6% in the final database. In release 1.4 the tile is at 59.5% placed and 61.9% in the final database,
 with its spare cells and 21 clock gates, whose subtrees hold 444 of the
 tile's 714 clock buffers. Release 1.2 had 58.9% and 60.2%, release 1.0
 58.6% and 60.9% without spare cells.
@@ -1300,7 +1328,8 @@ Tile boundary budgets
 Every tile input and output is registered inside the tile, and the top's
 drivers and receivers of tile pins are registers too. A boundary path is
 therefore a register, some wire and buffers on one side, and a register on
-the other. We split the 7.5 ns period (less 3% uncertainty, 7.275 ns) so
+the other. We split the 7.5 ns period (less 3% uncertainty, 7.275 ns; at
+6.4 ns, 6.208 ns) so
 that either side has over half the cycle:
 
 =============  ==========  =====================================================
