@@ -1007,3 +1007,76 @@ W5. Release 1.6 fixes them with release 1.5's outline, pins and LEF.
        sign-off command's own SDC helper and CI's fallback home folder.
      - ``make held-register-table`` without ``HELD_RUN`` stops with its
        reason.
+
+Release 2.0: the 156.25 MHz grade
+---------------------------------
+
+The plan of release 2.0 (the specification, section Speed grades, with the
+constraints, the four sign-off configurations and the 6.4 ns trial record)
+was reviewed before any RTL change, by working concrete cases through it on
+a routed build of release 1.6's RTL at 6.4 ns: each class's worst path,
+the bench at 6.4 ns, the crossing proof at other clock ratios and the
+floorplan check. The cases are in runs/review-2.0-cases. Release 2.0
+changes no RTL, so no case was worked against new logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - At 6.4 ns the grade's bench fails 5 of 16 runs at the top and 4 of
+       15 at the tile: ``dac_enable``, ``reset_core`` and ``reset_apb``
+       stop on the locked bench's check that three ``pclk`` cycles span
+       eight ``clk`` cycles, and both ``reset_both`` runs read a DELAY2
+       write that the specification allows to complete at 25:8 but that
+       the test expects refused. The plan named counterparts that did not
+       exist.
+     - High
+     - Those runs keep 7.5 ns by their own ``+period_ns`` (the simulator
+       takes the first of two; designs/README.rst gives each reason), and
+       the grade bench checks the same properties at 25:8: crossing edges,
+       ``DAC_ENABLE`` and ``DAC_FORMAT`` at *W* + 1, ``TIME`` after core
+       resets, the presetn merge trials, the register age trials and both
+       resets together with either outcome.
+     - Sign-off's bench of ``dds_tile_156`` and ``bicske_dds_156``, the
+       grade bench as its ``[[extra_bench]]`` and ``make bench-grade`` with
+       its faults (``late_request_sync`` and the merge age).
+   * - X2
+     - The crossing proof took two or three ``clk`` edges per ``pclk``
+       period, 7.5 ns only, and the plan claimed runs at both grades and
+       with no bound. At three to five edges it fails
+       ``answer_after_take_up``.
+     - Medium
+     - The bounds are parameters. The proof runs at 2 to 3, 3 to 4 (6.4 ns)
+       and 2 to 4, with its faults at each; runs at 1 to 4, 2 to 5 and with
+       no bound must end in a counterexample. The specification states the
+       range (``clk`` between two and four times ``pclk``), and the
+       integration notes the ``pclk`` range it gives at each grade.
+     - ``make formal-mutants`` and ``make formal-mutants-faults``.
+   * - X3
+     - At 6.4 ns the tile places at 60.01% in release 1.6's die, over the
+       rule of 58% within 2 points, while both grades' configurations held
+       the tile's die to release 1.6's area, so growing it would fail the
+       133.33 MHz goals.
+     - Medium
+     - The tile grows by one row at the north edge (487.68 by 971.46 um,
+       59.5% placed), every pin in place, and the top keeps its die. Both
+       grades' configurations hold the same die goals. No RTL change was
+       needed for timing, and the ones tried cost utilization (the
+       specification, section Speed grades).
+     - ``make check-floorplan-dds_tile``, the goals of all four
+       configurations, ``make compare-lef`` against release 1.6.
+
+Also looked at and not shown failing: the top's hold at the fast corner
+(+0.053 ns at sign-off on the reviewed build, 13 ps over the goal), a
+precompute from the 128-cycle lead (no RTL was written for it), the 40 ns
+bound of the shift mode's reset bypass (+9.70 ns arrival), the straps (every
+``position`` bit at the top comes from a tie cell beside its pin; the tile's
+views still carry a setup arc on ``position`` that only a real driver would
+meet), the reset arithmetic at 6.4 ns and the claim that the faster grade
+binds every setup path (``pclk`` and shift paths have equal slack at both).

@@ -7,6 +7,21 @@ Metal1 to Metal5 with its supply grid on TopMetal1 and TopMetal2.
 Function, registers and cycle timing are in the specification and the
 interface description.
 
+Release 2.0 serves two speed grades with one layout: ``clk`` at 156.25 MHz
+(6.4 ns), the timing link's 3.125 Gb/s over its 20-bit word, or at 133.33
+MHz (7.5 ns) as before (section Speed grades). Every cycle count at every
+port is release 1.6's. The top keeps release 1.6's outline and pins, so a
+chip floorplanned for release 1.6 takes it unchanged at the boundary; inside,
+the tile is one row of 3.78 um taller (``make compare-lef`` against release
+1.6's views lists what changed). ``ID`` stays 0xDD540002, so software cannot
+tell release 2.0 from release 1.6 or 1.5, nor one grade from the other: no
+register was added, the grade is set by the clock the chip gives the block,
+not by anything inside it, and the locked tests read ``ID``. Software that
+needs the grade takes it from the chip's own clock set-up.
+
+Release 1.6 fixed the erratum of section Errata and kept release 1.5's
+outline, pins and LEF.
+
 Release 1.5 keeps release 1.4's outline, pins and LEF at both levels, so a
 chip floorplanned for release 1.4 takes it unchanged at the boundary
 (``make compare-lef`` against release 1.4's views finds no difference). The
@@ -30,8 +45,8 @@ function removed, the SRAM read data registers beside their SRAMs and spare
 cells at both levels, with the outline and pins of release 1.1.
 
 Each release is rebuilt from its commit with ``make signoff THREADS=8
-SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.5 from
-e4f2b58, 1.4 from ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from
+SIGNOFF_OPTIONS=--release`` and then ``make handoff``: release 1.6 from
+5de3ce6, 1.5 from e4f2b58, 1.4 from ac6a91f, 1.3 from 76d0b72, 1.2 from e56303e, 1.1 from
 1002366 and 1.0 from 0273bd0. The views of releases 1.3 and 1.1, which were
 ECOs on the routed top, land in ``build/eco/handoff``; those of the others in
 ``build/handoff``.
@@ -159,7 +174,8 @@ Keep-outs and halos
 Clocks
 ------
 
-``clk`` (133.33 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. The
+``clk`` (156.25 or 133.33 MHz, section Speed grades) and ``pclk`` (50 MHz)
+are asynchronous to each other. The
 block builds its own clock trees from the two ports, and the chip must not
 balance anything inside it. The table gives the propagated arrival of the
 rising edge at the block's registers, seen from the port, early to late with
@@ -201,7 +217,7 @@ section Resets.
 port         clock   minimum length           clears alone
 ===========  ======  =======================  ===============================
 ``rst_n``    clk     16 ``clk`` cycles        the whole ``clk`` domain (time
-                     (120 ns)                 counters, channel state and
+                     (102.4 or 120 ns)        counters, channel state and
                                               pipelines, pending events and
                                               queues, ramp players, chain,
                                               ``clk``-side registers and the
@@ -217,7 +233,7 @@ port         clock   minimum length           clears alone
 The core leaves reset at the second ``clk`` edge after ``rst_n`` rises, and
 ``link_ready`` rises one cycle later. In the functional
 mode each reset port only has to reach the first stage of its synchronizer
-within 7.5 ns, and hold is not timed. In the shift mode the synchronizers are
+within one ``clk`` period (6.4 or 7.5 ns), and hold is not timed. In the shift mode the synchronizers are
 bypassed and both resets are timed as inputs of their clocks (see the port
 budgets below).
 
@@ -261,7 +277,7 @@ port             delay   clock      func max (ns)  func min (ns)  shift max (ns)
 .. end generated: budgets
 
 In the functional mode ``rst_n`` and ``presetn`` carry a zero input delay only
-to give their 7.5 ns bound a start point. ``scan_mode`` has no budget: it is
+to give their one-period bound a start point. ``scan_mode`` has no budget: it is
 held at 0 in the functional mode and at 1 in the shift mode by case
 analysis, so the chip must keep it static in each mode. ``scan_en`` is held
 at 0 in the functional mode. In the shift mode it is an input of both
@@ -270,6 +286,45 @@ timing). The table comes from the release 1.5 run, in which both modes
 still held ``scan_en``, so it has no row for it.
 Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded by
 20 fF.
+
+Speed grades
+------------
+
+One layout of the block serves both grades. The chip picks one by the
+clock it gives ``clk``; ``pclk`` stays at 50 MHz in both, and so does the
+shift mode's 40 ns. The tables of this document come from the build's own
+grade, 156.25 MHz, where it differs.
+
+===============================  ==============  ==============
+figure                           156.25 MHz      133.33 MHz
+===============================  ==============  ==============
+``clk`` period                   6.4 ns          7.5 ns
+``link_*`` budgets, in and out   4.16 ns         4.88 ns
+``dac_data`` output budget       3.4 ns          3.4 ns
+``apb_*`` budgets                8.0 ns          8.0 ns
+reset inputs and crossings       6.4 ns          7.5 ns
+DAC samples per channel          312.5 MS/s      266.67 MS/s
+link rate over a 20-bit word     3.125 Gb/s      2.667 Gb/s
+constraints (``build/handoff``)  LEVEL.func.sdc  LEVEL.133.func.sdc
+                                 LEVEL.shift.sdc LEVEL.133.shift.sdc
+===============================  ==============  ==============
+
+What stays in cycles at both grades: the event latency of 10 cycles from a
+message's timestamp to the DAC port on every channel, one link message every
+seven cycles at most, the 128 cycles of lead, 64 cycles for a realign, 16
+``clk`` cycles of ``rst_n``, and every port's behaviour cycle for cycle. In
+ns they scale with the period. APB accesses take about 2 + 2 + 2 ``clk`` and
+2 + 1 ``pclk`` cycles, about 98 ns at 156.25 MHz and 105 ns at 133.33 MHz.
+The crossing is proved for ``clk`` between two and four times ``pclk``'s
+frequency (the specification, section Speed grades): ``pclk`` from 39.06 to
+78.13 MHz at 156.25 MHz and from 33.33 to 66.67 MHz at 133.33 MHz. The
+block is specified and signed off at 50 MHz only.
+
+Both grades are signed off on the one layout, each with its own
+configuration and limits (``signoff/dds_tile.toml`` and
+``signoff/bicske_dds.toml`` at 133.33 MHz, ``signoff/dds_tile_156.toml``
+and ``signoff/bicske_dds_156.toml`` at 156.25 MHz). The tile's timing views
+do not depend on the period, so the same views serve both.
 
 Link and DAC timing at the boundary
 -----------------------------------

@@ -697,9 +697,10 @@ phase accumulator          +0.373    +0.581 /     none. *p'* = *p* + 2\ *f* + *s
                                                   to release 1.6's), gained nothing, because
                                                   synthesis rebuilds the adder by its timing and
                                                   the path's wire costs under 20 ps
-SRAM read data             +0.432    +0.361 /     none: ``A_DOUT`` goes straight into the read
-                                     +0.416       register; the 5.5 ns access at the slow corner
-                                                  leaves about 0.4 ns
+SRAM read data             +0.432    +0.361 /     none: no logic lies between ``A_DOUT`` and the
+                                     +0.416       read register (repair buffers the wire); the
+                                                  5.5 ns access at the slow corner leaves about
+                                                  0.4 ns
 players, merge, fan-out    +0.445,   +0.282 /     none. A repeater on every wire over 800 um took
                            +0.516,   +0.442       the merge to +0.150 ns after routing, from
                            +0.572    (merge)      +0.337, and was dropped

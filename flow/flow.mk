@@ -229,7 +229,7 @@ $(eval $(call level_rules,dds_tile))
 $(eval $(call level_rules,bicske_dds))
 
 # PATHS OF A STAGE
-# Every endpoint of a placed or clock stage at or below PATHS_SLACK ns, with
+# Every endpoint of a placed, clock, routed or ECO stage at or below PATHS_SLACK ns, with
 # its start, logic depth and wire, in reports/STAGE.paths.tsv, and those
 # endpoints grouped by class (scripts/path_classes.py).
 PATHS_STAGE ?= cts

@@ -12,8 +12,8 @@ set slack_limit $::env(FLOW_SLACK_LIMIT)
 # There the port budgets count from the mean clock arrival that the
 # constraints find as they are read, so they are read again on the
 # estimated wires, which gives the figures of the stage's own reports.
-if {$stage ni {place cts}} {
-  error "paths are tabled for the place and cts stages, not $stage"
+if {$stage ni {place cts route eco}} {
+  error "paths are tabled for the place, cts, route and eco stages, not $stage"
 }
 if {$stage eq "place"} {
   open_stage place
@@ -21,6 +21,12 @@ if {$stage eq "place"} {
   source $rc_settings
   estimate_parasitics -placement
   set scenes {{}}
+} elseif {$stage in {route eco}} {
+  # Routed stages on their extracted wires, written apart from the flow's own
+  set ::clock_tree_built 1
+  open_scenes $stage
+  read_extracted_parasitics [level_file parasitics ${stage}_paths]
+  set scenes {func_slow shift_slow}
 } else {
   set ::clock_tree_built 1
   open_scenes $stage
