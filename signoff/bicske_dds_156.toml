@@ -123,18 +123,23 @@ figure = "hold_slack_ns"
 min = 0.040
 
 # CLOCK RATIO OF THE GRADE
-# The bench's dac_enable, reset_core and reset_apb runs keep release 1.6's
-# ratio of three pclk cycles to eight clk cycles (designs/README.rst). This
-# bench checks the same properties at 6.4 ns against 20 ns, where pclk
-# returns to its phase against clk every 25 cycles (make bench-grade runs it
-# alone).
+# The bench's dac_enable, reset_core, reset_apb and reset_both runs keep
+# release 1.6's ratio of three pclk cycles to eight clk cycles
+# (designs/README.rst). This bench checks the same properties at 6.4 ns
+# against 20 ns, where pclk returns to its phase against clk every 25 cycles
+# (make bench-grade runs it alone). The reset_both runs start from random
+# register values, and each draws its trials from its own trial_seed.
 [[extra_bench]]
 top = "bicske_dds_grade_tb"
 files = ["tb/bicske_dds_bench_pkg.sv", "tb/grade/bicske_dds_grade_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=crossing +pclk_offset_ns=6.7", "+test=crossing +pclk_offset_ns=2.9",
-            "+test=time_reset +pclk_offset_ns=3.7", "+test=presetn_merge +pclk_offset_ns=5.3"]
+            "+test=time_reset +pclk_offset_ns=3.7", "+test=presetn_merge +pclk_offset_ns=5.3",
+            "+test=reset_both +pclk_offset_ns=1.3 +trial_seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=reset_both +pclk_offset_ns=7.1 +trial_seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=reset_both +pclk_offset_ns=13.9 +trial_seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=register_age +pclk_offset_ns=5.3"]
 
 
 # A third flop on the request moves every core access one edge later than
@@ -145,3 +150,4 @@ name = "late_request_sync"
 patch = "tests/faults/late_request_sync.patch"
 command = "make THREADS=4 bench-grade"
 says = "performed at edge"
+

@@ -198,6 +198,7 @@ module bicske_dds_grade_tb;
   longint apb_start_cycle = 0;           // cycle of the falling edge that drives the setup phase
   longint apb_setup_cycle = 0;           // cycle of the rising edge that ends the setup phase
   longint apb_end_cycle = 0;
+  realtime apb_start_time = 0.0;
   int apb_waits = 0;
   int apb_setups = 0;
 
@@ -213,6 +214,7 @@ module bicske_dds_grade_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     apb_start_cycle = cycle;
+    apb_start_time = $realtime;
     apb_setups++;
     @(posedge pclk);
     apb_setup_cycle = cycle;
@@ -729,6 +731,443 @@ module bicske_dds_grade_tb;
     finish_run();
   endtask
 
+  // TRIAL DRAWS
+  // The testbench draws from its own generator, so that both simulators run the same trials
+  int unsigned draw_state = 32'h2545_F491;
+
+  initial begin
+    int unsigned seed;
+    if ($value$plusargs("trial_seed=%d", seed)) draw_state = 32'h9E37_79B9 * (seed + 1);
+  end
+
+  function automatic int unsigned draw(int unsigned limit);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state % limit;
+  endfunction
+
+  function automatic logic [31:0] draw_word();
+    logic [31:0] word;
+    word = draw(32'h8000_0000);
+    return {word[30:0], 1'(draw(2))};
+  endfunction
+
+  // Holds the message until link_ready takes it
+  task automatic link_send_held(input logic [127:0] message, output longint target);
+    if (clk) @(negedge clk);
+    link_valid = 1'b1;
+    link_data = message;
+    while (link_ready !== 1'b1) @(negedge clk);
+    target = cycle + 1;
+    @(negedge clk);
+    link_valid = 1'b0;
+    link_data = ~message;
+    last_link_edge = target;
+  endtask
+
+  // BOTH RESETS TOGETHER
+  // Each trial leaves a random state: registers and an SRAM word written, every channel shown on the port,
+  // unknown opcodes counted, overruns flagged with their updates still pending, and on some trials a core
+  // write in flight. Both resets then fall at one instant, from each pclk phase of the frame and a random
+  // point of the pclk cycle. A DELAY2 write starts on the first pclk falling edge after rst_n rises at which
+  // presetn is high. The APB side may refuse a core access up to three pclk cycles after the core leaves
+  // reset, so the write may be performed or refused, and DELAY2 must read the written value or zero to match.
+  localparam int BOTH_ROUNDS = 8;        // trials from each pclk phase
+  localparam int BOTH_PENDING_LEAD = 3000;
+  localparam logic [63:0] BOTH_TIME = 64'h0000_0007_7777_0000;
+
+  // Reset values of the core registers, from the register map and the specification's core reset
+  localparam int CORE_REGISTERS = 14;
+  localparam logic [15:0] RESET_ADDRESS [CORE_REGISTERS] = '{
+    ADDR_EPOCH_LO, ADDR_EPOCH_HI, 16'h0110, 16'h0114, 16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
+    16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT, ADDR_DAC_ENABLE, ADDR_DAC_FORMAT};
+  localparam logic [31:0] RESET_VALUE [CORE_REGISTERS] = '{
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0000_000F, 32'h0};
+  localparam int DELAY2_INDEX = 4;
+
+  int both_performed = 0;
+  int both_refused = 0;
+  int both_in_flight = 0;
+
+  task automatic check_dac_zero(input longint from, input longint last, input string what);
+    for (longint at = from; at <= last; at++)
+      if (dac_at(at) !== '0) begin
+        fail($sformatf("%s: dac_data is %h in cycle %0d, expected zero", what, dac_at(at), at));
+        return;
+      end
+  endtask
+
+  task automatic leave_random_state(input int trial, output int memory, output int word,
+                                    output logic [63:0] word_value);
+    logic [31:0] epoch_high, held_low, status;
+    logic [31:0] delays [4];
+    logic [3:0] enable, overrun_mask;
+    logic offset_binary;
+    logic [63:0] stamp, pending;
+    int unknown_count;
+
+    // registers and one SRAM word
+    memory = draw(4);
+    word = draw(256);
+    word_value = {draw_word(), draw_word()};
+    apb_write(sram_address(memory, word, 1'b0), word_value[31:0]);
+    apb_write(sram_address(memory, word, 1'b1), word_value[63:32]);
+    epoch_high = draw_word() | 32'h1;
+    held_low = draw_word() | 32'h1;
+    apb_write(ADDR_EPOCH_LO, draw_word());
+    apb_write(ADDR_EPOCH_HI, epoch_high);
+    apb_write(ADDR_EPOCH_LO, held_low);
+    foreach (delays[channel]) begin
+      delays[channel] = {12'h0, 4'(draw(16)), 16'(draw(65536))} | 32'h1;
+      apb_write(channel_delay_address(channel), delays[channel]);
+    end
+    enable = 4'(1 + draw(14));
+    offset_binary = 1'(draw(2));
+    apb_write(ADDR_DAC_ENABLE, 32'(enable));
+    apb_write(ADDR_DAC_FORMAT, 32'(offset_binary));
+
+    // every channel shown, then unknown opcodes and overruns whose updates stay pending
+    set_time(64'h0000_0005_0000_0000 + 64'(trial) * 64'h1_0000);
+    stamp = time_ahead(150);
+    link_post(amplitude_message(stamp, 4'hF, 16'd30000));
+    link_post(realign_message(stamp, 4'hF, 48'h0123_4000_0000 + 48'(trial)));
+    wait_cycle(cycle_of(stamp) + EVENT_LATENCY + 4);
+    unknown_count = 1 + draw(3);
+    repeat (unknown_count) link_post(link_message(time_ahead(200), 4'(8 + draw(8)), 4'hF, 56'h0));
+    overrun_mask = 4'(1 + draw(15));
+    pending = time_ahead(BOTH_PENDING_LEAD);
+    link_post(frequency_message(pending, overrun_mask, 48'h0200_0000_0000));
+    link_post(frequency_message(pending + 64'd8, overrun_mask, 48'h0300_0000_0000));
+
+    // the state in force before the resets
+    apb_check(ADDR_EPOCH_LO, held_low, "EPOCH_LO before both resets");
+    apb_check(ADDR_EPOCH_HI, epoch_high, "EPOCH_HI before both resets");
+    foreach (delays[channel])
+      apb_check(channel_delay_address(channel), delays[channel], "DELAY before both resets");
+    apb_check(ADDR_DAC_ENABLE, 32'(enable), "DAC_ENABLE before both resets");
+    apb_check(ADDR_DAC_FORMAT, 32'(offset_binary), "DAC_FORMAT before both resets");
+    apb_check(ADDR_UNKNOWN_COUNT, 32'(unknown_count), "UNKNOWN_COUNT before both resets");
+    for (int channel = 0; channel < 4; channel++) begin
+      apb_read(channel_status_address(channel), status);
+      if (status[0] !== overrun_mask[channel])
+        fail($sformatf("CH_STATUS%0d reads %h before both resets, expected the overrun flag %b", channel, status,
+                       overrun_mask[channel]));
+    end
+    if (dac_data === '0) fail("bench: the port shows no channel before both resets");
+  endtask
+
+  task automatic both_reset_trial(input int phase, input int trial);
+    logic [31:0] written, low, high, unused;
+    logic [63:0] word_value, expected_time;
+    logic [15:0] flight_address;
+    int memory, word, core_cycles, apb_cycles, setups;
+    bit in_flight;
+    real delay;
+    longint entered, taken;
+    realtime released, window_end;
+    apb_outcome_t outcome, write_outcome, flight_outcome;
+    string what;
+
+    leave_random_state(trial, memory, word, word_value);
+    written = draw_word() | 32'h1;
+    core_cycles = CORE_RESET_MIN_CYCLES;
+    apb_cycles = APB_RESET_MIN_CYCLES;
+    if (trial % 2 == 1) begin
+      core_cycles += draw(4);
+      apb_cycles += draw(4);
+    end
+    in_flight = 1'(draw(2));
+    flight_address = (draw(2) == 0) ? ADDR_EPOCH_LO : channel_delay_address(draw(4));
+
+    // Off the 0.1 ns grid of the clk edges, so that no edge samples a reset as it changes
+    delay = 0.05 + 0.1 * draw(in_flight ? 1000 : 200);
+    align_phase(phase);
+    setups = apb_setups;
+    fork
+      if (in_flight) apb_transfer(1'b1, flight_address, draw_word(), unused, flight_outcome, 1'b1);
+      begin
+        if (in_flight) wait (apb_setups != setups);
+        #(delay);
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        entered = cycle + 1;
+        fork
+          begin
+            repeat (core_cycles) @(posedge clk);
+            @(negedge clk);
+            rst_n = 1'b1;
+            core_release_edge = cycle + 1;
+            released = $realtime;
+            link_send_held(link_message(BOTH_TIME, OP_SET_TIME, 4'h0, 56'h0), taken);
+          end
+          begin
+            repeat (apb_cycles) @(posedge pclk);
+            @(negedge pclk);
+            presetn = 1'b1;
+          end
+          begin
+            wait (rst_n === 1'b1);
+            @(negedge pclk);
+            wait (presetn === 1'b1);
+            apb_transfer(1'b1, channel_delay_address(2), written, unused, write_outcome, 1'b1);
+          end
+        join
+      end
+    join
+    if (in_flight) both_in_flight++;
+    what = $sformatf("both resets (%0d clk and %0d pclk cycles) from pclk phase %0d and %0.2f ns%s", core_cycles,
+                     apb_cycles, phase, delay, in_flight ? " after a core write's setup" : "");
+
+    // The core leaves reset at the second edge that samples rst_n high, and link_ready rises a cycle later
+    if (taken != core_release_edge + 3)
+      fail($sformatf("%s: the first link message is taken at edge %0d, expected %0d", what, taken,
+                     core_release_edge + 3));
+    anchor_edge = taken;
+    anchor_time = BOTH_TIME;
+    window_end = released + 1.5 * clk_period + 3.0 * pclk_period;
+    case (write_outcome)
+      APB_OK: both_performed++;
+      APB_ERROR: begin
+        both_refused++;
+        if (apb_start_time > window_end)
+          fail($sformatf("%s: the DELAY2 write from %0.1f ns after rst_n rose was refused, %0.1f ns after the APB side must accept it",
+                         what, apb_start_time - released, apb_start_time - window_end));
+      end
+      default: fail($sformatf("%s: the DELAY2 write ended %s", what, write_outcome.name()));
+    endcase
+    $display("reset both: %s, DELAY2 write from %0.1f ns after rst_n rose %s", what, apb_start_time - released,
+             (write_outcome == APB_OK) ? "performed" : (write_outcome == APB_ERROR) ? "refused"
+                                                                                : write_outcome.name());
+
+    wait_core_recovered();
+    check_dac_zero(entered + 1, cycle - 1, what);
+    apb_transfer(1'b0, ADDR_TIME_LO, 32'h0, low, outcome);
+    if (outcome != APB_OK) fail($sformatf("%s: the TIME_LO read ended %s", what, outcome.name()));
+    expected_time = time_of(expected_edge() - 1);
+    apb_read(ADDR_TIME_HI, high);
+    if ({high, low} !== expected_time)
+      fail($sformatf("%s: TIME reads %h after the first link message set it, expected %h", what, {high, low},
+                     expected_time));
+    for (int index = 0; index < CORE_REGISTERS; index++) begin
+      logic [31:0] expected;
+      expected = RESET_VALUE[index];
+      if (index == DELAY2_INDEX && write_outcome == APB_OK) expected = written;
+      apb_check(RESET_ADDRESS[index], expected, $sformatf("%s, DELAY2 write %s,", what,
+                (write_outcome == APB_OK) ? "performed" : "refused"));
+    end
+    apb_check(ADDR_ID, ID_VALUE, {what, ", ID"});
+    apb_check(ADDR_APB_STATUS, 32'h0, {what, ", APB_STATUS"});
+    apb_read(sram_address(memory, word, 1'b0), low);
+    apb_read(sram_address(memory, word, 1'b1), high);
+    if ({high, low} !== word_value)
+      fail($sformatf("%s: SRAM %0d word %0d reads %h, expected %h", what, memory, word, {high, low}, word_value));
+  endtask
+
+  task automatic test_reset_both();
+    power_on();
+    if (!ratio_holds()) begin
+      finish_run();
+      return;
+    end
+    for (int round = 0; round < BOTH_ROUNDS; round++)
+      for (int phase = 0; phase < FRAME_PCLK; phase++)
+        both_reset_trial(phase, round * FRAME_PCLK + phase);
+    $display("reset both: %0d trials, %0d with a core write in flight; the DELAY2 write was performed in %0d and refused in %0d",
+             both_performed + both_refused, both_in_flight, both_performed, both_refused);
+    finish_run();
+  endtask
+
+  // REGISTER WRITE AGE
+  // The main testbench's register age trials, with the write started from each pclk phase of the frame.
+  // Channels 0 and 1 are realigned together at a sixteenth of a turn per sample, and DELAY1 toggles between
+  // zero and four cycles, which turn channel 1 by half a turn, so the port shows which delay the realign
+  // took. In an idle merge the first realign edge that takes the new delay is the boundary b. In a merge
+  // that every player fills, catching up over passed segments while a stop for all channels takes every
+  // link slot, the write waits seven cycles behind the ramp words and then goes ahead of them. The realign
+  // must then take the new delay exactly from b + 7 on.
+  localparam logic [31:0] AGE_DELAY = 32'h0004_0000;
+  localparam logic [47:0] AGE_FREQUENCY = 48'h1000_0000_0000;
+  localparam logic [31:0] AGE_LOWER = {16'h0, 16'd16};     // no step, 16 cycles
+  localparam int AGE_WORDS = 64;                // the last one has no duration and ends the ramp
+  localparam int AGE_LATE = 480;                // 30 segments passed when the start arrives
+  localparam int AGE_SLOTS = 8;                 // link slots of the crowd before the realign
+  localparam int AGE_LEAD = 140;
+  localparam int AGE_WAIT = 7;
+  localparam int AGE_IDLE_LAST = 10;            // realign edges against the write's start
+  localparam int AGE_WINDOW = 24;
+  localparam logic [63:0] AGE_STOP_AHEAD = 64'h0000_0001_0000_0000;
+
+  logic [31:0] age_delay = '0;                  // DELAY1 in force
+
+  // 1 where channel 1 repeats channel 0, -1 where it is negated, 0 otherwise
+  function automatic int age_relation(longint from);
+    bit equal, negated, nonzero;
+    equal = 1'b1;
+    negated = 1'b1;
+    nonzero = 1'b0;
+    for (longint at = from; at < from + AGE_WINDOW; at++)
+      for (int index = 0; index < 2; index++) begin
+        logic signed [15:0] reference, seen;
+        reference = sample(dac_at(at), 0, index);
+        seen = sample(dac_at(at), 1, index);
+        if (reference != 0) nonzero = 1'b1;
+        if (seen !== reference) equal = 1'b0;
+        if (seen !== -reference) negated = 1'b0;
+      end
+    if (!nonzero) return 0;
+    return equal ? 1 : (negated ? -1 : 0);
+  endfunction
+
+  // The write starts on the pclk falling edge in cycle 25k + key and the realign is taken offset cycles
+  // later. A crowded trial first sends every player a late start, then a stop in each slot up to the
+  // realign, each stamped below the one before.
+  task automatic age_trial(input int key, input bit crowded, input int offset, output bit took_new,
+                           output int crossing);
+    longint earliest, start, realign_edge, window;
+    logic [63:0] stamp;
+    logic [31:0] written, unused;
+    apb_outcome_t outcome;
+    int relation;
+
+    earliest = cycle + 4;
+    if (earliest < last_link_edge + 7) earliest = last_link_edge + 7;
+    start = earliest - offset + (crowded ? 7 * AGE_SLOTS : 0);
+    if (start < cycle + 4) start = cycle + 4;
+    while (start % FRAME_CYCLES != key) start++;
+    realign_edge = start + offset;
+    stamp = time_of(realign_edge) + AGE_LEAD;
+    written = (age_delay == 32'h0) ? AGE_DELAY : 32'h0;
+
+    fork
+      begin
+        if (crowded) begin
+          longint first_edge;
+          first_edge = realign_edge - 7 * AGE_SLOTS;
+          link_drive_at(first_edge, start_message(time_of(first_edge) - AGE_LATE, 4'hF, 8'd0));
+          for (int slot = 1; slot < AGE_SLOTS; slot++)
+            link_drive_at(first_edge + 7 * slot, stop_message(stamp + AGE_STOP_AHEAD - 64'(slot), 4'hF));
+        end
+        link_drive_at(realign_edge, realign_message(stamp, 4'b0011, AGE_FREQUENCY));
+      end
+      begin
+        while (cycle < start) @(negedge pclk);
+        if (cycle != start)
+          fail($sformatf("bench: the DELAY1 write for cycle %0d started in cycle %0d", start, cycle));
+        apb_transfer(1'b1, channel_delay_address(1), written, unused, outcome, 1'b1);
+        if (outcome != APB_OK)
+          fail($sformatf("DELAY1 write of %h for the register age ended %s", written, outcome.name()));
+        crossing = int'(expected_edge() - apb_start_cycle);
+      end
+    join
+
+    window = cycle_of(stamp) + 2 * EVENT_LATENCY;
+    wait_cycle(window + AGE_WINDOW + 1);
+    relation = age_relation(window);
+    took_new = relation == ((written == 32'h0) ? 1 : -1);
+    if (relation == 0)
+      fail($sformatf("register age: after the realign at start + %0d channel 1 neither repeats nor negates channel 0",
+                     offset));
+    age_delay = written;
+  endtask
+
+  task automatic test_register_age();
+    int keys [FRAME_PCLK];
+    int idle_first [FRAME_PCLK];
+    int crossing [FRAME_PCLK];
+    bit idle_found [FRAME_PCLK];
+    int crowded_trials, crowded_failed, merge_lag, crossing_now;
+    bit took_new;
+    logic [63:0] stamp;
+    power_on();
+    if (!ratio_holds()) begin
+      finish_run();
+      return;
+    end
+
+    // zero slope and step on every player
+    apb_write(sram_address(0, 0, 1'b0), AGE_LOWER);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < AGE_WORDS - 1; word++)
+        apb_write(sram_address(memory, word, 1'b1), 32'h0);
+    apb_write(sram_address(0, 0, 1'b0), 32'h0);
+    for (int memory = 0; memory < 4; memory++)
+      apb_write(sram_address(memory, AGE_WORDS - 1, 1'b1), 32'h0);
+    apb_check(channel_delay_address(0), 32'h0, "DELAY0 before the register age");
+    apb_check(channel_delay_address(1), 32'h0, "DELAY1 before the register age");
+    age_delay = 32'h0;
+
+    set_time(64'h0000_000C_0000_0000);
+    stamp = time_ahead(AGE_LEAD);
+    link_post(amplitude_message(stamp, 4'b0011, 16'd30000));
+    wait_cycle(cycle_of(stamp) + 2);
+
+    // idle merge, each pclk phase
+    foreach (keys[index]) begin
+      @(negedge pclk);
+      keys[index] = int'(cycle % FRAME_CYCLES);
+    end
+    foreach (keys[index]) begin
+      idle_found[index] = 1'b0;
+      for (int offset = 0; offset <= AGE_IDLE_LAST; offset++) begin
+        age_trial(keys[index], 1'b0, offset, took_new, crossing_now);
+        if (offset == 0) crossing[index] = crossing_now;
+        else if (crossing_now != crossing[index])
+          fail($sformatf("register age: writes from the pclk falling edge in cycle 25k + %0d are performed %0d and %0d cycles after their start",
+                         keys[index], crossing[index], crossing_now));
+        if (took_new && !idle_found[index]) begin
+          idle_found[index] = 1'b1;
+          idle_first[index] = offset;
+        end else if (!took_new && idle_found[index]) begin
+          fail($sformatf("register age, idle merge: the realign at start + %0d took the old DELAY1 after the one at start + %0d took the new",
+                         offset, idle_first[index]));
+        end
+      end
+      if (!idle_found[index] || idle_first[index] == 0) begin
+        fail($sformatf("register age: in an idle merge the write from the pclk falling edge in cycle 25k + %0d shows no change from the old to the new DELAY1 between start + 0 and start + %0d",
+                       keys[index], AGE_IDLE_LAST));
+        idle_found[index] = 1'b0;
+      end
+    end
+
+    // The merge takes an idle write the same number of cycles after the core performs it from every phase
+    merge_lag = -1;
+    foreach (keys[index]) begin
+      if (!idle_found[index]) continue;
+      if (merge_lag < 0) merge_lag = idle_first[index] - crossing[index];
+      else if (idle_first[index] - crossing[index] != merge_lag)
+        fail($sformatf("register age, idle merge: the write from cycle 25k + %0d passes the merge %0d cycles after its edge W, others %0d",
+                       keys[index], idle_first[index] - crossing[index], merge_lag));
+    end
+
+    // crowded merge
+    crowded_trials = 0;
+    crowded_failed = 0;
+    foreach (keys[index]) begin
+      int crowded_first;
+      if (!idle_found[index]) continue;
+      crowded_first = -1;
+      for (int offset = idle_first[index] - 1; offset <= idle_first[index] + AGE_WAIT + 1; offset++) begin
+        bit expected_new;
+        age_trial(keys[index], 1'b1, offset, took_new, crossing_now);
+        crowded_trials++;
+        expected_new = offset >= idle_first[index] + AGE_WAIT;
+        if (took_new && crowded_first < 0) crowded_first = offset;
+        if (took_new != expected_new) begin
+          crowded_failed++;
+          fail($sformatf("register age, crowded merge, pclk falling edge in cycle 25k + %0d: the realign at start + %0d took the %s DELAY1, expected the %s, since an idle merge passes the write from start + %0d",
+                         keys[index], offset, took_new ? "new" : "old", expected_new ? "new" : "old",
+                         idle_first[index]));
+        end
+      end
+      $display("register age: pclk falling edge in cycle 25k + %0d, edge W at start + %0d, a realign takes the new DELAY1 from start + %0d in an idle merge and from start + %0d in a crowded one",
+               keys[index], crossing[index], idle_first[index], crowded_first);
+    end
+    $display("register age: %0d of %0d crowded trials disagree with the merge's order", crowded_failed,
+             crowded_trials);
+    finish_run();
+  endtask
+
   // TEST SELECTION
   string test = "";
 
@@ -740,6 +1179,8 @@ module bicske_dds_grade_tb;
       "crossing": test_crossing();
       "time_reset": test_time_reset();
       "presetn_merge": test_presetn_merge();
+      "reset_both": test_reset_both();
+      "register_age": test_register_age();
       default: begin
         fail($sformatf("unknown test '%s'", test));
         finish_run();
