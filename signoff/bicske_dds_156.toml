@@ -151,3 +151,30 @@ patch = "tests/faults/late_request_sync.patch"
 command = "make THREADS=4 bench-grade"
 says = "performed at edge"
 
+# The merge's age is cleared only when a register write is taken, as mutant 11
+# of runs/mutants.rst does, so a write goes ahead of the ramp words at once.
+# The grade bench's register age trials see the realign take the new delay
+# seven cycles early in the crowded merge.
+[[fault]]
+name = "merge_age_always_due"
+patch = "tests/faults/merge_age_always_due.patch"
+command = "make THREADS=4 bench-grade"
+says = "took the new DELAY1, expected the old"
+
+# The merge's age never counts, so a register write waits behind every ramp
+# word. The register age trials see the realign take the old delay where the
+# write must have passed the merge.
+[[fault]]
+name = "merge_age_never_counts"
+patch = "tests/faults/merge_age_never_counts.patch"
+command = "make THREADS=4 bench-grade"
+says = "took the old DELAY1, expected the new"
+
+# After presetn the APB side takes the core as running before its synchronizer
+# of the core reset has warmed up. The grade bench's reset_both runs see a
+# DELAY2 write answered with apb_pslverr that the core has performed.
+[[fault]]
+name = "core_running_after_presetn"
+patch = "tests/faults/core_running_after_presetn.patch"
+command = "make THREADS=4 bench-grade"
+says = "DELAY2 write refused, at 0118 reads"
