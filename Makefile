@@ -55,6 +55,14 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
+# The 156.25 MHz grade's bench at both levels and the grade bench. Coverage
+# and mutants run on the same RTL in the 133.33 MHz configurations.
+GRADE_FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: function-grade
+function-grade: bench-grade
+	cd $(ROOT) && signoff run signoff/dds_tile_156.toml --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-dds_tile_156
+	cd $(ROOT) && signoff run signoff/bicske_dds_156.toml --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-bicske_dds_156
+
 # EARLY CHECKS ON THE PLACED LAYOUTS
 .PHONY: early early-dds_tile early-bicske_dds
 early: early-dds_tile early-bicske_dds
@@ -133,5 +141,5 @@ equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+ci: model-test function function-grade check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
 	@echo "ci: every step passed"
