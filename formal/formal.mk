@@ -413,3 +413,86 @@ formal-merge-faults:
 	echo "formal-merge-faults: unaged fails the bound as it must"
 
 OWN_CHECKS += formal-merge formal-merge-faults
+
+# TIME COMPARES AGAINST RELEASE 1.6
+# The tree's update control and realign unit are proved equal at every port
+# to release 1.6's, for any inputs from reset, by induction over the
+# invariants in formal/time_compare.sv. An induction that does not close is
+# a failure, as a counterexample is.
+TIME_COMPARE := $(FORMAL)/time_compare
+TIME_COMPARE_COMMIT := 5de3ce6
+TIME_COMPARE_UNITS := update_ctrl ramp_queue realign
+
+# time_compare_sources FOLDER [FILE EDIT] copies the tree's RTL, with EDIT
+# made to FILE, and release 1.6's units into FOLDER.
+time_compare_sources = cd $(ROOT) && bash formal/mutant_sources.sh $(1) $(2) "" $(3) \
+    && mkdir -p $(1)/release && for unit in $(TIME_COMPARE_UNITS); do \
+        git show $(TIME_COMPARE_COMMIT):rtl/tile/$$unit.sv > $(1)/release/$$unit.sv || exit 1; \
+    done
+
+# time_compare_run FOLDER TASK INVARIANTS exits as the prover does: 0 for a
+# proof, 2 for a counterexample, anything else for no answer.
+time_compare_run = cd $(ROOT)/formal && env TIME_RTL=$(1)/rtl TIME_RELEASE=$(1)/release TIME_PROOFS=$(ROOT)/formal \
+    TIME_INVARIANTS=$(3) timeout 1500 sby -f -j 1 -d $(1)/$(2) time_compare.sby $(2) > $(1)/$(2).log 2>&1
+
+.PHONY: formal-time-compare formal-time-compare-faults
+formal-time-compare:
+	@$(call time_compare_sources,$(TIME_COMPARE)/tree)
+	@start=$$(date +%s%N); status=0; \
+	( $(call time_compare_run,$(TIME_COMPARE)/tree,proof,1) ) || status=$$?; \
+	grep -h "DONE\|failed assertion" $(TIME_COMPARE)/tree/proof.log | tail -3; \
+	if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(TIME_COMPARE)/tree/proof.log; then \
+	    echo "formal-time-compare: FAIL (status $$status)"; exit 1; \
+	fi; \
+	echo "formal-time-compare: equal to release 1.6, PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+
+# FAULTS
+# Each copy of the tree carries one fault and must end in a counterexample
+# at a port, with the invariants left out. A realign deadline one cycle
+# short differs only for a late realign stamped at next_time + 62. A set
+# time retarget counted from the time before the set time is stale in
+# exactly the cycle that reads it.
+TIME_COMPARE_FAULTS := short_deadline stale_retarget
+
+time_compare_file_short_deadline := rtl/tile/update_ctrl.sv
+time_compare_edit_short_deadline := s/assign realign_deadline = next_time + (REALIGN_CYCLES - 64'd1);/assign realign_deadline = next_time + (REALIGN_CYCLES - 64'd2);/
+
+time_compare_file_stale_retarget := rtl/tile/update_ctrl.sv
+time_compare_edit_stale_retarget := s/assign retarget_time = loaded_time + REALIGN_CYCLES;/assign retarget_time = next_time + REALIGN_CYCLES;/
+
+define time_compare_fault
+.PHONY: formal-time-compare-fault-$(1)
+formal-time-compare-fault-$(1):
+	@$$(call time_compare_sources,$(TIME_COMPARE)/faults/$(1),$(time_compare_file_$(1)),"$(time_compare_edit_$(1))")
+	@status=0; ( $$(call time_compare_run,$(TIME_COMPARE)/faults/$(1),fault,0) ) || status=$$$$?; \
+	case $$$$status in \
+	    2) ;; \
+	    0) echo "formal-time-compare-faults: $(1) passed the proof"; exit 1 ;; \
+	    *) tail -5 $(TIME_COMPARE)/faults/$(1)/fault.log; echo "formal-time-compare-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	esac; \
+	grep -E -q "failed assertion [^ ]*output_" $(TIME_COMPARE)/faults/$(1)/fault.log \
+	    || { grep -h "failed assertion" $(TIME_COMPARE)/faults/$(1)/fault.log; echo "formal-time-compare-faults: $(1) failed elsewhere than a port"; exit 1; }; \
+	grep -h "failed assertion" $(TIME_COMPARE)/faults/$(1)/fault.log | head -1; \
+	echo "formal-time-compare-faults: $(1) differs from release 1.6 as it must"
+
+formal-time-compare-faults: formal-time-compare-fault-$(1)
+endef
+
+$(foreach fault,$(TIME_COMPARE_FAULTS),$(eval $(call time_compare_fault,$(fault))))
+
+# Without its invariants the same proof cannot close its induction, and the
+# target must take that as a failure.
+.PHONY: formal-time-compare-fault-no_invariants
+formal-time-compare-fault-no_invariants:
+	@$(call time_compare_sources,$(TIME_COMPARE)/faults/no_invariants)
+	@status=0; ( $(call time_compare_run,$(TIME_COMPARE)/faults/no_invariants,proof,0) ) || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "DONE (PASS" $(TIME_COMPARE)/faults/no_invariants/proof.log; then \
+	    echo "formal-time-compare-faults: no_invariants closed the induction"; exit 1; \
+	fi; \
+	grep -q "Temporal induction failed" $(TIME_COMPARE)/faults/no_invariants/proof.log \
+	    || { tail -5 $(TIME_COMPARE)/faults/no_invariants/proof.log; echo "formal-time-compare-faults: no_invariants stopped before the induction"; exit 1; }; \
+	echo "formal-time-compare-faults: no_invariants leaves the proof undecided (status $$status), a failure as it must be"
+
+formal-time-compare-faults: formal-time-compare-fault-no_invariants
+
+OWN_CHECKS += formal-time-compare formal-time-compare-faults
