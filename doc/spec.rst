@@ -686,11 +686,17 @@ tile straps                −0.043    +0.543 /     the static budget above; no 
                                      +0.359
 top reset bypass, shift    −0.375    timed at     the shift-period bound above; no logic changes
                                      40 ns
-sine and scaling pipeline  +0.190    +0.550 /     none. A split of the lanes' products over more
-                                     +0.337       stages gained 0.25 ns at placement for 1.5
-                                                  points of tile utilization
-time compares and realign  +0.317    +0.597 /     none. Precomputed compares cost 0.8 points of
-                                     +0.377       utilization
+sine and scaling pipeline  +0.190    +0.550 /     none. The amplitude product split into four
+                                     +0.337       nibble products over *E* + 6 and *E* + 7 gained
+                                                  0.25 ns at placement, lost it at the clock
+                                                  stage, and cost 1.5 points of tile
+                                                  utilization; it was not proved equal either
+time compares and realign  +0.317    +0.597 /     none. A register for the realign deadline and
+                                     +0.377       a split delta add, each proved equal, cost 0.8
+                                                  to 2.3 points of utilization for gains inside
+                                                  the 0.1 ns that synthesis moves from build to
+                                                  build; ``make formal-time-compare`` holds the
+                                                  units to release 1.6's
 phase accumulator          +0.373    +0.581 /     none. *p'* = *p* + 2\ *f* + *s* stays one add in
                                      +0.425       one cycle; five written structures, each proved
                                                   equal (``make formal-phase-accum`` holds the unit
