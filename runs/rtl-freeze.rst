@@ -210,3 +210,29 @@ check-registers`` passes at both levels.
 
 From here an RTL change again needs a reason from a report, a review or a
 failing test.
+
+Sixth freeze
+------------
+
+Release 2.0 freezes the RTL of the fifth freeze unchanged (the last commit
+to change a file under ``rtl/`` is still b74b263), after the first full pass
+at 6.4 ns (``make signoff THREADS=8`` at commit 1061eeb, build of the flow at
+33b9887). In that pass every check of the four configurations passed but
+``record``, which has no rows yet for the 156.25 MHz configurations and
+compares the 133.33 MHz ones with release 1.6's figures, ``levels`` at the
+top, which follows the tiles' verdicts, and at ``dds_tile_156`` the bench's
+two ``reset_both`` runs with the checks built on them (coverage, mutants and
+gate-level runs), which needed release 1.6's clock ratio and keep 7.5 ns
+from commit 08dab45 on (designs/README.rst). Those four checks passed at
+``dds_tile_156`` in a run of their own after it (``--only
+bench,coverage,mutants,gatesim``). Every own check passed.
+
+No path class at 6.4 ns needed a change of logic, and each change tried for
+the sine lanes, the time compares and the phase accumulator cost tile
+utilization without a gain beyond synthesis noise
+(runs/speed-grade-156.rst). Synthesis for 6.4 ns gives 15,523 cells for the
+tile and 15,430 for the top's own logic, with the same 2,036 and 3,381
+registers.
+
+From here an RTL change again needs a reason from a report, a review or a
+failing test.

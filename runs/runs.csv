@@ -110,3 +110,11 @@ record-1.6,ad0d975,dds_tile,sign-off,0.503,0.000,0.080,0,0,280325,"make signoff 
 record-1.6,ad0d975,bicske_dds,sign-off,0.663,0.000,0.067,0,0,407376,"SIGNOFF PASS (31 passed); own power 9.87 mW; tile clock pins within 0.001 ns; every own check passed, scan capture 149 banks held and 149 loaded"
 release-1.6,5de3ce6,dds_tile,sign-off,0.503,0.000,0.080,0,0,280325,"clean clone, make signoff --release: SIGNOFF PASS (30 passed), mutants 30/30 and 20/20 with the top's bench alone; final DEF equal to the record build's (runs/release-1.6.rst)"
 release-1.6,5de3ce6,bicske_dds,sign-off,0.663,0.000,0.067,0,0,407376,"clean clone, make signoff --release: SIGNOFF PASS (32 passed), every own check passed (39 min 20 s), make handoff 21 views, compare-lef equal to release 1.5; final DEF equal to the record build's"
+grade-156-constraints,530c2b8,dds_tile,final,0.707,0.000,0.062,0,0,286027,"6.4 ns with the straps' static budget, release 1.6's die: flow's final report; sign-off --only slack +0.946 setup, +0.076 hold; placed 60.01% (floorplan check fails)"
+grade-156-constraints,530c2b8,bicske_dds,final,0.315,0.000,0.029,0,0,,"6.4 ns: SRAM read data worst; hold 0.029 ns left because the ECO ran only on negative hold"
+grade-156-eco-hold,8627a8c,bicske_dds,final,0.315,0.000,0.087,0,0,,"top ECO repairs hold below 0.050 ns on extracted wires"
+grade-156-repeaters,8627a8c,bicske_dds,final,0.150,0.000,0.094,0,0,,"repair_design -max_wire_length 800: merge into the chain head -0.003 ns after routing, +0.150 ns after the ECO; dropped"
+first-pass-2.0,1061eeb,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"tile one row taller (59.5% placed); make signoff (67 min 38 s, four configurations and own checks): failed bench (reset_both at 6.4 ns, since kept at 7.5 ns), coverage, mutants, gatesim on it, record (no row); 11.38 mW"
+first-pass-2.0,1061eeb,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"7.5 ns on the same layout: every check but record (figures of release 1.6); 9.84 mW"
+first-pass-2.0,1061eeb,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417650,"failed levels (the tile's run) and record (no row); own power 11.25 mW of 56.88; faults 4 of 4, mutants passed"
+first-pass-2.0,1061eeb,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417650,"failed levels and record only; own power 9.69 mW of 49.14; every own check passed; RTL frozen unchanged (runs/rtl-freeze.rst)"

@@ -49,7 +49,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_apb_regs.u_core_reset_sync.first_stage"]
 modes = ["shift"]
-reason = "in the shift mode scan_mode bypasses the core reset's synchronizer, so the rst_n port, timed as an input of clk, reaches the APB side's two-flop synchronizer of the core reset directly; with scan_en timed rather than held high, the flop's functional input is live there; the tester holds rst_n high in shift and capture"
+reason = "in the shift mode scan_mode bypasses the core reset's synchronizer, so the rst_n port, timed as an input of clk, reaches the APB side's two-flop synchronizer of the core reset directly; with scan_en timed rather than held high, the flop's functional input is live there; the constraints time rst_n there as an input of the shift clocks and bound the path by one shift period, the clock that times both sides in that mode, and the test protocol holds rst_n high through shift and capture"
 
 [[crossing]]
 scheme = "reset"
