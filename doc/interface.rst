@@ -11,7 +11,7 @@ Top-level ports
 ===================  ====  =======  =========================================
 port                 dir   width    function
 ===================  ====  =======  =========================================
-``clk``              in    1        core clock, 133.33 MHz
+``clk``              in    1        core clock, 156.25 or 133.33 MHz (speed grade)
 ``rst_n``            in    1        core reset, active low
 ``pclk``             in    1        APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``          in    1        APB reset, active low
@@ -274,7 +274,7 @@ Wrap of the time base
   The time counters wrap from 2^64 − 1 to 0. Stamps are compared as
   unsigned 64-bit numbers with no allowance for the wrap, and a player's
   next stamp is its 64-bit sum, so it wraps too. From a set time of zero
-  the counter wraps after 2^64 cycles (about 4,387 years at 133.33 MHz), so
+  the counter wraps after 2^64 cycles (about 3,744 years at 156.25 MHz, 4,387 at 133.33 MHz), so
   only a set time near 2^64 brings a wrap. Near one, ramps do not play as
   elsewhere:
 
