@@ -118,3 +118,7 @@ first-pass-2.0,1061eeb,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"tile 
 first-pass-2.0,1061eeb,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"7.5 ns on the same layout: every check but record (figures of release 1.6); 9.84 mW"
 first-pass-2.0,1061eeb,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417650,"failed levels (the tile's run) and record (no row); own power 11.25 mW of 56.88; faults 4 of 4, mutants passed"
 first-pass-2.0,1061eeb,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417650,"failed levels and record only; own power 9.69 mW of 49.14; every own check passed; RTL frozen unchanged (runs/rtl-freeze.rst)"
+record-2.0,f33b509,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"make signoff --record (73 min 42 s, four configurations and own checks): SIGNOFF PASS (28 passed); 11.38 mW at 6.4 ns"
+record-2.0,f33b509,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"SIGNOFF PASS (29 passed) at 7.5 ns on the same layout; 9.84 mW"
+record-2.0,f33b509,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOFF PASS (31 passed); own power 11.25 mW of 56.88; faults 4 of 4"
+record-2.0,f33b509,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (31 passed); own power 9.69 mW of 49.14; faults 16 of 16; every own check passed"

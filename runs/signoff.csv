@@ -4,20 +4,39 @@ bicske_dds,bench_event_latency_spread_cycles,0
 bicske_dds,bench_link_cycles_per_message,7
 bicske_dds,bench_peak_from_ns,504630
 bicske_dds,bench_peak_to_ns,533715
-bicske_dds,cell_area_um2,407376
+bicske_dds,cell_area_um2,417646
 bicske_dds,core_area_um2,3.26408e+06
 bicske_dds,die_area_um2,3.57141e+06
 bicske_dds,excepted_endpoints,1886
 bicske_dds,exceptions,17
-bicske_dds,hold_slack_ns,0.067004
-bicske_dds,max_delays_ns,7.5
-bicske_dds,own_power_mw,9.86671
+bicske_dds,hold_slack_ns,0.077534
+bicske_dds,max_delays_ns,47.5
+bicske_dds,own_power_mw,9.69176
 bicske_dds,period_ns,7.5
-bicske_dds,power_mw,49.1902
-bicske_dds,setup_slack_ns,0.663364
-bicske_dds,synth_cells,15283
+bicske_dds,power_mw,49.1441
+bicske_dds,setup_slack_ns,1.05793
+bicske_dds,synth_cells,15430
 bicske_dds,timed_endpoints,25715
-bicske_dds,wire_length_um,2.56766e+06
+bicske_dds,wire_length_um,2.58595e+06
+bicske_dds_156,bench_event_latency_cycles,10
+bicske_dds_156,bench_event_latency_spread_cycles,0
+bicske_dds_156,bench_link_cycles_per_message,7
+bicske_dds_156,bench_peak_from_ns,455475
+bicske_dds_156,bench_peak_to_ns,480294
+bicske_dds_156,cell_area_um2,417646
+bicske_dds_156,core_area_um2,3.26408e+06
+bicske_dds_156,die_area_um2,3.57141e+06
+bicske_dds_156,excepted_endpoints,1886
+bicske_dds_156,exceptions,17
+bicske_dds_156,hold_slack_ns,0.077534
+bicske_dds_156,max_delays_ns,46.4
+bicske_dds_156,own_power_mw,11.2456
+bicske_dds_156,period_ns,6.4
+bicske_dds_156,power_mw,56.8776
+bicske_dds_156,setup_slack_ns,0.358677
+bicske_dds_156,synth_cells,15430
+bicske_dds_156,timed_endpoints,25715
+bicske_dds_156,wire_length_um,2.58595e+06
 bicske_dds_eco,bench_event_latency_cycles,10
 bicske_dds_eco,bench_event_latency_spread_cycles,0
 bicske_dds_eco,bench_link_cycles_per_message,7
@@ -39,16 +58,34 @@ dds_tile,bench_event_latency_spread_cycles,0
 dds_tile,bench_link_cycles_per_message,7
 dds_tile,bench_peak_from_ns,504630
 dds_tile,bench_peak_to_ns,533715
-dds_tile,cell_area_um2,280325
-dds_tile,core_area_um2,455400
-dds_tile,die_area_um2,471918
+dds_tile,cell_area_um2,281673
+dds_tile,core_area_um2,457207
+dds_tile,die_area_um2,473762
 dds_tile,excepted_endpoints,0
 dds_tile,exceptions,3
-dds_tile,hold_slack_ns,0.079559
-dds_tile,own_power_mw,9.80709
+dds_tile,hold_slack_ns,0.089217
+dds_tile,own_power_mw,9.83936
 dds_tile,period_ns,7.5
-dds_tile,power_mw,9.80709
-dds_tile,setup_slack_ns,0.503194
-dds_tile,synth_cells,15359
+dds_tile,power_mw,9.83936
+dds_tile,setup_slack_ns,1.63686
+dds_tile,synth_cells,15523
 dds_tile,timed_endpoints,11401
-dds_tile,wire_length_um,771721
+dds_tile,wire_length_um,787783
+dds_tile_156,bench_event_latency_cycles,10
+dds_tile_156,bench_event_latency_spread_cycles,0
+dds_tile_156,bench_link_cycles_per_message,7
+dds_tile_156,bench_peak_from_ns,455475
+dds_tile_156,bench_peak_to_ns,480294
+dds_tile_156,cell_area_um2,281673
+dds_tile_156,core_area_um2,457207
+dds_tile_156,die_area_um2,473762
+dds_tile_156,excepted_endpoints,0
+dds_tile_156,exceptions,3
+dds_tile_156,hold_slack_ns,0.089217
+dds_tile_156,own_power_mw,11.3826
+dds_tile_156,period_ns,6.4
+dds_tile_156,power_mw,11.3826
+dds_tile_156,setup_slack_ns,0.56986
+dds_tile_156,synth_cells,15523
+dds_tile_156,timed_endpoints,11401
+dds_tile_156,wire_length_um,787783
