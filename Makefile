@@ -97,19 +97,21 @@ $(foreach level,$(LEVELS),$(eval $(call drc_extra_rule,$(level))))
 # POWER_BESIDE names another such run to list beside it.
 POWER_PEAK ?= peak
 POWER_BESIDE ?=
-power_out = build/signoff/power-$(1)-$(2)
+# The grade's configurations: _156 (6.4 ns, the default) or empty (7.5 ns)
+POWER_GRADE ?= _156
+power_out = build/signoff/power-$(1)-$(2)$(POWER_GRADE)
 
 .PHONY: power-peak
 power-peak:
-	cd $(ROOT) && signoff run signoff/dds_tile.toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	cd $(ROOT) && signoff run signoff/dds_tile$(POWER_GRADE).toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
 	    --out $(call power_out,$(POWER_PEAK),dds_tile)
 	cd $(ROOT) && python3 scripts/block_power.py --run $(call power_out,$(POWER_PEAK),dds_tile) --macro dds_tile \
 	    --output $(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml
-	cd $(ROOT) && signoff run signoff/bicske_dds.toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	cd $(ROOT) && signoff run signoff/bicske_dds$(POWER_GRADE).toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
 	    -D tile_power=$(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml --out $(call power_out,$(POWER_PEAK),bicske_dds)
 	@cd $(ROOT) && for level in $(LEVELS); do \
-	    python3 scripts/power_split.py --run $(POWER_PEAK)=$(call power_out,$(POWER_PEAK),$$level) \
-	        $(foreach run,$(POWER_BESIDE),--run $(run)=$(call power_out,$(run),$$level)) || exit 1; \
+	    python3 scripts/power_split.py --run $(POWER_PEAK)=$(call power_out,$(POWER_PEAK),$${level}) \
+	        $(foreach run,$(POWER_BESIDE),--run $(run)=$(call power_out,$(run),$${level})) || exit 1; \
 	done
 
 # SLOW SCAN ENABLE TREE

@@ -52,7 +52,7 @@ ECOs on the routed top, land in ``build/eco/handoff``; those of the others in
 ``build/handoff``.
 
 Every table marked as generated in the source was written from the build of
-the release 1.5 run by ``scripts/integration_tables.py`` (``make
+the release 2.0 run by ``scripts/integration_tables.py`` (``make
 integration-tables INTEGRATION_RUN=...``). Figures in the text name their
 run where they do not come from a table.
 
@@ -62,7 +62,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -81,7 +81,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -124,7 +124,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -150,8 +150,8 @@ must be checked by DRC and LVS of the merged chip.
 
 The block's static IR-drop shares are 2.0% of the supply inside the tiles and
 1.0% in the top (the specification, section Power grid and IR drop),
-counted from the block's supply pins. In the release 1.5 run the drops were
-0.063% in the tile and 0.141% in the top.
+counted from the block's supply pins. In the release 2.0 run the
+drops were 0.056% in the tile and 0.074% in the top.
 The drop in the chip's grid up to the block's pins comes on top of these.
 
 Keep-outs and halos
@@ -183,21 +183,21 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   7.5               40                 slow    3291           1.466 to 2.078        1.661 to 2.001
-``clk``   7.5               40                 fast    3291           0.556 to 0.828        0.680 to 0.830
-``pclk``  20                40                 slow    94             0.680 to 0.796        none
-``pclk``  20                40                 fast    94             0.286 to 0.338        none
+``clk``   6.4               40                 slow    3291           1.499 to 2.070        1.639 to 1.944
+``clk``   6.4               40                 fast    3291           0.574 to 0.821        0.669 to 0.809
+``pclk``  20                40                 slow    94             0.653 to 0.777        none
+``pclk``  20                40                 fast    94             0.266 to 0.332        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
 
 A chip register that talks to the block on ``clk`` should see its clock about
-as late as the block's registers do: 1.6 to 2.1 ns after the ``clk`` port at
+as late as the block's registers do: 1.5 to 2.1 ns after the ``clk`` port at
 the slow corner and 0.6 to 0.9 ns at the fast corner. The limit on the
 insertion from the port is 4.6 ns (the specification, section Clock
 trees). The constraints give the clock ports no input slew limit beyond
@@ -250,7 +250,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -264,9 +264,9 @@ port             delay   clock      func max (ns)  func min (ns)  shift max (ns)
 ``apb_pwdata``   input   pclk       8              0              8               0
 ``apb_pwrite``   input   pclk       8              0              8               0
 ``dac_data``     output  clk        3.4            0              3.4             0
-``link_data``    input   clk        4.88           0              4.88            0
-``link_ready``   output  clk        4.88           0              4.88            0
-``link_valid``   input   clk        4.88           0              4.88            0
+``link_data``    input   clk        4.16           0              4.16            0
+``link_ready``   output  clk        4.16           0              4.16            0
+``link_valid``   input   clk        4.16           0              4.16            0
 ``presetn``      input   pclk       0              0              3               0
 ``rst_n``        input   clk        0              0              3               0
 ``scan_en``      input   clk, pclk  none           none           20              0
@@ -282,8 +282,7 @@ held at 0 in the functional mode and at 1 in the shift mode by case
 analysis, so the chip must keep it static in each mode. ``scan_en`` is held
 at 0 in the functional mode. In the shift mode it is an input of both
 clocks, with a max delay of 20 ns and a min delay of 0 ns (section Test
-timing). The table comes from the release 1.5 run, in which both modes
-still held ``scan_en``, so it has no row for it.
+timing).
 Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded by
 20 fF.
 
@@ -336,15 +335,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   1.322                 0.400                1.958                 0.132
-``link_data``   input   1.072                 0.294                1.848                 0.088
-``link_ready``  output  1.325                 0.639                1.991                 0.195
-``dac_data``    output  1.263                 0.295                2.939                 0.076
+``link_valid``  input   0.716                 0.639                1.506                 0.232
+``link_data``   input   0.636                 0.351                1.481                 0.105
+``link_ready``  output  1.029                 0.512                1.655                 0.154
+``dac_data``    output  0.653                 0.236                2.054                 0.061
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -370,7 +369,7 @@ chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
 compression, no test points and no access to the SRAMs' BIST port.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -480,16 +479,16 @@ The fall of ``scan_en`` that opens the capture cycle, and its rise after
 it, are timed in the shift mode.
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 1.6 run at commit 5de3ce6; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   34.561                 0.244                 35.339                 0.080
-``scan_out``  output  32.779                 1.376                 34.752                 0.452
-``scan_en``   input   12.662                 1.242                 16.396                 0.481
-``rst_n``     input   0.904                  0.316                 3.083                  0.121
-``presetn``   input   33.999                 0.411                 35.085                 0.138
+``scan_in``   input   33.852                 0.354                 35.127                 0.103
+``scan_out``  output  33.602                 1.121                 34.980                 0.374
+``scan_en``   input   12.595                 1.170                 16.373                 0.444
+``rst_n``     input   30.442                 0.388                 33.755                 0.134
+``presetn``   input   33.742                 0.558                 35.013                 0.204
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary

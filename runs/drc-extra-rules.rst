@@ -78,3 +78,22 @@ level            rules  markers              time
             note: black boxes, not checked inside: dds_tile (passed in .../signoff/dds_tile/report.json)
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
             note: density was not checked
+
+Release 2.0
+-----------
+
+``make drc-extra THREADS=3`` ran in the clean clone of the release commit
+71d5a14 during the own checks of its release run, the two levels one after
+the other, with the stricter antenna deck beside them. The GDS is the one
+layout of both grades, so one run covers both. Both passed with no marker
+of any rule:
+
+===============  =====  ===================  =========================
+level            rules  markers              time
+===============  =====  ===================  =========================
+``dds_tile``     862    0                    8 min 59 s
+``bicske_dds``   862    0                    19 min 28 s
+===============  =====  ===================  =========================
+
+``make antenna-strict`` found no violation on either GDS (31 rules each, 24
+minutes for both).

@@ -856,3 +856,17 @@ counted it as a survivor: the top caught 27 of 30 and 19 of 20, with
 takes its input rule from the crossing proof, which from release 1.6
 leaves the merge's wait free (runs/presetn-merge.rst), so no survivor's
 proof rests on an unproved bound any more.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the RTL, so sign-off draws the same mutants. Each grade's
+configuration runs them with its own bench: the 156.25 MHz ones at 6.4 ns,
+but for the five runs that keep 7.5 ns (designs/README.rst), with the grade
+bench as an extra bench. In the record run at f33b509 both grades gave the
+same result: the tile 30 of 30 and 20 of 20, the top 28 of 30 and 19 of 20,
+with ``player3_return_slot_unreset``, ``player0_run_send_time_unreset``
+(a survivor in these runs) and ``sram_load_outside_idle`` alive, each
+proved to change no output by ``make formal-mutants``. The age mutants of
+the merge are also caught at 25:8 by the grade bench's ``register_age``
+run (faults ``merge_age_always_due`` and ``merge_age_never_counts``).

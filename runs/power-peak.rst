@@ -357,3 +357,29 @@ The window is unchanged (504,630 to 533,715 ns). The top's layout changed
 with this release's RTL and the timed ``scan_en``, and its own power rose
 by 0.42 mW; we did not break the difference down by unit. The tile's power
 did not change.
+
+Release 2.0
+-----------
+
+``make power-peak`` now runs the configurations of one grade,
+``POWER_GRADE=_156`` (6.4 ns, the default) or ``POWER_GRADE=`` (7.5 ns). Both
+ran on the release 2.0 build (the clean clone of 71d5a14, after its release
+run): the 7.5 ns one before that variable existed, as ``make power-peak``
+of the release commit, and the 6.4 ns one with the variable, whose table
+step needed the shell variable of its folder names braced (fixed at the
+commit after 71d5a14) and then ran again whole.
+
+==================================  ==============  ==============  ==============
+figure, peak window of ``ramps``    release 1.6     2.0 at 7.5 ns   2.0 at 6.4 ns
+==================================  ==============  ==============  ==============
+tile                                17.24 mW        17.33 mW        20.31 mW
+top, total                          83.81 mW        83.96 mW        98.33 mW
+top's own (total less macros)       14.57 mW        14.36 mW        16.78 mW
+==================================  ==============  ==============  ==============
+
+At 6.4 ns the bench's ``ramps`` run prints its window from 455,475 to
+480,294 ns, the same cycles as 504,630 to 533,715 ns at 7.5 ns, and every
+group's power rises by the clock ratio, 1.17 (the tile's clock network 3.04
+against 2.60 mW, its registers 10.77 against 9.19 mW). The tile at 7.5 ns
+lies within 0.1 mW of release 1.6's; the one row added to its die changes
+the placement but not the logic.

@@ -122,3 +122,7 @@ record-2.0,f33b509,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"make sign
 record-2.0,f33b509,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"SIGNOFF PASS (29 passed) at 7.5 ns on the same layout; 9.84 mW"
 record-2.0,f33b509,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOFF PASS (31 passed); own power 11.25 mW of 56.88; faults 4 of 4"
 record-2.0,f33b509,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (31 passed); own power 9.69 mW of 49.14; faults 16 of 16; every own check passed"
+release-2.0,71d5a14,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"clean clone, make signoff --release (68 min 26 s, four configurations and own checks): SIGNOFF PASS (29 passed); final DEF equal to the record build's (runs/release-2.0.rst)"
+release-2.0,71d5a14,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"SIGNOFF PASS (30 passed), mutants 30/30 and 20/20, faults 8 of 8"
+release-2.0,71d5a14,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 4 of 4, own power 11.25 mW; make handoff 25 views; compare-lef: tile one row taller, signal pins and top LEF unchanged"
+release-2.0,71d5a14,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 16 of 16; every own check passed; drc-extra 862 rules and antenna-strict clean on both GDS"
