@@ -159,4 +159,5 @@ In the release clone, after or beside the release run:
 
 Continuous integration (``.ci/run``, ``make ci``) ran in a clean clone with
 an empty HOME at f33b509 in 14 minutes 16 seconds, with the record run
-beside it; the run at the final commit is listed in runs/runs.csv.
+beside it, and at 289988c, after the release records, in 14 minutes 37
+seconds with ``make power-peak`` running beside it.
