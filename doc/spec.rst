@@ -1392,3 +1392,222 @@ reset value) or offset binary (1) at the DAC register.
 
 Release 1.3 makes the change in metal only on the release 1.2 top (section
 DAC format change after masks).
+
+Derivative with 512-segment ramp tables
+---------------------------------------
+
+``bicske_dds_512`` is a derivative of the top for longer ramps: each ramp
+player reads its own RM_IHPSG13_1P_512x64_c2_bm_bist and plays up to 512
+segments. It uses the tile macro of the released top and its views
+unchanged, the same ports, clocks, modes and resets, and every latency and
+rate of this document in cycles, at both grades on one layout. The
+256-segment ``bicske_dds`` stays as it is and is built from the same tree.
+
+=============================  =================================  ==============================
+item                           ``bicske_dds``                     ``bicske_dds_512``
+=============================  =================================  ==============================
+SRAM macro                     RM_IHPSG13_1P_256x64_c2_bm_bist    RM_IHPSG13_1P_512x64_c2_bm_bist
+macro size                     784.48 × 118.78 um                 784.48 × 191.34 um
+segments a player              256, start address 7:0             512, start address 8:0
+SRAM read                      one cycle                          two cycles (below)
+SRAM windows                   0x8000 + 0x800 *m*                 0x8000 + 0x1000 *m*
+``ID``                         0xDD540002                         0xDD540102
+``RAMP_WORDS`` (0x0008)        unmapped                           512
+sign-off levels                ``bicske_dds``,                    ``bicske_dds_512``,
+                               ``bicske_dds_156``                 ``bicske_dds_512_156``
+die goal                       release 2.0's outline              at most 3,900,000 um2
+=============================  =================================  ==============================
+
+One source
+~~~~~~~~~~
+
+Both tops are one body of RTL. The body takes the ramp address width
+(``RAMP_ADDRESS_BITS``, 8 or 9), the SRAM read length in cycles
+(``SRAM_READ_CYCLES``, 1 or 2) and the ``ID`` value as parameters, and
+each top module is that body with its own values, so both have the same
+instance names (``u_apb_regs``, ``u_core_regs``, ``u_player0`` to ``3``,
+``u_sram0`` to ``3`` and so on) and the constraints, sign-off
+configurations and layout scripts find the same objects in both. With
+``bicske_dds``'s values every added piece of logic is absent. The synthesized
+``bicske_dds`` netlist is proved equal to release 2.0's by the equivalence
+checker (``make equivalence-release-2.0``, which fails on a netlist with a
+planted difference).
+
+The macro and its read
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro's read access, from ``A_CLK`` to ``A_DOUT``, against the
+256x64 macro's, from the kit's timing views without derating (range over
+the tables' input slews and loads):
+
+========  ==================  ==================
+corner    256x64              512x64
+========  ==================  ==================
+slow      5.04 to 5.46 ns     6.31 to 6.73 ns
+typical   3.01 to 3.27 ns     3.77 to 4.03 ns
+fast      1.85 to 2.01 ns     2.32 to 2.48 ns
+========  ==================  ==================
+
+At the slow corner the read alone takes 6.42 to 6.56 ns at the loads that
+the wrapper gives it, longer than the 6.4 ns period before the register's
+setup and the 5% derate, so no register can take the data one cycle after
+the read, at either grade. The read is two cycles:
+
+- In cycle *A* the macro is enabled for a read; it takes the address at the
+  edge that ends *A*.
+- In cycle *A* + 1 no access of any kind reaches that macro: neither a
+  player read, nor an APB read, nor an APB write. Its output settles during
+  *A* + 1 and *A* + 2.
+- The read data register beside the macro loads at the edge that ends
+  *A* + 2, the second edge after the read, and at no other edge. Its clock
+  runs through a clock gate enabled by a flop that marks *A* + 2 (set by the
+  read, passed on once), so it holds its value between reads. The data are
+  in the register in cycle *A* + 3.
+- A new access may be in cycle *A* + 2: the macro takes it at the same edge
+  at which the register loads the earlier read, so the register's hold
+  check is at the usual edge.
+
+In the constraints of both grades the paths from the macros' ``A_DOUT`` to
+the read data registers are two-cycle paths (``set_multicycle_path 2
+-setup``, ``set_multicycle_path 1 -hold``), written only for
+``bicske_dds_512``'s macro. The base top's read stays a one-cycle path.
+
+A proof (``make formal-two-cycle-read``) holds both conditions for every
+access source: on one player, its SRAM wrapper and the core side of the
+register file, with free link words, time, APB requests (read or write,
+either half, any window) and core resets in any cycle, it shows that a read
+in cycle *A* is followed by no access in *A* + 1, that the read data
+register loads only at the end of *A* + 2 after a read in *A*, and that the
+player and the register file take exactly the word that the read returned.
+The macro is replaced in the proof by a model whose output is unknown from
+the read's edge until the end of the next cycle. The proof has faults that
+it must catch: a register loaded at the first edge, a player read issued
+into the gap after an APB read, and an APB read taken one cycle early.
+
+Access order
+~~~~~~~~~~~~
+
+In a cycle the macro serves the player's read (a read that the player
+registered in the cycle before) or the APB side. The APB side is served
+only in a cycle that is neither a player read nor the gap after a read.
+The player issues a read only when it sees that the macro is free in the
+next cycle, that is, not in a cycle in which the APB side is served a read.
+So:
+
+- a player read delays an APB access by at most two cycles (the read and
+  its gap);
+- an APB read delays a player read by at most two cycles (the APB read and
+  its gap); an APB write delays it by one;
+- an APB write may be followed by a read in the next cycle, because a write
+  needs no gap.
+
+Writes are whole words (section Memories), so a player reads either the
+old or the new word, never a mix.
+
+Player and its read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The player's read pipeline gains one stage: read (the address register
+drives the macro), gap, load, use. A player keeps one read in the pipeline at
+a time, so it reads at most once every five cycles, against four in the base.
+
+- Running ramp: the read of segment *j* + 2 is issued when segment *j* + 1
+  is sent at *T*\ :sub:`j`, and its word is in the player by
+  *T*\ :sub:`j` + 7 even behind an APB read, well before it is sent at
+  *T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16. So segments are sent in the same
+  cycle as in the base, and the Latency section holds unchanged: a segment
+  is in tile 3's queue by *T*\ :sub:`j` + 12, three cycles before its
+  decision.
+- Start command: segment 0 (the command segment's slope and step) and then
+  segment 1 are read one after the other after the command arrives, each
+  one cycle later than in the base. The command segment reaches the merge
+  one cycle later; the specification gives it no cycle (it must only reach
+  the tile before *T*, which the 128 cycles of lead leave room for), and a
+  start that arrives after its time still fires at once on arrival at the
+  tile, with the late flag.
+- Addresses are 9 bits and wrap at 512: a start ramp message's start
+  address is argument bits 8:0. Bits 7:0 mean the same on both tops; bit 8
+  selects the upper half of the table on ``bicske_dds_512`` and is ignored
+  by ``bicske_dds``.
+
+Every cycle count at every port stays: event latency 10 cycles on every
+channel, one link message every seven cycles, the 128 cycles of lead, a
+segment in its tile's queue three cycles before its decision, the merge's
+eight-cycle bound on a register write, and the reset lengths.
+
+APB side
+~~~~~~~~
+
+An SRAM window read takes one more ``clk`` cycle on the core side (the
+gap), and an SRAM access may wait two cycles for a player read instead of
+one: at most 2 + 3 + 1 ``clk`` cycles from the edge at which the core takes
+up the request to the acknowledge, against 1 + 2 + 1 in the base. At 6.4 ns
+that is 38.4 ns, within the two ``pclk`` cycles that the acknowledge takes to
+cross anyway, so an SRAM transfer still typically ends after four or five
+``pclk`` cycles, and the core stays busy far below its bound of ten cycles
+(section Clock-domain crossing). Register transfers are unchanged.
+
+Register map of the derivative:
+
+- SRAM *m* is at 0x8000 + 0x1000 *m* (0x8000 to 0xBFFF); word *w* (0 to
+  511) has its lower half at 8\ *w* and its upper half at 8\ *w* + 4, with
+  the lower half held as in the base.
+- ``ID`` reads 0xDD540102: bits 15:8 give the top (0x00 for ``bicske_dds``,
+  0x01 for ``bicske_dds_512``), bits 7:0 the register set (0x02).
+- ``RAMP_WORDS`` (0x0008, *pclk*, RO) reads 512, the words a window holds.
+  On ``bicske_dds`` 0x0008 stays unmapped and answers with ``apb_pslverr``.
+- Every other register is the base's; 0xA000 to 0xBFFF is unmapped on
+  ``bicske_dds``.
+
+Software tells the tops apart by ``ID`` alone.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's width, 2,207.52 um (the tile row), the
+tile row and its channel, the column channel between the SRAMs, the strips
+and the pin edges. The SRAM block is two rows of two macros as in the base,
+each row 72.56 um taller. The south band is derived again by the same
+floorplan stage, from the taller macros and the logic's area, for the least
+growth: the space beside the taller SRAM rows takes logic too, so the row
+channel is derived from the logic's area less what the side strips hold.
+With the base's row channel the die is 2,207.52 × 1,762.96 um
+(3,891,769 um2), within the goal of 3,900,000 um2 by 8,231 um2, which is
+less than one row (3.78 um, 8,344 um2): the row channel may not grow.
+
+Pins keep the base's names, edges and order, and each pin keeps its offset
+from the south-west corner where the outline allows (the south and the
+lower parts of the west and east edges; the supply straps follow the grid).
+``make compare-lef`` against ``bicske_dds`` lists every difference.
+
+Power grid
+~~~~~~~~~~
+
+As in the base: the TopMetal1 and TopMetal2 straps and ring, and Metal5
+stripes over each SRAM's Metal4 supply pins, which reach the taller macros'
+pins over their whole height. TopMetal2 spacing is measured by the
+project's check, and static IR drop stays within the top's 1.0% share.
+
+Clock tree
+~~~~~~~~~~
+
+As in the base: the four tile clock pins on their own branch, and the tree
+to the top's registers and the four SRAM clock pins ``A_CLK``, which lie on
+the macros' bottom edges and so move with the taller rows. Goals: insertion
+at most 4.6 ns from the port, the four tile clock pins within 0.10 ns of
+each other at every corner (the specification's limit is 0.3 ns), skew at
+most 0.8 ns, top registers within 0.4 ns of the tile flops, and clock slew
+within the specification's limit at every corner and mode.
+
+Goals
+~~~~~
+
+The derivative's configurations (``bicske_dds_512`` at 7.5 ns and
+``bicske_dds_512_156`` at 6.4 ns) include the locked limits of their name
+and the base's goals: setup at least +0.100 ns at 6.4 ns and +0.300 ns at
+7.5 ns, hold at least +0.040 ns at every corner and mode, and the top's own
+power on the workload at most 12.14 mW at 6.4 ns and 10.28 mW at 7.5 ns.
+The project's checks run on the derivative as on the base: flat timing
+against the tile views within 100 ps at three corners under both grades,
+scan shift and capture, four-state reset, peak power at 6.4 ns, the kit's
+extra DRC rules and the strict antenna deck on the final GDS.
