@@ -39,31 +39,45 @@ bicske_dds_LEF := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF)
 bicske_dds_BLACKBOXES := dds_tile
 bicske_dds_RESETS := rst_n presetn
 
+# The 512-segment derivative reads the larger SRAM and shares the base top's
+# constraints.
+SRAM_512_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
+bicske_dds_512_LIBERTY := $(STDCELL_SLOW_LIB) $(KIT_REF)/sg13g2_sram/lib/$(SRAM_512_NAME)_slow_1p08V_125C.lib
+bicske_dds_512_LEF := $(TECH_LEF) $(STDCELL_LEF) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_512_NAME).lef
+bicske_dds_512_BLACKBOXES := dds_tile
+bicske_dds_512_RESETS := rst_n presetn
+bicske_dds_512_CONSTRAINTS := bicske_dds
+
 # Sizing trials set a parameter of the top module (NAME=VALUE).
 SYNTH_PARAMETERS ?=
 
-# The RTL of each level is the file list of its design description.
-design_files = $(shell cd $(ROOT) && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
+# The RTL of each level is the file list of its design description, none
+# where the level has no description yet.
+design_files = $(shell cd $(ROOT) && test -f designs/$(1).json && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
 
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 
 .PHONY: synth tools-always
 tools-always:
 
-synth: synth-dds_tile synth-bicske_dds
+synth: synth-dds_tile synth-bicske_dds synth-bicske_dds_512
 
 # SYNTHESIS RULES
 # The netlist is rebuilt when the content of its inputs changes: the key file
 # is rewritten only when the hash of RTL, constraints, script and settings
 # moves, and the netlist depends on the key alone. A level whose layout is
 # built from other sources than the tree's names them in LEVEL_SYNTH_RTL,
-# with the target that writes them in LEVEL_SYNTH_SOURCES.
+# with the target that writes them in LEVEL_SYNTH_SOURCES. A level that
+# reads another level's constraints names that level in LEVEL_CONSTRAINTS.
 define synthesis_rules
 $(1)_RTL := $$(call design_files,$(1))
 ifeq ($$(origin $(1)_SYNTH_RTL),undefined)
 $(1)_SYNTH_RTL := $$($(1)_RTL)
 endif
-$(1)_SDC := $$(wildcard $(ROOT)/constraints/$(1)*.sdc)
+ifeq ($$(origin $(1)_CONSTRAINTS),undefined)
+$(1)_CONSTRAINTS := $(1)
+endif
+$(1)_SDC := $$(wildcard $(ROOT)/constraints/$$($(1)_CONSTRAINTS)*.sdc)
 $(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_SYNTH_RTL)) | $$($(1)_BLACKBOXES) | $$($(1)_RESETS) | $$(SYNTH_DONT_USE) | $$($(1)_LIBERTY) | $$($(1)_LEF) | $$(SYNTH_PARAMETERS) | $$(GATESYN_VERSION)$$(if $$(CORE_PERIOD), | core period $$(CORE_PERIOD))
 
 $(BUILD)/$(1)/synth/inputs.key: tools-always $$($(1)_SYNTH_SOURCES) $(SDC_HELPERS)/sdc.tcl
@@ -73,6 +87,7 @@ $(BUILD)/$(1)/synth/inputs.key: tools-always $$($(1)_SYNTH_SOURCES) $(SDC_HELPER
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
 	@rm -f $$@
+	@test -n "$$(strip $$($(1)_SYNTH_RTL))" || { echo "synthesis of $(1): no RTL, designs/$(1).json is missing or lists no file"; exit 1; }
 	@echo "synthesis of $(1)"
 	@cd $(ROOT) && TMPDIR=/tmp \
 	    SYNTH_TOP=$(1) \
@@ -86,7 +101,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
 	    SYNTH_LEF="$$($(1)_LEF)" \
 	    SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
-	    SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_SDC=constraints/$$($(1)_CONSTRAINTS).sdc \
 	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
 	    SYNTH_CORE_PERIOD=$(CORE_PERIOD) \
 	    $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
@@ -99,6 +114,7 @@ endef
 
 $(eval $(call synthesis_rules,dds_tile))
 $(eval $(call synthesis_rules,bicske_dds))
+$(eval $(call synthesis_rules,bicske_dds_512))
 
 # SIZE BY UNIT
 # A second and third build of a level keep every module, for counts by unit
@@ -121,7 +137,7 @@ synth-units-$(1):
 	    SYNTH_LEF="$$($(1)_LEF)" \
 	    SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	    SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
-	    SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_SDC=constraints/$$($(1)_CONSTRAINTS).sdc \
 	    SYNTH_SDC_HELPERS=$(SDC_HELPERS) \
 	    SYNTH_CORE_PERIOD=$(CORE_PERIOD) \
 	    SYNTH_BY_MODULE=1 \
@@ -132,6 +148,7 @@ endef
 
 $(eval $(call unit_rules,dds_tile))
 $(eval $(call unit_rules,bicske_dds))
+$(eval $(call unit_rules,bicske_dds_512))
 
 # EQUIVALENCE RULES
 # EQUIV_NETLIST names another netlist of the level, such as the placed one;
@@ -161,6 +178,7 @@ endef
 
 dds_tile_CLOCKS := clk
 bicske_dds_CLOCKS := clk pclk
+bicske_dds_512_CLOCKS := clk pclk
 
 # equivalence_job LEVEL FOLDER NETLIST SOURCES HELD_LOW [RACE] proves NETLIST
 # against the reference written from SOURCES, with the inputs HELD_LOW held at
@@ -205,6 +223,7 @@ synthesis_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
 
 $(eval $(call equivalence_rules,dds_tile))
 $(eval $(call equivalence_rules,bicske_dds))
+$(eval $(call equivalence_rules,bicske_dds_512))
 
 # OWN CHECKS
 # The simulator as scripts/checks.mk calls it: check_simulation FILE_LIST TOP
