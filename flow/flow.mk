@@ -13,9 +13,23 @@ SIGNOFF_SDC := $(SIGNOFF_HOME)/sdc.tcl
 VIEW_CORNERS := slow typ fast
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# SCRIPT FOLDERS
+# A level runs the scripts and constraints of the folder named here. The
+# 512-segment derivative shares the base top's, which find what differs
+# (SRAM master, outline) in the design itself.
+FLOW_SCRIPTS_dds_tile := dds_tile
+FLOW_SCRIPTS_bicske_dds := bicske_dds
+FLOW_SCRIPTS_bicske_dds_512 := bicske_dds
+
+# flow/merge_gds.py is part of every level's final key, the released tile's
+# too, so a level that shares another's scripts is streamed through a script
+# of its own that finds its SRAMs in its DEF.
+GDS_MERGE_SHARED_bicske_dds_512 := $(ROOT)/flow/merge_shared_gds.py
+
 # Pictures in pixels across; the tile is twice as tall as wide.
 IMAGE_WIDTH_dds_tile := 360
 IMAGE_WIDTH_bicske_dds := 700
+IMAGE_WIDTH_bicske_dds_512 := 700
 CTS_IMAGE_PREFIX ?= cts_
 
 # CORE CLOCK
@@ -28,37 +42,45 @@ CORE_PERIOD ?=
 # Either can be overridden on the command line to try another netlist.
 FLOW_NETLIST_dds_tile ?= $(BUILD)/dds_tile/synth/synth.v
 FLOW_NETLIST_bicske_dds ?= $(BUILD)/bicske_dds/synth/synth.v
+FLOW_NETLIST_bicske_dds_512 ?= $(BUILD)/bicske_dds_512/synth/synth.v
 FLOW_SDC_dds_tile ?= $(ROOT)/constraints/dds_tile.sdc
 FLOW_SDC_bicske_dds ?= $(ROOT)/constraints/bicske_dds.sdc
+FLOW_SDC_bicske_dds_512 ?= $(ROOT)/constraints/bicske_dds.sdc
 FLOW_SHIFT_SDC_dds_tile ?= $(ROOT)/constraints/dds_tile.shift.sdc
 FLOW_SHIFT_SDC_bicske_dds ?= $(ROOT)/constraints/bicske_dds.shift.sdc
+FLOW_SHIFT_SDC_bicske_dds_512 ?= $(ROOT)/constraints/bicske_dds.shift.sdc
 
 # Patch scripts from eco/ that the ECO stage of a level applies, in order
 ECO_PATCHES_dds_tile ?=
 ECO_PATCHES_bicske_dds ?=
+ECO_PATCHES_bicske_dds_512 ?=
 
 # The top is built on the views of the routed tile.
 TILE_VIEWS := $(BUILD)/dds_tile/views
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/dds_tile_$(corner).lib)
 FLOORPLAN_VIEWS_dds_tile :=
 FLOORPLAN_VIEWS_bicske_dds := $(TILE_VIEWS)/dds_tile.lef
+FLOORPLAN_VIEWS_bicske_dds_512 := $(TILE_VIEWS)/dds_tile.lef
 PLACE_VIEWS_dds_tile :=
 PLACE_VIEWS_bicske_dds := $(TILE_VIEWS)/dds_tile_slow.lib $(BUILD)/dds_tile/scan/chains.txt
+PLACE_VIEWS_bicske_dds_512 := $(TILE_VIEWS)/dds_tile_slow.lib $(BUILD)/dds_tile/scan/chains.txt
 SCENE_VIEWS_dds_tile :=
 SCENE_VIEWS_bicske_dds := $(TILE_LIBS)
+SCENE_VIEWS_bicske_dds_512 := $(TILE_LIBS)
 FINAL_VIEWS_dds_tile :=
 FINAL_VIEWS_bicske_dds := $(TILE_LIBS) $(BUILD)/dds_tile/final/final.gds
+FINAL_VIEWS_bicske_dds_512 := $(TILE_LIBS) $(BUILD)/dds_tile/final/final.gds
 
 .PHONY: flow-always floorplan place cts route eco final images
 flow-always:
 
-floorplan: floorplan-dds_tile floorplan-bicske_dds
-place: place-dds_tile place-bicske_dds
-cts: cts-dds_tile cts-bicske_dds
-route: route-dds_tile route-bicske_dds
-eco: eco-dds_tile eco-bicske_dds
-final: final-dds_tile views-dds_tile final-bicske_dds
-images: image-dds_tile image-bicske_dds
+floorplan: floorplan-dds_tile floorplan-bicske_dds floorplan-bicske_dds_512
+place: place-dds_tile place-bicske_dds place-bicske_dds_512
+cts: cts-dds_tile cts-bicske_dds cts-bicske_dds_512
+route: route-dds_tile route-bicske_dds route-bicske_dds_512
+eco: eco-dds_tile eco-bicske_dds eco-bicske_dds_512
+final: final-dds_tile views-dds_tile final-bicske_dds final-bicske_dds_512
+images: image-dds_tile image-bicske_dds image-bicske_dds_512
 
 # STAGE KEYS
 # A key holds the hash of a stage's inputs and is rewritten only when that
@@ -76,10 +98,10 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)$(4)"
 	@start=$$(date +%s); cd $(ROOT) && \
-	    FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	    FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
 	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
 	    FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) $(3) \
-	    $(PNR_COMMAND) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
+	    $(PNR_COMMAND) flow/$(FLOW_SCRIPTS_$(1))/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }; \
 	    echo "$(1): $(2)$(4) took $$(( $$(date +%s) - start )) s"
 endef
@@ -104,7 +126,7 @@ endef
 # STAGES OF A LEVEL
 define level_rules
 $(BUILD)/$(1)/floorplan.key: flow-always $(FLOW_NETLIST_$(1)) $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/frozen_pins.tcl $(ROOT)/flow/$(1)/floorplan.tcl $(ROOT)/flow/$(1)/pdn.tcl \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/frozen_pins.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/floorplan.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/pdn.tcl \
     $(FLOORPLAN_VIEWS_$(1))
 	$$(write_key)
 
@@ -112,8 +134,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	$$(call run_stage,$(1),floorplan)
 
 $(BUILD)/$(1)/place.key: flow-always $(BUILD)/$(1)/floorplan.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/place.tcl \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/place.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) \
     $(PLACE_VIEWS_$(1))
 	$$(write_key)
 
@@ -121,8 +143,8 @@ $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan/chains.txt &
 	$$(call run_stage,$(1),place)
 
 $(BUILD)/$(1)/cts.key: flow-always $(BUILD)/$(1)/place.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/clock.tcl \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/clock.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) \
     $(SCENE_VIEWS_$(1))
 	$$(write_key)
 
@@ -130,8 +152,8 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$$(call run_stage,$(1),clock)
 
 $(BUILD)/$(1)/route.key: flow-always $(BUILD)/$(1)/cts.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/route.tcl \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/route.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) \
     $(SCENE_VIEWS_$(1))
 	$$(write_key)
 
@@ -139,8 +161,8 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key
 	$$(call run_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.key: flow-always $(BUILD)/$(1)/route.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/eco.tcl $(ECO_PATCHES_$(1)) \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/eco.tcl $(ECO_PATCHES_$(1)) \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) \
     $(SCENE_VIEWS_$(1)) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 	$$(write_key)
 
@@ -150,8 +172,9 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key
 # The final stage writes the hand-off files, and the GDS is merged from the
 # cells' own layouts.
 $(BUILD)/$(1)/final.key: flow-always $(BUILD)/$(1)/eco.odb $(FLOW_LIBRARY) \
-    $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/$(1)/final.tcl $(ROOT)/flow/merge_gds.py \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) \
+    $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/final.tcl $(ROOT)/flow/merge_gds.py \
+    $(GDS_MERGE_SHARED_$(1)) \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) \
     $(FINAL_VIEWS_$(1)) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 	$$(write_key)
 
@@ -159,7 +182,8 @@ $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/
     $(BUILD)/$(1)/final/final.gds &: $(BUILD)/$(1)/final.key
 	$$(call run_stage,$(1),final)
 	@echo "$(1): GDS"
-	@cd $(ROOT) && $(PYTHON_EXE) flow/merge_gds.py --level $(1) --build $(BUILD) \
+	@cd $(ROOT) && $(PYTHON_EXE) $(or $(GDS_MERGE_SHARED_$(1)),flow/merge_gds.py) --level $(1) \
+	    $(if $(GDS_MERGE_SHARED_$(1)),--scripts $(FLOW_SCRIPTS_$(1))) --build $(BUILD) \
 	    > $(BUILD)/$(1)/logs/merge_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/merge_gds.log; exit 1; }
 
@@ -218,7 +242,7 @@ endef
 define draw
 	@echo "$(1): $(5) picture of $(2)"
 	@rm -f $(BUILD)/$(1)/reports/$(3).png
-	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
 	    FLOW_DEF=$(BUILD)/$(1)/$(2) FLOW_IMAGE=$(BUILD)/$(1)/reports/$(3).png FLOW_IMAGE_WIDTH=$(4) \
 	    FLOW_IMAGE_VIEW=$(5) $(6) flow/image.tcl > $(BUILD)/$(1)/logs/image_$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/image_$(3).log; exit 1; }
@@ -227,6 +251,7 @@ endef
 
 $(eval $(call level_rules,dds_tile))
 $(eval $(call level_rules,bicske_dds))
+$(eval $(call level_rules,bicske_dds_512))
 
 # PATHS OF A STAGE
 # Every endpoint of a placed, clock, routed or ECO stage at or below PATHS_SLACK ns, with
@@ -239,15 +264,15 @@ define paths_rule
 .PHONY: stage-paths-$(1)
 stage-paths-$(1): $(BUILD)/$(1)/$(PATHS_STAGE).odb
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_STAGE=$(PATHS_STAGE) \
-	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
+	    FLOW_STAGE=$(PATHS_STAGE) FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
 	    FLOW_SLACK_LIMIT=$(PATHS_SLACK) FLOW_PATHS=$(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv \
 	    $(PNR_COMMAND) flow/stage_paths.tcl > $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
 	@grep "^$(1) $(PATHS_STAGE) " $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log
 	@cd $(ROOT) && python3 scripts/path_classes.py $(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv
 endef
-$(foreach level,$(LEVELS),$(eval $(call paths_rule,$(level))))
+$(foreach level,$(LEVELS) bicske_dds_512,$(eval $(call paths_rule,$(level))))
 
 # TILE VIEWS
 # One session for each corner, because a session with several corners gives
@@ -392,13 +417,13 @@ ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 # SIGNOFF_OPTIONS passes --record or --release to every sign-off run.
 OWN_CHECKS ?= check-floorplan-final-dds_tile check-floorplan-final-bicske_dds
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS := dds_tile,dds_tile_156 bicske_dds,bicske_dds_156
+SIGNOFF_STEPS := dds_tile,dds_tile_156 bicske_dds,bicske_dds_156 bicske_dds_512,bicske_dds_512_156
 SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-build
-signoff-build: final-dds_tile views-dds_tile final-bicske_dds
+signoff-build: final-dds_tile views-dds_tile final-bicske_dds final-bicske_dds_512
 
 signoff: signoff-build
 	@rm -f $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_LOGS)

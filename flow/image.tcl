@@ -1,7 +1,12 @@
 foreach library [glob [file join $::env(FLOW_ROOT) flow lib *.tcl]] {
   source $library
 }
-source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
+# A level may run another level's scripts (FLOW_SCRIPTS in flow/flow.mk)
+if {[info exists ::env(FLOW_SCRIPTS)] && $::env(FLOW_SCRIPTS) ne ""} {
+  source [file join $::env(FLOW_ROOT) flow $::env(FLOW_SCRIPTS) setup.tcl]
+} else {
+  source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
+}
 
 read_lefs
 read_def $::env(FLOW_DEF)
@@ -49,7 +54,12 @@ set resolution [expr {($x1 - $x0) / $::env(FLOW_IMAGE_WIDTH)}]
 
 set columns [expr {max(1, $::env(FLOW_IMAGE_WIDTH) / 170)}]
 set line [expr {18 * $resolution}]
-set entries [dict get $units $design]
+# A level that runs another level's scripts takes that level's units
+set unit_level $design
+if {![dict exists $units $unit_level]} {
+  set unit_level $::env(FLOW_SCRIPTS)
+}
+set entries [dict get $units $unit_level]
 set rows [expr {([dict size $entries] + $columns - 1) / $columns}]
 set index 0
 foreach {name patterns} $entries {

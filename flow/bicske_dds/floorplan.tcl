@@ -62,6 +62,8 @@ set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
 # With frozen pins the die is the released one. The west strip gives way to
 # its width and the row channel below to its height, so that the tiles and
 # SRAMs stand where the release had them when the logic has changed a little.
+# A level other than the frozen one keeps only the width, and its height
+# follows from its own SRAMs and logic.
 if {$pin_placement eq "frozen"} {
   lassign $frozen_die frozen_width frozen_height
   set frozen_core_width [expr {$frozen_width - $left - $right}]
@@ -124,7 +126,7 @@ set memory_row_channel [snap_up [expr {($needed_area - $side_width * $fixed_heig
 set south_band [expr {$fixed_height + $memory_row_channel}]
 
 set core_height [snap_up [expr {$south_band + $tile_height}] $row_height]
-if {$pin_placement eq "frozen"} {
+if {$pin_placement eq "frozen" && $design eq $frozen_level} {
   set frozen_core_height [expr {$frozen_height - $bottom - $top}]
   puts [format "Derived core height %.2f um, row channel %.2f um" $core_height $memory_row_channel]
   set memory_row_channel [expr {$memory_row_channel + $frozen_core_height - $core_height}]
@@ -136,10 +138,20 @@ set die_height [expr {$bottom + $core_height + $top}]
 puts [format "Chain head %.0f um2 over %.2f um, west strip %.2f um" $chain_head_area $chain_head_height $west_strip]
 puts [format "Cells %.0f um2, %.0f um2 needed at placement; %d tile pins over the SRAM block on %.2f tracks/um" \
   $cell_area $needed_area $buses $tracks_per_um]
+puts [format "Side strips %.2f um wide over %.2f um take %.0f um2, the row channel the rest" \
+  $side_width $fixed_height [expr {$side_width * $fixed_height}]]
 puts [format "South band %.2f um: bottom gap %.2f, SRAMs 2 x %.2f, row channel %.2f, band gap %.2f" \
   $south_band $memory_bottom_gap $memory_height $memory_row_channel $tile_band_gap]
 puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" $core_width $core_height \
   $die_width $die_height [expr {$die_width * $die_height}]]
+if {[dict exists $die_area_goals $design]} {
+  set die_area_goal [dict get $die_area_goals $design]
+  set die_area_margin [expr {$die_area_goal - $die_width * $die_height}]
+  puts [format "Die area goal %.0f um2, %.0f um2 to spare" $die_area_goal $die_area_margin]
+  if {$die_area_margin < 0} {
+    error "the derived die is over its goal of $die_area_goal um2"
+  }
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

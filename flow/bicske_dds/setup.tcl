@@ -1,6 +1,18 @@
 # DESIGN
-set design bicske_dds
-set memories {RM_IHPSG13_1P_256x64_c2_bm_bist}
+# The base top and its 512-segment derivative run these scripts. Each takes
+# the SRAM masters that its own netlist instantiates.
+set design $::env(FLOW_LEVEL)
+if {[info exists ::env(FLOW_NETLIST)] && $::env(FLOW_NETLIST) ne ""} {
+  set netlist $::env(FLOW_NETLIST)
+} else {
+  set netlist [file join $::env(FLOW_BUILD) $design synth synth.v]
+}
+set in [open $netlist]
+set memories [lsort -unique [regexp -all -inline {\mRM_IHPSG13_1P_\w+(?=\s)} [read $in]]]
+close $in
+if {![llength $memories]} {
+  error "$netlist instantiates no SRAM"
+}
 set blocks {dds_tile}
 set rc_settings [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -15,6 +27,10 @@ set pin_placement frozen
 if {$pin_placement eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
+# The frozen die is the base top's. The derivative keeps its width and pins,
+# and derives its height from its own SRAMs and logic.
+set frozen_level bicske_dds
+set die_area_goals {bicske_dds_512 3900000}  ;# um2, the specification's goal of a derived die
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
 set min_routing_layer Metal1
@@ -74,6 +90,11 @@ set wide_line_spacing 5.0                  ;# TopMetal2 lines over 5 um wide, TM
 
 # PLACEMENT
 set place_density 0.6
+# The derivative's nets run as the base top's, for which the wire values
+# of the estimates were fitted.
+if {![dict exists $estimate_wires $design]} {
+  dict set estimate_wires $design [dict get $estimate_wires bicske_dds]
+}
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
