@@ -47,6 +47,25 @@ set_output_delay {*}$clk_arrival -min 0.0 [get_ports link_ready]
 set_output_delay {*}$clk_arrival -max 3.4 [get_ports dac_data*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports dac_data*]
 
+# CLK: SRAM READ DATA
+# The 512-word SRAM of bicske_dds_512 takes 6.31 to 6.73 ns from A_CLK to
+# A_DOUT at the slow corner, more than the 6.4 ns period, so its read takes
+# two cycles. The read data register loads only at the second edge after the
+# read, and no access of any kind reaches the SRAM in the cycle between, as
+# make formal-two-cycle-read proves for every source of access and across
+# resets. Setup is therefore checked at the second edge. Hold stays at the
+# usual edge, because the SRAM may take the next access at the edge at which
+# the register loads. The base top's 256-word SRAM reads in one cycle, and
+# the query finds no cell there.
+set two_cycle_memories [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+if {[llength $two_cycle_memories]} {
+  set read_data_pins [get_pins -of_objects $two_cycle_memories -filter "direction == output"]
+  # Two-cycle read of the 512-word SRAM, proved by make formal-two-cycle-read
+  set_multicycle_path 2 -setup -from $two_cycle_memories -through $read_data_pins
+  # Hold at the usual edge, where the SRAM may take the next access
+  set_multicycle_path 1 -hold -from $two_cycle_memories -through $read_data_pins
+}
+
 # CLK: SCAN
 set_input_delay {*}$clk_arrival -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

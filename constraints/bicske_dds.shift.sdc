@@ -43,6 +43,11 @@ set_output_delay {*}$clk_arrival -min 0.0 [get_ports link_ready]
 set_output_delay {*}$clk_arrival -max 3.4 [get_ports dac_data*]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports dac_data*]
 
+# CLK: SRAM READ DATA
+# The 40 ns shift clocks leave the 512-word SRAM's read (6.73 ns at most at
+# the slow corner) over 33 ns, so the functional mode's two-cycle exception
+# is not needed here and is not repeated.
+
 # CLK: SCAN
 set_input_delay {*}$clk_arrival -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
