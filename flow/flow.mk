@@ -243,7 +243,7 @@ define draw
 	@echo "$(1): $(5) picture of $(2)"
 	@rm -f $(BUILD)/$(1)/reports/$(3).png
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
-	    FLOW_DEF=$(BUILD)/$(1)/$(2) FLOW_IMAGE=$(BUILD)/$(1)/reports/$(3).png FLOW_IMAGE_WIDTH=$(4) \
+	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_DEF=$(BUILD)/$(1)/$(2) FLOW_IMAGE=$(BUILD)/$(1)/reports/$(3).png FLOW_IMAGE_WIDTH=$(4) \
 	    FLOW_IMAGE_VIEW=$(5) $(6) flow/image.tcl > $(BUILD)/$(1)/logs/image_$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/image_$(3).log; exit 1; }
 	@$(IMAGE_CONVERT) $(BUILD)/$(1)/reports/$(3).png -colors 32 -strip $@
@@ -254,23 +254,31 @@ $(eval $(call level_rules,bicske_dds))
 $(eval $(call level_rules,bicske_dds_512))
 
 # PATHS OF A STAGE
-# Every endpoint of a placed, clock, routed or ECO stage at or below PATHS_SLACK ns, with
-# its start, logic depth and wire, in reports/STAGE.paths.tsv, and those
-# endpoints grouped by class (scripts/path_classes.py).
+# Every endpoint of a placed, clock, globally routed (groute, the clock
+# stage routed as the route stage starts), routed or ECO stage at or below
+# PATHS_SLACK ns, with its start, logic depth and wire, in
+# reports/STAGE.paths.tsv, and those endpoints grouped by class
+# (scripts/path_classes.py). PATHS_PERIOD times a stage built at the other
+# grade's period, without touching the stage keys, into
+# reports/STAGE_PERIOD.paths.tsv.
 PATHS_STAGE ?= cts
 PATHS_SLACK ?= 0.3
+PATHS_PERIOD ?=
+paths_odb = $(if $(filter groute,$(PATHS_STAGE)),cts,$(PATHS_STAGE))
+paths_name = $(PATHS_STAGE)$(if $(PATHS_PERIOD),_$(PATHS_PERIOD))
 
 define paths_rule
 .PHONY: stage-paths-$(1)
-stage-paths-$(1): $(BUILD)/$(1)/$(PATHS_STAGE).odb
+stage-paths-$(1): $(BUILD)/$(1)/$$(paths_odb).odb
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
-	    FLOW_STAGE=$(PATHS_STAGE) FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
-	    FLOW_SLACK_LIMIT=$(PATHS_SLACK) FLOW_PATHS=$(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv \
-	    $(PNR_COMMAND) flow/stage_paths.tcl > $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
-	@grep "^$(1) $(PATHS_STAGE) " $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log
-	@cd $(ROOT) && python3 scripts/path_classes.py $(BUILD)/$(1)/reports/$(PATHS_STAGE).paths.tsv
+	    FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_STAGE=$(PATHS_STAGE) FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) \
+	    FLOW_CORE_PERIOD=$(or $(PATHS_PERIOD),$(CORE_PERIOD)) \
+	    FLOW_SLACK_LIMIT=$(PATHS_SLACK) FLOW_PATHS=$(BUILD)/$(1)/reports/$$(paths_name).paths.tsv \
+	    $(PNR_COMMAND) flow/stage_paths.tcl > $(BUILD)/$(1)/logs/paths_$$(paths_name).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/paths_$$(paths_name).log; exit 1; }
+	@grep "^$(1) $(PATHS_STAGE) " $(BUILD)/$(1)/logs/paths_$$(paths_name).log
+	@cd $(ROOT) && python3 scripts/path_classes.py $(BUILD)/$(1)/reports/$$(paths_name).paths.tsv
 endef
 $(foreach level,$(LEVELS) bicske_dds_512,$(eval $(call paths_rule,$(level))))
 

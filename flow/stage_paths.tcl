@@ -17,8 +17,8 @@ set slack_limit $::env(FLOW_SLACK_LIMIT)
 # There the port budgets count from the mean clock arrival that the
 # constraints find as they are read, so they are read again on the
 # estimated wires, which gives the figures of the stage's own reports.
-if {$stage ni {place cts route eco}} {
-  error "paths are tabled for the place, cts, route and eco stages, not $stage"
+if {$stage ni {place cts groute route eco}} {
+  error "paths are tabled for the place, cts, groute, route and eco stages, not $stage"
 }
 if {$stage eq "place"} {
   open_stage place
@@ -32,6 +32,19 @@ if {$stage eq "place"} {
   open_scenes $stage
   read_extracted_parasitics [level_file parasitics ${stage}_paths]
   set scenes {func_slow shift_slow}
+} elseif {$stage eq "groute"} {
+  # The clock stage globally routed as the route stage does, before its
+  # repair. The tile input diodes are left out.
+  set ::clock_tree_built 1
+  open_scenes cts
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+  read_modes
+  set scenes {func_slow shift_slow}
 } else {
   set ::clock_tree_built 1
   open_scenes $stage
@@ -44,6 +57,9 @@ if {$stage eq "place"} {
 }
 set unit [sta::time_ui_sta 1.0]
 puts [format "%s %s: worst setup slack %.3f ns" $design $stage [expr {[sta::worst_slack_cmd max] / $unit}]]
+if {$stage ne "place"} {
+  puts [format "%s %s: worst hold slack %.3f ns" $design $stage [expr {[sta::worst_slack_cmd min] / $unit}]]
+}
 
 # PIN PLACES
 set block [ord::get_db_block]
