@@ -20,11 +20,13 @@ lib_options=()
 for lib in $EQUIV_LIBERTY; do lib_options+=(--lib "$lib"); done
 box_options=()
 for box in ${EQUIV_BLACKBOXES:-}; do box_options+=(--blackbox "$box"); done
+include_options=()
+for folder in ${EQUIV_INCLUDES:-}; do include_options+=(-I "$folder"); done
 
 # Scan outputs are tied low in the RTL and stitched later, so they are taken
 # off both sides; scan_en is held low, which leaves the scan flops plain.
 "$GATESYN" ref --top "$EQUIV_TOP" "${lib_options[@]}" "${box_options[@]}" \
-    --remove-port scan_out --findings in/findings.txt -o in/reference.v $EQUIV_SOURCES \
+    "${include_options[@]}" --remove-port scan_out --findings in/findings.txt -o in/reference.v $EQUIV_SOURCES \
     > reference.log 2>&1 || { tail -20 reference.log; exit 1; }
 
 perl -0pe 's/,\s*scan_out\b(?=\s*[,)])//; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $1scan_out;/' \

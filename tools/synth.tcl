@@ -16,6 +16,7 @@ read_lef [setting SYNTH_LEF]
 # SOURCES
 set rtl_options [list -top $top]
 foreach box [setting SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $box }
+foreach folder [setting SYNTH_INCLUDES] { lappend rtl_options -include $folder }
 foreach assignment [setting SYNTH_PARAMETERS] { lappend rtl_options -parameter $assignment }
 read_rtl {*}$rtl_options [setting SYNTH_SOURCES]
 set_reset_inputs [setting SYNTH_RESETS]

@@ -21,6 +21,7 @@ if {[setting SYNTH_BY_MODULE 1]} {
 }
 set rtl_options [list -top $top]
 foreach box [setting SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $box }
+foreach folder [setting SYNTH_INCLUDES] { lappend rtl_options -include $folder }
 read_rtl {*}$rtl_options [setting SYNTH_SOURCES]
 set_reset_inputs [setting SYNTH_RESETS]
 

@@ -42,8 +42,10 @@ bicske_dds_RESETS := rst_n presetn
 # Sizing trials set a parameter of the top module (NAME=VALUE).
 SYNTH_PARAMETERS ?=
 
-# The RTL of each level is the file list of its design description.
+# The RTL of each level is the file list of its design description, and
+# the folders of its include files are the description's include folders.
 design_files = $(shell cd $(ROOT) && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
+design_includes = $(shell cd $(ROOT) && python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for f in d["inc"]))' designs/$(1).json)
 
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 
@@ -60,6 +62,7 @@ synth: synth-dds_tile synth-bicske_dds
 # with the target that writes them in LEVEL_SYNTH_SOURCES.
 define synthesis_rules
 $(1)_RTL := $$(call design_files,$(1))
+$(1)_INCLUDES := $$(call design_includes,$(1))
 ifeq ($$(origin $(1)_SYNTH_RTL),undefined)
 $(1)_SYNTH_RTL := $$($(1)_RTL)
 endif
@@ -68,7 +71,8 @@ $(1)_SYNTH_SETTINGS := $(1) | $$(notdir $$($(1)_SYNTH_RTL)) | $$($(1)_BLACKBOXES
 
 $(BUILD)/$(1)/synth/inputs.key: tools-always $$($(1)_SYNTH_SOURCES) $(SDC_HELPERS)/sdc.tcl
 	@mkdir -p $$(@D)
-	@key=$$$$( (echo '$$($(1)_SYNTH_SETTINGS)'; cat $$($(1)_SYNTH_RTL) $$($(1)_SDC) $(SDC_HELPERS)/sdc.tcl $(ROOT)/tools/synth.tcl) | sha256sum | cut -d' ' -f1); \
+	@key=$$$$( (echo '$$($(1)_SYNTH_SETTINGS)'; cat $$($(1)_SYNTH_RTL) $$(sort $$(wildcard $$(addsuffix /*.svh,$$($(1)_INCLUDES)))) \
+	    $$($(1)_SDC) $(SDC_HELPERS)/sdc.tcl $(ROOT)/tools/synth.tcl) | sha256sum | cut -d' ' -f1); \
 	    if [ "$$$$key" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo $$$$key > $$@; fi
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
@@ -79,6 +83,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.key
 	    SYNTH_OUT=$(BUILD)/$(1)/synth \
 	    SYNTH_THREADS=$(THREADS) \
 	    SYNTH_SOURCES="$$($(1)_SYNTH_RTL)" \
+	    SYNTH_INCLUDES="$$($(1)_INCLUDES)" \
 	    SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	    SYNTH_RESETS="$$($(1)_RESETS)" \
 	    SYNTH_PARAMETERS="$$(SYNTH_PARAMETERS)" \
@@ -115,6 +120,7 @@ synth-units-$(1):
 	    SYNTH_OUT=$(BUILD)/$(1)/units/$$(policy) \
 	    SYNTH_THREADS=$(THREADS) \
 	    SYNTH_SOURCES="$$($(1)_RTL)" \
+	    SYNTH_INCLUDES="$$($(1)_INCLUDES)" \
 	    SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	    SYNTH_RESETS="$$($(1)_RESETS)" \
 	    SYNTH_LIBERTY="$$($(1)_LIBERTY)" \
@@ -150,6 +156,7 @@ equivalence-$(1): $$(if $$(EQUIV_NETLIST),,$(BUILD)/$(1)/synth/synth.v)
 	    EQUIV_NETLIST=$$$$(realpath -m $$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth/synth.v)) \
 	    EQUIV_STAGES=$$$$(realpath -m $(BUILD)/$(1)/synth/stages) \
 	    EQUIV_SOURCES="$$($(1)_SYNTH_RTL)" \
+	    EQUIV_INCLUDES="$$($(1)_INCLUDES)" \
 	    EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	    EQUIV_LIBERTY="$$($(1)_LIBERTY)" \
 	    EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
@@ -173,6 +180,7 @@ equivalence_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
     EQUIV_DIR=$$(realpath $(2)) \
     EQUIV_NETLIST=$$(realpath -m $(3)) \
     EQUIV_SOURCES="$(4)" \
+    EQUIV_INCLUDES="$($(1)_INCLUDES)" \
     EQUIV_HELD_LOW="$(5)" \
     EQUIV_RACE="$(6)" \
     EQUIV_BLACKBOXES="$($(1)_BLACKBOXES)" \
@@ -191,6 +199,7 @@ synthesis_job = cd $(ROOT) && mkdir -p $(2) && TMPDIR=/tmp \
     SYNTH_OUT=$(2) \
     SYNTH_THREADS=$(THREADS) \
     SYNTH_SOURCES="$(3)" \
+    SYNTH_INCLUDES="$($(1)_INCLUDES)" \
     SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
     SYNTH_RESETS="$($(1)_RESETS)" \
     SYNTH_LIBERTY="$($(1)_LIBERTY)" \
@@ -258,6 +267,7 @@ top_gating_synthesis = mkdir -p $(2) && cd $(ROOT) && TMPDIR=/tmp \
     SYNTH_OUT=$(2) \
     SYNTH_THREADS=$(THREADS) \
     SYNTH_SOURCES="$(1)" \
+    SYNTH_INCLUDES="$($(TOP_GATING_LEVEL)_INCLUDES)" \
     SYNTH_BLACKBOXES="$($(TOP_GATING_LEVEL)_BLACKBOXES)" \
     SYNTH_RESETS="$($(TOP_GATING_LEVEL)_RESETS)" \
     SYNTH_LIBERTY="$($(TOP_GATING_LEVEL)_LIBERTY)" \
@@ -276,6 +286,7 @@ top_gating_proof = mkdir -p $(1) && cd $(ROOT) && TMPDIR=/tmp \
     EQUIV_DIR=$$(realpath $(1)) \
     EQUIV_NETLIST=$$(realpath -m $(2)) \
     EQUIV_SOURCES="$(3)" \
+    EQUIV_INCLUDES="$($(TOP_GATING_LEVEL)_INCLUDES)" \
     EQUIV_BLACKBOXES="$($(TOP_GATING_LEVEL)_BLACKBOXES)" \
     EQUIV_LIBERTY="$($(TOP_GATING_LEVEL)_LIBERTY)" \
     EQUIV_CLOCKS="$($(TOP_GATING_LEVEL)_CLOCKS)" \
@@ -341,3 +352,73 @@ equivalence-gating-faults: equivalence-gating-fault-$(1)
 endef
 
 $(foreach fault,$(TOP_GATING_FAULTS),$(eval $(call top_gating_fault,$(fault))))
+
+# BASE TOP AGAINST RELEASE 2.0
+# The tree's base top, synthesized as make synth builds it, is proved equal
+# to release 2.0's, synthesized from the release commit's RTL and file list
+# with the same script, constraints and settings. Registers are paired by
+# name and compared from the first frame. The SRAM macros lie one generate
+# block deeper in the tree (g_memory) and are compared at their pins. Only
+# exit 0 passes; a difference (1) or no answer (2) fails.
+RELEASE_EQUIV := $(BUILD)/release-2.0
+RELEASE_EQUIV_COMMIT := 71d5a14
+RELEASE_EQUIV_LEVEL := bicske_dds
+
+# release_equiv_proof FOLDER NETLIST proves NETLIST against the release's
+# netlist in FOLDER and exits as the checker does.
+release_equiv_proof = cd $(ROOT) && mkdir -p $(1) && TMPDIR=/tmp \
+    EQUIV_TOP=$(RELEASE_EQUIV_LEVEL) \
+    EQUIV_DIR=$$(realpath $(1)) \
+    EQUIV_GOLDEN=$$(realpath -m $(RELEASE_EQUIV)/release/synth/synth.v) \
+    EQUIV_CANDIDATE=$$(realpath -m $(2)) \
+    EQUIV_BOX_SOURCES="$$(cat $(RELEASE_EQUIV)/release/files.txt)" \
+    EQUIV_BLACKBOXES="$($(RELEASE_EQUIV_LEVEL)_BLACKBOXES)" \
+    EQUIV_LIBERTY="$($(RELEASE_EQUIV_LEVEL)_LIBERTY)" \
+    EQUIV_CLOCKS="$($(RELEASE_EQUIV_LEVEL)_CLOCKS)" \
+    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+    EQUIV_THREADS=$(THREADS) \
+    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+    bash tools/netlist_equivalence.sh
+
+.PHONY: release-2.0-netlist equivalence-release-2.0 equivalence-release-2.0-fault
+release-2.0-netlist:
+	@cd $(ROOT) && git rev-parse --verify --quiet "$(RELEASE_EQUIV_COMMIT)^{commit}" > /dev/null \
+	    || { echo "equivalence-release-2.0: commit $(RELEASE_EQUIV_COMMIT) is not in this repository"; exit 1; }
+	@rm -rf $(RELEASE_EQUIV)/release && mkdir -p $(RELEASE_EQUIV)/release
+	@cd $(ROOT) && git archive -o $(RELEASE_EQUIV)/release/sources.tar $(RELEASE_EQUIV_COMMIT) rtl designs/$(RELEASE_EQUIV_LEVEL).json \
+	    && tar -x -C $(RELEASE_EQUIV)/release -f $(RELEASE_EQUIV)/release/sources.tar \
+	    || { echo "equivalence-release-2.0: no RTL and design description in $(RELEASE_EQUIV_COMMIT)"; exit 1; }
+	@cd $(RELEASE_EQUIV)/release && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); \
+	    print("\n".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(RELEASE_EQUIV_LEVEL).json \
+	    > files.txt && test -s files.txt \
+	    || { echo "equivalence-release-2.0: the release's design description lists no RTL"; exit 1; }
+	@$(call synthesis_job,$(RELEASE_EQUIV_LEVEL),$(RELEASE_EQUIV)/release/synth,$$(cat $(RELEASE_EQUIV)/release/files.txt))
+
+equivalence-release-2.0: release-2.0-netlist $(BUILD)/$(RELEASE_EQUIV_LEVEL)/synth/synth.v
+	@start=$$(date +%s); \
+	( $(call release_equiv_proof,$(RELEASE_EQUIV)/proof,$(BUILD)/$(RELEASE_EQUIV_LEVEL)/synth/synth.v) ) \
+	    || { echo "equivalence-release-2.0: the tree's $(RELEASE_EQUIV_LEVEL) against release $(RELEASE_EQUIV_COMMIT) FAIL"; exit 1; }; \
+	echo "equivalence-release-2.0: the tree's $(RELEASE_EQUIV_LEVEL) against release $(RELEASE_EQUIV_COMMIT) PASS in $$(( $$(date +%s) - start )) s"
+
+# FAULT
+# A copy of the tree's RTL carries one planted difference, by default the
+# reset value of DAC_ENABLE bit 0, and is synthesized in the same way. Its
+# netlist must differ from the release's (exit 1); an edit that did not
+# apply, a failed build, a pass or no answer stops the target.
+RELEASE_EQUIV_FAULT_FILE ?= rtl/top/core_regs.sv
+RELEASE_EQUIV_FAULT_EDIT ?= s/dac_enable <= 4'hF;/dac_enable <= 4'hE;/
+
+equivalence-release-2.0-fault: release-2.0-netlist
+	@rm -rf $(RELEASE_EQUIV)/fault && mkdir -p $(RELEASE_EQUIV)/fault
+	@cd $(ROOT) && cp -r rtl $(RELEASE_EQUIV)/fault/rtl
+	@cd $(RELEASE_EQUIV)/fault && sed -i "$(RELEASE_EQUIV_FAULT_EDIT)" $(RELEASE_EQUIV_FAULT_FILE) \
+	    && ! cmp -s $(ROOT)/$(RELEASE_EQUIV_FAULT_FILE) $(RELEASE_EQUIV_FAULT_FILE) \
+	    || { echo "equivalence-release-2.0-fault: the edit of $(RELEASE_EQUIV_FAULT_FILE) did not apply"; exit 1; }
+	@$(call synthesis_job,$(RELEASE_EQUIV_LEVEL),$(RELEASE_EQUIV)/fault/synth,$(addprefix $(RELEASE_EQUIV)/fault/,$(subst $(ROOT)/,,$($(RELEASE_EQUIV_LEVEL)_RTL))))
+	@start=$$(date +%s); status=0; \
+	( $(call release_equiv_proof,$(RELEASE_EQUIV)/fault/proof,$(RELEASE_EQUIV)/fault/synth/synth.v) ) || status=$$?; \
+	case $$status in \
+	    1) echo "equivalence-release-2.0-fault: the planted difference is found against release $(RELEASE_EQUIV_COMMIT) as it must, in $$(( $$(date +%s) - start )) s";; \
+	    0) echo "equivalence-release-2.0-fault: the planted difference passed the proof"; exit 1;; \
+	    *) echo "equivalence-release-2.0-fault: ended with exit $$status, not with a difference"; exit 1;; \
+	esac
