@@ -5,7 +5,9 @@
     "rtl/tile/*.sv",
     "rtl/top/*.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -125,6 +125,7 @@ module crossing_hold #(
     sram_wrapper u_sram (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (1'b0),
       .player_read    (player_read[index]),
       .player_address (player_address[index]),
       .host_valid     (sram_valid[index]),
@@ -132,6 +133,7 @@ module crossing_hold #(
       .host_address   (sram_address),
       .host_data      (sram_data),
       .host_granted   (sram_granted[index]),
+      .host_reading   (),
       .read_data      (sram_read_data[index])
     );
 

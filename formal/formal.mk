@@ -144,6 +144,10 @@ OWN_CHECKS += formal-gating formal-gating-faults
 # equivalence-gating, tools/tools.mk) run with the checks too.
 OWN_CHECKS += equivalence-gating equivalence-gating-faults
 
+# So do the base top's proof against release 2.0 and its planted difference
+# (make equivalence-release-2.0, tools/tools.mk).
+OWN_CHECKS += equivalence-release-2.0 equivalence-release-2.0-fault
+
 # PROOFS ON THE TREE
 # Logic that no input reaches. The saturation proof shows that the rounded
 # magnitude of either lane never passes 32767 at 256 entries, for any phase

@@ -51,6 +51,7 @@ module player_reads (
       .read_valid      (read_valid),
       .read_address    (read_address),
       .read_data       (read_data[channel]),
+      .sram_reading    (1'b0),
       .request_valid   (request_valid),
       .request_command (request_command),
       .request_payload (request_payload),

@@ -120,6 +120,7 @@ module register_file_miter #(
     sram_wrapper original_sram (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .player_read    (player_read[index]),
       .player_address (player_address[index]),
       .host_valid     (original_sram_valid[index]),
@@ -127,12 +128,14 @@ module register_file_miter #(
       .host_address   (original_sram_address),
       .host_data      (original_sram_data),
       .host_granted   (original_sram_granted[index]),
+      .host_reading   (),
       .read_data      (original_sram_read_data[index])
     );
 
     sram_wrapper mutant_sram (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .player_read    (player_read[index]),
       .player_address (player_address[index]),
       .host_valid     (mutant_sram_valid[index]),
@@ -140,6 +143,7 @@ module register_file_miter #(
       .host_address   (mutant_sram_address),
       .host_data      (mutant_sram_data),
       .host_granted   (mutant_sram_granted[index]),
+      .host_reading   (),
       .read_data      (mutant_sram_read_data[index])
     );
 

@@ -1,5 +1,8 @@
 // APB3 slave: address decode, the APB clock's own registers and the near end of the core crossing.
-module apb_regs (
+module apb_regs #(
+  parameter int ADDRESS_BITS = 8,                   // words of an SRAM window, 2 ** ADDRESS_BITS
+  parameter logic [31:0] IDENTIFIER = 32'hDD54_0002
+) (
   input  logic        pclk,
   input  logic        presetn,          // synchronized
   input  logic        scan_en,
@@ -21,7 +24,13 @@ module apb_regs (
   input  logic [31:0] core_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'hDD54_0002;
+  localparam logic [15:0] WINDOW_BASE = 16'h8000;
+  localparam int WINDOW_BITS = ADDRESS_BITS + 3;   // byte address within a window
+
+  // RAMP_WORDS gives the words of a window. The base map of 256-word
+  // windows leaves its address unmapped.
+  localparam bit RAMP_WORDS_MAPPED = (ADDRESS_BITS != 8);
+  localparam logic [31:0] RAMP_WORDS = 32'd1 << ADDRESS_BITS;
 
   // SYNCHRONIZERS
   logic core_running;
@@ -85,6 +94,7 @@ module apb_regs (
   logic selected;
   logic identifier_register;
   logic status_register;
+  logic ramp_words_register;
   logic core_register;
   logic dac_enable_register;
   logic dac_format_register;
@@ -95,13 +105,14 @@ module apb_regs (
   assign selected = apb_psel;
   assign identifier_register = (apb_paddr[15:2] == 14'h0000);
   assign status_register = (apb_paddr[15:2] == 14'h0001);
+  assign ramp_words_register = RAMP_WORDS_MAPPED && (apb_paddr[15:2] == 14'h0002);
   assign dac_enable_register = (apb_paddr[15:2] == 14'h0050);
   assign dac_format_register = (apb_paddr[15:2] == 14'h0051);
   assign core_register = ((apb_paddr[15:6] == 10'b0000_0001_00) && (apb_paddr[5:2] != 4'd2) && (apb_paddr[5:2] != 4'd3)) ||
                          dac_enable_register || dac_format_register;
-  assign sram_window = (apb_paddr[15:13] == 3'b100);
+  assign sram_window = (apb_paddr[15:WINDOW_BITS+2] == WINDOW_BASE[15:WINDOW_BITS+2]);
   assign core_target = core_register || sram_window;
-  assign unmapped = !identifier_register && !status_register && !core_target;
+  assign unmapped = !identifier_register && !status_register && !ramp_words_register && !core_target;
 
   // A transfer starts on the select alone, so that one left in its access
   // phase by presetn is still answered. Byte lanes are not decoded.
@@ -122,7 +133,16 @@ module apb_regs (
 
   assign start_request = core_state_known && !core_in_reset && !acknowledge_seen && !core_busy_seen && core_target &&
                          (((state == STATE_IDLE) && selected) || (state == STATE_WAIT_IDLE));
-  assign local_value = identifier_register ? IDENTIFIER : (status_register ? {31'd0, core_in_reset} : 32'd0);
+  always_comb begin
+    local_value = 32'd0;
+    if (identifier_register) begin
+      local_value = IDENTIFIER;
+    end else if (status_register) begin
+      local_value = {31'd0, core_in_reset};
+    end else if (ramp_words_register) begin
+      local_value = RAMP_WORDS;
+    end
+  end
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin

@@ -1,5 +1,8 @@
 // Core-side register file: the clock-domain crossing's far end, chain register writes and SRAM windows.
-module core_regs (
+module core_regs #(
+  parameter int ADDRESS_BITS = 8,           // words of an SRAM window, 2 ** ADDRESS_BITS
+  parameter int READ_CYCLES = 1             // edges from an SRAM read to the load of its data
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
@@ -21,7 +24,7 @@ module core_regs (
   input  logic [63:0]     time_count,
   output logic [3:0]      sram_valid,
   output logic            sram_write,
-  output logic [7:0]      sram_address,
+  output logic [ADDRESS_BITS-1:0] sram_address,
   output logic [63:0]     sram_data,
   input  logic [3:0]      sram_granted,
   input  logic [3:0][63:0] sram_read_data,
@@ -35,6 +38,9 @@ module core_regs (
   localparam logic [3:0] INDEX_UNKNOWN_COUNT = 4'd13;
   localparam logic [3:0] INDEX_TIME_LOW = 4'd14;
   localparam logic [3:0] INDEX_TIME_HIGH = 4'd15;
+
+  localparam logic [15:0] WINDOW_BASE = 16'h8000;
+  localparam int WINDOW_BITS = ADDRESS_BITS + 3;   // byte address within a window
 
   localparam logic [15:2] ADDRESS_DAC_ENABLE = 14'h0050;
   localparam logic [15:2] ADDRESS_DAC_FORMAT = 14'h0051;
@@ -58,7 +64,7 @@ module core_regs (
   // DECODE
   logic       sram_window;
   logic [1:0] window_index;
-  logic [7:0] window_word;
+  logic [ADDRESS_BITS-1:0] window_word;
   logic       window_upper;
   logic       register_block;
   logic [3:0] register_index;
@@ -67,9 +73,9 @@ module core_regs (
   logic       dac_enable_register;
   logic       dac_format_register;
 
-  assign sram_window = (held_address[15:13] == 3'b100);
-  assign window_index = held_address[12:11];
-  assign window_word = held_address[10:3];
+  assign sram_window = (held_address[15:WINDOW_BITS+2] == WINDOW_BASE[15:WINDOW_BITS+2]);
+  assign window_index = held_address[WINDOW_BITS+1:WINDOW_BITS];
+  assign window_word = held_address[WINDOW_BITS-1:3];
   assign window_upper = held_address[2];
   assign register_block = (held_address[15:6] == 10'b0000_0001_00);
   assign register_index = held_address[5:2];
@@ -151,6 +157,7 @@ module core_regs (
   } state_t;
 
   state_t state;
+  logic   wait_longer;
   logic   read_load;
   logic [31:0] read_value;
 
@@ -231,7 +238,9 @@ module core_regs (
           end
         end
         STATE_WAIT: begin
-          state <= STATE_CAPTURE;
+          if (!wait_longer) begin
+            state <= STATE_CAPTURE;
+          end
         end
         STATE_CAPTURE: begin
           acknowledge <= 1'b1;
@@ -251,6 +260,25 @@ module core_regs (
         end
       endcase
     end
+  end
+
+  // TWO-CYCLE READ
+  // The SRAM's read data register loads at the second edge after the read,
+  // so a read waits one more cycle before the capture.
+  if (READ_CYCLES == 1) begin : g_read_wait
+    assign wait_longer = 1'b0;
+  end else begin : g_read_wait
+    logic gap_passed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gap_passed <= 1'b0;
+      end else begin
+        gap_passed <= (state == STATE_WAIT) && !gap_passed;
+      end
+    end
+
+    assign wait_longer = !gap_passed;
   end
 
   // READ DATA
@@ -410,7 +438,7 @@ module core_regs (
   always_ff @(posedge sram_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_write <= 1'b0;
-      sram_address <= 8'd0;
+      sram_address <= '0;
       sram_select <= 2'd0;
       sram_upper <= 1'b0;
     end else begin

@@ -1,6 +1,8 @@
 // Ramp player: two waiting commands, the running ramp and the reads from its SRAM.
 module ramp_player #(
-  parameter int CHANNEL = 0
+  parameter int CHANNEL = 0,
+  parameter int ADDRESS_BITS = 8,
+  parameter int READ_CYCLES = 1           // edges from an SRAM read to the load of its data
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,10 +13,11 @@ module ramp_player #(
   input  logic [63:0]  message_stamp,
   input  logic [3:0]   message_opcode,
   input  logic [3:0]   message_mask,
-  input  logic [7:0]   message_address,
+  input  logic [ADDRESS_BITS-1:0] message_address,
   output logic         read_valid,
-  output logic [7:0]   read_address,
+  output logic [ADDRESS_BITS-1:0] read_address,
   input  logic [63:0]  read_data,
+  input  logic         sram_reading,      // the SRAM serves a host read in this cycle
   output logic         request_valid,
   output logic         request_command,
   output logic [111:0] request_payload,   // stamp, slope, step
@@ -44,7 +47,7 @@ module ramp_player #(
   /* verilator lint_off MULTIDRIVEN */
   logic        slot_start [2];
   logic [63:0] slot_stamp [2];
-  logic [7:0]  slot_address [2];
+  logic [ADDRESS_BITS-1:0] slot_address [2];
   logic [15:0] slot_duration [2];        // of segment 0
   logic [63:0] slot_segment [2];
   /* verilator lint_on MULTIDRIVEN */
@@ -56,7 +59,7 @@ module ramp_player #(
   logic        run_last;
   logic        run_next_valid;
   logic [63:0] run_next_segment;         // also the payload of a regular request
-  logic [7:0]  run_next_address;
+  logic [ADDRESS_BITS-1:0] run_next_address;
 
   logic        regular_valid;
   logic        command_valid;
@@ -67,6 +70,7 @@ module ramp_player #(
   logic        flight_valid;
   logic [1:0]  flight_target;
   logic        flight_slot;
+  logic        landing_valid;            // two-cycle read: the cycle that loads the read data
   logic        return_valid;
   logic [1:0]  return_target;
   logic        return_slot;
@@ -158,9 +162,10 @@ module ramp_player #(
   logic       issue;
   logic [1:0] issue_target;
   logic       issue_slot;
-  logic [7:0] issue_address;
+  logic       issue_held;
+  logic [ADDRESS_BITS-1:0] issue_address;
 
-  assign read_busy = read_valid || flight_valid || return_valid;
+  assign read_busy = read_valid || flight_valid || landing_valid || return_valid;
   assign run_need = run_active && !run_last && !run_next_valid && !regular_valid;
   assign first_need = unqueued_found && slot_start[unqueued_slot] && !command_valid;
 
@@ -172,7 +177,7 @@ module ramp_player #(
   end
 
   always_comb begin
-    issue = !read_busy && !takeover && !arrival;
+    issue = !read_busy && !takeover && !arrival && !issue_held;
     issue_target = TARGET_RUN;
     issue_slot = first_slot;
     issue_address = run_next_address;
@@ -185,11 +190,11 @@ module ramp_player #(
     end else if (second_need[first_slot]) begin
       issue_target = TARGET_SECOND;
       issue_slot = first_slot;
-      issue_address = slot_address[first_slot] + 8'd1;
+      issue_address = slot_address[first_slot] + ADDRESS_BITS'(1);
     end else if (second_need[other_slot]) begin
       issue_target = TARGET_SECOND;
       issue_slot = other_slot;
-      issue_address = slot_address[other_slot] + 8'd1;
+      issue_address = slot_address[other_slot] + ADDRESS_BITS'(1);
     end else begin
       issue = 1'b0;
     end
@@ -214,17 +219,60 @@ module ramp_player #(
       flight_valid <= 1'b0;
       flight_target <= TARGET_RUN;
       flight_slot <= 1'b0;
-      return_valid <= 1'b0;
-      return_target <= TARGET_RUN;
-      return_slot <= 1'b0;
     end else begin
       read_valid <= issue;
       flight_valid <= read_valid && !read_cancel;
       flight_target <= read_target;
       flight_slot <= read_slot;
-      return_valid <= flight_valid && !flight_cancel;
-      return_target <= flight_target;
-      return_slot <= flight_slot;
+    end
+  end
+
+  if (READ_CYCLES == 1) begin : g_return
+    assign landing_valid = 1'b0;
+    assign issue_held = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        return_valid <= 1'b0;
+        return_target <= TARGET_RUN;
+        return_slot <= 1'b0;
+      end else begin
+        return_valid <= flight_valid && !flight_cancel;
+        return_target <= flight_target;
+        return_slot <= flight_slot;
+      end
+    end
+
+    logic unused_sram_reading;
+    assign unused_sram_reading = sram_reading;
+  end else begin : g_return
+    // TWO-CYCLE READ
+    // The SRAM's data reach the read data register one edge later, so a
+    // landing stage follows the flight. A host read takes the next cycle
+    // from the SRAM as its gap, so no read is issued into it.
+    logic [1:0] landing_target;
+    logic       landing_slot;
+    logic       landing_cancel;
+
+    assign landing_cancel = (landing_target == TARGET_RUN) ? takeover : drop[landing_slot];
+    assign issue_held = sram_reading;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        landing_valid <= 1'b0;
+        landing_target <= TARGET_RUN;
+        landing_slot <= 1'b0;
+        return_valid <= 1'b0;
+        return_target <= TARGET_RUN;
+        return_slot <= 1'b0;
+      end else begin
+        landing_valid <= flight_valid && !flight_cancel;
+        landing_target <= flight_target;
+        landing_slot <= flight_slot;
+        return_valid <= landing_valid && !landing_cancel;
+        return_target <= landing_target;
+        return_slot <= landing_slot;
+      end
     end
   end
 
@@ -249,7 +297,7 @@ module ramp_player #(
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_address <= 8'd0;
+      read_address <= '0;
       read_target <= TARGET_RUN;
       read_slot <= 1'b0;
     end else begin
@@ -464,10 +512,10 @@ module ramp_player #(
       run_next_address <= '0;
     end else if (takeover) begin
       run_last <= (slot_duration[first_slot] == 16'd0);
-      run_next_address <= slot_address[first_slot] + 8'd1;
+      run_next_address <= slot_address[first_slot] + ADDRESS_BITS'(1);
     end else begin
       run_last <= (run_next_segment[15:0] == 16'd0);
-      run_next_address <= run_next_address + 8'd1;
+      run_next_address <= run_next_address + ADDRESS_BITS'(1);
     end
   end
 

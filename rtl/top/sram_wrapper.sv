@@ -2,6 +2,7 @@
 module sram_wrapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        player_read,
   input  logic [7:0]  player_address,
   input  logic        host_valid,
@@ -9,6 +10,7 @@ module sram_wrapper (
   input  logic [7:0]  host_address,
   input  logic [63:0] host_data,
   output logic        host_granted,
+  output logic        host_reading,     // a host read is served in this cycle
   output logic [63:0] read_data
 );
 
@@ -20,6 +22,7 @@ module sram_wrapper (
   logic [7:0] address;
 
   assign host_granted = host_valid && !player_read;
+  assign host_reading = host_granted && !host_write;
   assign memory_enable = player_read || host_valid;
   assign write_enable = host_granted && host_write;
   assign read_enable = player_read || (host_valid && !host_write);
@@ -58,5 +61,10 @@ module sram_wrapper (
       read_data <= memory_data;
     end
   end
+
+  // The ports are those of the 512-word wrapper, whose read data register
+  // has a clock gate.
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
 
 endmodule
