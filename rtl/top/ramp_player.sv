@@ -162,7 +162,8 @@ module ramp_player #(
   logic       issue;
   logic [1:0] issue_target;
   logic       issue_slot;
-  logic       issue_held;
+  logic       issue_held;              // no read at all in this cycle
+  logic       command_held;            // no read for a waiting command
   logic [ADDRESS_BITS-1:0] issue_address;
 
   assign read_busy = read_valid || flight_valid || landing_valid || return_valid;
@@ -183,15 +184,15 @@ module ramp_player #(
     issue_address = run_next_address;
     if (run_need) begin
       issue_target = TARGET_RUN;
-    end else if (first_need) begin
+    end else if (first_need && !command_held) begin
       issue_target = TARGET_FIRST;
       issue_slot = unqueued_slot;
       issue_address = slot_address[unqueued_slot];
-    end else if (second_need[first_slot]) begin
+    end else if (second_need[first_slot] && !command_held) begin
       issue_target = TARGET_SECOND;
       issue_slot = first_slot;
       issue_address = slot_address[first_slot] + ADDRESS_BITS'(1);
-    end else if (second_need[other_slot]) begin
+    end else if (second_need[other_slot] && !command_held) begin
       issue_target = TARGET_SECOND;
       issue_slot = other_slot;
       issue_address = slot_address[other_slot] + ADDRESS_BITS'(1);
@@ -230,6 +231,7 @@ module ramp_player #(
   if (READ_CYCLES == 1) begin : g_return
     assign landing_valid = 1'b0;
     assign issue_held = 1'b0;
+    assign command_held = 1'b0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -248,17 +250,29 @@ module ramp_player #(
   end else begin : g_return
     // TWO-CYCLE READ
     // The SRAM's data reach the read data register one edge later, so a
-    // landing stage follows the flight. A host read takes the next cycle
-    // from the SRAM as its gap, so no read is issued into it.
+    // landing stage follows the flight.
     logic [1:0] landing_target;
     logic       landing_slot;
     logic       landing_cancel;
+    logic       own_gap;                 // the cycle after this player's read
 
     assign landing_cancel = (landing_target == TARGET_RUN) ? takeover : drop[landing_slot];
-    assign issue_held = sram_reading;
+
+    // A read issued now reaches the SRAM in the next cycle, which must not
+    // be the gap of a host read served now. Nor is a read issued in the gap
+    // of an own read that was cancelled: the two reads would then keep a
+    // waiting host access off the SRAM for four cycles.
+    assign issue_held = sram_reading || own_gap;
+
+    // The running ramp's next read goes first once its segment has left.
+    // With the longer pipeline, a waiting command's read issued from the
+    // send until the merge takes the segment would hold it back, and behind
+    // a host read and an arrival the next segment could come late.
+    assign command_held = fire || (regular_valid && run_active && !run_last);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        own_gap <= 1'b0;
         landing_valid <= 1'b0;
         landing_target <= TARGET_RUN;
         landing_slot <= 1'b0;
@@ -266,6 +280,7 @@ module ramp_player #(
         return_target <= TARGET_RUN;
         return_slot <= 1'b0;
       end else begin
+        own_gap <= read_valid;
         landing_valid <= flight_valid && !flight_cancel;
         landing_target <= flight_target;
         landing_slot <= flight_slot;
