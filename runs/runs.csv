@@ -126,3 +126,5 @@ release-2.0,71d5a14,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281670,"clean cl
 release-2.0,71d5a14,dds_tile,sign-off,1.637,0.000,0.089,0,0,281670,"SIGNOFF PASS (30 passed), mutants 30/30 and 20/20, faults 8 of 8"
 release-2.0,71d5a14,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 4 of 4, own power 11.25 mW; make handoff 25 views; compare-lef: tile one row taller, signal pins and top LEF unchanged"
 release-2.0,71d5a14,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 16 of 16; every own check passed; drc-extra 862 rules and antenna-strict clean on both GDS"
+derivative-512-try-01,bbc8e68,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"slack and electrical only (build/signoff/try-01-156); die 2207.52 x 1738.80 um, 3838436 um2 (runs/derivative-512.rst)"
+derivative-512-try-01,bbc8e68,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"slack and electrical only (build/signoff/try-01-133)"

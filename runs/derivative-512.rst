@@ -1,0 +1,218 @@
+Layout of the 512-segment derivative
+====================================
+
+``bicske_dds_512`` is built by the base top's scripts in flow/bicske_dds/:
+``FLOW_SCRIPTS_bicske_dds_512`` in flow/flow.mk points the level at them,
+and the scripts take the SRAM master from the level's netlist, the macro
+sizes from its LEF and every other object by query. The tile is not built
+again; its views and GDS come from the tile's own build. One layout is built
+at 6.4 ns and judged at both grades.
+
+The layout of this record is that of commit bbc8e68 (the RTL of 614a205),
+built with ``make final-bicske_dds_512 THREADS=8`` and judged with ``signoff
+run signoff/bicske_dds_512_156.toml --only slack,electrical --out
+build/signoff/try-01-156 -j 4`` and the same for
+``signoff/bicske_dds_512.toml`` into ``build/signoff/try-01-133``, side by
+side. The derivative's design descriptions were not yet in the tree, so
+synthesis was given their file list on the command line
+(``bicske_dds_512_SYNTH_RTL``: rtl/common, rtl/tile, rtl/top and
+rtl/derivative, ``bicske_dds_512_INCLUDES``: rtl/top), which gives the same
+synthesis key as the descriptions will. Sign-off ran in a copy of the tree
+that held those descriptions.
+
+Outline
+-------
+
+The base top keeps release 2.0's die, which its frozen pins hold. The
+derivative keeps only the width (2,207.52 um, the tile row with its
+strips) and goes through the derivation that the floorplan stage already
+had: the row channel between the SRAM rows takes the top's cells at the
+placement density, less what the strips beside the SRAM block hold over the
+whole south band. The taller SRAM rows make those strips 145.12 um taller,
+so they hold 67,800 um2 more and the row channel shrinks. The stage logs::
+
+    Chain head 8537 um2 over 168.36 um, west strip 109.44 um
+    Cells 330312 um2, 671633 um2 needed at placement; 175 tile pins over the SRAM block on 3.21 tracks/um
+    Side strips 467.20 um wide over 455.76 um take 212931 um2, the row channel the rest
+    South band 682.56 um: bottom gap 5.04, SRAMs 2 x 191.34, row channel 226.80, band gap 68.04
+    Core 2126.88 x 1655.64 um, die 2207.52 x 1738.80 um, 3838436 um2
+    Die area goal 3900000 um2, 61564 um2 to spare
+
+=====================  ==================  ==================  ==================================
+size (um)              ``bicske_dds``      ``bicske_dds_512``  why
+=====================  ==================  ==================  ==================================
+SRAM                   784.48 × 118.78     784.48 × 191.34     the level's macro, from its LEF
+row channel            249.48 (253.26      226.80              (671,633 − 212,931 + 16,628) um2
+                       derived, frozen                         over 2,116.80 um, up to whole rows
+                       one row lower)
+band gap, bottom gap   68.04, 5.04         68.04, 5.04         unchanged
+south band             560.12              682.56
+core                   2,126.88 ×          2,126.88 ×          the south band and the tile,
+                       1,534.68            1,655.64            up to whole rows
+die                    2,207.52 ×          2,207.52 ×          3,838,436 um2, 61,564 um2 under
+                       1,617.84            1,738.80            the goal of 3,900,000 um2
+=====================  ==================  ==================  ==================================
+
+The die is 120.96 um taller than the base's, against 145.12 um with the
+base's row channel (the specification's 2,207.52 × 1,762.96 um). The
+floorplan stage stops where a derived die is over its goal
+(``die_area_goals`` in flow/bicske_dds/setup.tcl); with the goal set to
+3,800,000 um2 in a copy of the scripts it stopped with "the derived die is
+over its goal of 3800000 um2".
+
+.. image:: ../doc/images/bicske_dds_512_floorplan.png
+   :width: 700
+   :alt: The derivative's floorplan: units of the top coloured, routed at 6.4 ns
+
+Pins
+----
+
+All 359 signal pins are placed from the base's frozen table
+(flow/bicske_dds/frozen_pins.tcl), so names, edges, order, layers, sizes
+and offsets from the south-west corner are the base's: a comparison of the
+two final DEFs found no signal pin that differs. The supply pins are the
+TopMetal2 straps and ring sides. The base's 23 straps of each net keep
+their heights, one more pair follows at 1,639.18 and 1,647.18 um, and the
+north ring side moves from 1,586.26 / 1,601.26 um to 1,707.22 / 1,722.22
+um (VSS / VDD). The LEF written from this layout will therefore differ from
+the base's in its size, its supply pins and its obstructions, and in no
+signal pin.
+
+Two-cycle read
+--------------
+
+constraints/bicske_dds.sdc finds the cells whose master is
+RM_IHPSG13_1P_512x64_c2_bm_bist and sets a two-cycle setup and a hold at
+the usual edge on the paths from them through their outputs. On the base
+top the query finds nothing, and sign-off's ``sdc``, ``constrained`` and
+``exceptions`` checks on the base give the same 17 exceptions and 1,886
+excepted endpoints as the release 2.0 run (``build/signoff/base-sdc-01``).
+On the derivative they pass with 19 exceptions
+(``build/signoff/try-01-156-sdc``), and note that the two multicycle lines
+need the project's proof. On the routed layout the read paths have 5.340 ns
+of setup at the slow corner (−1.06 ns as a one-cycle path) and 2.062 ns of
+hold at the fast corner. The shift mode keeps the one-cycle read, which its
+40 ns clocks leave over 33 ns.
+
+Stages
+------
+
+Worst setup slack at the slow corner and worst hold (fast corner, from the
+clock stage on) in ns, from ``make stage-paths-bicske_dds_512
+PATHS_STAGE=place|cts|groute|route|eco PATHS_SLACK=0.8``, the 7.5 ns
+column with ``PATHS_PERIOD=7.5``. The global route is the clock stage
+routed as the route stage starts, before its repair and without the tile
+input diodes. Route and ECO stages are timed on the flow's extracted wires.
+
+==============  ==========  ==========  ========  =========================================
+stage           6.4 ns      7.5 ns      hold      notes
+==============  ==========  ==========  ========  =========================================
+placement       +0.206      +1.273                ideal clocks, 40.0% utilization
+clock tree      +0.464      +1.242      +0.078
+global route    −0.207      +0.933      +0.047    before repair, no overflow
+route           +0.285      +1.100      +0.071    42.4%, 0 router violations, 0 antennas
+ECO, final      +0.285      +1.100      +0.071    no round needed (hold above 0.050)
+sign-off        +0.152      +1.216      +0.089    ``try-01-156``, ``try-01-133``
+==============  ==========  ==========  ========  =========================================
+
+Sign-off by corner and mode (the hold items are the same at both grades):
+
+=====================  =================  =================  ==========
+scene                  setup at 6.4 ns    setup at 7.5 ns    hold
+=====================  =================  =================  ==========
+func, slow             +0.152             +1.216             +0.268
+func, typical          +1.334             +1.681             +0.156
+func, fast             +1.583             +1.930             +0.089
+shift, slow            +12.381            +12.381            +0.268
+shift, typical         +14.787            +14.787            +0.156
+shift, fast            +16.182            +16.182            +0.089
+=====================  =================  =================  ==========
+
+The electrical check passed under both configurations (19 items each). The
+goals are +0.100 and +0.300 ns of setup and +0.040 ns of hold.
+
+Routed worst paths
+------------------
+
+At 6.4 ns the worst path at sign-off is the merge into the chain head:
+``u_player3.regular_valid`` to ``u_chain_merge.chain_head[119]`` (+0.152
+ns), followed by four more chain head bits up to +0.350 ns. The path
+crosses the die from the east end of the row channel to the chain head
+beside tile 0 and goes through one net of 0.37 pF (``rebuffer15033``, an
+sg13g2_buf_4 with six loads). The flow times it at +0.285 ns. Its
+extraction gives that net 1,065 ohm of resistance, and sign-off's 3,264
+ohm, so the gate behind the net takes 0.98 ns at sign-off and 0.51 ns with
+its wire in the flow. At 7.5 ns the worst path is the link input
+``link_data[63]`` into its pin register (+1.216 ns).
+
+Classes at the ECO stage (6.4 ns, flow's extraction):
+
+==========================  =========  ========  ==============================================
+class                       endpoints  worst     worst path
+                            ≤ 0.8 ns
+==========================  =========  ========  ==============================================
+merge into the chain head   101        +0.285    ``u_player2.regular_valid`` to ``chain_head[119]``
+player scheduling           306        +0.354    ``u_player0.first_slot`` to its run send gate
+chain head fan-out          63         +0.450    ``chain_head[65]`` to ``u_player0.first_slot``
+other                       8          +0.633    ``u_dac_out.dac_data[47]`` to its port
+==========================  =========  ========  ==============================================
+
+The SRAM read data class of the base (+0.359 ns at sign-off in release 2.0)
+is gone with the two-cycle read.
+
+Clock tree
+----------
+
+From the final stage's report (``reports/final.blocks.rpt``) and
+sign-off's ``clocks`` check (``try-01-156-sdc``):
+
+===========================================  ========  =======  =======
+figure                                       goal      slow     fast
+===========================================  ========  =======  =======
+insertion from the ``clk`` port              ≤ 4.6 ns  1.994    0.824
+spread of the four tile clock pins           ≤ 0.10    0.002    0.002
+top registers against the tile flops         ≤ 0.4     0.062    0.001
+skew across the block, tile flops included   ≤ 0.8     0.390    0.192
+===========================================  ========  =======  =======
+
+Sign-off's clock check passed: slowest clock edge at a register pin
+67.9 ps at the typical corner (limit 150 ps), port registers within
+0.110 ns of the mean. The four read data clock gates stand with their 64
+registers each, 10 to 23 um from their centre, and their registers see
+the clock 0.79 to 0.85 ns after the gate.
+
+Power grid and congestion
+-------------------------
+
+The grid is the base's. The Metal5 stripes of the SRAM grid cover each
+macro over its whole height, and sign-off's ``grid`` and ``macros`` checks
+passed (``build/signoff/try-01-156-grid``). Global routing had no overflow,
+but 13,110 gcell edges went over the adjusted capacity against 7,444 in the
+base, most along the read data strips where the row channel meets the
+column channel (x 1,008 to 1,066 um). Detailed routing took 48 s against
+about 20 s in the base and ended with no violation.
+
+Run times on 8 threads: synthesis 6 s, floorplan 1 s, placement 14 s,
+clock stage 32 s, route 97 s, ECO 7 s, final 7 s, 2 minutes 54 seconds
+with the GDS. Each sign-off run took about 2 minutes.
+
+Stand-in and what was dropped
+-----------------------------
+
+Before the derivative's RTL was in, the flow ran on a stand-in: release
+2.0's netlist of the base top with the 512x64 master and address bit 8 tied
+low, built in the build folder only. It gave a die of 2,207.52 × 1,735.02 um
+and, at sign-off at 6.4 ns, +0.189 ns of setup and +0.045 ns of hold
+(``scan_in[0]`` into ``u_dac_out.dac_data[4]`` at the fast corner). No
+setting was changed between the stand-in and the real netlist.
+
+Not run
+-------
+
+- IR drop, power, antennas, DRC, LVS and every function check: they need
+  the derivative's bench and its full sign-off, which is not run here. The
+  stand-in's and this layout's static drop were not measured.
+- The spread of the tile clock pins at the typical corner (the flow
+  reports the slow and fast corners).
+- TopMetal2 spacing and the LEF comparison, which the project's checks do
+  on the hand-off views.
