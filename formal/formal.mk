@@ -599,3 +599,121 @@ formal-time-compare-fault-no_invariants:
 formal-time-compare-faults: formal-time-compare-fault-no_invariants
 
 OWN_CHECKS += formal-time-compare formal-time-compare-faults
+
+# TWO-CYCLE READ OF THE 512-WORD SRAM
+# One player of bicske_dds_512, its SRAM wrapper and the core side of the
+# register file, on free link words, time, APB requests and core resets
+# (formal/two_cycle_read.sv). After a read no access of any kind reaches the
+# SRAM in the next cycle, the read data register loads at the end of the
+# second cycle after each read and at no other edge, the player and the
+# register file take the word that the read returned, and a host access
+# waits at most two cycles. The SRAM is a model whose output is free from the
+# read's edge to the end of the next cycle. k-induction proves the checks
+# for all time. Task proof leaves the link words free; task bound keeps link
+# messages seven cycles apart and adds the running ramp's read bound; task
+# reach must reach every cover. A task that ends in anything but a pass,
+# an induction that does not close among them, fails the target.
+TWO_CYCLE := $(FORMAL)/two_cycle_read
+TWO_CYCLE_COVERS := 6
+
+# two_cycle_run FOLDER TASK SPACING runs one task on the sources in FOLDER
+# and exits as the prover does: 0 for a pass, 2 for a counterexample,
+# anything else for no answer.
+two_cycle_run = cd $(ROOT)/formal && env TWO_CYCLE_RTL=$(1)/rtl TWO_CYCLE_PROOFS=$(ROOT)/formal TWO_CYCLE_LINK_SPACING=$(3) \
+    timeout 1500 sby -f -j 1 -d $(1)/$(2) two_cycle_read.sby $(2) > $(1)/$(2).log 2>&1
+
+.PHONY: formal-two-cycle-read formal-two-cycle-read-faults
+formal-two-cycle-read:
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/tree
+	@for task in proof bound reach; do \
+	    start=$$(date +%s%N); status=0; spacing=1; \
+	    if [ $$task = proof ]; then spacing=0; fi; \
+	    ( $(call two_cycle_run,$(TWO_CYCLE)/tree,$$task,$$spacing) ) || status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(TWO_CYCLE)/tree/$$task.log; then \
+	        grep -h "failed assertion\|Temporal induction failed\|Unreached cover\|ERROR" $(TWO_CYCLE)/tree/$$task.log | head -5; \
+	        echo "formal-two-cycle-read: $$task FAIL (status $$status)"; exit 1; \
+	    fi; \
+	    if [ $$task = reach ]; then \
+	        reached=$$(grep -c "Reached cover statement" $(TWO_CYCLE)/tree/reach.log); \
+	        [ $$reached -eq $(TWO_CYCLE_COVERS) ] \
+	            || { echo "formal-two-cycle-read: $$reached of $(TWO_CYCLE_COVERS) covers reached"; exit 1; }; \
+	    fi; \
+	    echo "formal-two-cycle-read: $$task PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	done
+
+# FAULTS
+# Each copy of the tree carries one fault and must end in a counterexample
+# at the check named by its pattern, within 24 cycles of reset.
+# loaded_first_edge opens the read data register's gate in the gap instead
+# of the cycle after it. read_into_host_gap lets the player issue a read for
+# the gap of a host read, and host_into_gap grants a host access in any gap.
+# capture_early lets the register file capture one cycle after the gap
+# instead of two. cancelled_read_gap lets the player issue in the gap of its
+# own cancelled read, so its next read keeps a host access waiting, and
+# command_read_first lets a waiting command's read go ahead of the running
+# ramp's, which then comes late (with link messages at their spacing).
+TWO_CYCLE_FAULTS := loaded_first_edge read_into_host_gap capture_early host_into_gap cancelled_read_gap command_read_first
+
+two_cycle_fault_file_loaded_first_edge := rtl/derivative/sram_wrapper_512.sv
+two_cycle_fault_edit_loaded_first_edge := s/\.enable      (read_load || in_reset),/.enable      (read_gap || in_reset),/
+two_cycle_fault_expect_loaded_first_edge := load_only_after_read
+
+two_cycle_fault_file_read_into_host_gap := rtl/top/ramp_player.sv
+two_cycle_fault_edit_read_into_host_gap := s/assign issue_held = sram_reading || own_gap;/assign issue_held = own_gap;/
+two_cycle_fault_expect_read_into_host_gap := gap_free
+
+two_cycle_fault_file_capture_early := rtl/top/core_regs.sv
+two_cycle_fault_edit_capture_early := s/assign wait_longer = !gap_passed;/assign wait_longer = 1'b0;/
+two_cycle_fault_expect_capture_early := register_file_[a-z_]*
+
+two_cycle_fault_file_host_into_gap := rtl/derivative/sram_wrapper_512.sv
+two_cycle_fault_edit_host_into_gap := s/assign host_ready = host_valid \&\& !read_gap;/assign host_ready = host_valid;/
+two_cycle_fault_expect_host_into_gap := gap_free
+
+two_cycle_fault_file_cancelled_read_gap := rtl/top/ramp_player.sv
+two_cycle_fault_edit_cancelled_read_gap := s/assign issue_held = sram_reading || own_gap;/assign issue_held = sram_reading;/
+two_cycle_fault_expect_cancelled_read_gap := host_wait_bounded
+
+two_cycle_fault_file_command_read_first := rtl/top/ramp_player.sv
+two_cycle_fault_edit_command_read_first := s/assign command_held = fire || (regular_valid \&\& run_active \&\& !run_last);/assign command_held = 1'b0;/
+two_cycle_fault_expect_command_read_first := run_read_in_time
+two_cycle_fault_spacing_command_read_first := 1
+
+define two_cycle_fault
+.PHONY: formal-two-cycle-read-fault-$(1)
+formal-two-cycle-read-fault-$(1):
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/faults/$(1) $(two_cycle_fault_file_$(1)) "" \
+	    "$(two_cycle_fault_edit_$(1))"
+	@start=$$$$(date +%s%N); status=0; \
+	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),fault,$(or $(two_cycle_fault_spacing_$(1)),0)) ) || status=$$$$?; \
+	case $$$$status in \
+	    2) ;; \
+	    0) echo "formal-two-cycle-read-faults: $(1) passed the proof"; exit 1 ;; \
+	    *) tail -5 $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	esac; \
+	grep -E -q "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log \
+	    || { grep -h "failed assertion" $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) failed elsewhere than $(two_cycle_fault_expect_$(1))"; exit 1; }; \
+	grep -h -E "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log | head -1 | sed 's/ at .*step/, step/'; \
+	echo "formal-two-cycle-read-faults: $(1) fails as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-two-cycle-read-faults: formal-two-cycle-read-fault-$(1)
+endef
+
+$(foreach fault,$(TWO_CYCLE_FAULTS),$(eval $(call two_cycle_fault,$(fault))))
+
+# With an induction two cycles deep the same proof does not close, and the
+# target must take that as a failure.
+.PHONY: formal-two-cycle-read-fault-undecided
+formal-two-cycle-read-fault-undecided:
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/faults/undecided
+	@status=0; ( $(call two_cycle_run,$(TWO_CYCLE)/faults/undecided,shallow,0) ) || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "DONE (PASS" $(TWO_CYCLE)/faults/undecided/shallow.log; then \
+	    echo "formal-two-cycle-read-faults: undecided closed the induction"; exit 1; \
+	fi; \
+	grep -q "Temporal induction failed" $(TWO_CYCLE)/faults/undecided/shallow.log \
+	    || { tail -5 $(TWO_CYCLE)/faults/undecided/shallow.log; echo "formal-two-cycle-read-faults: undecided stopped before the induction"; exit 1; }; \
+	echo "formal-two-cycle-read-faults: undecided leaves the proof undecided (status $$status), a failure as it must be"
+
+formal-two-cycle-read-faults: formal-two-cycle-read-fault-undecided
+
+OWN_CHECKS += formal-two-cycle-read formal-two-cycle-read-faults
