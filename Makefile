@@ -17,6 +17,8 @@ help:
 	@echo "make place       flow through placement at both levels"
 	@echo "make early       sign-off's early checks on both placed layouts"
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
+	@echo "make lint-tops   lint of the RTL of bicske_dds and bicske_dds_512"
+	@echo "make smoke-ramp-tables  a smoke run of both tops at both grades"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
@@ -140,6 +142,62 @@ $(BUILD)/dds_tile/placed.v: $(BUILD)/dds_tile/placed.def
 .PHONY: equivalence-placed-dds_tile
 equivalence-placed-dds_tile: $(BUILD)/dds_tile/placed.v
 	$(MAKE) equivalence-dds_tile EQUIV_NETLIST=$<
+
+# LINT OF BOTH TOPS
+# Verilator's lint with every warning on, over the RTL of both tops and the
+# kit's models of the cells and SRAMs. Warnings in the kit's models are not
+# judged, nor the tile's check flags, which are declared with the value that
+# their reset then sets (PROCASSINIT). Any other finding fails the target,
+# and so does a run that ends without lint's own summary.
+LINT_TOPS := bicske_dds bicske_dds_512
+LINT_RTL = $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv rtl/derivative/*.sv))
+LINT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: lint-tops
+lint-tops:
+	@mkdir -p $(BUILD)/lint
+	@cd $(ROOT) && for top in $(LINT_TOPS); do \
+	    log=$(BUILD)/lint/$$top.log; status=0; \
+	    verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Irtl/top --top-module $$top \
+	        $(LINT_RTL) $(LINT_MODELS) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] && ! grep -q "^%Error: Exiting due to [0-9]* warning(s)$$" $$log; then \
+	        tail -5 $$log; echo "lint-tops: $$top did not run to its end"; exit 1; \
+	    fi; \
+	    findings=$$(grep "^%" $$log | grep -v "^%[A-Za-z-]*: $(KIT_REF)/\|^%Error: Exiting due to\|^%Warning-PROCASSINIT: rtl/tile/"); \
+	    if [ -n "$$findings" ]; then echo "$$findings"; echo "lint-tops: $$top FAIL"; exit 1; fi; \
+	    echo "lint-tops: $$top clean, $$(grep -c '^%Warning-PROCASSINIT: rtl/tile/' $$log) check flags of the tile aside"; \
+	done
+
+# SMOKE RUN OF THE RAMP TABLES
+# Both tops from their RTL with the kit's models of the cells and SRAMs, one
+# run of scripts/ramp_table_smoke_tb.sv at each grade's clock period and at
+# several phases of pclk. Each run must end in SMOKE PASS; the lines it
+# prints give the APB cycle counts.
+SMOKE := $(BUILD)/smoke
+SMOKE_PERIODS := 6.4 7.5
+SMOKE_PCLK_OFFSETS := 1.1 3.1 5.1 7.1 9.1
+SMOKE_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: smoke-ramp-tables
+smoke-ramp-tables:
+	@rm -rf $(SMOKE) && mkdir -p $(SMOKE)
+	@printf '%s\n' +incdir+$(ROOT)/rtl/top $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/tile/*.sv $(ROOT)/rtl/top/*.sv \
+	    $(ROOT)/rtl/derivative/*.sv)) $(SMOKE_MODELS) $(ROOT)/scripts/ramp_table_smoke_tb.sv > $(SMOKE)/files.f
+	@cd $(ROOT) && for derivative in 0 1; do for period in $(SMOKE_PERIODS); do for offset in $(SMOKE_PCLK_OFFSETS); do \
+	    run="derivative $$derivative, $$period ns, pclk at $$offset ns"; \
+	    log=$(SMOKE)/run.$$derivative.$$period.$$offset.log; \
+	    timeout 600 $(call check_simulation,$(SMOKE)/files.f,ramp_table_smoke_tb) -G DERIVATIVE=$$derivative \
+	        +period_ns=$$period +pclk_offset_ns=$$offset > $$log 2>&1 < /dev/null; \
+	    grep -h "^smoke:" $$log | sed "s/^smoke:/$$run:/"; \
+	    grep -q "^SMOKE PASS" $$log || { grep -i -m 10 "error\|fail" $$log; echo "smoke-ramp-tables: $$run FAIL"; exit 1; }; \
+	done; done; done
+	@echo "smoke-ramp-tables: PASS"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
