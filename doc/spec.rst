@@ -1433,6 +1433,12 @@ configurations and layout scripts find the same objects in both. With
 checker (``make equivalence-release-2.0``, which fails on a netlist with a
 planted difference).
 
+The SRAM wrapper is the one unit that each top names for itself:
+``sram_wrapper`` holds the 256x64 macro and ``sram_wrapper_512`` the 512x64
+macro with the two-cycle read. A generate block that chose the macro would
+move the base's SRAM instances one level down, so the macro is
+``u_sram0.u_memory`` to ``u_sram3.u_memory`` in both tops.
+
 The macro and its read
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1500,6 +1506,14 @@ So:
   its gap); an APB write delays it by one;
 - an APB write may be followed by a read in the next cycle, because a write
   needs no gap.
+
+Two rules of the player keep these bounds. It issues no read in the gap of
+its own read, also where that read was cancelled, because a new ramp's
+read right behind it would keep a waiting APB access off the macro for four
+cycles. Once the running ramp has sent a segment, and until the merge has
+taken it, the player issues no read for a waiting command, so the ramp's
+next read is issued within three cycles of the merge's grant, or within six
+of the send where a command's read was already under way.
 
 Writes are whole words (section Memories), so a player reads either the
 old or the new word, never a mix.
