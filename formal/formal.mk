@@ -335,7 +335,7 @@ MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_hands
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
-mutant_fault_edit_reads_back_to_back := s/assign read_busy = read_valid || flight_valid || return_valid;/assign read_busy = flight_valid || return_valid;/
+mutant_fault_edit_reads_back_to_back := s/assign read_busy = read_valid || flight_valid || landing_valid || return_valid;/assign read_busy = flight_valid || landing_valid || return_valid;/
 mutant_fault_expect_reads_back_to_back := reads_apart
 
 mutant_fault_kind_held_on_select := crossing_hold
