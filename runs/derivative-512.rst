@@ -74,9 +74,12 @@ two final DEFs found no signal pin that differs. The supply pins are the
 TopMetal2 straps and ring sides. The base's 23 straps of each net keep
 their heights, one more pair follows at 1,639.18 and 1,647.18 um, and the
 north ring side moves from 1,586.26 / 1,601.26 um to 1,707.22 / 1,722.22
-um (VSS / VDD). The LEF written from this layout will therefore differ from
-the base's in its size, its supply pins and its obstructions, and in no
-signal pin.
+um (VSS / VDD). An abstract written from this layout by flow/handoff.tcl
+(outside the tree, with the scripts' folder given as for the stages), with
+its macro renamed to ``bicske_dds``, was compared by
+scripts/compare_lef.py with release 2.0's hand-off LEF: it lists the size
+(2,207.52 × 1,617.84 um became 2,207.52 × 1,738.80 um) and the shapes of
+``VDD`` and ``VSS``, and no signal pin.
 
 Two-cycle read
 --------------
@@ -214,5 +217,5 @@ Not run
   stand-in's and this layout's static drop were not measured.
 - The spread of the tile clock pins at the typical corner (the flow
   reports the slow and fast corners).
-- TopMetal2 spacing and the LEF comparison, which the project's checks do
-  on the hand-off views.
+- TopMetal2 spacing, and ``make compare-lef`` and ``make handoff`` for the
+  derivative, which the project's checks do on the hand-off views.
