@@ -29,7 +29,7 @@ module bicske_dds_512 (
   // Each top names the SRAM wrapper that holds its macro. A generate block
   // that chose the macro would rename the SRAM instances of the base.
 `define BICSKE_SRAM_WRAPPER sram_wrapper_512
-`include "bicske_dds_body.svh"
+`include "../top/bicske_dds_body.svh"
 `undef BICSKE_SRAM_WRAPPER
 
 endmodule
