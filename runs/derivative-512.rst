@@ -166,17 +166,18 @@ is gone with the two-cycle read.
 Clock tree
 ----------
 
-From the final stage's report (``reports/final.blocks.rpt``) and
-sign-off's ``clocks`` check (``try-01-156-sdc``):
+From the final stage's report (``reports/final.blocks.rpt``, slow and
+fast), the same report made on the final database with the typical
+libraries and SPEF, and sign-off's ``clocks`` check (``try-01-156-sdc``):
 
-===========================================  ========  =======  =======
-figure                                       goal      slow     fast
-===========================================  ========  =======  =======
-insertion from the ``clk`` port              ≤ 4.6 ns  1.994    0.824
-spread of the four tile clock pins           ≤ 0.10    0.002    0.002
-top registers against the tile flops         ≤ 0.4     0.062    0.001
-skew across the block, tile flops included   ≤ 0.8     0.390    0.192
-===========================================  ========  =======  =======
+===========================================  ========  =======  =======  =======
+figure (ns)                                  goal      slow     typical  fast
+===========================================  ========  =======  =======  =======
+insertion from the ``clk`` port              ≤ 4.6     1.994    1.232    0.824
+spread of the four tile clock pins           ≤ 0.10    0.002    0.002    0.002
+top registers against the tile flops         ≤ 0.4     0.062    0.041    0.001
+skew across the block, tile flops included   ≤ 0.8     0.390    0.247    0.192
+===========================================  ========  =======  =======  =======
 
 Sign-off's clock check passed: slowest clock edge at a register pin
 67.9 ps at the typical corner (limit 150 ps), port registers within
@@ -215,7 +216,5 @@ Not run
 - IR drop, power, antennas, DRC, LVS and every function check: they need
   the derivative's bench and its full sign-off, which is not run here. The
   stand-in's and this layout's static drop were not measured.
-- The spread of the tile clock pins at the typical corner (the flow
-  reports the slow and fast corners).
 - TopMetal2 spacing, and ``make compare-lef`` and ``make handoff`` for the
   derivative, which the project's checks do on the hand-off views.
