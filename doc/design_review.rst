@@ -1080,3 +1080,92 @@ bound of the shift mode's reset bypass (+9.70 ns arrival), the straps (every
 views still carry a setup arc on ``position`` that only a real driver would
 meet), the reset arithmetic at 6.4 ns and the claim that the faster grade
 binds every setup path (``pclk`` and shift paths have equal slack at both).
+
+Release 2.1: the 512-segment derivative
+---------------------------------------
+
+The plan of the derivative ``bicske_dds_512`` (the specification, section
+Derivative with 512-segment ramp tables, at commit 6e1d2d3) was reviewed
+before its RTL was merged, by working concrete cases through it against
+release 2.0's RTL, the kit's views of both SRAM macros and the top's
+floorplan stage: a player read followed in each of the next three cycles by
+a player read, an APB read, an APB write and either reset; a start command
+whose segment 0 is read while an APB access waits; the Latency section's
+latest segment through the two-cycle read; the outline's area and pins; and
+both grades. The APB figures of row Y3 come from a simulation of release
+2.0's crossing with the added core cycles, not from the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The plan issued the read of segment *j* + 2 when segment *j* + 1 was
+       sent, but the player's next-segment register holds segment *j* + 1
+       until the merge grants it (as late as *T*\ :sub:`j` + 6), so the read
+       follows the grant. With durations of 16, a start for the channel
+       arriving one cycle before the grant takes the read pipeline at the
+       grant, an APB read of the same SRAM follows, then a second arrival:
+       segment *j* + 2 fires at *T*\ :sub:`j+1` + 1, one cycle late.
+     - High
+     - In the derivative a kept command's reads are not issued while the
+       running ramp's segment waits for the merge, so the run's read is
+       issued by the grant + 3 and its word is in the player by
+       *T*\ :sub:`j` + 14, two cycles before it is sent. The specification
+       states the bound from the grant.
+     - The derivative's bench: the read-ahead case under the worst merge
+       traffic with the start, the APB read and the arrival.
+   * - Y2
+     - An APB read served in the cycle in which the player would issue a
+       start's segment 0 read moves the command segment two cycles later
+       than in the base, not the one cycle that the plan gave; a start that
+       arrives after its time then reaches the DAC port two cycles later.
+     - Low
+     - The specification gives the command segment's transit no cycle and
+       now says that each start read can be later by the gap, an APB read
+       and the running ramp's read (row Y1); the model keeps that transit
+       out of every generated case.
+     - The derivative's bench: APB accesses in each cycle around a player
+       read, and the start cases.
+   * - Y3
+     - The plan said an SRAM transfer still typically ends after four or
+       five ``pclk`` cycles because the extra core cycles fall within the
+       acknowledge's crossing. The crossing starts only when the core raises
+       the acknowledge, so they add to it: in a simulation of the crossing,
+       SRAM-window reads took 6 ``pclk`` cycles on the base at 6.4 ns and 7
+       at 7.5 ns, and 6 to 7 and 7 to 8 with the derivative's cycles. The
+       interface's "four or five" held only for register transfers, on the
+       base too.
+     - Medium
+     - The specification and doc/interface.rst give SRAM-window transfers
+       their own figures, measured by the derivative's bench at both
+       grades, and keep "four or five" for register transfers.
+     - The derivative's bench, ``apb`` and window tests with the transfer
+       counts printed at both grades.
+   * - Y4
+     - The plan's die of 2,207.52 by 1,762.96 um used the base's frozen row
+       channel, which is off the row grid; the floorplan stage derives a new
+       die by whole rows, giving 1,765.26 um and a margin of 3,153 um2, not
+       8,231 um2. The stage froze the die together with the pins, so the
+       base's pin offsets could not be kept on a derived die.
+     - Medium
+     - The specification gives the derived die and margin, and the
+       floorplan stage takes the base's pin places with a derived die for
+       the derivative.
+     - The derivative's ``die_area_um2`` goal and ``make
+       check-floorplan-bicske_dds_512``; ``make compare-lef`` against the
+       base.
+
+Also worked and not shown failing: every access source against the gap and
+the hold check at the usual edge (a write does not move ``A_DOUT``, and a new
+access in *A* + 2 changes it no earlier than 2.32 ns after the capturing
+edge at the fast corner); the register map (0x0008 and 0xA000 to 0xBFFF are
+unmapped on the base, and the derivative's windows overlap no register); the
+start address bit 8 on both tops; the proof's statement; the pins, all of
+which keep their offsets; and the read timing at both grades, where a
+one-cycle path misses at 7.5 ns too.

@@ -1496,8 +1496,9 @@ So:
 
 - a player read delays an APB access by at most two cycles (the read and
   its gap);
-- an APB read delays a player read by at most two cycles (the APB read and
-  its gap); an APB write delays it by one;
+- an APB read delays a player read by one cycle: the player does not issue
+  in the cycle of the APB read, and its read falls after the gap; an APB
+  write does not delay it;
 - an APB write may be followed by a read in the next cycle, because a write
   needs no gap.
 
@@ -1511,20 +1512,33 @@ The player's read pipeline gains one stage: read (the address register
 drives the macro), gap, load, use. A player keeps one read in the pipeline at
 a time, so it reads at most once every five cycles, against four in the base.
 
-- Running ramp: the read of segment *j* + 2 is issued when segment *j* + 1
-  is sent at *T*\ :sub:`j`, and its word is in the player by
-  *T*\ :sub:`j` + 7 even behind an APB read, well before it is sent at
-  *T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16. So segments are sent in the same
-  cycle as in the base, and the Latency section holds unchanged: a segment
-  is in tile 3's queue by *T*\ :sub:`j` + 12, three cycles before its
-  decision.
+- Running ramp: segment *j* + 1 is sent at *T*\ :sub:`j` and waits in the
+  player's next-segment register until the merge grants it, at the latest in
+  cycle *g* = *T*\ :sub:`j` + 6 (behind a link message, three other
+  segments and an aged register write). That register also takes the word
+  of segment *j* + 2, so its read follows the grant. In the derivative a
+  kept command's reads (segment 0 and segment 1 of a start) are not issued
+  while the running ramp's segment waits for the merge, so the run's read
+  comes first after the grant: it is issued by *g* + 3 (one cycle for an APB
+  read in *g* + 1, one for a link arrival), read in *g* + 4, loaded at the end
+  of *g* + 6 and in the player from *g* + 8 = *T*\ :sub:`j` + 14, two cycles
+  before it is sent at *T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16 (four in the
+  base). Without that rule a command read issued at the grant, an APB read
+  and an arrival would send segment *j* + 2 one cycle late (design review,
+  row Y1). Segments are therefore sent in the cycle the ramp gives them, as
+  in the base, and the Latency section holds unchanged: a segment is in tile
+  3's queue by *T*\ :sub:`j` + 12, three cycles before its decision. The
+  bench drives this case.
 - Start command: segment 0 (the command segment's slope and step) and then
-  segment 1 are read one after the other after the command arrives, each
-  one cycle later than in the base. The command segment reaches the merge
-  one cycle later; the specification gives it no cycle (it must only reach
-  the tile before *T*, which the 128 cycles of lead leave room for), and a
-  start that arrives after its time still fires at once on arrival at the
-  tile, with the late flag.
+  segment 1 are read one after the other after the command arrives. Each
+  read is later than in the base: one cycle for the gap, one more when an
+  APB read takes the issue cycle (row Y2), and up to the running ramp's wait
+  for the merge and its read (about eleven cycles) while a ramp runs. The
+  command segment's transit has no cycle in this specification: it must
+  only reach the tile before *T*, which the 128 cycles of lead leave room
+  for, and a start that arrives after its time still fires at once on
+  arrival at the tile, with the late flag, a few cycles later than on the
+  base.
 - Addresses are 9 bits and wrap at 512: a start ramp message's start
   address is argument bits 8:0. Bits 7:0 mean the same on both tops; bit 8
   selects the upper half of the table on ``bicske_dds_512`` and is ignored
@@ -1539,13 +1553,17 @@ APB side
 ~~~~~~~~
 
 An SRAM window read takes one more ``clk`` cycle on the core side (the
-gap), and an SRAM access may wait two cycles for a player read instead of
-one: at most 2 + 3 + 1 ``clk`` cycles from the edge at which the core takes
-up the request to the acknowledge, against 1 + 2 + 1 in the base. At 6.4 ns
-that is 38.4 ns, within the two ``pclk`` cycles that the acknowledge takes to
-cross anyway, so an SRAM transfer still typically ends after four or five
-``pclk`` cycles, and the core stays busy far below its bound of ten cycles
-(section Clock-domain crossing). Register transfers are unchanged.
+gap), and an SRAM access may wait two cycles for a player read (the read
+and its gap) instead of one. The core raises its acknowledge only after
+the access, and the acknowledge's crossing starts then, so the extra cycles
+add to the transfer. A simulation of release 2.0's crossing with the added
+cycles gave SRAM-window reads of 6 ``pclk`` cycles on the base at 6.4 ns and
+7 at 7.5 ns, and 6 to 7 and 7 to 8 on the derivative, counted from the
+setup cycle to the ``apb_pready`` cycle (design review, row Y3); the
+derivative's bench measures them, and doc/interface.rst gives the measured
+figures. The core stays busy for at most eight ``clk`` cycles on an SRAM
+access, below the bound of ten of section Clock-domain crossing. Register
+transfers are unchanged.
 
 Register map of the derivative:
 
@@ -1571,13 +1589,20 @@ each row 72.56 um taller. The south band is derived again by the same
 floorplan stage, from the taller macros and the logic's area, for the least
 growth: the space beside the taller SRAM rows takes logic too, so the row
 channel is derived from the logic's area less what the side strips hold.
-With the base's row channel the die is 2,207.52 × 1,762.96 um
-(3,891,769 um2), within the goal of 3,900,000 um2 by 8,231 um2, which is
-less than one row (3.78 um, 8,344 um2): the row channel may not grow.
+The base's die is held by its frozen pins, and its row channel (252.58 um)
+is off the row grid; the derivative's die is derived, and the stage snaps
+the row channel and the core up to whole rows of 3.78 um. With the base's
+row channel that gives 2,207.52 × 1,765.26 um (3,896,847 um2), 3,153 um2
+within the goal of 3,900,000 um2, less than one row (8,344 um2), so the row
+channel must not grow; the wider side strips beside the taller rows let it
+shrink (design review, row Y4).
 
 Pins keep the base's names, edges and order, and each pin keeps its offset
-from the south-west corner where the outline allows (the south and the
-lower parts of the west and east edges; the supply straps follow the grid).
+from the south-west corner where the outline allows (every pin does: the
+east pins lie below 386 um, the west pins below 550 um and the south pins
+along the bottom edge). So the floorplan stage takes the base's pin places
+with a derived die, where the base's frozen pins also freeze its die. The
+supply straps follow the grid.
 ``make compare-lef`` against ``bicske_dds`` lists every difference.
 
 Power grid
