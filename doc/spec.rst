@@ -1534,7 +1534,9 @@ a time, so it reads at most once every five cycles, against four in the base.
   kept command's reads (segment 0 and segment 1 of a start) are not issued
   while the running ramp's segment waits for the merge, so the run's read
   comes first after the grant: it is issued by *g* + 3 (one cycle for an APB
-  read in *g* + 1, one for a link arrival), read in *g* + 4, loaded at the end
+  read in *g* + 1, one for a link arrival), or by *T*\ :sub:`j` + 6 where a
+  command's read was under way at the send, whichever is later
+  (``make formal-two-cycle-read``, task ``bound``), read in *g* + 4, loaded at the end
   of *g* + 6 and in the player from *g* + 8 = *T*\ :sub:`j` + 14, two cycles
   before it is sent at *T*\ :sub:`j+1` ≥ *T*\ :sub:`j` + 16 (four in the
   base). Without that rule a command read issued at the grant, an APB read
