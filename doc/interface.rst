@@ -100,8 +100,23 @@ answers no earlier than the first access cycle, so ``apb_penable`` and the
 byte address bits 1:0 are not read. ``apb_pready`` is a register output.
 ``apb_prdata`` reads zero on a write. A transfer to a ``pclk`` register ends
 in its first access cycle. A transfer to a core target (any register marked *core* below,
-or an SRAM window) waits for the crossing and typically ends after four or five
-``pclk`` cycles. ``apb_pslverr`` is set for an unmapped address and for a core
+or an SRAM window) waits for the crossing. Counted in ``pclk`` cycles from
+the setup cycle to the cycle with ``apb_pready`` high, both included, over
+the phases of ``pclk`` against ``clk`` (``make smoke-ramp-tables``, five
+phases at each grade, and a simulation of the crossing over fifty):
+
+=========================  ============  ============
+transfer                   6.4 ns        7.5 ns
+=========================  ============  ============
+core register              5             5 or 6
+SRAM window, write         5 or 6        6
+SRAM window, read          6             7
+=========================  ============  ============
+
+A register write that waits in the chain merge takes longer, up to the
+merge's bound of eight cycles. The derivative's SRAM reads take one
+``pclk`` cycle more in most phases (section The 512-segment derivative).
+``apb_pslverr`` is set for an unmapped address and for a core
 target while the core is in reset, each with no effect. ``apb_pready`` is low
 during ``presetn`` and the two cycles of its synchronizer.
 
@@ -303,7 +318,11 @@ Player commands
 
 SRAM read against an APB access
   The player's read wins and the APB access waits one cycle. Two APB
-  accesses never meet, because the handshake carries one at a time.
+  accesses never meet, because the handshake carries one at a time. On
+  ``bicske_dds_512`` a read occupies its SRAM for two cycles: the APB access
+  waits up to two cycles for a player read, and a player read waits one
+  cycle after an APB read; either way each reader gets the word its read
+  returned (section The 512-segment derivative).
 
 SRAM word written while a player reads it
   The player reads the whole old word or the whole new word, because the
@@ -398,3 +417,48 @@ First access after each reset
   cycles after the core took that access up and two ``pclk`` cycles for the
   APB side to see it finish. It then returns its own data, never the
   earlier access's. Core registers hold their values across ``presetn``.
+
+The 512-segment derivative
+--------------------------
+
+``bicske_dds_512`` has the ports, clocks, resets, link and DAC behaviour and
+registers of ``bicske_dds`` above, with these differences:
+
+- Start ramp messages take the start address from argument bits 8:0. Bits
+  7:0 mean the same on both tops; bit 8 selects the upper half of the
+  channel's 512-word table (``bicske_dds`` ignores it). Addresses wrap at
+  512.
+- ``ID`` (0x0000) reads 0xDD540102: bits 15:8 give the top (0x00 for
+  ``bicske_dds``, 0x01 for ``bicske_dds_512``), bits 7:0 the register set
+  (0x02).
+- ``RAMP_WORDS`` (0x0008, *pclk*, RO) reads 512, the words of each SRAM
+  window and the segments a player can play. A write is ignored without an
+  error. On ``bicske_dds`` 0x0008 is unmapped and answers with
+  ``apb_pslverr``.
+- SRAM windows: SRAM *m* (of player *m*) is at 0x8000 + 0x1000 *m*, so the
+  four windows fill 0x8000 to 0xBFFF. Word *w* (0 to 511) has its lower half
+  at offset 8\ *w* and its upper half at 8\ *w* + 4, written and read as
+  in the base (the lower half is held, the upper half writes the word).
+  On ``bicske_dds`` 0xA000 to 0xBFFF is unmapped.
+- SRAM-window transfers take longer, because the SRAM read is two cycles
+  long (specification, section Derivative with 512-segment ramp tables).
+  Counted as above (``make smoke-ramp-tables``):
+
+  =========================  ============  ============
+  transfer                   6.4 ns        7.5 ns
+  =========================  ============  ============
+  core register              5             5 or 6
+  SRAM window, write         5 or 6        6
+  SRAM window, read          7             7 or 8
+  =========================  ============  ============
+
+  From taking up an SRAM access to raising its acknowledge the core takes
+  four ``clk`` cycles, six when a player read is in the way (three and four
+  on the base), within the ten cycles that the crossing allows an access.
+- A start command's command segment reaches its tile a few cycles later
+  than on the base; its transit has no fixed cycle on either top. Segments
+  of a running ramp fire at their times as on the base, and every other
+  cycle count is the base's.
+
+Software tells the tops apart by ``ID``, and a driver for both reads
+``RAMP_WORDS`` only where ``ID`` bits 15:8 are 0x01.

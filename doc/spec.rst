@@ -1577,9 +1577,10 @@ cycles gave SRAM-window reads of 6 ``pclk`` cycles on the base at 6.4 ns and
 7 at 7.5 ns, and 6 to 7 and 7 to 8 on the derivative, counted from the
 setup cycle to the ``apb_pready`` cycle (design review, row Y3); the
 derivative's bench measures them, and doc/interface.rst gives the measured
-figures. The core stays busy for at most eight ``clk`` cycles on an SRAM
-access, below the bound of ten of section Clock-domain crossing. Register
-transfers are unchanged.
+figures. From taking up an SRAM access to raising its acknowledge the core
+takes four ``clk`` cycles, six when a player read is in the way, below the
+bound of ten of section Clock-domain crossing. Register transfers are
+unchanged.
 
 Register map of the derivative:
 
