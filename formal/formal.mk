@@ -230,21 +230,27 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 # file's proof takes for its inputs: the players never read in two cycles in
 # a row, and the crossing keeps the held values while the core can use them.
 # Each mutant is named by its unit, register and change. Sign-off's draw
-# numbers move with the RTL; at b74b263 they are:
+# numbers move with the RTL; at 9183c07 they are:
 #
 #   player3_return_slot_unreset    ramp_player (u_player3): return_slot loses
-#                                  its reset; draw all, 25 (26 at e4f2b58)
+#                                  its reset; draw all, 25 (25 at b74b263)
 #   player0_run_send_time_unreset  ramp_player (u_player0): run_send_time
-#                                  loses its reset; draw all, 29 (30 at
-#                                  e4f2b58), now set aside by sign-off's rule
+#                                  loses its reset; not drawn (all, 29 at
+#                                  b74b263)
 #   sram_load_outside_idle         core_regs: idle_request inverted in
-#                                  sram_load; draw control, 90 (90 at e4f2b58)
+#                                  sram_load; draw control, 90 (90 at b74b263)
+#   busy_cleared_in_wait           core_regs: busy no longer held in
+#                                  STATE_WAIT, so it falls while a read waits
+#                                  for its data; draw all, 27
 #
 # The two player mutants are edits of the design as read, the register
-# file's an edit of a renamed copy of core_regs.
+# file's edits of a renamed copy of core_regs. busy_cleared_in_wait changes
+# the register file's busy flag, which only the APB side reads, so it has
+# two proofs: the register file's other outputs are equal, and an APB side
+# that takes the mutant's busy flag keeps every output of the original's.
 MUTANTS := $(FORMAL)/mutants
 MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide player3_return_slot_unreset \
-    player0_run_send_time_unreset sram_load_outside_idle
+    player0_run_send_time_unreset sram_load_outside_idle busy_cleared_in_wait_core busy_cleared_in_wait
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
@@ -254,7 +260,8 @@ MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide
 MUTANT_QUIET_CYCLES := 6
 MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
-    MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
+    MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_BUSY_COMPARED=1 MUTANT_CHANNEL=0 \
+    MUTANT_LOST_RESETS= MUTANT_REWIRED=
 
 # CLOCK RATIOS OF THE CROSSING
 # 6.4 ns against 20 ns gives 3 to 4 clk edges between two pclk edges. From 2
@@ -282,6 +289,24 @@ mutant_kind_sram_load_outside_idle := register_file_mutant
 mutant_file_sram_load_outside_idle := rtl/top/core_regs.sv
 mutant_copy_sram_load_outside_idle := rtl/top/core_regs_mutant.sv
 mutant_edit_sram_load_outside_idle := s/assign sram_load = idle_request \&\& sram_access;/assign sram_load = !idle_request \&\& sram_access;/
+
+# The crossing proof of busy_cleared_in_wait takes 2 to 4 clk edges per pclk
+# period, both grades together.
+BUSY_MUTANT_FILE := rtl/top/core_regs.sv
+BUSY_MUTANT_COPY := rtl/top/core_regs_mutant.sv
+BUSY_MUTANT_EDIT := s/        STATE_WAIT: begin/&\n          busy <= 1'b0;/
+
+mutant_kind_busy_cleared_in_wait_core := register_file_mutant
+mutant_file_busy_cleared_in_wait_core := $(BUSY_MUTANT_FILE)
+mutant_copy_busy_cleared_in_wait_core := $(BUSY_MUTANT_COPY)
+mutant_edit_busy_cleared_in_wait_core := $(BUSY_MUTANT_EDIT)
+mutant_env_busy_cleared_in_wait_core := MUTANT_BUSY_COMPARED=0
+
+mutant_kind_busy_cleared_in_wait := crossing_mutant
+mutant_file_busy_cleared_in_wait := $(BUSY_MUTANT_FILE)
+mutant_copy_busy_cleared_in_wait := $(BUSY_MUTANT_COPY)
+mutant_edit_busy_cleared_in_wait := $(BUSY_MUTANT_EDIT)
+mutant_env_busy_cleared_in_wait := $(CROSSING_RATIO_WIDE)
 
 # mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
 # MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
@@ -311,6 +336,10 @@ endef
 
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 
+# The crossing proof of busy_cleared_in_wait takes the register file's other
+# outputs as equal, which its first proof shows.
+formal-mutant-busy_cleared_in_wait: formal-mutant-busy_cleared_in_wait_core
+
 # FAULTS
 # Each fault must end in a counterexample at the assertion named by its
 # pattern, so that it shows the proof reaching what it guards: a port of the
@@ -328,10 +357,16 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # ratio from a patch. At 3 to 4 clk edges per pclk period release 1.5 keeps
 # its held values for any wait, so slow_register_write has no run there.
 # The tree's crossing fails with one clk edge too few or too many between
-# two pclk edges, and on unrelated clocks.
+# two pclk edges, and on unrelated clocks. busy_cleared_in_wait fails the
+# register file's proof once its busy flag is compared, and the crossing's
+# on unrelated clocks, where the APB side can leave presetn and its warm-up
+# while a read is still under way. Its sibling busy_cleared_in_chain lets
+# the flag fall while a register write waits in the merge, as long as the
+# merge likes, and fails the crossing's proof at 2 to 4 edges.
 MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_handshake wrong_return_slot \
     unreset_run_active state_only_load short_quiet held_on_select_156 old_handshake_156 held_on_select_wide \
-    slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free
+    slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free busy_compared \
+    busy_cleared_free_clocks busy_cleared_in_chain
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -406,6 +441,27 @@ mutant_fault_copy_short_quiet := $(mutant_copy_sram_load_outside_idle)
 mutant_fault_edit_short_quiet := $(mutant_edit_sram_load_outside_idle)
 mutant_fault_env_short_quiet := MUTANT_QUIET_CYCLES=4 MUTANT_REGISTER_CHECKS=0
 mutant_fault_expect_short_quiet := (output_|sram_)
+
+mutant_fault_kind_busy_compared := register_file_mutant
+mutant_fault_file_busy_compared := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_busy_compared := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_busy_compared := $(BUSY_MUTANT_EDIT)
+mutant_fault_env_busy_compared := MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_busy_compared := output_busy
+
+mutant_fault_kind_busy_cleared_free_clocks := crossing_mutant
+mutant_fault_file_busy_cleared_free_clocks := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_busy_cleared_free_clocks := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_busy_cleared_free_clocks := $(BUSY_MUTANT_EDIT)
+mutant_fault_env_busy_cleared_free_clocks := MUTANT_CLK_EDGES_MIN=0 MUTANT_CLK_EDGES_MAX=0
+mutant_fault_expect_busy_cleared_free_clocks := output_
+
+mutant_fault_kind_busy_cleared_in_chain := crossing_mutant
+mutant_fault_file_busy_cleared_in_chain := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_busy_cleared_in_chain := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_busy_cleared_in_chain := s/        STATE_CHAIN: begin/&\n          busy <= 1'b0;/
+mutant_fault_env_busy_cleared_in_chain := $(CROSSING_RATIO_WIDE)
+mutant_fault_expect_busy_cleared_in_chain := output_
 
 define mutant_fault
 .PHONY: formal-mutant-fault-$(1)

@@ -1,7 +1,8 @@
 // Two register files with their four SRAM wrappers on the same inputs, the second carrying a mutant, compared from reset.
 module register_file_miter #(
   parameter int QUIET_CYCLES = 6,
-  parameter bit REGISTER_CHECKS = 1
+  parameter bit REGISTER_CHECKS = 1,
+  parameter bit BUSY_COMPARED = 1     // 0 leaves the busy flag out, for a mutant of it
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -203,7 +204,9 @@ module register_file_miter #(
   // for, and the pin checks above show that no enabled SRAM sees them.
   always_comb begin
     output_acknowledge: assert (mutant_acknowledge == original_acknowledge);
-    output_busy: assert (mutant_busy == original_busy);
+    if (BUSY_COMPARED) begin
+      output_busy: assert (mutant_busy == original_busy);
+    end
     output_read_data: assert (mutant_read_data == original_read_data);
     output_register_valid: assert (mutant_register_valid == original_register_valid);
     output_register_payload: assert (mutant_register_payload == original_register_payload);
@@ -238,7 +241,9 @@ module register_file_miter #(
       assert (mutant.u_request_sync.first_stage == original.u_request_sync.first_stage);
       assert (mutant.state == original.state);
       assert (mutant.acknowledge == original.acknowledge);
-      assert (mutant.busy == original.busy);
+      if (BUSY_COMPARED) begin
+        assert (mutant.busy == original.busy);
+      end
       assert (mutant.tile_register == original.tile_register);
       assert (mutant.tile_channel == original.tile_channel);
       assert (mutant.clear_bits == original.clear_bits);
