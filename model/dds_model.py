@@ -53,9 +53,36 @@ REGISTER_DELAY = 1
 REGISTER_CLEAR = 2
 
 # Transit of ramp words from a player to the merge. The specification leaves
-# these open, so no generated case may depend on them.
+# these open, so no generated case may depend on them. The derivative's
+# two-cycle SRAM read takes one more cycle before a command segment.
 COMMAND_READ_CYCLES = 3
 SEGMENT_SEND_CYCLES = 1
+
+
+# TOPS
+# Both tops share every function; they differ in the ramp table's length,
+# the SRAM windows, the ID and the RAMP_WORDS register.
+
+@dataclasses.dataclass(frozen=True)
+class Variant:
+    name: str
+    ramp_words: int
+    id_value: int
+    sram_window: int
+    sram_read_cycles: int
+    ramp_words_mapped: bool
+
+
+BASE = Variant("bicske_dds", 256, 0xDD540002, 0x800, 1, False)
+DERIVATIVE = Variant("bicske_dds_512", 512, 0xDD540102, 0x1000, 2, True)
+VARIANTS = {variant.ramp_words: variant for variant in (BASE, DERIVATIVE)}
+
+
+def variant_of(memories):
+    lengths = {len(memory) for memory in memories}
+    if len(lengths) != 1 or next(iter(lengths)) not in VARIANTS:
+        raise ValueError(f"ramp tables of {sorted(lengths)} words; a top has four of 256 or of 512")
+    return VARIANTS[lengths.pop()]
 
 
 # FIELD PACKING
@@ -379,7 +406,7 @@ class Player:
         next_time = (running.timestamp + max(duration, MIN_DURATION)) & TIME_MASK
         if self.waiting and next_time >= self.waiting[0].timestamp:
             return
-        address = (running.address + 1) & 0xFF
+        address = (running.address + 1) % len(self.memory)
         word = self.memory[address]
         slope, step, _ = unpack_segment(word)
         payload = segment_payload(next_time, self.channel, False, slope, step)
@@ -422,7 +449,10 @@ class Result:
 
 class Top:
     def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
-                 command_cycles=COMMAND_READ_CYCLES, segment_cycles=SEGMENT_SEND_CYCLES):
+                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES):
+        self.variant = variant_of(memories)
+        if command_cycles is None:
+            command_cycles = COMMAND_READ_CYCLES + self.variant.sram_read_cycles - 1
         self.lane = SineLane(entries)
         self.tiles = [Tile(position) for position in range(CHANNELS)]
         for tile in self.tiles:
@@ -496,7 +526,7 @@ class Top:
             if kind == KIND_LINK:
                 timestamp, opcode, mask, argument = unpack_link(payload)
                 if opcode in (START_RAMP, STOP_RAMP):
-                    address = argument & 0xFF if opcode == START_RAMP else None
+                    address = argument % self.variant.ramp_words if opcode == START_RAMP else None
                     for player in self.players:
                         if mask >> player.channel & 1:
                             player.take_command(cycle, timestamp, address)
@@ -524,9 +554,10 @@ class Top:
 
 # REGISTER FILE
 
-ID_VALUE = 0xDD540002
+ID_VALUE = BASE.id_value
 ADDRESS_ID = 0x0000
 ADDRESS_APB_STATUS = 0x0004
+ADDRESS_RAMP_WORDS = 0x0008
 ADDRESS_EPOCH_LO = 0x0100
 ADDRESS_EPOCH_HI = 0x0104
 ADDRESS_DELAY = 0x0110
@@ -538,22 +569,23 @@ ADDRESS_TIME_HI = 0x013C
 ADDRESS_DAC_ENABLE = 0x0140
 ADDRESS_DAC_FORMAT = 0x0144
 ADDRESS_SRAM = 0x8000
-SRAM_WINDOW = 0x800
+SRAM_WINDOW = BASE.sram_window
 
 
-def sram_address(memory, word, upper=False):
-    return ADDRESS_SRAM + SRAM_WINDOW * memory + 8 * word + (4 if upper else 0)
+def sram_address(memory, word, upper=False, variant=BASE):
+    return ADDRESS_SRAM + variant.sram_window * memory + 8 * word + (4 if upper else 0)
 
 
 class RegisterFile:
     """Values behind the APB port, as seen between link traffic."""
 
-    def __init__(self):
+    def __init__(self, variant=BASE):
+        self.variant = variant
         self.epoch = 0
         self.epoch_low = 0
         self.delays = [0] * CHANNELS
         self.hold = 0
-        self.memories = [[0] * 256 for _ in range(CHANNELS)]
+        self.memories = [[0] * variant.ramp_words for _ in range(CHANNELS)]
         self.status = [0] * CHANNELS
         self.player_status = 0
         self.unknown_count = 0
@@ -565,11 +597,20 @@ class RegisterFile:
         self.player_status = result.player_status
         self.unknown_count = result.unknown_count
 
+    def sram_word(self, address):
+        """(memory, word) of an address in the SRAM windows, else None."""
+        window = self.variant.sram_window
+        if not ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * window:
+            return None
+        return (address - ADDRESS_SRAM) // window, (address >> 3) % self.variant.ramp_words
+
     def write(self, address, data):
         """Returns True where the access ends with pslverr."""
         address &= 0xFFFC
         data &= WORD_MASK
         if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI):
+            return False
+        if address == ADDRESS_RAMP_WORDS and self.variant.ramp_words_mapped:
             return False
         if address == ADDRESS_EPOCH_LO:
             self.epoch_low = data
@@ -587,9 +628,8 @@ class RegisterFile:
             self.dac_enable = data & 15
         elif address == ADDRESS_DAC_FORMAT:
             self.dac_format = data & OFFSET_BINARY
-        elif ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:
-            memory = (address - ADDRESS_SRAM) // SRAM_WINDOW
-            word = (address >> 3) & 0xFF
+        elif self.sram_word(address) is not None:
+            memory, word = self.sram_word(address)
             if address & 4:
                 self.memories[memory][word] = (data << 32) | self.hold
             else:
@@ -602,9 +642,11 @@ class RegisterFile:
         """Returns (data, pslverr)."""
         address &= 0xFFFC
         if address == ADDRESS_ID:
-            return ID_VALUE, False
+            return self.variant.id_value, False
         if address == ADDRESS_APB_STATUS:
             return 0, False
+        if address == ADDRESS_RAMP_WORDS and self.variant.ramp_words_mapped:
+            return self.variant.ramp_words, False
         if address == ADDRESS_EPOCH_LO:
             return self.epoch_low, False
         if address == ADDRESS_EPOCH_HI:
@@ -623,8 +665,9 @@ class RegisterFile:
             return self.dac_format, False
         if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):
             raise ValueError("time registers depend on the access time")
-        if ADDRESS_SRAM <= address < ADDRESS_SRAM + CHANNELS * SRAM_WINDOW:
-            memory = (address - ADDRESS_SRAM) // SRAM_WINDOW
-            word = self.memories[memory][(address >> 3) & 0xFF]
+        place = self.sram_word(address)
+        if place is not None:
+            memory, word = place
+            word = self.memories[memory][word]
             return (word >> 32 if address & 4 else word) & WORD_MASK, False
         return 0, True

@@ -5,7 +5,7 @@ import pathlib
 import random
 
 from dds_model import (
-    IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
+    BASE, DERIVATIVE, ADDRESS_RAMP_WORDS, IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
     ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
@@ -44,14 +44,20 @@ class CaseError(Exception):
     pass
 
 
+def case_name(name, variant):
+    """Cases of the 512-segment derivative lie in folders of their own."""
+    return name if variant is BASE else f"d512_{name}"
+
+
 class Case:
-    def __init__(self, name, anchor):
+    def __init__(self, name, anchor, variant=BASE):
         self.name = name
         self.anchor = anchor
+        self.variant = variant
         self.link = {0: link_message(anchor, SET_TIME)}
         self.origin_cycle = 2
         self.origin_time = anchor
-        self.registers = RegisterFile()
+        self.registers = RegisterFile(variant)
         self.apb = []
         self.probes = []
         self.enables = {}
@@ -142,12 +148,15 @@ class Case:
     def ramp(self, player, address, segments):
         for offset, (slope, step, duration) in enumerate(segments):
             word = segment_word(slope, step, duration)
-            word_address = (address + offset) & 0xFF
+            word_address = (address + offset) % self.variant.ramp_words
             if (player, word_address) in self.loaded:
                 raise CaseError(f"{self.name}: SRAM {player} word {word_address} is loaded twice")
             self.loaded.add((player, word_address))
-            self.write(sram_address(player, word_address), word & WORD_MASK)
-            self.write(sram_address(player, word_address, True), word >> 32)
+            self.write(self.sram_address(player, word_address), word & WORD_MASK)
+            self.write(self.sram_address(player, word_address, True), word >> 32)
+
+    def sram_address(self, memory, word, upper=False):
+        return sram_address(memory, word, upper, self.variant)
 
     # MODEL RUN AND CHECKS
 
@@ -215,6 +224,8 @@ class Case:
             self.read(ADDRESS_DELAY + 4 * channel)
         self.read(ADDRESS_ID)
         self.read(ADDRESS_APB_STATUS)
+        if self.variant.ramp_words_mapped:
+            self.read(ADDRESS_RAMP_WORDS)
 
         # write one to clear, a bit at a time, each followed by a read
         for bits in CLEAR_ORDER:
@@ -229,14 +240,14 @@ class Case:
         self.read(ADDRESS_UNKNOWN_COUNT)
         self.write(ADDRESS_ID, 0x12345678, phase=1)
         self.read(ADDRESS_ID)
-        self.write(0xA000, 0x5A5A5A5A, phase=1)
+        self.write(0xA000 if self.variant is BASE else 0xC000, 0x5A5A5A5A, phase=1)
         self.read(0x0200)
 
-        written = sorted({(memory, word) for memory in range(CHANNELS) for word in range(256)
+        written = sorted({(memory, word) for memory in range(CHANNELS) for word in range(self.variant.ramp_words)
                           if self.registers.memories[memory][word]})
         for memory, word in written[:: max(1, len(written) // 6)][:6]:
-            self.read(sram_address(memory, word))
-            self.read(sram_address(memory, word, True))
+            self.read(self.sram_address(memory, word))
+            self.read(self.sram_address(memory, word, True))
         return self
 
     def write_files(self, folder):
@@ -273,8 +284,8 @@ class Case:
 # the interface cases same-timestamp merge, replace with overrun, late fire
 # and arrival in the firing cycle.
 
-def updates_case():
-    case = Case("updates", anchor=0x0000_0001_0000_0000)
+def updates_case(variant=BASE):
+    case = Case(case_name("updates", variant), anchor=0x0000_0001_0000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -383,8 +394,8 @@ def updates_case():
 # frequencies with one fractional link delay), and the interface case register
 # write and realign in flight for values loaded before the anchor.
 
-def realign_case():
-    case = Case("realign", anchor=0x0002_0000_0000_0000)
+def realign_case(variant=BASE):
+    case = Case(case_name("realign", variant), anchor=0x0002_0000_0000_0000, variant=variant)
     base = case.anchor
     epoch = 0x0000_0123_4567_89AB
     delays = (0x0001_8000, 0x0050_4000, 0x0012_C000, 0x0007_0001)
@@ -479,8 +490,8 @@ def check_trials(case, player, boundaries):
             case.expect(len(fires) == 2 and not fires[0].ramp.command, f"segment then command at boundary + {offset}")
 
 
-def ramps_case():
-    case = Case("ramps", anchor=0x0000_0000_1000_0000)
+def ramps_case(variant=BASE):
+    case = Case(case_name("ramps", variant), anchor=0x0000_0000_1000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -618,8 +629,8 @@ SWEEP_LEAD = 140
 COMMAND_LEAD = 300
 
 
-def commands_case():
-    case = Case("commands", anchor=0x0000_0000_3000_0000)
+def commands_case(variant=BASE):
+    case = Case(case_name("commands", variant), anchor=0x0000_0000_3000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -741,8 +752,8 @@ LATE_START, LATE_CATCH_UP, LATE_STOP, LATE_WAITING, LATE_BLANK = 0, 30, 40, 50, 
 LATE_OFFSETS = (-20, -3, -1, 0, 2, 5)
 
 
-def late_case():
-    case = Case("late", anchor=0x0000_0000_5000_0000)
+def late_case(variant=BASE):
+    case = Case(case_name("late", variant), anchor=0x0000_0000_5000_0000, variant=variant)
     for player in range(CHANNELS):
         scale = player + 1
         case.ramp(player, LATE_START, [(0, 0, LATE_NULL), (0x0080_0000 * scale, 3, 32), (-0x0040_0000 * scale, -5, 24),
@@ -823,8 +834,8 @@ CROWD_SPACING = 560
 CROWD_TRIALS = [(late, offset, lead) for late in (360, 380, 400) for offset in (20, 22, 24, 26) for lead in (15, 17)][:20]
 
 
-def crowded_case():
-    case = Case("crowded", anchor=0x0000_0000_7000_0000)
+def crowded_case(variant=BASE):
+    case = Case(case_name("crowded", variant), anchor=0x0000_0000_7000_0000, variant=variant)
     for player in range(CHANNELS):
         case.ramp(player, CROWD_RAMP, [(0, 0, 16)] * CROWD_LENGTH + [(0, 0, 0)])
     case.ramp(0, NEAR_FIRST, [(0, 0, 0)])
@@ -884,8 +895,8 @@ BOUNDARY_BITS = (1 << 26) - 1
 BOUNDARY_FREQUENCY = 1 << 15
 
 
-def boundary_case():
-    case = Case("boundary", anchor=0x0000_0003_0000_0000)
+def boundary_case(variant=BASE):
+    case = Case(case_name("boundary", variant), anchor=0x0000_0003_0000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -948,8 +959,8 @@ CARRY_WRAP_LEAD = 400
 TIME_WRAP = 1 << 64
 
 
-def carry_case():
-    case = Case("carry", anchor=CARRY - 1200)
+def carry_case(variant=BASE):
+    case = Case(case_name("carry", variant), anchor=CARRY - 1200, variant=variant)
     case.epoch(CARRY_EPOCH)
     for channel, value in enumerate(CARRY_DELAYS):
         case.delay(channel, value)
@@ -1061,8 +1072,8 @@ WRAP_R1, WRAP_R2, WRAP_R3, WRAP_R4 = 0, 10, 20, 30
 WRAP_LATE_START = TIME_WRAP - 800
 
 
-def wrap_case():
-    case = Case("wrap", anchor=WRAP_ANCHOR)
+def wrap_case(variant=BASE):
+    case = Case(case_name("wrap", variant), anchor=WRAP_ANCHOR, variant=variant)
     every = range(CHANNELS)
     for player in every:
         scale = player + 1
@@ -1142,9 +1153,9 @@ RESTART_EVERY = 800
 SUSTAINED_END = 11_300
 
 
-def workload_case():
+def workload_case(variant=BASE):
     rng = random.Random(0x51CE)
-    case = Case("workload", anchor=0x0000_0010_0000_0000)
+    case = Case(case_name("workload", variant), anchor=0x0000_0010_0000_0000, variant=variant)
     base = case.anchor
     case.epoch(0x0000_000F_FFFF_0000)
     for channel, value in enumerate((0x0002_0000, 0x0011_8000, 0x0020_4000, 0x0033_0001)):
@@ -1154,9 +1165,11 @@ def workload_case():
         return base + offset
 
     # ramp loops: every duration from 1 to 16, so every segment lasts 16 cycles
-    loop_start = 7
+    words_per_table = variant.ramp_words
+    loop_start = 7 if variant is BASE else 263
     for player in range(CHANNELS):
-        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(256)]
+        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17))
+                 for _ in range(words_per_table)]
         words[loop_start] = (0, -300, 16)
         case.ramp(player, 0, words)
 
@@ -1211,7 +1224,8 @@ def workload_case():
         pointer = channel + 1
         if slot >= restarts[channel]:
             restarts[channel] = slot + RESTART_EVERY
-            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(256))
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel,
+                       rng.randrange(words_per_table))
         else:
             opcode = rng.choice((SET_FREQUENCY, SET_SLOPE, SET_AMPLITUDE, REALIGN))
             argument = rng.getrandbits(16 if opcode == SET_AMPLITUDE else 32 if opcode == SET_SLOPE else 48)
@@ -1243,21 +1257,22 @@ PEAK_END = 4_500
 PEAK_LOAD_CYCLES = 24           # at most this many cycles for an SRAM word written over APB
 
 
-def peak_case():
+def peak_case(variant=BASE):
     rng = random.Random(0x9EA4)
-    case = Case("peak", anchor=0x0000_0006_2000_0000)
+    case = Case(case_name("peak", variant), anchor=0x0000_0006_2000_0000, variant=variant)
+    played = 0 if variant is BASE else 256
     case.epoch(0x0000_0006_1FF0_0000)
     for channel, value in enumerate((0x0001_2000, 0x0004_8000, 0x0000_C001, 0x0010_0000)):
         case.delay(channel, value)
     for player in range(CHANNELS):
         words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(PEAK_WORDS - 1)]
-        case.ramp(player, 0, words + [(0, 0, 0)])
+        case.ramp(player, played, words + [(0, 0, 0)])
 
     every = range(CHANNELS)
     case.post(case.time_of(PEAK_START - 100), SET_AMPLITUDE, 0xF, 40000)
     for channel in every:
         case.post(case.time_of(PEAK_START - 100), REALIGN, 1 << channel, rng.getrandbits(48))
-    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, 0)
+    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, played)
 
     # sustained phase, as in the workload, with a realign first in every event
     start = PEAK_START - 60
@@ -1279,7 +1294,8 @@ def peak_case():
         pointer = channel + 1
         if slot >= restarts[channel]:
             restarts[channel] = slot + PEAK_RESTART
-            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(PEAK_LOOP))
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel,
+                       played + rng.randrange(PEAK_LOOP))
         elif (channel, fire) not in opened:
             opened.add((channel, fire))
             case.exact(slot, case.time_of(fire), REALIGN, 1 << channel, rng.getrandbits(48))
@@ -1290,13 +1306,15 @@ def peak_case():
 
     # SRAM 1 loaded over APB while the messages run
     loads = (PEAK_END + PEAK_LOAD_CYCLES - 1) // PEAK_LOAD_CYCLES
-    case.expect(PEAK_LOAD_BASE + loads <= 256 and PEAK_WORDS <= PEAK_LOAD_BASE, "the loaded words lie above the played ones")
+    case.expect(PEAK_LOAD_BASE + loads <= variant.ramp_words
+                and not set(range(PEAK_LOAD_BASE, PEAK_LOAD_BASE + loads)) & set(range(played, played + PEAK_WORDS)),
+                "the loaded words lie apart from the played ones")
     loaded = []
     for index in range(loads):
         word = PEAK_LOAD_BASE + index
         value = rng.getrandbits(64)
-        case.write(sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
-        case.write(sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
+        case.write(case.sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
+        case.write(case.sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
         loaded.append(word)
 
     case.window = (start + LEAD + EVENT_SPACING, PEAK_END)
@@ -1316,8 +1334,105 @@ def peak_case():
     case.expect(all(later - earlier == LINK_SPACING for earlier, later in zip(slots, slots[1:])), "a link message in every slot")
 
     for word in loaded:
-        case.read(sram_address(PEAK_LOADED, word))
-        case.read(sram_address(PEAK_LOADED, word, True))
+        case.read(case.sram_address(PEAK_LOADED, word))
+        case.read(case.sram_address(PEAK_LOADED, word, True))
+    return case.finish()
+
+
+# LONG RAMP TABLES
+# The derivative's 512-word tables. Player 0 plays every word of the upper
+# half, 256 to 511, and wraps to word 0. Player 1 starts at word 5 and at
+# word 261 of a table whose halves differ, with the argument's bits above the
+# address set on some starts. Player 2 runs across the halves' boundary and
+# across the wrap, and player 3 starts on the last word of each half. Then
+# players 1 to 3 start at once in the upper half and in the lower one, while
+# player 0 plays the last two words of its table. Slopes
+# and steps alternate in sign, so frequency and amplitude stay in range and
+# every segment shows at the port.
+
+TABLE_UPPER = 256
+TABLE_TRIAL_SPACING = 600
+TABLE_JUNK = ((1 << 56) - 1) & ~0x1FF   # argument bits above the start address
+
+
+def tables_case():
+    rng = random.Random(0x512A)
+    variant = DERIVATIVE
+    case = Case("d512_tables", anchor=0x0000_0000_9000_0000, variant=variant)
+    words = variant.ramp_words
+
+    def alternating(index, duration=16):
+        sign = (-1) ** index
+        return (sign * rng.randrange(1 << 18, 1 << 23), -sign * rng.randrange(1, 9), duration)
+
+    # player 0: the upper half, then the wrap to word 0
+    upper = [alternating(index) for index in range(words - TABLE_UPPER)]
+    case.ramp(0, TABLE_UPPER, upper + [(0x0040_0000, 0, 0)])
+
+    # player 1: one table offset in each half
+    lower_ramp = [alternating(index, 24) for index in range(3)] + [(0x0030_0000, 0, 0)]
+    upper_ramp = [alternating(index, 20) for index in range(3)] + [(-0x0030_0000, 0, 0)]
+    case.ramp(1, 5, lower_ramp)
+    case.ramp(1, 5 + TABLE_UPPER, upper_ramp)
+
+    # player 2: across the halves' boundary and across the wrap
+    boundary = [alternating(index) for index in range(12)] + [(0x0010_0000, 0, 0)]
+    wrapping = [alternating(index) for index in range(9)] + [(-0x0010_0000, 0, 0)]
+    case.ramp(2, 250, boundary)
+    case.ramp(2, words - 6, wrapping)
+
+    # player 3: the last word of each half
+    last_lower = [alternating(0, 18), (0x0020_0000, 0, 0)]
+    last_upper = [alternating(1, 18), (-0x0020_0000, 0, 0)]
+    case.ramp(3, TABLE_UPPER - 1, last_lower)
+    case.ramp(3, words - 1, last_upper)
+    case.expect(case.registers.memories[3][0] == segment_word(*last_upper[1]), "player 3's upper ramp wraps to word 0")
+
+    # players 1 to 3 at once, from a word of each half, while player 0 plays its last two upper words
+    together = {0: upper[-2:] + [(0x0040_0000, 0, 0)]}
+    for player in range(1, CHANNELS):
+        pair = [alternating(player, 17), ((-1) ** player * 0x0008_0000 * (player + 1), player + 1, 0)]
+        decoy = [alternating(player + 1, 30), (0, 0, 0)]
+        case.ramp(player, 0x180, pair)
+        case.ramp(player, 0x080, decoy)
+        together[player] = pair
+
+    start = case.time_of(300)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    case.post(start, START_RAMP, 0x1, TABLE_UPPER)
+    trials = [(1, 5, lower_ramp), (1, TABLE_JUNK | (5 + TABLE_UPPER), upper_ramp), (1, TABLE_JUNK | 5, lower_ramp),
+              (1, 5 + TABLE_UPPER, upper_ramp),
+              (2, 250, boundary), (2, words - 6, wrapping),
+              (3, TABLE_UPPER - 1, last_lower), (3, words - 1, last_upper), (3, TABLE_JUNK | (words - 1), last_upper)]
+    times = []
+    for index, (player, argument, ramp) in enumerate(trials):
+        time = start + 100 + TABLE_TRIAL_SPACING * (index // 3) + 200 * (index % 3)
+        case.post(time, START_RAMP, 1 << player, argument)
+        times.append(time)
+    together_time = start + 16 * (words - TABLE_UPPER) + 400
+    case.post(together_time, START_RAMP, 0x1, words - 2)
+    case.post(together_time, START_RAMP, 0xE, 0x180)
+    case.post(together_time + 200, START_RAMP, 0xE, 0x080)
+
+    result = case.run(case.cycle_of(together_time + 400))
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    def slopes(channel, first, last):
+        return [fire.ramp.slope for fire in result.fires[channel] if fire.ramp is not None and first <= fire.time < last]
+
+    def meant(ramp):
+        return [slope & WORD_MASK for slope, _, _ in ramp]
+    played = slopes(0, start, start + 16 * (words - TABLE_UPPER) + 16)
+    case.expect(played == meant(upper + [(0x0040_0000, 0, 0)]), "player 0 plays words 256 to 511 and then word 0")
+    bounds = times[1:] + [together_time]
+    for (player, argument, ramp), time, bound in zip(trials, times, bounds):
+        upto = min((later for later, (other, _, _) in zip(times, trials) if other == player and later > time), default=together_time)
+        case.expect(slopes(player, time, upto) == meant(ramp), f"player {player} plays its ramp from argument {argument:#x}")
+    for player, pair in together.items():
+        case.expect(slopes(player, together_time, together_time + 200) == meant(pair), f"player {player} starts with the others")
     return case.finish()
 
 
@@ -1876,10 +1991,16 @@ def tile_case(position):
     return case
 
 
+DERIVATIVE_BUILDS = (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
+                     crowded_case, peak_case, workload_case)
+
+
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
                                    crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
+    cases += [build(DERIVATIVE) for build in DERIVATIVE_BUILDS]
+    cases.append(tables_case())
     return [case.write_files(output / case.name) for case in cases]
 
 

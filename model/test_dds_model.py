@@ -1,4 +1,5 @@
 import fractions
+import functools
 import math
 import pathlib
 import random
@@ -7,6 +8,7 @@ import pytest
 
 import gen_cases
 from dds_model import (
+    ADDRESS_RAMP_WORDS, BASE, DERIVATIVE, sram_address,
     ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_ID, DAC_ENABLE_RESET, DAC_FORMAT_RESET, ID_VALUE, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
     SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_LINK, KIND_REGISTER, KIND_SEGMENT,
     RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
@@ -540,13 +542,81 @@ def test_dac_format_register_and_id():
     assert registers.read(ADDRESS_DAC_FORMAT) == (1, False) and registers.read(ADDRESS_DAC_ENABLE) == (0xF, False)
 
 
+# THE 512-SEGMENT DERIVATIVE
+
+def derivative_memories(words):
+    memories = [[0] * 512 for _ in range(4)]
+    for (player, address), segment in words.items():
+        memories[player][address] = segment_word(*segment)
+    return memories
+
+
+def test_derivative_register_map():
+    registers = RegisterFile(DERIVATIVE)
+    assert registers.read(ADDRESS_ID) == (0xDD54_0102, False)
+    assert registers.read(ADDRESS_RAMP_WORDS) == (512, False) and registers.read(ADDRESS_RAMP_WORDS + 3) == (512, False)
+    assert not registers.write(ADDRESS_RAMP_WORDS, 0) and registers.read(ADDRESS_RAMP_WORDS) == (512, False)
+    for memory in range(4):
+        for word in (0, 255, 256, 511):
+            assert sram_address(memory, word, variant=DERIVATIVE) == 0x8000 + 0x1000 * memory + 8 * word
+            assert not registers.write(sram_address(memory, word, variant=DERIVATIVE), 0x1000 * memory + word)
+            assert not registers.write(sram_address(memory, word, True, DERIVATIVE), 0xA000_0000 | word)
+    assert registers.memories[2][0] == 0xA000_0000_0000_2000 and registers.read(0xA000) == (0x2000, False)
+    assert registers.read(0xBFFC) == (0xA000_01FF, False) and registers.read(0x8FF8) == (0x01FF, False)
+    for address in (0xC000, 0xC004, 0xFFFC, 0x7FFC, 0x000C, 0x0148):
+        assert registers.write(address, 0) and registers.read(address) == (0, True)
+
+
+def test_base_register_map_is_kept():
+    registers = RegisterFile(BASE)
+    assert registers.read(ADDRESS_ID) == (0xDD54_0002, False)
+    assert registers.write(ADDRESS_RAMP_WORDS, 0) and registers.read(ADDRESS_RAMP_WORDS) == (0, True)
+    assert registers.write(0xA000, 0) and registers.read(0xA000) == (0, True)
+    assert not registers.write(0x8FF8, 1) and registers.memories[1][255] == 0 and registers.hold == 1
+
+
+def test_derivative_start_address_takes_bit_8():
+    words = {(0, 5): (1, 0, 0), (0, 261): (2, 0, 0)}
+    _, result = run([(10, 300, START_RAMP, 0x1, 0x105)], 400, derivative_memories(words))
+    assert [fire.ramp.slope for fire in result.fires[0]] == [2]
+    _, result = run([(10, 300, START_RAMP, 0x1, 0xFF_FFFF_FFFF_FE05)], 400, derivative_memories(words))
+    assert [fire.ramp.slope for fire in result.fires[0]] == [1]
+    base = blank_memories()
+    base[0][5] = segment_word(1, 0, 0)
+    _, result = run([(10, 300, START_RAMP, 0x1, 0x105)], 400, base)
+    assert [fire.ramp.slope for fire in result.fires[0]] == [1]
+
+
+def test_derivative_addresses_run_across_the_halves_and_wrap_at_512():
+    words = {(1, 255): (1, 0, 16), (1, 256): (2, 0, 16), (1, 257): (3, 0, 0),
+             (1, 510): (4, 0, 16), (1, 511): (5, 0, 16), (1, 0): (6, 0, 0)}
+    _, result = run([(10, 300, START_RAMP, 0x2, 255), (200, 600, START_RAMP, 0x2, 510)], 800, derivative_memories(words))
+    assert [fire.ramp.slope for fire in result.fires[1]] == [1, 2, 3, 4, 5, 6]
+    assert ramp_times(result, 1) == [300, 316, 332, 600, 616, 632]
+
+
+def test_derivative_command_segment_takes_one_cycle_more():
+    top = Top(derivative_memories({}))
+    assert top.variant is DERIVATIVE and top.players[0].command_cycles == 4
+    assert Top(blank_memories()).players[0].command_cycles == 3
+
+
+def test_tops_have_four_tables_of_one_length():
+    with pytest.raises(ValueError):
+        Top([[0] * 256, [0] * 512, [0] * 256, [0] * 256])
+    with pytest.raises(ValueError):
+        Top([[0] * 300 for _ in range(4)])
+
+
 # GENERATED CASES
 
 def test_cases_do_not_depend_on_ramp_transit():
-    for build in (gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.wrap_case, gen_cases.carry_case,
-                  gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
-                  gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
-                  gen_cases.peak_case):
+    builds = [gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.wrap_case, gen_cases.carry_case,
+              gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
+              gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
+              gen_cases.peak_case, gen_cases.tables_case]
+    builds += [functools.partial(build, DERIVATIVE) for build in gen_cases.DERIVATIVE_BUILDS]
+    for build in builds:
         case = build()
         for command_cycles, segment_cycles in ((1, 0), (12, 4)):
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
