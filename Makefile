@@ -19,6 +19,7 @@ help:
 	@echo "make handoff     hand-off views of both levels in build/handoff, read back"
 	@echo "make lint-tops   lint of the RTL of bicske_dds and bicske_dds_512"
 	@echo "make smoke-ramp-tables  a smoke run of both tops at both grades"
+	@echo "make bench-512  the derivative's testbench with monitors on its SRAM pins"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
@@ -39,6 +40,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/grade.mk
+-include scripts/bench_512.mk
 include formal/formal.mk
 
 # CHECKS ON THE SOURCES

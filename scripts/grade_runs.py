@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs of the grade testbench: lists them from the sign-off configuration, or judges their logs."""
+"""Runs of a testbench: lists them from a sign-off configuration or a design description, or judges their logs."""
 import argparse
 import json
 import sys
@@ -27,31 +27,50 @@ def list_runs(config, top):
     return 0
 
 
-def judge(logs):
+def list_design_runs(path, tests, extra, label):
+    with open(path) as handle:
+        design = json.load(handle)
+    period = design["clocks"][0]["period_ns"]
+    runs = design["bench"]["plusargs"]
+    if tests:
+        runs = [plusargs for plusargs in runs if plusargs.split()[0].removeprefix("+test=") in tests]
+        missing = sorted(set(tests) - {plusargs.split()[0].removeprefix("+test=") for plusargs in runs})
+        if missing:
+            print(f"{label}: {path} has no run of {', '.join(missing)}", file=sys.stderr)
+            return 1
+    if not runs:
+        print(f"{label}: {path} has no runs", file=sys.stderr)
+        return 1
+    for plusargs in runs:
+        print(" ".join([plusargs, *extra, f"+period_ns={period}"]))
+    return 0
+
+
+def judge(logs, label="bench-grade"):
     failed = 0
     for name, path in logs:
         try:
             with open(path) as handle:
                 lines = [line.rstrip() for line in handle]
         except OSError as error:
-            print(f"bench-grade: {name}: no log ({error.strerror})")
+            print(f"{label}: {name}: no log ({error.strerror})")
             failed += 1
             continue
         verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
         errors = [line for line in lines if "ERROR:" in line]
         status = lines[-1] if lines and lines[-1].startswith("simulator exit ") else "simulator exit unknown"
         if verdicts == ["BENCH PASS"] and not errors and status == "simulator exit 0":
-            print(f"bench-grade: {name}: PASS")
+            print(f"{label}: {name}: PASS")
             continue
         failed += 1
         verdict = verdicts[-1] if verdicts else "no verdict"
-        print(f"bench-grade: {name}: FAIL ({verdict}, {len(errors)} error lines, {status})")
+        print(f"{label}: {name}: FAIL ({verdict}, {len(errors)} error lines, {status})")
         for line in errors[:5]:
             print(f"    {line}")
     if not logs:
-        print("bench-grade: no run to judge")
+        print(f"{label}: no run to judge")
         return 1
-    print(f"bench-grade: {len(logs) - failed} of {len(logs)} runs passed")
+    print(f"{label}: {len(logs) - failed} of {len(logs)} runs passed")
     return 1 if failed else 0
 
 
@@ -59,11 +78,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--list", metavar="CONFIG", help="print each run's plusargs")
     parser.add_argument("--top", default="bicske_dds_grade_tb")
+    parser.add_argument("--design", metavar="JSON", help="print each run's plusargs of the design's own bench")
+    parser.add_argument("--tests", default="", help="with --design, the tests to run, all by default")
+    parser.add_argument("--extra", action="append", default=[], help="with --design, a plusarg added to each run")
+    parser.add_argument("--label", default="bench-grade", help="name of the target in the lines printed")
     parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAME", "LOG"))
     options = parser.parse_args()
     if options.list:
         return list_runs(options.list, options.top)
-    return judge(options.run)
+    if options.design:
+        return list_design_runs(options.design, options.tests.split(), options.extra, options.label)
+    return judge(options.run, options.label)
 
 
 if __name__ == "__main__":
