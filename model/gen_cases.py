@@ -615,7 +615,9 @@ def ramps_case(variant=BASE):
 # boundary of a running ramp, so that on every player the segment read of a
 # start meets the next command in each stage of the read pipeline: first a
 # start that the next command drops, then a stop that waits behind the start.
-# Then two waiting commands and a third after the first has started, a stop
+# The derivative's case takes every offset from 4 cycles before a boundary to
+# 15 after it, because its read pipeline is longer and its reads give way to
+# the running ramp's. Then two waiting commands and a third after the first has started, a stop
 # that drops the later waiting command, an overrun and a replace, a stop whose
 # ignored argument names a segment, and every tile flag but ramp overflow.
 
@@ -625,6 +627,7 @@ DECOY = 40
 RAMP_A, RAMP_B, RAMP_C = 60, 80, 100
 STOP_ARGUMENT = 0xA7
 SWEEP_OFFSETS = range(-2, 10)
+SWEEP_OFFSETS_DERIVATIVE = range(-4, 16)   # every phase of a segment, for the longer read pipeline
 SWEEP_LEAD = 140
 COMMAND_LEAD = 300
 
@@ -651,10 +654,12 @@ def commands_case(variant=BASE):
     case.post(at(150), SET_FREQUENCY, 0xF, 0x0080_0000_0000)
 
     # dropped command against the segment boundaries of a running ramp
+    offsets = SWEEP_OFFSETS if variant is BASE else SWEEP_OFFSETS_DERIVATIVE
+    stop_after = 200 if variant is BASE else 220       # after the next start's stamp at every offset
     running = at(300)
     case.post(running, START_RAMP, 0xF, LOOP)
     trials = []
-    for index, offset in enumerate(SWEEP_OFFSETS):
+    for index, offset in enumerate(offsets):
         edge = case.cycle_of(running + 3 * 16) + offset
         dropped = case.time_of(edge) + SWEEP_LEAD
         kept = dropped - 3 * (index % 2)
@@ -665,11 +670,11 @@ def commands_case(variant=BASE):
 
     # a stop that waits behind a start whose segment read is held up
     restarts = []
-    for offset in SWEEP_OFFSETS:
+    for offset in offsets:
         edge = case.cycle_of(running + 3 * 16) + offset
         started = case.time_of(edge) + SWEEP_LEAD
         case.exact(edge, started, START_RAMP, 0xF, LOOP)
-        case.exact(edge + LINK_SPACING, started + 200, STOP_RAMP, 0xF)
+        case.exact(edge + LINK_SPACING, started + stop_after, STOP_RAMP, 0xF)
         restarts.append(started)
         running = started
 
@@ -717,9 +722,9 @@ def commands_case(variant=BASE):
         for started in restarts:
             fire = case.fired(channel, started)
             case.expect(fire.ramp.command and fire.ramp.step == (3 + channel), "each start restarts the loop")
-            case.expect(not case.fires(channel, time=started + 200) or started == restarts[-1],
-                        "a stop dropped by the next start must never fire")
-        case.fired(channel, restarts[-1] + 200)
+            stops = [fire for fire in case.fires(channel, time=started + stop_after) if fire.ramp is not None and fire.ramp.command]
+            case.expect(not stops or started == restarts[-1], "a stop dropped by the next start must never fire")
+        case.fired(channel, restarts[-1] + stop_after)
         for time in (waiting, waiting + 48, waiting + 200, waiting + 400, waiting + 440, dropping, dropping + 48,
                      dropping + 100, overrun - 50, overrun - 2, overrun + 46, overrun + 150):
             case.fired(channel, time)
@@ -1436,6 +1441,134 @@ def tables_case():
     return case.finish()
 
 
+# READ PIPELINE OF THE DERIVATIVE
+# Commands that meet the derivative's longer read pipeline, on every player at
+# once. First, on idle players, a start X is dropped 7 to 14 cycles after it
+# arrives by a start Y stamped five cycles earlier, which takes X's place, so
+# that the drop meets each stage of X's reads of segments 0 and 1. Y must play
+# its own segments. Then a late start R catches up over passed segments
+# without slope or step, reading its words back to back, and a late start S
+# arrives 7 to 29 cycles later, stamped between R's segments. S takes over as
+# soon as R's last segment before it has left, while R's next read runs. S's
+# segment 0 fires at once and has neither slope nor step, and its segment 1,
+# due 700 cycles after its stamp, must carry S's slope and not R's word.
+# Every ramp ends without slope or step, so that the late words, whose
+# cycles rest on the transit, meet a channel with neither.
+
+PIPE_ZERO = 0x000
+PIPE_X = 0x100
+PIPE_Y = 0x140
+PIPE_S = 0x180
+PIPE_TRIAL = 380
+PIPE_GAPS = range(7, 15)
+PIPE_LATE = 600
+PIPE_CUTS = [(arrival, 16 * 10 + offset) for arrival, offset in
+             zip(range(7, 30, 2), (0, 5, 11, 2, 7, 13, 1, 9, 15, 4, 10, 3))]
+
+
+def pipeline_case():
+    variant = DERIVATIVE
+    case = Case("d512_pipeline", anchor=0x0000_0000_B000_0000, variant=variant)
+    x_ramp = [(0x0060_0000, 4, 40), (-0x0090_0000, -4, 40), (0, 0, 0)]
+    y_ramp = [(-0x0050_0000, 3, 24), (0x00A0_0000, -3, 24), (0, 0, 0)]
+    s_ramp = [(0, 0, 700), (0x0070_0000, 5, 32), (0, 0, 0)]
+    for player in range(CHANNELS):
+        case.ramp(player, PIPE_ZERO, [(0, 0, 16)] * 60 + [(0, 0, 0)])
+        case.ramp(player, PIPE_X, x_ramp)
+        case.ramp(player, PIPE_Y, y_ramp)
+        case.ramp(player, PIPE_S, s_ramp)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    # drops at each stage of the dropped start's reads, twice, so that both slots take part
+    drops = []
+    cycle = 300
+    for round_index in range(2):
+        for gap in PIPE_GAPS:
+            stamp = case.time_of(cycle) + 300
+            case.exact(cycle, stamp, START_RAMP, 0xF, PIPE_X)
+            case.exact(cycle + gap, stamp - 5, START_RAMP, 0xF, PIPE_Y)
+            drops.append((stamp, stamp - 5))
+            cycle += PIPE_TRIAL
+
+    # takeovers while the running ramp's next read runs
+    cuts = []
+    for arrival, offset in PIPE_CUTS:
+        late_stamp = case.time_of(cycle) - PIPE_LATE
+        case.exact(cycle, late_stamp, START_RAMP, 0xF, PIPE_ZERO, late=True)
+        case.exact(cycle + arrival, late_stamp + offset, START_RAMP, 0xF, PIPE_S, late=True)
+        cuts.append(late_stamp + offset)
+        cycle += PIPE_TRIAL + 20
+
+    case.run(cycle + 200)
+    case.expect_status([LATE] * CHANNELS)
+
+    # intent
+    for channel in range(CHANNELS):
+        for dropped, kept in drops:
+            case.expect(not case.fires(channel, time=dropped), f"channel {channel}: the dropped start at {dropped:#x} never fires")
+            for index, (slope, step, _) in enumerate(y_ramp):
+                fire = case.fired(channel, kept + 24 * index)
+                case.expect(fire.ramp.slope == slope & WORD_MASK and fire.ramp.step == step,
+                            f"channel {channel}: Y's segment {index} at {kept + 24 * index:#x}")
+        for stamp in cuts:
+            fire = case.fired(channel, stamp + 700)
+            case.expect(fire.cycle == case.cycle_of(stamp + 700) and fire.ramp.slope == s_ramp[1][0] & WORD_MASK,
+                        f"channel {channel}: S's segment 1 fires on time at {stamp + 700:#x}")
+    return case.finish()
+
+
+# SLOTS OF THE DERIVATIVE'S PLAYERS
+# On every player a start K takes the first waiting place, and a start S
+# stamped 150 cycles after K arrives 5 to 2 cycles before K takes over, so
+# that it takes the other place and its reads wait behind K's takeover, the
+# send of K's segment 1 and the read of K's segment 2. A start Q stamped after S arrives seven cycles after S,
+# once K has taken over, into the place that K left, while S may still wait
+# for its reads. S must send its own command segment and play its own ramp,
+# then Q cuts it. Every command arrives well ahead of its time.
+
+SLOT_OFFSETS = [offset for _ in range(2) for offset in range(-5, -1)]
+SLOT_TRIAL = 420
+SLOT_K, SLOT_S, SLOT_Q = 0x040, 0x1C0, 0x0C0
+
+
+def slots_case():
+    variant = DERIVATIVE
+    case = Case("d512_slots", anchor=0x0000_0000_C000_0000, variant=variant)
+    k_ramp = [(0x0030_0000, 2, 50), (-0x0030_0000, -2, 50), (0, 0, 0)]
+    s_ramp = [(0x0050_0000, 4, 40), (-0x00A0_0000, -4, 40), (0, 0, 0)]
+    q_ramp = [(-0x0030_0000, 2, 30), (0, 0, 0)]
+    for player in range(CHANNELS):
+        case.ramp(player, SLOT_K, k_ramp)
+        case.ramp(player, SLOT_S, s_ramp)
+        case.ramp(player, SLOT_Q, q_ramp)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    trials = []
+    cycle = 300
+    for offset in SLOT_OFFSETS:
+        start = case.time_of(cycle) + 60
+        arrival = case.cycle_of(start) + offset
+        case.exact(cycle, start, START_RAMP, 0xF, SLOT_K, late=True)
+        case.exact(arrival, start + 150, START_RAMP, 0xF, SLOT_S)
+        case.exact(arrival + LINK_SPACING, start + 300, START_RAMP, 0xF, SLOT_Q)
+        trials.append(start)
+        cycle += SLOT_TRIAL
+
+    case.run(cycle + 200)
+    case.expect_status([0] * CHANNELS)
+
+    # intent
+    for channel in range(CHANNELS):
+        for start in trials:
+            for time, (slope, step, _) in zip((0, 50, 100, 150, 190, 230, 300, 330), k_ramp + s_ramp + q_ramp):
+                fire = case.fired(channel, start + time)
+                case.expect(fire.cycle == case.cycle_of(start + time) and fire.ramp.slope == slope & WORD_MASK
+                            and fire.ramp.step == step, f"channel {channel}: segment at {start + time:#x}")
+    return case.finish()
+
+
 # DAC ENABLE
 # The interface cases DAC enable write and channel activity in one cycle, and
 # back-to-back writes of DAC_ENABLE. A write performed at edge W acts on the
@@ -2000,7 +2133,7 @@ def write_all(output):
                                    crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     cases += [build(DERIVATIVE) for build in DERIVATIVE_BUILDS]
-    cases.append(tables_case())
+    cases += [tables_case(), pipeline_case(), slots_case()]
     return [case.write_files(output / case.name) for case in cases]
 
 

@@ -614,7 +614,7 @@ def test_cases_do_not_depend_on_ramp_transit():
     builds = [gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.wrap_case, gen_cases.carry_case,
               gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
               gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
-              gen_cases.peak_case, gen_cases.tables_case]
+              gen_cases.peak_case, gen_cases.tables_case, gen_cases.pipeline_case, gen_cases.slots_case]
     builds += [functools.partial(build, DERIVATIVE) for build in gen_cases.DERIVATIVE_BUILDS]
     for build in builds:
         case = build()
