@@ -916,7 +916,8 @@ module bicske_dds_512_tb;
     else begin
       case (name)
         "realign": cases = '{"d512_updates", "d512_realign", "d512_boundary", "d512_wrap", "d512_carry"};
-        "ramps": cases = '{"d512_tables", "d512_ramps", "d512_commands", "d512_late", "d512_crowded", "d512_peak"};
+        "ramps": cases = '{"d512_tables", "d512_pipeline", "d512_slots", "d512_ramps", "d512_commands", "d512_late",
+                           "d512_crowded", "d512_peak"};
         default: cases = '{"d512_workload"};
       endcase
       foreach (cases[index]) names.push_back({case_root, cases[index]});
@@ -1504,27 +1505,28 @@ module bicske_dds_512_tb;
   endtask
 
   // SRAM ACCESS ORDER
-  // Players 0 and 1 play one table from the same stamps, player 1 as the reference, while the APB side
-  // reads or writes a word of SRAM 0 that no player reads. The transfers start at every offset from
-  // 8 cycles before a segment boundary of the running ramp to 8 after it, and then from 14 cycles
-  // after to 8 cycles before the link edge of a start command, whose segments 0 and 1 the player
-  // reads as the command arrives. Segments last 17 cycles, which is prime to the eight cycles of the
-  // slower grade's pclk pattern. Channel 0 must show exactly what channel 1 shows, every APB read
-  // must return its word and every write must land. Where the SRAM monitors are bound, they log the
-  // macro's accesses, and the log must show APB accesses on both sides of player reads, at the
-  // distances that the access order gives.
+  // All four players play one table from the same stamps while the APB side reads or writes a word
+  // of one SRAM that no player reads, each SRAM in turn. The transfers start at every offset from 8
+  // cycles before a segment boundary of the running ramp to 8 after it, on each SRAM in one of four
+  // passes, and then from 14 cycles after to 8 cycles before the link edge of a start command, whose
+  // segments 0 and 1 the players read as the command arrives. Segments last 17 cycles, which is
+  // prime to the eight cycles of the slower grade's pclk pattern. Every channel must show exactly
+  // what the others show, every APB read must return its word and every write must land. Where the
+  // SRAM monitors are bound, they log the macro's accesses, and the log must show APB accesses on
+  // both sides of player reads, at the distances that the access order gives.
   localparam int ORDER_TABLE = 260;
   localparam int ORDER_SEGMENTS = 180;
   localparam int ORDER_DURATION = 17;
   localparam int ORDER_WORDS [2] = '{100, 470};
   localparam int ORDER_OFFSETS = 17;
-  localparam int ORDER_PASSES = 2;
+  localparam int ORDER_PASSES = 4;
   localparam int ORDER_START_FIRST = -14;
   localparam int ORDER_START_LAST = 8;
   localparam int ORDER_START_SPACING = 160;
   localparam int ORDER_LONGEST_PCLK = 9;
+  localparam logic [31:0] ORDER_HELD = 32'hC0FF_EE00;
 
-  logic [63:0] order_value [2];
+  logic [63:0] order_value [4][2];
   int order_longest = 0;
 
   function automatic logic [63:0] order_segment(int index);
@@ -1535,58 +1537,61 @@ module bicske_dds_512_tb;
                         16'(ORDER_DURATION));
   endfunction
 
-  // One transfer to the APB side's word: a read compared with the word, or an upper-half write that
-  // stores the word with the held lower half
-  task automatic order_transfer(input int kind, input int trial);
-    logic [31:0] data, unused;
+  // One transfer to the APB side's word of an SRAM: a read compared with the word, or an upper-half
+  // write that stores the word with the held lower half
+  task automatic order_transfer(input int memory, input int kind, input int trial);
+    logic [31:0] data, unused, expected;
     logic [15:0] address;
     apb_outcome_t outcome;
     int slot;
     slot = trial % 2;
     if (kind == 0) begin
-      address = window_address(0, ORDER_WORDS[slot], trial % 4 >= 2);
+      address = window_address(memory, ORDER_WORDS[slot], trial % 4 >= 2);
+      expected = address[2] ? order_value[memory][slot][63:32] : order_value[memory][slot][31:0];
       apb_transfer(1'b0, address, 32'h0, data, outcome);
-      if (outcome != APB_OK || data !== (address[2] ? order_value[slot][63:32] : order_value[slot][31:0]))
+      if (outcome != APB_OK || data !== expected)
         fail($sformatf("APB read of %h beside the player's reads returned %h and ended %s, expected %h", address,
-                       data, outcome.name(), address[2] ? order_value[slot][63:32] : order_value[slot][31:0]));
+                       data, outcome.name(), expected));
     end else begin
       data = 32'h6000_0000 + 32'(trial);
-      apb_transfer(1'b1, window_address(0, ORDER_WORDS[slot], 1'b1), data, unused, outcome);
+      apb_transfer(1'b1, window_address(memory, ORDER_WORDS[slot], 1'b1), data, unused, outcome);
       if (outcome != APB_OK) fail($sformatf("APB write beside the player's reads ended %s", outcome.name()));
-      else order_value[slot] = {data, 32'hC0FF_EE00};
+      else order_value[memory][slot] = {data, ORDER_HELD};
     end
     if (apb_waits + 2 > order_longest) order_longest = apb_waits + 2;
   endtask
 
-  // Distance in cycles from each player read of SRAM 0 to the APB access nearest it
+  // Distance in cycles from each APB access to the player read of the same SRAM nearest it
   task automatic order_distances(output int reads [7], output int writes [7]);
-    realtime player [$];
-    sram_access_t accesses [$];
     foreach (reads[index]) begin
       reads[index] = 0;
       writes[index] = 0;
     end
-    accesses = access_log[0];
-    foreach (accesses[index])
-      if (!accesses[index].write && accesses[index].address >= ORDER_TABLE
-          && accesses[index].address < ORDER_TABLE + ORDER_SEGMENTS)
-        player.push_back(accesses[index].at);
-    foreach (accesses[index]) begin
-      int nearest;
-      bit any;
-      if (accesses[index].address != ORDER_WORDS[0] && accesses[index].address != ORDER_WORDS[1]) continue;
-      any = 1'b0;
-      nearest = 0;
-      foreach (player[read]) begin
-        int distance;
-        distance = $rtoi((accesses[index].at - player[read]) / clk_period
-                         + ((accesses[index].at >= player[read]) ? 0.5 : -0.5));
-        if (!any || (distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) nearest = distance;
-        any = 1'b1;
-      end
-      if (any && nearest >= -3 && nearest <= 3) begin
-        if (accesses[index].write) writes[nearest + 3]++;
-        else reads[nearest + 3]++;
+    for (int memory = 0; memory < 4; memory++) begin
+      realtime player [$];
+      sram_access_t accesses [$];
+      accesses = access_log[memory];
+      foreach (accesses[index])
+        if (!accesses[index].write && accesses[index].address >= ORDER_TABLE
+            && accesses[index].address < ORDER_TABLE + ORDER_SEGMENTS)
+          player.push_back(accesses[index].at);
+      foreach (accesses[index]) begin
+        int nearest;
+        bit any;
+        if (accesses[index].address != ORDER_WORDS[0] && accesses[index].address != ORDER_WORDS[1]) continue;
+        any = 1'b0;
+        nearest = 0;
+        foreach (player[read]) begin
+          int distance;
+          distance = $rtoi((accesses[index].at - player[read]) / clk_period
+                           + ((accesses[index].at >= player[read]) ? 0.5 : -0.5));
+          if (!any || (distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) nearest = distance;
+          any = 1'b1;
+        end
+        if (any && nearest >= -3 && nearest <= 3) begin
+          if (accesses[index].write) writes[nearest + 3]++;
+          else reads[nearest + 3]++;
+        end
       end
     end
   endtask
@@ -1597,37 +1602,40 @@ module bicske_dds_512_tb;
     int reads [7], writes [7];
     int trial;
     power_on(20, 6);
-    for (int memory = 0; memory < 2; memory++)
+    for (int memory = 0; memory < 4; memory++) begin
       for (int index = 0; index < ORDER_SEGMENTS; index++)
         sram_write(memory, ORDER_TABLE + index, order_segment(index));
-    foreach (ORDER_WORDS[slot]) begin
-      order_value[slot] = {32'h5000_0000 + 32'(slot), 32'hA000_0000 + 32'(slot)};
-      sram_write(0, ORDER_WORDS[slot], order_value[slot]);
+      foreach (ORDER_WORDS[slot]) begin
+        order_value[memory][slot] = {32'h5000_0000 + 32'(2 * memory + slot), 32'hA000_0000 + 32'(2 * memory + slot)};
+        sram_write(memory, ORDER_WORDS[slot], order_value[memory][slot]);
+      end
     end
-    apb_write(window_address(0, ORDER_WORDS[0], 1'b0), 32'hC0FF_EE00);
+    apb_write(window_address(0, ORDER_WORDS[0], 1'b0), ORDER_HELD);
     set_time(64'h0000_0004_4000_0000);
     start = time_ahead(200);
-    link_post(amplitude_message(start, 4'h3, 16'd30000));
-    link_post(realign_message(start, 4'h3, 48'h0100_0000_0000));
-    stamp = start + 64;
-    link_post(ramp_start(stamp, 4'h3, 9'(ORDER_TABLE)));
+    link_post(amplitude_message(start, 4'hF, 16'd30000));
+    link_post(realign_message(start, 4'hF, 48'h0100_0000_0000));
     first_edge = cycle_of(start) + EVENT_LATENCY;
     access_logging = 1'b1;
 
-    // around the reads of a running ramp, the read of segment j + 2 when segment j + 1 is sent
+    // around the reads of a running ramp, the read of segment j + 2 when segment j + 1 is sent, from a
+    // new start in each pass
     trial = 0;
-    for (int pass = 0; pass < ORDER_PASSES; pass++)
+    for (int pass = 0; pass < ORDER_PASSES; pass++) begin
+      stamp = time_ahead(160);
+      link_post(ramp_start(stamp, 4'hF, 9'(ORDER_TABLE)));
       for (int kind = 0; kind < 2; kind++)
         for (int offset = -8; offset < ORDER_OFFSETS - 8; offset++) begin
           longint boundary;
           boundary = cycle_of(stamp);
           while (boundary + offset < cycle + 2) boundary += ORDER_DURATION;
           wait_cycle(boundary + offset - 1);
-          order_transfer(kind, trial);
+          order_transfer((offset + 8 + pass) % 4, kind, trial);
           trial++;
         end
-    if (cycle >= cycle_of(stamp + ORDER_DURATION * (ORDER_SEGMENTS - 2)))
-      fail("bench: the running ramp ended before the transfers around its reads");
+      if (cycle >= cycle_of(stamp + ORDER_DURATION * (ORDER_SEGMENTS - 2)))
+        fail("bench: the running ramp ended before the transfers around its reads");
+    end
 
     // around the reads of a start command's segments 0 and 1: the link edge from before the
     // transfer's setup, which then waits for the next pclk falling edge, to after it
@@ -1640,19 +1648,19 @@ module bicske_dds_512_tb;
         if (offset <= 0) begin
           taken = cycle + 8;
           fork
-            link_drive_at(taken, ramp_start(time_of(taken) + 140, 4'h3, 9'(ORDER_TABLE + 2 * (trial % 8))));
+            link_drive_at(taken, ramp_start(time_of(taken) + 140, 4'hF, 9'(ORDER_TABLE + 2 * (trial % 8))));
             begin
               wait_cycle(taken - offset - 1);
-              order_transfer(kind, trial);
+              order_transfer(trial % 4, kind, trial);
             end
           join
         end else begin
           fork
-            order_transfer(kind, trial);
+            order_transfer(trial % 4, kind, trial);
             begin
               wait (apb_setup_count != setups);
               taken = apb_start_cycle + offset;
-              link_drive_at(taken, ramp_start(time_of(taken) + 140, 4'h3, 9'(ORDER_TABLE + 2 * (trial % 8))));
+              link_drive_at(taken, ramp_start(time_of(taken) + 140, 4'hF, 9'(ORDER_TABLE + 2 * (trial % 8))));
             end
           join
         end
@@ -1661,13 +1669,17 @@ module bicske_dds_512_tb;
     wait_cycle(cycle + ORDER_START_SPACING + 200);
     access_logging = 1'b0;
 
-    // the reference channel, the APB side's words and the distances seen at the macro
+    // the channels against each other, the APB side's words and the distances seen at the macros
     window = cycle - first_edge - 2;
-    check_channel_relation(first_edge, int'(window), 1, 0, 1, "channel 0 beside APB accesses to SRAM 0");
-    foreach (ORDER_WORDS[slot]) sram_check(0, ORDER_WORDS[slot], order_value[slot], "APB side's word after the sweep");
-    for (int memory = 0; memory < 2; memory++)
+    for (int channel = 1; channel < 4; channel++)
+      check_channel_relation(first_edge, int'(window), 0, channel, 1,
+                             $sformatf("channel %0d against channel 0 beside APB accesses to the SRAMs", channel));
+    for (int memory = 0; memory < 4; memory++) begin
+      foreach (ORDER_WORDS[slot])
+        sram_check(memory, ORDER_WORDS[slot], order_value[memory][slot], "APB side's word after the sweep");
       for (int index = 0; index < ORDER_SEGMENTS; index++)
         sram_check(memory, ORDER_TABLE + index, order_segment(index), "played word after the sweep");
+    end
     $display("access order: %0d transfers, the longest %0d pclk cycles", trial, order_longest);
     if (monitors == 0) $display("access order: no SRAM monitors, so the distances at the macro are not judged");
     else begin
