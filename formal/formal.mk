@@ -244,7 +244,7 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 # file's an edit of a renamed copy of core_regs.
 MUTANTS := $(FORMAL)/mutants
 MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide player3_return_slot_unreset \
-    player0_run_send_time_unreset sram_load_outside_idle
+    player0_run_send_time_unreset sram_load_outside_idle d512_player0_run_send_time_unreset
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
@@ -254,7 +254,8 @@ MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide
 MUTANT_QUIET_CYCLES := 6
 MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
-    MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED=
+    MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_CHANNEL=0 MUTANT_LOST_RESETS= MUTANT_REWIRED= \
+    MUTANT_ADDRESS_BITS=8 MUTANT_READ_CYCLES=1
 
 # CLOCK RATIOS OF THE CROSSING
 # 6.4 ns against 20 ns gives 3 to 4 clk edges between two pclk edges. From 2
@@ -277,6 +278,12 @@ mutant_env_player3_return_slot_unreset := MUTANT_CHANNEL=3 MUTANT_LOST_RESETS=re
 
 mutant_kind_player0_run_send_time_unreset := player_mutant
 mutant_env_player0_run_send_time_unreset := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS=run_send_time
+
+# The same mutant in bicske_dds_512's player, with 9-bit addresses and the
+# two-cycle read; its sign-off draw (signoff/bicske_dds_512.toml) numbers it 12
+mutant_kind_d512_player0_run_send_time_unreset := player_mutant
+mutant_env_d512_player0_run_send_time_unreset := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS=run_send_time \
+    MUTANT_ADDRESS_BITS=9 MUTANT_READ_CYCLES=2
 
 mutant_kind_sram_load_outside_idle := register_file_mutant
 mutant_file_sram_load_outside_idle := rtl/top/core_regs.sv
@@ -315,7 +322,8 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # Each fault must end in a counterexample at the assertion named by its
 # pattern, so that it shows the proof reaching what it guards: a port of the
 # unit for a mutant, the rule for the rule's proofs. The player faults keep
-# their mutant and add a change that reaches a port. state_only_load, a
+# their mutant and add a change that reaches a port, d512_unreset_run_active
+# in bicske_dds_512's player. state_only_load, a
 # sibling of sram_load_outside_idle, inverts only the state half of
 # idle_request, so the access registers load only outside IDLE and keep the
 # previous access's values, and sram_load_outside_idle itself fails with a
@@ -331,7 +339,7 @@ $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 # two pclk edges, and on unrelated clocks.
 MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_handshake wrong_return_slot \
     unreset_run_active state_only_load short_quiet held_on_select_156 old_handshake_156 held_on_select_wide \
-    slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free
+    slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free d512_unreset_run_active
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -392,6 +400,10 @@ mutant_fault_expect_wrong_return_slot := output_
 mutant_fault_kind_unreset_run_active := player_mutant
 mutant_fault_env_unreset_run_active := MUTANT_CHANNEL=0 MUTANT_LOST_RESETS="run_send_time run_active" MUTANT_REGISTER_CHECKS=0
 mutant_fault_expect_unreset_run_active := output_
+
+mutant_fault_kind_d512_unreset_run_active := player_mutant
+mutant_fault_env_d512_unreset_run_active := $(mutant_fault_env_unreset_run_active) MUTANT_ADDRESS_BITS=9 MUTANT_READ_CYCLES=2
+mutant_fault_expect_d512_unreset_run_active := output_
 
 mutant_fault_kind_state_only_load := register_file_mutant
 mutant_fault_file_state_only_load := rtl/top/core_regs.sv

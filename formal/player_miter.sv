@@ -1,7 +1,9 @@
 // Two ramp players on the same inputs, the second carrying a mutant, compared from reset.
 module player_miter #(
   parameter int CHANNEL = 0,
-  parameter bit REGISTER_CHECKS = 1
+  parameter bit REGISTER_CHECKS = 1,
+  parameter int ADDRESS_BITS = 8,
+  parameter int READ_CYCLES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,29 +13,32 @@ module player_miter #(
   input  logic [63:0]  message_stamp,
   input  logic [3:0]   message_opcode,
   input  logic [3:0]   message_mask,
-  input  logic [7:0]   message_address,
+  input  logic [ADDRESS_BITS-1:0] message_address,
   input  logic [63:0]  read_data,
+  input  logic         sram_reading,
   input  logic         request_granted,
   input  logic         overrun_clear
 );
 
   // UNITS
   logic         original_read_valid;
-  logic [7:0]   original_read_address;
+  logic [ADDRESS_BITS-1:0] original_read_address;
   logic         original_request_valid;
   logic         original_request_command;
   logic [111:0] original_request_payload;
   logic         original_overrun;
 
   logic         mutant_read_valid;
-  logic [7:0]   mutant_read_address;
+  logic [ADDRESS_BITS-1:0] mutant_read_address;
   logic         mutant_request_valid;
   logic         mutant_request_command;
   logic [111:0] mutant_request_payload;
   logic         mutant_overrun;
 
   ramp_player #(
-    .CHANNEL (CHANNEL)
+    .CHANNEL      (CHANNEL),
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
   ) original (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -48,7 +53,7 @@ module player_miter #(
     .read_valid      (original_read_valid),
     .read_address    (original_read_address),
     .read_data       (read_data),
-    .sram_reading    (1'b0),
+    .sram_reading    (sram_reading),
     .request_valid   (original_request_valid),
     .request_command (original_request_command),
     .request_payload (original_request_payload),
@@ -58,7 +63,9 @@ module player_miter #(
   );
 
   ramp_player #(
-    .CHANNEL (CHANNEL)
+    .CHANNEL      (CHANNEL),
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
   ) mutant (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -73,7 +80,7 @@ module player_miter #(
     .read_valid      (mutant_read_valid),
     .read_address    (mutant_read_address),
     .read_data       (read_data),
-    .sram_reading    (1'b0),
+    .sram_reading    (sram_reading),
     .request_valid   (mutant_request_valid),
     .request_command (mutant_request_command),
     .request_payload (mutant_request_payload),
@@ -144,6 +151,18 @@ module player_miter #(
       assert (mutant.command_valid == original.command_valid);
       assert (mutant.command_slot == original.command_slot);
       assert (mutant.overrun == original.overrun);
+    end
+  end
+
+  // The two-cycle read's landing stage and the gap after an own read
+  if (READ_CYCLES == 2) begin : g_landing_checks
+    always_comb begin
+      if (REGISTER_CHECKS) begin
+        assert (mutant.g_return.own_gap == original.g_return.own_gap);
+        assert (mutant.landing_valid == original.landing_valid);
+        assert (mutant.g_return.landing_target == original.g_return.landing_target);
+        assert (mutant.g_return.landing_slot == original.g_return.landing_slot);
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 set rtl $::env(MUTANT_RTL)
 set proofs $::env(MUTANT_PROOFS)
 yosys read_slang --top player_miter -G CHANNEL=$::env(MUTANT_CHANNEL) -G REGISTER_CHECKS=$::env(MUTANT_REGISTER_CHECKS) \
+    -G ADDRESS_BITS=$::env(MUTANT_ADDRESS_BITS) -G READ_CYCLES=$::env(MUTANT_READ_CYCLES) \
     $proofs/clock_gate_cell.sv $rtl/common/clock_gate.sv $rtl/top/ramp_player.sv $proofs/player_miter.sv
 yosys hierarchy -top player_miter
 yosys proc
