@@ -121,3 +121,75 @@ min = 0.300
 figure = "hold_slack_ns"
 min = 0.040
 
+
+# MUTANTS OF THE DERIVATIVE
+# The draw goes to the units that the derivative changes: the ramp players,
+# the 512-word SRAM wrapper, the register file's two sides with their window
+# decode, and the top. The units below are release 2.0's own, unchanged, and
+# judged with mutants by its configurations: the tile by signoff/dds_tile.toml,
+# the rest of the top by signoff/bicske_dds.toml, with the same RTL.
+[[mutants.keep]]
+module = "dds_tile"
+reason = "the tile macro, which the derivative takes unchanged from its own build and which signoff/dds_tile.toml judges with mutants; the units inside it stand as one block here"
+
+[[mutants.keep]]
+module = "link_rx"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "chain_merge"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "time_base"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "segment_arbiter"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "dac_out"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "sync_cell"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+# FAULTS OF THE DERIVATIVE'S TESTBENCH
+# Patches of the RTL of the two-cycle read and the windows, each caught by
+# make bench-512, which runs the testbench with monitors on the SRAM pins.
+# The first is seen only there: the kit's model drives A_DOUT at the edge of
+# a read, so a register loaded at the first edge takes the right word in
+# sign-off's runs.
+[[fault]]
+name = "first_edge_read_load"
+patch = "tests/faults/first_edge_read_load.patch"
+command = "make THREADS=4 bench-512 BENCH_512_TESTS=access_order"
+says = "beside the player's reads returned"
+
+[[fault]]
+name = "host_read_in_gap"
+patch = "tests/faults/host_read_in_gap.patch"
+command = "make THREADS=4 bench-512 BENCH_512_TESTS=access_order"
+says = "in the cycle after a read"
+
+[[fault]]
+name = "address_bit8_dropped"
+patch = "tests/faults/address_bit8_dropped.patch"
+command = "make THREADS=4 bench-512 BENCH_512_TESTS=apb"
+says = "SRAM 0 word 0 reads c0de000200005c02"
+
+[[fault]]
+name = "window_decode_0x800"
+patch = "tests/faults/window_decode_0x800.patch"
+command = "make THREADS=4 bench-512 BENCH_512_TESTS=apb"
+says = "SRAM 0 word 0 reads c0de002000005c00"

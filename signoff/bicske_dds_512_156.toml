@@ -120,3 +120,44 @@ min = 0.100
 figure = "hold_slack_ns"
 min = 0.040
 
+# MUTANTS OF THE DERIVATIVE
+# The draw goes to the units that the derivative changes: the ramp players,
+# the 512-word SRAM wrapper, the register file's two sides with their window
+# decode, and the top. The units below are release 2.0's own, unchanged, and
+# judged with mutants by its configurations: the tile by signoff/dds_tile.toml,
+# the rest of the top by signoff/bicske_dds.toml, with the same RTL.
+[[mutants.keep]]
+module = "dds_tile"
+reason = "the tile macro, which the derivative takes unchanged from its own build and which signoff/dds_tile.toml judges with mutants; the units inside it stand as one block here"
+
+[[mutants.keep]]
+module = "link_rx"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "chain_merge"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "time_base"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "segment_arbiter"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "dac_out"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "sync_cell"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged from release 2.0 and shared with bicske_dds, whose configuration judges it with mutants"
