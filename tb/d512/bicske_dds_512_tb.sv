@@ -2383,8 +2383,9 @@ module bicske_dds_512_tb;
         join
       end
     join
-    what = $sformatf("both resets (%0d clk and %0d pclk cycles) %0.2f ns after a pclk falling edge%s", core_cycles,
-                     apb_cycles, delay, in_flight ? ", a core read in flight" : "");
+    what = $sformatf("both resets (%0d clk and %0d pclk cycles) %0.2f ns after a pclk falling edge", core_cycles,
+                     apb_cycles, delay);
+    if (in_flight) what = {what, ", a core read in flight"};
 
     if (taken != core_release_edge + 3)
       fail($sformatf("%s: the first link message is taken at edge %0d, expected %0d", what, taken,
