@@ -1,4 +1,4 @@
-"""Bit-exact, cycle-level reference model of bicske_dds at its ports."""
+"""Bit-exact, cycle-level reference model of bicske_dds and its 512-segment derivative at their ports."""
 
 import collections
 import dataclasses
