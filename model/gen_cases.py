@@ -5,7 +5,7 @@ import pathlib
 import random
 
 from dds_model import (
-    IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
+    BASE, DERIVATIVE, ADDRESS_RAMP_WORDS, IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
     ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
@@ -44,14 +44,20 @@ class CaseError(Exception):
     pass
 
 
+def case_name(name, variant):
+    """Cases of the 512-segment derivative lie in folders of their own."""
+    return name if variant is BASE else f"d512_{name}"
+
+
 class Case:
-    def __init__(self, name, anchor):
+    def __init__(self, name, anchor, variant=BASE):
         self.name = name
         self.anchor = anchor
+        self.variant = variant
         self.link = {0: link_message(anchor, SET_TIME)}
         self.origin_cycle = 2
         self.origin_time = anchor
-        self.registers = RegisterFile()
+        self.registers = RegisterFile(variant)
         self.apb = []
         self.probes = []
         self.enables = {}
@@ -142,12 +148,15 @@ class Case:
     def ramp(self, player, address, segments):
         for offset, (slope, step, duration) in enumerate(segments):
             word = segment_word(slope, step, duration)
-            word_address = (address + offset) & 0xFF
+            word_address = (address + offset) % self.variant.ramp_words
             if (player, word_address) in self.loaded:
                 raise CaseError(f"{self.name}: SRAM {player} word {word_address} is loaded twice")
             self.loaded.add((player, word_address))
-            self.write(sram_address(player, word_address), word & WORD_MASK)
-            self.write(sram_address(player, word_address, True), word >> 32)
+            self.write(self.sram_address(player, word_address), word & WORD_MASK)
+            self.write(self.sram_address(player, word_address, True), word >> 32)
+
+    def sram_address(self, memory, word, upper=False):
+        return sram_address(memory, word, upper, self.variant)
 
     # MODEL RUN AND CHECKS
 
@@ -215,6 +224,8 @@ class Case:
             self.read(ADDRESS_DELAY + 4 * channel)
         self.read(ADDRESS_ID)
         self.read(ADDRESS_APB_STATUS)
+        if self.variant.ramp_words_mapped:
+            self.read(ADDRESS_RAMP_WORDS)
 
         # write one to clear, a bit at a time, each followed by a read
         for bits in CLEAR_ORDER:
@@ -229,14 +240,14 @@ class Case:
         self.read(ADDRESS_UNKNOWN_COUNT)
         self.write(ADDRESS_ID, 0x12345678, phase=1)
         self.read(ADDRESS_ID)
-        self.write(0xA000, 0x5A5A5A5A, phase=1)
+        self.write(0xA000 if self.variant is BASE else 0xC000, 0x5A5A5A5A, phase=1)
         self.read(0x0200)
 
-        written = sorted({(memory, word) for memory in range(CHANNELS) for word in range(256)
+        written = sorted({(memory, word) for memory in range(CHANNELS) for word in range(self.variant.ramp_words)
                           if self.registers.memories[memory][word]})
         for memory, word in written[:: max(1, len(written) // 6)][:6]:
-            self.read(sram_address(memory, word))
-            self.read(sram_address(memory, word, True))
+            self.read(self.sram_address(memory, word))
+            self.read(self.sram_address(memory, word, True))
         return self
 
     def write_files(self, folder):
@@ -273,8 +284,8 @@ class Case:
 # the interface cases same-timestamp merge, replace with overrun, late fire
 # and arrival in the firing cycle.
 
-def updates_case():
-    case = Case("updates", anchor=0x0000_0001_0000_0000)
+def updates_case(variant=BASE):
+    case = Case(case_name("updates", variant), anchor=0x0000_0001_0000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -383,8 +394,8 @@ def updates_case():
 # frequencies with one fractional link delay), and the interface case register
 # write and realign in flight for values loaded before the anchor.
 
-def realign_case():
-    case = Case("realign", anchor=0x0002_0000_0000_0000)
+def realign_case(variant=BASE):
+    case = Case(case_name("realign", variant), anchor=0x0002_0000_0000_0000, variant=variant)
     base = case.anchor
     epoch = 0x0000_0123_4567_89AB
     delays = (0x0001_8000, 0x0050_4000, 0x0012_C000, 0x0007_0001)
@@ -479,8 +490,8 @@ def check_trials(case, player, boundaries):
             case.expect(len(fires) == 2 and not fires[0].ramp.command, f"segment then command at boundary + {offset}")
 
 
-def ramps_case():
-    case = Case("ramps", anchor=0x0000_0000_1000_0000)
+def ramps_case(variant=BASE):
+    case = Case(case_name("ramps", variant), anchor=0x0000_0000_1000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -604,7 +615,9 @@ def ramps_case():
 # boundary of a running ramp, so that on every player the segment read of a
 # start meets the next command in each stage of the read pipeline: first a
 # start that the next command drops, then a stop that waits behind the start.
-# Then two waiting commands and a third after the first has started, a stop
+# The derivative's case takes every offset from 4 cycles before a boundary to
+# 15 after it, because its read pipeline is longer and its reads give way to
+# the running ramp's. Then two waiting commands and a third after the first has started, a stop
 # that drops the later waiting command, an overrun and a replace, a stop whose
 # ignored argument names a segment, and every tile flag but ramp overflow.
 
@@ -614,12 +627,13 @@ DECOY = 40
 RAMP_A, RAMP_B, RAMP_C = 60, 80, 100
 STOP_ARGUMENT = 0xA7
 SWEEP_OFFSETS = range(-2, 10)
+SWEEP_OFFSETS_DERIVATIVE = range(-4, 16)   # every phase of a segment, for the longer read pipeline
 SWEEP_LEAD = 140
 COMMAND_LEAD = 300
 
 
-def commands_case():
-    case = Case("commands", anchor=0x0000_0000_3000_0000)
+def commands_case(variant=BASE):
+    case = Case(case_name("commands", variant), anchor=0x0000_0000_3000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -640,10 +654,12 @@ def commands_case():
     case.post(at(150), SET_FREQUENCY, 0xF, 0x0080_0000_0000)
 
     # dropped command against the segment boundaries of a running ramp
+    offsets = SWEEP_OFFSETS if variant is BASE else SWEEP_OFFSETS_DERIVATIVE
+    stop_after = 200 if variant is BASE else 220       # after the next start's stamp at every offset
     running = at(300)
     case.post(running, START_RAMP, 0xF, LOOP)
     trials = []
-    for index, offset in enumerate(SWEEP_OFFSETS):
+    for index, offset in enumerate(offsets):
         edge = case.cycle_of(running + 3 * 16) + offset
         dropped = case.time_of(edge) + SWEEP_LEAD
         kept = dropped - 3 * (index % 2)
@@ -654,11 +670,11 @@ def commands_case():
 
     # a stop that waits behind a start whose segment read is held up
     restarts = []
-    for offset in SWEEP_OFFSETS:
+    for offset in offsets:
         edge = case.cycle_of(running + 3 * 16) + offset
         started = case.time_of(edge) + SWEEP_LEAD
         case.exact(edge, started, START_RAMP, 0xF, LOOP)
-        case.exact(edge + LINK_SPACING, started + 200, STOP_RAMP, 0xF)
+        case.exact(edge + LINK_SPACING, started + stop_after, STOP_RAMP, 0xF)
         restarts.append(started)
         running = started
 
@@ -706,9 +722,9 @@ def commands_case():
         for started in restarts:
             fire = case.fired(channel, started)
             case.expect(fire.ramp.command and fire.ramp.step == (3 + channel), "each start restarts the loop")
-            case.expect(not case.fires(channel, time=started + 200) or started == restarts[-1],
-                        "a stop dropped by the next start must never fire")
-        case.fired(channel, restarts[-1] + 200)
+            stops = [fire for fire in case.fires(channel, time=started + stop_after) if fire.ramp is not None and fire.ramp.command]
+            case.expect(not stops or started == restarts[-1], "a stop dropped by the next start must never fire")
+        case.fired(channel, restarts[-1] + stop_after)
         for time in (waiting, waiting + 48, waiting + 200, waiting + 400, waiting + 440, dropping, dropping + 48,
                      dropping + 100, overrun - 50, overrun - 2, overrun + 46, overrun + 150):
             case.fired(channel, time)
@@ -741,8 +757,8 @@ LATE_START, LATE_CATCH_UP, LATE_STOP, LATE_WAITING, LATE_BLANK = 0, 30, 40, 50, 
 LATE_OFFSETS = (-20, -3, -1, 0, 2, 5)
 
 
-def late_case():
-    case = Case("late", anchor=0x0000_0000_5000_0000)
+def late_case(variant=BASE):
+    case = Case(case_name("late", variant), anchor=0x0000_0000_5000_0000, variant=variant)
     for player in range(CHANNELS):
         scale = player + 1
         case.ramp(player, LATE_START, [(0, 0, LATE_NULL), (0x0080_0000 * scale, 3, 32), (-0x0040_0000 * scale, -5, 24),
@@ -823,8 +839,8 @@ CROWD_SPACING = 560
 CROWD_TRIALS = [(late, offset, lead) for late in (360, 380, 400) for offset in (20, 22, 24, 26) for lead in (15, 17)][:20]
 
 
-def crowded_case():
-    case = Case("crowded", anchor=0x0000_0000_7000_0000)
+def crowded_case(variant=BASE):
+    case = Case(case_name("crowded", variant), anchor=0x0000_0000_7000_0000, variant=variant)
     for player in range(CHANNELS):
         case.ramp(player, CROWD_RAMP, [(0, 0, 16)] * CROWD_LENGTH + [(0, 0, 0)])
     case.ramp(0, NEAR_FIRST, [(0, 0, 0)])
@@ -884,8 +900,8 @@ BOUNDARY_BITS = (1 << 26) - 1
 BOUNDARY_FREQUENCY = 1 << 15
 
 
-def boundary_case():
-    case = Case("boundary", anchor=0x0000_0003_0000_0000)
+def boundary_case(variant=BASE):
+    case = Case(case_name("boundary", variant), anchor=0x0000_0003_0000_0000, variant=variant)
     base = case.anchor
 
     def at(offset):
@@ -948,8 +964,8 @@ CARRY_WRAP_LEAD = 400
 TIME_WRAP = 1 << 64
 
 
-def carry_case():
-    case = Case("carry", anchor=CARRY - 1200)
+def carry_case(variant=BASE):
+    case = Case(case_name("carry", variant), anchor=CARRY - 1200, variant=variant)
     case.epoch(CARRY_EPOCH)
     for channel, value in enumerate(CARRY_DELAYS):
         case.delay(channel, value)
@@ -1061,8 +1077,8 @@ WRAP_R1, WRAP_R2, WRAP_R3, WRAP_R4 = 0, 10, 20, 30
 WRAP_LATE_START = TIME_WRAP - 800
 
 
-def wrap_case():
-    case = Case("wrap", anchor=WRAP_ANCHOR)
+def wrap_case(variant=BASE):
+    case = Case(case_name("wrap", variant), anchor=WRAP_ANCHOR, variant=variant)
     every = range(CHANNELS)
     for player in every:
         scale = player + 1
@@ -1142,9 +1158,9 @@ RESTART_EVERY = 800
 SUSTAINED_END = 11_300
 
 
-def workload_case():
+def workload_case(variant=BASE):
     rng = random.Random(0x51CE)
-    case = Case("workload", anchor=0x0000_0010_0000_0000)
+    case = Case(case_name("workload", variant), anchor=0x0000_0010_0000_0000, variant=variant)
     base = case.anchor
     case.epoch(0x0000_000F_FFFF_0000)
     for channel, value in enumerate((0x0002_0000, 0x0011_8000, 0x0020_4000, 0x0033_0001)):
@@ -1154,9 +1170,11 @@ def workload_case():
         return base + offset
 
     # ramp loops: every duration from 1 to 16, so every segment lasts 16 cycles
-    loop_start = 7
+    words_per_table = variant.ramp_words
+    loop_start = 7 if variant is BASE else 263
     for player in range(CHANNELS):
-        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(256)]
+        words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17))
+                 for _ in range(words_per_table)]
         words[loop_start] = (0, -300, 16)
         case.ramp(player, 0, words)
 
@@ -1211,7 +1229,8 @@ def workload_case():
         pointer = channel + 1
         if slot >= restarts[channel]:
             restarts[channel] = slot + RESTART_EVERY
-            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(256))
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel,
+                       rng.randrange(words_per_table))
         else:
             opcode = rng.choice((SET_FREQUENCY, SET_SLOPE, SET_AMPLITUDE, REALIGN))
             argument = rng.getrandbits(16 if opcode == SET_AMPLITUDE else 32 if opcode == SET_SLOPE else 48)
@@ -1243,21 +1262,22 @@ PEAK_END = 4_500
 PEAK_LOAD_CYCLES = 24           # at most this many cycles for an SRAM word written over APB
 
 
-def peak_case():
+def peak_case(variant=BASE):
     rng = random.Random(0x9EA4)
-    case = Case("peak", anchor=0x0000_0006_2000_0000)
+    case = Case(case_name("peak", variant), anchor=0x0000_0006_2000_0000, variant=variant)
+    played = 0 if variant is BASE else 256
     case.epoch(0x0000_0006_1FF0_0000)
     for channel, value in enumerate((0x0001_2000, 0x0004_8000, 0x0000_C001, 0x0010_0000)):
         case.delay(channel, value)
     for player in range(CHANNELS):
         words = [(rng.randrange(-1 << 24, 1 << 24), rng.randrange(-48, 49), rng.randrange(1, 17)) for _ in range(PEAK_WORDS - 1)]
-        case.ramp(player, 0, words + [(0, 0, 0)])
+        case.ramp(player, played, words + [(0, 0, 0)])
 
     every = range(CHANNELS)
     case.post(case.time_of(PEAK_START - 100), SET_AMPLITUDE, 0xF, 40000)
     for channel in every:
         case.post(case.time_of(PEAK_START - 100), REALIGN, 1 << channel, rng.getrandbits(48))
-    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, 0)
+    case.post(case.time_of(PEAK_START), START_RAMP, 0xF, played)
 
     # sustained phase, as in the workload, with a realign first in every event
     start = PEAK_START - 60
@@ -1279,7 +1299,8 @@ def peak_case():
         pointer = channel + 1
         if slot >= restarts[channel]:
             restarts[channel] = slot + PEAK_RESTART
-            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel, rng.randrange(PEAK_LOOP))
+            case.exact(slot, case.time_of(slot + LEAD + rng.randrange(64)), START_RAMP, 1 << channel,
+                       played + rng.randrange(PEAK_LOOP))
         elif (channel, fire) not in opened:
             opened.add((channel, fire))
             case.exact(slot, case.time_of(fire), REALIGN, 1 << channel, rng.getrandbits(48))
@@ -1290,13 +1311,15 @@ def peak_case():
 
     # SRAM 1 loaded over APB while the messages run
     loads = (PEAK_END + PEAK_LOAD_CYCLES - 1) // PEAK_LOAD_CYCLES
-    case.expect(PEAK_LOAD_BASE + loads <= 256 and PEAK_WORDS <= PEAK_LOAD_BASE, "the loaded words lie above the played ones")
+    case.expect(PEAK_LOAD_BASE + loads <= variant.ramp_words
+                and not set(range(PEAK_LOAD_BASE, PEAK_LOAD_BASE + loads)) & set(range(played, played + PEAK_WORDS)),
+                "the loaded words lie apart from the played ones")
     loaded = []
     for index in range(loads):
         word = PEAK_LOAD_BASE + index
         value = rng.getrandbits(64)
-        case.write(sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
-        case.write(sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
+        case.write(case.sram_address(PEAK_LOADED, word), value & WORD_MASK, phase=TRAFFIC_PHASE)
+        case.write(case.sram_address(PEAK_LOADED, word, True), value >> 32, phase=TRAFFIC_PHASE)
         loaded.append(word)
 
     case.window = (start + LEAD + EVENT_SPACING, PEAK_END)
@@ -1316,8 +1339,233 @@ def peak_case():
     case.expect(all(later - earlier == LINK_SPACING for earlier, later in zip(slots, slots[1:])), "a link message in every slot")
 
     for word in loaded:
-        case.read(sram_address(PEAK_LOADED, word))
-        case.read(sram_address(PEAK_LOADED, word, True))
+        case.read(case.sram_address(PEAK_LOADED, word))
+        case.read(case.sram_address(PEAK_LOADED, word, True))
+    return case.finish()
+
+
+# LONG RAMP TABLES
+# The derivative's 512-word tables. Player 0 plays every word of the upper
+# half, 256 to 511, and wraps to word 0. Player 1 starts at word 5 and at
+# word 261 of a table whose halves differ, with the argument's bits above the
+# address set on some starts. Player 2 runs across the halves' boundary and
+# across the wrap, and player 3 starts on the last word of each half. Then
+# players 1 to 3 start at once in the upper half and in the lower one, while
+# player 0 plays the last two words of its table. Slopes
+# and steps alternate in sign, so frequency and amplitude stay in range and
+# every segment shows at the port.
+
+TABLE_UPPER = 256
+TABLE_TRIAL_SPACING = 600
+TABLE_JUNK = ((1 << 56) - 1) & ~0x1FF   # argument bits above the start address
+
+
+def tables_case():
+    rng = random.Random(0x512A)
+    variant = DERIVATIVE
+    case = Case("d512_tables", anchor=0x0000_0000_9000_0000, variant=variant)
+    words = variant.ramp_words
+
+    def alternating(index, duration=16):
+        sign = (-1) ** index
+        return (sign * rng.randrange(1 << 18, 1 << 23), -sign * rng.randrange(1, 9), duration)
+
+    # player 0: the upper half, then the wrap to word 0
+    upper = [alternating(index) for index in range(words - TABLE_UPPER)]
+    case.ramp(0, TABLE_UPPER, upper + [(0x0040_0000, 0, 0)])
+
+    # player 1: one table offset in each half
+    lower_ramp = [alternating(index, 24) for index in range(3)] + [(0x0030_0000, 0, 0)]
+    upper_ramp = [alternating(index, 20) for index in range(3)] + [(-0x0030_0000, 0, 0)]
+    case.ramp(1, 5, lower_ramp)
+    case.ramp(1, 5 + TABLE_UPPER, upper_ramp)
+
+    # player 2: across the halves' boundary and across the wrap
+    boundary = [alternating(index) for index in range(12)] + [(0x0010_0000, 0, 0)]
+    wrapping = [alternating(index) for index in range(9)] + [(-0x0010_0000, 0, 0)]
+    case.ramp(2, 250, boundary)
+    case.ramp(2, words - 6, wrapping)
+
+    # player 3: the last word of each half
+    last_lower = [alternating(0, 18), (0x0020_0000, 0, 0)]
+    last_upper = [alternating(1, 18), (-0x0020_0000, 0, 0)]
+    case.ramp(3, TABLE_UPPER - 1, last_lower)
+    case.ramp(3, words - 1, last_upper)
+    case.expect(case.registers.memories[3][0] == segment_word(*last_upper[1]), "player 3's upper ramp wraps to word 0")
+
+    # players 1 to 3 at once, from a word of each half, while player 0 plays its last two upper words
+    together = {0: upper[-2:] + [(0x0040_0000, 0, 0)]}
+    for player in range(1, CHANNELS):
+        pair = [alternating(player, 17), ((-1) ** player * 0x0008_0000 * (player + 1), player + 1, 0)]
+        decoy = [alternating(player + 1, 30), (0, 0, 0)]
+        case.ramp(player, 0x180, pair)
+        case.ramp(player, 0x080, decoy)
+        together[player] = pair
+
+    start = case.time_of(300)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    case.post(start, START_RAMP, 0x1, TABLE_UPPER)
+    trials = [(1, 5, lower_ramp), (1, TABLE_JUNK | (5 + TABLE_UPPER), upper_ramp), (1, TABLE_JUNK | 5, lower_ramp),
+              (1, 5 + TABLE_UPPER, upper_ramp),
+              (2, 250, boundary), (2, words - 6, wrapping),
+              (3, TABLE_UPPER - 1, last_lower), (3, words - 1, last_upper), (3, TABLE_JUNK | (words - 1), last_upper)]
+    times = []
+    for index, (player, argument, ramp) in enumerate(trials):
+        time = start + 100 + TABLE_TRIAL_SPACING * (index // 3) + 200 * (index % 3)
+        case.post(time, START_RAMP, 1 << player, argument)
+        times.append(time)
+    together_time = start + 16 * (words - TABLE_UPPER) + 400
+    case.post(together_time, START_RAMP, 0x1, words - 2)
+    case.post(together_time, START_RAMP, 0xE, 0x180)
+    case.post(together_time + 200, START_RAMP, 0xE, 0x080)
+
+    result = case.run(case.cycle_of(together_time + 400))
+    case.expect_status([0, 0, 0, 0])
+
+    # intent
+    def slopes(channel, first, last):
+        return [fire.ramp.slope for fire in result.fires[channel] if fire.ramp is not None and first <= fire.time < last]
+
+    def meant(ramp):
+        return [slope & WORD_MASK for slope, _, _ in ramp]
+    played = slopes(0, start, start + 16 * (words - TABLE_UPPER) + 16)
+    case.expect(played == meant(upper + [(0x0040_0000, 0, 0)]), "player 0 plays words 256 to 511 and then word 0")
+    bounds = times[1:] + [together_time]
+    for (player, argument, ramp), time, bound in zip(trials, times, bounds):
+        upto = min((later for later, (other, _, _) in zip(times, trials) if other == player and later > time), default=together_time)
+        case.expect(slopes(player, time, upto) == meant(ramp), f"player {player} plays its ramp from argument {argument:#x}")
+    for player, pair in together.items():
+        case.expect(slopes(player, together_time, together_time + 200) == meant(pair), f"player {player} starts with the others")
+    return case.finish()
+
+
+# READ PIPELINE OF THE DERIVATIVE
+# Commands that meet the derivative's longer read pipeline, on every player at
+# once. First, on idle players, a start X is dropped 7 to 14 cycles after it
+# arrives by a start Y stamped five cycles earlier, which takes X's place, so
+# that the drop meets each stage of X's reads of segments 0 and 1. Y must play
+# its own segments. Then a late start R catches up over passed segments
+# without slope or step, reading its words back to back, and a late start S
+# arrives 7 to 29 cycles later, stamped between R's segments. S takes over as
+# soon as R's last segment before it has left, while R's next read runs. S's
+# segment 0 fires at once and has neither slope nor step, and its segment 1,
+# due 700 cycles after its stamp, must carry S's slope and not R's word.
+# Every ramp ends without slope or step, so that the late words, whose
+# cycles rest on the transit, meet a channel with neither.
+
+PIPE_ZERO = 0x000
+PIPE_X = 0x100
+PIPE_Y = 0x140
+PIPE_S = 0x180
+PIPE_TRIAL = 380
+PIPE_GAPS = range(7, 15)
+PIPE_LATE = 600
+PIPE_CUTS = [(arrival, 16 * 10 + offset) for arrival, offset in
+             zip(range(7, 30, 2), (0, 5, 11, 2, 7, 13, 1, 9, 15, 4, 10, 3))]
+
+
+def pipeline_case():
+    variant = DERIVATIVE
+    case = Case("d512_pipeline", anchor=0x0000_0000_B000_0000, variant=variant)
+    x_ramp = [(0x0060_0000, 4, 40), (-0x0090_0000, -4, 40), (0, 0, 0)]
+    y_ramp = [(-0x0050_0000, 3, 24), (0x00A0_0000, -3, 24), (0, 0, 0)]
+    s_ramp = [(0, 0, 700), (0x0070_0000, 5, 32), (0, 0, 0)]
+    for player in range(CHANNELS):
+        case.ramp(player, PIPE_ZERO, [(0, 0, 16)] * 60 + [(0, 0, 0)])
+        case.ramp(player, PIPE_X, x_ramp)
+        case.ramp(player, PIPE_Y, y_ramp)
+        case.ramp(player, PIPE_S, s_ramp)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    # drops at each stage of the dropped start's reads, twice, so that both slots take part
+    drops = []
+    cycle = 300
+    for round_index in range(2):
+        for gap in PIPE_GAPS:
+            stamp = case.time_of(cycle) + 300
+            case.exact(cycle, stamp, START_RAMP, 0xF, PIPE_X)
+            case.exact(cycle + gap, stamp - 5, START_RAMP, 0xF, PIPE_Y)
+            drops.append((stamp, stamp - 5))
+            cycle += PIPE_TRIAL
+
+    # takeovers while the running ramp's next read runs
+    cuts = []
+    for arrival, offset in PIPE_CUTS:
+        late_stamp = case.time_of(cycle) - PIPE_LATE
+        case.exact(cycle, late_stamp, START_RAMP, 0xF, PIPE_ZERO, late=True)
+        case.exact(cycle + arrival, late_stamp + offset, START_RAMP, 0xF, PIPE_S, late=True)
+        cuts.append(late_stamp + offset)
+        cycle += PIPE_TRIAL + 20
+
+    case.run(cycle + 200)
+    case.expect_status([LATE] * CHANNELS)
+
+    # intent
+    for channel in range(CHANNELS):
+        for dropped, kept in drops:
+            case.expect(not case.fires(channel, time=dropped), f"channel {channel}: the dropped start at {dropped:#x} never fires")
+            for index, (slope, step, _) in enumerate(y_ramp):
+                fire = case.fired(channel, kept + 24 * index)
+                case.expect(fire.ramp.slope == slope & WORD_MASK and fire.ramp.step == step,
+                            f"channel {channel}: Y's segment {index} at {kept + 24 * index:#x}")
+        for stamp in cuts:
+            fire = case.fired(channel, stamp + 700)
+            case.expect(fire.cycle == case.cycle_of(stamp + 700) and fire.ramp.slope == s_ramp[1][0] & WORD_MASK,
+                        f"channel {channel}: S's segment 1 fires on time at {stamp + 700:#x}")
+    return case.finish()
+
+
+# SLOTS OF THE DERIVATIVE'S PLAYERS
+# On every player a start K takes the first waiting place, and a start S
+# stamped 150 cycles after K arrives 5 to 2 cycles before K takes over, so
+# that it takes the other place and its reads wait behind K's takeover, the
+# send of K's segment 1 and the read of K's segment 2. A start Q stamped after S arrives seven cycles after S,
+# once K has taken over, into the place that K left, while S may still wait
+# for its reads. S must send its own command segment and play its own ramp,
+# then Q cuts it. Every command arrives well ahead of its time.
+
+SLOT_OFFSETS = [offset for _ in range(2) for offset in range(-5, -1)]
+SLOT_TRIAL = 420
+SLOT_K, SLOT_S, SLOT_Q = 0x040, 0x1C0, 0x0C0
+
+
+def slots_case():
+    variant = DERIVATIVE
+    case = Case("d512_slots", anchor=0x0000_0000_C000_0000, variant=variant)
+    k_ramp = [(0x0030_0000, 2, 50), (-0x0030_0000, -2, 50), (0, 0, 0)]
+    s_ramp = [(0x0050_0000, 4, 40), (-0x00A0_0000, -4, 40), (0, 0, 0)]
+    q_ramp = [(-0x0030_0000, 2, 30), (0, 0, 0)]
+    for player in range(CHANNELS):
+        case.ramp(player, SLOT_K, k_ramp)
+        case.ramp(player, SLOT_S, s_ramp)
+        case.ramp(player, SLOT_Q, q_ramp)
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+
+    trials = []
+    cycle = 300
+    for offset in SLOT_OFFSETS:
+        start = case.time_of(cycle) + 60
+        arrival = case.cycle_of(start) + offset
+        case.exact(cycle, start, START_RAMP, 0xF, SLOT_K, late=True)
+        case.exact(arrival, start + 150, START_RAMP, 0xF, SLOT_S)
+        case.exact(arrival + LINK_SPACING, start + 300, START_RAMP, 0xF, SLOT_Q)
+        trials.append(start)
+        cycle += SLOT_TRIAL
+
+    case.run(cycle + 200)
+    case.expect_status([0] * CHANNELS)
+
+    # intent
+    for channel in range(CHANNELS):
+        for start in trials:
+            for time, (slope, step, _) in zip((0, 50, 100, 150, 190, 230, 300, 330), k_ramp + s_ramp + q_ramp):
+                fire = case.fired(channel, start + time)
+                case.expect(fire.cycle == case.cycle_of(start + time) and fire.ramp.slope == slope & WORD_MASK
+                            and fire.ramp.step == step, f"channel {channel}: segment at {start + time:#x}")
     return case.finish()
 
 
@@ -1876,10 +2124,16 @@ def tile_case(position):
     return case
 
 
+DERIVATIVE_BUILDS = (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
+                     crowded_case, peak_case, workload_case)
+
+
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
                                    crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
+    cases += [build(DERIVATIVE) for build in DERIVATIVE_BUILDS]
+    cases += [tables_case(), pipeline_case(), slots_case()]
     return [case.write_files(output / case.name) for case in cases]
 
 
