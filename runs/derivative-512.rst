@@ -16,9 +16,12 @@ build/signoff/try-01-156 -j 4`` and the same for
 side. The derivative's design descriptions were not yet in the tree, so
 synthesis was given their file list on the command line
 (``bicske_dds_512_SYNTH_RTL``: rtl/common, rtl/tile, rtl/top and
-rtl/derivative, ``bicske_dds_512_INCLUDES``: rtl/top), which gives the same
-synthesis key as the descriptions will. Sign-off ran in a copy of the tree
-that held those descriptions.
+rtl/derivative, ``bicske_dds_512_INCLUDES``: rtl/top), and sign-off ran in
+a copy of the tree that held those descriptions. At commit f2fb668, with the
+descriptions and the RTL of 5d05c98 merged, the same make command found
+every stage up to date (the synthesized netlist is the same file), and the
+two sign-off runs gave the same figures (``build/signoff/try-02-156`` and
+``try-02-133``, run from the tree itself).
 
 Outline
 -------
@@ -190,7 +193,14 @@ Power grid and congestion
 
 The grid is the base's. The Metal5 stripes of the SRAM grid cover each
 macro over its whole height, and sign-off's ``grid`` and ``macros`` checks
-passed (``build/signoff/try-01-156-grid``). Global routing had no overflow,
+passed (``build/signoff/try-01-156-grid``). On the workload of the
+derivative's bench at 6.4 ns, sign-off's ``power`` and ``ir`` checks
+(``build/signoff/try-02-156-ir``) give 54.77 mW, of which 45.64 mW are the
+tiles and SRAMs, and a static drop of 0.080% on ``VDD`` and 0.124% on
+``VSS`` (1.49 mV, beside the chain head at 135, 722 um), within the top's
+1.0% share. The top's own power on that workload (total less tiles and
+SRAMs) is 9.13 mW at 6.4 ns and 7.88 mW at 7.5 ns (``--only power`` into
+``build/signoff/try-02-133-power``), against goals of 12.14 and 10.28 mW. Global routing had no overflow,
 but 13,110 gcell edges went over the adjusted capacity against 7,444 in the
 base, most along the read data strips where the row channel meets the
 column channel (x 1,008 to 1,066 um). Detailed routing took 48 s against
@@ -213,8 +223,8 @@ setting was changed between the stand-in and the real netlist.
 Not run
 -------
 
-- IR drop, power, antennas, DRC, LVS and every function check: they need
-  the derivative's bench and its full sign-off, which is not run here. The
-  stand-in's and this layout's static drop were not measured.
+- Antennas, DRC, LVS, flat timing, scan and every function check, which
+  the derivative's full sign-off and the project's checks run. The
+  stand-in's static drop was not measured.
 - TopMetal2 spacing, and ``make compare-lef`` and ``make handoff`` for the
   derivative, which the project's checks do on the hand-off views.
