@@ -210,8 +210,23 @@ Run times on 8 threads: synthesis 6 s, floorplan 1 s, placement 14 s,
 clock stage 32 s, route 97 s, ECO 7 s, final 7 s, 2 minutes 54 seconds
 with the GDS. Each sign-off run took about 2 minutes.
 
-Stand-in and what was dropped
------------------------------
+Via resistance
+--------------
+
+The gap between the flow and sign-off on the chain head paths lies in the
+vias. From the driver of ``rebuffer15033`` to its farthest load, sign-off's
+SPEF gives 2,883 ohm and the flow's extraction 992 ohm. Sign-off counts
+each of Via1 to Via4 at the kit's 20 ohm, and the flow's estimates take
+2 ohm (flow/lib/kit.tcl). We built the derivative once more, outside the
+tree, with the kit's via resistances in the estimates. Placement was the
+same, the route stage ended at +0.063 ns on the flow's extraction, and
+sign-off's setup at 6.4 ns fell to +0.112 ns on another chain head path
+(``chain_head[77]`` to ``u_player3.run_send_time[61]``), with hold
++0.072 ns. The repair moved the worst path rather than the class, so the
+estimates were left as they are.
+
+Stand-in
+--------
 
 Before the derivative's RTL was in, the flow ran on a stand-in: release
 2.0's netlist of the base top with the 512x64 master and address bit 8 tied
