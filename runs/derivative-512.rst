@@ -5,8 +5,8 @@ Layout of the 512-segment derivative
 ``FLOW_SCRIPTS_bicske_dds_512`` in flow/flow.mk points the level at them,
 and the scripts take the SRAM master from the level's netlist, the macro
 sizes from its LEF and every other object by query. The tile is not built
-again; its views and GDS come from the tile's own build. One layout is built
-at 6.4 ns and judged at both grades.
+again, and its views and GDS come from the tile's own build. One layout is
+built at 6.4 ns and judged at both grades.
 
 The layout of this record is that of commit bbc8e68 (the RTL of 614a205),
 built with ``make final-bicske_dds_512 THREADS=8`` and judged with ``signoff
@@ -145,10 +145,11 @@ At 6.4 ns the worst path at sign-off is the merge into the chain head:
 ns), followed by four more chain head bits up to +0.350 ns. The path
 crosses the die from the east end of the row channel to the chain head
 beside tile 0 and goes through one net of 0.37 pF (``rebuffer15033``, an
-sg13g2_buf_4 with six loads). The flow times it at +0.285 ns. Its
-extraction gives that net 1,065 ohm of resistance, and sign-off's 3,264
-ohm, so the gate behind the net takes 0.98 ns at sign-off and 0.51 ns with
-its wire in the flow. At 7.5 ns the worst path is the link input
+sg13g2_buf_4 with six loads, 1.5 mm from them). The flow times it at
++0.285 ns. From the driver to the farthest load the flow's extraction
+gives 992 ohm and sign-off's 2,883 ohm, so the gate behind the net takes
+0.98 ns at sign-off and 0.51 ns with its wire in the flow (section Via
+resistance). At 7.5 ns the worst path is the link input
 ``link_data[63]`` into its pin register (+1.216 ns).
 
 Classes at the ECO stage (6.4 ns, flow's extraction):
@@ -188,8 +189,8 @@ Sign-off's clock check passed: slowest clock edge at a register pin
 registers each, 10 to 23 um from their centre, and their registers see
 the clock 0.79 to 0.85 ns after the gate.
 
-Power grid and congestion
--------------------------
+Power grid, power and congestion
+--------------------------------
 
 The grid is the base's. The Metal5 stripes of the SRAM grid cover each
 macro over its whole height, and sign-off's ``grid`` and ``macros`` checks
@@ -200,10 +201,12 @@ tiles and SRAMs, and a static drop of 0.080% on ``VDD`` and 0.124% on
 ``VSS`` (1.49 mV, beside the chain head at 135, 722 um), within the top's
 1.0% share. The top's own power on that workload (total less tiles and
 SRAMs) is 9.13 mW at 6.4 ns and 7.88 mW at 7.5 ns (``--only power`` into
-``build/signoff/try-02-133-power``), against goals of 12.14 and 10.28 mW. Global routing had no overflow,
-but 13,110 gcell edges went over the adjusted capacity against 7,444 in the
-base, most along the read data strips where the row channel meets the
-column channel (x 1,008 to 1,066 um). Detailed routing took 48 s against
+``build/signoff/try-02-133-power``), against goals of 12.14 and 10.28 mW.
+
+Global routing had no overflow, but 13,110 gcell edges went over the
+adjusted capacity against 7,444 in the base, most along the read data
+strips where the row channel meets the column channel (x 1,008 to
+1,066 um). Detailed routing took 48 s against
 about 20 s in the base and ended with no violation.
 
 Run times on 8 threads: synthesis 6 s, floorplan 1 s, placement 14 s,
@@ -214,10 +217,12 @@ Via resistance
 --------------
 
 The gap between the flow and sign-off on the chain head paths lies in the
-vias. From the driver of ``rebuffer15033`` to its farthest load, sign-off's
-SPEF gives 2,883 ohm and the flow's extraction 992 ohm. Sign-off counts
-each of Via1 to Via4 at the kit's 20 ohm, and the flow's estimates take
-2 ohm (flow/lib/kit.tcl). We built the derivative once more, outside the
+vias, as far as we can tell from the figures. From the driver of
+``rebuffer15033`` to its farthest load, sign-off's SPEF gives 2,883 ohm
+and the flow's extraction 992 ohm, about 1.6 and 0.57 ohm/um over some
+1.75 mm of wire. Sign-off takes via resistance as its IR check does, from
+the kit's LEF, where Via1 to Via4 have 20 ohm each, and the flow's
+estimates take 2 ohm (flow/lib/kit.tcl). We built the derivative once more, outside the
 tree, with the kit's via resistances in the estimates. Placement was the
 same, the route stage ended at +0.063 ns on the flow's extraction, and
 sign-off's setup at 6.4 ns fell to +0.112 ns on another chain head path
