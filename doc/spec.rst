@@ -1609,10 +1609,14 @@ channel is derived from the logic's area less what the side strips hold.
 The base's die is held by its frozen pins, and its row channel (252.58 um)
 is off the row grid; the derivative's die is derived, and the stage snaps
 the row channel and the core up to whole rows of 3.78 um. With the base's
-row channel that gives 2,207.52 × 1,765.26 um (3,896,847 um2), 3,153 um2
-within the goal of 3,900,000 um2, less than one row (8,344 um2), so the row
-channel must not grow; the wider side strips beside the taller rows let it
-shrink (design review, row Y4).
+row channel that would give 2,207.52 × 1,765.26 um (3,896,847 um2), 3,153
+um2 within the goal of 3,900,000 um2, less than one row (8,344 um2), so the
+row channel must not grow (design review, row Y4). The wider side strips
+beside the taller rows hold 212,931 um2 of the logic, and the derived row
+channel is 226.80 um against the base's 249.48 um: the die is 2,207.52 ×
+1,738.80 um (3,838,436 um2), 120.96 um taller than the base's and 61,564
+um2 within the goal (runs/derivative-512.rst). The floorplan stage logs the
+derivation and stops where a derived die is over its goal.
 
 Pins keep the base's names, edges and order, and each pin keeps its offset
 from the south-west corner where the outline allows (every pin does: the
