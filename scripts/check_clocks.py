@@ -158,8 +158,8 @@ def check_tile(table, corner):
     return faults + check_slews(table, name)
 
 
-def check_top(model, flat, tree_paths, corner):
-    name = f"bicske_dds {corner}"
+def check_top(model, flat, tree_paths, corner, top):
+    name = f"{top} {corner}"
     faults = check_annotation(model, f"{name} with tile models") + check_annotation(flat, f"{name} flat")
     clocked = [entry for entry in model["arrival"] if entry["clock"] == CLOCK]
     registers = [entry for entry in clocked if entry["kind"] == "register"]
@@ -222,6 +222,7 @@ def main():
                         help="the tile's timing model of the corner")
     parser.add_argument("--tile-cell", default="dds_tile")
     parser.add_argument("--tile-clock", default="clk")
+    parser.add_argument("--top", default="bicske_dds", help="the top level that the model and flat tables time")
     arguments = parser.parse_args()
 
     faults = []
@@ -234,7 +235,7 @@ def main():
             if corner not in flat or corner not in liberty:
                 raise ValueError(f"corner {corner} lacks its flat table or tile model")
             tree_paths = clock_tree_paths(liberty[corner], arguments.tile_cell, arguments.tile_clock)
-            faults += check_top(read_table(path), read_table(flat[corner]), tree_paths, corner)
+            faults += check_top(read_table(path), read_table(flat[corner]), tree_paths, corner, arguments.top)
     except (OSError, ValueError, TableError) as error:
         faults.append(str(error))
     if not arguments.tile and not arguments.model:

@@ -121,8 +121,12 @@ def main():
                         help="the tile's own table in a mode, for the constants of its constraints")
     parser.add_argument("--grade", type=float, required=True, metavar="PERIOD",
                         help="the core period of the grade whose constraints every functional table must hold")
+    parser.add_argument("--top", help="the top level, named in the first line")
     arguments = parser.parse_args()
-    print(f"check-flat-timing: grade of {arguments.grade:g} ns")
+    if arguments.top:
+        print(f"check-flat-timing: {arguments.top}, grade of {arguments.grade:g} ns")
+    else:
+        print(f"check-flat-timing: grade of {arguments.grade:g} ns")
 
     faults = []
     models = {}

@@ -12,6 +12,18 @@ TIME_LIMIT = timeout --kill-after=30s $(1)
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
+# THE DERIVATIVE
+# bicske_dds_512 is judged as the base top is, on its own layout, with the
+# base top's constraints and its own SRAM macro. Its checks are targets of
+# their own, so that the base top's checks and faults never need its layout.
+DERIVATIVE := bicske_dds_512
+DERIVATIVE_CHECKS := $(addsuffix -$(DERIVATIVE),check-clocks check-flat-timing check-tm2-spacing check-ir-split \
+    check-registers check-scan-shift check-scan-shift-timed check-scan-capture check-reset-states)
+OWN_CHECKS += $(DERIVATIVE_CHECKS)
+
+.PHONY: checks-$(DERIVATIVE) $(DERIVATIVE_CHECKS)
+checks-$(DERIVATIVE): $(DERIVATIVE_CHECKS)
+
 # LAYOUT FILES
 final_file = $(BUILD)/$(1)/final/$(2)
 final_spef = $(BUILD)/$(1)/final/final_$(2).spef
@@ -23,6 +35,8 @@ TILE_VIEWS_DIR := $(BUILD)/dds_tile/views
 CHECK_CORNERS := slow typ fast
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORY := RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_MEMORY_bicske_dds_512 := RM_IHPSG13_1P_512x64_c2_bm_bist
+level_memory = $(or $(CHECK_MEMORY_$(1)),$(CHECK_MEMORY))
 cell_corner_slow := slow_1p08V_125C
 cell_corner_typ := typ_1p20V_25C
 cell_corner_fast := fast_1p32V_m40C
@@ -30,16 +44,20 @@ memory_corner_slow := slow_1p08V_125C
 memory_corner_typ := typ_1p20V_25C
 memory_corner_fast := fast_1p32V_m55C
 cell_liberty = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(cell_corner_$(1)).lib
-memory_liberty = $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_MEMORY)_$(memory_corner_$(1)).lib
+memory_liberty = $(CHECK_KIT)/sg13g2_sram/lib/$(call level_memory,$(2))_$(memory_corner_$(1)).lib
 tile_liberty = $(TILE_VIEWS_DIR)/$(TILE_MODULE)_$(1).lib
 CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 MEMORY_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/$(CHECK_MEMORY).v \
     $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+memory_models = $(CHECK_KIT)/sg13g2_sram/verilog/$(call level_memory,$(1)).v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Constraints of a level in each mode
-mode_sdc_func = $(ROOT)/constraints/$(1).sdc
-mode_sdc_shift = $(ROOT)/constraints/$(1).shift.sdc
+# Constraints of a level in each mode. The derivative has the base top's.
+CHECK_CONSTRAINTS_bicske_dds_512 := bicske_dds
+level_constraints = $(or $(CHECK_CONSTRAINTS_$(1)),$(1))
+mode_sdc_func = $(ROOT)/constraints/$(call level_constraints,$(1)).sdc
+mode_sdc_shift = $(ROOT)/constraints/$(call level_constraints,$(1)).shift.sdc
 
 # SPEED GRADES
 # The one layout is judged under the constraints of both grades, which read
@@ -90,30 +108,36 @@ tile_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=dds_tile CHE
     CHECK_DB=$(call final_file,dds_tile,final.odb) CHECK_SPEF=". $(call final_spef,dds_tile,$(2))" \
     CHECK_SDC=$(call mode_sdc_$(1),dds_tile)
 
-# The top with the tiles as their timing models
-top_liberty = $(call cell_liberty,$(1)) $(call memory_liberty,$(1))
-model_inputs = $(call final_file,bicske_dds,final.odb) $(call final_spef,bicske_dds,$(2)) \
-    $(call top_liberty,$(2)) $(call tile_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
-model_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=bicske_dds CHECK_VIEW=model \
-    CHECK_LIBERTY="$(call top_liberty,$(2)) $(call tile_liberty,$(2))" \
-    CHECK_DB=$(call final_file,bicske_dds,final.odb) CHECK_SPEF=". $(call final_spef,bicske_dds,$(2))" \
-    CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
+# A top with the tiles as their timing models: MODE CORNER GRADE TOP
+top_liberty = $(call cell_liberty,$(1)) $(call memory_liberty,$(1),$(2))
+model_inputs = $(call final_file,$(3),final.odb) $(call final_spef,$(3),$(2)) \
+    $(call top_liberty,$(2),$(3)) $(call tile_liberty,$(2)) $(TIMING_SCRIPT) \
+    $(wildcard $(ROOT)/constraints/$(call level_constraints,$(3))*.sdc)
+model_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=$(4) CHECK_VIEW=model \
+    CHECK_LIBERTY="$(call top_liberty,$(2),$(4)) $(call tile_liberty,$(2))" \
+    CHECK_DB=$(call final_file,$(4),final.odb) CHECK_SPEF=". $(call final_spef,$(4),$(2))" \
+    CHECK_SDC=$(call mode_sdc_$(1),$(4))
 
-# The top flat, each tile by its netlist and parasitics
+# A top flat, each tile by its netlist and parasitics
 TILE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3
-flat_netlists = $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds,final.v)
-flat_inputs = $(flat_netlists) $(call final_spef,dds_tile,$(2)) $(call final_spef,bicske_dds,$(2)) \
-    $(call top_liberty,$(2)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/bicske_dds*.sdc)
-flat_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=bicske_dds CHECK_VIEW=flat CHECK_LIBERTY="$(call top_liberty,$(2))" \
-    CHECK_NETLISTS="$(flat_netlists)" \
-    CHECK_SPEF=". $(call final_spef,bicske_dds,$(2)) $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(2)))" \
-    CHECK_SDC=$(call mode_sdc_$(1),bicske_dds)
+flat_netlists = $(call final_file,dds_tile,final.v) $(call final_file,$(1),final.v)
+flat_inputs = $(call flat_netlists,$(3)) $(call final_spef,dds_tile,$(2)) $(call final_spef,$(3),$(2)) \
+    $(call top_liberty,$(2),$(3)) $(TIMING_SCRIPT) $(wildcard $(ROOT)/constraints/$(call level_constraints,$(3))*.sdc)
+flat_variables = CHECK_CORE_PERIOD=$(grade_period_$(3)) CHECK_LEVEL=$(4) CHECK_VIEW=flat CHECK_LIBERTY="$(call top_liberty,$(2),$(4))" \
+    CHECK_NETLISTS="$(call flat_netlists,$(4))" \
+    CHECK_SPEF=". $(call final_spef,$(4),$(2)) $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(2)))" \
+    CHECK_SDC=$(call mode_sdc_$(1),$(4))
+
+# top_tables GRADE TOP
+define top_tables
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,$(2).model.$(mode).$(corner)$(grade_suffix_$(1)),$(call model_inputs,$(mode),$(corner),$(2)),$(call model_variables,$(mode),$(corner),$(1),$(2))))))
+$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,$(2).flat.$(mode).$(corner)$(grade_suffix_$(1)),$(call flat_inputs,$(mode),$(corner),$(2)),$(call flat_variables,$(mode),$(corner),$(1),$(2))))))
+endef
 
 define grade_tables
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,dds_tile.level.func.$(corner)$(grade_suffix_$(1)),$(call tile_inputs,func,$(corner)),$(call tile_variables,func,$(corner),$(1)))))
 $(eval $(call timing_table,dds_tile.level.shift.slow$(grade_suffix_$(1)),$(call tile_inputs,shift,slow),$(call tile_variables,shift,slow,$(1))))
-$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)),$(call model_inputs,$(mode),$(corner)),$(call model_variables,$(mode),$(corner),$(1))))))
-$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(eval $(call timing_table,bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)),$(call flat_inputs,$(mode),$(corner)),$(call flat_variables,$(mode),$(corner),$(1))))))
+$(foreach top,bicske_dds $(DERIVATIVE),$(call top_tables,$(1),$(top)))
 endef
 $(foreach grade,$(CHECK_GRADES),$(eval $(call grade_tables,$(grade))))
 
@@ -127,6 +151,16 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 	        --liberty $(corner) $(call tile_liberty,$(corner))) \
 	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
 
+# The derivative's tree against the same tile views; the tile's own tree is
+# judged above.
+check-clocks-$(DERIVATIVE): $(foreach corner,$(CHECK_CORNERS),timing-table-$(DERIVATIVE).model.func.$(corner) \
+    timing-table-$(DERIVATIVE).flat.func.$(corner))
+	@cd $(ROOT) && python3 -B scripts/check_clocks.py --top $(DERIVATIVE) \
+	    $(foreach corner,$(CHECK_CORNERS),--model $(corner) $(TIMING_TABLES)/$(DERIVATIVE).model.func.$(corner).txt \
+	        --flat $(corner) $(TIMING_TABLES)/$(DERIVATIVE).flat.func.$(corner).txt \
+	        --liberty $(corner) $(call tile_liberty,$(corner))) \
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+
 # FLAT TIMING AGAINST THE TILE MODELS
 # At each grade the views agree, no boundary slack is below zero in either,
 # and the tile's constraints hold its inputs as the top drives them in each
@@ -134,19 +168,24 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 check-flat-timing: $(foreach grade,$(CHECK_GRADES),check-flat-timing-$(grade))
 	@echo "check-flat-timing: both grades passed"
 
+check-flat-timing-$(DERIVATIVE): $(foreach grade,$(CHECK_GRADES),check-flat-timing-$(DERIVATIVE)-$(grade))
+	@echo "check-flat-timing: $(DERIVATIVE): both grades passed"
+
+# flat_timing_rule GRADE TARGET TOP [LABEL]
 define flat_timing_rule
-.PHONY: check-flat-timing-$(1)
-check-flat-timing-$(1): $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
-    timing-table-bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)) \
-    timing-table-bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)))) \
+.PHONY: $(2)
+$(2): $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
+    timing-table-$(3).model.$(mode).$(corner)$(grade_suffix_$(1)) \
+    timing-table-$(3).flat.$(mode).$(corner)$(grade_suffix_$(1)))) \
     timing-table-dds_tile.level.func.slow$(grade_suffix_$(1)) timing-table-dds_tile.level.shift.slow$(grade_suffix_$(1))
-	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py --grade $(grade_period_$(1)) \
+	@cd $(ROOT) && python3 -B scripts/check_flat_timing.py --grade $(grade_period_$(1)) $(4) \
 	    $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),--pair $(mode)/$(corner) \
-	        $(TIMING_TABLES)/bicske_dds.model.$(mode).$(corner)$(grade_suffix_$(1)).txt \
-	        $(TIMING_TABLES)/bicske_dds.flat.$(mode).$(corner)$(grade_suffix_$(1)).txt) \
+	        $(TIMING_TABLES)/$(3).model.$(mode).$(corner)$(grade_suffix_$(1)).txt \
+	        $(TIMING_TABLES)/$(3).flat.$(mode).$(corner)$(grade_suffix_$(1)).txt) \
 	        --tile $(mode) $(TIMING_TABLES)/dds_tile.level.$(mode).slow$(grade_suffix_$(1)).txt)
 endef
-$(foreach grade,$(CHECK_GRADES),$(eval $(call flat_timing_rule,$(grade))))
+$(foreach grade,$(CHECK_GRADES),$(eval $(call flat_timing_rule,$(grade),check-flat-timing-$(grade),bicske_dds)))
+$(foreach grade,$(CHECK_GRADES),$(eval $(call flat_timing_rule,$(grade),check-flat-timing-$(DERIVATIVE)-$(grade),$(DERIVATIVE),--top $(DERIVATIVE))))
 
 # WIDE TOPMETAL2 SPACING
 # The top's supply grid lies on TopMetal2, so an empty layer there means a
@@ -161,10 +200,16 @@ check-tm2-spacing:
 	    $(call final_file,$(level),final.gds) --top $(level) $(TM2_REQUIRED_$(level)) || status=1; ) \
 	exit $$status
 
+check-tm2-spacing-$(DERIVATIVE):
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "check-tm2-spacing: no Python with KLayout (PYTHON_EXE)"; exit 1; }
+	@$(call TIME_LIMIT,1200) $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_tm2_spacing.py \
+	    $(call final_file,$(DERIVATIVE),final.gds) --top $(DERIVATIVE) --require-shapes
+
 # IR DROP SPLIT
 # Shares of the 3% limit, against sign-off's figures
 IR_SHARE_dds_tile := 2.0
 IR_SHARE_bicske_dds := 1.0
+IR_SHARE_bicske_dds_512 := 1.0
 
 # Each level's figure comes from that level's last whole sign-off run.
 check-ir-split: check-ir-split-dds_tile check-ir-split-bicske_dds
@@ -176,7 +221,7 @@ check-ir-split-$(1):
 	    --layout $(1) build/$(1)/final/final.def --layout $(1) build/$(1)/final/final.gds
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call ir_split,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call ir_split,$(level))))
 
 # SCAN SHIFT
 # Each chain of the final netlist shifts a pattern from scan_in to scan_out.
@@ -184,12 +229,17 @@ $(foreach level,dds_tile bicske_dds,$(eval $(call ir_split,$(level))))
 scan_chains = $(BUILD)/$(1)/scan/chains.txt
 SCAN_CHAIN_COUNT_dds_tile := 4
 SCAN_CHAIN_COUNT_bicske_dds := 5
+SCAN_CHAIN_COUNT_bicske_dds_512 := 5
 SCAN_NETLISTS_dds_tile := $(call final_file,dds_tile,final.v)
 SCAN_NETLISTS_bicske_dds := $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds,final.v) $(MEMORY_MODELS)
+SCAN_NETLISTS_bicske_dds_512 := $(call final_file,dds_tile,final.v) $(call final_file,bicske_dds_512,final.v) \
+    $(call memory_models,bicske_dds_512)
 SCAN_DEFINES_dds_tile := +define+TILE_LEVEL
 SCAN_DEFINES_bicske_dds :=
+SCAN_DEFINES_bicske_dds_512 := +define+TOP_MODULE=bicske_dds_512
 SCAN_TILE_CHAINS_dds_tile :=
 SCAN_TILE_CHAINS_bicske_dds := --tile-module $(TILE_MODULE) --tile-chains $(call scan_chains,dds_tile)
+SCAN_TILE_CHAINS_bicske_dds_512 := $(SCAN_TILE_CHAINS_bicske_dds)
 
 define scan_shift
 .PHONY: check-scan-shift-$(1)
@@ -210,7 +260,7 @@ check-scan-shift-$(1):
 	@echo "check-scan-shift: $(1) PASS"
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call scan_shift,$(level))))
 
 check-scan-shift: check-scan-shift-dds_tile check-scan-shift-bicske_dds
 
@@ -225,17 +275,21 @@ SCAN_TIMED_SDF ?=
 SDF_SCRIPT := $(ROOT)/flow/write_sdf.tcl
 SDF_LIBERTY_dds_tile = $(call cell_liberty,$(SCAN_TIMED_CORNER))
 SDF_LIBERTY_bicske_dds = $(call top_liberty,$(SCAN_TIMED_CORNER))
+SDF_LIBERTY_bicske_dds_512 = $(call top_liberty,$(SCAN_TIMED_CORNER),bicske_dds_512)
 SDF_NETLISTS_dds_tile = $(call final_file,dds_tile,final.v)
-SDF_NETLISTS_bicske_dds = $(flat_netlists)
+SDF_NETLISTS_bicske_dds = $(call flat_netlists,bicske_dds)
+SDF_NETLISTS_bicske_dds_512 = $(call flat_netlists,bicske_dds_512)
 SDF_SPEF_dds_tile = . $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER))
 SDF_SPEF_bicske_dds = . $(call final_spef,bicske_dds,$(SCAN_TIMED_CORNER)) \
+    $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
+SDF_SPEF_bicske_dds_512 = . $(call final_spef,bicske_dds_512,$(SCAN_TIMED_CORNER)) \
     $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
 
 # The SRAMs lie on no chain, and what they store during a shift is never
 # read, so their violations are listed without failing the check. They come
 # from the held APB registers at the SRAM data inputs, a crossing whose hold
 # is false by constraint, which races in shift mode with both clocks in phase.
-SCAN_TIMED_OFF_CHAIN := --off-chain-cell $(CHECK_MEMORY)
+SCAN_TIMED_OFF_CHAIN = --off-chain-cell $(call level_memory,$(1))
 
 define scan_shift_timed
 .PHONY: check-scan-shift-timed-$(1)
@@ -252,7 +306,7 @@ check-scan-shift-timed-$(1):
 	    cp $(SCAN_TIMED_SDF) $(CHECKS)/scan-timed/$(1)/$(SCAN_TIMED_CORNER).sdf; \
 	else \
 	    cd $(ROOT) && SDF_LEVEL=$(1) SDF_LIBERTY="$(SDF_LIBERTY_$(1))" SDF_NETLISTS="$(SDF_NETLISTS_$(1))" \
-	        SDF_SPEF="$(SDF_SPEF_$(1))" SDF_SDC=$(ROOT)/constraints/$(1).ports.sdc \
+	        SDF_SPEF="$(SDF_SPEF_$(1))" SDF_SDC=$(ROOT)/constraints/$(call level_constraints,$(1)).ports.sdc \
 	        SDF_OUTPUT=$(CHECKS)/scan-timed/$(1)/$(SCAN_TIMED_CORNER).sdf \
 	        $(call TIME_LIMIT,1200) $(TIMING_COMMAND) $(SDF_SCRIPT) > $(CHECKS)/scan-timed/$(1)/sdf.log 2>&1 \
 	        || { tail -20 $(CHECKS)/scan-timed/$(1)/sdf.log; echo "check-scan-shift-timed: $(1) SDF FAIL"; exit 1; }; \
@@ -271,14 +325,14 @@ check-scan-shift-timed-$(1):
 	@grep "^chain " $(CHECKS)/scan-timed/$(1)/shift.log
 	@grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan-timed/$(1)/shift.log \
 	    || { echo "check-scan-shift-timed: $(1) ended without a verdict"; exit 1; }
-	@$(call timed_simulation_summary,$(CHECKS)/scan-timed/$(1)/shift.log,$(CHECKS)/scan-timed/$(1)/violations.tsv,$(CHECKS)/scan-timed/$(1)/shift.sdf,$(SCAN_TIMED_OFF_CHAIN)) \
+	@$(call timed_simulation_summary,$(CHECKS)/scan-timed/$(1)/shift.log,$(CHECKS)/scan-timed/$(1)/violations.tsv,$(CHECKS)/scan-timed/$(1)/shift.sdf,$(call SCAN_TIMED_OFF_CHAIN,$(1))) \
 	    > $(CHECKS)/scan-timed/$(1)/summary.txt; status=$$$$?; \
 	    grep -v "^violation:" $(CHECKS)/scan-timed/$(1)/summary.txt; \
 	    [ $$$$status -eq 0 ] || { echo "check-scan-shift-timed: $(1) FAIL"; exit 1; }
 	@echo "check-scan-shift-timed: $(1) PASS"
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call scan_shift_timed,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call scan_shift_timed,$(level))))
 
 check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-bicske_dds
 
@@ -298,13 +352,17 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 # scripts/scan_capture_exceptions.txt with its reason.
 SCAN_CAPTURE_PATTERNS_dds_tile ?= 1000
 SCAN_CAPTURE_PATTERNS_bicske_dds ?= 64
+SCAN_CAPTURE_PATTERNS_bicske_dds_512 ?= 64
 SCAN_CAPTURE_TILE_dds_tile :=
 SCAN_CAPTURE_TILE_bicske_dds = --tile-module $(TILE_MODULE) --tile-def $(call final_file,dds_tile,final.def) \
     --tile-netlist $(call final_file,dds_tile,final.v)
+SCAN_CAPTURE_TILE_bicske_dds_512 = $(SCAN_CAPTURE_TILE_bicske_dds)
 SCAN_CAPTURE_FIXED_dds_tile := rst_n=1 scan_en=0 scan_mode=1
 SCAN_CAPTURE_FIXED_bicske_dds := rst_n=1 presetn=1 scan_en=0 scan_mode=1
+SCAN_CAPTURE_FIXED_bicske_dds_512 := $(SCAN_CAPTURE_FIXED_bicske_dds)
 SCAN_CAPTURE_DRIVEN_dds_tile := position chain_in
 SCAN_CAPTURE_DRIVEN_bicske_dds := link_valid link_data apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+SCAN_CAPTURE_DRIVEN_bicske_dds_512 := $(SCAN_CAPTURE_DRIVEN_bicske_dds)
 SCAN_CAPTURE_EXCEPTIONS := $(ROOT)/scripts/scan_capture_exceptions.txt
 
 define scan_capture
@@ -339,7 +397,7 @@ check-scan-capture-$(1):
 	@echo "check-scan-capture: $(1) PASS"
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call scan_capture,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call scan_capture,$(level))))
 
 check-scan-capture: check-scan-capture-dds_tile check-scan-capture-bicske_dds
 
@@ -353,21 +411,34 @@ RESET_STATES_RTL ?= $(call design_files,bicske_dds)
 RESET_STATES_PLUSARGS ?= +dac_enable +dac_format
 RESET_ORDERS := core_first apb_first
 
-check-reset-states:
-	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
-	@test -n "$(strip $(RESET_STATES_RTL))" || { echo "check-reset-states: no RTL files"; exit 1; }
-	@printf '%s\n' $(RESET_STATES_RTL) $(MEMORY_MODELS) $(foreach model,$(CELL_MODELS),-v $(model)) \
-	    $(ROOT)/scripts/reset_states_tb.sv > $(CHECKS)/reset/files.f
-	@cd $(ROOT) && for order in $(RESET_ORDERS); do \
-	    $(call TIME_LIMIT,600) $(call check_simulation,$(CHECKS)/reset/files.f,reset_states_tb) \
-	        +order=$$order $(RESET_STATES_PLUSARGS) > $(CHECKS)/reset/$$order.log 2>&1 \
-	        || { grep -m 20 -i "error\|fatal" $(CHECKS)/reset/$$order.log; \
-	             echo "check-reset-states: order $$order FAIL"; exit 1; }; \
-	    grep "^reset states:" $(CHECKS)/reset/$$order.log; \
-	    grep -q "^RESET STATES PASS" $(CHECKS)/reset/$$order.log \
-	        || { echo "check-reset-states: order $$order ended without a verdict"; exit 1; }; \
+# The derivative also reads RAMP_WORDS and an SRAM word of its upper
+# windows, once alone and once across a core reset.
+RESET_STATES_RTL_bicske_dds_512 ?= $(call design_files,bicske_dds_512)
+RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +ramp_words=512
+RESET_STATES_DEFINES_bicske_dds_512 := +define+TOP_MODULE=bicske_dds_512
+
+# reset_states TARGET FOLDER RTL MEMORY_MODELS PLUSARGS DEFINES
+define reset_states
+.PHONY: $(1)
+$(1):
+	@rm -rf $(2) && mkdir -p $(2)
+	@test -n "$$(strip $(3))" || { echo "$(1): no RTL files"; exit 1; }
+	@printf '%s\n' $(6) $(3) $(4) $$(foreach model,$$(CELL_MODELS),-v $$(model)) \
+	    $(ROOT)/scripts/reset_states_tb.sv > $(2)/files.f
+	@cd $(ROOT) && for order in $$(RESET_ORDERS); do \
+	    $$(call TIME_LIMIT,600) $$(call check_simulation,$(2)/files.f,reset_states_tb) \
+	        +order=$$$$order $(5) > $(2)/$$$$order.log 2>&1 \
+	        || { grep -m 20 -i "error\|fatal" $(2)/$$$$order.log; \
+	             echo "$(1): order $$$$order FAIL"; exit 1; }; \
+	    grep "^reset states:" $(2)/$$$$order.log; \
+	    grep -q "^RESET STATES PASS" $(2)/$$$$order.log \
+	        || { echo "$(1): order $$$$order ended without a verdict"; exit 1; }; \
 	done
-	@echo "check-reset-states: PASS"
+	@echo "$(1): PASS"
+endef
+
+$(eval $(call reset_states,check-reset-states,$(CHECKS)/reset,$$(RESET_STATES_RTL),$$(MEMORY_MODELS),$$(RESET_STATES_PLUSARGS),))
+$(eval $(call reset_states,check-reset-states-$(DERIVATIVE),$(CHECKS)/reset-$(DERIVATIVE),$$(RESET_STATES_RTL_$(DERIVATIVE)),$$(call memory_models,$(DERIVATIVE)),$$(RESET_STATES_PLUSARGS_$(DERIVATIVE)),$$(RESET_STATES_DEFINES_$(DERIVATIVE))))
 
 # REGISTER WRITES IN THE CHAIN MERGE
 # Every run of the bench's list in the design description, and the merge
@@ -428,6 +499,7 @@ OWN_CHECKS += merge-wait merge-wait-faults
 # count leaves out the macros (SRAMs, and the tiles at the top).
 UNIT_TITLE_dds_tile := The tile (``dds_tile``) by unit:
 UNIT_TITLE_bicske_dds := The own logic of the top (``bicske_dds``) by unit, without the tiles and SRAMs:
+UNIT_TITLE_bicske_dds_512 := The own logic of the derivative (``bicske_dds_512``) by unit, without the tiles and SRAMs:
 UNIT_SOURCE = the synthesis of the RTL at $$(git log -1 --format=%h -- rtl designs constraints) by module (make unit-sizes)
 
 define unit_sizes
@@ -444,9 +516,12 @@ define unit_sizes
 
 endef
 
-.PHONY: unit-sizes
+.PHONY: unit-sizes unit-sizes-$(DERIVATIVE)
 unit-sizes: synth-units-dds_tile synth-units-bicske_dds
 	$(foreach level,dds_tile bicske_dds,$(call unit_sizes,$(level)))
+
+unit-sizes-$(DERIVATIVE): synth-units-$(DERIVATIVE)
+	$(call unit_sizes,$(DERIVATIVE))
 
 # REGISTERS WITHOUT FUNCTION
 # The build by module that lets registers go records every register it
@@ -462,7 +537,7 @@ check-registers-$(1): synth-units-$(1)
 	    --record $(BUILD)/$(1)/units/free/registers.tsv --exceptions scripts/register_exceptions.txt
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call check_registers,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call check_registers,$(level))))
 
 # CELL AREA GROWTH
 # Cell area and utilization of a level at placement and in the final
@@ -470,6 +545,7 @@ $(foreach level,dds_tile bicske_dds,$(eval $(call check_registers,$(level))))
 # so it is not among the checks. The top leaves its tiles and SRAMs out.
 AREA_LEFS_dds_tile :=
 AREA_LEFS_bicske_dds = $(TILE_VIEWS_DIR)/$(TILE_MODULE).lef $(PLATFORM_DIR)/lef/$(CHECK_MEMORY).lef
+AREA_LEFS_bicske_dds_512 = $(TILE_VIEWS_DIR)/$(TILE_MODULE).lef $(PLATFORM_DIR)/lef/$(call level_memory,bicske_dds_512).lef
 AREA_INPUTS := rtl designs constraints flow tools Makefile
 
 define area_growth
@@ -483,7 +559,7 @@ area-growth-$(1):
 	        --source "make area-growth-$(1) (scripts/area_growth.py) on the layout inputs of commit $$$$commit"
 endef
 
-$(foreach level,dds_tile bicske_dds,$(eval $(call area_growth,$(level))))
+$(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call area_growth,$(level))))
 
 # STRICT ANTENNA RULES
 # The kit's antenna deck with a diode counted only where it joins the gate's
@@ -491,10 +567,10 @@ $(foreach level,dds_tile bicske_dds,$(eval $(call area_growth,$(level))))
 # runs by hand on a final GDS and stays out of the sign-off target.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
-.PHONY: antenna-strict antenna-strict-dds_tile antenna-strict-bicske_dds
-antenna-strict: antenna-strict-dds_tile antenna-strict-bicske_dds
+.PHONY: antenna-strict antenna-strict-dds_tile antenna-strict-bicske_dds antenna-strict-$(DERIVATIVE)
+antenna-strict: antenna-strict-dds_tile antenna-strict-bicske_dds antenna-strict-$(DERIVATIVE)
 
-antenna-strict-dds_tile antenna-strict-bicske_dds: antenna-strict-%:
+antenna-strict-dds_tile antenna-strict-bicske_dds antenna-strict-$(DERIVATIVE): antenna-strict-%:
 	@cd $(ROOT) && python3 scripts/antenna_strict.py --gds $(call final_file,$*,final.gds) --top $* \
 	    --out $(CHECKS)/antenna_$* --kit-deck $(ANTENNA_DECK) > $(CHECKS)/antenna_$*.txt; \
 	    status=$$?; cat $(CHECKS)/antenna_$*.txt; exit $$status
@@ -502,15 +578,32 @@ antenna-strict-dds_tile antenna-strict-bicske_dds: antenna-strict-%:
 # OUTLINE AND PINS AGAINST AN EARLIER RELEASE
 # LEF_REFERENCE names the hand-off folder of the release to match, such as
 # one built from its tag. Size, class and every pin's shapes must be equal.
+# The derivative has no earlier release and is compared below.
 LEF_REFERENCE ?=
+COMPARE_LEVELS ?= dds_tile bicske_dds
 
 .PHONY: compare-lef
 compare-lef:
 	@test -n "$(LEF_REFERENCE)" || { echo "compare-lef: LEF_REFERENCE must name a hand-off folder"; exit 1; }
-	@status=0; for level in $(LEVELS); do \
+	@status=0; for level in $(COMPARE_LEVELS); do \
 	    python3 $(ROOT)/scripts/compare_lef.py $(LEF_REFERENCE)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef \
 	        || status=1; \
 	done; exit $$status
+
+# THE DERIVATIVE AGAINST THE BASE TOP
+# Every difference of the derivative's LEF from the base top's in the
+# hand-off folder (or in LEF_BASE, another one) is listed. A pin that is
+# missing, new, of another direction or use, off its edge or out of its
+# order fails it.
+LEF_BASE ?= $(HANDOFF)
+
+.PHONY: compare-lef-$(DERIVATIVE)
+compare-lef-$(DERIVATIVE):
+	@mkdir -p $(CHECKS)
+	@python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE)/bicske_dds/bicske_dds.lef \
+	    $(HANDOFF)/$(DERIVATIVE)/$(DERIVATIVE).lef --pair bicske_dds $(DERIVATIVE) \
+	    > $(CHECKS)/compare_lef_$(DERIVATIVE).txt; status=$$?; \
+	    cat $(CHECKS)/compare_lef_$(DERIVATIVE).txt; exit $$status
 
 # HELD REGISTERS
 # Registers that hold their value through a select, found in the netlists of

@@ -1,5 +1,9 @@
-// Control outputs and clock gate enables of bicske_dds stay known from the moment each reset has acted, starting from unknown registers.
+// Control outputs and clock gate enables of a top level stay known from the moment each reset has acted, starting from unknown registers.
 `timescale 1ns / 1ps
+
+`ifndef TOP_MODULE
+`define TOP_MODULE bicske_dds
+`endif
 
 module reset_states_tb;
 
@@ -25,7 +29,7 @@ module reset_states_tb;
   logic [4:0]   scan_in = '0;
   logic [4:0]   scan_out;
 
-  bicske_dds dut (
+  `TOP_MODULE dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -123,6 +127,12 @@ module reset_states_tb;
   int          dac_format_reads = 0;
   int          dac_format_faults = 0;
 
+  // RAMP WORDS AND SRAM WINDOWS
+  int          ramp_words = 0;
+  logic [31:0] sram_value = 32'h1357_9BDF;
+  int          sram_reads = 0;
+  int          sram_faults = 0;
+
   // RESETS
   task automatic core_reset();
     @(negedge clk);
@@ -195,6 +205,9 @@ module reset_states_tb;
     if (dac_format_mapped) begin
       dac_format_traffic();
     end
+    if (ramp_words > 0) begin
+      sram_traffic();
+    end
   endtask
 
   // DAC ENABLE
@@ -228,6 +241,50 @@ module reset_states_tb;
     transfer(1'b1, 16'h0144, dac_format_value | 32'hFFFF_FFFE);
   endtask
 
+  // RAMP WORDS AND SRAM WINDOWS
+  // With +ramp_words=N the design must read N from RAMP_WORDS at 0x0008 and
+  // map N words in each SRAM window, at 0x8000 + 8N m. Each round writes the
+  // last word of window 0 and a word of window 3 in the upper half of its
+  // table, and reads all four halves back.
+  function automatic logic [15:0] sram_address(int window, int word, int half);
+    return 16'(32'h8000 + 8 * ramp_words * window + 8 * word + 4 * half);
+  endfunction
+
+  task automatic sram_check(logic [15:0] address, logic [31:0] expected);
+    transfer(1'b0, address, '0);
+    sram_reads++;
+    if (read_error !== 1'b0 || read_data !== expected) begin
+      sram_faults++;
+      $error("SRAM half at %h reads %h with apb_pslverr %b, expected %h", address, read_data, read_error, expected);
+    end
+  endtask
+
+  task automatic sram_traffic();
+    int          words[2];
+    int          windows[2];
+    logic [31:0] values[2][2];
+    transfer(1'b0, 16'h0008, '0);
+    sram_reads++;
+    if (read_error !== 1'b0 || read_data !== 32'(ramp_words)) begin
+      sram_faults++;
+      $error("RAMP_WORDS reads %h with apb_pslverr %b, expected %0d", read_data, read_error, ramp_words);
+    end
+    windows = '{0, 3};
+    words = '{ramp_words - 1, ramp_words / 2 + 44};
+    foreach (words[entry]) begin
+      for (int half = 0; half < 2; half++) begin
+        sram_value = {sram_value[30:0], sram_value[31] ^ sram_value[21] ^ sram_value[1] ^ sram_value[0]};
+        values[entry][half] = sram_value;
+        transfer(1'b1, sram_address(windows[entry], words[entry], half), sram_value);
+      end
+    end
+    foreach (words[entry]) begin
+      for (int half = 0; half < 2; half++) begin
+        sram_check(sram_address(windows[entry], words[entry], half), values[entry][half]);
+      end
+    end
+  endtask
+
   // SEQUENCE
   // +order=core_first resets the core first and +order=apb_first the APB
   // side first, each from unknown registers.
@@ -243,6 +300,9 @@ module reset_states_tb;
     end
     dac_enable_mapped = $test$plusargs("dac_enable");
     dac_format_mapped = $test$plusargs("dac_format");
+    if (!$value$plusargs("ramp_words=%d", ramp_words)) begin
+      ramp_words = 0;
+    end
 
     if (order == "core_first") begin
       core_reset();
@@ -280,11 +340,28 @@ module reset_states_tb;
     repeat (40) @(posedge clk);
     register_traffic();
 
+    // A core reset that arrives while an SRAM read waits for the core
+    if (ramp_words > 0) begin
+      fork
+        transfer(1'b0, sram_address(3, ramp_words / 2 + 44, 0), '0);
+        begin
+          repeat (3) @(posedge clk);
+          core_reset();
+          release_core();
+        end
+      join
+      repeat (40) @(posedge clk);
+      register_traffic();
+    end
+
     if (dac_enable_mapped) begin
       $display("reset states: order %s, %0d DAC_ENABLE reads, %0d wrong", order, dac_enable_reads, dac_enable_faults);
     end
     if (dac_format_mapped) begin
       $display("reset states: order %s, %0d DAC_FORMAT reads, %0d wrong", order, dac_format_reads, dac_format_faults);
+    end
+    if (ramp_words > 0) begin
+      $display("reset states: order %s, %0d RAMP_WORDS and SRAM reads, %0d wrong", order, sram_reads, sram_faults);
     end
     $display("reset states: order %s, %0d of %0d clock gates watched, %0d enable samples, %0d unknown",
              order, gate_monitors_armed, gate_monitors, gate_samples, gate_unknown);
@@ -296,6 +373,7 @@ module reset_states_tb;
     end
     if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)
         && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)
+        && sram_faults == 0 && (sram_reads > 0 || ramp_words == 0)
         && gate_unknown == 0 && gate_monitors > 0 && gate_monitors_armed == gate_monitors
         && gate_monitors == gate_cells) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);

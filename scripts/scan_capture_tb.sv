@@ -1,13 +1,18 @@
 // Loads patterns into the scan chains of a final netlist and checks what each flop took in one capture cycle.
 `timescale 1ns / 1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE bicske_dds
+`endif
+
 module scan_capture_tb;
 
   import scan_capture_design::*;
 
   // DESIGN
-  // TILE_LEVEL selects the tile; the top is the default. Both clocks run in
-  // phase at the shift period, and the resets stay released.
+  // TILE_LEVEL selects the tile; a top is the default, bicske_dds unless
+  // TOP_MODULE names another. Both clocks run in phase at the shift period,
+  // and the resets stay released.
   localparam real PERIOD = 40.0;
   localparam int REPORTED_MISMATCHES = 50;
 
@@ -44,7 +49,7 @@ module scan_capture_tb;
   logic [15:0]        apb_paddr = '0;
   logic [31:0]        apb_pwdata = '0;
 
-  bicske_dds dut (
+  `TOP_MODULE dut (
     .clk         (clk),
     .rst_n       (1'b1),
     .pclk        (pclk),

@@ -1,11 +1,16 @@
 // Shifts a pattern through every scan chain of a final netlist and sees it at scan_out after the chain's length.
 `timescale 1ns / 1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE bicske_dds
+`endif
+
 module scan_shift_tb;
 
   // DESIGN
-  // TILE_LEVEL selects the tile; the top is the default. Chain c shifts on
-  // the clock of its domain, and both clocks run at the shift period.
+  // TILE_LEVEL selects the tile; a top is the default, bicske_dds unless
+  // TOP_MODULE names another. Chain c shifts on the clock of its domain, and
+  // both clocks run at the shift period.
 `ifdef TILE_LEVEL
   localparam int CHAINS = 4;
 `else
@@ -36,7 +41,7 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 `else
-  bicske_dds dut (
+  `TOP_MODULE dut (
     .clk         (clk),
     .rst_n       (1'b1),
     .pclk        (pclk),

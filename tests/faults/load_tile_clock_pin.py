@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # Deliberate test bug: loads the slow-corner clock wire of one tile in the
-# top's SPEF, so that its clock pin, and its neighbour's on the same branch,
-# come later than the other two.
+# SPEF of a top (bicske_dds unless named), so that its clock pin, and its
+# neighbour's on the same branch, come later than the other two.
 
 import re
 import sys
 
 TILE, EXTRA_PF = sys.argv[1], float(sys.argv[2])
-NETLIST = "build/bicske_dds/final/final.v"
-SPEF = "build/bicske_dds/final/final_slow.spef"
+LEVEL = sys.argv[3] if len(sys.argv) > 3 else "bicske_dds"
+NETLIST = f"build/{LEVEL}/final/final.v"
+SPEF = f"build/{LEVEL}/final/final_slow.spef"
 
 # The tile's clock net
 netlist = open(NETLIST).read()

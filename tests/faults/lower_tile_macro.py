@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# Deliberate test bug: moves tile u_tile1 20 um south of the tile row in the top's placed DEF.
+# Deliberate test bug: moves tile u_tile1 20 um south of the tile row in the placed DEF of a top (bicske_dds unless named).
 
 import re
 import sys
 
-DEF = "build/bicske_dds/placed.def"
+LEVEL = sys.argv[1] if len(sys.argv) > 1 else "bicske_dds"
+DEF = f"build/{LEVEL}/placed.def"
 TILE = "u_tile1"
 DROP = 20000  # database units
 

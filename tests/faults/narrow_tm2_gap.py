@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-# Deliberate test bug: widens one TopMetal2 supply strap of the top's GDS to 6 um, 2 um from its neighbour.
+# Deliberate test bug: widens one TopMetal2 supply strap of a top's GDS (bicske_dds unless named) to 6 um, 2 um from its neighbour.
 
 import sys
 
 import klayout.db as db
 
-GDS = "build/bicske_dds/final/final.gds"
-TOP = "bicske_dds"
+TOP = sys.argv[1] if len(sys.argv) > 1 else "bicske_dds"
+GDS = f"build/{TOP}/final/final.gds"
 TOP_METAL2 = db.LayerInfo(134, 0)
 GROWTH = 2.0
 
