@@ -415,7 +415,7 @@ ci-place-dds_tile: place-dds_tile check-floorplan-dds_tile
 # sign-off runs stand on lines of their own, apart from the sub-make of the
 # checks, because make runs any line that names $(MAKE) even under -n.
 # SIGNOFF_OPTIONS passes --record or --release to every sign-off run.
-OWN_CHECKS ?= check-floorplan-final-dds_tile check-floorplan-final-bicske_dds
+OWN_CHECKS ?= check-floorplan-final-dds_tile check-floorplan-final-bicske_dds check-floorplan-final-bicske_dds_512
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := dds_tile,dds_tile_156 bicske_dds,bicske_dds_156 bicske_dds_512,bicske_dds_512_156
 SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
