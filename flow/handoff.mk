@@ -13,6 +13,10 @@ HANDOFF_PVT_fast := fast_1p32V_m40C
 handoff_final = $(BUILD)/$(1)/final/$(2)
 handoff_file = $(HANDOFF)/$(1)/$(2)
 
+# The tile, the base top and its 512-segment derivative, which runs the base
+# top's scripts (FLOW_SCRIPTS_LEVEL)
+HANDOFF_LEVELS := dds_tile bicske_dds bicske_dds_512
+
 # The constraints of the layout's own grade (156.25 MHz) are LEVEL.MODE.sdc;
 # those of the 133.33 MHz grade, written in a session with its period,
 # LEVEL.133.MODE.sdc.
@@ -23,10 +27,13 @@ HANDOFF_GRADE_PERIOD := 7.5
 # and signed off with. The top's abstract is written from its database.
 HANDOFF_ABSTRACT_dds_tile :=
 HANDOFF_ABSTRACT_bicske_dds := $(call handoff_file,bicske_dds,bicske_dds.lef)
+HANDOFF_ABSTRACT_bicske_dds_512 := $(call handoff_file,bicske_dds_512,bicske_dds_512.lef)
 HANDOFF_LIBERTY_dds_tile := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,dds_tile,dds_tile_$(HANDOFF_PVT_$(corner)).lib))
 HANDOFF_LIBERTY_bicske_dds :=
+HANDOFF_LIBERTY_bicske_dds_512 :=
 HANDOFF_TIMING_VIEWS_dds_tile := $(HANDOFF_CORNERS)
 HANDOFF_TIMING_VIEWS_bicske_dds :=
+HANDOFF_TIMING_VIEWS_bicske_dds_512 :=
 
 # copy_view SOURCE TARGET
 define copy_view
@@ -50,10 +57,12 @@ handoff_rows_common = \
 handoff_rows_dds_tile = $(foreach corner,$(HANDOFF_CORNERS),\
     --view dds_tile dds_tile_$(HANDOFF_PVT_$(corner)).lib $(HANDOFF_PVT_$(corner)) func $(TILE_VIEWS)/dds_tile_$(corner).lib)
 handoff_rows_bicske_dds :=
+handoff_rows_bicske_dds_512 :=
 
 # Views of the blocks that a level's read-back needs
 HANDOFF_BLOCK_VIEWS_dds_tile :=
 HANDOFF_BLOCK_VIEWS_bicske_dds = $(call handoff_file,dds_tile,dds_tile.lef) $(HANDOFF_LIBERTY_dds_tile)
+HANDOFF_BLOCK_VIEWS_bicske_dds_512 = $(HANDOFF_BLOCK_VIEWS_bicske_dds)
 
 define handoff_rules
 HANDOFF_WRITTEN_$(1) := $(call handoff_file,$(1),$(1).v) $(call handoff_file,$(1),$(1).pg.v) \
@@ -67,12 +76,12 @@ HANDOFF_FILES_$(1) := $$(HANDOFF_WRITTEN_$(1)) $$(HANDOFF_GRADE_SDC_$(1)) $(call
 # final database
 $$(HANDOFF_WRITTEN_$(1)) $(BUILD)/$(1)/reports/handoff.boundary.txt &: $(call handoff_final,$(1),final.odb) \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_final,$(1),final_$(corner).spef)) \
-    $(FLOW_LIBRARY) $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/handoff.tcl \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC) $(FINAL_VIEWS_$(1))
+    $(FLOW_LIBRARY) $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/handoff.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC) $(FINAL_VIEWS_$(1))
 	@rm -f $$(HANDOFF_WRITTEN_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
 	@echo "$(1): hand-off views"
-	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
 	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(CORE_PERIOD) \
 	    FLOW_HANDOFF=$(HANDOFF)/$(1) FLOW_ABSTRACT=$(HANDOFF_ABSTRACT_$(1)) \
 	    $(PNR_COMMAND) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff.log 2>&1 \
@@ -80,12 +89,12 @@ $$(HANDOFF_WRITTEN_$(1)) $(BUILD)/$(1)/reports/handoff.boundary.txt &: $(call ha
 
 # Constraints of the other grade, from a session with its core period
 $$(HANDOFF_GRADE_SDC_$(1)) &: $(call handoff_final,$(1),final.odb) \
-    $(FLOW_LIBRARY) $(ROOT)/flow/$(1)/setup.tcl $(ROOT)/flow/handoff.tcl \
-    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(1).*.sdc) $(SIGNOFF_SDC)
+    $(FLOW_LIBRARY) $(ROOT)/flow/$(FLOW_SCRIPTS_$(1))/setup.tcl $(ROOT)/flow/handoff.tcl \
+    $(FLOW_SDC_$(1)) $(wildcard $(ROOT)/constraints/$(FLOW_SCRIPTS_$(1)).*.sdc) $(SIGNOFF_SDC)
 	@rm -f $$(HANDOFF_GRADE_SDC_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/logs
 	@echo "$(1): hand-off constraints of the $(HANDOFF_GRADE) grade"
-	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) \
+	@cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
 	    FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC_$(1)) FLOW_CORE_PERIOD=$(HANDOFF_GRADE_PERIOD) \
 	    FLOW_HANDOFF=$(HANDOFF)/$(1) FLOW_HANDOFF_GRADE=$(HANDOFF_GRADE) \
 	    $(PNR_COMMAND) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$(HANDOFF_GRADE).log 2>&1 \
@@ -104,7 +113,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(1),$(1)_$(corner).spef
 handoff-check-$(1): $$(HANDOFF_FILES_$(1)) $$(HANDOFF_BLOCK_VIEWS_$(1))
 	@rm -f $(HANDOFF)/manifest.csv
 	@for check in func shift $(HANDOFF_GRADE).func $(HANDOFF_GRADE).shift supply; do \
-	    cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_HANDOFF=$(HANDOFF) FLOW_CHECK=$$$$check \
+	    cd $(ROOT) && FLOW_ROOT=$(ROOT) FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_SCRIPTS=$(FLOW_SCRIPTS_$(1)) \
+	        FLOW_HANDOFF=$(HANDOFF) FLOW_CHECK=$$$$check \
 	        FLOW_TIMING_VIEWS="$(HANDOFF_TIMING_VIEWS_$(1))" \
 	        $(HANDOFF_CHECK_COMMAND) flow/handoff_check.tcl > $(BUILD)/$(1)/logs/handoff_check_$$$$check.log 2>&1 \
 	        || { grep -v "^\[INFO\|^\[WARNING" $(BUILD)/$(1)/logs/handoff_check_$$$$check.log | tail -10; \
@@ -113,7 +123,7 @@ handoff-check-$(1): $$(HANDOFF_FILES_$(1)) $$(HANDOFF_BLOCK_VIEWS_$(1))
 	done
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 $(call handoff_file,dds_tile,dds_tile.lef): $(TILE_VIEWS)/dds_tile.lef
 	$(call copy_view,$<,$@)
@@ -135,9 +145,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_liberty_rule,$(corner))))
 # The manifest is removed by each read-back, so that one stands only beside
 # views that all passed theirs.
 .PHONY: handoff
-handoff: final-dds_tile views-dds_tile final-bicske_dds handoff-check-dds_tile handoff-check-bicske_dds
+handoff: final-dds_tile views-dds_tile final-bicske_dds final-bicske_dds_512 \
+    $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level))
 	@cd $(ROOT) && $(PYTHON_EXE) flow/handoff_manifest.py --folder $(HANDOFF) --root $(ROOT) \
-	    $(foreach level,$(LEVELS),$(call handoff_rows_common,$(level)) $(handoff_rows_$(level)))
+	    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_rows_common,$(level)) $(handoff_rows_$(level)))
 
 # INTEGRATION NOTES
 # The generated tables of the integration notes are written from the top's

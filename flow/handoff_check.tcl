@@ -1,5 +1,10 @@
 source [file join $::env(FLOW_ROOT) flow lib kit.tcl]
-source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
+# A level may run another level's scripts (FLOW_SCRIPTS in flow/flow.mk)
+if {[info exists ::env(FLOW_SCRIPTS)] && $::env(FLOW_SCRIPTS) ne ""} {
+  source [file join $::env(FLOW_ROOT) flow $::env(FLOW_SCRIPTS) setup.tcl]
+} else {
+  source [file join $::env(FLOW_ROOT) flow $::env(FLOW_LEVEL) setup.tcl]
+}
 set folder $::env(FLOW_HANDOFF)
 set check $::env(FLOW_CHECK)
 set corners {slow typ fast}

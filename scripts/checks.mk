@@ -517,7 +517,7 @@ define unit_sizes
 endef
 
 .PHONY: unit-sizes unit-sizes-$(DERIVATIVE)
-unit-sizes: synth-units-dds_tile synth-units-bicske_dds
+unit-sizes: synth-units-dds_tile synth-units-bicske_dds unit-sizes-$(DERIVATIVE)
 	$(foreach level,dds_tile bicske_dds,$(call unit_sizes,$(level)))
 
 unit-sizes-$(DERIVATIVE): synth-units-$(DERIVATIVE)
