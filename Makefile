@@ -78,25 +78,27 @@ early-bicske_dds: views-dds_tile
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of more than 10,000 cells leaves the kit's extra rules out of
-# its DRC. This runs the whole deck on the final GDS of both levels, outside
-# the release run and with its own folders.
-.PHONY: drc-extra drc-extra-dds_tile drc-extra-bicske_dds
-drc-extra: drc-extra-dds_tile drc-extra-bicske_dds
+# its DRC. This runs the whole deck on the final GDS of both levels and of the
+# 512-segment derivative, outside the release run and with its own folders.
+.PHONY: drc-extra drc-extra-dds_tile drc-extra-bicske_dds drc-extra-bicske_dds_512
+drc-extra: drc-extra-dds_tile drc-extra-bicske_dds drc-extra-bicske_dds_512
 
 define drc_extra_rule
 drc-extra-$(1):
 	cd $(ROOT) && signoff run signoff/$(1).toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc-extra-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call drc_extra_rule,$(level))))
+$(foreach level,$(sort $(LEVELS) bicske_dds_512),$(eval $(call drc_extra_rule,$(level))))
 
 # POWER ON ANOTHER RUN
 # Sign-off's power on the bench's run that signoff/power/$(POWER_PEAK).toml
-# names, at both levels, each in a folder of its own. A run of one check is
-# no tile's own run, so the top counts its tiles with the tile's power on the
-# same run, handed over as macro_mw. The release goals stay on the workload.
-# POWER_BESIDE names another such run to list beside it.
+# names, at both levels and at the derivative's top, each in a folder of its
+# own. A run of one check is no tile's own run, so a top counts its tiles
+# with the tile's power on the same run, handed over as macro_mw. The release
+# goals stay on the workload. POWER_BESIDE names another such run to list
+# beside it, and POWER_TOPS the tops to run.
 POWER_PEAK ?= peak
 POWER_BESIDE ?=
+POWER_TOPS ?= bicske_dds bicske_dds_512
 # The grade's configurations: _156 (6.4 ns, the default) or empty (7.5 ns)
 POWER_GRADE ?= _156
 power_out = build/signoff/power-$(1)-$(2)$(POWER_GRADE)
@@ -107,9 +109,12 @@ power-peak:
 	    --out $(call power_out,$(POWER_PEAK),dds_tile)
 	cd $(ROOT) && python3 scripts/block_power.py --run $(call power_out,$(POWER_PEAK),dds_tile) --macro dds_tile \
 	    --output $(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml
-	cd $(ROOT) && signoff run signoff/bicske_dds$(POWER_GRADE).toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
-	    -D tile_power=$(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml --out $(call power_out,$(POWER_PEAK),bicske_dds)
-	@cd $(ROOT) && for level in $(LEVELS); do \
+	cd $(ROOT) && for top in $(POWER_TOPS); do \
+	    signoff run signoff/$${top}$(POWER_GRADE).toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	        -D tile_power=$(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml \
+	        --out build/signoff/power-$(POWER_PEAK)-$${top}$(POWER_GRADE) || exit 1; \
+	done
+	@cd $(ROOT) && for level in dds_tile $(POWER_TOPS); do \
 	    python3 scripts/power_split.py --run $(POWER_PEAK)=$(call power_out,$(POWER_PEAK),$${level}) \
 	        $(foreach run,$(POWER_BESIDE),--run $(run)=$(call power_out,$(run),$${level})) || exit 1; \
 	done
