@@ -51,9 +51,9 @@ bicske_dds_512_CONSTRAINTS := bicske_dds
 # Sizing trials set a parameter of the top module (NAME=VALUE).
 SYNTH_PARAMETERS ?=
 
-# The RTL of each level is the file list of its design description, none
-# where the level has no description yet, and the folders of its include
-# files are the description's include folders.
+# The RTL of each level is the file list of its design description, and
+# the folders of its include files are the description's include folders;
+# both are empty where the level has no description yet.
 design_files = $(shell cd $(ROOT) && test -f designs/$(1).json && python3 -c 'import glob, json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for p in d["files"] for f in sorted(glob.glob(p))))' designs/$(1).json)
 design_includes = $(shell cd $(ROOT) && test -f designs/$(1).json && python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for f in d["inc"]))' designs/$(1).json)
 
