@@ -415,7 +415,8 @@ RESET_ORDERS := core_first apb_first
 # windows, once alone and once across a core reset.
 RESET_STATES_RTL_bicske_dds_512 ?= $(call design_files,bicske_dds_512)
 RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +ramp_words=512
-RESET_STATES_DEFINES_bicske_dds_512 := +define+TOP_MODULE=bicske_dds_512
+RESET_STATES_DEFINES_bicske_dds_512 = +define+TOP_MODULE=bicske_dds_512 \
+    $(addprefix +incdir+,$(call design_includes,bicske_dds_512))
 
 # reset_states TARGET FOLDER RTL MEMORY_MODELS PLUSARGS DEFINES
 define reset_states
