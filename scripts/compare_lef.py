@@ -151,8 +151,10 @@ def compare_macros(old_name, old, new_name, new):
         a = sorted(old["obstructions"].get(layer, []))
         b = sorted(new["obstructions"].get(layer, []))
         if a != b:
-            notes.append(f"obstruction on {layer}: {len(a)} rectangles became {len(b)}, "
-                         f"{len(set(a) - set(b))} removed and {len(set(b) - set(a))} added")
+            removed = [(layer, box) for box in sorted(set(a) - set(b))]
+            added = [(layer, box) for box in sorted(set(b) - set(a))]
+            notes.append(f"obstruction on {layer}: {len(a)} rectangles became {len(b)}; "
+                         f"removed {shapes_text(removed) or 'none'}; added {shapes_text(added) or 'none'}")
 
     old_size = tuple(float(value) for value in old["size"])
     new_size = tuple(float(value) for value in new["size"])

@@ -121,3 +121,112 @@ min = 0.300
 figure = "hold_slack_ns"
 min = 0.040
 
+
+# OWN CHECKS SEEN TO FAIL
+# The derivative's own checks, as the base top's are in
+# signoff/bicske_dds.toml, each with a fault on the derivative's layout or
+# RTL. Its timing tables are its own; the tile's views are shared.
+[[fault]]
+name = "derivative_tile_clock_pins_apart"
+build = "python3 tests/faults/load_tile_clock_pin.py u_tile2 0.3 bicske_dds_512"
+command = "make THREADS=4 check-clocks-bicske_dds_512"
+says = "bicske_dds_512 slow: tile clock pins spread"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_slow.spef",
+         "build/dds_tile/final/final_typ.spef", "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds_512/final/final.odb", "build/bicske_dds_512/final/final.v",
+         "build/bicske_dds_512/final/final_slow.spef", "build/bicske_dds_512/final/final_typ.spef",
+         "build/bicske_dds_512/final/final_fast.spef"]
+
+[[fault]]
+name = "derivative_tile_view_slow_output"
+build = "python3 tests/faults/delay_tile_arcs.py --pin 'chain_out[5]' --timing-type rising_edge --add 0.3"
+command = "make THREADS=4 check-flat-timing-bicske_dds_512"
+says = "boundary slacks differ by more than 0.1 ns"
+needs = ["build/dds_tile/final/final.odb", "build/dds_tile/final/final.v",
+         "build/dds_tile/final/final_slow.spef", "build/dds_tile/final/final_typ.spef",
+         "build/dds_tile/final/final_fast.spef",
+         "build/dds_tile/views/dds_tile_slow.lib", "build/dds_tile/views/dds_tile_typ.lib",
+         "build/dds_tile/views/dds_tile_fast.lib",
+         "build/bicske_dds_512/final/final.odb", "build/bicske_dds_512/final/final.v",
+         "build/bicske_dds_512/final/final_slow.spef", "build/bicske_dds_512/final/final_typ.spef",
+         "build/bicske_dds_512/final/final_fast.spef"]
+
+[[fault]]
+name = "derivative_tm2_strap_too_close"
+build = "${PYTHON_EXE:-python3} tests/faults/narrow_tm2_gap.py bicske_dds_512"
+command = "make THREADS=4 check-tm2-spacing-bicske_dds_512"
+says = "bicske_dds_512: 1 TM2.bR spacing faults"
+needs = ["build/bicske_dds_512/final/final.gds"]
+
+[[fault]]
+name = "derivative_scan_link_cut"
+build = "python3 tests/faults/break_scan_link.py bicske_dds_512 2 300"
+command = "make THREADS=4 check-scan-shift-bicske_dds_512"
+says = "chain 2: scan_out is 0 after"
+needs = ["build/dds_tile/final/final.v", "build/bicske_dds_512/final/final.v"]
+
+# The read data gate of SRAM 2 opens in shift only on its own enable, which
+# the shifted bits rarely set, so its 64 flops on chains 2 and 3 keep their
+# unknown start state.
+[[fault]]
+name = "derivative_read_gate_test_enable_low"
+build = "python3 tests/faults/hold_gate_test_enable.py bicske_dds_512 u_sram2.u_read_data_gate"
+command = "make THREADS=4 check-scan-shift-bicske_dds_512"
+says = "chain 2: scan_out is x after"
+needs = ["build/dds_tile/final/final.v", "build/bicske_dds_512/final/final.v",
+         "build/bicske_dds_512/final/final_fast.spef"]
+
+[[fault]]
+name = "derivative_read_gate_test_enable_low_timed"
+build = "python3 tests/faults/hold_gate_test_enable.py bicske_dds_512 u_sram2.u_read_data_gate"
+command = "make THREADS=4 check-scan-shift-timed-bicske_dds_512"
+says = "chain 2: scan_out is x after"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final_fast.spef",
+         "build/bicske_dds_512/final/final.v", "build/bicske_dds_512/final/final_fast.spef"]
+
+# The read data gate of SRAM 2 with its enable pin tied high in the netlist,
+# run with 8 random patterns instead of 64. Its bank loads the SRAM's output
+# at every capture edge.
+[[fault]]
+name = "derivative_read_gate_enable_stuck_high"
+build = "python3 tests/faults/stick_gate_enable.py bicske_dds_512 u_sram2.u_read_data_gate"
+command = "make THREADS=3 check-scan-capture-bicske_dds_512 SCAN_CAPTURE_PATTERNS_bicske_dds_512=8"
+says = "check-scan-capture: bicske_dds_512: u_sram2.u_read_data_gate loaded with its enable off"
+needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def",
+         "build/bicske_dds_512/final/final.v", "build/bicske_dds_512/final/final.def"]
+
+# Two pins of the west edge swap places in the placed DEF: both stay on
+# their edge, so only the order against the base top's pins shows them.
+[[fault]]
+name = "derivative_pins_swapped"
+build = "python3 tests/faults/swap_top_pins.py bicske_dds_512 'link_data[3]' 'link_data[4]'"
+command = "make THREADS=4 check-floorplan-bicske_dds_512"
+says = "FAIL pin order"
+needs = ["build/bicske_dds_512/synth/synth.v", "build/bicske_dds_512/floorplan.odb",
+         "build/bicske_dds_512/place.odb", "build/bicske_dds_512/placed.def",
+         "build/dds_tile/synth/synth.v", "build/dds_tile/floorplan.odb", "build/dds_tile/place.odb",
+         "build/dds_tile/placed.def", "build/dds_tile/cts.odb", "build/dds_tile/route.odb",
+         "build/dds_tile/eco.odb", "build/dds_tile/final/final.odb", "build/dds_tile/final/final.def",
+         "build/dds_tile/final/final.gds", "build/dds_tile/views/dds_tile_slow.lib"]
+
+[[fault]]
+name = "derivative_unread_register"
+patch = "tests/faults/unread_read_address.patch"
+command = "make THREADS=4 check-registers-bicske_dds_512"
+says = "check-registers bicske_dds_512: FAIL"
+
+# The derivative's reset check writes and reads back SRAM words, so a read
+# taken before its second edge shows as a wrong word.
+[[fault]]
+name = "derivative_early_sram_capture"
+patch = "tests/faults/early_sram_capture.patch"
+command = "make THREADS=4 check-reset-states-bicske_dds_512"
+says = "SRAM half at"
+
+[[fault]]
+name = "derivative_gate_enable_not_reset"
+patch = "tests/faults/unreset_gate_enable.patch"
+command = "make THREADS=4 check-reset-states-bicske_dds_512"
+says = "enable is unknown at the rising edge"

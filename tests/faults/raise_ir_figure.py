@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# Deliberate test bug: raises the tile's IR drop in its sign-off report to 2.5%, over the tile's share.
+# Deliberate test bug: raises the IR drop in a level's sign-off report (the tile's unless named) to 2.5%, over the tile's share and the top's.
 
 import json
+import sys
 
-REPORT = "build/signoff/dds_tile/report.json"
+LEVEL = sys.argv[1] if len(sys.argv) > 1 else "dds_tile"
+REPORT = f"build/signoff/{LEVEL}/report.json"
 DROP_PCT = 2.5
 
 with open(REPORT) as stream:
