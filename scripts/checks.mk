@@ -212,13 +212,15 @@ IR_SHARE_bicske_dds := 1.0
 IR_SHARE_bicske_dds_512 := 1.0
 
 # Each level's figure comes from that level's last whole sign-off run.
+# IR_REPORT_LEVEL names the report of another run of the level's ir check.
 check-ir-split: check-ir-split-dds_tile check-ir-split-bicske_dds
 
 define ir_split
 .PHONY: check-ir-split-$(1)
 check-ir-split-$(1):
 	@cd $(ROOT) && python3 scripts/check_ir_split.py --root $(ROOT) --level $(1) $(IR_SHARE_$(1)) \
-	    --layout $(1) build/$(1)/final/final.def --layout $(1) build/$(1)/final/final.gds
+	    --layout $(1) build/$(1)/final/final.def --layout $(1) build/$(1)/final/final.gds \
+	    $$(if $$(IR_REPORT_$(1)),--report $(1) $$(IR_REPORT_$(1)))
 endef
 
 $(foreach level,dds_tile bicske_dds $(DERIVATIVE),$(eval $(call ir_split,$(level))))
