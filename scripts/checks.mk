@@ -475,6 +475,34 @@ merge-wait:
 	python3 -B scripts/merge_wait.py $$runs $(foreach test,$(MERGE_WAIT_QUIET),--quiet $(test)) > $(MERGE_WAIT)/summary.txt; \
 	status=$$?; cat $(MERGE_WAIT)/summary.txt; exit $$status
 
+# The derivative's bench, every run of its design description. Its
+# access_order test writes only SRAM words, no chain register.
+MERGE_WAIT_DERIVATIVE := $(CHECKS)/merge-wait-$(DERIVATIVE)
+MERGE_WAIT_QUIET_bicske_dds_512 := latency access_order sram_race reset_both reset_sweep
+merge_wait_description = $(shell cd $(ROOT) && test -f designs/$(1).json && python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.abspath(f) for f in d["bench"]["files"]) if sys.argv[2] == "files" else d["clocks"][0]["period_ns"])' designs/$(1).json $(2))
+
+.PHONY: merge-wait-$(DERIVATIVE)
+merge-wait-$(DERIVATIVE):
+	@rm -rf $(MERGE_WAIT_DERIVATIVE) && mkdir -p $(MERGE_WAIT_DERIVATIVE)
+	@test -f $(MERGE_WAIT_MONITOR) || { echo "merge-wait: no monitor $(MERGE_WAIT_MONITOR)"; exit 1; }
+	@test -n "$(call merge_wait_description,$(DERIVATIVE),files)" \
+	    || { echo "merge-wait: designs/$(DERIVATIVE).json is missing or lists no bench file"; exit 1; }
+	@printf '%s\n' $(addprefix +incdir+,$(call design_includes,$(DERIVATIVE))) +incdir+$(ROOT)/tb \
+	    $(call design_files,$(DERIVATIVE)) $(call memory_models,$(DERIVATIVE)) $(foreach model,$(CELL_MODELS),-v $(model)) \
+	    $(call merge_wait_description,$(DERIVATIVE),files) $(MERGE_WAIT_MONITOR) > $(MERGE_WAIT_DERIVATIVE)/files.f
+	@cd $(ROOT) && python3 -c 'import json; print("\n".join(json.load(open("designs/$(DERIVATIVE).json"))["bench"]["plusargs"]))' \
+	    > $(MERGE_WAIT_DERIVATIVE)/runs.txt
+	@cd $(ROOT) && top=$$(python3 -c 'import json; print(json.load(open("designs/$(DERIVATIVE).json"))["bench"]["top"])'); \
+	runs=""; while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	    $(call TIME_LIMIT,600) $(call check_simulation,$(MERGE_WAIT_DERIVATIVE)/files.f,$$top) $$plusargs \
+	        +period_ns=$(call merge_wait_description,$(DERIVATIVE),period) > "$(MERGE_WAIT_DERIVATIVE)/run.$$name.log" 2>&1 < /dev/null; \
+	    runs="$$runs --run $$name $(MERGE_WAIT_DERIVATIVE)/run.$$name.log"; \
+	done < $(MERGE_WAIT_DERIVATIVE)/runs.txt; \
+	python3 -B scripts/merge_wait.py $$runs $(foreach test,$(MERGE_WAIT_QUIET_$(DERIVATIVE)),--quiet $(test)) \
+	    > $(MERGE_WAIT_DERIVATIVE)/summary.txt; \
+	status=$$?; cat $(MERGE_WAIT_DERIVATIVE)/summary.txt; exit $$status
+
 # The judge must fail on a run without the monitor's line and on a test that
 # writes chain registers but saw none, here the latency run taken as such.
 merge-wait-faults:
@@ -494,7 +522,7 @@ merge-wait-faults:
 	@grep "merge-wait: test=apb: 1 register writes waited more than" $(MERGE_WAIT)/faults/over_bound.txt
 	@echo "merge-wait-faults: the three faults fail the judge as they must"
 
-OWN_CHECKS += merge-wait merge-wait-faults
+OWN_CHECKS += merge-wait merge-wait-faults merge-wait-$(DERIVATIVE)
 
 # SIZE BY UNIT
 # Tables of registers and logic by unit, from the

@@ -230,3 +230,12 @@ name = "derivative_gate_enable_not_reset"
 patch = "tests/faults/unreset_gate_enable.patch"
 command = "make THREADS=4 check-reset-states-bicske_dds_512"
 says = "enable is unknown at the rising edge"
+
+# The derivative's bench never makes a register write wait in the merge for
+# more than a cycle, so the merge wait check is shown failing on writes that
+# never reach the merge.
+[[fault]]
+name = "derivative_register_write_dropped"
+patch = "tests/faults/register_write_dropped.patch"
+command = "make THREADS=4 merge-wait-bicske_dds_512"
+says = "no register write reached the merge"
