@@ -59,6 +59,11 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
+# The 512-segment derivative: the same checks on its own bench and RTL.
+# Its mutant draw is held to the units that differ from the base
+# (signoff/bicske_dds_512.toml, [[mutants.keep]]).
+$(eval $(call function_rule,bicske_dds_512))
+
 # The 156.25 MHz grade's bench at both levels and the grade bench. Coverage
 # and mutants run on the same RTL in the 133.33 MHz configurations.
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
@@ -66,9 +71,10 @@ GRADE_FUNCTION_CHECKS ?= lock,design,bench
 function-grade: bench-grade
 	cd $(ROOT) && signoff run signoff/dds_tile_156.toml --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-dds_tile_156
 	cd $(ROOT) && signoff run signoff/bicske_dds_156.toml --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-bicske_dds_156
+	cd $(ROOT) && signoff run signoff/bicske_dds_512_156.toml --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function-bicske_dds_512_156
 
 # EARLY CHECKS ON THE PLACED LAYOUTS
-.PHONY: early early-dds_tile early-bicske_dds
+.PHONY: early early-dds_tile early-bicske_dds early-bicske_dds_512 function-bicske_dds_512
 early: early-dds_tile early-bicske_dds
 
 define early_rule
@@ -76,9 +82,10 @@ early-$(1): place-$(1)
 	cd $(ROOT) && signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+$(eval $(call early_rule,bicske_dds_512))
 
 # The top is timed with the tile's views at every corner.
-early-bicske_dds: views-dds_tile
+early-bicske_dds early-bicske_dds_512: views-dds_tile
 
 # THE KIT'S EXTRA DRC RULES
 # A release run of more than 10,000 cells leaves the kit's extra rules out of
@@ -208,5 +215,7 @@ smoke-ramp-tables:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function function-grade check-reset-states ci-place-dds_tile equivalence-placed-dds_tile place-bicske_dds check-floorplan-bicske_dds early
+ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops equivalence-release-2.0 formal-two-cycle-read \
+    check-reset-states check-reset-states-bicske_dds_512 ci-place-dds_tile equivalence-placed-dds_tile \
+    place-bicske_dds check-floorplan-bicske_dds place-bicske_dds_512 check-floorplan-bicske_dds_512 early early-bicske_dds_512
 	@echo "ci: every step passed"
