@@ -236,3 +236,35 @@ registers.
 
 From here an RTL change again needs a reason from a report, a review or a
 failing test.
+
+Seventh freeze
+--------------
+
+Release 2.1 adds the 512-segment derivative ``bicske_dds_512`` and freezes
+its RTL and the base's at commit 5d05c98, the last commit to change a file
+under ``rtl/``, after the derivative's first full pass: its bench of twelve
+runs at both grades from the specification (coverage 99.5% of lines and
+99.3% of branches at 7.5 ns, 99.0% and 99.0% at 6.4 ns), its mutant draw
+over the changed units (28 of 30 and 19 of 20), ``make bench-512`` with the
+SRAM read monitor, the two-cycle read proof (``make
+formal-two-cycle-read``), the layout closed at both grades on the
+sign-off timer (runs/derivative-512.rst) and every own check of the
+derivative on that layout.
+
+- The top's body is one source (rtl/top/bicske_dds_body.svh) that
+  ``bicske_dds`` and ``bicske_dds_512`` include with their own ramp address
+  width, SRAM read length, ``ID`` and SRAM wrapper. The units take these as
+  parameters; with the base's values no added logic is left, and the base's
+  synthesized netlist is byte-identical to release 2.0's and proved equal
+  to it (``make equivalence-release-2.0``).
+- The derivative's SRAM wrapper (rtl/derivative/sram_wrapper_512.sv) reads
+  the 512x64 macro in two cycles: no access in the cycle after a read, and
+  the read data register loads through a clock gate at the second edge
+  after the read. The player gains a landing stage, issues no read into the
+  gap after an APB read or its own cancelled read, and lets the running
+  ramp's read go before a waiting command's (design review, rows Y1 to Y4).
+  The register file decodes 512-word windows and waits one more cycle for
+  an SRAM read; the APB side answers ``ID`` 0xDD540102 and ``RAMP_WORDS``.
+
+The tile's RTL is unchanged. From here an RTL change again needs a reason
+from a report, a review or a failing test.
