@@ -312,8 +312,9 @@ What stays in cycles at both grades: the event latency of 10 cycles from a
 message's timestamp to the DAC port on every channel, one link message every
 seven cycles at most, the 128 cycles of lead, 64 cycles for a realign, 16
 ``clk`` cycles of ``rst_n``, and every port's behaviour cycle for cycle. In
-ns they scale with the period. APB accesses take about 2 + 2 + 2 ``clk`` and
-2 + 1 ``pclk`` cycles, about 98 ns at 156.25 MHz and 105 ns at 133.33 MHz.
+ns they scale with the period. An APB transfer to a core register takes 5
+``pclk`` cycles (5 or 6 at 133.33 MHz), and one to an SRAM window 5 to 7
+(the interface description, section APB port, gives each kind).
 The crossing is proved for ``clk`` between two and four times ``pclk``'s
 frequency (the specification, section Speed grades): ``pclk`` from 39.06 to
 78.13 MHz at 156.25 MHz and from 33.33 to 66.67 MHz at 133.33 MHz. The
@@ -324,6 +325,77 @@ configuration and limits (``signoff/dds_tile.toml`` and
 ``signoff/bicske_dds.toml`` at 133.33 MHz, ``signoff/dds_tile_156.toml``
 and ``signoff/bicske_dds_156.toml`` at 156.25 MHz). The tile's timing views
 do not depend on the period, so the same views serve both.
+
+The 512-segment derivative
+--------------------------
+
+``bicske_dds_512`` is a second hard block built from the same RTL and
+scripts: the same four tiles (the tile's views and GDS unchanged), four
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs instead of the 256x64 ones, and the
+top logic with 9-bit ramp addresses and a two-cycle SRAM read. Its ports,
+clocks, modes, resets, budgets and cycle counts at every port are
+``bicske_dds``'s, at both grades (configurations ``bicske_dds_512`` at
+133.33 MHz and ``bicske_dds_512_156`` at 156.25 MHz). Function and registers
+differ only where the interface description, section The 512-segment
+derivative, says.
+
+==============================  ==============================  ==============================
+item                            ``bicske_dds``                  ``bicske_dds_512``
+==============================  ==============================  ==============================
+hand-off cell                   ``bicske_dds``                  ``bicske_dds_512``
+outline (um)                    2,207.52 × 1,617.84             2,207.52 × 1,738.80
+die area                        3,571,414 um2                   3,838,436 um2
+SRAMs                           4 × 256x64 (784.48 × 118.78)    4 × 512x64 (784.48 × 191.34)
+segments a player, address      256, start address 7:0          512, start address 8:0
+SRAM read                       one cycle                       two cycles (section below)
+SRAM windows                    0x8000 + 0x800 *m*              0x8000 + 0x1000 *m*
+``ID``                          0xDD540002                      0xDD540102
+``RAMP_WORDS`` (0x0008)         unmapped (``apb_pslverr``)      512
+SRAM-window read, ``pclk``      6 (6.4 ns), 7 (7.5 ns)          7 (6.4 ns), 7 or 8 (7.5 ns)
+cycles
+==============================  ==============================  ==============================
+
+Outline and pins. The derivative keeps the base's width and every signal
+pin's name, edge, order, layer, size and offset from the south-west corner;
+only the north edge moves up, by 120.96 um. ``make
+compare-lef-bicske_dds_512`` lists the differences of the two LEF files:
+the height, the cell name, the obstructions, and the supply straps, where
+one more TopMetal2 pair of each net runs at 1,639.18 um (VSS) and 1,647.18
+um (VDD) and the north ring sides move from 1,586.26 and 1,601.26 um to
+1,707.22 and 1,722.22 um. No signal pin differs.
+
+SRAM read. The 512x64 macro's read takes 6.31 to 6.73 ns at the slow corner,
+so the block reads it in two cycles: no access in the cycle after a read,
+and the read data register loads at the second edge after it
+(specification, section Derivative with 512-segment ramp tables; ``make
+formal-two-cycle-read``). The block's constraints, ``bicske_dds_512.func.sdc``
+and ``bicske_dds_512.133.func.sdc`` in ``build/handoff``, carry this as a
+two-cycle setup and a hold at the usual edge on the paths from the macros'
+``A_DOUT`` to their read data registers. Those paths lie inside the block,
+so the chip's timing takes them from the block's own constraints and
+netlist; they never cross the boundary.
+
+What the chip changes to take one top for the other:
+
+- the cell name in the chip's netlist, with the same port list;
+- the block's views: GDS, LEF, netlists, SPEF and SDC of the chip's grade,
+  all named after the cell in ``build/handoff`` (doc/releases.rst, section
+  Hand-off views);
+- the floorplan: the same width and pin places, 120.96 um more height at
+  the north edge, and the supply connection to the additional TopMetal2
+  strap pair at the east and west edges;
+- software: ``ID`` tells the tops apart (bits 15:8, 0x01 on the
+  derivative); ramp tables of up to 512 words in SRAM windows 0x1000 apart
+  (window 1 moves from 0x8800 to 0x9000, window 2 from 0x9000 to 0xA000,
+  window 3 from 0x9800 to 0xB000); start ramp messages may use argument
+  bit 8; an SRAM-window read takes one ``pclk`` cycle more in most phases;
+- test: the four SRAMs' 256 read data flops are masked as on the base
+  (section Test); the derivative's scan chains are 2,869, 2,869, 2,869,
+  2,870 and 94 flops long.
+
+Every other section of these notes holds for both tops; where a figure is
+the base's, the derivative's comes from its own release run
+(runs/release-2.1.rst).
 
 Link and DAC timing at the boundary
 -----------------------------------
@@ -646,8 +718,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` and checks that
 each one reads back. The list of
-views, with the corner and mode that each comes from, is in the project's
-README. The block's constraints name internal register pins as reference
+views, with the corner and mode that each comes from, is in doc/releases.rst,
+section Hand-off views. The block's constraints name internal register pins as reference
 points, so they apply to the block's own netlist only.
 
 Changes after masks
