@@ -37,6 +37,46 @@ bicske_dds_156,setup_slack_ns,0.358677
 bicske_dds_156,synth_cells,15430
 bicske_dds_156,timed_endpoints,25715
 bicske_dds_156,wire_length_um,2.58595e+06
+bicske_dds_512,bench_event_latency_cycles,10
+bicske_dds_512,bench_event_latency_spread_cycles,0
+bicske_dds_512,bench_link_cycles_per_message,7
+bicske_dds_512,bench_peak_from_ns,873825
+bicske_dds_512,bench_peak_to_ns,902910
+bicske_dds_512,cell_area_um2,434620
+bicske_dds_512,core_area_um2,3.52135e+06
+bicske_dds_512,die_area_um2,3.83844e+06
+bicske_dds_512,excepted_endpoints,2402
+bicske_dds_512,exceptions,19
+bicske_dds_512,hold_slack_ns,0.088605
+bicske_dds_512,max_delays_ns,47.5
+bicske_dds_512,multicycles,3
+bicske_dds_512,own_power_mw,7.87528
+bicske_dds_512,period_ns,7.5
+bicske_dds_512,power_mw,47.3355
+bicske_dds_512,setup_slack_ns,1.21579
+bicske_dds_512,synth_cells,15627
+bicske_dds_512,timed_endpoints,26057
+bicske_dds_512,wire_length_um,2.78078e+06
+bicske_dds_512_156,bench_event_latency_cycles,10
+bicske_dds_512_156,bench_event_latency_spread_cycles,0
+bicske_dds_512_156,bench_link_cycles_per_message,7
+bicske_dds_512_156,bench_peak_from_ns,788435
+bicske_dds_512_156,bench_peak_to_ns,813254
+bicske_dds_512_156,cell_area_um2,434620
+bicske_dds_512_156,core_area_um2,3.52135e+06
+bicske_dds_512_156,die_area_um2,3.83844e+06
+bicske_dds_512_156,excepted_endpoints,2402
+bicske_dds_512_156,exceptions,19
+bicske_dds_512_156,hold_slack_ns,0.088605
+bicske_dds_512_156,max_delays_ns,46.4
+bicske_dds_512_156,multicycles,3
+bicske_dds_512_156,own_power_mw,9.12702
+bicske_dds_512_156,period_ns,6.4
+bicske_dds_512_156,power_mw,54.7664
+bicske_dds_512_156,setup_slack_ns,0.151909
+bicske_dds_512_156,synth_cells,15627
+bicske_dds_512_156,timed_endpoints,26057
+bicske_dds_512_156,wire_length_um,2.78078e+06
 bicske_dds_eco,bench_event_latency_cycles,10
 bicske_dds_eco,bench_event_latency_spread_cycles,0
 bicske_dds_eco,bench_link_cycles_per_message,7

@@ -112,6 +112,14 @@ value = "power_mw - macro_power_mw"
 max = 10.28
 
 
+# The derivative's outline as its floorplan stage derived it at the RTL
+# freeze, 2,207.52 x 1,738.80 um (runs/derivative-512.rst), held from here
+# on; the locked limit bounds it by 3,900,000 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 3838435
+max = 3838436
+
 # Margins at every corner and mode as sign-off measures them.
 [[goal]]
 figure = "setup_slack_ns"
