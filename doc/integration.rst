@@ -351,8 +351,7 @@ SRAM read                       one cycle                       two cycles (sect
 SRAM windows                    0x8000 + 0x800 *m*              0x8000 + 0x1000 *m*
 ``ID``                          0xDD540002                      0xDD540102
 ``RAMP_WORDS`` (0x0008)         unmapped (``apb_pslverr``)      512
-SRAM-window read, ``pclk``      6 (6.4 ns), 7 (7.5 ns)          7 (6.4 ns), 7 or 8 (7.5 ns)
-cycles
+SRAM-window read (``pclk``)     6 (6.4 ns), 7 (7.5 ns)          7 (6.4 ns), 7 or 8 (7.5 ns)
 ==============================  ==============================  ==============================
 
 Outline and pins. The derivative keeps the base's width and every signal
