@@ -294,19 +294,19 @@ clock it gives ``clk``; ``pclk`` stays at 50 MHz in both, and so does the
 shift mode's 40 ns. The tables of this document come from the build's own
 grade, 156.25 MHz, where it differs.
 
-===============================  ==============  ==============
-figure                           156.25 MHz      133.33 MHz
-===============================  ==============  ==============
-``clk`` period                   6.4 ns          7.5 ns
-``link_*`` budgets, in and out   4.16 ns         4.88 ns
-``dac_data`` output budget       3.4 ns          3.4 ns
-``apb_*`` budgets                8.0 ns          8.0 ns
-reset inputs and crossings       6.4 ns          7.5 ns
-DAC samples per channel          312.5 MS/s      266.67 MS/s
-link rate over a 20-bit word     3.125 Gb/s      2.667 Gb/s
-constraints (``build/handoff``)  LEVEL.func.sdc  LEVEL.133.func.sdc
-                                 LEVEL.shift.sdc LEVEL.133.shift.sdc
-===============================  ==============  ==============
+===============================  ================  ====================
+figure                           156.25 MHz        133.33 MHz
+===============================  ================  ====================
+``clk`` period                   6.4 ns            7.5 ns
+``link_*`` budgets, in and out   4.16 ns           4.88 ns
+``dac_data`` output budget       3.4 ns            3.4 ns
+``apb_*`` budgets                8.0 ns            8.0 ns
+reset inputs and crossings       6.4 ns            7.5 ns
+DAC samples per channel          312.5 MS/s        266.67 MS/s
+link rate over a 20-bit word     3.125 Gb/s        2.667 Gb/s
+constraints (``build/handoff``)  LEVEL.func.sdc    LEVEL.133.func.sdc
+                                 LEVEL.shift.sdc   LEVEL.133.shift.sdc
+===============================  ================  ====================
 
 What stays in cycles at both grades: the event latency of 10 cycles from a
 message's timestamp to the DAC port on every channel, one link message every
