@@ -3,7 +3,10 @@ module crossing_hold #(
   parameter int QUIET_CYCLES = 6,
   parameter int TAKEN_CYCLES = 6,
   parameter int CLK_EDGES_MIN = 2,    // clk edges per pclk period, 0 for no bound
-  parameter int CLK_EDGES_MAX = 3     // 0 for no bound
+  parameter int CLK_EDGES_MAX = 3,    // 0 for no bound
+  parameter int ADDRESS_BITS = 8,
+  parameter int READ_CYCLES = 1,
+  parameter bit BUSY_RULE = 0         // 1 checks that the held values keep while the core is busy
 ) (
   input  logic             clk,
   input  logic             pclk,
@@ -21,7 +24,7 @@ module crossing_hold #(
   input  logic [15:0]      unknown_count,
   input  logic [63:0]      time_count,
   input  logic [3:0]       player_read,
-  input  logic [3:0][7:0]  player_address,
+  input  logic [3:0][ADDRESS_BITS-1:0] player_address,
   input  logic [3:0][63:0] memory_data
 );
 
@@ -61,14 +64,16 @@ module crossing_hold #(
   logic        unknown_clear;
   logic [3:0]  sram_valid;
   logic        sram_write;
-  logic [7:0]  sram_address;
+  logic [ADDRESS_BITS-1:0] sram_address;
   logic [63:0] sram_data;
   logic [3:0]  dac_enable;
   logic        offset_binary;
   logic [3:0]  sram_granted;
   logic [3:0][63:0] sram_read_data;
 
-  apb_regs u_apb_regs (
+  apb_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_apb_regs (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
     .scan_en         (1'b0),
@@ -90,7 +95,10 @@ module crossing_hold #(
     .core_read_data  (core_read_data)
   );
 
-  core_regs u_core_regs (
+  core_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
+  ) u_core_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (1'b0),
@@ -121,34 +129,55 @@ module crossing_hold #(
   );
 
   // SRAMS
+  // The one-cycle SRAMs take the players' rule, and nothing bounds the
+  // players of the two-cycle SRAMs.
   for (genvar index = 0; index < 4; index++) begin : g_sram
-    sram_wrapper u_sram (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .scan_en        (1'b0),
-      .player_read    (player_read[index]),
-      .player_address (player_address[index]),
-      .host_valid     (sram_valid[index]),
-      .host_write     (sram_write),
-      .host_address   (sram_address),
-      .host_data      (sram_data),
-      .host_granted   (sram_granted[index]),
-      .host_reading   (),
-      .read_data      (sram_read_data[index])
-    );
+    if (READ_CYCLES == 1) begin : g_wrapper
+      sram_wrapper u_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (sram_valid[index]),
+        .host_write     (sram_write),
+        .host_address   (sram_address),
+        .host_data      (sram_data),
+        .host_granted   (sram_granted[index]),
+        .host_reading   (),
+        .read_data      (sram_read_data[index])
+      );
 
-    assign u_sram.u_memory.A_DOUT = memory_data[index];
+      assign u_sram.u_memory.A_DOUT = memory_data[index];
 
-    logic read_kept;
+      logic read_kept;
 
-    read_rule u_read_rule (
-      .clk  (clk),
-      .read (player_read[index]),
-      .kept (read_kept)
-    );
+      read_rule u_read_rule (
+        .clk  (clk),
+        .read (player_read[index]),
+        .kept (read_kept)
+      );
 
-    always_comb begin
-      assume (read_kept);
+      always_comb begin
+        assume (read_kept);
+      end
+    end else begin : g_wrapper
+      sram_wrapper_512 u_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (sram_valid[index]),
+        .host_write     (sram_write),
+        .host_address   (sram_address),
+        .host_data      (sram_data),
+        .host_granted   (sram_granted[index]),
+        .host_reading   (),
+        .read_data      (sram_read_data[index])
+      );
+
+      assign u_sram.u_memory.A_DOUT = memory_data[index];
     end
   end
 
@@ -265,6 +294,22 @@ module crossing_hold #(
 
   always_comb begin
     held_kept_at_core: assert (held_kept);
+  end
+
+  // HELD VALUES WHILE BUSY
+  if (BUSY_RULE) begin : g_busy
+    logic held_kept_busy;
+
+    busy_rule u_busy_rule (
+      .clk  (clk),
+      .busy (core_busy),
+      .held ({held_address, held_write_data, held_write}),
+      .kept (held_kept_busy)
+    );
+
+    always_comb begin
+      held_kept_while_busy: assert (held_kept_busy);
+    end
   end
 
   // ANSWERS

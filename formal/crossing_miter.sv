@@ -1,7 +1,10 @@
 // The register file's crossing with a second APB side that takes the busy flag of a mutant register file, compared from both resets.
 module crossing_miter #(
   parameter int CLK_EDGES_MIN = 2,    // clk edges per pclk period, 0 for no bound
-  parameter int CLK_EDGES_MAX = 4     // 0 for no bound
+  parameter int CLK_EDGES_MAX = 4,    // 0 for no bound
+  parameter int ADDRESS_BITS = 8,
+  parameter int READ_CYCLES = 1,
+  parameter bit HOST_WAIT_RULE = 1    // two-cycle SRAMs: a host access waits at most two cycles
 ) (
   input  logic             clk,
   input  logic             pclk,
@@ -19,7 +22,7 @@ module crossing_miter #(
   input  logic [15:0]      unknown_count,
   input  logic [63:0]      time_count,
   input  logic [3:0]       player_read,
-  input  logic [3:0][7:0]  player_address,
+  input  logic [3:0][ADDRESS_BITS-1:0] player_address,
   input  logic [3:0][63:0] memory_data
 );
 
@@ -58,14 +61,16 @@ module crossing_miter #(
   logic             original_unknown_clear;
   logic [3:0]       original_sram_valid;
   logic             original_sram_write;
-  logic [7:0]       original_sram_address;
+  logic [ADDRESS_BITS-1:0] original_sram_address;
   logic [63:0]      original_sram_data;
   logic [3:0]       original_sram_granted;
   logic [3:0][63:0] original_sram_read_data;
   logic [3:0]       original_dac_enable;
   logic             original_offset_binary;
 
-  apb_regs original_apb (
+  apb_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) original_apb (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
     .scan_en         (1'b0),
@@ -87,7 +92,10 @@ module crossing_miter #(
     .core_read_data  (original_core_read_data)
   );
 
-  core_regs original_core (
+  core_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
+  ) original_core (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (1'b0),
@@ -134,12 +142,14 @@ module crossing_miter #(
   logic             mutant_apb_pslverr;
   logic [3:0]       mutant_sram_valid;
   logic             mutant_sram_write;
-  logic [7:0]       mutant_sram_address;
+  logic [ADDRESS_BITS-1:0] mutant_sram_address;
   logic [63:0]      mutant_sram_data;
   logic [3:0]       mutant_sram_granted;
   logic [3:0][63:0] mutant_sram_read_data;
 
-  apb_regs mutant_apb (
+  apb_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) mutant_apb (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
     .scan_en         (1'b0),
@@ -161,7 +171,10 @@ module crossing_miter #(
     .core_read_data  (original_core_read_data)
   );
 
-  core_regs_mutant mutant_core (
+  core_regs_mutant #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
+  ) mutant_core (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (1'b0),
@@ -193,51 +206,104 @@ module crossing_miter #(
 
   // SRAMS
   // Both register files have their own wrappers on the same players and
-  // read data.
+  // read data. The players of the one-cycle SRAMs never read in two cycles
+  // in a row. At the two-cycle SRAMs the original register file's access
+  // waits at most two cycles, as make formal-two-cycle-read shows.
   for (genvar index = 0; index < 4; index++) begin : g_sram
-    sram_wrapper original_sram (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .scan_en        (1'b0),
-      .player_read    (player_read[index]),
-      .player_address (player_address[index]),
-      .host_valid     (original_sram_valid[index]),
-      .host_write     (original_sram_write),
-      .host_address   (original_sram_address),
-      .host_data      (original_sram_data),
-      .host_granted   (original_sram_granted[index]),
-      .host_reading   (),
-      .read_data      (original_sram_read_data[index])
-    );
+    if (READ_CYCLES == 1) begin : g_wrapper
+      sram_wrapper original_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (original_sram_valid[index]),
+        .host_write     (original_sram_write),
+        .host_address   (original_sram_address),
+        .host_data      (original_sram_data),
+        .host_granted   (original_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (original_sram_read_data[index])
+      );
 
-    sram_wrapper mutant_sram (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .scan_en        (1'b0),
-      .player_read    (player_read[index]),
-      .player_address (player_address[index]),
-      .host_valid     (mutant_sram_valid[index]),
-      .host_write     (mutant_sram_write),
-      .host_address   (mutant_sram_address),
-      .host_data      (mutant_sram_data),
-      .host_granted   (mutant_sram_granted[index]),
-      .host_reading   (),
-      .read_data      (mutant_sram_read_data[index])
-    );
+      sram_wrapper mutant_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (mutant_sram_valid[index]),
+        .host_write     (mutant_sram_write),
+        .host_address   (mutant_sram_address),
+        .host_data      (mutant_sram_data),
+        .host_granted   (mutant_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (mutant_sram_read_data[index])
+      );
 
-    assign original_sram.u_memory.A_DOUT = memory_data[index];
-    assign mutant_sram.u_memory.A_DOUT = memory_data[index];
+      assign original_sram.u_memory.A_DOUT = memory_data[index];
+      assign mutant_sram.u_memory.A_DOUT = memory_data[index];
 
-    logic read_kept;
+      logic read_kept;
 
-    read_rule u_read_rule (
-      .clk  (clk),
-      .read (player_read[index]),
-      .kept (read_kept)
-    );
+      read_rule u_read_rule (
+        .clk  (clk),
+        .read (player_read[index]),
+        .kept (read_kept)
+      );
 
-    always_comb begin
-      assume (read_kept);
+      always_comb begin
+        assume (read_kept);
+      end
+    end else begin : g_wrapper
+      sram_wrapper_512 original_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (original_sram_valid[index]),
+        .host_write     (original_sram_write),
+        .host_address   (original_sram_address),
+        .host_data      (original_sram_data),
+        .host_granted   (original_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (original_sram_read_data[index])
+      );
+
+      sram_wrapper_512 mutant_sram (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (mutant_sram_valid[index]),
+        .host_write     (mutant_sram_write),
+        .host_address   (mutant_sram_address),
+        .host_data      (mutant_sram_data),
+        .host_granted   (mutant_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (mutant_sram_read_data[index])
+      );
+
+      assign original_sram.u_memory.A_DOUT = memory_data[index];
+      assign mutant_sram.u_memory.A_DOUT = memory_data[index];
+
+      logic wait_kept;
+
+      host_wait_rule u_host_wait_rule (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .host_valid   (original_sram_valid[index]),
+        .host_granted (original_sram_granted[index]),
+        .kept         (wait_kept)
+      );
+
+      always_comb begin
+        if (HOST_WAIT_RULE) begin
+          assume (wait_kept);
+        end
+      end
     end
   end
 

@@ -243,6 +243,13 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 #                                  STATE_WAIT, so it falls while a read waits
 #                                  for its data; draw all, 27
 #
+# bicske_dds_512's draw (signoff/bicske_dds_512.toml) at 65d6d6b has the two
+# register file mutants in its own core_regs, with 9-bit addresses and the
+# two-cycle read:
+#
+#   d512_busy_cleared_in_wait      as busy_cleared_in_wait; draw all, 10
+#   d512_sram_load_outside_idle    as sram_load_outside_idle; draw control, 90
+#
 # The two player mutants are edits of the design as read, the register
 # file's edits of a renamed copy of core_regs. busy_cleared_in_wait changes
 # the register file's busy flag, which only the APB side reads, so it has
@@ -251,7 +258,8 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 MUTANTS := $(FORMAL)/mutants
 MUTANT_PROOFS := player_reads crossing_hold crossing_hold_156 crossing_hold_wide player3_return_slot_unreset \
     player0_run_send_time_unreset sram_load_outside_idle busy_cleared_in_wait_core busy_cleared_in_wait \
-    d512_player0_run_send_time_unreset
+    d512_player0_run_send_time_unreset crossing_hold_d512 d512_sram_load_outside_idle d512_busy_cleared_in_wait_core \
+    d512_busy_cleared_in_wait
 
 # Outside a core reset the held values change only after the request has
 # been low for 6 core cycles. The crossing proves it for register writes
@@ -262,7 +270,8 @@ MUTANT_QUIET_CYCLES := 6
 MUTANT_TAKEN_CYCLES := 0
 MUTANT_DEFAULTS := MUTANT_QUIET_CYCLES=$(MUTANT_QUIET_CYCLES) MUTANT_TAKEN_CYCLES=$(MUTANT_TAKEN_CYCLES) \
     MUTANT_CLK_EDGES_MIN=2 MUTANT_CLK_EDGES_MAX=3 MUTANT_REGISTER_CHECKS=1 MUTANT_BUSY_COMPARED=1 MUTANT_CHANNEL=0 \
-    MUTANT_LOST_RESETS= MUTANT_REWIRED= MUTANT_ADDRESS_BITS=8 MUTANT_READ_CYCLES=1
+    MUTANT_LOST_RESETS= MUTANT_REWIRED= MUTANT_ADDRESS_BITS=8 MUTANT_READ_CYCLES=1 MUTANT_BUSY_RULE=0 \
+    MUTANT_HOST_WAIT_RULE=1
 
 # CLOCK RATIOS OF THE CROSSING
 # 6.4 ns against 20 ns gives 3 to 4 clk edges between two pclk edges. From 2
@@ -315,6 +324,40 @@ mutant_copy_busy_cleared_in_wait := $(BUSY_MUTANT_COPY)
 mutant_edit_busy_cleared_in_wait := $(BUSY_MUTANT_EDIT)
 mutant_env_busy_cleared_in_wait := $(CROSSING_RATIO_WIDE)
 
+# THE DERIVATIVE'S REGISTER FILE
+# An SRAM access of bicske_dds_512 can outlast the 6 quiet cycles: it may
+# wait two cycles for a player read and its gap, and a read waits two more
+# for its data. crossing_hold_d512 proves on the derivative's crossing, at 2
+# to 4 clk edges per pclk period, the quiet rule and a second one: the held
+# values keep at every clk edge at which the core's busy flag is high, from
+# the edge after the take-up to the edge that drops the acknowledge.
+# d512_sram_load_outside_idle takes both. The crossing proof of
+# d512_busy_cleared_in_wait takes the bound of make formal-two-cycle-read
+# instead of the players' rule: an SRAM access of the register file waits
+# at most two cycles.
+D512 := MUTANT_ADDRESS_BITS=9 MUTANT_READ_CYCLES=2
+
+mutant_kind_crossing_hold_d512 := crossing_hold
+mutant_env_crossing_hold_d512 := $(D512) MUTANT_BUSY_RULE=1 $(CROSSING_RATIO_WIDE)
+
+mutant_kind_d512_sram_load_outside_idle := register_file_mutant
+mutant_file_d512_sram_load_outside_idle := $(mutant_file_sram_load_outside_idle)
+mutant_copy_d512_sram_load_outside_idle := $(mutant_copy_sram_load_outside_idle)
+mutant_edit_d512_sram_load_outside_idle := $(mutant_edit_sram_load_outside_idle)
+mutant_env_d512_sram_load_outside_idle := $(D512) MUTANT_BUSY_RULE=1
+
+mutant_kind_d512_busy_cleared_in_wait_core := register_file_mutant
+mutant_file_d512_busy_cleared_in_wait_core := $(BUSY_MUTANT_FILE)
+mutant_copy_d512_busy_cleared_in_wait_core := $(BUSY_MUTANT_COPY)
+mutant_edit_d512_busy_cleared_in_wait_core := $(BUSY_MUTANT_EDIT)
+mutant_env_d512_busy_cleared_in_wait_core := $(D512) MUTANT_BUSY_COMPARED=0
+
+mutant_kind_d512_busy_cleared_in_wait := crossing_mutant
+mutant_file_d512_busy_cleared_in_wait := $(BUSY_MUTANT_FILE)
+mutant_copy_d512_busy_cleared_in_wait := $(BUSY_MUTANT_COPY)
+mutant_edit_d512_busy_cleared_in_wait := $(BUSY_MUTANT_EDIT)
+mutant_env_d512_busy_cleared_in_wait := $(D512) $(CROSSING_RATIO_WIDE)
+
 # mutant_run NAME KIND TASK ENVIRONMENT runs one proof on the sources in
 # MUTANTS/NAME and exits as the prover does: 0 for a proof, 2 for a
 # counterexample, anything else for no answer.
@@ -344,8 +387,11 @@ endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
 
 # The crossing proof of busy_cleared_in_wait takes the register file's other
-# outputs as equal, which its first proof shows.
+# outputs as equal, which its first proof shows. The derivative's register
+# file proof takes the rules of its crossing proof.
 formal-mutant-busy_cleared_in_wait: formal-mutant-busy_cleared_in_wait_core
+formal-mutant-d512_busy_cleared_in_wait: formal-mutant-d512_busy_cleared_in_wait_core
+formal-mutant-d512_sram_load_outside_idle: formal-mutant-crossing_hold_d512
 
 # FAULTS
 # Each fault must end in a counterexample at the assertion named by its
@@ -371,10 +417,18 @@ formal-mutant-busy_cleared_in_wait: formal-mutant-busy_cleared_in_wait_core
 # while a read is still under way. Its sibling busy_cleared_in_chain lets
 # the flag fall while a register write waits in the merge, as long as the
 # merge likes, and fails the crossing's proof at 2 to 4 edges.
+# In bicske_dds_512, d512_quiet_only is its sram_load_outside_idle on the
+# quiet rule alone, and d512_held_while_busy an APB side that reloads the
+# held values while it waits for the core's busy flag, which only the busy
+# rule sees. d512_busy_compared and d512_busy_free_clocks are the base's
+# faults of busy_cleared_in_wait, and d512_host_wait_free lets an SRAM
+# access wait for the players as long as they like, so that the mutant's
+# APB side, already out of presetn, sees the flag fall early.
 MUTANT_FAULTS := reads_back_to_back held_on_select slow_register_write old_handshake wrong_return_slot \
     unreset_run_active state_only_load short_quiet held_on_select_156 old_handshake_156 held_on_select_wide \
     slow_register_write_wide old_handshake_wide ratio_one_edge ratio_five_edges ratio_free busy_compared \
-    busy_cleared_free_clocks busy_cleared_in_chain d512_unreset_run_active
+    busy_cleared_free_clocks busy_cleared_in_chain d512_unreset_run_active d512_quiet_only d512_held_while_busy \
+    d512_busy_compared d512_busy_free_clocks d512_host_wait_free
 
 mutant_fault_kind_reads_back_to_back := player_reads
 mutant_fault_file_reads_back_to_back := rtl/top/ramp_player.sv
@@ -475,6 +529,40 @@ mutant_fault_edit_busy_cleared_in_chain := s/        STATE_CHAIN: begin/&\n     
 mutant_fault_env_busy_cleared_in_chain := $(CROSSING_RATIO_WIDE)
 mutant_fault_expect_busy_cleared_in_chain := output_
 
+mutant_fault_kind_d512_quiet_only := register_file_mutant
+mutant_fault_file_d512_quiet_only := $(mutant_file_sram_load_outside_idle)
+mutant_fault_copy_d512_quiet_only := $(mutant_copy_sram_load_outside_idle)
+mutant_fault_edit_d512_quiet_only := $(mutant_edit_sram_load_outside_idle)
+mutant_fault_env_d512_quiet_only := $(D512) MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_d512_quiet_only := (output_|sram_)
+
+mutant_fault_kind_d512_held_while_busy := crossing_hold
+mutant_fault_file_d512_held_while_busy := rtl/top/apb_regs.sv
+mutant_fault_edit_d512_held_while_busy := s/\.enable      (start_request),/.enable      (start_request || (core_busy_seen \&\& (state == STATE_WAIT_IDLE))),/
+mutant_fault_env_d512_held_while_busy := $(mutant_env_crossing_hold_d512)
+mutant_fault_expect_d512_held_while_busy := held_kept_while_busy
+
+mutant_fault_kind_d512_busy_compared := register_file_mutant
+mutant_fault_file_d512_busy_compared := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_d512_busy_compared := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_d512_busy_compared := $(BUSY_MUTANT_EDIT)
+mutant_fault_env_d512_busy_compared := $(D512) MUTANT_REGISTER_CHECKS=0
+mutant_fault_expect_d512_busy_compared := output_busy
+
+mutant_fault_kind_d512_busy_free_clocks := crossing_mutant
+mutant_fault_file_d512_busy_free_clocks := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_d512_busy_free_clocks := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_d512_busy_free_clocks := $(BUSY_MUTANT_EDIT)
+mutant_fault_env_d512_busy_free_clocks := $(D512) MUTANT_CLK_EDGES_MIN=0 MUTANT_CLK_EDGES_MAX=0
+mutant_fault_expect_d512_busy_free_clocks := output_
+
+mutant_fault_kind_d512_host_wait_free := crossing_mutant
+mutant_fault_file_d512_host_wait_free := $(BUSY_MUTANT_FILE)
+mutant_fault_copy_d512_host_wait_free := $(BUSY_MUTANT_COPY)
+mutant_fault_edit_d512_host_wait_free := $(BUSY_MUTANT_EDIT)
+mutant_fault_env_d512_host_wait_free := $(mutant_env_d512_busy_cleared_in_wait) MUTANT_HOST_WAIT_RULE=0
+mutant_fault_expect_d512_host_wait_free := output_
+
 define mutant_fault
 .PHONY: formal-mutant-fault-$(1)
 formal-mutant-fault-$(1):
@@ -499,6 +587,63 @@ formal-mutants-faults: formal-mutant-fault-$(1)
 endef
 
 $(foreach fault,$(MUTANT_FAULTS),$(eval $(call mutant_fault,$(fault))))
+
+# SIGN-OFF'S MUTANTS OF THE REGISTER FILE
+# The register file proofs carry their mutant as an edit of the text, which
+# must be sign-off's mutant. Yosys's mutate pass inverts the pin bit that
+# sign-off's note names in core_regs as read (signal whose logic holds the
+# cell, cell type, line, pin, bit and the operand on that pin, if any), and
+# the equivalence passes must prove the edited copy equal to it. The note
+# of the busy compare gives its constant as 2 bits wide, and the cell as
+# read has 3 bits, 3'b011, so bit 0 is the same bit. Each match's fault
+# runs the same check on core_regs as it is, which must leave a cell
+# unproven.
+MUTANT_MATCHES := busy_cleared_in_wait sram_load_outside_idle d512_busy_cleared_in_wait d512_sram_load_outside_idle
+
+BUSY_MUTANT_PLACE := busy eq 241 B 0
+LOAD_MUTANT_PLACE := sram_load logic_and 318 A 0 idle_request
+
+match_place_busy_cleared_in_wait := $(BUSY_MUTANT_PLACE)
+match_parameters_busy_cleared_in_wait := 8 1
+match_place_sram_load_outside_idle := $(LOAD_MUTANT_PLACE)
+match_parameters_sram_load_outside_idle := 8 1
+match_place_d512_busy_cleared_in_wait := $(BUSY_MUTANT_PLACE)
+match_parameters_d512_busy_cleared_in_wait := 9 2
+match_place_d512_sram_load_outside_idle := $(LOAD_MUTANT_PLACE)
+match_parameters_d512_sram_load_outside_idle := 9 2
+
+# mutant_match_run FOLDER MODULE NAME proves MODULE in FOLDER equal to
+# sign-off's mutant NAME, log in FOLDER/MODULE.log.
+mutant_match_run = cd $(ROOT) && env MATCH_RTL=$(1)/rtl MATCH_PROOFS=$(ROOT)/formal MATCH_GATE=$(2) \
+    MATCH_ADDRESS_BITS=$(word 1,$(match_parameters_$(3))) MATCH_READ_CYCLES=$(word 2,$(match_parameters_$(3))) \
+    MATCH_SIGNAL=$(word 1,$(match_place_$(3))) MATCH_CELL=$(word 2,$(match_place_$(3))) \
+    MATCH_LINE=$(word 3,$(match_place_$(3))) MATCH_PORT=$(word 4,$(match_place_$(3))) \
+    MATCH_BIT=$(word 5,$(match_place_$(3))) MATCH_OPERAND=$(word 6,$(match_place_$(3))) \
+    timeout 600 yosys -q -l $(1)/$(2).log -c formal/mutant_match.tcl > /dev/null 2>&1
+
+define mutant_match
+.PHONY: formal-mutant-match-$(1) formal-mutant-match-fault-$(1)
+formal-mutant-match-$(1):
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(MUTANTS)/match/$(1) "$(mutant_file_$(1))" "$(mutant_copy_$(1))" \
+	    "$(mutant_edit_$(1))"
+	@( $$(call mutant_match_run,$(MUTANTS)/match/$(1),core_regs_mutant,$(1)) ) \
+	    && grep -q "Equivalence successfully proven" $(MUTANTS)/match/$(1)/core_regs_mutant.log \
+	    || { grep -h "ERROR" $(MUTANTS)/match/$(1)/core_regs_mutant.log | head -3; echo "formal-mutants: the edit of $(1) is not sign-off's mutant"; exit 1; }
+	@echo "formal-mutants: the edit of $(1) is sign-off's mutant, $$$$(awk '/Of those cells/ {print $$$$4}' $(MUTANTS)/match/$(1)/core_regs_mutant.log) cells proven"
+
+formal-mutant-match-fault-$(1): formal-mutant-match-$(1)
+	@if ( $$(call mutant_match_run,$(MUTANTS)/match/$(1),core_regs,$(1)) ); then \
+	    echo "formal-mutants-faults: core_regs as it is passed as $(1)"; exit 1; \
+	fi
+	@grep -q "ERROR: Found [0-9]* unproven" $(MUTANTS)/match/$(1)/core_regs.log \
+	    || { tail -5 $(MUTANTS)/match/$(1)/core_regs.log; echo "formal-mutants-faults: core_regs against $(1) stopped without an unproven cell"; exit 1; }
+	@echo "formal-mutants-faults: core_regs as it is leaves $$$$(awk '/Of those cells/ {print $$$$8}' $(MUTANTS)/match/$(1)/core_regs.log) cell unproven against $(1), as it must"
+
+formal-mutants: formal-mutant-match-$(1)
+formal-mutants-faults: formal-mutant-match-fault-$(1)
+endef
+
+$(foreach match,$(MUTANT_MATCHES),$(eval $(call mutant_match,$(match))))
 
 OWN_CHECKS += formal-mutants formal-mutants-faults
 

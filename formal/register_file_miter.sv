@@ -2,7 +2,10 @@
 module register_file_miter #(
   parameter int QUIET_CYCLES = 6,
   parameter bit REGISTER_CHECKS = 1,
-  parameter bit BUSY_COMPARED = 1     // 0 leaves the busy flag out, for a mutant of it
+  parameter bit BUSY_COMPARED = 1,    // 0 leaves the busy flag out, for a mutant of it
+  parameter int ADDRESS_BITS = 8,
+  parameter int READ_CYCLES = 1,
+  parameter bit BUSY_RULE = 0         // 1 takes the held values as kept while the core is busy
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +19,7 @@ module register_file_miter #(
   input  logic [15:0]      unknown_count,
   input  logic [63:0]      time_count,
   input  logic [3:0]       player_read,
-  input  logic [3:0][7:0]  player_address,
+  input  logic [3:0][ADDRESS_BITS-1:0] player_address,
   input  logic [3:0][63:0] memory_data         // what each SRAM drives on A_DOUT
 );
 
@@ -30,7 +33,7 @@ module register_file_miter #(
   logic             original_unknown_clear;
   logic [3:0]       original_sram_valid;
   logic             original_sram_write;
-  logic [7:0]       original_sram_address;
+  logic [ADDRESS_BITS-1:0] original_sram_address;
   logic [63:0]      original_sram_data;
   logic [3:0]       original_sram_granted;
   logic [3:0][63:0] original_sram_read_data;
@@ -46,14 +49,17 @@ module register_file_miter #(
   logic             mutant_unknown_clear;
   logic [3:0]       mutant_sram_valid;
   logic             mutant_sram_write;
-  logic [7:0]       mutant_sram_address;
+  logic [ADDRESS_BITS-1:0] mutant_sram_address;
   logic [63:0]      mutant_sram_data;
   logic [3:0]       mutant_sram_granted;
   logic [3:0][63:0] mutant_sram_read_data;
   logic [3:0]       mutant_dac_enable;
   logic             mutant_offset_binary;
 
-  core_regs original (
+  core_regs #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
+  ) original (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -83,7 +89,10 @@ module register_file_miter #(
     .offset_binary    (original_offset_binary)
   );
 
-  core_regs_mutant mutant (
+  core_regs_mutant #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_CYCLES  (READ_CYCLES)
+  ) mutant (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
@@ -116,57 +125,94 @@ module register_file_miter #(
   // SRAMS
   // Both wrappers of an SRAM see the same read data. The proof shows that
   // both drive the same pins at every edge where the SRAM is enabled, so the
-  // two SRAMs would hold the same words and give the same data.
+  // two SRAMs would hold the same words and give the same data. The players
+  // of the one-cycle SRAMs never read in two cycles in a row, and those of
+  // the two-cycle SRAMs read freely.
   for (genvar index = 0; index < 4; index++) begin : g_sram
-    sram_wrapper original_sram (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (1'b0),
-      .player_read    (player_read[index]),
-      .player_address (player_address[index]),
-      .host_valid     (original_sram_valid[index]),
-      .host_write     (original_sram_write),
-      .host_address   (original_sram_address),
-      .host_data      (original_sram_data),
-      .host_granted   (original_sram_granted[index]),
-      .host_reading   (),
-      .read_data      (original_sram_read_data[index])
-    );
+    if (READ_CYCLES == 1) begin : g_wrapper
+      sram_wrapper original_sram (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (original_sram_valid[index]),
+        .host_write     (original_sram_write),
+        .host_address   (original_sram_address),
+        .host_data      (original_sram_data),
+        .host_granted   (original_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (original_sram_read_data[index])
+      );
 
-    sram_wrapper mutant_sram (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (1'b0),
-      .player_read    (player_read[index]),
-      .player_address (player_address[index]),
-      .host_valid     (mutant_sram_valid[index]),
-      .host_write     (mutant_sram_write),
-      .host_address   (mutant_sram_address),
-      .host_data      (mutant_sram_data),
-      .host_granted   (mutant_sram_granted[index]),
-      .host_reading   (),
-      .read_data      (mutant_sram_read_data[index])
-    );
+      sram_wrapper mutant_sram (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (mutant_sram_valid[index]),
+        .host_write     (mutant_sram_write),
+        .host_address   (mutant_sram_address),
+        .host_data      (mutant_sram_data),
+        .host_granted   (mutant_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (mutant_sram_read_data[index])
+      );
 
-    assign original_sram.u_memory.A_DOUT = memory_data[index];
-    assign mutant_sram.u_memory.A_DOUT = memory_data[index];
+      logic read_kept;
 
-    logic read_kept;
+      read_rule u_read_rule (
+        .clk  (clk),
+        .read (player_read[index]),
+        .kept (read_kept)
+      );
 
-    read_rule u_read_rule (
-      .clk  (clk),
-      .read (player_read[index]),
-      .kept (read_kept)
-    );
+      always_comb begin
+        assume (read_kept);
+      end
+    end else begin : g_wrapper
+      sram_wrapper_512 original_sram (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (original_sram_valid[index]),
+        .host_write     (original_sram_write),
+        .host_address   (original_sram_address),
+        .host_data      (original_sram_data),
+        .host_granted   (original_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (original_sram_read_data[index])
+      );
+
+      sram_wrapper_512 mutant_sram (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .player_read    (player_read[index]),
+        .player_address (player_address[index]),
+        .host_valid     (mutant_sram_valid[index]),
+        .host_write     (mutant_sram_write),
+        .host_address   (mutant_sram_address),
+        .host_data      (mutant_sram_data),
+        .host_granted   (mutant_sram_granted[index]),
+        .host_reading   (),
+        .read_data      (mutant_sram_read_data[index])
+      );
+    end
+
+    assign g_wrapper.original_sram.u_memory.A_DOUT = memory_data[index];
+    assign g_wrapper.mutant_sram.u_memory.A_DOUT = memory_data[index];
 
     always_comb begin
-      assume (read_kept);
-      sram_enable: assert (mutant_sram.u_memory.A_MEN == original_sram.u_memory.A_MEN);
-      if (original_sram.u_memory.A_MEN) begin
-        sram_write_enable: assert (mutant_sram.u_memory.A_WEN == original_sram.u_memory.A_WEN);
-        sram_read_enable: assert (mutant_sram.u_memory.A_REN == original_sram.u_memory.A_REN);
-        sram_address: assert (mutant_sram.u_memory.A_ADDR == original_sram.u_memory.A_ADDR);
-        sram_data: assert (mutant_sram.u_memory.A_DIN == original_sram.u_memory.A_DIN);
+      sram_enable: assert (g_wrapper.mutant_sram.u_memory.A_MEN == g_wrapper.original_sram.u_memory.A_MEN);
+      if (g_wrapper.original_sram.u_memory.A_MEN) begin
+        sram_write_enable: assert (g_wrapper.mutant_sram.u_memory.A_WEN == g_wrapper.original_sram.u_memory.A_WEN);
+        sram_read_enable: assert (g_wrapper.mutant_sram.u_memory.A_REN == g_wrapper.original_sram.u_memory.A_REN);
+        sram_address: assert (g_wrapper.mutant_sram.u_memory.A_ADDR == g_wrapper.original_sram.u_memory.A_ADDR);
+        sram_data: assert (g_wrapper.mutant_sram.u_memory.A_DIN == g_wrapper.original_sram.u_memory.A_DIN);
       end
     end
   end
@@ -176,6 +222,7 @@ module register_file_miter #(
   // both, and the held values change only as the crossing proof shows.
   logic first_cycle = 1'b1;
   logic held_kept;
+  logic held_kept_busy;
 
   always_ff @(posedge clk) begin
     first_cycle <= 1'b0;
@@ -191,12 +238,22 @@ module register_file_miter #(
     .kept    (held_kept)
   );
 
+  busy_rule u_busy_rule (
+    .clk  (clk),
+    .busy (original_busy),
+    .held ({held_address, held_write_data, held_write}),
+    .kept (held_kept_busy)
+  );
+
   always_comb begin
     if (first_cycle) begin
       assume (!rst_n);
       assume (mutant.read_data == original.read_data);
     end
     assume (held_kept);
+    if (BUSY_RULE) begin
+      assume (held_kept_busy);
+    end
   end
 
   // OUTPUTS
@@ -226,8 +283,9 @@ module register_file_miter #(
 
   // REGISTERS
   // Every other register pair is equal. The SRAM access registers are equal
-  // from the edge that starts an access until its data are taken, and an
-  // SRAM is asked for only in the state that waits for it.
+  // from the edge that starts an access until its data are taken, an SRAM
+  // is asked for only in the state that waits for it, and the busy flag is
+  // high in every state but IDLE.
   // States SRAM, WAIT and CAPTURE of the access sequence.
   logic access_busy;
 
@@ -237,6 +295,7 @@ module register_file_miter #(
     if (REGISTER_CHECKS) begin
       assert ((original.state == 3'd2) == (original.sram_valid != 4'd0));
       assert ((original.sram_valid & (original.sram_valid - 4'd1)) == 4'd0);
+      assert (original.busy == (original.state != 3'd0));
       assert (mutant.request_seen == original.request_seen);
       assert (mutant.u_request_sync.first_stage == original.u_request_sync.first_stage);
       assert (mutant.state == original.state);
@@ -265,6 +324,12 @@ module register_file_miter #(
         assert (mutant.sram_select == original.sram_select);
         assert (mutant.sram_upper == original.sram_upper);
       end
+    end
+  end
+
+  if (REGISTER_CHECKS && (READ_CYCLES > 1)) begin : g_read_wait
+    always_comb begin
+      assert (mutant.g_read_wait.gap_passed == original.g_read_wait.gap_passed);
     end
   end
 

@@ -53,3 +53,50 @@ module read_rule (
   assign kept = !(read && read_last);
 
 endmodule
+
+// HELD VALUES WHILE BUSY
+// The held address, data and direction keep their value at a clk edge at
+// which the core's busy flag is high.
+module busy_rule (
+  input  logic        clk,
+  input  logic        busy,
+  input  logic [46:0] held,
+  output logic        kept
+);
+
+  logic [46:0] held_last;
+  logic        sampled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    held_last <= held;
+    sampled <= 1'b1;
+  end
+
+  assign kept = !sampled || !busy || (held == held_last);
+
+endmodule
+
+// HOST WAIT AT A TWO-CYCLE SRAM
+// An access of the register file is granted by the third cycle in which it
+// is asked for, after a player read and its gap at most.
+module host_wait_rule (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic host_valid,
+  input  logic host_granted,
+  output logic kept
+);
+
+  logic [1:0] host_wait = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !host_valid || host_granted) begin
+      host_wait <= 2'd0;
+    end else if (host_wait != 2'd3) begin
+      host_wait <= host_wait + 2'd1;
+    end
+  end
+
+  assign kept = !(host_valid && !host_granted && (host_wait == 2'd2));
+
+endmodule
