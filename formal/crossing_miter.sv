@@ -128,8 +128,10 @@ module crossing_miter #(
   // MUTANT ENDS
   // The mutant register file runs on the original crossing's request and
   // held access, and a second APB side takes its busy flag. The acknowledge
-  // and read data come from the original register file, which proof
-  // busy_cleared_in_wait_core shows equal to the mutant's in every cycle.
+  // and read data come from the original register file, and the SRAM grants
+  // and words from its wrappers, which proof busy_cleared_in_wait_core (or
+  // d512_busy_cleared_in_wait_core) shows equal to the mutant's in every
+  // cycle.
   // While the second APB side keeps every output of the first, the two
   // mutant ends therefore see exactly what they would see joined together.
   logic             mutant_request;
@@ -140,12 +142,6 @@ module crossing_miter #(
   logic [31:0]      mutant_apb_prdata;
   logic             mutant_apb_pready;
   logic             mutant_apb_pslverr;
-  logic [3:0]       mutant_sram_valid;
-  logic             mutant_sram_write;
-  logic [ADDRESS_BITS-1:0] mutant_sram_address;
-  logic [63:0]      mutant_sram_data;
-  logic [3:0]       mutant_sram_granted;
-  logic [3:0][63:0] mutant_sram_read_data;
 
   apb_regs #(
     .ADDRESS_BITS (ADDRESS_BITS)
@@ -194,21 +190,20 @@ module crossing_miter #(
     .unknown_count    (unknown_count),
     .unknown_clear    (),
     .time_count       (time_count),
-    .sram_valid       (mutant_sram_valid),
-    .sram_write       (mutant_sram_write),
-    .sram_address     (mutant_sram_address),
-    .sram_data        (mutant_sram_data),
-    .sram_granted     (mutant_sram_granted),
-    .sram_read_data   (mutant_sram_read_data),
+    .sram_valid       (),
+    .sram_write       (),
+    .sram_address     (),
+    .sram_data        (),
+    .sram_granted     (original_sram_granted),
+    .sram_read_data   (original_sram_read_data),
     .dac_enable       (),
     .offset_binary    ()
   );
 
   // SRAMS
-  // Both register files have their own wrappers on the same players and
-  // read data. The players of the one-cycle SRAMs never read in two cycles
-  // in a row. At the two-cycle SRAMs the original register file's access
-  // waits at most two cycles, as make formal-two-cycle-read shows.
+  // The players of the one-cycle SRAMs never read in two cycles in a row.
+  // At the two-cycle SRAMs the original register file's access waits at
+  // most two cycles, as make formal-two-cycle-read shows.
   for (genvar index = 0; index < 4; index++) begin : g_sram
     if (READ_CYCLES == 1) begin : g_wrapper
       sram_wrapper original_sram (
@@ -226,23 +221,7 @@ module crossing_miter #(
         .read_data      (original_sram_read_data[index])
       );
 
-      sram_wrapper mutant_sram (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (1'b0),
-        .player_read    (player_read[index]),
-        .player_address (player_address[index]),
-        .host_valid     (mutant_sram_valid[index]),
-        .host_write     (mutant_sram_write),
-        .host_address   (mutant_sram_address),
-        .host_data      (mutant_sram_data),
-        .host_granted   (mutant_sram_granted[index]),
-        .host_reading   (),
-        .read_data      (mutant_sram_read_data[index])
-      );
-
       assign original_sram.u_memory.A_DOUT = memory_data[index];
-      assign mutant_sram.u_memory.A_DOUT = memory_data[index];
 
       logic read_kept;
 
@@ -271,23 +250,7 @@ module crossing_miter #(
         .read_data      (original_sram_read_data[index])
       );
 
-      sram_wrapper_512 mutant_sram (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (1'b0),
-        .player_read    (player_read[index]),
-        .player_address (player_address[index]),
-        .host_valid     (mutant_sram_valid[index]),
-        .host_write     (mutant_sram_write),
-        .host_address   (mutant_sram_address),
-        .host_data      (mutant_sram_data),
-        .host_granted   (mutant_sram_granted[index]),
-        .host_reading   (),
-        .read_data      (mutant_sram_read_data[index])
-      );
-
       assign original_sram.u_memory.A_DOUT = memory_data[index];
-      assign mutant_sram.u_memory.A_DOUT = memory_data[index];
 
       logic wait_kept;
 
