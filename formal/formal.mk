@@ -325,16 +325,16 @@ mutant_edit_busy_cleared_in_wait := $(BUSY_MUTANT_EDIT)
 mutant_env_busy_cleared_in_wait := $(CROSSING_RATIO_WIDE)
 
 # THE DERIVATIVE'S REGISTER FILE
-# An SRAM access of bicske_dds_512 can outlast the 6 quiet cycles: it may
-# wait two cycles for a player read and its gap, and a read waits two more
-# for its data. crossing_hold_d512 proves on the derivative's crossing, at 2
-# to 4 clk edges per pclk period, the quiet rule and a second one: the held
-# values keep at every clk edge at which the core's busy flag is high, from
-# the edge after the take-up to the edge that drops the acknowledge.
-# d512_sram_load_outside_idle takes both. The crossing proof of
-# d512_busy_cleared_in_wait takes the bound of make formal-two-cycle-read
-# instead of the players' rule: an SRAM access of the register file waits
-# at most two cycles.
+# An SRAM access of bicske_dds_512 can outlast the 6 quiet cycles, because
+# it may wait two cycles for a player read and its gap and a read waits two
+# more for its data. crossing_hold_d512 proves on the derivative's crossing,
+# at 2 to 4 clk edges per pclk period, the quiet rule and a second one. The
+# held values keep at every clk edge at which the core's busy flag is high,
+# from the edge after the take-up to the edge at which the flag falls with
+# the acknowledge. d512_sram_load_outside_idle takes both rules. Instead of
+# the players' rule, the crossing proof of d512_busy_cleared_in_wait takes
+# the bound of make formal-two-cycle-read that an SRAM access of the
+# register file waits at most two cycles.
 D512 := MUTANT_ADDRESS_BITS=9 MUTANT_READ_CYCLES=2
 
 mutant_kind_crossing_hold_d512 := crossing_hold
