@@ -128,5 +128,5 @@ release-2.0,71d5a14,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOF
 release-2.0,71d5a14,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 16 of 16; every own check passed; drc-extra 862 rules and antenna-strict clean on both GDS"
 derivative-512-try-01,bbc8e68,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"slack and electrical only (build/signoff/try-01-156); die 2207.52 x 1738.80 um, 3838436 um2 (runs/derivative-512.rst)"
 derivative-512-try-01,bbc8e68,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"slack and electrical only (build/signoff/try-01-133)"
-derivative-512-record,e7ddeb5,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"signoff --record at e7ddeb5, figures committed in dd4fd97, on the build of the merged flow (layout of bbc8e68's layout, RTL 5d05c98): 28 passed, lock failed on the case README restored in f04c8c7, levels on a tile report older than the shared body; 20 figures written to runs/signoff.csv"
+derivative-512-record,e7ddeb5,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"signoff --record at e7ddeb5, figures committed in dd4fd97, on the build of the merged flow (the layout built at bbc8e68, RTL of 5d05c98): 28 passed, lock failed on the case README restored in f04c8c7, levels on a tile report older than the shared body; 20 figures written to runs/signoff.csv"
 derivative-512-record,e7ddeb5,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"signoff --record: 29 passed, faults 16 of 16, lock and levels as at 6.4 ns; own power 7.88 mW (9.13 at 6.4 ns)"
