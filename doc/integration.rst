@@ -52,7 +52,7 @@ ECOs on the routed top, land in ``build/eco/handoff``; those of the others in
 ``build/handoff``.
 
 Every table marked as generated in the source was written from the build of
-the release 2.0 run by ``scripts/integration_tables.py`` (``make
+the release 2.1 run by ``scripts/integration_tables.py`` (``make
 integration-tables INTEGRATION_RUN=...``). Figures in the text name their
 run where they do not come from a table.
 
@@ -62,7 +62,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -81,7 +81,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -124,7 +124,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -183,7 +183,7 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
@@ -250,7 +250,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -406,7 +406,7 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
@@ -440,7 +440,7 @@ chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
 compression, no test points and no access to the SRAMs' BIST port.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
@@ -550,7 +550,7 @@ The fall of ``scan_en`` that opens the capture cycle, and its rise after
 it, are timed in the shift mode.
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 2.0 run at commit 71d5a14; do not edit.
+.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)

@@ -21,7 +21,24 @@ it, and its layout and the tile's are release 2.0's. The plan was reviewed
 before the RTL (doc/design_review.rst, rows Y1 to Y4); the layout record is
 runs/derivative-512.rst and the release run runs/release-2.1.rst.
 
-Release 2.1 is not yet signed off: its release run has not been made.
+Release 2.1 is **signed off** at both grades at every level. A clean
+checkout of commit cdacf39 (tag ``release-2.1``), with build/ linked to an
+empty folder and an empty HOME, gave SIGNOFF PASS under ``dds_tile``,
+``dds_tile_156``, ``bicske_dds``, ``bicske_dds_156``, ``bicske_dds_512`` and
+``bicske_dds_512_156`` with ``make signoff THREADS=8
+SIGNOFF_OPTIONS=--release``, with every goal met and every project check
+passed (runs/release-2.1.rst). The final DEFs of ``dds_tile`` and
+``bicske_dds`` equal release 2.0's byte for byte, and the derivative's that
+of its record run. ``make handoff`` built and read back the 36 views in
+``build/handoff``; ``make compare-lef`` against release 2.0's views finds
+the tile's and the base top's LEF unchanged, and ``make
+compare-lef-bicske_dds_512`` lists the derivative's height, name,
+obstructions and supply straps, with no signal pin changed. The kit's extra
+DRC rules and the stricter antenna deck found nothing on the derivative's
+GDS. Nothing is open in tb/pending or signoff/pending, neither of which
+exists. The release is rebuilt from commit cdacf39 with the same two
+commands; commits after it change documents, records and generated
+tables.
 
 Release 2.0
 -----------

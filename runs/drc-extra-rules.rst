@@ -97,3 +97,14 @@ level            rules  markers              time
 
 ``make antenna-strict`` found no violation on either GDS (31 rules each, 24
 minutes for both).
+
+Release 2.1
+-----------
+
+``make drc-extra-bicske_dds_512 THREADS=3`` ran in the clean clone of the
+release commit cdacf39 after its release run, beside ``make handoff`` and
+the stricter antenna deck. The derivative passed all 862 rules with no
+marker in 18 min 32 s; ``make antenna-strict-bicske_dds_512`` found no
+violation (31 rules, 17 min 47 s). The tile's and the base top's GDS are
+release 2.0's layouts (final DEFs byte-equal), which passed the same deck
+there, and were not run again.

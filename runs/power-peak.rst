@@ -383,3 +383,28 @@ group's power rises by the clock ratio, 1.17 (the tile's clock network 3.04
 against 2.60 mW, its registers 10.77 against 9.19 mW). The tile at 7.5 ns
 lies within 0.1 mW of release 1.6's; the one row added to its die changes
 the placement but not the logic.
+
+Release 2.1
+-----------
+
+``make power-peak`` now also runs the derivative (``POWER_TOPS``, both tops
+by default). It ran at 6.4 ns on the release 2.1 build (the clean clone of
+cdacf39, after its release run). Each top takes the tiles at their power on
+the locked bench's ``ramps`` run; the derivative's window is its own
+bench's ``ramps`` run (788,435 to 813,254 ns), which plays the derivative's
+cases.
+
+==================================  ==============  ==================
+figure, peak window of ``ramps``    ``bicske_dds``  ``bicske_dds_512``
+==================================  ==============  ==================
+tile                                20.31 mW        20.31 mW
+top, total                          98.33 mW        97.61 mW
+top's own (total less macros)       16.78 mW        15.99 mW
+clock network                       4.25 mW         3.94 mW
+registers                           8.09 mW         7.01 mW
+==================================  ==============  ==================
+
+The tile and the base top read as in release 2.0, whose layouts these
+are. The derivative's registers take 1.08 mW less: its SRAM read data
+registers load through clock gates two edges after a read, where the
+base's load at every edge.

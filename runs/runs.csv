@@ -130,3 +130,9 @@ derivative-512-try-01,bbc8e68,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,
 derivative-512-try-01,bbc8e68,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"slack and electrical only (build/signoff/try-01-133)"
 derivative-512-record,e7ddeb5,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"signoff --record at e7ddeb5, figures committed in dd4fd97, on the build of the merged flow (the layout built at bbc8e68, RTL of 5d05c98): 28 passed, lock failed on the case README restored in f04c8c7, levels on a tile report older than the shared body; 20 figures written to runs/signoff.csv"
 derivative-512-record,e7ddeb5,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"signoff --record: 29 passed, faults 16 of 16, lock and levels as at 6.4 ns; own power 7.88 mW (9.13 at 6.4 ns)"
+release-2.1,cdacf39,dds_tile_156,sign-off,0.570,0.000,0.089,0,0,281673,"SIGNOFF PASS (29 passed); final DEF equal to release 2.0's"
+release-2.1,cdacf39,dds_tile,sign-off,1.637,0.000,0.089,0,0,281673,"SIGNOFF PASS (30 passed), mutants 30/30 and 20/20, faults 8 of 8"
+release-2.1,cdacf39,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 4 of 4, own power 11.25 mW; final DEF equal to release 2.0's"
+release-2.1,cdacf39,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 16 of 16; every own check passed (make signoff, 102 min 23 s, six configurations); compare-lef against release 2.0 unchanged"
+release-2.1,cdacf39,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"SIGNOFF PASS (31 passed), own power 9.13 mW, die 3838436 um2; final DEF equal to the record build's"
+release-2.1,cdacf39,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"SIGNOFF PASS (32 passed), faults 16 of 16, own power 7.88 mW; make handoff 36 views; compare-lef against bicske_dds 11 differences, no signal pin; drc-extra 862 rules and antenna-strict clean"
