@@ -100,6 +100,35 @@ of setup at the slow corner (−1.06 ns as a one-cycle path) and 2.062 ns of
 hold at the fast corner. The shift mode keeps the one-cycle read, which its
 40 ns clocks leave over 33 ns.
 
+The proof behind the exception is ``make formal-two-cycle-read``
+(formal/two_cycle_read.*). Its harness holds one player (channel 0), its
+SRAM wrapper ``sram_wrapper_512`` and the register file's core side
+``core_regs`` (window 0 real, windows 1 to 3 free), with link words, time,
+merge grants, APB requests and held values free and the core reset free in
+every cycle. The macro is a model whose output is a free word in the cycle
+after a read and the stored word after that; one watched address, free and
+fixed, tracks its contents. k-induction (depth 8, closing at 3) proves for
+all time that no access of any kind reaches the macro in the cycle after a
+read, that the read data register's gate opens only, and always, two edges
+after a read and that the register holds between loads, that the player's
+return and the register file's capture each take the word their read
+returned, and that an APB access waits at most two cycles. A second task,
+``bound``, proves with link messages seven cycles apart that the running
+ramp's next read is issued within three cycles of the merge's grant or six
+of the send, whichever is later (design review, row Y1); a third, ``reach``,
+reaches each of six covers. In the release run the three tasks took 1.8,
+2.5 and 5.8 s. Seven faults each make it fail: a register loaded at the
+first edge, a player read into the gap after an APB read, an APB read
+captured one cycle early, an APB access granted in a gap, a cancelled
+read's gap closed, a command read ahead of the running ramp's, and an
+induction two cycles deep, which ends undecided and counts as a failure.
+The proof covers player 0; the other three are instances of the same units
+and differ only in the message-mask bit that they decode. ``make
+bench-512`` checks the same rule at the pins of all four macros in every
+run of the derivative's bench, and shows a random word on a macro's output
+in the cycle after a read, so that a register loaded one edge early takes
+a wrong word.
+
 Stages
 ------
 
@@ -240,11 +269,11 @@ and, at sign-off at 6.4 ns, +0.189 ns of setup and +0.045 ns of hold
 (``scan_in[0]`` into ``u_dac_out.dac_data[4]`` at the fast corner). No
 setting was changed between the stand-in and the real netlist.
 
-Not run
--------
+Not run here
+------------
 
-- Antennas, DRC, LVS, flat timing, scan and every function check, which
-  the derivative's full sign-off and the project's checks run. The
-  stand-in's static drop was not measured.
-- TopMetal2 spacing, and ``make compare-lef`` and ``make handoff`` for the
-  derivative, which the project's checks do on the hand-off views.
+This record's runs are the flow's and the sign-off runs named above. The
+derivative's full sign-off, its own checks (antennas, DRC, LVS, flat timing,
+scan, TopMetal2 spacing, the IR split, LEF comparison and hand-off) and
+every function check ran afterwards in its record run and in the release
+run (runs/release-2.1.rst). The stand-in's static drop was not measured.
