@@ -129,7 +129,7 @@ registers live in the ``clk`` domain and are reached through the crossing.
 =========  ==================  ======  ======  ================================
 address    name                domain  access  function
 =========  ==================  ======  ======  ================================
-0x0000     ``ID``              pclk    RO      0xDD540002 (see below)
+0x0000     ``ID``              pclk    RO      0xDD540003 (see below)
 0x0004     ``APB_STATUS``      pclk    RO      bit 0: core in reset, as seen by
                                                the APB side
 0x0100     ``EPOCH_LO``        core    RW      epoch bits 31:0, held
@@ -163,13 +163,26 @@ address    name                domain  access  function
                                                of every sample (offset
                                                binary); bits 31:1 read zero
                                                and ignore writes; reset value
-                                               0x00000000; 0x0148 to 0x01FC
-                                               stay unmapped
+                                               0x00000000
+0x0148     ``BIST_CONTROL``    core    WO      bit 0 ``START``: writing 1
+                                               requests a self-test run;
+                                               reads zero
+0x014C     ``BIST_STATUS``     core    RO/W1C  self-test state and flags
+                                               (below)
+0x0150     ``TABLE_STATE``     core    RW/W1C  table state and the dropped
+                                               ramp flag (below)
+0x0160     ``BIST_FAIL_ADDR``  core    RO      SRAM *m* at 0x0160 + 0x10 *m*:
+                                               first failing address, bits
+                                               8:0
+0x0164     ``BIST_FAIL_LO``    core    RO      SRAM *m* at 0x0164 + 0x10 *m*:
+                                               failing bits 31:0 of that word
+0x0168     ``BIST_FAIL_HI``    core    RO      SRAM *m* at 0x0168 + 0x10 *m*:
+                                               failing bits 63:32 of that word
 0x8000     SRAM windows        core    RW      see below
 =========  ==================  ======  ======  ================================
 
 Every other address answers with ``apb_pslverr`` and no effect, and reads
-zero. A write to an RO register is ignored without an error.
+zero (0x0148 to 0x01FC outside the rows above among them). A write to an RO register is ignored without an error.
 
 ``DAC_ENABLE`` is set to 0xF and ``DAC_FORMAT`` to 0 by the core reset only,
 like the other *core* registers, so every channel is enabled in two's
@@ -189,6 +202,9 @@ release  ``ID``          registers added
 1.4      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
 1.5      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
 1.6      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+2.0      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+2.1      0xDD540002      ``DAC_ENABLE``, ``DAC_FORMAT``
+2.2      0xDD540003      the self-test and ``TABLE_STATE``
 =======  ==============  =====================================
 
 Release 1.4 changes the clocking of held registers, the outline and the
@@ -198,6 +214,59 @@ during a waiting register write did (the integration notes, section
 Errata) and adds no register, so software cannot tell it from 1.4 or 1.5
 by ``ID``. The workaround given there for the earlier releases does no harm
 on 1.6.
+
+Release 2.2 gives both tops new ``ID`` values (0xDD540003 and, on the
+512-segment derivative, 0xDD540103), so software tells it from every
+earlier release. Releases 1.3 to 2.1 of ``bicske_dds`` share 0xDD540002.
+
+Self-test and table state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BIST_STATUS``:
+
+=====  ==================  ======  ==========================================
+bit    name                access  function
+=====  ==================  ======  ==========================================
+0      ``BUSY``            RO      a run goes on
+1      ``DONE``            RO      a run has ended; cleared by the next
+                                   accepted start
+2      ``REFUSED``         W1C     a start was refused (a player active, a
+                                   ramp start in the same cycle, or a run
+                                   going on)
+3      ``WINDOW_REFUSED``  W1C     an SRAM window access came during a run
+                                   and was refused
+7:4    ``FAIL``            RO      bit *m*: SRAM *m* failed; valid with
+                                   ``DONE``, cleared by an accepted start
+=====  ==================  ======  ==========================================
+
+``TABLE_STATE``:
+
+=====  ==================  ======  ==========================================
+bit    name                access  function
+=====  ==================  ======  ==========================================
+0      ``HELD``            RW      1: players drop ramp starts. Set by the
+                                   core reset and by an accepted start;
+                                   software writes 0 once the tables are
+                                   loaded. A write of 0 during a run is
+                                   ignored.
+1      ``DROPPED``         W1C     a ramp start was dropped while held
+=====  ==================  ======  ==========================================
+
+Other bits of both registers read zero and ignore writes. Every self-test
+register is reset by the core reset alone, so ``presetn`` leaves a run and
+its status as they are. The failure registers of SRAM *m* hold the first
+failing read of the run in run order (section Memory self-test and SRAM
+test isolation of the specification gives the order): its address and
+the bits in which the word read differed from the word expected. Later
+failures do not change them. They are zero on an SRAM that passed. A run
+takes 19,204 ``clk`` cycles on ``bicske_dds`` and 57,348 on
+``bicske_dds_512`` from the core edge of the start (122.91 and 367.03 us at
+6.4 ns, 144.03 and 430.11 us at 7.5 ns).
+
+Software runs the self-test as follows: write ``BIST_CONTROL`` = 1, read
+``BIST_STATUS`` until ``DONE`` is set (a ``REFUSED`` flag instead means the
+start was not taken), read ``FAIL`` and the failure registers, reload the
+tables over the SRAM windows and write ``TABLE_STATE`` = 0.
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
@@ -221,7 +290,9 @@ cleared flags. A flag that is set again in between stays set.
 SRAM windows
 ~~~~~~~~~~~~
 
-SRAM *m* (of player *m*) is at 0x8000 + 0x800 *m*. Word *w* (0 to 255) has
+SRAM *m* (of player *m*) is at 0x8000 + 0x800 *m*. During a self-test
+run a window access is refused: a write has no effect, a read returns zero,
+the transfer ends without ``apb_pslverr``, and ``WINDOW_REFUSED`` is set. Word *w* (0 to 255) has
 its lower half at offset 8\ *w* and its upper half at 8\ *w* + 4. Writing the
 lower half stores it in a hold register of the core side (one for all four
 SRAMs). Writing the upper half writes the whole word, the upper half with the
@@ -406,6 +477,37 @@ Chain register write around ``presetn``
   separate accesses, so a change of both reaches the port at two edges, each
   one cycle after its own write.
 
+Self-test start against a ramp start
+  Decided in one place in the ``clk`` domain. A ramp start (opcode 5, any
+  channel in its mask) in the chain head in the cycle of the start's core
+  edge wins: the ramp is taken and the self-test start is refused
+  (``REFUSED``). A ramp start in a later cycle finds ``HELD`` set and is
+  dropped (``DROPPED``). A ramp start in an earlier cycle has made its
+  player active, and the self-test start is refused. So at every offset
+  exactly one of the two is taken.
+
+Ramp start while the tables are held
+  From an accepted start, and from every core reset, until software writes
+  ``TABLE_STATE`` = 0 with no run going on, a ramp start is dropped for
+  every channel of its mask and sets ``DROPPED``. This holds during the
+  run, after it ends, and after a reset of either domain alone ends or
+  interrupts it. Every other link message acts as usual.
+
+Self-test start while a player is active or a run goes on
+  Refused with ``REFUSED``; the players and the run go on unchanged.
+
+SRAM window access during a run
+  Refused without ``apb_pslverr``: a write has no effect, a read returns
+  zero, and ``WINDOW_REFUSED`` is set. Status reads during a run are served
+  as usual.
+
+Resets during a run
+  ``rst_n`` ends the run at once; the tables are undefined, every self-test
+  register takes its reset value and ``HELD`` is set. ``presetn`` alone
+  leaves the run going, and a read of ``BIST_STATUS`` after it returns the
+  run's state. A transfer of a self-test register cut by either reset acts
+  as any core register transfer (entries above and below).
+
 First access after each reset
   After ``rst_n`` rises: ``link_ready`` is high from the third cycle, and a
   message taken then is handled normally; an APB core access may end with
@@ -428,9 +530,9 @@ registers of ``bicske_dds`` above, with these differences:
   7:0 mean the same on both tops; bit 8 selects the upper half of the
   channel's 512-word table (``bicske_dds`` ignores it). Addresses wrap at
   512.
-- ``ID`` (0x0000) reads 0xDD540102: bits 15:8 give the top (0x00 for
-  ``bicske_dds``, 0x01 for ``bicske_dds_512``), bits 7:0 the register set
-  (0x02).
+- ``ID`` (0x0000) reads 0xDD540103 (release 2.1: 0xDD540102): bits 15:8
+  give the top (0x00 for ``bicske_dds``, 0x01 for ``bicske_dds_512``), bits
+  7:0 the register set (0x03 from release 2.2).
 - ``RAMP_WORDS`` (0x0008, *pclk*, RO) reads 512, the words of each SRAM
   window and the segments a player can play. A write is ignored without an
   error. On ``bicske_dds`` 0x0008 is unmapped and answers with

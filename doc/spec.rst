@@ -435,7 +435,8 @@ Memories
 Each ramp player owns one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 by
 118.78 um, all pins on the bottom edge). The wrapper registers ``A_DOUT``
 beside the macro, because the read access takes 5.22 ns at the slow corner.
-BIST inputs are tied off, ``A_BM`` is all ones and ``A_DLY`` is tied to 1. In
+The BIST port group serves the self-test (section Memory self-test and SRAM
+test isolation), ``A_BM`` is all ones and ``A_DLY`` is tied to 1. In
 one cycle the port serves either the player or the APB side; the player wins
 and the APB access waits a cycle. APB writes a word in two halves: the lower
 half is held in the core and the word is written once, whole, with the upper
@@ -1411,7 +1412,7 @@ macro size                     784.48 × 118.78 um                 784.48 × 191
 segments a player              256, start address 7:0             512, start address 8:0
 SRAM read                      one cycle                          two cycles (below)
 SRAM windows                   0x8000 + 0x800 *m*                 0x8000 + 0x1000 *m*
-``ID``                         0xDD540002                         0xDD540102
+``ID`` (release 2.2)           0xDD540003                         0xDD540103
 ``RAMP_WORDS`` (0x0008)        unmapped                           512
 sign-off levels                ``bicske_dds``,                    ``bicske_dds_512``,
                                ``bicske_dds_156``                 ``bicske_dds_512_156``
@@ -1587,8 +1588,9 @@ Register map of the derivative:
 - SRAM *m* is at 0x8000 + 0x1000 *m* (0x8000 to 0xBFFF); word *w* (0 to
   511) has its lower half at 8\ *w* and its upper half at 8\ *w* + 4, with
   the lower half held as in the base.
-- ``ID`` reads 0xDD540102: bits 15:8 give the top (0x00 for ``bicske_dds``,
-  0x01 for ``bicske_dds_512``), bits 7:0 the register set (0x02).
+- ``ID`` reads 0xDD540103 (0xDD540102 in release 2.1): bits 15:8 give the
+  top (0x00 for ``bicske_dds``, 0x01 for ``bicske_dds_512``), bits 7:0 the
+  register set (0x03 from release 2.2).
 - ``RAMP_WORDS`` (0x0008, *pclk*, RO) reads 512, the words a window holds.
   On ``bicske_dds`` 0x0008 stays unmapped and answers with ``apb_pslverr``.
 - Every other register is the base's; 0xA000 to 0xBFFF is unmapped on
@@ -1657,3 +1659,214 @@ The project's checks run on the derivative as on the base: flat timing
 against the tile views within 100 ps at three corners under both grades,
 scan shift and capture, four-state reset, peak power at 6.4 ns, the kit's
 extra DRC rules and the strict antenna deck on the final GDS.
+
+Memory self-test and SRAM test isolation
+----------------------------------------
+
+Both tops test their four SRAMs with a memory self-test (``mbist``) on the
+macros' own BIST port group, and keep the SRAMs out of a scan test. The
+tile, the ports, the outlines and the pin positions stay as released.
+
+Structure
+~~~~~~~~~
+
+``u_mbist`` holds one sequencer for the four SRAMs, which are tested in
+parallel with the same address and operation in every cycle. Beside each
+SRAM a lane generates the write data and the expected word, compares and
+captures the first failure. The same RTL serves both tops, with the ramp
+address width and the SRAM read length as parameters.
+
+- Access path: the macro's BIST port group (``A_BIST_EN``, ``A_BIST_MEN``,
+  ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``,
+  ``A_BIST_BM``), driven from registers. The functional ports keep their
+  single source each.
+- Clock: ``A_BIST_CLK`` is on ``A_CLK``'s net. The macro's timing views give
+  ``A_DOUT`` an arc from ``A_CLK`` only, so one net times both port groups,
+  and the macro's internal clock select cannot glitch. The sequencer and
+  the lanes run on ``clk`` behind clock gates that are closed while no run
+  goes on; the failure registers load only at a start, during a run and at
+  its end.
+- Compare: a lane takes the word from the read data register beside its
+  macro, never from ``A_DOUT``, with the expected word and the address
+  carried down a pipeline beside the read. On ``bicske_dds_512`` a self-test
+  read keeps the two-cycle read of section The macro and its read: no access
+  of any source in the cycle after it, and the read data register loads at
+  the second edge.
+
+Algorithm
+~~~~~~~~~
+
+March C- runs over every word for each of seven word-oriented data
+backgrounds. In background 0 every bit is 0. In background *k* + 1 (*k* =
+0 to 5) bit *i* of the word equals bit *k* of *i*, which gives 0x5555...,
+0x3333..., 0x0F0F..., 0x00FF00FF..., 0x0000FFFF0000FFFF and
+0x00000000FFFFFFFF. In the elements below "0" is the background and "1" its
+complement, and every write has a full bit mask:
+
+    ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)
+
+The ascending order runs from word 0 up, the descending from the last word
+down, and ⇕ is run ascending. A bit mask element follows: ascending over
+every word, write 0 with a full mask, write 1 through the mask 0x5555...,
+read and expect 0x5555..., write 1 through the mask 0xAAAA..., read and
+expect all ones.
+
+==========================================  ================================
+fault class                                 detected by
+==========================================  ================================
+stuck-at 0 or 1 in a cell                   March C-, every background
+transition fault (0 to 1 or 1 to 0)         March C- (w1 then r1, w0 then r0)
+address decoder fault (two addresses, one   March C-, ascending against
+word; a word no address reaches)            descending elements
+coupling between two words (inversion,      March C-
+idempotent, state)
+coupling between two bits of one word       backgrounds 1 to 6: every pair
+                                            of bits differs in one of them
+bit mask ignored, or a mask bit stuck       bit mask element
+==========================================  ================================
+
+Run time
+~~~~~~~~
+
+The sequencer makes one access a cycle. On ``bicske_dds_512`` a read and
+its gap take two cycles, so a read-write pair takes three. Counting from
+the core edge at which the ``BIST_CONTROL`` write is taken (edge *S*):
+
+- at *S* ``BUSY`` rises, ``DONE`` and the failure registers clear and the
+  table state is set held;
+- ``A_BIST_EN`` rises at *S* + 1, and the first access is in the cycle
+  after *S* + 2, so the macro is idle in the cycle before and the cycle
+  after the change;
+- the *N* access cycles end at edge *L* = *S* + 2 + *N* (on
+  ``bicske_dds_512`` the last one is the gap of the last read); the last
+  read's word is in the read data register after *L* + 1 on both tops;
+- ``A_BIST_EN`` falls at *L* + 1, the last compare is captured at *L* + 2,
+  and ``BUSY`` falls and ``DONE`` rises at *L* + 2 = *S* + *N* + 4, so the
+  cycles before and after the fall of ``A_BIST_EN`` have no access and no
+  window access or ramp can follow before ``BUSY`` has fallen.
+
+=========================  =========================  =========================
+                           ``bicske_dds``             ``bicske_dds_512``
+=========================  =========================  =========================
+March C-, 7 backgrounds    7 × 10 × 256 = 17,920      7 × 15 × 512 = 53,760
+bit mask element           5 × 256 = 1,280            7 × 512 = 3,584
+access cycles              19,200                     57,344
+entry and exit             4           4
+edge *S* to ``DONE``       19,204              57,348
+at 6.4 ns                  122.91 us              367.03 us
+at 7.5 ns                  144.03 us              430.11 us
+=========================  =========================  =========================
+
+Start decision and table state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run overwrites all four ramp tables. The start of a run and the start of
+a ramp are decided in one place, in ``u_mbist`` in the ``clk`` domain. A ramp
+start is a link message with opcode 5 and a non-empty channel mask in the
+chain head register. A self-test start request comes from the register file
+at the core edge of a ``BIST_CONTROL`` write with bit 0 set, and is accepted
+only if, in that cycle, no ramp start is in the chain head, no ramp player
+is active (a waiting command, the running ramp, a read in flight or a
+request to the merge) and no run goes on. Otherwise it is refused: the
+``REFUSED`` flag is set and nothing else changes. A ramp start from the link
+therefore wins over a self-test start in the same cycle, because a link
+message never waits.
+
+The table state ``HELD`` (``TABLE_STATE`` bit 0) guards the tables. The core
+reset sets it and an accepted start sets it. Only software clears it, by
+writing 0 to it while no run goes on, once it has loaded the tables; a
+write of 0 during a run is ignored, and a write of 1 sets it at any time.
+While ``HELD`` is set or a run goes on, every player ignores ramp starts:
+the start is dropped for every channel of its mask and the ``DROPPED`` flag
+is set. Every other message acts as before. So no player plays a table word
+from a run's start until software declares the tables reloaded, whatever
+resets fall between (design review, row B1). Because the core reset sets
+``HELD``, software writes ``TABLE_STATE`` = 0 after it has loaded the tables
+after every core reset; with that write both tops give release 2.1's
+outputs wherever the self-test is not used.
+
+Where requests meet during a run:
+
+- An APB access to an SRAM window is refused: no SRAM access, a write has
+  no effect, a read returns zero, the transfer ends normally and
+  ``WINDOW_REFUSED`` is set.
+- A register read returns the register's value, ``BIST_STATUS`` the run's
+  state.
+- A ``BIST_CONTROL`` start is refused (``REFUSED``), and the run goes on.
+- A ramp start from the link is dropped (``DROPPED``).
+
+Resets during a run
+~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` ends a run at once. ``A_BIST_EN`` clears with the reset's
+  assertion, the one exception to the rule below, and the tables are
+  undefined. The self-test's registers read their reset values (``BUSY``,
+  ``DONE``, ``FAIL`` and the failure registers zero, the sticky flags
+  clear) and ``HELD`` is set.
+- ``presetn`` alone leaves a run going. A status read after it returns the
+  run's status.
+- Both together act as ``rst_n``.
+
+``A_BIST_EN`` idle rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``A_BIST_EN`` selects the port group inside the macro and has no timing
+arc in the macro's timing views. In synchronous operation it changes only
+with the macro idle, with no access of either port group in the cycle
+before and the cycle after the change (entry and exit above). The
+assertion of ``rst_n``, which clears it asynchronously, is the exception
+(design review, row B5). ``make formal-bist-enable`` proves the rule with
+``rst_n`` held high after reset, and the constraints bound the path from
+its register to the macros' pins to one core period for that reason.
+
+Scan isolation
+~~~~~~~~~~~~~~
+
+In ``scan_mode`` the SRAMs take no access in shift or capture: the
+functional and BIST memory enables are held low and ``A_BIST_EN`` at 0. A
+scan test therefore keeps the ramp tables. Nothing is placed between
+``A_DOUT`` and its read data register, whose one-cycle path on
+``bicske_dds`` has about one gate of margin at 6.4 ns (design review, row
+B3). Instead each read data register sits behind a clock gate that opens
+only for the edge that loads a read (the edge after the read on
+``bicske_dds``, the second edge after it on ``bicske_dds_512``), whose
+functional enable is off in ``scan_mode`` and whose test enable is
+``scan_en``. In capture the registers hold their shifted values, so capture
+has no unknown value and needs no mask. The gate also takes the 256 read
+data flops of ``bicske_dds`` off every other clock edge (finding Z2 of
+release 2.1's record, about 1 mW of the top's own power).
+
+Production test
+~~~~~~~~~~~~~~~
+
+Neither scan nor the self-test covers the functional SRAM port (enables,
+address, data, the bit mask and the macro's input select). Production test
+is therefore:
+
+1. Scan shift and capture, with no mask on the read data registers.
+2. The self-test on both grades' clock, which covers the arrays, their
+   decoders and sense amplifiers, the BIST port group and the read data
+   registers.
+3. An APB write of every word of every table and a read-back of each
+   (design review, row B4), with distinct data in each word (for example
+   the word's address and its complement in the two halves). It covers the
+   functional port, the port sharing and the window decode, and can be the
+   table load of the chip's start-up. It leaves the functional bit mask,
+   which is tied to all ones, untested.
+
+IDs and registers
+~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0xDD540003 on ``bicske_dds`` and 0xDD540103 on
+``bicske_dds_512``; bits 15:8 give the top and bits 7:0 the register set,
+which differs from every earlier release's. The registers are in the
+interface document.
+
+Size
+~~~~
+
+The self-test is estimated at 2,600 to 3,200 cells a top (the sequencer,
+four lanes and about 300 failure flops), and each top stays under the
+ceiling of 20,000 synthesized cells. ``make unit-sizes`` gives the figures.
+Its cells are placed in the south band's row channel beside the SRAMs'
+pins, so the outlines stay.
