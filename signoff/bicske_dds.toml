@@ -100,14 +100,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 2.0 GOALS AT 7.5 NS, RELEASE 1.6'S
-# The top's own power, power_mw - macro_power_mw: release 1.5's 9.79 mW (its
-# sign-off run at e4f2b58, 49.13 mW less 39.34 mW of tiles and SRAMs) with
-# 5% more.
+# RELEASE 2.2 GOALS AT 7.5 NS
+# The top's own power, power_mw - macro_power_mw: release 2.1's 9.69 mW (its
+# release run at cdacf39) less 1.0 mW for the read data registers that the
+# self-test release gates (finding Z2 of release 2.1's record).
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.28
+max = 8.69
 
 # Release 1.5's outline, 2,207.52 x 1,617.84 um, kept with its pins and LEF.
 [[goal]]

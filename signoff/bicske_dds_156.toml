@@ -105,13 +105,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# RELEASE 2.0 GOALS AT 6.4 NS
-# The top's own power, power_mw - macro_power_mw: release 1.6's 9.87 mW (its
-# sign-off run at 5de3ce6) times 156.25/133.33, with 5% more.
+# RELEASE 2.2 GOALS AT 6.4 NS
+# The top's own power, power_mw - macro_power_mw: release 2.1's 11.25 mW (its
+# release run at cdacf39) less 1.0 mW for the read data registers that the
+# self-test release gates (finding Z2 of release 2.1's record).
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 12.14
+max = 10.25
 
 # Margins at every corner and mode as sign-off measures them.
 [[goal]]

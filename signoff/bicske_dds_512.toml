@@ -102,14 +102,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# GOALS AT 7.5 NS, THE BASE TOP'S (signoff/bicske_dds.toml)
-# The top's own power, power_mw - macro_power_mw: release 1.5's 9.79 mW (its
-# sign-off run at e4f2b58, 49.13 mW less 39.34 mW of tiles and SRAMs) with
-# 5% more.
+# GOALS AT 7.5 NS
+# The top's own power, power_mw - macro_power_mw: release 2.1's 7.88 mW (its
+# release run at cdacf39) with 5% more for the self-test's idle cells.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.28
+max = 8.27
 
 
 # The derivative's outline as its floorplan stage derived it at the RTL

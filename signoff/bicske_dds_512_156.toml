@@ -103,13 +103,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# GOALS AT 6.4 NS, THE BASE TOP'S (signoff/bicske_dds_156.toml)
-# The top's own power, power_mw - macro_power_mw: release 1.6's 9.87 mW (its
-# sign-off run at 5de3ce6) times 156.25/133.33, with 5% more.
+# GOALS AT 6.4 NS
+# The top's own power, power_mw - macro_power_mw: release 2.1's 9.13 mW (its
+# release run at cdacf39) with 5% more for the self-test's idle cells.
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 12.14
+max = 9.59
 
 # The derivative's outline as its floorplan stage derived it at the RTL
 # freeze, 2,207.52 x 1,738.80 um (runs/derivative-512.rst), held from here
