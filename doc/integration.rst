@@ -349,7 +349,7 @@ SRAMs                           4 × 256x64 (784.48 × 118.78)    4 × 512x64 (7
 segments a player, address      256, start address 7:0          512, start address 8:0
 SRAM read                       one cycle                       two cycles (section below)
 SRAM windows                    0x8000 + 0x800 *m*              0x8000 + 0x1000 *m*
-``ID``                          0xDD540002                      0xDD540102
+``ID`` (release 2.2)            0xDD540003                      0xDD540103
 ``RAMP_WORDS`` (0x0008)         unmapped (``apb_pslverr``)      512
 SRAM-window read (``pclk``)     6 (6.4 ns), 7 (7.5 ns)          7 (6.4 ns), 7 or 8 (7.5 ns)
 ==============================  ==============================  ==============================
@@ -388,13 +388,87 @@ What the chip changes to take one top for the other:
   (window 1 moves from 0x8800 to 0x9000, window 2 from 0x9000 to 0xA000,
   window 3 from 0x9800 to 0xB000); start ramp messages may use argument
   bit 8; an SRAM-window read takes one ``pclk`` cycle more in most phases;
-- test: the four SRAMs' 256 read data flops are masked as on the base
-  (section Test); the derivative's scan chains are 2,869, 2,869, 2,869,
+- test: as on the base (section Test), with a self-test run of 57,348
+  cycles against 19,204 (section Memory self-test); the derivative's scan
+  chains are 2,869, 2,869, 2,869,
   2,870 and 94 flops long.
 
 Every other section of these notes holds for both tops; where a figure is
 the base's, the derivative's comes from its own release run
 (runs/release-2.1.rst).
+
+Memory self-test
+----------------
+
+Release 2.2 adds a memory self-test of the four SRAMs to both tops
+(specification, section Memory self-test and SRAM test isolation). It runs
+at speed on ``clk`` through the macros' BIST port group, March C- over
+seven data backgrounds and a bit mask element, and overwrites all four
+ramp tables.
+
+Procedure:
+
+1. Make sure no ramp plays and none is due: a start is refused while any
+   player holds a command or runs a ramp.
+2. Write ``BIST_CONTROL`` = 1.
+3. Read ``BIST_STATUS`` until ``DONE`` is set. ``REFUSED`` set instead means
+   the start was not taken: clear it (write 1) and try again later.
+4. Read ``FAIL`` (``BIST_STATUS`` bits 7:4). For each failed SRAM *m*, read
+   ``BIST_FAIL_ADDR`` and ``BIST_FAIL_LO``/``HI`` at 0x0160 + 0x10 *m*: the
+   first failing word in run order and the bits that differed.
+5. Load the tables over the SRAM windows, then write ``TABLE_STATE`` = 0.
+
+=======================  =====================  =====================
+run time                 ``bicske_dds``         ``bicske_dds_512``
+=======================  =====================  =====================
+``clk`` cycles           19,204                 57,348
+at 156.25 MHz (6.4 ns)   122.91 us              367.03 us
+at 133.33 MHz (7.5 ns)   144.03 us              430.11 us
+=======================  =====================  =====================
+
+Table state. From an accepted start, and from every core reset, the players
+drop every ramp start from the link (``TABLE_STATE`` bit 1, ``DROPPED``,
+records it) until software writes ``TABLE_STATE`` = 0. A core reset during
+a run ends it, with the tables undefined and the self-test's status
+cleared; ``presetn`` alone leaves the run going. During a run an SRAM
+window access is refused without an error (writes lost, reads zero,
+``WINDOW_REFUSED`` set).
+
+Software written for earlier releases must add one step to its start-up:
+after loading the ramp tables (after every core reset), write
+``TABLE_STATE`` (0x0150) = 0. Without it every start ramp message is
+dropped. Nothing else changes for such software: the register map gains
+only addresses that answered with ``apb_pslverr`` before, and ``ID`` reads
+0xDD540003 (``bicske_dds``) or 0xDD540103 (``bicske_dds_512``).
+
+=============  ===================  =====================================
+``ID``         top                  releases
+=============  ===================  =====================================
+0xDD540001     ``bicske_dds``       1.0 to 1.2
+0xDD540002     ``bicske_dds``       1.3 to 2.1
+0xDD540003     ``bicske_dds``       2.2
+0xDD540102     ``bicske_dds_512``   2.1
+0xDD540103     ``bicske_dds_512``   2.2
+=============  ===================  =====================================
+
+Production test of the block, in this order:
+
+1. Scan shift and capture on the five chains, without a mask (section
+   Test). It covers the logic and the read data registers' hold, not the
+   SRAMs, which take no access.
+2. The self-test (procedure above) at the chip's grade. It covers the
+   arrays with their decoders, sense amplifiers and write drivers, the BIST
+   port group, the read data registers and the compare.
+3. An APB write of every word of every table with distinct data (for
+   example the address in the lower half and its complement in the upper),
+   and a read-back of each. It covers the functional port: the enables,
+   address and data from the player and the register file, the port
+   sharing, the window decode and the macro's input select. It can be the
+   table load of step 5 above. It leaves untested the functional bit mask,
+   which is tied to all ones.
+
+A fault on the functional port alone (for example ``A_WEN`` stuck low)
+passes steps 1 and 2 and fails step 3, which the bench shows.
 
 Link and DAC timing at the boundary
 -----------------------------------
@@ -436,8 +510,10 @@ the top's own and 2,036 lie in each tile. Only the unused spare flops (28
 in the top, 24 in each tile) stay off the chains, with their clocks tied.
 Chains 0 to 3 run on ``clk`` through the top's own flops and then through
 chain *j* of tiles 0 to 3 in turn, and chain 4 holds the ``pclk`` domain
-(the specification, section Clocks and test). The block has no test
-compression, no test points and no access to the SRAMs' BIST port.
+(the specification, section Clocks and test). The SRAMs are tested by
+the block's memory self-test on their BIST port group (section Memory
+self-test) and kept out of the scan test. The block has no test
+compression and no test points.
 
 .. generated: chains
 .. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
@@ -487,7 +563,10 @@ reset synchronizers of         bypassed, so ``rst_n`` and           nothing
 ``rst_n`` and ``presetn``      ``presetn`` drive the reset pins
                                directly
 the tile's ``scan_mode`` pin   no load                              nothing
-SRAMs                          nothing                              nothing
+SRAMs                          no access: functional and BIST       nothing
+                               enables held low, ``A_BIST_EN`` 0
+read data registers            their gates' functional enable off   shift (hold their value)
+(``u_sramN.read_data``)
 =============================  ===================================  ==================================
 
 ``scan_en`` is the test enable of every clock gate at both levels, so in
@@ -499,17 +578,12 @@ enable while the clock is low) and the logic of each enable as the netlist
 holds it. The gate of a bank with a reset is also open while that reset is
 asserted.
 
-The SRAMs have no test mode. Their BIST inputs are tied off (``A_BIST_EN``
-low), ``A_BM`` is all ones and ``A_DLY`` is high, so the functional port is
-live in test, with its enables, address and data driven by chain flops
-(``u_playerN.read_valid`` and the player's read address,
-``u_core_regs.sram_valid``, ``sram_write``, ``sram_address`` and
-``lower_hold``, and the upper data half from ``u_apb_regs.held_write_data``
-on ``pclk``). While the chains shift, every ``clk`` edge may read or write
-any word, so a scan test destroys the ramp tables, which must be loaded
-again afterwards. The read data registers (``u_sramN.read_data``, 4 by 64
-flops, ungated and on the chains) load ``A_DOUT`` at every capture edge,
-and the macro holds there the word of its last read in the shift.
+In ``scan_mode`` the SRAMs take no access in shift or capture, so a scan
+test keeps the ramp tables. The read data registers (``u_sramN.read_data``,
+4 by 64 flops, on the chains) sit behind clock gates whose functional
+enable is off in ``scan_mode`` and whose test enable is ``scan_en``: they
+shift like every flop and hold their shifted value in capture. Nothing in
+capture comes from an SRAM, so no flop needs a mask.
 
 What ATPG must hold
 ~~~~~~~~~~~~~~~~~~~
@@ -531,11 +605,10 @@ What ATPG must hold
   false in the functional constraints and are not timed for a common
   capture edge. Our checks pulse both clocks in phase in zero delay, which
   shows the logic of those paths but not their timing.
-- The SRAMs as black boxes with unknown outputs. The 256 read data flops
-  load an unknown value at every capture edge and must be masked. A
-  pattern that loads ``u_playerN.read_valid`` and ``u_core_regs.sram_valid``
-  low keeps the SRAMs idle at the capture edge, but their contents and
-  outputs stay unknown.
+- The SRAMs as black boxes. Their outputs reach only the read data
+  registers, which hold in capture, so no mask is needed (release 2.1 and
+  earlier: those 256 flops loaded an unknown word at every capture edge and
+  had to be masked).
 
 Test timing
 ~~~~~~~~~~~
