@@ -408,15 +408,19 @@ ramp tables.
 
 Procedure:
 
-1. Make sure no ramp plays and none is due: a start is refused while any
-   player holds a command or runs a ramp.
-2. Write ``BIST_CONTROL`` = 1.
-3. Read ``BIST_STATUS`` until ``DONE`` is set. ``REFUSED`` set instead means
-   the start was not taken: clear it (write 1) and try again later.
+1. Make sure no ramp start is due: a start is refused while any player
+   holds a command or a ramp that has segments left to send.
+2. Clear ``REFUSED`` and ``WINDOW_REFUSED`` (write 0xC to ``BIST_STATUS``),
+   then write ``BIST_CONTROL`` = 1.
+3. Read ``BIST_STATUS`` until ``BUSY`` is 0, then read ``DONE``. ``DONE``
+   clear means the start was refused (``REFUSED`` set) or a core reset
+   ended the run.
 4. Read ``FAIL`` (``BIST_STATUS`` bits 7:4). For each failed SRAM *m*, read
    ``BIST_FAIL_ADDR`` and ``BIST_FAIL_LO``/``HI`` at 0x0160 + 0x10 *m*: the
    first failing word in run order and the bits that differed.
-5. Load the tables over the SRAM windows, then write ``TABLE_STATE`` = 0.
+5. Load the tables over the SRAM windows, write ``TABLE_STATE`` = 0 and read
+   it back. ``HELD`` still set means that a window write came during a run
+   and was refused (``WINDOW_REFUSED``): clear that flag and load again.
 
 =======================  =====================  =====================
 run time                 ``bicske_dds``         ``bicske_dds_512``
@@ -427,8 +431,9 @@ at 133.33 MHz (7.5 ns)   144.03 us              430.11 us
 =======================  =====================  =====================
 
 Table state. From an accepted start, and from every core reset, the players
-drop every ramp start from the link (``TABLE_STATE`` bit 1, ``DROPPED``,
-records it) until software writes ``TABLE_STATE`` = 0. A core reset during
+drop every ramp start from the link (``BIST_STATUS`` bit 8, ``DROPPED``,
+records it) until software writes ``TABLE_STATE`` = 0, which is ignored
+during a run and while ``WINDOW_REFUSED`` is set. A core reset during
 a run ends it, with the tables undefined and the self-test's status
 cleared; ``presetn`` alone leaves the run going. During a run an SRAM
 window access is refused without an error (writes lost, reads zero,
@@ -459,13 +464,17 @@ Production test of the block, in this order:
 2. The self-test (procedure above) at the chip's grade. It covers the
    arrays with their decoders, sense amplifiers and write drivers, the BIST
    port group, the read data registers and the compare.
-3. An APB write of every word of every table with distinct data (for
-   example the address in the lower half and its complement in the upper),
-   and a read-back of each. It covers the functional port: the enables,
-   address and data from the player and the register file, the port
-   sharing, the window decode and the macro's input select. It can be the
-   table load of step 5 above. It leaves untested the functional bit mask,
-   which is tied to all ones.
+3. An APB write of every word of every table, and only then a read-back of
+   every word, in two passes with complementary data that differ between
+   any two words of a table and take every bit to 0 and to 1 (for example
+   each 16-bit quarter of word *w* holding *w* in bits 8:0 and *w* bits
+   6:0 in bits 15:9, then the complement). It covers the register file's
+   half of the functional port (enables, address and data), the window
+   decode and the macro's input select. The second pass can be the table
+   load of step 5 above. It leaves untested the player's half of the port
+   (its address and read enable into the port's multiplexer), which only
+   ramps played from the link and watched on ``dac_data`` reach, and the
+   functional bit mask, which is tied to all ones.
 
 A fault on the functional port alone (for example ``A_WEN`` stuck low)
 passes steps 1 and 2 and fails step 3, which the bench shows.
@@ -598,6 +607,12 @@ What ATPG must hold
 - ``rst_n`` and ``presetn`` high. With ``scan_mode`` high each reaches its
   registers' reset pins without a synchronizer, so a low level clears them
   at once, in shift too, and opens the gates of the banks with that reset.
+- Leaving scan with the tables kept: the last unload leaves arbitrary
+  values in the flops that start SRAM accesses, so bring ``rst_n`` low with
+  ``scan_mode`` still high, then lower ``scan_mode`` and ``scan_en``, and
+  release ``rst_n`` after at least 16 ``clk`` cycles. The tables then hold
+  what they held before the scan test, and ``TABLE_STATE`` = 0 releases
+  them.
 - Both clocks at the 40 ns shift period in shift. In capture pulse one
   clock at a time. The paths between the domains (the held APB address,
   data and direction into the ``clk`` side, the request and acknowledge

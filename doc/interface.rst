@@ -169,8 +169,8 @@ address    name                domain  access  function
                                                reads zero
 0x014C     ``BIST_STATUS``     core    RO/W1C  self-test state and flags
                                                (below)
-0x0150     ``TABLE_STATE``     core    RW/W1C  table state and the dropped
-                                               ramp flag (below)
+0x0150     ``TABLE_STATE``     core    RW      bit 0 ``HELD``: table state
+                                               (below); reset value 1
 0x0160     ``BIST_FAIL_ADDR``  core    RO      SRAM *m* at 0x0160 + 0x10 *m*:
                                                first failing address, bits
                                                8:0
@@ -237,22 +237,16 @@ bit    name                access  function
                                    and was refused
 7:4    ``FAIL``            RO      bit *m*: SRAM *m* failed; valid with
                                    ``DONE``, cleared by an accepted start
+8      ``DROPPED``         W1C     a ramp start from the link was dropped
+                                   while the tables were held
 =====  ==================  ======  ==========================================
 
-``TABLE_STATE``:
+``TABLE_STATE`` bit 0, ``HELD``: while it is 1 the players drop ramp starts.
+The core reset and an accepted start set it, and software writes 0 once the
+tables are loaded. A write of 0 is ignored while a run goes on or while
+``WINDOW_REFUSED`` is set. Writes to ``BIST_STATUS`` never change it.
 
-=====  ==================  ======  ==========================================
-bit    name                access  function
-=====  ==================  ======  ==========================================
-0      ``HELD``            RW      1: players drop ramp starts. Set by the
-                                   core reset and by an accepted start;
-                                   software writes 0 once the tables are
-                                   loaded. A write of 0 during a run is
-                                   ignored.
-1      ``DROPPED``         W1C     a ramp start was dropped while held
-=====  ==================  ======  ==========================================
-
-Other bits of both registers read zero and ignore writes. Every self-test
+Other bits of these registers read zero and ignore writes. Every self-test
 register is reset by the core reset alone, so ``presetn`` leaves a run and
 its status as they are. The failure registers of SRAM *m* hold the first
 failing read of the run in run order (section Memory self-test and SRAM
@@ -263,10 +257,14 @@ takes 19,204 ``clk`` cycles on ``bicske_dds`` and 57,348 on
 ``bicske_dds_512`` from the core edge of the start (122.91 and 367.03 us at
 6.4 ns, 144.03 and 430.11 us at 7.5 ns).
 
-Software runs the self-test as follows: write ``BIST_CONTROL`` = 1, read
-``BIST_STATUS`` until ``DONE`` is set (a ``REFUSED`` flag instead means the
-start was not taken), read ``FAIL`` and the failure registers, reload the
-tables over the SRAM windows and write ``TABLE_STATE`` = 0.
+Software runs the self-test as follows: clear ``REFUSED`` and
+``WINDOW_REFUSED`` (write 0xC to ``BIST_STATUS``), write ``BIST_CONTROL`` =
+1, read ``BIST_STATUS`` until ``BUSY`` is 0, and then read ``DONE``. ``DONE``
+set gives ``FAIL`` and the failure registers. ``DONE`` clear means the start
+was refused (``REFUSED`` set) or a core reset ended the run. Then it reloads
+the tables over the SRAM windows, writes ``TABLE_STATE`` = 0 and reads it
+back: a ``HELD`` still set means a window write was refused, and the
+reload is repeated after ``WINDOW_REFUSED`` is cleared.
 
 Link delays are 16.16 unsigned fixed point in cycles. Epoch and link delays
 read back the values in force, which the tiles hold too. ``EPOCH_LO`` reads
@@ -488,13 +486,15 @@ Self-test start against a ramp start
 
 Ramp start while the tables are held
   From an accepted start, and from every core reset, until software writes
-  ``TABLE_STATE`` = 0 with no run going on, a ramp start is dropped for
-  every channel of its mask and sets ``DROPPED``. This holds during the
+  ``TABLE_STATE`` = 0 with no run going on and ``WINDOW_REFUSED`` clear, a
+  ramp start is dropped for every channel of its mask and sets
+  ``DROPPED``. This holds during the
   run, after it ends, and after a reset of either domain alone ends or
   interrupts it. Every other link message acts as usual.
 
 Self-test start while a player is active or a run goes on
-  Refused with ``REFUSED``; the players and the run go on unchanged.
+  Refused with ``REFUSED``; the players and the run go on unchanged. A
+  player whose ramp has sent its last segment is not active.
 
 SRAM window access during a run
   Refused without ``apb_pslverr``: a write has no effect, a read returns
@@ -502,7 +502,7 @@ SRAM window access during a run
   as usual.
 
 Resets during a run
-  ``rst_n`` ends the run at once; the tables are undefined, every self-test
+  ``rst_n`` ends the run when the synchronized reset reaches the core; the tables are undefined, every self-test
   register takes its reset value and ``HELD`` is set. ``presetn`` alone
   leaves the run going, and a read of ``BIST_STATUS`` after it returns the
   run's state. A transfer of a self-test register cut by either reset acts

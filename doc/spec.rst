@@ -364,7 +364,8 @@ channel state and pipelines, the pending events and queues, the ramp players,
 the chain, the ``clk``-domain register file (epoch, link delays, status,
 ``DAC_ENABLE``, which is set to 0xF so that every channel is enabled, and
 ``DAC_FORMAT``, which is cleared to two's complement) and the DAC register
-(the port reads zero). SRAM contents survive a core reset.
+(the port reads zero). SRAM contents survive a core reset, except during a
+self-test run, which the reset ends with the tables undefined.
 ``link_ready`` is low while the core is in reset. A message accepted in the two
 cycles after ``rst_n`` falls is lost with the rest of the state. The APB side
 sees the core reset after its own synchronizer, answers every access to a core
@@ -437,8 +438,9 @@ Each ramp player owns one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 by
 beside the macro, because the read access takes 5.22 ns at the slow corner.
 The BIST port group serves the self-test (section Memory self-test and SRAM
 test isolation), ``A_BM`` is all ones and ``A_DLY`` is tied to 1. In
-one cycle the port serves either the player or the APB side; the player wins
-and the APB access waits a cycle. APB writes a word in two halves: the lower
+one cycle the functional port serves either the player or the APB side; the
+player wins and the APB access waits a cycle. During a self-test run the
+BIST port group alone serves the macro. APB writes a word in two halves: the lower
 half is held in the core and the word is written once, whole, with the upper
 half. A player therefore reads either the old or the new word, never a mix.
 
@@ -1429,10 +1431,11 @@ each top module is that body with its own values, so both have the same
 instance names (``u_apb_regs``, ``u_core_regs``, ``u_player0`` to ``3``,
 ``u_sram0`` to ``3`` and so on) and the constraints, sign-off
 configurations and layout scripts find the same objects in both. With
-``bicske_dds``'s values every added piece of logic is absent. The synthesized
-``bicske_dds`` netlist is proved equal to release 2.0's by the equivalence
-checker (``make equivalence-release-2.0``, which fails on a netlist with a
-planted difference).
+``bicske_dds``'s values every added piece of logic is absent. In release 2.1
+the synthesized ``bicske_dds`` netlist was proved equal to release 2.0's
+(``make equivalence-release-2.0``); release 2.2 changes both tops alike
+(section Memory self-test and SRAM test isolation), so that proof applies
+to release 2.1's RTL only and is no longer run.
 
 The SRAM wrapper is the one unit that each top names for itself:
 ``sram_wrapper`` holds the 256x64 macro and ``sram_wrapper_512`` the 512x64
@@ -1698,18 +1701,20 @@ Algorithm
 
 March C- runs over every word for each of seven word-oriented data
 backgrounds. In background 0 every bit is 0. In background *k* + 1 (*k* =
-0 to 5) bit *i* of the word equals bit *k* of *i*, which gives 0x5555...,
-0x3333..., 0x0F0F..., 0x00FF00FF..., 0x0000FFFF0000FFFF and
-0x00000000FFFFFFFF. In the elements below "0" is the background and "1" its
+0 to 5) bit *i* of the word equals bit *k* of *i*, which gives
+0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0,
+0xFF00FF00FF00FF00, 0xFFFF0000FFFF0000 and 0xFFFFFFFF00000000. In the elements below "0" is the background and "1" its
 complement, and every write has a full bit mask:
 
     ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)
 
 The ascending order runs from word 0 up, the descending from the last word
-down, and ⇕ is run ascending. A bit mask element follows: ascending over
-every word, write 0 with a full mask, write 1 through the mask 0x5555...,
-read and expect 0x5555..., write 1 through the mask 0xAAAA..., read and
-expect all ones.
+down, and ⇕ is run ascending. A bit mask element follows, ascending over
+every word: write all zeros with a full mask, write all ones through the
+mask 0x5555..., read and expect 0x5555..., write 0xAAAA... through the mask
+0xAAAA..., read and expect all ones. A mask bit that is ignored or stuck at
+0 leaves a bit unwritten, and one stuck at 1 writes a bit that the data of
+that write gives the other value, so each fails one of the two reads.
 
 ==========================================  ================================
 fault class                                 detected by
@@ -1735,8 +1740,8 @@ the core edge at which the ``BIST_CONTROL`` write is taken (edge *S*):
 - at *S* ``BUSY`` rises, ``DONE`` and the failure registers clear and the
   table state is set held;
 - ``A_BIST_EN`` rises at *S* + 1, and the first access is in the cycle
-  after *S* + 2, so the macro is idle in the cycle before and the cycle
-  after the change;
+  after edge *S* + 2, so the macro is idle in the cycle before and the
+  cycle after the change;
 - the *N* access cycles end at edge *L* = *S* + 2 + *N* (on
   ``bicske_dds_512`` the last one is the gap of the last read); the last
   read's word is in the read data register after *L* + 1 on both tops;
@@ -1766,19 +1771,24 @@ start is a link message with opcode 5 and a non-empty channel mask in the
 chain head register. A self-test start request comes from the register file
 at the core edge of a ``BIST_CONTROL`` write with bit 0 set, and is accepted
 only if, in that cycle, no ramp start is in the chain head, no ramp player
-is active (a waiting command, the running ramp, a read in flight or a
-request to the merge) and no run goes on. Otherwise it is refused: the
+is active and no run goes on. A player is active while it holds a waiting
+command, has a ramp with a segment still to read or to send, has a read in
+flight or a request to the merge. A ramp whose last segment (duration 0)
+has been sent stays in force on its channel but no longer makes its player
+active, so it never blocks a self-test. Otherwise it is refused: the
 ``REFUSED`` flag is set and nothing else changes. A ramp start from the link
 therefore wins over a self-test start in the same cycle, because a link
 message never waits.
 
-The table state ``HELD`` (``TABLE_STATE`` bit 0) guards the tables. The core
-reset sets it and an accepted start sets it. Only software clears it, by
-writing 0 to it while no run goes on, once it has loaded the tables; a
-write of 0 during a run is ignored, and a write of 1 sets it at any time.
-While ``HELD`` is set or a run goes on, every player ignores ramp starts:
-the start is dropped for every channel of its mask and the ``DROPPED`` flag
-is set. Every other message acts as before. So no player plays a table word
+The table state ``HELD`` (``TABLE_STATE`` bit 0, the register's only bit)
+guards the tables. The core reset sets it and an accepted start sets it.
+Only software clears it, by writing 0 to it once it has loaded the tables.
+A write of 0 is ignored while a run goes on and while ``WINDOW_REFUSED`` is
+set, because a window write refused during a run leaves a table word of
+the self-test behind; a write of 1 sets it at any time. No write of a flag
+in ``BIST_STATUS`` changes it. While ``HELD`` is set or a run goes on, every
+player ignores ramp starts: the start is dropped for every channel of its
+mask and the ``DROPPED`` flag (``BIST_STATUS``) is set. Every other message acts as before. So no player plays a table word
 from a run's start until software declares the tables reloaded, whatever
 resets fall between (design review, row B1). Because the core reset sets
 ``HELD``, software writes ``TABLE_STATE`` = 0 after it has loaded the tables
@@ -1798,9 +1808,10 @@ Where requests meet during a run:
 Resets during a run
 ~~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` ends a run at once. ``A_BIST_EN`` clears with the reset's
-  assertion, the one exception to the rule below, and the tables are
-  undefined. The self-test's registers read their reset values (``BUSY``,
+- ``rst_n`` ends a run at the edge at which the synchronized core reset
+  reaches the domain. ``A_BIST_EN`` clears at that edge, which may follow
+  a self-test access at once, the one exception to the rule below, and the
+  tables are undefined. The self-test's registers read their reset values (``BUSY``,
   ``DONE``, ``FAIL`` and the failure registers zero, the sticky flags
   clear) and ``HELD`` is set.
 - ``presetn`` alone leaves a run going. A status read after it returns the
@@ -1814,10 +1825,17 @@ Resets during a run
 arc in the macro's timing views. In synchronous operation it changes only
 with the macro idle, with no access of either port group in the cycle
 before and the cycle after the change (entry and exit above). The
-assertion of ``rst_n``, which clears it asynchronously, is the exception
-(design review, row B5). ``make formal-bist-enable`` proves the rule with
-``rst_n`` held high after reset, and the constraints bound the path from
-its register to the macros' pins to one core period for that reason.
+assertion of the core reset, which clears it at the edge at which the
+synchronized reset reaches the domain, is the exception (design review,
+row B5). ``make formal-bist-enable`` proves the rule with
+``rst_n`` held high after reset, on ``u_mbist``, the four SRAM wrappers, the
+players and the core side of the register file with free link words, APB
+requests and window accesses. ``make formal-two-cycle-read`` takes the
+self-test as an access source of the 512-word macro beside the player and
+the register file: no access of any source in the gap after a self-test
+read, and the lane compares the word that its read returned. The
+constraints bound the path from the ``A_BIST_EN`` register to the macros'
+pins to one core period, because the idle rule leaves it a whole cycle.
 
 Scan isolation
 ~~~~~~~~~~~~~~
@@ -1832,9 +1850,14 @@ only for the edge that loads a read (the edge after the read on
 ``bicske_dds``, the second edge after it on ``bicske_dds_512``), whose
 functional enable is off in ``scan_mode`` and whose test enable is
 ``scan_en``. In capture the registers hold their shifted values, so capture
-has no unknown value and needs no mask. The gate also takes the 256 read
-data flops of ``bicske_dds`` off every other clock edge (finding Z2 of
-release 2.1's record, about 1 mW of the top's own power).
+has no unknown value and needs no mask. The gate also stops the clock of
+the 256 read data flops of ``bicske_dds`` at every edge that loads no read.
+Release 2.1's record puts the derivative's own power, whose read data
+registers are gated, 2.12 mW (6.4 ns) and 1.81 mW (7.5 ns) below the
+base's, and the base's goals take 1.0 mW of that. The flops of a scan
+test's last unload can start an SRAM access at the first edge after
+``scan_mode`` falls, so the test leaves scan with ``rst_n`` low (the
+integration notes give the sequence).
 
 Production test
 ~~~~~~~~~~~~~~~
@@ -1847,12 +1870,18 @@ is therefore:
 2. The self-test on both grades' clock, which covers the arrays, their
    decoders and sense amplifiers, the BIST port group and the read data
    registers.
-3. An APB write of every word of every table and a read-back of each
-   (design review, row B4), with distinct data in each word (for example
-   the word's address and its complement in the two halves). It covers the
-   functional port, the port sharing and the window decode, and can be the
-   table load of the chip's start-up. It leaves the functional bit mask,
-   which is tied to all ones, untested.
+3. An APB write of every word of every table, and only then a read-back of
+   every word, in two passes whose data are complements, with data that
+   differ between any two words of a table and take every bit to 0 and to
+   1 (design review, row B4). Each 16-bit quarter of word *w* holding
+   *w* in bits 8:0 and *w* bits 6:0 in bits 15:9 is such a pattern. It
+   covers the register file's half of the functional port (enables,
+   address, data), the window decode and the macro's input select, and the
+   second pass can be the table load of the chip's start-up. It leaves
+   untested the player's half of the port (its address and read enable
+   into the port's multiplexer) and the functional bit mask, which is tied
+   to all ones. The chip's test can reach the player's half only by
+   playing ramps and watching ``dac_data``.
 
 IDs and registers
 ~~~~~~~~~~~~~~~~~
