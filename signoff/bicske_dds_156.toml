@@ -108,7 +108,8 @@ output_ns = [0.0, 3.0]
 # RELEASE 2.2 GOALS AT 6.4 NS
 # The top's own power, power_mw - macro_power_mw: release 2.1's 11.25 mW (its
 # release run at cdacf39) less 1.0 mW for the read data registers that the
-# self-test release gates (finding Z2 of release 2.1's record).
+# self-test release gates (its record puts the derivative, whose read data
+# registers are gated, 1.81 mW below the base at 7.5 ns and 2.12 mW at 6.4 ns).
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
