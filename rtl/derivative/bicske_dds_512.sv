@@ -24,7 +24,7 @@ module bicske_dds_512 (
 
   localparam int RAMP_ADDRESS_BITS = 9;
   localparam int SRAM_READ_CYCLES = 2;
-  localparam logic [31:0] IDENTIFIER = 32'hDD54_0102;
+  localparam logic [31:0] IDENTIFIER = 32'hDD54_0103;
 
   // Each top names the SRAM wrapper that holds its macro. A generate block
   // that chose the macro would rename the SRAM instances of the base.

@@ -1,7 +1,7 @@
 // APB3 slave: address decode, the APB clock's own registers and the near end of the core crossing.
 module apb_regs #(
   parameter int ADDRESS_BITS = 8,                   // words of an SRAM window, 2 ** ADDRESS_BITS
-  parameter logic [31:0] IDENTIFIER = 32'hDD54_0002
+  parameter logic [31:0] IDENTIFIER = 32'hDD54_0003
 ) (
   input  logic        pclk,
   input  logic        presetn,          // synchronized
@@ -98,6 +98,8 @@ module apb_regs #(
   logic core_register;
   logic dac_enable_register;
   logic dac_format_register;
+  logic bist_register;                  // BIST_CONTROL, BIST_STATUS, TABLE_STATE
+  logic fail_register;                  // BIST_FAIL_ADDRm, BIST_FAIL_BITS_LOm and _HIm
   logic sram_window;
   logic core_target;
   logic unmapped;
@@ -108,8 +110,11 @@ module apb_regs #(
   assign ramp_words_register = RAMP_WORDS_MAPPED && (apb_paddr[15:2] == 14'h0002);
   assign dac_enable_register = (apb_paddr[15:2] == 14'h0050);
   assign dac_format_register = (apb_paddr[15:2] == 14'h0051);
+  assign bist_register = (apb_paddr[15:2] == 14'h0052) || (apb_paddr[15:2] == 14'h0053) || (apb_paddr[15:2] == 14'h0054);
+  assign fail_register = (apb_paddr[15:8] == 8'h01) && (apb_paddr[7:4] >= 4'd6) && (apb_paddr[7:4] <= 4'd9) &&
+                         (apb_paddr[3:2] != 2'd3);
   assign core_register = ((apb_paddr[15:6] == 10'b0000_0001_00) && (apb_paddr[5:2] != 4'd2) && (apb_paddr[5:2] != 4'd3)) ||
-                         dac_enable_register || dac_format_register;
+                         dac_enable_register || dac_format_register || bist_register || fail_register;
   assign sram_window = (apb_paddr[15:WINDOW_BITS+2] == WINDOW_BASE[15:WINDOW_BITS+2]);
   assign core_target = core_register || sram_window;
   assign unmapped = !identifier_register && !status_register && !ramp_words_register && !core_target;

@@ -24,7 +24,7 @@ module bicske_dds (
 
   localparam int RAMP_ADDRESS_BITS = 8;
   localparam int SRAM_READ_CYCLES = 1;
-  localparam logic [31:0] IDENTIFIER = 32'hDD54_0002;
+  localparam logic [31:0] IDENTIFIER = 32'hDD54_0003;
 
   // Each top names the SRAM wrapper that holds its macro. A generate block
   // that chose the macro would rename the SRAM instances of the base.

@@ -102,6 +102,14 @@
   logic [63:0]                       sram_data;
   logic [3:0]                        sram_granted;
   logic [3:0]                        sram_reading;
+  logic                              ramp_hold;
+  logic [3:0]                        player_active;
+  logic                              bist_enable;
+  logic                              bist_valid;
+  logic                              bist_write;
+  logic [RAMP_ADDRESS_BITS-1:0]      bist_address;
+  logic [3:0][63:0]                  bist_data;
+  logic [3:0][63:0]                  bist_mask;
 
   ramp_player #(
     .CHANNEL      (0),
@@ -118,6 +126,8 @@
     .message_opcode  (message_opcode),
     .message_mask    (message_mask),
     .message_address (message_address),
+    .ramp_hold       (ramp_hold),
+    .active          (player_active[0]),
     .read_valid      (player_read[0]),
     .read_address    (player_address[0]),
     .read_data       (sram_read_data[0]),
@@ -145,6 +155,8 @@
     .message_opcode  (message_opcode),
     .message_mask    (message_mask),
     .message_address (message_address),
+    .ramp_hold       (ramp_hold),
+    .active          (player_active[1]),
     .read_valid      (player_read[1]),
     .read_address    (player_address[1]),
     .read_data       (sram_read_data[1]),
@@ -172,6 +184,8 @@
     .message_opcode  (message_opcode),
     .message_mask    (message_mask),
     .message_address (message_address),
+    .ramp_hold       (ramp_hold),
+    .active          (player_active[2]),
     .read_valid      (player_read[2]),
     .read_address    (player_address[2]),
     .read_data       (sram_read_data[2]),
@@ -199,6 +213,8 @@
     .message_opcode  (message_opcode),
     .message_mask    (message_mask),
     .message_address (message_address),
+    .ramp_hold       (ramp_hold),
+    .active          (player_active[3]),
     .read_valid      (player_read[3]),
     .read_address    (player_address[3]),
     .read_data       (sram_read_data[3]),
@@ -215,6 +231,7 @@
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .player_read    (player_read[0]),
     .player_address (player_address[0]),
     .host_valid     (sram_valid[0]),
@@ -223,6 +240,12 @@
     .host_data      (sram_data),
     .host_granted   (sram_granted[0]),
     .host_reading   (sram_reading[0]),
+    .bist_enable    (bist_enable),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data[0]),
+    .bist_mask      (bist_mask[0]),
     .read_data      (sram_read_data[0])
   );
 
@@ -230,6 +253,7 @@
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .player_read    (player_read[1]),
     .player_address (player_address[1]),
     .host_valid     (sram_valid[1]),
@@ -238,6 +262,12 @@
     .host_data      (sram_data),
     .host_granted   (sram_granted[1]),
     .host_reading   (sram_reading[1]),
+    .bist_enable    (bist_enable),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data[1]),
+    .bist_mask      (bist_mask[1]),
     .read_data      (sram_read_data[1])
   );
 
@@ -245,6 +275,7 @@
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .player_read    (player_read[2]),
     .player_address (player_address[2]),
     .host_valid     (sram_valid[2]),
@@ -253,6 +284,12 @@
     .host_data      (sram_data),
     .host_granted   (sram_granted[2]),
     .host_reading   (sram_reading[2]),
+    .bist_enable    (bist_enable),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data[2]),
+    .bist_mask      (bist_mask[2]),
     .read_data      (sram_read_data[2])
   );
 
@@ -260,6 +297,7 @@
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .player_read    (player_read[3]),
     .player_address (player_address[3]),
     .host_valid     (sram_valid[3]),
@@ -268,6 +306,12 @@
     .host_data      (sram_data),
     .host_granted   (sram_granted[3]),
     .host_reading   (sram_reading[3]),
+    .bist_enable    (bist_enable),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data[3]),
+    .bist_mask      (bist_mask[3]),
     .read_data      (sram_read_data[3])
   );
 
@@ -294,6 +338,15 @@
   logic [3:0]  dac_enable;
   logic        offset_binary;
   logic [3:0][3:0] tile_status;
+  logic        bist_start;
+  logic        bist_table_write;
+  logic        bist_status_write;
+  logic        bist_window_refused;
+  logic        bist_busy;
+  logic [7:0]  bist_status;
+  logic [1:0]  bist_table_state;
+  logic [3:0][RAMP_ADDRESS_BITS-1:0] bist_fail_address;
+  logic [3:0][63:0] bist_fail_bits;
 
   apb_regs #(
     .ADDRESS_BITS (RAMP_ADDRESS_BITS),
@@ -350,7 +403,48 @@
     .sram_granted     (sram_granted),
     .sram_read_data   (sram_read_data),
     .dac_enable       (dac_enable),
-    .offset_binary    (offset_binary)
+    .offset_binary    (offset_binary),
+    .bist_start          (bist_start),
+    .bist_table_write    (bist_table_write),
+    .bist_status_write   (bist_status_write),
+    .bist_window_refused (bist_window_refused),
+    .bist_busy           (bist_busy),
+    .bist_status         (bist_status),
+    .bist_table_state    (bist_table_state),
+    .bist_fail_address   (bist_fail_address),
+    .bist_fail_bits      (bist_fail_bits)
+  );
+
+  // MEMORY SELF-TEST
+  mbist #(
+    .ADDRESS_BITS (RAMP_ADDRESS_BITS),
+    .READ_CYCLES  (SRAM_READ_CYCLES)
+  ) u_mbist (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .start_request      (bist_start),
+    .link_word          (link_word),
+    .message_opcode     (message_opcode),
+    .message_mask       (message_mask),
+    .player_active      (player_active),
+    .ramp_hold          (ramp_hold),
+    .table_write        (bist_table_write),
+    .status_write       (bist_status_write),
+    .write_data         (held_write_data[3:0]),
+    .window_refused_set (bist_window_refused),
+    .busy               (bist_busy),
+    .status             (bist_status),
+    .table_state        (bist_table_state),
+    .fail_address       (bist_fail_address),
+    .fail_bits          (bist_fail_bits),
+    .bist_enable        (bist_enable),
+    .bist_valid         (bist_valid),
+    .bist_write         (bist_write),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .read_data          (sram_read_data)
   );
 
   // TILE ROW

@@ -29,7 +29,16 @@ module core_regs #(
   input  logic [3:0]      sram_granted,
   input  logic [3:0][63:0] sram_read_data,
   output logic [3:0]      dac_enable,
-  output logic            offset_binary     // DAC_FORMAT bit 0
+  output logic            offset_binary,    // DAC_FORMAT bit 0
+  output logic            bist_start,       // BIST_CONTROL write with START
+  output logic            bist_table_write,
+  output logic            bist_status_write,
+  output logic            bist_window_refused,
+  input  logic            bist_busy,
+  input  logic [7:0]      bist_status,
+  input  logic [1:0]      bist_table_state,
+  input  logic [3:0][ADDRESS_BITS-1:0] bist_fail_address,
+  input  logic [3:0][63:0] bist_fail_bits
 );
 
   localparam logic [3:0] INDEX_EPOCH_LOW = 4'd0;
@@ -44,6 +53,9 @@ module core_regs #(
 
   localparam logic [15:2] ADDRESS_DAC_ENABLE = 14'h0050;
   localparam logic [15:2] ADDRESS_DAC_FORMAT = 14'h0051;
+  localparam logic [15:2] ADDRESS_BIST_CONTROL = 14'h0052;
+  localparam logic [15:2] ADDRESS_BIST_STATUS = 14'h0053;
+  localparam logic [15:2] ADDRESS_TABLE_STATE = 14'h0054;
 
   localparam logic [1:0] TILE_EPOCH = 2'd0;
   localparam logic [1:0] TILE_DELAY = 2'd1;
@@ -72,6 +84,12 @@ module core_regs #(
   logic       status_register;
   logic       dac_enable_register;
   logic       dac_format_register;
+  logic       bist_control_register;
+  logic       bist_status_register;
+  logic       table_state_register;
+  logic       fail_register;             // BIST_FAIL_ADDRm, BIST_FAIL_BITS_LOm and _HIm
+  logic [1:0] fail_index;
+  logic [1:0] fail_field;
 
   assign sram_window = (held_address[15:WINDOW_BITS+2] == WINDOW_BASE[15:WINDOW_BITS+2]);
   assign window_index = held_address[WINDOW_BITS+1:WINDOW_BITS];
@@ -83,6 +101,13 @@ module core_regs #(
   assign status_register = (register_index[3:2] == 2'b10);
   assign dac_enable_register = (held_address == ADDRESS_DAC_ENABLE);
   assign dac_format_register = (held_address == ADDRESS_DAC_FORMAT);
+  assign bist_control_register = (held_address == ADDRESS_BIST_CONTROL);
+  assign bist_status_register = (held_address == ADDRESS_BIST_STATUS);
+  assign table_state_register = (held_address == ADDRESS_TABLE_STATE);
+  assign fail_index = 2'(held_address[7:4] - 4'd6);
+  assign fail_field = held_address[3:2];
+  assign fail_register = (held_address[15:8] == 8'h01) && (held_address[7:4] >= 4'd6) && (held_address[7:4] <= 4'd9) &&
+                         (fail_field != 2'd3);
 
   // REGISTERS
   logic [31:0]      epoch_low;      // held until EPOCH_HI is written
@@ -109,6 +134,16 @@ module core_regs #(
       register_value = {28'd0, dac_enable};
     end else if (dac_format_register) begin
       register_value = {31'd0, offset_binary};
+    end else if (bist_status_register) begin
+      register_value = {24'd0, bist_status};
+    end else if (table_state_register) begin
+      register_value = {30'd0, bist_table_state};
+    end else if (fail_register) begin
+      case (fail_field)
+        2'd0: register_value = 32'(bist_fail_address[fail_index]);
+        2'd1: register_value = bist_fail_bits[fail_index][31:0];
+        default: register_value = bist_fail_bits[fail_index][63:32];
+      endcase
     end else if (register_block) begin
       if (delay_register) begin
         register_value = link_delay[register_index[1:0]];
@@ -130,6 +165,9 @@ module core_regs #(
 
   // ACCESS KINDS
   // The lower half of an SRAM write is only held, so it takes no SRAM cycle.
+  // While the self-test runs, a window access reaches no SRAM and ends at
+  // once, a read with zero.
+  logic window_open;
   logic lower_write;
   logic sram_access;
   logic register_write;
@@ -138,8 +176,9 @@ module core_regs #(
   logic block_write;
   logic time_read;
 
-  assign lower_write = sram_window && held_write && !window_upper;
-  assign sram_access = sram_window && !lower_write;
+  assign window_open = sram_window && !bist_busy;
+  assign lower_write = window_open && held_write && !window_upper;
+  assign sram_access = window_open && !(held_write && !window_upper);
   assign register_write = !sram_window && held_write;
   assign dac_enable_write = register_write && dac_enable_register;
   assign dac_format_write = register_write && dac_format_register;
@@ -287,7 +326,7 @@ module core_regs #(
   logic [63:0] window_data;
 
   assign window_data = sram_read_data[sram_select];
-  assign read_load = ((state == STATE_IDLE) && request_seen && !held_write && !sram_window) || (state == STATE_CAPTURE);
+  assign read_load = ((state == STATE_IDLE) && request_seen && !held_write && !window_open) || (state == STATE_CAPTURE);
   assign read_value = (state == STATE_CAPTURE) ? (sram_upper ? window_data[63:32] : window_data[31:0]) : register_value;
 
   // READ DATA CLOCK
@@ -325,6 +364,12 @@ module core_regs #(
       delay_load[channel] = idle_request && block_write && delay_register && (register_index[1:0] == 2'(channel));
     end
   end
+
+  // SELF-TEST
+  assign bist_start = idle_request && register_write && bist_control_register && held_write_data[0];
+  assign bist_table_write = idle_request && register_write && table_state_register;
+  assign bist_status_write = idle_request && register_write && bist_status_register;
+  assign bist_window_refused = idle_request && sram_window && bist_busy;
 
   // GATES IN RESET
   // Every gate of a bank with a reset is open while the reset is asserted.

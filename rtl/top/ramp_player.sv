@@ -14,6 +14,8 @@ module ramp_player #(
   input  logic [3:0]   message_opcode,
   input  logic [3:0]   message_mask,
   input  logic [ADDRESS_BITS-1:0] message_address,
+  input  logic         ramp_hold,         // ramp starts are ignored
+  output logic         active,            // commands, a ramp, a read or a request under way
   output logic         read_valid,
   output logic [ADDRESS_BITS-1:0] read_address,
   input  logic [63:0]  read_data,
@@ -90,7 +92,8 @@ module ramp_player #(
   logic       arrival;
   logic [1:0] drop;
 
-  assign arrival = link_word && message_mask[CHANNEL] && ((message_opcode == OPCODE_START) || (message_opcode == OPCODE_STOP));
+  assign arrival = link_word && message_mask[CHANNEL] &&
+                   (((message_opcode == OPCODE_START) && !ramp_hold) || (message_opcode == OPCODE_STOP));
   assign drop[0] = arrival && slot_valid[0] && (slot_stamp[0] >= message_stamp);
   assign drop[1] = arrival && slot_valid[1] && (slot_stamp[1] >= message_stamp);
 
@@ -587,6 +590,10 @@ module ramp_player #(
   assign request_valid = regular_valid || command_valid;
   assign request_command = !regular_valid;
   assign request_payload = regular_valid ? {run_send_time, run_next_segment[63:16]} : command_payload;
+
+  // ACTIVITY
+  // A ramp held in its last segment reads and sends nothing more.
+  assign active = any_waiting || (run_active && !run_last) || read_busy || regular_valid || command_valid;
 
   // OVERRUN
   always_ff @(posedge clk or negedge rst_n) begin

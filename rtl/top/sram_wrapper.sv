@@ -1,8 +1,9 @@
-// Ramp SRAM with its read data register, shared by the player and the register file.
+// Ramp SRAM with its read data register, shared by the player, the register file and the self-test.
 module sram_wrapper (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        player_read,
   input  logic [7:0]  player_address,
   input  logic        host_valid,
@@ -11,6 +12,12 @@ module sram_wrapper (
   input  logic [63:0] host_data,
   output logic        host_granted,
   output logic        host_reading,     // a host read is served in this cycle
+  input  logic        bist_enable,
+  input  logic        bist_valid,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [63:0] bist_data,
+  input  logic [63:0] bist_mask,
   output logic [63:0] read_data
 );
 
@@ -28,12 +35,23 @@ module sram_wrapper (
   assign read_enable = player_read || (host_valid && !host_write);
   assign address = player_read ? player_address : host_address;
 
+  // SCAN ISOLATION
+  // Neither port group reaches the array in shift or capture, so a scan
+  // test leaves the ramp tables as they are.
+  logic functional_enable;
+  logic bist_memory_enable;
+  logic bist_port_enable;
+
+  assign functional_enable = memory_enable && !scan_mode;
+  assign bist_memory_enable = bist_valid && !scan_mode;
+  assign bist_port_enable = bist_enable && !scan_mode;
+
   // MACRO
   logic [63:0] memory_data;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_memory (
     .A_CLK       (clk),
-    .A_MEN       (memory_enable),
+    .A_MEN       (functional_enable),
     .A_WEN       (write_enable),
     .A_REN       (read_enable),
     .A_ADDR      (address),
@@ -41,30 +59,56 @@ module sram_wrapper (
     .A_DLY       (1'b1),
     .A_DOUT      (memory_data),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_port_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (!bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
+  );
+
+  // READ TIMING
+  // read_load marks the cycle after a read of either port group, whose
+  // closing edge loads the read data register.
+  logic read_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_load <= 1'b0;
+    end else begin
+      read_load <= (functional_enable && read_enable) || (bist_memory_enable && !bist_write);
+    end
+  end
+
+  // GATES IN RESET
+  // The gate is open while the reset is asserted. The reset synchronizer
+  // can power up low, and the register would then see neither a reset edge
+  // nor a clock edge and keep its power-up value in simulation.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  // READ DATA CLOCK
+  // Closed in scan capture, so the register keeps its shifted value.
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      ((read_load || in_reset) && !scan_mode),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
   );
 
   // READ DATA REGISTER
-  // Loaded every cycle with no logic in front, because the read access
-  // leaves no room in its cycle. The macro holds its output between reads.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // No logic in front, because the read access leaves no room in its cycle.
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
       read_data <= memory_data;
     end
   end
-
-  // The ports are those of the 512-word wrapper, whose read data register
-  // has a clock gate.
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
 
 endmodule
