@@ -66,6 +66,17 @@ if {[llength $two_cycle_memories]} {
   set_multicycle_path 1 -hold -from $two_cycle_memories -through $read_data_pins
 }
 
+# CLK: SRAM SELF-TEST ENABLE
+# The SRAMs' A_BIST_EN pin selects the port group and has no timing arc, so
+# its path from the self-test's enable register would go untimed. The
+# register changes only with every SRAM idle in the cycle before and the
+# cycle after the change (make formal-bist-enable), so bounding the path to
+# one core period settles the pin a whole cycle before any access. Both
+# ends sit on clk's tree, whose latency cancels. The BIST port group itself
+# is timed by A_BIST_CLK, which is clk's net.
+set bist_enable_pins [get_pins -quiet u_sram*.u_memory/A_BIST_EN]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_mbist.bist_enable*] -to $bist_enable_pins
+
 # CLK: SCAN
 set_input_delay {*}$clk_arrival -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -48,6 +48,10 @@ set_output_delay {*}$clk_arrival -min 0.0 [get_ports dac_data*]
 # the slow corner) over 33 ns, so the functional mode's two-cycle exception
 # is not needed here and is not repeated.
 
+# CLK: SRAM SELF-TEST ENABLE
+# scan_mode holds every SRAM's A_BIST_EN at 0 in this mode, so the bound
+# that the functional mode sets on it has no path to time here.
+
 # CLK: SCAN
 set_input_delay {*}$clk_arrival -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
