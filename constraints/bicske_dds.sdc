@@ -73,7 +73,8 @@ if {[llength $two_cycle_memories]} {
 # cycle after the change (make formal-bist-enable), so bounding the path to
 # one core period settles the pin a whole cycle before any access. Both
 # ends sit on clk's tree, whose latency cancels. The BIST port group itself
-# is timed by A_BIST_CLK, which is clk's net.
+# is timed by A_BIST_CLK, which is clk's net. The timer warns that the
+# pin is no valid endpoint and then times it as an internal path endpoint.
 set bist_enable_pins [get_pins -quiet u_sram*.u_memory/A_BIST_EN]
 set_max_delay $core_period -ignore_clock_latency -from [get_cells u_mbist.bist_enable*] -to $bist_enable_pins
 
