@@ -52,6 +52,26 @@ REGISTER_EPOCH = 0
 REGISTER_DELAY = 1
 REGISTER_CLEAR = 2
 
+# SELF-TEST
+# A March C- pass of 5 writes and 5 reads a word for each of seven backgrounds, then the bit mask element of 3
+# writes and 2 reads a word. A read takes the top's read cycles, so the derivative's read adds a gap cycle.
+# The busy span adds the entry and exit around the accesses: one cycle before A_BIST_EN rises, one after it,
+# one idle cycle after the last access and one after A_BIST_EN falls. The specification allows up to eight.
+MARCH_BACKGROUNDS = 7
+MARCH_WRITES, MARCH_READS = 5, 5
+MASK_WRITES, MASK_READS = 3, 2
+BIST_OVERHEAD_CYCLES = 4
+BIST_OVERHEAD_LIMIT = 8
+
+# BIST_STATUS AND TABLE_STATE BITS
+BIST_BUSY = 1
+BIST_DONE = 2
+BIST_REFUSED = 4
+BIST_WINDOW_REFUSED = 8
+BIST_FAIL_SHIFT = 4
+TABLE_HELD = 1
+TABLE_DROPPED = 2
+
 # Transit of ramp words from a player to the merge. The specification leaves
 # these open, so no generated case may depend on them. The derivative's
 # two-cycle SRAM read takes one more cycle before a command segment.
@@ -72,9 +92,19 @@ class Variant:
     sram_read_cycles: int
     ramp_words_mapped: bool
 
+    @property
+    def bist_access_cycles(self):
+        march = MARCH_WRITES + MARCH_READS * self.sram_read_cycles
+        mask = MASK_WRITES + MASK_READS * self.sram_read_cycles
+        return self.ramp_words * (MARCH_BACKGROUNDS * march + mask)
 
-BASE = Variant("bicske_dds", 256, 0xDD540002, 0x800, 1, False)
-DERIVATIVE = Variant("bicske_dds_512", 512, 0xDD540102, 0x1000, 2, True)
+    @property
+    def bist_cycles(self):
+        return self.bist_access_cycles + BIST_OVERHEAD_CYCLES
+
+
+BASE = Variant("bicske_dds", 256, 0xDD540003, 0x800, 1, False)
+DERIVATIVE = Variant("bicske_dds_512", 512, 0xDD540103, 0x1000, 2, True)
 VARIANTS = {variant.ramp_words: variant for variant in (BASE, DERIVATIVE)}
 
 
@@ -374,6 +404,17 @@ class Player:
         self.segment_requests = collections.deque()
         self.command_requests = collections.deque()
 
+    def word(self, address):
+        word = self.memory[address]
+        if word is None:
+            raise ValueError(f"player {self.channel} reads word {address}, which no write has set since a self-test run")
+        return word
+
+    def active(self):
+        """A waiting command, a read or send pending, or a ramp that has not reached its last segment."""
+        return bool(self.waiting or self.segment_requests or self.command_requests
+                    or (self.running is not None and not self.running.done))
+
     def take_command(self, cycle, timestamp, address):
         self.waiting = [kept for kept in self.waiting if kept.timestamp < timestamp]
         if len(self.waiting) >= WAITING_COMMANDS:
@@ -383,7 +424,7 @@ class Player:
         self.waiting.append(command)
         slope, step = 0, 0
         if address is not None:
-            slope, step, _ = unpack_segment(self.memory[address])
+            slope, step, _ = unpack_segment(self.word(address))
         payload = segment_payload(timestamp, self.channel, True, slope, step)
         self.command_requests.append((cycle + self.command_cycles, payload, command))
 
@@ -394,7 +435,7 @@ class Player:
             command = self.waiting.pop(0)
             self.running = None
             if command.address is not None:
-                self.running = Running(command.address, command.timestamp, self.memory[command.address])
+                self.running = Running(command.address, command.timestamp, self.word(command.address))
 
         running = self.running
         if running is None or running.done or running.timestamp > time:
@@ -407,7 +448,7 @@ class Player:
         if self.waiting and next_time >= self.waiting[0].timestamp:
             return
         address = (running.address + 1) % len(self.memory)
-        word = self.memory[address]
+        word = self.word(address)
         slope, step, _ = unpack_segment(word)
         payload = segment_payload(next_time, self.channel, False, slope, step)
         self.segment_requests.append((cycle + self.segment_cycles, payload, None))
@@ -436,6 +477,21 @@ def gate(dac, enables, formats=None):
 
 
 @dataclasses.dataclass
+class BistStatus:
+    busy: bool = False
+    done: bool = False
+    refused: bool = False
+    window_refused: bool = False
+    fail_addresses: tuple = (None,) * CHANNELS     # first failing address per SRAM, None for no fail
+    fail_bits: tuple = (0,) * CHANNELS
+
+    def status_word(self):
+        fails = sum(1 << memory for memory, address in enumerate(self.fail_addresses) if address is not None)
+        return (BIST_BUSY * self.busy | BIST_DONE * self.done | BIST_REFUSED * self.refused
+                | BIST_WINDOW_REFUSED * self.window_refused | fails << BIST_FAIL_SHIFT)
+
+
+@dataclasses.dataclass
 class Result:
     dac: list                       # dac_data in cycles 0 .. cycles - 1 after the anchor edge
     ungated: list                   # dac_data with every channel enabled, in two's complement
@@ -445,12 +501,32 @@ class Result:
     player_status: int
     unknown_count: int
     time: int
+    held: bool = False
+    dropped: bool = False
+    bist: BistStatus = dataclasses.field(default_factory=BistStatus)
+    runs: list = dataclasses.field(default_factory=list)        # (accept edge, edge at which busy falls)
+    refusals: list = dataclasses.field(default_factory=list)    # edges of refused starts
+    drops: list = dataclasses.field(default_factory=list)       # cycles of ramp starts dropped at the chain head
+    players_active: bool = False
 
 
 class Top:
+    """The top from the anchor edge on. By default the tables are declared (TABLE_STATE = 0) before the anchor
+    and no self-test runs; held and bist give another state at the anchor."""
+
     def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
-                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES):
+                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, dropped=False, bist=None):
         self.variant = variant_of(memories)
+        self.memories = memories
+        self.held = held
+        self.dropped = dropped
+        self.bist = dataclasses.replace(bist) if bist is not None else BistStatus()
+        if self.bist.busy:
+            raise ValueError("a self-test run going on at the anchor")
+        self.run_end = None
+        self.runs = []
+        self.refusals = []
+        self.drops = []
         if command_cycles is None:
             command_cycles = COMMAND_READ_CYCLES + self.variant.sram_read_cycles - 1
         self.lane = SineLane(entries)
@@ -503,9 +579,43 @@ class Top:
             return (KIND_REGISTER, self.register_writes.popleft()[1])
         return IDLE
 
-    def run(self, link, cycles, enables=None, formats=None):
+    def control(self, edge, writes, ramp_start, active):
+        """Core writes of BIST_CONTROL, BIST_STATUS and TABLE_STATE performed at the edge, decided on the
+        state of the cycle that the edge ends."""
+        busy = self.bist.busy
+        for address, data in writes:
+            address &= 0xFFFC
+            if address == ADDRESS_BIST_CONTROL and data & 1:
+                if ramp_start or active or busy:
+                    self.bist.refused = True
+                    self.refusals.append(edge)
+                    continue
+                self.run_end = edge + self.variant.bist_cycles
+                self.runs.append((edge, self.run_end))
+                self.bist = BistStatus(busy=True, refused=self.bist.refused, window_refused=self.bist.window_refused)
+                self.held = True
+                for memory in self.memories:
+                    memory[:] = [None] * len(memory)
+            elif address == ADDRESS_BIST_STATUS:
+                self.bist.refused &= not data & BIST_REFUSED
+                self.bist.window_refused &= not data & BIST_WINDOW_REFUSED
+            elif address == ADDRESS_TABLE_STATE:
+                if data & TABLE_DROPPED:
+                    self.dropped = False
+                if data & TABLE_HELD:
+                    self.held = True
+                elif not busy:
+                    self.held = False
+            elif address != ADDRESS_BIST_CONTROL:
+                raise ValueError(f"no core write to {address:#06x} in the model's run")
+
+    def run(self, link, cycles, enables=None, formats=None, controls=None):
         """Runs cycles 0 .. cycles - 1, where link maps an acceptance edge to a message, and enables and
-        formats map the edge of a DAC_ENABLE or DAC_FORMAT write to the data written."""
+        formats map the edge of a DAC_ENABLE or DAC_FORMAT write to the data written. controls maps the edge of
+        core writes of BIST_CONTROL, BIST_STATUS and TABLE_STATE to a list of (address, data)."""
+        controls = controls or {}
+        if any(edge <= 0 for edge in controls):
+            raise ValueError("a control write at or before the anchor edge")
         pairs = []
         states = [[] for _ in range(CHANNELS)]
         for cycle in range(cycles):
@@ -523,15 +633,29 @@ class Top:
                 tile.clock(cycle, self.chain[tile.position])
 
             kind, payload = self.head
+            ramp_start = False
+            active = any(player.active() for player in self.players)
             if kind == KIND_LINK:
                 timestamp, opcode, mask, argument = unpack_link(payload)
-                if opcode in (START_RAMP, STOP_RAMP):
+                ramp_start = opcode == START_RAMP and mask != 0
+                if ramp_start and (self.held or self.bist.busy):
+                    self.dropped = True
+                    self.drops.append(cycle)
+                elif opcode in (START_RAMP, STOP_RAMP):
                     address = argument % self.variant.ramp_words if opcode == START_RAMP else None
                     for player in self.players:
                         if mask >> player.channel & 1:
                             player.take_command(cycle, timestamp, address)
             for player in self.players:
                 player.clock(cycle, self.counter)
+
+            ending = self.bist.busy and cycle + 1 == self.run_end
+            if cycle + 1 in controls:
+                self.control(cycle + 1, controls[cycle + 1], ramp_start, active)
+            if ending:
+                self.bist.busy = False
+                self.bist.done = True
+                self.run_end = None
 
             self.counter = (self.counter + 1) & TIME_MASK
             if kind == KIND_LINK and unpack_link(payload)[1] == SET_TIME:
@@ -549,6 +673,13 @@ class Top:
             player_status=sum(int(player.overrun) << player.channel for player in self.players),
             unknown_count=self.unknown_count,
             time=self.counter,
+            held=self.held,
+            dropped=self.dropped,
+            bist=dataclasses.replace(self.bist),
+            runs=list(self.runs),
+            refusals=list(self.refusals),
+            drops=list(self.drops),
+            players_active=any(player.active() for player in self.players),
         )
 
 
@@ -568,8 +699,21 @@ ADDRESS_TIME_LO = 0x0138
 ADDRESS_TIME_HI = 0x013C
 ADDRESS_DAC_ENABLE = 0x0140
 ADDRESS_DAC_FORMAT = 0x0144
+ADDRESS_BIST_CONTROL = 0x0148
+ADDRESS_BIST_STATUS = 0x014C
+ADDRESS_TABLE_STATE = 0x0150
+ADDRESS_BIST_FAIL = 0x0160      # BIST_FAIL_ADDRm at + 0x10 m, BIST_FAIL_BITS_LOm and _HIm after it
 ADDRESS_SRAM = 0x8000
 SRAM_WINDOW = BASE.sram_window
+PCLK_ADDRESSES = (ADDRESS_ID, ADDRESS_APB_STATUS)
+
+# APB ACCESS SPACING
+# Bounds on the clk cycles from the core edge of one APB access to that of the next, when a phase of a case
+# runs its accesses back to back. The least is a core transfer of five pclk cycles at the crossing's lowest
+# ratio of two clk cycles a pclk cycle, less one for the phase. The most allows eight pclk cycles at four clk
+# cycles each and the merge's wait. Between them a self-test run may be going or over.
+ACCESS_LEAST_CYCLES = 9
+ACCESS_MOST_CYCLES = 48
 
 
 def sram_address(memory, word, upper=False, variant=BASE):
@@ -577,7 +721,9 @@ def sram_address(memory, word, upper=False, variant=BASE):
 
 
 class RegisterFile:
-    """Values behind the APB port, as seen between link traffic."""
+    """Values behind the APB port, as seen between link traffic. A self-test run is followed in clk cycles
+    with the bounds above; where a bound cannot decide a value, reads give the bits that they can compare, and
+    an access whose effect rests on the run's end is refused as a ValueError."""
 
     def __init__(self, variant=BASE):
         self.variant = variant
@@ -591,11 +737,81 @@ class RegisterFile:
         self.unknown_count = 0
         self.dac_enable = DAC_ENABLE_RESET
         self.dac_format = DAC_FORMAT_RESET
+        self.held = True
+        self.dropped = False
+        self.bist = BistStatus()
+        self.elapsed = None             # (least, most) clk cycles since the accepted start while the run may go on
+        self.players_active = False
 
     def settle(self, result):
         self.status = list(result.status)
         self.player_status = result.player_status
         self.unknown_count = result.unknown_count
+        self.held = result.held
+        self.dropped = result.dropped
+        self.bist = dataclasses.replace(result.bist)
+        self.players_active = result.players_active
+
+    # SELF-TEST RUN
+
+    def running(self):
+        """True or False where the bounds decide whether the run goes on, else None."""
+        if self.elapsed is None:
+            return False
+        least, most = self.elapsed
+        if least > self.variant.bist_access_cycles + BIST_OVERHEAD_LIMIT:
+            self.elapsed = None
+            self.bist.busy = False
+            self.bist.done = True
+            return False
+        if most + 1 < self.variant.bist_access_cycles:
+            return True
+        return None
+
+    def decided(self, what):
+        running = self.running()
+        if running is None:
+            raise ValueError(f"{what} {self.elapsed} cycles after a self-test start rests on the run's end")
+        return running
+
+    def access(self, address):
+        if self.elapsed is not None and address not in PCLK_ADDRESSES:
+            least, most = self.elapsed
+            self.elapsed = (least + ACCESS_LEAST_CYCLES, most + ACCESS_MOST_CYCLES)
+        self.running()
+
+    def known_bits(self, address):
+        """Bits of a read of the address that the model can give."""
+        if address & 0xFFFC == ADDRESS_BIST_STATUS and self.running() is None:
+            return WORD_MASK & ~(BIST_BUSY | BIST_DONE)
+        return WORD_MASK
+
+    def start(self):
+        if self.decided("a start") or self.players_active:
+            self.bist.refused = True
+            return
+        self.bist = BistStatus(busy=True, refused=self.bist.refused, window_refused=self.bist.window_refused)
+        self.elapsed = (0, 0)
+        self.held = True
+        for memory in self.memories:
+            memory[:] = [None] * len(memory)
+
+    def bist_status(self):
+        running = self.running()
+        self.bist.busy = bool(running)
+        return self.bist.status_word()
+
+    def fail_register(self, address):
+        memory, offset = divmod(address - ADDRESS_BIST_FAIL, 0x10)
+        if not 0 <= memory < CHANNELS or offset > 8:
+            return None
+        failing = self.bist.fail_addresses[memory]
+        if offset == 0:
+            return failing or 0
+        bits = self.bist.fail_bits[memory]
+        return bits & WORD_MASK if offset == 4 else bits >> 32
+
+    # ACCESSES
 
     def sram_word(self, address):
         """(memory, word) of an address in the SRAM windows, else None."""
@@ -608,7 +824,11 @@ class RegisterFile:
         """Returns True where the access ends with pslverr."""
         address &= 0xFFFC
         data &= WORD_MASK
-        if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI):
+        self.access(address)
+        if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI, ADDRESS_BIST_STATUS):
+            if address == ADDRESS_BIST_STATUS:
+                self.bist.refused &= not data & BIST_REFUSED
+                self.bist.window_refused &= not data & BIST_WINDOW_REFUSED
             return False
         if address == ADDRESS_RAMP_WORDS and self.variant.ramp_words_mapped:
             return False
@@ -628,7 +848,22 @@ class RegisterFile:
             self.dac_enable = data & 15
         elif address == ADDRESS_DAC_FORMAT:
             self.dac_format = data & OFFSET_BINARY
+        elif address == ADDRESS_BIST_CONTROL:
+            if data & 1:
+                self.start()
+        elif address == ADDRESS_TABLE_STATE:
+            if data & TABLE_DROPPED:
+                self.dropped = False
+            if data & TABLE_HELD:
+                self.held = True
+            elif not self.decided("a TABLE_STATE write of 0"):
+                self.held = False
+        elif self.fail_register(address) is not None:
+            pass
         elif self.sram_word(address) is not None:
+            if self.decided("an SRAM window access"):
+                self.bist.window_refused = True
+                return False
             memory, word = self.sram_word(address)
             if address & 4:
                 self.memories[memory][word] = (data << 32) | self.hold
@@ -639,8 +874,9 @@ class RegisterFile:
         return False
 
     def read(self, address):
-        """Returns (data, pslverr)."""
+        """Returns (data, pslverr). Bits that known_bits leaves out read zero."""
         address &= 0xFFFC
+        self.access(address)
         if address == ADDRESS_ID:
             return self.variant.id_value, False
         if address == ADDRESS_APB_STATUS:
@@ -663,11 +899,24 @@ class RegisterFile:
             return self.dac_enable, False
         if address == ADDRESS_DAC_FORMAT:
             return self.dac_format, False
+        if address == ADDRESS_BIST_CONTROL:
+            return 0, False
+        if address == ADDRESS_BIST_STATUS:
+            return self.bist_status() & self.known_bits(address), False
+        if address == ADDRESS_TABLE_STATE:
+            return TABLE_HELD * self.held | TABLE_DROPPED * self.dropped, False
+        if self.fail_register(address) is not None:
+            return self.fail_register(address), False
         if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):
             raise ValueError("time registers depend on the access time")
         place = self.sram_word(address)
         if place is not None:
+            if self.decided("an SRAM window access"):
+                self.bist.window_refused = True
+                return 0, False
             memory, word = place
             word = self.memories[memory][word]
+            if word is None:
+                raise ValueError(f"SRAM {memory} word {place[1]} was not written since a self-test run")
             return (word >> 32 if address & 4 else word) & WORD_MASK, False
         return 0, True

@@ -8,7 +8,7 @@ from dds_model import (
     BASE, DERIVATIVE, ADDRESS_RAMP_WORDS, IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
-    ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
+    ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
     REALIGN_CYCLES, REALIGN_LATE, ChannelState, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP,
     STOP_RAMP, SineLane, Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
 )
@@ -50,10 +50,11 @@ def case_name(name, variant):
 
 
 class Case:
-    def __init__(self, name, anchor, variant=BASE):
+    def __init__(self, name, anchor, variant=BASE, declare=True):
         self.name = name
         self.anchor = anchor
         self.variant = variant
+        self.declare = declare
         self.link = {0: link_message(anchor, SET_TIME)}
         self.origin_cycle = 2
         self.origin_time = anchor
@@ -69,6 +70,7 @@ class Case:
         self.top = None
         self.first = FIRST_CYCLE
         self.window = None
+        self.state = {}
 
     # TIME AND LINK SCHEDULE
 
@@ -116,7 +118,7 @@ class Case:
 
     def read(self, address, phase=1):
         data, error = self.registers.read(address)
-        self.apb.append((READ_ERROR if error else READ, phase, address, data, WORD_MASK))
+        self.apb.append((READ_ERROR if error else READ, phase, address, data, self.registers.known_bits(address)))
 
     def epoch(self, value):
         self.write(ADDRESS_EPOCH_LO, value & WORD_MASK)
@@ -160,15 +162,32 @@ class Case:
 
     # MODEL RUN AND CHECKS
 
+    def declare_tables(self):
+        """TABLE_STATE = 0 after the last access before the anchor, unless the case writes it there itself."""
+        if any(address == ADDRESS_TABLE_STATE and phase == 0 for _, phase, address, _, _ in self.apb):
+            return
+        last = max((index for index, access in enumerate(self.apb) if access[1] == 0), default=-1)
+        self.registers.write(ADDRESS_TABLE_STATE, 0)
+        self.apb.insert(last + 1, (WRITE, 0, ADDRESS_TABLE_STATE, 0, 0))
+
+    def anchor_state(self):
+        registers = self.registers
+        self.expect(registers.running() is False, "a self-test run may still go on at the anchor")
+        return dict(held=registers.held, dropped=registers.dropped, bist=registers.bist)
+
     def run(self, cycles):
         self.cycles = cycles
-        self.top = Top(self.registers.memories, self.registers.epoch, self.registers.delays)
+        if self.declare:
+            self.declare_tables()
+        self.state = self.anchor_state()
+        self.top = Top(self.registers.memories, self.registers.epoch, self.registers.delays, **self.state)
         self.result = self.top.run(self.link, cycles, self.enables, self.formats)
         self.expect(max(self.reads, default=0) + READ_SPACING < cycles, "a DAC_ENABLE or DAC_FORMAT write after the compared cycles")
+        self.expect(not self.declare or not self.result.drops, f"ramp starts dropped in cycles {self.result.drops[:4]}")
         return self.result
 
     def rerun(self, **transit):
-        top = Top(self.registers.memories, self.registers.epoch, self.registers.delays, **transit)
+        top = Top(self.registers.memories, self.registers.epoch, self.registers.delays, **self.state, **transit)
         return top.run(self.link, self.cycles, self.enables, self.formats)
 
     def expect(self, condition, message):
@@ -226,6 +245,8 @@ class Case:
         self.read(ADDRESS_APB_STATUS)
         if self.variant.ramp_words_mapped:
             self.read(ADDRESS_RAMP_WORDS)
+        self.read(ADDRESS_TABLE_STATE)
+        self.read(ADDRESS_BIST_STATUS)
 
         # write one to clear, a bit at a time, each followed by a read
         for bits in CLEAR_ORDER:
@@ -1840,7 +1861,7 @@ SWEEP_COMPARED = 200
 
 
 def sweep_case():
-    case = Case("sweep", anchor=0x0000_0003_0000_0000)
+    case = Case("sweep", anchor=0x0000_0003_0000_0000, declare=False)
     event = case.time_of(SWEEP_EVENT)
     amplitudes = (30000, 52000, 41000, 64000)
     frequencies = (0x0123_4567_89AB, 0x0345_6789_ABCD, 0x0056_789A_BCDE, 0x0789_ABCD_EF01)

@@ -9,6 +9,8 @@ import pytest
 import gen_cases
 from dds_model import (
     ADDRESS_RAMP_WORDS, BASE, DERIVATIVE, sram_address,
+    ADDRESS_BIST_CONTROL, ADDRESS_BIST_FAIL, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE, BIST_BUSY, BIST_DONE, BIST_REFUSED,
+    BIST_WINDOW_REFUSED, TABLE_DROPPED, TABLE_HELD,
     ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_ID, DAC_ENABLE_RESET, DAC_FORMAT_RESET, ID_VALUE, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
     SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_LINK, KIND_REGISTER, KIND_SEGMENT,
     RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
@@ -478,7 +480,7 @@ def test_dac_enable_register():
     assert registers.read(ADDRESS_DAC_ENABLE) == (0, False)
     assert not registers.write(ADDRESS_DAC_ENABLE + 3, 0x8000_0005)
     assert registers.read(ADDRESS_DAC_ENABLE + 2) == (5, False)
-    assert registers.write(ADDRESS_DAC_ENABLE + 8, 0xF) and registers.read(ADDRESS_DAC_ENABLE + 8) == (0, True)
+    assert registers.write(ADDRESS_TABLE_STATE + 4, 0xF) and registers.read(ADDRESS_TABLE_STATE + 4) == (0, True)
     assert registers.read(ADDRESS_DAC_ENABLE) == (5, False)
 
 
@@ -530,14 +532,14 @@ def test_dac_format_write_that_leaves_the_bit_changes_nothing():
 
 def test_dac_format_register_and_id():
     registers = RegisterFile()
-    assert registers.read(ADDRESS_ID) == (ID_VALUE, False) == (0xDD54_0002, False)
+    assert registers.read(ADDRESS_ID) == (ID_VALUE, False) == (0xDD54_0003, False)
     assert registers.read(ADDRESS_DAC_FORMAT) == (DAC_FORMAT_RESET, False) == (0, False)
     assert not registers.write(ADDRESS_DAC_FORMAT, 0xFFFF_FFFF)
     assert registers.read(ADDRESS_DAC_FORMAT) == (1, False)
     assert not registers.write(ADDRESS_DAC_FORMAT + 2, 0xFFFF_FFFE)
     assert registers.read(ADDRESS_DAC_FORMAT + 3) == (0, False)
     assert not registers.write(ADDRESS_DAC_FORMAT, 0x8000_0001)
-    for address in (0x0148, 0x014C, 0x01FC):
+    for address in (0x0154, 0x016C, 0x01FC):
         assert registers.write(address, 0) and registers.read(address) == (0, True)
     assert registers.read(ADDRESS_DAC_FORMAT) == (1, False) and registers.read(ADDRESS_DAC_ENABLE) == (0xF, False)
 
@@ -553,7 +555,7 @@ def derivative_memories(words):
 
 def test_derivative_register_map():
     registers = RegisterFile(DERIVATIVE)
-    assert registers.read(ADDRESS_ID) == (0xDD54_0102, False)
+    assert registers.read(ADDRESS_ID) == (0xDD54_0103, False)
     assert registers.read(ADDRESS_RAMP_WORDS) == (512, False) and registers.read(ADDRESS_RAMP_WORDS + 3) == (512, False)
     assert not registers.write(ADDRESS_RAMP_WORDS, 0) and registers.read(ADDRESS_RAMP_WORDS) == (512, False)
     for memory in range(4):
@@ -563,13 +565,13 @@ def test_derivative_register_map():
             assert not registers.write(sram_address(memory, word, True, DERIVATIVE), 0xA000_0000 | word)
     assert registers.memories[2][0] == 0xA000_0000_0000_2000 and registers.read(0xA000) == (0x2000, False)
     assert registers.read(0xBFFC) == (0xA000_01FF, False) and registers.read(0x8FF8) == (0x01FF, False)
-    for address in (0xC000, 0xC004, 0xFFFC, 0x7FFC, 0x000C, 0x0148):
+    for address in (0xC000, 0xC004, 0xFFFC, 0x7FFC, 0x000C, 0x0154):
         assert registers.write(address, 0) and registers.read(address) == (0, True)
 
 
 def test_base_register_map_is_kept():
     registers = RegisterFile(BASE)
-    assert registers.read(ADDRESS_ID) == (0xDD54_0002, False)
+    assert registers.read(ADDRESS_ID) == (0xDD54_0003, False)
     assert registers.write(ADDRESS_RAMP_WORDS, 0) and registers.read(ADDRESS_RAMP_WORDS) == (0, True)
     assert registers.write(0xA000, 0) and registers.read(0xA000) == (0, True)
     assert not registers.write(0x8FF8, 1) and registers.memories[1][255] == 0 and registers.hold == 1
@@ -606,6 +608,175 @@ def test_tops_have_four_tables_of_one_length():
         Top([[0] * 256, [0] * 512, [0] * 256, [0] * 256])
     with pytest.raises(ValueError):
         Top([[0] * 300 for _ in range(4)])
+
+
+# SELF-TEST AND TABLE STATE
+
+def self_test_top(memories=None, **options):
+    top = Top(memories or blank_memories(), **options)
+    return top
+
+
+def test_self_test_run_lengths():
+    assert BASE.bist_access_cycles == 7 * 10 * 256 + 5 * 256 == 19_200
+    assert DERIVATIVE.bist_access_cycles == 7 * 15 * 512 + 7 * 512 == 57_344
+    assert BASE.bist_cycles == 19_204 and DERIVATIVE.bist_cycles == 57_348
+
+
+def test_new_registers_after_reset():
+    for variant, identity in ((BASE, 0xDD54_0003), (DERIVATIVE, 0xDD54_0103)):
+        registers = RegisterFile(variant)
+        assert registers.read(ADDRESS_ID) == (identity, False)
+        assert registers.read(ADDRESS_BIST_CONTROL) == (0, False)
+        assert registers.read(ADDRESS_BIST_STATUS) == (0, False)
+        assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+        for memory in range(4):
+            for offset in (0, 4, 8):
+                assert registers.read(ADDRESS_BIST_FAIL + 0x10 * memory + offset) == (0, False)
+            assert registers.write(ADDRESS_BIST_FAIL + 0x10 * memory + 12, 0)
+            assert registers.read(ADDRESS_BIST_FAIL + 0x10 * memory + 12) == (0, True)
+        for address in (0x0154, 0x0158, 0x015C, 0x01A0, 0x01FC):
+            assert registers.write(address, 0) and registers.read(address) == (0, True)
+
+
+def test_table_state_register():
+    registers = RegisterFile()
+    assert not registers.write(ADDRESS_TABLE_STATE, 0xFFFF_FFFE)
+    assert registers.read(ADDRESS_TABLE_STATE) == (0, False)
+    assert not registers.write(ADDRESS_TABLE_STATE, 1)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+    registers.dropped = True
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD | TABLE_DROPPED, False)
+    assert not registers.write(ADDRESS_TABLE_STATE, TABLE_HELD | TABLE_DROPPED)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+
+
+def test_ramp_starts_are_dropped_while_the_tables_are_held():
+    memories = ramp_memories([(0x100, 5, 16), (0, 0, 0)])
+    messages = [(10, 300, START_RAMP, 0x1, 0), (20, 400, STOP_RAMP, 0x1, 0), (30, 500, SET_AMPLITUDE, 0x1, 1000)]
+    top, result = run(messages, 700, memories, held=True)
+    assert result.drops == [11] and result.dropped and result.held
+    assert [fire.update.amplitude for fire in result.fires[0] if fire.update is not None] == [1000]
+    assert ramp_times(result, 0) == [400]
+    _, result = run(messages, 700, ramp_memories([(0x100, 5, 16), (0, 0, 0)]))
+    assert not result.drops and not result.dropped and ramp_times(result, 0) == [300, 316, 400]
+
+
+def test_empty_start_mask_is_no_ramp_start():
+    _, result = run([(10, 300, START_RAMP, 0x0, 0)], 400, held=True)
+    assert not result.dropped and not result.drops
+
+
+def test_table_state_write_acts_on_starts_from_its_edge():
+    memories = ramp_memories([(0x100, 5, 16), (0, 0, 0)])
+    link = {0: link_message(ANCHOR, SET_TIME), 10: link_message(ANCHOR + 300, START_RAMP, 1, 0),
+            20: link_message(ANCHOR + 400, START_RAMP, 1, 0)}
+    # the start is at the head in cycle 11, and a write at edge 11 holds its value in that cycle
+    for edge, kept in ((11, [300, 316, 400, 416]), (12, [400, 416])):
+        result = Top([list(memory) for memory in memories], held=True).run(link, 600, controls={edge: [(ADDRESS_TABLE_STATE, 0)]})
+        assert ramp_times(result, 0) == kept and not result.held
+    result = Top(memories, held=True).run(link, 600, controls={30: [(ADDRESS_TABLE_STATE, 0)], 40: [(ADDRESS_TABLE_STATE, 3)]})
+    assert result.held and not result.dropped
+
+
+def test_self_test_run_is_busy_then_done_and_holds_the_tables():
+    top = self_test_top(ramp_memories([(0x100, 5, 16), (0, 0, 0)]))
+    result = top.run({0: link_message(ANCHOR, SET_TIME)}, BASE.bist_cycles + 40, controls={20: [(ADDRESS_BIST_CONTROL, 1)]})
+    assert result.runs == [(20, 20 + BASE.bist_cycles)] and not result.refusals
+    assert result.bist.done and not result.bist.busy and result.bist.status_word() == BIST_DONE
+    assert result.held and all(word is None for memory in top.memories for word in memory)
+
+
+def test_self_test_start_refused_while_busy_and_while_a_player_is_active():
+    link = {0: link_message(ANCHOR, SET_TIME), 10: link_message(ANCHOR + 300, START_RAMP, 1, 0)}
+    memories = ramp_memories([(0x100, 5, 16), (0, 0, 0)])
+    result = Top(memories).run(link, 400, controls={12: [(ADDRESS_BIST_CONTROL, 1)], 200: [(ADDRESS_BIST_CONTROL, 3)]})
+    assert result.refusals == [12, 200] and not result.runs and result.bist.refused
+    assert ramp_times(result, 0) == [300, 316]
+    result = Top(memories).run(link, 400, controls={340: [(ADDRESS_BIST_CONTROL, 1)], 360: [(ADDRESS_BIST_CONTROL, 1)],
+                                                   370: [(ADDRESS_BIST_STATUS, BIST_REFUSED)]})
+    assert result.runs == [(340, 340 + BASE.bist_cycles)] and result.refusals == [360]
+    assert result.bist.busy and not result.bist.refused and result.bist.status_word() == BIST_BUSY
+
+
+def test_self_test_start_refused_with_a_ramp_start_at_the_head():
+    link = {0: link_message(ANCHOR, SET_TIME), 10: link_message(ANCHOR + 300, START_RAMP, 1, 0)}
+    # the start is at the head in cycle 11, decided at edge 12
+    for edge, refused in ((11, False), (12, True)):
+        memories = ramp_memories([(0x100, 5, 16), (0, 0, 0)])
+        result = Top(memories).run(link, 400, controls={edge: [(ADDRESS_BIST_CONTROL, 1)]})
+        assert bool(result.refusals) == refused
+        assert (result.drops == [11]) == (not refused)
+
+
+def test_ramp_starts_dropped_during_a_run_and_table_state_zero_ignored():
+    link = {0: link_message(ANCHOR, SET_TIME), 100: link_message(ANCHOR + 300, START_RAMP, 1, 0)}
+    top = self_test_top()
+    result = top.run(link, 400, controls={20: [(ADDRESS_BIST_CONTROL, 1)], 50: [(ADDRESS_TABLE_STATE, 0)]})
+    assert result.drops == [101] and result.held and result.bist.busy
+
+
+def test_derivative_self_test_run():
+    memories = [[0] * 512 for _ in range(4)]
+    result = Top(memories).run({0: link_message(ANCHOR, SET_TIME)}, DERIVATIVE.bist_cycles + 10,
+                               controls={5: [(ADDRESS_BIST_CONTROL, 1)]})
+    assert result.runs == [(5, 5 + 57_348)] and result.bist.done
+
+
+def test_player_refuses_a_word_of_a_held_table():
+    memories = blank_memories()
+    memories[0][3] = None
+    with pytest.raises(ValueError):
+        run([(10, 300, START_RAMP, 0x1, 3)], 400, memories)
+
+
+def test_register_view_of_a_run():
+    registers = RegisterFile()
+    registers.write(sram_address(0, 1), 5)
+    registers.write(sram_address(0, 1, True), 6)
+    assert not registers.write(ADDRESS_TABLE_STATE, 0)
+    assert not registers.write(ADDRESS_BIST_CONTROL, 1)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_BUSY, False)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+    assert not registers.write(ADDRESS_BIST_CONTROL, 1)
+    assert not registers.write(ADDRESS_TABLE_STATE, 0)
+    assert registers.read(sram_address(0, 1)) == (0, False)
+    assert not registers.write(sram_address(0, 1, True), 7)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_BUSY | BIST_REFUSED | BIST_WINDOW_REFUSED, False)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+
+    # while the bounds cannot tell busy from done, those bits are left out and window accesses are refused
+    reads = 0
+    while registers.known_bits(ADDRESS_BIST_STATUS) == 0xFFFF_FFFF:
+        registers.read(ADDRESS_BIST_STATUS)
+        reads += 1
+    assert registers.known_bits(ADDRESS_BIST_STATUS) == 0xFFFF_FFFC
+    with pytest.raises(ValueError):
+        registers.read(sram_address(0, 1))
+    while registers.known_bits(ADDRESS_BIST_STATUS) != 0xFFFF_FFFF:
+        registers.read(ADDRESS_BIST_STATUS)
+        reads += 1
+    # eight accesses before the loop and the refused window read count too
+    assert 9 * (reads + 8) <= BASE.bist_access_cycles + 8 < 9 * (reads + 9)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DONE | BIST_REFUSED | BIST_WINDOW_REFUSED, False)
+    assert not registers.write(ADDRESS_BIST_STATUS, 0xFFFF_FFF3)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DONE | BIST_REFUSED | BIST_WINDOW_REFUSED, False)
+    assert not registers.write(ADDRESS_BIST_STATUS, BIST_REFUSED | BIST_WINDOW_REFUSED)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DONE, False)
+    with pytest.raises(ValueError):
+        registers.read(sram_address(0, 1))
+    registers.write(sram_address(0, 1), 8)
+    registers.write(sram_address(0, 1, True), 9)
+    assert registers.memories[0][1] == 0x9_0000_0008 and registers.read(sram_address(0, 1, True)) == (9, False)
+    assert not registers.write(ADDRESS_TABLE_STATE, 0) and registers.read(ADDRESS_TABLE_STATE) == (0, False)
+
+
+def test_register_view_refuses_a_start_while_a_player_is_active():
+    registers = RegisterFile()
+    registers.players_active = True
+    registers.write(ADDRESS_TABLE_STATE, 0)
+    registers.write(ADDRESS_BIST_CONTROL, 1)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_REFUSED, False) and registers.read(ADDRESS_TABLE_STATE) == (0, False)
 
 
 # GENERATED CASES
