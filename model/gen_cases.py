@@ -8,7 +8,8 @@ from dds_model import (
     BASE, DERIVATIVE, ADDRESS_RAMP_WORDS, IDLE, KIND_IDLE, KIND_LINK, KIND_REGISTER, KIND_SEGMENT, RAMP_OVERFLOW, REGISTER_CLEAR, REGISTER_DELAY,
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
-    ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
+    ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, ADDRESS_BIST_CONTROL, ADDRESS_BIST_FAIL, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE,
+    BIST_BUSY, BIST_DONE, BIST_REFUSED, BIST_WINDOW_REFUSED, TABLE_DROPPED, TABLE_HELD, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
     REALIGN_CYCLES, REALIGN_LATE, ChannelState, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP,
     STOP_RAMP, SineLane, Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
 )
@@ -116,9 +117,10 @@ class Case:
         error = self.registers.write(address, data)
         self.apb.append((WRITE_ERROR if error else WRITE, phase, address, data & WORD_MASK, 0))
 
-    def read(self, address, phase=1):
+    def read(self, address, phase=1, mask=WORD_MASK):
         data, error = self.registers.read(address)
-        self.apb.append((READ_ERROR if error else READ, phase, address, data, self.registers.known_bits(address)))
+        mask &= self.registers.known_bits(address)
+        self.apb.append((READ_ERROR if error else READ, phase, address, data & mask, mask))
 
     def epoch(self, value):
         self.write(ADDRESS_EPOCH_LO, value & WORD_MASK)
@@ -1889,6 +1891,176 @@ def sweep_case():
     return case
 
 
+# SELF-TEST
+# Before the anchor: tables loaded and declared, then a self-test run. While
+# it runs, a second start is refused, a write of 0 to TABLE_STATE is ignored,
+# and window accesses are refused, a read returning zero. Reads of
+# BIST_STATUS then wait for the run's end, comparing every bit but BUSY and
+# DONE, until the access count alone shows the run over at the specification's
+# longest entry and exit. Only the accesses just after the start rest on an
+# upper bound of the access time, so a bench that pauses in the wait still
+# passes. The run ends with DONE and no fail, the tables held
+# and undefined. The case reloads every word that its ramps play with other
+# values, clears REFUSED and WINDOW_REFUSED, declares the tables and plays two
+# ramps on every player, one across the end of the table.
+
+BIST_RAMP_A = 0x10
+BIST_WAIT_LIMIT = 8000              # APB accesses the wait may take at most
+
+
+def bist_ramps(variant, player, scale):
+    sign = (-1) ** player
+    first = [(sign * 0x0030_0000 * scale, 3 * sign * scale, 40), (-sign * 0x0050_0000 * scale, -5 * sign, 24),
+             (sign * 0x0020_0000, 2, 0)]
+    second = [(-sign * 0x0040_0000 * scale, -4 * sign, 32), (sign * 0x0060_0000, 6 * sign * scale, 20),
+              (-sign * 0x0010_0000 * scale, -3, 16), (0, 0, 0)]
+    return [(BIST_RAMP_A, first), (variant.ramp_words - 2, second)]
+
+
+def load(case, player, address, segments):
+    """Writes the words of a ramp again, where case.ramp refuses a second load."""
+    for offset, (slope, step, duration) in enumerate(segments):
+        word = segment_word(slope, step, duration)
+        word_address = (address + offset) % case.variant.ramp_words
+        case.write(case.sram_address(player, word_address), word & WORD_MASK)
+        case.write(case.sram_address(player, word_address, True), word >> 32)
+
+
+def bist_case(variant=BASE):
+    case = Case(case_name("bist", variant), anchor=0x0000_0000_D000_0000, variant=variant)
+    registers = case.registers
+
+    # tables loaded and declared, as a chip would have them
+    for player in range(CHANNELS):
+        for address, segments in bist_ramps(variant, player, 2):
+            load(case, player, address, segments)
+    case.read(case.sram_address(3, BIST_RAMP_A, True), phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+
+    # the run, and what is refused while it goes on
+    case.write(ADDRESS_BIST_CONTROL, 1)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.expect(registers.running() and registers.held, "the start is accepted and holds the tables")
+    case.write(ADDRESS_BIST_CONTROL, 1)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.write(case.sram_address(2, BIST_RAMP_A), 0x1234_5678)
+    case.write(case.sram_address(2, BIST_RAMP_A, True), 0x9ABC_DEF0)
+    case.read(case.sram_address(0, BIST_RAMP_A), phase=0)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.write(ADDRESS_BIST_STATUS, BIST_REFUSED)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.read(ADDRESS_BIST_CONTROL, phase=0)
+    case.expect(registers.running() and registers.bist.window_refused and not registers.bist.refused,
+                "the refusals are made while the run goes on")
+
+    # wait for the run's end
+    waits = 0
+    while registers.running() is not False:
+        case.read(ADDRESS_BIST_STATUS, phase=0, mask=WORD_MASK & ~(BIST_BUSY | BIST_DONE))
+        waits += 1
+        case.expect(waits < BIST_WAIT_LIMIT, "the wait for the run's end is too long")
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.expect(case.apb[-1][3] == BIST_DONE | BIST_WINDOW_REFUSED, "the run ends with DONE and no fail")
+    case.waits = waits
+
+    # the run's results
+    case.write(ADDRESS_BIST_STATUS, 0xFFFF_FFF3)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.write(ADDRESS_BIST_STATUS, BIST_WINDOW_REFUSED)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    for memory in range(CHANNELS):
+        for offset in (0, 4, 8):
+            case.read(ADDRESS_BIST_FAIL + 0x10 * memory + offset, phase=0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.expect(registers.held and all(word is None for memory in registers.memories for word in memory),
+                "the run leaves the tables held and undefined")
+
+    # reload with other values, declare, read back
+    ramps = {player: bist_ramps(variant, player, 1) for player in range(CHANNELS)}
+    for player in range(CHANNELS):
+        for address, segments in ramps[player]:
+            load(case, player, address, segments)
+    for player in range(CHANNELS):
+        address, segments = ramps[player][1]
+        case.read(case.sram_address(player, address), phase=0)
+        case.read(case.sram_address(player, address, True), phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+
+    # ramps from the reloaded words
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+    first = case.time_of(300)
+    second = case.time_of(600)
+    case.post(first, START_RAMP, 0xF, BIST_RAMP_A)
+    case.post(second, START_RAMP, 0xF, variant.ramp_words - 2)
+    case.run(case.cycle_of(second + 300))
+    case.expect_status([0] * CHANNELS)
+
+    # intent
+    for channel in range(CHANNELS):
+        for start, (_, segments) in zip((first, second), ramps[channel]):
+            time = start
+            for slope, step, duration in segments:
+                fire = case.fired(channel, time)
+                case.expect(fire.ramp is not None and fire.ramp.slope == slope & WORD_MASK and fire.ramp.step == step,
+                            f"channel {channel} plays the reloaded word at {time:#x}")
+                time += duration
+    return case.finish()
+
+
+# HELD TABLES
+# The tables are loaded but never declared: TABLE_STATE reads HELD after the
+# core reset, a write of 0 clears it and a write of 1 sets it again. Every
+# ramp start of the link traffic is then dropped on every channel of its
+# mask, while stops, updates and realigns act as before, so the port shows
+# no ramp. Phase 1 reads HELD and DROPPED, clears DROPPED alone and then
+# HELD.
+
+def held_case(variant=BASE):
+    case = Case(case_name("held", variant), anchor=0x0000_0000_E000_0000, variant=variant, declare=False)
+    for player in range(CHANNELS):
+        case.ramp(player, 0, [(0x0100_0000 * (player + 1), 20, 32), (-0x0100_0000, -20, 0)])
+        case.ramp(player, 40, [(-0x0080_0000, 9, 16), (0, 0, 0)])
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0xFFFF_FFFD)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.expect(case.registers.held, "the tables are held at the anchor")
+
+    case.post(case.time_of(150), SET_AMPLITUDE, 0xF, 30000)
+    case.post(case.time_of(150), SET_FREQUENCY, 0xF, 0x0100_0000_0000)
+    starts = [(300, 0xF, 0), (420, 0x5, 40), (440, 0xA, 0), (700, 0x1, 40)]
+    for time, mask, address in starts:
+        case.post(case.time_of(time), START_RAMP, mask, address)
+    case.post(case.time_of(500), STOP_RAMP, 0xF)
+    case.post(case.time_of(600), SET_SLOPE, 0x6, 0x0001_0000)
+    case.post(case.time_of(650), REALIGN, 0x9, 0x0200_0000_0000)
+    case.post(case.time_of(800), SET_SLOPE, 0x6, 0)
+    result = case.run(900)
+    case.expect_status([0] * CHANNELS)
+
+    # intent
+    case.expect(len(result.drops) == len(starts) and result.dropped and result.held, "every start is dropped")
+    for channel in range(CHANNELS):
+        ramps = [fire for fire in result.fires[channel] if fire.ramp is not None]
+        case.expect(len(ramps) == 1 and ramps[0].time == case.time_of(500) and ramps[0].ramp.command,
+                    f"channel {channel} takes the stop and nothing of a ramp")
+    case.expect(all(case.fires(channel, time=case.time_of(650)) for channel in (0, 3)), "the realign acts")
+    case.finish()
+    case.write(ADDRESS_TABLE_STATE, TABLE_HELD | TABLE_DROPPED, phase=1)
+    case.read(ADDRESS_TABLE_STATE)
+    case.write(ADDRESS_TABLE_STATE, 0, phase=1)
+    case.read(ADDRESS_TABLE_STATE)
+    return case
+
+
 # TILE CASES
 # Chain words straight into one tile, for queue states that the ramp players
 # reach seldom or never: the second entry of each queue, arrivals at the edge
@@ -2146,12 +2318,13 @@ def tile_case(position):
 
 
 DERIVATIVE_BUILDS = (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
-                     crowded_case, peak_case, workload_case)
+                     crowded_case, peak_case, workload_case, bist_case, held_case)
 
 
 def write_all(output):
     cases = [build() for build in (updates_case, realign_case, boundary_case, wrap_case, carry_case, ramps_case, commands_case, late_case,
-                                   crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case)]
+                                   crowded_case, peak_case, workload_case, dac_enable_case, dac_format_case, sweep_case,
+                                   bist_case, held_case)]
     cases += [tile_case(position) for position in range(CHANNELS)]
     cases += [build(DERIVATIVE) for build in DERIVATIVE_BUILDS]
     cases += [tables_case(), pipeline_case(), slots_case()]

@@ -785,7 +785,8 @@ def test_cases_do_not_depend_on_ramp_transit():
     builds = [gen_cases.updates_case, gen_cases.realign_case, gen_cases.boundary_case, gen_cases.wrap_case, gen_cases.carry_case,
               gen_cases.ramps_case, gen_cases.commands_case, gen_cases.workload_case, gen_cases.dac_enable_case,
               gen_cases.dac_format_case, gen_cases.sweep_case, gen_cases.late_case, gen_cases.crowded_case,
-              gen_cases.peak_case, gen_cases.tables_case, gen_cases.pipeline_case, gen_cases.slots_case]
+              gen_cases.peak_case, gen_cases.tables_case, gen_cases.pipeline_case, gen_cases.slots_case,
+              gen_cases.bist_case, gen_cases.held_case]
     builds += [functools.partial(build, DERIVATIVE) for build in gen_cases.DERIVATIVE_BUILDS]
     for build in builds:
         case = build()
@@ -793,6 +794,26 @@ def test_cases_do_not_depend_on_ramp_transit():
             other = case.rerun(command_cycles=command_cycles, segment_cycles=segment_cycles)
             assert other.dac == case.result.dac
             assert (other.status, other.player_status) == (case.result.status, case.result.player_status)
+
+
+@pytest.mark.parametrize("variant", [BASE, DERIVATIVE])
+def test_self_test_case_waits_for_the_longest_run(variant):
+    case = gen_cases.bist_case(variant)
+    status = [access for access in case.apb if access[2] == ADDRESS_BIST_STATUS and access[0] == gen_cases.READ]
+    waits = [access for access in status if access[4] == 0xFFFF_FFFC]
+    assert len(waits) == case.waits
+    start = next(index for index, access in enumerate(case.apb) if access[2] == ADDRESS_BIST_CONTROL and access[0] == gen_cases.WRITE)
+    end = max(index for index, access in enumerate(case.apb) if access[4] == 0xFFFF_FFFC)
+    assert 9 * (end + 1 - start) > variant.bist_access_cycles + 8
+    assert case.apb[end + 1][2:] == (ADDRESS_BIST_STATUS, BIST_DONE | BIST_WINDOW_REFUSED, 0xFFFF_FFFF)
+
+
+def test_held_case_drops_every_start():
+    case = gen_cases.held_case()
+    starts = [cycle for cycle, message in case.link.items() if message >> 60 & 15 == START_RAMP]
+    assert case.result.drops == [cycle + 1 for cycle in sorted(starts)]
+    assert [access[3] for access in case.apb if access[2] == ADDRESS_TABLE_STATE and access[0] == gen_cases.READ] == [
+        TABLE_HELD, 0, TABLE_HELD, TABLE_HELD | TABLE_DROPPED, TABLE_HELD, 0]
 
 
 def test_committed_cases_match_the_generator(tmp_path):
