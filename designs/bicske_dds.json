@@ -46,17 +46,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=dac_enable +pclk_offset_ns=6.7",
-      "+test=realign +pclk_offset_ns=4.7",
+      "+test=realign,bist_resets +pclk_offset_ns=4.7",
       "+test=ramps +pclk_offset_ns=8.3",
       "+test=workload",
-      "+test=latency +pclk_offset_ns=2.1",
+      "+test=latency,bist_run +pclk_offset_ns=2.1",
       "+test=apb +pclk_offset_ns=2.9",
-      "+test=sram_race +pclk_offset_ns=6.1",
+      "+test=sram_race,bist_offsets +pclk_offset_ns=6.1",
       "+test=reset_core +pclk_offset_ns=3.7",
       "+test=reset_apb +pclk_offset_ns=5.3",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1",
-      "+test=reset_sweep +pclk_ns=20.13 +pclk_offset_ns=0.4"
+      "+test=reset_sweep,bist_scan +pclk_ns=20.13 +pclk_offset_ns=0.4"
     ],
     "timescale": "1ns/1ps"
   },

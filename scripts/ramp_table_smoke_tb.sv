@@ -7,7 +7,7 @@ module ramp_table_smoke_tb #(
 
   localparam int ADDRESS_BITS = DERIVATIVE ? 9 : 8;
   localparam int WORDS = 1 << ADDRESS_BITS;
-  localparam logic [31:0] IDENTIFIER = DERIVATIVE ? 32'hDD54_0102 : 32'hDD54_0002;
+  localparam logic [31:0] IDENTIFIER = DERIVATIVE ? 32'hDD54_0103 : 32'hDD54_0003;
   localparam int WINDOW_BYTES = 8 * WORDS;
 
   // CLOCKS AND PORTS
@@ -229,6 +229,12 @@ module ramp_table_smoke_tb #(
     write_word(0, int'(expected_addresses[0]), {expected_slopes[0], 16'h0001, 16'd20}, cycles);
     write_word(0, int'(expected_addresses[1]), {expected_slopes[1], 16'h0002, 16'd20}, cycles);
     write_word(0, int'(expected_addresses[2]), {expected_slopes[2], 16'h0003, 16'd0}, cycles);
+    begin
+      logic [31:0] data;
+      logic error;
+      apb_transfer(1'b1, 16'h0150, 32'h0, data, error, cycles);
+      if (error) fail("TABLE_STATE write of zero: pslverr");
+    end
     now = g_dut.dut.u_time_base.time_count;
     send_message(now + 64'd300, 4'd5, 4'b0001, 56'h1FE);
     repeat (400) @(posedge clk);

@@ -86,6 +86,17 @@ module bicske_dds_tb;
   always @(negedge clk) dac_history[int'(cycle % HISTORY)] = dac_data;
 
   // ERRORS AND END OF RUN
+  // +test names one test or several, separated by commas, which run one after the other from their
+  // own power-on, and a run ends after the last of them or at the first that fails
+  localparam int TEST_COUNT = 19;
+  localparam string TESTS [TEST_COUNT] = '{"updates", "realign", "ramps", "workload", "latency", "apb", "sram_race",
+                                           "reset_core", "reset_apb", "reset_both", "reset_sweep", "dac_enable",
+                                           "presetn_merge", "register_age", "bist_run", "bist_offsets",
+                                           "bist_resets", "bist_scan", "bist_faults"};
+  string test = "";
+  int test_number = -1;            // the running test's place in TESTS
+  int tests [$];
+  int test_index = 0;
   int error_count = 0;
 
   function automatic void fail(string text);
@@ -101,6 +112,14 @@ module bicske_dds_tb;
   endfunction
 
   task automatic finish_run();
+    judge_hooks();
+    if (error_count == 0 && test_index + 1 < tests.size()) begin
+      test_index++;
+      test = TESTS[tests[test_index]];
+      test_number = tests[test_index];
+      $display("test %s", test);
+      return;
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1020,6 +1039,8 @@ module bicske_dds_tb;
       if (name == "realign") begin
         names.push_back({case_root, "boundary"});
         names.push_back({case_root, "wrap"});
+        names.push_back({case_root, "held"});
+        names.push_back({case_root, "bist"});
         names.push_back({case_root, "carry"});
       end
       if (name == "ramps") begin
@@ -1057,6 +1078,7 @@ module bicske_dds_tb;
       sram_write(memory, 1, ramp_segment(32'h0, 16'd60, 16'd0));
       sram_write(memory, 4, ramp_segment(32'h0, -16'sd90, 16'd0));
     end
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0002_0000_0000);
     round_time[0] = time_ahead(200);
     for (int round = 1; round < 9; round++) round_time[round] = round_time[round - 1] + 240;
@@ -1121,7 +1143,7 @@ module bicske_dds_tb;
                                                16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
                                                16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT};
   localparam logic [15:0] UNMAPPED [18] = '{16'h0008, 16'h000C, 16'h0010, 16'h00FC, 16'h0108,
-                                           16'h010C, 16'h0148, 16'h014C, 16'h01FC, 16'h0200,
+                                           16'h010C, 16'h0154, 16'h01A0, 16'h01FC, 16'h0200,
                                            16'h1000, 16'h4000, 16'h7FFC, 16'hA000, 16'hA004,
                                            16'hC000, 16'hF000, 16'hFFFC};
 
@@ -1136,6 +1158,8 @@ module bicske_dds_tb;
     check_core_registers(zero, what);
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), {what, ", DAC_ENABLE"});
     apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), {what, ", DAC_FORMAT"});
+    bist_check_status(32'h0, what);
+    bist_check_table(32'h1, what);
   endtask
 
   // Time counts from zero from the cycle after the core leaves reset
@@ -1172,6 +1196,7 @@ module bicske_dds_tb;
     apb_check(ADDR_ID, ID_VALUE, "ID");
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS");
     check_registers_reset("reset value");
+    bist_check_reset("reset value");
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), "DAC_ENABLE reset value");
     apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), "DAC_FORMAT reset value");
     check_time_since_reset();
@@ -1297,6 +1322,7 @@ module bicske_dds_tb;
   task automatic test_status();
     logic [63:0] stamp;
     sram_write(2, 250, ramp_segment(32'h0, 16'h0, 16'h0));
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0001_0000_0000);
 
     // channel 0 overrun, 1 late, 2 retargeted realign, 3 overrun and late
@@ -1621,6 +1647,7 @@ module bicske_dds_tb;
     for (int memory = 0; memory < 3; memory++) sram_write(memory, 0, RACE_FIRST);
     sram_write(1, 1, RACE_OLD);
     sram_write(2, 1, RACE_NEW);
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0004_0000_0000);
     counts = '{0, 0};
 
@@ -1802,6 +1829,7 @@ module bicske_dds_tb;
   localparam int SCRATCH_BASE = 200;
 
   bit background_run = 1'b0;
+  bit declare_pending = 1'b0;    // a core reset in mid-traffic set HELD again
   logic [63:0] scratch_value [4][4];
   logic [31:0] expected_epoch_high = 32'h0;
 
@@ -1813,11 +1841,22 @@ module bicske_dds_tb;
   task automatic background_read(input logic [15:0] address, output logic [31:0] data);
     apb_outcome_t outcome;
     for (int attempt = 0; attempt < 60; attempt++) begin
+      background_declare();
       apb_transfer(1'b0, address, 32'h0, data, outcome);
       judge_transfer(outcome, $sformatf("background read of %h", address));
       if (outcome == APB_OK) return;
     end
     fail($sformatf("background read of %h never succeeded", address));
+  endtask
+
+  // The traffic's next pass needs the tables declared loaded before its first start
+  task automatic background_declare();
+    logic [31:0] unused;
+    apb_outcome_t outcome;
+    if (!declare_pending || rst_n !== 1'b1 || cycle < core_release_edge + 3) return;
+    apb_transfer(1'b1, ADDR_TABLE_STATE, 32'h0, unused, outcome);
+    judge_transfer(outcome, "background TABLE_STATE write");
+    if (outcome == APB_OK) declare_pending = 1'b0;
   endtask
 
   task automatic apb_background();
@@ -1835,11 +1874,13 @@ module bicske_dds_tb;
       old_value = scratch_value[memory][word];
       new_value = {32'h9E37_79B9 * iteration, 32'hA500_0000 | 32'(iteration)};
       upper = APB_ABORTED;
+      background_declare();
       apb_transfer(1'b1, sram_address(memory, SCRATCH_BASE + word, 1'b0), new_value[31:0], data,
                    lower);
       first_start = apb_start_time;
       judge_transfer(lower, "background lower-half write");
       if (lower == APB_OK) begin
+        background_declare();
         apb_transfer(1'b1, sram_address(memory, SCRATCH_BASE + word, 1'b1), new_value[63:32],
                      data, upper);
         judge_transfer(upper, "background upper-half write");
@@ -2040,6 +2081,7 @@ module bicske_dds_tb;
       end
       default: both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
     endcase
+    if (kind != RESET_APB) declare_pending = 1'b1;
   endtask
 
   task automatic test_reset(input int kind);
@@ -2051,6 +2093,7 @@ module bicske_dds_tb;
     check_registers_reset("reset value");
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after power-on", 32'h1);
     load_traffic_ramps();
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     load_scratch();
     build_traffic();
     if (kind == RESET_APB) begin
@@ -2134,7 +2177,9 @@ module bicske_dds_tb;
       end
     endcase
 
-    // reset in mid-traffic, with APB transfers in flight
+    // reset in mid-traffic, with APB transfers in flight, and the tables declared loaded again after
+    // every core reset
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     background_run = 1'b1;
     fork
       apb_background();
@@ -2162,12 +2207,14 @@ module bicske_dds_tb;
       @(negedge clk);
       core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
       wait_core_recovered();
+      apb_write(ADDR_TABLE_STATE, 32'h0);
       presetn_merge_trials();
 
       // register writes against realigns in a crowded merge, after a core reset that ends the ramps
       @(negedge clk);
       core_reset_pulse(CORE_RESET_MIN_CYCLES + 1);
       wait_core_recovered();
+      apb_write(ADDR_TABLE_STATE, 32'h0);
       register_age_trials();
     end
     finish_run();
@@ -3085,6 +3132,7 @@ module bicske_dds_tb;
       sram_check(memory, 255, {merge_upper(memory, 255), MERGE_LOWER}, "ramp word of the merge trials");
     end
     merge_earlier = '{MERGE_LOWER, merge_upper(3, 255)};
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     for (int channel = 0; channel < 4; channel++)
       apb_write(channel_delay_address(channel), merge_delay(channel));
     set_time(64'h0000_000A_0000_0000);
@@ -3107,6 +3155,7 @@ module bicske_dds_tb;
 
   task automatic test_presetn_merge();
     power_on(20, 6);
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     presetn_merge_trials();
     finish_run();
   endtask
@@ -3228,6 +3277,7 @@ module bicske_dds_tb;
       sram_check(memory, 0, {32'h0, AGE_LOWER}, "ramp word of the register age");
       sram_check(memory, AGE_WORDS - 1, 64'h0, "last ramp word of the register age");
     end
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     apb_check(channel_delay_address(0), 32'h0, "DELAY0 before the register age");
     apb_check(channel_delay_address(1), 32'h0, "DELAY1 before the register age");
     age_delay = 32'h0;
@@ -3290,73 +3340,118 @@ module bicske_dds_tb;
 
   task automatic test_register_age();
     power_on(20, 6);
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     register_age_trials();
     finish_run();
   endtask
 
+  // SELF-TEST
+  localparam int BIST_WORDS = 256;
+  localparam int BIST_READ_CYCLES = 1;
+  localparam logic [31:0] ID_EXPECTED = ID_VALUE;
+
+  function automatic logic [15:0] table_address(int memory, int word, bit upper);
+    return sram_address(memory, word, upper);
+  endfunction
+
+`include "bicske_dds_bist.svh"
+
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
-  string test = "";
-  bit test_known = 1'b0;
 
   initial begin
-    if (!$value$plusargs("test=%s", test)) test = "";
-    test_known = test inside {"updates", "realign", "ramps", "workload", "latency", "apb",
-                              "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep",
-                              "dac_enable", "presetn_merge", "register_age"};
-    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test, clk_period, pclk_period,
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "";
+    from = 0;
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list[position] == ",") begin
+        string name;
+        int number;
+        name = list.substr(from, position - 1);
+        number = -1;
+        foreach (TESTS[index]) if (name == TESTS[index]) number = index;
+        if (number < 0) fail($sformatf("unknown test '%s'", name));
+        tests.push_back(number);
+        from = position + 1;
+      end
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", list, clk_period, pclk_period,
              pclk_offset);
-    if (!test_known) begin
-      fail($sformatf("unknown test '%s'", test));
-      finish_run();
+    if (error_count > 0) finish_run();
+    else begin
+      test = TESTS[tests[0]];
+      test_number = tests[0];
     end
   end
 
-  initial begin
-    #0;
-    if (test inside {"updates", "realign", "ramps", "workload"}) run_case(test);
+  initial forever begin
+    wait (test_number >= 0 && test_number <= 3);
+    run_case(test);
   end
 
-  initial begin
-    #0;
-    if (test == "latency") test_latency();
+  initial forever begin
+    wait (test_number == 4);
+    test_latency();
   end
 
-  initial begin
-    #0;
-    if (test == "apb") test_apb();
+  initial forever begin
+    wait (test_number == 5);
+    test_apb();
   end
 
-  initial begin
-    #0;
-    if (test == "sram_race") test_sram_race();
+  initial forever begin
+    wait (test_number == 6);
+    test_sram_race();
   end
 
-  initial begin
-    #0;
-    if (test inside {"reset_core", "reset_apb", "reset_both"})
-      test_reset((test == "reset_core") ? RESET_CORE : (test == "reset_apb") ? RESET_APB
-                                                                               : RESET_BOTH);
+  initial forever begin
+    wait (test_number >= 7 && test_number <= 9);
+    test_reset((test_number == 7) ? RESET_CORE : (test_number == 8) ? RESET_APB : RESET_BOTH);
   end
 
-  initial begin
-    #0;
-    if (test == "reset_sweep") test_reset_sweep();
+  initial forever begin
+    wait (test_number == 10);
+    test_reset_sweep();
   end
 
-  initial begin
-    #0;
-    if (test == "dac_enable") test_dac_enable();
+  initial forever begin
+    wait (test_number == 11);
+    test_dac_enable();
   end
 
-  initial begin
-    #0;
-    if (test == "presetn_merge") test_presetn_merge();
+  initial forever begin
+    wait (test_number == 12);
+    test_presetn_merge();
   end
 
-  initial begin
-    #0;
-    if (test == "register_age") test_register_age();
+  initial forever begin
+    wait (test_number == 13);
+    test_register_age();
+  end
+
+  initial forever begin
+    wait (test_number == 14);
+    test_bist_run();
+  end
+
+  initial forever begin
+    wait (test_number == 15);
+    test_bist_offsets();
+  end
+
+  initial forever begin
+    wait (test_number == 16);
+    test_bist_resets();
+  end
+
+  initial forever begin
+    wait (test_number == 17);
+    test_bist_scan();
+  end
+
+  initial forever begin
+    wait (test_number == 18);
+    test_bist_faults();
   end
 
 endmodule

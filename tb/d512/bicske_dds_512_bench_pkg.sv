@@ -5,7 +5,7 @@ package bicske_dds_512_bench_pkg;
   // REGISTER MAP OF THE DERIVATIVE
   localparam logic [15:0] ADDR_RAMP_WORDS = 16'h0008;
   localparam logic [15:0] WINDOW_SPAN     = 16'h1000;
-  localparam logic [31:0] ID_DERIVATIVE   = 32'hDD54_0102;
+  localparam logic [31:0] ID_DERIVATIVE   = 32'hDD54_0103;
   localparam int          RAMP_WORDS      = 512;
 
   function automatic logic [15:0] window_address(int memory, int word, bit upper);

@@ -87,6 +87,16 @@ module bicske_dds_512_tb;
   always @(negedge clk) dac_history[int'(cycle % HISTORY)] = dac_data;
 
   // ERRORS AND END OF RUN
+  // +test names one test or several, separated by commas, which run one after the other from their
+  // own power-on, and a run ends after the last of them or at the first that fails
+  localparam int TEST_COUNT = 16;
+  localparam string TESTS [TEST_COUNT] = '{"realign", "ramps", "workload", "latency", "apb", "access_order",
+                                           "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep",
+                                           "bist_run", "bist_offsets", "bist_resets", "bist_scan", "bist_faults"};
+  string test = "";
+  int test_number = -1;            // the running test's place in TESTS
+  int tests [$];
+  int test_index = 0;
   int error_count = 0;
 
   function automatic void fail(string text);
@@ -108,6 +118,14 @@ module bicske_dds_512_tb;
   initial void'($value$plusargs("sram_monitors=%d", sram_monitors));
 
   task automatic finish_run();
+    judge_hooks();
+    if (error_count == 0 && monitor_errors == 0 && test_index + 1 < tests.size()) begin
+      test_index++;
+      test = TESTS[tests[test_index]];
+      test_number = tests[test_index];
+      $display("test %s", test);
+      return;
+    end
     if (monitors != sram_monitors)
       fail($sformatf("bench: %0d SRAM monitors are bound, expected %0d", monitors, sram_monitors));
     for (int memory = 0; memory < monitors; memory++)
@@ -915,7 +933,8 @@ module bicske_dds_512_tb;
     if ($value$plusargs("case_dir=%s", directory)) names.push_back(directory);
     else begin
       case (name)
-        "realign": cases = '{"d512_updates", "d512_realign", "d512_boundary", "d512_wrap", "d512_carry"};
+        "realign": cases = '{"d512_updates", "d512_realign", "d512_boundary", "d512_wrap", "d512_held", "d512_bist",
+                             "d512_carry"};
         "ramps": cases = '{"d512_tables", "d512_pipeline", "d512_slots", "d512_ramps", "d512_commands", "d512_late",
                            "d512_crowded", "d512_peak"};
         default: cases = '{"d512_workload"};
@@ -956,6 +975,7 @@ module bicske_dds_512_tb;
         sram_write(memory, LATENCY_TABLE[half] + 1, ramp_segment(32'h0, 16'd3000, 16'd0));
         sram_write(memory, LATENCY_TABLE[half] + 4, ramp_segment(32'h0, -16'sd3000, 16'd0));
       end
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0002_0000_0000);
     round_time[0] = time_ahead(200);
     for (int round = 1; round < LATENCY_ROUNDS; round++) round_time[round] = round_time[round - 1] + 240;
@@ -1020,7 +1040,7 @@ module bicske_dds_512_tb;
                                                16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
                                                16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT};
   localparam logic [15:0] UNMAPPED [16] = '{16'h000C, 16'h0010, 16'h00FC, 16'h0108, 16'h010C,
-                                           16'h0148, 16'h014C, 16'h01FC, 16'h0200, 16'h1000,
+                                           16'h0154, 16'h01A0, 16'h01FC, 16'h0200, 16'h1000,
                                            16'h4000, 16'h7FFC, 16'hC000, 16'hC004, 16'hF000,
                                            16'hFFFC};
   localparam int EDGE_WORDS [4] = '{0, 255, 256, 511};
@@ -1036,6 +1056,8 @@ module bicske_dds_512_tb;
     check_core_registers(zero, what);
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), {what, ", DAC_ENABLE"});
     apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), {what, ", DAC_FORMAT"});
+    bist_check_status(32'h0, what);
+    bist_check_table(32'h1, what);
   endtask
 
   // Time counts from zero from the cycle after the core leaves reset
@@ -1073,6 +1095,7 @@ module bicske_dds_512_tb;
     apb_check(ADDR_RAMP_WORDS, 32'(RAMP_WORDS), "RAMP_WORDS");
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS");
     check_registers_reset("reset value");
+    bist_check_reset("reset value");
     check_time_since_reset();
 
     // read and write
@@ -1244,6 +1267,7 @@ module bicske_dds_512_tb;
   task automatic test_status();
     logic [63:0] stamp;
     sram_write(2, 506, ramp_segment(32'h0, 16'h0, 16'h0));
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0001_0000_0000);
 
     // channel 0 overrun, 1 late, 2 retargeted realign, 3 overrun and late
@@ -1611,6 +1635,7 @@ module bicske_dds_512_tb;
       end
     end
     apb_write(window_address(0, ORDER_WORDS[0], 1'b0), ORDER_HELD);
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0004_4000_0000);
     start = time_ahead(200);
     link_post(amplitude_message(start, 4'hF, 16'd30000));
@@ -1792,6 +1817,7 @@ module bicske_dds_512_tb;
       sram_write(1, RACE_TABLE + position, RACE_OLD);
       sram_write(2, RACE_TABLE + position, RACE_NEW);
     end
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0004_0000_0000);
     race_sweep(1);
     sram_write(0, RACE_TABLE + 1, RACE_FIRST);
@@ -1960,6 +1986,7 @@ module bicske_dds_512_tb;
   localparam int SCRATCH_BASE = 400;
 
   bit background_run = 1'b0;
+  bit declare_pending = 1'b0;    // a core reset in mid-traffic set HELD again
   logic [63:0] scratch_value [4][4];
   logic [31:0] expected_epoch_high = 32'h0;
 
@@ -1971,11 +1998,22 @@ module bicske_dds_512_tb;
   task automatic background_read(input logic [15:0] address, output logic [31:0] data);
     apb_outcome_t outcome;
     for (int attempt = 0; attempt < 60; attempt++) begin
+      background_declare();
       apb_transfer(1'b0, address, 32'h0, data, outcome);
       judge_transfer(outcome, $sformatf("background read of %h", address));
       if (outcome == APB_OK) return;
     end
     fail($sformatf("background read of %h never succeeded", address));
+  endtask
+
+  // The traffic's next pass needs the tables declared loaded before its first start
+  task automatic background_declare();
+    logic [31:0] unused;
+    apb_outcome_t outcome;
+    if (!declare_pending || rst_n !== 1'b1 || cycle < core_release_edge + 3) return;
+    apb_transfer(1'b1, ADDR_TABLE_STATE, 32'h0, unused, outcome);
+    judge_transfer(outcome, "background TABLE_STATE write");
+    if (outcome == APB_OK) declare_pending = 1'b0;
   endtask
 
   task automatic apb_background();
@@ -1993,11 +2031,13 @@ module bicske_dds_512_tb;
       old_value = scratch_value[memory][word];
       new_value = {32'h9E37_79B9 * iteration, 32'hA500_0000 | 32'(iteration)};
       upper = APB_ABORTED;
+      background_declare();
       apb_transfer(1'b1, window_address(memory, SCRATCH_BASE + word, 1'b0), new_value[31:0], data,
                    lower);
       first_start = apb_start_time;
       judge_transfer(lower, "background lower-half write");
       if (lower == APB_OK) begin
+        background_declare();
         apb_transfer(1'b1, window_address(memory, SCRATCH_BASE + word, 1'b1), new_value[63:32],
                      data, upper);
         judge_transfer(upper, "background upper-half write");
@@ -2248,8 +2288,8 @@ module bicske_dds_512_tb;
       end
       default: both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
     endcase
+    if (kind != RESET_APB) declare_pending = 1'b1;
   endtask
-
 
   // BOTH RESETS FROM A RANDOM STATE
   // Each trial leaves registers, an SRAM word and the held lower half at random values, every channel
@@ -2295,6 +2335,7 @@ module bicske_dds_512_tb;
     apb_write(ADDR_DAC_FORMAT, 32'(offset_binary));
 
     // every channel shown and playing, then unknown opcodes and overruns whose updates stay pending
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     set_time(64'h0000_0005_0000_0000 + 64'(trial) * 64'h1_0000);
     stamp = time_ahead(150);
     link_post(amplitude_message(stamp, 4'hF, 16'd30000));
@@ -2417,6 +2458,7 @@ module bicske_dds_512_tb;
     check_registers_reset("reset value");
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after power-on", 32'h1);
     load_traffic_ramps();
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     load_scratch();
     sram_write(2, FIRST_WORD, FIRST_OLD);
     build_traffic();
@@ -2499,7 +2541,9 @@ module bicske_dds_512_tb;
       end
     endcase
 
-    // reset in mid-traffic, with APB transfers in flight
+    // reset in mid-traffic, with APB transfers in flight, and the tables declared loaded again after
+    // every core reset
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     background_run = 1'b1;
     fork
       apb_background();
@@ -2633,58 +2677,102 @@ module bicske_dds_512_tb;
     finish_run();
   endtask
 
+  // SELF-TEST
+  localparam int BIST_WORDS = RAMP_WORDS;
+  localparam int BIST_READ_CYCLES = 2;
+  localparam logic [31:0] ID_EXPECTED = ID_DERIVATIVE;
+
+  function automatic logic [15:0] table_address(int memory, int word, bit upper);
+    return window_address(memory, word, upper);
+  endfunction
+
+`include "bicske_dds_bist.svh"
+
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
-  string test = "";
-  bit test_known = 1'b0;
-
   initial begin
-    if (!$value$plusargs("test=%s", test)) test = "";
-    test_known = test inside {"realign", "ramps", "workload", "latency", "apb", "access_order", "sram_race",
-                              "reset_core", "reset_apb", "reset_both", "reset_sweep"};
-    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test, clk_period, pclk_period,
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "";
+    from = 0;
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list[position] == ",") begin
+        string name;
+        int number;
+        name = list.substr(from, position - 1);
+        number = -1;
+        foreach (TESTS[index]) if (name == TESTS[index]) number = index;
+        if (number < 0) fail($sformatf("unknown test '%s'", name));
+        tests.push_back(number);
+        from = position + 1;
+      end
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", list, clk_period, pclk_period,
              pclk_offset);
-    if (!test_known) begin
-      fail($sformatf("unknown test '%s'", test));
-      finish_run();
+    if (error_count > 0) finish_run();
+    else begin
+      test = TESTS[tests[0]];
+      test_number = tests[0];
     end
   end
 
-  initial begin
-    #0;
-    if (test inside {"realign", "ramps", "workload"}) run_case(test);
+  initial forever begin
+    wait (test_number >= 0 && test_number <= 2);
+    run_case(test);
   end
 
-  initial begin
-    #0;
-    if (test == "latency") test_latency();
+  initial forever begin
+    wait (test_number == 3);
+    test_latency();
   end
 
-  initial begin
-    #0;
-    if (test == "apb") test_apb();
+  initial forever begin
+    wait (test_number == 4);
+    test_apb();
   end
 
-  initial begin
-    #0;
-    if (test == "access_order") test_access_order();
+  initial forever begin
+    wait (test_number == 5);
+    test_access_order();
   end
 
-  initial begin
-    #0;
-    if (test == "sram_race") test_sram_race();
+  initial forever begin
+    wait (test_number == 6);
+    test_sram_race();
   end
 
-  initial begin
-    #0;
-    if (test inside {"reset_core", "reset_apb", "reset_both"})
-      test_reset((test == "reset_core") ? RESET_CORE : (test == "reset_apb") ? RESET_APB
-                                                                               : RESET_BOTH);
+  initial forever begin
+    wait (test_number >= 7 && test_number <= 9);
+    test_reset((test_number == 7) ? RESET_CORE : (test_number == 8) ? RESET_APB : RESET_BOTH);
   end
 
-  initial begin
-    #0;
-    if (test == "reset_sweep") test_reset_sweep();
+  initial forever begin
+    wait (test_number == 10);
+    test_reset_sweep();
+  end
+
+  initial forever begin
+    wait (test_number == 11);
+    test_bist_run();
+  end
+
+  initial forever begin
+    wait (test_number == 12);
+    test_bist_offsets();
+  end
+
+  initial forever begin
+    wait (test_number == 13);
+    test_bist_resets();
+  end
+
+  initial forever begin
+    wait (test_number == 14);
+    test_bist_scan();
+  end
+
+  initial forever begin
+    wait (test_number == 15);
+    test_bist_faults();
   end
 
 endmodule

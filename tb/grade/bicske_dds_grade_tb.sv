@@ -657,6 +657,7 @@ module bicske_dds_grade_tb;
     for (int memory = 0; memory < 4; memory++)
       for (int word = 0; word < 256; word++)
         apb_write(sram_address(memory, word, 1'b1), merge_upper(memory, word));
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     for (int channel = 0; channel < 4; channel++)
       apb_write(channel_delay_address(channel), merge_delay(channel));
     set_time(64'h0000_000A_0000_0000);
@@ -778,12 +779,14 @@ module bicske_dds_grade_tb;
   localparam logic [63:0] BOTH_TIME = 64'h0000_0007_7777_0000;
 
   // Reset values of the core registers, from the register map and the specification's core reset
-  localparam int CORE_REGISTERS = 14;
+  localparam int CORE_REGISTERS = 16;
   localparam logic [15:0] RESET_ADDRESS [CORE_REGISTERS] = '{
     ADDR_EPOCH_LO, ADDR_EPOCH_HI, 16'h0110, 16'h0114, 16'h0118, 16'h011C, 16'h0120, 16'h0124, 16'h0128,
-    16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT, ADDR_DAC_ENABLE, ADDR_DAC_FORMAT};
+    16'h012C, ADDR_PLAYER_STATUS, ADDR_UNKNOWN_COUNT, ADDR_DAC_ENABLE, ADDR_DAC_FORMAT, ADDR_BIST_STATUS,
+    ADDR_TABLE_STATE};
   localparam logic [31:0] RESET_VALUE [CORE_REGISTERS] = '{
-    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0000_000F, 32'h0};
+    32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0000_000F, 32'h0, 32'h0,
+    32'h1};
   localparam int DELAY2_INDEX = 4;
 
   int both_performed = 0;
@@ -1093,6 +1096,7 @@ module bicske_dds_grade_tb;
     apb_write(sram_address(0, 0, 1'b0), 32'h0);
     for (int memory = 0; memory < 4; memory++)
       apb_write(sram_address(memory, AGE_WORDS - 1, 1'b1), 32'h0);
+    apb_write(ADDR_TABLE_STATE, 32'h0);
     apb_check(channel_delay_address(0), 32'h0, "DELAY0 before the register age");
     apb_check(channel_delay_address(1), 32'h0, "DELAY1 before the register age");
     age_delay = 32'h0;
