@@ -814,34 +814,41 @@ formal-time-compare-faults: formal-time-compare-fault-no_invariants
 OWN_CHECKS += formal-time-compare formal-time-compare-faults
 
 # TWO-CYCLE READ OF THE 512-WORD SRAM
-# One player of bicske_dds_512, its SRAM wrapper and the core side of the
-# register file, on free link words, time, APB requests and core resets
-# (formal/two_cycle_read.sv). After a read no access of any kind reaches the
-# SRAM in the next cycle, the read data register loads at the end of the
-# second cycle after each read and at no other edge, the player and the
-# register file take the word that the read returned, and a host access
-# waits at most two cycles. The SRAM is a model whose output is free from the
-# read's edge to the end of the next cycle. k-induction proves the checks
-# for all time. Task proof leaves the link words free; task bound keeps link
-# messages seven cycles apart and adds the running ramp's read bound; task
-# reach must reach every cover. A task that ends in anything but a pass,
-# an induction that does not close among them, fails the target.
+# One player of bicske_dds_512, its SRAM wrapper, the core side of the
+# register file and the self-test, on free link words, time, APB requests,
+# other players' activity and core resets (formal/two_cycle_read.sv). After
+# a read of either port group no access of any kind reaches the SRAM in the
+# next cycle, the read data register loads at the end of the second cycle
+# after each read and at no other edge, the player, the register file and
+# the self-test's compare take the word that the read returned, and a host
+# access waits at most two cycles. The SRAM is a model whose output is free
+# from the read's edge to the end of the next cycle, and A_BIST_EN selects
+# the port group that it takes. k-induction proves the checks for all time.
+# Task proof leaves the link words free; task bound keeps link messages
+# seven cycles apart and adds the running ramp's read bound; task reach
+# must reach every cover. The proofs run the self-test over all 512 words;
+# task reach and the faults run it over two, so that its first read comes
+# within their depth. A task that ends in anything but a pass, an induction
+# that does not close among them, fails the target.
 TWO_CYCLE := $(FORMAL)/two_cycle_read
-TWO_CYCLE_COVERS := 6
+TWO_CYCLE_COVERS := 7
+TWO_CYCLE_SHORT_WORDS := 2
 
-# two_cycle_run FOLDER TASK SPACING runs one task on the sources in FOLDER
-# and exits as the prover does: 0 for a pass, 2 for a counterexample,
-# anything else for no answer.
+# two_cycle_run FOLDER TASK SPACING [WORDS] runs one task on the sources in
+# FOLDER and exits as the prover does: 0 for a pass, 2 for a
+# counterexample, anything else for no answer.
 two_cycle_run = cd $(ROOT)/formal && env TWO_CYCLE_RTL=$(1)/rtl TWO_CYCLE_PROOFS=$(ROOT)/formal TWO_CYCLE_LINK_SPACING=$(3) \
+    TWO_CYCLE_WORDS=$(or $(4),512) \
     timeout 1500 sby -f -j 1 -d $(1)/$(2) two_cycle_read.sby $(2) > $(1)/$(2).log 2>&1
 
 .PHONY: formal-two-cycle-read formal-two-cycle-read-faults
 formal-two-cycle-read:
 	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/tree
 	@for task in proof bound reach; do \
-	    start=$$(date +%s%N); status=0; spacing=1; \
+	    start=$$(date +%s%N); status=0; spacing=1; words=512; \
 	    if [ $$task = proof ]; then spacing=0; fi; \
-	    ( $(call two_cycle_run,$(TWO_CYCLE)/tree,$$task,$$spacing) ) || status=$$?; \
+	    if [ $$task = reach ]; then words=$(TWO_CYCLE_SHORT_WORDS); fi; \
+	    ( $(call two_cycle_run,$(TWO_CYCLE)/tree,$$task,$$spacing,$$words) ) || status=$$?; \
 	    if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(TWO_CYCLE)/tree/$$task.log; then \
 	        grep -h "failed assertion\|Temporal induction failed\|Unreached cover\|ERROR" $(TWO_CYCLE)/tree/$$task.log | head -5; \
 	        echo "formal-two-cycle-read: $$task FAIL (status $$status)"; exit 1; \
@@ -865,10 +872,16 @@ formal-two-cycle-read:
 # own cancelled read, so its next read keeps a host access waiting, and
 # command_read_first lets a waiting command's read go ahead of the running
 # ramp's, which then comes late (with link messages at their spacing).
-TWO_CYCLE_FAULTS := loaded_first_edge read_into_host_gap capture_early host_into_gap cancelled_read_gap command_read_first
+# bist_read_uncounted leaves the self-test's reads out of the wrapper's gap,
+# so the read data register does not load after them, bist_no_gap lets the
+# self-test access the SRAM in the gap of its own read, and
+# bist_compare_early compares one cycle after the gap, before the word is
+# in the register.
+TWO_CYCLE_FAULTS := loaded_first_edge read_into_host_gap capture_early host_into_gap cancelled_read_gap command_read_first \
+    bist_read_uncounted bist_no_gap bist_compare_early
 
 two_cycle_fault_file_loaded_first_edge := rtl/derivative/sram_wrapper_512.sv
-two_cycle_fault_edit_loaded_first_edge := s/\.enable      (read_load || in_reset),/.enable      (read_gap || in_reset),/
+two_cycle_fault_edit_loaded_first_edge := s/\.enable      ((read_load || in_reset) \&\& !scan_mode),/.enable      ((read_gap || in_reset) \&\& !scan_mode),/
 two_cycle_fault_expect_loaded_first_edge := load_only_after_read
 
 two_cycle_fault_file_read_into_host_gap := rtl/top/ramp_player.sv
@@ -892,13 +905,25 @@ two_cycle_fault_edit_command_read_first := s/assign command_held = fire || (regu
 two_cycle_fault_expect_command_read_first := run_read_in_time
 two_cycle_fault_spacing_command_read_first := 1
 
+two_cycle_fault_file_bist_read_uncounted := rtl/derivative/sram_wrapper_512.sv
+two_cycle_fault_edit_bist_read_uncounted := s/read_gap <= (functional_enable \&\& read_enable) || (bist_memory_enable \&\& !bist_write);/read_gap <= functional_enable \&\& read_enable;/
+two_cycle_fault_expect_bist_read_uncounted := load_after_read
+
+two_cycle_fault_file_bist_no_gap := rtl/top/mbist.sv
+two_cycle_fault_edit_bist_no_gap := s/gap <= running \&\& read_step \&\& !gap;/gap <= 1'b0;/
+two_cycle_fault_expect_bist_no_gap := gap_free
+
+two_cycle_fault_file_bist_compare_early := rtl/top/mbist.sv
+two_cycle_fault_edit_bist_compare_early := s/\.compare_valid    (stage_valid\[STAGES-1\]),/.compare_valid    (stage_valid[STAGES-2]),/
+two_cycle_fault_expect_bist_compare_early := bist_[a-z_]*
+
 define two_cycle_fault
 .PHONY: formal-two-cycle-read-fault-$(1)
 formal-two-cycle-read-fault-$(1):
 	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/faults/$(1) $(two_cycle_fault_file_$(1)) "" \
 	    "$(two_cycle_fault_edit_$(1))"
 	@start=$$$$(date +%s%N); status=0; \
-	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),fault,$(or $(two_cycle_fault_spacing_$(1)),0)) ) || status=$$$$?; \
+	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),fault,$(or $(two_cycle_fault_spacing_$(1)),0),$(TWO_CYCLE_SHORT_WORDS)) ) || status=$$$$?; \
 	case $$$$status in \
 	    2) ;; \
 	    0) echo "formal-two-cycle-read-faults: $(1) passed the proof"; exit 1 ;; \
@@ -930,3 +955,136 @@ formal-two-cycle-read-fault-undecided:
 formal-two-cycle-read-faults: formal-two-cycle-read-fault-undecided
 
 OWN_CHECKS += formal-two-cycle-read formal-two-cycle-read-faults
+
+# SELF-TEST ENABLE OF THE SRAMS
+# One player, its SRAM wrapper, the core side of the register file and the
+# self-test, on free link words, time, APB requests, other players'
+# activity and core resets, for each top (formal/bist_enable.sv). Where
+# A_BIST_EN changes between two cycles out of reset, neither port group of
+# the SRAM is enabled in either cycle. An accepted start and a ramp start
+# that the player takes never fall in one cycle, and the player takes no
+# ramp start while HELD is set. k-induction proves the checks for all time
+# over the tops' whole address range; task reach must reach every cover. A
+# task that ends in anything but a pass, an induction that does not close
+# among them, fails the target.
+BIST_ENABLE := $(FORMAL)/bist_enable
+BIST_ENABLE_COVERS := 5
+BIST_ENABLE_TOPS := bicske_dds bicske_dds_512
+
+bist_enable_parameters_bicske_dds := BIST_ADDRESS_BITS=8 BIST_READ_CYCLES=1 BIST_WORDS=256
+bist_enable_parameters_bicske_dds_512 := BIST_ADDRESS_BITS=9 BIST_READ_CYCLES=2 BIST_WORDS=512
+
+# bist_enable_run FOLDER TASK PARAMETERS runs one task on the sources in
+# FOLDER and exits as the prover does: 0 for a pass, 2 for a
+# counterexample, anything else for no answer.
+bist_enable_run = cd $(ROOT)/formal && env BIST_RTL=$(1)/rtl BIST_PROOFS=$(ROOT)/formal BIST_INVARIANTS=1 $(3) \
+    timeout 1500 sby -f -j 1 -d $(1)/$(2) bist_enable.sby $(2) > $(1)/$(2).log 2>&1
+
+.PHONY: formal-bist-enable formal-bist-enable-faults
+formal-bist-enable:
+	@cd $(ROOT) && for top in $(BIST_ENABLE_TOPS); do bash formal/mutant_sources.sh $(BIST_ENABLE)/$$top || exit 1; done
+	@$(foreach top,$(BIST_ENABLE_TOPS),for task in proof reach; do \
+	    start=$$(date +%s%N); status=0; \
+	    ( $(call bist_enable_run,$(BIST_ENABLE)/$(top),$$task,$(bist_enable_parameters_$(top))) ) || status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $(BIST_ENABLE)/$(top)/$$task.log; then \
+	        grep -h "failed assertion\|Temporal induction failed\|Unreached cover\|ERROR" $(BIST_ENABLE)/$(top)/$$task.log | head -5; \
+	        echo "formal-bist-enable: $(top) $$task FAIL (status $$status)"; exit 1; \
+	    fi; \
+	    if [ $$task = reach ]; then \
+	        reached=$$(grep -c "Reached cover statement" $(BIST_ENABLE)/$(top)/reach.log); \
+	        [ $$reached -eq $(BIST_ENABLE_COVERS) ] \
+	            || { echo "formal-bist-enable: $(top) $$reached of $(BIST_ENABLE_COVERS) covers reached"; exit 1; }; \
+	    fi; \
+	    echo "formal-bist-enable: $(top) $$task PASS in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	done;)
+
+# FAULTS
+# Each copy of the tree carries one fault and must end in a counterexample
+# at the check named by its pattern, within 24 cycles of reset, on
+# bicske_dds_512 unless it names the base. The invariants are left out, so
+# that the fault shows at the rule itself. start_beside_player accepts a
+# start while the player is busy, whose read then falls next to the
+# enable's rise, and no_settle makes the first access in the cycle after
+# the rise. ramp_first drops the ramp start's priority over a self-test
+# start, and start_taken_while_held lets the player take ramp starts
+# whatever HELD says. no_drain lowers A_BIST_EN at the end of the last
+# access, and window_during_run serves SRAM windows during a run, which the
+# APB handshake keeps away from the rise. Both show only at the run's end,
+# so they run over a single word of the base, 84 cycles deep (task deep).
+BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
+    start_taken_while_held no_drain
+
+bist_enable_fault_file_start_beside_player := rtl/top/mbist.sv
+bist_enable_fault_edit_start_beside_player := s/assign accept = start_request \&\& !ramp_start \&\& (player_active == 4'd0) \&\& !busy;/assign accept = start_request \&\& !ramp_start \&\& !busy;/
+bist_enable_fault_expect_start_beside_player := idle_around_enable
+
+bist_enable_fault_file_window_during_run := rtl/top/core_regs.sv
+bist_enable_fault_edit_window_during_run := s/assign window_open = sram_window \&\& !bist_busy;/assign window_open = sram_window;/
+bist_enable_fault_expect_window_during_run := idle_around_enable
+bist_enable_fault_top_window_during_run := bicske_dds
+bist_enable_fault_words_window_during_run := 1
+bist_enable_fault_task_window_during_run := deep
+
+bist_enable_fault_file_no_settle := rtl/top/mbist.sv
+bist_enable_fault_edit_no_settle := /PHASE_ENTRY: begin/,/end/s/phase <= PHASE_SETTLE;/phase <= PHASE_RUN;/
+bist_enable_fault_expect_no_settle := idle_around_enable
+bist_enable_fault_top_no_settle := bicske_dds
+
+bist_enable_fault_file_no_settle_512 := $(bist_enable_fault_file_no_settle)
+bist_enable_fault_edit_no_settle_512 := $(bist_enable_fault_edit_no_settle)
+bist_enable_fault_expect_no_settle_512 := idle_around_enable
+
+bist_enable_fault_file_ramp_first := rtl/top/mbist.sv
+bist_enable_fault_edit_ramp_first := s/assign accept = start_request \&\& !ramp_start \&\& /assign accept = start_request \&\& /
+bist_enable_fault_expect_ramp_first := start_apart
+
+bist_enable_fault_file_start_taken_while_held := rtl/top/ramp_player.sv
+bist_enable_fault_edit_start_taken_while_held := s/(((message_opcode == OPCODE_START) \&\& !ramp_hold) ||/(((message_opcode == OPCODE_START)) ||/
+bist_enable_fault_expect_start_taken_while_held := held_drops_starts
+
+bist_enable_fault_file_no_drain := rtl/top/mbist.sv
+bist_enable_fault_edit_no_drain := s/              phase <= PHASE_DRAIN;/              phase <= PHASE_CLOSE;\n              bist_enable <= 1'b0;/
+bist_enable_fault_expect_no_drain := idle_around_enable
+bist_enable_fault_top_no_drain := bicske_dds
+bist_enable_fault_words_no_drain := 1
+bist_enable_fault_task_no_drain := deep
+
+define bist_enable_fault
+.PHONY: formal-bist-enable-fault-$(1)
+formal-bist-enable-fault-$(1):
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(BIST_ENABLE)/faults/$(1) $(bist_enable_fault_file_$(1)) "" \
+	    "$(bist_enable_fault_edit_$(1))"
+	@start=$$$$(date +%s%N); status=0; \
+	( $$(call bist_enable_run,$(BIST_ENABLE)/faults/$(1),$(or $(bist_enable_fault_task_$(1)),fault),$$(bist_enable_parameters_$(or $(bist_enable_fault_top_$(1)),bicske_dds_512)) \
+	    $(if $(bist_enable_fault_words_$(1)),BIST_WORDS=$(bist_enable_fault_words_$(1))) BIST_INVARIANTS=0) ) || status=$$$$?; \
+	case $$$$status in \
+	    2) ;; \
+	    0) echo "formal-bist-enable-faults: $(1) passed the proof"; exit 1 ;; \
+	    *) tail -5 $(BIST_ENABLE)/faults/$(1)/*.log; echo "formal-bist-enable-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	esac; \
+	grep -E -q "failed assertion [^ ]*\.$(bist_enable_fault_expect_$(1)) " $(BIST_ENABLE)/faults/$(1)/*.log \
+	    || { grep -h "failed assertion" $(BIST_ENABLE)/faults/$(1)/*.log; echo "formal-bist-enable-faults: $(1) failed elsewhere than $(bist_enable_fault_expect_$(1))"; exit 1; }; \
+	grep -h -E "failed assertion [^ ]*\.$(bist_enable_fault_expect_$(1)) " $(BIST_ENABLE)/faults/$(1)/*.log | head -1 | sed 's/ at .*step/, step/'; \
+	echo "formal-bist-enable-faults: $(1) fails as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
+
+formal-bist-enable-faults: formal-bist-enable-fault-$(1)
+endef
+
+$(foreach fault,$(BIST_ENABLE_FAULTS),$(eval $(call bist_enable_fault,$(fault))))
+
+# Without its invariants the same proof does not close its induction, and
+# the target must take that as a failure.
+.PHONY: formal-bist-enable-fault-undecided
+formal-bist-enable-fault-undecided:
+	@cd $(ROOT) && bash formal/mutant_sources.sh $(BIST_ENABLE)/faults/undecided
+	@status=0; ( $(call bist_enable_run,$(BIST_ENABLE)/faults/undecided,proof,$(bist_enable_parameters_bicske_dds_512) BIST_INVARIANTS=0) ) || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q "DONE (PASS" $(BIST_ENABLE)/faults/undecided/proof.log; then \
+	    echo "formal-bist-enable-faults: undecided closed the induction"; exit 1; \
+	fi; \
+	grep -q "Temporal induction failed" $(BIST_ENABLE)/faults/undecided/proof.log \
+	    || { tail -5 $(BIST_ENABLE)/faults/undecided/proof.log; echo "formal-bist-enable-faults: undecided stopped before the induction"; exit 1; }; \
+	echo "formal-bist-enable-faults: undecided leaves the proof undecided (status $$status), a failure as it must be"
+
+formal-bist-enable-faults: formal-bist-enable-fault-undecided
+
+OWN_CHECKS += formal-bist-enable formal-bist-enable-faults

@@ -1,6 +1,7 @@
-// One ramp player, its 512-word SRAM wrapper and the core side of the register file on free inputs and resets.
+// One ramp player, its 512-word SRAM wrapper, the core side of the register file and the self-test on free inputs and resets.
 module two_cycle_read #(
-  parameter bit LINK_SPACING = 0      // link messages at least seven cycles apart
+  parameter bit LINK_SPACING = 0,     // link messages at least seven cycles apart
+  parameter int WORDS = 512           // words the self-test runs over
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +24,7 @@ module two_cycle_read #(
   input  logic [15:0]      unknown_count,
   input  logic [3:1]       other_granted,     // the SRAMs of the other windows
   input  logic [3:1][63:0] other_read_data,
+  input  logic [3:1]       other_active,      // the other players
   input  logic [63:0]      settling_word,     // SRAM output while a read settles
   input  logic [63:0]      other_word         // word of an address other than the watched one
 );
@@ -36,6 +38,8 @@ module two_cycle_read #(
   logic         request_command;
   logic [111:0] request_payload;
   logic         overrun;
+  logic         ramp_hold;
+  logic         player_active;
 
   ramp_player #(
     .CHANNEL      (0),
@@ -52,6 +56,8 @@ module two_cycle_read #(
     .message_opcode  (message_opcode),
     .message_mask    (message_mask),
     .message_address (message_address),
+    .ramp_hold       (ramp_hold),
+    .active          (player_active),
     .read_valid      (player_read),
     .read_address    (player_address),
     .read_data       (read_data),
@@ -70,11 +76,18 @@ module two_cycle_read #(
   logic [8:0]       sram_address;
   logic [63:0]      sram_data;
   logic             host_granted;
+  logic             bist_enable;
+  logic             bist_valid;
+  logic             bist_write;
+  logic [8:0]       bist_address;
+  logic [3:0][63:0] bist_data;
+  logic [3:0][63:0] bist_mask;
 
   sram_wrapper_512 u_sram (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .player_read    (player_read),
     .player_address (player_address),
     .host_valid     (sram_valid[0]),
@@ -83,6 +96,12 @@ module two_cycle_read #(
     .host_data      (sram_data),
     .host_granted   (host_granted),
     .host_reading   (host_reading),
+    .bist_enable    (bist_enable),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data      (bist_data[0]),
+    .bist_mask      (bist_mask[0]),
     .read_data      (read_data)
   );
 
@@ -96,6 +115,15 @@ module two_cycle_read #(
   logic        unknown_clear;
   logic [3:0]  dac_enable;
   logic        offset_binary;
+  logic        bist_start;
+  logic        bist_table_write;
+  logic        bist_status_write;
+  logic        bist_window_refused;
+  logic        bist_busy;
+  logic [7:0]  bist_status;
+  logic [1:0]  bist_table_state;
+  logic [3:0][8:0]  bist_fail_address;
+  logic [3:0][63:0] bist_fail_bits;
 
   core_regs #(
     .ADDRESS_BITS (9),
@@ -126,33 +154,86 @@ module two_cycle_read #(
     .sram_data        (sram_data),
     .sram_granted     ({other_granted, host_granted}),
     .sram_read_data   ({other_read_data, read_data}),
-    .dac_enable       (dac_enable),
-    .offset_binary    (offset_binary)
+    .dac_enable          (dac_enable),
+    .offset_binary       (offset_binary),
+    .bist_start          (bist_start),
+    .bist_table_write    (bist_table_write),
+    .bist_status_write   (bist_status_write),
+    .bist_window_refused (bist_window_refused),
+    .bist_busy           (bist_busy),
+    .bist_status         (bist_status),
+    .bist_table_state    (bist_table_state),
+    .bist_fail_address   (bist_fail_address),
+    .bist_fail_bits      (bist_fail_bits)
+  );
+
+  // SELF-TEST
+  mbist #(
+    .ADDRESS_BITS (9),
+    .READ_CYCLES  (2),
+    .WORDS        (WORDS)
+  ) u_mbist (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (1'b0),
+    .start_request      (bist_start),
+    .link_word          (link_word),
+    .message_opcode     (message_opcode),
+    .message_mask       (message_mask),
+    .player_active      ({other_active, player_active}),
+    .ramp_hold          (ramp_hold),
+    .table_write        (bist_table_write),
+    .status_write       (bist_status_write),
+    .write_data         (held_write_data[3:0]),
+    .window_refused_set (bist_window_refused),
+    .busy               (bist_busy),
+    .status             (bist_status),
+    .table_state        (bist_table_state),
+    .fail_address       (bist_fail_address),
+    .fail_bits          (bist_fail_bits),
+    .bist_enable        (bist_enable),
+    .bist_valid         (bist_valid),
+    .bist_write         (bist_write),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_mask          (bist_mask),
+    .read_data          ({other_read_data, read_data})
   );
 
   // SRAM MODEL
   // One watched address, any and the same for the whole proof, keeps its
   // word; a read of another address returns a free word. After a read the
   // output is free until the end of the next cycle, then holds the word.
+  // A_BIST_EN selects the port group that the macro takes, as in the kit's
+  // model; the BIST group writes through its bit mask.
+  logic        bist_selected;
+  logic        any_enable;                  // either port group, taken or not
   logic        memory_enable;
   logic        memory_read;
   logic        memory_write;
   logic [8:0]  memory_address;
+  logic [63:0] memory_data;
+  logic [63:0] memory_mask;
   logic [8:0]  watched_address;
   logic [63:0] watched_word;
   logic [63:0] stored_word;
   logic        settling = 1'b0;
 
-  assign memory_enable = u_sram.u_memory.A_MEN;
-  assign memory_read = memory_enable && u_sram.u_memory.A_REN && !u_sram.u_memory.A_WEN;
-  assign memory_write = memory_enable && u_sram.u_memory.A_WEN;
-  assign memory_address = u_sram.u_memory.A_ADDR;
+  assign bist_selected = u_sram.u_memory.A_BIST_EN;
+  assign any_enable = u_sram.u_memory.A_MEN || u_sram.u_memory.A_BIST_MEN;
+  assign memory_enable = bist_selected ? u_sram.u_memory.A_BIST_MEN : u_sram.u_memory.A_MEN;
+  assign memory_read = memory_enable && (bist_selected ? (u_sram.u_memory.A_BIST_REN && !u_sram.u_memory.A_BIST_WEN)
+                                                       : (u_sram.u_memory.A_REN && !u_sram.u_memory.A_WEN));
+  assign memory_write = memory_enable && (bist_selected ? u_sram.u_memory.A_BIST_WEN : u_sram.u_memory.A_WEN);
+  assign memory_address = bist_selected ? u_sram.u_memory.A_BIST_ADDR : u_sram.u_memory.A_ADDR;
+  assign memory_data = bist_selected ? u_sram.u_memory.A_BIST_DIN : u_sram.u_memory.A_DIN;
+  assign memory_mask = bist_selected ? u_sram.u_memory.A_BIST_BM : u_sram.u_memory.A_BM;
 
   always_ff @(posedge clk) begin
     watched_address <= watched_address;
     settling <= memory_read;
     if (memory_write && (memory_address == watched_address)) begin
-      watched_word <= u_sram.u_memory.A_DIN;
+      watched_word <= (watched_word & ~memory_mask) | (memory_data & memory_mask);
     end
     if (memory_read) begin
       stored_word <= (memory_address == watched_address) ? watched_word : other_word;
@@ -182,13 +263,16 @@ module two_cycle_read #(
   end
 
   // READ HISTORY
-  // Each read of the last three cycles, by whom, whether at the watched
-  // address and the word stored there at the read.
+  // Each read of the last three cycles, by whom, at which address, whether
+  // at the watched address and the word stored there at the read.
   logic [3:1]       player_history;
   logic [3:1]       host_history;
+  logic [3:1]       bist_history;
+  logic [3:1][8:0]  address_history;
   logic [3:1]       watched_history;
   logic [3:1][63:0] word_history;
   logic             reset_last;
+  logic [3:1]       reset_history;
   logic [63:0]      read_data_last;
   logic             load;
   logic             load_last;
@@ -198,9 +282,12 @@ module two_cycle_read #(
   always_ff @(posedge clk) begin
     player_history <= {player_history[2:1], player_read && memory_read};
     host_history <= {host_history[2:1], host_reading && memory_read};
+    bist_history <= {bist_history[2:1], bist_selected && memory_read};
+    address_history <= {address_history[2:1], memory_address};
     watched_history <= {watched_history[2:1], memory_address == watched_address};
     word_history <= {word_history[2:1], watched_word};
     reset_last <= !rst_n;
+    reset_history <= {reset_history[2:1], !rst_n};
     read_data_last <= read_data;
     load_last <= load;
   end
@@ -208,14 +295,14 @@ module two_cycle_read #(
   logic read_last;
   logic read_before_last;
 
-  assign read_last = player_history[1] || host_history[1];
-  assign read_before_last = player_history[2] || host_history[2];
+  assign read_last = player_history[1] || host_history[1] || bist_history[1];
+  assign read_before_last = player_history[2] || host_history[2] || bist_history[2];
 
   // GAP
-  // No access of any kind in the cycle after a read.
+  // No access of any kind, on either port group, in the cycle after a read.
   always_comb begin
     if (!first_cycle) begin
-      gap_free: assert (!(read_last && memory_enable));
+      gap_free: assert (!(read_last && any_enable));
     end
   end
 
@@ -233,12 +320,15 @@ module two_cycle_read #(
   end
 
   // WORDS TAKEN
-  // The player takes a return three cycles after its read, and the register
-  // file captures three cycles after its read; each takes the word that the
-  // read returned.
+  // The player takes a return three cycles after its read, the register
+  // file captures three cycles after its read, and the self-test compares
+  // three cycles after its read, at that read's address; each takes the word
+  // that the read returned.
   logic core_capture;
+  logic bist_compare;
 
   assign core_capture = (u_core_regs.state == 3'd4) && (u_core_regs.sram_select == 2'd0);
+  assign bist_compare = u_mbist.g_lane[0].u_lane.compare_valid;
 
   always_comb begin
     if (!first_cycle) begin
@@ -252,6 +342,16 @@ module two_cycle_read #(
         register_file_capture_after_read: assert (host_history[3]);
         if (watched_history[3]) begin
           register_file_word: assert (u_core_regs.window_data == word_history[3]);
+        end
+      end
+      if (rst_n && (reset_history == 3'd0) && bist_history[3]) begin
+        bist_read_compared: assert (bist_compare);
+      end
+      if (bist_compare) begin
+        bist_compare_after_read: assert (bist_history[3]);
+        bist_compare_address: assert (u_mbist.g_lane[0].u_lane.compare_address == address_history[3]);
+        if (watched_history[3]) begin
+          bist_word: assert (read_data == word_history[3]);
         end
       end
     end
@@ -319,6 +419,7 @@ module two_cycle_read #(
       read_after_write: cover (write_last && memory_read);
       host_waits_two_cycles: cover (sram_valid[0] && host_granted && (host_wait == 2'd2));
       run_read_at_deadline: cover (LINK_SPACING && run_pending && run_issue && (grant_age == 3'd3));
+      bist_takes_watched_word: cover (bist_compare && bist_history[3] && watched_history[3]);
     end
   end
 
@@ -333,6 +434,27 @@ module two_cycle_read #(
       end
       if (u_core_regs.g_read_wait.gap_passed) begin
         gap_in_wait: assert (u_core_regs.state == 3'd3);
+      end
+    end
+  end
+
+  // SELF-TEST STATE
+  // The self-test's gap follows its reads, and while a run goes on the
+  // player holds no ramp start and reads nothing and the register file
+  // serves no SRAM window.
+  always_comb begin
+    if (rst_n) begin
+      self_test_phase: assert ((u_mbist.phase <= 3'd5) && (!u_mbist.gap || (u_mbist.phase == 3'd3)));
+      self_test_enable: assert (u_mbist.bist_enable == ((u_mbist.phase >= 3'd2) && (u_mbist.phase <= 3'd4)));
+      if (u_mbist.phase <= 3'd2) begin
+        self_test_drained: assert (u_mbist.stage_valid == 3'd0);
+      end
+      if (bist_busy) begin
+        self_test_alone: assert (!(u_player.slot_valid[0] && u_player.slot_start[0]) &&
+                                 !(u_player.slot_valid[1] && u_player.slot_start[1]) &&
+                                 (!u_player.run_active || u_player.run_last) && !u_player.read_busy &&
+                                 !u_player.regular_valid && (u_core_regs.state != 3'd2) &&
+                                 (u_core_regs.state != 3'd3) && (u_core_regs.state != 3'd4));
       end
     end
   end
