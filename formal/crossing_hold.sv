@@ -125,7 +125,16 @@ module crossing_hold #(
     .sram_granted     (sram_granted),
     .sram_read_data   (sram_read_data),
     .dac_enable       (dac_enable),
-    .offset_binary    (offset_binary)
+    .offset_binary    (offset_binary),
+    .bist_start          (),
+    .bist_table_write    (),
+    .bist_status_write   (),
+    .bist_window_refused (),
+    .bist_busy           (1'b0),
+    .bist_status         (8'd0),
+    .bist_table_state    (2'd0),
+    .bist_fail_address   ('0),
+    .bist_fail_bits      ('0)
   );
 
   // SRAMS
@@ -137,6 +146,7 @@ module crossing_hold #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (sram_valid[index]),
@@ -145,6 +155,12 @@ module crossing_hold #(
         .host_data      (sram_data),
         .host_granted   (sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (sram_read_data[index])
       );
 
@@ -166,6 +182,7 @@ module crossing_hold #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (sram_valid[index]),
@@ -174,6 +191,12 @@ module crossing_hold #(
         .host_data      (sram_data),
         .host_granted   (sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (sram_read_data[index])
       );
 

@@ -122,7 +122,16 @@ module crossing_miter #(
     .sram_granted     (original_sram_granted),
     .sram_read_data   (original_sram_read_data),
     .dac_enable       (original_dac_enable),
-    .offset_binary    (original_offset_binary)
+    .offset_binary    (original_offset_binary),
+    .bist_start          (),
+    .bist_table_write    (),
+    .bist_status_write   (),
+    .bist_window_refused (),
+    .bist_busy           (1'b0),
+    .bist_status         (8'd0),
+    .bist_table_state    (2'd0),
+    .bist_fail_address   ('0),
+    .bist_fail_bits      ('0)
   );
 
   // MUTANT ENDS
@@ -197,7 +206,16 @@ module crossing_miter #(
     .sram_granted     (original_sram_granted),
     .sram_read_data   (original_sram_read_data),
     .dac_enable       (),
-    .offset_binary    ()
+    .offset_binary    (),
+    .bist_start          (),
+    .bist_table_write    (),
+    .bist_status_write   (),
+    .bist_window_refused (),
+    .bist_busy           (1'b0),
+    .bist_status         (8'd0),
+    .bist_table_state    (2'd0),
+    .bist_fail_address   ('0),
+    .bist_fail_bits      ('0)
   );
 
   // SRAMS
@@ -210,6 +228,7 @@ module crossing_miter #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (original_sram_valid[index]),
@@ -218,6 +237,12 @@ module crossing_miter #(
         .host_data      (original_sram_data),
         .host_granted   (original_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (original_sram_read_data[index])
       );
 
@@ -239,6 +264,7 @@ module crossing_miter #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (original_sram_valid[index]),
@@ -247,6 +273,12 @@ module crossing_miter #(
         .host_data      (original_sram_data),
         .host_granted   (original_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (original_sram_read_data[index])
       );
 

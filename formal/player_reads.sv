@@ -48,6 +48,8 @@ module player_reads (
       .message_opcode  (message_opcode),
       .message_mask    (message_mask),
       .message_address (message_address),
+      .ramp_hold       (1'b0),
+      .active          (),
       .read_valid      (read_valid),
       .read_address    (read_address),
       .read_data       (read_data[channel]),

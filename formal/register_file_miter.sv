@@ -86,7 +86,16 @@ module register_file_miter #(
     .sram_granted     (original_sram_granted),
     .sram_read_data   (original_sram_read_data),
     .dac_enable       (original_dac_enable),
-    .offset_binary    (original_offset_binary)
+    .offset_binary    (original_offset_binary),
+    .bist_start          (),
+    .bist_table_write    (),
+    .bist_status_write   (),
+    .bist_window_refused (),
+    .bist_busy           (1'b0),
+    .bist_status         (8'd0),
+    .bist_table_state    (2'd0),
+    .bist_fail_address   ('0),
+    .bist_fail_bits      ('0)
   );
 
   core_regs_mutant #(
@@ -119,7 +128,16 @@ module register_file_miter #(
     .sram_granted     (mutant_sram_granted),
     .sram_read_data   (mutant_sram_read_data),
     .dac_enable       (mutant_dac_enable),
-    .offset_binary    (mutant_offset_binary)
+    .offset_binary    (mutant_offset_binary),
+    .bist_start          (),
+    .bist_table_write    (),
+    .bist_status_write   (),
+    .bist_window_refused (),
+    .bist_busy           (1'b0),
+    .bist_status         (8'd0),
+    .bist_table_state    (2'd0),
+    .bist_fail_address   ('0),
+    .bist_fail_bits      ('0)
   );
 
   // SRAMS
@@ -134,6 +152,7 @@ module register_file_miter #(
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (original_sram_valid[index]),
@@ -142,6 +161,12 @@ module register_file_miter #(
         .host_data      (original_sram_data),
         .host_granted   (original_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (original_sram_read_data[index])
       );
 
@@ -149,6 +174,7 @@ module register_file_miter #(
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (mutant_sram_valid[index]),
@@ -157,6 +183,12 @@ module register_file_miter #(
         .host_data      (mutant_sram_data),
         .host_granted   (mutant_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (mutant_sram_read_data[index])
       );
 
@@ -176,6 +208,7 @@ module register_file_miter #(
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (original_sram_valid[index]),
@@ -184,6 +217,12 @@ module register_file_miter #(
         .host_data      (original_sram_data),
         .host_granted   (original_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (original_sram_read_data[index])
       );
 
@@ -191,6 +230,7 @@ module register_file_miter #(
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
+        .scan_mode      (1'b0),
         .player_read    (player_read[index]),
         .player_address (player_address[index]),
         .host_valid     (mutant_sram_valid[index]),
@@ -199,6 +239,12 @@ module register_file_miter #(
         .host_data      (mutant_sram_data),
         .host_granted   (mutant_sram_granted[index]),
         .host_reading   (),
+        .bist_enable    (1'b0),
+        .bist_valid     (1'b0),
+        .bist_write     (1'b0),
+        .bist_address   ('0),
+        .bist_data      ('0),
+        .bist_mask      ('0),
         .read_data      (mutant_sram_read_data[index])
       );
     end
