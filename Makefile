@@ -215,7 +215,7 @@ smoke-ramp-tables:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops equivalence-release-2.0 formal-two-cycle-read \
+ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops equivalence-release-2.0 formal-two-cycle-read formal-bist-enable \
     check-reset-states check-reset-states-bicske_dds_512 ci-place-dds_tile equivalence-placed-dds_tile \
     place-bicske_dds check-floorplan-bicske_dds place-bicske_dds_512 check-floorplan-bicske_dds_512 early early-bicske_dds_512
 	@echo "ci: every step passed"
