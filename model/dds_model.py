@@ -455,6 +455,108 @@ class Player:
         self.running = Running(address, next_time, word)
 
 
+# SELF-TEST RUN
+# The run's accesses in order, the same for the four SRAMs. The first and the
+# last March element may run either way, and the model runs both up, so a
+# fault that first shows in the last element may give another first failing
+# address in the RTL.
+
+SRAM_BITS = 64
+FULL_WORD = (1 << SRAM_BITS) - 1
+MASK_EVEN = int("01" * 32, 2)
+MASK_ODD = FULL_WORD ^ MASK_EVEN
+
+
+def background(index):
+    """0, then 0x5555..., 0x3333..., 0x0F0F... to 0x00000000FFFFFFFF. Bit i of background k + 1 is the inverse
+    of bit k of i, which gives these values; the complement runs as the other half of every element."""
+    if index == 0:
+        return 0
+    return sum(1 << bit for bit in range(SRAM_BITS) if not bit >> (index - 1) & 1)
+
+
+def march_accesses(words):
+    """(address, is write, data, mask) in run order; a read's data is the expected word."""
+    up = range(words)
+    down = range(words - 1, -1, -1)
+    for index in range(MARCH_BACKGROUNDS):
+        zero = background(index)
+        one = zero ^ FULL_WORD
+        for order, element in ((up, [(True, zero)]), (up, [(False, zero), (True, one)]), (up, [(False, one), (True, zero)]),
+                               (down, [(False, zero), (True, one)]), (down, [(False, one), (True, zero)]), (up, [(False, zero)])):
+            for address in order:
+                for write, data in element:
+                    yield address, write, data, FULL_WORD
+    for address in up:
+        yield address, True, 0, FULL_WORD
+        yield address, True, FULL_WORD, MASK_EVEN
+        yield address, False, MASK_EVEN, FULL_WORD
+        yield address, True, FULL_WORD, MASK_ODD
+        yield address, False, FULL_WORD, FULL_WORD
+
+
+class Sram:
+    """A fault-free SRAM for the self-test run; the faults below change its cells or decoder."""
+
+    def __init__(self, words):
+        self.cells = [0] * words
+
+    def cell(self, address):
+        return address
+
+    def write(self, address, data, mask):
+        cell = self.cell(address)
+        self.cells[cell] = self.cells[cell] & ~mask | data & mask
+
+    def read(self, address):
+        return self.cells[self.cell(address)]
+
+
+class StuckBit(Sram):
+    def __init__(self, words, address, bit, value):
+        super().__init__(words)
+        self.address, self.bit, self.value = address, bit, value
+
+    def read(self, address):
+        word = super().read(address)
+        if self.cell(address) == self.address:
+            word = word & ~(1 << self.bit) | self.value << self.bit
+        return word
+
+
+class IgnoredMask(Sram):
+    def write(self, address, data, mask):
+        super().write(address, data, FULL_WORD)
+
+
+class AliasedWord(Sram):
+    """The decoder takes one address to another word."""
+
+    def __init__(self, words, address, target):
+        super().__init__(words)
+        self.address, self.target = address, target
+
+    def cell(self, address):
+        return self.target if address == self.address else address
+
+
+def self_test(srams):
+    """First failing address and failing bits of each SRAM, None and 0 where it passes."""
+    words = len(srams[0].cells)
+    addresses = [None] * len(srams)
+    bits = [0] * len(srams)
+    for address, write, data, mask in march_accesses(words):
+        for memory, sram in enumerate(srams):
+            if write:
+                sram.write(address, data, mask)
+                continue
+            failing = sram.read(address) ^ data
+            if failing and addresses[memory] is None:
+                addresses[memory] = address
+                bits[memory] = failing
+    return tuple(addresses), tuple(bits)
+
+
 # TOP LEVEL
 
 def gate(dac, enables, formats=None):
@@ -515,8 +617,10 @@ class Top:
     and no self-test runs; held and bist give another state at the anchor."""
 
     def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
-                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, dropped=False, bist=None):
+                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, dropped=False, bist=None,
+                 srams=None):
         self.variant = variant_of(memories)
+        self.srams = srams
         self.memories = memories
         self.held = held
         self.dropped = dropped
@@ -656,6 +760,8 @@ class Top:
                 self.bist.busy = False
                 self.bist.done = True
                 self.run_end = None
+                if self.srams is not None:
+                    self.bist.fail_addresses, self.bist.fail_bits = self_test(self.srams)
 
             self.counter = (self.counter + 1) & TIME_MASK
             if kind == KIND_LINK and unpack_link(payload)[1] == SET_TIME:

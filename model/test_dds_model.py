@@ -6,6 +6,7 @@ import random
 
 import pytest
 
+import dds_model
 import gen_cases
 from dds_model import (
     ADDRESS_RAMP_WORDS, BASE, DERIVATIVE, sram_address,
@@ -728,6 +729,36 @@ def test_player_refuses_a_word_of_a_held_table():
     memories[0][3] = None
     with pytest.raises(ValueError):
         run([(10, 300, START_RAMP, 0x1, 3)], 400, memories)
+
+
+def test_self_test_accesses_give_the_run_lengths():
+    for variant in (BASE, DERIVATIVE):
+        accesses = list(dds_model.march_accesses(variant.ramp_words))
+        writes = sum(1 for access in accesses if access[1])
+        assert writes + (len(accesses) - writes) * variant.sram_read_cycles == variant.bist_access_cycles
+    assert [dds_model.background(index) for index in (1, 3, 6)] == [0x5555_5555_5555_5555, 0x0F0F_0F0F_0F0F_0F0F,
+                                                                    0x0000_0000_FFFF_FFFF]
+
+
+def test_self_test_fail_capture():
+    srams = [dds_model.Sram(256), dds_model.StuckBit(256, 37, 5, 0), dds_model.StuckBit(256, 0, 63, 1),
+             dds_model.IgnoredMask(256)]
+    assert dds_model.self_test(srams) == ((None, 37, 0, 0), (0, 1 << 5, 1 << 63, 0xAAAA_AAAA_AAAA_AAAA))
+    assert dds_model.self_test([dds_model.AliasedWord(512, 10, 11)]) == ((11,), (dds_model.FULL_WORD,))
+
+
+def test_self_test_fails_in_the_registers():
+    srams = [dds_model.Sram(256), dds_model.StuckBit(256, 200, 40, 1), dds_model.Sram(256), dds_model.Sram(256)]
+    link = {0: link_message(ANCHOR, SET_TIME)}
+    result = Top(blank_memories(), srams=srams).run(link, BASE.bist_cycles + 20, controls={10: [(ADDRESS_BIST_CONTROL, 1)]})
+    assert result.bist.status_word() == BIST_DONE | 0x2 << 4
+    registers = RegisterFile()
+    registers.settle(result)
+    assert registers.read(ADDRESS_BIST_STATUS) == (0x22, False)
+    assert [registers.read(ADDRESS_BIST_FAIL + 0x10 + offset)[0] for offset in (0, 4, 8)] == [200, 0, 1 << 8]
+    assert registers.read(ADDRESS_BIST_FAIL)[0] == 0
+    result = Top(blank_memories(), bist=result.bist).run(link, 40, controls={10: [(ADDRESS_BIST_CONTROL, 1)]})
+    assert result.bist.status_word() == BIST_BUSY
 
 
 def test_register_view_of_a_run():
