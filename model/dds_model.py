@@ -56,12 +56,11 @@ REGISTER_CLEAR = 2
 # A March C- pass of 5 writes and 5 reads a word for each of seven backgrounds, then the bit mask element of 3
 # writes and 2 reads a word. A read takes the top's read cycles, so the derivative's read adds a gap cycle.
 # The busy span adds the entry and exit around the accesses: one cycle before A_BIST_EN rises, one after it,
-# one idle cycle after the last access and one after A_BIST_EN falls. The specification allows up to eight.
+# one cycle for the last read's word to reach its register and one for its compare.
 MARCH_BACKGROUNDS = 7
 MARCH_WRITES, MARCH_READS = 5, 5
 MASK_WRITES, MASK_READS = 3, 2
 BIST_OVERHEAD_CYCLES = 4
-BIST_OVERHEAD_LIMIT = 8
 
 # BIST_STATUS AND TABLE_STATE BITS
 BIST_BUSY = 1
@@ -69,8 +68,8 @@ BIST_DONE = 2
 BIST_REFUSED = 4
 BIST_WINDOW_REFUSED = 8
 BIST_FAIL_SHIFT = 4
+BIST_DROPPED = 0x100
 TABLE_HELD = 1
-TABLE_DROPPED = 2
 
 # Transit of ramp words from a player to the merge. The specification leaves
 # these open, so no generated case may depend on them. The derivative's
@@ -411,9 +410,11 @@ class Player:
         return word
 
     def active(self):
-        """A waiting command, a read or send pending, or a ramp that has not reached its last segment."""
+        """A waiting command, a read or send pending, or a ramp with a segment still to read or send. A ramp
+        whose last segment (duration 0) has been sent stays in force but is not active."""
+        running = self.running
         return bool(self.waiting or self.segment_requests or self.command_requests
-                    or (self.running is not None and not self.running.done))
+                    or (running is not None and not running.done and unpack_segment(running.word)[2] != 0))
 
     def take_command(self, cycle, timestamp, address):
         self.waiting = [kept for kept in self.waiting if kept.timestamp < timestamp]
@@ -457,9 +458,7 @@ class Player:
 
 # SELF-TEST RUN
 # The run's accesses in order, the same for the four SRAMs. The first and the
-# last March element may run either way, and the model runs both up, so a
-# fault that first shows in the last element may give another first failing
-# address in the RTL.
+# last March element run ascending, as the other ascending ones.
 
 SRAM_BITS = 64
 FULL_WORD = (1 << SRAM_BITS) - 1
@@ -468,11 +467,10 @@ MASK_ODD = FULL_WORD ^ MASK_EVEN
 
 
 def background(index):
-    """0, then 0x5555..., 0x3333..., 0x0F0F... to 0x00000000FFFFFFFF. Bit i of background k + 1 is the inverse
-    of bit k of i, which gives these values; the complement runs as the other half of every element."""
+    """0, then 0xAAAA..., 0xCCCC..., 0xF0F0... to 0xFFFFFFFF00000000: bit i of background k + 1 is bit k of i."""
     if index == 0:
         return 0
-    return sum(1 << bit for bit in range(SRAM_BITS) if not bit >> (index - 1) & 1)
+    return sum(1 << bit for bit in range(SRAM_BITS) if bit >> (index - 1) & 1)
 
 
 def march_accesses(words):
@@ -491,7 +489,7 @@ def march_accesses(words):
         yield address, True, 0, FULL_WORD
         yield address, True, FULL_WORD, MASK_EVEN
         yield address, False, MASK_EVEN, FULL_WORD
-        yield address, True, FULL_WORD, MASK_ODD
+        yield address, True, MASK_ODD, MASK_ODD
         yield address, False, FULL_WORD, FULL_WORD
 
 
@@ -527,6 +525,17 @@ class StuckBit(Sram):
 class IgnoredMask(Sram):
     def write(self, address, data, mask):
         super().write(address, data, FULL_WORD)
+
+
+class StuckMaskBit(Sram):
+    """One bit of the write mask is stuck at value on every write."""
+
+    def __init__(self, words, bit, value):
+        super().__init__(words)
+        self.bit, self.value = bit, value
+
+    def write(self, address, data, mask):
+        super().write(address, data, mask & ~(1 << self.bit) | self.value << self.bit)
 
 
 class AliasedWord(Sram):
@@ -584,13 +593,23 @@ class BistStatus:
     done: bool = False
     refused: bool = False
     window_refused: bool = False
+    dropped: bool = False
     fail_addresses: tuple = (None,) * CHANNELS     # first failing address per SRAM, None for no fail
     fail_bits: tuple = (0,) * CHANNELS
 
     def status_word(self):
         fails = sum(1 << memory for memory, address in enumerate(self.fail_addresses) if address is not None)
         return (BIST_BUSY * self.busy | BIST_DONE * self.done | BIST_REFUSED * self.refused
-                | BIST_WINDOW_REFUSED * self.window_refused | fails << BIST_FAIL_SHIFT)
+                | BIST_WINDOW_REFUSED * self.window_refused | fails << BIST_FAIL_SHIFT | BIST_DROPPED * self.dropped)
+
+    def clear(self, data):
+        """A write of BIST_STATUS: ones clear the sticky flags."""
+        self.refused &= not data & BIST_REFUSED
+        self.window_refused &= not data & BIST_WINDOW_REFUSED
+        self.dropped &= not data & BIST_DROPPED
+
+    def started(self):
+        return BistStatus(busy=True, refused=self.refused, window_refused=self.window_refused, dropped=self.dropped)
 
 
 @dataclasses.dataclass
@@ -604,7 +623,6 @@ class Result:
     unknown_count: int
     time: int
     held: bool = False
-    dropped: bool = False
     bist: BistStatus = dataclasses.field(default_factory=BistStatus)
     runs: list = dataclasses.field(default_factory=list)        # (accept edge, edge at which busy falls)
     refusals: list = dataclasses.field(default_factory=list)    # edges of refused starts
@@ -617,13 +635,12 @@ class Top:
     and no self-test runs; held and bist give another state at the anchor."""
 
     def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
-                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, dropped=False, bist=None,
+                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, bist=None,
                  srams=None):
         self.variant = variant_of(memories)
         self.srams = srams
         self.memories = memories
         self.held = held
-        self.dropped = dropped
         self.bist = dataclasses.replace(bist) if bist is not None else BistStatus()
         if self.bist.busy:
             raise ValueError("a self-test run going on at the anchor")
@@ -696,19 +713,16 @@ class Top:
                     continue
                 self.run_end = edge + self.variant.bist_cycles
                 self.runs.append((edge, self.run_end))
-                self.bist = BistStatus(busy=True, refused=self.bist.refused, window_refused=self.bist.window_refused)
+                self.bist = self.bist.started()
                 self.held = True
                 for memory in self.memories:
                     memory[:] = [None] * len(memory)
             elif address == ADDRESS_BIST_STATUS:
-                self.bist.refused &= not data & BIST_REFUSED
-                self.bist.window_refused &= not data & BIST_WINDOW_REFUSED
+                self.bist.clear(data)
             elif address == ADDRESS_TABLE_STATE:
-                if data & TABLE_DROPPED:
-                    self.dropped = False
                 if data & TABLE_HELD:
                     self.held = True
-                elif not busy:
+                elif not busy and not self.bist.window_refused:
                     self.held = False
             elif address != ADDRESS_BIST_CONTROL:
                 raise ValueError(f"no core write to {address:#06x} in the model's run")
@@ -743,7 +757,7 @@ class Top:
                 timestamp, opcode, mask, argument = unpack_link(payload)
                 ramp_start = opcode == START_RAMP and mask != 0
                 if ramp_start and (self.held or self.bist.busy):
-                    self.dropped = True
+                    self.bist.dropped = True
                     self.drops.append(cycle)
                 elif opcode in (START_RAMP, STOP_RAMP):
                     address = argument % self.variant.ramp_words if opcode == START_RAMP else None
@@ -780,7 +794,6 @@ class Top:
             unknown_count=self.unknown_count,
             time=self.counter,
             held=self.held,
-            dropped=self.dropped,
             bist=dataclasses.replace(self.bist),
             runs=list(self.runs),
             refusals=list(self.refusals),
@@ -844,7 +857,6 @@ class RegisterFile:
         self.dac_enable = DAC_ENABLE_RESET
         self.dac_format = DAC_FORMAT_RESET
         self.held = True
-        self.dropped = False
         self.bist = BistStatus()
         self.elapsed = None             # (least, most) clk cycles since the accepted start while the run may go on
         self.players_active = False
@@ -854,23 +866,24 @@ class RegisterFile:
         self.player_status = result.player_status
         self.unknown_count = result.unknown_count
         self.held = result.held
-        self.dropped = result.dropped
         self.bist = dataclasses.replace(result.bist)
         self.players_active = result.players_active
 
     # SELF-TEST RUN
 
     def running(self):
-        """True or False where the bounds decide whether the run goes on, else None."""
+        """True or False where the bounds decide whether the run goes on, else None. BUSY falls at the edge
+        bist_cycles after the start's; an access within a cycle of that edge is left undecided, so that the
+        model does not rest on which side of its edge the register file samples."""
         if self.elapsed is None:
             return False
         least, most = self.elapsed
-        if least > self.variant.bist_access_cycles + BIST_OVERHEAD_LIMIT:
+        if least > self.variant.bist_cycles + 1:
             self.elapsed = None
             self.bist.busy = False
             self.bist.done = True
             return False
-        if most + 1 < self.variant.bist_access_cycles:
+        if most < self.variant.bist_cycles:
             return True
         return None
 
@@ -896,7 +909,7 @@ class RegisterFile:
         if self.decided("a start") or self.players_active:
             self.bist.refused = True
             return
-        self.bist = BistStatus(busy=True, refused=self.bist.refused, window_refused=self.bist.window_refused)
+        self.bist = self.bist.started()
         self.elapsed = (0, 0)
         self.held = True
         for memory in self.memories:
@@ -933,8 +946,7 @@ class RegisterFile:
         self.access(address)
         if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI, ADDRESS_BIST_STATUS):
             if address == ADDRESS_BIST_STATUS:
-                self.bist.refused &= not data & BIST_REFUSED
-                self.bist.window_refused &= not data & BIST_WINDOW_REFUSED
+                self.bist.clear(data)
             return False
         if address == ADDRESS_RAMP_WORDS and self.variant.ramp_words_mapped:
             return False
@@ -958,11 +970,9 @@ class RegisterFile:
             if data & 1:
                 self.start()
         elif address == ADDRESS_TABLE_STATE:
-            if data & TABLE_DROPPED:
-                self.dropped = False
             if data & TABLE_HELD:
                 self.held = True
-            elif not self.decided("a TABLE_STATE write of 0"):
+            elif not self.bist.window_refused and not self.decided("a TABLE_STATE write of 0"):
                 self.held = False
         elif self.fail_register(address) is not None:
             pass
@@ -1010,7 +1020,7 @@ class RegisterFile:
         if address == ADDRESS_BIST_STATUS:
             return self.bist_status() & self.known_bits(address), False
         if address == ADDRESS_TABLE_STATE:
-            return TABLE_HELD * self.held | TABLE_DROPPED * self.dropped, False
+            return TABLE_HELD * self.held, False
         if self.fail_register(address) is not None:
             return self.fail_register(address), False
         if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):

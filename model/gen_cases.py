@@ -9,7 +9,7 @@ from dds_model import (
     REGISTER_EPOCH, Tile, register_payload, segment_payload,
     ADDRESS_APB_STATUS, ADDRESS_CH_STATUS, ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_DELAY, ADDRESS_EPOCH_HI, ADDRESS_EPOCH_LO, ADDRESS_ID,
     ADDRESS_PLAYER_STATUS, ADDRESS_UNKNOWN_COUNT, ADDRESS_BIST_CONTROL, ADDRESS_BIST_FAIL, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE,
-    BIST_BUSY, BIST_DONE, BIST_REFUSED, BIST_WINDOW_REFUSED, TABLE_DROPPED, TABLE_HELD, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
+    BIST_BUSY, BIST_DONE, BIST_REFUSED, BIST_WINDOW_REFUSED, BIST_DROPPED, TABLE_HELD, CHANNELS, LATE, NOP, OVERRUN, PHASE_MASK, REALIGN,
     REALIGN_CYCLES, REALIGN_LATE, ChannelState, RegisterFile, SET_AMPLITUDE, SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP,
     STOP_RAMP, SineLane, Top, WORD_MASK, extend_slope, link_message, segment_word, sram_address, unpack_link,
 )
@@ -175,7 +175,7 @@ class Case:
     def anchor_state(self):
         registers = self.registers
         self.expect(registers.running() is False, "a self-test run may still go on at the anchor")
-        return dict(held=registers.held, dropped=registers.dropped, bist=registers.bist)
+        return dict(held=registers.held, bist=registers.bist)
 
     def run(self, cycles):
         self.cycles = cycles
@@ -1896,12 +1896,13 @@ def sweep_case():
 # it runs, a second start is refused, a write of 0 to TABLE_STATE is ignored,
 # and window accesses are refused, a read returning zero. Reads of
 # BIST_STATUS then wait for the run's end, comparing every bit but BUSY and
-# DONE, until the access count alone shows the run over at the specification's
-# longest entry and exit. Only the accesses just after the start rest on an
+# DONE, until the access count alone shows the run over at the
+# specification's run time. Only the accesses just after the start rest on an
 # upper bound of the access time, so a bench that pauses in the wait still
 # passes. The run ends with DONE and no fail, the tables held
 # and undefined. The case reloads every word that its ramps play with other
-# values, clears REFUSED and WINDOW_REFUSED, declares the tables and plays two
+# values, and its write of 0 to TABLE_STATE is ignored while WINDOW_REFUSED is
+# still set. It then clears WINDOW_REFUSED, declares the tables and plays two
 # ramps on every player, one across the end of the table.
 
 BIST_RAMP_A = 0x10
@@ -1971,8 +1972,6 @@ def bist_case(variant=BASE):
     # the run's results
     case.write(ADDRESS_BIST_STATUS, 0xFFFF_FFF3)
     case.read(ADDRESS_BIST_STATUS, phase=0)
-    case.write(ADDRESS_BIST_STATUS, BIST_WINDOW_REFUSED)
-    case.read(ADDRESS_BIST_STATUS, phase=0)
     for memory in range(CHANNELS):
         for offset in (0, 4, 8):
             case.read(ADDRESS_BIST_FAIL + 0x10 * memory + offset, phase=0)
@@ -1980,7 +1979,7 @@ def bist_case(variant=BASE):
     case.expect(registers.held and all(word is None for memory in registers.memories for word in memory),
                 "the run leaves the tables held and undefined")
 
-    # reload with other values, declare, read back
+    # reload with other values, declare once WINDOW_REFUSED is clear, read back
     ramps = {player: bist_ramps(variant, player, 1) for player in range(CHANNELS)}
     for player in range(CHANNELS):
         for address, segments in ramps[player]:
@@ -1989,6 +1988,12 @@ def bist_case(variant=BASE):
         address, segments = ramps[player][1]
         case.read(case.sram_address(player, address), phase=0)
         case.read(case.sram_address(player, address, True), phase=0)
+    case.write(ADDRESS_TABLE_STATE, 0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
+    case.expect(registers.held, "a write of 0 to TABLE_STATE is ignored while WINDOW_REFUSED is set")
+    case.write(ADDRESS_BIST_STATUS, BIST_WINDOW_REFUSED)
+    case.read(ADDRESS_BIST_STATUS, phase=0)
+    case.read(ADDRESS_TABLE_STATE, phase=0)
     case.write(ADDRESS_TABLE_STATE, 0)
     case.read(ADDRESS_TABLE_STATE, phase=0)
 
@@ -2019,8 +2024,8 @@ def bist_case(variant=BASE):
 # core reset, a write of 0 clears it and a write of 1 sets it again. Every
 # ramp start of the link traffic is then dropped on every channel of its
 # mask, while stops, updates and realigns act as before, so the port shows
-# no ramp. Phase 1 reads HELD and DROPPED, clears DROPPED alone and then
-# HELD.
+# no ramp. Phase 1 reads HELD and DROPPED, clears DROPPED, which leaves
+# HELD set, and then clears HELD.
 
 def held_case(variant=BASE):
     case = Case(case_name("held", variant), anchor=0x0000_0000_E000_0000, variant=variant, declare=False)
@@ -2047,14 +2052,15 @@ def held_case(variant=BASE):
     case.expect_status([0] * CHANNELS)
 
     # intent
-    case.expect(len(result.drops) == len(starts) and result.dropped and result.held, "every start is dropped")
+    case.expect(len(result.drops) == len(starts) and result.bist.dropped and result.held, "every start is dropped")
     for channel in range(CHANNELS):
         ramps = [fire for fire in result.fires[channel] if fire.ramp is not None]
         case.expect(len(ramps) == 1 and ramps[0].time == case.time_of(500) and ramps[0].ramp.command,
                     f"channel {channel} takes the stop and nothing of a ramp")
     case.expect(all(case.fires(channel, time=case.time_of(650)) for channel in (0, 3)), "the realign acts")
     case.finish()
-    case.write(ADDRESS_TABLE_STATE, TABLE_HELD | TABLE_DROPPED, phase=1)
+    case.write(ADDRESS_BIST_STATUS, BIST_DROPPED, phase=1)
+    case.read(ADDRESS_BIST_STATUS)
     case.read(ADDRESS_TABLE_STATE)
     case.write(ADDRESS_TABLE_STATE, 0, phase=1)
     case.read(ADDRESS_TABLE_STATE)

@@ -11,7 +11,7 @@ import gen_cases
 from dds_model import (
     ADDRESS_RAMP_WORDS, BASE, DERIVATIVE, sram_address,
     ADDRESS_BIST_CONTROL, ADDRESS_BIST_FAIL, ADDRESS_BIST_STATUS, ADDRESS_TABLE_STATE, BIST_BUSY, BIST_DONE, BIST_REFUSED,
-    BIST_WINDOW_REFUSED, TABLE_DROPPED, TABLE_HELD,
+    BIST_WINDOW_REFUSED, BIST_DROPPED, TABLE_HELD,
     ADDRESS_DAC_ENABLE, ADDRESS_DAC_FORMAT, ADDRESS_ID, DAC_ENABLE_RESET, DAC_FORMAT_RESET, ID_VALUE, RegisterFile, gate, LATE, OVERRUN, RAMP_OVERFLOW, REALIGN, REALIGN_LATE, REGISTER_CLEAR, REGISTER_EPOCH, SET_AMPLITUDE,
     SET_FREQUENCY, SET_SLOPE, SET_TIME, START_RAMP, STOP_RAMP, ChannelState, KIND_LINK, KIND_REGISTER, KIND_SEGMENT,
     RampEntry, SineLane, Tile, Top, Update, advance, extend_slope, link_message, realign_phase,
@@ -646,26 +646,47 @@ def test_table_state_register():
     assert registers.read(ADDRESS_TABLE_STATE) == (0, False)
     assert not registers.write(ADDRESS_TABLE_STATE, 1)
     assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
-    registers.dropped = True
-    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD | TABLE_DROPPED, False)
-    assert not registers.write(ADDRESS_TABLE_STATE, TABLE_HELD | TABLE_DROPPED)
+    registers.bist.dropped = True
     assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DROPPED, False)
+    assert not registers.write(ADDRESS_TABLE_STATE, 0xFFFF_FFFE)
+    assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DROPPED, False)
+
+    # no write of a BIST_STATUS flag changes HELD
+    for held in (0, 1):
+        registers.write(ADDRESS_TABLE_STATE, held)
+        registers.bist.dropped = True
+        assert not registers.write(ADDRESS_BIST_STATUS, 0xFFFF_FFFF)
+        assert registers.read(ADDRESS_BIST_STATUS) == (0, False)
+        assert registers.read(ADDRESS_TABLE_STATE) == (held, False)
+
+
+def test_table_state_zero_ignored_while_window_refused():
+    registers = RegisterFile()
+    registers.bist.window_refused = True
+    assert not registers.write(ADDRESS_TABLE_STATE, 0)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+    assert not registers.write(ADDRESS_BIST_STATUS, BIST_WINDOW_REFUSED)
+    assert registers.read(ADDRESS_TABLE_STATE) == (TABLE_HELD, False)
+    assert not registers.write(ADDRESS_TABLE_STATE, 0)
+    assert registers.read(ADDRESS_TABLE_STATE) == (0, False)
 
 
 def test_ramp_starts_are_dropped_while_the_tables_are_held():
     memories = ramp_memories([(0x100, 5, 16), (0, 0, 0)])
     messages = [(10, 300, START_RAMP, 0x1, 0), (20, 400, STOP_RAMP, 0x1, 0), (30, 500, SET_AMPLITUDE, 0x1, 1000)]
     top, result = run(messages, 700, memories, held=True)
-    assert result.drops == [11] and result.dropped and result.held
+    assert result.drops == [11] and result.bist.dropped and result.held
+    assert result.bist.status_word() == BIST_DROPPED
     assert [fire.update.amplitude for fire in result.fires[0] if fire.update is not None] == [1000]
     assert ramp_times(result, 0) == [400]
     _, result = run(messages, 700, ramp_memories([(0x100, 5, 16), (0, 0, 0)]))
-    assert not result.drops and not result.dropped and ramp_times(result, 0) == [300, 316, 400]
+    assert not result.drops and not result.bist.dropped and ramp_times(result, 0) == [300, 316, 400]
 
 
 def test_empty_start_mask_is_no_ramp_start():
     _, result = run([(10, 300, START_RAMP, 0x0, 0)], 400, held=True)
-    assert not result.dropped and not result.drops
+    assert not result.bist.dropped and not result.drops
 
 
 def test_table_state_write_acts_on_starts_from_its_edge():
@@ -676,8 +697,18 @@ def test_table_state_write_acts_on_starts_from_its_edge():
     for edge, kept in ((11, [300, 316, 400, 416]), (12, [400, 416])):
         result = Top([list(memory) for memory in memories], held=True).run(link, 600, controls={edge: [(ADDRESS_TABLE_STATE, 0)]})
         assert ramp_times(result, 0) == kept and not result.held
-    result = Top(memories, held=True).run(link, 600, controls={30: [(ADDRESS_TABLE_STATE, 0)], 40: [(ADDRESS_TABLE_STATE, 3)]})
-    assert result.held and not result.dropped
+    result = Top(memories, held=True).run(link, 600, controls={30: [(ADDRESS_TABLE_STATE, 0)], 40: [(ADDRESS_TABLE_STATE, 1)]})
+    assert result.held and result.bist.dropped
+
+    # a BIST_STATUS write clears DROPPED and leaves HELD, and WINDOW_REFUSED keeps HELD against a write of 0
+    result = Top(memories, held=True).run(link, 600, controls={30: [(ADDRESS_BIST_STATUS, 0xFFFF_FFFF)]})
+    assert result.held and not result.bist.dropped and result.drops == [11, 21]
+    refused = dds_model.BistStatus(window_refused=True)
+    result = Top(memories, held=True, bist=refused).run(link, 600, controls={5: [(ADDRESS_TABLE_STATE, 0)]})
+    assert result.held and result.drops == [11, 21]
+    result = Top(memories, held=True, bist=refused).run(
+        link, 600, controls={5: [(ADDRESS_BIST_STATUS, BIST_WINDOW_REFUSED), (ADDRESS_TABLE_STATE, 0)]})
+    assert not result.held and not result.drops
 
 
 def test_self_test_run_is_busy_then_done_and_holds_the_tables():
@@ -698,6 +729,15 @@ def test_self_test_start_refused_while_busy_and_while_a_player_is_active():
                                                    370: [(ADDRESS_BIST_STATUS, BIST_REFUSED)]})
     assert result.runs == [(340, 340 + BASE.bist_cycles)] and result.refusals == [360]
     assert result.bist.busy and not result.bist.refused and result.bist.status_word() == BIST_BUSY
+
+
+def test_ramp_whose_last_segment_was_sent_does_not_block_a_start():
+    # segment 1 (duration 0) of the ramp at 300 is sent before edge 305 and fires at 316
+    link = {0: link_message(ANCHOR, SET_TIME), 10: link_message(ANCHOR + 300, START_RAMP, 1, 0)}
+    for edge, accepted in ((304, False), (305, True)):
+        result = Top(ramp_memories([(0x100, 5, 16), (0, 0, 0)])).run(link, 400, controls={edge: [(ADDRESS_BIST_CONTROL, 1)]})
+        assert bool(result.runs) == accepted and bool(result.refusals) == (not accepted)
+        assert ramp_times(result, 0) == [300, 316]
 
 
 def test_self_test_start_refused_with_a_ramp_start_at_the_head():
@@ -736,8 +776,31 @@ def test_self_test_accesses_give_the_run_lengths():
         accesses = list(dds_model.march_accesses(variant.ramp_words))
         writes = sum(1 for access in accesses if access[1])
         assert writes + (len(accesses) - writes) * variant.sram_read_cycles == variant.bist_access_cycles
-    assert [dds_model.background(index) for index in (1, 3, 6)] == [0x5555_5555_5555_5555, 0x0F0F_0F0F_0F0F_0F0F,
-                                                                    0x0000_0000_FFFF_FFFF]
+    assert [dds_model.background(index) for index in range(7)] == [
+        0, 0xAAAA_AAAA_AAAA_AAAA, 0xCCCC_CCCC_CCCC_CCCC, 0xF0F0_F0F0_F0F0_F0F0, 0xFF00_FF00_FF00_FF00,
+        0xFFFF_0000_FFFF_0000, 0xFFFF_FFFF_0000_0000]
+
+
+def test_self_test_elements_in_order():
+    words = 256
+    accesses = list(dds_model.march_accesses(words))
+    full = dds_model.FULL_WORD
+    up = list(range(words))
+    march = 5 * words + 5 * words
+
+    # the first and last March elements run ascending, the fourth and fifth descending
+    for index in range(7):
+        zero = dds_model.background(index)
+        block = accesses[index * march:(index + 1) * march]
+        assert block[:words] == [(address, True, zero, full) for address in up]
+        assert block[-words:] == [(address, False, zero, full) for address in up]
+        assert [access[0] for access in block[5 * words:7 * words:2]] == up[::-1]
+
+    # bit mask element
+    odd, even = 0xAAAA_AAAA_AAAA_AAAA, 0x5555_5555_5555_5555
+    assert accesses[7 * march:7 * march + 5] == [(0, True, 0, full), (0, True, full, even), (0, False, even, full),
+                                                 (0, True, odd, odd), (0, False, full, full)]
+    assert len(accesses) == 7 * march + 5 * words
 
 
 def test_self_test_fail_capture():
@@ -745,6 +808,13 @@ def test_self_test_fail_capture():
              dds_model.IgnoredMask(256)]
     assert dds_model.self_test(srams) == ((None, 37, 0, 0), (0, 1 << 5, 1 << 63, 0xAAAA_AAAA_AAAA_AAAA))
     assert dds_model.self_test([dds_model.AliasedWord(512, 10, 11)]) == ((11,), (dds_model.FULL_WORD,))
+
+
+def test_self_test_catches_a_mask_bit_stuck_either_way():
+    # A mask bit stuck at 1 under the 0xAAAA... write shows only because that write's data is 0xAAAA...
+    srams = [dds_model.StuckMaskBit(256, 0, 1), dds_model.StuckMaskBit(256, 1, 1), dds_model.StuckMaskBit(256, 0, 0),
+             dds_model.StuckMaskBit(256, 1, 0)]
+    assert dds_model.self_test(srams) == ((0, 0, 0, 0), (1, 2, 1, 2))
 
 
 def test_self_test_fails_in_the_registers():
@@ -788,7 +858,7 @@ def test_register_view_of_a_run():
         registers.read(ADDRESS_BIST_STATUS)
         reads += 1
     # eight accesses before the loop and the refused window read count too
-    assert 9 * (reads + 8) <= BASE.bist_access_cycles + 8 < 9 * (reads + 9)
+    assert 9 * (reads + 8) <= BASE.bist_cycles + 1 < 9 * (reads + 9)
     assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DONE | BIST_REFUSED | BIST_WINDOW_REFUSED, False)
     assert not registers.write(ADDRESS_BIST_STATUS, 0xFFFF_FFF3)
     assert registers.read(ADDRESS_BIST_STATUS) == (BIST_DONE | BIST_REFUSED | BIST_WINDOW_REFUSED, False)
@@ -828,14 +898,14 @@ def test_cases_do_not_depend_on_ramp_transit():
 
 
 @pytest.mark.parametrize("variant", [BASE, DERIVATIVE])
-def test_self_test_case_waits_for_the_longest_run(variant):
+def test_self_test_case_waits_for_the_whole_run(variant):
     case = gen_cases.bist_case(variant)
     status = [access for access in case.apb if access[2] == ADDRESS_BIST_STATUS and access[0] == gen_cases.READ]
     waits = [access for access in status if access[4] == 0xFFFF_FFFC]
     assert len(waits) == case.waits
     start = next(index for index, access in enumerate(case.apb) if access[2] == ADDRESS_BIST_CONTROL and access[0] == gen_cases.WRITE)
     end = max(index for index, access in enumerate(case.apb) if access[4] == 0xFFFF_FFFC)
-    assert 9 * (end + 1 - start) > variant.bist_access_cycles + 8
+    assert 9 * (end + 1 - start) > variant.bist_cycles + 1
     assert case.apb[end + 1][2:] == (ADDRESS_BIST_STATUS, BIST_DONE | BIST_WINDOW_REFUSED, 0xFFFF_FFFF)
 
 
@@ -844,7 +914,9 @@ def test_held_case_drops_every_start():
     starts = [cycle for cycle, message in case.link.items() if message >> 60 & 15 == START_RAMP]
     assert case.result.drops == [cycle + 1 for cycle in sorted(starts)]
     assert [access[3] for access in case.apb if access[2] == ADDRESS_TABLE_STATE and access[0] == gen_cases.READ] == [
-        TABLE_HELD, 0, TABLE_HELD, TABLE_HELD | TABLE_DROPPED, TABLE_HELD, 0]
+        TABLE_HELD, 0, TABLE_HELD, TABLE_HELD, TABLE_HELD, 0]
+    assert [access[3] for access in case.apb if access[2] == ADDRESS_BIST_STATUS and access[0] == gen_cases.READ] == [
+        BIST_DROPPED, 0]
 
 
 def test_committed_cases_match_the_generator(tmp_path):
