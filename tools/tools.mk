@@ -240,6 +240,11 @@ $(eval $(call equivalence_rules,bicske_dds_512))
 # cell models left out, and exits 1 on an error or a failed assertion.
 check_simulation = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS)
 
+# check_simulation_known FILE_LIST TOP runs the same with every register starting at zero. The RTL
+# has no scan chains, so a scan run, which opens every clock gate in shift, would otherwise load the
+# tiles' unreset datapath registers from their unknown start and spread it to the outputs.
+check_simulation_known = $(check_simulation) --x-initial 0
+
 # check_timed_simulation FILE_LIST TOP SCOPE SDF REPORT runs the same with the
 # timing blocks of the cell models on, the SDF annotated at SCOPE by its
 # minimum values, and every timing check violation written to REPORT. The
