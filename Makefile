@@ -20,6 +20,7 @@ help:
 	@echo "make lint-tops   lint of the RTL of bicske_dds and bicske_dds_512"
 	@echo "make smoke-ramp-tables  a smoke run of both tops at both grades"
 	@echo "make bench-512  the derivative's testbench with monitors on its SRAM pins"
+	@echo "make bench-bist the self-test runs and SRAM faults with hooks on the SRAM pins"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
@@ -41,6 +42,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/grade.mk
 -include scripts/bench_512.mk
+-include scripts/bench_bist.mk
 include formal/formal.mk
 
 # CHECKS ON THE SOURCES

@@ -27,14 +27,24 @@ def list_runs(config, top):
     return 0
 
 
-def list_design_runs(path, tests, extra, label):
+def run_tests(plusargs):
+    return plusargs.split()[0].removeprefix("+test=").split(",")
+
+
+def list_design_runs(path, tests, extra, label, containing="", added=()):
     with open(path) as handle:
         design = json.load(handle)
     period = design["clocks"][0]["period_ns"]
     runs = design["bench"]["plusargs"]
+    if containing:
+        runs = [plusargs for plusargs in runs if any(test.startswith(containing) for test in run_tests(plusargs))]
+        if not runs:
+            print(f"{label}: {path} has no run of a test that begins with {containing}", file=sys.stderr)
+            return 1
+    runs = [*runs, *added]
     if tests:
-        runs = [plusargs for plusargs in runs if plusargs.split()[0].removeprefix("+test=") in tests]
-        missing = sorted(set(tests) - {plusargs.split()[0].removeprefix("+test=") for plusargs in runs})
+        runs = [plusargs for plusargs in runs if set(run_tests(plusargs)) & set(tests)]
+        missing = sorted(set(tests) - {test for plusargs in runs for test in run_tests(plusargs)})
         if missing:
             print(f"{label}: {path} has no run of {', '.join(missing)}", file=sys.stderr)
             return 1
@@ -81,13 +91,16 @@ def main():
     parser.add_argument("--design", metavar="JSON", help="print each run's plusargs of the design's own bench")
     parser.add_argument("--tests", default="", help="with --design, the tests to run, all by default")
     parser.add_argument("--extra", action="append", default=[], help="with --design, a plusarg added to each run")
+    parser.add_argument("--containing", default="", help="with --design, only runs with a test that begins so")
+    parser.add_argument("--add", action="append", default=[], help="with --design, a run of its own added to the list")
     parser.add_argument("--label", default="bench-grade", help="name of the target in the lines printed")
     parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAME", "LOG"))
     options = parser.parse_args()
     if options.list:
         return list_runs(options.list, options.top)
     if options.design:
-        return list_design_runs(options.design, options.tests.split(), options.extra, options.label)
+        return list_design_runs(options.design, options.tests.split(), options.extra, options.label,
+                                options.containing, options.add)
     return judge(options.run, options.label)
 
 
