@@ -21,6 +21,7 @@ help:
 	@echo "make smoke-ramp-tables  a smoke run of both tops at both grades"
 	@echo "make bench-512  the derivative's testbench with monitors on its SRAM pins"
 	@echo "make bench-bist the self-test runs and SRAM faults with hooks on the SRAM pins"
+	@echo "make bench-faults  planted RTL faults that the self-test's checks must catch"
 
 # SIGN-OFF HELPERS
 # The constraints source sdc.tcl of the sign-off command's install, found
@@ -43,6 +44,7 @@ include flow/handoff.mk
 -include scripts/grade.mk
 -include scripts/bench_512.mk
 -include scripts/bench_bist.mk
+-include scripts/bench_faults.mk
 include formal/formal.mk
 
 # CHECKS ON THE SOURCES
@@ -217,7 +219,7 @@ smoke-ramp-tables:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops equivalence-release-2.0 formal-two-cycle-read formal-bist-enable \
+ci: model-test function function-bicske_dds_512 function-grade bench-512 bench-bist lint-tops equivalence-release-2.0 formal-two-cycle-read formal-bist-enable \
     check-reset-states check-reset-states-bicske_dds_512 ci-place-dds_tile equivalence-placed-dds_tile \
     place-bicske_dds check-floorplan-bicske_dds place-bicske_dds_512 check-floorplan-bicske_dds_512 early early-bicske_dds_512
 	@echo "ci: every step passed"

@@ -94,6 +94,14 @@ module sram_bist_monitor #(
         rule("an access enable or A_BIST_EN rose in scan_mode");
     end
 
+  // UNKNOWN SRAM OUTPUT IN SCAN
+  // A scan test sees the macro as a black box, so in scan_mode the model's output changes to a new
+  // word before every rising edge. A read data register that loads in capture then takes a word
+  // other than the one it held.
+  always @(negedge clock)
+    if (scan_active && memory >= 0) force i_SRAM_1P_behavioral_bm_bist.dr_r = {$urandom, $urandom};
+    else release i_SRAM_1P_behavioral_bm_bist.dr_r;
+
   // RUNS THROUGH THE BIST PORT GROUP
   longint accesses = 0;
 
