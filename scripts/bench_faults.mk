@@ -4,6 +4,7 @@
 # did not apply, and a run that passes or fails with another message, stop the target. The clean
 # RTL passes the same runs in make bench-bist and make bench-512.
 BENCH_FAULTS := $(BUILD)/checks/bench_faults
+BENCH_FAULTS_RTL ?= $(ROOT)/rtl
 BENCH_FAULT_NAMES := skip_background compare_early lane_never_captures start_against_ramp held_ignored \
     held_not_reset refuse_never done_kept window_open no_settle enable_not_reset scan_access \
     read_data_loads_in_capture no_gap
@@ -103,7 +104,7 @@ define bench_fault
 .PHONY: bench-fault-$(1)
 bench-fault-$(1):
 	@rm -rf $(BENCH_FAULTS)/$(1) && mkdir -p $(BENCH_FAULTS)/$(1)
-	@cd $(ROOT) && cp -r rtl $(BENCH_FAULTS)/$(1)/rtl
+	@cp -r $(BENCH_FAULTS_RTL) $(BENCH_FAULTS)/$(1)/rtl
 	@cd $(BENCH_FAULTS)/$(1) && cp $(bench_fault_file_$(1)) original.sv && sed -i "$(bench_fault_edit_$(1))" $(bench_fault_file_$(1)) \
 	    && ! cmp -s original.sv $(bench_fault_file_$(1)) && rm original.sv \
 	    || { echo "bench-faults: the edit of $(1) did not apply"; exit 1; }

@@ -10,7 +10,9 @@ module sram_bist_monitor #(
   input logic                    bist_memory_enable,
   input logic                    bist_write,
   input logic                    bist_read,
-  input logic [ADDRESS_BITS-1:0] address
+  input logic [ADDRESS_BITS-1:0] bist_address,
+  input logic [63:0]             bist_data,
+  input logic [63:0]             bist_mask
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -103,7 +105,77 @@ module sram_bist_monitor #(
     else release i_SRAM_1P_behavioral_bm_bist.dr_r;
 
   // RUNS THROUGH THE BIST PORT GROUP
+  // Every access of a run must be the specification's next one: March C- over seven backgrounds
+  // (background k + 1 has bit i equal to bit k of i), the first and last elements ascending, then
+  // the bit mask element, with the write data and mask of each write.
   longint accesses = 0;
+  int     sequence_errors = 0;
+
+  function automatic logic [63:0] background(int index);
+    logic [63:0] value;
+    value = '0;
+    if (index > 0)
+      for (int position = 0; position < 64; position++) value[position] = position[index - 1];
+    return value;
+  endfunction
+
+  // Access n of a run: write, address, data and mask
+  function automatic void expected_access(input longint number, output bit write, output int word,
+                                          output logic [63:0] data, output logic [63:0] mask);
+    longint rest, step;
+    logic [63:0] zero;
+    mask = '1;
+    data = '0;
+    if (number < 70 * WORDS) begin
+      zero = background(int'(number / (10 * WORDS)));
+      rest = number % (10 * WORDS);
+      if (rest < WORDS) begin
+        write = 1'b1;
+        word = int'(rest);
+        data = zero;
+      end else if (rest < 9 * WORDS) begin
+        step = (rest - WORDS) % (2 * WORDS);
+        write = step % 2 == 1;
+        word = int'(step / 2);
+        if (rest >= 5 * WORDS) word = WORDS - 1 - word;
+        data = ((rest < 3 * WORDS) || (rest >= 5 * WORDS && rest < 7 * WORDS)) ? ~zero : zero;
+      end else begin
+        write = 1'b0;
+        word = int'(rest - 9 * WORDS);
+      end
+    end else begin
+      rest = number - 70 * WORDS;
+      word = int'(rest / 5);
+      step = rest % 5;
+      write = step inside {0, 1, 3};
+      case (step)
+        1: begin
+          data = '1;
+          mask = {32{2'b01}};
+        end
+        3: begin
+          data = {32{2'b10}};
+          mask = {32{2'b10}};
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void check_access();
+    bit write;
+    int word;
+    logic [63:0] data, mask;
+    expected_access(accesses, write, word, data, mask);
+    if (accesses >= 75 * WORDS || bist_write !== write || int'(bist_address) != word
+        || (write && (bist_data !== data || bist_mask !== mask))) begin
+      sequence_errors++;
+      if (sequence_errors <= 3)
+        rule($sformatf("self-test access %0d is a %s of word %0d with data %h and mask %h, expected a %s of word %0d with data %h and mask %h",
+                       accesses, (bist_write === 1'b1) ? "write" : "read", bist_address, bist_data, bist_mask,
+                       write ? "write" : "read", word, data, mask));
+    end
+  endfunction
 
   always @(posedge clock) begin
     if (memory >= 0 && bist_enable === 1'b1) begin
@@ -115,6 +187,7 @@ module sram_bist_monitor #(
         bist_reads[memory] = 0;
         bist_writes[memory] = 0;
         accesses = 0;
+        sequence_errors = 0;
         for (int word = 0; word < WORDS; word++)
           bist_snapshot[memory][word] = i_SRAM_1P_behavioral_bm_bist.memory[word];
       end
@@ -122,6 +195,7 @@ module sram_bist_monitor #(
       if (bist_memory_enable === 1'b1) begin
         if (bist_access_first[memory] < 0) bist_access_first[memory] = edges;
         bist_access_last[memory] = edges;
+        check_access();
         accesses++;
         if (bist_write === 1'b1) bist_writes[memory]++;
         else if (bist_read === 1'b1) bist_reads[memory]++;
