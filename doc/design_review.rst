@@ -1169,3 +1169,205 @@ unmapped on the base, and the derivative's windows overlap no register); the
 start address bit 8 on both tops; the proof's statement; the pins, all of
 which keep their offsets; and the read timing at both grades, where a
 one-cycle path misses at 7.5 ns too.
+
+Release 2.2: memory self-test and SRAM test isolation
+-----------------------------------------------------
+
+Release 2.1 was read for what production test and the next release need
+(README, its run records, the two-cycle exception in the constraints and
+the derivative's layout picture; no flow run). Five findings started the
+release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - No memory test and no SRAM test mode: the BIST port groups are tied
+       off, a scan test drives the SRAMs from chain flops and overwrites
+       the ramp tables, and the 256 read data flops capture an unknown word
+       and must be masked.
+     - High
+     - The self-test ``u_mbist`` on the BIST port group, and scan isolation
+       (rows B1 to B5 below).
+     - The bench's ``bist_*`` tests, ``make check-scan-capture``.
+   * - Z2
+     - The 256-word top's read data flops load at every clock edge; the
+       derivative's gated ones leave its own power 2.1 mW (6.4 ns) below
+       the base's.
+     - Low
+     - Both tops gate their read data registers (row B3); the base's power
+       goals drop by 1.0 mW.
+     - The base top's ``own_power_mw`` goals.
+   * - Z3
+     - The flow priced a via at 2 ohm where the kit's LEF gives 20 ohm, so
+       it optimised the derivative's longest nets at a third of their
+       resistance (flow +0.285 ns, sign-off +0.152 ns on the worst path).
+     - Medium
+     - The kit's via resistances in the flow's estimates and extraction,
+       and the placement estimates fitted again (runs/flow-estimates.rst).
+     - The route stage's slack against sign-off's at each level and grade.
+   * - Z4
+     - ``bicske_dds``'s ``ID`` was the same from release 1.3 to 2.1.
+     - Low
+     - New IDs for both tops; the integration notes map each ``ID`` to its
+       release and top.
+     - The benches' ID reads; the four-state reset check.
+   * - Z5
+     - The tops' own power was measured on different workloads.
+     - Low
+     - Both tops' own power on one common workload in the release record.
+     - runs/memory-test.rst.
+
+The plan's section on the self-test was reviewed before the specification
+was written (rows B1 to B5, carried here with their tests). The written
+specification (doc/spec.rst section Memory self-test and SRAM test
+isolation, and doc/interface.rst, at commit d706022) was then reviewed by
+working cases through it: each of rows B1 to B5 again, a run on the
+512-word top through its two-cycle reads, a reset of each domain alone at
+each phase of a run, starts against ramp starts at offsets −3 to +3, scan
+shift and capture with the tables loaded, the run-time figures, the cell
+count against the ceiling and both grades. Nothing was simulated for the
+review. Rows F1 to F13 are its findings; the specification was corrected at
+commit 325d728 before the RTL was merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A run ends on a background whose words read as slope −1, step 0,
+       duration 0; a start ramp during the reload plays them without end.
+       A run ended by ``rst_n`` alone does the same.
+     - High
+     - The table state ``HELD``: set by every core reset and accepted start,
+       cleared only by software; ramp starts are dropped while it is set.
+     - ``bist_run`` (starts during and after a run), ``bist_resets`` (each
+       reset alone), ``formal-bist-enable`` (no ramp start taken while
+       held), cases ``held`` and ``bist``.
+   * - B2
+     - Each guard read the other side's registered state, so a self-test
+       start and a ramp start in the same cycle were both accepted.
+     - Medium
+     - Both decisions in ``u_mbist`` in one cycle; the ramp start wins.
+     - ``bist_offsets`` (offsets −3 to +3), ``formal-bist-enable``.
+   * - B3
+     - A scan multiplexer before the 256-word top's read data registers
+       leaves about one gate of margin at 6.4 ns.
+     - Medium
+     - Nothing before the register; its clock gate holds it in capture.
+     - ``make check-scan-capture``, ``bist_scan``; sign-off's timing of the
+       read path at 6.4 ns.
+   * - B4
+     - A functional ``A_WEN`` stuck at 0 passes scan and the self-test.
+     - Medium
+     - A write and read-back of every table word is a production test step.
+     - ``bist_run``'s production test step against a stuck ``A_WEN``.
+   * - B5
+     - The reset's assertion clears ``A_BIST_EN`` beside a BIST access.
+     - Low
+     - The idle rule holds in synchronous operation; the reset is its
+       stated exception.
+     - ``formal-bist-enable``, ``bist_resets``.
+   * - F1
+     - ``DROPPED`` shared ``TABLE_STATE`` with ``HELD``: clearing it by the
+       usual write of 0x2 also released the tables, and the next start
+       ramp played the self-test's words.
+     - High
+     - ``DROPPED`` moved to ``BIST_STATUS`` bit 8; ``TABLE_STATE`` holds
+       ``HELD`` alone, and no flag write changes it.
+     - Case ``held``; ``bist_run``.
+   * - F2
+     - ``presetn`` cutting a ``BIST_CONTROL`` write leaves software
+       reloading during the run: its first window writes are refused
+       without an error and ``TABLE_STATE`` = 0 is then accepted over
+       self-test words.
+     - Medium
+     - A write of ``HELD`` = 0 is ignored while ``WINDOW_REFUSED`` is set;
+       the procedure reads ``HELD`` back.
+     - Case ``bist`` (the release refused, then taken after the flag is
+       cleared); ``bist_run``.
+   * - F3
+     - The backgrounds' rule and their listed values were complements, so
+       the RTL and the bench could report different first failures.
+     - Medium
+     - The values follow the rule (0xAAAA... first).
+     - ``bist_faults`` (address and bits of each planted fault).
+   * - F4
+     - A ramp that has sent its last segment stays running in the player,
+       so every later self-test start would be refused.
+     - Medium
+     - Such a player is not active.
+     - The model's test of a start after a ramp's last segment; ``bist_offsets``.
+   * - F5
+     - The production test step missed functional address faults (write
+       and read each word in turn), never toggled most data bits, and
+       claimed the player's half of the port.
+     - Medium
+     - Every write before any read, two complementary passes with distinct
+       words; the player's half is named as untested.
+     - ``bist_run``'s production test step.
+   * - F6
+     - The two-cycle read proof did not take the self-test as a source.
+     - Medium
+     - ``make formal-two-cycle-read`` includes ``u_mbist``, with its faults.
+     - ``formal-two-cycle-read`` (faults bist_read_uncounted, bist_no_gap,
+       bist_compare_early).
+   * - F7
+     - Older text said the base top was unchanged and CI ran release 2.0's
+       equivalence, which must now fail.
+     - Medium
+     - Text corrected; ``equivalence-release-2.0`` is out of CI.
+     - ``make ci``.
+   * - F8
+     - A core reset during a run clears ``DONE``, so polling for ``DONE``
+       never ends.
+     - Low
+     - The procedure polls ``BUSY`` and then reads ``DONE``.
+     - ``bist_resets``.
+   * - F9
+     - A mask bit stuck at 1 in the 0x5555 positions passed the mask
+       element.
+     - Low
+     - The second masked write carries 0xAAAA....
+     - ``bist_faults``; the model's mask tests.
+   * - F10
+     - The reset exception was written as asynchronous; the core reset is
+       synchronized.
+     - Low
+     - The text gives the edge; the exception stays.
+     - ``formal-bist-enable`` (with ``rst_n`` high after reset).
+   * - F11
+     - Leaving scan with arbitrary flop values can write a table word at
+       the first functional edge.
+     - Low
+     - The integration notes give the scan exit with ``rst_n`` low.
+     - ``bist_scan``.
+   * - F12
+     - The cell estimate left out the BIST drive registers and the
+       expected-word pipeline.
+     - Low
+     - The figure comes from ``make unit-sizes``.
+     - doc/size_bicske_dds.rst, doc/size_bicske_dds_512.rst.
+   * - F13
+     - Rows B1 to B5 were missing here, and the power figure cited for the
+       gated read data registers had no source.
+     - Low
+     - Rows added; the goals cite release 2.1's record.
+     - This table; the tops' configurations.
+
+Also worked and not shown failing: the run-time figures and the timeline
+on both tops, the compare pipeline through the two-cycle read, the start
+decision at every offset from −3 to +3, the idle rule against every access
+source, each reset alone at each phase of a run, capture with no unknown
+value, the IDs and the cell ceiling.
