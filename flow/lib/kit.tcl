@@ -89,10 +89,11 @@ proc block_view_file {block args} {
 }
 
 # WIRE VALUES
-# Resistance (ohm/um) and nominal capacitance (fF/um) of each routing layer,
-# fitted to the kit's extraction of both routed levels. The platform's
-# values give Metal5 half its extracted capacitance and every layer three to
-# five times its resistance.
+# Resistance (ohm/um) and nominal capacitance (fF/um) of each routing layer.
+# Resistance is that of the kit's extraction rules for a wire of minimum
+# width, capacitance was fitted to the extraction of both routed levels. The
+# platform's values give Metal5 half its extracted capacitance and every
+# layer three to five times its resistance.
 set layer_wires {
   Metal1 {0.69 0.122}
   Metal2 {0.44 0.157}
@@ -100,7 +101,52 @@ set layer_wires {
   Metal4 {0.44 0.151}
   Metal5 {0.44 0.158}
 }
-set via_resistance {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
+
+# VIA RESISTANCE
+# Ohms a cut, from the kit's technology LEF, the values that sign-off
+# extracts with. The platform's setRC.tcl gives a tenth of them, and a
+# 1.5 mm net of the top then timed with a third of its resistance.
+set via_layers {Via1 Via2 Via3 Via4 TopVia1 TopVia2}
+
+proc kit_via_resistance {} {
+  set file [kit_file sg13g2_stdcell lef sg13g2_tech.lef]
+  set in [open $file]
+  set layer ""
+  set cut 0
+  set values {}
+  while {[gets $in line] >= 0} {
+    regsub {#.*} $line {} line
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $in
+  set resistance {}
+  foreach via $::via_layers {
+    if {![dict exists $values $via]} {
+      error "$file gives no resistance for $via"
+    }
+    dict set resistance $via [dict get $values $via]
+  }
+  return $resistance
+}
+set via_resistance [kit_via_resistance]
+
+# The extraction takes each cut's resistance from the database, where the
+# placement stage's platform script has left its own.
+proc set_cut_resistance {} {
+  dict for {via ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
+}
 
 # Wire per um of a placement estimate, which has no layers, so the values
 # also carry each level's detours, vias and layer mix. The top's long nets

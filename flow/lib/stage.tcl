@@ -139,6 +139,7 @@ proc extraction_rules {} {
 # Extract the routed wires and write one SPEF for each corner, as FOLDER/CORNER.spef
 proc write_corner_parasitics {folder corners} {
   file mkdir $folder
+  set_cut_resistance
   extract_parasitics -ext_model_file [extraction_rules]
   set nominal [file join $folder nominal.spef]
   write_spef $nominal
