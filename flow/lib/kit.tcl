@@ -149,11 +149,14 @@ proc set_cut_resistance {} {
 }
 
 # Wire per um of a placement estimate, which has no layers, so the values
-# also carry each level's detours, vias and layer mix. The top's long nets
-# run on Metal5 and around the SRAMs, and cost more per um than the tile's.
+# also carry each level's detours, vias and layer mix. Resistance is fitted
+# to the nets of 200 um and more, where the wire counts in a path's delay:
+# the vias' fixed share makes shorter nets dearer per um. The top's long
+# nets run on Metal5 and around the SRAMs, and cost more capacitance per um
+# than the tile's.
 set estimate_wires {
-  dds_tile {signal {0.81 0.168} clock {0.83 0.131}}
-  bicske_dds {signal {0.62 0.186} clock {0.79 0.150}}
+  dds_tile {signal {1.47 0.168} clock {1.80 0.131}}
+  bicske_dds {signal {1.40 0.186} clock {1.79 0.150}}
 }
 
 # Estimates of every scene at its corner, with the same capacitance spread
