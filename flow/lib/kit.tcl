@@ -149,14 +149,16 @@ proc set_cut_resistance {} {
 }
 
 # Wire per um of a placement estimate, which has no layers, so the values
-# also carry each level's detours, vias and layer mix. Resistance is fitted
-# to the nets of 200 um and more, where the wire counts in a path's delay:
-# the vias' fixed share makes shorter nets dearer per um. The top's long
-# nets run on Metal5 and around the SRAMs, and cost more capacitance per um
-# than the tile's.
+# also carry each level's detours and layer mix. The estimate prices a via
+# stack at each pin with the via values above. Signal resistance is fitted
+# to sign-off's extraction of the nets of 200 um and more, where the wire
+# counts in a path's delay. Long clock nets come out at about 0.6 of their
+# extracted resistance whatever the clock value, so it stays as fitted with
+# the platform's vias. The top's long nets run on Metal5 and around the
+# SRAMs, and cost more capacitance per um than the tile's.
 set estimate_wires {
-  dds_tile {signal {1.47 0.168} clock {1.80 0.131}}
-  bicske_dds {signal {1.40 0.186} clock {1.79 0.150}}
+  dds_tile {signal {1.23 0.168} clock {0.83 0.131}}
+  bicske_dds {signal {1.30 0.186} clock {0.79 0.150}}
 }
 
 # Estimates of every scene at its corner, with the same capacitance spread
