@@ -136,3 +136,7 @@ release-2.1,cdacf39,bicske_dds_156,sign-off,0.359,0.000,0.078,0,0,417646,"SIGNOF
 release-2.1,cdacf39,bicske_dds,sign-off,1.058,0.000,0.078,0,0,417646,"SIGNOFF PASS (32 passed), faults 16 of 16; every own check passed (make signoff, 102 min 23 s, six configurations); compare-lef against release 2.0 unchanged"
 release-2.1,cdacf39,bicske_dds_512_156,sign-off,0.152,0.000,0.089,0,0,434620,"SIGNOFF PASS (31 passed), own power 9.13 mW, die 3838436 um2; final DEF equal to the record build's"
 release-2.1,cdacf39,bicske_dds_512,sign-off,1.216,0.000,0.089,0,0,434620,"SIGNOFF PASS (32 passed), faults 16 of 16, own power 7.88 mW; make handoff 36 views; compare-lef against bicske_dds 11 differences, no signal pin; drc-extra 862 rules and antenna-strict clean"
+flow-estimates-first-fit,3171fad,dds_tile,route,0.470,0.000,0.049,0,0,283511,"estimates fitted with the platform's vias in force, 13% over; not judged by sign-off (runs/flow-estimates.rst)"
+flow-estimates,e1556a4,dds_tile,route,0.598,0.000,0.058,0,0,283106,"kit's via resistance and refitted estimates; flow's own timing at 6.4 ns, +1.665 at 7.5 ns (runs/flow-estimates.rst)"
+flow-estimates,e1556a4,dds_tile_156,sign-off,0.835,0.000,0.074,0,0,283106,"--only slack,electrical and --only power (11.38 mW); the route stage reads 0.237 ns below, mostly the Liberty revision"
+flow-estimates,e1556a4,dds_tile,sign-off,1.902,0.000,0.074,0,0,283106,"--only slack,electrical and --only power (9.84 mW); compare-lef against release 2.1: 312 pins, no difference"
