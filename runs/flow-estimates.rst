@@ -161,8 +161,136 @@ the same with sign-off's Liberty                            +0.835    +0.173
   a setup path takes, lies 5 to 10% over 0.1.3's single value. This is
   most of the gap on every level, on the safe side.
 
+Derivative and base top
+-----------------------
+
+Both tops were rebuilt at e1556a4 on the rebuilt tile's views, from the
+synthesized netlists of release 2.1 (the same files; the self-test RTL is
+not merged), with ``make final-bicske_dds_512 THREADS=8`` and ``make
+final-bicske_dds THREADS=8``, and judged with ``--only slack,electrical``
+into ``build/signoff/d512-vias-156``, ``d512-vias-133``,
+``base-vias-156`` and ``base-vias-133``. "groute" is the clock stage
+globally routed before the route stage's repair (``make stage-paths-LEVEL
+PATHS_STAGE=groute``), and "repaired" the same after a copy of the route
+stage's repair on global routes, run outside the tree.
+
+=============  ==================  ==================  ==================  ==================
+stage (6.4)    derivative, 2.1     derivative, now     base, 2.1           base, now
+=============  ==================  ==================  ==================  ==================
+placement      +0.206              +0.159              +0.282              +0.290
+clock tree     +0.464              +0.281              +0.416              +0.247
+groute         −0.207              −1.058                                  −0.367
+repaired                           −0.381
+route, ECO     +0.285, no round    +0.145, no round    +0.337, no round    +0.171, no round
+route at 7.5   +1.100              +1.017                                  +1.007
+sign-off 6.4   +0.152              +0.346              +0.359              +0.291
+sign-off 7.5   +1.216              +1.071              +1.058              +1.088
+hold           +0.089              +0.074              +0.078              +0.086
+cell area      434,620 um2         437,394 um2         417,646 um2         430,710 um2
+=============  ==================  ==================  ==================  ==================
+
+No stage had routing overflow, the router left no violation and no
+antenna, and the electrical checks passed at both grades. The derivative's
+global route had 13,847 gcell edges over the adjusted capacity (13,110 in
+release 2.1). Both tops meet the goals of +0.100 and +0.300 ns of setup
+and +0.040 ns of hold.
+
+The derivative's worst path at 6.4 ns is still the merge into the chain
+head, now ``u_player2.regular_valid`` to ``chain_head[75]`` at +0.346 ns;
+at 7.5 ns it is ``link_data[94]`` into its register (+1.071 ns). The base
+top lost 68 ps at 6.4 ns on the SRAM read of ``u_sram1`` (+0.291 ns, in
+release 2.1 ``u_sram2`` at +0.359 ns): the new tree clocks that SRAM 36 ps
+after its read data registers, where release 2.1 clocked ``u_sram2`` 64 ps
+before its own. The wire on the path is one buffer, as before. It gained
+30 ps at 7.5 ns and 8 ps of hold.
+
+The flow's route stage reads 0.201 ns below sign-off in the derivative
+(0.054 ns at 7.5 ns) and 0.120 ns in the base top (0.081 ns at 7.5 ns);
+in release 2.1 the derivative read 0.133 ns above sign-off and the base
+0.022 ns below. Split as for the tile, on the derivative's worst path at
+6.4 ns: +0.145 ns in the route stage, +0.186 ns with sign-off's SPEF
+(extraction, 0.041 ns), +0.186 ns in one corner with the constraints read
+after the SPEF (no port on the path), +0.345 ns with sign-off's Liberty
+(0.159 ns). At 7.5 ns the worst paths start at ports, whose cells see less
+of the Liberty difference.
+
+Chain head paths
+----------------
+
+We read the derivative's placement and clock stage: the paths at placement
+and global route, the congestion report and a picture of the placed
+layout with each player's registers, the chain merge and the chain head's
+fan-in logic coloured (drawn outside the tree).
+
+- Each player's registers spread over the whole row channel, from x = 100
+  to 2,100 um, whichever side its SRAM is on, because they also serve the
+  chain head beside tile 0, the register file and the time base.
+- The chain head's fan-in logic (2,383 cells, 22,100 um2) lies at both
+  ends: about 450 cells west of x = 250 um by the chain head, and 780 east
+  of x = 1,750 um by the register file, which the APB pins hold at the east
+  end. The merge's arbitration stands there.
+- The worst merge path runs from ``u_player2.regular_valid`` at x = 1,615
+  um east to the arbitration at x = 2,020 um, back west through repeaters
+  to the bit's selection at x = 848 um, and from there one sg13g2_buf_2
+  drives the last 1.15 mm to ``chain_head[75]`` (0.274 pF, 0.88 ns).
+
+Release 2.1's worst path, ``u_player3.regular_valid`` to
+``chain_head[119]``, timed on both layouts with sign-off's SPEF and
+Liberty (the same session gives sign-off's worst slack within 2 ps),
+went from +0.150 to +0.450 ns. The long net on it did not get better: an
+sg13g2_inv_4 drives 0.457 pF to four loads, and the gate at its far end
+takes 1.39 ns, against release 2.1's sg13g2_buf_4 with 0.437 pF, six loads
+and 0.98 ns at the far gate. The path gained in the logic ahead of the net,
+which now reaches its driver at 4.93 ns instead of 6.00 ns. The repair
+does not take up the net, because the path meets with more than its margin
+in the flow's timing (+0.217 ns at the route stage). The net is therefore
+not fixed at its cause; the corrected estimates give the derivative its
+margin (+0.246 ns over the goal) through the repair of the rest of the
+path.
+
+Tried and dropped
+-----------------
+
+Each in a build folder of its own, from the netlist and floorplan of this
+build, changing only the top's scripts:
+
+- The chain head's fan-in logic (1,605 cells at placement) held at the
+  west end of the south band, x = 60 to 579 um between the lower SRAM row
+  and the tile row: routing overflow 60,931 at placement and 45,300 after
+  the clock tree, +0.128 ns after it. Not routed.
+- Each player's registers held on its SRAM's half of the band: global
+  placement stopped, because a region keeps every other cell out, and a
+  player's gates, which lost their names in synthesis, cannot join its
+  registers' region.
+- Longest unbuffered wire of 600 um in the placement and clock stages'
+  repair: −0.880 ns after the repair on global routes (−0.381 without),
+  15,863 gcell edges over capacity. Not routed.
+- Longest unbuffered wire of 1,200 um: −0.320 ns after the repair on global
+  routes, TNS −1.97 against −4.26 ns; routed it ended at −0.023 ns with
+  +0.012 ns of hold, the ECO stage took it to −0.008 ns and added 6,900
+  um2, and sign-off gave +0.208 and +0.921 ns with +0.124 ns of hold
+  (``d512-wire-156``, ``d512-wire-133``), the worst path a player's own
+  ``first_slot`` into a clock gate. The scripts went back, and the
+  derivative was built again with the same stage figures as above.
+
+Open
+----
+
+- The crossing net from the arbitration to the chain head side is one
+  weak driver on about 1.5 mm, as in release 2.1. Holding the arbitration
+  and the register file's side of the merge near the middle of the band,
+  without the selection of all 130 bits, was not tried.
+- The base top's 68 ps at 6.4 ns come from the tree's skew at ``u_sram1``,
+  not from the wires, and were not recovered.
+- The flow reads 0.12 to 0.24 ns below sign-off at 6.4 ns at every level,
+  nearly all from the Liberty revision. Reading sign-off's copy of the
+  cell library in the flow was not tried.
+
 Not run
 -------
 
 No full sign-off and none of the project's own checks ran on these
-layouts; the tile's antennas, DRC and LVS were not judged.
+layouts: antennas, DRC, LVS, power of the tops, clocks, the flat timing
+check and the hand-off were not judged. The tops' LEF files were not
+written or compared. The tile's power ran (``--only power``), the tops'
+did not.

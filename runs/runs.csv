@@ -140,3 +140,12 @@ flow-estimates-first-fit,3171fad,dds_tile,route,0.470,0.000,0.049,0,0,283511,"es
 flow-estimates,e1556a4,dds_tile,route,0.598,0.000,0.058,0,0,283106,"kit's via resistance and refitted estimates; flow's own timing at 6.4 ns, +1.665 at 7.5 ns (runs/flow-estimates.rst)"
 flow-estimates,e1556a4,dds_tile_156,sign-off,0.835,0.000,0.074,0,0,283106,"--only slack,electrical and --only power (11.38 mW); the route stage reads 0.237 ns below, mostly the Liberty revision"
 flow-estimates,e1556a4,dds_tile,sign-off,1.902,0.000,0.074,0,0,283106,"--only slack,electrical and --only power (9.84 mW); compare-lef against release 2.1: 312 pins, no difference"
+flow-estimates,e1556a4,bicske_dds_512,route,0.145,0.000,0.052,0,0,437394,"on the rebuilt tile's views; groute -1.058 before the repair, -0.381 after it; no ECO round; +1.017 at 7.5 ns (runs/flow-estimates.rst)"
+flow-estimates,e1556a4,bicske_dds_512_156,sign-off,0.346,0.000,0.074,0,0,437394,"--only slack,electrical; merge into the chain head (u_player2.regular_valid to chain_head[75]); the crossing net is still one weak driver"
+flow-estimates,e1556a4,bicske_dds_512,sign-off,1.071,0.000,0.074,0,0,437394,"--only slack,electrical; link_data[94] into its register"
+flow-estimates,e1556a4,bicske_dds,route,0.171,0.000,0.073,0,0,430710,"groute -0.367 before the repair; no ECO round; +1.007 at 7.5 ns"
+flow-estimates,e1556a4,bicske_dds_156,sign-off,0.291,0.000,0.086,0,0,430710,"--only slack,electrical; 68 ps below release 2.1, SRAM read of u_sram1 by the tree's skew"
+flow-estimates,e1556a4,bicske_dds,sign-off,1.088,0.000,0.086,0,0,430710,"--only slack,electrical"
+flow-estimates-merge-west,e1556a4,bicske_dds_512,clock tree,0.128,0.000,0.077,45300,,448438,"trial: the chain head's fan-in logic held at the west end of the band; overflow 60931 at placement; not routed; dropped"
+flow-estimates-wire-600,e1556a4,bicske_dds_512,global route,-0.880,-7.977,0.081,0,,439948,"trial: longest unbuffered wire 600 um at placement and clock tree; after the repair on global routes; not routed; dropped"
+flow-estimates-wire-1200,e1556a4,bicske_dds_512_156,sign-off,0.208,0.000,0.124,0,0,450985,"trial: longest unbuffered wire 1200 um; route -0.023, ECO -0.008; 0.921 ns at 7.5 ns; dropped"
