@@ -145,8 +145,8 @@ module bist_enable #(
   logic                               bist_status_write;
   logic                               bist_window_refused;
   logic                               bist_busy;
-  logic [7:0]                         bist_status;
-  logic [1:0]                         bist_table_state;
+  logic [8:0]                         bist_status;
+  logic                               bist_table_state;
   logic [3:0][ADDRESS_BITS-1:0]       bist_fail_address;
   logic [3:0][63:0]                   bist_fail_bits;
 
@@ -209,7 +209,7 @@ module bist_enable #(
     .ramp_hold          (ramp_hold),
     .table_write        (bist_table_write),
     .status_write       (bist_status_write),
-    .write_data         (held_write_data[3:0]),
+    .write_data         (held_write_data[8:0]),
     .window_refused_set (bist_window_refused),
     .busy               (bist_busy),
     .status             (bist_status),
@@ -281,6 +281,25 @@ module bist_enable #(
     end
   end
 
+  // TABLE RELEASE
+  // HELD falls only at a TABLE_STATE write of 0 out of a run with
+  // WINDOW_REFUSED clear.
+  logic held_last;
+  logic busy_last;
+  logic window_refused_last;
+
+  always_ff @(posedge clk) begin
+    held_last <= u_mbist.held;
+    busy_last <= bist_busy;
+    window_refused_last <= u_mbist.window_refused;
+  end
+
+  always_comb begin
+    if (!first_cycle && rst_n && !reset_last && held_last && !u_mbist.held) begin
+      held_released_when_clean: assert (!busy_last && !window_refused_last);
+    end
+  end
+
   // INVARIANTS
   // The self-test's enable follows its phase, and while a run goes on the
   // player holds no ramp start and reads nothing and the register file
@@ -304,12 +323,6 @@ module bist_enable #(
   end
 
   // REACH
-  logic held_last;
-
-  always_ff @(posedge clk) begin
-    held_last <= u_mbist.held;
-  end
-
   always_comb begin
     if (!first_cycle && rst_n && !reset_last) begin
       enable_rises: cover (enable_pin && !enable_last);

@@ -128,8 +128,8 @@ module crossing_miter #(
     .bist_status_write   (),
     .bist_window_refused (),
     .bist_busy           (1'b0),
-    .bist_status         (8'd0),
-    .bist_table_state    (2'd0),
+    .bist_status         (9'd0),
+    .bist_table_state    (1'b0),
     .bist_fail_address   ('0),
     .bist_fail_bits      ('0)
   );
@@ -212,8 +212,8 @@ module crossing_miter #(
     .bist_status_write   (),
     .bist_window_refused (),
     .bist_busy           (1'b0),
-    .bist_status         (8'd0),
-    .bist_table_state    (2'd0),
+    .bist_status         (9'd0),
+    .bist_table_state    (1'b0),
     .bist_fail_address   ('0),
     .bist_fail_bits      ('0)
   );

@@ -1011,8 +1011,11 @@ formal-bist-enable:
 # access, and window_during_run serves SRAM windows during a run, which the
 # APB handshake keeps away from the rise. Both show only at the run's end,
 # so they run over a single word of the base, 84 cycles deep (task deep).
+# held_released_in_run takes a TABLE_STATE write of 0 during a run, and
+# held_released_after_refusal takes it after a run in which a window access
+# was refused, which again needs the run's end.
 BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
-    start_taken_while_held no_drain
+    start_taken_while_held no_drain held_released_in_run held_released_after_refusal
 
 bist_enable_fault_file_start_beside_player := rtl/top/mbist.sv
 bist_enable_fault_edit_start_beside_player := s/assign accept = start_request \&\& !ramp_start \&\& (player_active == 4'd0) \&\& !busy;/assign accept = start_request \&\& !ramp_start \&\& !busy;/
@@ -1048,6 +1051,17 @@ bist_enable_fault_expect_no_drain := idle_around_enable
 bist_enable_fault_top_no_drain := bicske_dds
 bist_enable_fault_words_no_drain := 1
 bist_enable_fault_task_no_drain := deep
+
+bist_enable_fault_file_held_released_in_run := rtl/top/mbist.sv
+bist_enable_fault_edit_held_released_in_run := s/end else if (table_write \&\& !busy \&\& !window_refused) begin/end else if (table_write \&\& !window_refused) begin/
+bist_enable_fault_expect_held_released_in_run := held_released_when_clean
+
+bist_enable_fault_file_held_released_after_refusal := rtl/top/mbist.sv
+bist_enable_fault_edit_held_released_after_refusal := s/end else if (table_write \&\& !busy \&\& !window_refused) begin/end else if (table_write \&\& !busy) begin/
+bist_enable_fault_expect_held_released_after_refusal := held_released_when_clean
+bist_enable_fault_top_held_released_after_refusal := bicske_dds
+bist_enable_fault_words_held_released_after_refusal := 1
+bist_enable_fault_task_held_released_after_refusal := deep
 
 define bist_enable_fault
 .PHONY: formal-bist-enable-fault-$(1)

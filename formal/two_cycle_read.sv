@@ -120,8 +120,8 @@ module two_cycle_read #(
   logic        bist_status_write;
   logic        bist_window_refused;
   logic        bist_busy;
-  logic [7:0]  bist_status;
-  logic [1:0]  bist_table_state;
+  logic [8:0]  bist_status;
+  logic        bist_table_state;
   logic [3:0][8:0]  bist_fail_address;
   logic [3:0][63:0] bist_fail_bits;
 
@@ -184,7 +184,7 @@ module two_cycle_read #(
     .ramp_hold          (ramp_hold),
     .table_write        (bist_table_write),
     .status_write       (bist_status_write),
-    .write_data         (held_write_data[3:0]),
+    .write_data         (held_write_data[8:0]),
     .window_refused_set (bist_window_refused),
     .busy               (bist_busy),
     .status             (bist_status),

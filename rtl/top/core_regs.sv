@@ -35,8 +35,8 @@ module core_regs #(
   output logic            bist_status_write,
   output logic            bist_window_refused,
   input  logic            bist_busy,
-  input  logic [7:0]      bist_status,
-  input  logic [1:0]      bist_table_state,
+  input  logic [8:0]      bist_status,
+  input  logic            bist_table_state, // HELD
   input  logic [3:0][ADDRESS_BITS-1:0] bist_fail_address,
   input  logic [3:0][63:0] bist_fail_bits
 );
@@ -135,9 +135,9 @@ module core_regs #(
     end else if (dac_format_register) begin
       register_value = {31'd0, offset_binary};
     end else if (bist_status_register) begin
-      register_value = {24'd0, bist_status};
+      register_value = {23'd0, bist_status};
     end else if (table_state_register) begin
-      register_value = {30'd0, bist_table_state};
+      register_value = {31'd0, bist_table_state};
     end else if (fail_register) begin
       case (fail_field)
         2'd0: register_value = 32'(bist_fail_address[fail_index]);

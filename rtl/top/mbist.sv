@@ -15,11 +15,11 @@ module mbist #(
   output logic                          ramp_hold,          // the players ignore ramp starts
   input  logic                          table_write,        // TABLE_STATE write
   input  logic                          status_write,       // BIST_STATUS write
-  input  logic [3:0]                    write_data,
+  input  logic [8:0]                    write_data,
   input  logic                          window_refused_set, // an SRAM window access refused during a run
   output logic                          busy,
-  output logic [7:0]                    status,             // BIST_STATUS
-  output logic [1:0]                    table_state,        // TABLE_STATE
+  output logic [8:0]                    status,             // BIST_STATUS
+  output logic                          table_state,        // TABLE_STATE, HELD
   output logic [3:0][ADDRESS_BITS-1:0]  fail_address,
   output logic [3:0][63:0]              fail_bits,
   output logic                          bist_enable,
@@ -300,8 +300,10 @@ module mbist #(
   end
 
   // TABLE STATE AND STICKY FLAGS
-  // HELD is set by the core reset and by an accepted start, and software
-  // clears it only outside a run. A flag set and cleared in one cycle stays set.
+  // HELD is set by the core reset and by an accepted start. Software clears
+  // it only outside a run and with WINDOW_REFUSED clear, because a refused
+  // window write leaves a self-test word in its table. A flag set and
+  // cleared in one cycle stays set.
   logic held;
   logic dropped;
   logic refused;
@@ -330,16 +332,20 @@ module mbist #(
     end else begin
       if (accept || (table_write && write_data[0])) begin
         held <= 1'b1;
-      end else if (table_write && !busy) begin
+      end else if (table_write && !busy && !window_refused) begin
         held <= 1'b0;
       end
-      dropped <= drop || (dropped && !(table_write && write_data[1]));
+      dropped <= drop || (dropped && !(status_write && write_data[8]));
       refused <= refuse || (refused && !(status_write && write_data[2]));
       window_refused <= window_refused_set || (window_refused && !(status_write && write_data[3]));
     end
   end
 
-  assign status = {fail, window_refused, refused, done, busy};
-  assign table_state = {dropped, held};
+  assign status = {dropped, fail, window_refused, refused, done, busy};
+  assign table_state = held;
+
+  // Bits 7:4 and 1 of a write clear no flag.
+  logic unused_write_data;
+  assign unused_write_data = ^{write_data[7:4], write_data[1]};
 
 endmodule
