@@ -43,7 +43,7 @@ module mbist #(
   localparam logic [2:0] ELEMENT_DOWN_ZERO = 3'd3; // down, r0 w1
   localparam logic [2:0] ELEMENT_DOWN_ONE = 3'd4;  // down, r1 w0
   localparam logic [2:0] ELEMENT_READ = 3'd5;      // up, r0
-  localparam logic [2:0] ELEMENT_MASK = 3'd6;      // up, w0 w1/5555 r w1/AAAA r
+  localparam logic [2:0] ELEMENT_MASK = 3'd6;      // up: w0, w1 via 5555, r, wAAAA via AAAA, r
 
   localparam logic [2:0] LAST_BACKGROUND = 3'd6;
 
@@ -112,8 +112,8 @@ module mbist #(
       ELEMENT_MASK: begin
         read_step = (step == 3'd2) || (step == 3'd4);
         last_step = (step == 3'd4);
-        polarity = (step != 3'd0) && (step != 3'd2);
-        pattern = (step == 3'd2) ? 3'd1 : 3'd0;
+        polarity = (step == 3'd1) || (step == 3'd2) || (step == 3'd4);
+        pattern = ((step == 3'd2) || (step == 3'd3)) ? 3'd1 : 3'd0;
         mask_odd = (step != 3'd1);
         mask_even = (step != 3'd3);
       end

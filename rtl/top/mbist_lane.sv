@@ -24,16 +24,16 @@ module mbist_lane #(
 
   // DATA BACKGROUNDS
   // Background 0 is all zero, background k + 1 has bit i of the word equal
-  // to the inverse of bit k of i, and polarity 1 gives the complement.
+  // to bit k of i, and polarity 1 gives the complement.
   function automatic logic [63:0] background_word(input logic [2:0] pattern, input logic polarity);
     logic [63:0] word;
     case (pattern)
-      3'd1: word = 64'h5555_5555_5555_5555;
-      3'd2: word = 64'h3333_3333_3333_3333;
-      3'd3: word = 64'h0F0F_0F0F_0F0F_0F0F;
-      3'd4: word = 64'h00FF_00FF_00FF_00FF;
-      3'd5: word = 64'h0000_FFFF_0000_FFFF;
-      3'd6: word = 64'h0000_0000_FFFF_FFFF;
+      3'd1: word = 64'hAAAA_AAAA_AAAA_AAAA;
+      3'd2: word = 64'hCCCC_CCCC_CCCC_CCCC;
+      3'd3: word = 64'hF0F0_F0F0_F0F0_F0F0;
+      3'd4: word = 64'hFF00_FF00_FF00_FF00;
+      3'd5: word = 64'hFFFF_0000_FFFF_0000;
+      3'd6: word = 64'hFFFF_FFFF_0000_0000;
       default: word = 64'd0;
     endcase
     return word ^ {64{polarity}};
