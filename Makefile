@@ -214,8 +214,11 @@ smoke-ramp-tables:
 	@echo "smoke-ramp-tables: PASS"
 
 # CONTINUOUS INTEGRATION
+# The base top's proof against release 2.0 (make equivalence-release-2.0) is
+# left out: it holds for release 2.1's RTL only, and the self-test and its
+# registers change both tops.
 .PHONY: ci
-ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops equivalence-release-2.0 formal-two-cycle-read formal-bist-enable \
+ci: model-test function function-bicske_dds_512 function-grade bench-512 lint-tops formal-two-cycle-read formal-bist-enable \
     check-reset-states check-reset-states-bicske_dds_512 ci-place-dds_tile equivalence-placed-dds_tile \
     place-bicske_dds check-floorplan-bicske_dds place-bicske_dds_512 check-floorplan-bicske_dds_512 early early-bicske_dds_512
 	@echo "ci: every step passed"
