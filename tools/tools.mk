@@ -379,6 +379,9 @@ $(foreach fault,$(TOP_GATING_FAULTS),$(eval $(call top_gating_fault,$(fault))))
 # name and compared from the first frame. The SRAM macros lie one generate
 # block deeper in the tree (g_memory) and are compared at their pins. Only
 # exit 0 passes; a difference (1) or no answer (2) fails.
+# The proof applies to release 2.1's RTL only: from release 2.2 the
+# self-test and its registers change the base top, so continuous
+# integration no longer runs it.
 RELEASE_EQUIV := $(BUILD)/release-2.0
 RELEASE_EQUIV_COMMIT := 71d5a14
 RELEASE_EQUIV_LEVEL := bicske_dds
