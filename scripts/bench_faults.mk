@@ -7,7 +7,8 @@ BENCH_FAULTS := $(BUILD)/checks/bench_faults
 BENCH_FAULTS_RTL ?= $(ROOT)/rtl
 BENCH_FAULT_NAMES := skip_background compare_early lane_never_captures start_against_ramp held_ignored \
     held_not_reset refuse_never done_kept window_open no_settle enable_not_reset scan_access \
-    read_data_loads_in_capture no_gap
+    read_data_loads_in_capture no_gap background_inverted mask_write_ones held_released_after_refusal \
+    dropped_not_cleared
 
 # The sequencer ends after background 5, so a run is a seventh shorter
 bench_fault_file_skip_background := rtl/top/mbist.sv
@@ -99,6 +100,33 @@ bench_fault_edit_no_gap := s/gap <= running \&\& read_step \&\& !gap;/gap <= 1'b
 bench_fault_design_no_gap := bicske_dds_512
 bench_fault_run_no_gap := +test=bist_run
 bench_fault_says_no_gap := in the cycle after a read
+
+# Background 1 as the design notes listed it before the specification's review
+bench_fault_file_background_inverted := rtl/top/mbist_lane.sv
+bench_fault_edit_background_inverted := s/3'd1: word = 64'hAAAA_AAAA_AAAA_AAAA;/3'd1: word = 64'h5555_5555_5555_5555;/
+bench_fault_design_background_inverted := bicske_dds
+bench_fault_run_background_inverted := +test=bist_run
+bench_fault_says_background_inverted := is a write of word 0 with data 5555555555555555
+
+# The mask element's second masked write carries all ones, which an even mask bit stuck at 1 does
+# not change
+bench_fault_file_mask_write_ones := rtl/top/mbist.sv
+bench_fault_edit_mask_write_ones := s/polarity = (step == 3'd1) || (step == 3'd2) || (step == 3'd4);/polarity = (step != 3'd0);/; s/pattern = ((step == 3'd2) || (step == 3'd3)) ? 3'd1 : 3'd0;/pattern = (step == 3'd2) ? 3'd1 : 3'd0;/
+bench_fault_design_mask_write_ones := bicske_dds_512
+bench_fault_run_mask_write_ones := +test=bist_faults +fault_first=7
+bench_fault_says_mask_write_ones := fault round 7, SRAM 1, mask bits 0400000000000000 stuck at 1: FAIL 0
+
+bench_fault_file_held_released_after_refusal := rtl/top/mbist.sv
+bench_fault_edit_held_released_after_refusal := s/end else if (table_write \&\& !busy \&\& !window_refused) begin/end else if (table_write \&\& !busy) begin/
+bench_fault_design_held_released_after_refusal := bicske_dds
+bench_fault_run_held_released_after_refusal := +test=bist_run
+bench_fault_says_held_released_after_refusal := after a write of zero with WINDOW_REFUSED set, TABLE_STATE
+
+bench_fault_file_dropped_not_cleared := rtl/top/mbist.sv
+bench_fault_edit_dropped_not_cleared := s/dropped <= drop || (dropped \&\& !(status_write \&\& write_data\[8\]));/dropped <= drop || dropped;/
+bench_fault_design_dropped_not_cleared := bicske_dds_512
+bench_fault_run_dropped_not_cleared := +test=bist_run
+bench_fault_says_dropped_not_cleared := DROPPED cleared, BIST_STATUS
 
 define bench_fault
 .PHONY: bench-fault-$(1)
