@@ -52,6 +52,25 @@ REGISTER_EPOCH = 0
 REGISTER_DELAY = 1
 REGISTER_CLEAR = 2
 
+# SELF-TEST
+# A March C- pass of 5 writes and 5 reads a word for each of seven backgrounds, then the bit mask element of 3
+# writes and 2 reads a word. A read takes the top's read cycles, so the derivative's read adds a gap cycle.
+# The busy span adds the entry and exit around the accesses: one cycle before A_BIST_EN rises, one after it,
+# one cycle for the last read's word to reach its register and one for its compare.
+MARCH_BACKGROUNDS = 7
+MARCH_WRITES, MARCH_READS = 5, 5
+MASK_WRITES, MASK_READS = 3, 2
+BIST_OVERHEAD_CYCLES = 4
+
+# BIST_STATUS AND TABLE_STATE BITS
+BIST_BUSY = 1
+BIST_DONE = 2
+BIST_REFUSED = 4
+BIST_WINDOW_REFUSED = 8
+BIST_FAIL_SHIFT = 4
+BIST_DROPPED = 0x100
+TABLE_HELD = 1
+
 # Transit of ramp words from a player to the merge. The specification leaves
 # these open, so no generated case may depend on them. The derivative's
 # two-cycle SRAM read takes one more cycle before a command segment.
@@ -72,9 +91,19 @@ class Variant:
     sram_read_cycles: int
     ramp_words_mapped: bool
 
+    @property
+    def bist_access_cycles(self):
+        march = MARCH_WRITES + MARCH_READS * self.sram_read_cycles
+        mask = MASK_WRITES + MASK_READS * self.sram_read_cycles
+        return self.ramp_words * (MARCH_BACKGROUNDS * march + mask)
 
-BASE = Variant("bicske_dds", 256, 0xDD540002, 0x800, 1, False)
-DERIVATIVE = Variant("bicske_dds_512", 512, 0xDD540102, 0x1000, 2, True)
+    @property
+    def bist_cycles(self):
+        return self.bist_access_cycles + BIST_OVERHEAD_CYCLES
+
+
+BASE = Variant("bicske_dds", 256, 0xDD540003, 0x800, 1, False)
+DERIVATIVE = Variant("bicske_dds_512", 512, 0xDD540103, 0x1000, 2, True)
 VARIANTS = {variant.ramp_words: variant for variant in (BASE, DERIVATIVE)}
 
 
@@ -374,6 +403,19 @@ class Player:
         self.segment_requests = collections.deque()
         self.command_requests = collections.deque()
 
+    def word(self, address):
+        word = self.memory[address]
+        if word is None:
+            raise ValueError(f"player {self.channel} reads word {address}, which no write has set since a self-test run")
+        return word
+
+    def active(self):
+        """A waiting command, a read or send pending, or a ramp with a segment still to read or send. A ramp
+        whose last segment (duration 0) has been sent stays in force but is not active."""
+        running = self.running
+        return bool(self.waiting or self.segment_requests or self.command_requests
+                    or (running is not None and not running.done and unpack_segment(running.word)[2] != 0))
+
     def take_command(self, cycle, timestamp, address):
         self.waiting = [kept for kept in self.waiting if kept.timestamp < timestamp]
         if len(self.waiting) >= WAITING_COMMANDS:
@@ -383,7 +425,7 @@ class Player:
         self.waiting.append(command)
         slope, step = 0, 0
         if address is not None:
-            slope, step, _ = unpack_segment(self.memory[address])
+            slope, step, _ = unpack_segment(self.word(address))
         payload = segment_payload(timestamp, self.channel, True, slope, step)
         self.command_requests.append((cycle + self.command_cycles, payload, command))
 
@@ -394,7 +436,7 @@ class Player:
             command = self.waiting.pop(0)
             self.running = None
             if command.address is not None:
-                self.running = Running(command.address, command.timestamp, self.memory[command.address])
+                self.running = Running(command.address, command.timestamp, self.word(command.address))
 
         running = self.running
         if running is None or running.done or running.timestamp > time:
@@ -407,11 +449,121 @@ class Player:
         if self.waiting and next_time >= self.waiting[0].timestamp:
             return
         address = (running.address + 1) % len(self.memory)
-        word = self.memory[address]
+        word = self.word(address)
         slope, step, _ = unpack_segment(word)
         payload = segment_payload(next_time, self.channel, False, slope, step)
         self.segment_requests.append((cycle + self.segment_cycles, payload, None))
         self.running = Running(address, next_time, word)
+
+
+# SELF-TEST RUN
+# The run's accesses in order, the same for the four SRAMs. The first and the
+# last March element run ascending, as the other ascending ones.
+
+SRAM_BITS = 64
+FULL_WORD = (1 << SRAM_BITS) - 1
+MASK_EVEN = int("01" * 32, 2)
+MASK_ODD = FULL_WORD ^ MASK_EVEN
+
+
+def background(index):
+    """0, then 0xAAAA..., 0xCCCC..., 0xF0F0... to 0xFFFFFFFF00000000: bit i of background k + 1 is bit k of i."""
+    if index == 0:
+        return 0
+    return sum(1 << bit for bit in range(SRAM_BITS) if bit >> (index - 1) & 1)
+
+
+def march_accesses(words):
+    """(address, is write, data, mask) in run order; a read's data is the expected word."""
+    up = range(words)
+    down = range(words - 1, -1, -1)
+    for index in range(MARCH_BACKGROUNDS):
+        zero = background(index)
+        one = zero ^ FULL_WORD
+        for order, element in ((up, [(True, zero)]), (up, [(False, zero), (True, one)]), (up, [(False, one), (True, zero)]),
+                               (down, [(False, zero), (True, one)]), (down, [(False, one), (True, zero)]), (up, [(False, zero)])):
+            for address in order:
+                for write, data in element:
+                    yield address, write, data, FULL_WORD
+    for address in up:
+        yield address, True, 0, FULL_WORD
+        yield address, True, FULL_WORD, MASK_EVEN
+        yield address, False, MASK_EVEN, FULL_WORD
+        yield address, True, MASK_ODD, MASK_ODD
+        yield address, False, FULL_WORD, FULL_WORD
+
+
+class Sram:
+    """A fault-free SRAM for the self-test run; the faults below change its cells or decoder."""
+
+    def __init__(self, words):
+        self.cells = [0] * words
+
+    def cell(self, address):
+        return address
+
+    def write(self, address, data, mask):
+        cell = self.cell(address)
+        self.cells[cell] = self.cells[cell] & ~mask | data & mask
+
+    def read(self, address):
+        return self.cells[self.cell(address)]
+
+
+class StuckBit(Sram):
+    def __init__(self, words, address, bit, value):
+        super().__init__(words)
+        self.address, self.bit, self.value = address, bit, value
+
+    def read(self, address):
+        word = super().read(address)
+        if self.cell(address) == self.address:
+            word = word & ~(1 << self.bit) | self.value << self.bit
+        return word
+
+
+class IgnoredMask(Sram):
+    def write(self, address, data, mask):
+        super().write(address, data, FULL_WORD)
+
+
+class StuckMaskBit(Sram):
+    """One bit of the write mask is stuck at value on every write."""
+
+    def __init__(self, words, bit, value):
+        super().__init__(words)
+        self.bit, self.value = bit, value
+
+    def write(self, address, data, mask):
+        super().write(address, data, mask & ~(1 << self.bit) | self.value << self.bit)
+
+
+class AliasedWord(Sram):
+    """The decoder takes one address to another word."""
+
+    def __init__(self, words, address, target):
+        super().__init__(words)
+        self.address, self.target = address, target
+
+    def cell(self, address):
+        return self.target if address == self.address else address
+
+
+def self_test(srams):
+    """First failing address and failing bits of each SRAM, None and 0 where it passes."""
+    words = len(srams[0].cells)
+    addresses = [None] * len(srams)
+    bits = [0] * len(srams)
+    for address, write, data, mask in march_accesses(words):
+        for memory, sram in enumerate(srams):
+            if write:
+                sram.write(address, data, mask)
+                continue
+            failing = sram.read(address) ^ data
+            if failing and addresses[memory] is None:
+                addresses[memory] = address
+                bits[memory] = failing
+    return tuple(addresses), tuple(bits)
 
 
 # TOP LEVEL
@@ -436,6 +588,31 @@ def gate(dac, enables, formats=None):
 
 
 @dataclasses.dataclass
+class BistStatus:
+    busy: bool = False
+    done: bool = False
+    refused: bool = False
+    window_refused: bool = False
+    dropped: bool = False
+    fail_addresses: tuple = (None,) * CHANNELS     # first failing address per SRAM, None for no fail
+    fail_bits: tuple = (0,) * CHANNELS
+
+    def status_word(self):
+        fails = sum(1 << memory for memory, address in enumerate(self.fail_addresses) if address is not None)
+        return (BIST_BUSY * self.busy | BIST_DONE * self.done | BIST_REFUSED * self.refused
+                | BIST_WINDOW_REFUSED * self.window_refused | fails << BIST_FAIL_SHIFT | BIST_DROPPED * self.dropped)
+
+    def clear(self, data):
+        """A write of BIST_STATUS: ones clear the sticky flags."""
+        self.refused &= not data & BIST_REFUSED
+        self.window_refused &= not data & BIST_WINDOW_REFUSED
+        self.dropped &= not data & BIST_DROPPED
+
+    def started(self):
+        return BistStatus(busy=True, refused=self.refused, window_refused=self.window_refused, dropped=self.dropped)
+
+
+@dataclasses.dataclass
 class Result:
     dac: list                       # dac_data in cycles 0 .. cycles - 1 after the anchor edge
     ungated: list                   # dac_data with every channel enabled, in two's complement
@@ -445,12 +622,32 @@ class Result:
     player_status: int
     unknown_count: int
     time: int
+    held: bool = False
+    bist: BistStatus = dataclasses.field(default_factory=BistStatus)
+    runs: list = dataclasses.field(default_factory=list)        # (accept edge, edge at which busy falls)
+    refusals: list = dataclasses.field(default_factory=list)    # edges of refused starts
+    drops: list = dataclasses.field(default_factory=list)       # cycles of ramp starts dropped at the chain head
+    players_active: bool = False
 
 
 class Top:
+    """The top from the anchor edge on. By default the tables are declared (TABLE_STATE = 0) before the anchor
+    and no self-test runs; held and bist give another state at the anchor."""
+
     def __init__(self, memories, epoch=0, delays=(0, 0, 0, 0), entries=COARSE_ENTRIES,
-                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES):
+                 command_cycles=None, segment_cycles=SEGMENT_SEND_CYCLES, held=False, bist=None,
+                 srams=None):
         self.variant = variant_of(memories)
+        self.srams = srams
+        self.memories = memories
+        self.held = held
+        self.bist = dataclasses.replace(bist) if bist is not None else BistStatus()
+        if self.bist.busy:
+            raise ValueError("a self-test run going on at the anchor")
+        self.run_end = None
+        self.runs = []
+        self.refusals = []
+        self.drops = []
         if command_cycles is None:
             command_cycles = COMMAND_READ_CYCLES + self.variant.sram_read_cycles - 1
         self.lane = SineLane(entries)
@@ -503,9 +700,40 @@ class Top:
             return (KIND_REGISTER, self.register_writes.popleft()[1])
         return IDLE
 
-    def run(self, link, cycles, enables=None, formats=None):
+    def control(self, edge, writes, ramp_start, active):
+        """Core writes of BIST_CONTROL, BIST_STATUS and TABLE_STATE performed at the edge, decided on the
+        state of the cycle that the edge ends."""
+        busy = self.bist.busy
+        for address, data in writes:
+            address &= 0xFFFC
+            if address == ADDRESS_BIST_CONTROL and data & 1:
+                if ramp_start or active or busy:
+                    self.bist.refused = True
+                    self.refusals.append(edge)
+                    continue
+                self.run_end = edge + self.variant.bist_cycles
+                self.runs.append((edge, self.run_end))
+                self.bist = self.bist.started()
+                self.held = True
+                for memory in self.memories:
+                    memory[:] = [None] * len(memory)
+            elif address == ADDRESS_BIST_STATUS:
+                self.bist.clear(data)
+            elif address == ADDRESS_TABLE_STATE:
+                if data & TABLE_HELD:
+                    self.held = True
+                elif not busy and not self.bist.window_refused:
+                    self.held = False
+            elif address != ADDRESS_BIST_CONTROL:
+                raise ValueError(f"no core write to {address:#06x} in the model's run")
+
+    def run(self, link, cycles, enables=None, formats=None, controls=None):
         """Runs cycles 0 .. cycles - 1, where link maps an acceptance edge to a message, and enables and
-        formats map the edge of a DAC_ENABLE or DAC_FORMAT write to the data written."""
+        formats map the edge of a DAC_ENABLE or DAC_FORMAT write to the data written. controls maps the edge of
+        core writes of BIST_CONTROL, BIST_STATUS and TABLE_STATE to a list of (address, data)."""
+        controls = controls or {}
+        if any(edge <= 0 for edge in controls):
+            raise ValueError("a control write at or before the anchor edge")
         pairs = []
         states = [[] for _ in range(CHANNELS)]
         for cycle in range(cycles):
@@ -523,15 +751,31 @@ class Top:
                 tile.clock(cycle, self.chain[tile.position])
 
             kind, payload = self.head
+            ramp_start = False
+            active = any(player.active() for player in self.players)
             if kind == KIND_LINK:
                 timestamp, opcode, mask, argument = unpack_link(payload)
-                if opcode in (START_RAMP, STOP_RAMP):
+                ramp_start = opcode == START_RAMP and mask != 0
+                if ramp_start and (self.held or self.bist.busy):
+                    self.bist.dropped = True
+                    self.drops.append(cycle)
+                elif opcode in (START_RAMP, STOP_RAMP):
                     address = argument % self.variant.ramp_words if opcode == START_RAMP else None
                     for player in self.players:
                         if mask >> player.channel & 1:
                             player.take_command(cycle, timestamp, address)
             for player in self.players:
                 player.clock(cycle, self.counter)
+
+            ending = self.bist.busy and cycle + 1 == self.run_end
+            if cycle + 1 in controls:
+                self.control(cycle + 1, controls[cycle + 1], ramp_start, active)
+            if ending:
+                self.bist.busy = False
+                self.bist.done = True
+                self.run_end = None
+                if self.srams is not None:
+                    self.bist.fail_addresses, self.bist.fail_bits = self_test(self.srams)
 
             self.counter = (self.counter + 1) & TIME_MASK
             if kind == KIND_LINK and unpack_link(payload)[1] == SET_TIME:
@@ -549,6 +793,12 @@ class Top:
             player_status=sum(int(player.overrun) << player.channel for player in self.players),
             unknown_count=self.unknown_count,
             time=self.counter,
+            held=self.held,
+            bist=dataclasses.replace(self.bist),
+            runs=list(self.runs),
+            refusals=list(self.refusals),
+            drops=list(self.drops),
+            players_active=any(player.active() for player in self.players),
         )
 
 
@@ -568,8 +818,21 @@ ADDRESS_TIME_LO = 0x0138
 ADDRESS_TIME_HI = 0x013C
 ADDRESS_DAC_ENABLE = 0x0140
 ADDRESS_DAC_FORMAT = 0x0144
+ADDRESS_BIST_CONTROL = 0x0148
+ADDRESS_BIST_STATUS = 0x014C
+ADDRESS_TABLE_STATE = 0x0150
+ADDRESS_BIST_FAIL = 0x0160      # BIST_FAIL_ADDRm at + 0x10 m, BIST_FAIL_BITS_LOm and _HIm after it
 ADDRESS_SRAM = 0x8000
 SRAM_WINDOW = BASE.sram_window
+PCLK_ADDRESSES = (ADDRESS_ID, ADDRESS_APB_STATUS)
+
+# APB ACCESS SPACING
+# Bounds on the clk cycles from the core edge of one APB access to that of the next, when a phase of a case
+# runs its accesses back to back. The least is a core transfer of five pclk cycles at the crossing's lowest
+# ratio of two clk cycles a pclk cycle, less one for the phase. The most allows eight pclk cycles at four clk
+# cycles each and the merge's wait. Between them a self-test run may be going or over.
+ACCESS_LEAST_CYCLES = 9
+ACCESS_MOST_CYCLES = 48
 
 
 def sram_address(memory, word, upper=False, variant=BASE):
@@ -577,7 +840,9 @@ def sram_address(memory, word, upper=False, variant=BASE):
 
 
 class RegisterFile:
-    """Values behind the APB port, as seen between link traffic."""
+    """Values behind the APB port, as seen between link traffic. A self-test run is followed in clk cycles
+    with the bounds above; where a bound cannot decide a value, reads give the bits that they can compare, and
+    an access whose effect rests on the run's end is refused as a ValueError."""
 
     def __init__(self, variant=BASE):
         self.variant = variant
@@ -591,11 +856,81 @@ class RegisterFile:
         self.unknown_count = 0
         self.dac_enable = DAC_ENABLE_RESET
         self.dac_format = DAC_FORMAT_RESET
+        self.held = True
+        self.bist = BistStatus()
+        self.elapsed = None             # (least, most) clk cycles since the accepted start while the run may go on
+        self.players_active = False
 
     def settle(self, result):
         self.status = list(result.status)
         self.player_status = result.player_status
         self.unknown_count = result.unknown_count
+        self.held = result.held
+        self.bist = dataclasses.replace(result.bist)
+        self.players_active = result.players_active
+
+    # SELF-TEST RUN
+
+    def running(self):
+        """True or False where the bounds decide whether the run goes on, else None. BUSY falls at the edge
+        bist_cycles after the start's; an access within a cycle of that edge is left undecided, so that the
+        model does not rest on which side of its edge the register file samples."""
+        if self.elapsed is None:
+            return False
+        least, most = self.elapsed
+        if least > self.variant.bist_cycles + 1:
+            self.elapsed = None
+            self.bist.busy = False
+            self.bist.done = True
+            return False
+        if most < self.variant.bist_cycles:
+            return True
+        return None
+
+    def decided(self, what):
+        running = self.running()
+        if running is None:
+            raise ValueError(f"{what} {self.elapsed} cycles after a self-test start rests on the run's end")
+        return running
+
+    def access(self, address):
+        if self.elapsed is not None and address not in PCLK_ADDRESSES:
+            least, most = self.elapsed
+            self.elapsed = (least + ACCESS_LEAST_CYCLES, most + ACCESS_MOST_CYCLES)
+        self.running()
+
+    def known_bits(self, address):
+        """Bits of a read of the address that the model can give."""
+        if address & 0xFFFC == ADDRESS_BIST_STATUS and self.running() is None:
+            return WORD_MASK & ~(BIST_BUSY | BIST_DONE)
+        return WORD_MASK
+
+    def start(self):
+        if self.decided("a start") or self.players_active:
+            self.bist.refused = True
+            return
+        self.bist = self.bist.started()
+        self.elapsed = (0, 0)
+        self.held = True
+        for memory in self.memories:
+            memory[:] = [None] * len(memory)
+
+    def bist_status(self):
+        running = self.running()
+        self.bist.busy = bool(running)
+        return self.bist.status_word()
+
+    def fail_register(self, address):
+        memory, offset = divmod(address - ADDRESS_BIST_FAIL, 0x10)
+        if not 0 <= memory < CHANNELS or offset > 8:
+            return None
+        failing = self.bist.fail_addresses[memory]
+        if offset == 0:
+            return failing or 0
+        bits = self.bist.fail_bits[memory]
+        return bits & WORD_MASK if offset == 4 else bits >> 32
+
+    # ACCESSES
 
     def sram_word(self, address):
         """(memory, word) of an address in the SRAM windows, else None."""
@@ -608,7 +943,10 @@ class RegisterFile:
         """Returns True where the access ends with pslverr."""
         address &= 0xFFFC
         data &= WORD_MASK
-        if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI):
+        self.access(address)
+        if address in (ADDRESS_ID, ADDRESS_APB_STATUS, ADDRESS_TIME_LO, ADDRESS_TIME_HI, ADDRESS_BIST_STATUS):
+            if address == ADDRESS_BIST_STATUS:
+                self.bist.clear(data)
             return False
         if address == ADDRESS_RAMP_WORDS and self.variant.ramp_words_mapped:
             return False
@@ -628,7 +966,20 @@ class RegisterFile:
             self.dac_enable = data & 15
         elif address == ADDRESS_DAC_FORMAT:
             self.dac_format = data & OFFSET_BINARY
+        elif address == ADDRESS_BIST_CONTROL:
+            if data & 1:
+                self.start()
+        elif address == ADDRESS_TABLE_STATE:
+            if data & TABLE_HELD:
+                self.held = True
+            elif not self.bist.window_refused and not self.decided("a TABLE_STATE write of 0"):
+                self.held = False
+        elif self.fail_register(address) is not None:
+            pass
         elif self.sram_word(address) is not None:
+            if self.decided("an SRAM window access"):
+                self.bist.window_refused = True
+                return False
             memory, word = self.sram_word(address)
             if address & 4:
                 self.memories[memory][word] = (data << 32) | self.hold
@@ -639,8 +990,9 @@ class RegisterFile:
         return False
 
     def read(self, address):
-        """Returns (data, pslverr)."""
+        """Returns (data, pslverr). Bits that known_bits leaves out read zero."""
         address &= 0xFFFC
+        self.access(address)
         if address == ADDRESS_ID:
             return self.variant.id_value, False
         if address == ADDRESS_APB_STATUS:
@@ -663,11 +1015,24 @@ class RegisterFile:
             return self.dac_enable, False
         if address == ADDRESS_DAC_FORMAT:
             return self.dac_format, False
+        if address == ADDRESS_BIST_CONTROL:
+            return 0, False
+        if address == ADDRESS_BIST_STATUS:
+            return self.bist_status() & self.known_bits(address), False
+        if address == ADDRESS_TABLE_STATE:
+            return TABLE_HELD * self.held, False
+        if self.fail_register(address) is not None:
+            return self.fail_register(address), False
         if address in (ADDRESS_TIME_LO, ADDRESS_TIME_HI):
             raise ValueError("time registers depend on the access time")
         place = self.sram_word(address)
         if place is not None:
+            if self.decided("an SRAM window access"):
+                self.bist.window_refused = True
+                return 0, False
             memory, word = place
             word = self.memories[memory][word]
+            if word is None:
+                raise ValueError(f"SRAM {memory} word {place[1]} was not written since a self-test run")
             return (word >> 32 if address & 4 else word) & WORD_MASK, False
         return 0, True
