@@ -1013,7 +1013,8 @@ formal-bist-enable:
 # so they run over a single word of the base, 84 cycles deep (task deep).
 # held_released_in_run takes a TABLE_STATE write of 0 during a run, and
 # held_released_after_refusal takes it after a run in which a window access
-# was refused, which again needs the run's end.
+# was refused. Its write can follow only the run's end and the refused
+# access's handshake, beyond 84 cycles, so it runs 96 deep (task deeper).
 BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
     start_taken_while_held no_drain held_released_in_run held_released_after_refusal
 
@@ -1061,7 +1062,7 @@ bist_enable_fault_edit_held_released_after_refusal := s/end else if (table_write
 bist_enable_fault_expect_held_released_after_refusal := held_released_when_clean
 bist_enable_fault_top_held_released_after_refusal := bicske_dds
 bist_enable_fault_words_held_released_after_refusal := 1
-bist_enable_fault_task_held_released_after_refusal := deep
+bist_enable_fault_task_held_released_after_refusal := deeper
 
 define bist_enable_fault
 .PHONY: formal-bist-enable-fault-$(1)
