@@ -352,9 +352,20 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 # differs from the shifted bit, and packs the states into few patterns.
 # Every bank must be seen both holding and loading, unless it is listed in
 # scripts/scan_capture_exceptions.txt with its reason.
+# The SRAMs' tables are loaded with known words before the first shift.
+# Every SRAM must see its enables (A_MEN, A_BIST_MEN) low at each clock edge
+# and A_BIST_EN at 0 throughout shift and capture, its table must be
+# unchanged at the end, and no flop may capture an unknown value, an SRAM's
+# read data flops included. Release 2.1's netlists, whose SRAMs take their
+# pins from chain flops, fail the first two. With their SRAM enables tied
+# low they fail the third, on read data flops that load the SRAMs' unknown
+# outputs (run record Memory self-test checks).
 SCAN_CAPTURE_PATTERNS_dds_tile ?= 1000
 SCAN_CAPTURE_PATTERNS_bicske_dds ?= 64
 SCAN_CAPTURE_PATTERNS_bicske_dds_512 ?= 64
+SCAN_CAPTURE_MEMORIES_dds_tile := 0
+SCAN_CAPTURE_MEMORIES_bicske_dds := 4
+SCAN_CAPTURE_MEMORIES_bicske_dds_512 := 4
 SCAN_CAPTURE_TILE_dds_tile :=
 SCAN_CAPTURE_TILE_bicske_dds = --tile-module $(TILE_MODULE) --tile-def $(call final_file,dds_tile,final.def) \
     --tile-netlist $(call final_file,dds_tile,final.v)
@@ -375,6 +386,7 @@ check-scan-capture-$(1):
 	    --def $(call final_file,$(1),final.def) --netlist $(call final_file,$(1),final.v) --module $(1) \
 	    --count $(SCAN_CHAIN_COUNT_$(1)) $(SCAN_CAPTURE_TILE_$(1)) --design $(CHECKS)/scan-capture/$(1)/design.sv \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --memories $(SCAN_CAPTURE_MEMORIES_$(1)) --memory-table $(CHECKS)/scan-capture/$(1)/memories.tsv \
 	    --liberty $(call cell_liberty,typ) --fixed $(SCAN_CAPTURE_FIXED_$(1)) --driven $(SCAN_CAPTURE_DRIVEN_$(1)) \
 	    --states $(CHECKS)/scan-capture/$(1)/states.txt --targets $(CHECKS)/scan-capture/$(1)/targets.tsv \
 	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
@@ -392,6 +404,7 @@ check-scan-capture-$(1):
 	    || { echo "check-scan-capture: $(1) ended without a verdict"; exit 1; }
 	@cd $(ROOT) && python3 scripts/scan_capture.py verdict --level $(1) \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --memory-table $(CHECKS)/scan-capture/$(1)/memories.tsv \
 	    --results $(CHECKS)/scan-capture/$(1)/results.txt --patterns $(SCAN_CAPTURE_PATTERNS_$(1)) \
 	    --targets $(CHECKS)/scan-capture/$(1)/targets.tsv --exceptions $(SCAN_CAPTURE_EXCEPTIONS) \
 	    --table $(CHECKS)/scan-capture/$(1)/seen.tsv \

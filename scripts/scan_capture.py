@@ -15,6 +15,9 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 OUTPUT_PIN = re.compile(r"(X|Y|Q|Q_N|GCLK|L_HI|L_LO|A_DOUT\[\d+\]|chain_out\[\d+\]|dac_data\[\d+\]|status\[\d+\]|scan_out\[\d+\])$")
 ANTENNA = re.compile(r"sg13g2_antenna")
 MEMORY = re.compile(r"RM_IHPSG13_")
+MEMORY_SIZE = re.compile(r"RM_IHPSG13_1P_(\d+)x(\d+)_")
+MEMORY_ARRAY = "i_SRAM_1P_behavioral_bm_bist.memory"
+MEMORY_PINS = ("A_CLK", "A_BIST_CLK", "A_MEN", "A_BIST_MEN", "A_BIST_EN")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
 PORT_BIT = re.compile(r"([A-Za-z_]\w*)\[(\d+)\]$")
@@ -208,7 +211,19 @@ def prepare(arguments):
     if len(chains) != arguments.count:
         raise ValueError(f"{len(chains)} chains, where the level has {arguments.count}")
 
+    # SRAM macros, whose tables are loaded before the first shift
+    memories = []
+    for name in sorted(name for name, master in top.masters.items() if MEMORY.match(master)):
+        size = MEMORY_SIZE.match(top.masters[name])
+        if not size or size.group(2) != "64":
+            raise ValueError(f"{arguments.def_file}: {name} is a {top.masters[name]}, not a 64-bit SRAM")
+        memories.append({"name": name, "master": top.masters[name], "words": int(size.group(1)),
+                         "probe": reference(TESTBENCH_DESIGN, name)})
+    if len(memories) != arguments.memories:
+        raise ValueError(f"{arguments.def_file} holds {len(memories)} SRAMs, where the level has {arguments.memories}")
+
     write_tables(arguments.banks, arguments.flops, flops, gates)
+    write_memories(arguments.memory_table, memories)
     gated = sum(len(gate["flops"]) for gate in gates)
     memory = sum(flop["memory"] for flop in flops)
     print(f"{arguments.module}: {len(chains)} chains ({', '.join(str(len(chains[c])) for c in sorted(chains))}), "
@@ -229,7 +244,7 @@ def prepare(arguments):
                                         arguments.driven, arguments.seed,
                                         lambda text: print(f"{arguments.module}: {text}"))
     write_states(arguments.states, arguments.targets, patterns, missing, gates)
-    write_design(arguments.design, chains, flops, gates, len(patterns))
+    write_design(arguments.design, chains, flops, gates, len(patterns), memories)
     placed = sum(len(pattern["targets"]) for pattern in patterns)
     print(f"{arguments.module}: {len(patterns)} directed patterns for {placed} of {placed + len(missing)} "
           f"targets, in {time.monotonic() - started:.0f} s")
@@ -257,7 +272,7 @@ def write_states(states_path, targets_path, patterns, missing, gates):
             stream.write(f"-\t{target['gate']}\t{gates[target['gate']]['name']}\t{target['kind']}\t{reason}\n")
 
 
-def write_design(path, chains, flops, gates, directed):
+def write_design(path, chains, flops, gates, directed, memories):
     index = {gate["name"]: number for number, gate in enumerate(gates)}
     lengths = [len(chains[c]) for c in sorted(chains)]
     owners = [index[flop["gate"]] if flop["gate"] else -1 for flop in flops]
@@ -267,6 +282,8 @@ def write_design(path, chains, flops, gates, directed):
         stream.write(f"  localparam int FLOPS = {len(flops)};\n")
         stream.write(f"  localparam int GATES = {len(gates)};\n")
         stream.write(f"  localparam int DIRECTED = {directed};\n")
+        stream.write(f"  localparam int MEMORIES = {len(memories)};\n")
+        stream.write(f"  localparam int MEMORY_SLOTS = {max(len(memories), 1)};\n")
         stream.write(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         stream.write(array("FLOP_GATE", "FLOPS", owners))
         stream.write(array("FLOP_FROM_MEMORY", "FLOPS", [int(flop["memory"]) for flop in flops]))
@@ -280,7 +297,58 @@ def write_design(path, chains, flops, gates, directed):
         stream.write("\n")
         for number, gate in enumerate(gates):
             stream.write(f"  assign enable[{number}] = {gate['probe']};\n")
+        write_memory_probes(stream, memories)
         stream.write("\nendmodule\n")
+
+
+def write_memory_probes(stream, memories):
+    """Clock and enable pins of every SRAM, and tasks that load its table
+    before the first shift and count the words changed after the last."""
+    stream.write("\n  // SRAM PINS\n")
+    names = {"A_CLK": "memory_clock", "A_BIST_CLK": "memory_test_clock", "A_MEN": "memory_enable",
+             "A_BIST_MEN": "memory_test_enable", "A_BIST_EN": "memory_test_select"}
+    for pin in MEMORY_PINS:
+        stream.write(f"  wire [MEMORY_SLOTS-1:0] {names[pin]};\n")
+    stream.write("\n")
+    for number, memory in enumerate(memories):
+        for pin in MEMORY_PINS:
+            stream.write(f"  assign {names[pin]}[{number}] = {memory['probe']}.{pin};\n")
+    if not memories:
+        for pin in MEMORY_PINS:
+            stream.write(f"  assign {names[pin]}[0] = 1'b0;\n")
+
+    stream.write("\n  // TABLES\n")
+    stream.write("  function automatic logic [63:0] table_word(int memory, int word);\n"
+                 "    logic [15:0] low = 16'(word);\n"
+                 "    return {8'hA5, 8'(memory), low, ~low, 16'(word * 16'h9E37) ^ 16'(memory * 16'h3C5A)};\n"
+                 "  endfunction\n\n")
+    stream.write("  task automatic load_tables();\n")
+    for number, memory in enumerate(memories):
+        stream.write(f"    for (int word = 0; word < {memory['words']}; word++) begin\n"
+                     f"      {memory['probe']}.{MEMORY_ARRAY}[word] = table_word({number}, word);\n"
+                     f"    end\n")
+    stream.write("  endtask\n\n")
+    stream.write("  task automatic compare_tables(int results);\n"
+                 "    int changed;\n"
+                 "    int first;\n")
+    for number, memory in enumerate(memories):
+        stream.write(f"    changed = 0;\n"
+                     f"    first = -1;\n"
+                     f"    for (int word = 0; word < {memory['words']}; word++) begin\n"
+                     f"      if ({memory['probe']}.{MEMORY_ARRAY}[word] !== table_word({number}, word)) begin\n"
+                     f"        changed++;\n"
+                     f"        if (first < 0) first = word;\n"
+                     f"      end\n"
+                     f"    end\n"
+                     f"    $fdisplay(results, \"table %0d %0d %0d %0d\", {number}, {memory['words']}, changed, first);\n")
+    stream.write("  endtask\n")
+
+
+def write_memories(path, memories):
+    with open(path, "w") as stream:
+        stream.write("memory\tname\tmaster\twords\n")
+        for number, memory in enumerate(memories):
+            stream.write(f"{number}\t{memory['name']}\t{memory['master']}\t{memory['words']}\n")
 
 
 def array(name, size, values):
@@ -307,8 +375,12 @@ RECORDS = {
     "free": re.compile(r"free (\d+) (\d+) (\d+) (\d+) (\d+)$"),
     "unknown": re.compile(r"unknown (\d+) (\d+)$"),
     "mismatch": re.compile(r"mismatch (\d+) (\d+) ([01xz]) ([01xz])$"),
+    "access": re.compile(r"access (\d+) (A_MEN|A_BIST_MEN|A_BIST_EN) (\d+) (\d+) (\d+) (-1|\d+)$"),
+    "clock": re.compile(r"clock (\d+) (\d+) (\d+)$"),
+    "table": re.compile(r"table (\d+) (\d+) (\d+) (-1|\d+)$"),
     "patterns": re.compile(r"patterns (\d+) (\d+)$"),
 }
+ACCESS_PINS = ("A_MEN", "A_BIST_MEN", "A_BIST_EN")
 
 
 def read_table(path, columns):
@@ -348,6 +420,7 @@ def verdict(arguments):
     sizes = [int(row[3]) for row in gates]
     names = [row[1] for row in gates]
     free_flops = sum(row[4] == "-" for row in flops)
+    memories = read_table(arguments.memory_table, ["memory", "name", "master", "words"])
     listed = read_exceptions(arguments.exceptions, level, set(names))
 
     # Directed targets
@@ -374,6 +447,9 @@ def verdict(arguments):
     free = {}
     unknown = []
     mismatches = []
+    access = {}
+    clocks = {}
+    tables = {}
     patterns = None
     with open(arguments.results) as stream:
         lines = [line.rstrip("\n") for line in stream]
@@ -401,6 +477,21 @@ def verdict(arguments):
             if int(fields[1]) >= len(flops):
                 raise ValueError(f"{arguments.results}:{number}: no flop {fields[1]}: {line}")
             mismatches.append(fields)
+        elif kind == "access":
+            memory = int(fields[0])
+            if memory >= len(memories) or (memory, fields[1]) in access:
+                raise ValueError(f"{arguments.results}:{number}: access record out of place: {line}")
+            access[(memory, fields[1])] = (int(fields[2]), int(fields[3]), int(fields[4]), int(fields[5]))
+        elif kind == "clock":
+            memory = int(fields[0])
+            if memory >= len(memories) or memory in clocks:
+                raise ValueError(f"{arguments.results}:{number}: clock record out of place: {line}")
+            clocks[memory] = (int(fields[1]), int(fields[2]))
+        elif kind == "table":
+            memory = int(fields[0])
+            if memory >= len(memories) or memory in tables or fields[1] != memories[memory][3]:
+                raise ValueError(f"{arguments.results}:{number}: table record out of place: {line}")
+            tables[memory] = (int(fields[2]), int(fields[3]))
         else:
             patterns = (int(fields[0]), int(fields[1]))
     if patterns is None:
@@ -414,6 +505,10 @@ def verdict(arguments):
             or len(banks) != patterns * len(gates):
         raise ValueError(f"{arguments.results}: records of {len(free)} patterns and {len(banks)} banks, "
                          f"for {patterns} patterns of {len(gates)} gates")
+    if len(clocks) != len(memories) or len(tables) != len(memories) \
+            or len(access) != len(memories) * len(ACCESS_PINS):
+        raise ValueError(f"{arguments.results}: clock, table and access records of {len(clocks)}, {len(tables)} "
+                         f"and {len(access) / len(ACCESS_PINS):g} SRAMs, for {len(memories)}")
 
     # Each fault is one fixed line, with its figures on the next
     faults = []
@@ -444,8 +539,26 @@ def verdict(arguments):
                        f"first in pattern {free_wrong[0][0]} on {free_wrong[0][1]} flops, "
                        f"in {len(free_wrong)} of {patterns} patterns"))
     if unknown:
-        faults.append(("flops that no SRAM drives loaded an unknown D",
-                       f"{len(unknown)} times, first {flops[unknown[0][1]][3]} in pattern {unknown[0][0]}"))
+        from_memory = sum(flops[flop][5] == "1" for _, flop in unknown)
+        faults.append(("flops loaded an unknown D",
+                       f"{len(unknown)} times, {from_memory} of them from an SRAM, "
+                       f"first {flops[unknown[0][1]][3]} in pattern {unknown[0][0]}"))
+
+    # SRAMs untouched in shift and capture
+    for memory, row in enumerate(memories):
+        edges, test_edges = clocks[memory]
+        if not edges and not test_edges:
+            faults.append((f"{row[1]} saw no clock edge", "so its enables were never judged"))
+        for pin in ACCESS_PINS:
+            samples, shift, capture, first = access[(memory, pin)]
+            state = "not 0" if pin == "A_BIST_EN" else "high or unknown"
+            if shift or capture:
+                faults.append((f"{row[1]} {pin} {state} in shift or capture",
+                               f"{shift} times in shift and {capture} in capture of {samples}, "
+                               f"first in pattern {first}"))
+        changed, first = tables[memory]
+        if changed:
+            faults.append((f"{row[1]} table changed", f"{changed} of {row[3]} words, first word {first}"))
 
     # Every bank seen both ways, or listed with its reason
     words = {"0": ("holding", "holding with its enable off"), "1": ("loading", "loading with its enable on")}
@@ -470,6 +583,9 @@ def verdict(arguments):
     # Report
     prefix = f"check-scan-capture: {level}:"
     memory_unknown = sum(free[pattern][2] for pattern in range(patterns))
+    if memory_unknown != sum(flops[flop][5] == "1" for _, flop in unknown):
+        raise ValueError(f"{arguments.results}: {memory_unknown} unknown bits from the SRAMs counted, "
+                         f"but not as many unknown records")
     print(f"{prefix} {random_patterns} random and {directed} directed patterns, {len(gates)} gates on "
           f"{sum(sizes)} flops, {free_flops} free flops")
     print(f"{prefix} banks seen holding with the enable off {len(seen['0'])} of {len(gates)} "
@@ -482,7 +598,13 @@ def verdict(arguments):
     if len(missed) > REPORTED_MISSES:
         print(f"{prefix} and {len(missed) - REPORTED_MISSES} more misses")
     if not free_wrong:
-        print(f"{prefix} free flops loaded D in every pattern, {memory_unknown} unknown bits from the SRAMs")
+        print(f"{prefix} free flops loaded D in every pattern")
+    print(f"{prefix} unknown D loaded {len(unknown)} times, {memory_unknown} of them from the SRAMs")
+    for memory, row in enumerate(memories):
+        counts = ", ".join(f"{pin} {sum(access[(memory, pin)][1:3])}" for pin in ACCESS_PINS)
+        print(f"{prefix} {row[1]}: {clocks[memory][0]} A_CLK and {clocks[memory][1]} A_BIST_CLK edges, "
+              f"times an SRAM enable was not low or A_BIST_EN not 0: {counts}, "
+              f"{tables[memory][0]} of {row[3]} table words changed")
     for (name, kind), reason in sorted(listed.items()):
         print(f"{prefix} listed as never seen {kind}: {name} ({reason})")
     for enable, word in (("1", "on"), ("0", "off")):
@@ -522,6 +644,8 @@ def main():
     setup.add_argument("--design", required=True, help="package and probes for the testbench")
     setup.add_argument("--banks", required=True)
     setup.add_argument("--flops", required=True)
+    setup.add_argument("--memories", type=int, required=True, help="SRAMs that the level must have")
+    setup.add_argument("--memory-table", required=True, help="the SRAMs, in the testbench's order")
     setup.add_argument("--liberty", required=True, help="the standard cells' functions")
     setup.add_argument("--fixed", nargs="*", default=[], help="ports held in capture, as PORT=BIT")
     setup.add_argument("--driven", nargs="*", default=[], help="ports that each pattern sets")
@@ -533,6 +657,7 @@ def main():
     judge.add_argument("--level", required=True)
     judge.add_argument("--banks", required=True)
     judge.add_argument("--flops", required=True)
+    judge.add_argument("--memory-table", required=True, help="the SRAMs, in the testbench's order")
     judge.add_argument("--results", required=True)
     judge.add_argument("--patterns", type=int, required=True, help="random patterns")
     judge.add_argument("--targets", required=True, help="the directed patterns' aims")

@@ -151,8 +151,7 @@ module scan_capture_tb;
 
   // DIRECTED STATES
   // Chain states and capture inputs that turn chosen enables on or off,
-  // from the preparation step. They follow the random patterns, when the
-  // SRAMs hold words that the shift wrote.
+  // from the preparation step. They follow the random patterns.
   logic [FLOPS-1:0] directed_state [];
   int               directed_pattern [$];
   string            directed_name [$];
@@ -270,7 +269,7 @@ module scan_capture_tb;
       expected[flop] = (loads === 1'b1) ? data_before[flop] : (loads === 1'b0) ? loaded[flop] : 1'bx;
       if (loads === 1'b1 && $isunknown(data_before[flop])) begin
         if (FLOP_FROM_MEMORY[flop]) memory_unknown++;
-        else $fdisplay(results, "unknown %0d %0d", pattern, flop);
+        $fdisplay(results, "unknown %0d %0d", pattern, flop);
       end
       if (!$isunknown(data_before[flop]) && data_before[flop] !== loaded[flop]) begin
         if (gate < 0) free_differing++;
@@ -294,8 +293,90 @@ module scan_capture_tb;
               memory_unknown);
   endtask
 
+  // SRAM ACCESS
+  // The tables are loaded before the first shift and must be unchanged
+  // after the last unload. No SRAM may see an enable high, or A_BIST_EN
+  // other than 0, in shift or capture. The pins are sampled a quarter
+  // period before each rising edge, when every input has settled, because
+  // in zero delay the flops that drive them change at the edge itself.
+  int   current_pattern = 0;
+  bit   settled = 1'b0;
+  logic settled_capture;
+  logic [MEMORY_SLOTS-1:0] settled_enable;
+  logic [MEMORY_SLOTS-1:0] settled_test_enable;
+  logic [MEMORY_SLOTS-1:0] settled_select;
+
+  int clock_edges [MEMORY_SLOTS];
+  int test_clock_edges [MEMORY_SLOTS];
+  int access_samples [MEMORY_SLOTS][3];
+  int access_shift [MEMORY_SLOTS][3];
+  int access_capture [MEMORY_SLOTS][3];
+  int access_first [MEMORY_SLOTS][3];
+  string access_pin [3] = '{"A_MEN", "A_BIST_MEN", "A_BIST_EN"};
+
+  initial begin
+    for (int memory = 0; memory < MEMORY_SLOTS; memory++) begin
+      clock_edges[memory] = 0;
+      test_clock_edges[memory] = 0;
+      for (int pin = 0; pin < 3; pin++) begin
+        access_samples[memory][pin] = 0;
+        access_shift[memory][pin] = 0;
+        access_capture[memory][pin] = 0;
+        access_first[memory][pin] = -1;
+      end
+    end
+  end
+
+  function automatic void count_access(int memory, int pin, logic value);
+    access_samples[memory][pin]++;
+    if (value !== 1'b0) begin
+      if (settled_capture === 1'b1) access_capture[memory][pin]++;
+      else access_shift[memory][pin]++;
+      if (access_first[memory][pin] < 0) access_first[memory][pin] = current_pattern;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    #(PERIOD / 4);
+    settled_capture = !scan_en;
+    settled_enable = probes.memory_enable;
+    settled_test_enable = probes.memory_test_enable;
+    settled_select = probes.memory_test_select;
+    settled = 1'b1;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      count_access(memory, 2, settled_select[memory]);
+    end
+  end
+
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : watch
+    always @(posedge probes.memory_clock[memory]) begin
+      if (settled) clock_edges[memory]++;
+    end
+    always @(posedge probes.memory_test_clock[memory]) begin
+      if (settled) test_clock_edges[memory]++;
+    end
+    always @(posedge probes.memory_clock[memory] or posedge probes.memory_test_clock[memory]) begin
+      if (settled) begin
+        count_access(memory, 0, settled_enable[memory]);
+        count_access(memory, 1, settled_test_enable[memory]);
+      end
+    end
+  end
+
+  task automatic write_memory_records();
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      $fdisplay(results, "clock %0d %0d %0d", memory, clock_edges[memory], test_clock_edges[memory]);
+      for (int pin = 0; pin < 3; pin++) begin
+        $fdisplay(results, "access %0d %s %0d %0d %0d %0d", memory, access_pin[pin], access_samples[memory][pin],
+                  access_shift[memory][pin], access_capture[memory][pin], access_first[memory][pin]);
+      end
+    end
+    probes.compare_tables(results);
+  endtask
+
   initial begin
     string path;
+    probes.load_tables();
     if (!$value$plusargs("patterns=%d", patterns) || patterns < 1) begin
       $fatal(1, "scan capture: no pattern count (+patterns=N)");
     end
@@ -322,6 +403,7 @@ module scan_capture_tb;
 
     @(negedge clk);
     for (int pattern = 0; pattern <= total; pattern++) begin
+      current_pattern = pattern;
       if (pattern < patterns) begin
         for (int flop = 0; flop < FLOPS; flop++) begin
           loaded[flop] = pattern_bit(pattern);
@@ -356,6 +438,7 @@ module scan_capture_tb;
       scan_en = 1'b1;
     end
 
+    write_memory_records();
     $fdisplay(results, "patterns %0d %0d", patterns, DIRECTED);
     $fclose(results);
     $display("SCAN CAPTURE DONE");
