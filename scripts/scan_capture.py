@@ -510,6 +510,12 @@ def verdict(arguments):
         raise ValueError(f"{arguments.results}: clock, table and access records of {len(clocks)}, {len(tables)} "
                          f"and {len(access) / len(ACCESS_PINS):g} SRAMs, for {len(memories)}")
 
+    # SRAM read data banks, every flop of which loads an SRAM output, must
+    # hold in every capture. They are never seen loading, and are seen
+    # holding on the unknown outputs of the untouched SRAMs.
+    read_data = {int(row[0]) for row in gates
+                 if all(flop[5] == "1" for flop in flops if flop[4] == row[1])}
+
     # Each fault is one fixed line, with its figures on the next
     faults = []
     seen = {"0": set(), "1": set()}
@@ -523,6 +529,10 @@ def verdict(arguments):
                 faults.append((f"{row[1]} {wrong_text}",
                                f"first in pattern {wrong[0][0]} on {wrong[0][1]} of {sizes[gate]} flops, "
                                f"in {len(wrong)} of {patterns} patterns"))
+        opened = [pattern for pattern, record in enumerate(records) if record[0] == "1"]
+        if gate in read_data and opened:
+            faults.append((f"{row[1]}, an SRAM read data bank, had its enable on in capture",
+                           f"net {row[2]}, first in pattern {opened[0]}, in {len(opened)} of {patterns} patterns"))
         unknown_enable = [pattern for pattern, record in enumerate(records) if record[0] == "x"]
         if unknown_enable:
             faults.append((f"{row[1]} has an unknown enable at capture",
@@ -568,7 +578,7 @@ def verdict(arguments):
             if gate in seen[enable] and reason is not None:
                 faults.append((f"{name} is listed as never seen {kind}, but was seen {text}",
                                f"listed as: {reason}"))
-            elif gate not in seen[enable] and reason is None:
+            elif gate not in seen[enable] and reason is None and not (gate in read_data and kind == "loading"):
                 why = unreached.get((gate, kind), "the directed pattern aimed at it missed")
                 faults.append((f"{name} was never seen {text}", f"directed states: {why}"))
 
@@ -593,6 +603,8 @@ def verdict(arguments):
           f"{len(gates)} ({len(seen_random['1'])})")
     print(f"{prefix} directed patterns met {len(aims) - len(missed)} of {len(aims)} aims, "
           f"{len(unreached)} banks and ways had no directed state")
+    print(f"{prefix} SRAM read data banks, which must hold: "
+          f"{', '.join(names[gate] for gate in sorted(read_data)) or 'none'}")
     for pattern, gate, kind in missed[:REPORTED_MISSES]:
         print(f"{prefix} directed pattern {pattern} missed {names[gate]} {kind}")
     if len(missed) > REPORTED_MISSES:

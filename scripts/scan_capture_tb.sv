@@ -271,7 +271,9 @@ module scan_capture_tb;
         if (FLOP_FROM_MEMORY[flop]) memory_unknown++;
         $fdisplay(results, "unknown %0d %0d", pattern, flop);
       end
-      if (!$isunknown(data_before[flop]) && data_before[flop] !== loaded[flop]) begin
+      // An unknown D tells a hold from a load as well as a known one
+      if ((!$isunknown(data_before[flop]) && data_before[flop] !== loaded[flop])
+          || (loads === 1'b0 && $isunknown(data_before[flop]))) begin
         if (gate < 0) free_differing++;
         else bank_differing[gate]++;
       end
