@@ -420,17 +420,21 @@ check-scan-capture: check-scan-capture-dds_tile check-scan-capture-bicske_dds
 # The RTL of the top from unknown registers, with the kit's models of the
 # clock gate and the SRAM. Besides the control outputs, the testbench watches
 # the enable of every clock_gate at each rising edge, because an unknown
-# enable loads the gated bank without showing at any output. Another RTL can
-# be tried with RESET_STATES_RTL.
+# enable loads the gated bank without showing at any output, and the enables
+# and A_BIST_EN of the four SRAM macros. It reads ID, the DAC registers and
+# the self-test's registers against their reset values. Another RTL can be
+# tried with RESET_STATES_RTL.
 RESET_STATES_RTL ?= $(call design_files,bicske_dds)
-RESET_STATES_PLUSARGS ?= +dac_enable +dac_format
+RESET_STATES_PLUSARGS ?= +dac_enable +dac_format +self_test +id=DD540003 +memories=4
+RESET_STATES_DEFINES = +define+MEMORY_MODULE=$(CHECK_MEMORY)
 RESET_ORDERS := core_first apb_first
 
 # The derivative also reads RAMP_WORDS and an SRAM word of its upper
 # windows, once alone and once across a core reset.
 RESET_STATES_RTL_bicske_dds_512 ?= $(call design_files,bicske_dds_512)
-RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +ramp_words=512
+RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +self_test +id=DD540103 +memories=4 +ramp_words=512
 RESET_STATES_DEFINES_bicske_dds_512 = +define+TOP_MODULE=bicske_dds_512 \
+    +define+MEMORY_MODULE=$(call level_memory,bicske_dds_512) \
     $(addprefix +incdir+,$(call design_includes,bicske_dds_512))
 
 # reset_states TARGET FOLDER RTL MEMORY_MODELS PLUSARGS DEFINES
@@ -453,7 +457,7 @@ $(1):
 	@echo "$(1): PASS"
 endef
 
-$(eval $(call reset_states,check-reset-states,$(CHECKS)/reset,$$(RESET_STATES_RTL),$$(MEMORY_MODELS),$$(RESET_STATES_PLUSARGS),))
+$(eval $(call reset_states,check-reset-states,$(CHECKS)/reset,$$(RESET_STATES_RTL),$$(MEMORY_MODELS),$$(RESET_STATES_PLUSARGS),$$(RESET_STATES_DEFINES)))
 $(eval $(call reset_states,check-reset-states-$(DERIVATIVE),$(CHECKS)/reset-$(DERIVATIVE),$$(RESET_STATES_RTL_$(DERIVATIVE)),$$(call memory_models,$(DERIVATIVE)),$$(RESET_STATES_PLUSARGS_$(DERIVATIVE)),$$(RESET_STATES_DEFINES_$(DERIVATIVE))))
 
 # REGISTER WRITES IN THE CHAIN MERGE

@@ -5,6 +5,10 @@
 `define TOP_MODULE bicske_dds
 `endif
 
+`ifndef MEMORY_MODULE
+`define MEMORY_MODULE RM_IHPSG13_1P_256x64_c2_bm_bist
+`endif
+
 module reset_states_tb;
 
   // PORTS
@@ -117,6 +121,22 @@ module reset_states_tb;
   bind clock_gate reset_states_gate_monitor u_reset_states_monitor (.clk(clk), .enable(enable));
   bind sg13g2_slgcp_1 reset_states_gate_count u_reset_states_count ();
 
+  // SRAM CONTROLS
+  // The enables of both port groups of every SRAM macro and its A_BIST_EN
+  // are control outputs too, watched from the core reset on. +memories=N
+  // gives the number of macros that must be watched.
+  int memory_monitors = 0;
+  int memory_monitors_armed = 0;
+  int memory_samples = 0;
+  int memory_unknown = 0;
+  int memories_expected = 0;
+
+  bind `MEMORY_MODULE reset_states_memory_monitor u_reset_states_memory (
+    .clock       (A_CLK),
+    .controls    ({A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}),
+    .test_select (A_BIST_EN)
+  );
+
   // DAC ENABLE AND FORMAT STATE
   bit          dac_enable_mapped = 1'b0;
   logic [31:0] dac_enable_value = 32'h0000_000F;
@@ -126,6 +146,16 @@ module reset_states_tb;
   logic [31:0] dac_format_value = 32'h0000_0000;
   int          dac_format_reads = 0;
   int          dac_format_faults = 0;
+
+  // ID AND SELF-TEST REGISTERS
+  logic [31:0] id_expected;
+  bit          id_checked = 1'b0;
+  int          id_reads = 0;
+  int          id_faults = 0;
+  bit          self_test_mapped = 1'b0;
+  logic [31:0] table_state_value = 32'h0000_0001;
+  int          self_test_reads = 0;
+  int          self_test_faults = 0;
 
   // RAMP WORDS AND SRAM WINDOWS
   int          ramp_words = 0;
@@ -139,6 +169,7 @@ module reset_states_tb;
     rst_n = 1'b0;
     dac_enable_value = 32'h0000_000F;
     dac_format_value = 32'h0000_0000;
+    table_state_value = 32'h0000_0001;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     core_armed = 1'b1;
   endtask
@@ -192,6 +223,13 @@ module reset_states_tb;
 
   task automatic register_traffic();
     transfer(1'b0, 16'h0000, '0);     // ID
+    if (id_checked) begin
+      id_reads++;
+      if (read_error !== 1'b0 || read_data !== id_expected) begin
+        id_faults++;
+        $error("ID reads %h with apb_pslverr %b, expected %h", read_data, read_error, id_expected);
+      end
+    end
     transfer(1'b0, 16'h0004, '0);     // APB_STATUS
     transfer(1'b1, 16'h0110, 32'h0001_8000);
     transfer(1'b0, 16'h0110, '0);     // DELAY0
@@ -205,9 +243,40 @@ module reset_states_tb;
     if (dac_format_mapped) begin
       dac_format_traffic();
     end
+    if (self_test_mapped) begin
+      self_test_traffic();
+    end
     if (ramp_words > 0) begin
       sram_traffic();
     end
+  endtask
+
+  // SELF-TEST REGISTERS
+  // With +self_test the design must map the self-test's registers. No run is
+  // started, so BIST_CONTROL, BIST_STATUS and every failure register read 0.
+  // TABLE_STATE reads 1 after a core reset and the last written value after
+  // an APB reset alone, and each round writes the other value of HELD with
+  // bits 31:2 set.
+  task automatic self_test_check(logic [15:0] address, logic [31:0] expected, string name);
+    transfer(1'b0, address, '0);
+    self_test_reads++;
+    if (read_error !== 1'b0 || read_data !== expected) begin
+      self_test_faults++;
+      $error("%s at %h reads %h with apb_pslverr %b, expected %h", name, address, read_data, read_error, expected);
+    end
+  endtask
+
+  task automatic self_test_traffic();
+    self_test_check(16'h0148, 32'h0000_0000, "BIST_CONTROL");
+    self_test_check(16'h014C, 32'h0000_0000, "BIST_STATUS");
+    self_test_check(16'h0150, table_state_value, "TABLE_STATE");
+    for (int memory = 0; memory < 4; memory++) begin
+      self_test_check(16'(16'h0160 + 16'h10 * memory), 32'h0000_0000, $sformatf("BIST_FAIL_ADDR of SRAM %0d", memory));
+      self_test_check(16'(16'h0164 + 16'h10 * memory), 32'h0000_0000, $sformatf("BIST_FAIL_LO of SRAM %0d", memory));
+      self_test_check(16'(16'h0168 + 16'h10 * memory), 32'h0000_0000, $sformatf("BIST_FAIL_HI of SRAM %0d", memory));
+    end
+    table_state_value = table_state_value ^ 32'h0000_0001;
+    transfer(1'b1, 16'h0150, table_state_value | 32'hFFFF_FFFC);
   endtask
 
   // DAC ENABLE
@@ -300,6 +369,11 @@ module reset_states_tb;
     end
     dac_enable_mapped = $test$plusargs("dac_enable");
     dac_format_mapped = $test$plusargs("dac_format");
+    self_test_mapped = $test$plusargs("self_test");
+    id_checked = $value$plusargs("id=%h", id_expected);
+    if (!$value$plusargs("memories=%d", memories_expected)) begin
+      memories_expected = 0;
+    end
     if (!$value$plusargs("ramp_words=%d", ramp_words)) begin
       ramp_words = 0;
     end
@@ -363,6 +437,19 @@ module reset_states_tb;
     if (ramp_words > 0) begin
       $display("reset states: order %s, %0d RAMP_WORDS and SRAM reads, %0d wrong", order, sram_reads, sram_faults);
     end
+    if (id_checked) begin
+      $display("reset states: order %s, %0d ID reads, %0d wrong", order, id_reads, id_faults);
+    end
+    if (self_test_mapped) begin
+      $display("reset states: order %s, %0d self-test register reads, %0d wrong", order, self_test_reads,
+               self_test_faults);
+    end
+    $display("reset states: order %s, %0d of %0d SRAM macros watched, %0d control samples, %0d unknown",
+             order, memory_monitors_armed, memory_monitors, memory_samples, memory_unknown);
+    if (memory_monitors != memories_expected || memory_monitors_armed != memory_monitors) begin
+      $error("reset states: %0d of %0d SRAM macros watched, where the design has %0d", memory_monitors_armed,
+             memory_monitors, memories_expected);
+    end
     $display("reset states: order %s, %0d of %0d clock gates watched, %0d enable samples, %0d unknown",
              order, gate_monitors_armed, gate_monitors, gate_samples, gate_unknown);
     if (gate_monitors != gate_cells) begin
@@ -374,12 +461,17 @@ module reset_states_tb;
     if (unknown == 0 && samples > 0 && dac_enable_faults == 0 && (dac_enable_reads > 0 || !dac_enable_mapped)
         && dac_format_faults == 0 && (dac_format_reads > 0 || !dac_format_mapped)
         && sram_faults == 0 && (sram_reads > 0 || ramp_words == 0)
+        && id_faults == 0 && (id_reads > 0 || !id_checked)
+        && self_test_faults == 0 && (self_test_reads > 0 || !self_test_mapped)
+        && memory_unknown == 0 && memory_monitors == memories_expected && memory_monitors_armed == memory_monitors
         && gate_unknown == 0 && gate_monitors > 0 && gate_monitors_armed == gate_monitors
         && gate_monitors == gate_cells) begin
       $display("reset states: order %s, %0d samples, no unknown control output", order, samples);
       $display("RESET STATES PASS");
     end else begin
-      $error("reset states: order %s, %0d samples, %0d unknown", order, samples, unknown + gate_unknown);
+      $error("reset states: order %s, %0d samples, %0d unknown, %0d register reads wrong", order, samples,
+             unknown + gate_unknown + memory_unknown,
+             dac_enable_faults + dac_format_faults + sram_faults + id_faults + self_test_faults);
     end
     $finish;
   end
@@ -449,6 +541,66 @@ module reset_states_gate_monitor (
           $error("clock gate %s: enable is unknown at the rising edge at %.1f ns", gate, $realtime);
         end
       end
+    end
+  end
+
+endmodule
+
+// Fails on an unknown enable or test select of an SRAM macro once the core has been reset.
+module reset_states_memory_monitor (
+  input logic       clock,
+  input logic [5:0] controls,
+  input logic       test_select
+);
+
+  string memory;
+  bit    armed = 1'b0;
+  int    unknown = 0;
+
+  initial begin
+    memory = $sformatf("%m");
+    for (int index = memory.len() - 1; index > 0; index--) begin
+      if (memory[index] == ".") begin
+        memory = memory.substr(0, index - 1);
+        break;
+      end
+    end
+    reset_states_tb.memory_monitors++;
+  end
+
+  task automatic report(string what);
+    reset_states_tb.memory_unknown++;
+    unknown++;
+    if (unknown <= 5) begin
+      $error("SRAM %s: %s at %.1f ns", memory, what, $realtime);
+    end
+  endtask
+
+  // The controls come from clk flops and are sampled in the low phase.
+  // The test select is watched at every change as well, because it acts
+  // without a clock.
+  always @(negedge reset_states_tb.clk) begin
+    if (!armed && reset_states_tb.core_armed) begin
+      armed = 1'b1;
+      reset_states_tb.memory_monitors_armed++;
+    end
+  end
+
+  always @(negedge clock) begin
+    if (armed) begin
+      reset_states_tb.memory_samples++;
+      if ($isunknown(controls)) begin
+        report($sformatf("enables {A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN} are %b", controls));
+      end
+      if ($isunknown(test_select)) begin
+        report("A_BIST_EN is unknown");
+      end
+    end
+  end
+
+  always @(test_select) begin
+    if (armed && $isunknown(test_select)) begin
+      report("A_BIST_EN changed to an unknown value");
     end
   end
 
