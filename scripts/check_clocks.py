@@ -16,6 +16,8 @@ TILE_PIN_MATCH = 0.3
 TILE_PIN_GOAL = 0.10  # release 1.5, at every corner
 BLOCK_SKEW = 0.8
 TOP_BALANCE = 0.4
+MEMORY_CLOCK = "A_CLK"
+MEMORY_TEST_CLOCK = "A_BIST_CLK"
 
 
 # LIBERTY
@@ -158,7 +160,36 @@ def check_tile(table, corner):
     return faults + check_slews(table, name)
 
 
-def check_top(model, flat, tree_paths, corner, top):
+def memory_clock_pins(entries):
+    """Clock pin arrivals of each SRAM macro, by instance and pin."""
+    macros = {}
+    for entry in entries:
+        instance, _, pin = entry["pin"].rpartition("/")
+        if not instance:
+            raise ValueError(f"memory clock pin {entry['pin']} names no instance")
+        macros.setdefault(instance, {})[pin] = entry
+    return macros
+
+
+def check_memories(memories, name, self_test):
+    """Each SRAM's A_CLK, and its A_BIST_CLK on a top with the self-test."""
+    macros = memory_clock_pins(memories)
+    faults = []
+    if self_test and not macros:
+        return [f"{name}: no SRAM clock pin on {CLOCK}, where the top has the self-test"]
+    for instance, pins in sorted(macros.items()):
+        listed = ", ".join(f"{pin} {entry['time']:.3f} ns (slew {entry['slew']:.3f} ns)"
+                           for pin, entry in sorted(pins.items(), key=lambda item: item[0] != MEMORY_CLOCK))
+        print(f"{name}: SRAM {instance} insertion {listed} (limit {TOP_INSERTION})")
+        if MEMORY_CLOCK not in pins:
+            faults.append(f"{name}: SRAM {instance} has no {MEMORY_CLOCK} on {CLOCK}")
+        if self_test and MEMORY_TEST_CLOCK not in pins:
+            faults.append(f"{name}: SRAM {instance} has no {MEMORY_TEST_CLOCK} on {CLOCK}, "
+                          f"where the top has the self-test")
+    return faults
+
+
+def check_top(model, flat, tree_paths, corner, top, self_test):
     name = f"{top} {corner}"
     faults = check_annotation(model, f"{name} with tile models") + check_annotation(flat, f"{name} flat")
     clocked = [entry for entry in model["arrival"] if entry["clock"] == CLOCK]
@@ -167,6 +198,7 @@ def check_top(model, flat, tree_paths, corner, top):
     memories = [entry for entry in clocked if entry["kind"] == "memory"]
     if not registers or len(tile_pins) != 4:
         return faults + [f"{name}: {len(registers)} registers and {len(tile_pins)} tile clock pins on {CLOCK}"]
+    faults += check_memories(memories, name, self_test)
 
     # Insertion from the port
     sinks = registers + tile_pins + memories
@@ -210,6 +242,19 @@ def check_top(model, flat, tree_paths, corner, top):
           f"(limit {BLOCK_SKEW}), {early['pin']} at {early['time']:.3f} to {late['pin']} at {late['time']:.3f}")
     if skew > BLOCK_SKEW:
         faults.append(f"{name}: skew {skew:.3f} ns across the block is over {BLOCK_SKEW} ns")
+
+    # The same with the SRAM clock pins
+    flat_memories = [entry for entry in flat["arrival"] if entry["clock"] == CLOCK and entry["kind"] == "memory"]
+    if flat_memories:
+        skew, early, late = spread(block + flat_memories)
+        print(f"{name}: with {len(flat_memories)} SRAM clock pins flat, skew {skew:.3f} ns (limit {BLOCK_SKEW}), "
+              f"{early['pin']} at {early['time']:.3f} to {late['pin']} at {late['time']:.3f}")
+        if skew > BLOCK_SKEW:
+            faults.append(f"{name}: skew {skew:.3f} ns across the block with the SRAM clock pins is over "
+                          f"{BLOCK_SKEW} ns")
+    if sorted(entry["pin"] for entry in flat_memories) != sorted(entry["pin"] for entry in memories):
+        faults.append(f"{name}: the flat view has {len(flat_memories)} SRAM clock pins and the view with tile "
+                      f"models {len(memories)}, or they differ by name")
     return faults + check_slews(model, name)
 
 
@@ -223,6 +268,8 @@ def main():
     parser.add_argument("--tile-cell", default="dds_tile")
     parser.add_argument("--tile-clock", default="clk")
     parser.add_argument("--top", default="bicske_dds", help="the top level that the model and flat tables time")
+    parser.add_argument("--self-test", action="store_true",
+                        help=f"the top has the self-test, so every SRAM's {MEMORY_TEST_CLOCK} must be on {CLOCK}")
     arguments = parser.parse_args()
 
     faults = []
@@ -235,7 +282,8 @@ def main():
             if corner not in flat or corner not in liberty:
                 raise ValueError(f"corner {corner} lacks its flat table or tile model")
             tree_paths = clock_tree_paths(liberty[corner], arguments.tile_cell, arguments.tile_clock)
-            faults += check_top(read_table(path), read_table(flat[corner]), tree_paths, corner, arguments.top)
+            faults += check_top(read_table(path), read_table(flat[corner]), tree_paths, corner, arguments.top,
+                                arguments.self_test)
     except (OSError, ValueError, TableError) as error:
         faults.append(str(error))
     if not arguments.tile and not arguments.model:

@@ -142,6 +142,10 @@ endef
 $(foreach grade,$(CHECK_GRADES),$(eval $(call grade_tables,$(grade))))
 
 # CLOCK TREES
+# Both tops carry the self-test, so every SRAM's A_BIST_CLK must be on the
+# tree beside its A_CLK, within the top's insertion and skew limits.
+CLOCKS_SELF_TEST := --self-test
+
 check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func.$(corner) \
     timing-table-bicske_dds.model.func.$(corner) timing-table-bicske_dds.flat.func.$(corner))
 	@cd $(ROOT) && python3 -B scripts/check_clocks.py \
@@ -149,7 +153,7 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 	        --model $(corner) $(TIMING_TABLES)/bicske_dds.model.func.$(corner).txt \
 	        --flat $(corner) $(TIMING_TABLES)/bicske_dds.flat.func.$(corner).txt \
 	        --liberty $(corner) $(call tile_liberty,$(corner))) \
-	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS) $(CLOCKS_SELF_TEST)
 
 # The derivative's tree against the same tile views; the tile's own tree is
 # judged above.
@@ -159,7 +163,7 @@ check-clocks-$(DERIVATIVE): $(foreach corner,$(CHECK_CORNERS),timing-table-$(DER
 	    $(foreach corner,$(CHECK_CORNERS),--model $(corner) $(TIMING_TABLES)/$(DERIVATIVE).model.func.$(corner).txt \
 	        --flat $(corner) $(TIMING_TABLES)/$(DERIVATIVE).flat.func.$(corner).txt \
 	        --liberty $(corner) $(call tile_liberty,$(corner))) \
-	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS) $(CLOCKS_SELF_TEST)
 
 # FLAT TIMING AGAINST THE TILE MODELS
 # At each grade the views agree, no boundary slack is below zero in either,

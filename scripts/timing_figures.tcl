@@ -256,6 +256,7 @@ foreach type {-cell_delay -net_delay} {
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set listed {}
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
     set cell [$pin instance]
     if {[get_property $cell ref_name] eq $tile_module} {
@@ -271,9 +272,24 @@ foreach clock [all_clocks] {
         set kind tile_register
       }
     }
+    lappend listed $pin_name
     puts $table [list arrival $name $kind $pin_name \
       [format %.4f [get_property $pin arrival_max_rise]] \
       [format %.4f [get_property $pin slew_max]]]
+  }
+
+  # SRAM clock pins that clock no register of the macro's model, such as
+  # A_BIST_CLK, whose pin only carries timing checks, are left out above.
+  foreach cell [get_cells -quiet -filter "is_memory == 1" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
+      set pin_name [get_full_name $pin]
+      if {$pin_name in $listed || $name ni [lmap found [get_property $pin clocks] { get_name $found }]} {
+        continue
+      }
+      puts $table [list arrival $name memory $pin_name \
+        [format %.4f [get_property $pin arrival_max_rise]] \
+        [format %.4f [get_property $pin slew_max]]]
+    }
   }
 }
 
