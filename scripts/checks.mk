@@ -291,11 +291,12 @@ SDF_SPEF_bicske_dds = . $(call final_spef,bicske_dds,$(SCAN_TIMED_CORNER)) \
 SDF_SPEF_bicske_dds_512 = . $(call final_spef,bicske_dds_512,$(SCAN_TIMED_CORNER)) \
     $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
 
-# The SRAMs lie on no chain, and what they store during a shift is never
-# read, so their violations are listed without failing the check. They come
-# from the held APB registers at the SRAM data inputs, a crossing whose hold
-# is false by constraint, which races in shift mode with both clocks in phase.
-SCAN_TIMED_OFF_CHAIN = --off-chain-cell $(call level_memory,$(1))
+# The SRAMs take no access in scan_mode, so their timing checks, which the
+# kit's model makes only while an enable is high, must stay silent like every
+# other cell's. Up to release 2.1 they were accessed in shift, and their
+# violations, from the held APB registers at the SRAM data inputs, were
+# listed without failing the check.
+SCAN_TIMED_OFF_CHAIN =
 
 define scan_shift_timed
 .PHONY: check-scan-shift-timed-$(1)
