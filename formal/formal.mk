@@ -140,13 +140,11 @@ $(foreach fault,$(GATING_FAULTS),$(eval $(call gating_fault,$(fault))))
 
 OWN_CHECKS += formal-gating formal-gating-faults
 
-# The top's proof against release 1.3 and its faults (make
-# equivalence-gating, tools/tools.mk) run with the checks too.
-OWN_CHECKS += equivalence-gating equivalence-gating-faults
-
-# So do the base top's proof against release 2.0 and its planted difference
-# (make equivalence-release-2.0, tools/tools.mk).
-OWN_CHECKS += equivalence-release-2.0 equivalence-release-2.0-fault
+# The top's proof against release 1.3 (make equivalence-gating) and the
+# base top's proof against release 2.0 (make equivalence-release-2.0), both
+# in tools/tools.mk, held up to release 2.1. The self-test of release 2.2
+# changes the top's registers and function, so they no longer run with the
+# checks; the targets stay for the earlier releases' RTL.
 
 # PROOFS ON THE TREE
 # Logic that no input reaches. The saturation proof shows that the rounded
