@@ -112,7 +112,20 @@ POWER_BESIDE ?=
 POWER_TOPS ?= bicske_dds bicske_dds_512
 # The grade's configurations: _156 (6.4 ns, the default) or empty (7.5 ns)
 POWER_GRADE ?= _156
+# The checks of each top's run: power alone, or with ir the static IR drop at
+# that power (make power-bist POWER_TOP_CHECKS=power,ir)
+POWER_TOP_CHECKS ?= power
 power_out = build/signoff/power-$(1)-$(2)$(POWER_GRADE)
+
+# The self-test's window at 6.4 ns with the IR drop at that power, and both
+# tops on the one workload they share (the ramps run) at each grade.
+.PHONY: power-bist power-common
+power-bist:
+	$(MAKE) power-peak POWER_PEAK=bist POWER_TOP_CHECKS=power,ir
+
+power-common:
+	$(MAKE) power-peak POWER_PEAK=ramps POWER_GRADE=_156
+	$(MAKE) power-peak POWER_PEAK=ramps POWER_GRADE=
 
 .PHONY: power-peak
 power-peak:
@@ -121,7 +134,7 @@ power-peak:
 	cd $(ROOT) && python3 scripts/block_power.py --run $(call power_out,$(POWER_PEAK),dds_tile) --macro dds_tile \
 	    --output $(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml
 	cd $(ROOT) && for top in $(POWER_TOPS); do \
-	    signoff run signoff/$${top}$(POWER_GRADE).toml --only power -j $(THREADS) -D power_run=$(POWER_PEAK) \
+	    signoff run signoff/$${top}$(POWER_GRADE).toml --only $(POWER_TOP_CHECKS) -j $(THREADS) -D power_run=$(POWER_PEAK) \
 	        -D tile_power=$(call power_out,$(POWER_PEAK),dds_tile)/tile_power.toml \
 	        --out build/signoff/power-$(POWER_PEAK)-$${top}$(POWER_GRADE) || exit 1; \
 	done
