@@ -140,13 +140,11 @@ $(foreach fault,$(GATING_FAULTS),$(eval $(call gating_fault,$(fault))))
 
 OWN_CHECKS += formal-gating formal-gating-faults
 
-# The top's proof against release 1.3 and its faults (make
-# equivalence-gating, tools/tools.mk) run with the checks too.
-OWN_CHECKS += equivalence-gating equivalence-gating-faults
-
-# So do the base top's proof against release 2.0 and its planted difference
-# (make equivalence-release-2.0, tools/tools.mk).
-OWN_CHECKS += equivalence-release-2.0 equivalence-release-2.0-fault
+# The top's proof against release 1.3 (make equivalence-gating) and the
+# base top's proof against release 2.0 (make equivalence-release-2.0), both
+# in tools/tools.mk, held up to release 2.1. The self-test of release 2.2
+# changes the top's registers and function, so they no longer run with the
+# checks; the targets stay for the earlier releases' RTL.
 
 # PROOFS ON THE TREE
 # Logic that no input reaches. The saturation proof shows that the rounded
@@ -1013,7 +1011,8 @@ formal-bist-enable:
 # so they run over a single word of the base, 84 cycles deep (task deep).
 # held_released_in_run takes a TABLE_STATE write of 0 during a run, and
 # held_released_after_refusal takes it after a run in which a window access
-# was refused, which again needs the run's end.
+# was refused. Its write can follow only the run's end and the refused
+# access's handshake, beyond 84 cycles, so it runs 96 deep (task deeper).
 BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
     start_taken_while_held no_drain held_released_in_run held_released_after_refusal
 
@@ -1061,7 +1060,7 @@ bist_enable_fault_edit_held_released_after_refusal := s/end else if (table_write
 bist_enable_fault_expect_held_released_after_refusal := held_released_when_clean
 bist_enable_fault_top_held_released_after_refusal := bicske_dds
 bist_enable_fault_words_held_released_after_refusal := 1
-bist_enable_fault_task_held_released_after_refusal := deep
+bist_enable_fault_task_held_released_after_refusal := deeper
 
 define bist_enable_fault
 .PHONY: formal-bist-enable-fault-$(1)

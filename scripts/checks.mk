@@ -142,6 +142,10 @@ endef
 $(foreach grade,$(CHECK_GRADES),$(eval $(call grade_tables,$(grade))))
 
 # CLOCK TREES
+# Both tops carry the self-test, so every SRAM's A_BIST_CLK must be on the
+# tree beside its A_CLK, within the top's insertion and skew limits.
+CLOCKS_SELF_TEST := --self-test
+
 check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func.$(corner) \
     timing-table-bicske_dds.model.func.$(corner) timing-table-bicske_dds.flat.func.$(corner))
 	@cd $(ROOT) && python3 -B scripts/check_clocks.py \
@@ -149,7 +153,7 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),timing-table-dds_tile.level.func
 	        --model $(corner) $(TIMING_TABLES)/bicske_dds.model.func.$(corner).txt \
 	        --flat $(corner) $(TIMING_TABLES)/bicske_dds.flat.func.$(corner).txt \
 	        --liberty $(corner) $(call tile_liberty,$(corner))) \
-	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS) $(CLOCKS_SELF_TEST)
 
 # The derivative's tree against the same tile views; the tile's own tree is
 # judged above.
@@ -159,7 +163,7 @@ check-clocks-$(DERIVATIVE): $(foreach corner,$(CHECK_CORNERS),timing-table-$(DER
 	    $(foreach corner,$(CHECK_CORNERS),--model $(corner) $(TIMING_TABLES)/$(DERIVATIVE).model.func.$(corner).txt \
 	        --flat $(corner) $(TIMING_TABLES)/$(DERIVATIVE).flat.func.$(corner).txt \
 	        --liberty $(corner) $(call tile_liberty,$(corner))) \
-	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS)
+	    --tile-cell $(TILE_MODULE) --tile-clock $(TILE_CLOCKS) $(CLOCKS_SELF_TEST)
 
 # FLAT TIMING AGAINST THE TILE MODELS
 # At each grade the views agree, no boundary slack is below zero in either,
@@ -287,11 +291,12 @@ SDF_SPEF_bicske_dds = . $(call final_spef,bicske_dds,$(SCAN_TIMED_CORNER)) \
 SDF_SPEF_bicske_dds_512 = . $(call final_spef,bicske_dds_512,$(SCAN_TIMED_CORNER)) \
     $(foreach tile,$(TILE_INSTANCES),$(tile) $(call final_spef,dds_tile,$(SCAN_TIMED_CORNER)))
 
-# The SRAMs lie on no chain, and what they store during a shift is never
-# read, so their violations are listed without failing the check. They come
-# from the held APB registers at the SRAM data inputs, a crossing whose hold
-# is false by constraint, which races in shift mode with both clocks in phase.
-SCAN_TIMED_OFF_CHAIN = --off-chain-cell $(call level_memory,$(1))
+# The SRAMs take no access in scan_mode, so their timing checks, which the
+# kit's model makes only while an enable is high, must stay silent like every
+# other cell's. Up to release 2.1 they were accessed in shift, and their
+# violations, from the held APB registers at the SRAM data inputs, were
+# listed without failing the check.
+SCAN_TIMED_OFF_CHAIN =
 
 define scan_shift_timed
 .PHONY: check-scan-shift-timed-$(1)
@@ -352,9 +357,20 @@ check-scan-shift-timed: check-scan-shift-timed-dds_tile check-scan-shift-timed-b
 # differs from the shifted bit, and packs the states into few patterns.
 # Every bank must be seen both holding and loading, unless it is listed in
 # scripts/scan_capture_exceptions.txt with its reason.
+# The SRAMs' tables are loaded with known words before the first shift.
+# Every SRAM must see its enables (A_MEN, A_BIST_MEN) low at each clock edge
+# and A_BIST_EN at 0 throughout shift and capture, its table must be
+# unchanged at the end, and no flop may capture an unknown value, an SRAM's
+# read data flops included. Release 2.1's netlists, whose SRAMs take their
+# pins from chain flops, fail the first two. With their SRAM enables tied
+# low they fail the third, on read data flops that load the SRAMs' unknown
+# outputs (run record Memory self-test checks).
 SCAN_CAPTURE_PATTERNS_dds_tile ?= 1000
 SCAN_CAPTURE_PATTERNS_bicske_dds ?= 64
 SCAN_CAPTURE_PATTERNS_bicske_dds_512 ?= 64
+SCAN_CAPTURE_MEMORIES_dds_tile := 0
+SCAN_CAPTURE_MEMORIES_bicske_dds := 4
+SCAN_CAPTURE_MEMORIES_bicske_dds_512 := 4
 SCAN_CAPTURE_TILE_dds_tile :=
 SCAN_CAPTURE_TILE_bicske_dds = --tile-module $(TILE_MODULE) --tile-def $(call final_file,dds_tile,final.def) \
     --tile-netlist $(call final_file,dds_tile,final.v)
@@ -375,6 +391,7 @@ check-scan-capture-$(1):
 	    --def $(call final_file,$(1),final.def) --netlist $(call final_file,$(1),final.v) --module $(1) \
 	    --count $(SCAN_CHAIN_COUNT_$(1)) $(SCAN_CAPTURE_TILE_$(1)) --design $(CHECKS)/scan-capture/$(1)/design.sv \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --memories $(SCAN_CAPTURE_MEMORIES_$(1)) --memory-table $(CHECKS)/scan-capture/$(1)/memories.tsv \
 	    --liberty $(call cell_liberty,typ) --fixed $(SCAN_CAPTURE_FIXED_$(1)) --driven $(SCAN_CAPTURE_DRIVEN_$(1)) \
 	    --states $(CHECKS)/scan-capture/$(1)/states.txt --targets $(CHECKS)/scan-capture/$(1)/targets.tsv \
 	    || { echo "check-scan-capture: $(1) FAIL"; exit 1; }
@@ -392,6 +409,7 @@ check-scan-capture-$(1):
 	    || { echo "check-scan-capture: $(1) ended without a verdict"; exit 1; }
 	@cd $(ROOT) && python3 scripts/scan_capture.py verdict --level $(1) \
 	    --banks $(CHECKS)/scan-capture/$(1)/banks.tsv --flops $(CHECKS)/scan-capture/$(1)/flops.tsv \
+	    --memory-table $(CHECKS)/scan-capture/$(1)/memories.tsv \
 	    --results $(CHECKS)/scan-capture/$(1)/results.txt --patterns $(SCAN_CAPTURE_PATTERNS_$(1)) \
 	    --targets $(CHECKS)/scan-capture/$(1)/targets.tsv --exceptions $(SCAN_CAPTURE_EXCEPTIONS) \
 	    --table $(CHECKS)/scan-capture/$(1)/seen.tsv \
@@ -407,17 +425,21 @@ check-scan-capture: check-scan-capture-dds_tile check-scan-capture-bicske_dds
 # The RTL of the top from unknown registers, with the kit's models of the
 # clock gate and the SRAM. Besides the control outputs, the testbench watches
 # the enable of every clock_gate at each rising edge, because an unknown
-# enable loads the gated bank without showing at any output. Another RTL can
-# be tried with RESET_STATES_RTL.
+# enable loads the gated bank without showing at any output, and the enables
+# and A_BIST_EN of the four SRAM macros. It reads ID, the DAC registers and
+# the self-test's registers against their reset values. Another RTL can be
+# tried with RESET_STATES_RTL.
 RESET_STATES_RTL ?= $(call design_files,bicske_dds)
-RESET_STATES_PLUSARGS ?= +dac_enable +dac_format
+RESET_STATES_PLUSARGS ?= +dac_enable +dac_format +self_test +id=DD540003 +memories=4
+RESET_STATES_DEFINES = +define+MEMORY_MODULE=$(CHECK_MEMORY)
 RESET_ORDERS := core_first apb_first
 
 # The derivative also reads RAMP_WORDS and an SRAM word of its upper
 # windows, once alone and once across a core reset.
 RESET_STATES_RTL_bicske_dds_512 ?= $(call design_files,bicske_dds_512)
-RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +ramp_words=512
+RESET_STATES_PLUSARGS_bicske_dds_512 ?= +dac_enable +dac_format +self_test +id=DD540103 +memories=4 +ramp_words=512
 RESET_STATES_DEFINES_bicske_dds_512 = +define+TOP_MODULE=bicske_dds_512 \
+    +define+MEMORY_MODULE=$(call level_memory,bicske_dds_512) \
     $(addprefix +incdir+,$(call design_includes,bicske_dds_512))
 
 # reset_states TARGET FOLDER RTL MEMORY_MODELS PLUSARGS DEFINES
@@ -440,7 +462,7 @@ $(1):
 	@echo "$(1): PASS"
 endef
 
-$(eval $(call reset_states,check-reset-states,$(CHECKS)/reset,$$(RESET_STATES_RTL),$$(MEMORY_MODELS),$$(RESET_STATES_PLUSARGS),))
+$(eval $(call reset_states,check-reset-states,$(CHECKS)/reset,$$(RESET_STATES_RTL),$$(MEMORY_MODELS),$$(RESET_STATES_PLUSARGS),$$(RESET_STATES_DEFINES)))
 $(eval $(call reset_states,check-reset-states-$(DERIVATIVE),$(CHECKS)/reset-$(DERIVATIVE),$$(RESET_STATES_RTL_$(DERIVATIVE)),$$(call memory_models,$(DERIVATIVE)),$$(RESET_STATES_PLUSARGS_$(DERIVATIVE)),$$(RESET_STATES_DEFINES_$(DERIVATIVE))))
 
 # REGISTER WRITES IN THE CHAIN MERGE
