@@ -185,6 +185,7 @@
   // DONE, so it is not judged while the run goes on.
   longint bist_start_from = 0;
   longint bist_start_to = 0;
+  realtime bist_last_busy_time = 0.0;   // start of the last status read that found BUSY set
 
   task automatic bist_start(input string what);
     apb_outcome_t outcome;
@@ -210,6 +211,7 @@
       apb_read(ADDR_BIST_STATUS, status);
       if (status[STATUS_BUSY] === 1'b1) begin
         last_busy_start = apb_start_cycle;
+        bist_last_busy_time = apb_start_time;
         if (status[STATUS_DONE] !== 1'b0)
           fail($sformatf("%s: BIST_STATUS reads %h during the run, with DONE", what, status));
         if (cycle > bist_start_to + BIST_BUSY_CYCLES + 400) begin
@@ -324,6 +326,7 @@
   endtask
 
   task automatic test_bist_run();
+    realtime window_from;
     logic [31:0] status;
     int mismatches [4];
     int runs_before [4];
@@ -376,7 +379,12 @@
     bist_ramp_trial(1'b0, "ramp start during a run");
     bist_check_status(32'h10D, "after a ramp start during a run");
     bist_check_clean_fails("during a run");
+
+    // The power run takes the rest of the run, with a status read every 2,000 cycles, as its window
+    window_from = $realtime;
     bist_wait_end("first run", status);
+    $display("FIGURE bist_from_ns %0.1f", window_from);
+    $display("FIGURE bist_to_ns %0.1f", bist_last_busy_time);
     if (status !== 32'h10E)
       fail($sformatf("first run: BIST_STATUS reads %h at the end, expected 0000010e", status));
     bist_check_clean_fails("after the first run");
