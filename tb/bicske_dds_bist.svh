@@ -908,6 +908,9 @@
     endcase
   endtask
 
+  int sweep_performed [4];
+  int sweep_lost [4];
+
   task automatic bist_sweep_step(input int kind, input int transfer, input int step);
     logic [31:0] data, status, state;
     apb_outcome_t outcome, verify;
@@ -934,7 +937,8 @@
     join
 
     if (kind == RESET_APB) begin
-      // presetn leaves the registers alone, and the write is performed whole or lost
+      // presetn leaves the registers alone, and a transfer that has begun is performed whole; one
+      // whose setup meets the fall of presetn may be lost
       if (presetn !== 1'b1) @(posedge presetn);
       apb_transfer(1'b0, ADDR_BIST_STATUS, 32'h0, status, verify, 1'b1);
       if (verify != APB_OK) fail($sformatf("%s: the next access ended %s", what, verify.name()));
@@ -965,6 +969,10 @@
       endcase
       if (outcome == APB_OK && !performed)
         fail($sformatf("%s: the write ended without error but was not performed", what));
+      if (!performed && step > 0)
+        fail($sformatf("%s: a transfer that had begun when presetn fell was not performed", what));
+      if (performed) sweep_performed[transfer]++;
+      else sweep_lost[transfer]++;
     end else begin
       // the core reset leaves every register of the self-test at its reset value
       wait_core_recovered();
@@ -1063,9 +1071,13 @@
                pclk_length[transfer]);
     end
     for (int transfer = 0; transfer < 4; transfer++) begin
+      sweep_performed[transfer] = 0;
+      sweep_lost[transfer] = 0;
       for (int step = 0; step <= clk_length[transfer] + 2; step++) bist_sweep_step(RESET_CORE, transfer, step);
       for (int step = 0; step <= pclk_length[transfer] + 1; step++) bist_sweep_step(RESET_APB, transfer, step);
       for (int step = 0; step <= clk_length[transfer] + 2; step++) bist_sweep_step(RESET_BOTH, transfer, step);
+      $display("%s under presetn alone: %0d performed, %0d lost", bist_transfer_name(transfer),
+               sweep_performed[transfer], sweep_lost[transfer]);
     end
     @(negedge clk);
     core_reset_pulse(CORE_RESET_MIN_CYCLES);
