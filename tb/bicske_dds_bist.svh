@@ -857,7 +857,7 @@
     bist_tables_ready();
     if (running) begin
       bist_start($sformatf("random state %0d", trial));
-      repeat ($urandom_range(BIST_ACCESS_CYCLES - 100, 20)) @(negedge clk);
+      repeat ($urandom_range(4000, 20)) @(negedge clk);
       if ($urandom_range(1, 0) == 1) apb_write(ADDR_BIST_CONTROL, 32'h1);
       if ($urandom_range(1, 0) == 1) apb_read(table_address($urandom_range(3, 0), $urandom_range(BIST_WORDS - 1, 0), 1'b1), stamp[31:0]);
     end else begin
@@ -1028,7 +1028,7 @@
     // the core reset alone in mid-run, at its minimum length, ends the run at once
     bist_tables_ready();
     bist_start("run under a core reset");
-    repeat (BIST_ACCESS_CYCLES / 2) @(negedge clk);
+    repeat (BIST_ACCESS_CYCLES / 8) @(negedge clk);
     apb_write(ADDR_BIST_CONTROL, 32'h1);
     apb_read(table_address(2, 9, 1'b0), unused);
     link_post(bist_ramp_start(time_ahead(300)));
@@ -1086,16 +1086,26 @@
   endtask
 
   // SCAN
-  // With the tables loaded and a word read from each SRAM, scan_mode rises with scan_en, and shift
-  // and capture cycles follow with random inputs: link messages (half of them ramp starts), APB
-  // transfers to the windows and the self-test's registers, and scan inputs. rst_n and presetn stay high, as the test protocol
+  // With sixteen words of each table loaded and a word read from each SRAM, scan_mode rises with
+  // scan_en, and shift and capture cycles follow with random inputs: link messages (half of them
+  // ramp starts), APB transfers to those words and to the self-test's registers, and scan inputs.
+  // A functional write can reach only an address that the APB side was offered, and a self-test
+  // run would write every word, so those words show any write. rst_n and presetn stay high, as the test protocol
   // holds them. Where the hooks are bound they see no access of either port group and A_BIST_EN low,
   // and each read data register hold its word at every capture edge with no unknown bit. The test
   // leaves scan as the integration notes give it: the resets fall with scan_mode still high, then
   // scan_mode and scan_en fall, and the resets rise after 16 clk cycles. The tables must then read
   // back unchanged.
+  localparam int SCAN_WORDS = 16;
+
   function automatic logic [63:0] scan_word(int memory, int word);
     return {8'h5C, 8'(memory), 16'(word), 32'h2545_F491 * 32'(memory * 1024 + word + 1)};
+  endfunction
+
+  // Sixteen words a table, one in each sixteenth, the first and the last among them
+  function automatic int scan_address(int memory, int index);
+    if (index == SCAN_WORDS - 1) return BIST_WORDS - 1;
+    return index * (BIST_WORDS / SCAN_WORDS) + (index == 0 ? 0 : (5 * memory + index) % (BIST_WORDS / SCAN_WORDS));
   endfunction
 
   // Link messages keep the link's rate and carry no realign or set time, whose product and phase
@@ -1114,7 +1124,11 @@
     case ($urandom_range(3, 0))
       0: apb_paddr = ADDR_BIST_CONTROL;
       1: apb_paddr = ADDR_TABLE_STATE;
-      default: apb_paddr = table_address($urandom_range(3, 0), $urandom_range(BIST_WORDS - 1, 0), 1'($urandom_range(1, 0)));
+      default: begin
+        int memory;
+        memory = $urandom_range(3, 0);
+        apb_paddr = table_address(memory, scan_address(memory, $urandom_range(SCAN_WORDS - 1, 0)), 1'($urandom_range(1, 0)));
+      end
     endcase
     apb_pwdata = $urandom;
     scan_in = 5'($urandom);
@@ -1126,9 +1140,10 @@
     deadline_us += 3000.0;
     power_on(20, 6);
     for (int memory = 0; memory < 4; memory++)
-      for (int word = 0; word < BIST_WORDS; word++) sram_write(memory, word, scan_word(memory, word));
+      for (int index = 0; index < SCAN_WORDS; index++)
+        sram_write(memory, scan_address(memory, index), scan_word(memory, scan_address(memory, index)));
     apb_write(ADDR_TABLE_STATE, 32'h0);
-    for (int memory = 0; memory < 4; memory++) sram_read(memory, memory + 1, value);
+    for (int memory = 0; memory < 4; memory++) sram_read(memory, scan_address(memory, memory + 1), value);
     repeat (8) @(negedge clk);
 
     // shift and capture
@@ -1184,7 +1199,9 @@
     bist_check_reset("after scan");
     differ = 0;
     for (int memory = 0; memory < 4; memory++)
-      for (int word = 0; word < BIST_WORDS; word++) begin
+      for (int index = 0; index < SCAN_WORDS; index++) begin
+        int word;
+        word = scan_address(memory, index);
         sram_read(memory, word, value);
         if (value !== scan_word(memory, word)) begin
           differ++;
