@@ -287,6 +287,14 @@ says = "check-scan-capture: bicske_dds: u_apb_regs.u_held_gate was never seen lo
 needs = ["build/dds_tile/final/final.v", "build/dds_tile/final/final.def",
          "build/bicske_dds/final/final.v", "build/bicske_dds/final/final.def"]
 
+# A self-test that captures no failing read passes every run that plants no
+# fault, so only the fault runs of bench-bist see it.
+[[fault]]
+name = "bist_lane_never_captures"
+patch = "tests/faults/bist_lane_never_captures.patch"
+command = "make THREADS=4 bench-bist"
+says = "the reference gives FAIL 1"
+
 [[fault]]
 name = "pslverr_not_reset"
 patch = "tests/faults/unreset_pslverr.patch"
