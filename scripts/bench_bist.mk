@@ -44,4 +44,13 @@ bench-bist:
 	    runs="$$runs --run $$name $(BENCH_BIST)/run.$$name.log"; \
 	done < $(BENCH_BIST)/runs.txt; \
 	python3 -B scripts/grade_runs.py --label bench-bist $$runs
-OWN_CHECKS += bench-bist
+
+# Both tops at both grades, one after the other
+BENCH_BIST_DESIGNS := bicske_dds bicske_dds_156 bicske_dds_512 bicske_dds_512_156
+
+.PHONY: bench-bist-all
+bench-bist-all:
+	@for design in $(BENCH_BIST_DESIGNS); do \
+	    $(MAKE) --no-print-directory bench-bist BENCH_BIST_DESIGN=$$design || exit 1; \
+	done
+OWN_CHECKS += bench-bist-all
