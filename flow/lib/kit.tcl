@@ -38,10 +38,22 @@ proc read_lefs {} {
   }
 }
 
-# Liberty files of one corner: cells, SRAMs and hardened blocks
+# Cell Liberty as the flow's platform folder holds it, the copy that
+# sign-off times with. The kit's own is a later revision (0.1.4), whose pin
+# capacitance ranges top 0.1.3's values by 5 to 10%, so a flow timed on it
+# read 0.12 to 0.24 ns below sign-off at 6.4 ns.
+proc platform_liberty {name} {
+  file join $::env(FLOW_HOME) platforms ihp-sg13g2 lib $name.lib
+}
+
+# Liberty files of one corner: cells, SRAMs and hardened blocks. The SRAMs'
+# come from the kit, because the platform's copies give the read data pins
+# a capacitance limit of "6.4e-14", which the timer takes in picofarads and
+# repair then buffers every output. Sign-off reads those copies with the
+# limit mended to 0.064, which makes them the kit's files byte for byte.
 proc library_files {corner} {
   lassign [corner_suffixes $corner] cell_suffix memory_suffix
-  set files [list [kit_file sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]]
+  set files [list [platform_liberty sg13g2_stdcell_$cell_suffix]]
   foreach memory $::memories {
     lappend files [kit_file sg13g2_sram lib ${memory}_$memory_suffix.lib]
   }
