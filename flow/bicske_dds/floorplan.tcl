@@ -62,8 +62,8 @@ set core_width [snap_up [expr {$west_strip + $tile_count * $tile_width \
 # With frozen pins the die is the released one. The west strip gives way to
 # its width and the row channel below to its height, so that the tiles and
 # SRAMs stand where the release had them when the logic has changed a little.
-# A level other than the frozen one keeps only the width, and its height
-# follows from its own SRAMs and logic.
+# A level other than the frozen one keeps the width and its own released
+# height.
 if {$pin_placement eq "frozen"} {
   lassign $frozen_die frozen_width frozen_height
   set frozen_core_width [expr {$frozen_width - $left - $right}]
@@ -126,7 +126,10 @@ set memory_row_channel [snap_up [expr {($needed_area - $side_width * $fixed_heig
 set south_band [expr {$fixed_height + $memory_row_channel}]
 
 set core_height [snap_up [expr {$south_band + $tile_height}] $row_height]
-if {$pin_placement eq "frozen" && $design eq $frozen_level} {
+if {$pin_placement eq "frozen" && ($design eq $frozen_level || [dict exists $released_heights $design])} {
+  if {$design ne $frozen_level} {
+    set frozen_height [dict get $released_heights $design]
+  }
   set frozen_core_height [expr {$frozen_height - $bottom - $top}]
   puts [format "Derived core height %.2f um, row channel %.2f um" $core_height $memory_row_channel]
   set memory_row_channel [expr {$memory_row_channel + $frozen_core_height - $core_height}]
@@ -286,6 +289,25 @@ foreach name [lsort -dictionary $memory_insts] {
   }
   hold_in_region [lindex [split $name .] 0]_read_data $registers $x0 $region_y0 $x1 $region_y1
 }
+
+# SELF-TEST SEQUENCER
+# Its address and control registers drive the BIST port group of all four
+# SRAMs, whose address pins lie at the middle of each SRAM. They are held
+# in a box at the middle of the row channel between the SRAM columns, so
+# that each branch of those nets runs about 430 um. Left to the placer, the
+# sequencer stood beside the register file at the east end.
+set sequencer {}
+foreach inst [module_registers $self_test_module] {
+  if {[string first .g_lane [string map {\\ {}} [$inst getName]]] < 0} {
+    lappend sequencer $inst
+  }
+}
+set channel_middle_x [expr {($block_x + $block_x1) / 2}]
+set channel_middle_y [expr {$lower_y + $memory_height + $memory_row_channel / 2}]
+set side [snap_up [expr {sqrt([scan_area $sequencer] / $self_test_density)}] $row_height]
+hold_in_region self_test_sequencer $sequencer [snap [expr {$channel_middle_x - $side / 2}] $site_width] \
+  [expr {$channel_middle_y - $side / 2}] [snap [expr {$channel_middle_x + $side / 2}] $site_width] \
+  [expr {$channel_middle_y + $side / 2}]
 
 # LINK PIN REGISTERS
 # The link receiver's pin registers are held in a strip along the link pins,

@@ -28,8 +28,10 @@ if {$pin_placement eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
 # The frozen die is the base top's. The derivative keeps its width and pins,
-# and derives its height from its own SRAMs and logic.
+# and its height is that of its release 2.1 outline, which the derivation
+# gave from its SRAMs and logic then.
 set frozen_level bicske_dds
+set released_heights {bicske_dds_512 1738.80}  ;# um, die heights of other levels
 set die_area_goals {bicske_dds_512 3900000}  ;# um2, the specification's goal of a derived die
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
@@ -96,6 +98,8 @@ if {![dict exists $estimate_wires $design]} {
   dict set estimate_wires $design [dict get $estimate_wires bicske_dds]
 }
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
+set self_test_module u_mbist
+set self_test_density 0.4                  ;# the sequencer's box leaves room for its gates
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
 set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation

@@ -129,3 +129,20 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
   puts [format "Soft blockage (%.1f %.1f) (%.1f %.1f) um" $x0 $y0 $x1 $y1]
 }
+
+# Registers of a module of the netlist, by the name prefix that synthesis
+# keeps on them. A pattern would take the brackets of a generate index as
+# a character class.
+proc module_registers {module} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"
+        && [string first $module. [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "no register in $module"
+  }
+  return $found
+}
