@@ -16,7 +16,7 @@ foreach patch $::env(FLOW_ECO_PATCHES) {
 # REPAIR ROUNDS
 # Each round repairs on extracted wires and routes the changed nets again.
 # A round runs only while violations are left.
-for {set round 1} {$round <= $eco_rounds && [eco_needed $eco_hold_slack_limit]} {incr round} {
+for {set round 1} {$round <= $eco_rounds && [eco_needed $eco_hold_slack_limit $eco_setup_slack_limit]} {incr round} {
   eco_round $route_setup_margin $hold_margin $antenna_diode $fill_cells \
     $min_routing_layer $max_routing_layer [report_file eco.drc.rpt]
   read_extracted_parasitics [level_file parasitics eco]

@@ -102,7 +102,7 @@ set self_test_module u_mbist
 set self_test_density 0.4                  ;# the sequencer's box leaves room for its gates
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
-set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
+set eco_setup_slack_limit 0.060            ;# the ECO leaves no setup within 40 ps of the goal of 0.100
 set eco_hold_slack_limit 0.050             ;# nor hold below the goal of 0.040 with 10 ps for sign-off's extraction
 
 # SPARE CELLS

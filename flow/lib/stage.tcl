@@ -168,13 +168,15 @@ proc read_extracted_parasitics {folder} {
   }
 }
 
-# Setup, slew, capacitance or fanout violations left in the design, or
+# Slew, capacitance or fanout violations left in the design, or setup or
 # hold below a limit in ns
-proc eco_needed {{hold_limit 0.0}} {
+proc eco_needed {{hold_limit 0.0} {setup_limit 0.0}} {
   set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-  set hold [expr {[sta::worst_slack_cmd min] / [sta::time_ui_sta 1.0]}]
-  expr {[sta::worst_slack_cmd max] < 0 || $hold < $hold_limit || $violations > 0}
+  set unit [sta::time_ui_sta 1.0]
+  set setup [expr {[sta::worst_slack_cmd max] / $unit}]
+  set hold [expr {[sta::worst_slack_cmd min] / $unit}]
+  expr {$setup < $setup_limit || $hold < $hold_limit || $violations > 0}
 }
 
 # One round of repair on a routed design: the fill is taken out, cells are
