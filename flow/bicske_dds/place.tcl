@@ -154,6 +154,87 @@ repair_timing -setup
 set tile0 [[ord::get_db_block] findInst [lindex $tile_names 0]]
 join_region chain_head [drivers_to_registers [pin_nets $tile0 chain_in*]]
 
+# CHAIN HEAD INPUTS
+# The merge's selection stands in the middle of the band, and each chain
+# head bit came from there over 1.1 to 1.5 mm of wire on one driver, which
+# repair left alone because the flow timed the path with margin. Every net
+# of the chain head's input logic, up to a few gates back from its region,
+# whose driver stands that far from the loads on the way gets a chain of
+# repeaters, evenly spaced towards those loads and held against later
+# repair.
+set block [ord::get_db_block]
+set region_insts {}
+foreach inst [[$block findRegion chain_head] getRegionInsts] {
+  dict set region_insts [$inst getName] 1
+}
+set pending {}
+dict for {name flag} $region_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      dict lappend pending [$net getName] $iterm
+    }
+  }
+}
+set repeater_master [[ord::get_db] findMaster $chain_head_repeater]
+set repeaters {}
+set repeated 0
+for {set level 0} {$level < $chain_head_repeat_depth && [dict size $pending]} {incr level} {
+  set next {}
+  dict for {name loads} $pending {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [dict exists $region_insts [[$driver getInst] getName]]} {
+      continue
+    }
+    # Gates ahead of the driver come next, registers end the cone
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL" && ![$input isDoNotTouch]} {
+          dict lappend next [$input getName] $iterm
+        }
+      }
+    }
+    lassign [pin_location $driver] x0 y0
+    lassign [centroid $loads] x1 y1
+    set length [micron [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$length < $chain_head_repeat_length} {
+      continue
+    }
+    # The last repeater first, beside the loads, and each earlier one drives the next
+    set count [expr {int(ceil($length / $chain_head_repeat_spacing)) - 1}]
+    set pins $loads
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set share [expr {double($index) / ($count + 1)}]
+      set label chain_head_repeat_${repeated}_$index
+      set buffer [odb::dbInst_create $block $repeater_master ${label}_buffer]
+      [$buffer getFirstInput] connect $net
+      [$buffer findITerm X] connect [odb::dbNet_create $block $label]
+      foreach iterm $pins {
+        reconnect $iterm [[$buffer findITerm X] getNet]
+      }
+      $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+      $buffer setPlacementStatus PLACED
+      set pins [list [$buffer getFirstInput]]
+      lappend repeaters $buffer
+    }
+    incr repeated
+  }
+  set pending $next
+}
+foreach buffer $repeaters {
+  $buffer setDoNotTouch 1
+}
+global_connect
+puts "Chain head inputs: [llength $repeaters] repeaters on $repeated nets"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -98,6 +98,10 @@ if {![dict exists $estimate_wires $design]} {
   dict set estimate_wires $design [dict get $estimate_wires bicske_dds]
 }
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
+set chain_head_repeat_length 600.0         ;# um from driver to loads, nets into the chain head
+set chain_head_repeat_spacing 400.0
+set chain_head_repeat_depth 1              ;# gates back from the chain head's region, 1 for its own input nets
+set chain_head_repeater sg13g2_buf_4
 set self_test_module u_mbist
 set self_test_density 0.4                  ;# the sequencer's box leaves room for its gates
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
