@@ -30,6 +30,7 @@ set units {
     {register file} {u_core_regs.* u_apb_regs.*}
     {link, chain merge} {u_link_rx.* u_chain_merge.*}
     {DAC register} {u_dac_out.*}
+    {memory self-test} {u_mbist.*}
   }
   dds_tile {
     update {u_update.*}
