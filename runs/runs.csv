@@ -149,3 +149,20 @@ flow-estimates,e1556a4,bicske_dds,sign-off,1.088,0.000,0.086,0,0,430710,"--only 
 flow-estimates-merge-west,e1556a4,bicske_dds_512,clock tree,0.128,0.000,0.077,45300,,448438,"trial: the chain head's fan-in logic held at the west end of the band; overflow 60931 at placement; not routed; dropped"
 flow-estimates-wire-600,e1556a4,bicske_dds_512,global route,-0.880,-7.977,0.081,0,,439948,"trial: longest unbuffered wire 600 um at placement and clock tree; after the repair on global routes; not routed; dropped"
 flow-estimates-wire-1200,e1556a4,bicske_dds_512_156,sign-off,0.208,0.000,0.124,0,0,450985,"trial: longest unbuffered wire 1200 um; route -0.023, ECO -0.008; 0.921 ns at 7.5 ns; dropped"
+memory-test-layout,18014f8,dds_tile,route,0.396,0.000,0.078,0,0,280813,"flow timed on sign-off's cell Liberty (0.1.3); no ECO round; +1.463 at 7.5 ns"
+memory-test-layout,18014f8,dds_tile_156,sign-off,0.424,0.000,0.079,0,0,280813,"--only slack,electrical; 0.028 ns above the flow (0.237 before)"
+memory-test-layout,18014f8,dds_tile,sign-off,1.491,0.000,0.079,0,0,280813,"--only slack,electrical"
+memory-test-layout,18014f8,bicske_dds,global route,-0.300,,,,,,"clock stage routed, before repair; 12548 gcell edges over adjusted capacity; +0.113 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds,route,0.135,0.000,0.049,0,0,459883,"self-test sequencer in the row channel's middle; 139 chain head repeaters; +1.202 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds,ECO,0.134,0.000,0.103,0,0,464940,"one round for hold; +0.977 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds_156,sign-off,0.171,0.000,0.118,0,0,464940,"--only slack,electrical; u_player3.slot_stamp[1][4] to its slot stamp gate; power not judged (bench fails on the RTL)"
+memory-test-layout,18014f8,bicske_dds,sign-off,0.981,0.000,0.118,0,0,464940,"--only slack,electrical; link_data[48] into its register"
+memory-test-layout,18014f8,bicske_dds_512,global route,-0.852,,,,,,"clock stage routed, before repair; 16808 gcell edges over adjusted capacity; +0.257 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds_512,route,0.021,0.000,0.074,0,0,470374,"outline frozen at 2207.52 x 1738.80 um; 142 chain head repeaters; +1.088 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds_512,ECO,0.080,0.000,0.082,0,0,473892,"one round for the setup limit of 0.060 ns; +1.043 at 7.5 ns"
+memory-test-layout,18014f8,bicske_dds_512_156,sign-off,0.132,0.000,0.095,0,0,473892,"--only slack,electrical; u_player2.regular_valid to chain_head[70]; power not judged (bench fails on the RTL)"
+memory-test-layout,18014f8,bicske_dds_512,sign-off,1.090,0.000,0.095,0,0,473892,"--only slack,electrical; link_data[46] into its register"
+memory-test-lanes,c74ce5d,bicske_dds_512,route,,,,0,,,"trial: self-test lanes held beside their SRAMs' read data registers; 20610 gcell edges over adjusted capacity, 51172 router violations after the first iteration; stopped; dropped"
+memory-test-base-plain,e6b6a3e,bicske_dds_156,sign-off,0.281,0.000,0.121,0,0,467524,"trial: no chain head repeaters, ECO limit 0; 0.940 ns at 7.5 ns; replaced by the shared scripts"
+memory-test-repeat-4,24c637d,bicske_dds_512,ECO,0.005,0.000,0.108,0,0,486849,"trial: repeaters four gates deep into the chain head (250); route -0.047; base top ECO +0.023; dropped"
+memory-test-repeat-eco0,e6b6a3e,bicske_dds_512_156,sign-off,0.095,0.000,0.069,0,0,470374,"trial: repeaters, ECO limit 0; below the goal of 0.100; 1.162 ns at 7.5 ns; led to the ECO limit of 0.060"
