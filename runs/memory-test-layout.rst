@@ -10,7 +10,9 @@ Liberty that sign-off reads, which rebuilt the tile as well.
 The layouts of this record come from the RTL of commit c0e4d43 and the
 scripts of commit 18014f8 (one comment in flow/bicske_dds/setup.tcl was
 reworded after the build). Synthesis is unchanged: 17,216 cells for
-``bicske_dds`` and 17,537 for ``bicske_dds_512``. Each level was built with
+``bicske_dds`` and 17,537 for ``bicske_dds_512``. The merge of 6a5056d
+afterwards brought size tables and proofs only, and synthesis found both
+netlists up to date. Each level was built with
 ``make final-LEVEL THREADS=4``, the tile with ``make views-dds_tile``, and
 each was judged with ``signoff run signoff/CONFIG.toml --only
 slack,electrical --out build/signoff/NAME -j 2``. Stage figures at 7.5 ns
@@ -234,6 +236,13 @@ top registers against the tile flops      ≤ 0.4     0.154, 0.041        0.082,
 skew, tile flops included                 ≤ 0.8     0.470, 0.197        0.476, 0.201
 ========================================  ========  ==================  ==================
 
+Sign-off's ``clocks`` check passed at both tops (``signoff run
+signoff/LEVEL_156.toml --only clocks``, ``base-final-156-clocks`` and
+``d512-final-156-clocks``, 16 of 16 items): the slowest clock edge at a
+register pin is 56.4 ps (base) and 70.0 ps (derivative) at the typical
+corner against the limit of 150 ps, and port registers lie within 0.124
+and 0.144 ns of the mean.
+
 Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` hang on one leaf net of their
 own, driven by an ``sg13g2_buf_2`` (for example ``clknet_leaf_124_clk``
 at the base top's ``u_sram1``), and see the same arrival. In the base top
@@ -278,8 +287,8 @@ is taken, since the cases never write ``TABLE_STATE``. The tile's power
 was not run.
 
 No full sign-off and none of the project's own checks ran on these
-layouts: clocks (clock slew at the typical corner), DRC, LVS, antennas,
-IR, the flat timing check, scan and equivalence were not judged, and the
-four tile clock pins were not timed at the typical corner. The flow's own
+layouts: DRC, LVS, antennas, IR, the flat timing check, scan and
+equivalence were not judged, and the four tile clock pins were not timed
+at the typical corner. The clocks check ran at the 6.4 ns grade only. The flow's own
 checks, such as the floorplan check and the handoff read-back, still time
 with the kit's cell library.
