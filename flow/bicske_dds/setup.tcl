@@ -28,8 +28,10 @@ if {$pin_placement eq "frozen"} {
   source [file join [file dirname [info script]] frozen_pins.tcl]
 }
 # The frozen die is the base top's. The derivative keeps its width and pins,
-# and derives its height from its own SRAMs and logic.
+# and its height is that of its release 2.1 outline, which the derivation
+# gave from its SRAMs and logic then.
 set frozen_level bicske_dds
+set released_heights {bicske_dds_512 1738.80}  ;# um, die heights of other levels
 set die_area_goals {bicske_dds_512 3900000}  ;# um2, the specification's goal of a derived die
 set core_margin {41.58 41.58 40.32 40.32}  ;# bottom top left right, room for the ring
 set site CoreSite
@@ -96,9 +98,15 @@ if {![dict exists $estimate_wires $design]} {
   dict set estimate_wires $design [dict get $estimate_wires bicske_dds]
 }
 set chain_head_margin 30.0                 ;# region around tile 0's chain corridor
+set chain_head_repeat_length 600.0         ;# um from driver to loads, nets into the chain head
+set chain_head_repeat_spacing 400.0
+set chain_head_repeat_depth 1              ;# gates back from the chain head's region, 1 for its own input nets
+set chain_head_repeater sg13g2_buf_4
+set self_test_module u_mbist
+set self_test_density 0.4                  ;# the sequencer's box leaves room for its gates
 set setup_slack_share 0.05                 ;# worst setup slack at a stage, of the core period
 set hold_slack_limit 0.0
-set eco_setup_slack_limit 0.0              ;# the ECO leaves no setup violation
+set eco_setup_slack_limit 0.060            ;# the ECO leaves no setup within 40 ps of the goal of 0.100
 set eco_hold_slack_limit 0.050             ;# nor hold below the goal of 0.040 with 10 ps for sign-off's extraction
 
 # SPARE CELLS
