@@ -228,25 +228,29 @@ OWN_CHECKS += formal-unreachable formal-unreachable-faults
 # file's proof takes for its inputs: the players never read in two cycles in
 # a row, and the crossing keeps the held values while the core can use them.
 # Each mutant is named by its unit, register and change. Sign-off's draw
-# numbers move with the RTL; at 9183c07 they are:
+# numbers move with the RTL; on the self-test's RTL (80158d8) they are:
 #
 #   player3_return_slot_unreset    ramp_player (u_player3): return_slot loses
-#                                  its reset; draw all, 25 (25 at b74b263)
+#                                  its reset; draw all, 27 (25 at 9183c07)
 #   player0_run_send_time_unreset  ramp_player (u_player0): run_send_time
 #                                  loses its reset; not drawn (all, 29 at
 #                                  b74b263)
 #   sram_load_outside_idle         core_regs: idle_request inverted in
-#                                  sram_load; draw control, 90 (90 at b74b263)
+#                                  sram_load; draw control, 90
 #   busy_cleared_in_wait           core_regs: busy no longer held in
 #                                  STATE_WAIT, so it falls while a read waits
-#                                  for its data; draw all, 27
+#                                  for its data; draw all, 29 (27 at 9183c07)
 #
-# bicske_dds_512's draw (signoff/bicske_dds_512.toml) at 65d6d6b has the two
-# register file mutants in its own core_regs, with 9-bit addresses and the
-# two-cycle read:
+# bicske_dds_512's draw (signoff/bicske_dds_512.toml) has the two register
+# file mutants in its own core_regs, with 9-bit addresses and the two-cycle
+# read, and the run_send_time mutant in its own player:
 #
-#   d512_busy_cleared_in_wait      as busy_cleared_in_wait; draw all, 10
+#   d512_busy_cleared_in_wait      as busy_cleared_in_wait; draw all, 13
+#                                  (10 at 65d6d6b)
 #   d512_sram_load_outside_idle    as sram_load_outside_idle; draw control, 90
+#   d512_player0_run_send_time_unreset
+#                                  as player0_run_send_time_unreset; draw
+#                                  all, 15 (12 at 65d6d6b)
 #
 # The two player mutants are edits of the design as read, the register
 # file's edits of a renamed copy of core_regs. busy_cleared_in_wait changes
@@ -598,8 +602,8 @@ $(foreach fault,$(MUTANT_FAULTS),$(eval $(call mutant_fault,$(fault))))
 # unproven.
 MUTANT_MATCHES := busy_cleared_in_wait sram_load_outside_idle d512_busy_cleared_in_wait d512_sram_load_outside_idle
 
-BUSY_MUTANT_PLACE := busy eq 241 B 0
-LOAD_MUTANT_PLACE := sram_load logic_and 318 A 0 idle_request
+BUSY_MUTANT_PLACE := busy eq 280 B 0
+LOAD_MUTANT_PLACE := sram_load logic_and 357 A 0 idle_request
 
 match_place_busy_cleared_in_wait := $(BUSY_MUTANT_PLACE)
 match_parameters_busy_cleared_in_wait := 8 1
