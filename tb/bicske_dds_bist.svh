@@ -1147,8 +1147,13 @@
     repeat (8) @(negedge clk);
 
     // shift and capture
+    // Shifting puts arbitrary words into the chain head of a netlist, and the
+    // tiles' own assertions hold only for words that the top sends in
+    // function, so assertions stay off from scan entry until the core reset
+    // after scan has acted.
     apb_judged = 1'b0;
     @(negedge clk);
+    $assertoff;
     scan_en = 1'b1;
     scan_mode = 1'b1;
     captures = 0;
@@ -1189,6 +1194,7 @@
       end
     join
     wait_core_recovered();
+    $asserton;
     if (hooks_bound())
       for (int memory = 0; memory < 4; memory++)
         if (probe_captures[memory] < captures)
