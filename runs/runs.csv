@@ -166,3 +166,9 @@ memory-test-lanes,c74ce5d,bicske_dds_512,route,,,,0,,,"trial: self-test lanes he
 memory-test-base-plain,e6b6a3e,bicske_dds_156,sign-off,0.281,0.000,0.121,0,0,467524,"trial: no chain head repeaters, ECO limit 0; 0.940 ns at 7.5 ns; replaced by the shared scripts"
 memory-test-repeat-4,24c637d,bicske_dds_512,ECO,0.005,0.000,0.108,0,0,486849,"trial: repeaters four gates deep into the chain head (250); route -0.047; base top ECO +0.023; dropped"
 memory-test-repeat-eco0,e6b6a3e,bicske_dds_512_156,sign-off,0.095,0.000,0.069,0,0,470374,"trial: repeaters, ECO limit 0; below the goal of 0.100; 1.162 ns at 7.5 ns; led to the ECO limit of 0.060"
+record-2.2,30600b9,dds_tile,sign-off,1.491,0.000,0.079,0,0,473762,"first full pass of release 2.2 (make signoff THREADS=8 SIGNOFF_OPTIONS=--record): SIGNOFF PASS at 7.5 ns; record written"
+record-2.2,30600b9,dds_tile_156,sign-off,0.424,0.000,0.079,0,0,473762,"first full pass: SIGNOFF PASS at 6.4 ns; record written"
+record-2.2,30600b9,bicske_dds,sign-off,0.981,0.000,0.118,0,0,3571414,"first full pass: FAIL on gatesim (bist_scan on netlists: tile assertions in scan) and faults (scan capture of the self-test's gates); own power 8.36 mW"
+record-2.2,30600b9,bicske_dds_156,sign-off,0.171,0.000,0.118,0,0,3571414,"first full pass: FAIL on gatesim only; own power 9.66 mW"
+record-2.2,30600b9,bicske_dds_512,sign-off,1.090,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim and faults, as the base; own power 7.99 mW"
+record-2.2,30600b9,bicske_dds_512_156,sign-off,0.132,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim only; own power 9.25 mW"
