@@ -6,6 +6,26 @@ at and the commands that rebuild it, newest first, and the hand-off views
 that ``make handoff`` builds. The README gives the current release's
 targets and results; the run records in runs/ give each release run.
 
+Release 2.2 (not yet signed off)
+--------------------------------
+
+Release 2.2 adds a memory self-test of the four SRAMs to both tops
+(``u_mbist`` on the macros' BIST port group, March C- over seven data
+backgrounds and a bit mask element), keeps the SRAMs out of a scan test,
+gates the read data registers of ``bicske_dds``, holds the ramp tables
+after every core reset and self-test until software declares them
+reloaded (``TABLE_STATE``), and gives both tops new ``ID`` values
+(0xDD540003 and 0xDD540103). The flow takes the kit's via resistance and
+times on sign-off's cell Liberty, which rebuilt the tile on its released
+outline and pins. Outlines and pins of all three levels are release 2.1's.
+The specification was reviewed before the RTL (doc/design_review.rst, rows
+Z1 to Z5, B1 to B5 and F1 to F13); the records are runs/memory-test.rst and
+runs/memory-test-layout.rst.
+
+Its first full pass at commit 30600b9 passed the tile at both grades and
+failed the tops on two items that commit ac9edc2 mends (README, section
+Status). The release run has not been made.
+
 Release 2.1
 -----------
 

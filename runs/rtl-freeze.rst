@@ -268,3 +268,37 @@ derivative on that layout.
 
 The tile's RTL is unchanged. From here an RTL change again needs a reason
 from a report, a review or a failing test.
+
+Eighth freeze
+-------------
+
+Release 2.2 adds the memory self-test and SRAM test isolation to both tops
+and freezes their RTL at commit 6a5056d, the last commit to change a file
+under ``rtl/``, after the first full pass (``make signoff
+SIGNOFF_OPTIONS=--record`` on commit 30600b9). That pass gave SIGNOFF PASS
+at the tile under both grades; at the tops every item passed but the
+gate-level run of the bench's scan test and the scan capture fault entries,
+both failures of the bench and the check, not of the RTL (section Status of
+the README). Before it: the benches at both tops and grades (12 of 12 runs
+each, coverage 99.0% to 99.7% of lines and 99.2% to 99.7% of branches),
+mutants at the bars (28 of 30 and 19 of 20 at both tops), ``make
+bench-bist`` with the SRAM hooks and its planted faults, ``make
+bench-faults`` (18 RTL faults), the proofs ``formal-bist-enable`` and
+``formal-two-cycle-read`` with their faults, the survivor proofs, and both
+layouts closed at both grades on the sign-off timer
+(runs/memory-test-layout.rst).
+
+- ``u_mbist`` (rtl/top/mbist.sv, mbist_lane.sv) holds the sequencer, the
+  start decision against ramp starts, the table state and the flags; a lane
+  beside each SRAM's read data register generates data and mask, compares
+  and captures the first failure. Both wrappers drive the macro's BIST port
+  group with ``A_BIST_CLK`` on ``clk``, hold every SRAM enable and
+  ``A_BIST_EN`` low in ``scan_mode`` and load their read data registers
+  through clock gates only after a read.
+- The player ignores ramp starts while the tables are held and reports
+  whether it is active; the register file decodes ``BIST_CONTROL``,
+  ``BIST_STATUS``, ``TABLE_STATE`` and the failure registers and refuses
+  window accesses during a run; ``ID`` reads 0xDD540003 and 0xDD540103.
+
+The tile's RTL is unchanged. From here an RTL change again needs a reason
+from a report, a review or a failing test.
