@@ -140,6 +140,20 @@ set scan_enable_root [port_net $scan_enable]
 build_buffer_tree $scan_enable_root [lindex [net_loads $scan_enable_root] 0] $scan_enable_fanout \
   $scan_enable_buffers scan_enable
 
+# READ DATA NETS
+# Nothing may stand between an SRAM's A_DOUT and its read data register. The
+# base top's one-cycle read leaves about one gate of margin, and repair put
+# two inverters on one of the derivative's two-cycle nets, where the scan
+# capture check no longer found the register loading the SRAM. Every later
+# repair leaves these nets alone.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $memories} {
+    foreach net [pin_nets $inst A_DOUT*] {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # REPAIR
 # scan_mode is held by case analysis in both modes, and repair buffers it
 # only with -case_ports.
