@@ -528,13 +528,13 @@ merge-wait-$(DERIVATIVE):
 # The judge must fail on a run without the monitor's line and on a test that
 # writes chain registers but saw none, here the latency run taken as such.
 merge-wait-faults:
-	@test -f "$(MERGE_WAIT)/run.test=latency,pclk_offset_ns=2.1.log" || { echo "merge-wait-faults: run make merge-wait first"; exit 1; }
+	@test -f "$(MERGE_WAIT)/run.test=latency,bist_run,pclk_offset_ns=2.1.log" || { echo "merge-wait-faults: run make merge-wait first"; exit 1; }
 	@mkdir -p $(MERGE_WAIT)/faults && grep -v '^merge wait:' "$(MERGE_WAIT)/run.test=apb,pclk_offset_ns=2.9.log" \
 	    > $(MERGE_WAIT)/faults/no_monitor.log
 	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=apb $(MERGE_WAIT)/faults/no_monitor.log \
 	    > $(MERGE_WAIT)/faults/no_monitor.txt; then echo "merge-wait-faults: a run without the monitor passed"; exit 1; fi
 	@grep "merge-wait: test=apb: no line of the monitor" $(MERGE_WAIT)/faults/no_monitor.txt
-	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=latency "$(MERGE_WAIT)/run.test=latency,pclk_offset_ns=2.1.log" \
+	@cd $(ROOT) && if python3 -B scripts/merge_wait.py --run test=latency "$(MERGE_WAIT)/run.test=latency,bist_run,pclk_offset_ns=2.1.log" \
 	    > $(MERGE_WAIT)/faults/no_write.txt; then echo "merge-wait-faults: a run without register writes passed"; exit 1; fi
 	@grep "merge-wait: test=latency: no register write reached the merge" $(MERGE_WAIT)/faults/no_write.txt
 	@sed -E 's/, 0 waited more than ([0-9]+) cycles,/, 1 waited more than \1 cycles,/' "$(MERGE_WAIT)/run.test=apb,pclk_offset_ns=2.9.log" \
