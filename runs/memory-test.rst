@@ -155,6 +155,67 @@ Stage slack, worst paths and the picture are in
 runs/memory-test-layout.rst; the pictures are doc/images/*.png from ``make
 images`` on the final layouts.
 
+Common workload
+---------------
+
+Finding Z5: release 2.1 compared the tops' own power on their own
+workloads, which differ (the derivative's loads 512 words a table). The
+``ramps`` case is the one workload whose link messages, tables and DAC
+samples are the same on both tops, so ``make power-common`` runs sign-off's
+power on the whole ``ramps`` run at each top and grade, with the tiles at
+their power on that run (layouts of commit 121ff81):
+
+=======================  ==============  ==============  ==================
+own power, ``ramps``     ``dds_tile``    ``bicske_dds``  ``bicske_dds_512``
+=======================  ==============  ==============  ==================
+6.4 ns                   12.99 mW        9.93 mW         9.87 mW
+7.5 ns                   11.15 mW        8.55 mW         8.50 mW
+=======================  ==============  ==============  ==================
+
+With both tops' read data registers gated, their own power on one workload
+differs by under 1%; the derivative's larger SRAMs count among the macros.
+
+First full pass
+---------------
+
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` on a clone of commit
+30600b9, build/ on the layouts of the flow's final round, wrote the record
+figures (runs/signoff.csv) and gave:
+
+=======================  =========  ==========================================
+configuration            verdict    failed
+=======================  =========  ==========================================
+``dds_tile``             PASS
+``dds_tile_156``         PASS
+``bicske_dds``           FAIL       gatesim, faults
+``bicske_dds_156``       FAIL       gatesim
+``bicske_dds_512``       FAIL       gatesim, faults
+``bicske_dds_512_156``   FAIL       gatesim
+=======================  =========  ==========================================
+
+- gatesim: ``+test=reset_sweep,bist_scan`` on the synthesized and final
+  netlists stopped on a tile's queue assertion (``tail_behind_head``) and on
+  the bench's ``link_ready`` check. Shifting puts arbitrary words into the
+  chain head of a netlist, and the tiles' own assertions hold only for
+  words that the top sends in function. The bench now turns assertions off
+  from scan entry until the core reset after scan has acted (commit
+  ac9edc2); the failing run passes on the final netlists of both tops when
+  built by hand from sign-off's gate-level files.
+- faults: the scan capture check failed without a fault, because it saw the
+  self-test's sequence and flag gates only loading. With their enables off
+  every flop keeps its value through its D, so a hold cannot be seen; they
+  are listed with that reason, but for the derivative's sequence gate,
+  whose hold the check does see.
+- Own checks: the scan capture check failed the same way, and on the
+  derivative also because one read data register was not taken for one:
+  repair had put two inverters between its ``A_DOUT`` and its D. The flow
+  now holds the read data nets against repair (commit 121ff81), which
+  leaves the base top's layout unchanged and gives the derivative +0.147
+  and +1.214 ns of setup and +0.059 ns of hold; the check then passes at
+  both tops. The merge wait faults looked for the latency run under its
+  old name and failed before judging; they pass on the tree. Every other
+  own check passed.
+
 Tried and dropped
 -----------------
 
