@@ -213,8 +213,13 @@ configuration            verdict    failed
   leaves the base top's layout unchanged and gives the derivative +0.147
   and +1.214 ns of setup and +0.059 ns of hold; the check then passes at
   both tops. The merge wait faults looked for the latency run under its
-  old name and failed before judging; they pass on the tree. Every other
-  own check passed.
+  old name and failed before judging; they pass on the tree. The survivor
+  proofs (``make formal-mutants`` and its faults) failed on the match
+  places of commit 30600b9, which commit 727f17f moved to the mutants'
+  new lines; on the tree they pass with all 25 faults failing as they
+  must (runs/mutants.rst). Every other own check passed; ``make
+  bench-bist-all``, added after 30600b9, passed at both tops and grades
+  on the bench's own run (tb/README.rst).
 
 Tried and dropped
 -----------------
