@@ -39,7 +39,9 @@ module crossing_hold #(
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_apb_reset (
+  reset_sync #(
+    .STAGES (3)
+  ) u_apb_reset (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .scan_mode (1'b0),
@@ -268,7 +270,7 @@ module crossing_hold #(
     if (first_step) begin
       assume (!clk && !pclk && !rst_n && !presetn);
       assume (!u_core_reset.first_stage && !u_core_reset.second_stage);
-      assume (!u_apb_reset.first_stage && !u_apb_reset.second_stage);
+      assume (!u_apb_reset.first_stage && !u_apb_reset.second_stage && !u_apb_reset.g_third.third_stage);
     end
     if (rst_n && !rst_n_before) begin
       assume ((core_reset_edges + 5'(clk_rise)) >= 5'd16);

@@ -37,7 +37,9 @@ module crossing_miter #(
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_apb_reset (
+  reset_sync #(
+    .STAGES (3)
+  ) u_apb_reset (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .scan_mode (1'b0),
@@ -346,7 +348,7 @@ module crossing_miter #(
     if (first_step) begin
       assume (!clk && !pclk && !rst_n && !presetn);
       assume (!u_core_reset.first_stage && !u_core_reset.second_stage);
-      assume (!u_apb_reset.first_stage && !u_apb_reset.second_stage);
+      assume (!u_apb_reset.first_stage && !u_apb_reset.second_stage && !u_apb_reset.g_third.third_stage);
       assume (mutant_apb.held_address == original_apb.held_address);
       assume (mutant_apb.held_write_data == original_apb.held_write_data);
       assume (mutant_apb.held_write == original_apb.held_write);

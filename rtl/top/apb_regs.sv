@@ -133,11 +133,22 @@ module apb_regs #(
   } state_t;
 
   state_t state;
+  logic   core_idle_seen;
   logic   start_request;
+  logic   wait_load;
+  logic   local_ready;
   logic [31:0] local_value;
 
-  assign start_request = core_state_known && !core_in_reset && !acknowledge_seen && !core_busy_seen && core_target &&
-                         (((state == STATE_IDLE) && selected) || (state == STATE_WAIT_IDLE));
+  // A transfer in STATE_WAIT_IDLE is served from its copy of the bus, since
+  // a master that presetn resets drops the select and leaves the bus
+  // undefined before the request rises.
+  assign core_idle_seen = core_state_known && !core_in_reset && !acknowledge_seen && !core_busy_seen;
+  assign start_request = core_idle_seen && (((state == STATE_IDLE) && selected && core_target) || (state == STATE_WAIT_IDLE));
+  assign wait_load = (state == STATE_IDLE) && selected && core_target && !start_request && !(core_state_known && core_in_reset);
+
+  // APB_STATUS tells the core's reset only once the synchronizer shows it
+  assign local_ready = !status_register || core_state_known;
+
   always_comb begin
     local_value = 32'd0;
     if (identifier_register) begin
@@ -160,9 +171,11 @@ module apb_regs #(
         STATE_IDLE: begin
           if (selected) begin
             if (!core_target) begin
-              state <= STATE_RESPOND;
-              apb_pready <= 1'b1;
-              apb_pslverr <= unmapped;
+              if (local_ready) begin
+                state <= STATE_RESPOND;
+                apb_pready <= 1'b1;
+                apb_pslverr <= unmapped;
+              end
             end else if (!core_state_known) begin
               state <= STATE_WAIT_IDLE;
             end else if (core_in_reset) begin
@@ -224,7 +237,7 @@ module apb_regs #(
     case (state)
       STATE_IDLE: begin
         if (selected && !core_target) begin
-          respond_load = 1'b1;
+          respond_load = local_ready;
           respond_value = local_value;
         end else if (selected && core_state_known && core_in_reset) begin
           respond_load = 1'b1;
@@ -265,6 +278,25 @@ module apb_regs #(
     end
   end
 
+  // WAITING ACCESS
+  logic        waiting_clock;
+  logic [15:2] waiting_address;
+  logic [31:0] waiting_write_data;
+  logic        waiting_write;
+
+  clock_gate u_waiting_gate (
+    .clk         (pclk),
+    .enable      (wait_load),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_address <= apb_paddr[15:2];
+    waiting_write_data <= apb_pwdata;
+    waiting_write <= apb_pwrite;
+  end
+
   // HELD ACCESS
   // Address, data and direction have no reset, so that a presetn in the
   // middle of a request cannot change what the core side is reading.
@@ -278,9 +310,15 @@ module apb_regs #(
   );
 
   always_ff @(posedge held_clock) begin
-    held_address <= apb_paddr[15:2];
-    held_write_data <= apb_pwdata;
-    held_write <= apb_pwrite;
+    if (state == STATE_WAIT_IDLE) begin
+      held_address <= waiting_address;
+      held_write_data <= waiting_write_data;
+      held_write <= waiting_write;
+    end else begin
+      held_address <= apb_paddr[15:2];
+      held_write_data <= apb_pwdata;
+      held_write <= apb_pwrite;
+    end
   end
 
 endmodule

@@ -11,7 +11,13 @@
     .rst_out_n (core_rst_n)
   );
 
-  reset_sync u_apb_reset (
+  // A transfer that waits for the last acknowledge to fall can be cut by
+  // presetn in its first access cycle and still has to raise its request.
+  // The wait lasts up to two pclk cycles, so presetn takes a third stage to
+  // reach the APB side after that request.
+  reset_sync #(
+    .STAGES (3)
+  ) u_apb_reset (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .scan_mode (scan_mode),
