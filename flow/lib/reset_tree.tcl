@@ -1,45 +1,76 @@
-# The stages of a reset synchronizer and the scan mux on its output:
-# {first second mux}. The last cell drives the reset.
+# One stage of a reset synchronizer
+proc synchronizer_stage {prefix stage} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix.$stage* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances match $prefix.$stage"
+  }
+  lindex $found 0
+}
+
+# The stages of a reset synchronizer and the cells of the scan mux behind
+# it, the cell that drives the reset last. Synthesis builds that mux as a
+# mux cell, as a mux between inverters, or as gates. The reset net is the
+# one of the mux's cone with the most reset pins behind it.
 proc reset_synchronizer {prefix} {
-  set stages {}
-  foreach stage {first_stage second_stage} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match $prefix.$stage* [$inst getName]]} {
-        lappend found $inst
+  set stages [list [synchronizer_stage $prefix first_stage] [synchronizer_stage $prefix second_stage]]
+
+  # Forward cone of the second stage through logic cells
+  set cone [dict create]
+  set root {}
+  set root_pins 0
+  set nets [list [[[lindex $stages 1] findITerm Q] getNet]]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set pins [llength [lindex [reset_pins_apart [lindex [net_loads $net] 0]] 0]]
+      if {$pins > $root_pins} {
+        set root $net
+        set root_pins $pins
       }
-    }
-    if {[llength $found] != 1} {
-      error "[llength $found] instances match $prefix.$stage"
-    }
-    lappend stages [lindex $found 0]
-  }
-  foreach iterm [lindex [net_loads [[[lindex $stages 1] findITerm Q] getNet]] 0] {
-    set inst [$iterm getInst]
-    if {[string match *mux* [[$inst getMaster] getName]]} {
-      return [concat $stages [list $inst]]
-    }
-  }
-  # Synthesis at 6.4 ns inverted the mux's inputs and put an inverter after
-  # it. Then the list is {first second inverter mux inverter}.
-  foreach iterm [lindex [net_loads [[[lindex $stages 1] findITerm Q] getNet]] 0] {
-    set inverter [$iterm getInst]
-    if {![is_inverter $inverter]} {
-      continue
-    }
-    foreach load [lindex [net_loads [[$inverter findITerm Y] getNet]] 0] {
-      set mux [$load getInst]
-      if {![string match *mux* [[$mux getMaster] getName]]} {
+      if {$pins >= 16} {
         continue
       }
-      foreach output [lindex [net_loads [[$mux findITerm X] getNet]] 0] {
-        if {[is_inverter [$output getInst]]} {
-          return [concat $stages [list $inverter $mux [$output getInst]]]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master getType] ne "CORE" || [$master isSequential] ||
+            [dict exists $cone $inst]} {
+          continue
+        }
+        dict set cone $inst 1
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set nets $next
+  }
+  if {$root_pins < 16} {
+    error "no reset net behind [[lindex $stages 1] getName]"
+  }
+
+  # Cells of that cone that lead to the reset net, its driver last
+  set path {}
+  set pending [list [[$root getFirstOutput] getInst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    if {![dict exists $cone $inst] || $inst in $path} {
+      continue
+    }
+    set path [linsert $path 0 $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend pending [$driver getInst]
         }
       }
     }
   }
-  error "no scan mux behind [[lindex $stages 1] getName]"
+  concat $stages $path
 }
 
 proc is_inverter {inst} {
@@ -91,7 +122,7 @@ proc reset_check_slacks {} {
 # mode the bypass into the APB side's synchronizer lost 0.62 ns of its
 # 7.5 ns bound. Released, the delay goes on the synchronizer's own pin.
 proc repair_hold_beside_synchronizer {prefix margin {others {}}} {
-  set nets [concat [list [[[lindex [reset_synchronizer $prefix] 0] findITerm D] getNet]] $others]
+  set nets [concat [list [[[synchronizer_stage $prefix first_stage] findITerm D] getNet]] $others]
   foreach net $nets {
     $net setDoNotTouch 0
   }
