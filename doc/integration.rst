@@ -207,9 +207,11 @@ the kit's cell limits, and the tree was built with the port driven by a
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer on their own clock inside the block, so the chip need
-not release them on a clock edge. A reset needs its clock running for its
+Both resets are active low and pass a synchronizer on their own clock in
+both edges, two flops for ``rst_n`` and three for ``presetn``, so
+``rst_n`` acts at the second ``clk`` edge after the port falls and ends at
+the second edge after it rises, and ``presetn`` acts and ends at the third
+``pclk`` edge. The chip need not assert or release them on a clock edge. A reset needs its clock running for its
 whole length. The minimum lengths below are derived in the specification,
 section Resets.
 
@@ -312,9 +314,9 @@ What stays in cycles at both grades: the event latency of 10 cycles from a
 message's timestamp to the DAC port on every channel, one link message every
 seven cycles at most, the 128 cycles of lead, 64 cycles for a realign, 16
 ``clk`` cycles of ``rst_n``, and every port's behaviour cycle for cycle. In
-ns they scale with the period. An APB transfer to a core register takes 5
-``pclk`` cycles (5 or 6 at 133.33 MHz), and one to an SRAM window 5 to 7
-(the interface description, section APB port, gives each kind).
+ns they scale with the period. The length of an APB transfer in ``pclk``
+cycles differs between the grades (the interface description, section APB
+port, gives each kind).
 The crossing is proved for ``clk`` between two and four times ``pclk``'s
 frequency (the specification, section Speed grades): ``pclk`` from 39.06 to
 78.13 MHz at 156.25 MHz and from 33.33 to 66.67 MHz at 133.33 MHz. The

@@ -98,27 +98,35 @@ APB port
 APB3 with wait states. The slave decodes a transfer in its setup phase and
 answers no earlier than the first access cycle, so ``apb_penable`` and the
 byte address bits 1:0 are not read. ``apb_pready`` is a register output.
-``apb_prdata`` reads zero on a write. A transfer to a ``pclk`` register ends
+On a write, ``apb_prdata`` reads zero for a core target and the register's
+value for a ``pclk`` register. A transfer to a ``pclk`` register ends
 in its first access cycle. A transfer to a core target (any register marked *core* below,
 or an SRAM window) waits for the crossing. Counted in ``pclk`` cycles from
-the setup cycle to the cycle with ``apb_pready`` high, both included, over
-the phases of ``pclk`` against ``clk`` (``make smoke-ramp-tables``, five
-phases at each grade, and a simulation of the crossing over fifty):
+the setup cycle to the cycle with ``apb_pready`` high, both included, on
+both tops over every phase of ``pclk`` against ``clk``, in quiet traffic and
+with at least two idle ``pclk`` cycles before the setup cycle:
 
-=========================  ============  ============
-transfer                   6.4 ns        7.5 ns
-=========================  ============  ============
-core register              5             5 or 6
-SRAM window, write         5 or 6        6
-SRAM window, read          6             7
-=========================  ============  ============
+===================================================  ============  ============
+transfer                                             6.4 ns        7.5 ns
+===================================================  ============  ============
+core register read, or a write that the core         5             5 or 6
+performs itself
+write of ``EPOCH_HI``, ``DELAYn`` or ``CH_STATUSn``  5 or 6        6
+(over the chain, merge free)
+SRAM window, lower-half write                        5             5 or 6
+SRAM window, upper-half write                        5 or 6        6
+SRAM window read, ``bicske_dds``                     6             6 or 7
+SRAM window read, ``bicske_dds_512``                 6 or 7        7
+===================================================  ============  ============
 
-A register write that waits in the chain merge takes longer, up to the
-merge's bound of eight cycles. The derivative's SRAM reads take one
-``pclk`` cycle more in most phases (section The 512-segment derivative).
-``apb_pslverr`` is set for an unmapped address and for a core
-target while the core is in reset, each with no effect. ``apb_pready`` is low
-during ``presetn`` and the two cycles of its synchronizer.
+With one idle ``pclk`` cycle after the last ``apb_pready`` cycle a transfer
+can take one cycle more at 7.5 ns; with none, one more at 6.4 ns and up to
+two more at 7.5 ns, while the APB side waits to see the last acknowledge
+fall. A register write that waits in the chain merge takes longer, up to the
+merge's bound of eight cycles. ``apb_pslverr`` is set for an unmapped
+address and for a core target while the core is in reset, each with no
+effect. ``apb_pready`` is low from the third ``pclk`` edge after ``presetn``
+falls to the third edge after it rises.
 
 Register map
 ------------
@@ -281,6 +289,12 @@ bit    name           set when
 3      realign_late   a realign was retargeted
 =====  =============  ====================================================
 
+A flag is set at the edge after the cycle that decides it: overrun,
+ramp_overflow and a retarget at the edge after the word (or the set time) is
+in the tile's chain register, and late for a late fire at the edge that
+begins its event cycle. A retargeted realign so sets late and realign_late
+up to 64 cycles before it fires.
+
 A status clear reaches the tile over the chain within eight ``clk`` cycles
 after the write completes, so the next read of ``CH_STATUS`` returns the
 cleared flags. A flag that is set again in between stays set.
@@ -374,7 +388,9 @@ Wrap of the time base
   - A ramp whose stamps cross 2^64 while the counter runs below them plays
     every remaining segment at once, each with the late flag.
   - A realign stamped less than 64 cycles before a wrap fires before its
-    product is ready, so the link must send none.
+    product is ready, so the link must send none. So does a realign that
+    reaches its tile, or is retargeted by a set time, less than 64 cycles
+    before a wrap, so the link must cause none.
 
 Link and ramp in one cycle
   A link set slope wins over a ramp segment or command due in the same cycle;
@@ -384,6 +400,10 @@ Link and ramp in one cycle
 Player commands
   Up to two waiting commands per player; a third, after dropping those
   stamped at or after it, is discarded and sets the player's overrun bit.
+  A command in the chain head in the cycle in which the counter reads the
+  earliest waiting command's time, or later, finds that command gone to the
+  running ramp and one place free; one in an earlier cycle finds both
+  places taken.
 
 SRAM read against an APB access
   The player's read wins and the APB access waits one cycle. Two APB
@@ -405,12 +425,15 @@ APB access to a core target during core reset
   survive a core reset. Software rewrites the word after such an error.
   Right after ``presetn`` the APB side waits two ``pclk`` cycles, with
   ``apb_pready`` low, until its synchronizer shows whether the core is in
-  reset, and only then serves or refuses a core access.
+  reset, and only then serves or refuses a core access or answers a read of
+  ``APB_STATUS``.
 
 APB write to a register that a link message also changes
-  No register is written by both sides: link messages act on channel state,
-  APB on epoch, delays and status. A status clear and a new flag in the same
-  cycle leave the flag set.
+  Link messages act on channel state, APB on epoch and delays.
+  ``UNKNOWN_COUNT`` and the status flags are changed by both sides. A status
+  clear and a new flag in the same cycle leave the flag set, and a clear of
+  ``UNKNOWN_COUNT`` and an unknown message in the same cycle leave a count
+  of 1.
 
 Register write and realign in flight
   A realign uses the epoch and delay that its tile holds when the realign
@@ -446,18 +469,22 @@ Back-to-back writes of ``DAC_ENABLE``
   leaves 0xF.
 
 ``DAC_ENABLE`` write around ``presetn``
-  ``presetn`` never changes ``DAC_ENABLE``. A write whose transfer has begun
-  when ``presetn`` falls is still performed, within two ``pclk`` and three
-  ``clk`` cycles of the fall, although the APB transfer ends without an
-  answer. The reset reaches the APB side through its synchronizer two
-  ``pclk`` edges late, and the request it leaves behind is long enough for
-  the core to take. ``DAC_ENABLE`` is written by the core itself, so the
+  ``presetn`` never changes ``DAC_ENABLE``. A write whose setup cycle a
+  ``pclk`` edge has sampled before ``presetn`` falls is still performed,
+  with its own address and data, within two ``pclk`` and three ``clk``
+  cycles of the fall, although the APB transfer ends without an answer. One
+  cut in its setup cycle is performed only if the master still drives it at
+  the next ``pclk`` edge. The reset reaches the APB side through its
+  synchronizer three ``pclk`` edges late, and the request it leaves behind
+  is long enough for the core to take, also for a write that waits for the
+  last acknowledge to fall. ``DAC_ENABLE`` is written by the core itself, so the
   write takes no place in the chain merge.
 
 Chain register write around ``presetn``
   A write to ``EPOCH_HI``, a ``LINK_DELAY`` or a ``STATUS`` register whose
-  transfer has begun when ``presetn`` falls is taken up by the core within
-  two ``pclk`` and three ``clk`` cycles of the fall, as above, and then goes
+  setup cycle a ``pclk`` edge has sampled before ``presetn`` falls is taken
+  up by the core within two ``pclk`` and three ``clk`` cycles of the fall,
+  as above, and then goes
   through the chain merge, where it waits up to eight cycles. It reaches tile
   *k* after that wait and *k* + 2 more cycles, and takes effect in the next
   cycle. The APB transfer ends without an answer, and the acknowledge that
@@ -542,18 +569,9 @@ registers of ``bicske_dds`` above, with these differences:
   at offset 8\ *w* and its upper half at 8\ *w* + 4, written and read as
   in the base (the lower half is held, the upper half writes the word).
   On ``bicske_dds`` 0xA000 to 0xBFFF is unmapped.
-- SRAM-window transfers take longer, because the SRAM read is two cycles
-  long (specification, section Derivative with 512-segment ramp tables).
-  Counted as above (``make smoke-ramp-tables``):
-
-  =========================  ============  ============
-  transfer                   6.4 ns        7.5 ns
-  =========================  ============  ============
-  core register              5             5 or 6
-  SRAM window, write         5 or 6        6
-  SRAM window, read          7             7 or 8
-  =========================  ============  ============
-
+- SRAM window reads take longer, because the SRAM read is two cycles long
+  (specification, section Derivative with 512-segment ramp tables). The
+  table under APB port gives every transfer's length on both tops.
   From taking up an SRAM access to raising its acknowledge the core takes
   four ``clk`` cycles, six when a player read is in the way (three and four
   on the base), within the ten cycles that the crossing allows an access.

@@ -243,7 +243,8 @@ frequency, slope, amplitude and realign. A link update for the channel:
 The event fires in the cycle the counter reaches its timestamp (for a realign,
 its target). A set time that reaches the tile in the cycle in which an event
 is decided to fire takes effect one edge later: the event fires as decided,
-for the old time, and its realign is not retargeted. An event whose time has already passed when it reaches the tile
+for the old time, with the late flag if its time is before the loaded count
+*V* + *k* + 1, and its realign is not retargeted. An event whose time has already passed when it reaches the tile
 fires at once: in the second cycle after its word is in the tile's chain
 register. It then sets the sticky late flag. The fire decision is made one
 cycle ahead from the pending register, so a message that reaches the tile in
@@ -283,16 +284,21 @@ the earliest waiting command. When the time reaches a waiting command, it
 becomes the running ramp, but never before its command segment has left the
 player. A start that arrives after its time therefore sends its command
 segment first and its segment 1 after it, so the tile's firing command does
-not clear segment 1. Near a wrap of the time base through 2^64 that order
-does not hold (doc/interface.rst, Wrap of the time base).
+not clear segment 1. After such a start, or a set time forward over a
+running ramp, the player then sends the missed segments in order, each as
+soon as its read and the merge allow (the pace is free), and each fires late
+on arrival. Near a wrap of the time base through 2^64 the order of command
+segment and segment 1 does not hold (doc/interface.rst, Wrap of the time
+base).
 
 Tile ramp queues. Each tile has a segment queue and a command queue, two
 entries each, in timestamp order. An arriving segment (or command) first
 drops every entry of its own queue stamped at or after its timestamp and is
 then appended; if the queue is still full it is discarded and the ramp
 overflow flag is set. The head of each queue fires in the cycle the counter
-reaches its timestamp, or at once with the late flag if that has passed. A
-firing command clears the segment queue, so old segments can never override a
+reaches its timestamp, or at once with the late flag if that has passed,
+in the second cycle after its word is in the tile's chain register, as a
+link update does. A firing command clears the segment queue, so old segments can never override a
 started or stopped ramp. A segment that is due in the same cycle is dropped
 without a flag. A word that arrives at the edge where its queue's head fires,
 or where a command clears the segment queue, is placed against the queue as
@@ -307,9 +313,12 @@ read *V* in cycle *n* + 2, as seen from the top. The top's counter loads *V*
 from the chain head at edge *n* + 2. Tile *k* sees the word in its chain
 register in cycle *n* + 2 + *k* and loads *V* + *k* + 1, from its
 ``position`` strap, at the next edge, so it keeps counting the old time until
-then and agrees with the top from cycle *n* + 3 + *k* on. Pending updates keep their timestamps. Those whose time the
-counter has passed fire at once and are flagged late; a pending realign is
-retargeted as above.
+then and agrees with the top from cycle *n* + 3 + *k* on. Pending updates
+keep their timestamps. Those whose time the counter has passed fire at once,
+in the second cycle after the set-time word is in the tile's chain register,
+and are flagged late; a pending realign is retargeted as above. Every
+counter reads 0 in the cycle after the edge at which the core leaves reset,
+and 1 in the first cycle in which ``link_ready`` is high.
 
 Latency
 -------
@@ -355,9 +364,10 @@ a whole APB handshake.
 Resets
 ------
 
-Both resets are synchronized in both edges to their own clock, so every
-register of a domain enters and leaves reset on a clock edge and no macro sees
-an enable or address change between edges. A reset needs its clock running.
+Both resets are synchronized in both edges to their own clock, ``rst_n`` in
+two stages and ``presetn`` in three, so every register of a domain enters
+and leaves reset on a clock edge and no macro sees an enable or address
+change between edges. A reset needs its clock running.
 
 ``rst_n`` (core) clears the whole ``clk`` domain: the time counters, the
 channel state and pipelines, the pending events and queues, the ramp players,
@@ -375,7 +385,13 @@ that is waiting for the core.
 ``presetn`` (APB) clears the ``pclk`` domain only: the APB state machine and
 the request flag. The held address, data and direction have no reset, so a
 request that the core has already taken completes there unchanged, and one
-that it has not taken is never seen. Values that act in the ``clk`` domain are
+that it has not taken is never seen. A transfer whose setup cycle a ``pclk``
+edge has sampled before ``presetn`` falls raises its request before the
+reset arrives. One that waits for the last acknowledge to fall (up to two
+``pclk`` cycles after an answer with no idle cycle) is served from its own
+copy of the bus, taken at the edge that sampled its setup cycle, because a
+master in reset drops the select and leaves the bus undefined; the third
+synchronizer stage gives it the time to raise its request. Values that act in the ``clk`` domain are
 not touched by ``presetn``. The core may finish an access after the APB side
 has left reset (a register write waits up to eight cycles in the merge), and
 the acknowledge it then raises must not answer a later transfer. The core
@@ -393,8 +409,8 @@ Minimum lengths, each with its clock running:
   three ``clk`` cycles to cross back. That is 2 + 6 + 3 + 3 = 14 cycles; 16
   leaves margin, and also flushes the nine-stage sample pipeline so that the
   DAC port reads zero at release.
-- ``presetn``: 4 ``pclk`` cycles (80 ns). Two cycles bring the APB side into
-  reset and drop the request. The core sees the drop within three ``clk``
+- ``presetn``: 4 ``pclk`` cycles (80 ns). Three cycles bring the APB side
+  into reset and drop the request. The core sees the drop within three ``clk``
   cycles (19.2 or 22.5 ns) and drops its acknowledge, which the APB side then samples
   as low at release.
 
@@ -424,7 +440,9 @@ the APB side has left reset and warmed up its synchronizers (at least eight
 stays busy with the access for at most ten ``clk`` cycles (a register write
 that waits eight cycles in the merge). The held values are loaded only when a request
 starts, so they are stable while the core can read them and are taken without
-synchronizers. The core reset reaches the APB side through a two-flop
+synchronizers. A transfer that has to wait for the acknowledge and the busy
+flag to fall is copied from the bus at the edge that samples its setup
+cycle, and its request loads the held values from that copy. The core reset reaches the APB side through a two-flop
 synchronizer.
 
 A core access takes about 2 + 2 + 2 ``clk`` cycles and 2 + 1 ``pclk`` cycles,
@@ -1353,9 +1371,10 @@ port           budget      reason
 ``status``     3.5 ns out  the route to the register file in the east region
 =============  ==========  =====================================================
 
-The other tile inputs (``rst_n``, ``position`` and the scan ports) are timed
-as ordinary inputs with a 3.0 ns budget, and ``scan_out`` with a 3.0 ns
-output budget, in both modes, so that the tile's views keep their arcs.
+``rst_n`` and the scan ports are timed as ordinary inputs with a 3.0 ns
+budget, and ``position`` with 1.0 ns (section Speed grades), and
+``scan_out`` with a 3.0 ns output budget, in both modes, so that the tile's
+views keep their arcs.
 
 DAC output enable
 -----------------
@@ -1576,12 +1595,8 @@ An SRAM window read takes one more ``clk`` cycle on the core side (the
 gap), and an SRAM access may wait two cycles for a player read (the read
 and its gap) instead of one. The core raises its acknowledge only after
 the access, and the acknowledge's crossing starts then, so the extra cycles
-add to the transfer. A simulation of release 2.0's crossing with the added
-cycles gave SRAM-window reads of 6 ``pclk`` cycles on the base at 6.4 ns and
-7 at 7.5 ns, and 6 to 7 and 7 to 8 on the derivative, counted from the
-setup cycle to the ``apb_pready`` cycle (design review, row Y3); the
-derivative's bench measures them, and doc/interface.rst gives the measured
-figures. From taking up an SRAM access to raising its acknowledge the core
+add to the transfer. The interface description, section APB port, gives
+the length of every transfer on both tops. From taking up an SRAM access to raising its acknowledge the core
 takes four ``clk`` cycles, six when a player read is in the way, below the
 bound of ten of section Clock-domain crossing. Register transfers are
 unchanged.
