@@ -898,6 +898,25 @@ Errata
   so the first access after ``presetn`` may wait a few cycles and then
   returns its own data.
 
+``presetn`` in the access cycle of a back-to-back write, and ``APB_STATUS`` after ``presetn`` (release 2.1 and earlier)
+  A transfer to a core target that follows an answer with no idle cycle
+  waits one or two ``pclk`` cycles for the last acknowledge to fall. Up to
+  release 2.1 it took its address, data and direction from the bus at the
+  edge that raised its request. If ``presetn`` fell in its first access
+  cycle and the master dropped ``apb_psel``, the core performed the idle bus
+  in its place: an SRAM word's upper half took the idle bus's data with the
+  held lower half, or a core register took the idle bus's value, and the
+  write itself was lost. At 7.5 ns the reset could also reach the APB side
+  before the request rose, and the write was lost alone. A read of
+  ``APB_STATUS`` set up at the second or third ``pclk`` edge after
+  ``presetn`` rose returned 1 with the core running; a read set up later, or
+  a second read, returns the core's state.
+
+  From release 2.2 the waiting transfer is copied at the edge that samples
+  its setup cycle, ``presetn`` passes a third synchronizer stage so that the
+  request rises before the reset arrives, and ``APB_STATUS`` waits for the
+  APB side's synchronizer of the core reset.
+
 Not covered
 -----------
 
