@@ -172,3 +172,7 @@ record-2.2,30600b9,bicske_dds,sign-off,0.981,0.000,0.118,0,0,3571414,"first full
 record-2.2,30600b9,bicske_dds_156,sign-off,0.171,0.000,0.118,0,0,3571414,"first full pass: FAIL on gatesim only; own power 9.66 mW"
 record-2.2,30600b9,bicske_dds_512,sign-off,1.090,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim and faults, as the base; own power 7.99 mW"
 record-2.2,30600b9,bicske_dds_512_156,sign-off,0.132,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim only; own power 9.25 mW"
+presetn-mend,087f9c7,bicske_dds,ECO,0.113,0.000,0.102,0,0,464622,"APB side's mend (waiting copy, three-stage presetn); no ECO patch; sign-off slack at 6.4 ns +0.142 setup, +0.115 hold (--only slack,electrical)"
+presetn-mend-nopatch,ed411d1,bicske_dds_512,ECO,-0.112,-1.306,0.087,0,0,490512,"APB side's mend without an ECO patch; route -0.118 after +0.342 at the clock tree; u_player2.slot_stamp[1][1] drives gates 440 um away (0.94 ns slew) after the route-stage restructuring, and timing repair took back every buffer; dropped"
+presetn-mend-slew05,ed411d1,bicske_dds_512,ECO,0.071,0.000,0.085,0,0,504394,"trial: ECO repair_design under a 0.5 ns transition limit (5823 pins over it); +13,900 um2; dropped for 0.8 ns"
+presetn-mend,087f9c7,bicske_dds_512,ECO,0.082,0.000,0.086,0,0,493410,"ECO repair_design under a 0.8 ns transition limit (167 nets buffered, +2,900 um2); sign-off slack at 6.4 ns +0.114 setup, +0.089 hold (--only slack,electrical)"
