@@ -870,15 +870,18 @@ formal-two-cycle-read:
 # of the cycle after it. read_into_host_gap lets the player issue a read for
 # the gap of a host read, and host_into_gap grants a host access in any gap.
 # capture_early lets the register file capture one cycle after the gap
-# instead of two. cancelled_read_gap lets the player issue in the gap of its
-# own cancelled read, so its next read keeps a host access waiting, and
-# command_read_first lets a waiting command's read go ahead of the running
-# ramp's, which then comes late (with link messages at their spacing).
-# bist_read_uncounted leaves the self-test's reads out of the wrapper's gap,
-# so the read data register does not load after them, bist_no_gap lets the
-# self-test access the SRAM in the gap of its own read, and
-# bist_compare_early compares one cycle after the gap, before the word is
-# in the register.
+# instead of two. Its first counterexample can be a read of another window,
+# which fails only the register file's state check (gap_in_wait), so its
+# run goes on past the first failed assertion (task keep_going) until the
+# capture check fails too. cancelled_read_gap lets the player issue in the
+# gap of its own cancelled read, so its next read keeps a host access
+# waiting, and command_read_first lets a waiting command's read go ahead of
+# the running ramp's, which then comes late (with link messages at their
+# spacing). bist_read_uncounted leaves the self-test's reads out of the
+# wrapper's gap, so the read data register does not load after them,
+# bist_no_gap lets the self-test access the SRAM in the gap of its own read,
+# and bist_compare_early compares one cycle after the gap, before the word
+# is in the register.
 TWO_CYCLE_FAULTS := loaded_first_edge read_into_host_gap capture_early host_into_gap cancelled_read_gap command_read_first \
     bist_read_uncounted bist_no_gap bist_compare_early
 
@@ -893,6 +896,7 @@ two_cycle_fault_expect_read_into_host_gap := gap_free
 two_cycle_fault_file_capture_early := rtl/top/core_regs.sv
 two_cycle_fault_edit_capture_early := s/assign wait_longer = !gap_passed;/assign wait_longer = 1'b0;/
 two_cycle_fault_expect_capture_early := register_file_[a-z_]*
+two_cycle_fault_task_capture_early := keep_going
 
 two_cycle_fault_file_host_into_gap := rtl/derivative/sram_wrapper_512.sv
 two_cycle_fault_edit_host_into_gap := s/assign host_ready = host_valid \&\& !read_gap;/assign host_ready = host_valid;/
@@ -925,15 +929,15 @@ formal-two-cycle-read-fault-$(1):
 	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/faults/$(1) $(two_cycle_fault_file_$(1)) "" \
 	    "$(two_cycle_fault_edit_$(1))"
 	@start=$$$$(date +%s%N); status=0; \
-	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),fault,$(or $(two_cycle_fault_spacing_$(1)),0),$(TWO_CYCLE_SHORT_WORDS)) ) || status=$$$$?; \
+	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),$(or $(two_cycle_fault_task_$(1)),fault),$(or $(two_cycle_fault_spacing_$(1)),0),$(TWO_CYCLE_SHORT_WORDS)) ) || status=$$$$?; \
 	case $$$$status in \
 	    2) ;; \
 	    0) echo "formal-two-cycle-read-faults: $(1) passed the proof"; exit 1 ;; \
-	    *) tail -5 $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	    *) tail -5 $(TWO_CYCLE)/faults/$(1)/*.log; echo "formal-two-cycle-read-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
 	esac; \
-	grep -E -q "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log \
-	    || { grep -h "failed assertion" $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) failed elsewhere than $(two_cycle_fault_expect_$(1))"; exit 1; }; \
-	grep -h -E "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log | head -1 | sed 's/ at .*step/, step/'; \
+	grep -E -q "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/*.log \
+	    || { grep -h "failed assertion" $(TWO_CYCLE)/faults/$(1)/*.log; echo "formal-two-cycle-read-faults: $(1) failed elsewhere than $(two_cycle_fault_expect_$(1))"; exit 1; }; \
+	grep -h -E "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/*.log | head -1 | sed 's/ at .*step/, step/'; \
 	echo "formal-two-cycle-read-faults: $(1) fails as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
 
 formal-two-cycle-read-faults: formal-two-cycle-read-fault-$(1)
