@@ -1006,21 +1006,22 @@ formal-bist-enable:
 
 # FAULTS
 # Each copy of the tree carries one fault and must end in a counterexample
-# at the check named by its pattern, within 24 cycles of reset, on
-# bicske_dds_512 unless it names the base. The invariants are left out, so
-# that the fault shows at the rule itself. start_beside_player accepts a
-# start while the player is busy, whose read then falls next to the
-# enable's rise, and no_settle makes the first access in the cycle after
-# the rise. ramp_first drops the ramp start's priority over a self-test
-# start, and start_taken_while_held lets the player take ramp starts
-# whatever HELD says. no_drain lowers A_BIST_EN at the end of the last
-# access, and window_during_run serves SRAM windows during a run, which the
-# APB handshake keeps away from the rise. Both show only at the run's end,
-# so they run over a single word of the base, 84 cycles deep (task deep).
-# held_released_in_run takes a TABLE_STATE write of 0 during a run, and
+# at the check named by its pattern, within 24 cycles of reset unless it
+# runs on task deep, on bicske_dds_512 unless it names the base. The
+# invariants are left out, so that the fault shows at the rule itself.
+# start_beside_player accepts a start while the player is busy, whose read
+# then falls next to the enable's rise, and no_settle makes the first access
+# in the cycle after the rise. ramp_first drops the ramp start's priority
+# over a self-test start, and start_taken_while_held lets the player take
+# ramp starts whatever HELD says. no_drain lowers A_BIST_EN at the end of
+# the last access, and window_during_run serves SRAM windows during a run,
+# which the APB handshake keeps away from the rise. Both show only at the
+# run's end, past step 80, so they run over a single word of the base on
+# task deep, which searches by PDR without a bound. held_released_in_run
+# takes a TABLE_STATE write of 0 during a run, and
 # held_released_after_refusal takes it after a run in which a window access
 # was refused. Its write can follow only the run's end and the refused
-# access's handshake, beyond 84 cycles, so it runs 96 deep (task deeper).
+# access's handshake, so it runs on task deep too.
 BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
     start_taken_while_held no_drain held_released_in_run held_released_after_refusal
 
@@ -1068,7 +1069,7 @@ bist_enable_fault_edit_held_released_after_refusal := s/end else if (table_write
 bist_enable_fault_expect_held_released_after_refusal := held_released_when_clean
 bist_enable_fault_top_held_released_after_refusal := bicske_dds
 bist_enable_fault_words_held_released_after_refusal := 1
-bist_enable_fault_task_held_released_after_refusal := deeper
+bist_enable_fault_task_held_released_after_refusal := deep
 
 define bist_enable_fault
 .PHONY: formal-bist-enable-fault-$(1)
