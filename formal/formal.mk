@@ -870,15 +870,18 @@ formal-two-cycle-read:
 # of the cycle after it. read_into_host_gap lets the player issue a read for
 # the gap of a host read, and host_into_gap grants a host access in any gap.
 # capture_early lets the register file capture one cycle after the gap
-# instead of two. cancelled_read_gap lets the player issue in the gap of its
-# own cancelled read, so its next read keeps a host access waiting, and
-# command_read_first lets a waiting command's read go ahead of the running
-# ramp's, which then comes late (with link messages at their spacing).
-# bist_read_uncounted leaves the self-test's reads out of the wrapper's gap,
-# so the read data register does not load after them, bist_no_gap lets the
-# self-test access the SRAM in the gap of its own read, and
-# bist_compare_early compares one cycle after the gap, before the word is
-# in the register.
+# instead of two. Its first counterexample can be a read of another window,
+# which fails only the register file's state check (gap_in_wait), so its
+# run goes on past the first failed assertion (task keep_going) until the
+# capture check fails too. cancelled_read_gap lets the player issue in the
+# gap of its own cancelled read, so its next read keeps a host access
+# waiting, and command_read_first lets a waiting command's read go ahead of
+# the running ramp's, which then comes late (with link messages at their
+# spacing). bist_read_uncounted leaves the self-test's reads out of the
+# wrapper's gap, so the read data register does not load after them,
+# bist_no_gap lets the self-test access the SRAM in the gap of its own read,
+# and bist_compare_early compares one cycle after the gap, before the word
+# is in the register.
 TWO_CYCLE_FAULTS := loaded_first_edge read_into_host_gap capture_early host_into_gap cancelled_read_gap command_read_first \
     bist_read_uncounted bist_no_gap bist_compare_early
 
@@ -893,6 +896,7 @@ two_cycle_fault_expect_read_into_host_gap := gap_free
 two_cycle_fault_file_capture_early := rtl/top/core_regs.sv
 two_cycle_fault_edit_capture_early := s/assign wait_longer = !gap_passed;/assign wait_longer = 1'b0;/
 two_cycle_fault_expect_capture_early := register_file_[a-z_]*
+two_cycle_fault_task_capture_early := keep_going
 
 two_cycle_fault_file_host_into_gap := rtl/derivative/sram_wrapper_512.sv
 two_cycle_fault_edit_host_into_gap := s/assign host_ready = host_valid \&\& !read_gap;/assign host_ready = host_valid;/
@@ -925,15 +929,15 @@ formal-two-cycle-read-fault-$(1):
 	@cd $(ROOT) && bash formal/mutant_sources.sh $(TWO_CYCLE)/faults/$(1) $(two_cycle_fault_file_$(1)) "" \
 	    "$(two_cycle_fault_edit_$(1))"
 	@start=$$$$(date +%s%N); status=0; \
-	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),fault,$(or $(two_cycle_fault_spacing_$(1)),0),$(TWO_CYCLE_SHORT_WORDS)) ) || status=$$$$?; \
+	( $$(call two_cycle_run,$(TWO_CYCLE)/faults/$(1),$(or $(two_cycle_fault_task_$(1)),fault),$(or $(two_cycle_fault_spacing_$(1)),0),$(TWO_CYCLE_SHORT_WORDS)) ) || status=$$$$?; \
 	case $$$$status in \
 	    2) ;; \
 	    0) echo "formal-two-cycle-read-faults: $(1) passed the proof"; exit 1 ;; \
-	    *) tail -5 $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
+	    *) tail -5 $(TWO_CYCLE)/faults/$(1)/*.log; echo "formal-two-cycle-read-faults: $(1) ended without a counterexample (status $$$$status)"; exit 1 ;; \
 	esac; \
-	grep -E -q "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log \
-	    || { grep -h "failed assertion" $(TWO_CYCLE)/faults/$(1)/fault.log; echo "formal-two-cycle-read-faults: $(1) failed elsewhere than $(two_cycle_fault_expect_$(1))"; exit 1; }; \
-	grep -h -E "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/fault.log | head -1 | sed 's/ at .*step/, step/'; \
+	grep -E -q "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/*.log \
+	    || { grep -h "failed assertion" $(TWO_CYCLE)/faults/$(1)/*.log; echo "formal-two-cycle-read-faults: $(1) failed elsewhere than $(two_cycle_fault_expect_$(1))"; exit 1; }; \
+	grep -h -E "failed assertion [^ ]*\.$(two_cycle_fault_expect_$(1)) " $(TWO_CYCLE)/faults/$(1)/*.log | head -1 | sed 's/ at .*step/, step/'; \
 	echo "formal-two-cycle-read-faults: $(1) fails as it must, in $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms"
 
 formal-two-cycle-read-faults: formal-two-cycle-read-fault-$(1)
@@ -1002,21 +1006,22 @@ formal-bist-enable:
 
 # FAULTS
 # Each copy of the tree carries one fault and must end in a counterexample
-# at the check named by its pattern, within 24 cycles of reset, on
-# bicske_dds_512 unless it names the base. The invariants are left out, so
-# that the fault shows at the rule itself. start_beside_player accepts a
-# start while the player is busy, whose read then falls next to the
-# enable's rise, and no_settle makes the first access in the cycle after
-# the rise. ramp_first drops the ramp start's priority over a self-test
-# start, and start_taken_while_held lets the player take ramp starts
-# whatever HELD says. no_drain lowers A_BIST_EN at the end of the last
-# access, and window_during_run serves SRAM windows during a run, which the
-# APB handshake keeps away from the rise. Both show only at the run's end,
-# so they run over a single word of the base, 84 cycles deep (task deep).
-# held_released_in_run takes a TABLE_STATE write of 0 during a run, and
+# at the check named by its pattern, within 24 cycles of reset unless it
+# runs on task deep, on bicske_dds_512 unless it names the base. The
+# invariants are left out, so that the fault shows at the rule itself.
+# start_beside_player accepts a start while the player is busy, whose read
+# then falls next to the enable's rise, and no_settle makes the first access
+# in the cycle after the rise. ramp_first drops the ramp start's priority
+# over a self-test start, and start_taken_while_held lets the player take
+# ramp starts whatever HELD says. no_drain lowers A_BIST_EN at the end of
+# the last access, and window_during_run serves SRAM windows during a run,
+# which the APB handshake keeps away from the rise. Both show only at the
+# run's end, past step 80, so they run over a single word of the base on
+# task deep, which searches by PDR without a bound. held_released_in_run
+# takes a TABLE_STATE write of 0 during a run, and
 # held_released_after_refusal takes it after a run in which a window access
 # was refused. Its write can follow only the run's end and the refused
-# access's handshake, beyond 84 cycles, so it runs 96 deep (task deeper).
+# access's handshake, so it runs on task deep too.
 BIST_ENABLE_FAULTS := start_beside_player window_during_run no_settle no_settle_512 ramp_first \
     start_taken_while_held no_drain held_released_in_run held_released_after_refusal
 
@@ -1064,7 +1069,7 @@ bist_enable_fault_edit_held_released_after_refusal := s/end else if (table_write
 bist_enable_fault_expect_held_released_after_refusal := held_released_when_clean
 bist_enable_fault_top_held_released_after_refusal := bicske_dds
 bist_enable_fault_words_held_released_after_refusal := 1
-bist_enable_fault_task_held_released_after_refusal := deeper
+bist_enable_fault_task_held_released_after_refusal := deep
 
 define bist_enable_fault
 .PHONY: formal-bist-enable-fault-$(1)
