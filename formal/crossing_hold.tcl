@@ -6,7 +6,7 @@ set edges_max $::env(MUTANT_CLK_EDGES_MAX)
 yosys read_slang --top crossing_hold -G QUIET_CYCLES=$::env(MUTANT_QUIET_CYCLES) -G TAKEN_CYCLES=$::env(MUTANT_TAKEN_CYCLES) \
     -G CLK_EDGES_MIN=$edges_min -G CLK_EDGES_MAX=$edges_max -G ADDRESS_BITS=$::env(MUTANT_ADDRESS_BITS) \
     -G READ_CYCLES=$::env(MUTANT_READ_CYCLES) -G BUSY_RULE=$::env(MUTANT_BUSY_RULE) \
-    $proofs/clock_gate_cell.sv $rtl/common/clock_gate.sv $rtl/common/sync_cell.sv $rtl/common/reset_sync.sv \
+    $proofs/clock_gate_cell.sv $proofs/mux_cell.sv $rtl/common/clock_gate.sv $rtl/common/sync_cell.sv $rtl/common/reset_sync.sv \
     $rtl/top/apb_regs.sv $rtl/top/core_regs.sv $rtl/top/sram_wrapper.sv $rtl/derivative/sram_wrapper_512.sv \
     $proofs/sram_pins.sv $proofs/rules.sv $proofs/crossing_hold.sv
 yosys hierarchy -top crossing_hold

@@ -7,7 +7,7 @@ set edges_max $::env(MUTANT_CLK_EDGES_MAX)
 yosys read_slang --top crossing_miter -G CLK_EDGES_MIN=$edges_min -G CLK_EDGES_MAX=$edges_max \
     -G ADDRESS_BITS=$::env(MUTANT_ADDRESS_BITS) -G READ_CYCLES=$::env(MUTANT_READ_CYCLES) \
     -G HOST_WAIT_RULE=$::env(MUTANT_HOST_WAIT_RULE) \
-    $proofs/clock_gate_cell.sv $rtl/common/clock_gate.sv $rtl/common/sync_cell.sv $rtl/common/reset_sync.sv \
+    $proofs/clock_gate_cell.sv $proofs/mux_cell.sv $rtl/common/clock_gate.sv $rtl/common/sync_cell.sv $rtl/common/reset_sync.sv \
     $rtl/top/apb_regs.sv $rtl/top/core_regs.sv $rtl/top/core_regs_mutant.sv $rtl/top/sram_wrapper.sv \
     $rtl/derivative/sram_wrapper_512.sv $proofs/sram_pins.sv $proofs/rules.sv $proofs/crossing_miter.sv
 yosys hierarchy -top crossing_miter

@@ -31,7 +31,15 @@ module reset_sync #(
     assign last_stage = second_stage;
   end
 
-  // Scan mode hands the reset pins to the port
-  assign rst_out_n = scan_mode ? rst_in_n : last_stage;
+  // Scan mode hands the reset pins to the port. The mux is the kit's cell,
+  // because synthesis built it once from gates with a term of the port and
+  // the last stage, through which the port reached the reset's data loads
+  // whatever scan_mode held.
+  sg13g2_mux2_2 u_scan_mux (
+    .A0 (last_stage),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
