@@ -53,7 +53,7 @@ FLOW_SHIFT_SDC_bicske_dds_512 ?= $(ROOT)/constraints/bicske_dds.shift.sdc
 # Patch scripts that the ECO stage of a level applies, in order
 ECO_PATCHES_dds_tile ?=
 ECO_PATCHES_bicske_dds ?=
-ECO_PATCHES_bicske_dds_512 ?= $(ROOT)/flow/bicske_dds/eco_slew.tcl
+ECO_PATCHES_bicske_dds_512 ?=
 
 # The top is built on the views of the routed tile.
 TILE_VIEWS := $(BUILD)/dds_tile/views
