@@ -176,3 +176,6 @@ presetn-mend,087f9c7,bicske_dds,ECO,0.113,0.000,0.102,0,0,464622,"APB side's men
 presetn-mend-nopatch,ed411d1,bicske_dds_512,ECO,-0.112,-1.306,0.087,0,0,490512,"APB side's mend without an ECO patch; route -0.118 after +0.342 at the clock tree; u_player2.slot_stamp[1][1] drives gates 440 um away (0.94 ns slew) after the route-stage restructuring, and timing repair took back every buffer; dropped"
 presetn-mend-slew05,ed411d1,bicske_dds_512,ECO,0.071,0.000,0.085,0,0,504394,"trial: ECO repair_design under a 0.5 ns transition limit (5823 pins over it); +13,900 um2; dropped for 0.8 ns"
 presetn-mend,087f9c7,bicske_dds_512,ECO,0.082,0.000,0.086,0,0,493410,"ECO repair_design under a 0.8 ns transition limit (167 nets buffered, +2,900 um2); sign-off slack at 6.4 ns +0.114 setup, +0.089 hold (--only slack,electrical)"
+presetn-mend-mux,2322eda,bicske_dds,ECO,0.097,0.000,0.087,0,0,465595,"the reset synchronizers' scan bypass as the kit's mux cell (the gate-built mux had let rst_n reach 2,379 pins past the synchronizer in sign-off's crossing check); sign-off at 6.4 ns +0.172 setup, +0.108 hold, crossings pass (--only crossings,slack,electrical)"
+presetn-mend-mux,2322eda,bicske_dds_512,ECO,0.101,0.000,0.127,0,0,485617,"with the ECO's 0.8 ns transition limit; sign-off at 6.4 ns +0.135 setup, +0.125 hold, crossings pass"
+presetn-mend-mux-nopatch,ddb17fa,bicske_dds_512,ECO,0.104,0.000,0.125,0,0,481916,"without the ECO patch (route -0.094); sign-off at 6.4 ns +0.134 setup, +0.122 hold, crossings pass; kept"
