@@ -302,3 +302,36 @@ layouts closed at both grades on the sign-off timer
 
 The tile's RTL is unchanged. From here an RTL change again needs a reason
 from a report, a review or a failing test.
+
+Ninth freeze
+------------
+
+Two faults of the APB side around ``presetn`` reopened both tops' RTL,
+which freezes again at commit 2322eda, the last commit to change a file
+under ``rtl/``:
+
+- A transfer to a core target that follows an answer with no idle cycle
+  waits in ``STATE_WAIT_IDLE`` for the last acknowledge to fall, and took
+  its held address, data and direction from the bus when its request
+  rose. A master reset by ``presetn`` in the transfer's first access cycle
+  drops ``apb_psel`` and leaves the bus undefined, so the core performed the
+  idle bus, and at 7.5 ns the synchronized reset could clear the state
+  machine before the request rose. The waiting transfer is now copied at the
+  edge that samples its setup cycle (``u_waiting_gate``), the request loads
+  the held registers from that copy, and ``presetn`` passes a third
+  synchronizer stage, so the request of a transfer that waits up to two
+  ``pclk`` cycles rises before the reset reaches the APB side.
+- A read of ``APB_STATUS`` right after ``presetn`` answered from the core
+  reset's synchronizer before it showed the core, and read 1 with the core
+  running. It now waits for the same warm-up as a core access.
+- The scan bypass of both reset synchronizers is the kit's mux cell. Built
+  from gates by synthesis, the core reset's mux of ``bicske_dds`` carried a
+  term of ``rst_n`` that ``scan_mode`` does not gate, and sign-off's crossing
+  check found ``rst_n`` reaching 2,379 pins past the synchronizer.
+
+Synthesis at 6.4 ns gives 17,391 cells for ``bicske_dds`` and 17,668 for
+``bicske_dds_512`` (17,216 and 17,537 at the eighth freeze), under the
+ceiling of 20,000; ``apb_regs`` grows from 196 to 365 cells by the 47 bits
+of the waiting copy, its clock gate and the selects of the held registers
+(doc/size_bicske_dds.rst). The tile's RTL is unchanged. From here an
+RTL change again needs a reason from a report, a review or a failing test.
