@@ -46,7 +46,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=dac_enable +pclk_offset_ns=6.7",
-      "+test=realign,bist_resets +pclk_offset_ns=4.7",
+      "+test=realign,bist_resets,presetn_waiting,presetn_status +pclk_offset_ns=4.7",
       "+test=ramps +pclk_offset_ns=8.3",
       "+test=workload",
       "+test=latency,bist_run +pclk_offset_ns=2.1",

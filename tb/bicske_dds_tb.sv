@@ -88,11 +88,12 @@ module bicske_dds_tb;
   // ERRORS AND END OF RUN
   // +test names one test or several, separated by commas, which run one after the other from their
   // own power-on, and a run ends after the last of them or at the first that fails
-  localparam int TEST_COUNT = 19;
+  localparam int TEST_COUNT = 21;
   localparam string TESTS [TEST_COUNT] = '{"updates", "realign", "ramps", "workload", "latency", "apb", "sram_race",
                                            "reset_core", "reset_apb", "reset_both", "reset_sweep", "dac_enable",
                                            "presetn_merge", "register_age", "bist_run", "bist_offsets",
-                                           "bist_resets", "bist_scan", "bist_faults"};
+                                           "bist_resets", "bist_scan", "bist_faults", "presetn_waiting",
+                                           "presetn_status"};
   string test = "";
   int test_number = -1;            // the running test's place in TESTS
   int tests [$];
@@ -3355,6 +3356,7 @@ module bicske_dds_tb;
   endfunction
 
 `include "bicske_dds_bist.svh"
+`include "bicske_dds_presetn.svh"
 
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
@@ -3452,6 +3454,16 @@ module bicske_dds_tb;
   initial forever begin
     wait (test_number == 18);
     test_bist_faults();
+  end
+
+  initial forever begin
+    wait (test_number == 19);
+    test_presetn_waiting();
+  end
+
+  initial forever begin
+    wait (test_number == 20);
+    test_presetn_status();
   end
 
 endmodule

@@ -89,10 +89,11 @@ module bicske_dds_512_tb;
   // ERRORS AND END OF RUN
   // +test names one test or several, separated by commas, which run one after the other from their
   // own power-on, and a run ends after the last of them or at the first that fails
-  localparam int TEST_COUNT = 16;
+  localparam int TEST_COUNT = 18;
   localparam string TESTS [TEST_COUNT] = '{"realign", "ramps", "workload", "latency", "apb", "access_order",
                                            "sram_race", "reset_core", "reset_apb", "reset_both", "reset_sweep",
-                                           "bist_run", "bist_offsets", "bist_resets", "bist_scan", "bist_faults"};
+                                           "bist_run", "bist_offsets", "bist_resets", "bist_scan", "bist_faults",
+                                           "presetn_waiting", "presetn_status"};
   string test = "";
   int test_number = -1;            // the running test's place in TESTS
   int tests [$];
@@ -2687,6 +2688,7 @@ module bicske_dds_512_tb;
   endfunction
 
 `include "bicske_dds_bist.svh"
+`include "bicske_dds_presetn.svh"
 
   // TEST SELECTION
   // Each test runs in a process of its own, which keeps the simulator's generated functions small
@@ -2773,6 +2775,16 @@ module bicske_dds_512_tb;
   initial forever begin
     wait (test_number == 15);
     test_bist_faults();
+  end
+
+  initial forever begin
+    wait (test_number == 16);
+    test_presetn_waiting();
+  end
+
+  initial forever begin
+    wait (test_number == 17);
+    test_presetn_status();
   end
 
 endmodule
