@@ -180,13 +180,15 @@ module bicske_dds_tb;
       apb_pslverr |-> (apb_psel && apb_penable))
     else fail("apb_pslverr is high outside an access phase");
 
+  // presetn reaches the APB side at the third pclk edge after it falls and leaves it at the third
+  // after it rises, so a transfer can still be answered at the second edge after the fall
   a_pready_in_reset: assert property (@(posedge pclk) disable iff (!apb_judged)
-      (!presetn && !$past(presetn) && !$past(presetn, 2)) |-> !apb_pready)
+      (!presetn && !$past(presetn) && !$past(presetn, 2) && !$past(presetn, 3)) |-> !apb_pready)
     else fail("apb_pready is high during presetn");
 
   a_pready_release: assert property (@(posedge pclk) disable iff (!apb_judged)
-      (presetn && (!$past(presetn) || !$past(presetn, 2))) |-> !apb_pready)
-    else fail("apb_pready is high in the two cycles after presetn rises");
+      (presetn && (!$past(presetn) || !$past(presetn, 2) || !$past(presetn, 3))) |-> !apb_pready)
+    else fail("apb_pready is high in the three cycles after presetn rises");
 
   a_apb_outputs_known: assert property (@(posedge pclk) disable iff (!apb_judged)
       !$isunknown(apb_pready) && (!apb_pready || !$isunknown({apb_pslverr, apb_prdata})))
@@ -1153,9 +1155,10 @@ module bicske_dds_tb;
       apb_check(CORE_ADDRESS[index], expected[index], what);
   endtask
 
-  task automatic check_registers_reset(input string what);
+  task automatic check_registers_reset(input string what, input logic [31:0] delay2 = 32'h0);
     logic [31:0] zero [12];
     foreach (zero[index]) zero[index] = 32'h0;
+    zero[4] = delay2;
     check_core_registers(zero, what);
     apb_check(ADDR_DAC_ENABLE, 32'(DAC_ENABLE_RESET), {what, ", DAC_ENABLE"});
     apb_check(ADDR_DAC_FORMAT, 32'(DAC_FORMAT_RESET), {what, ", DAC_FORMAT"});
@@ -1962,8 +1965,8 @@ module bicske_dds_tb;
     sram_check(3, 220, 64'hA1A2_A3A4_A5A6_A7A8, "SRAM write refused during a core reset");
   endtask
 
-  // Accesses in the first cycle after rst_n rises
-  task automatic first_accesses_after_core_reset();
+  // Accesses in the first cycle after rst_n rises; DELAY2 as the write leaves it
+  task automatic first_accesses_after_core_reset(output logic [31:0] delay2);
     longint taken;
     logic [31:0] data;
     apb_outcome_t outcome;
@@ -1990,7 +1993,8 @@ module bicske_dds_tb;
       end
     join
     wait_core_recovered();
-    apb_check(channel_delay_address(2), (outcome == APB_OK) ? 32'h0000_2468 : 32'h0,
+    delay2 = (outcome == APB_OK) ? 32'h0000_2468 : 32'h0;
+    apb_check(channel_delay_address(2), delay2,
               $sformatf("DELAY2 after a write from %0.1f to %0.1f ns after rst_n rose that ended %s",
                         started, finished, outcome.name()));
     check_time_read("time set by the first message after the core reset");
@@ -2087,7 +2091,7 @@ module bicske_dds_tb;
 
   task automatic test_reset(input int kind);
     logic [31:0] expected [12];
-    logic [31:0] status;
+    logic [31:0] status, delay2;
 
     if (kind == RESET_BOTH) power_on(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
     else power_on(20, 6);
@@ -2126,7 +2130,7 @@ module bicske_dds_tb;
         set_registers_nonzero(expected);
         @(negedge clk);
         core_reset_pulse(CORE_RESET_MIN_CYCLES);
-        first_accesses_after_core_reset();
+        first_accesses_after_core_reset(delay2);
         check_registers_reset("after a core reset of minimum length");
         check_ramps_kept();
         check_scratch("scratch words after a core reset");
@@ -2160,8 +2164,9 @@ module bicske_dds_tb;
         apb_write(ADDR_DAC_FORMAT, 32'h0000_0001);
         @(negedge pclk);
         both_reset_pulse(CORE_RESET_MIN_CYCLES, APB_RESET_MIN_CYCLES);
-        first_accesses_after_core_reset();
-        check_registers_reset("after both resets together");
+        first_accesses_after_core_reset(delay2);
+        check_registers_reset("after both resets together", delay2);
+        if (delay2 != 32'h0) apb_write(channel_delay_address(2), 32'h0);
         check_ramps_kept();
         check_scratch("scratch words after both resets");
         fork
@@ -2394,7 +2399,7 @@ module bicske_dds_tb;
         if (kind == RESET_APB) begin
           repeat (step) @(negedge pclk);
           reset_cycle = cycle;
-          // two pclk cycles into reset, then three clk cycles until the core sees the request drop
+          // the interface's bound for a write cut by presetn, two pclk and three clk cycles
           fork
             apb_reset_pulse(APB_RESET_MIN_CYCLES);
             begin
@@ -2424,7 +2429,7 @@ module bicske_dds_tb;
       if (outcome == APB_OK && write_edge < 0)
         fail($sformatf("%s: the write ended without error but was not performed", what));
       if (write_edge > presetn_limit)
-        fail($sformatf("%s: performed at edge %0d, after the core must have seen the request drop (edge %0d)",
+        fail($sformatf("%s: performed at edge %0d, later than two pclk and three clk cycles after presetn fell (edge %0d)",
                        what, write_edge, presetn_limit));
       if (write_edge >= 0) begin
         earlier_enable = later_enable;

@@ -190,13 +190,15 @@ module bicske_dds_512_tb;
       apb_pslverr |-> (apb_psel && apb_penable))
     else fail("apb_pslverr is high outside an access phase");
 
+  // presetn reaches the APB side at the third pclk edge after it falls and leaves it at the third
+  // after it rises, so a transfer can still be answered at the second edge after the fall
   a_pready_in_reset: assert property (@(posedge pclk) disable iff (!apb_judged)
-      (!presetn && !$past(presetn) && !$past(presetn, 2)) |-> !apb_pready)
+      (!presetn && !$past(presetn) && !$past(presetn, 2) && !$past(presetn, 3)) |-> !apb_pready)
     else fail("apb_pready is high during presetn");
 
   a_pready_release: assert property (@(posedge pclk) disable iff (!apb_judged)
-      (presetn && (!$past(presetn) || !$past(presetn, 2))) |-> !apb_pready)
-    else fail("apb_pready is high in the two cycles after presetn rises");
+      (presetn && (!$past(presetn) || !$past(presetn, 2) || !$past(presetn, 3))) |-> !apb_pready)
+    else fail("apb_pready is high in the three cycles after presetn rises");
 
   a_apb_outputs_known: assert property (@(posedge pclk) disable iff (!apb_judged)
       !$isunknown(apb_pready) && (!apb_pready || !$isunknown({apb_pslverr, apb_prdata})))
