@@ -41,8 +41,8 @@
       "+test=sram_race +pclk_offset_ns=6.1",
       "+test=reset_core +pclk_offset_ns=3.7 +period_ns=7.5",
       "+test=reset_apb +pclk_offset_ns=5.3 +period_ns=7.5",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +period_ns=7.5",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1 +period_ns=7.5",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +pclk_offset_ns=7.1",
       "+test=reset_sweep +pclk_ns=20.13 +pclk_offset_ns=0.4"
     ],
     "timescale": "1ns/1ps"
