@@ -211,39 +211,48 @@
     finish_run();
   endtask
 
-  // APB_STATUS read first after presetn, its setup sampled at the given pclk rising edge after presetn
-  // rises (1 for the first), with the core running or held in reset throughout
-  task automatic status_trial(input int rising, input bit core_reset, output int length);
-    logic [31:0] data;
-    apb_outcome_t outcome;
+  // The first transfer after presetn, a read of APB_STATUS or of DAC_ENABLE whose setup the APB side
+  // samples at the given pclk rising edge after presetn rises (1 for the first), with the core running
+  // or held in reset throughout. DAC_ENABLE holds its reset value in this test.
+  task automatic first_read_trial(input bit core_read, input int rising, input bit core_reset, output int length);
+    logic [31:0] data, expected;
+    apb_outcome_t outcome, wanted;
     @(negedge pclk);
     apb_reset_pulse(APB_RESET_MIN_CYCLES);
     repeat (rising - 1) @(negedge pclk);
-    apb_transfer(1'b0, ADDR_APB_STATUS, 32'h0, data, outcome, 1'b1);
+    apb_transfer(1'b0, core_read ? ADDR_DAC_ENABLE : ADDR_APB_STATUS, 32'h0, data, outcome, 1'b1);
     length = apb_waits + 2;
-    if (outcome != APB_OK || data !== 32'(core_reset))
-      fail($sformatf("APB_STATUS read set up at pclk edge %0d after presetn rises, %s, ended %s with %h, expected %h",
-                     rising, pick(core_reset, "core held in reset", "core running"), outcome.name(), data,
-                     32'(core_reset)));
+    wanted = (core_read && core_reset) ? APB_ERROR : APB_OK;
+    expected = core_read ? 32'(DAC_ENABLE_RESET) : 32'(core_reset);
+    if (outcome != wanted || (wanted == APB_OK && data !== expected))
+      fail($sformatf("%s read set up at pclk edge %0d after presetn rises, %s, ended %s with %h, expected %s",
+                     pick(core_read, "DAC_ENABLE", "APB_STATUS"), rising,
+                     pick(core_reset, "core held in reset", "core running"), outcome.name(), data,
+                     (wanted == APB_OK) ? $sformatf("%h", expected) : "apb_pslverr"));
   endtask
 
   task automatic test_presetn_status();
-    int length [2][6];
+    int length [2][2][6];                         // core running or in reset, APB_STATUS or DAC_ENABLE
     power_on(20, 6);
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS before presetn");
-    for (int rising = 1; rising <= 6; rising++) status_trial(rising, 1'b0, length[0][rising - 1]);
+    for (int rising = 1; rising <= 6; rising++)
+      for (int read = 0; read < 2; read++) first_read_trial(read == 1, rising, 1'b0, length[0][read][rising - 1]);
 
     // the core held in reset across presetn
     @(negedge clk);
     core_reset_assert();
     #(2.0 * clk_period + 3.0 * pclk_period);
     apb_check(ADDR_APB_STATUS, 32'h1, "APB_STATUS in a core reset before presetn");
-    for (int rising = 1; rising <= 6; rising++) status_trial(rising, 1'b1, length[1][rising - 1]);
+    for (int rising = 1; rising <= 6; rising++)
+      for (int read = 0; read < 2; read++) first_read_trial(read == 1, rising, 1'b1, length[1][read][rising - 1]);
     core_reset_release(CORE_RESET_MIN_CYCLES);
     wait_core_recovered();
     apb_check(ADDR_APB_STATUS, 32'h0, "APB_STATUS after the core reset");
-    $display("presetn status: reads set up at pclk edges 1 to 6 after presetn rises take %0d %0d %0d %0d %0d %0d pclk cycles with the core running, %0d %0d %0d %0d %0d %0d with it in reset",
-             length[0][0], length[0][1], length[0][2], length[0][3], length[0][4], length[0][5],
-             length[1][0], length[1][1], length[1][2], length[1][3], length[1][4], length[1][5]);
+    for (int core_reset = 0; core_reset < 2; core_reset++)
+      for (int read = 0; read < 2; read++)
+        $display("presetn status: %s reads set up at pclk edges 1 to 6 after presetn rises take %0d %0d %0d %0d %0d %0d pclk cycles with the core %s",
+                 pick(read == 1, "DAC_ENABLE", "APB_STATUS"), length[core_reset][read][0], length[core_reset][read][1],
+                 length[core_reset][read][2], length[core_reset][read][3], length[core_reset][read][4],
+                 length[core_reset][read][5], pick(core_reset == 1, "held in reset", "running"));
     finish_run();
   endtask
