@@ -173,10 +173,11 @@ command = "make THREADS=4 bench-grade"
 says = "took the old DELAY1, expected the new"
 
 # After presetn the APB side takes the core as running before its synchronizer
-# of the core reset has warmed up. The grade bench's reset_both runs see a
-# DELAY2 write answered with apb_pslverr that the core has performed.
+# of the core reset has warmed up. The realign run's presetn_status test reads
+# APB_STATUS as 0 with the core held in reset. The grade bench's reset_both
+# runs no longer see it, because with presetn's third synchronizer stage their
+# DELAY2 writes find the core running.
 [[fault]]
 name = "core_running_after_presetn"
 patch = "tests/faults/core_running_after_presetn.patch"
-command = "make THREADS=4 bench-grade"
-says = "DELAY2 write refused, at 0118 reads"
+fails = "bench"
