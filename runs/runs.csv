@@ -172,3 +172,4 @@ record-2.2,30600b9,bicske_dds,sign-off,0.981,0.000,0.118,0,0,3571414,"first full
 record-2.2,30600b9,bicske_dds_156,sign-off,0.171,0.000,0.118,0,0,3571414,"first full pass: FAIL on gatesim only; own power 9.66 mW"
 record-2.2,30600b9,bicske_dds_512,sign-off,1.090,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim and faults, as the base; own power 7.99 mW"
 record-2.2,30600b9,bicske_dds_512_156,sign-off,0.132,0.000,0.095,0,0,3838436,"first full pass: FAIL on gatesim only; own power 9.25 mW"
+presetn-waiting,c1344f0,bicske_dds,bench,,,,,,,"presetn_waiting and presetn_status in the realign runs of the four top configurations: at e1d703c (RTL of 68c5ef4) every waiting DAC_ENABLE write lost (30 and 80 trials), 13 of 15 and 40 of 40 loaded words written, APB_STATUS 1 from setups at edges 1 to 4; with the fix every write within the bound (fall to W up to 55.9 ns of 62.5 at 7.5 ns), make function-bicske_dds, -bicske_dds_512 and -grade, bench-bist-all and bench-512 pass (runs/presetn-waiting.rst)"
