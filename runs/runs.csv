@@ -179,3 +179,4 @@ presetn-mend,087f9c7,bicske_dds_512,ECO,0.082,0.000,0.086,0,0,493410,"ECO repair
 presetn-mend-mux,2322eda,bicske_dds,ECO,0.097,0.000,0.087,0,0,465595,"the reset synchronizers' scan bypass as the kit's mux cell (the gate-built mux had let rst_n reach 2,379 pins past the synchronizer in sign-off's crossing check); sign-off at 6.4 ns +0.172 setup, +0.108 hold, crossings pass (--only crossings,slack,electrical)"
 presetn-mend-mux,2322eda,bicske_dds_512,ECO,0.101,0.000,0.127,0,0,485617,"with the ECO's 0.8 ns transition limit; sign-off at 6.4 ns +0.135 setup, +0.125 hold, crossings pass"
 presetn-mend-mux-nopatch,ddb17fa,bicske_dds_512,ECO,0.104,0.000,0.125,0,0,481916,"without the ECO patch (route -0.094); sign-off at 6.4 ns +0.134 setup, +0.122 hold, crossings pass; kept"
+presetn-waiting,c1344f0,bicske_dds,bench,,,,,,,"presetn_waiting and presetn_status in the realign runs of the four top configurations: at e1d703c (RTL of 68c5ef4) every waiting DAC_ENABLE write lost (30 and 80 trials), 13 of 15 and 40 of 40 loaded words written, APB_STATUS 1 from setups at edges 1 to 4; with the fix every write within the bound (fall to W up to 55.9 ns of 62.5 at 7.5 ns), make function-bicske_dds, -bicske_dds_512 and -grade, bench-bist-all and bench-512 pass (runs/presetn-waiting.rst)"
