@@ -449,7 +449,7 @@ mutant_fault_expect_slow_register_write := held_kept_at_core
 
 mutant_fault_kind_old_handshake := crossing_hold
 mutant_fault_file_old_handshake := rtl/top/apb_regs.sv
-mutant_fault_edit_old_handshake := s/ \&\& !core_busy_seen \&\& core_target/ \&\& core_target/
+mutant_fault_edit_old_handshake := s/ \&\& !acknowledge_seen \&\& !core_busy_seen;/ \&\& !acknowledge_seen;/
 mutant_fault_expect_old_handshake := (answer_after_take_up|held_kept_at_core)
 
 define crossing_fault_at_ratio
