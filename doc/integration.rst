@@ -62,7 +62,7 @@ Outline and pins
 The block is a rectangle with its origin at the lower left corner.
 
 .. generated: outline
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ==============  ==========  ===========
 block           width (um)  height (um)
@@ -81,7 +81,7 @@ the layer given below, so the chip must reach it on that layer from outside
 the outline.
 
 .. generated: pins
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ===============  ======  =====  =====  ==============  ===========================
 port             dir     width  side   layers          centres along the edge (um)
@@ -124,7 +124,7 @@ TopMetal1 and are not pins. Each strap also carries a 2 by 4 um pin shape
 on the outline at either end, listed below as the vertical shapes.
 
 .. generated: supplies
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ===  =========  ==========  ======  ==========  ===========  =======================  =================
 net  layer      direction   shapes  width (um)  pitch (um)   first to last edge (um)  span (um)
@@ -183,15 +183,15 @@ the derates of the constraints, and for ``clk`` also at the tiles' flops
 through the tiles' timing views.
 
 .. generated: clocks
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ========  ================  =================  ======  =============  ====================  ==========================
 clock     func period (ns)  shift period (ns)  corner  top registers  arrival at them (ns)  arrival at tile flops (ns)
 ========  ================  =================  ======  =============  ====================  ==========================
-``clk``   6.4               40                 slow    3291           1.499 to 2.070        1.639 to 1.944
-``clk``   6.4               40                 fast    3291           0.574 to 0.821        0.669 to 0.809
-``pclk``  20                40                 slow    94             0.653 to 0.777        none
-``pclk``  20                40                 fast    94             0.266 to 0.332        none
+``clk``   6.4               40                 slow    3639           1.505 to 2.203        1.747 to 2.039
+``clk``   6.4               40                 fast    3639           0.605 to 0.902        0.733 to 0.867
+``pclk``  20                40                 slow    142            0.694 to 0.801        none
+``pclk``  20                40                 fast    142            0.287 to 0.344        none
 ========  ================  =================  ======  =============  ====================  ==========================
 
 .. end generated: clocks
@@ -252,7 +252,7 @@ its own capturing edge. Every min delay is 0 ns: the block needs its inputs
 held until its registers' clock edge and holds its outputs until after it.
 
 .. generated: budgets
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ===============  ======  =========  =============  =============  ==============  ==============
 port             delay   clock      func max (ns)  func min (ns)  shift max (ns)  shift min (ns)
@@ -491,15 +491,15 @@ table gives the worst setup and hold slack of each port group in the
 functional mode with the budgets above, on the extracted wires of the block.
 
 .. generated: boundary
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ==============  ======  ====================  ===================  ====================  ===================
 port            dir     func_slow setup (ns)  func_slow hold (ns)  func_fast setup (ns)  func_fast hold (ns)
 ==============  ======  ====================  ===================  ====================  ===================
-``link_valid``  input   0.716                 0.639                1.506                 0.232
-``link_data``   input   0.636                 0.351                1.481                 0.105
-``link_ready``  output  1.029                 0.512                1.655                 0.154
-``dac_data``    output  0.653                 0.236                2.054                 0.061
+``link_valid``  input   0.820                 0.611                1.576                 0.201
+``link_data``   input   0.478                 0.510                1.429                 0.159
+``link_ready``  output  0.973                 0.556                1.631                 0.180
+``dac_data``    output  0.618                 0.295                2.025                 0.087
 ==============  ======  ====================  ===================  ====================  ===================
 
 .. end generated: boundary
@@ -527,16 +527,16 @@ self-test) and kept out of the scan test. The block has no test
 compression and no test points.
 
 .. generated: chains
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 =====  ==============  ===============  =====  =========  =========================  ======
 chain  input           output           clock  top flops  tile flops (tiles 0 to 3)  length
 =====  ==============  ===============  =====  =========  =========================  ======
-0      ``scan_in[0]``  ``scan_out[0]``  clk    821        509 + 509 + 509 + 509      2857
-1      ``scan_in[1]``  ``scan_out[1]``  clk    822        509 + 509 + 509 + 509      2858
-2      ``scan_in[2]``  ``scan_out[2]``  clk    822        509 + 509 + 509 + 509      2858
-3      ``scan_in[3]``  ``scan_out[3]``  clk    822        509 + 509 + 509 + 509      2858
-4      ``scan_in[4]``  ``scan_out[4]``  pclk   94         none                       94
+0      ``scan_in[0]``  ``scan_out[0]``  clk    908        509 + 509 + 509 + 509      2944
+1      ``scan_in[1]``  ``scan_out[1]``  clk    909        509 + 509 + 509 + 509      2945
+2      ``scan_in[2]``  ``scan_out[2]``  clk    909        509 + 509 + 509 + 509      2945
+3      ``scan_in[3]``  ``scan_out[3]``  clk    909        509 + 509 + 509 + 509      2945
+4      ``scan_in[4]``  ``scan_out[4]``  pclk   142        none                       142
 =====  ==============  ===============  =====  =========  =========================  ======
 
 .. end generated: chains
@@ -640,16 +640,16 @@ The fall of ``scan_en`` that opens the capture cycle, and its rise after
 it, are timed in the shift mode.
 
 .. generated: scan_boundary
-.. Written by scripts/integration_tables.py from the build at the release 2.1 run at commit cdacf39; do not edit.
+.. Written by scripts/integration_tables.py from the build at the record run of release 2.2 at commit 0d60911; do not edit.
 
 ============  ======  =====================  ====================  =====================  ====================
 port          dir     shift_slow setup (ns)  shift_slow hold (ns)  shift_fast setup (ns)  shift_fast hold (ns)
 ============  ======  =====================  ====================  =====================  ====================
-``scan_in``   input   33.852                 0.354                 35.127                 0.103
-``scan_out``  output  33.602                 1.121                 34.980                 0.374
-``scan_en``   input   12.595                 1.170                 16.373                 0.444
-``rst_n``     input   30.442                 0.388                 33.755                 0.134
-``presetn``   input   33.742                 0.558                 35.013                 0.204
+``scan_in``   input   34.513                 0.585                 35.287                 0.183
+``scan_out``  output  32.351                 1.277                 34.605                 0.452
+``scan_en``   input   12.577                 1.181                 16.194                 0.493
+``rst_n``     input   30.382                 0.488                 33.740                 0.179
+``presetn``   input   33.080                 0.510                 34.724                 0.188
 ============  ======  =====================  ====================  =====================  ====================
 
 .. end generated: scan_boundary

@@ -22,9 +22,22 @@ The specification was reviewed before the RTL (doc/design_review.rst, rows
 Z1 to Z5, B1 to B5 and F1 to F13); the records are runs/memory-test.rst and
 runs/memory-test-layout.rst.
 
-Its first full pass at commit 30600b9 passed the tile at both grades and
-failed the tops on two items that commit ac9edc2 mends (README, section
-Status). The release run has not been made.
+Release 2.2 also mends two faults of the APB side around ``presetn``: a
+transfer that waits for the last acknowledge is copied from the bus at the
+edge that samples its setup cycle, ``presetn`` passes three synchronizer
+stages, and ``APB_STATUS`` waits for the core reset's synchronizer
+(doc/integration.rst, section Errata). Both tops were laid out anew on
+their outlines and pins; the reset synchronizers' scan bypass became the
+kit's mux cell on the way (runs/presetn-mend.rst).
+
+Release 2.2 is **not yet signed off**. A clean clone of commit 0d60911,
+with build/ linked to an empty folder and an empty HOME, gave SIGNOFF PASS
+under ``dds_tile``, ``dds_tile_156``, ``bicske_dds`` and ``bicske_dds_156``
+with ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``, and SIGNOFF FAIL
+under ``bicske_dds_512`` and ``bicske_dds_512_156`` on one goal each, the
+derivative's own power (8.293 mW against 8.27 at 7.5 ns, 9.598 mW against
+9.59 at 6.4 ns), which signoff/pending lists. No release run has been
+made.
 
 Release 2.1
 -----------

@@ -57,14 +57,14 @@ each test alone, in the final form of c1344f0, in a Verilator build with
 sign-off's options and in the project's simulator. Both simulators gave the
 same counts, and the ``DAC_ENABLE`` reads that c1344f0 added pass there.
 
-======================  ======  =========  ====  ===================  ======================
+======================  ======  =========  ====  ====================  ======================
 configuration           trials  performed  lost  loaded words written  ``APB_STATUS`` reads 1
-======================  ======  =========  ====  ===================  ======================
-``bicske_dds``          30      0          30    13 of 15             setup at edges 1 to 4
-``bicske_dds_156``      80      0          80    40 of 40             setup at edges 1 to 4
-``bicske_dds_512``      30      0          30    13 of 15             setup at edges 1 to 4
-``bicske_dds_512_156``  80      0          80    40 of 40             setup at edges 1 to 4
-======================  ======  =========  ====  ===================  ======================
+======================  ======  =========  ====  ====================  ======================
+``bicske_dds``          30      0          30    13 of 15              setup at edges 1 to 4
+``bicske_dds_156``      80      0          80    40 of 40              setup at edges 1 to 4
+``bicske_dds_512``      30      0          30    13 of 15              setup at edges 1 to 4
+``bicske_dds_512_156``  80      0          80    40 of 40              setup at edges 1 to 4
+======================  ======  =========  ====  ====================  ======================
 
 The two loaded words left alone at 7.5 ns are the trials with an SRAM write
 as A from the one ``pclk`` phase that gives the two-cycle wait. The

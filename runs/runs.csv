@@ -180,3 +180,9 @@ presetn-mend-mux,2322eda,bicske_dds,ECO,0.097,0.000,0.087,0,0,465595,"the reset 
 presetn-mend-mux,2322eda,bicske_dds_512,ECO,0.101,0.000,0.127,0,0,485617,"with the ECO's 0.8 ns transition limit; sign-off at 6.4 ns +0.135 setup, +0.125 hold, crossings pass"
 presetn-mend-mux-nopatch,ddb17fa,bicske_dds_512,ECO,0.104,0.000,0.125,0,0,481916,"without the ECO patch (route -0.094); sign-off at 6.4 ns +0.134 setup, +0.122 hold, crossings pass; kept"
 presetn-waiting,c1344f0,bicske_dds,bench,,,,,,,"presetn_waiting and presetn_status in the realign runs of the four top configurations: at e1d703c (RTL of 68c5ef4) every waiting DAC_ENABLE write lost (30 and 80 trials), 13 of 15 and 40 of 40 loaded words written, APB_STATUS 1 from setups at edges 1 to 4; with the fix every write within the bound (fall to W up to 55.9 ns of 62.5 at 7.5 ns), make function-bicske_dds, -bicske_dds_512 and -grade, bench-bist-all and bench-512 pass (runs/presetn-waiting.rst)"
+record-2.2-presetn,0d60911,dds_tile,sign-off,1.491,0.000,0.079,0,0,473762,"record run of release 2.2 after the APB side's mend: SIGNOFF PASS; figures equal to the first pass's"
+record-2.2-presetn,0d60911,dds_tile_156,sign-off,0.424,0.000,0.079,0,0,473762,"SIGNOFF PASS"
+record-2.2-presetn,0d60911,bicske_dds,sign-off,0.818,0.000,0.108,0,0,3571414,"SIGNOFF PASS; own power 8.44 mW"
+record-2.2-presetn,0d60911,bicske_dds_156,sign-off,0.172,0.000,0.108,0,0,3571414,"SIGNOFF PASS; own power 9.75 mW"
+record-2.2-presetn,0d60911,bicske_dds_512,sign-off,1.082,0.000,0.122,0,0,3838436,"SIGNOFF FAIL on the own power goal alone (8.293 mW, goal 8.27)"
+record-2.2-presetn,0d60911,bicske_dds_512_156,sign-off,0.134,0.000,0.122,0,0,3838436,"SIGNOFF FAIL on the own power goal alone (9.598 mW, goal 9.59)"

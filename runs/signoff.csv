@@ -6,20 +6,20 @@ bicske_dds,bench_event_latency_spread_cycles,0
 bicske_dds,bench_link_cycles_per_message,7
 bicske_dds,bench_peak_from_ns,506310
 bicske_dds,bench_peak_to_ns,535395
-bicske_dds,cell_area_um2,464940
+bicske_dds,cell_area_um2,465595
 bicske_dds,core_area_um2,3.26408e+06
 bicske_dds,die_area_um2,3.57141e+06
-bicske_dds,excepted_endpoints,2942
+bicske_dds,excepted_endpoints,2940
 bicske_dds,exceptions,18
-bicske_dds,hold_slack_ns,0.117679
+bicske_dds,hold_slack_ns,0.10828
 bicske_dds,max_delays_ns,47.5
-bicske_dds,own_power_mw,8.36394
+bicske_dds,own_power_mw,8.44079
 bicske_dds,period_ns,7.5
-bicske_dds,power_mw,48.5838
-bicske_dds,setup_slack_ns,0.980989
-bicske_dds,synth_cells,17208
-bicske_dds,timed_endpoints,26643
-bicske_dds,wire_length_um,2.98323e+06
+bicske_dds,power_mw,48.6604
+bicske_dds,setup_slack_ns,0.818239
+bicske_dds,synth_cells,17383
+bicske_dds,timed_endpoints,26888
+bicske_dds,wire_length_um,2.92124e+06
 bicske_dds_156,bench_bist_from_ns,50782.1
 bicske_dds_156,bench_bist_to_ns,166202
 bicske_dds_156,bench_event_latency_cycles,10
@@ -27,20 +27,20 @@ bicske_dds_156,bench_event_latency_spread_cycles,0
 bicske_dds_156,bench_link_cycles_per_message,7
 bicske_dds_156,bench_peak_from_ns,456954
 bicske_dds_156,bench_peak_to_ns,481773
-bicske_dds_156,cell_area_um2,464940
+bicske_dds_156,cell_area_um2,465595
 bicske_dds_156,core_area_um2,3.26408e+06
 bicske_dds_156,die_area_um2,3.57141e+06
-bicske_dds_156,excepted_endpoints,2942
+bicske_dds_156,excepted_endpoints,2940
 bicske_dds_156,exceptions,18
-bicske_dds_156,hold_slack_ns,0.117679
+bicske_dds_156,hold_slack_ns,0.10828
 bicske_dds_156,max_delays_ns,46.4
-bicske_dds_156,own_power_mw,9.66083
+bicske_dds_156,own_power_mw,9.7503
 bicske_dds_156,period_ns,6.4
-bicske_dds_156,power_mw,56.1975
-bicske_dds_156,setup_slack_ns,0.171255
-bicske_dds_156,synth_cells,17208
-bicske_dds_156,timed_endpoints,26643
-bicske_dds_156,wire_length_um,2.98323e+06
+bicske_dds_156,power_mw,56.2867
+bicske_dds_156,setup_slack_ns,0.171563
+bicske_dds_156,synth_cells,17383
+bicske_dds_156,timed_endpoints,26888
+bicske_dds_156,wire_length_um,2.92124e+06
 bicske_dds_512,bench_bist_from_ns,60002.1
 bicske_dds_512,bench_bist_to_ns,482302
 bicske_dds_512,bench_event_latency_cycles,10
@@ -48,21 +48,21 @@ bicske_dds_512,bench_event_latency_spread_cycles,0
 bicske_dds_512,bench_link_cycles_per_message,7
 bicske_dds_512,bench_peak_from_ns,876608
 bicske_dds_512,bench_peak_to_ns,905692
-bicske_dds_512,cell_area_um2,473892
+bicske_dds_512,cell_area_um2,481916
 bicske_dds_512,core_area_um2,3.52135e+06
 bicske_dds_512,die_area_um2,3.83844e+06
-bicske_dds_512,excepted_endpoints,3470
+bicske_dds_512,excepted_endpoints,3468
 bicske_dds_512,exceptions,20
-bicske_dds_512,hold_slack_ns,0.094608
+bicske_dds_512,hold_slack_ns,0.121645
 bicske_dds_512,max_delays_ns,47.5
 bicske_dds_512,multicycles,3
-bicske_dds_512,own_power_mw,7.98579
+bicske_dds_512,own_power_mw,8.29332
 bicske_dds_512,period_ns,7.5
-bicske_dds_512,power_mw,48.2276
-bicske_dds_512,setup_slack_ns,1.09006
-bicske_dds_512,synth_cells,17529
-bicske_dds_512,timed_endpoints,27098
-bicske_dds_512,wire_length_um,3.11017e+06
+bicske_dds_512,power_mw,48.5351
+bicske_dds_512,setup_slack_ns,1.08185
+bicske_dds_512,synth_cells,17660
+bicske_dds_512,timed_endpoints,27337
+bicske_dds_512,wire_length_um,3.1539e+06
 bicske_dds_512_156,bench_bist_from_ns,54902.1
 bicske_dds_512_156,bench_bist_to_ns,414422
 bicske_dds_512_156,bench_event_latency_cycles,10
@@ -70,21 +70,21 @@ bicske_dds_512_156,bench_event_latency_spread_cycles,0
 bicske_dds_512_156,bench_link_cycles_per_message,7
 bicske_dds_512_156,bench_peak_from_ns,790970
 bicske_dds_512_156,bench_peak_to_ns,815789
-bicske_dds_512_156,cell_area_um2,473892
+bicske_dds_512_156,cell_area_um2,481916
 bicske_dds_512_156,core_area_um2,3.52135e+06
 bicske_dds_512_156,die_area_um2,3.83844e+06
-bicske_dds_512_156,excepted_endpoints,3470
+bicske_dds_512_156,excepted_endpoints,3468
 bicske_dds_512_156,exceptions,20
-bicske_dds_512_156,hold_slack_ns,0.094608
+bicske_dds_512_156,hold_slack_ns,0.121645
 bicske_dds_512_156,max_delays_ns,46.4
 bicske_dds_512_156,multicycles,3
-bicske_dds_512_156,own_power_mw,9.25315
+bicske_dds_512_156,own_power_mw,9.59773
 bicske_dds_512_156,period_ns,6.4
-bicske_dds_512_156,power_mw,55.8137
-bicske_dds_512_156,setup_slack_ns,0.131618
-bicske_dds_512_156,synth_cells,17529
-bicske_dds_512_156,timed_endpoints,27098
-bicske_dds_512_156,wire_length_um,3.11017e+06
+bicske_dds_512_156,power_mw,56.1583
+bicske_dds_512_156,setup_slack_ns,0.13373
+bicske_dds_512_156,synth_cells,17660
+bicske_dds_512_156,timed_endpoints,27337
+bicske_dds_512_156,wire_length_um,3.1539e+06
 bicske_dds_eco,bench_event_latency_cycles,10
 bicske_dds_eco,bench_event_latency_spread_cycles,0
 bicske_dds_eco,bench_link_cycles_per_message,7
