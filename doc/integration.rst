@@ -353,7 +353,8 @@ SRAM read                       one cycle                       two cycles (sect
 SRAM windows                    0x8000 + 0x800 *m*              0x8000 + 0x1000 *m*
 ``ID`` (release 2.2)            0xDD540003                      0xDD540103
 ``RAMP_WORDS`` (0x0008)         unmapped (``apb_pslverr``)      512
-SRAM-window read (``pclk``)     6 (6.4 ns), 7 (7.5 ns)          7 (6.4 ns), 7 or 8 (7.5 ns)
+SRAM-window read (``pclk``)     interface description,          interface description,
+                                section APB port                section APB port
 ==============================  ==============================  ==============================
 
 Outline and pins. The derivative keeps the base's width and every signal
@@ -389,7 +390,8 @@ What the chip changes to take one top for the other:
   derivative); ramp tables of up to 512 words in SRAM windows 0x1000 apart
   (window 1 moves from 0x8800 to 0x9000, window 2 from 0x9000 to 0xA000,
   window 3 from 0x9800 to 0xB000); start ramp messages may use argument
-  bit 8; an SRAM-window read takes one ``pclk`` cycle more in most phases;
+  bit 8; an SRAM-window read can take one ``pclk`` cycle more (the interface
+  description, section APB port);
 - test: as on the base (section Test), with a self-test run of 57,348
   cycles against 19,204 (section Memory self-test); the derivative's scan
   chains are 2,869, 2,869, 2,869,
