@@ -18,9 +18,13 @@ set_extracted_rc $tree_layer_share
 set tile_clock_root [build_block_clock_branch clk $blocks $tile_clock_buffers tile_clock]
 
 # CLOCK TREE
+set leaf_options {}
+if {[dict exists $clock_leaf_buffers $design]} {
+  set leaf_options [list -sink_clustering_buffer [dict get $clock_leaf_buffers $design]]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew {*}$leaf_options
 repair_clock_nets
 detailed_placement
 

@@ -145,6 +145,11 @@ set reset_data_buffer sg13g2_buf_8
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
+# The cell that drives each cluster of registers, for the levels that name
+# one; the others leave the choice to the tree builder. The derivative's
+# clusters take buf_2 alone, which holds its tree within its own-power goal
+# (runs/derivative-power.rst).
+set clock_leaf_buffers {bicske_dds_512 sg13g2_buf_2}
 set clock_cluster_size 8                   ;# the cells' fanout limit binds the tree too
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.4
