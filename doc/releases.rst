@@ -6,8 +6,8 @@ at and the commands that rebuild it, newest first, and the hand-off views
 that ``make handoff`` builds. The README gives the current release's
 targets and results; the run records in runs/ give each release run.
 
-Release 2.2 (not yet signed off)
---------------------------------
+Release 2.2 (record run, no release run yet)
+--------------------------------------------
 
 Release 2.2 adds a memory self-test of the four SRAMs to both tops
 (``u_mbist`` on the macros' BIST port group, March C- over seven data
@@ -30,14 +30,17 @@ stages, and ``APB_STATUS`` waits for the core reset's synchronizer
 their outlines and pins; the reset synchronizers' scan bypass became the
 kit's mux cell on the way (runs/presetn-mend.rst).
 
-Release 2.2 is **not yet signed off**. A clean clone of commit 0d60911,
-with build/ linked to an empty folder and an empty HOME, gave SIGNOFF PASS
-under ``dds_tile``, ``dds_tile_156``, ``bicske_dds`` and ``bicske_dds_156``
-with ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``, and SIGNOFF FAIL
-under ``bicske_dds_512`` and ``bicske_dds_512_156`` on one goal each, the
-derivative's own power (8.293 mW against 8.27 at 7.5 ns, 9.598 mW against
-9.59 at 6.4 ns), which signoff/pending lists. No release run has been
-made.
+The derivative's clock tree drives its register clusters with buf_2 cells
+alone (runs/derivative-power.rst); the tile's and the base top's layouts
+are unchanged by it.
+
+Release 2.2 has passed a record run but **no release run**. A clean clone
+of commit 523af8e, with build/ linked to an empty folder and an empty HOME,
+gave SIGNOFF PASS under ``dds_tile``, ``dds_tile_156``, ``bicske_dds``,
+``bicske_dds_156``, ``bicske_dds_512`` and ``bicske_dds_512_156`` with
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record``, every goal met, and
+the project's own checks passed on its build. No release run, hand-off
+read-back or ``make compare-lef`` has been made on these layouts.
 
 Release 2.1
 -----------

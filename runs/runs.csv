@@ -186,3 +186,9 @@ record-2.2-presetn,0d60911,bicske_dds,sign-off,0.818,0.000,0.108,0,0,3571414,"SI
 record-2.2-presetn,0d60911,bicske_dds_156,sign-off,0.172,0.000,0.108,0,0,3571414,"SIGNOFF PASS; own power 9.75 mW"
 record-2.2-presetn,0d60911,bicske_dds_512,sign-off,1.082,0.000,0.122,0,0,3838436,"SIGNOFF FAIL on the own power goal alone (8.293 mW, goal 8.27)"
 record-2.2-presetn,0d60911,bicske_dds_512_156,sign-off,0.134,0.000,0.122,0,0,3838436,"SIGNOFF FAIL on the own power goal alone (9.598 mW, goal 9.59)"
+record-2.2-tree,523af8e,dds_tile,sign-off,1.491,0.000,0.079,0,0,473762,"SIGNOFF PASS"
+record-2.2-tree,523af8e,dds_tile_156,sign-off,0.424,0.000,0.079,0,0,473762,"SIGNOFF PASS"
+record-2.2-tree,523af8e,bicske_dds,sign-off,0.818,0.000,0.108,0,0,3571414,"SIGNOFF PASS; own power 8.44 mW"
+record-2.2-tree,523af8e,bicske_dds_156,sign-off,0.172,0.000,0.108,0,0,3571414,"SIGNOFF PASS; own power 9.75 mW"
+record-2.2-tree,523af8e,bicske_dds_512,sign-off,0.971,0.000,0.120,0,0,3838436,"SIGNOFF PASS; own power 7.775 mW"
+record-2.2-tree,523af8e,bicske_dds_512_156,sign-off,0.138,0.000,0.120,0,0,3838436,"SIGNOFF PASS; own power 8.991 mW"

@@ -48,21 +48,21 @@ bicske_dds_512,bench_event_latency_spread_cycles,0
 bicske_dds_512,bench_link_cycles_per_message,7
 bicske_dds_512,bench_peak_from_ns,876608
 bicske_dds_512,bench_peak_to_ns,905692
-bicske_dds_512,cell_area_um2,481916
+bicske_dds_512,cell_area_um2,480328
 bicske_dds_512,core_area_um2,3.52135e+06
 bicske_dds_512,die_area_um2,3.83844e+06
 bicske_dds_512,excepted_endpoints,3468
 bicske_dds_512,exceptions,20
-bicske_dds_512,hold_slack_ns,0.121645
+bicske_dds_512,hold_slack_ns,0.120452
 bicske_dds_512,max_delays_ns,47.5
 bicske_dds_512,multicycles,3
-bicske_dds_512,own_power_mw,8.29332
+bicske_dds_512,own_power_mw,7.77504
 bicske_dds_512,period_ns,7.5
-bicske_dds_512,power_mw,48.5351
-bicske_dds_512,setup_slack_ns,1.08185
+bicske_dds_512,power_mw,48.0169
+bicske_dds_512,setup_slack_ns,0.971156
 bicske_dds_512,synth_cells,17660
 bicske_dds_512,timed_endpoints,27337
-bicske_dds_512,wire_length_um,3.1539e+06
+bicske_dds_512,wire_length_um,3.16646e+06
 bicske_dds_512_156,bench_bist_from_ns,54902.1
 bicske_dds_512_156,bench_bist_to_ns,414422
 bicske_dds_512_156,bench_event_latency_cycles,10
@@ -70,21 +70,21 @@ bicske_dds_512_156,bench_event_latency_spread_cycles,0
 bicske_dds_512_156,bench_link_cycles_per_message,7
 bicske_dds_512_156,bench_peak_from_ns,790970
 bicske_dds_512_156,bench_peak_to_ns,815789
-bicske_dds_512_156,cell_area_um2,481916
+bicske_dds_512_156,cell_area_um2,480328
 bicske_dds_512_156,core_area_um2,3.52135e+06
 bicske_dds_512_156,die_area_um2,3.83844e+06
 bicske_dds_512_156,excepted_endpoints,3468
 bicske_dds_512_156,exceptions,20
-bicske_dds_512_156,hold_slack_ns,0.121645
+bicske_dds_512_156,hold_slack_ns,0.120452
 bicske_dds_512_156,max_delays_ns,46.4
 bicske_dds_512_156,multicycles,3
-bicske_dds_512_156,own_power_mw,9.59773
+bicske_dds_512_156,own_power_mw,8.99116
 bicske_dds_512_156,period_ns,6.4
-bicske_dds_512_156,power_mw,56.1583
-bicske_dds_512_156,setup_slack_ns,0.13373
+bicske_dds_512_156,power_mw,55.5517
+bicske_dds_512_156,setup_slack_ns,0.138408
 bicske_dds_512_156,synth_cells,17660
 bicske_dds_512_156,timed_endpoints,27337
-bicske_dds_512_156,wire_length_um,3.1539e+06
+bicske_dds_512_156,wire_length_um,3.16646e+06
 bicske_dds_eco,bench_event_latency_cycles,10
 bicske_dds_eco,bench_event_latency_spread_cycles,0
 bicske_dds_eco,bench_link_cycles_per_message,7
